@@ -1,0 +1,76 @@
+// Held-data transfer between clocks
+
+module cdc_handshake #(
+  parameter int WIDTH = 16
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_valid,
+  input  logic [WIDTH-1:0] src_data,
+  output logic             src_ready,
+
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             req_toggle;
+  logic             ack_toggle;
+  logic             ack_toggle_src;
+  logic             req_toggle_dst;
+  logic             req_seen;
+  logic             busy;
+  logic [WIDTH-1:0] hold_reg;
+  logic [WIDTH-1:0] data_reg;
+  logic             valid_reg;
+
+  // capture and launch on the source side
+  assign busy      = req_toggle ^ ack_toggle_src;
+  assign src_ready = ~busy;
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      req_toggle <= 1'b0;
+      hold_reg   <= '0;
+    end else if (src_valid && !busy) begin
+      req_toggle <= ~req_toggle;
+      hold_reg   <= src_data;
+    end
+  end
+
+  sync_ff u_sync_ack (
+    .clk  (src_clk),
+    .rst_n(src_rst_n),
+    .d    (ack_toggle),
+    .q    (ack_toggle_src)
+  );
+
+  // take the held word once the request arrives
+  sync_ff u_sync_req (
+    .clk  (dst_clk),
+    .rst_n(dst_rst_n),
+    .d    (req_toggle),
+    .q    (req_toggle_dst)
+  );
+
+  assign req_seen = req_toggle_dst ^ ack_toggle;
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ack_toggle <= 1'b0;
+      data_reg   <= '0;
+      valid_reg  <= 1'b0;
+    end else begin
+      valid_reg <= req_seen;
+      if (req_seen) begin
+        ack_toggle <= ~ack_toggle;
+        data_reg   <= hold_reg;
+      end
+    end
+  end
+
+  assign dst_valid = valid_reg;
+  assign dst_data  = data_reg;
+
+endmodule

@@ -1,0 +1,14 @@
+// Forwarded clock buffer
+
+module clk_buf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  (* keep *)
+  sg13g2_buf_8 u_buf (
+    .A(clk_in),
+    .X(clk_out)
+  );
+
+endmodule

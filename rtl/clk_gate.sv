@@ -1,0 +1,18 @@
+// Integrated clock gate
+
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  (* keep *)
+  sg13g2_slgcp_1 u_icg (
+    .CLK (clk),
+    .GATE(enable),
+    .SCE (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
