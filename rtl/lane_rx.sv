@@ -1,0 +1,379 @@
+// Data lane receiver
+
+module lane_rx (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       por_rst_n,
+  input  logic       scan_en,
+  input  logic [7:0] raw_byte,
+  input  logic       lp_dp,
+  input  logic       lp_dn,
+  input  logic       cal_enable,
+  output logic [4:0] dly_code,
+  output logic       hs_active,
+  output logic       byte_valid,
+  output logic [7:0] byte_data,
+  output logic       sot_error,
+  output logic       sot_sync_error,
+  output logic       cal_done,
+  output logic       cal_fail
+);
+
+  localparam logic [7:0] SYNC_BYTE      = 8'hB8;
+  localparam int         SYNC_TIMEOUT   = 64;
+  localparam int         SETTLE_CYCLES  = 4;
+  localparam int         CHECK_CYCLES   = 16;
+  localparam logic [4:0] DEFAULT_CODE   = 5'd16;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    SEARCH,
+    DATA,
+    CAL_SWEEP,
+    CAL_CENTER,
+    CAL_APPLY,
+    WAIT_STOP
+  } state_t;
+
+  state_t state;
+
+  // synchronize the line state
+  logic stop_seen;
+  logic dp_sync;
+  logic dn_sync;
+  logic [1:0] lp_state;
+  logic [1:0] lp_last;
+  logic       lp_stable;
+
+  sync_ff #(.RESET_VALUE(1'b1)) u_sync_dp (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (lp_dp),
+    .q    (dp_sync)
+  );
+
+  sync_ff #(.RESET_VALUE(1'b1)) u_sync_dn (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (lp_dn),
+    .q    (dn_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lp_last <= 2'b11;
+    end else begin
+      lp_last <= {dp_sync, dn_sync};
+    end
+  end
+
+  // accept a line state after two equal samples
+  assign lp_stable = (lp_last == {dp_sync, dn_sync});
+  assign lp_state  = lp_last;
+  assign stop_seen = lp_stable && (lp_state == 2'b11);
+
+  // hold the last three raw bytes
+  logic [7:0]  prev_byte;
+  logic [7:0]  older_byte;
+  logic [15:0] window;
+  logic [15:0] search_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_byte  <= 8'd0;
+      older_byte <= 8'd0;
+    end else begin
+      prev_byte  <= raw_byte;
+      older_byte <= prev_byte;
+    end
+  end
+
+  assign window        = {raw_byte, prev_byte};
+  assign search_window = {prev_byte, older_byte};
+
+  // Search one byte behind, so that the start of a calibration preamble (zeros then ones), which is
+  // one bit away from the sync byte, is seen as calibration first.
+  logic [7:0] exact_match;
+  logic [7:0] near_match;
+
+  always_comb begin
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [7:0] diff;
+      diff = search_window[offset +: 8] ^ SYNC_BYTE;
+      exact_match[offset] = (diff == 8'd0);
+      near_match[offset]  = (diff != 8'd0) && ((diff & (diff - 8'd1)) == 8'd0);
+    end
+  end
+
+  // pick the offset: an exact match first, then the lowest offset with one error
+  logic       sync_found;
+  logic       sync_error;
+  logic [2:0] sync_offset;
+
+  always_comb begin
+    sync_found  = 1'b0;
+    sync_error  = 1'b0;
+    sync_offset = 3'd0;
+    for (int offset = 7; offset >= 0; offset--) begin
+      if (near_match[offset]) begin
+        sync_found  = 1'b1;
+        sync_error  = 1'b1;
+        sync_offset = 3'(offset);
+      end
+    end
+    for (int offset = 7; offset >= 0; offset--) begin
+      if (exact_match[offset]) begin
+        sync_found  = 1'b1;
+        sync_error  = 1'b0;
+        sync_offset = 3'(offset);
+      end
+    end
+  end
+
+  // Look for sync only after HS-zero: bytes from before HS entry are undefined.
+  logic zero_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_seen <= 1'b0;
+    end else if (state != SEARCH) begin
+      zero_seen <= 1'b0;
+    end else if (older_byte == 8'd0) begin
+      zero_seen <= 1'b1;
+    end
+  end
+
+  // A calibration burst starts with sixteen ones instead of the sync byte, one bit may be wrong.
+  logic        cal_sync;
+  logic [15:0] zero_bits;
+
+  assign zero_bits = ~window;
+  assign cal_sync  = zero_seen && ((zero_bits & (zero_bits - 16'd1)) == 16'd0);
+
+  // aligned byte at the found offset
+  logic [2:0] offset_reg;
+  logic [2:0] offset_now;
+  logic [7:0] aligned_byte;
+  logic       sync_commit;
+
+  assign sync_commit  = (state == SEARCH) && zero_seen && sync_found && !cal_sync && !stop_seen;
+  assign offset_now   = sync_commit ? sync_offset : offset_reg;
+  assign aligned_byte = window[{1'b0, offset_now} +: 8];
+
+  // lane state machine
+  logic [6:0] timer;
+
+  logic [4:0] sweep_code;
+  logic [4:0] phase_count;
+  logic       code_pass;
+  logic [7:0] last_raw;
+  logic       sweep_last;
+  logic       center_last;
+
+  assign sweep_last  = (sweep_code == 5'd31) && (phase_count == 5'(SETTLE_CYCLES + CHECK_CYCLES - 1));
+  assign center_last = (sweep_code == 5'd31);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      timer          <= 7'd0;
+      offset_reg     <= 3'd0;
+      sot_error      <= 1'b0;
+      sot_sync_error <= 1'b0;
+    end else begin
+      sot_error      <= 1'b0;
+      sot_sync_error <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (lp_stable && (lp_state == 2'b01)) begin
+            state <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          timer <= 7'd0;
+          if (lp_stable && (lp_state == 2'b00)) begin
+            state <= SEARCH;
+          end else if (lp_stable && (lp_state != 2'b01)) begin
+            state <= IDLE;
+          end
+        end
+        SEARCH: begin
+          timer <= timer + 7'd1;
+          if (stop_seen) begin
+            state <= IDLE;
+          end else if (cal_sync) begin
+            state <= cal_enable ? CAL_SWEEP : WAIT_STOP;
+          end else if (sync_commit) begin
+            state      <= DATA;
+            offset_reg <= sync_offset;
+            sot_error  <= sync_error;
+          end else if (timer == 7'(SYNC_TIMEOUT - 1)) begin
+            state          <= WAIT_STOP;
+            sot_sync_error <= 1'b1;
+          end
+        end
+        DATA: begin
+          if (stop_seen) begin
+            state <= IDLE;
+          end
+        end
+        CAL_SWEEP: begin
+          if (stop_seen) begin
+            state <= IDLE;
+          end else if (sweep_last) begin
+            state <= CAL_CENTER;
+          end
+        end
+        CAL_CENTER: begin
+          if (center_last) begin
+            state <= CAL_APPLY;
+          end
+        end
+        CAL_APPLY: begin
+          state <= WAIT_STOP;
+        end
+        default: begin
+          if (stop_seen) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // output aligned bytes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hs_active  <= 1'b0;
+      byte_valid <= 1'b0;
+      byte_data  <= 8'd0;
+    end else begin
+      hs_active  <= ((state == DATA) || sync_commit) && !stop_seen;
+      byte_valid <= ((state == DATA) || sync_commit) && !stop_seen;
+      byte_data  <= aligned_byte;
+    end
+  end
+
+  // Gate the calibration registers: they change only during a calibration burst.
+  logic cal_clk;
+  logic cal_active;
+
+  assign cal_active = (state == CAL_SWEEP) || (state == CAL_CENTER) || (state == SEARCH);
+
+  clk_gate u_cal_gate (
+    .clk        (clk),
+    .enable     (cal_active),
+    .test_enable(scan_en),
+    .gated_clk  (cal_clk)
+  );
+
+  // sweep the delay code and record which codes pass
+  logic [31:0] pass_map;
+
+  always_ff @(posedge cal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_code  <= 5'd0;
+      phase_count <= 5'd0;
+      code_pass   <= 1'b1;
+      last_raw    <= 8'd0;
+      pass_map    <= 32'd0;
+    end else if (state == SEARCH) begin
+      sweep_code  <= 5'd0;
+      phase_count <= 5'd0;
+      code_pass   <= 1'b1;
+      pass_map    <= 32'd0;
+    end else if (state == CAL_SWEEP) begin
+      last_raw <= raw_byte;
+      if (phase_count >= 5'(SETTLE_CYCLES)) begin
+        if (((raw_byte != 8'h55) && (raw_byte != 8'hAA)) || (raw_byte != last_raw)) begin
+          code_pass <= 1'b0;
+        end
+      end
+      if (phase_count == 5'(SETTLE_CYCLES + CHECK_CYCLES - 1)) begin
+        phase_count          <= 5'd0;
+        sweep_code           <= sweep_code + 5'd1;
+        code_pass            <= 1'b1;
+        pass_map[sweep_code] <= code_pass
+                              && (raw_byte == last_raw)
+                              && ((raw_byte == 8'h55) || (raw_byte == 8'hAA));
+      end else begin
+        phase_count <= phase_count + 5'd1;
+      end
+    end else if (state == CAL_CENTER) begin
+      sweep_code <= sweep_code + 5'd1;
+    end
+  end
+
+  // find the longest passing run, one code per clock
+  logic [5:0] run_start;
+  logic [5:0] run_length;
+  logic [5:0] best_start;
+  logic [5:0] best_length;
+  logic       scan_pass;
+  logic [5:0] next_length;
+
+  assign scan_pass   = pass_map[sweep_code];
+  assign next_length = run_length + 6'd1;
+
+  always_ff @(posedge cal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_start   <= 6'd0;
+      run_length  <= 6'd0;
+      best_start  <= 6'd0;
+      best_length <= 6'd0;
+    end else if (state == CAL_SWEEP) begin
+      run_start   <= 6'd0;
+      run_length  <= 6'd0;
+      best_start  <= 6'd0;
+      best_length <= 6'd0;
+    end else if (state == CAL_CENTER) begin
+      if (scan_pass) begin
+        run_length <= next_length;
+        if (run_length == 6'd0) begin
+          run_start <= {1'b0, sweep_code};
+        end
+        if (next_length > best_length) begin
+          best_length <= next_length;
+          best_start  <= (run_length == 6'd0) ? {1'b0, sweep_code} : run_start;
+        end
+      end else begin
+        run_length <= 6'd0;
+      end
+    end
+  end
+
+  // Keep the calibrated code through every reset but the chip reset, because the host calibrates once.
+  logic [4:0] code_reg;
+  logic       done_reg;
+  logic       fail_reg;
+  logic [5:0] center_code;
+  logic       finishing;
+
+  assign center_code = best_start + ((best_length - 6'd1) >> 1);
+  assign finishing   = (state == CAL_APPLY);
+
+  // A failed calibration keeps the previous code.
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      code_reg <= DEFAULT_CODE;
+      done_reg <= 1'b0;
+      fail_reg <= 1'b0;
+    end else if (finishing) begin
+      if (best_length != 6'd0) begin
+        code_reg <= center_code[4:0];
+        done_reg <= 1'b1;
+        fail_reg <= 1'b0;
+      end else begin
+        done_reg <= 1'b0;
+        fail_reg <= 1'b1;
+      end
+    end
+  end
+
+  // drive the sweep code while sweeping
+  assign dly_code = (state == CAL_SWEEP) ? sweep_code : code_reg;
+  assign cal_done = done_reg;
+  assign cal_fail = fail_reg;
+
+endmodule

@@ -1,0 +1,270 @@
+// Lane receiver and merger unit test
+
+`timescale 1ns/1ps
+
+module lane_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [31:0] raw_bytes = '0;
+  logic [3:0]  lp_dp = 4'hF;
+  logic [3:0]  lp_dn = 4'hF;
+  logic [19:0] codes;
+  logic [3:0]  active;
+  logic [3:0]  valid;
+  logic [31:0] data;
+  logic [3:0]  sot_error;
+  logic [3:0]  sync_error;
+  logic [3:0]  cal_done;
+  logic [3:0]  cal_fail;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        burst_start;
+  logic        burst_end;
+  logic        skew_error;
+  int          errors = 0;
+
+  always #4.812 clk = ~clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    lane_rx u_lane_rx (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .por_rst_n     (rst_n),
+      .scan_en       (1'b0),
+      .raw_byte      (raw_bytes[8*lane +: 8]),
+      .lp_dp         (lp_dp[lane]),
+      .lp_dn         (lp_dn[lane]),
+      .cal_enable    (1'b1),
+      .dly_code      (codes[5*lane +: 5]),
+      .hs_active     (active[lane]),
+      .byte_valid    (valid[lane]),
+      .byte_data     (data[8*lane +: 8]),
+      .sot_error     (sot_error[lane]),
+      .sot_sync_error(sync_error[lane]),
+      .cal_done      (cal_done[lane]),
+      .cal_fail      (cal_fail[lane])
+    );
+  end
+
+  lane_merge u_merge (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .lane_active(active),
+    .lane_valid (valid),
+    .lane_data  (data),
+    .word_valid (word_valid),
+    .word_data  (word_data),
+    .burst_start(burst_start),
+    .burst_end  (burst_end),
+    .skew_error (skew_error)
+  );
+
+  // bit streams per lane, first bit in bit 0
+  bit stream [4][$];
+  int offset [4];
+  int skew [4];
+  int window_low [4];
+  int window_high [4];
+  byte expected [$];
+  byte received [$];
+
+  // build one HS burst per lane
+  task automatic load_burst(input int length, input bit flip_sync, input int flip_bit);
+    byte payload [$];
+    for (int i = 0; i < length; i++) begin
+      payload.push_back(byte'($urandom));
+    end
+    expected = payload;
+    for (int lane = 0; lane < 4; lane++) begin
+      stream[lane].delete();
+      for (int i = 0; i < offset[lane] + 8 * (8 + skew[lane]); i++) begin
+        stream[lane].push_back(1'b0);
+      end
+      for (int i = 0; i < 8; i++) begin
+        bit value;
+        value = 8'hB8 >> i;
+        if (flip_sync && lane == 0 && i == flip_bit) begin
+          value = ~value;
+        end
+        stream[lane].push_back(value);
+      end
+      for (int index = lane; index < length; index += 4) begin
+        for (int i = 0; i < 8; i++) begin
+          stream[lane].push_back(payload[index][i]);
+        end
+      end
+      for (int i = 0; i < 8 * 12; i++) begin
+        stream[lane].push_back(1'b1);
+      end
+    end
+  endtask
+
+  // build a calibration burst per lane
+  task automatic load_calibration(input int bytes);
+    for (int lane = 0; lane < 4; lane++) begin
+      stream[lane].delete();
+      for (int i = 0; i < 8 * 8; i++) begin
+        stream[lane].push_back(1'b0);
+      end
+      for (int i = 0; i < 16; i++) begin
+        stream[lane].push_back(1'b1);
+      end
+      for (int i = 0; i < 8 * bytes; i++) begin
+        stream[lane].push_back(i[0]);
+      end
+    end
+  endtask
+
+  // Shift the streams out as raw bytes. Outside its window a lane samples on the edge, so every bit
+  // that differs from the bit before it comes out random.
+  bit last_bit [4];
+
+  task automatic send(input bit calibrating);
+    int cycles;
+    cycles = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (stream[lane].size() / 8 + 4 > cycles) begin
+        cycles = stream[lane].size() / 8 + 4;
+      end
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #1;
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [7:0] value;
+        int         code;
+        value = 8'hFF;
+        code  = codes[5*lane +: 5];
+        for (int i = 0; i < 8; i++) begin
+          bit sent;
+          sent = 1'b1;
+          if (stream[lane].size() > 0) begin
+            sent = stream[lane].pop_front();
+          end
+          value[i] = sent;
+          if (calibrating && (code < window_low[lane] || code > window_high[lane]) && sent != last_bit[lane]) begin
+            value[i] = 1'($urandom);
+          end
+          last_bit[lane] = sent;
+        end
+        raw_bytes[8*lane +: 8] = value;
+      end
+    end
+  endtask
+
+  // walk the LP states around a burst
+  task automatic run_burst(input bit calibrating);
+    lp_dp = 4'h0;
+    lp_dn = 4'hF;
+    repeat (4) @(posedge clk);
+    lp_dn = 4'h0;
+    repeat (3) @(posedge clk);
+    fork
+      send(calibrating);
+    join
+    lp_dp = 4'hF;
+    lp_dn = 4'hF;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // collect merged words
+  always @(posedge clk) begin
+    if (word_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        received.push_back(byte'(word_data[8*i +: 8]));
+      end
+    end
+  end
+
+  // compare the start of the received stream
+  task automatic check_burst(input string name);
+    int length;
+    length = expected.size();
+    if (received.size() < length) begin
+      $display("FAIL %s: %0d bytes received, %0d sent", name, received.size(), length);
+      errors++;
+    end else begin
+      for (int i = 0; i < length; i++) begin
+        if (received[i] != expected[i]) begin
+          $display("FAIL %s: byte %0d is %02x, expected %02x", name, i, received[i], expected[i]);
+          errors++;
+          break;
+        end
+      end
+    end
+    received.delete();
+  endtask
+
+  initial begin
+    #40000;
+    $display("FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // check every bit offset with lane skew
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = (trial + lane) % 8;
+        skew[lane]   = (lane + trial) % 3;
+      end
+      load_burst(64 + trial, 1'b0, 0);
+      run_burst(1'b0);
+      check_burst($sformatf("offset trial %0d", trial));
+    end
+    $display("lane_tb: offsets and skew done");
+
+    // check sync with a one-bit error at each bit
+    for (int flip = 0; flip < 8; flip++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = flip;
+        skew[lane]   = 0;
+      end
+      load_burst(32, 1'b1, flip);
+      run_burst(1'b0);
+      check_burst($sformatf("sync error bit %0d", flip));
+    end
+    $display("lane_tb: sync errors done");
+
+    // calibrate to the centre of each window
+    window_low  = '{3, 10, 0, 20};
+    window_high = '{9, 25, 6, 31};
+    load_calibration(32 * 20 + 64);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      int centre;
+      centre = window_low[lane] + (window_high[lane] - window_low[lane]) / 2;
+      if (!cal_done[lane] || codes[5*lane +: 5] != 5'(centre)) begin
+        $display("FAIL calibration lane %0d: code %0d done %0b, expected %0d", lane, codes[5*lane +: 5], cal_done[lane], centre);
+        errors++;
+      end
+    end
+    $display("lane_tb: calibration done");
+
+    // keep the code when no code passes
+    window_low  = '{3, 10, 0, 40};
+    window_high = '{9, 25, 6, 41};
+    load_calibration(32 * 20 + 64);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    if (!cal_fail[3] || cal_done[3] || codes[19:15] != 5'd25 || !cal_done[0]) begin
+      $display("FAIL no window: lane 3 fail %0b done %0b code %0d", cal_fail[3], cal_done[3], codes[19:15]);
+      errors++;
+    end
+    $display("lane_tb: no-window calibration done");
+
+    if (errors == 0) begin
+      $display("PASS lane_tb");
+    end else begin
+      $display("FAIL lane_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
