@@ -241,6 +241,7 @@ module dsirx_core
   line_store u_line_store (
     .clk       (byte_clk),
     .rst_n     (byte_rst_n),
+    .scan_en   (scan_en),
     .p0_req    (p0_req),
     .p0_addr   (p0_addr),
     .p0_data   (p0_data),
