@@ -161,28 +161,33 @@ module dsirx_chip (
     .p2c(scan_en_core)
   );
 
+  // Keep the scan input pads: they drive nothing until the scan chains are stitched.
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in0 (
     .pad(scan_in[0]),
     .p2c(scan_in_core[0])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in1 (
     .pad(scan_in[1]),
     .p2c(scan_in_core[1])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in2 (
     .pad(scan_in[2]),
     .p2c(scan_in_core[2])
   );
 
+  (* keep *)
   sg13g2_IOPadIn u_pad_scan_in3 (
     .pad(scan_in[3]),
     .p2c(scan_in_core[3])
   );
 
   // tearing effect
-  sg13g2_IOPadOut4mA u_pad_te (
+  sg13g2_IOPadOut16mA u_pad_te (
     .pad(te),
     .c2p(te_core)
   );
