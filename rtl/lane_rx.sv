@@ -161,7 +161,8 @@ module lane_rx (
   assign offset_now   = sync_commit ? sync_offset : offset_reg;
   assign aligned_byte = window[{1'b0, offset_now} +: 8];
 
-  // lane state machine
+  // HS entry is LP-11, LP-01, LP-00. Any other state out of LP-11 (escape entry, turnaround)
+  // waits for the next LP-11, so that the LP-01, LP-00 inside an escape entry is not taken for HS.
   logic [6:0] timer;
 
   logic [4:0] sweep_code;
@@ -176,7 +177,7 @@ module lane_rx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
+      state          <= WAIT_STOP;
       timer          <= 7'd0;
       offset_reg     <= 3'd0;
       sot_error      <= 1'b0;
@@ -188,6 +189,8 @@ module lane_rx (
         IDLE: begin
           if (lp_stable && (lp_state == 2'b01)) begin
             state <= REQUEST;
+          end else if (lp_stable && (lp_state != 2'b11)) begin
+            state <= WAIT_STOP;
           end
         end
         REQUEST: begin
@@ -195,7 +198,7 @@ module lane_rx (
           if (lp_stable && (lp_state == 2'b00)) begin
             state <= SEARCH;
           end else if (lp_stable && (lp_state != 2'b01)) begin
-            state <= IDLE;
+            state <= WAIT_STOP;
           end
         end
         SEARCH: begin

@@ -231,6 +231,39 @@ module lane_tb;
     end
     $display("lane_tb: sync errors done");
 
+    // ignore the LP-01, LP-00 inside an escape entry
+    begin
+      int sync_errors;
+      sync_errors = 0;
+      fork
+        begin
+          repeat (200) begin
+            @(posedge clk);
+            sync_errors += sync_error[0];
+          end
+        end
+        begin
+          lp_dp = 4'hF;
+          lp_dn = 4'hE;
+          repeat (4) @(posedge clk);
+          lp_dn = 4'hE;
+          lp_dp = 4'hE;
+          repeat (4) @(posedge clk);
+          lp_dn = 4'hF;
+          repeat (4) @(posedge clk);
+          lp_dn = 4'hE;
+          repeat (100) @(posedge clk);
+          lp_dp = 4'hF;
+          lp_dn = 4'hF;
+        end
+      join
+      if (sync_errors != 0 || valid[0]) begin
+        $display("FAIL escape entry taken for HS on lane 0");
+        errors++;
+      end
+    end
+    $display("lane_tb: escape entry done");
+
     // calibrate to the centre of each window
     window_low  = '{3, 10, 0, 20};
     window_high = '{9, 25, 6, 31};
