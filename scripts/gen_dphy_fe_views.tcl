@@ -26,11 +26,11 @@ set corners {
 }
 
 # Interface timing at the slow corner, in ns and pF
-# Lane bytes reach 4.3 ns at the largest load that a pin allows.
+# Lane bytes are valid 4.3 ns after BYTE_CLK at the lightest load, later under more.
 set loads {0.001 0.01 0.02 0.05 0.1}
 set output_max_load 0.1
 set byte_clock_max_load 0.2
-set lane_data_unloaded 4.1
+set lane_data_unloaded 4.3
 set lane_data_per_pf 2.0
 set slew_unloaded 0.05
 set slew_per_pf 2.5
