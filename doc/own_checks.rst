@@ -1,0 +1,243 @@
+Own sign-off checks
+===================
+
+The sign-off command judges the function, timing, layout and power integrity of ``dsirx_chip``.
+Five short scripts of the project cover what it does not measure. They shift patterns through the
+scan chains, look for unknown control outputs after reset, measure utilization and the front
+end's guard band, judge DC electromigration on the power grid, and hold the remaining targets of
+the specification to their figures.
+
+Each check runs from the project's root through make. It prints its progress as it goes and ends
+on one verdict line that starts with its name and then ``PASS`` or ``FAIL``. A check that cannot
+run fails, so a missing or unreadable input, a crash or a line that the check cannot parse ends in
+``FAIL`` and a non-zero exit, never in a pass or a silent skip.
+
+Running the checks
+------------------
+
+The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Runs
+   * - ``check-scan``
+     - the scan shift simulation through the four chains
+   * - ``check-xprop``
+     - the four-state simulation of reset
+   * - ``check-util``
+     - utilization and the guard band of the front end
+   * - ``check-em``
+     - DC electromigration of the supply nets
+   * - ``check-targets``
+     - the read latency of every bank and the other targets below
+   * - ``check-all``
+     - every check, reporting each verdict before it fails on any
+   * - ``check-selftest``
+     - every check on a bad input, which must fail with its message
+
+The layout checks judge the final layout by default. To try them on the placed design, give the
+placed DEF::
+
+    make check-all CHECK_DEF=build/flow/place/dsirx_chip.def
+
+Each check writes into its own folder under ``build/checks/``, where ``check.txt`` keeps the whole
+output and the simulation checks keep their file list and log.
+
+The simulator command
+~~~~~~~~~~~~~~~~~~~~~
+
+The scan, X and latency checks run the simulator through the make function ``check_sim``, which
+the tools include defines. ``$(call check_sim,FILE_LIST,TOP)`` must run the module ``TOP`` from a
+list of source files in four states, on at most 4 threads, and pass on any plusargs that follow
+it. The list holds one source file a line, and ``+incdir+`` lines for the bench's include
+folders. While ``check_sim`` is empty, these checks fail.
+
+The cell models come from the slow standard-cell Liberty, converted by Yosys, so that every
+flip-flop updates with a non-blocking assignment. This keeps zero-delay shifts free of races
+behind clock buffers and gates. The two integrated clock gates have no function in the Liberty, so
+``scripts/check_scan_shift.v`` models them. Pads and SRAMs use the kit's own models.
+
+Inputs
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``CHECK_DEF``
+     - ``build/backend/final/dsirx_chip.def``
+     - scan, X, utilization and electromigration
+   * - ``SCAN_REPORT``
+     - ``build/flow/reports/scan_chains.txt``
+     - scan
+   * - ``IR_FOLDER``
+     - ``build/signoff/dsirx_chip/ir``
+     - electromigration
+   * - ``EM_NETS``
+     - ``VDD VSS``
+     - electromigration
+   * - ``XPROP_SOURCE``
+     - ``layout``, or ``rtl`` for the RTL of ``design.json``
+     - X
+   * - ``BENCH_LOG``
+     - empty, so that the check runs the bench itself
+     - targets
+   * - ``CHECK_NETLIST``
+     - empty, so that the check writes the netlist from ``CHECK_DEF``
+     - scan
+
+A netlist given as ``CHECK_NETLIST`` must leave out cells without logic (fill, decap, corner and
+bond pad cells), because they have no simulation model.
+
+Scan shift
+----------
+
+``scripts/check_scan_shift.tcl`` runs in OpenROAD. It reads the layout, counts the flip-flops,
+writes the netlist without cells that have no logic, and simulates the bench
+``scripts/check_scan_shift.sv`` on it. The bench holds ``test_mode`` and ``scan_en`` high with
+``rst_n`` released and clocks ``esc_clk`` at 40 ns. It starts from unknown flip-flops and drives
+each chain from ``scan_in[k]`` with zeros, then ones, each for the chain's length and 16 more
+cycles, then 512 pseudo-random bits that differ between chains. It samples ``lcd_rgb[k]``
+through the scan output mux while the clock is low. The front end is the port-only stub, since
+shift mode does not use it.
+
+The check passes when all of the following hold.
+
+* The chain report lists four chains.
+* Every flip-flop of the layout is a scan flop.
+* Every output bit of each chain, from the chain's length in cycles on, equals the input bit of
+  exactly that many cycles before, with no unknown bit.
+* The four lengths add up to the number of flip-flops, so the design has full scan.
+
+Lockup latches add no cycle, so a chain's length in cycles is its number of flip-flops. When a
+chain does not follow its report, the bench searches for the delay at which it does and reports
+it, or reports an inverting chain, or the number of bits that differ.
+
+Unknown outputs after reset
+---------------------------
+
+``scripts/check_xprop.tcl`` writes the netlist of the layout, or collects the RTL of
+``design.json``, and simulates the bench ``scripts/check_xprop.sv`` in four states. The bench
+holds ``test_mode`` and ``scan_en`` low, runs ``esc_clk`` at 50 ns and ``pix_clk`` at 14.44 ns,
+and asserts ``rst_n`` for 1 us. In place of the front end it brings a stand-in that runs
+``BYTE_CLK`` at 9.624 ns, as a continuous HS clock does, with the data lanes in LP-11 and the lane
+bytes at zero.
+
+It watches ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``, ``lcd_clk`` and ``te`` at the ports, and
+``LP_TX_EN``, ``LP_TX_DP``, ``LP_TX_DN`` and ``LANE0_DLY`` to ``LANE3_DLY`` at the front end's
+pins. The check passes when none of these is unknown at any time from 200 ns into the reset,
+when the asynchronous reset has acted, through 20 us after its release, and when the simulator
+reports no error. A failed assertion of the RTL counts as an error.
+
+Utilization and guard band
+--------------------------
+
+``scripts/check_utilization.tcl`` reads the layout. It takes the core, subtracts the union of
+the SRAMs grown by their placement halo (``MACRO_PLACE_HALO``) and the front end grown by its
+60 um guard band, and divides the area of the cells by what is left. Fill, decap and tap cells do
+not count as cells. The check passes when both of the following hold.
+
+* The utilization lies within 2 points of the 52% of the specification's floorplan.
+* No cell of any kind, fill cells included, and no SRAM overlaps the front end grown by 60 um on
+  every side. Pads are left out, because the lane pads stand beside the front end by design.
+
+Electromigration
+----------------
+
+``scripts/check_em.tcl`` reads the current of every segment of the power grid from the files
+``NET.current.csv`` that the sign-off command's IR-drop check leaves, in amperes, and the limits
+``DCCURRENTDENSITY AVERAGE`` of the technology LEF, in mA per um of width on routing layers and in
+mA per cut on cut layers. Any other form of that statement fails the check. Run the check after a
+sign-off run that included the IR-drop check, since every run empties the sign-off folder first.
+
+The check finds each segment's metal among the net's special wires, the enclosures of its vias
+and the supply pins of its cells, macros and pads. The solver meshes wide shapes diagonally and
+taps cell pins beside the rails, so the width of a segment is the narrow side of the widest shape
+that holds both of its ends, or else the narrower of the shapes that hold each end. A segment
+between two layers belongs to the via that holds one of its ends, or else to the via that touches
+its span. The currents of a via's segments add up, and the sum is divided among its cuts.
+
+The check passes when every wire segment carries at most its layer's limit times its width,
+every via at most its layer's limit times its cuts, and every segment lies on a shape of its net.
+It prints the worst place of each layer of each net.
+
+Other targets
+-------------
+
+``scripts/check_targets.tcl`` judges the targets of the specification that no other check
+measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - Input
+     - Pass rule
+   * - Line-store read latency of each bank
+     - the ``FIGURE read_latency_bankN`` lines of the bench's run ``+test=latency``
+     - all eight present, each from 1 to 6 cycles, and the run passes with no error
+   * - Standard cells
+     - the synthesized netlist, without buffers, tie cells, pads and macros
+     - within 10% of 31,000
+   * - Clock gating
+     - the synthesized netlist
+     - at least one integrated clock gate
+   * - Scan-out FIFO depth
+     - ``SO_FIFO_DEPTH`` in the RTL
+     - 8 to 32 entries
+   * - Lane bytes after ``BYTE_CLK``
+     - the front end's slow Liberty view
+     - every clock-to-output value of ``LANEn_DATA`` at least 4.3 ns
+   * - Delay-code and LP-transmit setup
+     - the front end's slow Liberty view
+     - every setup value of ``LANEn_DLY`` and ``LP_TX_*`` at least 4.8 ns
+
+The check runs the latency run itself in the simulator, with the files of ``design.json``. Where
+the bench's model of a macro replaces a design file, the design file is left out, and packages
+and modules that the bench names are taken from its folders, each package ahead of its users. To
+judge a log from elsewhere, give it as ``BENCH_LOG``. The check writes a table of every target,
+with the latency of each bank for the hand-off, to ``build/checks/targets/targets.txt``.
+
+A latency field of 0 means that no read of that bank was measured, so it fails too. The front
+end's views give a delay that grows with load. A view may only be slower than the
+specification, so the least value of each table must reach the specification's figure.
+
+Self-test
+---------
+
+``make check-selftest`` runs each check on a bad input from ``tests/cases/checks/`` and passes only
+when every check fails with the expected message. The scan and X cases edit a copy of
+``CHECK_DEF``, so you need a layout for them. Give the placed DEF until the final one exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Case
+     - Bad input
+     - Expected message
+   * - ``scan_open_input``
+     - the layout with ``scan_in[0]`` cut off its pad
+     - ``FAIL chain 0``
+   * - ``scan_chains_short``
+     - a chain report of four chains of 1000 flip-flops
+     - ``shifts through N flops, not 1000``
+   * - ``xprop_no_reset``
+     - the layout with every ``RESET_B`` pin off its net
+     - ``control outputs are unknown after reset``
+   * - ``utilization_guard_band``
+     - a small layout with an inverter in the guard band, south-east of the front end
+     - ``guard band holds``
+   * - ``em_overload``
+     - a small grid whose Metal1 rail of 0.44 um carries 2 mA
+     - ``VDD Metal1 carries``
+   * - ``latency_bank5_slow``
+     - a bench log in which bank 5 takes 7 cycles
+     - ``read latency of bank 5: 7 cycles``

@@ -1,0 +1,457 @@
+# Targets that sign-off does not measure
+
+package require json
+
+set faults {}
+set results {}
+
+proc note {text} {
+  puts "check_targets: $text"
+  flush stdout
+}
+
+proc fail {text} {
+  lappend ::faults $text
+  puts "check_targets: FAIL $text"
+}
+
+# Stop on an input that cannot be read, because a check that cannot run fails
+proc give_up {text} {
+  puts "check_targets: FAIL cannot run: $text"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    give_up "$name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc read_text {file} {
+  if {![file readable $file]} {
+    give_up "no file $file"
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  return $text
+}
+
+proc number {value what} {
+  if {![string is double -strict $value]} {
+    give_up "$what is not a number: $value"
+  }
+  return $value
+}
+
+# Record one target's figure and verdict
+proc judge {target figure rule passed} {
+  lappend ::results [list $target $figure $rule [expr {$passed ? "pass" : "FAIL"}]]
+  if {$passed} {
+    note "$target: $figure ($rule)"
+  } else {
+    fail "$target: $figure, not $rule"
+  }
+}
+
+proc without_comments {text} {
+  regsub -all {/\*.*?\*/} $text {} text
+  regsub -all -line {//.*$} $text {} text
+  return $text
+}
+
+set folder [setting CHECK_FOLDER]
+file mkdir $folder
+set description [setting DESIGN_JSON]
+set design [json::json2dict [read_text $description]]
+set design_files [dict get $design files]
+set bench [dict get $design bench]
+
+# Find the bench's sources as its simulator would: the listed files, then whatever package or
+# module they name from their folders and include folders, packages ahead of their users
+proc bench_sources {design_files bench} {
+  set bench_files [dict get $bench files]
+  set folders [dict get $bench inc]
+  foreach file $bench_files {
+    lappend folders [file dirname $file]
+  }
+  set folders [lsort -unique $folders]
+  foreach file [concat $design_files $bench_files] {
+    set text [without_comments [read_text $file]]
+    set defines($file) [regexp -all -inline -line {^\s*(?:module|package|interface)\s+(\w+)} $text]
+    set defines($file) [lmap {whole name} $defines($file) {set name}]
+    set texts($file) $text
+  }
+
+  # Leave out design files whose modules the bench replaces with models
+  set modeled {}
+  foreach file $bench_files {
+    lappend modeled {*}$defines($file)
+  }
+  set chosen {}
+  set dropped {}
+  foreach file $design_files {
+    set overlap 0
+    foreach name $defines($file) {
+      if {$name in $modeled} {
+        set overlap 1
+      }
+    }
+    if {$overlap} {
+      note "leaving out $file, the bench models [join $defines($file) {, }]"
+      lappend dropped $file
+    } else {
+      lappend chosen $file
+    }
+  }
+  lappend chosen {*}$bench_files
+
+  # Add files from the bench's folders that define a name the chosen files use
+  set candidates {}
+  foreach dir $folders {
+    foreach file [lsort [glob -nocomplain -directory $dir *.sv]] {
+      if {$file ni $chosen && $file ni $dropped} {
+        set text [without_comments [read_text $file]]
+        set texts($file) $text
+        set defines($file) [lmap {whole name} [regexp -all -inline -line {^\s*(?:module|package|interface)\s+(\w+)} $text] {set name}]
+        lappend candidates $file
+      }
+    }
+  }
+  set added 1
+  while {$added} {
+    set added 0
+    foreach file $candidates {
+      if {$file in $chosen} {
+        continue
+      }
+      foreach name $defines($file) {
+        foreach user $chosen {
+          if {[regexp "\\m$name\\s*(::|#|\\s+\\w+\\s*\\()" $texts($user)]} {
+            lappend chosen $file
+            set added 1
+            note "adding $file for $name"
+            break
+          }
+        }
+        if {$file in $chosen} {
+          break
+        }
+      }
+    }
+  }
+
+  # Put each package ahead of the files that use it
+  set ordered {}
+  set left $chosen
+  while {[llength $left] > 0} {
+    set progress 0
+    foreach file $left {
+      set waiting 0
+      foreach other $left {
+        if {$other eq $file} {
+          continue
+        }
+        foreach name $defines($other) {
+          if {[regexp "\\m$name\\s*::" $texts($file)] && ![regexp "\\m$name\\s*::" $texts($other)]} {
+            set waiting 1
+          }
+        }
+      }
+      if {!$waiting} {
+        lappend ordered $file
+        set left [lsearch -all -inline -not -exact $left $file]
+        set progress 1
+        break
+      }
+    }
+    if {!$progress} {
+      give_up "the packages of [join $left {, }] use each other in a circle"
+    }
+  }
+  return [list $ordered $folders]
+}
+
+# Line-store read latency of every bank, from the bench's FIGURE lines
+set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
+set log [expr {[info exists ::env(BENCH_LOG)] ? [string trim $::env(BENCH_LOG)] : ""}]
+if {$log eq ""} {
+  set simulate [setting CHECK_SIM]
+  set file_list [setting CHECK_FILE_LIST]
+  set log $folder/latency.log
+
+  # Build cell models from the slow Liberty with Yosys, for the kit cells in the RTL
+  set liberty {}
+  foreach lib [setting SLOW_LIB_FILES] {
+    if {[string match *sg13g2_stdcell* [file tail $lib]]} {
+      set liberty $lib
+    }
+  }
+  if {$liberty eq "" || ![file readable $liberty]} {
+    give_up "SLOW_LIB_FILES names no readable standard cell Liberty"
+  }
+  set cells $folder/cells.v
+  if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $cells.body" 2>@1} message]} {
+    give_up "Yosys could not read $liberty: $message"
+  }
+  set out [open $cells w]
+  puts $out "`timescale 1ns/1ps"
+  puts $out [read_text $cells.body]
+  close $out
+  file delete $cells.body
+
+  # List the kit's models, then the design and bench
+  lassign [bench_sources $design_files $bench] sources folders
+  set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
+  set sram [setting SRAM_MASTER]
+  set out [open $file_list w]
+  foreach dir $folders {
+    puts $out "+incdir+$dir"
+  }
+  foreach file [concat [list $cells scripts/check_scan_shift.v $kit/sg13g2_io/verilog/sg13g2_io.v \
+      $kit/sg13g2_sram/verilog/$sram.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v] $sources] {
+    if {![file readable $file]} {
+      give_up "no file $file"
+    }
+    puts $out $file
+  }
+  close $out
+
+  # Run the bench's latency run
+  note "running the bench with +test=latency, log $log"
+  set run [open "| sh -c {$simulate +test=latency} 2>@1" r]
+  set log_file [open $log w]
+  while {[gets $run line] >= 0} {
+    puts $log_file $line
+    if {[regexp {^FIGURE |^BENCH } $line]} {
+      note "bench: $line"
+    }
+  }
+  close $log_file
+  if {[catch {close $run}]} {
+    fail "the simulator ended the bench's latency run with an error status"
+  }
+} else {
+  note "bench log $log"
+}
+set passed 0
+set first_error ""
+foreach line [split [read_text $log] \n] {
+  if {$first_error eq "" && [regexp -nocase {^\s*(error|fatal)|assertion failed} $line]} {
+    set first_error [string trim $line]
+  }
+  if {[regexp {^FIGURE (\S+) (\S+)\s*$} $line -> name value]} {
+    set figure($name) [number $value "FIGURE $name"]
+  } elseif {[regexp {^FIGURE} $line]} {
+    give_up "$log has a FIGURE line that cannot be read: $line"
+  }
+  if {[string trim $line] eq "BENCH PASS"} {
+    set passed 1
+  }
+  if {[string trim $line] eq "BENCH FAIL"} {
+    set passed -1
+  }
+}
+if {$first_error ne ""} {
+  fail "the bench's latency run reports an error: $first_error"
+}
+if {$passed != 1} {
+  fail "the bench's latency run did not pass, see $log"
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+  if {![info exists figure(read_latency_bank$bank)]} {
+    fail "$log gives no FIGURE read_latency_bank$bank"
+    continue
+  }
+  set cycles $figure(read_latency_bank$bank)
+  judge "read latency of bank $bank" "[format %g $cycles] cycles" "at most $limit" [expr {$cycles >= 1 && $cycles <= $limit}]
+}
+
+# Standard cells of the synthesized netlist, without buffers and tie cells
+set netlist [setting SYNTH_NETLIST]
+set count(logic) 0
+set count(buffer) 0
+set count(tie) 0
+set count(pad) 0
+set count(gate) 0
+set count(other) 0
+foreach {whole master} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(} [read_text $netlist]] {
+  switch -glob -- $master {
+    module - input - output - inout - wire - assign {
+      continue
+    }
+    sg13g2_IOPad* {
+      incr count(pad)
+    }
+    sg13g2_buf_* {
+      incr count(buffer)
+    }
+    sg13g2_tie* {
+      incr count(tie)
+    }
+    sg13g2_*gcp_* {
+      incr count(gate)
+      incr count(logic)
+    }
+    sg13g2_* {
+      incr count(logic)
+    }
+    default {
+      incr count(other)
+    }
+  }
+}
+note "$netlist: $count(logic) logic cells, $count(buffer) buffers, $count(tie) tie cells, $count(pad) pads, $count(other) macros"
+set cell_target [number [setting CELL_TARGET] CELL_TARGET]
+set tolerance [number [setting CELL_TOLERANCE_PCT] CELL_TOLERANCE_PCT]
+set low [expr {round($cell_target * (1 - $tolerance / 100.0))}]
+set high [expr {round($cell_target * (1 + $tolerance / 100.0))}]
+judge "standard cells" "$count(logic) cells" "$low to $high" [expr {$count(logic) >= $low && $count(logic) <= $high}]
+judge "clock gating" "$count(gate) integrated clock gates" "at least one" [expr {$count(gate) > 0}]
+
+# Scan-out FIFO depth of the RTL
+set depth ""
+foreach file $design_files {
+  if {[regexp {SO_FIFO_DEPTH\s*=\s*(\d+)} [without_comments [read_text $file]] -> value]} {
+    set depth $value
+    set depth_file $file
+    break
+  }
+}
+if {$depth eq ""} {
+  give_up "no file of $description sets SO_FIFO_DEPTH"
+}
+lassign [setting FIFO_DEPTH_RANGE] depth_low depth_high
+judge "scan-out FIFO depth" "$depth entries in $depth_file" "$depth_low to $depth_high" [expr {$depth >= $depth_low && $depth <= $depth_high}]
+
+# Front-end interface timing of the slow view
+# Read the Liberty groups into a tree of {kind argument attributes children}.
+proc liberty_tree {text} {
+  set text [regsub -all {/\*.*?\*/} $text {}]
+  set text [regsub -all {\\\n} $text { }]
+  set stack [list [list root {} {} {}]]
+  foreach statement [regexp -all -inline {[^;{}]*[;{}]} $text] {
+    set body [string trim [string range $statement 0 end-1]]
+    set end [string index $statement end]
+    if {$end eq "\{"} {
+      if {![regexp {^(\w+)\s*\((.*)\)$} $body -> kind argument]} {
+        give_up "Liberty group cannot be read: $body"
+      }
+      lappend stack [list $kind [string trim $argument { "}] {} {}]
+    } elseif {$end eq "\}"} {
+      if {$body ne ""} {
+        give_up "Liberty text before a closing brace: $body"
+      }
+      set group [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[llength $stack] == 0} {
+        give_up "Liberty braces do not balance"
+      }
+      set parent [lindex $stack end]
+      lset parent 3 [concat [lindex $parent 3] [list $group]]
+      lset stack end $parent
+    } elseif {$body ne ""} {
+      if {[regexp {^(\w+)\s*:\s*(.*)$} $body -> name value]} {
+        set value [string trim $value { "}]
+      } elseif {[regexp {^(\w+)\s*\((.*)\)$} $body -> name value]} {
+        set value [string map {\" {}} $value]
+      } else {
+        give_up "Liberty statement cannot be read: $body"
+      }
+      set current [lindex $stack end]
+      lset current 2 [concat [lindex $current 2] [list $name $value]]
+      lset stack end $current
+    }
+  }
+  if {[llength $stack] != 1} {
+    give_up "Liberty braces do not balance"
+  }
+  return [lindex $stack 0]
+}
+
+proc children {group kind} {
+  return [lsearch -all -inline -index 0 [lindex $group 3] $kind]
+}
+
+proc attribute {group name} {
+  set attributes [lindex $group 2]
+  set found ""
+  foreach {key value} $attributes {
+    if {$key eq $name} {
+      set found $value
+    }
+  }
+  return $found
+}
+
+# Every value of the tables of a pin's timing arcs of one type from one pin
+proc arc_values {cell pin related types tables} {
+  set values {}
+  foreach group [concat [children $cell pin] [children $cell bus]] {
+    if {![string match $pin [lindex $group 1]]} {
+      continue
+    }
+    foreach arc [children $group timing] {
+      if {[attribute $arc related_pin] ne $related || [attribute $arc timing_type] ni $types} {
+        continue
+      }
+      foreach table $tables {
+        foreach entry [children $arc $table] {
+          foreach value [split [attribute $entry values] ", "] {
+            if {$value ne ""} {
+              lappend values [number $value "$pin $table"]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $values
+}
+
+set fe_view [setting FE_SLOW_LIB]
+set tree [liberty_tree [read_text $fe_view]]
+set library [lindex [children $tree library] 0]
+set cell [lsearch -inline -index 1 [children $library cell] [setting FE_MASTER]]
+if {$cell eq ""} {
+  give_up "$fe_view has no cell [setting FE_MASTER]"
+}
+set byte_delay [number [setting LANE_BYTE_DELAY_NS] LANE_BYTE_DELAY_NS]
+set setup [number [setting FE_SETUP_NS] FE_SETUP_NS]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set delays [arc_values $cell LANE${lane}_DATA BYTE_CLK rising_edge {cell_rise cell_fall}]
+  set setups [arc_values $cell LANE${lane}_DLY BYTE_CLK setup_rising {rise_constraint fall_constraint}]
+  if {[llength $delays] == 0 || [llength $setups] == 0} {
+    give_up "$fe_view has no timing of LANE${lane}_DATA or LANE${lane}_DLY"
+  }
+  set least [tcl::mathfunc::min {*}$delays]
+  judge "lane $lane bytes after BYTE_CLK" "[format %.3f $least] ns at the least load" "at least $byte_delay ns" [expr {$least >= $byte_delay - 1e-6}]
+  set least [tcl::mathfunc::min {*}$setups]
+  judge "lane $lane delay code setup" "[format %.3f $least] ns" "at least $setup ns" [expr {$least >= $setup - 1e-6}]
+}
+foreach pin {LP_TX_EN LP_TX_DP LP_TX_DN} {
+  set setups [arc_values $cell $pin ESC_CLK setup_rising {rise_constraint fall_constraint}]
+  if {[llength $setups] == 0} {
+    give_up "$fe_view has no setup of $pin"
+  }
+  set least [tcl::mathfunc::min {*}$setups]
+  judge "$pin setup" "[format %.3f $least] ns" "at least $setup ns" [expr {$least >= $setup - 1e-6}]
+}
+
+# Write the table of targets
+set out [open $folder/targets.txt w]
+puts $out [format "%-34s %-40s %-16s %s" target figure rule result]
+foreach row $results {
+  puts $out [format "%-34s %-40s %-16s %s" {*}$row]
+}
+close $out
+note "table of targets in $folder/targets.txt"
+
+# Give the verdict
+if {[llength $faults] > 0} {
+  puts "check_targets: FAIL [join $faults {; }]"
+  exit 1
+}
+puts "check_targets: PASS [llength $results] targets met"
+exit 0

@@ -1,0 +1,115 @@
+# Own sign-off checks
+
+CHECKS := build/checks
+CHECK_RUN ?= $(CHECKS)
+CHECK_THREADS := 4
+checks_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+check_layout_tool = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# Inputs
+# The layout checks judge the final layout. Give CHECK_DEF=$(FLOW_BUILD)/place/$(DESIGN_NAME).def
+# to try them on the placed design.
+FINAL_DEF ?= build/backend/final/$(DESIGN_NAME).def
+CHECK_DEF ?= $(FINAL_DEF)
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
+IR_FOLDER ?= build/signoff/$(DESIGN_NAME)/ir
+EM_NETS ?= VDD VSS
+BENCH_LOG ?=
+BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+CHECK_NETLIST ?=
+XPROP_SOURCE ?= layout
+XPROP_RUN_NS ?= 20000
+FE_STUB ?= views/dphy_fe_stub.sv
+
+# Targets of the requirements
+UTILIZATION_TARGET ?= 52
+UTILIZATION_TOLERANCE ?= 2
+CELL_TARGET ?= 31000
+CELL_TOLERANCE_PCT ?= 10
+READ_LATENCY_MAX ?= 6
+LANE_BYTE_DELAY_NS ?= 4.3
+FE_SETUP_NS ?= 4.8
+FIFO_DEPTH_RANGE ?= 8 32
+
+export CHECK_DEF CHECK_NETLIST SCAN_REPORT IR_FOLDER EM_NETS BENCH_LOG XPROP_SOURCE XPROP_RUN_NS FE_STUB DESIGN_JSON SYNTH_NETLIST
+export UTILIZATION_TARGET UTILIZATION_TOLERANCE CELL_TARGET CELL_TOLERANCE_PCT READ_LATENCY_MAX
+export LANE_BYTE_DELAY_NS FE_SETUP_NS FIFO_DEPTH_RANGE
+
+# Simulator command
+# $(call check_sim,FILE_LIST,TOP) runs TOP from a list of source files in four states, on at
+# most 4 threads. tools/tools.mk defines it, and the simulation checks fail while it is empty.
+
+# Run a check script, keep its whole output and show its own lines
+# $(call run_check,NAME,FOLDER,COMMAND)
+define run_check
+	@mkdir -p $(2)
+	@echo "$(1): started"
+	@set -o pipefail; $(3) 2>&1 | tee $(2)/check.txt | grep --line-buffered '^$(1):'
+endef
+
+.PHONY: check-scan check-xprop check-util check-em check-targets check-all check-selftest
+
+check-scan:
+	$(call run_check,check_scan_shift,$(CHECK_RUN)/scan,CHECK_FOLDER=$(CHECK_RUN)/scan \
+	  CHECK_FILE_LIST=$(CHECK_RUN)/scan/files.f \
+	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/scan/files.f,scan_shift_tb)' \
+	  $(check_layout_tool) scripts/check_scan_shift.tcl)
+
+check-xprop:
+	$(call run_check,check_xprop,$(CHECK_RUN)/xprop,CHECK_FOLDER=$(CHECK_RUN)/xprop \
+	  CHECK_FILE_LIST=$(CHECK_RUN)/xprop/files.f \
+	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/xprop/files.f,xprop_tb)' \
+	  $(check_layout_tool) scripts/check_xprop.tcl)
+
+check-util:
+	$(call run_check,check_utilization,$(CHECK_RUN)/util,$(check_layout_tool) scripts/check_utilization.tcl)
+
+check-em:
+	$(call run_check,check_em,$(CHECK_RUN)/em,$(check_layout_tool) scripts/check_em.tcl)
+
+check-targets:
+	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
+	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
+	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/targets/files.f,$(BENCH_TOP))' \
+	  tclsh scripts/check_targets.tcl)
+
+# Run every check, and report each verdict before failing on any
+check-all:
+	@status=0; \
+	 for check in check-scan check-xprop check-util check-em check-targets; do \
+	   $(checks_make) $$check || status=1; \
+	 done; \
+	 exit $$status
+
+# Self-test on bad inputs
+# Each case runs one check on a bad input from tests/cases/checks and passes only when the
+# check fails with the expected message. The scan and X cases edit a copy of CHECK_DEF.
+SELFTEST := $(CHECKS)/selftest
+CASES := tests/cases/checks
+comma := ,
+
+# $(call expect_failure,CASE,MESSAGE,TARGET VARIABLES)
+define expect_failure
+	@echo "check-selftest: $(1)"
+	@mkdir -p $(SELFTEST)/$(1)
+	@if $(checks_make) CHECK_RUN=$(SELFTEST)/$(1) $(3) > $(SELFTEST)/$(1).txt 2>&1; then \
+	   echo "check-selftest: FAIL $(1): the check passed a bad input"; exit 1; \
+	 fi
+	@if ! grep -q -e '$(2)' $(SELFTEST)/$(1).txt; then \
+	   echo "check-selftest: FAIL $(1): the check failed without \"$(2)\":"; tail -n 3 $(SELFTEST)/$(1).txt; exit 1; \
+	 fi
+	@echo "check-selftest: $(1) failed as it must: $$(grep -m 1 -e '$(2)' $(SELFTEST)/$(1).txt)"
+endef
+
+check-selftest:
+	@test -r $(CHECK_DEF) || { echo "check-selftest: FAIL no layout $(CHECK_DEF) to break"; exit 1; }
+	@mkdir -p $(SELFTEST)
+	@sed -f $(CASES)/scan_open_input.sed $(CHECK_DEF) > $(SELFTEST)/scan_open_input.def
+	@sed -f $(CASES)/xprop_no_reset.sed $(CHECK_DEF) > $(SELFTEST)/xprop_no_reset.def
+	$(call expect_failure,scan_open_input,FAIL chain 0,check-scan CHECK_DEF=$(SELFTEST)/scan_open_input.def)
+	$(call expect_failure,scan_chains_short,shifts through [0-9]* flops$(comma) not 1000,check-scan SCAN_REPORT=$(CASES)/scan_chains_short.txt)
+	$(call expect_failure,xprop_no_reset,control outputs are unknown after reset,check-xprop CHECK_DEF=$(SELFTEST)/xprop_no_reset.def)
+	$(call expect_failure,utilization_guard_band,guard band holds,check-util CHECK_DEF=$(CASES)/utilization_guard_band.def)
+	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
+	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,check-targets BENCH_LOG=$(CASES)/latency_bank5_slow.log)
+	@echo "check-selftest: every check failed on its bad input"
