@@ -36,28 +36,76 @@
     "rtl/reg_hs_image.sv",
     "rtl/escape.sv",
     "rtl/dsirx_core.sv",
-    "rtl/dsirx_chip.sv",
-    "views/dphy_fe_stub.sv"
+    "rtl/dsirx_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 14.44, "target_ns": 14.44},
-    {"port": "esc_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 14.44,
+      "target_ns": 14.44
+    },
+    {
+      "port": "esc_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dsirx_tb",
-    "files": ["tb/dphy_lane_pkg.sv", "tb/dsirx_model_pkg.sv", "views/dphy_fe_model.sv", "tb/dsirx_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/dphy_lane_pkg.sv",
+      "tb/dsirx_model_pkg.sv",
+      "tb/dsi_host_pkg.sv",
+      "tb/dsirx_bench_pkg.sv",
+      "views/dphy_fe_model.sv",
+      "tb/panel_monitor.sv",
+      "tb/dsirx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=calibration",
+      "+test=link",
+      "+test=frame",
+      "+test=command",
+      "+test=lpdt",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/dsirx_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "dphy_fe"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "dphy_fe"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/dsirx_chip_func.sdc"]},
-  "goal": {"figure": "bench_payload_bytes_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/dsirx_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bytes_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

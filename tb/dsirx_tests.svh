@@ -1,0 +1,1038 @@
+// Bench runs
+
+  localparam logic [15:0] ALL_BITS = 16'hFFFF;
+  localparam logic [15:0] LINE_FLAGS = 16'h0006;
+
+  // Small panel used by most runs: 128 pixels in 180 clocks, 22 lines a frame
+  static task small_panel(bit high_speed = 1'b1, int line_delay = 4);
+    configure_panel(128, 16, 16, 200, 16, 2, 2, 2, line_delay, high_speed);
+  endtask
+
+  static task send_checked_frame(frame_plan plan, string what);
+    video_frame sent;
+    send_frame(plan, sent);
+    wait_frame_shown(sent, what);
+  endtask
+
+  static task plain_frame(string what);
+    frame_plan plan;
+    plan = new();
+    send_checked_frame(plan, what);
+  endtask
+
+  // Sustained RGB888 video at the full link rate
+  static task test_workload();
+    frame_plan plan;
+    video_frame sent;
+    logic [15:0] value;
+    real rate;
+
+    step("power up with the HS clock running");
+    power_up();
+    step("set 1920 x 16 active, one line each of sync, back and front porch");
+    set_background(24'h204060);
+    configure_panel(1920, 48, 32, 80, 16, 1, 1, 1, 4);
+    clear_flags();
+    allow_check();
+
+    step("send 16 lines of RGB888 on four busy lanes");
+    plan = new();
+    send_frame(plan, sent);
+    wait_frame_shown(sent, "workload");
+    check_enable = 1'b0;
+
+    step("read the error and status flags");
+    expect_flags(REG_ERROR, 16'h0000, ALL_BITS, 1'b1, value);
+    expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+
+    check(panel_payload_clocks == 16 * 1440,
+          $sformatf("%0d byte clocks of payload shown, expected %0d", panel_payload_clocks, 16 * 1440));
+    rate = panel_payload_clocks == 0 ? 0.0
+         : real'(panel_payload_bytes) / real'(panel_payload_clocks);
+    figure("payload_bytes_per_clock", rate);
+    figure("underrun_cycles", real'(panel_underrun_clocks));
+    check(rate >= 4.0, $sformatf("payload rate %0.3f bytes per clock", rate));
+    check(panel_underrun_clocks == 0, $sformatf("%0d underrun clocks", panel_underrun_clocks));
+  endtask
+
+  // Line-store read latency of every bank through read_memory_start and read_memory_continue
+  static task test_latency();
+    pixel_q pixels;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [31:0] latency;
+
+    step("power up, command mode with the display off");
+    power_up();
+    write_register(REG_MODE, 16'h0001);
+    set_background(24'h5A5A5A);
+    write_register(REG_IMAGE_ROW, 16'd200);
+    dcs_write(DCS_DISPLAY_OFF, no_parameters());
+    configure_panel(256, 16, 16, 32, 16, 1, 1, 1, 4);
+    command_view = 1'b1;
+    allow_check();
+
+    step("write 42 pixels into row 0, words 0 to 15");
+    pixels = random_pixels(42, FMT_RGB888);
+    hs_packets(memory_write_packet(1'b1, pixels));
+
+    step("read back 63 bytes twice, touching every bank");
+    set_max_return(63);
+    memory_read_check(1'b1, "read_memory_start");
+    memory_read_check(1'b0, "read_memory_continue");
+
+    step("read LS_LATENCY_LO and LS_LATENCY_HI");
+    read_register(REG_LS_LATENCY_LO, low);
+    read_register(REG_LS_LATENCY_HI, high);
+    latency = {high, low};
+    for (int bank = 0; bank < 8; bank++) begin
+      int cycles;
+      cycles = int'(latency[4 * bank +: 4]);
+      figure($sformatf("read_latency_bank%0d", bank), real'(cycles));
+      check(cycles >= 1 && cycles <= 6, $sformatf("bank %0d read latency %0d", bank, cycles));
+    end
+
+    step("longer returns are capped at 64 bytes, and a cut pixel is skipped");
+    set_max_return(100);
+    memory_read_check(1'b1, "capped read");
+    set_max_return(1);
+    memory_read_check(1'b0, "one-byte read after a cut pixel");
+    memory_read_check(1'b0, "second one-byte read");
+  endtask
+
+  // Delay-code calibration with a window per lane
+  static task test_calibration();
+    logic [15:0] value;
+
+    step("power up, lanes 0 and 3 fail at the reset code");
+    power_up();
+    window_low = '{4, 10, 18, 0};
+    window_high = '{12, 20, 30, 6};
+    set_background(24'h112233, 1'b0);
+    small_panel(1'b0);
+    expect_codes(16, 16, 16, 16, 1'b0, "before calibration");
+
+    step("calibration burst");
+    calibrate_lanes();
+    expect_codes(8, 15, 24, 3, 1'b0, "after calibration");
+    expect_register(REG_CAL_STATUS, 16'h000F, 1'b0);
+    clear_flags(1'b0);
+
+    step("video on the calibrated codes");
+    allow_check();
+    plain_frame("calibrated video");
+
+    step("calibration disabled leaves the codes");
+    write_register(REG_CAL_CTRL, 16'h0000);
+    window_low[1] = 22;
+    window_high[1] = 28;
+    calibration_burst();
+    #2us;
+    window_low[1] = 10;
+    window_high[1] = 20;
+    expect_codes(8, 15, 24, 3, 1'b1, "calibration disabled");
+
+    step("recalibrate lane 1 into 22 to 28");
+    write_register(REG_CAL_CTRL, 16'h0001);
+    window_low[1] = 22;
+    window_high[1] = 28;
+    calibration_burst();
+    #2us;
+    expect_codes(8, 25, 24, 3, 1'b0, "lane 1 moved");
+    plain_frame("video after recalibration");
+
+    step("DCS soft_reset keeps the calibrated codes");
+    hs_packets(dcs_packet(DCS_SOFT_RESET, no_parameters()));
+    model_reset(1'b1);
+    #2us;
+    expect_codes(8, 25, 24, 3, 1'b1, "after DCS soft_reset");
+    set_background(24'h112233);
+    small_panel();
+    allow_check();
+    plain_frame("video after DCS soft_reset without a calibration burst");
+
+    step("lane 2 without a passing window");
+    window_low[2] = 1;
+    window_high[2] = 0;
+    check_enable = 1'b0;
+    calibration_burst();
+    #2us;
+    read_register(REG_CAL_STATUS, value, 1'b0);
+    check(value[7:4] == 4'b0100, $sformatf("CAL_STATUS 0x%04h should flag lane 2 only", value));
+    check((value[3:0] & 4'b1011) == 4'b1011, $sformatf("CAL_STATUS 0x%04h should show lanes 0, 1 and 3 calibrated", value));
+    expect_flags(REG_STATUS, 16'h0010, 16'h0000, 1'b0, value);
+    read_register(REG_LANE_CODE01, value, 1'b0);
+    check(value == 16'h1908, $sformatf("LANE_CODE01 0x%04h after the failed lane", value));
+    read_register(REG_LANE_CODE23, value, 1'b0);
+    check(value == 16'h0318, $sformatf("LANE_CODE23 0x%04h after the failed lane, which keeps its code", value));
+  endtask
+
+  // Pixel formats, lane skew and sync at every bit offset
+  static task test_link();
+    frame_plan plan;
+    logic [15:0] value;
+
+    step("power up, small panel");
+    power_up();
+    set_background(24'h0A0B0C);
+    small_panel();
+    clear_flags();
+    allow_check();
+
+    step("four formats, skew 0 1 2 2, sync with one-bit errors at every offset");
+    skew = '{0, 1, 2, 2};
+    plan = new();
+    plan.formats = '{FMT_RGB888, FMT_RGB666_LOOSE, FMT_RGB666_PACKED, FMT_RGB565};
+    plan.sweep_sync = 1'b1;
+    send_checked_frame(plan, "formats with skew");
+
+    step("formats again with skew 2 0 2 1");
+    skew = '{2, 0, 2, 1};
+    plan.formats = '{FMT_RGB565, FMT_RGB666_PACKED, FMT_RGB666_LOOSE, FMT_RGB888};
+    send_checked_frame(plan, "formats with other skew");
+    check_enable = 1'b0;
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      bit_offset[lane] = 0;
+
+    step("SoT errors are reported and nothing else");
+    expect_flags(REG_ERROR, 16'h0001, 16'hFFFE, 1'b1, value);
+    expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+
+    step("RGB565 at the full link rate, 1920 wide, during scan-out");
+    skew = '{1, 2, 0, 1};
+    configure_panel(1920, 48, 32, 80, 4, 1, 1, 1, 3);
+    allow_check();
+    plan = new();
+    plan.default_format = FMT_RGB565;
+    send_checked_frame(plan, "full-rate RGB565");
+    send_checked_frame(plan, "second full-rate RGB565 frame");
+    check_enable = 1'b0;
+    expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+  endtask
+
+  // Header and payload errors, frame end, overflow, cut bursts and underrun
+  static task test_frame();
+    frame_plan plan;
+    video_frame first;
+    video_frame second;
+    video_frame third;
+    logic [15:0] value;
+    int backgrounds;
+
+    step("power up, small panel with LINE_DELAY 8");
+    power_up();
+    set_background(24'h00FF00);
+    small_panel(1'b1, 8);
+    clear_flags();
+    allow_check();
+
+    step("frame with a corrected header, a dropped header, a CRC error and a missing line");
+    plan = new();
+    plan.faults[3] = LINE_ECC_SINGLE;
+    plan.faults[6] = LINE_ECC_DOUBLE;
+    plan.faults[9] = LINE_CRC;
+    plan.faults[12] = LINE_SKIP;
+    send_frame(plan, first);
+    step("clean frame, its last lines shown after the next VSS");
+    plan = new();
+    send_frame(plan, second);
+    wait_frame_shown(first, "frame with errors");
+    plan.last_line = 14;
+    send_frame(plan, third);
+    wait_frame_shown(second, "frame after errors");
+    check_enable = 1'b0;
+    expect_flags(REG_ERROR, 16'h0700, 16'hF8FF, 1'b1, value);
+    expect_flags(REG_STATUS, 16'h0004, 16'h0002, 1'b1, value);
+
+    step("store overflow: 16 lines back to back");
+    allow_check();
+    backgrounds = panel_background_lines;
+    plan = new();
+    plan.bunched = 1'b1;
+    send_frame(plan, first);
+    plan = new();
+    send_frame(plan, second);
+    wait_frame_shown(first, "overflowed frame");
+    check(panel_background_lines > backgrounds, "no line was dropped in the overflowed frame");
+    plan.last_line = 14;
+    send_frame(plan, third);
+    wait_frame_shown(second, "frame after overflow");
+    check_enable = 1'b0;
+    expect_flags(REG_STATUS, 16'h0002, 16'h0000, 1'b1, value);
+
+    step("burst cut inside a pixel packet");
+    clear_flags();
+    allow_check();
+    plan = new();
+    plan.faults[5] = LINE_CUT;
+    send_frame(plan, first);
+    plan = new();
+    send_frame(plan, second);
+    wait_frame_shown(first, "frame with a cut burst");
+    plan.last_line = 14;
+    send_frame(plan, third);
+    wait_frame_shown(second, "frame after the cut burst");
+    check_enable = 1'b0;
+    expect_flags(REG_ERROR, 16'h2000, 16'h0000, 1'b1, value);
+
+    step("packets on virtual channel 1 are skipped");
+    clear_flags();
+    hs_packets(short_packet(DT_GEN_WRITE2, REG_BG_R, 8'h5A, 2'd1));
+    hs_register_writes = 1;
+    expect_register(REG_BG_R, mirror[REG_BG_R]);
+    expect_flags(REG_ERROR, 16'h1000, 16'h0000, 1'b1, value);
+
+    step("HS clock stopped for three lines: underrun, then realignment");
+    clear_flags();
+    allow_check();
+    plan = new();
+    plan.clock_stop_line = 2 + 2 + 9;
+    plan.clock_stop_time = $realtime + (2 + 2 + 12) * line_period();
+    send_frame(plan, first);
+    plan = new();
+    send_frame(plan, second);
+    plan.last_line = 14;
+    send_frame(plan, third);
+    wait_frame_shown(second, "frame after the underrun");
+    check_enable = 1'b0;
+    expect_flags(REG_STATUS, 16'h0001, 16'h0000, 1'b1, value);
+  endtask
+
+  // Send memory writes with the panel check paused, since a line scanned during a write mixes old and new
+  static task quiet_send(byte_q stream, bit high_speed = 1'b1);
+    bit enabled;
+    enabled = check_enable;
+    check_enable = 1'b0;
+    disturb_begin();
+    send(stream, high_speed);
+    repeat (2)
+      @(panel_line_end);
+    disturb_end(1'b1);
+    check_enable = enabled;
+  endtask
+
+  // Fill the visible image with one long burst of RGB565 writes while it is scanned out
+  static task fill_image(int width, bit check_after);
+    byte_q stream;
+    hs_packets({window_packets(0, width - 1, 0, IMAGE_ROWS - 1), format_packet(8'h55)});
+    stream.delete();
+    for (int row = 0; row < IMAGE_ROWS; row++)
+      stream = {stream, memory_write_packet(row == 0, random_pixels(width, FMT_RGB565))};
+    quiet_send(stream);
+    if (check_after)
+      wait_panel_frames(2);
+  endtask
+
+  // Command mode: windows, read-back, window rule and DCS reads
+  static task test_command();
+    byte_q stream;
+    packet_q packets;
+    logic [15:0] value;
+    int found;
+
+    step("power up, command mode, image at row 3");
+    power_up();
+    write_register(REG_MODE, 16'h0001);
+    set_background(24'h0F1E2D);
+    write_register(REG_IMAGE_ROW, 16'd3);
+    configure_panel(512, 16, 16, 32, 14, 1, 1, 1, 4);
+    command_view = 1'b1;
+    check_enable = 1'b1;
+
+    step("RGB565 writes of the whole visible image during scan-out");
+    fill_image(512, 1'b1);
+
+    step("two windows, RGB888 and RGB666, each set in a burst of its own");
+    hs_packets({window_packets(8, 71, 1, 4), format_packet(8'h77)});
+    quiet_send(memory_write_packet(1'b1, random_pixels(64 * 4, FMT_RGB888)));
+    hs_packets({window_packets(96, 159, 3, 9), format_packet(8'h66)});
+    quiet_send(memory_write_packet(1'b1, random_pixels(64 * 7, FMT_RGB666_LOOSE)));
+    wait_panel_frames(2);
+
+    step("read back a third window across both");
+    hs_packets(window_packets(48, 119, 3, 6));
+    set_max_return(63);
+    memory_read_check(1'b1, "third window start");
+    for (int i = 0; i < 3; i++)
+      memory_read_check(1'b0, $sformatf("third window continue %0d", i));
+
+    step("window rule: rejected windows keep the old one");
+    clear_flags();
+    hs_packets({dcs(DCS_SET_COLUMN, word_pair(4, 11)), dcs(DCS_SET_COLUMN, word_pair(8, 1927)),
+                dcs(DCS_SET_COLUMN, word_pair(16, 25)), dcs(DCS_SET_PAGE, word_pair(3, 11)),
+                dcs(DCS_SET_PAGE, word_pair(6, 5))});
+    expect_flags(REG_STATUS, 16'h0008, 16'h0000, 1'b1, value);
+    expect_register(REG_COL_START, 16'd48);
+    expect_register(REG_COL_END, 16'd119);
+    expect_register(REG_PAGE_START, 16'd3);
+    expect_register(REG_PAGE_END, 16'd6);
+    quiet_send(memory_write_packet(1'b1, random_pixels(100, FMT_RGB666_LOOSE)));
+
+    step("narrowest window: 8 columns");
+    hs_packets({window_packets(200, 207, 0, 10), format_packet(8'h55)});
+    quiet_send(memory_write_packet(1'b1, random_pixels(8 * 11, FMT_RGB565)));
+    expect_register(REG_COL_START, 16'd200);
+    expect_register(REG_COL_END, 16'd207);
+    expect_register(REG_PIXEL_FORMAT, 16'h0055);
+    wait_panel_frames(2);
+
+    step("a pixel stream in command mode is refused");
+    clear_flags();
+    begin
+      burst_q burst;
+      add_packet(burst, short_packet(DT_HSS, 8'h00, 8'h00));
+      add_line(burst, FMT_RGB888, random_pixels(512, FMT_RGB888), LINE_GOOD);
+      hs_burst(burst);
+    end
+    expect_flags(REG_ERROR, 16'h8000, 16'h0000, 1'b1, value);
+    wait_panel_frames(2);
+
+    step("DCS reads: power mode, pixel format, scanline");
+    dcs_read(DCS_GET_POWER_MODE, packets);
+    found = 0;
+    foreach (packets[i])
+      if (packets[i].dt == DT_DCS_READ1_R) begin
+        found++;
+        check(packets[i].data0 == 8'h9C, $sformatf("get_power_mode 0x%02h with the display on", packets[i].data0));
+      end
+    check(found == 1, $sformatf("get_power_mode: %0d responses", found));
+    dcs_read(DCS_GET_SCANLINE, packets);
+    found = 0;
+    foreach (packets[i])
+      if (packets[i].dt == DT_DCS_READ2_R) begin
+        found++;
+        check({packets[i].data0, packets[i].data1} < 16'(frame_lines()),
+              $sformatf("get_scanline %0d", {packets[i].data0, packets[i].data1}));
+      end
+    check(found == 1, $sformatf("get_scanline: %0d responses", found));
+    read_register(REG_SCANLINE, value);
+    check(value < 16'(frame_lines()), $sformatf("SCANLINE %0d", value));
+
+    step("a second DCS read replaces the pending one");
+    hs_packets(short_packet(DT_DCS_READ, DCS_GET_POWER_MODE, 8'h00));
+    dcs_read(DCS_GET_PIXEL_FORMAT, packets);
+    found = 0;
+    foreach (packets[i])
+      if (packets[i].dt inside {DT_DCS_READ1_R, DT_DCS_READ2_R, DT_GEN_READ2_R, DT_DCS_LONG_R}) begin
+        found++;
+        check(packets[i].dt == DT_DCS_READ1_R && packets[i].data0 == 8'h55,
+              $sformatf("pending read answered with %s", packets[i].describe()));
+      end
+    check(found == 1, $sformatf("pending read: %0d responses", found));
+
+    step("unknown DCS read gets an error report");
+    dcs_read(8'hDA, packets);
+    found = 0;
+    foreach (packets[i])
+      if (packets[i].dt == DT_ACK_ERROR) begin
+        found++;
+        check(packets[i].data1[3], $sformatf("error report 0x%02h%02h lacks bit 11", packets[i].data1, packets[i].data0));
+      end
+    check(found == 1, $sformatf("unknown DCS read: %0d error reports", found));
+
+    step("display off shows background and reads back");
+    disturb_begin();
+    dcs_write(DCS_DISPLAY_OFF, no_parameters());
+    #2us;
+    disturb_end(1'b1);
+    dcs_read(DCS_GET_POWER_MODE, packets);
+    foreach (packets[i])
+      if (packets[i].dt == DT_DCS_READ1_R)
+        check(packets[i].data0 == 8'h98, $sformatf("get_power_mode 0x%02h with the display off", packets[i].data0));
+    expect_register(REG_DISPLAY, 16'h0000);
+    wait_panel_frames(2);
+    disturb_begin();
+    dcs_write(DCS_DISPLAY_ON, no_parameters());
+    #2us;
+    disturb_end(1'b1);
+    wait_panel_frames(2);
+
+    step("memory write by LPDT is refused");
+    clear_flags();
+    begin
+      byte_q payload;
+      payload = pack_pixels(command_format, random_pixels(8, FMT_RGB565));
+      payload.push_front(DCS_WRITE_START);
+      lpdt(long_packet(DT_DCS_LONG, payload));
+    end
+    expect_flags(REG_ERROR, 16'h0800, 16'h0000, 1'b0, value);
+    wait_panel_frames(1);
+
+    step("window and format commands followed at once by pixels, all in one burst");
+    stream = {window_packets(8, 71, 1, 4), format_packet(8'h77),
+              memory_write_packet(1'b1, random_pixels(64 * 4, FMT_RGB888)),
+              window_packets(96, 159, 3, 9), format_packet(8'h55),
+              memory_write_packet(1'b1, random_pixels(64 * 7, FMT_RGB565))};
+    quiet_send(stream);
+    wait_panel_frames(2);
+    hs_packets(window_packets(48, 119, 3, 6));
+    memory_read_check(1'b1, "third window after one-burst writes");
+  endtask
+
+  // Configuration with the byte clock stopped, then HS, then ULPS
+  static task test_lpdt();
+    logic [15:0] value;
+    longint clocks;
+
+    step("power up with the clock lane in LP-11");
+    power_up(1'b0);
+
+    step("configure the panel by LPDT with BYTE_CLK stopped");
+    set_background(24'h336699, 1'b0);
+    small_panel(1'b0);
+    clocks = byte_clocks;
+    expect_register(REG_ID, 16'hD51C, 1'b0);
+    expect_register(REG_H_ACTIVE, 16'd128, 1'b0);
+    expect_register(REG_H_BACK, 16'd200, 1'b0);
+    expect_register(REG_V_ACTIVE, 16'd16, 1'b0);
+    expect_register(REG_BG_R, 16'h0033, 1'b0);
+    check(byte_clocks == clocks, "BYTE_CLK ran during LP configuration");
+
+    step("window and RGB565 by LPDT, then the HS clock and a burst after 1 us");
+    write_register(REG_MODE, 16'h0001, 1'b0);
+    lpdt({window_packets(16, 79, 2, 5), format_packet(8'h55)});
+    clock_start(1us);
+    hs_packets(memory_write_packet(1'b1, random_pixels(64 * 4, FMT_RGB565)));
+    expect_register(REG_COL_START, 16'd16);
+    expect_register(REG_PAGE_END, 16'd5);
+    expect_register(REG_PIXEL_FORMAT, 16'h0055);
+    set_max_return(64);
+    memory_read_check(1'b1, "LPDT window");
+    for (int i = 0; i < 3; i++)
+      memory_read_check(1'b0, $sformatf("LPDT window continue %0d", i));
+
+    step("the same write again, long after the clock start");
+    hs_packets(memory_write_packet(1'b1, random_pixels(64 * 4, FMT_RGB565)));
+    memory_read_check(1'b1, "LPDT window, second write");
+
+    step("video mode over HS");
+    write_register(REG_MODE, 16'h0000);
+    clear_flags();
+    allow_check();
+    plain_frame("video after LP start");
+    check_enable = 1'b0;
+
+    step("ULPS entry and exit");
+    ulps_enter();
+    clocks = byte_clocks;
+    #5us;
+    check(byte_clocks == clocks, "BYTE_CLK ran in ULPS");
+    ulps_exit();
+    expect_flags(REG_STATUS, 16'h0020, 16'h0000, 1'b0, value);
+    expect_register(REG_H_ACTIVE, 16'd128, 1'b0);
+
+    step("video after ULPS");
+    clock_start();
+    allow_check();
+    plain_frame("video after ULPS");
+    check_enable = 1'b0;
+    expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+  endtask
+
+  static task te_window(string what, bit enabled, bit hblank);
+    te_high_in_active = 0;
+    te_rises = 0;
+    te_high_in_hblank = 0;
+    wait_panel_frames(2);
+    check(te_high_in_active == 0, $sformatf("%s: te high during %0d active clocks", what, te_high_in_active));
+    if (!enabled)
+      check(te_rises == 0, $sformatf("%s: te rose %0d times while off", what, te_rises));
+    else
+      check(te_rises >= 2, $sformatf("%s: te rose %0d times in two frames", what, te_rises));
+    if (enabled && hblank)
+      check(te_high_in_hblank > 0, $sformatf("%s: te never high in horizontal blanking", what));
+    if (enabled && !hblank)
+      check(te_high_in_hblank == 0, $sformatf("%s: te high in horizontal blanking", what));
+  endtask
+
+  // Register map, 64 HS writes in one burst, tearing effect
+  static task test_registers();
+    burst_q burst;
+    logic [15:0] value;
+    logic [15:0] expected[logic [7:0]];
+    logic [7:0] targets[$];
+    byte_q parameters;
+
+    step("power up, read every register's reset value");
+    power_up();
+    for (int address = 0; address < REGISTER_COUNT; address++)
+      if (address != REG_SCANLINE)
+        expect_register(8'(address), reset_value(8'(address)), 1'b1, address == REG_STATUS ? 16'hFFFE : 16'hFFFF);
+
+    step("64 register writes back to back in one HS burst");
+    targets = '{REG_BG_GB, REG_BG_R, REG_IMAGE_ROW, REG_TE_LINE, REG_H_FRONT, REG_V_FRONT,
+                REG_LINE_DELAY, REG_H_BACK};
+    for (int i = 0; i < 64; i++) begin
+      logic [7:0] address;
+      logic [15:0] data;
+      address = targets[i % targets.size()];
+      case (address)
+        REG_BG_GB:      data = 16'(32'h0000A5C3 ^ (i * 32'h0101));
+        REG_LINE_DELAY: data = 16'(2 + i % 7);
+        REG_V_FRONT:    data = 16'(1 + i % 30);
+        REG_TE_LINE:    data = 16'(10 + 3 * i);
+        default:        data = 16'(2 * i + 16);
+      endcase
+      if (i % 2 == 0)
+        add_packet(burst, short_packet(DT_GEN_WRITE2, address, data[7:0]));
+      else
+        add_packet(burst, register_write_packet(address, single(data)));
+      if (i % 2 == 0)
+        data[15:8] = 8'h00;
+      expected[address] = data;
+      mirror_write(address, data);
+    end
+    hs_burst(burst);
+    hs_register_writes = targets.size();
+    foreach (targets[i])
+      expect_register(targets[i], expected[targets[i]]);
+
+    step("generic long write with an odd last byte");
+    begin
+      byte_q payload;
+      payload = '{REG_BG_GB, 8'h34, 8'h12, 8'h56};
+      hs_packets(long_packet(DT_GEN_LONG, payload));
+      hs_register_writes = 2;
+      expect_register(REG_BG_GB, 16'h1234);
+      expect_register(REG_BG_R, 16'h0056);
+    end
+
+    step("read-only registers ignore writes, SOFT_RESET reads 0");
+    write_register(REG_ID, 16'h1234);
+    write_register(REG_CAL_STATUS, 16'h00FF);
+    write_register(REG_LANE_CODE01, 16'h0303);
+    expect_register(REG_ID, 16'hD51C);
+    expect_register(REG_CAL_STATUS, 16'h0000);
+    expect_register(REG_LANE_CODE01, 16'h1010);
+    expect_register(REG_SOFT_RESET, 16'h0000);
+    expect_register(REG_MAX_RETURN, 16'h0001);
+
+    step("tearing effect: off, V-blank, V- and H-blank");
+    set_background(24'h102030);
+    write_register(REG_TE_LINE, 16'd0);
+    write_register(REG_IMAGE_ROW, 16'd0);
+    configure_panel(128, 16, 16, 200, 4, 1, 1, 1, 2);
+    allow_check();
+    te_window("TE off", 1'b0, 1'b0);
+    parameters = '{8'h00};
+    dcs_write(DCS_TEAR_ON, parameters);
+    te_window("TE mode 0", 1'b1, 1'b0);
+    expect_register(REG_TE_CTRL, 16'h0001);
+    parameters = '{8'h01};
+    dcs_write(DCS_TEAR_ON, parameters);
+    te_window("TE mode 1", 1'b1, 1'b1);
+    expect_register(REG_TE_CTRL, 16'h0003);
+    parameters = '{8'h00, 8'h05};
+    dcs_write(DCS_SET_TEAR_SCANLINE, parameters);
+    expect_register(REG_TE_LINE, 16'h0005);
+    dcs_write(DCS_TEAR_OFF, no_parameters());
+    te_window("TE off again", 1'b0, 1'b0);
+    write_register(REG_TE_CTRL, 16'h0001);
+    te_window("TE on by register", 1'b1, 1'b0);
+  endtask
+
+  // Mid-line soft resets with calibrated lanes and programmed values
+  static task soft_reset_frame(string what, byte_q reset_packets, bit restores);
+    frame_plan plan;
+    video_frame first;
+    video_frame second;
+    video_frame third;
+    int line;
+
+    line = 2 + 2 + 6;
+    plan = new();
+    plan.extra_line = line;
+    plan.extra_packets = reset_packets;
+    fork
+      send_frame(plan, first);
+      begin
+        wait (frames.size() > 0 && frames[$].link_line_time.size() > line);
+        disturb_begin();
+        foreach (frames[$].lines[k])
+          if (k + 2 + 2 + int'(mirror[REG_LINE_DELAY]) >= line - 1)
+            frames[$].lines[k].checked = 1'b0;
+        if (!restores) begin
+          #3us;
+          disturb_end(1'b1);
+        end
+      end
+    join
+    if (restores)
+      return;
+    plan = new();
+    send_frame(plan, second);
+    plan.last_line = 14;
+    send_frame(plan, third);
+    wait_frame_shown(second, $sformatf("frame after %s", what));
+  endtask
+
+  static task test_resets();
+    logic [15:0] value;
+    packet_q packets;
+
+    step("power up, calibrate lanes away from the reset code");
+    power_up();
+    window_low = '{4, 10, 18, 0};
+    window_high = '{12, 20, 30, 6};
+    calibrate_lanes();
+    expect_codes(8, 15, 24, 3, 1'b0, "after calibration");
+
+    step("program a small panel and a window");
+    set_background(24'h445566);
+    small_panel();
+    hs_packets(window_packets(64, 127, 2, 8));
+    clear_flags();
+    allow_check();
+    plain_frame("before resets");
+
+    step("pixel soft reset in mid-line");
+    soft_reset_frame("pixel soft reset", register_write_packet(REG_SOFT_RESET, single(16'h0002)), 1'b0);
+    step("byte soft reset in mid-line");
+    soft_reset_frame("byte soft reset", register_write_packet(REG_SOFT_RESET, single(16'h0001)), 1'b0);
+    step("both soft resets together");
+    soft_reset_frame("both soft resets", register_write_packet(REG_SOFT_RESET, single(16'h0003)), 1'b0);
+    check_enable = 1'b0;
+    expect_codes(8, 15, 24, 3, 1'b1, "after soft resets");
+    expect_register(REG_COL_START, 16'd64);
+    expect_register(REG_PAGE_END, 16'd8);
+    expect_register(REG_H_ACTIVE, 16'd128);
+
+    step("DCS soft_reset in mid-line restores every register");
+    allow_check();
+    soft_reset_frame("DCS soft_reset", dcs_packet(DCS_SOFT_RESET, no_parameters()), 1'b1);
+    check_enable = 1'b0;
+    model_reset(1'b1);
+    #2us;
+    expect_register(REG_H_ACTIVE, 16'd1920);
+    expect_register(REG_BG_GB, 16'h0000);
+    expect_register(REG_COL_START, 16'd0);
+    expect_register(REG_COL_END, 16'd1919);
+    expect_codes(8, 15, 24, 3, 1'b1, "after DCS soft_reset");
+
+    step("video without a new calibration burst");
+    set_background(24'h445566);
+    small_panel();
+    clear_flags();
+    allow_check();
+    plain_frame("after DCS soft_reset");
+
+    step("LP reset trigger");
+    check_enable = 1'b0;
+    write_register(REG_BG_R, 16'h0077);
+    trigger(ESC_RESET);
+    model_reset(1'b1);
+    #2us;
+    expect_register(REG_BG_R, 16'h0000);
+    expect_register(REG_V_ACTIVE, 16'd1080);
+    expect_codes(8, 15, 24, 3, 1'b1, "after the reset trigger");
+    set_background(24'h445566);
+    small_panel();
+    allow_check();
+    plain_frame("after the reset trigger");
+
+    step("command mode: pixel soft reset in mid-frame");
+    write_register(REG_MODE, 16'h0001);
+    write_register(REG_IMAGE_ROW, 16'd4);
+    command_view = 1'b1;
+    fill_image(128, 1'b1);
+    while (panel_last_line != 7)
+      @(panel_line_end);
+    disturb_begin();
+    write_register(REG_SOFT_RESET, 16'h0002);
+    #3us;
+    disturb_end(1'b1);
+    wait_panel_frames(3);
+
+    step("window set by HS kept through a byte soft reset");
+    hs_packets({window_packets(32, 95, 3, 7), format_packet(8'h77)});
+    write_register(REG_SOFT_RESET, 16'h0001);
+    #3us;
+    quiet_send(memory_write_packet(1'b1, random_pixels(64 * 5, FMT_RGB888)));
+    expect_register(REG_COL_START, 16'd32);
+    expect_register(REG_PAGE_START, 16'd3);
+    wait_panel_frames(2);
+    set_max_return(63);
+    memory_read_check(1'b1, "window after byte soft reset");
+
+    step("rst_n clears the calibrated codes");
+    check_enable = 1'b0;
+    command_view = 1'b0;
+    chip_reset(200ns);
+    #1us;
+    expect_codes(16, 16, 16, 16, 1'b0, "after rst_n");
+    expect_register(REG_CAL_STATUS, 16'h0000, 1'b0);
+  endtask
+
+  // Resets at their minimum length, swept over register transfers between clocks
+  static task test_reset_sweep();
+    logic [15:0] value;
+    burst_q burst;
+
+    step("power up, small panel");
+    power_up();
+    set_background(24'h808080);
+    small_panel();
+    allow_check();
+
+    step("rst_n of 200 ns in mid-burst");
+    fork
+      begin
+        burst.delete();
+        add_packet(burst, long_packet(DT_NULL, random_bytes(1200)));
+        add_packet(burst, register_write_packet(REG_BG_R, single(16'h0011)));
+        hs_burst(burst);
+      end
+      begin
+        #1.5us;
+        disturb_begin();
+        chip_reset(200ns);
+      end
+    join
+    #1us;
+    expect_register(REG_BG_R, 16'h0000);
+    expect_register(REG_H_ACTIVE, 16'd1920);
+    write_register(REG_BG_R, 16'h0022);
+    expect_register(REG_BG_R, 16'h0022);
+
+    step("rst_n of 200 ns, then a burst in the first cycle after it");
+    chip_reset(200ns);
+    burst.delete();
+    add_packet(burst, register_write_packet(REG_BG_GB, single(16'h4321)));
+    hs_burst(burst);
+    #1us;
+    read_register(REG_BG_GB, value);
+    check(value == 16'h4321 || value == 16'h0000, $sformatf("BG_GB 0x%04h after a write at reset end", value));
+    write_register(REG_BG_R, 16'h0033);
+    expect_register(REG_BG_R, 16'h0033);
+
+    step("rst_n of 200 ns, then an LPDT read in the first escape cycle after the reset ends");
+    chip_reset(200ns);
+    #(2 * esc_period);
+    expect_register(REG_ID, 16'hD51C, 1'b0);
+    expect_register(REG_BG_GB, 16'h0000, 1'b0);
+
+    set_background(24'h808080);
+
+    small_panel();
+    allow_check();
+
+    step("soft resets, then a register write swept over the reset and the image transfer");
+    for (int k = 0; k < 12; k++) begin
+      logic [15:0] request;
+      logic [15:0] color;
+      realtime gap;
+      request = (k % 3 == 0) ? 16'h0001 : ((k % 3 == 1) ? 16'h0002 : 16'h0003);
+      color = 16'h1000 + 16'(k * 16'h0111);
+      gap = k * 150ns;
+      check_enable = 1'b0;
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_SOFT_RESET, single(request)));
+      hs_burst(burst);
+      #(gap);
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_BG_GB, single(color)));
+      hs_burst(burst);
+      #3us;
+      read_register(REG_BG_GB, value);
+      step($sformatf("sweep %0d: SOFT_RESET 0x%0h, BG_GB 0x%04h %0.0f ns later: reads 0x%04h",
+                     k, request, color, gap / 1ns, value));
+      if (request == 16'h0002)
+        check(value == color, $sformatf("sweep %0d: write after a pixel soft reset lost", k));
+      else
+        check(value == color || value == mirror[REG_BG_GB],
+              $sformatf("sweep %0d: BG_GB 0x%04h is neither the old nor the new value", k, value));
+      mirror[REG_BG_GB] = value;
+      allow_check(1'b0);
+      wait_strict_lines(2, $sformatf("sweep %0d", k));
+    end
+
+    step("pixel soft reset swept over the transfer of a background write, one escape clock a step");
+    for (int k = 0; k < 10; k++) begin
+      logic [15:0] color;
+      color = 16'h2000 + 16'(k * 16'h0321);
+      check_enable = 1'b0;
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_BG_GB, single(color)));
+      if (k > 0)
+        add_packet(burst, long_packet(DT_NULL, random_bytes(20 * k)));
+      add_packet(burst, register_write_packet(REG_SOFT_RESET, single(16'h0002)));
+      hs_burst(burst);
+      #3us;
+      hs_register_writes = 2;
+      expect_register(REG_BG_GB, color);
+      mirror[REG_BG_GB] = color;
+      allow_check(1'b0);
+      wait_strict_lines(2, $sformatf("transfer sweep %0d", k));
+    end
+
+    step("rst_n swept over a register write's transfer");
+    for (int k = 0; k < 8; k++) begin
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_BG_R, single(16'(k + 1))));
+      disturb_begin();
+      fork
+        hs_burst(burst);
+        begin
+          #(tlpx + (hs_zero_bytes + 6) * BYTE_PERIOD + k * 37ns);
+          chip_reset(200ns);
+        end
+      join
+      #1us;
+      expect_register(REG_BG_R, 16'h0000);
+      write_register(REG_BG_R, 16'(16'h0080 + k));
+      expect_register(REG_BG_R, 16'(16'h0080 + k));
+      small_panel();
+      allow_check(1'b0);
+      wait_strict_lines(2, $sformatf("rst_n sweep %0d", k));
+    end
+    check_enable = 1'b0;
+  endtask
+
+  static function byte_q random_bytes(int count);
+    byte_q bytes;
+    repeat (count)
+      bytes.push_back(8'($urandom()));
+    return bytes;
+  endfunction
+
+  // Random traffic with one reset of a random kind at a random point
+  static task random_action();
+    burst_q burst;
+    case ($urandom_range(5))
+      0: begin
+        add_packet(burst, short_packet(DT_HSS, 8'h00, 8'h00));
+        add_line(burst, pixel_format_e'($urandom_range(3)), random_pixels(128, FMT_RGB888),
+                 line_fault_e'($urandom_range(5)));
+        hs_burst(burst, $urandom_range(3) != 0);
+      end
+      1: begin
+        add_packet(burst, short_packet($urandom_range(1) ? DT_VSS : DT_VSE, 8'h00, 8'h00));
+        hs_burst(burst);
+      end
+      2: begin
+        add_packet(burst, window_packets(8 * $urandom_range(10), 8 * $urandom_range(40, 11) - 1,
+                                         $urandom_range(4), $urandom_range(10, 5)));
+        add_packet(burst, memory_write_packet($urandom_range(1), random_pixels($urandom_range(64, 8),
+                                                                                 FMT_RGB888)));
+        hs_burst(burst);
+      end
+      3: begin
+        add_packet(burst, register_write_packet(REG_BG_GB, single(16'($urandom()))));
+        add_packet(burst, short_packet(DT_GEN_WRITE2, REG_IMAGE_ROW, 8'($urandom_range(20))));
+        hs_burst(burst);
+      end
+      4: lpdt(short_packet(DT_GEN_WRITE2, REG_BG_R, 8'($urandom())));
+      default: #($urandom_range(5000, 500) * 1ns);
+    endcase
+  endtask
+
+  static task random_reset(int kind);
+    burst_q burst;
+    case (kind)
+      0: chip_reset($urandom_range(400, 200) * 1ns);
+      1, 2, 3: begin
+        add_packet(burst, register_write_packet(REG_SOFT_RESET, single(16'(kind))));
+        hs_burst(burst);
+      end
+      4: begin
+        hs_packets(dcs_packet(DCS_SOFT_RESET, no_parameters()));
+        model_reset(1'b1);
+      end
+      default: begin
+        trigger(ESC_RESET);
+        model_reset(1'b1);
+      end
+    endcase
+  endtask
+
+  static task test_reset_random();
+    logic [15:0] value;
+
+    step("power up, calibrate, small panel");
+    power_up();
+    window_low = '{4, 10, 18, 0};
+    window_high = '{12, 20, 30, 6};
+    calibrate_lanes();
+    small_panel();
+
+    for (int round = 0; round < 3; round++) begin
+      int kind;
+      int actions;
+      int reset_at;
+      kind = $urandom_range(5);
+      actions = $urandom_range(14, 6);
+      reset_at = $urandom_range(actions - 1, 2);
+      step($sformatf("round %0d: %0d random actions, reset of kind %0d after action %0d",
+                     round, actions, kind, reset_at));
+      check_enable = 1'b0;
+      for (int i = 0; i < actions; i++) begin
+        random_action();
+        if (i == reset_at) begin
+          #($urandom_range(2000, 0) * 1ns);
+          random_reset(kind);
+        end
+      end
+      #2us;
+
+      step("restore the configuration and check video");
+      if (kind == 0) begin
+        expect_codes(16, 16, 16, 16, 1'b0, "after rst_n");
+        calibrate_lanes();
+      end
+      expect_codes(8, 15, 24, 3, 1'b1, "after the reset");
+      write_register(REG_MODE, 16'h0000);
+      write_register(REG_DISPLAY, 16'h0001);
+      write_register(REG_IMAGE_ROW, 16'h0000);
+      set_background(24'(32'h00A0B0C0 + round));
+      small_panel();
+      clear_flags();
+      allow_check();
+      plain_frame($sformatf("round %0d", round));
+      check_enable = 1'b0;
+      expect_register(REG_H_ACTIVE, 16'd128);
+      expect_register(REG_BG_R, 16'h00A0);
+      expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+    end
+  endtask
+
+  // Run one test and give the verdict
+  static task run(string name);
+    int model_failures;
+
+    step($sformatf("start, seed %0d", seed));
+    model_failures = self_test();
+    check(model_failures == 0, "reference model self-test failed");
+
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "calibration":  test_calibration();
+      "link":         test_link();
+      "frame":        test_frame();
+      "command":      test_command();
+      "lpdt":         test_lpdt();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "reset_sweep":  test_reset_sweep();
+      "reset_random": test_reset_random();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+
+    check_enable = 1'b0;
+    check(panel_failures == 0, $sformatf("%0d panel errors", panel_failures));
+    check(host_errors == 0, $sformatf("%0d host protocol errors", host_errors));
+    check(contention_events == 0, $sformatf("%0d LP contention events on lane 0", contention_events));
+    check(bridge_short_states == 0, $sformatf("%0d bridge LP states shorter than 50 ns, the shortest %0.0f ns",
+                                               bridge_short_states, bridge_shortest_state / 1ns));
+    step($sformatf("panel lines %0d (%0d strict, %0d tolerant), frames %0d; %0d HS bursts, %0d LPDT, %0d turnarounds",
+                   panel_lines_seen, panel_lines_strict, panel_lines_tolerant, panel_frames_seen,
+                   bursts_sent, lpdt_sent, turnarounds));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+      $fatal(1, "bench failed");
+    end
+  endtask
