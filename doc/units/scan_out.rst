@@ -1,0 +1,508 @@
+Scan-out
+========
+
+The scan-out takes finished lines out of the line store, carries them as pixel pairs
+through an asynchronous FIFO into the pixel clock, and drives the panel. In video mode
+it keeps the panel's frame locked to the incoming frame, so that every panel line shows
+the link line that arrived ``LINE_DELAY`` lines earlier. In command mode it shows the
+eleven rows of the frame memory at a programmed position on a background colour.
+
+.. list-table:: Modules
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``scan_out``
+     - both
+     - group top, the three panel event crossings
+   * - ``so_reader``
+     - ``byte_clk``
+     - link line counter, slot table, line reader on port P2, pixel-pair unpacker,
+       background lines
+   * - ``so_fifo``
+     - both
+     - ``SO_FIFO_DEPTH`` entries of 50 bits, Gray pointers, the link between the two
+       resets
+   * - ``so_timing``
+     - ``pix_clk``
+     - panel timing generator, two pixels a clock
+   * - ``so_output``
+     - ``pix_clk``
+     - line alignment, underrun handling, output registers, tearing effect, scan line
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``byte_clk``, ``byte_rst_n``
+     - in
+     - byte
+     - byte clock and its reset
+   * - ``pix_clk``, ``pix_rst_n``
+     - in
+     - pixel
+     - pixel clock and its reset
+   * - ``scan_en``
+     - in
+     -
+     - test enable of the clock gates
+   * - ``cfg_byte``, ``cfg_byte_valid``
+     - in
+     - byte
+     - byte-domain shadow, used once valid is high
+   * - ``cfg_pix``, ``cfg_pix_valid``
+     - in
+     - pixel
+     - pixel-domain shadow, used once valid is high
+   * - ``link_vss``
+     - in
+     - byte
+     - VSS accepted
+   * - ``link_line``
+     - in
+     - byte
+     - VSS, VSE or HSS accepted
+   * - ``vid_line_start``
+     - in
+     - byte
+     - pixel-stream packet header accepted, at least one cycle after its ``link_line``
+   * - ``vid_alloc_valid``, ``vid_alloc_ok``, ``vid_alloc_slot[3:0]``
+     - out
+     - byte
+     - answer one cycle after ``vid_line_start``, with the slot to write or ``ok`` low
+   * - ``vid_line_end``, ``vid_line_ok``
+     - in
+     - byte
+     - last word of the packet written, ``ok`` high for a full-length packet
+   * - ``p2_req``, ``p2_addr[12:0]``
+     - out
+     - byte
+     - read request, held with its address until ``p2_gnt``
+   * - ``p2_gnt``, ``p2_rvalid``, ``p2_rdata[63:0]``
+     - in
+     - byte
+     - grant, and the read data in request order
+   * - ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``
+     - out
+     - pixel
+     - panel timing, active high, registered
+   * - ``lcd_rgb[47:0]``
+     - out
+     - pixel
+     - ``[23:0]`` first pixel, ``[47:24]`` second, each R[23:16] G[15:8] B[7:0],
+       registered, zero outside DE
+   * - ``te``
+     - out
+     - pixel
+     - tearing effect, registered in step with the panel outputs
+   * - ``underrun``
+     - out
+     - pixel
+     - one-clock pulse, STATUS[0]
+   * - ``line_dropped``
+     - out
+     - byte
+     - one-clock pulse for each refused packet, STATUS[1]
+   * - ``line_replaced``
+     - out
+     - byte
+     - one-clock pulse for each background line sent in place of a line, STATUS[2]
+   * - ``scanline[11:0]``
+     - out
+     - pixel
+     - current panel line, 0 at the first active line
+
+Video mode
+----------
+
+Line numbers
+~~~~~~~~~~~~
+
+``link_vss`` sets the link line counter to 0 and every further ``link_line`` adds one.
+A pixel-stream packet that starts in link line *n* carries active line
+*k* = *n* − (``V_SYNC`` + ``V_BACK``). Lost, dropped and cut lines still count, because
+the number comes from the link lines and not from the packets.
+
+On ``vid_line_start`` the reader takes the lowest free of the eleven slots and answers
+in the next cycle. Each slot holds a valid bit, a complete bit, a two-bit frame tag and
+the line number. Slot *s* starts at word 720·\ *s*. The packet layer writes the slot,
+and ``vid_line_end`` with ``vid_line_ok`` high marks it complete. The reader never reads
+a slot before it is complete.
+
+.. list-table:: Packets that are not shown
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Case
+     - ``vid_alloc_ok``
+     - Flag
+   * - no VSS seen since reset, enable or a mode change
+     - low
+     - none
+   * - display off, command mode, configuration not loaded, FIFO link down
+     - low
+     - none
+   * - line number outside 0 to ``V_ACTIVE`` − 1
+     - low
+     - ``line_dropped``
+   * - a second packet in the same link line
+     - low
+     - ``line_dropped``
+   * - no free slot
+     - low
+     - ``line_dropped``
+   * - cut packet (``vid_line_ok`` low), or a new ``vid_line_start`` before its end
+     - high
+     - slot freed at once, line replaced later
+   * - complete after the reader has passed that line
+     - high
+     - slot freed at once
+
+A cut line is replaced by background and not shown as far as it was written, because
+the rest of its slot holds an older line's pixels.
+
+Reading and pixel pairs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader takes the lines of one frame in order. It reads line *k* as soon as its slot
+is complete and the FIFO has room, and it counts reads in flight as occupied. A line is
+⌈``H_ACTIVE``/8⌉ groups of three words. Each group gives four pixel pairs.
+
+.. list-table:: Pairs of one group (line bytes, pixel *x* at bytes 3\ *x* to 3\ *x* + 2, blue first)
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Pair
+     - Pixels
+     - Source
+   * - 0
+     - 8\ *g*, 8\ *g* + 1
+     - word 0 bits 47:0
+   * - 1
+     - 8\ *g* + 2, 8\ *g* + 3
+     - word 0 bits 63:48, word 1 bits 31:0
+   * - 2
+     - 8\ *g* + 4, 8\ *g* + 5
+     - word 1 bits 63:32, word 2 bits 15:0
+   * - 3
+     - 8\ *g* + 6, 8\ *g* + 7
+     - word 2 bits 63:16, one cycle after word 2
+
+The FIFO takes one pair a cycle, so the reader leaves one cycle free after the grant of
+each group's third word. It issues at most three words in four byte clocks, which is one
+pair a byte clock or 1.5 pairs a pixel clock against one shown. Read data must return in
+request order, and no two words may return in consecutive cycles after a group's third
+word. This holds for the line store's fixed latency and is checked by an assertion.
+
+A FIFO entry is ``{sof, sol, pixel1[23:0], pixel0[23:0]}``. ``sol`` is set on the first
+pair of every line, ``sof`` also on the first pair of line 0.
+
+A slot is freed when the request for its last word is issued. That request may still
+wait for its grant, but a new line is written from its first word on, so its writes
+reach that address hundreds of cycles later.
+
+Frame alignment
+~~~~~~~~~~~~~~~
+
+When the link line counter reaches ``LINE_DELAY`` the reader sends a frame restart to
+the pixel side. The timing generator then jumps to the first line of vertical sync.
+Panel line 0 therefore begins ``V_SYNC`` + ``V_BACK`` panel lines later, and panel line
+*k* begins with link line ``V_SYNC`` + ``V_BACK`` + ``LINE_DELAY`` + *k*. DE of panel
+line 0 rises at the group's outputs 75 to 82 ns after the ``link_line`` of its link
+line. That is one byte clock for the toggle, two to three pixel clocks of synchronizer
+and two clocks of panel timing and output registers. With equal panel and link line
+times the restart finds the panel already at that position, and the jump is at most a
+few clocks.
+
+The pixel side reports two events back to the reader. The frame event says that panel
+line 0 is due and is sent at the start of horizontal blanking in the last line of the
+frame. The line event says that line *k* ≥ 1 is due and is sent at the start of
+horizontal blanking in line *k* − 1. Both are sent only in frames that a restart began.
+The reader counts them to know the line that the panel shows next.
+
+Background lines
+~~~~~~~~~~~~~~~~
+
+If line *k* is missing when a later line of the frame is complete, or when the panel
+announces line *k*, the reader writes a background line (``cfg_byte.background``, read
+as {R, G, B}) into the FIFO in its place and pulses ``line_replaced``. A background
+line waits until every read in flight has returned, so the FIFO keeps line order.
+
+If the panel has already passed a line that the reader is still sending, the reader cuts
+that line short and goes on with the line that the panel shows next. Lines that the panel
+has passed before the reader reached them are skipped. This keeps a long stall on port P2
+from costing more than the lines it falls into.
+
+Frame change
+~~~~~~~~~~~~
+
+``link_vss`` advances the frame tag, and new lines get the new tag. The reader keeps its
+own frame's tag, slots and position until the frame's last line (``V_ACTIVE`` − 1) has
+been read or replaced. It then moves to the newest frame, line 0, and frees every slot
+of other frames. A frame restart while the reader is still on an older frame makes it
+abandon that frame at the end of the line it is reading.
+
+The tag counts frames modulo four. A frame that is cut short by an early VSS can leave
+the reader two frames behind, and the reader then moves straight to the newest frame.
+
+The reader holds line 0 of a frame back until that frame's restart has been sent. A
+frame cut short before its restart is never shown, and its first line would otherwise
+wait in the FIFO with ``sof`` set, where the pixel side would take it for the next
+frame's start.
+
+Pixel side
+~~~~~~~~~~
+
+The pixel side shows FIFO entries only in data lines. In video mode these are the
+active lines of a frame that a restart began. At the first pixel clock of a data line
+the FIFO head must be a line start. Each clock of the line then shows one pair.
+
+.. list-table:: Alignment rules
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Event
+     - Action
+   * - end of DE
+     - discard entries up to the next ``sol``
+   * - frame restart, and always while not in step with the reader
+     - discard entries up to the next ``sof``
+   * - data line starts and no line start is at the head
+     - underrun
+   * - FIFO empty during a data line
+     - underrun
+
+An underrun pulses ``underrun`` once, shows background for the rest of the line and
+discards every entry that arrives until DE falls. The next line then starts from its own
+``sol``. Entries that arrive during horizontal blanking are discarded one a clock, so a
+line that arrived late by less than the horizontal blanking costs only itself.
+
+A panel frame that no restart began, for example after the host has stopped sending
+video, shows background without underruns.
+
+Panel timing
+------------
+
+The generator counts pixel pairs, so ``H_ACTIVE``, ``H_FRONT``, ``H_SYNC`` and
+``H_BACK`` are taken as half their values, and an odd value is rounded down. A line is
+active, front porch, sync, back porch. A frame is active lines, front porch, sync, back
+porch, so panel line 0 is the first active line and VSYNC lies in the blanking after the
+active lines. HSYNC runs on every line. VSYNC changes at the start of a line.
+
+The timing registers are copied at each frame start (the start of line 0). A new timing
+therefore takes effect with the next frame and never within one. A restart moves the
+position but does not take a new copy. The generator starts at line 0 three clocks after
+``cfg_pix_valid`` rises, once the sums of the copied values have settled.
+
+.. list-table:: Output pipeline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Pixel clocks
+   * - position counter to ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``, ``te``
+     - 2
+   * - FIFO head to ``lcd_rgb``
+     - 1, in step with DE
+   * - panel line to ``scanline``
+     - 2
+
+Command mode
+------------
+
+The store is a frame memory of 11 rows, row *y* at word 720·\ *y*. The panel shows rows 0
+to 10 on panel lines ``IMAGE_ROW`` to ``IMAGE_ROW`` + 10 and background on the other
+active lines. Rows past the last active line are not shown. The generator runs freely,
+and there are no restarts.
+
+When the panel's active lines end (the first line of vertical front porch) the pixel side
+sends the frame event to the reader and starts discarding up to the next ``sof``. The
+reader finishes the row that it is reading, starts again at row 0 and reads the rows in
+order. Row 0 therefore waits in the FIFO from the vertical blanking on. After any reset
+the first frame that follows this event is placed correctly.
+
+Tearing effect and scan line
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Setting
+     - ``te``
+   * - ``TE_CTRL[0]`` = 0 or configuration not loaded
+     - low
+   * - ``TE_LINE`` ≠ 0
+     - high for the whole of panel line ``TE_LINE``, from its first clock to the first
+       clock of the next line, and never high if ``TE_LINE`` is not below the total
+       line count
+   * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 0
+     - high on every line from ``V_ACTIVE`` to the last line of the frame
+   * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 1
+     - high whenever DE is low
+
+``TE_LINE`` takes precedence over the mode. ``scanline`` is the panel line counter, 0
+while the configuration is not loaded.
+
+Display off and unloaded configuration
+--------------------------------------
+
+With ``DISPLAY[0]`` = 0 the reader is idle and port P2 sees no request, the slot table is
+held empty, and every active pixel shows the background colour. When the display is
+switched on, the video path starts with the next VSS and the command path with the next
+vertical blanking. Until ``cfg_byte_valid`` is high the reader is idle and refuses every
+packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC, VSYNC, ``te`` and RGB
+stay low. A change of ``MODE[0]`` restarts each domain's path as if the display had been
+switched on.
+
+FIFO
+----
+
+The FIFO holds ``SO_FIFO_DEPTH`` entries (16, or 32 after the size decision) in
+registers written by ``byte_clk``, one clock gate per entry. Its pointers cross in Gray
+code through ``sync_ff``. The write side exports the synchronized read pointer, and the
+reader counts its free room against the entries that it has reserved for reads in flight.
+
+Refill loop
+~~~~~~~~~~~
+
+An entry that the pixel side takes is replaced after the loop below. The FIFO must
+hold at least as many entries as the panel takes during one loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Byte clocks
+     - Pixel clocks
+   * - read pointer synchronizer, with the phase between the clocks
+     - 3
+     -
+   * - Gray to binary register
+     - 1
+     -
+   * - room check and request register
+     - 1
+     -
+   * - cycle lost to port P0
+     - 1
+     -
+   * - line store read
+     - 5
+     -
+   * - unpacker and FIFO write, one more for a group's last pair
+     - 2
+     -
+   * - write pointer synchronizer, with the phase
+     -
+     - 3
+   * - total
+     - 13 (125 ns)
+     - 8.7 + 3 = 11.7
+
+The loop is 12 pixel clocks, and a group's third word reserves two entries at once, so 13
+entries must be in the loop while the panel takes one each clock. A depth of 16 leaves 3
+entries. In the unit testbench the lowest fill during shown lines of 1920 pixels was 7 of
+16 with every cycle granted and 6 of 16 with port P2 granted only every other cycle (22 and
+23 of 32 at depth 32). With every other cycle the reader delivers exactly one pair a pixel
+clock, so the FIFO holds its level during DE and refills in horizontal blanking.
+
+Resets
+------
+
+``byte_rst_n`` and ``pix_rst_n`` reset their own domains. The FIFO links them. Its write
+side opens only after it has seen the read side running, and the read side only after it
+has seen the write side open. A reset of either side therefore clears both pointers and
+closes both sides until both are out of reset. Until the link is up again the pixel side
+keeps the panel timing running and drives zero RGB on active pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - byte domain
+     - slot table, reader and link line counter cleared. The pixel side loses the link,
+       stops showing and waits for the next restart. Video returns with the first frame
+       whose VSS follows the reset, command mode with the next vertical blanking.
+   * - pixel domain
+     - panel timing restarts at line 0. The reader sees the link drop, lets its reads in
+       flight return and discards them, clears its slot table and waits for the next VSS
+       or frame event. Video returns with the next frame.
+   * - both
+     - as both rows above
+
+A reset of either domain must last at least 60 ns with both clocks running (four pixel
+clocks, which covers three cycles of the other clock plus its synchronizer). Every reset
+source of the chip is longer. A packet in the first cycle after a byte reset is answered
+in the next cycle and refused without a flag. Each side acts on the other side's events
+only while the link is up. A pulse that a reset leaves in a crossing arrives together
+with the link drop, and at worst moves the panel timing once before it waits for the
+next restart.
+
+If ``byte_clk`` is stopped while only the pixel domain is reset, the byte side does not
+see the reset. The pixel side then reads out the old entries and discards them while it
+is out of step, and the pointers agree again.
+
+Limits on register values
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value
+     - Rule
+   * - ``H_ACTIVE``
+     - 8 to 1920. An even value that is no multiple of 8 works, and the few pairs past
+       the line end are discarded.
+   * - horizontal blanking
+     - at least 40 pixels, which gives a background line for a missing line time to
+       reach the FIFO after the panel announces it
+   * - link frame
+     - longer than ``LINE_DELAY`` link lines, or it sends no restart and is not shown
+   * - ``LINE_DELAY``
+     - 2 to 8. The store then holds up to ``LINE_DELAY`` + 2 lines of a frame.
+
+Assertions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Rule
+   * - ``request_held``
+     - a request that was not granted stays with its address
+   * - ``one_pair_per_cycle``
+     - no read data returns while a group's last pair is written
+   * - ``data_was_requested``
+     - read data comes only for an outstanding request
+   * - ``answer_next_cycle``
+     - every ``vid_line_start`` is answered in the next cycle
+   * - ``slot_given_free``
+     - a slot is given only while it is free
+   * - ``write_within_depth``, ``pointers_gray``
+     - no write overruns the FIFO, and the write pointer changes one bit at a time
+   * - ``pop_only_valid``, ``underrun_only_in_data``
+     - the pixel side takes only valid entries, and underruns only with DE high
+
+Size
+----
+
+Trial synthesis for the slow corner gives about 5,300 cells, of which 1,623 are
+registers (800 of them FIFO entries). The reader is about 2,300 cells, the FIFO 1,700, the
+timing generator 1,050 and the output stage 230. The byte clock met its period in that
+trial with 0.9 ns to spare by the synthesis estimate of layout.

@@ -1,0 +1,222 @@
+// Panel output stage
+
+module so_output
+  import dsirx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  cfg_pix_t    cfg,
+  input  logic        cfg_valid,
+  input  logic        restart_in,
+  output logic        restart,
+
+  input  logic        de,
+  input  logic        hsync,
+  input  logic        vsync,
+  input  logic        active_line,
+  input  logic        hblank_start,
+  input  logic        frame_start,
+  input  logic        vblank_start,
+  input  logic        last_line,
+  input  logic        next_active,
+  input  logic        image_line,
+  input  logic [11:0] line_number,
+
+  input  logic        fifo_ready,
+  input  logic        fifo_valid,
+  input  logic [49:0] fifo_data,
+  output logic        fifo_pop,
+
+  output logic        panel_frame,
+  output logic        panel_line,
+
+  output logic        lcd_de,
+  output logic        lcd_hsync,
+  output logic        lcd_vsync,
+  output logic [47:0] lcd_rgb,
+  output logic        te,
+  output logic        underrun,
+  output logic [11:0] scanline
+);
+
+  // enables
+  logic mode_reg;
+  logic enabled;
+  logic video;
+  logic command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_reg <= 1'b0;
+    end else begin
+      mode_reg <= cfg.cmd_mode;
+    end
+  end
+
+  assign enabled = cfg_valid & cfg.display_on & fifo_ready & (cfg.cmd_mode == mode_reg);
+  assign video   = enabled & !cfg.cmd_mode;
+  assign command = enabled & cfg.cmd_mode;
+  assign restart = restart_in & video;
+
+  // follow the frames started by the byte side
+  logic synced;
+  logic restart_pending;
+  logic frame_restarted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced          <= 1'b0;
+      restart_pending <= 1'b0;
+      frame_restarted <= 1'b0;
+    end else begin
+      if (!enabled) begin
+        synced <= 1'b0;
+      end else if (restart || (command && vblank_start)) begin
+        synced <= 1'b1;
+      end
+
+      if (!video) begin
+        restart_pending <= 1'b0;
+        frame_restarted <= 1'b0;
+      end else if (restart) begin
+        restart_pending <= 1'b1;
+      end else if (frame_start) begin
+        restart_pending <= 1'b0;
+        frame_restarted <= restart_pending;
+      end
+    end
+  end
+
+  // announce each frame and line to the reader
+  assign panel_frame = video ? (hblank_start & last_line & restart_pending)
+                             : (command & vblank_start);
+  assign panel_line  = video & hblank_start & next_active & frame_restarted;
+
+  // declarations of the line state
+  logic de_rise;
+  logic data_line;
+  logic seek_sof;
+  logic seek_sol;
+  logic seeking;
+  logic head_match;
+  logic line_show;
+  logic line_discard;
+  logic show_pair;
+  logic drop_pair;
+  logic fail_now;
+  logic seek_found;
+
+  assign de_rise    = de & !lcd_de;
+  assign data_line  = synced & (video ? (frame_start ? restart_pending : frame_restarted)
+                                     : (command & image_line));
+  assign seeking    = seek_sof | seek_sol;
+  assign head_match = seek_sof ? fifo_data[49] : fifo_data[48];
+
+  // show, drop or seek one pair
+  always_comb begin
+    show_pair  = 1'b0;
+    drop_pair  = 1'b0;
+    fail_now   = 1'b0;
+    seek_found = 1'b0;
+    if (de_rise && data_line) begin
+      if (!seeking && fifo_valid) begin
+        show_pair = 1'b1;
+      end else begin
+        fail_now  = 1'b1;
+        drop_pair = fifo_valid;
+      end
+    end else if (de && line_show) begin
+      if (fifo_valid) begin
+        show_pair = 1'b1;
+      end else begin
+        fail_now = 1'b1;
+      end
+    end else if (de && line_discard) begin
+      drop_pair = fifo_valid;
+    end else if (seeking && fifo_valid) begin
+      drop_pair  = !head_match;
+      seek_found = head_match;
+    end
+  end
+
+  assign fifo_pop = show_pair | drop_pair;
+
+  // keep the line and seek state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_show    <= 1'b0;
+      line_discard <= 1'b0;
+      seek_sof     <= 1'b1;
+      seek_sol     <= 1'b0;
+    end else begin
+      if (!enabled || !de) begin
+        line_show    <= 1'b0;
+        line_discard <= 1'b0;
+      end else if (fail_now) begin
+        line_show    <= 1'b0;
+        line_discard <= 1'b1;
+      end else if (show_pair) begin
+        line_show <= 1'b1;
+      end
+
+      if (!synced || restart || (command && vblank_start)) begin
+        seek_sof <= 1'b1;
+        seek_sol <= 1'b0;
+      end else if (fail_now) begin
+        seek_sof <= 1'b0;
+        seek_sol <= 1'b0;
+      end else if (seek_found) begin
+        seek_sof <= 1'b0;
+        seek_sol <= 1'b0;
+      end else if (!de && lcd_de && !seek_sof) begin
+        seek_sol <= 1'b1;
+      end
+    end
+  end
+
+  // drive the panel
+  logic [23:0] fill;
+  logic        te_window;
+
+  assign fill = fifo_ready ? cfg.background : 24'd0;
+  assign te_window = (cfg.te_line != 12'd0) ? (line_number == cfg.te_line)
+                   : cfg.te_mode ? !de : !active_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lcd_de    <= 1'b0;
+      lcd_hsync <= 1'b0;
+      lcd_vsync <= 1'b0;
+      lcd_rgb   <= '0;
+      te        <= 1'b0;
+      underrun  <= 1'b0;
+      scanline  <= '0;
+    end else begin
+      lcd_de    <= de;
+      lcd_hsync <= hsync;
+      lcd_vsync <= vsync;
+      te        <= cfg_valid & cfg.te_enable & te_window;
+      underrun  <= fail_now;
+      scanline  <= line_number;
+      if (show_pair) begin
+        lcd_rgb <= fifo_data[47:0];
+      end else if (de) begin
+        lcd_rgb <= {fill, fill};
+      end else begin
+        lcd_rgb <= '0;
+      end
+    end
+  end
+
+  // check the promised rules
+  pop_only_valid: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !fifo_pop || fifo_valid
+  );
+
+  underrun_only_in_data: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !underrun || lcd_de
+  );
+
+endmodule

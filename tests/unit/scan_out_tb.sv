@@ -1,0 +1,1268 @@
+// Scan-out unit testbench
+
+`timescale 1ns/1ps
+
+module scan_out_tb;
+  import dsirx_pkg::*;
+
+  localparam realtime BYTE_PERIOD = 9.624ns;
+  localparam realtime PIX_PERIOD  = 14.44ns;
+  localparam int      READ_LATENCY = 5;
+  localparam int      PACKET_CLOCKS = 50;
+  localparam int      MAX_FRAMES = 600;
+  localparam int      MAX_LINES = 64;
+  localparam logic [23:0] BACKGROUND = 24'hFFFFFF;
+  localparam logic [5:0]  ROW_MARK = 6'd63;
+
+  // line status seen on the panel
+  localparam byte NONE       = 0;
+  localparam byte FULL       = 1;
+  localparam byte BLANK_LINE = 2;
+  localparam byte PARTIAL    = 3;
+  localparam byte BAD        = 4;
+  localparam byte RESET_CUT  = 5;
+
+  // clocks
+  logic byte_clk = 1'b0;
+  logic pix_clk  = 1'b0;
+
+  always #(BYTE_PERIOD / 2) byte_clk = ~byte_clk;
+  always #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
+
+  longint host_cycle = 0;
+
+  // device under test
+  logic                     byte_rst_n = 1'b0;
+  logic                     pix_rst_n = 1'b0;
+  cfg_byte_t                cfg_byte;
+  logic                     cfg_byte_valid = 1'b0;
+  cfg_pix_t                 cfg_pix;
+  logic                     cfg_pix_valid = 1'b0;
+  logic                     link_vss = 1'b0;
+  logic                     link_line = 1'b0;
+  logic                     vid_line_start = 1'b0;
+  logic                     vid_line_end = 1'b0;
+  logic                     vid_line_ok = 1'b0;
+  logic                     vid_alloc_valid;
+  logic                     vid_alloc_ok;
+  logic [3:0]               vid_alloc_slot;
+  logic                     p2_req;
+  logic [LS_ADDR_WIDTH-1:0] p2_addr;
+  logic                     p2_gnt;
+  logic                     p2_rvalid;
+  logic [63:0]              p2_rdata;
+  logic                     lcd_de;
+  logic                     lcd_hsync;
+  logic                     lcd_vsync;
+  logic [47:0]              lcd_rgb;
+  logic                     te;
+  logic                     underrun;
+  logic                     line_dropped;
+  logic                     line_replaced;
+  logic [11:0]              scanline;
+
+  scan_out dut (
+    .byte_clk       (byte_clk),
+    .byte_rst_n     (byte_rst_n),
+    .pix_clk        (pix_clk),
+    .pix_rst_n      (pix_rst_n),
+    .scan_en        (1'b0),
+    .cfg_byte       (cfg_byte),
+    .cfg_byte_valid (cfg_byte_valid),
+    .cfg_pix        (cfg_pix),
+    .cfg_pix_valid  (cfg_pix_valid),
+    .link_vss       (link_vss),
+    .link_line      (link_line),
+    .vid_line_start (vid_line_start),
+    .vid_line_end   (vid_line_end),
+    .vid_line_ok    (vid_line_ok),
+    .vid_alloc_valid(vid_alloc_valid),
+    .vid_alloc_ok   (vid_alloc_ok),
+    .vid_alloc_slot (vid_alloc_slot),
+    .p2_req         (p2_req),
+    .p2_addr        (p2_addr),
+    .p2_gnt         (p2_gnt),
+    .p2_rvalid      (p2_rvalid),
+    .p2_rdata       (p2_rdata),
+    .lcd_de         (lcd_de),
+    .lcd_hsync      (lcd_hsync),
+    .lcd_vsync      (lcd_vsync),
+    .lcd_rgb        (lcd_rgb),
+    .te             (te),
+    .underrun       (underrun),
+    .line_dropped   (line_dropped),
+    .line_replaced  (line_replaced),
+    .scanline       (scanline)
+  );
+
+  // test settings
+  int h_active;
+  int h_front;
+  int h_sync;
+  int h_back;
+  int v_active;
+  int v_front;
+  int v_sync;
+  int v_back;
+  int line_delay;
+  int image_row;
+  bit command_mode;
+  int errors;
+
+  function automatic int h_total_pairs();
+    return (h_active + h_front + h_sync + h_back) / 2;
+  endfunction
+
+  function automatic int v_total();
+    return v_active + v_front + v_sync + v_back;
+  endfunction
+
+  function automatic realtime line_time();
+    return h_total_pairs() * PIX_PERIOD;
+  endfunction
+
+  task automatic apply_config();
+    cfg_byte = '0;
+    cfg_byte.cmd_mode   = command_mode;
+    cfg_byte.display_on = 1'b1;
+    cfg_byte.h_active   = 12'(h_active);
+    cfg_byte.v_active   = 12'(v_active);
+    cfg_byte.v_front    = 12'(v_front);
+    cfg_byte.v_sync     = 12'(v_sync);
+    cfg_byte.v_back     = 12'(v_back);
+    cfg_byte.line_delay = 4'(line_delay);
+    cfg_byte.background = BACKGROUND;
+    cfg_pix = '0;
+    cfg_pix.cmd_mode   = command_mode;
+    cfg_pix.display_on = 1'b1;
+    cfg_pix.h_active   = 12'(h_active);
+    cfg_pix.h_front    = 12'(h_front);
+    cfg_pix.h_sync     = 12'(h_sync);
+    cfg_pix.h_back     = 12'(h_back);
+    cfg_pix.v_active   = 12'(v_active);
+    cfg_pix.v_front    = 12'(v_front);
+    cfg_pix.v_sync     = 12'(v_sync);
+    cfg_pix.v_back     = 12'(v_back);
+    cfg_pix.background = BACKGROUND;
+    cfg_pix.image_row  = 12'(image_row);
+  endtask
+
+  task automatic default_timing();
+    h_active     = 64;
+    h_front      = 8;
+    h_sync       = 8;
+    h_back       = 16;
+    v_active     = 6;
+    v_front      = 2;
+    v_sync       = 2;
+    v_back       = 3;
+    line_delay   = 4;
+    image_row    = 0;
+    command_mode = 1'b0;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("%t   ERROR %s", $realtime, message);
+  endtask
+
+  // line store model
+  logic [63:0] memory [8192];
+  int          grant_percent = 100;
+  int          grant_pattern = 0;
+  bit          grant_block = 1'b0;
+  logic        grant_allowed = 1'b1;
+  logic [READ_LATENCY:1]  read_valid_pipe = '0;
+  logic [63:0]            read_data_pipe [READ_LATENCY:1];
+  longint unsigned        read_count = 0;
+
+  assign p2_gnt    = p2_req & grant_allowed & !grant_block;
+  assign p2_rvalid = read_valid_pipe[READ_LATENCY];
+  assign p2_rdata  = read_data_pipe[READ_LATENCY];
+
+  always @(posedge byte_clk) begin
+    // Pattern 2 lets the read port have every other cycle, pattern 3 one cycle in four taken.
+    if (grant_pattern == 2) begin
+      grant_allowed <= host_cycle[0];
+    end else if (grant_pattern == 3) begin
+      grant_allowed <= host_cycle[1:0] != 2'd0;
+    end else begin
+      grant_allowed <= ($urandom_range(99) < 32'(grant_percent));
+    end
+    read_valid_pipe[1] <= p2_req & p2_gnt;
+    read_data_pipe[1]  <= memory[p2_addr];
+    for (int stage = 2; stage <= READ_LATENCY; stage++) begin
+      read_valid_pipe[stage] <= read_valid_pipe[stage - 1];
+      read_data_pipe[stage]  <= read_data_pipe[stage - 1];
+    end
+    if (p2_req && p2_gnt) begin
+      read_count++;
+    end
+  end
+
+  function automatic logic [23:0] pixel_value(int frame, int line, int x);
+    return {6'(frame), 7'(line), 11'(x)};
+  endfunction
+
+  // write one line's pixels at a base word, bytes B, G, R from the low end
+  task automatic write_line(int base, int frame, int line, int words);
+    logic [7:0] line_bytes [5760];
+    for (int x = 0; x < h_active; x++) begin
+      logic [23:0] value;
+      value = pixel_value(frame, line, x);
+      line_bytes[3 * x]     = value[7:0];
+      line_bytes[3 * x + 1] = value[15:8];
+      line_bytes[3 * x + 2] = value[23:16];
+    end
+    for (int word = 0; word < words; word++) begin
+      logic [63:0] data;
+      for (int index = 0; index < 8; index++) begin
+        data[8 * index +: 8] = line_bytes[8 * word + index];
+      end
+      memory[base + word] = data;
+    end
+  endtask
+
+  // host: link lines and pixel-stream packets
+  int      host_frame = 0;
+  bit      skip_line [MAX_FRAMES][MAX_LINES];
+  bit      cut_line [MAX_FRAMES][MAX_LINES];
+  bit      extra_packet [MAX_FRAMES][MAX_LINES];
+  realtime link_time [MAX_FRAMES][MAX_LINES];
+  realtime packet_time [MAX_FRAMES][MAX_LINES];
+  int      packet_clocks = PACKET_CLOCKS;
+  int      frame_length [MAX_FRAMES];
+  int      host_link = 0;
+  bit      fast_frame [MAX_FRAMES];
+  int      fast_divider = 8;
+  int      dropped_count = 0;
+  int      replaced_count = 0;
+  int      refused_count = 0;
+  real     host_cycles = 0.0;
+
+  realtime replaced_time [16];
+
+  always @(posedge byte_clk) begin
+    host_cycle++;
+    if (line_dropped) begin
+      dropped_count++;
+    end
+    if (line_replaced) begin
+      if (replaced_count < 16) begin
+        replaced_time[replaced_count] = $realtime;
+      end
+      replaced_count++;
+    end
+  end
+
+  task automatic byte_wait(int count);
+    repeat (count) @(negedge byte_clk);
+  endtask
+
+  task automatic send_packet(int frame, int line, bit cut, output bit accepted);
+    int slot;
+    accepted = 1'b0;
+    if (!byte_rst_n) begin
+      return;
+    end
+    vid_line_start = 1'b1;
+    byte_wait(1);
+    vid_line_start = 1'b0;
+    if (!vid_alloc_valid) begin
+      fail($sformatf("no allocation answer for frame %0d line %0d", frame, line));
+    end
+    accepted = vid_alloc_valid & vid_alloc_ok;
+    slot = int'(vid_alloc_slot);
+    if (!accepted) begin
+      refused_count++;
+      return;
+    end
+    byte_wait(packet_clocks);
+    if (!byte_rst_n) begin
+      return;
+    end
+    if (line >= 0) begin
+      write_line(LINE_WORDS * slot, frame, line, cut ? (3 * h_active / 16) : (3 * h_active / 8));
+    end
+    vid_line_end = 1'b1;
+    vid_line_ok  = !cut;
+    byte_wait(1);
+    vid_line_end = 1'b0;
+    vid_line_ok  = 1'b0;
+  endtask
+
+  task automatic send_frame(int frame);
+    for (int link = 0; link < v_total() && link < frame_length[frame]; link++) begin
+      longint line_end_cycle;
+      int     line;
+      bit     accepted;
+      line = link - v_sync - v_back;
+      if (fast_frame[frame] && line >= 0 && line < v_active) begin
+        host_cycles += line_time() / BYTE_PERIOD / fast_divider;
+      end else begin
+        host_cycles += line_time() / BYTE_PERIOD;
+      end
+      line_end_cycle = longint'(host_cycles);
+      link_time[frame][link] = $realtime;
+      host_link = link;
+      if (byte_rst_n) begin
+        link_line = 1'b1;
+        link_vss  = link == 0;
+      end
+      byte_wait(1);
+      link_line = 1'b0;
+      link_vss  = 1'b0;
+      byte_wait(2);
+      if (line >= 0 && line < v_active && !skip_line[frame][line]) begin
+        packet_time[frame][line] = $realtime;
+        send_packet(frame, line, cut_line[frame][line], accepted);
+        if (!accepted && byte_rst_n) begin
+          $display("%t   frame %0d line %0d was refused", $realtime, frame, line);
+        end
+      end
+      if (extra_packet[frame][link]) begin
+        byte_wait(2);
+        send_packet(frame, line, 1'b0, accepted);
+        if (accepted) begin
+          fail($sformatf("extra packet in frame %0d link line %0d was accepted", frame, link));
+        end
+      end
+      while (host_cycle < line_end_cycle) begin
+        byte_wait(1);
+      end
+    end
+  endtask
+
+  task automatic run_frames(int count);
+    host_cycles = real'(host_cycle);
+    for (int index = 0; index < count; index++) begin
+      host_frame++;
+      send_frame(host_frame);
+    end
+  endtask
+
+  // wait until the last frame sent has been shown
+  task automatic finish_run();
+    #((line_delay + v_sync + v_back + v_active + 2) * line_time());
+  endtask
+
+  // panel checker
+  int      panel_frame = 0;
+  int      panel_line = -1;
+  int      pair_index = 0;
+  bit      seen_background = 1'b0;
+  bit      seen_content = 1'b0;
+  int      line_content_frame = -1;
+  int      line_content_row = -1;
+  bit      line_bad = 1'b0;
+  bit      reset_in_line = 1'b0;
+  logic    de_last = 1'b0;
+  logic    vsync_last = 1'b0;
+  int      underrun_count = 0;
+  int      misplaced_count = 0;
+  int      blank_pixels = 0;
+  int      row_offset = 0;
+  byte     line_status [MAX_FRAMES][MAX_LINES];
+  int      line_row [MAX_FRAMES][MAX_LINES];
+  int      frame_shown [MAX_FRAMES];
+  realtime de_rise_time [MAX_FRAMES][MAX_LINES];
+
+  task automatic check_pixel(logic [23:0] value, int x);
+    int frame;
+    int row;
+    if (value == BACKGROUND) begin
+      seen_background = 1'b1;
+      return;
+    end
+    if (value == 24'd0) begin
+      seen_background = 1'b1;
+      blank_pixels++;
+      return;
+    end
+    frame = int'(value[23:18]);
+    row   = int'(value[17:11]);
+    if (seen_background || int'(value[10:0]) != x) begin
+      line_bad = 1'b1;
+    end
+    if (seen_content && (frame != line_content_frame || row != line_content_row)) begin
+      line_bad = 1'b1;
+    end
+    seen_content       = 1'b1;
+    line_content_frame = frame;
+    line_content_row   = row;
+  endtask
+
+  task automatic finish_line();
+    byte status;
+    if (panel_frame >= MAX_FRAMES || panel_line < 0 || panel_line >= MAX_LINES) begin
+      return;
+    end
+    if (reset_in_line) begin
+      status = RESET_CUT;
+    end else if (line_bad || (pair_index * 2 != h_active)) begin
+      status = BAD;
+    end else if (!seen_content) begin
+      status = BLANK_LINE;
+    end else if (seen_background) begin
+      status = PARTIAL;
+    end else begin
+      status = FULL;
+    end
+    line_status[panel_frame][panel_line] = status;
+    line_row[panel_frame][panel_line] = line_content_row;
+    if (status == BAD) begin
+      fail($sformatf("panel frame %0d line %0d carries misaligned pixels", panel_frame,
+                     panel_line));
+    end
+    if (status != RESET_CUT && seen_content && line_content_row != panel_line - row_offset) begin
+      misplaced_count++;
+      fail($sformatf("panel frame %0d line %0d shows row %0d", panel_frame, panel_line,
+                     line_content_row));
+    end
+    if (seen_content && line_content_frame != ROW_MARK) begin
+      if (frame_shown[panel_frame] < 0) begin
+        frame_shown[panel_frame] = line_content_frame;
+      end else if (frame_shown[panel_frame] != line_content_frame) begin
+        fail($sformatf("panel frame %0d mixes frames %0d and %0d", panel_frame,
+                       frame_shown[panel_frame], line_content_frame));
+      end
+    end
+  endtask
+
+  always @(negedge pix_clk) begin
+    if (underrun) begin
+      underrun_count++;
+    end
+    if (!pix_rst_n) begin
+      reset_in_line = 1'b1;
+    end
+    if (lcd_vsync && !vsync_last && panel_frame < MAX_FRAMES - 1) begin
+      panel_frame++;
+      panel_line = -1;
+    end
+    if (lcd_de && !de_last) begin
+      panel_line++;
+      pair_index      = 0;
+      seen_background = 1'b0;
+      seen_content    = 1'b0;
+      line_bad        = 1'b0;
+      reset_in_line   = 1'b0;
+      line_content_row = -1;
+      if (panel_frame < MAX_FRAMES && panel_line >= 0 && panel_line < MAX_LINES) begin
+        de_rise_time[panel_frame][panel_line] = $realtime;
+      end
+    end
+    if (lcd_de) begin
+      check_pixel(lcd_rgb[23:0], 2 * pair_index);
+      check_pixel(lcd_rgb[47:24], 2 * pair_index + 1);
+      pair_index++;
+    end else if (lcd_rgb != '0) begin
+      fail("pixel data outside DE");
+    end
+    if (!lcd_de && de_last) begin
+      finish_line();
+    end
+    de_last    = lcd_de;
+    vsync_last = lcd_vsync;
+  end
+
+  // no output may be unknown out of reset
+  int unknown_count = 0;
+
+  always @(negedge pix_clk) begin
+    if (pix_rst_n && byte_rst_n
+        && $isunknown({lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te, underrun, scanline})) begin
+      unknown_count++;
+      if (unknown_count < 4) begin
+        fail("unknown value on a panel output");
+      end
+    end
+  end
+
+  always @(negedge byte_clk) begin
+    if (byte_rst_n && pix_rst_n
+        && $isunknown({vid_alloc_valid, vid_alloc_ok, vid_alloc_slot, p2_req, p2_addr,
+                       line_dropped, line_replaced})) begin
+      unknown_count++;
+      if (unknown_count < 4) begin
+        fail("unknown value on a byte-side output");
+      end
+    end
+  end
+
+  // find the panel frame that showed a host frame
+  function automatic int panel_frame_of(int frame);
+    for (int index = 0; index < MAX_FRAMES; index++) begin
+      if (frame_shown[index] == frame) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_frame_full(int frame);
+    int shown;
+    shown = panel_frame_of(frame);
+    if (shown < 0) begin
+      fail($sformatf("frame %0d never shown", frame));
+      return;
+    end
+    for (int line = 0; line < v_active; line++) begin
+      if (line_status[shown][line] != FULL) begin
+        fail($sformatf("frame %0d line %0d status %0d, expected full", frame, line,
+                       line_status[shown][line]));
+      end
+    end
+  endtask
+
+  task automatic expect_line(int frame, int line, byte status);
+    int shown;
+    shown = panel_frame_of(frame);
+    if (shown < 0) begin
+      fail($sformatf("frame %0d never shown", frame));
+    end else if (line_status[shown][line] != status) begin
+      fail($sformatf("frame %0d line %0d status %0d, expected %0d", frame, line,
+                     line_status[shown][line], status));
+    end
+  endtask
+
+  // lowest FIFO fill seen while a line is shown
+  int lowest_fill = 1000;
+
+  function automatic int gray_to_binary(logic [7:0] gray);
+    int value;
+    value = 0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      value = value | (int'(^(gray >> bit_index)) << bit_index);
+    end
+    return value;
+  endfunction
+
+  always @(negedge pix_clk) begin
+    int fill;
+    if (dut.u_output.line_show && dut.u_output.de && panel_line != v_active - 1) begin
+      fill = (gray_to_binary(8'(dut.u_fifo.write_gray_rd)) - int'(dut.u_fifo.read_pointer))
+           & (2 * SO_FIFO_DEPTH - 1);
+      if (fill < lowest_fill) begin
+        lowest_fill = fill;
+      end
+    end
+  end
+
+  task automatic report_fill(string phase);
+    $display("%t   %s: lowest FIFO fill %0d of %0d", $realtime, phase, lowest_fill,
+             SO_FIFO_DEPTH);
+    lowest_fill = 1000;
+  endtask
+
+  // resets and configuration
+  task automatic reset_all();
+    cfg_byte_valid = 1'b0;
+    cfg_pix_valid  = 1'b0;
+    byte_rst_n     = 1'b0;
+    pix_rst_n      = 1'b0;
+    #200ns;
+    @(negedge byte_clk);
+    byte_rst_n = 1'b1;
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    byte_wait(4);
+  endtask
+
+  task automatic clear_records();
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      frame_shown[frame] = -1;
+      for (int line = 0; line < MAX_LINES; line++) begin
+        line_status[frame][line] = NONE;
+        fast_frame[frame]         = 1'b0;
+        frame_length[frame]       = MAX_LINES;
+        skip_line[frame][line]    = 1'b0;
+        cut_line[frame][line]     = 1'b0;
+        extra_packet[frame][line] = 1'b0;
+      end
+    end
+    dropped_count   = 0;
+    replaced_count  = 0;
+    refused_count   = 0;
+    underrun_count  = 0;
+    misplaced_count = 0;
+    blank_pixels    = 0;
+  endtask
+
+  int test_base = 0;
+
+  task automatic start_test(string name);
+    $display("%t == %s", $realtime, name);
+    clear_records();
+    host_frame = 0;
+    for (int frame = 0; frame < MAX_FRAMES; frame++) begin
+      for (int line = 0; line < MAX_LINES; line++) begin
+        link_time[frame][line]   = 0.0;
+        packet_time[frame][line] = 0.0;
+      end
+    end
+    apply_config();
+    reset_all();
+    row_offset = command_mode ? image_row : 0;
+    test_base = panel_frame;
+    lowest_fill = 1000;
+  endtask
+
+  task automatic load_config();
+    byte_wait(3);
+    cfg_byte_valid = 1'b1;
+    cfg_pix_valid  = 1'b1;
+    byte_wait(20);
+  endtask
+
+  // every slot must be free once the last frame has been shown
+  task automatic expect_slots_free();
+    if (dut.u_reader.slot_valid != '0) begin
+      fail($sformatf("slots still held after the last frame: %b", dut.u_reader.slot_valid));
+    end
+  endtask
+
+  task automatic expect_count(string name, int seen, int low, int high);
+    if (seen < low || seen > high) begin
+      fail($sformatf("%s count %0d, expected %0d to %0d", name, seen, low, high));
+    end else begin
+      $display("%t   %s count %0d", $realtime, name, seen);
+    end
+  endtask
+
+  // the minimum reset length of either domain
+  localparam realtime MIN_RESET = 60ns;
+  localparam realtime RELOAD_TIME = 300ns;
+
+  // A domain reset also clears its configuration shadow until it is loaded again.
+  task automatic pulse_byte_reset(realtime length, bit probe);
+    cfg_byte_valid = 1'b0;
+    byte_rst_n = 1'b0;
+    #(length);
+    @(negedge byte_clk);
+    byte_rst_n = 1'b1;
+    if (probe) begin
+      vid_line_start = 1'b1;
+      byte_wait(1);
+      vid_line_start = 1'b0;
+      if (!vid_alloc_valid || vid_alloc_ok) begin
+        fail("a packet in the first cycle after the byte reset was not refused");
+      end
+      byte_wait(2);
+      if (dropped_count != 0) begin
+        fail("a packet refused before the first frame counted as dropped");
+      end
+    end
+    #(RELOAD_TIME);
+    cfg_byte_valid = 1'b1;
+  endtask
+
+  task automatic pulse_pix_reset(realtime length);
+    cfg_pix_valid = 1'b0;
+    pix_rst_n = 1'b0;
+    #(length);
+    @(negedge pix_clk);
+    pix_rst_n = 1'b1;
+    #(RELOAD_TIME);
+    cfg_pix_valid = 1'b1;
+  endtask
+
+  // video alignment
+  task automatic test_alignment();
+    realtime offset;
+    int      shown;
+    default_timing();
+    start_test("video alignment");
+    cfg_pix_valid = 1'b0;
+    byte_wait(100);
+    if (lcd_de || lcd_hsync || lcd_vsync || p2_req) begin
+      fail("outputs active before the configuration arrived");
+    end
+    load_config();
+    run_frames(6);
+    finish_run();
+    for (int frame = 1; frame <= 6; frame++) begin
+      expect_frame_full(frame);
+    end
+    for (int frame = 2; frame <= 5; frame++) begin
+      shown = panel_frame_of(frame);
+      if (shown >= 0) begin
+        offset = de_rise_time[shown][0] - link_time[frame][v_sync + v_back + line_delay];
+        $display("%t   frame %0d: panel line 0 starts %0.1f ns after link line %0d", $realtime,
+                 frame, offset, v_sync + v_back + line_delay);
+        if (offset < 0.0 || offset > 12 * PIX_PERIOD) begin
+          fail("panel line 0 is not aligned to its link line");
+        end
+        offset = de_rise_time[shown][v_active - 1]
+               - link_time[frame + 1][v_sync + v_back + line_delay + v_active - 1 - v_total()];
+        if (offset < 0.0 || offset > 12 * PIX_PERIOD) begin
+          fail("last panel line is not aligned to its link line");
+        end
+      end
+    end
+    expect_count("underrun", underrun_count, 0, 0);
+    expect_count("line replaced", replaced_count, 0, 0);
+    expect_count("line dropped", dropped_count, 0, 0);
+    expect_count("blank pixel", blank_pixels, 0, 0);
+    expect_slots_free();
+  endtask
+
+  // background replacement and refused packets
+  task automatic test_replacement();
+    default_timing();
+    start_test("background replacement");
+    load_config();
+    skip_line[2][2] = 1'b1;
+    cut_line[3][4] = 1'b1;
+    extra_packet[4][1] = 1'b1;
+    extra_packet[4][v_sync + v_back + 3] = 1'b1;
+    run_frames(6);
+    finish_run();
+    expect_line(2, 2, BLANK_LINE);
+    expect_line(3, 4, BLANK_LINE);
+    // Waiting for the panel would replace the line only in the blanking before it.
+    if (panel_frame_of(2) >= 0
+        && replaced_time[0] > de_rise_time[panel_frame_of(2)][2] - 20 * PIX_PERIOD) begin
+      fail("the missing line was not replaced once the next line was complete");
+    end
+    for (int line = 0; line < v_active; line++) begin
+      if (line != 2) begin
+        expect_line(2, line, FULL);
+      end
+      if (line != 4) begin
+        expect_line(3, line, FULL);
+      end
+    end
+    expect_frame_full(4);
+    expect_frame_full(5);
+    expect_frame_full(6);
+    expect_count("line replaced", replaced_count, 2, 2);
+    expect_count("line dropped", dropped_count, 2, 2);
+    expect_count("underrun", underrun_count, 0, 0);
+  endtask
+
+  // full store: dropped lines and recovery
+  // Send frame 3's lines eight times faster than the panel shows them, so that lines 11 to 15
+  // find every slot taken. The lines are longer than the FIFO, so line 0 keeps its slot until
+  // the panel shows it.
+  task automatic test_store_full();
+    default_timing();
+    h_active = 256;
+    h_back = 208;
+    v_active = 16;
+    v_front = 14;
+    line_delay = 2;
+    start_test("full store");
+    load_config();
+    fast_frame[3] = 1'b1;
+    packet_clocks = 16;
+    run_frames(5);
+    finish_run();
+    packet_clocks = PACKET_CLOCKS;
+    for (int line = 0; line < v_active; line++) begin
+      expect_line(3, line, (line < LINE_SLOTS) ? FULL : BLANK_LINE);
+    end
+    expect_frame_full(2);
+    expect_frame_full(4);
+    expect_frame_full(5);
+    expect_count("line dropped", dropped_count, 5, 5);
+    expect_count("line replaced", replaced_count, 5, 5);
+    expect_count("underrun", underrun_count, 0, 0);
+  endtask
+
+  // frame change with the last line shown
+  task automatic test_frame_change();
+    int shown;
+    default_timing();
+    v_active = 4;
+    v_front = 2;
+    v_sync = 1;
+    v_back = 2;
+    line_delay = 8;
+    start_test("frame change, last line shown");
+    load_config();
+    run_frames(6);
+    finish_run();
+    for (int frame = 1; frame <= 6; frame++) begin
+      expect_frame_full(frame);
+    end
+    shown = panel_frame_of(3);
+    if (shown >= 0 && !(packet_time[4][0] < de_rise_time[shown][v_active - 1])) begin
+      fail("the next frame did not start before the last line was shown");
+    end else begin
+      $display("%t   frame 4 line 0 arrived %0.1f ns before frame 3 line %0d was shown",
+               $realtime, de_rise_time[shown][v_active - 1] - packet_time[4][0], v_active - 1);
+    end
+    expect_count("underrun", underrun_count, 0, 0);
+    expect_count("line replaced", replaced_count, 0, 0);
+  endtask
+
+  // underrun recovery
+  task automatic test_underrun();
+    int shown;
+    default_timing();
+    h_active = 128;
+    h_back = 96;
+    start_test("underrun recovery");
+    load_config();
+    fork
+      run_frames(5);
+      begin
+        wait (panel_frame_of(2) >= 0);
+        shown = panel_frame_of(2);
+        wait (panel_frame == shown && panel_line == 2);
+        repeat (4) @(negedge pix_clk);
+        // Hold the read port from pair 4 until 40 clocks into the blanking, so that the reader
+        // must drop the rest of the starved line to show the next one in time.
+        grant_block = 1'b1;
+        #((h_active / 2 - 4 + 40) * PIX_PERIOD);
+        grant_block = 1'b0;
+      end
+    join
+    finish_run();
+    expect_count("underrun", underrun_count, 1, 1);
+    shown = panel_frame_of(2);
+    if (shown >= 0 && line_status[shown][2] != PARTIAL && line_status[shown][2] != BLANK_LINE) begin
+      fail("the starved line was not cut to background");
+    end
+    for (int line = 0; line < v_active; line++) begin
+      if (line != 2) begin
+        expect_line(2, line, FULL);
+      end
+    end
+    expect_frame_full(3);
+    expect_frame_full(4);
+    expect_frame_full(5);
+  endtask
+
+  // a frame cut short by the next VSS
+  task automatic test_short_frame();
+    default_timing();
+    start_test("frame cut short by the next VSS");
+    load_config();
+    frame_length[3] = v_sync + v_back + 3;
+    run_frames(5);
+    finish_run();
+    for (int line = 0; line < 3; line++) begin
+      expect_line(3, line, FULL);
+    end
+    expect_frame_full(2);
+    expect_frame_full(4);
+    expect_frame_full(5);
+    expect_slots_free();
+    // With a short front porch the reader is still on frame 2 when frame 4 begins and skips
+    // frame 3, with a long one it has moved on to frame 3 and must hold back its first line.
+    for (int porch = 2; porch <= 6; porch += 4) begin
+      $display("%t   cut before its restart, first line arriving before the restart", $realtime);
+      default_timing();
+      v_front = porch;
+      v_sync = 1;
+      v_back = 2;
+      line_delay = 8;
+      start_test($sformatf("frame cut before its restart, front porch %0d", porch));
+      load_config();
+      frame_length[3] = v_sync + v_back + 2;
+      run_frames(5);
+      finish_run();
+      expect_frame_full(2);
+      expect_frame_full(4);
+      expect_frame_full(5);
+      if (panel_frame_of(3) >= 0) begin
+        fail("a frame cut before its restart was shown");
+      end
+      expect_slots_free();
+    end
+  endtask
+
+  // contention on the read port
+  task automatic test_contention();
+    default_timing();
+    start_test("read port contention");
+    load_config();
+    grant_percent = 75;
+    run_frames(5);
+    finish_run();
+    grant_percent = 100;
+    for (int frame = 1; frame <= 5; frame++) begin
+      expect_frame_full(frame);
+    end
+    expect_count("underrun", underrun_count, 0, 0);
+  endtask
+
+  // full-width lines at the panel's own horizontal timing
+  task automatic test_full_width();
+    default_timing();
+    h_active = 1920;
+    h_front = 48;
+    h_sync = 32;
+    h_back = 80;
+    v_active = 4;
+    packet_clocks = 1442;
+    start_test("full-width lines");
+    load_config();
+    run_frames(2);
+    report_fill("every cycle granted");
+    grant_pattern = 2;
+    run_frames(2);
+    report_fill("every other cycle granted");
+    grant_pattern = 3;
+    run_frames(2);
+    finish_run();
+    report_fill("three cycles in four granted");
+    grant_pattern = 0;
+    packet_clocks = PACKET_CLOCKS;
+    for (int frame = 1; frame <= 6; frame++) begin
+      expect_frame_full(frame);
+    end
+    expect_count("underrun", underrun_count, 0, 0);
+  endtask
+
+  // command mode placement and a pixel reset
+  task automatic fill_rows();
+    for (int row = 0; row < LINE_SLOTS; row++) begin
+      write_line(LINE_WORDS * row, int'(ROW_MARK), row, 3 * h_active / 8);
+    end
+  endtask
+
+  task automatic check_command_frames(int first, int last);
+    for (int frame = first; frame <= last; frame++) begin
+      for (int line = 0; line < v_active; line++) begin
+        byte expected;
+        expected = (line >= image_row && line < image_row + LINE_SLOTS) ? FULL : BLANK_LINE;
+        if (line_status[frame][line] != expected) begin
+          fail($sformatf("command panel frame %0d line %0d status %0d, expected %0d", frame, line,
+                         line_status[frame][line], expected));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_command();
+    int first;
+    default_timing();
+    command_mode = 1'b1;
+    v_active = 16;
+    image_row = 2;
+    start_test("command mode placement");
+    fill_rows();
+    load_config();
+    wait (panel_frame == test_base + 2);
+    first = panel_frame;
+    wait (panel_frame == first + 3);
+    check_command_frames(first, first + 2);
+    expect_count("underrun", underrun_count, 0, 0);
+    $display("%t   pixel reset in mid-frame", $realtime);
+    wait (scanline == 12'(image_row + 4));
+    repeat (5) @(negedge pix_clk);
+    pulse_pix_reset(MIN_RESET);
+    underrun_count = 0;
+    first = panel_frame + 1;
+    wait (panel_frame == first + 3);
+    check_command_frames(first, first + 2);
+    expect_count("underrun after reset", underrun_count, 0, 0);
+    $display("%t   byte reset in mid-frame", $realtime);
+    wait (scanline == 12'(image_row + 6));
+    pulse_byte_reset(MIN_RESET, 1'b0);
+    underrun_count = 0;
+    first = panel_frame + 1;
+    wait (panel_frame == first + 3);
+    check_command_frames(first, first + 2);
+    expect_count("underrun after reset", underrun_count, 0, 0);
+  endtask
+
+  // resets of each side in video mode
+  task automatic test_resets();
+    int last;
+    default_timing();
+    start_test("resets of each side");
+    load_config();
+    run_frames(2);
+
+    $display("%t   byte reset in mid-line, then a packet in its first cycle", $realtime);
+    fork
+      run_frames(4);
+      begin
+        wait (host_frame == 3 && panel_line == 1);
+        repeat (3) @(negedge pix_clk);
+        blank_pixels = 0;
+        pulse_byte_reset(MIN_RESET, 1'b1);
+      end
+    join
+    finish_run();
+
+    $display("%t   byte reset held for two lines shows the blank level", $realtime);
+    fork
+      run_frames(3);
+      begin
+        wait (host_frame == 7 && panel_line == 1);
+        blank_pixels = 0;
+        pulse_byte_reset(2 * line_time(), 1'b0);
+      end
+    join
+    finish_run();
+    expect_count("blank pixel", blank_pixels, 2 * h_active, 100000);
+    expect_frame_full(8);
+    expect_frame_full(9);
+    expect_frame_full(4);
+    expect_frame_full(5);
+    expect_frame_full(6);
+
+    $display("%t   pixel reset in mid-line", $realtime);
+    fork
+      run_frames(4);
+      begin
+        wait (host_frame == 10 && panel_line == 2);
+        repeat (7) @(negedge pix_clk);
+        pulse_pix_reset(MIN_RESET);
+      end
+    join
+    finish_run();
+    expect_frame_full(11);
+    expect_frame_full(12);
+    expect_frame_full(13);
+
+    $display("%t   both resets together", $realtime);
+    fork
+      run_frames(4);
+      begin
+        wait (host_frame == 14 && panel_line == 3);
+        pulse_byte_reset(MIN_RESET, 1'b0);
+      end
+      begin
+        wait (host_frame == 14 && panel_line == 3);
+        pulse_pix_reset(MIN_RESET);
+      end
+    join
+    finish_run();
+    expect_frame_full(15);
+    expect_frame_full(16);
+    expect_frame_full(17);
+
+    $display("%t   pixel reset while a frame's first line waits in the FIFO", $realtime);
+    last = host_frame;
+    fork
+      run_frames(3);
+      begin
+        wait (host_frame == last + 1 && host_link == v_sync + v_back + 2);
+        pulse_pix_reset(MIN_RESET);
+      end
+    join
+    finish_run();
+    expect_frame_full(last + 2);
+    expect_frame_full(last + 3);
+
+    $display("%t   pixel reset at each byte clock phase of a transfer", $realtime);
+    last = host_frame;
+    for (int step = 0; step < 6; step++) begin
+      fork
+        run_frames(3);
+        begin
+          wait (host_frame == last + 1 && panel_line == 1);
+          @(posedge byte_clk);
+          #(step * 1.6ns);
+          pulse_pix_reset(MIN_RESET);
+        end
+      join
+      finish_run();
+      expect_frame_full(last + 2);
+      expect_frame_full(last + 3);
+      last = host_frame;
+    end
+
+    $display("%t   byte reset at each pixel clock phase of a transfer", $realtime);
+    for (int step = 0; step < 6; step++) begin
+      fork
+        run_frames(3);
+        begin
+          wait (host_frame == last + 1 && panel_line == 1);
+          @(posedge pix_clk);
+          #(step * 2.4ns);
+          pulse_byte_reset(MIN_RESET, 1'b0);
+        end
+      join
+      finish_run();
+      expect_frame_full(last + 2);
+      expect_frame_full(last + 3);
+      last = host_frame;
+    end
+    expect_count("misplaced line", misplaced_count, 0, 0);
+  endtask
+
+  // display off
+  task automatic test_display_off();
+    longint reads;
+    default_timing();
+    start_test("display off");
+    cfg_byte.display_on = 1'b0;
+    cfg_pix.display_on  = 1'b0;
+    load_config();
+    reads = read_count;
+    run_frames(3);
+    finish_run();
+    if (read_count != reads) begin
+      fail("the reader read the line store with the display off");
+    end
+    for (int frame = test_base + 1; frame < panel_frame; frame++) begin
+      for (int line = 0; line < v_active; line++) begin
+        if (line_status[frame][line] != BLANK_LINE) begin
+          fail($sformatf("panel frame %0d line %0d not background with the display off", frame,
+                         line));
+        end
+      end
+    end
+    expect_count("line dropped", dropped_count, 0, 0);
+    expect_count("underrun", underrun_count, 0, 0);
+    $display("%t   display on", $realtime);
+    cfg_byte.display_on = 1'b1;
+    cfg_pix.display_on  = 1'b1;
+    run_frames(3);
+    finish_run();
+    expect_frame_full(host_frame - 1);
+    expect_frame_full(host_frame);
+  endtask
+
+  // a new panel timing at the next frame start
+  task automatic test_timing_change();
+    realtime last_rise;
+    int      interval;
+    int      old_count;
+    int      new_count;
+    bit      frame_started;
+    default_timing();
+    command_mode = 1'b1;
+    start_test("timing change at the next frame start");
+    fill_rows();
+    load_config();
+    wait (panel_frame == test_base + 2);
+    wait (scanline == 12'd2);
+    cfg_pix.h_back = 12'd24;
+    old_count = 0;
+    new_count = 0;
+    frame_started = 1'b0;
+    @(posedge lcd_hsync);
+    last_rise = $realtime;
+    while (new_count < 20) begin
+      @(posedge lcd_hsync);
+      interval = int'(($realtime - last_rise) / PIX_PERIOD);
+      last_rise = $realtime;
+      if (!frame_started) begin
+        if (interval != 48) begin
+          fail($sformatf("line length changed to %0d clocks before the frame start", interval));
+        end
+        old_count++;
+        frame_started = panel_line == 0 && lcd_de == 1'b0 && scanline == 12'd0;
+      end else begin
+        if (interval != 52) begin
+          fail($sformatf("line length %0d clocks after the frame start, expected 52", interval));
+        end
+        new_count++;
+      end
+    end
+    $display("%t   %0d lines kept the old timing, %0d took the new one", $realtime, old_count,
+             new_count);
+  endtask
+
+  // tearing effect
+  task automatic measure_te_pulse(output int high_clocks, output int de_clocks,
+                                  output int de_lines);
+    logic last_de;
+    high_clocks = 0;
+    de_clocks   = 0;
+    de_lines    = 0;
+    @(negedge pix_clk iff !te);
+    @(negedge pix_clk iff te);
+    last_de = 1'b0;
+    while (te) begin
+      high_clocks++;
+      if (lcd_de) begin
+        de_clocks++;
+      end
+      if (lcd_de && !last_de) begin
+        de_lines++;
+      end
+      last_de = lcd_de;
+      @(negedge pix_clk);
+    end
+  endtask
+
+  task automatic test_tearing_effect();
+    int high_clocks;
+    int de_clocks;
+    int de_lines;
+    int mismatches;
+    default_timing();
+    start_test("tearing effect");
+    cfg_pix.te_enable = 1'b1;
+    load_config();
+    wait (panel_frame == test_base + 2);
+    measure_te_pulse(high_clocks, de_clocks, de_lines);
+    if (de_clocks != 0 || high_clocks != (v_total() - v_active) * h_total_pairs()) begin
+      fail($sformatf("vertical blanking mode: te high %0d clocks, %0d with DE", high_clocks,
+                     de_clocks));
+    end else begin
+      $display("%t   vertical blanking mode: te high %0d clocks per frame", $realtime,
+               high_clocks);
+    end
+    cfg_pix.te_mode = 1'b1;
+    wait (panel_frame == test_base + 4);
+    mismatches = 0;
+    repeat (v_total() * h_total_pairs()) begin
+      @(negedge pix_clk);
+      if (te != !lcd_de) begin
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("blanking mode: te differs from the blanking in %0d clocks", mismatches));
+    end else begin
+      $display("%t   vertical and horizontal blanking mode: te follows the blanking", $realtime);
+    end
+    cfg_pix.te_line = 12'd3;
+    wait (panel_frame == test_base + 6);
+    measure_te_pulse(high_clocks, de_clocks, de_lines);
+    wait (panel_line == 5);
+    if (high_clocks != h_total_pairs() || de_lines != 1 || scanline != 12'd5) begin
+      fail($sformatf("line mode: te high %0d clocks over %0d active lines", high_clocks,
+                     de_lines));
+    end else begin
+      $display("%t   line mode: te high for one line", $realtime);
+    end
+  endtask
+
+  // run every test
+  initial begin
+    errors = 0;
+    default_timing();
+    apply_config();
+    for (int word = 0; word < 8192; word++) begin
+      memory[word] = '0;
+    end
+    test_alignment();
+    test_replacement();
+    test_frame_change();
+    test_short_frame();
+    test_underrun();
+    test_contention();
+    test_store_full();
+    test_full_width();
+    test_command();
+    test_resets();
+    test_display_off();
+    test_tearing_effect();
+    test_timing_change();
+    if (errors == 0) begin
+      $display("%t scan_out_tb PASS", $realtime);
+    end else begin
+      $display("%t scan_out_tb FAIL: %0d errors", $realtime, errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20ms;
+    $display("%t scan_out_tb FAIL: watchdog expired", $realtime);
+    $finish;
+  end
+
+endmodule
