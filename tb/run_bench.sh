@@ -12,9 +12,10 @@ seed=${SEED:-1}
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log
 
-# Four-state simulator command; keep this block as the one place that names the tool
+# Four-state simulator command, kept with the other tool commands
 four_state_sim() {
-  poppy sim -f "$1" --top "$2" --seed "$seed" -DFUNCTIONAL "${@:3}"
+  tools/four_state_sim.sh "$1" "$2" "$seed" "${@:3}"
+}"
 }
 
 # Collect the design files, leaving out the synthesis stub of the front end

@@ -1,0 +1,183 @@
+# Back end: clock trees to GDS and hand-off views
+
+# Run alone (make -f flow/backend.mk STAGE) or included by the Makefile
+ifeq ($(origin PNR),undefined)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+include flow/settings.mk
+include tools/tools.mk
+endif
+
+BACKEND := build/backend
+BACKEND_STAMPS := $(BACKEND)/stamps
+BACKEND_LOGS := $(BACKEND)/logs
+BACKEND_REPORTS := $(BACKEND)/reports
+VIEWS := $(BACKEND)/views
+PLACED_ODB ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).odb
+
+# Clock trees
+# Leaves drive 8 sinks at most, because the kit's Liberty sets a fanout limit of 8 that
+# holds on clock nets too.
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.15
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_DATA_PINS = A_DIN*
+export LCD_CLOCK_PORT = lcd_clk
+export LCD_DATA_PORTS = lcd_rgb* lcd_de lcd_hsync lcd_vsync
+
+# Timing repair, in every stage that repairs
+# The hold margin of 0.1 ns is what the SRAM inputs needed at sign-off on this kit.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+export HOLD_BUFFER_PERCENT = 20
+
+# Global route and antennas
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 20
+
+# Detailed route
+# Decap of about 37 fF a decap_8 and 18 fF a decap_4, from their gate areas, up to 0.2 nF
+export DECAP_CAPACITANCE = 200
+export DECAP_CELLS = sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
+RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+export RCX_RULES_SLOW = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
+export RCX_RULES_TYP = $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
+export RCX_RULES_FAST = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+
+# Filler cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+# The kit's seal ring reaches 44.8 um into the die at its corners, so Activ and GatPoly fill
+# keeps 47 um from the die edge.
+export SEAL_RING_CLEARANCE = 47
+
+# Final views
+export PHYSICAL_CELLS = $(FILL_CELLS) sg13g2_decap_8 sg13g2_decap_4
+export SLOW_CORNER = slow_1p08V_125C
+export TYP_CORNER = typ_1p20V_25C
+export FAST_CORNER = fast_1p32V_m40C
+
+# Stage inputs
+BACKEND_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(SDC_FILE) $(FE_LEF) $(FE_SLOW_LIB) $(FE_FAST_LIB)
+BACKEND_VARS = NUM_CORES SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_DATA_PINS LCD_CLOCK_PORT LCD_DATA_PORTS SETUP_SLACK_MARGIN \
+           HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+ANTENNA_VARS = ANTENNA_CELL ANTENNA_MARGIN
+DETAIL_VARS = DECAP_CAPACITANCE DECAP_CELLS RCX_RULES_SLOW RCX_RULES_FAST
+ECO_VARS = RCX_RULES_SLOW RCX_RULES_FAST HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+FILL_VARS = FILL_CELLS
+FINAL_VARS = PHYSICAL_CELLS SLOW_CORNER TYP_CORNER FAST_CORNER RCX_RULES_SLOW RCX_RULES_TYP RCX_RULES_FAST
+
+# Stage stamps, hashed by content as in the Makefile
+# $(call backend_stamp_rule,STAGE,FILES,VARIABLES)
+define backend_stamp_rule
+$(BACKEND_STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$$(strip $$(foreach v,$(BACKEND_VARS) $(3),$$(v)=$$($$(v))))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "backend: $(1) inputs changed"; fi
+endef
+
+.PHONY: FORCE
+
+# Show a stage's progress lines and errors
+progress ?= awk '/^[a-z_]+: |ERROR|^Error/ { print; fflush() }'
+
+# Run a stage and report its time
+# $(call backend_timed,STAGE,COMMAND)
+define backend_timed
+@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS) $(@D)
+@echo "backend: $(1) started"
+@start=$$(date +%s); $(2); status=$$?; \
+ echo "backend: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BACKEND_REPORTS)/run_times.txt; exit $$status
+endef
+
+backend_env = FLOW_BUILD=$(BACKEND) FLOW_REPORTS=$(BACKEND_REPORTS) VIEWS_DIR=$(VIEWS)
+backend_odb = $(BACKEND)/$(1)/$(DESIGN_NAME).odb
+
+# Layout stages, each from the checkpoint of the one before
+# $(call backend_stage,TARGET,STAGE,PREVIOUS,VARIABLES)
+define backend_stage
+$(eval $(call backend_stamp_rule,$(2),flow/$(2).tcl $(BACKEND_INPUTS) $(call backend_odb,$(3)),$(4)))
+$(call backend_odb,$(2)): $(BACKEND_STAMPS)/$(2).sha
+	$$(call backend_timed,$(2),$(backend_env) $$(call pnr_run,$(BACKEND_LOGS)/$(2).log) flow/$(2).tcl | $$(progress))
+
+.PHONY: $(1)
+$(1): $(call backend_odb,$(2))
+endef
+
+# Start from a copy of the placed design
+$(call backend_odb,place): $(PLACED_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call backend_stage,cts,cts,place,$(CTS_VARS)))
+$(eval $(call backend_stage,route_global,route_global,cts,$(ROUTE_VARS)))
+$(eval $(call backend_stage,antenna,antenna,route_global,$(ANTENNA_VARS)))
+$(eval $(call backend_stage,route,route_detail,antenna,$(DETAIL_VARS)))
+$(eval $(call backend_stage,eco,eco,route_detail,$(ECO_VARS)))
+$(eval $(call backend_stage,fill,fill,eco,$(FILL_VARS)))
+$(eval $(call backend_stage,final,final,fill,$(FINAL_VARS)))
+
+# GDS
+# The merge, the kit's seal ring, then the kit's metal fill, which fills only inside a seal
+# ring. Its Activ and GatPoly step takes too long at this size, so the merge lays those.
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DIE_SIZE = $(shell echo $$(( 2 * ($(IO_SEALRING_OFFSET) + $(IO_BONDPAD_SIZE) + $(IO_LENGTH)) + $(IO_SITES) * $(IO_SITE_PITCH) )))
+GDS_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+GDS_CELLS = $(KIT_GDS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io/gds/sg13g2_io.gds \
+            $(PLATFORM_DIR)/gds/$(IO_BONDPAD_NAME).gds $(KIT_GDS)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+# The SRAM layouts hold empty bit-cell placeholders.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+FINAL_GDS := $(BACKEND)/final/$(DESIGN_NAME).gds
+
+$(BACKEND)/gds/merged.gds: $(call backend_odb,final) flow/gds.py
+	$(call backend_timed,gds_merge,$(PYTHON_EXE) flow/gds.py --def $(BACKEND)/final/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	  --black-box $(FE_MASTER) --allow-empty '$(GDS_ALLOW_EMPTY)' --guard-band $(FE_GUARD_BAND) \
+	  --seal-ring $(SEAL_RING_CLEARANCE) --output $@ 2>&1 | tee $(BACKEND_LOGS)/gds_merge.log | $(progress))
+
+$(BACKEND)/gds/sealed.gds: $(BACKEND)/gds/merged.gds
+	$(call backend_timed,gds_seal_ring,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$< -rd output=$@ > $(BACKEND_LOGS)/gds_seal_ring.log 2>&1)
+
+$(FINAL_GDS): $(BACKEND)/gds/sealed.gds
+	$(call backend_timed,gds_fill,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(BACKEND_LOGS)/gds_fill.log 2>&1)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# Hand-off views
+# Each corner's Liberty comes from a session of its own, with constraints that leave out
+# set_driving_cell.
+VIEW_SDC := $(VIEWS)/$(DESIGN_NAME)_views.sdc
+LIB_FILES_$(SLOW_CORNER) = $(SLOW_LIB_FILES)
+LIB_FILES_$(TYP_CORNER) = $(TYP_LIB_FILES)
+LIB_FILES_$(FAST_CORNER) = $(FAST_LIB_FILES)
+CORNERS = $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(call backend_odb,final) $(VIEW_SDC) flow/final.tcl
+	$(call backend_timed,view_$*,$(backend_env) VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) \
+	  $(call pnr_run,$(BACKEND_LOGS)/view_$*.log) flow/final.tcl | $(progress))
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS)/$(DESIGN_NAME).gds \
+       $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/$(DESIGN_NAME)_*.sdc))

@@ -1,0 +1,231 @@
+# Clock trees
+
+set stage cts
+source flow/load.tcl
+
+# Open the placed design at both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $build/place/$design.odb
+source $::env(SET_RC_TCL)
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+stage_note "loaded place"
+
+# Find the SRAMs and their clock pins
+set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"]
+set sram_clock_pins {}
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend sram_clock_pins $pin
+    }
+  }
+}
+stage_note "[llength $srams] SRAMs, [llength $sram_clock_pins] clock pins"
+
+# Take the SRAM clock pins off the tree
+# They are hung on early branches after the tree is built, so that the tree builder does
+# not balance them against the registers.
+foreach pin $sram_clock_pins {
+  [$block findITerm [get_full_name $pin]] disconnect
+}
+
+# Build the trees in functional mode
+estimate_parasitics -placement
+report_clock_slack $reports/cts_placed_slack.txt
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -max_skew $::env(CTS_MAX_SKEW)
+report_cts -out_file $reports/cts_trees.txt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# List the ungated tree buffers above a register clock pin, from the pin up to the root
+proc ungated_buffers {pin_name} {
+  set buffers {}
+  set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[[$driver getMaster] getName] in $::env(CTS_BUFFERS)} {
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    } elseif {[$driver findITerm GCLK] ne "NULL"} {
+      set buffers {}
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# Sum how far the inputs of an SRAM miss the hold margin at both corners
+proc hold_shortfall {pins} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set shortfall 0.0
+  foreach corner {slow fast} {
+    foreach end [find_timing_paths -to $pins -corner $corner -path_delay min -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set shortfall [expr {$shortfall + $margin - [get_property $end slack]}]
+    }
+  }
+  return $shortfall
+}
+
+# Hang each SRAM clock pin on the tree buffer that leaves its inputs the least hold to mend
+# The candidates are the ungated buffers above the bank's own registers, so that the SRAM
+# clock shares their path for as long as it can. A buffer of its own, beside the chosen one,
+# drives the SRAM pin. Each candidate is timed at both corners, because the wire from a high
+# branch to the pin does not scale with the corner as the skipped tree levels do.
+foreach sram $srams pin $sram_clock_pins {
+  set bank [bank_index [get_full_name $sram]]
+  set inputs [get_pins -of_objects $sram -filter "direction == input"]
+  set data [get_pins -of_objects $sram -filter "lib_pin_name =~ $::env(SRAM_DATA_PINS)"]
+  set register_pin [lindex [get_fanin -to [lindex $data 0] -startpoints_only -flat] 0]
+  set iterm [$block findITerm [get_full_name $pin]]
+  set buffer {}
+  set best {}
+  set best_shortfall 1e9
+  foreach tap [ungated_buffers [get_full_name $register_pin]] {
+    set net [[$tap findITerm X] getNet]
+    if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    lassign [centre $tap] x y
+    if {$buffer eq ""} {
+      $iterm connect $net
+      insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [get_full_name $pin]] \
+        -location [list [dbu $x] [dbu $y]] -buffer_name sram_clock_buffer_$bank -net_name sram_clock_$bank
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+    }
+    estimate_parasitics -placement
+    set shortfall [hold_shortfall $inputs]
+    if {$shortfall < $best_shortfall} {
+      set best $tap
+      set best_shortfall $shortfall
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$best findITerm X] getNet]
+  lassign [centre $best] x y
+  $buffer setLocation $x $y
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets -of_objects $pin]
+  set sram_tap($bank) $best
+  set sram_register($bank) $register_pin
+}
+estimate_parasitics -placement
+
+# Report the lead of each SRAM clock
+# Late arrivals stand for the slow corner and early ones for the fast corner.
+set summary [open $reports/cts_sram_clock.txt w]
+puts $summary [format "%-6s %12s %12s %8s %12s %12s %8s  %s" bank slow_leaf_ns slow_sram_ns lead_ns \
+  fast_leaf_ns fast_sram_ns lead_ns tap]
+foreach sram $srams pin $sram_clock_pins {
+  set bank [bank_index [get_full_name $sram]]
+  set figures {}
+  foreach arrival {arrival_max_rise arrival_min_rise} {
+    set leaf [get_property $sram_register($bank) $arrival]
+    set clock [get_property [get_pins [get_full_name $pin]] $arrival]
+    lappend figures $leaf $clock [expr {$leaf - $clock}]
+  }
+  puts $summary [format "%-6d %12.3f %12.3f %8.3f %12.3f %12.3f %8.3f  %s" $bank {*}$figures [$sram_tap($bank) getName]]
+  stage_note [format "bank %d clock %.3f ns ahead of its registers at the slow corner, %.3f ns at the fast one" \
+    $bank [lindex $figures 2] [lindex $figures 5]]
+}
+close $summary
+
+# Report the forwarded panel clock against the panel registers
+# The tree builder takes the buffer that drives the lcd_clk pad as one of its sinks, so it
+# stands on a leaf beside the panel output registers.
+set lcd_pad [[lindex [[[$block findBTerm $::env(LCD_CLOCK_PORT)] getNet] getITerms] 0] getInst]
+foreach iterm [$lcd_pad getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] == 0} {
+    set lcd_net [$iterm getNet]
+  }
+}
+foreach iterm [$lcd_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set lcd_buffer [$iterm getInst]
+  }
+}
+set lcd_arrival [get_property [get_pins [$lcd_buffer getName]/A] arrival_max_rise]
+set panel {}
+foreach start [get_fanin -to [get_ports $::env(LCD_DATA_PORTS)] -startpoints_only -flat] {
+  if {[llength [get_property $start clocks]] > 0} {
+    lappend panel [get_property $start arrival_max_rise]
+  }
+}
+set panel_arrival [expr {[tcl::mathop::+ {*}$panel] / [llength $panel]}]
+stage_note [format "%s clocked at %.3f ns, the %d panel registers at %.3f ns on average" [$lcd_buffer getName] \
+  $lcd_arrival [llength $panel] $panel_arrival]
+
+# Time the tree with the constraints read again
+# The port delays of the constraints follow the tree once it is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_slack $reports/cts_tree_slack.txt
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set count [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set hold_cells [expr {[llength [$block getInsts]] - $count}]
+stage_note "hold repair added $hold_cells cells"
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slack by clock and corner, and the SRAM interface
+report_clock_slack $reports/cts_slack.txt
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3 > $reports/cts_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3 > $reports/cts_hold_$corner.txt
+}
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock -digits 3 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock -digits 3 > $reports/cts_hold_paths.txt
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
+set out [open $reports/cts_sram_timing.txt w]
+foreach corner {slow fast} {
+  set hold [find_timing_paths -to $sram_inputs -corner $corner -path_delay min -group_path_count 1 -sort_by_slack]
+  set setup [find_timing_paths -through $sram_outputs -corner $corner -path_delay max -group_path_count 1 -sort_by_slack]
+  set line [format "%s: SRAM input hold %.3f ns, DOUT setup %.3f ns" $corner [get_property $hold slack] [get_property $setup slack]]
+  puts $out $line
+  stage_note $line
+}
+puts $out "hold repair added $hold_cells cells"
+close $out
+report_design_area
+
+save_stage

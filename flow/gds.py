@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# GDS merge and base-layer fill
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Layers of the kit
+ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
+NO_METAL_FILL = (160, 0)
+PR_BOUNDARY = (189, 4)
+
+# Activ and GatPoly fill tile, um
+# A 5 um tile holds a 3.8 um Activ square (AFil.a, AFil.b) crossed by two GatPoly bars of
+# 4.2 x 1.5 um (GFil.a, GFil.b, GFil.c), which pass its edges by 0.2 um (GFil.j). That gives
+# 58% Activ and 50% GatPoly where it fits, because the cells alone leave both layers under
+# their global minimum (AFil.g, GFil.g).
+TILE = 5.0
+ACTIV_BOXES = [(0.6, 0.6, 4.4, 4.4)]
+GATPOLY_BOXES = [(0.4, 0.6, 4.6, 2.1), (0.4, 2.9, 4.6, 4.4)]
+# The tiles keep 1.1 um from every cell (AFil.c, AFil.d, GFil.d, GFil.e), since the cells hold
+# the Activ, GatPoly, contacts and wells that the rules space the fill from.
+CELL_SPACE = 1.1
+
+parser = argparse.ArgumentParser(description="Stream the routed design with the layouts of its cells.")
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file")
+parser.add_argument("--map", required=True, help="LEF/DEF layer map")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--black-box", nargs="*", default=[], help="masters with no layout")
+parser.add_argument("--allow-empty", default="", help="pattern of kit cells that may stay empty")
+parser.add_argument("--guard-band", type=float, default=0.0, help="um around a black box kept free of fill")
+parser.add_argument("--seal-ring", type=float, default=0.0, help="um at the die edge kept for the seal ring")
+parser.add_argument("--output", required=True)
+args = parser.parse_args()
+
+
+def progress(text):
+    print(f"gds: {text}", flush=True)
+
+
+# Read the DEF with the LEF views of its cells
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+options.lefdef_config.map_file = args.map
+# The reader finds relative LEF paths from the DEF's folder, so they are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(args.def_file, options)
+top_index = layout.cell(args.top).cell_index()
+progress(f"read {args.def_file}, {layout.cells()} cells")
+
+# Note the outline of each black box, from its LEF view
+outlines = {}
+for name in args.black_box:
+    if not layout.has_cell(name):
+        sys.exit(f"gds: no black box {name} in the DEF")
+    outlines[name] = layout.cell(name).bbox()
+
+# Empty the cells that the LEF views drew, keeping the vias that the DEF placed
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# Draw each black box as its outline, and keep the kit's metal fill out of it
+# With no metal or diffusion drawn, the black box is still taken as one and judged by its
+# LEF pins.
+for name, outline in outlines.items():
+    cell = layout.cell(name)
+    cell.shapes(layout.layer(*PR_BOUNDARY)).insert(outline)
+    cell.shapes(layout.layer(*NO_METAL_FILL)).insert(outline)
+    progress(f"black box {name} kept as its outline")
+
+# Load the layouts of the cells into their empty cells
+for path in args.gds:
+    layout.read(path)
+    progress(f"merged {path}")
+
+# Copy the design alone into a new layout
+out = db.Layout()
+out.dbu = layout.dbu
+top = out.create_cell(args.top)
+top.copy_tree(layout.cell(top_index))
+
+# Fail on cells with no layout
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
+missing = [cell.name for cell in out.each_cell()
+           if cell.is_empty() and cell.name not in args.black_box and not (allowed and allowed.match(cell.name))]
+if missing:
+    sys.exit(f"gds: {len(missing)} cells have no layout, such as {', '.join(missing[:5])}")
+
+# Find the room for Activ and GatPoly fill: inside the seal ring and clear of every cell
+die = top.bbox()
+inner = die.enlarged(-round(args.seal_ring / out.dbu))
+blocked = db.Region()
+guard = round(args.guard_band / out.dbu)
+space = round(CELL_SPACE / out.dbu)
+for instance in top.each_inst():
+    name = out.cell(instance.cell_index).name
+    if name.startswith("VIA_"):
+        continue
+    box = instance.bbox()
+    blocked.insert(box.enlarged(guard + space) if name in args.black_box else box.enlarged(space))
+room = db.Region(inner) - blocked
+progress(f"room for Activ and GatPoly fill: {room.area() * out.dbu ** 2 / 1e6:.3f} mm2")
+
+# Fill that room with tiles of Activ and GatPoly
+tile = out.create_cell("base_layer_fill")
+for box in ACTIV_BOXES:
+    tile.shapes(out.layer(*ACTIV_FILL)).insert(db.DBox(*box))
+for box in GATPOLY_BOXES:
+    tile.shapes(out.layer(*GATPOLY_FILL)).insert(db.DBox(*box))
+step = round(TILE / out.dbu)
+top.fill_region(room, tile.cell_index(), db.Box(0, 0, step, step), db.Vector(step, 0), db.Vector(0, step),
+                db.Point(inner.left, inner.bottom))
+tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+progress(f"{tiles} fill tiles")
+
+out.write(args.output)
+progress(f"wrote {args.output}")

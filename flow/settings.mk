@@ -1,0 +1,134 @@
+# Flow settings
+
+# Runs
+# Every tool run takes 8 threads, and at most two runs go side by side on the 15-core machine.
+export NUM_CORES = 8
+export DESIGN_NAME = dsirx_chip
+export FLOW_BUILD ?= build/flow
+
+# Kit
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+export BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export SRAM_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export SRAM_LEF = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# Front-end views
+export FE_MASTER = dphy_fe
+export FE_LEF ?= views/dphy_fe.lef
+export FE_SLOW_LIB ?= views/dphy_fe_slow.lib
+export FE_TYP_LIB ?= views/dphy_fe_typ.lib
+export FE_FAST_LIB ?= views/dphy_fe_fast.lib
+
+export ADDITIONAL_LEFS = $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF) $(FE_LEF)
+
+# Liberty by corner, macros last
+# The pads' Liberty comes from the kit itself, because the platform's copy lacks the analog pad.
+export IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
+                        $(FE_SLOW_LIB)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib \
+                       $(FE_TYP_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
+                        $(FE_FAST_LIB)
+
+# Constraints
+export SDC_FILE ?= constraints/dsirx_chip_func.sdc
+
+# Synthesis
+# Pads never serve as buffers, scan flops and lockup latches come in later by script, and
+# clock gates only through the clk_gate wrapper.
+export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 \
+                        sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
+export TIE_LOW = sg13g2_tielo L_LO
+export TIE_HIGH = sg13g2_tiehi L_HI
+
+# Floorplan: pad ring
+# Each of the 25 sites of an edge is 82 um: the 80 um pad and 1 um of I/O filler on each side,
+# because the kit's supply pads break its rules where they abut another pad.
+# Edge = 25 x 82 = 2050 um; die = 2050 + 2 x (180 corner + 70 bond pad + 70 seal ring) = 2690 um.
+export IO_SITES = 25
+export IO_SITE_PITCH = 82
+export IO_LENGTH = 180
+export IO_BONDPAD_NAME = bondpad_70x70
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+export IO_CORNER = sg13g2_Corner
+export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                         sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export PAD_LIST = flow/pad_list.csv
+
+# Floorplan: core
+# Logic 0.80 mm2 at 52% is 1.54 mm2; with 2.11 mm2 of SRAM, 0.12 mm2 of halos and 0.13 mm2 of
+# front end and guard band the core is 3.90 mm2, 1.98 mm square. It sits centred in the
+# 2050 um ring, 35 um from the pads, which leaves room for the 16.5 um power ring.
+export CORE_SIZE = 1980
+export PLACE_SITE = CoreSite
+
+# Floorplan: macros
+# Column height 20 + 4 x 336.46 + 2 channels + 20 between the pairs + 10 halo, under the
+# 360 um front-end keep-out in a 1980.72 um core, gives channels of up to 112 um.
+export MACRO_PLACE_HALO = 10 10
+export SRAM_EDGE_MARGIN = 20
+export SRAM_CHANNEL = 110
+export SRAM_PAIR_GAP = 20
+export SRAMS_PER_COLUMN = 4
+export FE_GUARD_BAND = 60
+# Cells over the area that SRAMs, halos and the keep-out leave, before the clock tree and
+# repairs, which add 15 to 20% on the way to the final 52%
+export FLOORPLAN_UTILIZATION = 0.30 0.65
+
+# Power grid
+export PDN_RING_WIDTH = 5.0
+export PDN_RING_SPACING = 2.0
+export PDN_RING_OFFSET = 4.5
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRAP_WIDTH = 3.0
+export PDN_STRAP_PITCH = 60.48
+export PDN_STRAP_OFFSET = 13.6
+# Metal5 straps over the SRAMs repeat every 24 um, closer than the 38.8 um band of the
+# short VDD! pins, so each orientation gets one across them.
+export PDN_SRAM_STRAP_WIDTH = 2.0
+export PDN_SRAM_STRAP_PITCH = 24.0
+export PDN_SRAM_STRAP_OFFSET = 6.0
+# The SRAM grid's halo is narrower than the placement halo, so that the rails of the first
+# rows beside an SRAM still get their vias up.
+export PDN_SRAM_HALO = 5 5
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_BALANCE = 2
+export SCAN_SWAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                   sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_MUX = u_scan_out_mux
+export SCAN_BAND = 30
+export SCAN_ENABLE_BUFFER = sg13g2_buf_4
+export SCAN_ENABLE_FANOUT = 8
+
+# Placement
+# Repair keeps the scan flops and adds no clock gate or latch of its own.
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dl*
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export TIMING_DERATE = 0.05
+
+# Routing
+# Signals route on Metal2 to Metal5, and the SRAMs' own obstructions leave only Metal5 over them.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SRAM_ROUTING_LAYERS = Metal5
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+export SPINE_MOUTH_LIMIT = 0.60

@@ -1,0 +1,405 @@
+# Floorplan and scan check
+
+# Read NAME = value lines of a make settings file, with $(NAME) references
+# A later file's lines win over an earlier one's.
+proc read_settings {files} {
+  set values [dict create]
+  foreach file $files {
+    set in [open $file]
+    set text [regsub -all {\\\n} [read $in] { }]
+    close $in
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(\?=|:=|=)\s*(.*?)\s*$} $line -> name kind value]} {
+        if {$kind eq "?=" && [info exists ::env($name)]} {
+          set value $::env($name)
+        }
+        dict set values $name $value
+      }
+    }
+  }
+  return $values
+}
+
+proc setting {name} {
+  if {[dict exists $::settings $name]} {
+    set value [dict get $::settings $name]
+  } elseif {[info exists ::env($name)]} {
+    set value $::env($name)
+  } else {
+    error "setting $name is missing"
+  }
+  while {[regexp {\$\(([A-Z][A-Z0-9_]*)\)} $value whole inner]} {
+    set value [string map [list $whole [setting $inner]] $value]
+  }
+  return [string trim [regsub -all {\s+} $value { }]]
+}
+
+proc fail {text} {
+  lappend ::faults $text
+  puts "check_floorplan: FAIL $text"
+}
+
+proc note {text} {
+  puts "check_floorplan: $text"
+}
+
+proc overlaps {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set faults {}
+set settings [read_settings $::env(CHECK_SETTINGS)]
+note "settings $::env(CHECK_SETTINGS), layout $::env(CHECK_DEF)"
+
+# Read the layout
+read_lef [setting TECH_LEF]
+read_lef [setting SC_LEF]
+foreach lef [setting ADDITIONAL_LEFS] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set die [$block getDieArea]
+
+# Check the routing layers of the settings
+if {[setting MIN_ROUTING_LAYER] ne "Metal2" || [setting MAX_ROUTING_LAYER] ne "Metal5"} {
+  fail "signals route on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], not Metal2 to Metal5"
+}
+if {[setting SRAM_ROUTING_LAYERS] ne "Metal5"} {
+  fail "signals over the SRAMs may use [setting SRAM_ROUTING_LAYERS], not Metal5 alone"
+}
+
+# Check that the SRAM's own obstructions and pins close every routing layer under Metal5
+set sram_master [[ord::get_db] findMaster [setting SRAM_MASTER]]
+set shapes {}
+foreach obstruction [$sram_master getObstructions] {
+  if {[$obstruction getTechLayer] ne "NULL"} {
+    lappend shapes [list [[$obstruction getTechLayer] getName] [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+}
+foreach mterm [$sram_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[$geometry getTechLayer] ne "NULL"} {
+        lappend shapes [list [[$geometry getTechLayer] getName] [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      }
+    }
+  }
+}
+# Along lines across the SRAM, a stretch counts as open only where a wire of the layer's
+# least width fits beside the shapes.
+set step [expr {5 * $units}]
+set width [$sram_master getWidth]
+foreach layer {Metal2 Metal3 Metal4} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set reach [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
+  set own [lsearch -all -inline -index 0 $shapes $layer]
+  set open 0
+  set total 0
+  for {set y [expr {$step / 2}]} {$y < [$sram_master getHeight]} {incr y $step} {
+    set spans {}
+    foreach shape $own {
+      lassign $shape name x1 y1 x2 y2
+      if {$y >= $y1 - $reach && $y <= $y2 + $reach} {
+        lappend spans [list [expr {$x1 - $reach}] [expr {$x2 + $reach}]]
+      }
+    }
+    set edge 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $edge} {
+        incr open [expr {$x1 - $edge}]
+      }
+      set edge [expr {max($edge, $x2)}]
+    }
+    incr open [expr {max(0, $width - $edge)}]
+    incr total $width
+  }
+  if {$open > 0.05 * $total} {
+    fail [format "%s leaves %.0f%% of %s open for routing" [setting SRAM_MASTER] [expr {100.0 * $open / $total}] $layer]
+  }
+}
+note "routing on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], over the SRAMs [setting SRAM_ROUTING_LAYERS] alone"
+
+# Sort the instances
+set srams {}
+set fe {}
+set cells {}
+set pads {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master getName] eq [setting SRAM_MASTER]} {
+    lappend srams $inst
+  } elseif {[$master getName] eq [setting FE_MASTER]} {
+    lappend fe $inst
+  } elseif {[string match CORE* $type]} {
+    lappend cells $inst
+  } elseif {[string match PAD* $type]} {
+    lappend pads $inst
+  }
+}
+if {[llength $srams] != 2 * [setting SRAMS_PER_COLUMN] || [llength $fe] != 1} {
+  fail "found [llength $srams] SRAMs and [llength $fe] front ends"
+}
+
+# Keep-out: the front end and its guard band on the south and east sides
+set guard [expr {round([setting FE_GUARD_BAND] * $units)}]
+lassign [box_of $fe] fe_x1 fe_y1 fe_x2 fe_y2
+set keep_out [list [lindex $core_box 0] [expr {$fe_y1 - $guard}] [expr {$fe_x2 + $guard}] [lindex $core_box 3]]
+lassign $keep_out k_x1 k_y1 k_x2 k_y2
+set keep_out_area [expr {double($k_x2 - $k_x1) * ($k_y2 - $k_y1)}]
+
+# Check utilization of the area left by SRAMs, halos and the keep-out
+lassign [setting MACRO_PLACE_HALO] halo_x halo_y
+set halo_x [expr {round($halo_x * $units)}]
+set halo_y [expr {round($halo_y * $units)}]
+set sram_area 0.0
+foreach inst $srams {
+  lassign [box_of $inst] x1 y1 x2 y2
+  set sram_area [expr {$sram_area + double($x2 - $x1 + 2 * $halo_x) * ($y2 - $y1 + 2 * $halo_y)}]
+}
+set core_area [expr {double([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $core_box 3] - [lindex $core_box 1])}]
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set free [expr {$core_area - $sram_area - $keep_out_area}]
+set utilization [expr {$cell_area / $free}]
+lassign [setting FLOORPLAN_UTILIZATION] low high
+note [format "utilization %.1f%% of %.3f mm2 left by SRAMs, halos and keep-out (%.3f mm2 of cells; the final core aims at 52%%)" \
+  [expr {100 * $utilization}] [expr {$free / $units / $units / 1e6}] [expr {$cell_area / $units / $units / 1e6}]]
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# Check that no cell or SRAM lies in the keep-out
+set intruders {}
+foreach inst [concat $cells $srams] {
+  if {[$inst getPlacementStatus] ne "NONE" && [overlaps [box_of $inst] $keep_out] && ![overlaps [box_of $inst] [box_of $fe]]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {[llength $intruders] > 0} {
+  fail "[llength $intruders] instances lie in the front end's keep-out, such as [lrange $intruders 0 2]"
+} else {
+  note "no instance in the front end's keep-out"
+}
+
+# Check the pads against the pad list: edge and site, counted clockwise
+set pitch [expr {round([setting IO_SITE_PITCH] * $units)}]
+set ring_inner [expr {round(([setting IO_SEALRING_OFFSET] + [setting IO_BONDPAD_SIZE] + [setting IO_LENGTH]) * $units)}]
+set ring_edge [expr {[setting IO_SITES] * $pitch}]
+foreach inst $pads {
+  if {[[$inst getMaster] getType] eq "PAD_POWER"} {
+    lappend supply([[$inst getMaster] getName]) [$inst getName]
+  }
+}
+foreach master [array names supply] {
+  set supply($master) [lsort -dictionary $supply($master)]
+}
+set in [open [setting PAD_LIST]]
+gets $in
+set checked 0
+while {[gets $in line] >= 0} {
+  lassign [split $line ,] pin cell edge number
+  set inst NULL
+  if {[info exists supply($cell)]} {
+    set supply($cell) [lassign $supply($cell) name]
+    set inst [$block findInst $name]
+  } else {
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $cell} {
+          set inst [$iterm getInst]
+        }
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    fail "no $cell for $pin"
+    continue
+  }
+  lassign [box_of $inst] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set distances [dict create south $y1 north [expr {[$die yMax] - $y2}] west $x1 east [expr {[$die xMax] - $x2}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  switch $side {
+    north { set along [expr {$x - $ring_inner}] }
+    east  { set along [expr {$ring_inner + $ring_edge - $y}] }
+    south { set along [expr {$ring_inner + $ring_edge - $x}] }
+    west  { set along [expr {$y - $ring_inner}] }
+  }
+  set site [expr {$along / $pitch + 1}]
+  if {$side ne $edge || $site != $number} {
+    fail "$pin ([$inst getName]) stands at $side site $site, the pad list says $edge site $number"
+  }
+  incr checked
+}
+close $in
+note "$checked pads checked against [setting PAD_LIST]"
+
+# Check that each SRAM stands in its column in R0 or MX, its pins facing its channel
+set margin [expr {round([setting SRAM_EDGE_MARGIN] * $units)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set per_column [setting SRAMS_PER_COLUMN]
+set bottom_pins 0
+set count 0
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set bottom_pins [expr {$bottom_pins + ([[$mterm getBBox] yMin] < [$sram_master getHeight] / 2)}]
+    incr count
+  }
+}
+set pins_at_bottom [expr {$bottom_pins > $count / 2}]
+foreach inst $srams {
+  regexp -nocase {bank[^0-9]{0,3}([0-9]+)} [$inst getName] -> bank
+  lassign [box_of $inst] x1 y1 x2 y2
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    fail "bank $bank stands in $orient, not R0 or MX"
+  }
+  if {$bank < $per_column} {
+    set offset [expr {$x1 - [lindex $core_box 0] - $margin}]
+  } else {
+    set offset [expr {[lindex $core_box 2] - $margin - $x2}]
+  }
+  if {$offset < 0 || $offset >= $site_width} {
+    fail "bank $bank stands [format %.2f [expr {double($offset) / $units}]] um from its column"
+  }
+  set faces_up [expr {$pins_at_bottom ? $orient eq "MX" : $orient eq "R0"}]
+  set lower [expr {$bank % 2 == 0}]
+  if {$faces_up != $lower} {
+    fail "bank $bank turns its pins away from its channel"
+  }
+  set column [expr {$bank < $per_column ? "west" : "east"}]
+  lappend stack($column) [list $y1 $y2 $bank]
+}
+foreach column {west east} {
+  set items [lsort -integer -index 0 $stack($column)]
+  if {[lindex $items 0 0] - [lindex $core_box 1] < $margin} {
+    fail "the $column column starts under [setting SRAM_EDGE_MARGIN] um from the core's south side"
+  }
+  foreach {lower upper} $items {
+    set channel [expr {double([lindex $upper 0] - [lindex $lower 1]) / $units}]
+    if {abs($channel - [setting SRAM_CHANNEL]) > 1.0} {
+      fail "the channel of banks [lindex $lower 2] and [lindex $upper 2] is [format %.2f $channel] um, not [setting SRAM_CHANNEL]"
+    }
+  }
+}
+note "[llength $srams] SRAMs checked in their columns"
+
+# Trace the scan chains from the scan input pads to the scan output muxes
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Pins that a net reaches, through buffers and inverters that repair put in
+proc reached_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+set lengths {}
+for {set k 0} {$k < [setting SCAN_CHAINS]} {incr k} {
+  set bterm [$block findBTerm "[setting SCAN_IN_PORT]\[$k\]"]
+  set net NULL
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "PAD_INPUT"} {
+      set net [output_net [$iterm getInst]]
+    }
+  }
+  set flops 0
+  set latches 0
+  set last ""
+  set end ""
+  set seen [dict create]
+  while {$net ne "NULL" && $end eq ""} {
+    set next NULL
+    foreach iterm [reached_pins $net] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SCD"} {
+        set next $inst
+        incr flops
+      } elseif {$pin eq "D" && [[$inst getMaster] getName] eq [setting SCAN_LOCKUP_CELL]} {
+        set next $inst
+        incr latches
+      } elseif {$pin eq "A1" && [string match "*[setting SCAN_OUT_MUX]$k*" [$inst getName]]} {
+        set end [$inst getName]
+      }
+    }
+    if {$end ne "" || $next eq "NULL" || [dict exists $seen [$next getName]]} {
+      break
+    }
+    dict set seen [$next getName] 1
+    regsub {\$.*$} $last {} last_plain
+    regsub {\$.*$} [$next getName] {} next_plain
+    if {[regsub {stage1_reg} $last_plain stage2_reg partner] && $partner ne $next_plain} {
+      fail "chain $k passes from $last to [$next getName], not to its second stage"
+    }
+    if {[[$next getMaster] getName] ne [setting SCAN_LOCKUP_CELL]} {
+      set last [$next getName]
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+  if {$end eq ""} {
+    fail "chain $k does not reach [setting SCAN_OUT_MUX]$k after $flops flops"
+  }
+  if {[string match *stage1_reg* $last]} {
+    fail "chain $k ends on the first stage $last"
+  }
+  lappend lengths $flops
+  note "chain $k: $flops flops, $latches lockup latches, to $end"
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set stitched [tcl::mathop::+ {*}$lengths]
+if {$stitched != $scan_flops} {
+  fail "the chains hold $stitched of $scan_flops scan flops"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+if {$spread > [setting SCAN_BALANCE]} {
+  fail "the chains differ by $spread flops: $lengths"
+}
+
+if {[llength $faults] > 0} {
+  puts "check_floorplan: [llength $faults] faults"
+  exit 1
+}
+puts "check_floorplan: pass"
+exit 0

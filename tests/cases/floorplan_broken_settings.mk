@@ -1,0 +1,6 @@
+# Broken settings for the floorplan check
+
+export MAX_ROUTING_LAYER = TopMetal1
+export SRAM_ROUTING_LAYERS = Metal4 Metal5
+export SRAM_CHANNEL = 90
+export FLOORPLAN_UTILIZATION = 0.60 0.65
