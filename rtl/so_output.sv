@@ -62,6 +62,11 @@ module so_output
   logic synced;
   logic restart_pending;
   logic frame_restarted;
+  logic path_start;
+  logic in_step;
+
+  assign path_start = restart | (command & vblank_start);
+  assign in_step    = synced | path_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,7 +76,7 @@ module so_output
     end else begin
       if (!enabled) begin
         synced <= 1'b0;
-      end else if (restart || (command && vblank_start)) begin
+      end else if (path_start) begin
         synced <= 1'b1;
       end
 
@@ -133,6 +138,11 @@ module so_output
       end
     end else if (de && line_discard) begin
       drop_pair = fifo_valid;
+    end else if (!in_step) begin
+      // Discard every entry while out of step, not only up to the next sof. Command row 0 waits
+      // in the FIFO from the vertical blanking on, and a display off or mode change would leave
+      // it at the head, where it would pass for the next path's first line.
+      drop_pair = fifo_valid;
     end else if (seeking && fifo_valid) begin
       drop_pair  = !head_match;
       seek_found = head_match;
@@ -159,7 +169,7 @@ module so_output
         line_show <= 1'b1;
       end
 
-      if (!synced || restart || (command && vblank_start)) begin
+      if (!synced || path_start) begin
         seek_sof <= 1'b1;
         seek_sol <= 1'b0;
       end else if (fail_now) begin

@@ -274,8 +274,10 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
      - Action
    * - end of DE
      - discard entries up to the next ``sol``
-   * - frame restart, and always while not in step with the reader
+   * - frame restart, and in command mode the start of vertical blanking
      - discard entries up to the next ``sof``
+   * - not in step with the reader
+     - discard every entry
    * - data line starts and no line start is at the head
      - underrun
    * - FIFO empty during a data line
@@ -288,6 +290,15 @@ line that arrived late by less than the horizontal blanking costs only itself.
 
 A panel frame that no restart began, for example after the host has stopped sending
 video, shows background without underruns.
+
+The pixel side is in step with the reader from a restart in video mode, or from the start
+of vertical blanking in command mode, until the display is switched off, the mode changes,
+the configuration is unloaded or the FIFO link drops. While it is out of step it discards
+every entry, a frame start included, so nothing left from the old path is shown as the
+first line of the new one. The reader starts line 0 only after it has sent the restart,
+and its first pair enters the FIFO eight byte clocks later at the earliest, while the
+restart and the write pointer cross through synchronizers of the same depth. The restart
+therefore always arrives first, also for a line 0 that was complete before it.
 
 Panel timing
 ------------
@@ -328,7 +339,9 @@ When the panel's active lines end (the first line of vertical front porch) the p
 sends the frame event to the reader and starts discarding up to the next ``sof``. The
 reader finishes the row that it is reading, starts again at row 0 and reads the rows in
 order. Row 0 therefore waits in the FIFO from the vertical blanking on. After any reset
-the first frame that follows this event is placed correctly.
+the first frame that follows this event is placed correctly. If you switch the display off
+or change the mode while row 0 waits, the pixel side discards it with everything else in
+the FIFO.
 
 Tearing effect and scan line
 ----------------------------
@@ -362,7 +375,8 @@ switched on, the video path starts with the next VSS and the command path with t
 vertical blanking. Until ``cfg_byte_valid`` is high the reader is idle and refuses every
 packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC, VSYNC, ``te`` and RGB
 stay low. A change of ``MODE[0]`` restarts each domain's path as if the display had been
-switched on.
+switched on. The first frame of the new path is shown whole, because the pixel side
+discards what the old path left in the FIFO.
 
 FIFO
 ----

@@ -32,8 +32,10 @@ module scan_out_tb;
   longint host_cycle = 0;
 
   // device under test
-  logic                     byte_rst_n = 1'b0;
-  logic                     pix_rst_n = 1'b0;
+  // Start the resets high, so that their fall at time zero also resets the flops behind a
+  // closed clock gate, as a reset held low from power-up does in silicon.
+  logic                     byte_rst_n = 1'b1;
+  logic                     pix_rst_n = 1'b1;
   cfg_byte_t                cfg_byte;
   logic                     cfg_byte_valid = 1'b0;
   cfg_pix_t                 cfg_pix;
@@ -1121,6 +1123,104 @@ module scan_out_tb;
     expect_frame_full(host_frame);
   endtask
 
+  // a frame start left in the FIFO by a path change
+  task automatic expect_waiting_start(string what);
+    if (!dut.u_output.fifo_valid || !dut.u_output.fifo_data[49]) begin
+      fail($sformatf("no frame start waits in the FIFO before %s", what));
+    end
+  endtask
+
+  // change a setting on both sides
+  task automatic set_display(bit on, bit pixel_first);
+    if (pixel_first) begin
+      cfg_pix.display_on = on;
+      byte_wait(2);
+      cfg_byte.display_on = on;
+    end else begin
+      cfg_byte.display_on = on;
+      byte_wait(2);
+      cfg_pix.display_on = on;
+    end
+  endtask
+
+  task automatic set_mode(bit command);
+    command_mode = command;
+    cfg_byte.cmd_mode = command;
+    byte_wait(2);
+    cfg_pix.cmd_mode = command;
+    row_offset = command ? image_row : 0;
+  endtask
+
+  // display off and on while row 0 waits in the FIFO
+  task automatic test_command_display_off();
+    int first;
+    default_timing();
+    command_mode = 1'b1;
+    v_active = 16;
+    image_row = 2;
+    start_test("command mode, display off while row 0 waits");
+    fill_rows();
+    load_config();
+    for (int pixel_first = 0; pixel_first < 2; pixel_first++) begin
+      if (pixel_first) begin
+        $display("%t   pixel side first", $realtime);
+      end else begin
+        $display("%t   byte side first", $realtime);
+      end
+      first = panel_frame;
+      wait (panel_frame == first + 2);
+      wait (scanline == 12'd1);
+      expect_waiting_start("display off");
+      set_display(1'b0, pixel_first[0]);
+      wait (panel_frame == first + 4);
+      wait (scanline == 12'd5);
+      set_display(1'b1, pixel_first[0]);
+      underrun_count = 0;
+      first = panel_frame + 1;
+      wait (panel_frame == first + 2);
+      check_command_frames(first, first + 1);
+      expect_count("underrun after display on", underrun_count, 0, 0);
+    end
+  endtask
+
+  // mode changes while a frame start waits in the FIFO
+  task automatic test_mode_change();
+    int first;
+    default_timing();
+    command_mode = 1'b1;
+    image_row = 2;
+    start_test("mode change while a frame start waits");
+    fill_rows();
+    load_config();
+
+    $display("%t   command to video mode", $realtime);
+    wait (panel_frame == test_base + 2);
+    wait (scanline == 12'd1);
+    expect_waiting_start("the change to video mode");
+    set_mode(1'b0);
+    run_frames(2);
+    finish_run();
+    expect_frame_full(1);
+    expect_frame_full(2);
+
+    $display("%t   video to command mode", $realtime);
+    fork
+      run_frames(2);
+      begin
+        wait (host_frame == 4 && host_link == v_sync + v_back + 2);
+        expect_waiting_start("the change to command mode");
+        set_mode(1'b1);
+        fill_rows();
+        underrun_count = 0;
+        first = panel_frame + 1;
+      end
+    join
+    wait (panel_frame == first + 2);
+    expect_frame_full(3);
+    check_command_frames(first, first + 1);
+    expect_count("underrun after the change", underrun_count, 0, 0);
+  endtask
+
   // a new panel timing at the next frame start
   task automatic test_timing_change();
     realtime last_rise;
@@ -1248,6 +1348,8 @@ module scan_out_tb;
     test_command();
     test_resets();
     test_display_off();
+    test_command_display_off();
+    test_mode_change();
     test_tearing_effect();
     test_timing_change();
     if (errors == 0) begin
