@@ -244,10 +244,11 @@ module line_store
   ) else $error("P3 request dropped before its grant");
 
   // Compare with four-state equality so that samples from before the first clock edge,
-  // which are unknown, pass. A reset in flight lasts beyond the read, so the checks hold.
+  // which are unknown, pass, and skip grants sampled while in reset: with the reset low from
+  // time zero, the flops keep their start values until the first clock edge.
   p2_read_returns: assert property (
     @(posedge clk) disable iff (!rst_n)
-    ($past(p2_req && p2_gnt, READ_LATENCY) !== 1'b1) || p2_rvalid
+    ($past(p2_req && p2_gnt && rst_n, READ_LATENCY) !== 1'b1) || p2_rvalid
   ) else $error("P2 read data did not return on time");
 
   p2_rvalid_granted: assert property (
@@ -257,7 +258,7 @@ module line_store
 
   p3_read_returns: assert property (
     @(posedge clk) disable iff (!rst_n)
-    ($past(p3_req && p3_gnt, READ_LATENCY) !== 1'b1) || p3_rvalid
+    ($past(p3_req && p3_gnt && rst_n, READ_LATENCY) !== 1'b1) || p3_rvalid
   ) else $error("P3 read data did not return on time");
 
   p3_rvalid_granted: assert property (
