@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row gives
+the failing case, its severity, the fix and the test or run that covers it. Rows R12 to R17 come
+from a second reading of the plan against the requirements, and rows from R18 on were found
+during the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - LP traffic needed the byte clock: at power-up the byte domain never leaves reset, so LPDT
+       register writes and a read before turnaround got no answer.
+     - serious
+     - LPDT packets are parsed in the escape domain; shadows load from a held transfer copy;
+       the front-end model stops ``BYTE_CLK`` in LP and ULPS.
+     - bench run ``lpdt``
+   * - R2
+     - Window and format commands reached the byte domain late, so the first bytes of a
+       following ``write_memory_start`` used the old window.
+     - serious
+     - pixel format, window and pointers live in the byte domain, written in packet order.
+     - bench run ``command``
+   * - R3
+     - Command-mode pixels were packed relative to each window, so windows overwrote each other
+       and read-back and scan-out disagreed.
+     - serious
+     - command mode uses the video slot layout, pixel (x, y) at word 720y + floor(3x/8).
+     - bench run ``command``
+   * - R4
+     - P1 lost words when P2 took its bank, because P1 has one request register.
+     - serious
+     - P0 and P1 share the top priority; an assertion checks that P1 is never refused.
+     - bench run ``command``, line-store unit test, assertion in ``ls_xbar``
+   * - R5
+     - A FIFO of 8 to 11 entries underruns; the refill loop is about 12 pixel clocks.
+     - serious
+     - minimum depth 12, so the depth is 16 or 32.
+     - bench run ``workload`` (``underrun_cycles`` 0)
+   * - R6
+     - A line never written stalled the reader and blanked the display.
+     - serious
+     - slots carry their line number; a missing line is replaced by background.
+     - bench run ``frame``
+   * - R7
+     - The FIFO stream was never realigned to the panel's line start after a reset or underrun.
+     - serious
+     - start-of-line and start-of-frame flags; the pixel side discards to the next start of
+       line at each rise of DE.
+     - bench run ``resets``
+   * - R8
+     - DCS soft_reset erased the calibrated delay codes.
+     - serious
+     - calibrated codes are cleared only by ``rst_n``.
+     - bench run ``calibration``
+   * - R9
+     - The floorplan did not fit the core.
+     - serious
+     - the spine is what the columns leave (about 350 um); 300 um front end; 110 um channels;
+       the first global route must show the spine and channel mouths under 60%.
+     - flow stage ``groute``, runs/
+   * - R10
+     - The panel run did not fit the east half of the north edge.
+     - serious
+     - panel run split 12 north, 21 east, 19 south; ``pix_clk`` at the middle of the north edge.
+     - pad list and the floorplan check
+   * - R11
+     - SRAM DIN and BM hold of 1.05 ns would cost about 2,000 delay cells.
+     - minor
+     - SRAM clock pins tapped about 0.5 ns early.
+     - hold at both corners on the bank interface (not yet run: needs the clock tree)
+   * - R12
+     - The last panel line of each frame was lost: with reset values, line 1079 is shown from
+       link line 1111, exactly when the next VSS arrives and the plan freed the old frame.
+     - serious
+     - slots carry a frame tag; the reader finishes the old frame before it switches.
+     - bench run ``frame``
+   * - R13
+     - Back-to-back HS register writes (one per byte clock) overflow any FIFO into the 20 MHz
+       escape domain.
+     - serious
+     - a byte-domain register image with a dirty bit per register merges the writes.
+     - bench run ``registers`` (64 writes in one burst)
+   * - R14
+     - A window one pixel wide needs two word writes per pixel, more than P1 can make.
+     - serious
+     - window start and width must be multiples of 8 pixels; other windows are rejected.
+     - bench run ``command``
+   * - R15
+     - A pixel-domain reset in command mode left the picture shifted vertically for good.
+     - serious
+     - in command mode each panel frame start restarts the reader at row 0, and the pixel side
+       discards to the start-of-frame flag.
+     - bench run ``resets``
+   * - R16
+     - After a reset of one domain nothing reloaded that domain's copy of the registers.
+     - serious
+     - a full configuration image is sent whenever a domain leaves reset; the domain waits for
+       it.
+     - bench run ``resets``
+   * - R17
+     - LPDT settings made before the HS clock starts could arrive after the first burst.
+     - serious
+     - every transfer carries the full image, so pending settings merge; the host waits 1 us
+       from HS clock start to its first burst.
+     - bench run ``lpdt``
+   * - R18
+     - The edge between HS-zero and the ones of a calibration preamble is one bit away from the
+       sync byte, so a one-bit-tolerant search took a calibration burst for data.
+     - serious
+     - the search runs one byte behind and checks the newer bytes for the preamble first.
+     - lane unit test, bench run ``calibration``
+   * - R19
+     - Raw bytes left from before HS entry can match sync or the calibration preamble.
+     - serious
+     - the search starts only after a byte of HS-zero.
+     - lane unit test
+   * - R20
+     - The LP-01, LP-00 inside an escape entry on lane 0 looks like an HS request, so every LPDT
+       command set the SoT sync error bit.
+     - minor
+     - a lane enters HS only from LP-11, LP-01, LP-00 and waits for LP-11 after any other state.
+     - lane unit test, bench run ``workload`` (error register clear)

@@ -1,0 +1,462 @@
+Kathmandu-DSIRX interface
+=========================
+
+This is what you see at the pins and registers of ``dsirx_chip``. Behaviour inside the units is in
+*Kathmandu-DSIRX specification*.
+
+Pins
+----
+
+Every signal goes through an sg13g2 pad cell. The pad order is in ``flow/pad_list.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 20 46
+
+   * - Port
+     - Dir
+     - Pad cell
+     - Use
+   * - ``dsi_clk_p``, ``dsi_clk_n``
+     - inout
+     - sg13g2_IOPadAnalog
+     - D-PHY clock lane, to the front end
+   * - ``dsi_d0_p`` .. ``dsi_d3_n``
+     - inout
+     - sg13g2_IOPadAnalog
+     - D-PHY data lanes 0 to 3, to the front end
+   * - ``dphy_avdd``, ``dphy_avss``
+     - inout
+     - sg13g2_IOPadAnalog
+     - front-end analog supply
+   * - ``esc_clk``
+     - in
+     - sg13g2_IOPadIn
+     - escape clock, 20 MHz; scan clock (25 MHz) in the shift mode
+   * - ``pix_clk``
+     - in
+     - sg13g2_IOPadIn
+     - pixel clock, 69.25 MHz
+   * - ``rst_n``
+     - in
+     - sg13g2_IOPadIn
+     - chip reset, active low, asynchronous
+   * - ``test_mode``, ``scan_en``
+     - in
+     - sg13g2_IOPadIn
+     - both low in operation, both high to shift the scan chains
+   * - ``scan_in[3:0]``
+     - in
+     - sg13g2_IOPadIn
+     - scan chain inputs
+   * - ``te``
+     - out
+     - sg13g2_IOPadOut16mA
+     - tearing effect
+   * - ``lcd_clk``
+     - out
+     - sg13g2_IOPadOut30mA
+     - forwarded pixel clock; the panel samples on its falling edge
+   * - ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``
+     - out
+     - sg13g2_IOPadOut16mA
+     - data enable and syncs, active high
+   * - ``lcd_rgb[47:0]``
+     - out
+     - sg13g2_IOPadOut16mA
+     - two pixels per clock: ``[23:0]`` the first pixel (R in 23:16, G in 15:8, B in 7:0),
+       ``[47:24]`` the second; scan outputs on ``[3:0]`` while ``scan_en`` is high
+
+Link
+----
+
+The bridge accepts DSI packets on virtual channel 0 in HS bursts and by LPDT on lane 0. The header
+is the data identifier, the word count (low byte first) and the ECC. One header bit error is
+corrected, two are detected and the packet is dropped. Long packets carry a CRC-16 (polynomial
+x^16 + x^12 + x^5 + 1, bits reflected, initial value 0xFFFF, no final inversion, low byte first),
+and every CRC is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Type
+     - Packet
+     - Action
+   * - 0x01
+     - vertical sync start
+     - starts link line 0 of a frame
+   * - 0x11, 0x21
+     - vertical sync end, horizontal sync start
+     - start the next link line
+   * - 0x31
+     - horizontal sync end
+     - ignored
+   * - 0x08
+     - end of transmission
+     - ends parsing until the next burst
+   * - 0x09, 0x19
+     - null, blanking
+     - skipped
+   * - 0x3E
+     - RGB888 pixel stream
+     - one active line, bytes R, G, B per pixel (video mode)
+   * - 0x2E
+     - RGB666 loosely packed
+     - bytes R, G, B with the 6 bits in bits 7:2 (video mode)
+   * - 0x1E
+     - RGB666 packed
+     - 18-bit {R, G, B} values of successive pixels, least significant bit first, 4 pixels in
+       9 bytes (video mode)
+   * - 0x0E
+     - RGB565
+     - 16-bit {R, G, B} values, low byte first (video mode)
+   * - 0x03, 0x13, 0x23
+     - generic short write
+     - 0x23: parameter 0 is a register address, parameter 1 its value; others ignored
+   * - 0x29
+     - generic long write
+     - byte 0 is the first register address, then (low, high) byte pairs for successive
+       registers; an odd last byte writes the low byte and zero into the high byte
+   * - 0x14
+     - generic read, one parameter
+     - register read; answered with a 2-byte generic short read response (0x12)
+   * - 0x05, 0x15, 0x39
+     - DCS short and long writes
+     - DCS commands below
+   * - 0x06
+     - DCS read
+     - DCS read commands below
+   * - 0x37
+     - set maximum return packet size
+     - sets ``MAX_RETURN``
+
+Pixel streams are accepted in video mode only, memory writes and reads in command mode only;
+other cases set error bit 15 and are ignored. Memory writes and read-back need the HS clock: the
+same commands by LPDT are answered with error bit 11.
+
+DCS commands
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Code
+     - Command
+     - Action
+   * - 0x01
+     - soft_reset
+     - resets the byte and pixel domains and every register
+   * - 0x28, 0x29
+     - set_display_off, set_display_on
+     - ``DISPLAY[0]``
+   * - 0x2A
+     - set_column_address
+     - start and end column, high byte first
+   * - 0x2B
+     - set_page_address
+     - start and end row (0 to 10), high byte first
+   * - 0x2C, 0x3C
+     - write_memory_start, write_memory_continue
+     - pixels into the window, in the format of ``PIXEL_FORMAT``
+   * - 0x2E, 0x3E
+     - read_memory_start, read_memory_continue (DCS read)
+     - DCS long read response (0x1C) with min(``MAX_RETURN``, 64) bytes in the format of
+       ``PIXEL_FORMAT``: R, G, B per pixel at 24 and 18 bits, the RGB565 value low byte first
+       at 16 bits
+   * - 0x34, 0x35
+     - set_tear_off, set_tear_on
+     - ``TE_CTRL``; the parameter of set_tear_on is the mode
+   * - 0x3A
+     - set_pixel_format
+     - 0x77 24 bits, 0x66 18 bits (as RGB666 loosely packed), 0x55 16 bits (as RGB565)
+   * - 0x44
+     - set_tear_scanline
+     - ``TE_LINE``, high byte first
+   * - 0x0A
+     - get_power_mode (DCS read)
+     - 1-byte DCS short read response (0x21): 0x9C with the display on, 0x98 off
+   * - 0x0C
+     - get_pixel_format (DCS read)
+     - 1-byte DCS short read response with ``PIXEL_FORMAT``
+   * - 0x45
+     - get_scanline (DCS read)
+     - 2-byte DCS short read response (0x22) with ``SCANLINE``
+
+Other DCS writes are ignored. Other DCS reads are answered with an acknowledge and error report
+(0x02) with bit 11 set.
+
+Command-mode windows
+~~~~~~~~~~~~~~~~~~~~
+
+In command mode the line store is a frame memory of 1920 x 11 pixels. ``write_memory_start`` starts
+at (``COL_START``, ``PAGE_START``); pixels fill the window left to right and top to bottom and wrap
+to its start; ``write_memory_continue`` goes on from where the last write stopped. Reads work the
+same way with their own pointer. ``COL_START`` and the window width must be multiples of 8 pixels,
+``COL_END`` below 1920 and ``PAGE_START`` at most ``PAGE_END``, at most 10. A window that breaks the
+rule is rejected, the old window stays and ``STATUS[3]`` is set.
+
+Pixel (x, y) is stored at line byte addresses 3x (blue), 3x + 1 (green) and 3x + 2 (red) of row y,
+and line byte address ``a`` of row ``y`` is byte ``a mod 8`` of word ``720*y + floor(a/8)``. The panel
+shows rows 0 to 10 at panel lines ``IMAGE_ROW`` to ``IMAGE_ROW`` + 10, on the background colour.
+
+Escape mode and turnaround
+--------------------------
+
+Lane 0 carries escape mode. Each LP state from the host must last at least 100 ns. Each state the
+bridge drives lasts two escape clocks (100 ns), except in a turnaround: the LP-00 that follows the
+host's release lasts 500 ns and the last LP-00 before the bridge releases lasts 400 ns, in the
+ratios of the D-PHY turnaround. The host must release lane 0 within 700 ns of the start of its
+last LP-00.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Sequence
+     - LP states
+   * - Escape entry
+     - LP-11, LP-10, LP-00, LP-01, LP-00, then an 8-bit entry command
+   * - Spaced-one-hot bit
+     - a 1 is LP-10 then LP-00, a 0 is LP-01 then LP-00; first bit first
+   * - LPDT (0x87, sent 1110 0001)
+     - then bytes, least significant bit first
+   * - ULPS (0x78)
+     - LP-00 held; exit by LP-10 then LP-11
+   * - Reset trigger (0x46)
+     - acts as DCS soft_reset
+   * - Exit
+     - LP-10, LP-11
+   * - Turnaround from the host
+     - LP-11, LP-10, LP-00, LP-10, LP-00, then the host releases; the bridge drives LP-00
+       (500 ns), LP-10, LP-11 and owns the bus
+   * - Turnaround back
+     - the bridge sends LP-11, LP-10, LP-00, LP-10, LP-00 (400 ns) and releases
+
+After a turnaround the bridge sends by LPDT the pending read response if there is one, else an
+acknowledge and error report (0x02) with the ``ERROR`` bits if any is set (which clears them), else
+the acknowledge trigger, and then turns the bus back.
+
+Registers
+---------
+
+Registers are 16 bits wide. They are written by generic writes and by the DCS commands above,
+over HS or LPDT, and read by generic reads. RC registers clear when read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0xD51C
+     -
+   * - 0x01
+     - MODE
+     - RW
+     - 0x0000
+     - [0] command mode (1) or video mode (0)
+   * - 0x02
+     - DISPLAY
+     - RW
+     - 0x0001
+     - [0] display on; off shows the background on every active pixel
+   * - 0x03
+     - SOFT_RESET
+     - WO
+     - 0x0000
+     - [0] byte domain, [1] pixel domain; self-clearing, reads 0
+   * - 0x04 .. 0x07
+     - H_ACTIVE, H_FRONT, H_SYNC, H_BACK
+     - RW
+     - 1920, 48, 32, 80
+     - pixels; every value even, H_ACTIVE a multiple of 8
+   * - 0x08 .. 0x0B
+     - V_ACTIVE, V_FRONT, V_SYNC, V_BACK
+     - RW
+     - 1080, 3, 5, 23
+     - lines
+   * - 0x0C
+     - LINE_DELAY
+     - RW
+     - 4
+     - link lines between an active line's arrival and its display, 2 to 8
+   * - 0x0D
+     - BG_GB
+     - RW
+     - 0x0000
+     - [15:8] green, [7:0] blue of the background colour
+   * - 0x0E
+     - BG_R
+     - RW
+     - 0x0000
+     - [7:0] red of the background colour
+   * - 0x0F
+     - IMAGE_ROW
+     - RW
+     - 0
+     - panel line of command-mode row 0
+   * - 0x10
+     - TE_CTRL
+     - RW
+     - 0x0000
+     - [0] enable, [1] mode: 0 vertical blanking, 1 vertical and horizontal blanking
+   * - 0x11
+     - TE_LINE
+     - RW
+     - 0
+     - tearing-effect scan line
+   * - 0x12
+     - CAL_CTRL
+     - RW
+     - 0x0001
+     - [0] calibration enable
+   * - 0x13
+     - PIXEL_FORMAT
+     - RW
+     - 0x0077
+     - command-mode pixel format
+   * - 0x14, 0x15
+     - COL_START, COL_END
+     - RW
+     - 0, 1919
+     - command-mode window columns
+   * - 0x16, 0x17
+     - PAGE_START, PAGE_END
+     - RW
+     - 0, 10
+     - command-mode window rows
+   * - 0x18
+     - MAX_RETURN
+     - RW
+     - 1
+     - maximum return packet size in bytes, used up to 64
+   * - 0x19
+     - ERROR
+     - RC
+     - 0x0000
+     - error report bits, below
+   * - 0x1A
+     - STATUS
+     - RC
+     - 0x0000
+     - [0] underrun, [1] line dropped, [2] line replaced by background, [3] window rejected,
+       [4] calibration failed, [5] ULPS entered
+   * - 0x1B
+     - CAL_STATUS
+     - RO
+     - 0x0000
+     - [3:0] lane calibrated, [7:4] lane found no passing code
+   * - 0x1C
+     - LANE_CODE01
+     - RO
+     - 0x1010
+     - [4:0] lane 0 delay code, [12:8] lane 1
+   * - 0x1D
+     - LANE_CODE23
+     - RO
+     - 0x1010
+     - [4:0] lane 2, [12:8] lane 3
+   * - 0x1E
+     - LS_LATENCY_LO
+     - RO
+     - 0x0000
+     - 4 bits per bank, bank 0 in [3:0] to bank 3: byte clocks from the read-back port's
+       registered request to its registered data, last read of that bank
+   * - 0x1F
+     - LS_LATENCY_HI
+     - RO
+     - 0x0000
+     - banks 4 to 7
+   * - 0x20
+     - SCANLINE
+     - RO
+     - 0
+     - current panel line
+   * - 0x21
+     - POWER_MODE
+     - RO
+     - 0x009C
+     - 0x98, with bit 2 set while the display is on
+
+Error report bits
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Bit
+     - Meaning
+   * - 0
+     - SoT error: sync found with one bit wrong
+   * - 1
+     - SoT sync error: no sync found
+   * - 3
+     - escape mode entry command not recognized
+   * - 4
+     - LP transmission sync error
+   * - 6
+     - false control error (an LP sequence out of order)
+   * - 7
+     - contention during turnaround
+   * - 8
+     - header ECC error, one bit, corrected
+   * - 9
+     - header ECC error, more than one bit; packet dropped
+   * - 10
+     - payload CRC error
+   * - 11
+     - data type or command not recognized
+   * - 12
+     - virtual channel other than 0
+   * - 13
+     - packet cut by the end of its burst
+   * - 15
+     - protocol violation (lanes out of step, pixels in command mode, memory commands in video mode)
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Video or command write (P0, P1) and a scan-out or read-back read (P2, P3) on one bank
+     - the write goes first; P2 then P3 wait in their request registers. P0 and P1 never meet,
+       because they come from one packet stream.
+   * - Scan-out read and read-back read on one bank
+     - the scan-out read goes first
+   * - Read-back of a word being written
+     - a read granted in a later byte clock than the write returns the new data; on one bank
+       the write always goes first, so the read sees the new data
+   * - One register written by HS and by LPDT close together
+     - the later arrival at the register unit wins. An HS write arrives a few escape clocks
+       after its packet (it is drained through the HS register image). In the same escape
+       clock the HS write is applied last.
+   * - HS window or format command and the same setting by LPDT
+     - the byte domain takes each in the order it arrives there: HS commands at once, LPDT
+       settings with the next configuration image
+   * - DCS or generic read while a response is pending
+     - the newer request replaces the pending response; one response is sent at the next
+       turnaround
+   * - Read-back while memory writes are under way
+     - the order is free between packets of one burst only in that the read starts after the
+       read command's checks pass; writes of earlier packets are already in the store
+   * - Soft reset during a transfer between clocks
+     - the transfer is dropped; when the domain leaves reset it receives the full
+       configuration image again
+   * - A register write during a configuration transfer
+     - it is merged into the next image
+   * - Any access in the first cycle after a reset ends
+     - accepted, once that domain's first configuration image has arrived; until then packets
+       are dropped and the panel shows blank

@@ -1,0 +1,97 @@
+Lane receivers and merger
+-------------------------
+
+Each of the four lane receivers (``lane_rx``) watches its lane's LP state, finds HS sync, aligns
+the raw bytes of the front end and sweeps its lane's delay code on calibration bursts. The merger
+(``lane_merge``) lines the four lanes up into 32-bit words. Both run on the byte clock.
+
+HS entry and exit
+~~~~~~~~~~~~~~~~~
+
+The LP state (Dp, Dn) passes through a two-flop synchronizer, and a state is taken once two
+samples agree. A burst begins with LP-11, LP-01 and LP-00. From LP-00 on, the receiver waits for a
+raw byte of all zeros (HS-zero) and then searches for the sync byte. It leaves HS when LP-11 is
+seen, and every byte in between is passed on, trail bytes included.
+
+Sync search
+~~~~~~~~~~~
+
+The receiver keeps the last three raw bytes. Bit 0 of a raw byte is the first bit received, so the
+sync sequence 00011101 is the byte 0xB8. At each byte clock it compares the eight bytes that start
+at bit offsets 0 to 7 of the older two raw bytes against 0xB8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Rule
+   * - Exact match at one or more offsets
+     - the lowest such offset is taken
+   * - Matches with one bit wrong only
+     - the lowest such offset is taken, and ``sot_error`` pulses (error report bit 0)
+   * - No match within 64 byte clocks of LP-00
+     - ``sot_sync_error`` pulses (error report bit 1) and the lane waits for LP-11
+   * - Calibration preamble seen
+     - the burst is a calibration burst, even if the search window also matches sync
+
+The search runs one byte behind the newest raw byte. The edge between HS-zero and the sixteen ones
+of a calibration preamble is one bit away from the sync byte, so the newer bytes are checked for
+the preamble before a sync is accepted. Once sync is found the offset is held for the burst, and
+each aligned byte is taken from the newest two raw bytes at that offset. The first aligned byte is
+the first byte after sync.
+
+Calibration
+~~~~~~~~~~~
+
+A calibration burst starts, after HS-zero, with sixteen ones (one may be wrong) followed by the
+alternating pattern 0101, which arrives as raw bytes 0x55 or 0xAA at any alignment. When
+``CAL_CTRL[0]`` is set, the receiver sweeps its delay code from 0 to 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Rule
+   * - Dwell per code
+     - 20 byte clocks: 4 to settle, then 16 checked
+   * - Pass
+     - all 16 checked raw bytes are equal, and each is 0x55 or 0xAA
+   * - Choice
+     - the centre of the longest run of passing codes, the lower centre for an even run
+       (start + (length - 1) / 2); the first such run on a tie
+   * - Time
+     - 640 byte clocks of sweep and 33 more to choose, so the pattern must last at least 700
+       byte clocks after its preamble
+   * - No passing code
+     - the previous code stays, and the lane's failed bit is set in ``CAL_STATUS``
+   * - Burst ends early
+     - the sweep stops and the previous code stays
+
+The code drives ``LANEn_DLY`` straight from a register. The calibrated code and the status bits are
+reset only by ``rst_n`` (code 16), because the host calibrates once, at PHY start. The calibration
+registers sit behind a clock gate that is enabled only while a burst is being searched or swept.
+
+Merger
+~~~~~~
+
+Byte ``n`` of a burst travels on lane ``n mod 4``, so the merger's word holds lane 0's byte in bits
+7:0 up to lane 3's byte in bits 31:24. Each lane has a four-deep deskew FIFO. A word is taken when
+every FIFO holds a byte, so lanes that start up to two byte clocks apart are aligned. The burst
+ends when the first lane that joined it leaves HS; the FIFOs are then cleared, because the bytes
+left in them are trail bytes. A lane that starts four or more byte clocks after the first, or a
+FIFO overflow, pulses ``skew_error`` (error report bit 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Meaning
+   * - ``word_valid``, ``word_data``
+     - one merged word per byte clock during a burst, registered
+   * - ``burst_start``
+     - with the first word of a burst
+   * - ``burst_end``
+     - one byte clock after the last word; no word follows until the next burst
