@@ -1,0 +1,61 @@
+# Verification, sign-off and continuous integration
+
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_OUT := build/signoff
+
+# Testbench in both simulators
+.PHONY: bench
+bench:
+	tb/run_bench.sh
+
+# Unit tests of the lanes, line store, scan-out and escape groups
+UNIT := build/unit
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+unit_build = verilator --binary --timing --assert -j 4 -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+             -Wno-SPECIFYIGN --output-split-cfuncs 0 --top-module $(1) --Mdir $(UNIT)/$(1) $(2) $(CELL_MODELS) > $(UNIT)/$(1).build.log 2>&1
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT)
+	@echo "unit: lanes"
+	@$(call unit_build,lane_tb,rtl/dsirx_pkg.sv rtl/sync_ff.sv rtl/clk_gate.sv rtl/lane_rx.sv rtl/lane_merge.sv tests/unit/lane_tb.sv)
+	@$(UNIT)/lane_tb/Vlane_tb | tee $(UNIT)/lane_tb.log | grep -E '^(PASS|FAIL)'
+	@echo "unit: line store"
+	@$(call unit_build,line_store_tb,rtl/dsirx_pkg.sv rtl/clk_gate.sv rtl/sram_1024x64.sv rtl/ls_bank.sv rtl/ls_xbar.sv rtl/line_store.sv tests/unit/line_store_tb.sv $(SRAM_MODELS))
+	@$(UNIT)/line_store_tb/Vline_store_tb +seed=1 | tee $(UNIT)/line_store_tb.log | grep -E 'line_store_tb: (PASS|FAIL)'
+	@echo "unit: scan-out"
+	@$(call unit_build,scan_out_tb,rtl/dsirx_pkg.sv rtl/sync_ff.sv rtl/pulse_sync.sv rtl/clk_gate.sv rtl/so_fifo.sv rtl/so_reader.sv rtl/so_timing.sv rtl/so_output.sv rtl/scan_out.sv tests/unit/scan_out_tb.sv)
+	@$(UNIT)/scan_out_tb/Vscan_out_tb | tee $(UNIT)/scan_out_tb.log | tail -n 1
+	@echo "unit: escape"
+	@$(call unit_build,escape_tb,rtl/dsirx_pkg.sv tests/unit/escape_tb.sv rtl/clk_rst.sv rtl/escape.sv rtl/esc_rx.sv rtl/esc_tx.sv rtl/esc_pkt.sv rtl/esc_bta.sv rtl/esc_regs.sv rtl/reg_hs_image.sv rtl/sync_ff.sv rtl/reset_sync.sv rtl/clk_mux.sv rtl/clk_buf.sv rtl/clk_gate.sv rtl/cdc_handshake.sv rtl/pulse_sync.sv)
+	@$(UNIT)/escape_tb/Vescape_tb | tee $(UNIT)/escape_tb.log | tail -n 1
+
+# Sign-off groups that need only the sources
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and placement before routing, on the placed design
+.PHONY: signoff-early
+signoff-early: $(call stage_odb,place)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
+
+# The test command: function, the flow through global placement, equivalence, early sign-off
+# and the floorplan check, each failing the run
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-broken
+
+# A timed path through every interface pin of the front end, on the placed design
+.PHONY: fe-paths
+fe-paths: $(call stage_odb,place)
+	@FE_PATHS_DEF=$(FLOW)/place/$(DESIGN_NAME).def openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  scripts/report_fe_paths.tcl | tee $(REPORTS)/fe_paths.txt | grep '^fe_paths:'
