@@ -1,4 +1,4 @@
-# Back end: clock trees to GDS and hand-off views
+# Back-end stages and hand-off views
 
 # Run alone (make -f flow/backend.mk STAGE) or included by the Makefile
 ifeq ($(origin PNR),undefined)

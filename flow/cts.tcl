@@ -191,8 +191,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_slack $reports/cts_tree_slack.txt
 
-# Repair setup, then hold at both corners
+# Repair setup, the limits that its buffers break, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_cells [expr {[llength [$block getInsts]] - $count}]
