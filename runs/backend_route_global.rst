@@ -2,9 +2,8 @@ Global route after the clock tree
 =================================
 
 The global route stage runs on the clock-tree database and stops there, because the wires do not
-fit. On the third placement handed over, the router finds 36% of the die short of tracks:
-
-it finds 97,144 gcell edges short of free tracks, up to 2120% near (1540.8, 1180.8) um, and the
+fit. On the third placement handed over, the router finds 36% of the die short of tracks. It
+finds 97,144 gcell edges short of free tracks, up to 2120% near (1540.8, 1180.8) um, and the
 stage stops with its own error::
 
     route_global: overflow 197255 tracks on 20000 gcell edges
