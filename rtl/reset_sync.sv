@@ -17,7 +17,7 @@ module reset_sync (
       stage2_reg <= 1'b0;
     end else begin
       stage1_reg <= 1'b1;
-      stage2_reg <= stage2_reg | stage1_reg;
+      stage2_reg <= stage1_reg;
     end
   end
 

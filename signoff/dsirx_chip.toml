@@ -4,10 +4,13 @@ include = "signoff/dsirx_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/backend/final"
+
 [files]
 synth = "build/flow/synth/dsirx_chip.v"
-def = "build/flow/final/dsirx_chip.def"
-gds = "build/flow/final/dsirx_chip.gds"
+def = "$layout/dsirx_chip.def"
+gds = "$layout/dsirx_chip.gds"
 
 # pad cells at each corner
 [[corner]]
@@ -21,6 +24,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# kit views with the pad ring: pad cells and bond pads beside the standard cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 [[mode]]
 name = "func"
@@ -51,6 +60,40 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+# lockup latches between chain segments on different trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) join scan chain segments clocked by different trees"
+
+# soft resets from the register unit
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_escape.u_esc_regs.byte_soft_reset", "u_core.u_escape.u_esc_regs.pix_soft_reset"]
+modes = ["func"]
+reason = "soft-reset flops of the escape domain, asserted asynchronously into the byte and pixel reset synchronizers"
+
+# the scan-out FIFO's link flags
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_scan_out.u_fifo.read_run", "u_core.u_scan_out.u_fifo.write_link"]
+modes = ["func"]
+reason = "each side of the scan-out FIFO clears the other while it is in reset, through a synchronizer"
+
+# synchronized toggles, Gray pointers, reset status and the front end's LP states
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clk_rst.u_byte_reset_sync.stage2_reg", "u_core.u_clk_rst.u_pix_reset_sync.stage2_reg", "u_core.u_escape.u_esc_regs.g_byte_event[*].u_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.req_toggle", "u_core.u_escape.u_read_cdc.ack_toggle", "u_core.u_escape.u_read_cdc.req_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.ack_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.req_toggle", "u_core.u_scan_out.u_fifo.read_gray", "u_core.u_scan_out.u_fifo.write_gray", "u_core.u_scan_out.u_frame_sync.toggle_reg", "u_core.u_scan_out.u_line_sync.toggle_reg", "u_core.u_scan_out.u_restart_sync.toggle_reg", "u_dphy.LP*_DN", "u_dphy.LP*_DP", "u_dphy.LPCLK_DN", "u_dphy.LPCLK_DP"]
+modes = ["func"]
+reason = "request and acknowledge toggles of the held-data handshakes, event toggles, the scan-out FIFO's Gray pointers, domain reset status and the front end's asynchronous LP line states, each into a two-flop synchronizer"
+
+# held words behind those synchronizers
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_scan_out.u_fifo.g_entry[*].entry_reg", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.hold_reg", "u_core.u_escape.u_read_cdc.hold_reg", "u_core.u_escape.u_esc_regs.u_pix_status.hold_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_status.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.hold_reg"]
+modes = ["func"]
+reason = "FIFO entries read behind the synchronized write pointer, and held transfer copies taken behind the synchronized request toggle"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
