@@ -246,9 +246,16 @@ module esc_pkt
         end else begin
           write_addr <= write_addr + 8'd1;
         end
+        // Fixed byte slices: a select at a moving base is written back by synthesis with
+        // a negative base, which the simulator reads as zero.
         if (dcs_count != 3'd4) begin
-          dcs_params[31 - 8*dcs_count[1:0] -: 8] <= lpdt_byte;
-          dcs_count                               <= dcs_count + 3'd1;
+          case (dcs_count[1:0])
+            2'd0:    dcs_params[31:24] <= lpdt_byte;
+            2'd1:    dcs_params[23:16] <= lpdt_byte;
+            2'd2:    dcs_params[15:8]  <= lpdt_byte;
+            default: dcs_params[7:0]   <= lpdt_byte;
+          endcase
+          dcs_count <= dcs_count + 3'd1;
         end
       end
     end

@@ -15,7 +15,6 @@ rm -f "$build"/logs/*.log
 # Four-state simulator command, kept with the other tool commands
 four_state_sim() {
   tools/four_state_sim.sh "$1" "$2" "$seed" "${@:3}"
-}"
 }
 
 # Collect the design files, leaving out the synthesis stub of the front end
