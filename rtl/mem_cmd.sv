@@ -316,7 +316,7 @@ module mem_cmd
   logic copy_write;
   logic copy_clk;
 
-  assign copy_write = column_dcs_ok | page_dcs_ok | format_dcs_ok;
+  assign copy_write = column_dcs_ok | page_dcs_ok | format_dcs_ok | maxret_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,9 +344,15 @@ module mem_cmd
       copy_data   <= '0;
       copy_double <= 1'b0;
     end else begin
-      copy_addr   <= column_dcs_ok ? REG_COL_START : (page_dcs_ok ? REG_PAGE_START : REG_PIXEL_FORMAT);
-      copy_data   <= format_dcs_ok ? {24'd0, dcs_param_q[7:0]} : {dcs_last, dcs_first};
-      copy_double <= ~format_dcs_ok;
+      if (maxret_take) begin
+        copy_addr   <= REG_MAX_RETURN;
+        copy_data   <= {25'd0, maxret_q};
+        copy_double <= 1'b0;
+      end else begin
+        copy_addr   <= column_dcs_ok ? REG_COL_START : (page_dcs_ok ? REG_PAGE_START : REG_PIXEL_FORMAT);
+        copy_data   <= format_dcs_ok ? {24'd0, dcs_param_q[7:0]} : {dcs_last, dcs_first};
+        copy_double <= ~format_dcs_ok;
+      end
     end
   end
 

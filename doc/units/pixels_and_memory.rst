@@ -260,7 +260,8 @@ its wrap point.
 Each accepted HS change goes to the registers on the copy stream one cycle after the
 command. Columns are sent as address 0x14 with ``copy_data`` = ``{COL_END, COL_START}``
 and ``copy_double`` high, pages as 0x16 with ``{PAGE_END, PAGE_START}``, and the format as
-0x13 with ``copy_double`` low. Values from an image are not copied back.
+0x13 with ``copy_double`` low. A maximum return size set in HS goes as 0x18 with the clamped
+size, so that reading ``MAX_RETURN`` returns it. Values from an image are not copied back.
 
 The first image after reset loads every field, whatever its update flags. Later images
 load a field only when its update flag is set. The image has no flag for MAX_RETURN, so an

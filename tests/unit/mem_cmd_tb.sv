@@ -388,11 +388,18 @@ module mem_cmd_tb;
   endtask
 
   task automatic set_max_return(int value);
+    int copies;
+    copies = copies_seen;
     maxret_valid = 1'b1;
     maxret_value = 16'(value);
     step();
     maxret_valid = 1'b0;
     max_return = (value > 64) ? 64 : value;
+
+    // expect the clamped size on the copy stream
+    repeat (4) step();
+    check(copies_seen == copies + 1 && last_copy_addr == REG_MAX_RETURN && !last_copy_double
+          && last_copy_data == 32'(max_return), $sformatf("maximum return copy for %0d", value));
   endtask
 
   // encode one pixel in the current format and note what the store will hold
