@@ -12,8 +12,11 @@ read_def $::env(PICTURE_DEF)
 set folder $::env(PICTURE_FOLDER)
 file mkdir $folder
 
+# Draw the die about 900 pixels wide, small enough for the run records
+set resolution [expr {[dbu [[[ord::get_db_block] getDieArea] dx]] / 900.0}]
+
 # Draw the cells and macros without the power grid
-save_image -resolution 2.0 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $folder/layout.png
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $folder/layout.png
 stage_note "wrote $folder/layout.png"
 
 # Draw the congestion map of a global route with the flow's layers and adjustments
@@ -23,6 +26,6 @@ foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 global_route -allow_congestion -congestion_iterations 2
-save_image -resolution 2.0 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   -display_option {{Heat Maps/Routing Congestion} true} $folder/congestion.png
 stage_note "wrote $folder/congestion.png"

@@ -86,7 +86,7 @@ proc serpentine {units band} {
     lappend keyed [list $row $along $unit]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered

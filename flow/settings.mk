@@ -53,12 +53,22 @@ export SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g
 export TIE_LOW = sg13g2_tielo L_LO
 export TIE_HIGH = sg13g2_tiehi L_HI
 
+# Floorplan: core
+# The first pass placed 0.854 mm2 of cells after repair. The tree and repairs add 15 to 20%,
+# so 1.003 mm2 at the middle, and at 52% that needs 1.929 mm2 of free core. The SRAMs with
+# their halos take 8 x 804.48 x 356.46 um = 2.294 mm2, and the front end with its guard band
+# 360 x 360 um = 0.130 mm2, so the core is 4.353 mm2, 2086.4 um square. 2086.56 um is both
+# 4347 sites and 552 rows.
+export CORE_SIZE = 2086.56
+export PLACE_SITE = CoreSite
+
 # Floorplan: pad ring
-# Each of the 25 sites of an edge is 82 um: the 80 um pad and 1 um of I/O filler on each side,
-# because the kit's supply pads break its rules where they abut another pad.
-# Edge = 25 x 82 = 2050 um; die = 2050 + 2 x (180 corner + 70 bond pad + 70 seal ring) = 2690 um.
+# The ring's inner edge stands about 32 um off the core, room for the 16.5 um power ring, so
+# an edge is 2086.56 + 2 x 32 = 2150 um, 25 sites of 86 um. Each site holds the 80 um pad and
+# 3 um of I/O filler on each side, because the kit's supply pads break its rules where they
+# abut another pad. Die = 2150 + 2 x (180 corner + 70 bond pad + 70 seal ring) = 2790 um.
 export IO_SITES = 25
-export IO_SITE_PITCH = 82
+export IO_SITE_PITCH = 86
 export IO_LENGTH = 180
 export IO_BONDPAD_NAME = bondpad_70x70
 export IO_BONDPAD_SIZE = 70
@@ -68,25 +78,22 @@ export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 
                          sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 export PAD_LIST = flow/pad_list.csv
 
-# Floorplan: core
-# Logic 0.80 mm2 at 52% is 1.54 mm2; with 2.11 mm2 of SRAM, 0.12 mm2 of halos and 0.13 mm2 of
-# front end and guard band the core is 3.90 mm2, 1.98 mm square. It sits centred in the
-# 2050 um ring, 35 um from the pads, which leaves room for the 16.5 um power ring.
-export CORE_SIZE = 1980
-export PLACE_SITE = CoreSite
-
 # Floorplan: macros
-# Column height 20 + 4 x 336.46 + 2 channels + 20 between the pairs + 10 halo, under the
-# 360 um front-end keep-out in a 1980.72 um core, gives channels of up to 112 um.
+# A channel's mouth passes the 237 nets between its bank pair and the rest: two DOUT buses,
+# the common write bus and byte enables, two rows, controls, clock, reset and scan enable.
+# Under 60% of its Metal3 and Metal5 tracks (4.76 a micron) that needs 83 um; 90 um leaves
+# room for the chains and the clock tree's leaf nets. The column is then
+# 20 + 4 x 336.46 + 2 x 90 + 20 + 10 halo = 1575.84 um, which leaves 510.72 um of band above
+# it, 40 um more than 110 um channels would.
 export MACRO_PLACE_HALO = 10 10
 export SRAM_EDGE_MARGIN = 20
-export SRAM_CHANNEL = 110
+export SRAM_CHANNEL = 90
 export SRAM_PAIR_GAP = 20
 export SRAMS_PER_COLUMN = 4
 export FE_GUARD_BAND = 60
-# Cells over the area that SRAMs, halos and the keep-out leave, before the clock tree and
-# repairs, which add 15 to 20% on the way to the final 52%
-export FLOORPLAN_UTILIZATION = 0.30 0.65
+# Cells over the area that SRAMs, halos and the keep-out leave, before the tree and repairs:
+# 52% / 1.20 = 43% to 52% / 1.15 = 45%, with room for the netlist to move a little
+export FLOORPLAN_UTILIZATION = 0.40 0.48
 
 # Power grid
 export PDN_RING_WIDTH = 5.0
@@ -121,9 +128,15 @@ export SCAN_ENABLE_FANOUT = 8
 # Placement
 # Repair keeps the scan flops and adds no clock gate or latch of its own.
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dl*
-export PLACE_DENSITY = 0.60
+# The fences hold every unit at the fill that the band above the columns needs, about 61%
+# (reports/place_units.txt), so the target density stands a little above it.
+export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 0
 export TIMING_DERATE = 0.05
+# The panel outputs, clock and reset cells belong to no fence. The pixel side's fence and the
+# spine's open stretch keep this far inside the core's edge, so that those cells have rows
+# beside their pads.
+export PAD_SIDE_MARGIN = 20
 
 # Routing
 # Signals route on Metal2 to Metal5, and the SRAMs' own obstructions leave only Metal5 over them.

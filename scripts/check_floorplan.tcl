@@ -285,6 +285,9 @@ foreach inst $srams {
   }
   set column [expr {$bank < $per_column ? "west" : "east"}]
   lappend stack($column) [list $y1 $y2 $bank]
+  set sram_box($bank) [list $x1 $y1 $x2 $y2]
+  regexp -nocase -indices {bank[^0-9]{0,3}[0-9]+} [$inst getName] index
+  set scope($bank) [string range [$inst getName] 0 [string first . [$inst getName] [lindex $index 1]]-1]
 }
 foreach column {west east} {
   set items [lsort -integer -index 0 $stack($column)]
@@ -299,6 +302,62 @@ foreach column {west east} {
   }
 }
 note "[llength $srams] SRAMs checked in their columns"
+
+# Check that each channel holds its banks' cells and no other unit's
+# Buffers, inverters and tie cells that repair and stitching put on the nets through a
+# channel may stand there too. The rows in the halos at a channel's two ends belong to no
+# SRAM: bank cells may reach into them, and so may the pad-side cells beside them.
+set channels {}
+foreach column {west east} {
+  foreach {lower upper} [lsort -integer -index 0 $stack($column)] {
+    set low [lindex $lower 2]
+    set high [lindex $upper 2]
+    lassign $sram_box($low) x1 y1 x2 y2
+    lappend channels [list $low $high [list $x1 $y2 $x2 [lindex $sram_box($high) 1]]]
+  }
+}
+set wiring [list [lindex [setting TIE_LOW] 0] [lindex [setting TIE_HIGH] 0]]
+set checked 0
+foreach inst $cells {
+  set name [$inst getName]
+  set own ""
+  foreach bank [array names scope] {
+    if {[string first "$scope($bank)." $name] == 0} {
+      set own $bank
+    }
+  }
+  lassign [box_of $inst] x1 y1 x2 y2
+  set centre [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  set inside ""
+  set reach ""
+  foreach channel $channels {
+    lassign [lindex $channel 2] c1 d1 c2 d2
+    lassign $centre x y
+    if {$y > $d1 && $y < $d2 && $x > $c1 - $halo_x && $x < $c2 + $halo_x} {
+      set reach $channel
+      if {$x > $c1 && $x < $c2} {
+        set inside $channel
+      }
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {$own ne "" && ($reach eq "" || $own ni [lrange $reach 0 1])} {
+    lappend strays($own) $name
+  } elseif {$own eq "" && $inside ne "" && ![regexp {_(buf|inv)_[0-9]+$} $master] && $master ni $wiring} {
+    lappend foreign([lindex $inside 0]) $name
+  }
+  incr checked [expr {$own ne ""}]
+}
+foreach bank [lsort -integer [array names strays]] {
+  fail "bank $bank has [llength $strays($bank)] cells outside its channel, such as [lindex $strays($bank) 0]"
+}
+foreach channel $channels {
+  lassign $channel low high
+  if {[info exists foreign($low)]} {
+    fail "the channel of banks $low and $high holds [llength $foreign($low)] cells of other units, such as [join [lrange $foreign($low) 0 1] {, }]"
+  }
+}
+note "$checked bank cells checked in their channels"
 
 # Trace the scan chains from the scan input pads to the scan output muxes
 proc output_net {inst} {

@@ -2,5 +2,5 @@
 
 export MAX_ROUTING_LAYER = TopMetal1
 export SRAM_ROUTING_LAYERS = Metal4 Metal5
-export SRAM_CHANNEL = 90
+export SRAM_CHANNEL = 110
 export FLOORPLAN_UTILIZATION = 0.60 0.65
