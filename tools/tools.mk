@@ -71,3 +71,7 @@ SIM = poppy
 
 # Versions
 tool_versions = $(SYNTH) --version; $(PNR) -version; $(EQCHECK) --version; $(SIM) --version
+
+# Four-state simulation of the own checks
+# $(call check_sim,FILE_LIST,TOP) on at most 4 threads, without specify blocks
+check_sim = $(SIM) sim --threads 4 -nospecify -f $(1) --top $(2)
