@@ -145,3 +145,8 @@ clean-flow:
 
 versions:
 	@$(tool_versions)
+
+# Back end, own checks, verification and sign-off
+include flow/backend.mk
+include scripts/checks.mk
+include ci.mk

@@ -36,23 +36,21 @@ unit:
 # Sign-off groups that need only the sources
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Constraints and placement before routing, on the placed design
+# Constraints and taps before routing, on the stitched placement
 .PHONY: signoff-early
-signoff-early: $(call stage_odb,place)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
+signoff-early: early-def
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # The test command: function, the flow through global placement, equivalence, early sign-off
 # and the floorplan check, each failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-broken
+	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=scan_stitch
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths
