@@ -223,33 +223,52 @@ these channels, within about 100 um of the pins, because the SRAM's clock-to-DOU
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 44
 
    * - Size
      - Value
      - Derivation
+   * - Cell area after the tree
+     - 1.003 mm2
+     - 0.854 mm2 placed in the first pass, plus 17.5% for the clock tree and repairs
+   * - Free core at 52%
+     - 1.929 mm2
+     - 1.003 mm2 / 0.52
    * - Core
-     - 1980 x 1980 um
-     - cell area at 52% of the area left by SRAMs, halos and the front end keep-out
+     - 2086.56 um square
+     - 1.929 mm2 plus 2.294 mm2 of SRAMs with their 10 um halos plus 0.130 mm2 of front end
+       and guard band, rounded to whole sites and rows
+   * - Channel
+     - 90 um
+     - each mouth passes the 237 nets of its bank pair, which need 83 um of Metal3 and Metal5
+       at 60% use
    * - Spine
-     - 351 um
-     - 1980 - 2 x 20 - 2 x 784.48 - 2 x 10 (halos)
+     - 457 um between the halos
+     - 2086.56 - 2 x 20 - 2 x 784.48 - 2 x 10
    * - Column height
-     - 1606 um
-     - 20 + 4 x 336.46 + 2 x 110 (channels) + 20 (between the pairs)
-   * - Front end keep-out
-     - 360 x 360 um
-     - 300 um front end and a 60 um guard band on its south and east sides
-   * - Column plus keep-out
-     - 1966 um
-     - within the 1980 um core, which sets the channels at about 110 um
+     - 1566 um
+     - 20 + 4 x 336.46 + 2 x 90 + 20 between the pairs
+   * - Band above the columns
+     - 510.72 um
+     - what the core leaves above the columns, under the 360 um front end keep-out included
+   * - Die
+     - 2790 um square
+     - 25 pad sites of 86 um an edge (an 80 um pad and 3 um of I/O filler on each side),
+       corners, bond pads and the seal ring
 
-The band above the columns holds, from west to east, the front end and its guard band, the lane
-receivers and the escape unit beside it, the merger and packet layer at the head of the spine, and
-the pixel-side scan-out near the north-east panel pads and ``pix_clk``. The spine holds the crossbar
-and arbiters at its centre, the scan-out reader and the FIFO's write side. The 60 um guard band
-around the front end holds no cells or SRAMs; on its north and west sides it falls in the gap
-between the core and the pad ring.
+Every unit has a placement region where this plan puts it. Each bank pair's registers stand in
+their own channel, which holds nothing else. The crossbar and the line store's port registers
+sit at the spine's centre with the reader and the FIFO's write side below them. The band above the
+columns holds, from west to east, the front end and its guard band, the lane receivers under the
+front end, the escape unit beside it, the merger and packet layer at the head of the spine, and the
+pixel-side scan-out near the north-east panel pads and ``pix_clk``. The rest of the spine is kept
+free for wires. The 60 um guard band around the front end holds no cells or SRAMs; on its north
+and west sides it falls in the gap between the core and the pad ring.
+
+The first global route must show the spine and the four channel mouths under 60% use before a
+floorplan is kept. The trial floorplan (1.98 mm core, 110 um channels, no regions) failed at 124%,
+mostly because of scan chains stitched out of order. The floorplan above passes at 49.7% in the
+spine and 46.7 to 51.6% at the mouths (``runs/flow_floorplan_v2.rst``).
 
 Signals route on Metal1 to Metal5, over the SRAMs only on Metal5. The grid uses TopMetal1 and
 TopMetal2, fed from the core supply pads, with Metal5 straps over the SRAMs. The die has a seal
