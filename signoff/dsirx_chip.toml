@@ -54,6 +54,19 @@ model = ["tb/dphy_lane_pkg.sv", "views/dphy_fe_model.sv"]
 name = ["dsi_clk_p", "dsi_clk_n", "dsi_d0_p", "dsi_d0_n", "dsi_d1_p", "dsi_d1_n", "dsi_d2_p", "dsi_d2_n", "dsi_d3_p", "dsi_d3_n", "dphy_avdd", "dphy_avss"]
 reason = "D-PHY lanes and the front end's analog supply pass through analog pads to the black-box front end"
 
+# pins whose own limits no cell or board meets
+[[timing.macro_pin]]
+name = ["u_core.u_line_store.g_bank*.u_bank.u_sram.u_sram/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a capacitance limit of 0.064 fF, below any cell's input; the DOUT register sits beside the pins and the SDC's limits hold"
+
+[[timing.macro_pin]]
+name = ["u_pad_lcd_*/pad", "u_pad_te/pad"]
+reason = "the panel's 10 pF board load lies beyond the output pads' own capacitance and slew limits, inside the range of their delay tables"
+
+[[timing.macro_pin]]
+name = ["u_pad_dsi_*/padres", "u_pad_dphy_*/padres"]
+reason = "the analog pads' resistor pins carry the D-PHY lanes and the front end's supply to the black box; these analog nets carry no digital timing"
+
 # asynchronous inputs named by the specification
 [[crossing]]
 scheme = "reset"
