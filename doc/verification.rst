@@ -51,9 +51,9 @@ cells and SRAM from ``$PDK_ROOT``, builds the bench and runs the loopback check 
 of ``tests/cases/bench_runs.txt``, first in Verilator and then in the four-state simulator. Give
 run names as arguments to run only those, set ``SIMULATORS=verilator`` or
 ``SIMULATORS=four_state`` to use one simulator, and ``SEED`` for the four-state seed. Logs go
-to ``build/tb/logs``. Each run prints its steps as it goes and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Add ``+panel_trace`` to a run to print every panel frame and line with the host
-frame and line it shows.
+to ``build/tb/logs``, or below ``BENCH_BUILD`` if you set it. Each run prints its steps as it
+goes and ends with ``BENCH PASS`` or ``BENCH FAIL``. Add ``+panel_trace`` to a run to print every
+panel frame and line with the host frame and line it shows.
 
 A run passes when its last line is ``BENCH PASS`` and no error, failed assertion or crash is
 reported. The Verilator runs take about 25 s together, under the 40 s the sign-off allows. The
@@ -72,6 +72,10 @@ clock of ``design.json``) and ``esc_clk`` at 50.0 ns. The front-end model makes 
 9.624 ns while the clock lane is in HS. ``rst_n`` first rises and then falls, so that a reset
 which is low from time zero still gives the asynchronous resets an edge, and the panel checker
 is armed 100 ns into that reset. A watchdog ends a run after 4 ms.
+
+``scan_en`` and ``scan_in`` stay low. The ``resets`` run raises ``test_mode`` for a while: the
+byte and pixel trees then run from ``esc_clk``, the reset synchronizers are bypassed and the soft
+resets are masked, so the bench expects every domain to follow ``rst_n`` alone.
 
 Front-end model
 ---------------
@@ -100,16 +104,20 @@ is empty, and drives it 4.3 ns after the edge.
      - LP line states driven by the host, bit 4 for the clock lane
    * - ``line_dp``, ``line_dn``
      - the line states on the LP outputs, written back by the model; on lane 0 the bridge's
-       ``LP_TX_DP`` and ``LP_TX_DN`` while ``LP_TX_EN`` is high
+       ``LP_TX_DP`` and ``LP_TX_DN`` while ``LP_TX_EN`` is high. Where the host drives lane 0 at
+       the same time, a line that either side pulls low reads low, as a contention detector sees it.
    * - ``contention_events``
-     - counts times both sides drove lane 0 to different states
+     - counts times both sides drove lane 0 to different states; a run must end with exactly the
+       number it caused on purpose
    * - ``byte_clocks``, ``payload_clocks``
      - byte clocks, and byte clocks in which some lane delivered a pixel payload byte
 
 Host timing
 -----------
 
-Every LP state lasts TLPX = 100 ns, the specification's minimum. An HS burst is LP-01, then
+Every LP state lasts TLPX = 100 ns, the specification's minimum. A run can set ``tlpx_spread``
+to lengthen each escape-mode state by a random 0 to ``tlpx_spread``, so that LPDT bytes no longer
+arrive on a fixed grid of escape clocks. An HS burst is LP-01, then
 LP-00 with 24 bytes of HS-zero, the sync byte 0xB8, the lane's bytes, 8 trail bytes and LP-11
 once every lane has delivered its last byte. Byte ``n`` of a burst goes on lane ``n mod 4``, and
 every burst ends with an EoT packet unless a run cuts it on purpose. The clock lane starts with
@@ -137,6 +145,14 @@ Panel check
 
 The checker samples ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``, ``te`` and ``lcd_rgb`` on the falling
 edge of ``lcd_clk``. An unknown control output is an error at any time after the first reset.
+Since the panel samples on that edge, ``lcd_de``, the syncs and ``lcd_rgb`` may change only while
+``lcd_clk`` is high, that is after its rising edge. A change to all low is allowed at any time,
+because every reset is asserted asynchronously.
+
+For frames too long to wait for, such as the reset timing of 1,080 lines at the escape clock's
+pace, a run can watch lines without frames: each active line must last ``H_ACTIVE`` / 2 clocks,
+each hsync ``H_SYNC`` / 2, each line ``line_clocks`` from DE to DE, every active pixel must show
+one given colour, ``lcd_clk`` must have a given period, and ``lcd_vsync`` must stay low.
 
 In video mode each panel frame is matched to a host frame at its first active line, which is due
 ``LINE_DELAY`` link lines after the host frame's first active line, within one line early and one
@@ -182,66 +198,97 @@ Figures
 Runs
 ----
 
+Every run also checks the ``lcd_clk`` phase of the panel outputs. The last column names the
+mutants of the sign-off's mutant check that the run catches among those the bench used to miss,
+by their number in its draw; the section on mutants below says what each one breaks.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 24
+   :widths: 14 56 14 16
 
    * - Run
      - What it does
      - Design review rows
+     - Mutants caught
    * - ``workload``
      - 16 lines of 1920-pixel RGB888 video on four busy lanes with the panel at 69.25 MHz, every
        pixel checked, the two workload figures
      - R5
+     - 21
    * - ``latency``
      - command mode, display off, 42 pixels written, read back through turnaround in 63-byte
        parts that touch every bank, the latency figures, returns capped at 64 bytes, a continue
-       read after a cut pixel
+       read after a cut pixel; a byte soft reset with the HS clock stopped, during which
+       ``LS_LATENCY`` reads 0, then a read-back and background lines once the clock runs
      -
+     - 21, 28
    * - ``calibration``
      - a different window on each lane, codes away from 16 on lanes 0 and 3, checked centres, video
        on the codes, ``CAL_CTRL`` off, recalibration, DCS ``soft_reset`` keeping the codes, a lane
        with no passing code
      - R8, R18
+     - 21
    * - ``link``
      - the four pixel formats, lane skew up to two byte clocks, sync at every bit offset with a
        one-bit error, SoT error reported, RGB565 at the full link rate on 1920-pixel lines
      - R5, R19
+     - 21
    * - ``frame``
      - ``LINE_DELAY`` 8 with 16 active lines, so the last lines show after the next VSS; corrected,
        dropped and CRC-failed headers, a missing line, a store overflow, a cut burst, virtual
        channel 1, an underrun forced by stopping the HS clock, each followed by a clean frame
      - R6, R7, R12
+     - 21
    * - ``command``
      - the visible image written in RGB565 during scan-out, two windows in RGB888 and RGB666,
        read-back of a third window across both, the window rule and the narrowest window, pixel
        streams refused, DCS reads, a pending read replaced, display off and on, LPDT memory
-       writes refused, then window, format and pixels in one burst
+       writes refused, then window, format and pixels in one burst; last, 32-pixel lines with
+       image rows 6 to 10 below the last active line, each frame starting again at row 0
      - R2, R3, R4, R14
+     - 0, 21
    * - ``lpdt``
-     - configuration and register reads by LPDT with ``BYTE_CLK`` stopped, window and format by
-       LPDT before the clock starts, a burst exactly 1 us after it, read-back, video, ULPS
+     - long and short packets back to back in one LPDT, generic long writes of one to four
+       registers, an odd last byte and DCS long writes, with every escape state 100 to 150 ns,
+       all read back; configuration and register reads by LPDT with ``BYTE_CLK`` stopped, window
+       and format by LPDT before the clock starts, a burst exactly 1 us after it, read-back,
+       video, ULPS; the host driving lane 0 against the bridge's answer, which must let go within
+       four escape clocks and report bit 7, then acknowledge
      - R1, R17
+     - 6, 11, 13, 21
    * - ``registers``
      - every reset value, 64 HS register writes in one burst read back, an odd long write,
-       read-only registers, the tearing effect off, in mode 0 and mode 1
+       read-only registers, the tearing effect off, in mode 0 and mode 1; an error report
+       followed by a plain acknowledge, a pending read answered before the errors, and an
+       unknown DCS read behind ten register writes with the turnaround swept over its arrival in
+       10 ns steps, each error reported exactly once
      - R13
+     - 11, 21, 99
    * - ``resets``
      - calibration away from the reset code, pixel, byte and both soft resets in mid-line,
        DCS ``soft_reset`` and the reset trigger restoring the registers and keeping the codes,
-       a pixel soft reset in mid-frame in command mode, a window kept through a byte soft reset,
-       ``rst_n`` clearing the codes
+       a pixel and a byte soft reset in mid-frame in command mode, a window kept through a byte
+       soft reset, ``rst_n`` clearing the codes; then test mode: outputs low during ``rst_n``, the
+       panel starting within 1 us of its release, reset timing at 50 ns a clock, a background set
+       by LPDT, ``SOFT_RESET`` 3 in mid-line changing nothing, a second ``rst_n``; back in
+       functional mode, calibration and a checked frame
      - R7, R8, R15, R16
+     - 16, 21, 30
    * - ``reset_sweep``
      - ``rst_n`` of 200 ns in mid-burst, followed by a burst and by an LPDT read in the first
        cycle after it; soft resets followed by a write 0 to 1.65 us later; a pixel soft reset
        swept over the transfer of a background write in steps of one escape clock; ``rst_n``
-       swept over a register write's transfer; the panel checked against the registers each time
+       swept over a register write's transfer; the panel checked against the registers each time;
+       an LPDT read left pending across ``rst_n``, then an acknowledge; a byte soft reset swept
+       over the transfer of a background write in steps of one escape clock, each followed by a
+       frame whose missing line must show the new background
      - R16
+     - 21
    * - ``reset_random``
      - three rounds of random packets, LPDT writes and pauses, with one reset of a random kind at
        a random point, then the configuration restored and a video frame checked; seeds 1 and 7
      -
+     - 21
 
 Rows R9, R10 and R11 are layout and timing findings, which the flow covers.
 
@@ -254,66 +301,186 @@ Rules the bench follows where the specification is open
 * A line cut by a byte-domain reset may end in black (``000000``), the blank level.
 * The tearing effect must be low during every active pixel, rise in every frame while enabled,
   and in mode 1 also be high in horizontal blanking. ``TE_LINE`` is only read back.
+* "Releases the lane at once" after contention means within four escape clocks (200 ns) of the
+  host's conflicting state: two for the line synchronizer, two mismatching samples, and the pin
+  flop changes at the edge that sees the second. The host makes its conflict 20 ns into a state
+  that the bridge drives high.
+* An error that reaches the registers while the bridge chooses its answer must be reported
+  exactly once, in that answer or in the next.
+* With ``test_mode`` high and ``scan_en`` low the panel must start within 1 us of ``rst_n``
+  rising (the first configuration image takes a few escape clocks), run the register timing with
+  ``lcd_clk`` at the escape clock's period, and ignore ``SOFT_RESET``.
 
 Results against the RTL
 -----------------------
 
-Both simulators give the same bench verdicts on the RTL of the working tree. The four-state
-runs also fail on an assertion inside the design, listed below.
+All 12 runs pass in both simulators on the RTL of the working tree, and the loopback check
+passes too. The four-state runs also pass with ``SEED=5``. The Verilator runs took 27 s
+together on a loaded machine (24 s on a quiet one).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 24 12 12 12 40
 
    * - Run
      - Verilator
      - Four-state
-     - Result or cause of a failure
+     - Verilator time
+     - Figures
    * - ``workload``
      - pass
-     - fail
+     - pass
+     - 0.8 s
      - ``payload_bytes_per_clock`` 4.000, ``underrun_cycles`` 0
    * - ``latency``
      - pass
-     - fail
-     - every bank 5 cycles
-   * - ``calibration``, ``link``, ``frame``, ``registers``, ``resets``, ``reset_sweep``,
-       ``reset_random``
      - pass
-     - fail
+     - 1.3 s
+     - every bank 5 cycles
+   * - ``calibration``
+     - pass
+     - pass
+     - 1.2 s
+     -
+   * - ``link``
+     - pass
+     - pass
+     - 0.9 s
+     -
+   * - ``frame``
+     - pass
+     - pass
+     - 1.6 s
      -
    * - ``command``
-     - fail
-     - fail
-     - display off and on
+     - pass
+     - pass
+     - 4.6 s
+     -
    * - ``lpdt``
-     - fail
-     - fail
-     - first video line after command mode
+     - pass
+     - pass
+     - 2.5 s
+     - the bridge lets go of lane 0 180 ns after the host's conflict
+   * - ``registers``
+     - pass
+     - pass
+     - 2.7 s
+     -
+   * - ``resets``
+     - pass
+     - pass
+     - 4.1 s
+     - first DE 558 ns after ``rst_n`` in test mode
+   * - ``reset_sweep``
+     - pass
+     - pass
+     - 3.6 s
+     -
+   * - ``reset_random``, seeds 1 and 7
+     - pass
+     - pass
+     - 1.9 s, 2.1 s
+     -
 
-.. list-table:: Open findings
+Mutants
+-------
+
+The sign-off's mutant check draws one-bit changes of the RTL and counts those that make some run
+fail. With the runs above it catches 27 of the 30 mutants drawn over all modules (26 needed) and
+19 of the 20 in control logic (14 needed). The table lists the mutants of the draw that the bench
+used to miss, and the check that catches each now. Every check was seen failing once on a copy of the RTL with that mutant applied
+by hand, and again on the mutant check's own netlist.
+
+.. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 8 36 42 14
 
-   * - Case
-     - Evidence
-   * - Display off and on in command mode
-     - After ``set_display_off`` and ``set_display_on`` the first image row of the next frame
-       repeats its first 32 pixels (16 FIFO entries) and shows the rest 32 pixels late. Later
-       frames are right.
-   * - First video line after command mode
-     - After ``MODE`` is set back to video mode, panel line 0 of the first video frame shows image
-       row 0 of the command-mode memory; lines 1 to 15 are right.
-   * - Assertions while the byte domain is in reset
-     - In four-state simulation an assertion in ``mem_cmd`` fails at the first ``BYTE_CLK`` edge
-       (1.97 us), while the byte domain is still in reset. From a random start state in Verilator,
-       assertions in ``mem_cmd`` and ``pixel_unpack`` fail at the same point. They need to be
-       disabled while their domain is in reset.
+   * - Mutant
+     - Change
+     - Check that catches it
+     - Run
+   * - 0
+     - ``so_reader``: ``job_sof`` set after every job start, so a line whose first read waits for
+       FIFO room is marked as a frame start
+     - on 32-pixel lines the FIFO holds two rows; image rows past the last active line wait in it
+       at the vertical blanking, and row 6 was shown in place of row 0
+     - ``command``
+   * - 6
+     - ``esc_pkt``: ``long_active`` inverted, also where it holds its value, so it toggles every
+       escape clock
+     - with 100 ns states every LPDT byte arrives an even number of clocks later, so the fault
+       hid; states of 100 to 150 ns lose register writes and DCS long writes
+     - ``lpdt``
+   * - 11
+     - ``esc_bta``: an error report no longer clears the bits it reported
+     - the turnaround after an error report must get the acknowledge trigger
+     - ``registers``, ``lpdt``
+   * - 13
+     - ``esc_tx``: ``LP_TX_EN`` falls one escape clock after contention is seen
+     - the bridge must let go of lane 0 within four escape clocks of the host's conflict
+     - ``lpdt``
+   * - 16
+     - ``clk_mux``: input A1 inverted, so in test mode the clocks are inverted and every reset
+       follows ``rst_n`` inverted
+     - in test mode the panel must start within 1 us of ``rst_n`` rising
+     - ``resets``
+   * - 21
+     - ``clk_buf``: ``lcd_clk`` inverted
+     - outputs may change only while ``lcd_clk`` is high
+     - all
+   * - 28
+     - ``escape``: the escape side of the byte-domain crossings no longer follows byte resets
+     - ``LS_LATENCY`` must read 0 while the byte domain waits in reset for the HS clock
+     - ``latency``
+   * - 30
+     - ``clk_rst``: the byte soft reset no longer masked in test mode
+     - ``SOFT_RESET`` in test mode must leave the active pixels at the background; the mutant
+       closes the FIFO link and shows black
+     - ``resets``
+   * - 99
+     - ``esc_bta``: the bits to clear taken one escape clock before the answer is chosen
+     - an error arriving in that clock is reported twice; the turnaround is swept over the
+       arrival of an unknown DCS read in 10 ns steps
+     - ``registers``
+
+The mutants that survive change nothing that the pins show in any mode the specification
+defines, so no test at the pins can catch them. For the two lost resets the bench checks the
+case all the same, a reset in flight, and the check passes with the mutant applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why the pins cannot show it
+   * - 1
+     - ``ls_xbar``: ``p2_return_valid`` never reset
+     - The flop loads the last stage of the read pipeline at every byte clock, and that stage is
+       held at 0 in reset. The byte domain leaves reset two byte clocks after its reset input
+       rises, so the first of those clocks clears the flop before anything can use it; in test
+       mode the byte clock is ``esc_clk``, which runs through the whole of ``rst_n``. Check in
+       place: a byte soft reset during scan-out reads in command mode (``resets``).
+   * - 23
+     - ``clk_gate``: test enable stuck at 0
+     - The test enable is ``scan_en``, low in every functional mode. With ``scan_en`` high the
+       chip shifts scan chains that exist only after the flow stitches them, and the
+       specification defines nothing else for that mode; the flow's shift simulation covers it.
+   * - 26
+     - ``ls_bank``: the DOUT register also loads after a write
+     - The crossbar takes a bank's DOUT register only in the clock after a read's own load, and a
+       write and a read never reach one bank in the same clock, so every value that the crossbar
+       takes is still the read's.
+   * - 100
+     - ``esc_regs``: ``response_valid`` never reset
+     - The flop loads ``read_now`` at every escape clock, which is 0 while the escape domain is in
+       reset, and the turnaround logic stays in reset for two escape clocks after ``rst_n`` rises.
+       ``esc_clk`` always runs. Check in place: an LPDT read left pending across ``rst_n``, then a
+       turnaround that must get the acknowledge (``reset_sweep``).
 
 Not covered
 -----------
 
-The bench does not check ``TE_LINE`` on the ``te`` output, a calibration preamble with a wrong
-bit, or the byte-domain image transfer
-swept against a byte soft reset cycle by cycle (the sweep covers the pixel domain and
-``rst_n``). Scan shift is checked by the flow's own simulation, not by this bench.
+The bench does not check ``TE_LINE`` on the ``te`` output or a calibration preamble with a wrong
+bit. Scan shift is checked by the flow's own simulation, not by this bench.

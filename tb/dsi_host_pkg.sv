@@ -31,6 +31,7 @@ package dsi_host_pkg;
 
   // Host timing
   realtime tlpx = 100ns;
+  realtime tlpx_spread = 0ns;
   realtime ths_exit = 100ns;
   realtime tclk_prepare = 60ns;
   realtime tclk_zero = 300ns;
@@ -166,24 +167,31 @@ package dsi_host_pkg;
       hs_burst(packets_burst(stream));
     endtask
 
+    // Escape state length, TLPX plus up to tlpx_spread
+    static function realtime escape_state();
+      if (tlpx_spread <= 0ns)
+        return tlpx;
+      return tlpx + $urandom_range(int'(tlpx_spread / 1ns)) * 1ns;
+    endfunction
+
     // Escape mode on the lanes of a mask
     static task send_bit(bit [4:0] mask, bit value);
-      hold(mask, value ? LP10 : LP01, tlpx);
-      hold(mask, LP00, tlpx);
+      hold(mask, value ? LP10 : LP01, escape_state());
+      hold(mask, LP00, escape_state());
     endtask
 
     static task escape_entry(bit [4:0] mask, bit [0:7] command);
-      hold(mask, LP10, tlpx);
-      hold(mask, LP00, tlpx);
-      hold(mask, LP01, tlpx);
-      hold(mask, LP00, tlpx);
+      hold(mask, LP10, escape_state());
+      hold(mask, LP00, escape_state());
+      hold(mask, LP01, escape_state());
+      hold(mask, LP00, escape_state());
       for (int i = 0; i < 8; i++)
         send_bit(mask, command[i]);
     endtask
 
     static task escape_exit(bit [4:0] mask);
-      hold(mask, LP10, tlpx);
-      hold(mask, LP11, tlpx);
+      hold(mask, LP10, escape_state());
+      hold(mask, LP11, escape_state());
     endtask
 
     static task lpdt(byte_q bytes);

@@ -16,6 +16,8 @@ package dsirx_bench_pkg;
 
   realtime esc_period = 50.0ns;
   bit      reset_n = 1;
+  bit      test_mode_pin = 0;
+  int      contentions_expected = 0;
   int      calibration_bytes = 1200;
   int      hs_register_writes = 0;
 
@@ -291,6 +293,82 @@ package dsirx_bench_pkg;
         drain_wait();
       bus_read(packets, triggers, ok);
       check(ok, $sformatf("bus turnaround for DCS read 0x%02h did not complete", command));
+    endtask
+
+    // Turn the bus around with nothing requested: the error report's bits, 0 for the acknowledge
+    // trigger alone, -1 for anything else
+    static task turnaround_answer(output int answer, input string what);
+      packet_q packets;
+      int triggers[$];
+      bit ok;
+      bus_read(packets, triggers, ok);
+      check(ok, $sformatf("%s: bus turnaround did not complete", what));
+      answer = -1;
+      if (packets.size() == 0 && triggers.size() == 1 && triggers[0] == int'(ESC_ACK))
+        answer = 0;
+      if (packets.size() == 1 && triggers.size() == 0 && packets[0].dt == DT_ACK_ERROR &&
+          packets[0].ecc_result == 0 && {packets[0].data1, packets[0].data0} != 16'h0000)
+        answer = int'({packets[0].data1, packets[0].data0});
+      if (answer < 0) begin
+        fail($sformatf("%s: %0d packets and %0d triggers after a turnaround", what, packets.size(), triggers.size()));
+        foreach (packets[i])
+          $display("  packet %s", packets[i].describe());
+      end
+    endtask
+
+    static task expect_acknowledge(string what);
+      int answer;
+      turnaround_answer(answer, what);
+      check(answer == 0, $sformatf("%s: answered 0x%04h, expected the acknowledge trigger", what, answer));
+    endtask
+
+    static task expect_report(logic [15:0] bits, string what);
+      int answer;
+      turnaround_answer(answer, what);
+      check(answer == int'(bits), $sformatf("%s: answered 0x%04h, expected an error report of 0x%04h", what, answer, bits));
+    endtask
+
+    // Contention against the bridge's escape
+    static task contend(output realtime driven);
+      realtime limit;
+      realtime start;
+      bit drove_again;
+
+      // Escape entry from the bridge
+      turnaround();
+      limit = $realtime + 10us;
+      while (!(bridge_driving && line_state(0) == LP11) && $realtime < limit)
+        #1ns;
+      while (!(bridge_driving && line_state(0) == LP01) && $realtime < limit)
+        #1ns;
+      check($realtime < limit, "the bridge sent no escape entry after a turnaround");
+
+      // Conflict inside its LP-01
+      #20ns;
+      drive(LANE0_MASK, LP00);
+      contentions_expected++;
+      start = $realtime;
+      while (bridge_driving && $realtime < start + 1us)
+        #1ns;
+      driven = $realtime - start;
+
+      // Take the bus back
+      drove_again = 1'b0;
+      fork
+        begin
+          hold(LANE0_MASK, LP00, 5 * tlpx);
+          hold(LANE0_MASK, LP10, tlpx);
+          hold(LANE0_MASK, LP11, tlpx);
+          #1us;
+        end
+        forever begin
+          #5ns;
+          if (bridge_driving)
+            drove_again = 1'b1;
+        end
+      join_any
+      disable fork;
+      check(!drove_again, "the bridge drove lane 0 again before the next turnaround");
     endtask
 
     static task memory_read_check(bit start, string what);

@@ -685,6 +685,21 @@ package dsirx_model_pkg;
   int      te_rises = 0;
   event    panel_line_end;
 
+  // Output activity, written by the panel monitor
+  int      panel_changes = 0;
+  bit      panel_quiet = 1;
+  realtime panel_de_rise_time = 0;
+
+  // Line watch without frames, for frames too long to wait for
+  bit          raw_watch = 0;
+  int          raw_de_clocks = 0;
+  int          raw_hsync_clocks = 0;
+  int          raw_line_clocks = 0;
+  logic [23:0] raw_color = '0;
+  realtime     raw_clock_period = 0;
+  int          raw_lines = 0;
+  int          raw_errors = 0;
+
   function automatic void disturb_begin();
     disturbed = 1'b1;
   endfunction

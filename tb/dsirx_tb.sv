@@ -62,9 +62,9 @@ module dsirx_tb;
     .lcd_rgb   (lcd_rgb)
   );
 
-  // Functional mode with the bench's reset
+  // Functional mode with the bench's reset; a run may raise test_mode without shifting
   assign rst_n = reset_n;
-  assign test_mode = 1'b0;
+  assign test_mode = test_mode_pin;
   assign scan_en = 1'b0;
   assign scan_in = 4'h0;
 

@@ -2,6 +2,7 @@
 
   localparam logic [15:0] ALL_BITS = 16'hFFFF;
   localparam logic [15:0] LINE_FLAGS = 16'h0006;
+  localparam int          RACE_STEPS = 16;
 
   // Small panel used by most runs: 128 pixels in 180 clocks, 22 lines a frame
   static task small_panel(bit high_speed = 1'b1, int line_delay = 4);
@@ -98,6 +99,25 @@
     set_max_return(1);
     memory_read_check(1'b0, "one-byte read after a cut pixel");
     memory_read_check(1'b0, "second one-byte read");
+
+    step("byte soft reset with the HS clock stopped: LS_LATENCY reads 0 while the byte domain waits");
+    disturb_begin();
+    clock_stop();
+    write_register(REG_SOFT_RESET, 16'h0001, 1'b0);
+    #2us;
+    expect_register(REG_LS_LATENCY_LO, 16'h0000, 1'b0);
+    expect_register(REG_LS_LATENCY_HI, 16'h0000, 1'b0);
+    expect_register(REG_LANE_CODE01, 16'h1010, 1'b0);
+
+    step("HS clock again: the read-back starts from the window, and the panel shows the background");
+    clock_start();
+    #2us;
+    disturb_end(1'b1);
+    set_max_return(63);
+    memory_read_check(1'b1, "read_memory_start after the byte soft reset");
+    read_register(REG_LS_LATENCY_LO, low);
+    check(low != 16'h0000, "LS_LATENCY_LO still 0 after a read-back");
+    wait_strict_lines(16, "background after the byte soft reset");
   endtask
 
   // Delay-code calibration with a window per lane
@@ -329,6 +349,7 @@
     packet_q packets;
     logic [15:0] value;
     int found;
+    int strict;
 
     step("power up, command mode, image at row 3");
     power_up();
@@ -467,15 +488,28 @@
     wait_panel_frames(2);
     hs_packets(window_packets(48, 119, 3, 6));
     memory_read_check(1'b1, "third window after one-burst writes");
+
+    step("32-pixel lines with image rows below the last active line, each frame starting at row 0");
+    disturb_begin();
+    write_register(REG_IMAGE_ROW, 16'd8);
+    configure_panel(32, 16, 16, 32, 14, 1, 1, 1, 4);
+    wait_panel_frames(1);
+    disturb_end(1'b1);
+    strict = panel_lines_strict;
+    wait_panel_frames(3);
+    check(panel_lines_strict - strict >= 2 * int'(mirror[REG_V_ACTIVE]),
+          $sformatf("image cut by the frame end: %0d lines judged strictly", panel_lines_strict - strict));
   endtask
 
   // Configuration with the byte clock stopped, then HS, then ULPS
   static task test_lpdt();
     logic [15:0] value;
     longint clocks;
+    realtime driven;
 
     step("power up with the clock lane in LP-11");
     power_up(1'b0);
+    lpdt_long_packets();
 
     step("configure the panel by LPDT with BYTE_CLK stopped");
     set_background(24'h336699, 1'b0);
@@ -527,6 +561,68 @@
     plain_frame("video after ULPS");
     check_enable = 1'b0;
     expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+
+    step("the host drives lane 0 against the bridge's answer: flagged, and the bridge lets go");
+    contend(driven);
+    step($sformatf("the bridge drove for %0.0f ns after the host took lane 0", driven / 1ns));
+    check(driven <= 4 * esc_period,
+          $sformatf("the bridge drove lane 0 for %0.0f ns against the host, more than four escape clocks",
+                    driven / 1ns));
+    expect_report(16'h0080, "contention");
+    expect_acknowledge("turnaround after the contention report");
+    expect_register(REG_H_ACTIVE, 16'd128, 1'b0);
+  endtask
+
+  // LPDT long packets, uneven LP states
+  static task lpdt_long_packets();
+    byte_q stream;
+    byte_q parameters;
+    byte_q odd;
+    logic [7:0] targets[$];
+
+    step("long and short packets back to back in one LPDT, each LP state 100 to 150 ns");
+    tlpx_spread = 50ns;
+    parameters = '{8'h01, 8'h23};
+    odd = '{REG_H_ACTIVE, 8'h40, 8'h01, 8'h1C};
+    stream = {register_write_packet(REG_BG_GB, '{16'h1357, 16'h0024}),
+              short_packet(DT_GEN_WRITE2, REG_IMAGE_ROW, 8'd6),
+              register_write_packet(REG_H_FRONT, '{16'd20, 16'd12, 16'd150}),
+              dcs(DCS_SET_COLUMN, word_pair(40, 199)),
+              dcs(DCS_SET_TEAR_SCANLINE, parameters),
+              short_packet(DT_MAX_RETURN, 8'd17, 8'h00),
+              register_write_packet(REG_V_FRONT, '{16'd4, 16'd3, 16'd6, 16'd5}),
+              dcs(DCS_SET_PAGE, word_pair(1, 9)),
+              format_packet(8'h66),
+              long_packet(DT_GEN_LONG, odd),
+              register_write_packet(REG_TE_CTRL, single(16'h0003))};
+    lpdt(stream);
+    mirror_write(REG_BG_GB, 16'h1357);
+    mirror_write(REG_BG_R, 16'h0024);
+    mirror_write(REG_IMAGE_ROW, 16'd6);
+    mirror_write(REG_H_FRONT, 16'd20);
+    mirror_write(REG_H_SYNC, 16'd12);
+    mirror_write(REG_H_BACK, 16'd150);
+    mirror_write(REG_MAX_RETURN, 16'd17);
+    mirror_write(REG_V_FRONT, 16'd4);
+    mirror_write(REG_V_SYNC, 16'd3);
+    mirror_write(REG_V_BACK, 16'd6);
+    mirror_write(REG_LINE_DELAY, 16'd5);
+    mirror_write(REG_H_ACTIVE, 16'h0140);
+    mirror_write(REG_H_FRONT, 16'h001C);
+    mirror_write(REG_TE_CTRL, 16'h0003);
+
+    targets = '{REG_BG_GB, REG_BG_R, REG_IMAGE_ROW, REG_H_FRONT, REG_H_SYNC, REG_H_BACK, REG_COL_START,
+                REG_COL_END, REG_TE_LINE, REG_MAX_RETURN, REG_V_FRONT, REG_V_SYNC, REG_V_BACK,
+                REG_LINE_DELAY, REG_PAGE_START, REG_PAGE_END, REG_PIXEL_FORMAT, REG_H_ACTIVE,
+                REG_TE_CTRL};
+    foreach (targets[i])
+      expect_register(targets[i], mirror[targets[i]], 1'b0);
+    tlpx_spread = 0ns;
+
+    step("back to the reset values of the registers that the run leaves alone");
+    write_registers(REG_IMAGE_ROW, '{16'd0, 16'd0, 16'd0}, 1'b0);
+    set_max_return(1, 1'b0);
+    lpdt({window_packets(0, 1919, 0, 10), format_packet(8'h77)});
   endtask
 
   static task te_window(string what, bit enabled, bit hblank);
@@ -629,6 +725,65 @@
     te_window("TE off again", 1'b0, 1'b0);
     write_register(REG_TE_CTRL, 16'h0001);
     te_window("TE on by register", 1'b1, 1'b0);
+
+    error_reports();
+    error_race_sweep();
+  endtask
+
+  // Error report clearing
+  static task error_reports();
+    byte_q packet;
+    packet_q packets;
+    int triggers[$];
+    bit ok;
+
+    step("an error report clears what it reports, so the next turnaround gets the acknowledge");
+    clear_flags();
+    expect_acknowledge("turnaround with no errors");
+    hs_packets(short_packet(DT_DCS_READ, 8'hDA, 8'h00));
+    drain_wait();
+    expect_report(16'h0800, "unknown DCS read");
+    expect_acknowledge("turnaround after the error report");
+    expect_register(REG_ERROR, 16'h0000);
+
+    step("a pending read is answered first and leaves the errors to the next turnaround");
+    packet = short_packet(DT_GEN_WRITE2, REG_TE_LINE, 8'h21);
+    packet[2] ^= 8'h10;
+    lpdt({packet, short_packet(DT_GEN_READ1, REG_ID, 8'h00)});
+    mirror_write(REG_TE_LINE, 16'h0021);
+    bus_read(packets, triggers, ok);
+    check(ok && packets.size() == 1 && triggers.size() == 0 && packets[0].dt == DT_GEN_READ2_R &&
+          {packets[0].data1, packets[0].data0} == 16'hD51C,
+          $sformatf("pending read with an error set: %0d packets, %0d triggers, first %s", packets.size(),
+                    triggers.size(), packets.size() > 0 ? packets[0].describe() : "none"));
+    expect_report(16'h0100, "error left by the read");
+    expect_acknowledge("turnaround after the second error report");
+    expect_register(REG_TE_LINE, 16'h0021);
+  endtask
+
+  // Errors racing the turnaround
+  static task error_race_sweep();
+    word_q values;
+
+    // Ten writes ahead delay the read to about when the bridge picks its answer
+    step("an unknown DCS read behind register writes, the turnaround swept over its arrival");
+    for (int address = REG_H_ACTIVE; address <= REG_BG_GB; address++)
+      values.push_back(mirror[address]);
+    for (int k = 0; k < RACE_STEPS; k++) begin
+      burst_q burst;
+      int first;
+      int second;
+      add_packet(burst, register_write_packet(REG_H_ACTIVE, values));
+      add_packet(burst, short_packet(DT_DCS_READ, 8'hDA, 8'h00));
+      hs_burst(burst);
+      #(230ns + k * 10ns);
+      turnaround_answer(first, $sformatf("race %0d, first turnaround", k));
+      turnaround_answer(second, $sformatf("race %0d, second turnaround", k));
+      step($sformatf("race %0d: turnaround %0d ns after the burst, answers 0x%04h then 0x%04h", k, 230 + k * 10,
+                     first, second));
+      check((first == 16'h0800 && second == 0) || (first == 0 && second == 16'h0800),
+            $sformatf("race %0d: error bit 11 not reported exactly once (0x%04h, 0x%04h)", k, first, second));
+    end
   endtask
 
   // Mid-line soft resets with calibrated lanes and programmed values
@@ -669,6 +824,7 @@
   static task test_resets();
     logic [15:0] value;
     packet_q packets;
+    int strict;
 
     step("power up, calibrate lanes away from the reset code");
     power_up();
@@ -743,6 +899,18 @@
     disturb_end(1'b1);
     wait_panel_frames(3);
 
+    step("command mode: byte soft reset in mid-frame, while the reader reads the rows");
+    while (panel_last_line != 6)
+      @(panel_line_end);
+    disturb_begin();
+    write_register(REG_SOFT_RESET, 16'h0001);
+    #3us;
+    disturb_end(1'b1);
+    strict = panel_lines_strict;
+    wait_panel_frames(3);
+    check(panel_lines_strict - strict >= 2 * int'(mirror[REG_V_ACTIVE]),
+          $sformatf("after the byte soft reset: %0d lines judged strictly", panel_lines_strict - strict));
+
     step("window set by HS kept through a byte soft reset");
     hs_packets({window_packets(32, 95, 3, 7), format_packet(8'h77)});
     write_register(REG_SOFT_RESET, 16'h0001);
@@ -761,6 +929,110 @@
     #1us;
     expect_codes(16, 16, 16, 16, 1'b0, "after rst_n");
     expect_register(REG_CAL_STATUS, 16'h0000, 1'b0);
+
+    test_mode_phase();
+  endtask
+
+  // Line watch without frames
+  static function void watch_start(realtime clock_period);
+    raw_de_clocks = int'(mirror[REG_H_ACTIVE]) / 2;
+    raw_hsync_clocks = int'(mirror[REG_H_SYNC]) / 2;
+    raw_line_clocks = line_clocks();
+    raw_color = background();
+    raw_clock_period = clock_period;
+    raw_lines = 0;
+    raw_errors = 0;
+    raw_watch = 1'b1;
+  endfunction
+
+  static task watch_finish(int lines, string what);
+    realtime limit;
+    limit = $realtime + (lines + 2) * line_clocks() * raw_clock_period;
+    while (raw_lines < lines && $realtime < limit)
+      #1us;
+    raw_watch = 1'b0;
+    check(raw_lines >= lines, $sformatf("%s: %0d lines seen, expected %0d", what, raw_lines, lines));
+    check(raw_errors == 0, $sformatf("%s: %0d timing or pixel errors", what, raw_errors));
+  endtask
+
+  // First DE after a reset
+  static task wait_de_rise(realtime after, realtime limit, string what);
+    while (panel_de_rise_time <= after && $realtime < after + limit)
+      #10ns;
+    check(panel_de_rise_time > after, $sformatf("%s: DE did not rise within %0.0f ns", what, limit / 1ns));
+    step($sformatf("%s: first DE %0.0f ns after the reset", what, (panel_de_rise_time - after) / 1ns));
+  endtask
+
+  // Reset in test mode
+  static task test_mode_reset(string what);
+    int changes;
+    realtime released;
+    reset_n = 1'b0;
+    #1ns;
+    check(panel_quiet, $sformatf("%s: panel outputs not low at once", what));
+    changes = panel_changes;
+    #300ns;
+    check(panel_quiet && panel_changes == changes, $sformatf("%s: panel outputs moved while rst_n was low", what));
+    reset_n = 1'b1;
+    model_reset(1'b0);
+    frames.delete();
+    released = $realtime;
+    wait_de_rise(released, 1us, what);
+  endtask
+
+  // Test mode without shifting
+  static task test_mode_phase();
+    step("test mode: rst_n resets every domain at once and releases it at once");
+    check_enable = 1'b0;
+    command_view = 1'b0;
+    clock_stop();
+    reset_n = 1'b0;
+    #100ns;
+    test_mode_pin = 1'b1;
+    #100ns;
+    test_mode_reset("test mode entry");
+
+    step("test mode: reset panel timing at the escape clock's pace");
+    watch_start(esc_period);
+    watch_finish(2, "test mode, reset timing");
+
+    step("test mode: background by LPDT, then SOFT_RESET in mid-line changes nothing");
+    set_background(24'h3C5A78, 1'b0);
+    #2us;
+    watch_start(esc_period);
+    while (raw_lines == 0)
+      #1us;
+
+    // Land the write inside an active line
+    while (panel_de_rise_time < $realtime - 1us)
+      #100ns;
+    write_register(REG_SOFT_RESET, 16'h0003, 1'b0);
+    watch_finish(3, "test mode, soft resets masked");
+    expect_register(REG_BG_GB, 16'h5A78, 1'b0);
+    expect_register(REG_BG_R, 16'h003C, 1'b0);
+
+    step("test mode: rst_n again");
+    test_mode_reset("test mode, second rst_n");
+    watch_start(esc_period);
+    watch_finish(2, "test mode, after the second rst_n");
+
+    step("functional mode again: reset, configure and show a frame");
+    reset_n = 1'b0;
+    #100ns;
+    test_mode_pin = 1'b0;
+    #200ns;
+    reset_n = 1'b1;
+    model_reset(1'b0);
+    frames.delete();
+    #(10 * esc_period);
+    clock_start();
+    calibrate_lanes();
+    expect_codes(8, 15, 24, 3, 1'b0, "calibrated after test mode");
+    set_background(24'h445566);
+    small_panel();
+    clear_flags();
+    allow_check();
+    plain_frame("after test mode");
   endtask
 
   // Resets at their minimum length, swept over register transfers between clocks
@@ -884,6 +1156,38 @@
       small_panel();
       allow_check(1'b0);
       wait_strict_lines(2, $sformatf("rst_n sweep %0d", k));
+    end
+    check_enable = 1'b0;
+
+    step("an LPDT read left pending when rst_n comes: the next turnaround gets the acknowledge");
+    lpdt(short_packet(DT_GEN_READ1, REG_ID, 8'h00));
+    chip_reset(200ns);
+    #1us;
+    expect_acknowledge("turnaround after rst_n with a read pending");
+    expect_register(REG_ID, 16'hD51C, 1'b0);
+
+    step("byte soft reset swept over the transfer of a background write, one escape clock a step");
+    set_background(24'h808080);
+    configure_panel(128, 16, 16, 200, 4, 2, 2, 2, 2);
+    for (int k = 0; k < 8; k++) begin
+      logic [15:0] color;
+      frame_plan plan;
+      color = 16'h3000 + 16'(k * 16'h0421);
+      check_enable = 1'b0;
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_BG_GB, single(color)));
+      if (k > 0)
+        add_packet(burst, long_packet(DT_NULL, random_bytes(20 * k)));
+      add_packet(burst, register_write_packet(REG_SOFT_RESET, single(16'h0001)));
+      hs_burst(burst);
+      #3us;
+      hs_register_writes = 2;
+      expect_register(REG_BG_GB, color);
+      mirror[REG_BG_GB] = color;
+      allow_check();
+      plan = new();
+      plan.faults[2] = LINE_SKIP;
+      send_checked_frame(plan, $sformatf("byte reset sweep %0d", k));
     end
     check_enable = 1'b0;
   endtask
@@ -1021,7 +1325,8 @@
     check_enable = 1'b0;
     check(panel_failures == 0, $sformatf("%0d panel errors", panel_failures));
     check(host_errors == 0, $sformatf("%0d host protocol errors", host_errors));
-    check(contention_events == 0, $sformatf("%0d LP contention events on lane 0", contention_events));
+    check(contention_events == contentions_expected,
+          $sformatf("%0d LP contention events on lane 0, expected %0d", contention_events, contentions_expected));
     check(bridge_short_states == 0, $sformatf("%0d bridge LP states shorter than 50 ns, the shortest %0.0f ns",
                                                bridge_short_states, bridge_shortest_state / 1ns));
     step($sformatf("panel lines %0d (%0d strict, %0d tolerant), frames %0d; %0d HS bursts, %0d LPDT, %0d turnarounds",

@@ -369,4 +369,78 @@ module panel_monitor (
     vsync_before = lcd_vsync;
   end
 
+  // Output changes against lcd_clk. The panel samples on the falling edge, so a change must come
+  // while lcd_clk is high; a change to all low may be an asynchronous reset and can come at any time.
+  always @(lcd_de, lcd_hsync, lcd_vsync, lcd_rgb) begin
+    panel_changes++;
+    panel_quiet = {lcd_de, lcd_hsync, lcd_vsync, lcd_rgb} === '0;
+    if (panel_armed && lcd_clk !== 1'b1) begin
+      #1ps;
+      if ({lcd_de, lcd_hsync, lcd_vsync, lcd_rgb} !== '0) begin
+        fail($sformatf("outputs changed while lcd_clk was %b: de %b hsync %b vsync %b rgb %012h",
+                       lcd_clk, lcd_de, lcd_hsync, lcd_vsync, lcd_rgb));
+      end
+    end
+  end
+
+  // Line watch without frames
+  longint  raw_count = 0;
+  longint  raw_de_rise = -1;
+  longint  raw_hsync_rise = -1;
+  logic    raw_de_before = '0;
+  logic    raw_hsync_before = '0;
+  realtime raw_clock_rise = 0;
+
+  function automatic void raw_fail(string message);
+    raw_errors++;
+    fail(message);
+  endfunction
+
+  // Clock period
+  always @(posedge lcd_clk) begin
+    if (raw_watch && raw_clock_rise > 0 &&
+        ($realtime - raw_clock_rise > raw_clock_period + 1ps || $realtime - raw_clock_rise < raw_clock_period - 1ps))
+      raw_fail($sformatf("lcd_clk period %0.3f ns, expected %0.3f ns", ($realtime - raw_clock_rise) / 1ns,
+                         raw_clock_period / 1ns));
+    raw_clock_rise = raw_watch ? $realtime : 0;
+  end
+
+  always @(negedge lcd_clk) begin
+    if (lcd_de === 1'b1 && raw_de_before !== 1'b1)
+      panel_de_rise_time = $realtime;
+
+    if (!raw_watch) begin
+      raw_count = 0;
+      raw_de_rise = -1;
+      raw_hsync_rise = -1;
+    end else begin
+      raw_count++;
+
+      // Active lines
+      if (lcd_de === 1'b1 && raw_de_before !== 1'b1) begin
+        if (raw_de_rise >= 0 && raw_count - raw_de_rise != raw_line_clocks)
+          raw_fail($sformatf("line period %0d clocks, expected %0d", raw_count - raw_de_rise, raw_line_clocks));
+        raw_de_rise = raw_count;
+      end
+      if (lcd_de !== 1'b1 && raw_de_before === 1'b1 && raw_de_rise >= 0) begin
+        if (raw_count - raw_de_rise != raw_de_clocks)
+          raw_fail($sformatf("active line lasted %0d clocks, expected %0d", raw_count - raw_de_rise, raw_de_clocks));
+        raw_lines++;
+      end
+      if (lcd_de === 1'b1 && raw_de_rise >= 0 && (lcd_rgb[23:0] !== raw_color || lcd_rgb[47:24] !== raw_color))
+        raw_fail($sformatf("pixels %012h in an active line, expected %06h twice", lcd_rgb, raw_color));
+
+      // Horizontal sync
+      if (lcd_hsync === 1'b1 && raw_hsync_before !== 1'b1)
+        raw_hsync_rise = raw_count;
+      if (lcd_hsync !== 1'b1 && raw_hsync_before === 1'b1 && raw_hsync_rise >= 0 &&
+          raw_count - raw_hsync_rise != raw_hsync_clocks)
+        raw_fail($sformatf("hsync lasted %0d clocks, expected %0d", raw_count - raw_hsync_rise, raw_hsync_clocks));
+      if (lcd_vsync !== 1'b0)
+        raw_fail($sformatf("vsync %b while lines are watched", lcd_vsync));
+    end
+    raw_de_before = lcd_de;
+    raw_hsync_before = lcd_hsync;
+  end
+
 endmodule

@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 simulators=${SIMULATORS:-"verilator four_state"}
 seed=${SEED:-1}

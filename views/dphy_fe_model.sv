@@ -181,7 +181,8 @@ module dphy_fe (
     LANE3_DATA = sampled[3];
   end
 
-  // Show the line states, with the bridge driving lane 0 while LP_TX_EN is high
+  // Show the line states, with the bridge driving lane 0 while LP_TX_EN is high. Where both
+  // sides drive lane 0, a line that either side pulls low reads low, as a contention detector sees it.
   bit contended = 0;
 
   task automatic update_lines();
@@ -206,8 +207,8 @@ module dphy_fe (
       end else begin
         contended = 1'b0;
       end
-      dp[0] = (LP_TX_DP === 1'b1);
-      dn[0] = (LP_TX_DN === 1'b1);
+      dp[0] = (LP_TX_DP === 1'b1) && !(host_drive[0] && !host_dp[0]);
+      dn[0] = (LP_TX_DN === 1'b1) && !(host_drive[0] && !host_dn[0]);
     end else begin
       contended = 1'b0;
     end
