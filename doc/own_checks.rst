@@ -2,10 +2,10 @@ Own sign-off checks
 ===================
 
 The sign-off command judges the function, timing, layout and power integrity of ``dsirx_chip``.
-Five short scripts of the project cover what it does not measure. They shift patterns through the
+Six short scripts of the project cover what it does not measure. They shift patterns through the
 scan chains, look for unknown control outputs after reset, measure utilization and the front
-end's guard band, judge DC electromigration on the power grid, and hold the remaining targets of
-the specification to their figures.
+end's guard band, judge DC electromigration on the power grid, keep signal routing on Metal1 to
+Metal5, and hold the remaining targets of the specification to their figures.
 
 Each check runs from the project's root through make. It prints its progress as it goes and ends
 on one verdict line that starts with its name and then ``PASS`` or ``FAIL``. A check that cannot
@@ -27,6 +27,8 @@ The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
      - the scan shift simulation through the four chains
    * - ``check-xprop``
      - the four-state simulation of reset
+   * - ``check-route-layers``
+     - the routing layers of every signal net in the final DEF (``scripts/check_route_layers.py``)
    * - ``check-util``
      - utilization and the guard band of the front end
    * - ``check-em``
@@ -241,3 +243,13 @@ when every check fails with the expected message. The scan and X cases edit a co
    * - ``latency_bank5_slow``
      - a bench log in which bank 5 takes 7 cycles
      - ``read latency of bank 5: 7 cycles``
+
+Routing layers
+--------------
+
+The sign-off command's routing check counts the ports' shapes too, and the ports of this chip
+are its bond pads, which the kit draws on TopMetal2. So that check cannot tell a chip with a pad
+ring from one routed above Metal5. ``check-route-layers`` reads the regular nets of the final
+DEF, leaving out the supply nets and the ports' own shapes, counts the wire segments on each
+layer and fails when any signal net has a segment above Metal5. Its bad input,
+``tests/cases/checks/route_above_metal5.def``, has one net with a TopMetal1 segment.

@@ -34,6 +34,10 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(PDN_SRAM_STRAP_WIDTH)
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
+# Cross the front end's Metal5 supply stripes with the TopMetal1 straps
+define_pdn_grid -name front_end_grid -macro -cells $::env(FE_MASTER) -voltage_domains CORE
+add_pdn_connect -grid front_end_grid -layers {Metal5 TopMetal1}
+
 pdngen
 global_connect
 

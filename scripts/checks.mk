@@ -47,7 +47,7 @@ define run_check
 	@set -o pipefail; $(3) 2>&1 | tee $(2)/check.txt | grep --line-buffered '^$(1):'
 endef
 
-.PHONY: check-scan check-xprop check-util check-em check-targets check-all check-selftest
+.PHONY: check-scan check-xprop check-util check-em check-targets check-route-layers check-all check-selftest
 
 check-scan:
 	$(call run_check,check_scan_shift,$(CHECK_RUN)/scan,CHECK_FOLDER=$(CHECK_RUN)/scan \
@@ -67,6 +67,10 @@ check-util:
 check-em:
 	$(call run_check,check_em,$(CHECK_RUN)/em,$(check_layout_tool) scripts/check_em.tcl)
 
+# Signal routing stays on Metal1 to Metal5; the ports' bond pads are the pad cells' own shapes
+check-route-layers:
+	$(call run_check,check_route_layers,$(CHECK_RUN)/route_layers,python3 scripts/check_route_layers.py $(CHECK_DEF))
+
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
@@ -76,7 +80,7 @@ check-targets:
 # Run every check, and report each verdict before failing on any
 check-all:
 	@status=0; \
-	 for check in check-scan check-xprop check-util check-em check-targets; do \
+	 for check in check-scan check-xprop check-util check-em check-route-layers check-targets; do \
 	   $(checks_make) $$check || status=1; \
 	 done; \
 	 exit $$status
@@ -112,4 +116,5 @@ check-selftest:
 	$(call expect_failure,utilization_guard_band,guard band holds,check-util CHECK_DEF=$(CASES)/utilization_guard_band.def)
 	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
 	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,check-targets BENCH_LOG=$(CASES)/latency_bank5_slow.log)
+	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
 	@echo "check-selftest: every check failed on its bad input"

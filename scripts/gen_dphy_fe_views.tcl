@@ -42,6 +42,21 @@ set analog_capacitance 0.3
 set input_max_slew 1.0
 set clock_max_slew 0.5
 
+# Supply stripes
+# VDD and VSS run east to west on Metal5 across the inside of the block, so that the core's
+# TopMetal1 straps cross them; no signal pin uses Metal5.
+set supply_layer Metal5
+set supply_width 5.0
+set supply_margin 20.0
+set supply_stripes {
+    VDD 40.0
+    VSS 80.0
+    VDD 120.0
+    VSS 160.0
+    VDD 200.0
+    VSS 240.0
+}
+
 # Pins
 # Each row is name, direction, edge, bus width (0 for one bit) and extra
 # tracks ahead of the row. Rows run west to east on the north and south
@@ -188,6 +203,23 @@ proc obstruction {metal} {
     set rects [list [list [dict get $band west] [dict get $band south] \
         [expr {$size - [dict get $band east]}] [expr {$size - [dict get $band north]}]]]
 
+    # Leave the supply stripes and their clearance open on their layer
+    global supply_layer supply_stripes supply_width supply_margin
+    if {$metal eq $supply_layer} {
+        lassign [lindex $rects 0] x1 y1 x2 y2
+        set rects {}
+        set bottom $y1
+        foreach {net y} $supply_stripes {
+            set low [expr {$y - $supply_width / 2.0 - $obs_clearance}]
+            set high [expr {$y + $supply_width / 2.0 + $obs_clearance}]
+            lappend rects [list $x1 $bottom $x2 $low]
+            lappend rects [list $x1 $low [expr {$supply_margin - $obs_clearance}] $high]
+            lappend rects [list [expr {$size - $supply_margin + $obs_clearance}] $low $x2 $high]
+            set bottom $high
+        }
+        lappend rects [list $x1 $bottom $x2 $y2]
+    }
+
     foreach edge {west east south north} {
         set depth [dict get $band $edge]
         if {$depth == 0.0} continue
@@ -240,6 +272,19 @@ foreach p $placed {
     puts $out "        RECT [fmt [pin_rect $edge $along $kind]] ;"
     puts $out "    END"
     puts $out "  END $name"
+}
+foreach net {VDD VSS} {
+    puts $out "  PIN $net"
+    puts $out "    DIRECTION INOUT ;"
+    puts $out "    USE [expr {$net eq "VDD" ? "POWER" : "GROUND"}] ;"
+    puts $out "    PORT"
+    puts $out "      LAYER $supply_layer ;"
+    foreach {stripe y} $supply_stripes {
+        if {$stripe ne $net} continue
+        puts $out "        RECT [fmt [list $supply_margin [expr {$y - $supply_width / 2.0}] [expr {$size - $supply_margin}] [expr {$y + $supply_width / 2.0}]]] ;"
+    }
+    puts $out "    END"
+    puts $out "  END $net"
 }
 puts $out "  OBS"
 foreach metal {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -325,6 +370,8 @@ dict for {short corner} $corners {
     puts $out "    voltage : [dict get $corner voltage];"
     puts $out "  }"
     puts $out "  default_operating_conditions : [dict get $corner name];"
+    puts $out "  voltage_map (VDD, [dict get $corner voltage]);"
+    puts $out "  voltage_map (VSS, 0);"
     foreach key {input_threshold_pct_rise input_threshold_pct_fall output_threshold_pct_rise output_threshold_pct_fall} {
         puts $out "  $key : 50;"
     }
@@ -357,6 +404,14 @@ dict for {short corner} $corners {
     puts $out "  cell (dphy_fe) {"
     puts $out "    area : [format %.1f [expr {$size * $size}]];"
     puts $out "    is_macro_cell : true;"
+    puts $out "    pg_pin (VDD) {"
+    puts $out "      voltage_name : VDD;"
+    puts $out "      pg_type : primary_power;"
+    puts $out "    }"
+    puts $out "    pg_pin (VSS) {"
+    puts $out "      voltage_name : VSS;"
+    puts $out "      pg_type : primary_ground;"
+    puts $out "    }"
     puts $out "    dont_touch : true;"
     puts $out "    dont_use : true;"
     foreach name $port_order {

@@ -87,6 +87,9 @@ package dsirx_bench_pkg;
       check_enable = 1'b0;
       command_view = 1'b0;
       chip_reset(1us);
+
+      // Forget contention seen before the reset acted, when the LP transmitter held its start value
+      contention_events = 0;
       #(10 * esc_period);
       if (start_clock)
         clock_start();
