@@ -62,9 +62,17 @@ module dsirx_tb;
     .lcd_rgb   (lcd_rgb)
   );
 
-  // Functional mode with the bench's reset; a run may raise test_mode without shifting
-  assign rst_n = reset_n;
-  assign test_mode = test_mode_pin;
+  // Functional mode with the bench's reset; a run may raise test_mode without shifting.
+  // Copy the package's pin variables through nonblocking updates: Verilator 5.046 otherwise
+  // folds a gate that reads only them into its time-zero settling and never updates it.
+  logic rst_n_drive = 1'b1;
+  logic test_mode_drive = 1'b0;
+
+  always @(reset_n) rst_n_drive <= reset_n;
+  always @(test_mode_pin) test_mode_drive <= test_mode_pin;
+
+  assign rst_n = rst_n_drive;
+  assign test_mode = test_mode_drive;
   assign scan_en = 1'b0;
   assign scan_in = 4'h0;
 
