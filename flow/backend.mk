@@ -16,6 +16,10 @@ BACKEND_REPORTS := $(BACKEND)/reports
 VIEWS := $(BACKEND)/views
 PLACED_ODB ?= $(FLOW_BUILD)/place/$(DESIGN_NAME).odb
 
+# Modes
+# Every stage that times or repairs reads scan shift beside the functional mode.
+export SHIFT_SDC_FILE = constraints/dsirx_chip_shift.sdc
+
 # Clock trees
 # Leaves drive 8 sinks at most, because the kit's Liberty sets a fanout limit of 8 that
 # holds on clock nets too.
@@ -32,8 +36,19 @@ export LCD_DATA_PORTS = lcd_rgb* lcd_de lcd_hsync lcd_vsync
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 export HOLD_BUFFER_PERCENT = 20
+# The ECO times the routed wires with the extraction that sign-off uses, whose fast-corner
+# hold it matched within 2 ps, so it pads hold to a smaller margin than the estimates need.
+export ECO_HOLD_MARGIN = 0.03
 
 # Global route and antennas
+# The SRAM channels keep less of Metal3 in hand than the rest of the core, because the
+# bank buses leave them on Metal3 and Metal5 alone, and the spine less of Metal2, which
+# carries the crossbar's upright runs.
+export CHANNEL_ROUTING_ADJUSTMENTS = Metal3 0.15
+export SPINE_ROUTING_ADJUSTMENTS = Metal2 0.50
+# What is left over these, single tracks on edges beside the grid's via columns in the
+# crossbar, goes to the detailed router.
+export ROUTE_OVERFLOW_LIMIT = 20
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 20
 
@@ -41,10 +56,13 @@ export ANTENNA_MARGIN = 20
 # Decap of about 37 fF a decap_8 and 18 fF a decap_4, from their gate areas, up to 0.2 nF
 export DECAP_CAPACITANCE = 200
 export DECAP_CELLS = sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
-RCX_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-export RCX_RULES_SLOW = $(RCX_DIR)/ihp-sg13g2.max.magic.rules
-export RCX_RULES_TYP = $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
-export RCX_RULES_FAST = $(RCX_DIR)/ihp-sg13g2.min.magic.rules
+# Extraction takes the kit's reference rules, which are nominal, with the capacitance scaled
+# about 12% up and down for the slow and fast corners, as sign-off does. The kit's
+# max.magic set gave long wires three times that capacitance (0.62 fF/um).
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_SCALE_SLOW = 1.12
+export RCX_SCALE_TYP = 1.0
+export RCX_SCALE_FAST = 0.88
 
 # Filler cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -61,16 +79,16 @@ export TYP_CORNER = typ_1p20V_25C
 export FAST_CORNER = fast_1p32V_m40C
 
 # Stage inputs
-BACKEND_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(SDC_FILE) $(FE_LEF) $(FE_SLOW_LIB) $(FE_FAST_LIB)
+BACKEND_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FE_LEF) $(FE_SLOW_LIB) $(FE_FAST_LIB)
 BACKEND_VARS = NUM_CORES SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_DATA_PINS LCD_CLOCK_PORT LCD_DATA_PORTS SETUP_SLACK_MARGIN \
            HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
-ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS CHANNEL_ROUTING_ADJUSTMENTS SPINE_ROUTING_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 ANTENNA_VARS = ANTENNA_CELL ANTENNA_MARGIN
-DETAIL_VARS = DECAP_CAPACITANCE DECAP_CELLS RCX_RULES_SLOW RCX_RULES_FAST
-ECO_VARS = RCX_RULES_SLOW RCX_RULES_FAST HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+DETAIL_VARS = DECAP_CAPACITANCE DECAP_CELLS RCX_RULES RCX_SCALE_SLOW RCX_SCALE_FAST
+ECO_VARS = RCX_RULES RCX_SCALE_SLOW RCX_SCALE_FAST ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT
 FILL_VARS = FILL_CELLS
-FINAL_VARS = PHYSICAL_CELLS SLOW_CORNER TYP_CORNER FAST_CORNER RCX_RULES_SLOW RCX_RULES_TYP RCX_RULES_FAST
+FINAL_VARS = PHYSICAL_CELLS SLOW_CORNER TYP_CORNER FAST_CORNER RCX_RULES RCX_SCALE_SLOW RCX_SCALE_TYP RCX_SCALE_FAST
 
 # Stage stamps, hashed by content as in the Makefile
 # $(call backend_stamp_rule,STAGE,FILES,VARIABLES)
@@ -124,7 +142,9 @@ $(eval $(call backend_stage,final,final,fill,$(FINAL_VARS)))
 
 # GDS
 # The merge, the kit's seal ring, then the kit's metal fill, which fills only inside a seal
-# ring. Its Activ and GatPoly step takes too long at this size, so the merge lays those.
+# ring. Its Activ and GatPoly step takes too long at this size, so the merge lays those. Its
+# Metal1 to Metal5 squares leave the rows of cells too bare, so the merge fills those layers
+# first, and the kit's squares then go where the merge leaves room, mostly in the pad ring.
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -135,12 +155,14 @@ GDS_CELLS = $(KIT_GDS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_i
 # The SRAM layouts hold empty bit-cell placeholders.
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 FINAL_GDS := $(BACKEND)/final/$(DESIGN_NAME).gds
+GDS_PAD_CELLS = sg13g2_(IOPad|Corner|Filler[0-9])|$(IO_BONDPAD_NAME)
 
 $(BACKEND)/gds/merged.gds: $(call backend_odb,final) flow/gds.py
 	$(call backend_timed,gds_merge,$(PYTHON_EXE) flow/gds.py --def $(BACKEND)/final/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
 	  --black-box $(FE_MASTER) --allow-empty '$(GDS_ALLOW_EMPTY)' --guard-band $(FE_GUARD_BAND) \
-	  --seal-ring $(SEAL_RING_CLEARANCE) --output $@ 2>&1 | tee $(BACKEND_LOGS)/gds_merge.log | $(progress))
+	  --seal-ring $(SEAL_RING_CLEARANCE) --pads '$(GDS_PAD_CELLS)' --macros $(SRAM_MASTER) \
+	  --output $@ 2>&1 | tee $(BACKEND_LOGS)/gds_merge.log | $(progress))
 
 $(BACKEND)/gds/sealed.gds: $(BACKEND)/gds/merged.gds
 	$(call backend_timed,gds_seal_ring,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
@@ -152,6 +174,14 @@ $(FINAL_GDS): $(BACKEND)/gds/sealed.gds
 
 .PHONY: gds
 gds: $(FINAL_GDS)
+
+# Picture of the final layout
+$(BACKEND)/pictures/layout.png: $(call backend_odb,final) flow/picture.tcl
+	$(call backend_timed,picture,$(backend_env) PICTURE_DEF=$(BACKEND)/final/$(DESIGN_NAME).def PICTURE_FOLDER=$(@D) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -log $(BACKEND_LOGS)/picture.log -exit flow/picture.tcl | $(progress))
+
+.PHONY: final-picture
+final-picture: $(BACKEND)/pictures/layout.png
 
 # Hand-off views
 # Each corner's Liberty comes from a session of its own, with constraints that leave out

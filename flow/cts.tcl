@@ -3,6 +3,28 @@
 set stage cts
 source flow/load.tcl
 
+# Report the worst setup and hold slack of each mode and corner
+proc report_scene_slack {file} {
+  set summary [open $file w]
+  puts $summary [format "%-12s %10s %10s %8s %10s %8s" scene setup_ns tns_ns failing hold_ns failing]
+  foreach scene [lmap item [get_scenes] {get_name $item}] {
+    set line [list $scene]
+    foreach delay {max min} {
+      set worst [lindex [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+      set failing [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach end $failing {
+        set total [expr {$total + [get_property $end slack]}]
+      }
+      lappend line [format %.3f [get_property $worst slack]] [format %.3f $total] [llength $failing]
+    }
+    lassign $line scene setup tns failing hold hold_tns hold_failing
+    puts $summary [format "%-12s %10s %10s %8d %10s %8d" $scene $setup $tns $failing $hold $hold_failing]
+    stage_note "$scene: setup $setup ns (total $tns over $failing endpoints), hold $hold ns ($hold_failing failing)"
+  }
+  close $summary
+}
+
 # Open the placed design at both corners
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -13,6 +35,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $build/place/$design.odb
 source $::env(SET_RC_TCL)
+set_mode func
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -191,7 +214,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_slack $reports/cts_tree_slack.txt
 
-# Repair setup, the limits that its buffers break, then hold at both corners
+# Add scan shift at both corners
+# Shift mode runs every tree from the escape-clock pad, and its chain inputs and reset
+# come with a least input delay of 0 against a tree some 2 to 3 ns late, so hold repair
+# must see this mode too.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+report_scene_slack $reports/cts_tree_scenes.txt
+
+# Repair setup, the limits that its buffers break, then hold in both modes at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
 set count [llength [$block getInsts]]
@@ -206,7 +242,8 @@ estimate_parasitics -placement
 
 # Report slack by clock and corner, and the SRAM interface
 report_clock_slack $reports/cts_slack.txt
-foreach corner {slow fast} {
+report_scene_slack $reports/cts_scenes.txt
+foreach corner {slow fast shift_slow shift_fast} {
   report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 3 > $reports/cts_setup_$corner.txt
   report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 3 > $reports/cts_hold_$corner.txt
 }

@@ -26,6 +26,16 @@ GATPOLY_BOXES = [(0.4, 0.6, 4.6, 2.1), (0.4, 2.9, 4.6, 4.4)]
 # the Activ, GatPoly, contacts and wells that the rules space the fill from.
 CELL_SPACE = 1.1
 
+# Metal fill, Metal1 to Metal5: drawing layer, fill layer
+METAL_LAYERS = [((8, 0), (8, 2), (8, 22)), ((10, 0), (10, 2), (10, 22)), ((30, 0), (30, 2), (30, 22)),
+                ((50, 0), (50, 2), (50, 22)), ((67, 0), (67, 2), (67, 22))]
+TOP_SIGNAL_LAYER = 67
+# Squares of 2 um at a 3 um pitch where there is room, then 1 um squares in the gaps between
+# wires, each 0.42 um from metal and from the other squares (MFil.b, MFil.c). The 2 um
+# squares fill an empty area to 44%, under the 60% and 75% maximums (Mn.k, MFil.k).
+METAL_FILL_SQUARES = [(2.0, 3.0), (1.0, 1.42)]
+METAL_SPACE = 0.42
+
 parser = argparse.ArgumentParser(description="Stream the routed design with the layouts of its cells.")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
@@ -37,6 +47,8 @@ parser.add_argument("--black-box", nargs="*", default=[], help="masters with no 
 parser.add_argument("--allow-empty", default="", help="pattern of kit cells that may stay empty")
 parser.add_argument("--guard-band", type=float, default=0.0, help="um around a black box kept free of fill")
 parser.add_argument("--seal-ring", type=float, default=0.0, help="um at the die edge kept for the seal ring")
+parser.add_argument("--pads", default="", help="pattern of pad ring cells that take no metal fill")
+parser.add_argument("--macros", nargs="*", default=[], help="macros that take metal fill only above Metal4")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -123,6 +135,42 @@ top.fill_region(room, tile.cell_index(), db.Box(0, 0, step, step), db.Vector(ste
                 db.Point(inner.left, inner.bottom))
 tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
 progress(f"{tiles} fill tiles")
+
+# Find the cells that take no metal fill
+# The kit's metal fill keeps 2 um between its squares and leaves the rows of cells nearly
+# bare, so on the first routed layout 800 um windows over the spine and the band above the
+# columns fell under the 25% minimum of every signal layer (MFil.h). The pads, the black box
+# and the macros' own layers take none here, and the kit's fill covers the pads after.
+pads = re.compile(args.pads) if args.pads else None
+keep_out = db.Region()
+macros = db.Region()
+for instance in top.each_inst():
+    name = out.cell(instance.cell_index).name
+    if name in args.black_box or (pads and pads.match(name)):
+        keep_out.insert(instance.bbox())
+    elif name in args.macros:
+        macros.insert(instance.bbox())
+
+# Fill each signal layer with squares, the large ones first
+space = round(METAL_SPACE / out.dbu)
+for drawing, pin, filler in METAL_LAYERS:
+    metal = db.Region(top.begin_shapes_rec(out.layer(*drawing))) + db.Region(top.begin_shapes_rec(out.layer(*pin)))
+    room = db.Region(inner) - keep_out - metal.sized(space)
+    if drawing[0] != TOP_SIGNAL_LAYER:
+        room -= macros
+    squares = 0
+    for size, pitch in METAL_FILL_SQUARES:
+        side = round(size / out.dbu)
+        step = round(pitch / out.dbu)
+        square = out.create_cell(f"metal_fill_{drawing[0]}_{side}")
+        square.shapes(out.layer(*filler)).insert(db.Box(0, 0, side, side))
+        parts = db.Region()
+        untouched = db.Region()
+        top.fill_region(room, square.cell_index(), db.Box(0, 0, side, side), db.Vector(step, 0), db.Vector(0, step),
+                        db.Point(inner.left, inner.bottom), parts, db.Vector(space, space), untouched)
+        room = parts + untouched
+        squares += sum(instance.size() for instance in top.each_inst() if instance.cell_index == square.cell_index())
+    progress(f"layer {drawing[0]}: {squares} metal fill squares")
 
 out.write(args.output)
 progress(f"wrote {args.output}")
