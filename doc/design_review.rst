@@ -63,9 +63,10 @@ during the design.
    * - R9
      - The floorplan did not fit the core.
      - serious
-     - the spine is what the columns leave (about 350 um); 300 um front end; 110 um channels;
-       the first global route must show the spine and channel mouths under 60%.
-     - flow stage ``groute``, runs/
+     - the spine is what the columns leave; 300 um front end; the first global route must show
+       the spine and channel mouths under 60%. The trial floorplan failed at 124%, so the core
+       was sized for 52% (2086.56 um), the channels narrowed to 90 um and every unit fenced.
+     - flow stage ``groute``: spine 49.7%, mouths 46.7 to 51.6% (``runs/flow_floorplan_v2.rst``)
    * - R10
      - The panel run did not fit the east half of the north edge.
      - serious
@@ -74,8 +75,10 @@ during the design.
    * - R11
      - SRAM DIN and BM hold of 1.05 ns would cost about 2,000 delay cells.
      - minor
-     - SRAM clock pins tapped about 0.5 ns early.
-     - hold at both corners on the bank interface (not yet run: needs the clock tree)
+     - SRAM clock pins tapped early; the lead came out at 0.79 to 1.14 ns (slow) because the
+       address pins need 1.48 ns of hold.
+     - hold at both corners on the bank interface after the tree: 891 hold cells on the SRAM
+       inputs, against 7,211 with the SRAMs on the balanced tree (``runs/backend_route.rst``)
    * - R12
      - The last panel line of each frame was lost: with reset values, line 1079 is shown from
        link line 1111, exactly when the next VSS arrives and the plan freed the old frame.
@@ -128,3 +131,15 @@ during the design.
      - minor
      - a lane enters HS only from LP-11, LP-01, LP-00 and waits for LP-11 after any other state.
      - lane unit test, bench run ``workload`` (error register clear)
+   * - R21
+     - The scan stitcher sorted its serpentine with the wrong key order, so the chains ran 3.4 to
+       3.9 m of wire up and down the spine and filled it at the first global route.
+     - serious
+     - the chains are sorted by row first and carry 0.20 m.
+     - ``runs/flow_floorplan_v2.rst``
+   * - R22
+     - The front end's view had no supply pins, so the grid could not reach it and its current
+       could not be counted for the IR drop.
+     - minor
+     - VDD and VSS stripes on Metal5 in the view, crossed by the TopMetal1 straps.
+     - sign-off ``macros``, ``grid`` and ``ir``
