@@ -2,11 +2,11 @@ Back end on the second floorplan
 ================================
 
 The back end ran from the second floorplan's placement through the clock trees, global route,
-antenna repair, detailed route, the ECO, fill, the final views and the GDS. Four faults stopped
+antenna repair, detailed route, the ECO, fill, the final views and the GDS. Five faults stopped
 it or gave false figures on the way, and each was fixed in the stage scripts. The final layout
 routes with no router violation and no antenna violation, and meets setup and hold in both
 modes at both corners. The sign-off command's slack, clocks and electrical checks pass on the
-final DEF. The whole back end takes about a minute, and the GDS another five.
+final DEF. The whole back end takes about a minute, and the GDS another 25.
 
 Global route in the channels and the spine
 ------------------------------------------
@@ -69,6 +69,33 @@ the hold repair after the tree and in the ECO sees it. The functional bound on r
 0.713 ns, because the byte and pixel reset synchronizers stand at the core's east edge, about
 3.3 mm from the rst_n pad.
 
+Metal fill
+----------
+
+The kit's main deck (without the extra rules) ran on the first GDS. Its global densities were
+within limits, but 20 windows of 800 um fell under the 25% local minimum (MFil.h) on Metal1 to
+Metal5, down to 17.6% on Metal5 and 19.0% on Metal2 over the top of the spine and the band above
+the columns. The kit's metal fill keeps 2 um between its squares, and in the rows of cells of
+that band it added only 0.6% to 4%. The merge now fills Metal1 to Metal5 first, with 2 um
+squares at a 3 um pitch and then 1 um squares in the gaps between wires, 0.42 um from metal and
+from each other, outside the pad ring, the black box and the SRAMs below Metal5. The kit's fill
+then adds its squares where room is left, mostly in the pad ring. Without that second fill,
+Metal2 read 32.1% against the 35% global minimum (Mn.j).
+
+==============================  ==================================  ==============================
+GDS                             Density markers                     Metal2, global
+==============================  ==================================  ==============================
+Kit's fill alone                20 windows (MFil.h), Metal1 to 5    37.1%
+Own fill, kit's on TopMetal     1 (Mn.j)                            32.1%
+Own fill, then the kit's        none                                39.4%
+==============================  ==================================  ==============================
+
+The own fill passes the Metal1, Metaln and Metaln:filler tables of the main deck with no marker.
+The main deck's other markers on the first GDS were 1,260 of Pad.fR, where the kit's bond pad
+meets its I/O cell, and 8,204 off-grid Metal1 pin shapes: 1,024 in each SRAM and 12 in its
+library cells. The kit's SRAM layout holds 1,051 Metal1 pin shapes off the 5 nm grid, so every
+instance brings them; the layout here does not move them.
+
 Figures by stage
 ----------------
 
@@ -117,15 +144,15 @@ Antenna repair       1 s       ``build/backend/antenna/dsirx_chip.odb``
 Detailed route       8 s       ``build/backend/route_detail/dsirx_chip.odb``
 ECO                  8 s       ``build/backend/eco/dsirx_chip.odb``
 Fill, final          6 s       ``build/backend/final/dsirx_chip.def``
-GDS                  about 15  ``build/backend/final/dsirx_chip.gds``
-                     minutes
+GDS                  25 min    ``build/backend/final/dsirx_chip.gds``
 ===================  ========  ===========================================
 
-The GDS time is nearly all the metal fill. The picture is ``pictures/final.png``.
+The GDS time is nearly all the metal fill: 19 minutes for the merge's own (its flat
+Metal1 and Metal2 take four minutes each) and 7 for the kit's. The picture is ``pictures/final.png``.
 
 Not checked
 -----------
 
-The kit's DRC and LVS decks, the density rules on the routed layout, the stricter antenna deck
-for the front end's and the SRAMs' pins, the power grid's IR drop and the hand-off views were
-not run. The global route keeps 10 tracks of overflow over the adjusted capacity.
+The kit's extra rules and its LVS, the main deck on the final GDS beyond the metal and density
+tables, the stricter antenna deck for the front end's and the SRAMs' pins, the power grid's IR
+drop and the hand-off views were not run. The off-grid SRAM pin shapes are open. The global route keeps 10 tracks of overflow over the adjusted capacity.

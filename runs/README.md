@@ -9,3 +9,7 @@ clocks before the clock tree. Area is standard-cell area.
 | First synthesis, FIFO depth 16 and 32 | cfb532c | synthesis | -1.30 (estimate) | -38.4 | n/a | n/a | n/a | 30,744 and 32,228 cells | [synth_first.rst](synth_first.rst) |
 | First pass, trial floorplan | 4d51b47 | first global route | +0.435 placed, -1.832 routed | -61.5 routed | -0.717 (no tree) | 170,239 | not run | 0.81 mm2 | [flow_first_pass.rst](flow_first_pass.rst) |
 | CI checks shown failing | 4d51b47 | placement | | | | | | | [flow_ci_checks.rst](flow_ci_checks.rst) |
+| Second floorplan | a4ecacd | first global route | +0.800 placed, +0.776 routed | 0 | -0.691 (no tree) | 205 | not run | 0.836 mm2 | [flow_floorplan_v2.rst](flow_floorplan_v2.rst) |
+| Back end on the second floorplan | e640286 | GDS | +0.713 | 0 | +0.096 | 10 (gated) | 0 router markers | 0.878 mm2 | [backend_route.rst](backend_route.rst) |
+| Sign-off, whole command, first final layout | 1f96877 | sign-off | +0.750 | 0 | +0.091 | n/a | drc 3 of 10 | 0.878 mm2 | [signoff_full.rst](signoff_full.rst) |
+| Sign-off without DRC and LVS, committed flow | e640286 | sign-off | +0.750 | 0 | +0.091 | n/a | not run | 0.878 mm2 | [signoff_full.rst](signoff_full.rst) |
