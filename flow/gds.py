@@ -15,12 +15,13 @@ NO_METAL_FILL = (160, 0)
 PR_BOUNDARY = (189, 4)
 
 # Activ and GatPoly fill tile, um
-# A 5 um tile holds a 3.8 um Activ square (AFil.a, AFil.b) crossed by two GatPoly bars of
-# 4.2 x 1.5 um (GFil.a, GFil.b, GFil.c), which pass its edges by 0.2 um (GFil.j). That gives
-# 58% Activ and 50% GatPoly where it fits, because the cells alone leave both layers under
-# their global minimum (AFil.g, GFil.g).
+# A 5 um tile holds a 3.8 x 4.2 um Activ box (AFil.a, AFil.b) crossed by two GatPoly bars of
+# 4.2 x 1.5 um (GFil.a, GFil.b, GFil.c), which pass its sides by 0.2 um (GFil.j) and stop
+# 0.2 um inside its ends. The deck counts a bar edge that lies on an Activ edge as an end
+# cap of zero. That gives 64% Activ and 50% GatPoly where it fits, because the cells alone
+# leave both layers under their global minimum (AFil.g, GFil.g).
 TILE = 5.0
-ACTIV_BOXES = [(0.6, 0.6, 4.4, 4.4)]
+ACTIV_BOXES = [(0.6, 0.4, 4.4, 4.6)]
 GATPOLY_BOXES = [(0.4, 0.6, 4.6, 2.1), (0.4, 2.9, 4.6, 4.4)]
 # The tiles keep 1.1 um from every cell (AFil.c, AFil.d, GFil.d, GFil.e), since the cells hold
 # the Activ, GatPoly, contacts and wells that the rules space the fill from.

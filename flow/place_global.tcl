@@ -194,11 +194,14 @@ set box(pixel) [list $pixel_x1 $band_y1 [expr {$core_x2 - $margin}] [snap [expr 
 # Put the crossbar at the spine's centre and the reader and FIFO below it
 # The spine north of the crossbar carries the ports and the northern channels' buses, so the
 # reader and FIFO, whose own wires would cross the same lines, stand south of it.
+# Both units run at a lower fill than the band, because their buses cross the spine upright
+# and overflowed its Metal2 and Metal4 at the band's fill of 72%.
 set spine_width [expr {double($spine_x2 - $spine_x1)}]
+set spine_fill [expr {min($fill, $::env(SPINE_FILL))}]
 set centre [expr {($column_bottom + $column_top) / 2}]
-set crossbar_y1 [snap [expr {$centre - $area(line_store) / $fill / $spine_width / 2}] $core_y1 $row_height]
-set crossbar_y2 [snap [expr {$centre + $area(line_store) / $fill / $spine_width / 2}] $core_y1 $row_height]
-set reader_y1 [snap [expr {$crossbar_y1 - $area(reader) / $fill / $spine_width}] $core_y1 $row_height]
+set crossbar_y1 [snap [expr {$centre - $area(line_store) / $spine_fill / $spine_width / 2}] $core_y1 $row_height]
+set crossbar_y2 [snap [expr {$centre + $area(line_store) / $spine_fill / $spine_width / 2}] $core_y1 $row_height]
+set reader_y1 [snap [expr {$crossbar_y1 - $area(reader) / $spine_fill / $spine_width}] $core_y1 $row_height]
 if {$reader_y1 < $core_y1 + $margin} {
   utl::error FLW 22 "the reader and FIFO do not fit in the spine under the crossbar"
 }

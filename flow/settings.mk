@@ -54,21 +54,21 @@ export TIE_LOW = sg13g2_tielo L_LO
 export TIE_HIGH = sg13g2_tiehi L_HI
 
 # Floorplan: core
-# The first pass placed 0.854 mm2 of cells after repair. The tree and repairs add 15 to 20%,
-# so 1.003 mm2 at the middle, and at 52% that needs 1.929 mm2 of free core. The SRAMs with
-# their halos take 8 x 804.48 x 356.46 um = 2.294 mm2, and the front end with its guard band
-# 360 x 360 um = 0.130 mm2, so the core is 4.353 mm2, 2086.4 um square. 2086.56 um is both
-# 4347 sites and 552 rows.
-export CORE_SIZE = 2086.56
+# Fixed at RTL freeze from the first full pass, which placed 0.878 mm2 of cells after the
+# tree and repairs. At 52% that needs 1.688 mm2 of free core. The SRAMs with their halos take
+# 8 x 804.48 x 356.46 um = 2.294 mm2, and the front end with its guard band 360 x 360 um =
+# 0.130 mm2, so the core is 4.112 mm2, 2027.9 um square. 2026.08 um is both 4221 sites and
+# 536 rows.
+export CORE_SIZE = 2026.08
 export PLACE_SITE = CoreSite
 
 # Floorplan: pad ring
-# The ring's inner edge stands about 32 um off the core, room for the 16.5 um power ring, so
-# an edge is 2086.56 + 2 x 32 = 2150 um, 25 sites of 86 um. Each site holds the 80 um pad and
-# 3 um of I/O filler on each side, because the kit's supply pads break its rules where they
-# abut another pad. Die = 2150 + 2 x (180 corner + 70 bond pad + 70 seal ring) = 2790 um.
+# The ring's inner edge stands about 37 um off the core, room for the 16.5 um power ring, so
+# an edge is 25 sites of 84 um = 2100 um. Each site holds the 80 um pad and 2 um of I/O
+# filler on each side, because the kit's supply pads break its rules where they abut another
+# pad. Die = 2100 + 2 x (180 corner + 70 bond pad + 70 seal ring) = 2740 um.
 export IO_SITES = 25
-export IO_SITE_PITCH = 86
+export IO_SITE_PITCH = 84
 export IO_LENGTH = 180
 export IO_BONDPAD_NAME = bondpad_70x70
 export IO_BONDPAD_SIZE = 70
@@ -83,7 +83,7 @@ export PAD_LIST = flow/pad_list.csv
 # the common write bus and byte enables, two rows, controls, clock, reset and scan enable.
 # Under 60% of its Metal3 and Metal5 tracks (4.76 a micron) that needs 83 um; 90 um leaves
 # room for the chains and the clock tree's leaf nets. The column is then
-# 20 + 4 x 336.46 + 2 x 90 + 20 + 10 halo = 1575.84 um, which leaves 510.72 um of band above
+# 20 + 4 x 336.46 + 2 x 90 + 20 + 10 halo = 1575.84 um, which leaves 450.24 um of band above
 # it, 40 um more than 110 um channels would.
 export MACRO_PLACE_HALO = 10 10
 export SRAM_EDGE_MARGIN = 20
@@ -128,9 +128,11 @@ export SCAN_ENABLE_FANOUT = 8
 # Placement
 # Repair keeps the scan flops and adds no clock gate or latch of its own.
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dl*
-# The fences hold every unit at the fill that the band above the columns needs, about 61%
-# (reports/place_units.txt), so the target density stands a little above it.
-export PLACE_DENSITY = 0.65
+# The fences hold the band's units at the fill that the band above the columns needs, about
+# 72% (reports/place_units.txt), so the target density stands a little above it. The
+# crossbar and the reader in the spine are held lower.
+export PLACE_DENSITY = 0.76
+export SPINE_FILL = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export TIMING_DERATE = 0.05
 # The panel outputs, clock and reset cells belong to no fence. The pixel side's fence and the
