@@ -66,7 +66,9 @@ during the design.
      - the spine is what the columns leave; 300 um front end; the first global route must show
        the spine and channel mouths under 60%. The trial floorplan failed at 124%, so the core
        was sized for 52% (2086.56 um), the channels narrowed to 90 um and every unit fenced.
-     - flow stage ``groute``: spine 49.7%, mouths 46.7 to 51.6% (``runs/flow_floorplan_v2.rst``)
+       At RTL freeze the core became 2026.08 um and the spine's units got a fill of their own.
+     - flow stage ``groute``: spine 49.7%, mouths 46.7 to 51.6% (``runs/flow_floorplan_v2.rst``);
+       with the frozen core 52.9% and 48.6 to 57.4% (``runs/flow_core_freeze.rst``)
    * - R10
      - The panel run did not fit the east half of the north edge.
      - serious

@@ -229,36 +229,40 @@ these channels, within about 100 um of the pins, because the SRAM's clock-to-DOU
      - Value
      - Derivation
    * - Cell area after the tree
-     - 1.003 mm2
-     - 0.854 mm2 placed in the first pass, plus 17.5% for the clock tree and repairs
+     - 0.878 mm2
+     - placed by the first full pass after the clock tree and repairs (``runs/signoff_full.rst``)
    * - Free core at 52%
-     - 1.929 mm2
-     - 1.003 mm2 / 0.52
+     - 1.688 mm2
+     - 0.878 mm2 / 0.52
    * - Core
-     - 2086.56 um square
-     - 1.929 mm2 plus 2.294 mm2 of SRAMs with their 10 um halos plus 0.130 mm2 of front end
-       and guard band, rounded to whole sites and rows
+     - 2026.08 um square
+     - 1.688 mm2 plus 2.294 mm2 of SRAMs with their 10 um halos plus 0.130 mm2 of front end
+       and guard band is 2027.9 um square, rounded to whole sites and rows
    * - Channel
      - 90 um
      - each mouth passes the 237 nets of its bank pair, which need 83 um of Metal3 and Metal5
        at 60% use
    * - Spine
-     - 457 um between the halos
-     - 2086.56 - 2 x 20 - 2 x 784.48 - 2 x 10
+     - 397 um between the halos
+     - 2026.08 - 2 x 20 - 2 x 784.48 - 2 x 10
    * - Column height
      - 1566 um
      - 20 + 4 x 336.46 + 2 x 90 + 20 between the pairs
    * - Band above the columns
-     - 510.72 um
+     - 450.24 um
      - what the core leaves above the columns, under the 360 um front end keep-out included
    * - Die
-     - 2790 um square
-     - 25 pad sites of 86 um an edge (an 80 um pad and 3 um of I/O filler on each side),
+     - 2740 um square
+     - 25 pad sites of 84 um an edge (an 80 um pad and 2 um of I/O filler on each side),
        corners, bond pads and the seal ring
+
+The core was first sized at 2086.56 um from an estimate of the cell area, and fixed at 2026.08 um
+at RTL freeze from the cell area of the first full pass.
 
 Every unit has a placement region where this plan puts it. Each bank pair's registers stand in
 their own channel, which holds nothing else. The crossbar and the line store's port registers
-sit at the spine's centre with the reader and the FIFO's write side below them. The band above the
+sit at the spine's centre with the reader and the FIFO's write side below them, at 45% fill,
+because their buses cross the spine upright. The band above the
 columns holds, from west to east, the front end and its guard band, the lane receivers under the
 front end, the escape unit beside it, the merger and packet layer at the head of the spine, and the
 pixel-side scan-out near the north-east panel pads and ``pix_clk``. The rest of the spine is kept
@@ -267,8 +271,9 @@ and west sides it falls in the gap between the core and the pad ring.
 
 The first global route must show the spine and the four channel mouths under 60% use before a
 floorplan is kept. The trial floorplan (1.98 mm core, 110 um channels, no regions) failed at 124%,
-mostly because of scan chains stitched out of order. The floorplan above passes at 49.7% in the
-spine and 46.7 to 51.6% at the mouths (``runs/flow_floorplan_v2.rst``).
+mostly because of scan chains stitched out of order. The floorplan above passed at 49.7% in the
+spine and 46.7 to 51.6% at the mouths with the first core (``runs/flow_floorplan_v2.rst``), and
+at 52.9% and 48.6 to 57.4% with the frozen one (``runs/flow_core_freeze.rst``).
 
 Signals route on Metal1 to Metal5, over the SRAMs only on Metal5. The grid uses TopMetal1 and
 TopMetal2, fed from the core supply pads, with Metal5 straps over the SRAMs. The die has a seal

@@ -91,9 +91,10 @@ export SRAM_CHANNEL = 90
 export SRAM_PAIR_GAP = 20
 export SRAMS_PER_COLUMN = 4
 export FE_GUARD_BAND = 60
-# Cells over the area that SRAMs, halos and the keep-out leave, before the tree and repairs:
-# 52% / 1.20 = 43% to 52% / 1.15 = 45%, with room for the netlist to move a little
-export FLOORPLAN_UTILIZATION = 0.40 0.48
+# Cells over the area that SRAMs, halos and the keep-out leave, before the tree and repairs.
+# These added 6% in the pass on the frozen core (0.836 to 0.884 mm2), so 52% at the end is
+# about 49% here, with room for the netlist to move a little.
+export FLOORPLAN_UTILIZATION = 0.46 0.52
 
 # Power grid
 export PDN_RING_WIDTH = 5.0
