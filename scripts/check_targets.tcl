@@ -108,6 +108,8 @@ proc bench_sources {design_files bench} {
   lappend chosen {*}$bench_files
 
   # Add files from the bench's folders that define a name the chosen files use
+  # A file that defines a name again is left out, because the simulator keeps the last
+  # definition, and the front end's black-box stub would then replace the bench's model.
   set candidates {}
   foreach dir $folders {
     foreach file [lsort [glob -nocomplain -directory $dir *.sv]] {
@@ -124,6 +126,14 @@ proc bench_sources {design_files bench} {
     set added 0
     foreach file $candidates {
       if {$file in $chosen} {
+        continue
+      }
+      set defined {}
+      foreach user $chosen {
+        lappend defined {*}$defines($user)
+      }
+      set again [lmap name $defines($file) {expr {$name in $defined ? $name : [continue]}}]
+      if {[llength $again] > 0} {
         continue
       }
       foreach name $defines($file) {
