@@ -158,16 +158,24 @@ Electromigration
 mA per cut on cut layers. Any other form of that statement fails the check. Run the check after a
 sign-off run that included the IR-drop check, since every run empties the sign-off folder first.
 
-The check finds each segment's metal among the net's special wires, the enclosures of its vias
-and the supply pins of its cells, macros and pads. The solver meshes wide shapes diagonally and
-taps cell pins beside the rails, so the width of a segment is the narrow side of the widest shape
-that holds both of its ends, or else the narrower of the shapes that hold each end. A segment
-between two layers belongs to the via that holds one of its ends, or else to the via that touches
-its span. The currents of a via's segments add up, and the sum is divided among its cuts.
+The check finds each segment's metal among the net's special wires, the enclosures of its vias,
+the supply pins of its cells, macros and pads, and the net's ports. The width of a segment on
+one layer is the extent of its shape across the segment's main direction, which is also the
+width that the solver gives it. Where shapes overlap, the widest that holds both ends counts. A
+segment that crosses from one shape into the next gets the narrower of the two.
+
+A segment between two layers always belongs to a via of the net's special wiring, because the
+solver makes via segments from nothing else. The solver moves each end of a via onto a node of
+that layer's own mesh, up to half a node pitch (5 um at most) from the cuts, so the two ends
+often lie beside the via and not on it. The check therefore gives such a segment to the nearest
+via of its cut layer within 10 um of the box between its ends. The currents of a via's segments
+add up, and the sum is divided among its cuts.
 
 The check passes when every wire segment carries at most its layer's limit times its width,
 every via at most its layer's limit times its cuts, and every segment lies on a shape of its net.
-It prints the worst place of each layer of each net.
+A segment that lies on nothing fails the check, since its current would otherwise go unjudged.
+The check prints the worst place of each layer of each net, and how far the farthest via segment
+lies from its cuts.
 
 Other targets
 -------------
@@ -203,7 +211,9 @@ measures.
 
 The check runs the latency run itself in the simulator, with the files of ``design.json``. Where
 the bench's model of a macro replaces a design file, the design file is left out, and packages
-and modules that the bench names are taken from its folders, each package ahead of its users. To
+and modules that the bench names are taken from its folders, each package ahead of its users. A
+file that would define a module a second time is left out, so the front end's stub never replaces
+the bench's model of it. To
 judge a log from elsewhere, give it as ``BENCH_LOG``. The check writes a table of every target,
 with the latency of each bank for the hand-off, to ``build/checks/targets/targets.txt``.
 
@@ -240,6 +250,10 @@ when every check fails with the expected message. The scan and X cases edit a co
    * - ``em_overload``
      - a small grid whose Metal1 rail of 0.44 um carries 2 mA
      - ``VDD Metal1 carries``
+   * - ``em_stray_segment``
+     - a small grid with one via segment whose ends lie on either side of its via, and two
+       segments far from any shape
+     - ``VDD: 2 segments lie on no shape``
    * - ``latency_bank5_slow``
      - a bench log in which bank 5 takes 7 cycles
      - ``read latency of bank 5: 7 cycles``
