@@ -161,8 +161,11 @@ sign-off run that included the IR-drop check, since every run empties the sign-o
 The check finds each segment's metal among the net's special wires, the enclosures of its vias,
 the supply pins of its cells, macros and pads, and the net's ports. The width of a segment on
 one layer is the extent of its shape across the segment's main direction, which is also the
-width that the solver gives it. Where shapes overlap, the widest that holds both ends counts. A
-segment that crosses from one shape into the next gets the narrower of the two.
+width that the solver gives it. Of the shapes that hold both ends, the one that runs farthest
+along the segment carries it, so a rail keeps its own width where a pin finger crosses it. A
+segment that crosses from one shape into the next gets the narrower of the two. The pad ring's
+supply bands are made of abutted pad and filler pins, so a segment along the ring is judged
+against the band's width and not against the length of a narrow filler.
 
 A segment between two layers always belongs to a via of the net's special wiring, because the
 solver makes via segments from nothing else. The solver moves each end of a via onto a node of

@@ -51,31 +51,81 @@ proc shapes_at {kind layer x y} {
   return {}
 }
 
-# Width of the metal that carries a segment: the narrow side of the widest shape that holds
-# both ends, else the narrower of the shapes that hold each end. The solver meshes wide shapes
-# diagonally and taps cell pins beside the rails, so the narrow side is taken as the width.
-proc narrowest {layer x0 y0 x1 y1} {
-  set best(both) {0 ""}
-  set best(0) {0 ""}
-  set best(1) {0 ""}
+proc shapes_in {kind layer area} {
+  lassign $area x1 y1 x2 y2
+  set found {}
+  for {set bx [expr {$x1 / $::bin_size}]} {$bx <= $x2 / $::bin_size} {incr bx} {
+    for {set by [expr {$y1 / $::bin_size}]} {$by <= $y2 / $::bin_size} {incr by} {
+      if {[info exists ::shapes($kind,$layer,$bx,$by)]} {
+        lappend found {*}$::shapes($kind,$layer,$bx,$by)
+      }
+    }
+  }
+  return $found
+}
+
+# Width of the metal that carries a segment
+# The solver gives a segment the extent of its shape across the segment's main direction, and
+# so does this check. Of the shapes that hold both ends, the one that runs farthest along the
+# segment carries it, so a rail keeps its own width where a pin finger crosses it. A segment
+# that crosses from one shape into the next gets the narrower of its two ends.
+proc carrying_width {layer x0 y0 x1 y1} {
+  set along_x [expr {abs($x1 - $x0) > abs($y1 - $y0)}]
+  set best(both) {0 0 ""}
+  set best(0) {0 0 ""}
+  set best(1) {0 0 ""}
   foreach shape [concat [shapes_at wire $layer $x0 $y0] [shapes_at wire $layer $x1 $y1]] {
     lassign $shape sx1 sy1 sx2 sy2 kind
-    set width [expr {min($sx2 - $sx1, $sy2 - $sy1)}]
+    if {$along_x} {
+      set candidate [list [expr {$sx2 - $sx1}] [expr {$sy2 - $sy1}] $kind]
+    } else {
+      set candidate [list [expr {$sy2 - $sy1}] [expr {$sx2 - $sx1}] $kind]
+    }
     set on0 [inside $shape $x0 $y0]
     set on1 [inside $shape $x1 $y1]
     foreach end {both 0 1} holds [list [expr {$on0 && $on1}] $on0 $on1] {
-      if {$holds && $width > [lindex $best($end) 0]} {
-        set best($end) [list $width $kind]
+      if {$holds && [farther $candidate $best($end)]} {
+        set best($end) $candidate
       }
     }
   }
   if {[lindex $best(both) 0] > 0} {
-    return $best(both)
+    return [lrange $best(both) 1 2]
   }
   if {[lindex $best(0) 0] == 0 || [lindex $best(1) 0] == 0} {
     return {0 ""}
   }
-  return [expr {[lindex $best(0) 0] <= [lindex $best(1) 0] ? $best(0) : $best(1)}]
+  return [lrange [expr {[lindex $best(0) 1] <= [lindex $best(1) 1] ? $best(0) : $best(1)}] 1 2]
+}
+
+proc farther {candidate best} {
+  lassign $candidate length width
+  lassign $best best_length best_width
+  return [expr {$length > $best_length || ($length == $best_length && $width > $best_width)}]
+}
+
+# Find the via that carries a segment between two layers
+# The solver moves each end of a via onto a node of that layer's own mesh, up to half a node
+# pitch (5 um at most) off the cuts and often into another bin. The segment therefore belongs
+# to the nearest via of its cut layer within via_reach of the box between its two ends.
+proc nearest_via {cut_layer span} {
+  lassign $span x1 y1 x2 y2
+  set reach $::via_reach
+  set best {"" 0}
+  set best_offset 0
+  foreach shape [shapes_in via $cut_layer [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]] {
+    lassign $shape vx1 vy1 vx2 vy2 id
+    set gap [expr {hypot(max(0, $vx1 - $x2, $x1 - $vx2), max(0, $vy1 - $y2, $y1 - $vy2))}]
+    set offset [expr {hypot($vx1 + $vx2 - $x1 - $x2, $vy1 + $vy2 - $y1 - $y2)}]
+    if {$gap > $reach} {
+      continue
+    }
+    if {[lindex $best 0] eq "" || $gap < [lindex $best 1] || ($gap == [lindex $best 1] && $offset < $best_offset)} {
+      set best [list $id $gap]
+      set best_offset $offset
+    }
+  }
+  return $best
 }
 
 # Place a master's box as an instance places it
@@ -98,12 +148,6 @@ proc placed_box {inst box} {
   }
   lassign $corners ax ay bx by
   return [list [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
-}
-
-proc touches {shape span} {
-  lassign $shape x1 y1 x2 y2
-  lassign $span sx1 sy1 sx2 sy2
-  return [expr {$x1 <= $sx2 && $sx1 <= $x2 && $y1 <= $sy2 && $sy1 <= $y2}]
 }
 
 proc inside {shape x y} {
@@ -150,6 +194,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set folder [setting IR_FOLDER]
+set via_reach [expr {10 * $units}]
 note "layout $def, currents from $folder"
 
 set worst_overall 0.0
@@ -162,7 +207,7 @@ foreach net_name [setting EM_NETS] {
   set currents [need_file $folder/$net_name.current.csv]
   array unset shapes
 
-  # Collect the net's wires, vias and supply pins
+  # Collect the net's wires, vias, supply pins and ports
   set via_count 0
   set wire_count 0
   foreach swire [$net getSWires] {
@@ -174,21 +219,34 @@ foreach net_name [setting EM_NETS] {
         }
         lassign [$box getViaXY] origin_x origin_y
         set cuts 0
+        set cut_box {}
         foreach part [$via getBoxes] {
           set part_layer [$part getTechLayer]
           if {[$part_layer getType] eq "CUT"} {
             set cut_layer [$part_layer getName]
+            set part_box [list [expr {$origin_x + [$part xMin]}] [expr {$origin_y + [$part yMin]}] \
+              [expr {$origin_x + [$part xMax]}] [expr {$origin_y + [$part yMax]}]]
+            if {$cuts == 0} {
+              set cut_box $part_box
+            } else {
+              lassign $cut_box cx1 cy1 cx2 cy2
+              lassign $part_box px1 py1 px2 py2
+              set cut_box [list [expr {min($cx1, $px1)}] [expr {min($cy1, $py1)}] [expr {max($cx2, $px2)}] [expr {max($cy2, $py2)}]]
+            }
             incr cuts
           } else {
             file_shape wire [$part_layer getName] [list [expr {$origin_x + [$part xMin]}] [expr {$origin_y + [$part yMin]}] \
               [expr {$origin_x + [$part xMax]}] [expr {$origin_y + [$part yMax]}] "via [$via getName]"]
           }
         }
+        if {$cuts == 0} {
+          give_up "$def: via [$via getName] of $net_name has no cut"
+        }
         set id v$via_count
         set cut_count($id) $cuts
         set via_name($id) [$via getName]
-        set via_box($id) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        file_shape via $cut_layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $id]
+        set via_box($id) $cut_box
+        file_shape via $cut_layer [concat $cut_box $id]
         incr via_count
       } else {
         file_shape wire [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
@@ -209,11 +267,20 @@ foreach net_name [setting EM_NETS] {
       }
     }
   }
-  note "$net_name: $wire_count wires, $via_count vias, $pin_count pin shapes"
+  foreach port [$net getBTerms] {
+    foreach bpin [$port getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box isVia]} {
+          continue
+        }
+        file_shape wire [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "port [$port getName]"]
+        incr pin_count
+      }
+    }
+  }
+  note "$net_name: $wire_count wires, $via_count vias, $pin_count pin and port shapes"
 
   # Judge each wire segment against its metal, and sum the current of each via
-  # The solver joins a via's two layers at nodes of its own mesh, which can lie just outside
-  # the via, so a via segment falls to the via that holds an end or else touches its span.
   set in [open $currents]
   set header [gets $in]
   if {$header ne "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"} {
@@ -226,6 +293,7 @@ foreach net_name [setting EM_NETS] {
   set row 1
   set segments 0
   set lost {}
+  set farthest_via 0.0
   while {[gets $in line] >= 0} {
     incr row
     set fields [split $line ,]
@@ -241,7 +309,7 @@ foreach net_name [setting EM_NETS] {
     set amperes [expr {abs($current)}]
     incr segments
     if {$layer0 eq $layer1} {
-      lassign [narrowest $layer0 $x0 $y0 $x1 $y1] width owner
+      lassign [carrying_width $layer0 $x0 $y0 $x1 $y1] width owner
       if {$width == 0} {
         lappend lost "$layer0 ([expr {$x0 / double($units)}], [expr {$y0 / double($units)}])"
         continue
@@ -271,24 +339,13 @@ foreach net_name [setting EM_NETS] {
         give_up "$currents line $row joins layers that are not adjacent: $line"
       }
       set cut_name [$cut getName]
-      set found ""
-      set touching ""
       set span [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-      foreach shape [concat [shapes_at via $cut_name $x0 $y0] [shapes_at via $cut_name $x1 $y1]] {
-        if {$found eq "" && ([inside $shape $x0 $y0] || [inside $shape $x1 $y1])} {
-          set found [lindex $shape 4]
-        }
-        if {$touching eq "" && [touches $shape $span]} {
-          set touching [lindex $shape 4]
-        }
-      }
-      if {$found eq ""} {
-        set found $touching
-      }
+      lassign [nearest_via $cut_name $span] found gap
       if {$found eq ""} {
         lappend lost "$cut_name ([expr {$x0 / double($units)}], [expr {$y0 / double($units)}])"
         continue
       }
+      set farthest_via [expr {max($farthest_via, $gap)}]
       set via_layer($found) $cut_name
       if {[info exists via_current($found)]} {
         set via_current($found) [expr {$via_current($found) + $amperes}]
@@ -298,7 +355,9 @@ foreach net_name [setting EM_NETS] {
     }
   }
   close $in
-  if {[llength $lost] > 0} {
+  if {[llength $lost] == 1} {
+    fail "$net_name: 1 segment lies on no shape of the net, at [lindex $lost 0]"
+  } elseif {[llength $lost] > 1} {
     fail "$net_name: [llength $lost] segments lie on no shape of the net, such as [join [lrange $lost 0 2] {, }]"
   }
 
@@ -321,6 +380,7 @@ foreach net_name [setting EM_NETS] {
 
   # Report the worst place of each layer
   note "$net_name: $segments segments, [array size via_current] vias carry current"
+  note [format "%s: the farthest via segment lies %.2f um off its cuts" $net_name [expr {$farthest_via / $units}]]
   foreach layer_name [lsort [array names worst]] {
     lassign $worst($layer_name) share where
     set unit [expr {[[$tech findLayer $layer_name] getType] eq "CUT" ? "mA per cut" : "mA per um"}]
