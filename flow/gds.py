@@ -71,12 +71,31 @@ layout.read(args.def_file, options)
 top_index = layout.cell(args.top).cell_index()
 progress(f"read {args.def_file}, {layout.cells()} cells")
 
-# Note the outline of each black box, from its LEF view
+# Note the outline of each black box, from the SIZE of its LEF view
+# The cell that the reader makes from a LEF view holds only a point, not the outline, so the
+# fill went inside the front end on the first frozen layout (M3Fil.c, M4Fil.c and M5Fil.c
+# against its pins).
+def lef_size(name):
+    for path in args.lef:
+        with open(path) as lef:
+            inside = False
+            for line in lef:
+                words = line.split()
+                if words[:2] == ["MACRO", name]:
+                    inside = True
+                elif inside and words[:1] == ["SIZE"]:
+                    return float(words[1]), float(words[3])
+                elif inside and words[:2] == ["END", name]:
+                    break
+    sys.exit(f"gds: no SIZE for {name} in the LEF views")
+
+
 outlines = {}
 for name in args.black_box:
     if not layout.has_cell(name):
         sys.exit(f"gds: no black box {name} in the DEF")
-    outlines[name] = layout.cell(name).bbox()
+    width, height = lef_size(name)
+    outlines[name] = db.DBox(0, 0, width, height).to_itype(layout.dbu)
 
 # Empty the cells that the LEF views drew, keeping the vias that the DEF placed
 for cell in layout.each_cell():
@@ -90,7 +109,7 @@ for name, outline in outlines.items():
     cell = layout.cell(name)
     cell.shapes(layout.layer(*PR_BOUNDARY)).insert(outline)
     cell.shapes(layout.layer(*NO_METAL_FILL)).insert(outline)
-    progress(f"black box {name} kept as its outline")
+    progress(f"black box {name} kept as its outline, {outline.width() * layout.dbu:.2f} x {outline.height() * layout.dbu:.2f} um")
 
 # Load the layouts of the cells into their empty cells
 for path in args.gds:
@@ -147,7 +166,9 @@ keep_out = db.Region()
 macros = db.Region()
 for instance in top.each_inst():
     name = out.cell(instance.cell_index).name
-    if name in args.black_box or (pads and pads.match(name)):
+    if name in args.black_box:
+        keep_out.insert(instance.bbox().enlarged(round(METAL_SPACE / out.dbu)))
+    elif pads and pads.match(name):
         keep_out.insert(instance.bbox())
     elif name in args.macros:
         macros.insert(instance.bbox())
