@@ -7,13 +7,23 @@ bonded pads, a black-box D-PHY front end in the north-west corner, eight 1024 x 
 
 ![routed layout](runs/pictures/final.png)
 
-**It is not signed off.** The last sign-off runs leave the items below open, each listed in
+**It is not signed off.** The last sign-off run leaves the items below open, each listed in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen. The first full pass on the trial core placed 0.878 mm2 of standard cells after
+the clock trees and repairs. At 52% utilization of the area that the SRAMs, their halos and the
+front end's keep-out leave, that fixes the core at 2026.08 um square (4.112 mm2, from 2027.9 um
+rounded to whole sites and rows) and the die at 2740 um square, with 25 pad sites of 84 um an
+edge (runs/flow_core_freeze.rst). Any later RTL change needs a reason from a report, a review row
+or a failing test.
 
 ## Targets and results
 
-Figures come from the commit named in each run's record; the runs are listed in
-[runs/README.md](runs/README.md).
+Figures come from the frozen core's layout, built by `make gds` on commit 50893d5 (the later
+commits change no stage's output up to the GDS), and from the whole sign-off run on it. The runs
+are listed in [runs/README.md](runs/README.md).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -21,32 +31,34 @@ Figures come from the commit named in each run's record; the runs are listed in
 | Underrun cycles, workload | 0 | 0 | bench `workload` |
 | Read latency, banks 0 to 7 | at most 6 byte clocks | 5 for every bank | bench `latency` |
 | Cells at first synthesis | about 31,000 | 30,744 (32,709 with buffers, ties, pads and macros), FIFO depth 16 | runs/synth_first.rst |
-| Spine and channel mouths, first global route | under 60% | 49.7%, mouths 46.7 to 51.6% | runs/flow_floorplan_v2.rst |
-| Byte clock at placement, slow corner | no worse than -0.48 ns | +0.800 ns | runs/flow_floorplan_v2.rst |
-| Pixel and panel clocks at placement | within 5% of 14.44 ns | +4.319 ns and -0.013 ns | runs/flow_floorplan_v2.rst |
-| Setup and hold, both modes, slow and fast | met | setup +0.750 ns, hold +0.091 ns (func and shift) | runs/signoff_full.rst |
-| Utilization of the free core | 52% | 45.5% (open); 52% needs a 2028 um core | runs/signoff_full.rst |
-| Static IR drop | 3% per rail | 0.49% | runs/signoff_full.rst |
-| DRC and LVS | clean | LVS clean; DRC fails on fill rules (open) | runs/signoff_full.rst |
-| Sign-off | SIGNOFF PASS | not signed off | runs/signoff_full.rst |
+| Spine and channel mouths, first global route | under 60% | 52.9%, mouths 48.6 to 57.4% | runs/flow_core_freeze.rst |
+| Byte clock at placement, slow corner | no worse than -0.48 ns | +0.751 ns | runs/flow_core_freeze.rst |
+| Pixel and panel clocks at placement | within 5% of 14.44 ns | +3.948 ns and -0.018 ns | runs/flow_core_freeze.rst |
+| Setup and hold, both modes, slow and fast | met | setup +1.152 ns, hold +0.076 ns | runs/signoff_freeze.rst |
+| Utilization of the free core | 52% | 52.6% | runs/signoff_freeze.rst |
+| Static IR drop | 3% per rail | 0.53% | runs/signoff_freeze.rst |
+| DC electromigration | within the LEF's limits | 55.2% of the limit at worst | runs/signoff_freeze.rst |
+| LVS | clean | clean, 24 of 24 items | runs/signoff_freeze.rst |
+| DRC | clean | open, see below | runs/signoff_freeze.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | runs/signoff_freeze.rst |
 
 ## Status
 
-Closed: the specification, interface and review table; the RTL of every unit with unit tests;
-the chip testbench (12 runs, both simulators) with the reference model and the front end's model;
-coverage and mutants (27 of 30 and 19 of 20) at the sign-off bars; the redesigned floorplan
-passing its congestion gate; a routed layout with no router or antenna violation, timing met in
-both modes at both corners, LVS clean and IR drop 0.49%. Figures are from commits e640286 and
-later (runs/README.md).
+Closed: the specification, interface and review table; the RTL of every unit with unit tests, now
+frozen; the chip testbench (12 runs, both simulators) with the reference model and the front end's
+model; coverage (96.4% of lines, 94.9% of branches) and mutants (90% and 95%) at the sign-off bars;
+the floorplan passing its congestion gate on the frozen core; a routed layout with no router or
+antenna violation, timing met in both modes at all three corners, LVS clean, IR drop 0.53% and
+power 106.8 mW; and every own check on the final layout (scan shift through the four chains of
+2207 flops, no unknown control output after reset, utilization 52.6% with an empty guard band,
+electromigration, signal layers and the remaining targets).
 
 Open, each in `signoff/pending`:
-- Routing top layer: sign-off counts the 74 bond pads on TopMetal2 as signal routing; this is a
+- Routing top layer: sign-off counts the 74 bond pads on TopMetal2 as signal routing. This is a
   fault of the check for a chip with a pad ring, and the project's `check-route-layers` stands in.
-- DRC: fill rules (GatPoly fill end caps, metal coverage windows); no DRC has run on the GDS with
-  the merge's new metal fill, and the SRAM's own layout has off-grid Metal1 pins.
-- Utilization: 45.5% against 52%; the core for 52% is 2028 um square (runs/signoff_full.rst),
-  not yet applied, so RTL freeze is not declared.
-- The electromigration check fails on segments it cannot read.
+- DRC: the metal fill spacing rules (M3Fil.c, M4Fil.c, M5Fil.c) failed against the front end's
+  pins, because the GDS merge put fill inside the front end's outline. The merge is fixed; the run
+  on the new GDS is not yet recorded.
 
 ## Building
 
