@@ -36,7 +36,10 @@ Spine fill     First global route     After tree     Spine and mouths, first rou
 
 The first global route runs before the tree with the flat Metal2 adjustment, and its overflow is
 a guide only. The route after the tree, with the spine's and channels' own adjustments, gates
-detailed routing at 20 tracks; 12 single tracks remain there and the detailed router closed them.
+detailed routing at 20 tracks. Twelve single tracks over the adjusted capacity remain there, all
+at the corners where a channel mouth, its halo and the spine meet, and the detailed router closed
+them with no marker. One more trial, with the spine's Metal2 share at 0.40 and its Metal3 at
+0.35, made it worse (80 tracks on 35 edges), so the remaining 12 are left open, not at zero.
 
 Results
 -------
@@ -56,7 +59,19 @@ Antenna violations                 0                    0
 =================================  ===================  ====================
 
 The worst setup path at the final stage is the byte clock's delay code to the front end's lane 3
-(``u_dphy/LANE3_DLY[4]``, 1.128 ns to spare against the 4.8 ns budget). The panel clock's
+(``u_dphy/LANE3_DLY[4]``, 1.128 ns to spare against the 4.8 ns budget). The worst endpoint of each
+group at the final stage (``reports/final_setup_slow.txt`` and ``final_hold_fast.txt``)::
+
+    setup byte_clk  u_dphy/LANE3_DLY[4] (dphy_fe)                              4.535  3.408  1.128
+    setup pix_clk   te (output)                                               10.007  7.495  2.512
+    setup lcd_clk   lcd_rgb[30] (output)                                      10.431  8.124  2.307
+    setup asynch.   u_core.u_line_store.g_bank[3].u_bank.dout_reg[1]/RESET_B  11.058  9.051  2.007
+    hold  byte_clk  u_core.u_line_store.g_bank[0].u_bank.u_sram.u_sram/A_DIN[5] 1.012 1.091  0.079
+    hold  esc_clk   u_dphy/LP_TX_DP (dphy_fe)                                  1.410  1.515  0.105
+    hold  pix_clk   u_core.u_scan_out.u_timing.active_line/SCD                 0.804  0.952  0.148
+
+The SRAM data inputs bind hold, as they did on the first core, because the SRAM clock pins are
+tapped ahead of their registers (0.67 to 1.57 ns at the slow corner). The panel clock's
 placement figure is an ideal-clock estimate; after the tree the panel outputs have 2.307 ns.
 The layout's picture is ``pictures/final.png``.
 

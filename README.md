@@ -53,6 +53,10 @@ power 106.8 mW; and every own check on the final layout (scan shift through the 
 2207 flops, no unknown control output after reset, utilization 52.6% with an empty guard band,
 electromigration, signal layers and the remaining targets).
 
+Open outside sign-off: the global route after the clock trees leaves 12 tracks over the adjusted
+capacity at the corners of the channel mouths, under the flow's gate of 20 but not zero; the
+detailed router leaves no marker (runs/flow_core_freeze.rst).
+
 Open, each in `signoff/pending`:
 - Routing top layer: sign-off counts the 74 bond pads on TopMetal2 as signal routing. This is a
   fault of the check for a chip with a pad ring, and the project's `check-route-layers` stands in.
