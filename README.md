@@ -7,8 +7,9 @@ bonded pads, a black-box D-PHY front end in the north-west corner, eight 1024 x 
 
 ![routed layout](runs/pictures/final.png)
 
-**It is not signed off.** The last sign-off run leaves the items below open, each listed in
-`signoff/pending`.
+**It is not signed off.** The last sign-off run passes every group but one, the routing check's
+top layer, which counts the bond pads as signal wires. That item stays open as a fault of the
+check (`signoff/pending`).
 
 ## RTL freeze
 
@@ -21,8 +22,8 @@ or a failing test.
 
 ## Targets and results
 
-Figures come from the frozen core's layout, built by `make gds` on commit 50893d5 (the later
-commits change no stage's output up to the GDS), and from the whole sign-off run on it. The runs
+Figures come from the frozen core's layout, built by `make gds` on commit 9452a4a (the later
+commits change no stage's output up to the GDS), and from the whole sign-off runs on it. The runs
 are listed in [runs/README.md](runs/README.md).
 
 | Target | Specification | Result | Run |
@@ -39,8 +40,8 @@ are listed in [runs/README.md](runs/README.md).
 | Static IR drop | 3% per rail | 0.53% | runs/signoff_freeze.rst |
 | DC electromigration | within the LEF's limits | 55.2% of the limit at worst | runs/signoff_freeze.rst |
 | LVS | clean | clean, 24 of 24 items | runs/signoff_freeze.rst |
-| DRC | clean | open, see below | runs/signoff_freeze.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | runs/signoff_freeze.rst |
+| DRC, with the kit's density rules | clean | clean; Activ 35.86% against 35% | runs/signoff_freeze.rst |
+| Sign-off | SIGNOFF PASS | open on routing's top layer alone (tool) | runs/signoff_freeze.rst |
 
 ## Status
 
@@ -48,8 +49,8 @@ Closed: the specification, interface and review table; the RTL of every unit wit
 frozen; the chip testbench (12 runs, both simulators) with the reference model and the front end's
 model; coverage (96.4% of lines, 94.9% of branches) and mutants (90% and 95%) at the sign-off bars;
 the floorplan passing its congestion gate on the frozen core; a routed layout with no router or
-antenna violation, timing met in both modes at all three corners, LVS clean, IR drop 0.53% and
-power 106.8 mW; and every own check on the final layout (scan shift through the four chains of
+antenna violation, timing met in both modes at all three corners, DRC and LVS clean, IR drop
+0.53% and power 106.8 mW; and every own check on the final layout (scan shift through the four chains of
 2207 flops, no unknown control output after reset, utilization 52.6% with an empty guard band,
 electromigration, signal layers and the remaining targets).
 
@@ -60,9 +61,12 @@ detailed router leaves no marker (runs/flow_core_freeze.rst).
 Open, each in `signoff/pending`:
 - Routing top layer: sign-off counts the 74 bond pads on TopMetal2 as signal routing. This is a
   fault of the check for a chip with a pad ring, and the project's `check-route-layers` stands in.
-- DRC: the metal fill spacing rules (M3Fil.c, M4Fil.c, M5Fil.c) failed against the front end's
-  pins, because the GDS merge put fill inside the front end's outline. The merge is fixed; the run
-  on the new GDS is not yet recorded.
+
+Weak points: Activ density passes by less than a point, because the front end and its guard band
+take no fill; 29 of the 28,909 compare points of sign-off's RTL-to-netlist check rest on random
+simulation rather than proof; and four mutants survive the bench, each argued in
+doc/verification.rst. The bench does not check `TE_LINE` on `te` or a calibration preamble with a
+wrong bit.
 
 ## Building
 

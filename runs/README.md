@@ -15,3 +15,4 @@ clocks before the clock tree. Area is standard-cell area.
 | Sign-off without DRC and LVS, committed flow | e640286 | sign-off | +0.750 | 0 | +0.091 | n/a | not run | 0.878 mm2 | [signoff_full.rst](signoff_full.rst) |
 | Core fixed at RTL freeze, spine fill trials | 50893d5 | GDS | +1.128 | 0 | +0.079 | 12 (gated) | 0 router markers | 0.884 mm2 | [flow_core_freeze.rst](flow_core_freeze.rst) |
 | Sign-off, whole command, frozen core | 50893d5 | sign-off | +1.152 | 0 | +0.076 | n/a | drc 3 of 6 (173 fill markers) | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
+| Sign-off, whole command, fill kept out of the front end | 9452a4a | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
