@@ -1,11 +1,12 @@
 Sign-off of the frozen core
 ===========================
 
-The whole sign-off command ran twice on the frozen core (``runs/flow_core_freeze.rst``). The first
+The whole sign-off command ran three times on the frozen core (``runs/flow_core_freeze.rst``). The first
 run read the GDS that ``make gds`` builds at commit 50893d5, the second the GDS of commit 9452a4a,
 whose merge keeps fill out of the front end. The database, DEF and netlist are the same in both,
-so every group but DRC gave the same figures. Each run took 50 minutes, 26 of them in DRC, and
-wrote ``runs/signoff.csv``.
+so every group but DRC gave the same figures. The third run repeated the second at commit
+7905447, once the stale pending row was gone. Each run took 35 to 50 minutes, most of it in DRC,
+and wrote ``runs/signoff.csv``.
 
 First run
 ---------
@@ -99,3 +100,23 @@ Activ passes by less than a point, since the front end and its guard band now ta
 fill (37.16% in the first run). A larger core or a denser tile would be needed before anything
 takes more room from the fill. The own checks, run again on this run's IR-drop currents and the
 same layout, pass as before, and each fails on its bad input (``make check-selftest``).
+
+Third run
+---------
+
+The same GDS at commit 7905447::
+
+    PASS  lvs          24 of 24 items passed, 1415 s
+    PASS  drc          3 of 3 items passed, 2908 s
+    SIGNOFF OPEN dsirx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Only routing's top layer stays open, as a fault of the check (``signoff/pending``).
+
+Stricter antenna deck
+---------------------
+
+The command's closing notes for this kit warn that its antenna deck passes most pins of a black
+box that a gate drives, since it counts a driver that only a higher metal joins. A copy of the
+kit's antenna deck, edited as those notes give it, ran on the final GDS outside the project
+(35 minutes, not committed) and wrote no marker in any of its 31 rule categories. That copy was
+not shown failing on a bad input.

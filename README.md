@@ -23,7 +23,8 @@ or a failing test.
 ## Targets and results
 
 Figures come from the frozen core's layout, built by `make gds` on commit 9452a4a (the later
-commits change no stage's output up to the GDS), and from the whole sign-off runs on it. The runs
+commits change no stage's output up to the GDS), and from the whole sign-off runs on it, the last
+at commit 7905447. The runs
 are listed in [runs/README.md](runs/README.md).
 
 | Target | Specification | Result | Run |
@@ -41,7 +42,7 @@ are listed in [runs/README.md](runs/README.md).
 | DC electromigration | within the LEF's limits | 55.2% of the limit at worst | runs/signoff_freeze.rst |
 | LVS | clean | clean, 24 of 24 items | runs/signoff_freeze.rst |
 | DRC, with the kit's density rules | clean | clean; Activ 35.86% against 35% | runs/signoff_freeze.rst |
-| Sign-off | SIGNOFF PASS | open on routing's top layer alone (tool) | runs/signoff_freeze.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, routing's top layer open (tool) | runs/signoff_freeze.rst |
 
 ## Status
 

@@ -16,3 +16,4 @@ clocks before the clock tree. Area is standard-cell area.
 | Core fixed at RTL freeze, spine fill trials | 50893d5 | GDS | +1.128 | 0 | +0.079 | 12 (gated) | 0 router markers | 0.884 mm2 | [flow_core_freeze.rst](flow_core_freeze.rst) |
 | Sign-off, whole command, frozen core | 50893d5 | sign-off | +1.152 | 0 | +0.076 | n/a | drc 3 of 6 (173 fill markers) | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
 | Sign-off, whole command, fill kept out of the front end | 9452a4a | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
+| Sign-off, whole command, stale pending row removed | 7905447 | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
