@@ -45,6 +45,7 @@ pnr_run = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -log $(1) -exit
 EQCHECK = eqcheck
 EQCHECK_JOB = tools/eqcheck_job.yaml
 EQCHECK_IO_LIB = $(FLOW_BUILD)/equivalence/views/$(notdir $(SYNTH_IO_LIB))
+EQUIVALENCE_INPUTS = $(EQCHECK_IO_LIB)
 EQCHECK_LIB_FILES = $(patsubst $(SYNTH_LIB_DIR)/$(notdir $(SYNTH_IO_LIB)),$(EQCHECK_IO_LIB),$(SYNTH_LIB_FILES))
 
 $(EQCHECK_IO_LIB): $(SYNTH_LIB_DIR)/$(notdir $(SYNTH_IO_LIB))
