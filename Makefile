@@ -110,7 +110,7 @@ check-floorplan-broken: $(call stage_odb,$(CHECK_STAGE))
 # Equivalence of the last netlist of the flow through global placement with the RTL
 EQUIVALENCE := $(FLOW)/equivalence
 .PHONY: equivalence
-equivalence: $(call stage_odb,scan_stitch) $(EQCHECK_IO_LIB) $(SYNTH_VIEWS)
+equivalence: $(call stage_odb,scan_stitch) $(EQUIVALENCE_INPUTS) $(SYNTH_VIEWS)
 	$(call timed,equivalence,($(call equivalence_run,$(FLOW)/scan_stitch/$(DESIGN_NAME).v,$(EQUIVALENCE))) 2>&1 | tee $(LOGS)/equivalence.log | $(equivalence_verdict))
 
 # Pictures of the placed design and its congestion
