@@ -159,3 +159,8 @@ max = 6
 [[goal]]
 figure = "bench_read_latency_bank7"
 max = 6
+
+# outline fixed at RTL freeze: the 2026.08 um square core for 52% utilization in a 2740 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7507600
