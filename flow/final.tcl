@@ -139,7 +139,13 @@ stage_note "wrote $folder/$design.odb, .def and .v"
 
 # Write the abstract of the chip
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-file copy -force $folder/$design.v $views/$design.v
+
+# Write the netlists without and with the physical cells
+# The antenna diodes stay in both, because their pins load the nets that timing reads.
+set ring_cells [concat $::env(IO_FILLER_CELLS) $::env(IO_CORNER) $::env(IO_BONDPAD_NAME)]
+write_verilog -remove_cells [concat $::env(PHYSICAL_CELLS) $ring_cells] $views/$design.v
+write_verilog -include_pwr_gnd $views/${design}_physical.v
+stage_note "wrote the abstract and both netlists"
 
 # Extract each corner's parasitics
 extract_corners [list $views/${design}_$::env(SLOW_CORNER).spef $::env(RCX_SCALE_SLOW) \

@@ -1,29 +1,66 @@
 # Hand-off views
 
+CORNERS = $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
+
+# Views of the final stage
+# The final stage writes the abstract, both netlists and each corner's parasitics beside its
+# database, so these rules only make sure that it did.
+FINAL_VIEWS = $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_physical.v \
+              $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+
+$(FINAL_VIEWS): $(call backend_odb,final)
+	@test -s $@ || { echo "views: the final stage wrote no $@"; exit 1; }
+
+# Timing views
 # Each corner's Liberty comes from a session of its own, with constraints that leave out
 # set_driving_cell.
 VIEW_SDC := $(VIEWS)/$(DESIGN_NAME)_views.sdc
 LIB_FILES_$(SLOW_CORNER) = $(SLOW_LIB_FILES)
 LIB_FILES_$(TYP_CORNER) = $(TYP_LIB_FILES)
 LIB_FILES_$(FAST_CORNER) = $(FAST_LIB_FILES)
-CORNERS = $(SLOW_CORNER) $(TYP_CORNER) $(FAST_CORNER)
 
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(call backend_odb,final) $(VIEW_SDC) flow/final.tcl
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(call backend_odb,final) $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEW_SDC) flow/final.tcl
 	$(call backend_timed,view_$*,$(backend_env) VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) \
 	  $(call pnr_run,$(BACKEND_LOGS)/view_$*.log) flow/final.tcl | $(progress))
+
+# Constraints of each mode
+MODE_SDC_FILES = $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/$(DESIGN_NAME)_*.sdc))
 
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Layout with seal ring and fill
 $(VIEWS)/$(DESIGN_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Package pin table
+# The committed table must match the one made from the final DEF, so a change of the pad
+# list or the ring shows up as a failure here until the table is written again.
+PAD_TABLE := doc/package.rst
+PAD_TABLE_DOC ?= $(PAD_TABLE)
+PAD_TABLE_BUILT := $(VIEWS)/package.rst
+pad_table = $(or $(PYTHON_EXE),python3) scripts/pad_table.py --pads $(PAD_LIST) --def $(BACKEND)/final/$(DESIGN_NAME).def \
+            --lef $(IO_LEF) $(BONDPAD_LEF) --sites $(IO_SITES) --pitch $(IO_SITE_PITCH) --bondpad $(IO_BONDPAD_NAME) --output $(1)
+
+.PHONY: pad-table pad-table-check
+pad-table: $(call backend_odb,final)
+	$(call pad_table,$(PAD_TABLE))
+
+pad-table-check: $(call backend_odb,final)
+	@mkdir -p $(VIEWS)
+	@$(call pad_table,$(PAD_TABLE_BUILT))
+	@if ! diff -u $(PAD_TABLE_DOC) $(PAD_TABLE_BUILT) > $(VIEWS)/package.diff; then \
+	   head -n 20 $(VIEWS)/package.diff; \
+	   echo "pad_table: FAIL $(PAD_TABLE_DOC) differs from the table of the final layout; run make pad-table"; exit 1; \
+	 fi
+	@echo "pad_table: PASS $(PAD_TABLE_DOC) matches the final layout"
+
 .PHONY: views
-views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS)/$(DESIGN_NAME).gds \
-       $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/$(DESIGN_NAME)_*.sdc))
+views: $(FINAL_VIEWS) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(MODE_SDC_FILES) \
+       $(VIEWS)/$(DESIGN_NAME).gds pad-table-check
