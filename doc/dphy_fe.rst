@@ -24,7 +24,8 @@ together.
    * - File
      - Contents
    * - ``views/dphy_fe.lef``
-     - Abstract: outline, pins, obstructions on Metal1 to Metal5
+     - Abstract: outline, signal pins, VDD and VSS stripes on Metal5, obstructions on
+       Metal1 to Metal5
    * - ``views/dphy_fe_slow.lib``
      - Timing at ``slow_1p08V_125C``, library ``dphy_fe_slow_1p08V_125C``
    * - ``views/dphy_fe_typ.lib``
@@ -42,17 +43,38 @@ Placement
 
 Place the block in R0, so that its lane pins face the lane pads on the west
 and north edges of the die and its digital pins face the core on its south and
-east edges. Put its origin's x on a multiple of 0.48 um and its y on a
-multiple of 0.42 um (any multiple of 3.36 um does both). The Metal4 pins then
-lie on the vertical tracks and the Metal3 pins on the horizontal tracks. A
-block mirrored about its x axis would move the Metal3 pins off their tracks,
-because 300 um is no multiple of 0.42 um.
+east edges. Its origin's x must be a multiple of 0.48 um and its y a multiple of
+0.42 um (any multiple of 3.36 um does both), so that the Metal4 pins lie on the
+vertical tracks and the Metal3 pins on the horizontal tracks. A block mirrored
+about its x axis would move the Metal3 pins off their tracks, because 300 um is
+no multiple of 0.42 um.
+
+In the final layout ``u_dphy`` stands in R0 at (357.12, 2085.18) um, flush
+with the core's north-west corner. Its x is on the 0.48 um grid, but its y is
+0.30 um above a multiple of 0.42 um, because the block's top is aligned with
+the core's top edge (2385.18 um, on the grid) and 300 um is no multiple of
+0.42 um. Each Metal3 pin's centre therefore lies 0.12 um below a horizontal
+track, with the pin's upper edge on that track. The router reached every such
+pin without a marker, and DRC was clean in the sign-off runs. Moving the block
+down by 0.30 um, to y = 2084.88 um, would put the pins on their tracks.
+
+The guard band is 60 um wide (``FE_GUARD_BAND``) and holds no standard cell
+or SRAM. On the south and east sides the floorplan makes it a hard placement
+blockage inside the core: x from 357.12 to 717.12 um over y from 2025.18 to
+2085.18 um, and x from 657.12 to 717.12 um over y from 2025.18 to 2385.18 um.
+On the north and west sides the block meets the core's edge, so the band
+covers the 34.82 um and 37.12 um gaps to the pad ring and then the inner part
+of the ring itself. There the ring holds only the front end's own analog pads
+(``dsi_d0_p`` to ``dsi_d1_p`` on the west, ``dsi_d2_p`` to ``dphy_avss`` on the
+north), I/O filler and the north-west corner cell. In the GDS, Activ and
+GatPoly fill keep out of the block and its band, and metal fill keeps 0.42 um
+off the block's edge.
 
 The abstract blocks Metal1 to Metal5 over the whole outline except a clearance
-of 0.3 um around each pin, so a route can reach a pin only on the pin's own
-layer, from outside the outline. TopMetal1 and TopMetal2 are free above the
-block. The block has no supply pins. ``AVDD`` and ``AVSS`` are routed from
-their analog pads in the same way as the lanes.
+of 0.3 um around each pin and supply stripe, so a route can reach a signal pin
+only on the pin's own layer, from outside the outline. TopMetal1 and TopMetal2
+are free above the block. ``AVDD`` and ``AVSS`` are signal pins in the views
+and are routed from their analog pads in the same way as the lanes.
 
 Pins
 ----
@@ -171,6 +193,26 @@ East edge, Metal3, from north to south:
      - output
      - 45.36 to 10.08
 
+Supply pins run east to west across the inside of the block on Metal5, from
+x = 20 to 280 um. Each stripe is 5 um wide and the table gives its centre. The
+Liberty views give them as the primary power and ground pins, at 1.08, 1.20
+and 1.32 V at the slow, typical and fast corners. The core's TopMetal1 straps
+cross the stripes, and in the final layout each stripe takes a via stack from
+each of the four straps of its own net that cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - y (um)
+   * - ``VDD``
+     - power
+     - 40, 120, 200
+   * - ``VSS``
+     - ground
+     - 80, 160, 240
+
 Interface timing
 ----------------
 
@@ -191,9 +233,9 @@ and have no arcs. The lanes and ``AVDD`` and ``AVSS`` have no arcs either.
      - Typical
      - Fast
    * - ``LANEn_DATA`` valid after ``BYTE_CLK`` rises, 1 fF to 100 fF (ns)
-     - 4.10 to 4.30
-     - 2.75 to 2.88
-     - 1.89 to 1.98
+     - 4.30 to 4.50
+     - 2.88 to 3.02
+     - 1.98 to 2.07
    * - ``LANEn_DATA`` transition, 1 fF to 100 fF (ns)
      - 0.05 to 0.30
      - 0.04 to 0.20
@@ -241,7 +283,7 @@ latency that leaves about 3 ns for clock-to-output and wire, so you should
 keep the delay-code registers on a short branch of the tree near the south and
 east edges of the block. The lane-byte capture gains the same latency as
 margin for setup and must hold it at the fast corner, where the bytes change
-1.8 ns after the edge at the earliest.
+1.98 ns after the edge at the earliest.
 
 Constraints
 -----------
