@@ -312,7 +312,8 @@ over HS or LPDT, and read by generic reads. RC registers clear when read.
      - TE_LINE
      - RW
      - 0
-     - tearing-effect scan line
+     - [11:0] panel line on which ``te`` is high, counted from the first active line; 0
+       selects the mode in ``TE_CTRL[1]``
    * - 0x12
      - CAL_CTRL
      - RW

@@ -449,6 +449,29 @@ package dsirx_model_pkg;
     return mirror[REG_V_ACTIVE] + mirror[REG_V_FRONT] + mirror[REG_V_SYNC] + mirror[REG_V_BACK];
   endfunction
 
+  // Tearing effect on a panel line, counted from the first active line; a line starts where DE rises
+  function automatic bit te_level(int panel_line, bit de);
+    if (!mirror[REG_TE_CTRL][0])
+      return 1'b0;
+    if (mirror[REG_TE_LINE] != 16'd0)
+      return panel_line == int'(mirror[REG_TE_LINE]);
+    if (mirror[REG_TE_CTRL][1])
+      return !de;
+    return panel_line >= int'(mirror[REG_V_ACTIVE]);
+  endfunction
+
+  // Sixteen bits after HS-zero make a calibration preamble when at most one of them is zero
+  function automatic bit is_calibration_preamble(logic [15:0] preamble);
+    return $countones(~preamble) <= 1;
+  endfunction
+
+  // Centre of a single run of passing codes, the lower one for an even run
+  function automatic int calibrated_code(int low, int high, int previous);
+    if (high < low)
+      return previous;
+    return low + (high - low) / 2;
+  endfunction
+
   // Command-mode frame memory, laid out as the line store
   logic [63:0] store[STORE_WORDS];
   int window_column_start = 0;
@@ -680,9 +703,11 @@ package dsirx_model_pkg;
   longint  panel_underrun_clocks = 0;
   longint  panel_payload_bytes = 0;
   longint  panel_payload_clocks = 0;
-  int      te_high_in_active = 0;
-  int      te_high_in_hblank = 0;
   int      te_rises = 0;
+  bit      te_check = 0;
+  int      te_checked_clocks = 0;
+  int      te_expected_high = 0;
+  int      te_mismatches = 0;
   event    panel_line_end;
 
   // Output activity, written by the panel monitor
@@ -855,6 +880,48 @@ package dsirx_model_pkg;
       $display("model self-test: memory read order wrong");
       failures++;
     end
+
+    // Check the calibration preamble rule and the chosen code
+    if (!is_calibration_preamble(16'hFFFF) || !is_calibration_preamble(16'hFFF7) ||
+        !is_calibration_preamble(16'h7FFF) || is_calibration_preamble(16'hFEF7) ||
+        is_calibration_preamble(16'h0000) || calibrated_code(4, 12, 16) != 8 ||
+        calibrated_code(22, 28, 16) != 25 || calibrated_code(1, 0, 24) != 24) begin
+      $display("model self-test: calibration rule wrong");
+      failures++;
+    end
+
+    // Check the tearing effect in each mode on a panel of 4 active lines in 7
+    reset_mirror();
+    mirror[REG_V_ACTIVE] = 16'd4;
+    mirror[REG_V_FRONT] = 16'd1;
+    mirror[REG_V_SYNC] = 16'd1;
+    mirror[REG_V_BACK] = 16'd1;
+    if (te_level(5, 1'b0)) begin
+      $display("model self-test: tearing effect high while off");
+      failures++;
+    end
+    mirror[REG_TE_CTRL] = 16'h0001;
+    if (te_level(3, 1'b0) || !te_level(4, 1'b0) || !te_level(6, 1'b0)) begin
+      $display("model self-test: tearing effect mode 0 wrong");
+      failures++;
+    end
+    mirror[REG_TE_CTRL] = 16'h0003;
+    if (te_level(2, 1'b1) || !te_level(2, 1'b0) || !te_level(5, 1'b0)) begin
+      $display("model self-test: tearing effect mode 1 wrong");
+      failures++;
+    end
+    mirror[REG_TE_LINE] = 16'd2;
+    if (!te_level(2, 1'b1) || te_level(3, 1'b0) || te_level(5, 1'b0)) begin
+      $display("model self-test: tearing effect scan line wrong");
+      failures++;
+    end
+    mirror[REG_TE_LINE] = 16'd7;
+    for (int line = 0; line < frame_lines(); line++)
+      if (te_level(line, 1'b0)) begin
+        $display("model self-test: tearing effect high for a scan line past the frame");
+        failures++;
+      end
+    reset_mirror();
 
     reset_window();
     clear_store();

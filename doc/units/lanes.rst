@@ -48,6 +48,21 @@ A calibration burst starts, after HS-zero, with sixteen ones (one may be wrong) 
 alternating pattern 0101, which arrives as raw bytes 0x55 or 0xAA at any alignment. When
 ``CAL_CTRL[0]`` is set, the receiver sweeps its delay code from 0 to 31.
 
+Each lane judges its own preamble, the sixteen bits after HS-zero. They make a calibration
+preamble when at most one of them is zero, at every bit offset of the lane. This holds for a wrong
+bit in any position. A wrong first bit looks like one more bit of HS-zero, and the sixteen bits then
+end with the first zero of the pattern. A wrong fourth bit makes the start of the preamble equal to
+the sync byte, and the burst is still a calibration burst. The one wrong bit is allowed because a
+misplaced sampling point can spoil the edge between HS-zero and the preamble.
+
+With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
+lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
+followed by five ones is one bit away from the sync byte, so when the wrong bits lie after the
+fifth, the lane takes that edge for a sync with one bit wrong and reports a SoT error (error report
+bit 0). Its bytes are then handled as in any burst. A lane that receives data alone while the other
+lanes calibrate overflows its deskew FIFO in the merger, which sets error report bit 15. The other
+lanes calibrate as usual.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65

@@ -356,15 +356,19 @@ Tearing effect and scan line
      - low
    * - ``TE_LINE`` ≠ 0
      - high for the whole of panel line ``TE_LINE``, from its first clock to the first
-       clock of the next line, and never high if ``TE_LINE`` is not below the total
-       line count
+       clock of the next line, its DE included, and never high if ``TE_LINE`` is not
+       below the total line count
    * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 0
      - high on every line from ``V_ACTIVE`` to the last line of the frame
    * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 1
      - high whenever DE is low
 
-``TE_LINE`` takes precedence over the mode. ``scanline`` is the panel line counter, 0
-while the configuration is not loaded.
+``TE_LINE`` takes precedence over the mode. Panel lines are numbered from the first
+active line (0) to the last line of the vertical back porch. A line starts in the clock in
+which DE rises, and on a blanking line in the same position, ``H_SYNC`` / 2 + ``H_BACK`` / 2
+clocks after HSYNC rises. VSYNC rises at the start of line ``V_ACTIVE`` + ``V_FRONT``. ``te``
+is registered in step with DE, so it changes in the same clock as DE at the start of a
+line. ``scanline`` is the panel line counter, 0 while the configuration is not loaded.
 
 Display off and unloaded configuration
 --------------------------------------
