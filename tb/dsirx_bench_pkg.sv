@@ -19,6 +19,7 @@ package dsirx_bench_pkg;
   bit      test_mode_pin = 0;
   int      contentions_expected = 0;
   int      calibration_bytes = 1200;
+  bit [15:0] preamble_flip[DATA_LANES] = '{default: '0};
   int      hs_register_writes = 0;
 
   // Video frames
@@ -112,6 +113,7 @@ package dsirx_bench_pkg;
         REG_PAGE_END:     window_page_end = value;
         REG_PIXEL_FORMAT: command_format = format_of_code(value[7:0]);
         REG_MAX_RETURN:   mirror[address] = value > 64 ? 16'd64 : value;
+        REG_TE_LINE:      mirror[address] = value & 16'h0FFF;
         default: ;
       endcase
     endfunction
@@ -607,9 +609,10 @@ package dsirx_bench_pkg;
         entry.data = 8'h00;
         repeat (hs_zero_bytes)
           hs_queue[lane].push_back(entry);
-        entry.data = 8'hFF;
-        repeat (2)
-          hs_queue[lane].push_back(entry);
+        entry.data = ~preamble_flip[lane][7:0];
+        hs_queue[lane].push_back(entry);
+        entry.data = ~preamble_flip[lane][15:8];
+        hs_queue[lane].push_back(entry);
         entry.data = 8'hAA;
         repeat (calibration_bytes)
           hs_queue[lane].push_back(entry);

@@ -185,6 +185,102 @@
     check(value == 16'h1908, $sformatf("LANE_CODE01 0x%04h after the failed lane", value));
     read_register(REG_LANE_CODE23, value, 1'b0);
     check(value == 16'h0318, $sformatf("LANE_CODE23 0x%04h after the failed lane, which keeps its code", value));
+
+    preamble_errors(8'h4B);
+  endtask
+
+  // One calibration burst at a lane bit offset, with the bits of preamble_flip inverted. Each window moves
+  // by shift but still holds the lane's code, so the preamble arrives as sent and a calibration shows as a
+  // new code.
+  static task preamble_case(string what, int offset, int shift, logic [15:0] error_bits, inout int codes[DATA_LANES],
+                            inout logic [7:0] status);
+    int expected[DATA_LANES];
+    logic [15:0] value;
+
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      int wanted;
+      wanted = codes[lane] + shift;
+      if (wanted < 5 || wanted > 26)
+        wanted = codes[lane] - shift;
+      window_low[lane] = wanted - 5;
+      window_high[lane] = wanted + 5;
+      bit_offset[lane] = offset;
+      expected[lane] = codes[lane];
+      if (is_calibration_preamble(~preamble_flip[lane])) begin
+        expected[lane] = calibrated_code(window_low[lane], window_high[lane], codes[lane]);
+        status[lane] = 1'b1;
+        status[lane + 4] = 1'b0;
+      end
+    end
+    step($sformatf("%s: bit offset %0d, preambles %04h %04h %04h %04h", what, offset, ~preamble_flip[0],
+                   ~preamble_flip[1], ~preamble_flip[2], ~preamble_flip[3]));
+    calibration_burst();
+    #2us;
+    preamble_flip = '{default: '0};
+    bit_offset = '{default: 0};
+
+    // Go on from the codes read, so that each case is judged on its own
+    read_register(REG_LANE_CODE01, value);
+    codes[0] = value[4:0];
+    codes[1] = value[12:8];
+    read_register(REG_LANE_CODE23, value);
+    codes[2] = value[4:0];
+    codes[3] = value[12:8];
+    foreach (codes[lane])
+      check(codes[lane] == expected[lane], $sformatf("%s: lane %0d code %0d, expected %0d", what, lane, codes[lane],
+                                                     expected[lane]));
+    read_register(REG_CAL_STATUS, value);
+    check(value == {8'h00, status}, $sformatf("%s: CAL_STATUS 0x%04h, expected 0x%04h", what, value, status));
+    status = value[7:0];
+    expect_register(REG_ERROR, error_bits);
+  endtask
+
+  // Preambles with one wrong bit on each lane in turn, then one lane with two
+  static task preamble_errors(logic [7:0] status);
+    int codes[DATA_LANES];
+    int wrong_bits[$];
+    logic [15:0] value;
+
+    codes = '{8, 25, 24, 3};
+    calibration_bytes = 720;
+    wrong_bits = '{0, 3, 7, 8, 12, 15};
+    foreach (wrong_bits[i]) begin
+      preamble_flip[i % DATA_LANES][wrong_bits[i]] = 1'b1;
+      preamble_case($sformatf("preamble bit %0d wrong on lane %0d", wrong_bits[i], i % DATA_LANES), 0,
+                    i % 2 == 0 ? 3 : -3, 16'h0000, codes, status);
+    end
+
+    // The lane with two wrong bits takes HS-zero and five ones for a sync with one bit wrong, and its bytes
+    // overflow the merger while the other lanes calibrate.
+    preamble_flip[2] = 16'h1100;
+    preamble_case("preamble bits 8 and 12 wrong on lane 2", 0, 3, 16'h8001, codes, status);
+    expect_flags(REG_STATUS, 16'h0000, 16'h0010, 1'b1, value);
+    calibration_bytes = 1200;
+
+    step("video on the codes after the spoiled preambles");
+    allow_check();
+    plain_frame("video after the spoiled preambles");
+  endtask
+
+  // Preambles at every other bit offset of the lanes, clean and with one wrong bit
+  static task test_calibration_offsets();
+    int codes[DATA_LANES];
+    logic [7:0] status;
+
+    step("power up, calibrate at bit offset 0");
+    power_up();
+    set_background(24'h112233, 1'b0);
+    small_panel(1'b0);
+    codes = '{16, 16, 16, 16};
+    status = 8'h00;
+    calibration_bytes = 720;
+    preamble_case("clean preamble", 0, 3, 16'h0000, codes, status);
+    for (int offset = 1; offset < 8; offset++) begin
+      preamble_case("clean preamble", offset, offset % 2 == 0 ? 3 : -3, 16'h0000, codes, status);
+      preamble_flip[offset % DATA_LANES][8] = 1'b1;
+      preamble_case($sformatf("preamble bit 8 wrong on lane %0d", offset % DATA_LANES), offset,
+                    offset % 2 == 0 ? -3 : 3, 16'h0000, codes, status);
+    end
   endtask
 
   // Pixel formats, lane skew and sync at every bit offset
@@ -625,20 +721,40 @@
     lpdt({window_packets(0, 1919, 0, 10), format_packet(8'h77)});
   endtask
 
-  static task te_window(string what, bit enabled, bit hblank);
-    te_high_in_active = 0;
+  // Compare te with the model for two frames, once a frame has passed for the new setting to arrive
+  static task te_window(string what);
+    bit rising;
+    wait_panel_frames(1);
+    te_checked_clocks = 0;
+    te_expected_high = 0;
+    te_mismatches = 0;
     te_rises = 0;
-    te_high_in_hblank = 0;
+    te_check = 1'b1;
     wait_panel_frames(2);
-    check(te_high_in_active == 0, $sformatf("%s: te high during %0d active clocks", what, te_high_in_active));
-    if (!enabled)
-      check(te_rises == 0, $sformatf("%s: te rose %0d times while off", what, te_rises));
+    te_check = 1'b0;
+    check(te_checked_clocks >= (2 * frame_lines() - 1) * line_clocks(),
+          $sformatf("%s: te compared in %0d clocks only", what, te_checked_clocks));
+    check(te_mismatches == 0, $sformatf("%s: te differs from the model in %0d clocks", what, te_mismatches));
+    rising = mirror[REG_TE_CTRL][0] && int'(mirror[REG_TE_LINE]) < frame_lines();
+    check(rising == (te_expected_high > 0), $sformatf("%s: the model expects te high in %0d clocks", what,
+                                                      te_expected_high));
+    if (rising)
+      check(te_rises > 0, $sformatf("%s: te never rose", what));
     else
-      check(te_rises >= 2, $sformatf("%s: te rose %0d times in two frames", what, te_rises));
-    if (enabled && hblank)
-      check(te_high_in_hblank > 0, $sformatf("%s: te never high in horizontal blanking", what));
-    if (enabled && !hblank)
-      check(te_high_in_hblank == 0, $sformatf("%s: te high in horizontal blanking", what));
+      check(te_rises == 0, $sformatf("%s: te rose %0d times", what, te_rises));
+    step($sformatf("%s: te compared in %0d clocks, high in %0d", what, te_checked_clocks, te_expected_high));
+  endtask
+
+  static task tear_scanline(int line);
+    byte_q parameters;
+    parameters = '{8'(line >> 8), 8'(line)};
+    dcs_write(DCS_SET_TEAR_SCANLINE, parameters);
+  endtask
+
+  static task tear_on(bit hblank);
+    byte_q parameters;
+    parameters = '{8'(hblank)};
+    dcs_write(DCS_TEAR_ON, parameters);
   endtask
 
   // Register map, 64 HS writes in one burst, tearing effect
@@ -703,28 +819,39 @@
     expect_register(REG_SOFT_RESET, 16'h0000);
     expect_register(REG_MAX_RETURN, 16'h0001);
 
-    step("tearing effect: off, V-blank, V- and H-blank");
+    step("tearing effect against the model on 4 active lines in 7: off, modes 0 and 1, scan lines by DCS");
     set_background(24'h102030);
     write_register(REG_TE_LINE, 16'd0);
     write_register(REG_IMAGE_ROW, 16'd0);
     configure_panel(128, 16, 16, 200, 4, 1, 1, 1, 2);
     allow_check();
-    te_window("TE off", 1'b0, 1'b0);
-    parameters = '{8'h00};
-    dcs_write(DCS_TEAR_ON, parameters);
-    te_window("TE mode 0", 1'b1, 1'b0);
+    te_window("TE off");
+    tear_on(1'b0);
+    te_window("TE mode 0");
     expect_register(REG_TE_CTRL, 16'h0001);
-    parameters = '{8'h01};
-    dcs_write(DCS_TEAR_ON, parameters);
-    te_window("TE mode 1", 1'b1, 1'b1);
+    tear_on(1'b1);
+    te_window("TE mode 1");
     expect_register(REG_TE_CTRL, 16'h0003);
-    parameters = '{8'h00, 8'h05};
-    dcs_write(DCS_SET_TEAR_SCANLINE, parameters);
+    tear_scanline(2);
+    te_window("TE_LINE 2, an active line, in mode 1");
+    tear_on(1'b0);
+    tear_scanline(5);
+    te_window("TE_LINE 5, the vsync line");
     expect_register(REG_TE_LINE, 16'h0005);
+    tear_scanline(6);
+    te_window("TE_LINE 6, the last line");
+    tear_scanline(7);
+    te_window("TE_LINE 7, past the last line");
+    write_register(REG_TE_LINE, 16'h1003);
+    expect_register(REG_TE_LINE, 16'h0003);
+    te_window("TE_LINE written as 0x1003, which keeps bits 11:0");
+    tear_scanline(3);
     dcs_write(DCS_TEAR_OFF, no_parameters());
-    te_window("TE off again", 1'b0, 1'b0);
+    te_window("TE off with TE_LINE 3");
     write_register(REG_TE_CTRL, 16'h0001);
-    te_window("TE on by register", 1'b1, 1'b0);
+    te_window("TE on by register, TE_LINE 3");
+    tear_scanline(0);
+    te_window("TE_LINE 0 again, mode 0");
 
     error_reports();
     error_race_sweep();
@@ -1311,6 +1438,7 @@
       "workload":     test_workload();
       "latency":      test_latency();
       "calibration":  test_calibration();
+      "calibration_offsets": test_calibration_offsets();
       "link":         test_link();
       "frame":        test_frame();
       "command":      test_command();

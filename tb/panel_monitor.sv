@@ -43,6 +43,7 @@ module panel_monitor (
   bit          previous_matched = 0;
   longint      vsync_fall = 0;
   pixel_q      captured;
+  int          te_line = -1;
 
   function automatic void fail(string message);
     panel_failures++;
@@ -297,6 +298,15 @@ module panel_monitor (
       ->panel_line_end;
     end
 
+    // Panel line for the tearing effect: vsync starts line V_ACTIVE + V_FRONT, and every line
+    // starts H_SYNC / 2 + H_BACK / 2 clocks after its hsync rose
+    if (lcd_vsync === 1'b1 && vsync_before !== 1'b1)
+      te_line = mirror[REG_V_ACTIVE] + mirror[REG_V_FRONT];
+    else if (te_line >= 0 && clock_count == hsync_rise + mirror[REG_H_SYNC] / 2 + mirror[REG_H_BACK] / 2)
+      te_line = (te_line + 1) % frame_lines();
+    if (!panel_armed)
+      te_line = -1;
+
     // Frame start
     if (panel_armed && lcd_vsync === 1'b1 && vsync_before !== 1'b1) begin
       if (frame_started && timing_strict && !(frame != null && frame.partial) && frame_line != mirror[REG_V_ACTIVE])
@@ -355,11 +365,20 @@ module panel_monitor (
       captured.push_back(lcd_rgb[23:0]);
       captured.push_back(lcd_rgb[47:24]);
     end
-    // Tearing effect against the panel timing
-    if (panel_armed && te === 1'b1 && lcd_de === 1'b1)
-      te_high_in_active++;
-    if (panel_armed && te === 1'b1 && lcd_de !== 1'b1 && frame_line > 0 && frame_line < mirror[REG_V_ACTIVE])
-      te_high_in_hblank++;
+
+    // Tearing effect against the model, clock by clock
+    if (panel_armed && te_check && te_line >= 0) begin
+      bit expected;
+      expected = te_level(te_line, lcd_de === 1'b1);
+      te_checked_clocks++;
+      if (expected)
+        te_expected_high++;
+      if (te !== expected) begin
+        if (te_mismatches == 0)
+          fail($sformatf("te %b on panel line %0d with de %b, expected %b", te, te_line, lcd_de, expected));
+        te_mismatches++;
+      end
+    end
     if (panel_armed && te === 1'b1 && te_before !== 1'b1)
       te_rises++;
     te_before = te;
