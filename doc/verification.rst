@@ -36,8 +36,8 @@ Bench files
      - top: pins, clocks, watchdog, choice of run
    * - ``tb/dphy_loopback_tb.sv``
      - loopback check of the host and the front-end model without the chip
-   * - ``tb/run_bench.sh``, ``tests/cases/bench_runs.txt``
-     - runs every bench run in Verilator and in the four-state simulator
+   * - ``tb/run_bench.sh``, ``tests/cases/bench_runs.txt``, ``tests/cases/bench_misses.txt``
+     - runs every bench run and every listed miss in Verilator and in the four-state simulator
 
 The tasks and runs are static methods of one class, because Verilator copies a package or
 module task into every place that calls it, and the bench grew to 64 MB of C++ that way.
@@ -56,7 +56,10 @@ goes and ends with ``BENCH PASS`` or ``BENCH FAIL``. Add ``+panel_trace`` to a r
 panel frame and line with the host frame and line it shows.
 
 A run passes when its last line is ``BENCH PASS`` and no error, failed assertion or crash is
-reported. The Verilator runs take about 25 s together, under the 40 s the sign-off allows. The
+reported. The runs of ``tests/cases/bench_misses.txt`` are listed misses, which fail on the RTL
+until it is fixed (see the section on misses below). The script runs them after the others,
+reports a failing one as ``MISS`` and leaves it out of its exit status and of its total time.
+The Verilator runs take about 27 s together, under the 40 s the sign-off allows. The
 runs in ``tests/cases/bench_runs.txt`` are the plusargs entries of ``design.json``, and the
 bench files for ``design.json`` are, in this order: ``tb/dphy_lane_pkg.sv``,
 ``tb/dsirx_model_pkg.sv``, ``tb/dsi_host_pkg.sv``, ``tb/dsirx_bench_pkg.sv``,
@@ -125,7 +128,9 @@ LP-01 and 360 ns of LP-00, and the host waits 1 us before its first burst. A tur
 LP-00, LP-10 and 400 ns of LP-00, after which the host releases lane 0 and decodes the bridge's
 escape sequences until the bridge turns the bus back. After an HS write the host waits 400 ns
 plus 200 ns for each register written before a turnaround that reads, as the HS register path
-requires. A calibration burst is HS-zero, two bytes of ones and 1,200 bytes of 0xAA.
+requires. A calibration burst is HS-zero, two bytes of ones and 1,200 bytes of 0xAA. A run can
+invert chosen bits of the ones on each lane (``preamble_flip``) and shorten the pattern to 720
+bytes, which is still above the 700 byte clocks that the sweep needs.
 
 Reference model
 ---------------
@@ -136,9 +141,12 @@ CRC, builds and parses packets, packs and unpacks the four pixel formats with th
 memory in the line-store layout (pixel (x, y) at line byte 3x, word ``720*y + floor(a/8)``). It
 walks windows with wrap, applies the window rule, and returns read-back bytes. For video it
 keeps each frame the host sent, with the pixels of every active line and whether the line is
-expected on the panel. Every run starts with the model's self-test, which checks the ECC against
-every one- and two-bit error, the CRC against its check value, pixel round trips, packet
-parsing, the line-store byte layout, the window rule and a window walk.
+expected on the panel. It gives the level of ``te`` on each panel line from ``TE_CTRL``,
+``TE_LINE`` and DE, decides whether sixteen bits after HS-zero make a calibration preamble (at most
+one zero), and gives the code a lane calibrates to. Every run starts with the model's self-test,
+which checks the ECC against every one- and two-bit error, the CRC against its check value, pixel
+round trips, packet parsing, the line-store byte layout, the window rule, a window walk, the
+preamble rule and ``te`` in each mode.
 
 Panel check
 -----------
@@ -170,6 +178,11 @@ judged tolerantly: each must be the expected line, or a prefix of it followed by
 black, or all background, or a whole line of one of the last three host frames or of the image.
 Any line that is shifted within itself fails both ways. A run that waits for a frame also fails
 when a line it expected to check was never judged strictly.
+
+While a run has the ``te`` check on, the checker numbers the panel lines from the panel timing,
+setting line ``V_ACTIVE`` + ``V_FRONT`` at the rise of ``lcd_vsync`` and counting a line
+``H_SYNC`` / 2 + ``H_BACK`` / 2 clocks after each rise of ``lcd_hsync``. It compares ``te`` with
+the model's level for that line and ``lcd_de`` on every falling edge of ``lcd_clk``.
 
 Figures
 -------
@@ -225,7 +238,10 @@ by their number in its draw; the section on mutants below says what each one bre
    * - ``calibration``
      - a different window on each lane, codes away from 16 on lanes 0 and 3, checked centres, video
        on the codes, ``CAL_CTRL`` off, recalibration, DCS ``soft_reset`` keeping the codes, a lane
-       with no passing code
+       with no passing code; preambles with bit 0, 3, 7, 8, 12 or 15 wrong on each lane in turn,
+       each lane's window moved over its code, the codes, ``CAL_STATUS`` and ``ERROR`` checked
+       against the model; bits 8 and 12 wrong on lane 2, which keeps its code and reports bits 0
+       and 15 while the others calibrate; video on the new codes
      - R8, R18
      - 21
    * - ``link``
@@ -258,7 +274,9 @@ by their number in its draw; the section on mutants below says what each one bre
      - 6, 11, 13, 21
    * - ``registers``
      - every reset value, 64 HS register writes in one burst read back, an odd long write,
-       read-only registers, the tearing effect off, in mode 0 and mode 1; an error report
+       read-only registers; ``te`` against the model for two frames in each setting: off, mode 0,
+       mode 1, ``TE_LINE`` set by DCS to an active line in mode 1, the vsync line, the last line
+       and one past it, ``TE_LINE`` written as 0x1003, off and on again; an error report
        followed by a plain acknowledge, a pending read answered before the errors, and an
        unknown DCS read behind ten register writes with the turnaround swept over its arrival in
        10 ns steps, each error reported exactly once
@@ -299,8 +317,6 @@ Rules the bench follows where the specification is open
   them, and a read that ends inside a pixel skips the rest of that pixel. The interface's table
   says R, G, B per pixel, which holds for 24 and 18 bits only.
 * A line cut by a byte-domain reset may end in black (``000000``), the blank level.
-* The tearing effect must be low during every active pixel, rise in every frame while enabled,
-  and in mode 1 also be high in horizontal blanking. ``TE_LINE`` is only read back.
 * "Releases the lane at once" after contention means within four escape clocks (200 ns) of the
   host's conflicting state: two for the line synchronizer, two mismatching samples, and the pin
   flop changes at the edge that sees the second. The host makes its conflict 20 ns into a state
@@ -315,8 +331,8 @@ Results against the RTL
 -----------------------
 
 All 12 runs pass in both simulators on the RTL of the working tree, and the loopback check
-passes too. The four-state runs also pass with ``SEED=5``. The Verilator runs took 27 s
-together on a loaded machine (24 s on a quiet one).
+passes too. The listed miss ``calibration_offsets`` fails in both. The Verilator runs took 27.1 s
+together on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +351,12 @@ together on a loaded machine (24 s on a quiet one).
    * - ``latency``
      - pass
      - pass
-     - 1.3 s
+     - 1.4 s
      - every bank 5 cycles
    * - ``calibration``
      - pass
      - pass
-     - 1.2 s
+     - 2.6 s
      -
    * - ``link``
      - pass
@@ -350,12 +366,12 @@ together on a loaded machine (24 s on a quiet one).
    * - ``frame``
      - pass
      - pass
-     - 1.6 s
+     - 1.5 s
      -
    * - ``command``
      - pass
      - pass
-     - 4.6 s
+     - 4.8 s
      -
    * - ``lpdt``
      - pass
@@ -365,23 +381,93 @@ together on a loaded machine (24 s on a quiet one).
    * - ``registers``
      - pass
      - pass
-     - 2.7 s
+     - 3.2 s
      -
    * - ``resets``
      - pass
      - pass
-     - 4.1 s
-     - first DE 558 ns after ``rst_n`` in test mode
+     - 4.0 s
+     - first DE 508 ns after ``rst_n`` in test mode
    * - ``reset_sweep``
      - pass
      - pass
-     - 3.6 s
+     - 2.8 s
      -
    * - ``reset_random``, seeds 1 and 7
      - pass
      - pass
-     - 1.9 s, 2.1 s
+     - 1.2 s, 1.2 s
      -
+   * - ``calibration_offsets`` (listed miss)
+     - fail
+     - fail
+     - 2.2 s
+     -
+
+Listed misses
+-------------
+
+The lane receivers recognise a calibration preamble only when it lies whole in their two newest
+raw bytes, one byte ahead of the sync search. *Kathmandu-DSIRX specification*, section
+Calibration, asks for the preamble at every bit offset of the lane. The run
+``calibration_offsets`` sends calibration bursts at bit offsets 1 to 7, each once with clean
+preambles and once with bit 8 wrong on one lane, with the windows moved over the codes as in
+``calibration``. It fails on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Bit offset
+     - Clean preambles
+     - Bit 8 wrong on one lane
+   * - 0 (``calibration``)
+     - every lane calibrates
+     - every lane calibrates
+   * - 1, 6, 7
+     - every lane calibrates
+     - that lane keeps its code, ``ERROR`` 0x8001
+   * - 2, 3, 4, 5
+     - every lane keeps its code, ``ERROR`` 0x0201
+     - every lane keeps its code, ``ERROR`` 0x3101 or 0x1301
+
+At offsets 2 to 5 each lane takes the edge after HS-zero for a sync with one bit wrong and passes
+the pattern on as packets. At offsets 1, 6 and 7 the raw bytes hold the whole preamble only
+together with a bit of HS-zero or of the pattern, which uses up the one wrong bit that the
+preamble may have. A fix needs the sync search to run one more byte behind the newest raw byte,
+so that the whole preamble is in view at every offset before a sync is accepted, which moves
+every lane's data path by a byte clock. It is left for the RTL's owner, and the run stays in
+``tests/cases/bench_misses.txt`` until it passes.
+
+Checks seen failing
+-------------------
+
+Each new check was run once on a copy of the RTL with a fault planted by hand, in a scratch
+folder outside the repository, with the bench unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Check
+     - Planted fault
+     - Result
+   * - preambles with one wrong bit (``calibration``)
+     - ``lane_rx``: the preamble must have no zero at all
+     - fails: each of the six cases keeps the wrong lane's code and reports ``ERROR`` 0x8001 or
+       0x8000
+   * - preamble with two wrong bits (``calibration``)
+     - ``lane_rx``: the preamble may have two zeros
+     - fails: lane 2 calibrates to 21 instead of keeping 18, and ``ERROR`` reads 0
+   * - ``te`` on ``TE_LINE`` (``registers``)
+     - ``so_output``: ``te`` compared with ``TE_LINE`` + 1
+     - fails: ``te`` differs from the model on lines 2, 5, 6 and 3, and never rises for line 6
+   * - ``TE_LINE`` ahead of the mode (``registers``)
+     - ``so_output``: mode 1 taken ahead of ``TE_LINE``
+     - fails: ``te`` differs from the model in 1,904 clocks with ``TE_LINE`` 2 in mode 1
+   * - ``calibration_offsets``
+     - none
+     - fails on the RTL as it is, as listed above
 
 Mutants
 -------
@@ -463,10 +549,16 @@ case all the same, a reset in flight, and the check passes with the mutant appli
        mode the byte clock is ``esc_clk``, which runs through the whole of ``rst_n``. Check in
        place: a byte soft reset during scan-out reads in command mode (``resets``).
    * - 23
-     - ``clk_gate``: test enable stuck at 0
-     - The test enable is ``scan_en``, low in every functional mode. With ``scan_en`` high the
-       chip shifts scan chains that exist only after the flow stitches them, and the
-       specification defines nothing else for that mode; the flow's shift simulation covers it.
+     - ``clk_gate``: test enable stuck at 0 at the gate of the HS register image's ``CAL_CTRL``
+       entry
+     - The test enable is ``scan_en``, low in every functional mode. Only with ``scan_en`` high
+       would the intact gate let the entry load from the command bus in every byte clock. The
+       specification defines ``scan_en`` high only for shifting, and on the stitched netlist,
+       which the sign-off's gate simulation runs with the same bench, the entry's flops then
+       take scan data, so a bench run expecting them to capture their inputs would fail there.
+       The written argument therefore stands in place of a test, and the flow's shift
+       simulation covers the gate's test enable. The sign-off's proof found the mutant
+       distinguishable with ``scan_en`` free and did not set it aside.
    * - 26
      - ``ls_bank``: the DOUT register also loads after a write
      - The crossbar takes a bank's DOUT register only in the clock after a read's own load, and a
@@ -482,5 +574,7 @@ case all the same, a reset in flight, and the check passes with the mutant appli
 Not covered
 -----------
 
-The bench does not check ``TE_LINE`` on the ``te`` output or a calibration preamble with a wrong
-bit. Scan shift is checked by the flow's own simulation, not by this bench.
+The bench does not check when a change of ``TE_CTRL`` or ``TE_LINE`` takes effect within a frame,
+because each ``te`` check waits a frame before it compares. It does not send a calibration burst
+whose preambles are spoiled on every lane at once. Scan shift is checked by the flow's own
+simulation, not by this bench.
