@@ -15,10 +15,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+file delete $reports/groute_congestion.rpt
 global_route -guide_file $folder/$design.guide -congestion_report_file $reports/groute_congestion.rpt -allow_congestion
 write_global_route_segments $folder/segments.txt
 
-# Sum the overflow of the congestion report
+# Sum the overflow of the congestion report, which the router writes only when some gcell
+# edge overflows
 set overflow 0
 set crowded 0
 if {[file exists $reports/groute_congestion.rpt]} {

@@ -24,7 +24,12 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) -
   -offset $::env(PDN_STRAP_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(PDN_STRAP_WIDTH) -pitch $::env(PDN_STRAP_PITCH) \
   -offset $::env(PDN_STRAP_OFFSET) -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Drop from the straps to the rails through stacks two cuts wide
+# A stack as wide as the strap took seven Metal2 and Metal4 tracks under it at every row, and
+# the spine's upright buses overflowed the global route beside those columns. Two cuts carry
+# the rails' current with room to spare.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Cross the SRAMs' upright Metal4 supply pins with Metal5 straps

@@ -86,113 +86,37 @@ detailed_placement
 stage_note "$diodes diodes beside the gates that the front end drives"
 
 # Route on Metal2 to Metal5
-# The SRAMs' own obstructions leave only Metal5 over them.
+# The SRAMs' own obstructions leave only Metal5 over them. Each layer keeps the same share in
+# hand over the whole core. Looser shares in the channels and the spine left single tracks
+# over capacity along the edges of their boxes, where the nets leaving a channel met the
+# tighter share of the core around it (runs/flow_closure.rst).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Give a layer its own adjustments inside some boxes
-# A region adjustment only takes capacity away, so the layer gets the smallest share, and
-# each piece of the grid that the boxes' edges cut the core into is cut back to its own:
-# the smallest share of the boxes that hold it, else the settings' share.
-proc set_layer_shares {layer shares} {
-  set core [[ord::get_db_block] getCoreArea]
-  set xs [list [dbu [$core xMin]] [dbu [$core xMax]]]
-  set ys [list [dbu [$core yMin]] [dbu [$core yMax]]]
-  set least [dict get $::env(ROUTING_LAYER_ADJUSTMENTS) $layer]
-  foreach {share boxes} $shares {
-    set least [expr {min($least, $share)}]
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      lappend xs $x0 $x1
-      lappend ys $y0 $y1
+# Sum the overflow of a congestion report
+# The router writes the report only when some gcell edge overflows, so each route starts
+# without one.
+proc route_overflow {report} {
+  set overflow 0
+  set crowded 0
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach {all count} [regexp -all -inline {congestion:(-?[0-9]+)} [read $in]] {
+      incr overflow $count
+      incr crowded
     }
+    close $in
   }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  set_global_routing_layer_adjustment $layer $least
-  set regions 0
-  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
-      set x [expr {($x0 + $x1) / 2}]
-      set y [expr {($y0 + $y1) / 2}]
-      set own [dict get $::env(ROUTING_LAYER_ADJUSTMENTS) $layer]
-      foreach {share boxes} $shares {
-        foreach box $boxes {
-          lassign $box bx0 by0 bx1 by1
-          if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
-            set own [expr {min($own, $share)}]
-          }
-        }
-      }
-      if {$own > $least} {
-        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment [expr {1.0 - (1.0 - $own) / (1.0 - $least)}]
-        incr regions
-      }
-    }
-  }
-  stage_note "$layer at $least where least is kept in hand, $regions regions cut back"
+  return [list $overflow $crowded]
 }
 
-# Find the pin channels between facing SRAMs and the spine between the columns, halos included
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
-    lappend srams $inst
-  }
-}
-set channels {}
-set west_edge {}
-set east_edge {}
-foreach lower $srams {
-  set low [$lower getBBox]
-  lappend west_edge [dbu [$low xMax]]
-  lappend east_edge [dbu [$low xMin]]
-  foreach upper $srams {
-    set high [$upper getBBox]
-    set gap [dbu [expr {[$high yMin] - [$low yMax]}]]
-    if {[$low xMin] == [$high xMin] && $gap > $::env(SRAM_PAIR_GAP) && $gap <= 2 * $::env(SRAM_CHANNEL)} {
-      lappend channels [list [expr {[dbu [$low xMin]] - 2 * $halo}] [dbu [$low yMax]] \
-        [expr {[dbu [$low xMax]] + 2 * $halo}] [dbu [$high yMin]]]
-    }
-  }
-}
-set core [$block getCoreArea]
-set spine [list [tcl::mathfunc::min {*}$west_edge] [dbu [$core yMin]] [tcl::mathfunc::max {*}$east_edge] [dbu [$core yMax]]]
-
-# Free more Metal3 in the channels and more Metal2 in the spine
-# In a channel the bank buses leave along Metal3 and Metal5 alone, and at the settings'
-# 0.5 on Metal3 the first route overflowed by up to 6 tracks a gcell inside the mouth of
-# banks 6 and 7. The spine carries the crossbar's upright runs, and where the buses of all
-# four mouths meet the crossbar, Metal2 at 0.65 ran one or two tracks over on 40 gcell
-# edges.
-set shares {}
-foreach {layer share} $::env(CHANNEL_ROUTING_ADJUSTMENTS) {
-  dict lappend shares $layer $share $channels
-}
-foreach {layer share} $::env(SPINE_ROUTING_ADJUSTMENTS) {
-  dict lappend shares $layer $share [list $spine]
-}
-dict for {layer list} $shares {
-  set_layer_shares $layer $list
-}
-
+# Route
+file delete $reports/route_global_congestion.rpt
 global_route -guide_file $folder/$design.guide -congestion_report_file $reports/route_global_congestion.rpt -verbose \
   -allow_congestion
-
-# Sum the overflow of the congestion report
-set overflow 0
-set crowded 0
-if {[file exists $reports/route_global_congestion.rpt]} {
-  set in [open $reports/route_global_congestion.rpt]
-  foreach {all count} [regexp -all -inline {congestion:(-?[0-9]+)} [read $in]] {
-    incr overflow $count
-    incr crowded
-  }
-  close $in
-}
+lassign [route_overflow $reports/route_global_congestion.rpt] overflow crowded
 stage_note "overflow $overflow tracks on $crowded gcell edges"
 
 # Time the design on the global routes
@@ -201,10 +125,8 @@ report_clock_slack $reports/route_global_routed_slack.txt
 report_scene_slack $reports/route_global_routed_scenes.txt
 
 # Stop here while wires overflow
-# Detailed routing does not close on an overflowing global route, so the stage fails and
-# leaves its reports and its DEF for the congestion picture. A few single tracks over the
-# adjusted capacity, on gcell edges that still have free tracks, are left to the detailed
-# router.
+# Detailed routing starts only from a global route with no overflow, so the stage fails and
+# leaves its reports and its DEF for the congestion picture.
 if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   write_def $folder/$design.def
   utl::error FLW 40 "global route overflows by $overflow tracks on $crowded gcell edges"
@@ -219,7 +141,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $
 stage_note "hold repair added [expr {[llength [$block getInsts]] - $count}] cells"
 detailed_placement
 check_placement -verbose
+file delete $reports/route_global_repaired_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/route_global_repaired_congestion.rpt
+lassign [route_overflow $reports/route_global_repaired_congestion.rpt] overflow crowded
+stage_note "overflow after repair $overflow tracks on $crowded gcell edges"
+if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+  write_def $folder/$design.def
+  utl::error FLW 42 "global route overflows by $overflow tracks on $crowded gcell edges after repair"
+}
 estimate_parasitics -global_routing
 
 # Report slack by clock and corner

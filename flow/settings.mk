@@ -146,5 +146,9 @@ export PAD_SIDE_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SRAM_ROUTING_LAYERS = Metal5
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+# The global router keeps these shares of each layer in hand for the detailed router, the
+# same over the whole core. Metal2 holds the cells' pin access, so it keeps the most. The
+# upright buses between the crossbar and the channels in the spine's east half, on Metal2
+# and Metal4, needed 55% and 90% of those layers at their busiest gcell edges.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.15 Metal4 0.10 Metal5 0.15
 export SPINE_MOUTH_LIMIT = 0.60
