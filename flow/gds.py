@@ -14,18 +14,20 @@ GATPOLY_FILL = (5, 22)
 NO_METAL_FILL = (160, 0)
 PR_BOUNDARY = (189, 4)
 
-# Activ and GatPoly fill tile, um
-# A 5 um tile holds a 3.8 x 4.2 um Activ box (AFil.a, AFil.b) crossed by two GatPoly bars of
-# 4.2 x 1.5 um (GFil.a, GFil.b, GFil.c), which pass its sides by 0.2 um (GFil.j) and stop
-# 0.2 um inside its ends. The deck counts a bar edge that lies on an Activ edge as an end
-# cap of zero. That gives 64% Activ and 50% GatPoly where it fits, because the cells alone
-# leave both layers under their global minimum (AFil.g, GFil.g).
-TILE = 5.0
-ACTIV_BOXES = [(0.6, 0.4, 4.4, 4.6)]
-GATPOLY_BOXES = [(0.4, 0.6, 4.6, 2.1), (0.4, 2.9, 4.6, 4.4)]
-# The tiles keep 1.1 um from every cell (AFil.c, AFil.d, GFil.d, GFil.e), since the cells hold
+# Activ and GatPoly fill tiles, um: pitch, Activ box, GatPoly bars
+# A 5 um tile holds a 4.5 um Activ square (AFil.a, AFil.b) crossed by two GatPoly bars of
+# 1.5 um (GFil.a, GFil.b, GFil.c). The bars run to the tile's sides, so that they merge with
+# the next tile's into strips that pass every Activ square by at least 0.25 um (GFil.j). That
+# gives 81% Activ and 60% GatPoly where it fits, because the cells alone leave both layers
+# under their global minimum (AFil.g, GFil.g), and the front end and its guard band take none.
+# The room that the large tiles leave then takes 2.5 um tiles with one bar, kept 0.8 um from
+# the large ones (GFil.c).
+FILL_TILES = [(5.0, [(0.25, 0.25, 4.75, 4.75)], [(0.0, 0.6, 5.0, 2.1), (0.0, 2.9, 5.0, 4.4)]),
+              (2.5, [(0.25, 0.25, 2.25, 2.25)], [(0.0, 0.85, 2.5, 1.65)])]
+FILL_TILE_SPACE = 0.8
+# The tiles keep 1.2 um from every cell (AFil.c, AFil.d, GFil.d, GFil.e), since the cells hold
 # the Activ, GatPoly, contacts and wells that the rules space the fill from.
-CELL_SPACE = 1.1
+CELL_SPACE = 1.2
 
 # Metal fill, Metal1 to Metal5: drawing layer, fill layer
 METAL_LAYERS = [((8, 0), (8, 2), (8, 22)), ((10, 0), (10, 2), (10, 22)), ((30, 0), (30, 2), (30, 22)),
@@ -144,17 +146,23 @@ for instance in top.each_inst():
 room = db.Region(inner) - blocked
 progress(f"room for Activ and GatPoly fill: {room.area() * out.dbu ** 2 / 1e6:.3f} mm2")
 
-# Fill that room with tiles of Activ and GatPoly
-tile = out.create_cell("base_layer_fill")
-for box in ACTIV_BOXES:
-    tile.shapes(out.layer(*ACTIV_FILL)).insert(db.DBox(*box))
-for box in GATPOLY_BOXES:
-    tile.shapes(out.layer(*GATPOLY_FILL)).insert(db.DBox(*box))
-step = round(TILE / out.dbu)
-top.fill_region(room, tile.cell_index(), db.Box(0, 0, step, step), db.Vector(step, 0), db.Vector(0, step),
-                db.Point(inner.left, inner.bottom))
-tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
-progress(f"{tiles} fill tiles")
+# Fill that room with tiles of Activ and GatPoly, the large ones first
+margin = round(FILL_TILE_SPACE / out.dbu)
+for pitch, activ_boxes, gatpoly_boxes in FILL_TILES:
+    step = round(pitch / out.dbu)
+    tile = out.create_cell(f"base_layer_fill_{step}")
+    for box in activ_boxes:
+        tile.shapes(out.layer(*ACTIV_FILL)).insert(db.DBox(*box))
+    for box in gatpoly_boxes:
+        tile.shapes(out.layer(*GATPOLY_FILL)).insert(db.DBox(*box))
+    parts = db.Region()
+    untouched = db.Region()
+    top.fill_region(room, tile.cell_index(), db.Box(0, 0, step, step), db.Vector(step, 0), db.Vector(0, step),
+                    db.Point(inner.left, inner.bottom), parts, db.Vector(margin, margin), untouched)
+    room = parts + untouched
+    tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+    activ = tiles * sum(db.DBox(*box).area() for box in activ_boxes)
+    progress(f"{tiles} fill tiles of {pitch} um, {activ / 1e6:.3f} mm2 of Activ")
 
 # Find the cells that take no metal fill
 # The kit's metal fill keeps 2 um between its squares and leaves the rows of cells nearly
