@@ -25,6 +25,23 @@ proc report_scene_slack {file} {
   close $summary
 }
 
+# Sum the overflow of a congestion report
+# The router writes the report only when some gcell edge overflows, so each route starts
+# without one.
+proc route_overflow {report} {
+  set overflow 0
+  set crowded 0
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach {all count} [regexp -all -inline {congestion:(-?[0-9]+)} [read $in]] {
+      incr overflow $count
+      incr crowded
+    }
+    close $in
+  }
+  return [list $overflow $crowded]
+}
+
 # Open the clock-tree design at both corners
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -86,30 +103,12 @@ detailed_placement
 stage_note "$diodes diodes beside the gates that the front end drives"
 
 # Route on Metal2 to Metal5
-# The SRAMs' own obstructions leave only Metal5 over them. Each layer keeps the same share in
-# hand over the whole core. Looser shares in the channels and the spine left single tracks
-# over capacity along the edges of their boxes, where the nets leaving a channel met the
-# tighter share of the core around it (runs/flow_closure.rst).
+# The SRAMs' own obstructions leave only Metal5 over them. Each layer keeps one share in hand
+# over the whole core, because looser shares in the channels and the spine left single
+# tracks over capacity along the edges of their boxes.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
-}
-
-# Sum the overflow of a congestion report
-# The router writes the report only when some gcell edge overflows, so each route starts
-# without one.
-proc route_overflow {report} {
-  set overflow 0
-  set crowded 0
-  if {[file exists $report]} {
-    set in [open $report]
-    foreach {all count} [regexp -all -inline {congestion:(-?[0-9]+)} [read $in]] {
-      incr overflow $count
-      incr crowded
-    }
-    close $in
-  }
-  return [list $overflow $crowded]
 }
 
 # Route
