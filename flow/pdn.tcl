@@ -26,7 +26,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(PDN_STRAP_WIDTH) -
   -offset $::env(PDN_STRAP_OFFSET) -extend_to_core_ring
 
 # Drop from the straps to the rails through stacks two cuts wide
-# A stack as wide as the strap took seven Metal2 and Metal4 tracks under it at every row, and
+# A stack as wide as the strap took six or seven Metal2 and Metal4 tracks at every row, and
 # the spine's upright buses overflowed the global route beside those columns. Two cuts carry
 # the rails' current with room to spare.
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
