@@ -73,27 +73,32 @@ module lane_rx (
   assign lp_state  = lp_last;
   assign stop_seen = lp_stable && (lp_state == 2'b11);
 
-  // hold the last three raw bytes
+  // hold the last four raw bytes
   logic [7:0]  prev_byte;
   logic [7:0]  older_byte;
+  logic [7:0]  oldest_byte;
   logic [15:0] window;
   logic [15:0] search_window;
+  logic [31:0] preamble_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_byte  <= 8'd0;
-      older_byte <= 8'd0;
+      prev_byte   <= 8'd0;
+      older_byte  <= 8'd0;
+      oldest_byte <= 8'd0;
     end else begin
-      prev_byte  <= raw_byte;
-      older_byte <= prev_byte;
+      prev_byte   <= raw_byte;
+      older_byte  <= prev_byte;
+      oldest_byte <= older_byte;
     end
   end
 
-  assign window        = {raw_byte, prev_byte};
-  assign search_window = {prev_byte, older_byte};
+  assign window          = {prev_byte, older_byte};
+  assign search_window   = {older_byte, oldest_byte};
+  assign preamble_window = {raw_byte, prev_byte, older_byte, oldest_byte};
 
-  // Search one byte behind, so that the start of a calibration preamble (zeros then ones), which is
-  // one bit away from the sync byte, is seen as calibration first.
+  // Search two bytes behind the newest, so that a calibration preamble at any offset is seen whole
+  // before the edge between HS-zero and its ones, which is one bit away from the sync byte.
   logic [7:0] exact_match;
   logic [7:0] near_match;
 
@@ -144,12 +149,21 @@ module lane_rx (
     end
   end
 
-  // A calibration burst starts with sixteen ones instead of the sync byte, one bit may be wrong.
-  logic        cal_sync;
-  logic [15:0] zero_bits;
+  // A calibration burst starts with sixteen ones instead of the sync byte, one bit may be wrong. Require a
+  // byte of zeros right before them, so that only the bits just after HS-zero can make a preamble.
+  logic       cal_sync;
+  logic [7:0] preamble_match;
 
-  assign zero_bits = ~window;
-  assign cal_sync  = zero_seen && ((zero_bits & (zero_bits - 16'd1)) == 16'd0);
+  always_comb begin
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [15:0] zero_bits;
+      zero_bits = ~preamble_window[offset + 8 +: 16];
+      preamble_match[offset] = (preamble_window[offset +: 8] == 8'd0)
+                            && ((zero_bits & (zero_bits - 16'd1)) == 16'd0);
+    end
+  end
+
+  assign cal_sync = zero_seen && (preamble_match != 8'd0);
 
   // aligned byte at the found offset
   logic [2:0] offset_reg;
