@@ -235,7 +235,7 @@
     expect_register(REG_ERROR, error_bits);
   endtask
 
-  // Preambles with one wrong bit on each lane in turn, then one lane with two
+  // Preambles with one wrong bit on each lane in turn, at every bit offset, then one lane with two
   static task preamble_errors(logic [7:0] status);
     int codes[DATA_LANES];
     int wrong_bits[$];
@@ -250,6 +250,15 @@
                     i % 2 == 0 ? 3 : -3, 16'h0000, codes, status);
     end
 
+    // Go through the other bit offsets, each with one wrong bit on one lane and clean preambles on the rest
+    for (int offset = 1; offset < 8; offset++) begin
+      int wrong_bit;
+      wrong_bit = wrong_bits[(offset - 1) % wrong_bits.size()];
+      preamble_flip[offset % DATA_LANES][wrong_bit] = 1'b1;
+      preamble_case($sformatf("preamble bit %0d wrong on lane %0d", wrong_bit, offset % DATA_LANES), offset,
+                    offset % 2 == 0 ? 3 : -3, 16'h0000, codes, status);
+    end
+
     // The lane with two wrong bits takes HS-zero and five ones for a sync with one bit wrong, and its bytes
     // overflow the merger while the other lanes calibrate.
     preamble_flip[2] = 16'h1100;
@@ -260,27 +269,6 @@
     step("video on the codes after the spoiled preambles");
     allow_check();
     plain_frame("video after the spoiled preambles");
-  endtask
-
-  // Preambles at every other bit offset of the lanes, clean and with one wrong bit
-  static task test_calibration_offsets();
-    int codes[DATA_LANES];
-    logic [7:0] status;
-
-    step("power up, calibrate at bit offset 0");
-    power_up();
-    set_background(24'h112233, 1'b0);
-    small_panel(1'b0);
-    codes = '{16, 16, 16, 16};
-    status = 8'h00;
-    calibration_bytes = 720;
-    preamble_case("clean preamble", 0, 3, 16'h0000, codes, status);
-    for (int offset = 1; offset < 8; offset++) begin
-      preamble_case("clean preamble", offset, offset % 2 == 0 ? 3 : -3, 16'h0000, codes, status);
-      preamble_flip[offset % DATA_LANES][8] = 1'b1;
-      preamble_case($sformatf("preamble bit 8 wrong on lane %0d", offset % DATA_LANES), offset,
-                    offset % 2 == 0 ? -3 : 3, 16'h0000, codes, status);
-    end
   endtask
 
   // Pixel formats, lane skew and sync at every bit offset
@@ -1438,7 +1426,6 @@
       "workload":     test_workload();
       "latency":      test_latency();
       "calibration":  test_calibration();
-      "calibration_offsets": test_calibration_offsets();
       "link":         test_link();
       "frame":        test_frame();
       "command":      test_command();

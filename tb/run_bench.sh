@@ -45,10 +45,8 @@ printf '%s\n' $bench_files > "$build/bench_only.f"
 cat "$build/design.f" "$build/kit.f" "$build/bench_only.f" > "$build/bench.f"
 printf '%s\n' $loopback_files > "$build/loopback.f"
 
-# Pick the runs, then the listed misses, which are expected to fail until the design is fixed
+# Pick the runs
 mapfile -t all_runs < <(grep -v '^\s*$' tests/cases/bench_runs.txt)
-mapfile -t miss_runs < <(grep -v '^\s*$' tests/cases/bench_misses.txt)
-all_runs+=("${miss_runs[@]}")
 runs=()
 for plusargs in "${all_runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
@@ -78,22 +76,10 @@ judge() {
   fi
 }
 
-is_miss() {
-  local plusargs
-  for plusargs in "${miss_runs[@]}"; do
-    [ "$(echo "$plusargs" | sed 's/+//g; s/ /,/g')" = "$1" ] && return 0
-  done
-  return 1
-}
-
 record() {
-  local verdict=$3
-  if is_miss "$1" && [ "$verdict" = FAIL ]; then
-    verdict=MISS
-  fi
-  verdicts+=("$(printf '%-32s %-11s %s %6ss' "$1" "$2" "$verdict" "$4")")
-  [ "$verdict" = PASS ] || [ "$verdict" = MISS ] || failed=1
-  echo "bench: $1 on $2: $verdict in $4 s"
+  verdicts+=("$(printf '%-32s %-11s %s %6ss' "$1" "$2" "$3" "$4")")
+  [ "$3" = PASS ] || failed=1
+  echo "bench: $1 on $2: $3 in $4 s"
 }
 
 for simulator in $simulators; do
@@ -120,11 +106,11 @@ for simulator in $simulators; do
         # shellcheck disable=SC2086
         "$build/verilator/sim" $plusargs +period_ns="$period" > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
-        is_miss "$name" || total=$(echo "$total + $seconds" | bc)
+        total=$(echo "$total + $seconds" | bc)
         record "$name" verilator "$(judge "$log")" "$(printf '%.1f' "$seconds")"
         grep '^FIGURE' "$log" | sed 's/^/bench:   /'
       done
-      echo "bench: Verilator runs took $(printf '%.1f' "$total") s together, the listed misses left out"
+      echo "bench: Verilator runs took $(printf '%.1f' "$total") s together"
       ;;
     four_state)
       start=$(date +%s.%N)

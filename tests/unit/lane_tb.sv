@@ -66,14 +66,22 @@ module lane_tb;
   int skew [4];
   int window_low [4];
   int window_high [4];
+  logic [15:0] preamble_flip [4];
   byte expected [$];
   byte received [$];
 
   // build one HS burst per lane
-  task automatic load_burst(input int length, input bit flip_sync, input int flip_bit);
+  task automatic load_burst(input int length, input bit flip_sync, input int flip_bit, input bit preamble_like = 1'b0);
     byte payload [$];
     for (int i = 0; i < length; i++) begin
       payload.push_back(byte'($urandom));
+    end
+
+    // start each lane's payload with 0xFE, 0xFF, 0xFF
+    if (preamble_like) begin
+      for (int i = 0; i < 12; i++) begin
+        payload[i] = (i < 4) ? 8'hFE : 8'hFF;
+      end
     end
     expected = payload;
     for (int lane = 0; lane < 4; lane++) begin
@@ -100,15 +108,15 @@ module lane_tb;
     end
   endtask
 
-  // build a calibration burst per lane
+  // build a calibration burst per lane, with the preamble bits of preamble_flip inverted
   task automatic load_calibration(input int bytes);
     for (int lane = 0; lane < 4; lane++) begin
       stream[lane].delete();
-      for (int i = 0; i < 8 * 8; i++) begin
+      for (int i = 0; i < offset[lane] + 8 * 8; i++) begin
         stream[lane].push_back(1'b0);
       end
       for (int i = 0; i < 16; i++) begin
-        stream[lane].push_back(1'b1);
+        stream[lane].push_back(!preamble_flip[lane][i]);
       end
       for (int i = 0; i < 8 * bytes; i++) begin
         stream[lane].push_back(i[0]);
@@ -196,8 +204,37 @@ module lane_tb;
     received.delete();
   endtask
 
+  // Calibrate at the lane offsets with the preambles of preamble_flip. Each window is moved by three
+  // codes but still holds the lane's code, so the preamble arrives as sent.
+  task automatic check_preambles(input string name);
+    int expected_code [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      int code;
+      int wanted;
+      code = codes[5*lane +: 5];
+      wanted = (code + 3 > 26) ? code - 3 : code + 3;
+      window_low[lane]  = wanted - 5;
+      window_high[lane] = wanted + 5;
+      expected_code[lane] = code;
+      if ($countones(preamble_flip[lane]) <= 1) begin
+        expected_code[lane] = wanted;
+      end
+    end
+    load_calibration(32 * 20 + 64);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (codes[5*lane +: 5] != 5'(expected_code[lane])) begin
+        $display("FAIL %s lane %0d: offset %0d, preamble %04x, code %0d, expected %0d", name, lane, offset[lane],
+                 ~preamble_flip[lane], codes[5*lane +: 5], expected_code[lane]);
+        errors++;
+      end
+    end
+    preamble_flip = '{default: '0};
+  endtask
+
   initial begin
-    #40000;
+    #200000;
     $display("FAIL watchdog");
     $finish;
   end
@@ -218,6 +255,18 @@ module lane_tb;
       check_burst($sformatf("offset trial %0d", trial));
     end
     $display("lane_tb: offsets and skew done");
+
+    // take data that looks like a preamble after sync at every offset as data
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = (trial + lane) % 8;
+        skew[lane]   = 0;
+      end
+      load_burst(48, 1'b0, 0, 1'b1);
+      run_burst(1'b0);
+      check_burst($sformatf("ones after sync, trial %0d", trial));
+    end
+    $display("lane_tb: ones after sync done");
 
     // check sync with a one-bit error at each bit
     for (int flip = 0; flip < 8; flip++) begin
@@ -265,8 +314,10 @@ module lane_tb;
     $display("lane_tb: escape entry done");
 
     // calibrate to the centre of each window
-    window_low  = '{3, 10, 0, 20};
-    window_high = '{9, 25, 6, 31};
+    offset        = '{default: 0};
+    preamble_flip = '{default: '0};
+    window_low    = '{3, 10, 0, 20};
+    window_high   = '{9, 25, 6, 31};
     load_calibration(32 * 20 + 64);
     run_burst(1'b1);
     repeat (40) @(posedge clk);
@@ -291,6 +342,29 @@ module lane_tb;
       errors++;
     end
     $display("lane_tb: no-window calibration done");
+
+    // find preambles at every offset, clean or with one wrong bit
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = (trial + 2 * lane) % 8;
+      end
+      preamble_flip[1][0]         = 1'b1;
+      preamble_flip[2][3]         = 1'b1;
+      preamble_flip[3][8 + trial] = 1'b1;
+      check_preambles($sformatf("one wrong bit, trial %0d", trial));
+    end
+    $display("lane_tb: preamble offsets done");
+
+    // refuse preambles with two wrong bits at every offset
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = (trial + 2 * lane) % 8;
+      end
+      preamble_flip[trial % 4][2 + trial]  = 1'b1;
+      preamble_flip[trial % 4][15 - trial] = 1'b1;
+      check_preambles($sformatf("two wrong bits, trial %0d", trial));
+    end
+    $display("lane_tb: two wrong bits done");
 
     if (errors == 0) begin
       $display("PASS lane_tb");
