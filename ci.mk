@@ -58,9 +58,9 @@ fe-paths: $(call stage_odb,place)
 	@FE_PATHS_DEF=$(FLOW)/place/$(DESIGN_NAME).def openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
 	  scripts/report_fe_paths.tcl | tee $(REPORTS)/fe_paths.txt | grep '^fe_paths:'
 
-# Everything to GDS, the whole sign-off run and the own checks
+# Everything to GDS and the hand-off views, the whole sign-off run and the own checks
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) || status=1; \
 	 $(MAKE) --no-print-directory check-all || status=1; \

@@ -266,8 +266,10 @@ because their buses cross the spine upright. The band above the
 columns holds, from west to east, the front end and its guard band, the lane receivers under the
 front end, the escape unit beside it, the merger and packet layer at the head of the spine, and the
 pixel-side scan-out near the north-east panel pads and ``pix_clk``. The rest of the spine is kept
-free for wires. The 60 um guard band around the front end holds no cells or SRAMs; on its north
-and west sides it falls in the gap between the core and the pad ring.
+free for wires. The 60 um guard band around the front end holds no cells or SRAMs. On its north
+and west sides it crosses the 35 and 37 um gap between the core and the pad ring and reaches
+about 25 um into the ring, where only the front end's own pads, their I/O filler and the corner
+cell stand. The front end's origin is placed on a Metal3 track, so that its pins lie on tracks.
 
 The first global route must show the spine and the four channel mouths under 60% use before a
 floorplan is kept. The trial floorplan (1.98 mm core, 110 um channels, no regions) failed at 124%,

@@ -169,7 +169,13 @@ if {[llength $fe] != 1} {
 }
 set fe_master [$fe getMaster]
 set fe_orient [facing $fe_master DSI_* 1 1]
+
+# Put its origin on a Metal3 track, so that its pins, drawn on the track pitch, lie on tracks
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer Metal3]]
+set track_y [dbu [lindex [$tracks getGridY] 0]]
+set track_pitch [expr {[dbu [lindex [$tracks getGridY] 1]] - $track_y}]
 set fe_y [expr {$core_top - [dbu [$fe_master getHeight]]}]
+set fe_y [format %.3f [expr {$track_y + floor(($fe_y - $track_y) / $track_pitch + 1e-6) * $track_pitch}]]
 place_macro -macro_name [$fe getName] -location [list $core_x $fe_y] -orientation $fe_orient -exact
 $fe setPlacementStatus FIRM
 set fe_box [$fe getBBox]
