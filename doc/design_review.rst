@@ -120,7 +120,8 @@ during the design.
      - The edge between HS-zero and the ones of a calibration preamble is one bit away from the
        sync byte, so a one-bit-tolerant search took a calibration burst for data.
      - serious
-     - the search runs one byte behind and checks the newer bytes for the preamble first.
+     - the search runs behind the newest raw bytes and checks them for the preamble first
+       (R23 extends this to every bit offset).
      - lane unit test, bench run ``calibration``
    * - R19
      - Raw bytes left from before HS entry can match sync or the calibration preamble.
@@ -145,3 +146,12 @@ during the design.
      - minor
      - VDD and VSS stripes on Metal5 in the view, crossed by the TopMetal1 straps.
      - sign-off ``macros``, ``grid`` and ``ir``
+   * - R23
+     - The bench's offset run showed that a calibration preamble was checked only in the two
+       newest raw bytes. At bit offsets 1, 6 and 7 a preamble with one wrong bit, and at offsets
+       2 to 5 even a clean one, was missed, and the edge after HS-zero was taken for a sync.
+     - serious
+     - the search runs two bytes behind, and the preamble is found at each of the eight offsets of
+       the four newest raw bytes as a byte of zeros and sixteen bits with at most one zero. Each
+       lane's data path gains one byte clock.
+     - bench run ``calibration`` (bit offsets 0 to 7), lane unit test

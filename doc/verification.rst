@@ -36,8 +36,8 @@ Bench files
      - top: pins, clocks, watchdog, choice of run
    * - ``tb/dphy_loopback_tb.sv``
      - loopback check of the host and the front-end model without the chip
-   * - ``tb/run_bench.sh``, ``tests/cases/bench_runs.txt``, ``tests/cases/bench_misses.txt``
-     - runs every bench run and every listed miss in Verilator and in the four-state simulator
+   * - ``tb/run_bench.sh``, ``tests/cases/bench_runs.txt``
+     - runs every bench run in Verilator and in the four-state simulator
 
 The tasks and runs are static methods of one class, because Verilator copies a package or
 module task into every place that calls it, and the bench grew to 64 MB of C++ that way.
@@ -56,10 +56,7 @@ goes and ends with ``BENCH PASS`` or ``BENCH FAIL``. Add ``+panel_trace`` to a r
 panel frame and line with the host frame and line it shows.
 
 A run passes when its last line is ``BENCH PASS`` and no error, failed assertion or crash is
-reported. The runs of ``tests/cases/bench_misses.txt`` are listed misses, which fail on the RTL
-until it is fixed (see the section on misses below). The script runs them after the others,
-reports a failing one as ``MISS`` and leaves it out of its exit status and of its total time.
-The Verilator runs take about 27 s together, under the 40 s the sign-off allows. The
+reported. The Verilator runs take about 31 s together, under the 40 s the sign-off allows. The
 runs in ``tests/cases/bench_runs.txt`` are the plusargs entries of ``design.json``, and the
 bench files for ``design.json`` are, in this order: ``tb/dphy_lane_pkg.sv``,
 ``tb/dsirx_model_pkg.sv``, ``tb/dsi_host_pkg.sv``, ``tb/dsirx_bench_pkg.sv``,
@@ -239,10 +236,11 @@ by their number in its draw; the section on mutants below says what each one bre
      - a different window on each lane, codes away from 16 on lanes 0 and 3, checked centres, video
        on the codes, ``CAL_CTRL`` off, recalibration, DCS ``soft_reset`` keeping the codes, a lane
        with no passing code; preambles with bit 0, 3, 7, 8, 12 or 15 wrong on each lane in turn,
-       each lane's window moved over its code, the codes, ``CAL_STATUS`` and ``ERROR`` checked
-       against the model; bits 8 and 12 wrong on lane 2, which keeps its code and reports bits 0
-       and 15 while the others calibrate; video on the new codes
-     - R8, R18
+       then at bit offsets 1 to 7 one of those bits wrong on one lane and clean preambles on the
+       others, each lane's window moved over its code, the codes, ``CAL_STATUS`` and ``ERROR``
+       checked against the model; bits 8 and 12 wrong on lane 2, which keeps its code and
+       reports bits 0 and 15 while the others calibrate; video on the new codes
+     - R8, R18, R23
      - 21
    * - ``link``
      - the four pixel formats, lane skew up to two byte clocks, sync at every bit offset with a
@@ -331,10 +329,10 @@ Results against the RTL
 -----------------------
 
 All 12 runs pass in both simulators on the RTL of the working tree, and the loopback check
-passes too. The listed miss ``calibration_offsets`` fails in both. The Verilator runs took 27.1 s
-together on a loaded machine. The sign-off's groups lock, design, bench, coverage and mutants
-pass with these runs, with 96.4% of the RTL's lines and 94.9% of its branches covered and the
-mutant figures given below.
+passes too. The Verilator runs took 31.2 s together on a loaded machine, and 21.9 s in the
+sign-off's bench group. The sign-off's groups lock, design, bench, coverage and mutants pass with
+these runs, with 96.4% of the RTL's lines and 95.0% of its branches covered and the mutant
+figures given below.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +346,7 @@ mutant figures given below.
    * - ``workload``
      - pass
      - pass
-     - 0.8 s
+     - 0.9 s
      - ``payload_bytes_per_clock`` 4.000, ``underrun_cycles`` 0
    * - ``latency``
      - pass
@@ -358,88 +356,48 @@ mutant figures given below.
    * - ``calibration``
      - pass
      - pass
-     - 2.6 s
+     - 3.9 s
      -
    * - ``link``
      - pass
      - pass
-     - 0.9 s
+     - 1.5 s
      -
    * - ``frame``
      - pass
      - pass
-     - 1.5 s
+     - 1.7 s
      -
    * - ``command``
      - pass
      - pass
-     - 4.8 s
+     - 4.2 s
      -
    * - ``lpdt``
      - pass
      - pass
-     - 2.5 s
+     - 2.6 s
      - the bridge lets go of lane 0 180 ns after the host's conflict
    * - ``registers``
      - pass
      - pass
-     - 3.2 s
+     - 3.4 s
      -
    * - ``resets``
      - pass
      - pass
-     - 4.0 s
+     - 4.5 s
      - first DE 508 ns after ``rst_n`` in test mode
    * - ``reset_sweep``
      - pass
      - pass
-     - 2.8 s
+     - 3.2 s
      -
    * - ``reset_random``, seeds 1 and 7
      - pass
      - pass
-     - 1.2 s, 1.2 s
+     - 1.9 s, 2.0 s
      -
-   * - ``calibration_offsets`` (listed miss)
-     - fail
-     - fail
-     - 2.2 s
-     -
-
-Listed misses
--------------
-
-The lane receivers recognise a calibration preamble only when it lies whole in their two newest
-raw bytes, one byte ahead of the sync search. *Kathmandu-DSIRX specification*, section
-Calibration, asks for the preamble at every bit offset of the lane. The run
-``calibration_offsets`` sends calibration bursts at bit offsets 1 to 7, each once with clean
-preambles and once with bit 8 wrong on one lane, with the windows moved over the codes as in
-``calibration``. It fails on the RTL:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - Bit offset
-     - Clean preambles
-     - Bit 8 wrong on one lane
-   * - 0 (``calibration``)
-     - every lane calibrates
-     - every lane calibrates
-   * - 1, 6, 7
-     - every lane calibrates
-     - that lane keeps its code, ``ERROR`` 0x8001
-   * - 2, 3, 4, 5
-     - every lane keeps its code, ``ERROR`` 0x0201
-     - every lane keeps its code, ``ERROR`` 0x3101 or 0x1301
-
-At offsets 2 to 5 each lane takes the edge after HS-zero for a sync with one bit wrong and passes
-the pattern on as packets. At offsets 1, 6 and 7 the raw bytes hold the whole preamble only
-together with a bit of HS-zero or of the pattern, which uses up the one wrong bit that the
-preamble may have. A fix needs the sync search to run one more byte behind the newest raw byte,
-so that the whole preamble is in view at every offset before a sync is accepted, which moves
-every lane's data path by a byte clock. It is left for the RTL's owner, and the run stays in
-``tests/cases/bench_misses.txt`` until it passes.
 
 Checks seen failing
 -------------------
@@ -467,9 +425,13 @@ folder outside the repository, with the bench unchanged.
    * - ``TE_LINE`` ahead of the mode (``registers``)
      - ``so_output``: mode 1 taken ahead of ``TE_LINE``
      - fails: ``te`` differs from the model in 1,904 clocks with ``TE_LINE`` 2 in mode 1
-   * - ``calibration_offsets``
-     - none
-     - fails on the RTL as it is, as listed above
+   * - preambles at bit offsets 1 to 7 (``calibration``)
+     - ``lane_rx`` as it was before the fix, with the preamble checked only in the two newest raw
+       bytes
+     - fails in both simulators with 24 errors: at offsets 1 and 6 the lane with one wrong bit
+       keeps its code and ``ERROR`` reads 0x8001, and at offsets 2 to 5 every lane keeps its code
+       and ``ERROR`` reads 0x0201, 0x3101 or 0x1301. Offset 7 passes, because bit 0 wrong there
+       puts the rest of the preamble at offset 0.
 
 Mutants
 -------

@@ -16,9 +16,9 @@ seen, and every byte in between is passed on, trail bytes included.
 Sync search
 ~~~~~~~~~~~
 
-The receiver keeps the last three raw bytes. Bit 0 of a raw byte is the first bit received, so the
-sync sequence 00011101 is the byte 0xB8. At each byte clock it compares the eight bytes that start
-at bit offsets 0 to 7 of the older two raw bytes against 0xB8.
+The receiver keeps the newest raw byte and the three before it. Bit 0 of a raw byte is the first bit
+received, so the sync sequence 00011101 is the byte 0xB8. At each byte clock it compares the eight
+bytes that start at bit offsets 0 to 7 of the two oldest of these raw bytes against 0xB8.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +35,17 @@ at bit offsets 0 to 7 of the older two raw bytes against 0xB8.
    * - Calibration preamble seen
      - the burst is a calibration burst, even if the search window also matches sync
 
-The search runs one byte behind the newest raw byte. The edge between HS-zero and the sixteen ones
-of a calibration preamble is one bit away from the sync byte, so the newer bytes are checked for
-the preamble before a sync is accepted. Once sync is found the offset is held for the burst, and
-each aligned byte is taken from the newest two raw bytes at that offset. The first aligned byte is
-the first byte after sync.
+The search runs two bytes behind the newest raw byte. The edge between HS-zero and the sixteen ones
+of a calibration preamble is one bit away from the sync byte, so the receiver looks for the preamble
+in all four raw bytes before it accepts a sync. A preamble is recognized at any of the eight bit
+offsets where a byte of zeros is followed by sixteen bits with at most one zero. A sync that starts
+up to eight bits before the preamble is judged in the same byte clock as the preamble or later, so
+the preamble wins at every offset.
+
+Once sync is found the offset is held for the burst, and each aligned byte is taken from the middle
+two of the four raw bytes at that offset. The first aligned byte is the first byte after sync.
+``byte_data`` is registered two byte clocks after the edge that samples the raw byte holding the
+aligned byte's first bit.
 
 Calibration
 ~~~~~~~~~~~
@@ -53,7 +59,10 @@ preamble when at most one of them is zero, at every bit offset of the lane. This
 bit in any position. A wrong first bit looks like one more bit of HS-zero, and the sixteen bits then
 end with the first zero of the pattern. A wrong fourth bit makes the start of the preamble equal to
 the sync byte, and the burst is still a calibration burst. The one wrong bit is allowed because a
-misplaced sampling point can spoil the edge between HS-zero and the preamble.
+misplaced sampling point can spoil the edge between HS-zero and the preamble. For the same reason
+a burst whose first byte after sync is 0xFF (virtual channel 3, data type 0x3F, which DSI reserves)
+and whose next byte starts with three ones is taken for a calibration burst. Bits after any other
+first byte never make a preamble, because a preamble must follow a byte of zeros.
 
 With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
 lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
@@ -110,3 +119,57 @@ FIFO overflow, pulses ``skew_error`` (error report bit 15).
      - with the first word of a burst
    * - ``burst_end``
      - one byte clock after the last word; no word follows until the next burst
+
+Unit test
+~~~~~~~~~
+
+``tests/unit/lane_tb.sv`` (``make unit``) runs the four receivers and the merger on bit streams
+that it builds itself, and compares the merged words with the bytes it sent. Outside a lane's
+passing window every bit that differs from the bit before it comes out random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Phase
+     - What it shows
+   * - offsets and skew
+     - Eight bursts with sync at every bit offset and lane skew of 0 to 2 byte clocks.
+   * - ones after sync
+     - Sync at every bit offset followed by 0xFE, 0xFF, 0xFF on each lane, which must stay data.
+   * - sync errors
+     - Sync with each of its bits wrong on lane 0, which must still be found.
+   * - escape entry
+     - The LP-01, LP-00 inside an escape entry give no SoT sync error and no bytes.
+   * - calibration
+     - A different window on each lane, each code set to the window's centre.
+   * - no-window calibration
+     - A lane with no passing code keeps its code and sets its failed bit.
+   * - preamble offsets
+     - Eight calibration bursts with the lanes at different bit offsets, one lane clean and the
+       others with bit 0, bit 3 or one of bits 8 to 15 wrong, so that each of these cases meets
+       every offset. Every lane must move to the centre of its shifted window.
+   * - two wrong bits
+     - Eight bursts with two wrong bits on one lane, at each bit offset in turn. That lane must
+       keep its code while the others calibrate.
+
+Each of the last three phases was seen failing once on a copy of the RTL with a fault planted by
+hand, in a scratch folder outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Phase
+     - Planted fault
+     - Result
+   * - ones after sync
+     - the byte of zeros before the preamble no longer required
+     - every burst is taken for calibration, and no bytes arrive
+   * - preamble offsets
+     - the receiver before the fix, with the preamble checked in its two newest raw bytes only
+     - 23 lanes keep their code; the ones-after-sync phase also fails where a lane sits at bit
+       offset 0 or 1
+   * - two wrong bits
+     - a preamble may have two zeros
+     - each of the eight lanes with two wrong bits calibrates
