@@ -29,7 +29,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Keep every pad, also the scan inputs, which nothing reads before stitching
 set_dont_touch [get_cells * -filter "ref_name =~ sg13g2_IOPad*"]
 
-synthesize -stages $out/stages
+# Leave out the rewrites that are hardest to prove. Without -provable the CRC's parities share
+# XOR terms between bits, and sign-off's RTL check leaves the widest of them to random cycles.
+synthesize -provable -stages $out/stages
 write_netlist $out/$top.v
 
 # Report cells, timing and the register record
