@@ -207,7 +207,13 @@ set sram_height [dbu [$sram_master getHeight]]
 set pins_up [facing $sram_master A_* 0 1]
 set pins_down [facing $sram_master A_* 0 -1]
 set west_x [expr {ceil(($core_x + $margin) / $site_width - 1e-6) * $site_width}]
-set east_x [expr {floor(($core_right - $margin - $sram_width) / $site_width + 1e-6) * $site_width}]
+
+# Put the east column's inner edge on a gcell edge, fifteen Metal2 tracks from the die's origin
+# On the site grid it stood 1.92 um into a gcell, and that gcell's few free tracks beside the
+# bank corners ran over in the global route. The west column's inner edge cannot follow, since
+# its width is no whole number of sites.
+set gcell [expr {15 * [dbu [[[ord::get_db_tech] findLayer Metal2] getPitch]]}]
+set east_x [expr {floor(($core_right - $margin - $sram_width) / $gcell + 1e-6) * $gcell}]
 foreach inst $srams {
   set bank [bank_index [$inst getName]]
   set slot [expr {$bank % $per_column}]

@@ -103,9 +103,9 @@ detailed_placement
 stage_note "$diodes diodes beside the gates that the front end drives"
 
 # Route on Metal2 to Metal5
-# The SRAMs' own obstructions leave only Metal5 over them. Each layer keeps one share in hand
-# over the whole core, because looser shares in the channels and the spine left single
-# tracks over capacity along the edges of their boxes.
+# The SRAMs' own obstructions leave only Metal5 over them. Each layer's share holds for the
+# whole core, because looser shares in the channels and the spine left single tracks over
+# capacity along the edges of their boxes.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share

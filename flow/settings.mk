@@ -146,9 +146,9 @@ export PAD_SIDE_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SRAM_ROUTING_LAYERS = Metal5
-# The global router keeps these shares of each layer in hand for the detailed router, the
-# same over the whole core. Metal2 holds the cells' pin access, so it keeps the most. The
-# upright buses between the crossbar and the channels in the spine's east half, on Metal2
-# and Metal4, needed 55% and 90% of those layers at their busiest gcell edges.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.15 Metal4 0.10 Metal5 0.15
+# The global router keeps no share of any layer in hand. It ends a route once every edge over
+# its adjusted capacity still has free tracks, so with shares kept in hand it left one or two
+# tracks over them at places that moved with every change of netlist. With none, it ends only
+# without overflow, and the detailed router still finished with no violation.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0
 export SPINE_MOUTH_LIMIT = 0.60
