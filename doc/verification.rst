@@ -535,6 +535,41 @@ case all the same, a reset in flight, and the check passes with the mutant appli
        ``esc_clk`` always runs. Check in place: an LPDT read left pending across ``rst_n``, then a
        turnaround that must get the acknowledge (``reset_sweep``).
 
+Netlist against the RTL
+-----------------------
+
+Sign-off's RTL check pairs every register of the final netlist with its RTL register and proves
+that their next states agree. A point that the prover cannot decide within its effort for one
+point is compared over random cycles instead. Up to the RTL freeze, 29 of the 28,909 points
+were left to random cycles, all registers of the packet parser that read the payload CRC's next
+value, ``crc_next`` of ``pkt_crc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Cause
+   * - ``u_crc.crc_reg[5]`` to ``crc_reg[10]``
+     - each is four parities of up to 28 inputs, one per byte count, built from XOR terms that
+       synthesis shared between the CRC bits (202 distinct gates for 16 bits)
+   * - ``error_pulse[10]``
+     - the CRC error test on all 16 bits of ``crc_next``
+   * - ``cmd_valid``, ``dcs_valid``, ``cmd_kind[1]``, ``cmd_addr[0]``, ``cmd_addr[1]``,
+       ``cmd_addr[4]``, ``cmd_data[0]`` to ``cmd_data[15]``
+     - the decode of a DCS long write, which waits for ``long_ready`` (``crc_next`` equal to
+       zero); these are the outputs that a write to ``REG_DISPLAY``, ``REG_TE_CTRL`` or
+       ``REG_TE_LINE`` moves
+
+No register was unpaired, merged, copied or retimed, and no constant, scan mux, clock gate or
+memory was involved. The cause lay in synthesis, so synthesis now leaves out the rewrites that
+are hardest to prove (tools/README.rst names the setting). The CRC bits then use 387 distinct
+XOR gates, the synthesized netlist has 276 more cells, and the RTL check proves every point on
+the synthesized netlist in 41 s instead of 168 s. Keeping the CRC instance as written was tried
+as well, and it left ``crc_reg[10]`` open. To show that the full proof can fail, one XNOR gate
+in the parity of ``crc_reg[5]`` was changed to XOR in a copy of the synthesized netlist, and
+the check reported ``crc_reg[5]`` and the 22 registers that read it as different. The result on
+the final layout is in runs/signoff_closure.rst.
+
 Not covered
 -----------
 
