@@ -59,9 +59,11 @@ fe-paths: $(call stage_odb,place)
 	  scripts/report_fe_paths.tcl | tee $(REPORTS)/fe_paths.txt | grep '^fe_paths:'
 
 # Everything to GDS and the hand-off views, the whole sign-off run and the own checks
+# SIGNOFF_ARGS passes options to the run, such as --record or --release.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	 signoff run $(SIGNOFF_CONFIG) || status=1; \
+	 signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory check-all || status=1; \
 	 exit $$status
