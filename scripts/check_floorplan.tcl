@@ -254,6 +254,9 @@ note "$checked pads checked against [setting PAD_LIST]"
 set margin [expr {round([setting SRAM_EDGE_MARGIN] * $units)}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set per_column [setting SRAMS_PER_COLUMN]
+
+# The east column's inner edge lies on a gcell edge, fifteen Metal2 tracks from the die's origin
+set gcell [expr {15 * [[[ord::get_db_tech] findLayer Metal2] getPitch]}]
 set bottom_pins 0
 set count 0
 foreach mterm [$sram_master getMTerms] {
@@ -272,10 +275,15 @@ foreach inst $srams {
   }
   if {$bank < $per_column} {
     set offset [expr {$x1 - [lindex $core_box 0] - $margin}]
+    set slack $site_width
   } else {
     set offset [expr {[lindex $core_box 2] - $margin - $x2}]
+    set slack $gcell
+    if {$x1 % $gcell != 0} {
+      fail "bank $bank's inner edge is off the gcell grid"
+    }
   }
-  if {$offset < 0 || $offset >= $site_width} {
+  if {$offset < 0 || $offset >= $slack} {
     fail "bank $bank stands [format %.2f [expr {double($offset) / $units}]] um from its column"
   }
   set faces_up [expr {$pins_at_bottom ? $orient eq "MX" : $orient eq "R0"}]

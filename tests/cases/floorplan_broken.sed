@@ -17,3 +17,6 @@
 
 # Cut the first scan connection of the netlist
 0,/ SCD )/ s/ ( [^()]* SCD )//
+
+# Move bank 4 one site east, off the gcell grid
+/g_bank\\\[4\\\]\.u_bank\.u_sram\.u_sram RM_/ s/( 1576800 /( 1577280 /
