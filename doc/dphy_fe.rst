@@ -49,21 +49,17 @@ vertical tracks and the Metal3 pins on the horizontal tracks. A block mirrored
 about its x axis would move the Metal3 pins off their tracks, because 300 um is
 no multiple of 0.42 um.
 
-In the final layout ``u_dphy`` stands in R0 at (357.12, 2085.18) um, flush
-with the core's north-west corner. Its x is on the 0.48 um grid, but its y is
-0.30 um above a multiple of 0.42 um, because the block's top is aligned with
-the core's top edge (2385.18 um, on the grid) and 300 um is no multiple of
-0.42 um. Each Metal3 pin's centre therefore lies 0.12 um below a horizontal
-track, with the pin's upper edge on that track. The router reached every such
-pin without a marker, and DRC was clean in the sign-off runs. Moving the block
-down by 0.30 um, to y = 2084.88 um, would put the pins on their tracks.
+In the final layout ``u_dphy`` stands in R0 at (357.12, 2084.88) um, in the
+core's north-west corner. The floorplan takes the highest y on a Metal3 track
+that keeps the block inside the core, so its top lies 0.30 um under the core's
+top edge (2385.18 um) and every Metal3 pin lies on its track.
 
 The guard band is 60 um wide (``FE_GUARD_BAND``) and holds no standard cell
 or SRAM. On the south and east sides the floorplan makes it a hard placement
-blockage inside the core: x from 357.12 to 717.12 um over y from 2025.18 to
-2085.18 um, and x from 657.12 to 717.12 um over y from 2025.18 to 2385.18 um.
-On the north and west sides the block meets the core's edge, so the band
-covers the 34.82 um and 37.12 um gaps to the pad ring and then the inner part
+blockage inside the core: x from 357.12 to 717.12 um over y from 2024.88 to
+2084.88 um, and x from 657.12 to 717.12 um over y from 2024.88 to 2385.18 um.
+On the north and west sides the block stands at the core's edge, so the band
+covers the 35.12 um and 37.12 um gaps to the pad ring and then the inner part
 of the ring itself. There the ring holds only the front end's own analog pads
 (``dsi_d0_p`` to ``dsi_d1_p`` on the west, ``dsi_d2_p`` to ``dphy_avss`` on the
 north), I/O filler and the north-west corner cell. In the GDS, Activ and

@@ -149,7 +149,7 @@ figures at its pins, stop ``BYTE_CLK`` only in LP and ULPS, and deliver bit 0 of
 the first bit received.
 
 The GDS holds the front end as the cell ``dphy_fe`` with its outline alone, placed in R0 at
-(357.12, 2085.18) um. You must replace that cell with the real layout of the same name and size,
+(357.12, 2084.88) um. You must replace that cell with the real layout of the same name and size,
 whose pins and Metal5 stripes lie where its abstract puts them, because the chip's wires and via
 stacks end there. No fill is drawn inside it, metal fill keeps 0.42 um off its edge, and Activ and
 GatPoly fill also keep out of its 60 um guard band, so the real layout must bring its own fill
@@ -288,8 +288,3 @@ core (run record *Sign-off of the frozen core*), and they will change only if th
      - The die's density figures count the front end's outline as empty. The real front end must
        meet the kit's density rules inside its own outline with its own fill, because the
        chip's fill keeps out of it.
-   * - Front end's Metal3 pins
-     - The block's y origin is 0.30 um off the 0.42 um grid, so its Metal3 pins' centres lie
-       0.12 um below their tracks (*D-PHY front end*, Placement). The router reached them without
-       a marker and DRC is clean, but the real front end should be checked against these wire
-       ends at its merge.
