@@ -2,10 +2,11 @@ Own sign-off checks
 ===================
 
 The sign-off command judges the function, timing, layout and power integrity of ``dsirx_chip``.
-Six short scripts of the project cover what it does not measure. They shift patterns through the
+Seven short scripts of the project cover what it does not measure. They shift patterns through the
 scan chains, look for unknown control outputs after reset, measure utilization and the front
 end's guard band, judge DC electromigration on the power grid, keep signal routing on Metal1 to
-Metal5, and hold the remaining targets of the specification to their figures.
+Metal5, hold the remaining targets of the specification to their figures, and run the kit's
+antenna rules with a diode counted only where it joins the net.
 
 Each check runs from the project's root through make. It prints its progress as it goes and ends
 on one verdict line that starts with its name and then ``PASS`` or ``FAIL``. A check that cannot
@@ -35,6 +36,9 @@ The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
      - DC electromigration of the supply nets
    * - ``check-targets``
      - the read latency of every bank and the other targets below
+   * - ``check-antenna-strict``
+     - the antenna rules on the final GDS, a diode counted only where it joins the net
+       (``scripts/check_antenna_strict.py``, about half an hour)
    * - ``check-all``
      - every check, reporting each verdict before it fails on any
    * - ``check-selftest``
@@ -260,6 +264,10 @@ when every check fails with the expected message. The scan and X cases edit a co
    * - ``latency_bank5_slow``
      - a bench log in which bank 5 takes 7 cycles
      - ``read latency of bank 5: 7 cycles``
+   * - ``antenna_long_wire``
+     - a GDS, written by ``tests/cases/checks/antenna_long_wire.py``, with one 0.065 um2 gate
+       whose only net is a 10 x 10 um Metal1 plate and no diode
+     - ``antenna markers: Ant.b_Metal1``
 
 Routing layers
 --------------
@@ -270,3 +278,21 @@ ring from one routed above Metal5. ``check-route-layers`` reads the regular nets
 DEF, leaving out the supply nets and the ports' own shapes, counts the wire segments on each
 layer and fails when any signal net has a segment above Metal5. Its bad input,
 ``tests/cases/checks/route_above_metal5.def``, has one net with a TopMetal1 segment.
+
+Antenna rules
+-------------
+
+The kit's antenna deck takes a net as protected when a diode joins it at any metal level, so a
+gate whose long wire reaches the diode only through a higher metal passes, although the lower
+metal was etched while the gate had no diode. The flow's own antenna check works from the LEF
+views' antenna areas, not from the GDS.
+
+``check-antenna-strict`` writes a run-time copy of the kit's deck into its run folder, in which
+each layer's area counts towards a gate's ratio only while no diode has joined the net up to that
+layer, and no net is taken as protected as a whole. It runs the copy on the final GDS with KLayout
+on four threads and fails on any marker, printing each rule's count and the worst gate's summed
+metal ratio and place. It fails when the deck cannot be edited as expected (each edit must match
+once), when KLayout stops or writes an error, and when the report has no rule or cannot be read.
+``--report FILE`` judges a report that exists. A small layout with a Metal1 plate of 10 x 10 um
+on one gate fails (the self-test above); the same layout with a plate of 1.2 x 0.7 um (ratio 13)
+passes. The front end is a black box in the GDS, so the gates inside it are not judged.

@@ -20,6 +20,8 @@ CHECK_NETLIST ?=
 XPROP_SOURCE ?= layout
 XPROP_RUN_NS ?= 20000
 FE_STUB ?= views/dphy_fe_stub.sv
+ANTENNA_GDS ?= build/backend/final/$(DESIGN_NAME).gds
+ANTENNA_TOP ?= $(DESIGN_NAME)
 
 # Targets of the requirements
 UTILIZATION_TARGET ?= 52
@@ -47,7 +49,7 @@ define run_check
 	@set -o pipefail; $(3) 2>&1 | tee $(2)/check.txt | grep --line-buffered '^$(1):'
 endef
 
-.PHONY: check-scan check-xprop check-util check-em check-targets check-route-layers check-all check-selftest
+.PHONY: check-scan check-xprop check-util check-em check-targets check-route-layers check-antenna-strict check-all check-selftest
 
 check-scan:
 	$(call run_check,check_scan_shift,$(CHECK_RUN)/scan,CHECK_FOLDER=$(CHECK_RUN)/scan \
@@ -71,6 +73,12 @@ check-em:
 check-route-layers:
 	$(call run_check,check_route_layers,$(CHECK_RUN)/route_layers,python3 scripts/check_route_layers.py $(CHECK_DEF))
 
+# Antenna rules on the final GDS, with a diode counted only where it joins the net
+# (the kit's deck takes a diode that only a higher metal joins; about half an hour)
+check-antenna-strict:
+	$(call run_check,check_antenna_strict,$(CHECK_RUN)/antenna,python3 scripts/check_antenna_strict.py \
+	  --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(CHECK_RUN)/antenna --threads $(CHECK_THREADS))
+
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
@@ -80,7 +88,7 @@ check-targets:
 # Run every check, and report each verdict before failing on any
 check-all:
 	@status=0; \
-	 for check in check-scan check-xprop check-util check-em check-route-layers check-targets; do \
+	 for check in check-scan check-xprop check-util check-em check-route-layers check-targets check-antenna-strict; do \
 	   $(checks_make) $$check || status=1; \
 	 done; \
 	 exit $$status
@@ -117,5 +125,7 @@ check-selftest:
 	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
 	$(call expect_failure,em_stray_segment,VDD: 2 segments lie on no shape,check-em CHECK_DEF=$(CASES)/em_stray_segment.def IR_FOLDER=$(CASES)/em_stray_segment EM_NETS=VDD)
 	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,check-targets BENCH_LOG=$(CASES)/latency_bank5_slow.log)
+	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
+	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
 	@echo "check-selftest: every check failed on its bad input"
