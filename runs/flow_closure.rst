@@ -197,9 +197,10 @@ The kit's density table, from sign-off's DRC on each GDS:
 
 The "after" column comes from sign-off's DRC group alone (``--only drc``) on the routed layout of
 commit 0d5d489 merged with the new fill, so only Activ and GatPoly could change. The whole run on
-the final layout is in runs/signoff_closure.rst.
+the final layout is in runs/signoff_release.rst.
 
 What was not run
 ----------------
 
-The stricter antenna deck was not run again on the new layout.
+The stricter antenna deck was not run on these layouts. It ran later on the release GDS and
+found no marker (runs/signoff_release.rst).

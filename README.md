@@ -2,72 +2,100 @@
 
 Kathmandu-DSIRX is a four-lane MIPI DSI-2 receiver on D-PHY that drives a 1920 x 1080, 60 Hz
 parallel RGB panel. It is one IHP SG13G2 chip, implemented flat as `dsirx_chip`: a ring of 94
-bonded pads, a black-box D-PHY front end in the north-west corner, eight 1024 x 64 SRAMs as an
-11-line store, and about 31,000 standard cells, timed at a 103.9 MHz byte clock.
+bonded pads in a 100-pin LQFP, a black-box D-PHY front end in the north-west corner, eight
+1024 x 64 SRAMs as an 11-line store, and about 31,000 logic cells, timed at a 103.9 MHz byte
+clock.
 
 ![routed layout](runs/pictures/final.png)
 
-**It is not signed off.** The last sign-off run passes every group but one, the routing check's
-top layer, which counts the bond pads as signal wires. That item stays open as a fault of the
-check (`signoff/pending`).
-
-## RTL freeze
-
-The RTL is frozen. The first full pass on the trial core placed 0.878 mm2 of standard cells after
-the clock trees and repairs. At 52% utilization of the area that the SRAMs, their halos and the
-front end's keep-out leave, that fixes the core at 2026.08 um square (4.112 mm2, from 2027.9 um
-rounded to whole sites and rows) and the die at 2740 um square, with 25 pad sites of 84 um an
-edge (runs/flow_core_freeze.rst). Any later RTL change needs a reason from a report, a review row
-or a failing test.
+**It is not signed off.** The release run at commit 8d776e3 ends in SIGNOFF OPEN: 28 groups of
+the sign-off command pass, and the one open item is the routing check's top layer. That check
+counts the ports' own shapes, and the ports of this chip are its 74 signal bond pads, which the
+kit draws on TopMetal2. It is a fault of the check for a chip with a pad ring, so it stays in
+`signoff/pending` with a reason that starts with `tool:`. The project's `make check-route-layers`
+stands in for it and passes, with every signal wire on Metal1 to Metal5. `signoff run --release`
+on the same build fails for that item alone (runs/signoff_release.rst).
 
 ## Targets and results
 
-Figures come from the frozen core's layout, built by `make gds` on commit 9452a4a (the later
-commits change no stage's output up to the GDS), and from the whole sign-off runs on it, the last
-at commit 7905447. The runs
-are listed in [runs/README.md](runs/README.md).
+Every figure comes from the release run at commit 8d776e3: `make ci` and then `make signoff`
+from a fresh clone with an empty build folder (runs/signoff_release.rst). The first global route's
+figures come from the same build's route stage.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Payload per byte clock, workload | at least 4.0 bytes | 4.000 | bench `workload` |
-| Underrun cycles, workload | 0 | 0 | bench `workload` |
-| Read latency, banks 0 to 7 | at most 6 byte clocks | 5 for every bank | bench `latency` |
-| Cells at first synthesis | about 31,000 | 30,744 (32,709 with buffers, ties, pads and macros), FIFO depth 16 | runs/synth_first.rst |
-| Spine and channel mouths, first global route | under 60% | 52.9%, mouths 48.6 to 57.4% | runs/flow_core_freeze.rst |
-| Byte clock at placement, slow corner | no worse than -0.48 ns | +0.751 ns | runs/flow_core_freeze.rst |
-| Pixel and panel clocks at placement | within 5% of 14.44 ns | +3.948 ns and -0.018 ns | runs/flow_core_freeze.rst |
-| Setup and hold, both modes, slow and fast | met | setup +1.152 ns, hold +0.076 ns | runs/signoff_freeze.rst |
-| Utilization of the free core | 52% | 52.6% | runs/signoff_freeze.rst |
-| Static IR drop | 3% per rail | 0.53% | runs/signoff_freeze.rst |
-| DC electromigration | within the LEF's limits | 55.2% of the limit at worst | runs/signoff_freeze.rst |
-| LVS | clean | clean, 24 of 24 items | runs/signoff_freeze.rst |
-| DRC, with the kit's density rules | clean | clean; Activ 35.86% against 35% | runs/signoff_freeze.rst |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 groups pass, routing's top layer open (tool) | runs/signoff_freeze.rst |
+| Target | Specification | Result |
+|---|---|---|
+| Byte clock, slow corner, 5% OCV, 3% uncertainty | 103.9 MHz (9.624 ns) met | setup +0.687 ns (functional mode) |
+| Hold, 50 ps uncertainty, every corner and mode | met | +0.083 ns (fast corner) |
+| Pixel and escape clocks | 69.25 and 20 MHz met | setup +2.397 ns (pixel) and +39.260 ns (escape) at the slow corner |
+| Scan shift on four chains | 25 MHz met, chains shift | setup +15.783 ns, four chains of 2215 flops shift a pattern |
+| Panel outputs at the board | 3 ns setup and hold at 10 pF | setup +2.489 ns, hold +3.287 ns (slow corner) |
+| Read latency, banks 0 to 7, without contention | at most 6 byte clocks | 5 for every bank, on the RTL and the final netlist |
+| Payload per byte clock, workload | at least 4.0 bytes | 4.0, no underrun cycle |
+| Logic cells | about 31,000 | 31,709 (33,660 cells from synthesis with buffers, ties, pads and macros) |
+| Utilization of the area left by SRAMs, halos and keep-out | 52% | 53.3% |
+| Die outline | at most 7,507,600 um2 | 7,507,600 um2 (2740 um square) |
+| First global route: spine and channel mouths | under 60% | 55.0% and 49.1 to 57.9% |
+| Global route after the clock trees | no overflow | 0 tracks over, 0 after hold repair |
+| Static IR drop | 3% per rail | 0.64% |
+| DC electromigration | within the LEF's limits | 25.9% of the limit at worst |
+| Density, every rule of the kit's deck | at least one point above its minimum | Activ 37.67% against 35%, every layer above its minimum by 2.65 points or more |
+| DRC and LVS | clean | DRC clean, LVS 24 of 24 items |
+| Coverage and mutants | the sign-off bars | 96.4% of lines, 95.0% of branches; 90% of mutants and 95% of control mutants caught |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, routing's top layer open (`tool:`) |
+
+## Release 1.0
+
+Release 1.0 is commit 8d776e3. It contains the RTL, the testbench and its reference model, the
+constraints of both modes, the flow from synthesis to the GDS with seal ring and fill, the
+sign-off configuration, the project's own checks, and the hand-off notes. `make views` builds the
+hand-off views of the final layout: GDS, abstract LEF, Liberty and SPEF at the slow, typical and
+fast corners, the netlist with and without physical cells, and the SDC of each mode
+(doc/integration.rst). The package pin table is doc/package.rst.
+
+Closed: function, coverage and mutants at the sign-off bars; equivalence with every compare point
+proved; timing at every corner in both modes; the power grid, IR drop and electromigration;
+DRC with the kit's density rules and LVS; the floorplan's outline goal; a global route without
+overflow; and every own check of the project.
+
+Open: the routing check's top layer, as above. The weak points are listed under Status.
+
+To rebuild it, clone the repository at commit 8d776e3 into a folder with an empty `build/`,
+then run `make ci` and `make signoff SIGNOFF_ARGS=--record`. On 15 cores the two took 5
+and 67 minutes. The later commits change only documents and records, and add the strict antenna
+check to the own checks of `make signoff`, which makes it about 35 minutes longer.
 
 ## Status
 
-Closed: the specification, interface and review table; the RTL of every unit with unit tests, now
-frozen; the chip testbench (12 runs, both simulators) with the reference model and the front end's
-model; coverage (96.4% of lines, 94.9% of branches) and mutants (90% and 95%) at the sign-off bars;
-the floorplan passing its congestion gate on the frozen core; a routed layout with no router or
-antenna violation, timing met in both modes at all three corners, DRC and LVS clean, IR drop
-0.53% and power 106.8 mW; and every own check on the final layout (scan shift through the four chains of
-2207 flops, no unknown control output after reset, utilization 52.6% with an empty guard band,
-electromigration, signal layers and the remaining targets).
+Closed:
+- the specification, interface and review table, and the RTL of every unit with its unit tests;
+- the chip testbench (12 runs, both simulators) against the reference model and the front end's
+  model, including calibration preambles with wrong bits and `te` in every tearing-effect mode;
+- coverage (96.4% of lines, 95.0% of branches) and mutants (90% and 95% caught);
+- the RTL-to-netlist check with every compare point proved, since synthesis uses only provable
+  rewrites;
+- the layout: no router or antenna violation, a global route without overflow after the trees
+  and after hold repair, timing met in both modes at all three corners, DRC and LVS clean,
+  IR drop 0.64% and power 107.3 mW;
+- the own checks on the final layout: scan shift through the four chains, no unknown control
+  output after reset, utilization, electromigration, signal layers, the remaining targets, and
+  the kit's antenna rules with a diode counted only where it joins the net.
 
-Open outside sign-off: the global route after the clock trees leaves 12 tracks over the adjusted
-capacity at the corners of the channel mouths, under the flow's gate of 20 but not zero; the
-detailed router leaves no marker (runs/flow_core_freeze.rst).
+Open, in `signoff/pending`:
+- Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
+  `make check-route-layers` stands in.
 
-Open, each in `signoff/pending`:
-- Routing top layer: sign-off counts the 74 bond pads on TopMetal2 as signal routing. This is a
-  fault of the check for a chip with a pad ring, and the project's `check-route-layers` stands in.
-
-Weak points: Activ density passes by less than a point, because the front end and its guard band
-take no fill; 29 of the 28,909 compare points of sign-off's RTL-to-netlist check rest on random
-simulation rather than proof; and four mutants survive the bench, each argued in
-doc/verification.rst. The bench does not check `TE_LINE` on `te` or a calibration preamble with a
-wrong bit.
+Weak points:
+- Hold passes by 0.083 ns at the fast corner (functional mode).
+- The router keeps no capacity in hand, since with any share kept it stopped while edges still ran
+  over. The detailed router needed none and left no violation.
+- The west SRAM column's inner edge is not on the global-route grid, because the SRAM's width is
+  no whole number of sites.
+- The SRAM layout is a black box to the sign-off command, so its off-grid Metal1 pins, which the
+  kit's deck flags when run on its own, are not judged. The front end is a black box in the GDS,
+  so its own fill and density are its designer's (doc/dphy_fe.rst).
+- Four mutants survive the bench, each argued in doc/verification.rst. Mutant 23, the clock
+  gate's test enable stuck at 0, has no bench run, because the specification defines `scan_en`
+  high only for shifting, and on the stitched netlist the gated flops then take scan data.
 
 ## Building
 
@@ -83,7 +111,8 @@ counts as signed off.
 | `make unit` | the unit tests of the lanes, line store, scan-out and escape groups |
 | `make groute pictures` | synthesis, floorplan, scan, power grid, placement and the first global route with the spine and channel-mouth report |
 | `make gds` | clock trees, routing, antennas, the ECO round, fill, the final layout and the GDS with seal ring and fill |
-| `make signoff` | everything to GDS, the whole sign-off run and the own checks |
+| `make views` | the hand-off views of the final layout, and the check of the package pin table |
+| `make signoff` | everything to GDS and the views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 
 `build/` holds every result; nothing built is committed. Because the chip is one flat level,
 sign-off's timing is the flat timing.
@@ -93,7 +122,9 @@ sign-off's timing is the flat timing.
 - [doc/specification.rst](doc/specification.rst): the design, its rates, floorplan, clocks and resets
 - [doc/interface.rst](doc/interface.rst): pins, packets, registers and ordering rules
 - [doc/dphy_fe.rst](doc/dphy_fe.rst): the front end's views and pin order
+- [doc/package.rst](doc/package.rst): the package pin table
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/verification.rst](doc/verification.rst): the testbench and its runs
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off scripts
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/README.md](runs/README.md): the table of runs and their records
