@@ -195,8 +195,10 @@ reads the figure from the ``LS_LATENCY`` registers, which the line store sets at
 RTL runs are those of ``tb/run_bench.sh latency``. The netlist runs are sign-off's gatesim group,
 whose ``latency`` run passed on the final netlist and on the synthesized one from three random
 starts and from all ones; the group prints no figure of its own, so the figures are taken from
-the ``FIGURE read_latency_bankN`` lines of its run logs. Every run was made at commit 9980686 on
-the final layout of that commit (run record *Hand-off views of the final layout*).
+the ``FIGURE read_latency_bankN`` lines of its run logs. The figures below are those of the
+release 1.0 build at commit 8d776e3 (run record *Release 1.0 sign-off run*): the bench group's
+RTL run and the gatesim group's eight netlist runs each gave 5 for every bank, and so did the
+project's own target check. The earlier runs at commit 9980686 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +263,8 @@ through each.
 Open items
 ----------
 
-The chip is not signed off. The figures below are those of the last sign-off runs on the frozen
-core (run record *Sign-off of the frozen core*), and they will change only if the layout does.
+The chip is not signed off. The figures below are those of the release 1.0 run at commit 8d776e3
+(run record *Release 1.0 sign-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -274,17 +276,25 @@ core (run record *Sign-off of the frozen core*), and they will change only if th
      - Sign-off's routing check counts the ports' own shapes, and the ports of this chip are its
        74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The row
        ``dsirx_chip:routing:top_layer`` in ``signoff/pending`` keeps it open as a fault of the
-       check. ``make check-route-layers`` stands in: it reads every regular net of the final DEF
-       and fails when a signal wire lies above Metal5. It passes on the final layout, and sign-off's
-       own wire lengths on TopMetal1 and TopMetal2 are 0.
+       check, and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands
+       in: it reads every regular net of the final DEF and fails when a signal wire lies above
+       Metal5. It passes on the final layout, and sign-off's own wire lengths on TopMetal1 and
+       TopMetal2 are 0.
    * - Hold margin
-     - The worst hold slack is +0.076 ns (functional mode, fast corner), against a setup slack of
-       +1.152 ns at the slow corner.
+     - The worst hold slack is +0.083 ns, at the front end's ``LP_TX_DP`` input at the fast
+       corner in both modes, against its output delay of 4.8 ns. Inside the chip the worst is
+       +0.106 ns (byte clock, fast corner). The worst setup slack is +0.687 ns at the slow corner.
+       A real front end whose hold requirement at ``LP_TX_*`` exceeds the view's needs a new
+       hold repair.
    * - Density
-     - Activ reaches 35.86% against its minimum of 35%, GatPoly 16.73% against 15% and Metal2
-       39.15% against 35%. Activ is this close because the front end and its guard band take no
-       Activ fill. Anything that takes more room from the fill can break the rule.
+     - Activ reaches 37.67% against its minimum of 35%, GatPoly 17.65% against 15% and Metal2
+       39.38% against 35%. The front end and its guard band take no base-layer fill, so
+       anything that takes room from the fill lowers Activ first.
    * - Front end's fill and density
      - The die's density figures count the front end's outline as empty. The real front end must
        meet the kit's density rules inside its own outline with its own fill, because the
-       chip's fill keeps out of it.
+       chip's fill keeps out of it. No check has seen inside the front end, and the strict
+       antenna check judged only the chip's side of its pins.
+   * - SRAM layout
+     - The SRAM is a black box to the sign-off command, so the off-grid Metal1 pins that the
+       kit's deck flags in the SRAM's own layout are not judged.

@@ -17,5 +17,5 @@ clocks before the clock tree. Area is standard-cell area.
 | Sign-off, whole command, frozen core | 50893d5 | sign-off | +1.152 | 0 | +0.076 | n/a | drc 3 of 6 (173 fill markers) | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
 | Sign-off, whole command, fill kept out of the front end | 9452a4a | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
 | Sign-off, whole command, stale pending row removed | 7905447 | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
-| Routing and density closure: two-cut supply stacks, no routing share in hand, east column on the gcell grid, denser Activ and GatPoly fill | 7e2f871 | GDS | +0.667 | 0 | not recorded | 0 after the trees and after hold repair | 0 router markers; Activ 37.68% | 0.896 mm2 | [flow_closure.rst](flow_closure.rst) |
+| Routing and density closure: two-cut supply stacks, no routing share in hand, east column on the gcell grid, denser Activ and GatPoly fill | 7e2f871 | GDS | +0.667 | 0 | not recorded | 0 after the trees and after hold repair | 0 router markers; Activ 37.68% with this fill on the layout of 0d5d489 | 0.896 mm2 | [flow_closure.rst](flow_closure.rst) |
 | Release 1.0: fresh clone, `make ci`, `make signoff --record`, `--release`, strict antenna deck | 8d776e3 | sign-off | +0.687 | 0 | +0.083 | 0 | 0 markers; Activ 37.67% | 0.896 mm2 | [signoff_release.rst](signoff_release.rst) |
