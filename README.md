@@ -10,7 +10,7 @@ clock.
 
 **It is not signed off.** The release run at commit 8d776e3 ends in SIGNOFF OPEN: 28 groups of
 the sign-off command pass, and the one open item is the routing check's top layer. That check
-counts the ports' own shapes, and the ports of this chip are its 74 signal bond pads, which the
+counts the ports' own shapes, and the ports of this chip are its 74 signal and analog bond pads, which the
 kit draws on TopMetal2. It is a fault of the check for a chip with a pad ring, so it stays in
 `signoff/pending` with a reason that starts with `tool:`. The project's `make check-route-layers`
 stands in for it and passes, with every signal wire on Metal1 to Metal5. `signoff run --release`
@@ -20,7 +20,7 @@ on the same build fails for that item alone (runs/signoff_release.rst).
 
 Every figure comes from the release run at commit 8d776e3: `make ci` and then `make signoff`
 from a fresh clone with an empty build folder (runs/signoff_release.rst). The first global route's
-figures come from the same build's route stage.
+figures come from `make groute` on the same build, since `make signoff` does not run that stage.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -85,7 +85,8 @@ Open, in `signoff/pending`:
   `make check-route-layers` stands in.
 
 Weak points:
-- Hold passes by 0.083 ns at the fast corner (functional mode).
+- Hold passes by 0.083 ns at the front end's `LP_TX_DP` input at the fast corner, in both modes,
+  and by 0.106 ns inside the chip.
 - The router keeps no capacity in hand, since with any share kept it stopped while edges still ran
   over. The detailed router needed none and left no violation.
 - The west SRAM column's inner edge is not on the global-route grid, because the SRAM's width is
