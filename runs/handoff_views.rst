@@ -16,7 +16,8 @@ SHA-256 sum beginning 7c571674::
     make NUM_CORES=4 BACKEND=/var/cache/dsirx/build/handoff/backend \
          -o /var/cache/dsirx/build/handoff/backend/fill/dsirx_chip.odb views
 
-That layout has since been rebuilt, and the counts below belong to the earlier one. The
+That layout has since been rebuilt, and the counts below belong to the earlier one. The views of the
+release build were read again in the same way (run record *Release 1.0 sign-off run*). The
 rebuilt layout gives the same package pin table.
 
 The final stage reported the same timing as the layout's own run::
