@@ -58,11 +58,24 @@ fe-paths: $(call stage_odb,place)
 	@FE_PATHS_DEF=$(FLOW)/place/$(DESIGN_NAME).def openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
 	  scripts/report_fe_paths.tcl | tee $(REPORTS)/fe_paths.txt | grep '^fe_paths:'
 
+# Rebuild the front end's views
+# The generator writes into build/fe_views/, never over the committed views, so that sign-off
+# can compare the two.
+FE_VIEWS := build/fe_views
+FE_VIEW_FILES := $(addprefix $(FE_VIEWS)/,dphy_fe.lef dphy_fe_slow.lib dphy_fe_typ.lib dphy_fe_fast.lib dphy_fe_stub.sv)
+$(eval $(call stamp_rule,fe_views,scripts/gen_dphy_fe_views.tcl))
+
+$(FE_VIEW_FILES) &: $(STAMPS)/fe_views.sha
+	tclsh scripts/gen_dphy_fe_views.tcl $(FE_VIEWS)
+
+.PHONY: fe-views
+fe-views: $(FE_VIEW_FILES)
+
 # Everything to GDS and the hand-off views, the whole sign-off run and the own checks
 # SIGNOFF_ARGS passes options to the run, such as --record or --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: gds views
+signoff: gds views fe-views
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory check-all || status=1; \

@@ -38,6 +38,29 @@ together.
 The simulation model that the testbench uses, ``views/dphy_fe_model.sv``, has
 the same ports in the same order as the stub.
 
+``make fe-views`` runs the same generator into ``build/fe_views/`` and leaves
+the committed views alone. ``make signoff`` does this first, and the sign-off
+run's ``rebuilt`` check then compares the committed LEF and the three Liberty
+views with the fresh ones. The LEF must be equal byte for byte, and each
+Liberty figure must agree within 1% or 0.5 ps. A view edited by hand, or a
+generator committed without its views, therefore fails sign-off until you run
+the generator and commit both. Each change below was made on a copy of the
+project and failed the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result of the ``rebuilt`` check
+   * - ``LANE0_DATA`` rise delay at 1 fF edited from 4.302 to 4.902 ns in
+       ``views/dphy_fe_slow.lib``
+     - fails on ``dphy_fe_slow.lib``, 1 entry differs
+   * - ``LANE0_DATA[7]`` moved one track (0.48 um) east in ``views/dphy_fe.lef``
+     - fails on ``dphy_fe.lef``
+   * - Unloaded lane-byte delay raised from 4.3 to 4.6 ns in the generator, with
+       the views not written again
+     - fails on the three Liberty views, 8 entries each
+
 Placement
 ---------
 

@@ -2,8 +2,14 @@
 # Front-end view generator
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set views [file join $root views]
 set generator scripts/gen_dphy_fe_views.tcl
+
+# Choose the output folder
+# The views go to views/ unless a folder is given, which make uses to rebuild them beside
+# the committed ones.
+set views [file join $root views]
+if {$argc > 0} { set views [lindex $argv 0] }
+file mkdir $views
 
 # Outline and pin shapes, in um
 set size 300.0
@@ -296,7 +302,7 @@ puts $out "END dphy_fe"
 puts $out ""
 puts $out "END LIBRARY"
 close $out
-puts "gen_dphy_fe_views: wrote views/dphy_fe.lef with [llength $placed] pins"
+puts "gen_dphy_fe_views: wrote [file join $views dphy_fe.lef] with [llength $placed] pins"
 
 # Liberty tables
 proc load_table {indent template unloaded per_pf scale} {
@@ -456,7 +462,7 @@ dict for {short corner} $corners {
     puts $out "  }"
     puts $out "}"
     close $out
-    puts "gen_dphy_fe_views: wrote views/dphy_fe_$short.lib for [dict get $corner name]"
+    puts "gen_dphy_fe_views: wrote [file join $views dphy_fe_$short.lib] for [dict get $corner name]"
 }
 
 # Write the port model for synthesis
@@ -477,4 +483,4 @@ puts $out ");"
 puts $out "endmodule"
 close $out
 
-puts "gen_dphy_fe_views: wrote views/dphy_fe_stub.sv"
+puts "gen_dphy_fe_views: wrote [file join $views dphy_fe_stub.sv]"

@@ -113,3 +113,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan; the chain ends reach lcd_rgb[3:0] through the test muxes"
+
+# front end's views against a fresh run of their generator (make fe-views)
+[[rebuilt]]
+committed = "views/dphy_fe.lef"
+built = "build/fe_views/dphy_fe.lef"
+
+[[rebuilt]]
+committed = "views/dphy_fe_slow.lib"
+built = "build/fe_views/dphy_fe_slow.lib"
+
+[[rebuilt]]
+committed = "views/dphy_fe_typ.lib"
+built = "build/fe_views/dphy_fe_typ.lib"
+
+[[rebuilt]]
+committed = "views/dphy_fe_fast.lib"
+built = "build/fe_views/dphy_fe_fast.lib"
