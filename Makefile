@@ -150,3 +150,4 @@ versions:
 include flow/backend.mk
 include scripts/checks.mk
 include ci.mk
+include eco/eco.mk
