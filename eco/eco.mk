@@ -149,6 +149,11 @@ eco-signoff: eco-gds eco-views fe-views
 eco-check-all:
 	$(MAKE) --no-print-directory check-all $(ECO_CHECKS)
 
+# Constraints of the ECO level on its synthesized netlist, which continuous integration does not place
+.PHONY: eco-early
+eco-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/eco_early
+
 # Function of the patched RTL, as in continuous integration
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function

@@ -53,9 +53,15 @@ foreach net [$block getNets] {
 }
 
 # Take out the filler cells, so that new cells find room
-set count [llength [$block getInsts]]
-remove_fillers
-stage_note "[expr {$count - [llength [$block getInsts]]}] filler cells taken out"
+# The decap cells stay where they are, which remove_fillers would take out with the fill.
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr count
+  }
+}
+stage_note "$count filler cells taken out"
 global_route -start_incremental
 
 # Apply the functional patch
