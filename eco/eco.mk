@@ -159,8 +159,17 @@ eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
 
 # Floorplan and scan targets on the ECO level's layout
+# The check reads a placed view: the final layout without the cells that the flow adds after
+# placement. eco/settings.mk allows the chains the spread that the ECO's new flops give them.
+ECO_PLACED_VIEW := $(ECO)/check/$(DESIGN_NAME)_placed.def
+
+$(ECO_PLACED_VIEW): $(call eco_odb,final) scripts/eco_placed_view.tcl $(ECO_PATCH)/patch.tcl
+	@mkdir -p $(@D)
+	@PLACED_DEF=$(FLOW_BUILD)/place/$(DESIGN_NAME).def ECO_PATCH_TCL=$(ECO_PATCH)/patch.tcl \
+	  VIEW_ODB=$(call eco_odb,final) VIEW_DEF=$@ $(call pnr_run,$(ECO)/check/placed_view.log) \
+	  scripts/eco_placed_view.tcl | grep '^eco_placed_view:'
+
 .PHONY: eco-check-floorplan
-eco-check-floorplan: $(call eco_odb,final)
-	@mkdir -p $(ECO_REPORTS)
-	@$(call check_floorplan,flow/settings.mk eco/settings.mk,$(ECO_BACKEND)/final/$(DESIGN_NAME).def) \
+eco-check-floorplan: $(ECO_PLACED_VIEW)
+	@$(call check_floorplan,flow/settings.mk eco/settings.mk,$(ECO_PLACED_VIEW)) \
 	  | tee $(ECO_REPORTS)/check_floorplan.txt | grep '^check_floorplan:'
