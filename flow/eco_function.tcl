@@ -182,6 +182,76 @@ foreach inst $eco_new_insts {
   }
 }
 
+# Take each new cell's inputs from the nearest branch of a buffered net
+# Repair split many nets into buffer trees. A new load on such a net joins the branch whose
+# driver is nearest, not the root, so the root's wire and timing stay as they were.
+proc buffer_branches {net} {
+  set branches [list $net]
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {_buf_[0-9]+$} [[$inst getMaster] getName]] \
+          && ![regexp {^clk} [$inst getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $seen [[$out getNet] getName]]} {
+            dict set seen [[$out getNet] getName] 1
+            lappend branches [$out getNet]
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $branches
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set moved_loads 0
+foreach inst $eco_new_insts {
+  lassign [centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK GATE SCD SCE}} {
+      continue
+    }
+    set best $net
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [centre $driver] dx dy
+    set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    foreach branch [lrange [buffer_branches $net] 1 end] {
+      # a hold buffer's output lies inside a delay chain, where a new load adds delay
+      if {[string match hold* [[net_driver $branch] getName]]} {
+        continue
+      }
+      lassign [centre [net_driver $branch]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend eco_touched_nets [$net getName] [$best getName]
+      incr moved_loads
+    }
+  }
+}
+stage_note "$moved_loads new inputs moved to the nearest branch of their buffered nets"
+
 # Hang each new clock pin on the nearest leaf of its tree with room for one more sink
 proc tree_leaves {root} {
   set leaves {}
