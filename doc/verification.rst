@@ -577,3 +577,233 @@ The bench does not check when a change of ``TE_CTRL`` or ``TE_LINE`` takes effec
 because each ``te`` check waits a frame before it compares. It does not send a calibration burst
 whose preambles are spoiled on every lane at once. Scan shift is checked by the flow's own
 simulation, not by this bench.
+
+Release 1.1 checks
+------------------
+
+Release 1.1 adds ``POLARITY`` (0x22), which makes ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de``
+active low bit by bit. The release 1.0 bench stays as it is, and ``eco/tb.patch`` changes a copy of
+it together with the RTL change, so that ``make eco-src`` builds the release 1.1 bench in
+``build/eco/src``. The runs are the twelve of release 1.0, and the new checks sit in
+``registers``, ``frame`` and ``resets``.
+
+Model and panel checker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model knows ``POLARITY``, its reset value 0 and its three bits, and that only ``rst_n`` clears
+it. The pixel domain takes the register in every clock of a frame's last line and while its
+configuration is not loaded. Each output then changes over in a clock in which it is deasserted
+and was deasserted in the clock before, which is the second clock of the last line for every
+output when ``V_BACK`` is at least 1. The model gives that clock from the panel timing, and its
+self-test checks it on 4 active lines in 7 and with no back porch, where VSYNC changes over in the
+second clock of line 0. A write that may reach the pixel domain during a last line can be taken in
+that frame or the next, so the model keeps every value written in the last 5 us as a candidate.
+
+The panel checker reads the three outputs through the polarity in use, so every release 1.0 check
+applies to asserted levels. It counts the last line from the rise of VSYNC, takes ``POLARITY``
+there and expects each output to change over in its clock. Where several values are candidates,
+the pin in the change-over clock tells which one was taken, and a pin that no candidate gives
+fails. After a pixel-domain reset or ``rst_n`` the outputs must show a deasserted level of the old
+or of a candidate value, until line 0 starts with DE alone asserted.
+
+A change of the outputs while ``lcd_clk`` is low is allowed only in two forms. Every output may go
+low while ``rst_n`` is low. ``lcd_rgb`` and ``te`` may clear while DE and the syncs keep their
+levels, which is a pixel-domain reset, and then DE and the syncs must show the deasserted level of
+the polarity in use after the next rising edge of ``lcd_clk``. Release 1.0 allowed any change to
+all low.
+
+Two new watches serve the polarity checks. The pulse watch runs on a free-running panel without
+video, where every period is exact, and checks the width and period of each DE, HSYNC and VSYNC
+pulse, the place of HSYNC after DE, of VSYNC after the last DE and of the first DE after VSYNC, the
+number of DE and HSYNC pulses in each frame, and that ``lcd_rgb`` is zero outside DE. The pin log
+records the three outputs, whether ``lcd_rgb`` is zero and ``te`` on each falling edge of
+``lcd_clk``, for checks that a run makes afterwards.
+
+New checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 14
+
+   * - Check
+     - Run
+   * - ``POLARITY`` reads 0 after reset, with the other registers
+     - ``registers``
+   * - generic short and long writes by HS, bits 15:3 ignored, read back by HS
+     - ``registers``
+   * - short write by LPDT, and a long write by LPDT from ``SCANLINE`` across ``POWER_MODE`` that
+       sets only ``POLARITY``, read back by LPDT and HS
+     - ``registers``
+   * - each bit alone (001, 010, 100) and all three, written in mid-frame, with the pulse watch,
+       every pixel and ``te`` against the model for two frames across the change
+     - ``registers``
+   * - two writes in one frame: the later one is taken in the last line, and each output keeps its
+       old level up to its change-over clock and shows the new one from there, read from the pin log
+     - ``registers``
+   * - frames with ``POLARITY`` never written checked as in release 1.0, ``POLARITY`` reading 0 and
+       no output ever changed over; then two video frames with every output active low, each
+       pixel and the frame timing checked
+     - ``frame``
+   * - pixel soft reset with active-low outputs: ``lcd_rgb`` and ``te`` clear at once, the outputs
+       high from the first clock edge through the reset, its first cycle after and until line 0,
+       at least 57 pixel clocks, then line 0 in the same polarity, and the pulse watch after
+     - ``resets``
+   * - HS write of ``POLARITY`` 650 to 1000 ns after a pixel soft reset's write in steps of 50 ns,
+       which covers the end of the reset, each read back at once; the last value in force after
+     - ``resets``
+   * - pixel soft reset and a ``POLARITY`` write in one LPDT transmission, read back by LPDT
+     - ``resets``
+   * - DCS ``soft_reset`` with active-low outputs: as the pixel soft reset, and ``POLARITY`` kept
+       at 7; then an LPDT write and read of ``POLARITY``
+     - ``resets``
+   * - ``rst_n`` with active-low outputs: every output low 1 ns after ``rst_n`` falls, through the
+       200 ns reset and until line 0, which starts active high; an LPDT write of ``POLARITY``
+       started in the first escape clock after the escape domain leaves reset, and its read-back
+     - ``resets``
+   * - HS write and read of ``POLARITY`` in the first cycle after ``rst_n``, which may read 0
+       because the byte domain drops packets until its image has arrived; then active low on a
+       configured panel
+     - ``resets``
+   * - an asynchronous change of the outputs only in the two forms above
+     - all
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once in Verilator on a copy of the release 1.1 RTL with a fault planted by
+hand, in a scratch folder outside the repository, with the bench of ``eco/tb.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Planted fault
+     - Run
+     - First failing lines
+   * - ``so_output``: the HSYNC output register takes the VSYNC bit of ``POLARITY``
+     - ``registers``
+     - ``POLARITY 001 written in mid-frame: 25 pulse errors``, the panel checker reporting
+       ``hsync period 109 clocks, expected 180``, and ``change-over after two writes: hsync is 0
+       in clock 1 of the last line, expected 1``
+   * - ``so_output``: the value taken in every clock instead of in the last line, so a write in
+       mid-frame switches the outputs at once
+     - ``registers``
+     - ``sync watch: hsync lasted 138 clocks, expected 8``, then ``POLARITY 001 written in
+       mid-frame: 11 pulse errors`` and the same for 010, 100 and 111
+   * - ``so_output``: the DE and sync output registers cleared by the pixel soft reset
+     - ``resets``
+     - ``outputs changed while lcd_clk was 0: de 0 hsync 0 vsync 0`` at each pixel soft reset of
+       the release 1.0 steps, then ``pixel soft reset: deasserted level held for 0 clocks, shorter
+       than the reset`` and ``line 0 starts with de 0 hsync 0 vsync 0``, and the same for DCS
+       ``soft_reset``
+   * - ``reg_hs_image``: no entry for ``POLARITY``, so HS writes to 0x22 are dropped
+     - ``registers``
+     - ``register 0x22 reads 0x0000, expected 0x0005``, and the pulse watch failing for every
+       value written by HS
+   * - ``so_output``: the clock before the change-over judged from the pin instead of the
+       output's active-high level
+     - ``registers``
+     - ``output 0 shows 1 in its change-over clock, which no POLARITY value written gives``, then
+       ``change-over after two writes: vsync is 1 in clock -1 of the last line, expected 0``
+   * - ``esc_regs``: DCS ``soft_reset`` restores ``POLARITY`` to 0
+     - ``resets``
+     - ``hsync 0 while the pixel domain waits for its configuration``, ``DCS soft_reset:
+       deasserted level held for 3 clocks, shorter than the reset`` and ``register 0x22 reads
+       0x0000, expected 0x0007``
+   * - ``so_output``: ``rst_n`` sets the HSYNC output register high
+     - ``resets``
+     - ``rst_n: panel outputs not low at once`` and ``rst_n: line 0 starts with de 0 hsync 1
+       vsync 0``, after the test-mode steps of release 1.0 had failed the same way
+   * - ``esc_regs``: ``POLARITY`` reset value 001
+     - ``frame``
+     - ``hsync 1 while the pixel domain waits for its configuration``, ``frame with errors: panel
+       showed 0 of 16 lines`` and ``register 0x22 reads 0x0001, expected 0x0000``
+   * - ``so_output``: the DE output register holds its value during a pixel soft reset, so a DE
+       pulse under way does not end
+     - ``resets``
+     - ``de 1 while the pixel domain waits for its configuration`` at the first pixel soft reset,
+       460 panel errors in all
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs were run in Verilator on ``build/eco/src`` after ``make eco-src``, and
+``registers``, ``frame`` and ``resets`` in the four-state simulator. The planted faults were run in
+Verilator only, each with the one run named in its row.
+
+The bench does not check the following:
+
+* An LPDT access in the first escape clock after a soft reset ends. An LPDT byte takes 1.6 us, so
+  the access after a soft reset sent by LPDT is the next packet of the same transmission. HS
+  writes cover the end of the pixel soft reset, and LPDT covers ``rst_n``, where the host starts
+  two escape clocks after the release, once the escape domain has left reset.
+* The reset trigger with active-low outputs. The bench expects the same as for DCS
+  ``soft_reset``, which is checked.
+* A write that reaches the pixel domain within a few clocks of the end of a last line. The checker
+  accepts each output changing over in that frame or the next, but does not force the case.
+* ``POLARITY`` in test mode, and with ``V_BACK`` at 0 on the chip. The model's self-test covers
+  the change-over clock without a back porch.
+
+Results
+~~~~~~~
+
+Every run passes on ``build/eco/src``, and the loopback check passes in both simulators. The
+sign-off's bench group on the release 1.1 configuration passes too, 16 of 16 items in 29 s. The
+Verilator runs took 36.5 s together on a loaded machine. The release 1.0 bench took 50.2 s on the
+same machine earlier that day, and 3.4 s, 1.7 s and 4.5 s for ``registers``, ``frame`` and
+``resets`` in the release 1.0 results above, so the three runs that hold the new checks grew by
+less than half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Run
+     - Verilator
+     - Four-state
+     - Verilator time
+   * - ``workload``
+     - pass
+     - not run
+     - 0.9 s
+   * - ``latency``
+     - pass
+     - not run
+     - 1.5 s
+   * - ``calibration``
+     - pass
+     - not run
+     - 3.6 s
+   * - ``link``
+     - pass
+     - not run
+     - 1.0 s
+   * - ``frame``
+     - pass
+     - pass
+     - 2.3 s
+   * - ``command``
+     - pass
+     - not run
+     - 4.9 s
+   * - ``lpdt``
+     - pass
+     - not run
+     - 3.1 s
+   * - ``registers``
+     - pass
+     - pass
+     - 5.2 s
+   * - ``resets``
+     - pass
+     - pass
+     - 6.5 s
+   * - ``reset_sweep``
+     - pass
+     - not run
+     - 3.4 s
+   * - ``reset_random``, seeds 1 and 7
+     - pass
+     - not run
+     - 2.4 s, 1.7 s
