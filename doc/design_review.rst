@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row gives
 the failing case, its severity, the fix and the test or run that covers it. Rows R12 to R17 come
 from a second reading of the plan against the requirements, and rows from R18 on were found
-during the design.
+during the design. Rows from F1 on concern the release 1.1 change, which makes DE and the syncs
+programmable active low.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,68 @@ during the design.
        the four newest raw bytes as a byte of zeros and sixteen bits with at most one zero. Each
        lane's data path gains one byte clock.
      - bench run ``calibration`` (bit offsets 0 to 7), lane unit test
+   * - F1
+     - A change was taken at the frame start and DE switched in its first deasserted clock, so
+       the ``lcd_de`` pin did not move at the end of line 0's DE pulse and stayed at the old
+       asserted level through blanking, 1040 clocks instead of 960. A restart that cut line 0's
+       DE, and a pixel soft reset with a change pending, did the same.
+     - serious
+     - the value is taken in every clock of the frame's last line and while no configuration is
+       loaded. An output switches only in a clock in which it is deasserted and was deasserted
+       in the clock before, so an old pulse ends at the old deasserted level for at least one
+       clock before the pin moves.
+     - bench run ``registers``, pulse widths, periods and counts around each change
+   * - F2
+     - DCS ``soft_reset`` and the reset trigger restored ``POLARITY`` to 0, so an active-low
+       panel saw its syncs and DE asserted for a frame or more, before the host could write the
+       register again.
+     - serious
+     - only ``rst_n`` clears ``POLARITY``, as it alone clears the calibrated delay codes.
+     - bench run ``resets``, DCS ``soft_reset`` with active low programmed
+   * - F3
+     - A host that never writes 0x22 does not see release 1.0 exactly. At a pixel soft reset DE
+       and the syncs end at the next pixel clock edge instead of at once.
+     - minor
+     - none in the design, because the output registers must keep their value through a soft
+       reset to show the deasserted level of active low. *Kathmandu-DSIRX interface*, section
+       Panel outputs in reset, states the difference, up to 14.44 ns.
+     - panel monitor rule of the bench for release 1.1, bench run ``resets``
+   * - F4
+     - The output registers and polarity flops are not reset by ``pix_rst_n``, whose assertion
+       is asynchronous to ``pix_clk``, so their inputs change between edges at a pixel soft
+       reset. A take at that instant could load the shadow's reset value 0.
+     - minor
+     - the value comes from the register unit through synchronizers that only ``rst_n`` clears,
+       so a take at the reset instant loads the programmed value. A pulse under way when a pixel
+       soft reset asserts can still end at that pixel clock edge or the next, which
+       *Kathmandu-DSIRX interface*, section Panel outputs in reset, gives as a known limitation.
+     - bench runs ``resets`` and ``reset_random``
+   * - F5
+     - The rules for ``te``, the line start, ``SCANLINE`` and the assertions were written against
+       pin levels ("DE rises", "``te`` high whenever DE is low"), which turn around when a bit
+       of ``POLARITY`` is set.
+     - minor
+     - the documents state them with the asserted and deasserted levels of the internal
+       active-high signals. ``te`` is always active high and ``POLARITY`` does not change it.
+     - bench run ``registers``, pixels and ``te`` checked with each value of ``POLARITY``
+   * - F6
+     - ``POLARITY`` could be written in the first escape clock after the release of ``rst_n``,
+       against the rule of release 1.0, in which each domain leaves reset two of its own clock
+       edges after release and HS writes are taken only once the byte image has arrived.
+     - minor
+     - the documents give the rule of release 1.0 for ``POLARITY`` as for every register.
+     - bench run ``resets``, an access right after each reset
+   * - F7
+     - The scan chains were said to be unchanged, but the ECO adds 23 flip-flops to them, and
+       the new reset synchronizer had no stated behaviour in ``test_mode``.
+     - minor
+     - the specification gives the chain lengths of the ECO layout (2215, 2220, 2215 and 2233)
+       and the synchronizer's bypass, by which it follows the ``rst_n`` pad in ``test_mode``.
+     - ``check-scan`` and the chain items of the floorplan check, on the ECO layout
+   * - F8
+     - The take at the generator's first start was not defined, and an image that loaded in the
+       same clock as a take had no outcome.
+     - minor
+     - the value is taken in the last line of each frame and in every clock while no
+       configuration is loaded, and ``POLARITY`` no longer travels in the image.
+     - bench runs ``registers`` and ``resets``

@@ -183,6 +183,69 @@ The host must follow the requirements in *Kathmandu-DSIRX specification*, Host r
 continuous HS clock during video and memory access, every LP state at least 100 ns, an EoT packet
 at the end of each burst, and at least 1 us from the start of the HS clock to the first burst.
 
+Panel polarity
+--------------
+
+``lcd_hsync``, ``lcd_vsync`` and ``lcd_de`` are active high while the register ``POLARITY`` (0x22,
+*Kathmandu-DSIRX interface*, section Registers) holds its reset value 0. Set the bit of every panel
+input that is active low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Panel HSYNC
+     - Panel VSYNC
+     - Panel DE
+     - ``POLARITY``
+   * - high
+     - high
+     - high
+     - 0x0000
+   * - low
+     - high
+     - high
+     - 0x0001
+   * - high
+     - low
+     - high
+     - 0x0002
+   * - low
+     - low
+     - high
+     - 0x0003
+   * - high
+     - high
+     - low
+     - 0x0004
+   * - low
+     - high
+     - low
+     - 0x0005
+   * - high
+     - low
+     - low
+     - 0x0006
+   * - low
+     - low
+     - low
+     - 0x0007
+
+Write ``POLARITY`` after every ``rst_n``, before you send ``set_display_on`` and enable the panel.
+DCS ``soft_reset`` and the reset trigger keep ``POLARITY``, so you need not write it again after
+them. Note that the panel timing also runs with the display off, so ``set_display_off`` does not
+stop the three outputs. A generic short write (0x23) or long write (0x29) sets ``POLARITY``, by
+LPDT with the HS clock stopped or in an HS burst. The chip takes the value in the last line of
+each frame, and each output switches only after it has been deasserted for two clocks, so the
+panel sees no shortened or extra pulse. A pixel soft reset, DCS ``soft_reset`` or the reset
+trigger holds the three outputs at the deasserted level of ``POLARITY``.
+
+``rst_n`` clears ``POLARITY``. During and after ``rst_n`` the three pins are low, and once the
+panel timing runs they are active high until the chip takes your ``POLARITY`` write. For a panel
+with active-low inputs low is the asserted level. Keep such a panel disabled, by its reset or its
+display enable, for two frames (33.4 ms with the reset timing) after your ``POLARITY`` write, because a write that lands
+at the end of a frame's last line can take effect one frame later.
+
 Read latency per bank
 ---------------------
 

@@ -1,8 +1,9 @@
 Kathmandu-DSIRX interface
 =========================
 
-This is what you see at the pins and registers of ``dsirx_chip``. Behaviour inside the units is in
-*Kathmandu-DSIRX specification*.
+This is what you see at the pins and registers of ``dsirx_chip``, release 1.1. Behaviour inside the
+units is in *Kathmandu-DSIRX specification*. Release 1.1 adds the register ``POLARITY`` (0x22),
+which release 1.0 read as 0 and ignored on write.
 
 Pins
 ----
@@ -52,7 +53,7 @@ Every signal goes through an sg13g2 pad cell. The pad order is in ``flow/pad_lis
    * - ``te``
      - out
      - sg13g2_IOPadOut16mA
-     - tearing effect
+     - tearing effect, always active high
    * - ``lcd_clk``
      - out
      - sg13g2_IOPadOut30mA
@@ -60,7 +61,8 @@ Every signal goes through an sg13g2 pad cell. The pad order is in ``flow/pad_lis
    * - ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``
      - out
      - sg13g2_IOPadOut16mA
-     - data enable and syncs, active high
+     - data enable and syncs, active high by default, each programmable active low by
+       ``POLARITY``
    * - ``lcd_rgb[47:0]``
      - out
      - sg13g2_IOPadOut16mA
@@ -147,7 +149,8 @@ DCS commands
      - Action
    * - 0x01
      - soft_reset
-     - resets the byte and pixel domains and every register
+     - resets the byte and pixel domains and restores every register to its reset value,
+       except ``POLARITY``, which keeps its value
    * - 0x28, 0x29
      - set_display_off, set_display_on
      - ``DISPLAY[0]``
@@ -386,6 +389,13 @@ over HS or LPDT, and read by generic reads. RC registers clear when read.
      - RO
      - 0x009C
      - 0x98, with bit 2 set while the display is on
+   * - 0x22
+     - POLARITY
+     - RW
+     - 0x0000
+     - [0] HSYNC active low, [1] VSYNC active low, [2] DE active low. Only ``rst_n`` clears
+       it. Unlike the other RW registers it keeps its value at DCS ``soft_reset`` and the reset
+       trigger.
 
 Error report bits
 ~~~~~~~~~~~~~~~~~
@@ -423,6 +433,53 @@ Error report bits
    * - 15
      - protocol violation (lanes out of step, pixels in command mode, memory commands in video mode)
 
+Panel outputs in reset
+----------------------
+
+The table gives ``lcd_de``, ``lcd_hsync`` and ``lcd_vsync`` in each reset. The deasserted level of
+an output is low when its ``POLARITY`` bit is 0 and high when it is 1. The panel timing generator
+runs from three pixel clocks after the pixel domain's configuration image has arrived, and it
+starts at panel line 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Reset
+     - During the reset
+     - First cycle after it ends
+     - Until the generator runs
+   * - Pixel soft reset (``SOFT_RESET[1]``)
+     - deasserted level of the polarity in use from the first ``pix_clk`` edge after the reset
+       asserts. A ``POLARITY`` value written but not yet taken applies from the third edge.
+     - deasserted level of ``POLARITY``
+     - deasserted level of ``POLARITY``
+   * - DCS ``soft_reset``, reset trigger
+     - as in a pixel soft reset, because ``POLARITY`` keeps its value
+     - deasserted level of ``POLARITY``
+     - deasserted level of ``POLARITY``
+   * - ``rst_n``
+     - low, from ``rst_n`` low on
+     - low
+     - deasserted level of ``POLARITY``, which is low until you write it
+
+Once the generator runs, each output follows the rule in *Kathmandu-DSIRX specification*, section
+Output polarity. Because ``rst_n`` clears ``POLARITY``, the outputs then run active high until you
+write ``POLARITY`` and the pixel domain takes it in the last line of a frame. Until then a panel
+input that is active low sees its asserted level. The soft resets keep ``POLARITY`` and show no
+asserted sync or DE. Each reset in the table clears ``lcd_rgb`` and ``te`` at once. A byte soft
+reset leaves the three outputs running.
+
+With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft reset, a DCS
+``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and release 1.1
+ends them at the next ``pix_clk`` edge, up to 14.44 ns later. ``lcd_rgb`` and ``te`` clear at once
+in both releases.
+
+Note that a DE or sync pulse under way when a pixel soft reset asserts ends at the first
+``pix_clk`` edge after the assertion or at the edge after it. Which of the two is not defined,
+because the reset clears the output register's input asynchronously and the register can sample
+it while it changes.
+
 Where requests meet
 -------------------
 
@@ -458,6 +515,19 @@ Where requests meet
        configuration image again
    * - A register write during a configuration transfer
      - it is merged into the next image
+   * - ``POLARITY`` written during a frame, once or several times
+     - the pixel domain takes the value that it holds during the frame's last line, so the last
+       write before that line is used. A write that lands within about 3 pixel clocks of the end
+       of that line can take effect bit by bit over two frames, because each bit is
+       synchronized alone. Each output still switches whole, by the rule in *Kathmandu-DSIRX
+       specification*, section Output polarity.
+   * - ``POLARITY`` written during a pixel-domain reset or before the pixel domain's image has
+       arrived
+     - the three outputs show the deasserted level of the new value within 5 pixel clocks of
+       the write
    * - Any access in the first cycle after a reset ends
      - accepted, once that domain's first configuration image has arrived; until then packets
-       are dropped and the panel shows blank
+       are dropped and the panel shows blank. Register accesses by LPDT, ``POLARITY`` included,
+       are taken from the first escape clock after the escape domain leaves reset, two escape
+       clock edges after ``rst_n`` rises. HS register writes are taken once the byte domain's
+       image has arrived.

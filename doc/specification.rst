@@ -18,6 +18,13 @@ clock stopped.
 The ports and registers, with every ordering rule, are given in *Kathmandu-DSIRX interface*. The
 units are described in the sections at the end of this document.
 
+Release 1.1 adds the register ``POLARITY`` (0x22), which makes ``lcd_hsync``, ``lcd_vsync`` and
+``lcd_de`` each programmable active low. It is built as a functional ECO on the layout of release
+1.0, which drives the three outputs active high only, reads 0 at address 0x22 and ignores writes
+there. With ``POLARITY`` at 0 the pins differ from release 1.0 only in a reset of the pixel
+domain, as given in *Kathmandu-DSIRX interface*, section Panel outputs in reset. ``te`` stays
+active high.
+
 Data flow and rates
 -------------------
 
@@ -132,16 +139,20 @@ the scan-out FIFO, and is bounded to one byte-clock period in the constraints. I
 (``test_mode`` and ``scan_en`` high) the clock muxes at the roots of the byte and pixel trees select
 the ``esc_clk`` pad, so every flip-flop shifts at 25 MHz on four chains from ``scan_in[3:0]`` to
 ``lcd_rgb[3:0]``. Clock gates are integrated clock gates whose test enable is ``scan_en``, and
-lockup latches join chain segments of different trees.
+lockup latches join chain segments of different trees. Each chain holds 2215 flip-flops in
+release 1.0. The ECO of release 1.1 adds 23, and its layout has chains of 2215, 2220, 2215 and
+2233 flip-flops.
 
 Resets
 ------
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released through a reset
 synchronizer in each domain, so the byte domain leaves reset only once the byte clock runs. The
-byte and pixel domains can each be reset alone through the ``SOFT_RESET`` register. DCS
-``soft_reset`` and the LP reset trigger reset both domains and restore every register to its reset
-value. In ``test_mode`` the reset synchronizers are bypassed and ``rst_n`` drives every flop.
+pixel domain has a second synchronizer, whose reset (``pix_por_rst_n``) follows ``rst_n`` alone.
+The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` register. DCS
+``soft_reset`` and the LP reset trigger reset both domains and restore every register except
+``POLARITY`` to its reset value. In ``test_mode`` every reset synchronizer, that of
+``pix_por_rst_n`` included, is bypassed and ``rst_n`` drives every flop.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +162,7 @@ value. In ``test_mode`` the reset synchronizers are bypassed and ``rst_n`` drive
      - Effect
      - Minimum length
    * - ``rst_n``
-     - every flop, the registers, the calibrated delay codes
+     - every flop and register, ``POLARITY`` included, and the calibrated delay codes
      - 200 ns low. Each domain leaves reset two of its own clock edges after release.
    * - Byte soft reset (``SOFT_RESET[0]``)
      - lane receivers (not their codes), merger, packet layer, line-store pipeline, scan-out
@@ -161,20 +172,30 @@ value. In ``test_mode`` the reset synchronizers are bypassed and ``rst_n`` drive
        20 byte clocks (200 ns) and the escape side of a handshake clears within 3 escape
        clocks (150 ns).
    * - Pixel soft reset (``SOFT_RESET[1]``)
-     - panel timing, FIFO read side, output registers, tearing effect, and the other side of
-       the pixel domain's crossings. The FIFO's byte side is cleared with it.
+     - panel timing, FIFO read side, RGB output registers, tearing effect, and the other side
+       of the pixel domain's crossings. The FIFO's byte side is cleared with it. DE and the syncs
+       go to their deasserted level at the next pixel clock edge.
      - Held for 16 escape clocks (800 ns), which is 55 pixel clocks.
    * - DCS ``soft_reset``, reset trigger
-     - both soft resets and every register back to its reset value
+     - both soft resets and every register except ``POLARITY`` back to its reset value
      - as the soft resets
 
 The lanes' calibrated delay codes are cleared only by ``rst_n``, because a host sends its
-calibration burst once, at PHY start. A reset of either side of a crossing clears both sides, and
+calibration burst once, at PHY start. ``POLARITY`` too is cleared only by ``rst_n``, because
+restoring active high at a soft reset would assert the syncs of an active-low panel for a frame
+or more. A reset of either side of a crossing clears both sides, and
 no port accepts a transfer while the logic behind it is in reset. When a domain leaves reset,
 the register unit sends it its full configuration image, and that domain holds its
 traffic-dependent logic idle until the image has arrived: the packet layer drops packets and the
 panel shows blank. A transfer between clocks that a reset interrupts is dropped, and the next full
 image replaces it.
+
+``pix_por_rst_n`` clears the pixel domain's copy of ``POLARITY`` and the output registers of
+``lcd_de``, ``lcd_hsync`` and ``lcd_vsync``. ``pix_rst_n`` does not, so a soft reset drives each of
+the three outputs to its deasserted level instead of low and shows no asserted sync or DE to an
+active-low panel. After ``rst_n`` the outputs run active high until ``POLARITY`` is written and
+taken. The pins in each reset are given in *Kathmandu-DSIRX interface*, section Panel outputs in
+reset.
 
 Configuration crossings
 -----------------------
@@ -184,6 +205,11 @@ copy, loaded from a held transfer copy over a request and acknowledge handshake,
 write never waits for a slow or stopped clock. Every transfer carries the full image of that
 domain's fields, so settings made while a transfer is under way merge into the next one. The
 pixel domain applies a timing change at its next frame start.
+
+``POLARITY`` travels in no image. Each of its three bits crosses into the pixel domain through a
+two-flop synchronizer of its own, which only ``rst_n`` clears, so the value survives every soft
+reset and a reset never loads a stale value. The pixel domain takes it in the last line of each
+frame and while its configuration is not loaded, as given in section Output polarity.
 
 State that the byte domain acts on in packet order (pixel format, column and page window, the
 memory write and read pointers, the maximum return size) is held in the byte domain and written

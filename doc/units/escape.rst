@@ -59,6 +59,7 @@ The ``escape`` ports are those of the core's wiring. Byte-domain inputs are samp
    ``cfg_byte``, ``cfg_byte_load``  out  byte    byte-domain shadow and its load pulse
    ``cfg_byte_valid``               out  byte    first image since reset has arrived
    ``cfg_pix``, ``cfg_pix_valid``   out  pixel   pixel-domain shadow and its valid flag
+   ``polarity[2:0]``                out  escape  POLARITY, synchronized in the pixel domain
    ===============================  ===  ======  ==================================================
 
 LP reception
@@ -231,6 +232,8 @@ This section gives the rules that the map leaves open.
 * H_ACTIVE is rounded down to a multiple of 8 and limited to 8 to 1920. LINE_DELAY is
   limited to 2 to 8. MAX_RETURN is limited to 64.
 * PIXEL_FORMAT takes only 0x77, 0x66 and 0x55 in its low byte. Other values are ignored.
+* POLARITY (0x22) lies past the end of the contiguous map and is held beside it. It keeps
+  bits 2:0, which go straight to the pixel domain's synchronizers and are in no image.
 * The window rule applies to every write of COL_START, COL_END, PAGE_START and PAGE_END,
   not only to DCS commands. ``set_column_address`` and ``set_page_address`` are checked
   as pairs. A generic write of one window register is checked against the other's current
@@ -245,18 +248,18 @@ This section gives the rules that the map leaves open.
 * DCS ``soft_reset`` (from HS or LPDT) and the reset trigger restore every register to its
   reset value, clear ERROR, STATUS and the pending response, and reset both domains.
   LANE_CODE01, LANE_CODE23 and CAL_STATUS keep their values, because the calibrated codes
-  live in the lanes.
+  live in the lanes. POLARITY keeps its value too, because only ``esc_rst_n`` clears it.
 
 HS register path
 ----------------
 
 HS register commands reach ``esc_regs`` through ``reg_hs_image``, because the packet layer
 can deliver one or two register writes per byte clock and the escape domain takes one
-entry about every 200 ns. Each writable register has an entry with a dirty bit. A write
-sets the entry and its dirty bit, so repeated writes to one register merge into one
-transfer. Dirty entries are sent one at a time, lowest address first. A read request or a
-soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits until no entry is dirty
-and is then sent, reads before resets.
+entry about every 200 ns. Each writable register, POLARITY included, has an entry with a
+dirty bit. A write sets the entry and its dirty bit, so repeated writes to one register
+merge into one transfer. Dirty entries are sent one at a time, lowest address first. A
+read request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits
+until no entry is dirty and is then sent, reads before resets.
 
 Copies from ``mem_cmd`` go into the same entries, marked as copies, so that ``esc_regs``
 updates its copy without raising an update flag. A generic write and a copy of the same
@@ -330,8 +333,8 @@ Clocks and resets
 pass the escape clock pad in test mode, and forwards ``lcd_clk`` from the muxed pixel clock
 through ``u_lcd_clk_buf``. Every reset is asserted asynchronously and released through a
 ``reset_sync`` in its own domain. In test mode the synchronizers are bypassed, the soft
-resets are masked and the run flags are forced high, so every reset follows the ``rst_n``
-pad.
+resets are masked and the run flags are forced high, so every reset, ``pix_por_rst_n``
+included, follows the ``rst_n`` pad.
 
 .. table:: Resets
 
@@ -341,6 +344,9 @@ pad.
    ``esc_rst_n``        ``rst_n``                                  escape domain, registers
    ``byte_rst_n``       ``rst_n``, ``byte_soft_reset``             byte domain
    ``pix_rst_n``        ``rst_n``, ``pix_soft_reset``              pixel domain
+   ``pix_por_rst_n``    ``rst_n``                                  polarity synchronizers and
+                                                                   flops, DE and sync output
+                                                                   registers
    ``byte_por_rst_n``   ``rst_n``                                  calibrated delay codes
    ===================  =========================================  =========================
 

@@ -30,7 +30,8 @@ eleven rows of the frame memory at a programmed position on a background colour.
      - panel timing generator, two pixels a clock
    * - ``so_output``
      - ``pix_clk``
-     - line alignment, underrun handling, output registers, tearing effect, scan line
+     - line alignment, underrun handling, output polarity, output registers, tearing effect,
+       scan line
 
 Ports
 -----
@@ -51,6 +52,15 @@ Ports
      - in
      - pixel
      - pixel clock and its reset
+   * - ``pix_por_rst_n``
+     - in
+     - pixel
+     - chip reset of the pixel domain, from ``rst_n`` alone, for the polarity synchronizers and
+       flops and the DE and sync output registers (``por_rst_n`` in ``so_output``)
+   * - ``polarity[2:0]``
+     - in
+     - escape
+     - ``POLARITY`` from the register unit, synchronized in ``so_output``
    * - ``scan_en``
      - in
      -
@@ -94,7 +104,7 @@ Ports
    * - ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``
      - out
      - pixel
-     - panel timing, active high, registered
+     - panel timing, polarity from ``POLARITY``, registered
    * - ``lcd_rgb[47:0]``
      - out
      - pixel
@@ -103,7 +113,7 @@ Ports
    * - ``te``
      - out
      - pixel
-     - tearing effect, registered in step with the panel outputs
+     - tearing effect, active high, registered in step with the panel outputs
    * - ``underrun``
      - out
      - pixel
@@ -217,7 +227,7 @@ When the link line counter reaches ``LINE_DELAY`` the reader sends a frame resta
 the pixel side. The timing generator then jumps to the first line of vertical sync.
 Panel line 0 therefore begins ``V_SYNC`` + ``V_BACK`` panel lines later, and panel line
 *k* begins with link line ``V_SYNC`` + ``V_BACK`` + ``LINE_DELAY`` + *k*. DE of panel
-line 0 rises at the group's outputs 75 to 82 ns after the ``link_line`` of its link
+line 0 is asserted at the group's outputs 75 to 82 ns after the ``link_line`` of its link
 line. That is one byte clock for the toggle, two to three pixel clocks of synchronizer
 and two clocks of panel timing and output registers. With equal panel and link line
 times the restart finds the panel already at that position, and the jump is at most a
@@ -284,7 +294,7 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
      - underrun
 
 An underrun pulses ``underrun`` once, shows background for the rest of the line and
-discards every entry that arrives until DE falls. The next line then starts from its own
+discards every entry that arrives until DE ends. The next line then starts from its own
 ``sol``. Entries that arrive during horizontal blanking are discarded one a clock, so a
 line that arrived late by less than the horizontal blanking costs only itself.
 
@@ -327,6 +337,53 @@ position but does not take a new copy. The generator starts at line 0 three cloc
    * - panel line to ``scanline``
      - 2
 
+Output polarity
+~~~~~~~~~~~~~~~
+
+The generator's DE, HSYNC and VSYNC are active high. Ahead of its output register each
+of them is XORed with its bit of the polarity in use, and the register drives the pad
+directly. No gate stands between register and pad, so the clock-to-pad timing and the
+skew between ``lcd_rgb``, ``lcd_de`` and the syncs do not depend on the polarity.
+
+Each bit of ``polarity`` crosses through its own two-flop synchronizer
+(``g_polarity[i].u_sync``), so a write reaches ``so_output`` within 3 pixel clocks.
+``so_output`` takes the synchronized value in every clock of the last line of each frame,
+which is the last line of the vertical back porch, and in every clock while
+``cfg_pix_valid`` is low. It takes it at no other time, so a write is used from the
+next last line on, and of several writes the last one before the end of that line is
+used. An output changes to the taken polarity only in a clock in
+which it is deasserted and was deasserted in the clock before. A pulse under way
+therefore finishes in the old polarity and is followed by at least one clock at the old
+deasserted level. The pin then moves once to the new deasserted level, and the next pulse
+is whole in the new polarity. No pulse is shortened, split or doubled.
+
+Because each bit is synchronized alone, a write that lands within about 3 pixel clocks
+of the end of a last line can reach the outputs bit by bit over two frames. Each output
+still switches whole.
+
+.. list-table:: Switch at the pins, for a value taken in the first clock of the last line
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - First clock in the new polarity
+   * - ``lcd_de``, ``lcd_vsync``
+     - the second clock of the frame's last line, because both are deasserted through the
+       vertical back porch. With ``V_BACK`` = 0 the last line is a VSYNC line, and
+       ``lcd_vsync`` switches in the second clock of the next frame's line 0.
+   * - ``lcd_hsync``
+     - the second clock of the frame's last line, because its pulse starts
+       ``H_ACTIVE`` / 2 + ``H_FRONT`` / 2 clocks into the line
+   * - all three, configuration not loaded
+     - the second clock after the take, because the generator holds all three deasserted
+
+The clocks in the table are those of the pins, which lag the position counter by two
+pixel clocks. The line logic (the rising edge of DE and the search for the next line
+start) reads ``lcd_de``, the registered DE in its active-high sense, which keeps its
+release 1.0 register and is cleared by ``pix_rst_n``. The pin has its own register,
+``panel_de``. Nothing else reads the pin registers. ``te`` is always active high, and
+``POLARITY`` does not change it.
+
 Command mode
 ------------
 
@@ -361,14 +418,15 @@ Tearing effect and scan line
    * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 0
      - high on every line from ``V_ACTIVE`` to the last line of the frame
    * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 1
-     - high whenever DE is low
+     - high whenever DE is deasserted
 
-``TE_LINE`` takes precedence over the mode. Panel lines are numbered from the first
-active line (0) to the last line of the vertical back porch. A line starts in the clock in
-which DE rises, and on a blanking line in the same position, ``H_SYNC`` / 2 + ``H_BACK`` / 2
-clocks after HSYNC rises. VSYNC rises at the start of line ``V_ACTIVE`` + ``V_FRONT``. ``te``
-is registered in step with DE, so it changes in the same clock as DE at the start of a
-line. ``scanline`` is the panel line counter, 0 while the configuration is not loaded.
+``TE_LINE`` takes precedence over the mode. Panel lines are numbered from the first active
+line (0) to the last line of the vertical back porch. A line starts in the clock in which
+DE is asserted, and on a blanking line in the same position, ``H_SYNC`` / 2 + ``H_BACK`` /
+2 clocks after HSYNC is asserted. VSYNC is asserted at the start of line ``V_ACTIVE`` +
+``V_FRONT``. ``te`` is registered in step with DE, so it changes in the same clock as DE
+at the start of a line. ``scanline`` is the panel line counter, 0 while the configuration
+is not loaded.
 
 Display off and unloaded configuration
 --------------------------------------
@@ -377,10 +435,11 @@ With ``DISPLAY[0]`` = 0 the reader is idle and port P2 sees no request, the slot
 held empty, and every active pixel shows the background colour. When the display is
 switched on, the video path starts with the next VSS and the command path with the next
 vertical blanking. Until ``cfg_byte_valid`` is high the reader is idle and refuses every
-packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC, VSYNC, ``te`` and RGB
-stay low. A change of ``MODE[0]`` restarts each domain's path as if the display had been
-switched on. The first frame of the new path is shown whole, because the pixel side
-discards what the old path left in the FIFO.
+packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC and VSYNC stay at the
+deasserted level of ``POLARITY``, and ``te`` and RGB stay low. A change of ``MODE[0]``
+restarts each domain's path as if the display had been switched on. The first frame of
+the new path is shown whole, because the pixel side discards what the old path left in
+the FIFO.
 
 FIFO
 ----
@@ -438,11 +497,12 @@ clock, so the FIFO holds its level during DE and refills in horizontal blanking.
 Resets
 ------
 
-``byte_rst_n`` and ``pix_rst_n`` reset their own domains. The FIFO links them. Its write
-side opens only after it has seen the read side running, and the read side only after it
-has seen the write side open. A reset of either side therefore clears both pointers and
-closes both sides until both are out of reset. Until the link is up again the pixel side
-keeps the panel timing running and drives zero RGB on active pixels.
+``byte_rst_n`` and ``pix_rst_n`` reset their own domains. ``pix_por_rst_n`` clears only
+the polarity synchronizers and flops and the output registers of DE and the syncs. The
+FIFO links the two domains. Its write side opens only after it has seen the read side
+running, and the read side only after it has seen the write side open. A reset of either side therefore clears
+both pointers and closes both sides until both are out of reset. Until the link is up
+again the pixel side keeps the panel timing running and drives zero RGB on active pixels.
 
 .. list-table::
    :header-rows: 1
@@ -455,11 +515,19 @@ keeps the panel timing running and drives zero RGB on active pixels.
        stops showing and waits for the next restart. Video returns with the first frame
        whose VSS follows the reset, command mode with the next vertical blanking.
    * - pixel domain
-     - panel timing restarts at line 0. The reader sees the link drop, lets its reads in
-       flight return and discards them, clears its slot table and waits for the next VSS
-       or frame event. Video returns with the next frame.
+     - panel timing restarts at line 0. ``lcd_rgb`` and ``te`` clear at once. ``lcd_de``,
+       ``lcd_hsync`` and ``lcd_vsync`` go to their deasserted level at the next pixel clock
+       edge, because the generator's outputs clear and the output registers do not.
+       ``cfg_pix_valid`` falls, so ``POLARITY`` is taken in every clock until the image has
+       arrived again. The reader sees the link drop, lets its reads in flight return and
+       discards them, clears its slot table and waits for the next VSS or frame event. Video
+       returns with the next frame.
    * - both
      - as both rows above
+   * - chip reset (``pix_por_rst_n`` with both domain resets)
+     - as for both domains, and the polarity synchronizers and flops and the output registers
+       of DE and the syncs clear at once, so the three outputs are low and then active high
+       until ``POLARITY`` is written and taken
 
 A reset of either domain must last at least 60 ns with both clocks running (four pixel
 clocks, which covers three cycles of the other clock plus its synchronizer). Every reset
@@ -468,6 +536,12 @@ in the next cycle and refused without a flag. Each side acts on the other side's
 only while the link is up. A pulse that a reset leaves in a crossing arrives together
 with the link drop, and at worst moves the panel timing once before it waits for the
 next restart.
+
+The output registers of DE and the syncs are not reset by ``pix_rst_n``, whose assertion
+is asynchronous to ``pix_clk``. At a pixel soft reset they can sample the generator's
+outputs while these clear, so a pulse under way ends at the first pixel clock edge after
+the reset asserts or at the next. The polarity flops cannot load a reset value there,
+because their synchronizers are cleared by ``rst_n`` alone.
 
 If ``byte_clk`` is stopped while only the pixel domain is reset, the byte side does not
 see the reset. The pixel side then reads out the old entries and discards them while it
@@ -515,7 +589,7 @@ Assertions
    * - ``write_within_depth``, ``pointers_gray``
      - no write overruns the FIFO, and the write pointer changes one bit at a time
    * - ``pop_only_valid``, ``underrun_only_in_data``
-     - the pixel side takes only valid entries, and underruns only with DE high
+     - the pixel side takes only valid entries, and underruns only while DE is asserted
 
 Size
 ----
