@@ -274,7 +274,15 @@ proc tree_leaves {root} {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    # only the tree's last level counts: its trunk nets also feed clock gates, and a new
+    # load there would slow the whole tree
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$sinks > 0 && $driver ne "NULL" && [string match clkbuf_leaf_* [$driver getName]]} {
       lappend leaves $net $sinks
     }
   }
