@@ -253,6 +253,37 @@ foreach inst $eco_new_insts {
 stage_note "$moved_loads new inputs moved to the nearest branch of their buffered nets"
 
 # Hang each new clock pin on the nearest leaf of its tree with room for one more sink
+proc drives_pad {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || $load eq $inst} {
+          continue
+        }
+        if {[string match PAD* [[$load getMaster] getType]]} {
+          return 1
+        }
+        if {[regexp {_(buf|inv)_[0-9]+$} [[$load getMaster] getName]]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -270,8 +301,14 @@ proc tree_leaves {root} {
             lappend nets [$out getNet]
           }
         }
-      } else {
+      } elseif {[[$inst getMaster] isSequential] && [drives_pad $inst]} {
+        # the panel's output registers keep their clock as it was, for the port timing
+        set sinks 1000
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] findMTerm GATE] ne "NULL"} {
         incr sinks
+      } else {
+        # a leaf that feeds a forwarded clock, such as lcd_clk's buffer, takes no new load
+        set sinks 1000
       }
     }
     # only the tree's last level counts: its trunk nets also feed clock gates, and a new
@@ -349,7 +386,6 @@ proc clock_source {net} {
   }
   return [$net getName]
 }
-set scan_enable [[pad_output $::env(SCAN_ENABLE_PORT)] getNet]
 set ordered {}
 foreach inst $eco_new_flops {
   if {[string match *stage1_reg* [$inst getName]]} {
@@ -391,7 +427,7 @@ foreach inst $ordered {
     utl::error FLW 94 "no scan flop on the clock of $name"
   }
   set previous [scan_driver_net $target]
-  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCE] connect [[$target findITerm SCE] getNet]
   [$inst findITerm SCD] connect $previous
   [$target findITerm SCD] disconnect
   [$target findITerm SCD] connect [[$inst findITerm Q] getNet]
