@@ -8,6 +8,15 @@ implementation.
 Hand-off views
 --------------
 
+Release 1.1 is the current release. Its layout is release 1.0's routed database with the
+functional ECO that adds ``POLARITY`` (section Panel polarity below), so its views are built in a
+folder of their own. ``make eco-views`` builds them under ``build/eco/backend/views`` from the
+database in ``build/eco/backend/final``, with the same names, corners and modes as the table
+below, and checks the committed pad table against that layout. The ECO moves no pad, port or
+start cell, so the abstract, the pad table and the pins of the two releases agree. Only the
+netlists, the parasitics and the timing views differ. ``make views`` still builds release 1.0's
+views under ``build/backend/views``, as described next, and ``make signoff`` builds both.
+
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
 table still matches that layout. You can also build a single view by its path, for example

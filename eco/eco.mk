@@ -61,6 +61,10 @@ eco_env = FLOW_BUILD=$(ECO_BACKEND) FLOW_REPORTS=$(ECO_REPORTS) VIEWS_DIR=$(ECO_
           ECO_START_FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(FAST_CORNER).spef
 eco_odb = $(ECO_BACKEND)/$(1)/$(DESIGN_NAME).odb
 
+# The ECO level's timing round pads hold to 0.06 ns on its extracted wires. With release 1.0's
+# 0.03 ns two new scan links missed at sign-off by 11 and 14 ps, and 0.1 ns took 492 buffers.
+eco_env += ECO_HOLD_MARGIN=0.06
+
 # $(call eco_stage,STAGE,SCRIPT,INPUTS)
 define eco_stage
 $(eval $(call stamp_rule,eco_$(1),$(2) $(BACKEND_INPUTS) $(3)))
@@ -70,7 +74,7 @@ $(call eco_odb,$(1)): $(STAMPS)/eco_$(1).sha $(3)
 endef
 
 $(eval $(call eco_stage,route_detail,flow/eco_function.tcl,$(ECO_PATCH)/patch.tcl $(call backend_odb,final) $(FINAL_VIEWS)))
-$(eval $(call eco_stage,eco,flow/eco.tcl,$(call eco_odb,route_detail)))
+$(eval $(call eco_stage,eco,flow/eco.tcl,$(call eco_odb,route_detail) eco/eco.mk))
 $(eval $(call eco_stage,fill,flow/fill.tcl,$(call eco_odb,eco)))
 $(eval $(call eco_stage,final,flow/final.tcl,$(call eco_odb,fill)))
 

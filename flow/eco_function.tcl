@@ -146,7 +146,8 @@ proc neighbours_centre {inst} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    # wide nets such as resets, clocks and the scan enable span the die and say nothing of place
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 16} {
       continue
     }
     foreach other [$net getITerms] {
@@ -194,7 +195,7 @@ proc buffer_branches {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {_buf_[0-9]+$} [[$inst getMaster] getName]] \
-          && ![regexp {^clk} [$inst getName]]} {
+          && ![regexp {^clk} [$inst getName]] && [info exists ::before([$inst getName])]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $seen [[$out getNet] getName]]} {
             dict set seen [[$out getNet] getName] 1

@@ -143,8 +143,8 @@ built = "build/fe_views/dphy_fe_fast.lib"
 [frozen]
 start = "build/backend/final/dsirx_chip.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out before the new cells are placed and put back into the gaps after routing"
+except = ["FILLER_*", "_39638_", "_39639_", "_39682_", "_39683_", "_39724_"]
+reason = "filler cells are taken out before the new cells are placed and put back into the gaps after routing; the five gates _39638_ to _39724_ drove only the old fan-in of the changed registers and are removed as dead logic (build/eco/backend/reports/eco_changes.txt)"
 
 # the ECO's own targets, from its plan: about 180 patch cells, 23 flip-flops and 60 hold buffers
 [[goal]]
