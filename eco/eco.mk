@@ -49,8 +49,9 @@ $(ECO_PATCH)/patch.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(call backend_odb
 	  --tcl $@ --report $(ECO_PATCH)/report.txt
 
 # Layout stages of the ECO level
-# The functional ECO saves its routed database where the frozen flow's timing ECO reads one,
-# so that stage, the fill and the final stage run unchanged on the ECO level's folder.
+# The functional ECO saves its routed database and extracted wires where the frozen flow's
+# routing stage does, its hold round saves where the fill stage reads, and the frozen fill and
+# final stages then run unchanged on the ECO level's folder.
 ECO_BACKEND := $(ECO)/backend
 ECO_REPORTS := $(ECO_BACKEND)/reports
 ECO_LOGS := $(ECO_BACKEND)/logs
@@ -61,7 +62,7 @@ eco_env = FLOW_BUILD=$(ECO_BACKEND) FLOW_REPORTS=$(ECO_REPORTS) VIEWS_DIR=$(ECO_
           ECO_START_FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(FAST_CORNER).spef
 eco_odb = $(ECO_BACKEND)/$(1)/$(DESIGN_NAME).odb
 
-# The ECO level's timing round pads hold to 0.06 ns on its extracted wires. With release 1.0's
+# The ECO level's hold round pads hold to 0.06 ns on its extracted wires. With release 1.0's
 # 0.03 ns two new scan links missed at sign-off by 11 and 14 ps, and 0.1 ns took 492 buffers.
 eco_env += ECO_HOLD_MARGIN=0.06
 
@@ -74,7 +75,7 @@ $(call eco_odb,$(1)): $(STAMPS)/eco_$(1).sha $(3)
 endef
 
 $(eval $(call eco_stage,route_detail,flow/eco_function.tcl,$(ECO_PATCH)/patch.tcl $(call backend_odb,final) $(FINAL_VIEWS)))
-$(eval $(call eco_stage,eco,flow/eco.tcl,$(call eco_odb,route_detail) eco/eco.mk))
+$(eval $(call eco_stage,eco,flow/eco_hold.tcl,$(call eco_odb,route_detail) eco/eco.mk))
 $(eval $(call eco_stage,fill,flow/fill.tcl,$(call eco_odb,eco)))
 $(eval $(call eco_stage,final,flow/final.tcl,$(call eco_odb,fill)))
 

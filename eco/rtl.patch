@@ -172,83 +172,60 @@ diff -ruN a/rtl/escape.sv b/rtl/escape.sv
 diff -ruN a/rtl/reg_hs_image.sv b/rtl/reg_hs_image.sv
 --- a/rtl/reg_hs_image.sv
 +++ b/rtl/reg_hs_image.sv
-@@ -33,16 +33,23 @@
-   // top stored bit records any higher bit set, and such an entry is sent as 0xFFFF, which
-   // the registers clamp or reject exactly as the written value. SOFT_RESET has no entry,
-   // because its writes are ordered commands.
--  localparam int IMAGE_COUNT = 25;
-+  // The last entry is POLARITY, whose address lies past the others.
-+  localparam int IMAGE_COUNT = 26;
-+
-+  localparam logic [7:0] IMAGE_ADDR [IMAGE_COUNT] = '{
-+    8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B,
-+    8'h0C, 8'h0D, 8'h0E, 8'h0F, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
-+    8'h18, REG_POLARITY
-+  };
+@@ -84,6 +84,10 @@
+   logic                   drain_copy;
+   logic [ENTRY_WIDTH-1:0] launch_entry;
+   logic [ENTRY_WIDTH-1:0] entry_esc;
++  logic                   polarity_hit;
++  logic                   polarity_dirty;
++  logic [2:0]             polarity_value;
++  logic                   launch_polarity;
  
-   localparam int IMAGE_WIDTH [IMAGE_COUNT] = '{
-     0, 1, 1, 0, 13, 12, 12, 12, 12, 12, 12, 12, 5, 16, 8, 12,
--    2, 12, 1, 8, 13, 13, 5, 5, 8
-+    2, 12, 1, 8, 13, 13, 5, 5, 8, 3
-   };
- 
-   localparam bit IMAGE_SATURATE [IMAGE_COUNT] = '{
-     1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0,
--    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1
-+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0
-   };
- 
-   localparam int COPY_FIRST = int'(REG_PIXEL_FORMAT);
-@@ -77,7 +84,7 @@
-   logic                   launch_image;
-   logic                   launch_read;
-   logic                   launch_reset;
--  logic [4:0]             drain_index;
-+  logic [7:0]             drain_addr;
-   logic                   drain_found;
-   logic [IMAGE_COUNT-1:0] drain_grant;
-   logic [15:0]            drain_value;
-@@ -96,11 +103,13 @@
-   // decode the written entries
-   always_comb begin
-     for (int a = 0; a < IMAGE_COUNT; a++) begin
--      cmd_hit[a]    = cmd_write && ((cmd_addr == 8'(a)) || (cmd_double && (cmd_addr == 8'(a - 1))));
-+      cmd_hit[a]    = cmd_write && ((cmd_addr == IMAGE_ADDR[a])
-+                                 || (cmd_double && (cmd_addr == IMAGE_ADDR[a] - 8'd1)));
-       copy_hit[a]   = copy_write && (a >= COPY_FIRST) && (a <= COPY_LAST)
--                   && ((copy_addr == 8'(a)) || (copy_double && (copy_addr == 8'(a - 1))));
--      cmd_value[a]  = (cmd_addr == 8'(a)) ? cmd_data[15:0] : cmd_data[31:16];
--      copy_value[a] = (copy_addr == 8'(a)) ? copy_data[15:0] : copy_data[31:16];
-+                   && ((copy_addr == IMAGE_ADDR[a])
-+                    || (copy_double && (copy_addr == IMAGE_ADDR[a] - 8'd1)));
-+      cmd_value[a]  = (cmd_addr == IMAGE_ADDR[a]) ? cmd_data[15:0] : cmd_data[31:16];
-+      copy_value[a] = (copy_addr == IMAGE_ADDR[a]) ? copy_data[15:0] : copy_data[31:16];
-       load[a]       = (IMAGE_WIDTH[a] != 0) && (cmd_hit[a] || copy_hit[a]);
+   // After a soft reset that covers the byte domain, ignore everything until that reset
+   // arrives: the domain is about to be cleared.
+@@ -105,6 +109,21 @@
      end
    end
-@@ -204,14 +213,14 @@
-   // pick the lowest dirty entry
-   always_comb begin
-     drain_found = 1'b0;
--    drain_index = '0;
-+    drain_addr  = '0;
-     drain_grant = '0;
-     drain_value = '0;
-     drain_copy  = 1'b0;
-     for (int a = 0; a < IMAGE_COUNT; a++) begin
-       if (dirty[a] && !drain_found) begin
-         drain_found    = 1'b1;
--        drain_index    = 5'(a);
-+        drain_addr     = IMAGE_ADDR[a];
-         drain_grant[a] = 1'b1;
-         drain_value    = image_value[a];
-         drain_copy     = from_copy[a];
-@@ -228,7 +237,7 @@
+ 
++  // POLARITY lies past the image's entries, so it has an entry of its own, drained after them
++  assign polarity_hit = cmd_write && (cmd_addr == REG_POLARITY);
++
++  always_ff @(posedge byte_clk or negedge byte_rst_n) begin
++    if (!byte_rst_n) begin
++      polarity_dirty <= 1'b0;
++      polarity_value <= '0;
++    end else if (polarity_hit) begin
++      polarity_dirty <= 1'b1;
++      polarity_value <= cmd_data[2:0];
++    end else if (launch_polarity) begin
++      polarity_dirty <= 1'b0;
++    end
++  end
++
+   assign soft_write = cmd_hit[SOFT_RESET_ADDR];
+   assign soft_bits  = cmd_value[SOFT_RESET_ADDR][1:0];
+ 
+@@ -220,15 +239,18 @@
+   end
+ 
+   // drain entries first, then the waiting read, then the waiting reset
+-  assign launch_image = src_ready && drain_found;
+-  assign launch_read  = src_ready && !drain_found && read_waiting;
+-  assign launch_reset = src_ready && !drain_found && !read_waiting
+-                     && (dcs_reset_waiting || (soft_waiting != 2'd0));
+-  assign launch       = launch_image || launch_read || launch_reset;
++  assign launch_image    = src_ready && drain_found;
++  assign launch_polarity = src_ready && !drain_found && polarity_dirty;
++  assign launch_read     = src_ready && !drain_found && !polarity_dirty && read_waiting;
++  assign launch_reset    = src_ready && !drain_found && !polarity_dirty && !read_waiting
++                        && (dcs_reset_waiting || (soft_waiting != 2'd0));
++  assign launch          = launch_image || launch_polarity || launch_read || launch_reset;
  
    always_comb begin
      if (drain_found) begin
--      launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, 3'd0, drain_index, drain_value};
-+      launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, drain_addr, drain_value};
+       launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, 3'd0, drain_index, drain_value};
++    end else if (polarity_dirty) begin
++      launch_entry = {KIND_WRITE, REG_POLARITY, 13'd0, polarity_value};
      end else if (read_waiting) begin
        launch_entry = {KIND_READ, read_addr, 14'd0, read_form};
      end else if (dcs_reset_waiting) begin

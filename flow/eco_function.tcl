@@ -500,6 +500,34 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
 }
 close $chain_report
 
+# Make room beside the new cells
+# The units' regions are dense, and the gaps that the fill leaves are too few near the changed
+# logic, so the decap cells within 10 um of a new cell's place are taken out first.
+set margin [um 10]
+set decaps {}
+foreach other [$block getInsts] {
+  if {[[$other getMaster] getName] in [dict keys $::env(DECAP_CELLS)]} {
+    lappend decaps [list $other {*}[centre $other]]
+  }
+}
+set cleared 0
+foreach inst $eco_new_insts {
+  lassign [centre $inst] x y
+  set kept_decaps {}
+  foreach entry $decaps {
+    lassign $entry other ox oy
+    if {abs($ox - $x) < $margin && abs($oy - $y) < $margin} {
+      lappend removed [$other getName]
+      odb::dbInst_destroy $other
+      incr cleared
+    } else {
+      lappend kept_decaps $entry
+    }
+  }
+  set decaps $kept_decaps
+}
+stage_note "$cleared decap cells taken out beside the new cells"
+
 # Legalize the new cells alone, every start cell locked
 set kept {}
 foreach inst [$block getInsts] {
@@ -639,12 +667,12 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 stage_note "$markers router violations"
 
-# Save where the timing ECO of the frozen flow reads its routed database
+# Save where the frozen flow's routing stage saves, before extraction drops the router's patches
 set stage route_detail
 save_stage
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $build/route_detail/$design.v
 
-# Extract each corner's wires for the timing ECO, as the routing stage of the frozen flow does
+# Extract each corner's wires for the hold round
 proc extract_corners {spefs} {
   set layer ""
   set cut 0

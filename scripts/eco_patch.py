@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 sys.setrecursionlimit(200000)
-PATTERNS = 8192
+PATTERNS = 32768
 
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+|[(){},.;:\[\]]")
@@ -125,6 +125,27 @@ def read_netlist(path):
     return ports, instances
 
 
+# Random leaf values in blocks of differing weight
+# Uniform patterns seldom reach a rare condition such as one value of an 8-bit address, so
+# each block of patterns gives each leaf a weight of 1/16, 1/2 or 15/16 at random.
+BLOCK = 256
+
+
+def weighted_patterns():
+    value = 0
+    for block in range(PATTERNS // BLOCK):
+        weight = random.randrange(3)
+        bits = random.getrandbits(BLOCK)
+        if weight == 0:
+            for _ in range(3):
+                bits &= random.getrandbits(BLOCK)
+        elif weight == 2:
+            for _ in range(3):
+                bits |= random.getrandbits(BLOCK)
+        value |= bits << (block * BLOCK)
+    return value
+
+
 class Netlist:
     def __init__(self, path, cells, physical=()):
         self.ports, self.instances = read_netlist(path)
@@ -146,6 +167,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.memo = {}
         self.values = {}
+        self.leaf_memo = {}
 
     # Values of a net under random values of the leaves, all patterns at once
     def value(self, net, leaves, mask):
@@ -178,9 +200,28 @@ class Netlist:
                     fail(f"cannot evaluate {master}/{pin} = {function}: {error}")
         if signature_leaf is not None:
             if signature_leaf not in leaves:
-                leaves[signature_leaf] = random.getrandbits(PATTERNS)
+                leaves[signature_leaf] = weighted_patterns()
             result = leaves[signature_leaf]
         self.values[net] = result
+        return result
+
+    # Registers, ports and macro pins that a net's cone reads, as a set of leaf names
+    def leaf_set(self, net):
+        if net in self.leaf_memo:
+            return self.leaf_memo[net]
+        driver = self.driver.get(net)
+        if driver is None or re.match(r"\d+'", net):
+            result = frozenset()
+        elif driver[0] == "port" or self.boundary(driver[0]):
+            result = frozenset([self.signature(net)])
+        else:
+            master, pins = self.instances[driver[0]]
+            parts = set()
+            for pin, input_net in pins.items():
+                if self.direction(master, pin) != "output":
+                    parts |= self.leaf_set(input_net)
+            result = frozenset(parts)
+        self.leaf_memo[net] = result
         return result
 
     def direction(self, master, pin):
@@ -273,6 +314,8 @@ def main():
     mask = (1 << PATTERNS) - 1
     added = [key for key in new_regs if key not in old_regs]
     removed = [key for key in old_regs if key not in new_regs]
+    added_keys = set(added)
+    removed_keys = set(removed)
     for key, name in new_regs.items():
         master, pins = new.instances[name]
         if key in old_regs:
@@ -288,7 +331,13 @@ def main():
             old_net = old.instances[old_regs[key]][1].get(pin, "")
             if old.signature(old_net) == new.signature(net):
                 continue
-            if old.value(old_net, leaves, mask) != new.value(net, leaves, mask):
+            # A cone that reads a register that only one design has has changed, however rarely
+            # that register matters. Otherwise weighted random patterns judge it, since
+            # synthesis also moves redundant leaves between cones that it did not change.
+            only_one = old.leaf_set(old_net) ^ new.leaf_set(net)
+            if any(leaf.split("|")[1] in added_keys or leaf.split("|")[1] in removed_keys
+                   for leaf in only_one if leaf.startswith("R|")) \
+                    or old.value(old_net, leaves, mask) != new.value(net, leaves, mask):
                 changed.append((key, pin, net))
     progress(f"{len(added)} registers added, {len(removed)} removed, {len(changed)} register inputs changed")
     for key, pin, net in changed[:: max(1, len(changed) // 12)]:
@@ -301,8 +350,9 @@ def main():
             fail(f"register {key} of the frozen design is missing from the layout")
 
     # Nets of the frozen design by signature, where the layout still has them from the same driver
-    # A net of equal value under every random pattern is taken as equal only where the value
-    # is far from constant, and the equivalence check of the final netlist has the last word.
+    # Nets of the start layout that carry a cone of the patched netlist, gate for gate or by
+    # equal values under every pattern over the same leaves. The second kind is taken only for
+    # values far from constant, and the equivalence check of the final netlist has the last word.
     reuse = {}
     reuse_value = {}
     for net, (name, pin) in old.driver.items():
@@ -312,9 +362,8 @@ def main():
         if layout_name == name and layout_pin == pin:
             reuse.setdefault(old.signature(net), net)
             level = old.value(net, leaves, mask)
-            ones = bin(level).count("1")
-            if 0.02 * PATTERNS < ones < 0.98 * PATTERNS:
-                reuse_value.setdefault(level, net)
+            if 0.02 * PATTERNS < bin(level).count("1") < 0.98 * PATTERNS:
+                reuse_value.setdefault((level, old.leaf_set(net)), net)
 
     lines = ["# Generated by scripts/eco_patch.py from the two synthesized netlists; do not edit", ""]
     lines.append("set eco_block [ord::get_db_block]")
@@ -401,8 +450,8 @@ def main():
         elif signature in reuse:
             result = reuse[signature]
             reused.add(result)
-        elif new.value(net, leaves, mask) in reuse_value:
-            result = reuse_value[new.value(net, leaves, mask)]
+        elif (new.value(net, leaves, mask), new.leaf_set(net)) in reuse_value:
+            result = reuse_value[(new.value(net, leaves, mask), new.leaf_set(net))]
             reused.add(result)
         else:
             master, pins = new.instances[driver[0]]
@@ -446,16 +495,25 @@ def main():
         # takes the new register, which stands where the pad's old register stood.
         if master.startswith("sg13g2_IOPad") and key in layout_regs:
             chain_net = layout.instances[layout_regs[key]][1].get(pin)
+            chain = []
             first = None
             while chain_net in layout.driver and layout.driver[chain_net][0] != "port":
                 driver = layout.driver[chain_net][0]
                 driver_master, driver_pins = layout.instances[driver]
                 if layout.cells[driver_master]["kind"] != "buffer":
                     break
+                chain.append(chain_net)
                 first = driver
                 chain_net = driver_pins[layout.cells[driver_master]["input"]]
             new_driver = SUFFIX.sub("", new.driver.get(net, ("port", ""))[0])
             if first is not None and chain_net in layout.driver and new_driver in layout_names:
+                # Other loads on the chain keep the old register's value: they move to its output.
+                chain_cells = {layout.driver[n][0] for n in chain} | {layout_regs[key]}
+                for chain_part in chain:
+                    for load, load_pin in layout.loads[chain_part]:
+                        if load in chain_cells or layout.instances[load][0] == "sg13g2_antennanp":
+                            continue
+                        lines.append(f"eco_connect [eco_inst {tcl_name(load)}] {load_pin} [eco_net {tcl_name(chain_net)}]")
                 first_master = layout.instances[first][0]
                 inst, pin = first, layout.cells[first_master]["input"]
                 lines.append(f"lappend eco_anchors [eco_inst {tcl_name(layout_names[new_driver])}] "

@@ -141,15 +141,237 @@ built = "build/fe_views/dphy_fe_fast.lib"
 
 # the layout of release 1.0 that the ECO starts from
 [frozen]
-start = "build/backend/final/dsirx_chip.odb"
+start = "build/backend/final/dsirx_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "_39638_", "_39639_", "_39682_", "_39683_", "_39724_"]
-reason = "filler cells are taken out before the new cells are placed and put back into the gaps after routing; the five gates _39638_ to _39724_ drove only the old fan-in of the changed registers and are removed as dead logic (build/eco/backend/reports/eco_changes.txt)"
+except = [
+  "_27476_",
+  "_27477_",
+  "_27478_",
+  "_27480_",
+  "_27482_",
+  "_27483_",
+  "_27484_",
+  "_27500_",
+  "_27514_",
+  "_27517_",
+  "_27530_",
+  "_27531_",
+  "_27532_",
+  "_27533_",
+  "_27534_",
+  "_27535_",
+  "_27536_",
+  "_27537_",
+  "_27539_",
+  "_27540_",
+  "_27541_",
+  "_27543_",
+  "_27544_",
+  "_27545_",
+  "_27546_",
+  "_27551_",
+  "_27552_",
+  "_27553_",
+  "_27555_",
+  "_27556_",
+  "_27557_",
+  "_27558_",
+  "_27559_",
+  "_27560_",
+  "_27561_",
+  "_27562_",
+  "_27563_",
+  "_27586_",
+  "_27587_",
+  "_27588_",
+  "_27589_",
+  "_27590_",
+  "_27591_",
+  "_27592_",
+  "_27593_",
+  "_27594_",
+  "_27612_",
+  "_27613_",
+  "_27614_",
+  "_27615_",
+  "_27616_",
+  "_27618_",
+  "_27619_",
+  "_27637_",
+  "_27638_",
+  "_27639_",
+  "_27640_",
+  "_27656_",
+  "_27657_",
+  "_27658_",
+  "_27677_",
+  "_27678_",
+  "_27679_",
+  "_27680_",
+  "_27681_",
+  "_27689_",
+  "_27690_",
+  "_27691_",
+  "_27692_",
+  "_27693_",
+  "_27694_",
+  "_27695_",
+  "_27696_",
+  "_27703_",
+  "_27704_",
+  "_27705_",
+  "_27706_",
+  "_27707_",
+  "_27708_",
+  "_27709_",
+  "_27711_",
+  "_27712_",
+  "_27714_",
+  "_27715_",
+  "_27716_",
+  "_27717_",
+  "_27718_",
+  "_27719_",
+  "_27720_",
+  "_27721_",
+  "_27722_",
+  "_27723_",
+  "_27724_",
+  "_27725_",
+  "_27730_",
+  "_27731_",
+  "_27732_",
+  "_27733_",
+  "_27734_",
+  "_27735_",
+  "_27736_",
+  "_27737_",
+  "_27738_",
+  "_27743_",
+  "_27744_",
+  "_27745_",
+  "_27746_",
+  "_27747_",
+  "_27748_",
+  "_27749_",
+  "_27750_",
+  "_27751_",
+  "_27756_",
+  "_27757_",
+  "_27758_",
+  "_27759_",
+  "_27760_",
+  "_27761_",
+  "_27762_",
+  "_27763_",
+  "_27764_",
+  "_27765_",
+  "_27766_",
+  "_27767_",
+  "_27768_",
+  "_27769_",
+  "_27770_",
+  "_27771_",
+  "_27772_",
+  "_27773_",
+  "_27774_",
+  "_27775_",
+  "_27776_",
+  "_27777_",
+  "_27778_",
+  "_27781_",
+  "_27782_",
+  "_27783_",
+  "_27784_",
+  "_27785_",
+  "_27787_",
+  "_27788_",
+  "_27789_",
+  "_27790_",
+  "_27792_",
+  "_27793_",
+  "_27794_",
+  "_27795_",
+  "_27796_",
+  "_27797_",
+  "_27798_",
+  "_27799_",
+  "_27800_",
+  "_27801_",
+  "_27802_",
+  "_27803_",
+  "_27804_",
+  "_27805_",
+  "_27806_",
+  "_27807_",
+  "_27808_",
+  "_27809_",
+  "_27810_",
+  "_27811_",
+  "_27812_",
+  "_27813_",
+  "_27814_",
+  "_27815_",
+  "_27816_",
+  "_27817_",
+  "_27818_",
+  "_27819_",
+  "_27843_",
+  "_27844_",
+  "_27845_",
+  "_27846_",
+  "_28602_",
+  "_28603_",
+  "_28604_",
+  "_28606_",
+  "_28607_",
+  "_39554_",
+  "_39556_",
+  "_39558_",
+  "_39560_",
+  "_39561_",
+  "_39638_",
+  "_39639_",
+  "_39676_",
+  "_39677_",
+  "_39678_",
+  "_39679_",
+  "_39680_",
+  "_39681_",
+  "_39682_",
+  "_39683_",
+  "_39712_",
+  "_39713_",
+  "_39714_",
+  "_39715_",
+  "_39716_",
+  "_39717_",
+  "_39718_",
+  "_39719_",
+  "_39721_",
+  "_39722_",
+  "_39723_",
+  "_39724_",
+  "_39883_",
+  "_39886_",
+  "_39888_",
+  "_39889_",
+  "_39891_",
+  "_48387_",
+  "_48436_",
+  "_48439_",
+  "fanout27788",
+  "rebuffer30948",
+  "rebuffer31197",
+  "rebuffer31310"
+]
+reason = "the names are the gates and antenna diodes that drove only the old fan-in of the changed registers, which the ECO removes as dead logic (all listed in build/eco/backend/reports/eco_changes.txt)"
 
-# the ECO's own targets, from its plan: about 180 patch cells, 23 flip-flops and 60 hold buffers
+# the ECO's own targets, from its plan: about 410 patch cells with 21 flip-flops, 220 dead gates
+# and 440 decap cells removed, under 100 hold buffers and about 950 touched nets
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 600
 
 [[goal]]
 figure = "cells_moved"
@@ -157,4 +379,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 1100
