@@ -354,6 +354,15 @@ foreach iterm $eco_clock_pins {
     $iterm disconnect
     $iterm connect $best
     incr hung
+    # A flop far from every leaf with room moves beside the leaf's buffer, which keeps the
+    # leaf's wire and its slew short.
+    if {$best_distance > [um 60]} {
+      foreach pin [$best getITerms] {
+        if {[$pin isOutputSignal]} {
+          $inst setLocation {*}[[$pin getInst] getLocation]
+        }
+      }
+    }
   }
 }
 stage_note "$hung of [llength $eco_clock_pins] new clock pins hung on leaves of their trees"
@@ -499,6 +508,43 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
   stage_note "chain $k: $flops flops, $latches lockup latches"
 }
 close $chain_report
+
+# Split the nets that now drive more than the kit's fanout limit
+# Synthesis leaves fanout to the layout's repair. Every other net and every start cell is
+# held untouched meanwhile, so that the repair adds buffers only where the ECO needs them.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks <= $::env(CTS_CLUSTER_SIZE) || [$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set count [llength [$block getInsts]]
+repair_design
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])] && $inst ni $eco_new_insts} {
+    lappend eco_new_insts $inst
+  }
+}
+stage_note "[expr {[llength [$block getInsts]] - $count}] buffers split the nets over the fanout limit"
 
 # Make room beside the new cells
 # The units' regions are dense, and the gaps that the fill leaves are too few near the changed

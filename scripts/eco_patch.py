@@ -406,6 +406,8 @@ def main():
         name = new_regs[key]
         master, pins = new.instances[name]
         target = swap.get(master, master)
+        # The layout keeps the brackets of a synthesized name escaped, as its netlist reader does.
+        name = name.replace("[", "\\[").replace("]", "\\]")
         layout_names[key] = name
         lines.append(f"set inst [odb::dbInst_create $eco_block [$eco_db findMaster {target}] {tcl_name(name)}]")
         lines.append("lappend eco_new_insts $inst")
