@@ -208,10 +208,10 @@ programmable active low.
      - the documents give the rule of release 1.0 for ``POLARITY`` as for every register.
      - bench run ``resets``, an access right after each reset
    * - F7
-     - The scan chains were said to be unchanged, but the ECO adds 23 flip-flops to them, and
+     - The scan chains were said to be unchanged, but the ECO adds 22 flip-flops to them, and
        the new reset synchronizer had no stated behaviour in ``test_mode``.
      - minor
-     - the specification gives the chain lengths of the ECO layout (2215, 2220, 2215 and 2233)
+     - the specification gives the chain lengths of the ECO layout (2215, 2215, 2219 and 2233)
        and the synchronizer's bypass, by which it follows the ``rst_n`` pad in ``test_mode``.
      - ``check-scan`` and the chain items of the floorplan check, on the ECO layout
    * - F8

@@ -140,7 +140,7 @@ the scan-out FIFO, and is bounded to one byte-clock period in the constraints. I
 the ``esc_clk`` pad, so every flip-flop shifts at 25 MHz on four chains from ``scan_in[3:0]`` to
 ``lcd_rgb[3:0]``. Clock gates are integrated clock gates whose test enable is ``scan_en``, and
 lockup latches join chain segments of different trees. Each chain holds 2215 flip-flops in
-release 1.0. The ECO of release 1.1 adds 23, and its layout has chains of 2215, 2220, 2215 and
+release 1.0. The ECO of release 1.1 adds 22, and its layout has chains of 2215, 2215, 2219 and
 2233 flip-flops.
 
 Resets

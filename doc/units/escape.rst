@@ -255,10 +255,10 @@ HS register path
 
 HS register commands reach ``esc_regs`` through ``reg_hs_image``, because the packet layer
 can deliver one or two register writes per byte clock and the escape domain takes one
-entry about every 200 ns. Each writable register, POLARITY included, has an entry with a
-dirty bit. A write sets the entry and its dirty bit, so repeated writes to one register
-merge into one transfer. Dirty entries are sent one at a time, lowest address first. A
-read request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits
+entry about every 200 ns. Each writable register has an entry with a dirty bit. A write
+sets the entry and its dirty bit, so repeated writes to one register merge into one
+transfer. Dirty entries are sent one at a time, lowest address first. POLARITY, whose address
+lies past the other entries, has an entry of its own that is sent after them. A read request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits
 until no entry is dirty and is then sent, reads before resets.
 
 Copies from ``mem_cmd`` go into the same entries, marked as copies, so that ``esc_regs``
