@@ -700,7 +700,11 @@ hand, in a scratch folder outside the repository, with the bench of ``eco/tb.pat
    * - ``reg_hs_image``: no entry for ``POLARITY``, so HS writes to 0x22 are dropped
      - ``registers``
      - ``register 0x22 reads 0x0000, expected 0x0005``, and the pulse watch failing for every
-       value written by HS
+       value written by HS. The RTL patch later gave ``POLARITY`` an HS entry of its own, drained
+       after the others. The fault was planted again on that final patch (the entry's write hit
+       tied low) and failed the same run with ``register 0x22 reads 0x0000, expected 0x0005``
+       and ``output 1 shows 0 in its change-over clock, which no POLARITY value written gives``.
+       The other faults lie in code that the later patch left as it was.
    * - ``so_output``: the clock before the change-over judged from the pin instead of the
        output's active-high level
      - ``registers``
