@@ -178,3 +178,12 @@ $(ECO_PLACED_VIEW): $(call eco_odb,final) scripts/eco_placed_view.tcl $(ECO_PATC
 eco-check-floorplan: $(ECO_PLACED_VIEW)
 	@$(call check_floorplan,flow/settings.mk eco/settings.mk,$(ECO_PLACED_VIEW)) \
 	  | tee $(ECO_REPORTS)/check_floorplan.txt | grep '^check_floorplan:'
+
+# Picture of the ECO level's layout
+$(ECO_BACKEND)/pictures/layout.png: $(call eco_odb,final) flow/picture.tcl
+	$(call timed,eco_picture,$(eco_env) PICTURE_DEF=$(ECO_BACKEND)/final/$(DESIGN_NAME).def PICTURE_FOLDER=$(@D) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -log $(ECO_LOGS)/picture.log \
+	  -exit flow/picture.tcl | $(progress))
+
+.PHONY: eco-picture
+eco-picture: $(ECO_BACKEND)/pictures/layout.png
