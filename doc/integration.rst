@@ -335,8 +335,31 @@ through each.
 Open items
 ----------
 
-The chip is not signed off. The figures below are those of the release 1.0 run at commit 8d776e3
-(run record *Release 1.0 sign-off run*).
+The chip is not signed off at either release. The figures below are those of the release 1.0
+run at commit 8d776e3 (run record *Release 1.0 sign-off run*). Release 1.1 (commit e470de2, run
+record *Release 1.1 sign-off run*) keeps every item of this table, with the ECO level's figures
+where they differ: worst hold +0.113 ns (the front end's ``LP_TX_DP`` input +0.119 ns), worst
+byte clock setup +0.687 ns, and the same density, SRAM and front-end items. It adds three items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - Rerouted nets of the ECO
+     - Sign-off counts 1327 rerouted nets against the ECO plan's 1100, because it also counts
+       the neighbours that the detailed router moved. Listed in ``signoff/pending``.
+   * - Floorplan check of the ECO layout
+     - One new flop, the first stage of the pixel-domain reset synchronizer, stands in the
+       channel of banks 6 and 7, which the plan keeps for the bank registers. It is a single
+       flop clocked by the pixel clock, and sign-off's placement, timing and DRC pass. Listed
+       in ``signoff/pending``.
+   * - Panel reset behaviour
+     - During and after ``rst_n`` the three panel outputs are low until ``POLARITY`` is written
+       and taken, see section Panel polarity. Keep an active-low panel disabled until then.
+
+The items of release 1.0 follow.
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,5 @@ clocks before the clock tree. Area is standard-cell area.
 | Sign-off, whole command, stale pending row removed | 7905447 | sign-off | +1.152 | 0 | +0.076 | n/a | 0 markers | 0.884 mm2 | [signoff_freeze.rst](signoff_freeze.rst) |
 | Routing and density closure: two-cut supply stacks, no routing share in hand, east column on the gcell grid, denser Activ and GatPoly fill | 7e2f871 | GDS | +0.667 | 0 | not recorded | 0 after the trees and after hold repair | 0 router markers; Activ 37.68% with this fill on the layout of 0d5d489 | 0.896 mm2 | [flow_closure.rst](flow_closure.rst) |
 | Release 1.0: fresh clone, `make ci`, `make signoff --record`, `--release`, strict antenna deck | 8d776e3 | sign-off | +0.687 | 0 | +0.083 | 0 | 0 markers; Activ 37.67% | 0.896 mm2 | [signoff_release.rst](signoff_release.rst) |
+| Functional ECO of release 1.1, development build: patch, placement, clock leaves, hold round, sign-off's logic, timing and layout groups | 466f0dd to e470de2 | ECO final layout and partial sign-off | +0.666 (flow's extraction) | 0 | +0.113 | n/a (incremental route) | 0 router markers; DRC clean on an earlier ECO layout | 0.899 mm2 | [eco_release_1_1.rst](eco_release_1_1.rst) |
+| Release 1.1: fresh clone, `make ci`, `make signoff --record` on both levels, `--release` on each | e470de2 | sign-off, both levels | +0.687 | 0 | +0.083 (1.0), +0.113 (ECO) | 0 (1.0) | 0 markers on both | 0.896 and 0.899 mm2 | [signoff_release_1_1.rst](signoff_release_1_1.rst) |
