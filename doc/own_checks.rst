@@ -18,6 +18,14 @@ Running the checks
 
 The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
 
+``make signoff`` runs every check on both levels: on release 1.0's layout with the defaults
+below, and on the ECO level of release 1.1 through ``make eco-check-all``, which points the same
+checks at the ECO's final DEF and GDS, its chain report, its sign-off folder and the patched
+design (``eco/eco.mk``). ``make eco-check-floorplan`` holds the ECO layout to the floorplan
+check. That check judges a placed design, so it reads a view of the ECO layout without the cells
+that the flow adds after placement (``scripts/eco_placed_view.tcl``), with the chain spread that
+``eco/settings.mk`` allows for the ECO's new flops.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

@@ -8,95 +8,117 @@ clock.
 
 ![routed layout](runs/pictures/final.png)
 
-**It is not signed off.** The release run at commit 8d776e3 ends in SIGNOFF OPEN: 28 groups of
-the sign-off command pass, and the one open item is the routing check's top layer. That check
-counts the ports' own shapes, and the ports of this chip are its 74 signal and analog bond pads, which the
-kit draws on TopMetal2. It is a fault of the check for a chip with a pad ring, so it stays in
-`signoff/pending` with a reason that starts with `tool:`. The project's `make check-route-layers`
-stands in for it and passes, with every signal wire on Metal1 to Metal5. `signoff run --release`
-on the same build fails for that item alone (runs/signoff_release.rst).
+Release 1.1 is the current release. It adds the register `POLARITY` (0x22), which makes
+`lcd_hsync`, `lcd_vsync` and `lcd_de` each programmable active low, because many 1080p
+industrial panels take active-low syncs and some an active-low DE. It is built as a functional
+ECO on release 1.0's routed database: the RTL and test changes are patches in `eco/`, and the
+ECO stage changes only the registers whose logic changed and the cells that feed them. A host
+that never writes `POLARITY` sees release 1.0's panel timing, except that in a pixel soft reset
+DE and the syncs now end at the next pixel clock edge. Release 1.0 stays rebuildable: its RTL,
+bench and scripts are unchanged, and `make signoff` builds and signs off both levels.
+
+**Neither release is signed off.** In the release run of 1.1 at commit e470de2, release 1.0
+ends in SIGNOFF OPEN, and the ECO level in SIGNOFF FAIL on its own planned target of rerouted
+nets alone, which `signoff/pending` has listed since. The one open item of release 1.0, and of
+the ECO level, is the routing
+check's top layer: the check counts the ports' own shapes, and the ports of this chip are its 74
+signal and analog bond pads, which the kit draws on TopMetal2. It is a fault of the check for a
+chip with a pad ring, so it stays in `signoff/pending` with a reason that starts with `tool:`,
+and `make check-route-layers` stands in and passes. The ECO level also misses its own planned
+target of rerouted nets (1327 against 1100), because sign-off counts the neighbouring nets that
+the router moved, and one new flop stands in a bank channel, which the project's floorplan
+check fails. `signoff run --release` fails on the open items (runs/signoff_release_1_1.rst).
 
 ## Targets and results
 
-Every figure comes from the release run at commit 8d776e3: `make ci` and then `make signoff`
-from a fresh clone with an empty build folder (runs/signoff_release.rst). The first global route's
-figures come from `make groute` on the same build, since `make signoff` does not run that stage.
+Every figure comes from the release run at commit e470de2: `make ci` and then `make signoff`
+from a fresh clone with an empty build folder, which builds and signs off both levels
+(runs/signoff_release_1_1.rst). The first global route's figures are release 1.0's
+(runs/signoff_release.rst), since the ECO keeps its placement.
 
-| Target | Specification | Result |
-|---|---|---|
-| Byte clock, slow corner, 5% OCV, 3% uncertainty | 103.9 MHz (9.624 ns) met | setup +0.687 ns (functional mode) |
-| Hold, 50 ps uncertainty, every corner and mode | met | +0.083 ns (fast corner) |
-| Pixel and escape clocks | 69.25 and 20 MHz met | setup +2.397 ns (pixel) and +39.260 ns (escape) at the slow corner |
-| Scan shift on four chains | 25 MHz met, chains shift | setup +15.783 ns, four chains of 2215 flops shift a pattern |
-| Panel outputs at the board | 3 ns setup and hold at 10 pF | setup +2.489 ns, hold +3.287 ns (slow corner) |
-| Read latency, banks 0 to 7, without contention | at most 6 byte clocks | 5 for every bank, on the RTL and the final netlist |
-| Payload per byte clock, workload | at least 4.0 bytes | 4.0, no underrun cycle |
-| Logic cells | about 31,000 | 31,709 (33,660 cells from synthesis with buffers, ties, pads and macros) |
-| Utilization of the area left by SRAMs, halos and keep-out | 52% | 53.3% |
-| Die outline | at most 7,507,600 um2 | 7,507,600 um2 (2740 um square) |
-| First global route: spine and channel mouths | under 60% | 55.0% and 49.1 to 57.9% |
-| Global route after the clock trees | no overflow | 0 tracks over, 0 after hold repair |
-| Static IR drop | 3% per rail | 0.64% |
-| DC electromigration | within the LEF's limits | 25.9% of the limit at worst |
-| Density, every rule of the kit's deck | at least one point above its minimum | Activ 37.67% against 35%, every layer above its minimum by 2.65 points or more |
-| DRC and LVS | clean | DRC clean, LVS 24 of 24 items |
-| Coverage and mutants | the sign-off bars | 96.4% of lines, 95.0% of branches; 90% of mutants and 95% of control mutants caught |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, routing's top layer open (`tool:`) |
+| Target | Specification | Release 1.0 | Release 1.1 (ECO level) |
+|---|---|---|---|
+| Byte clock, slow corner, 5% OCV, 3% uncertainty | 103.9 MHz (9.624 ns) met | setup +0.687 ns | setup +0.687 ns |
+| Hold, 50 ps uncertainty, every corner and mode | met | +0.083 ns (fast corner) | +0.113 ns (fast corner) |
+| Pixel and escape clocks | 69.25 and 20 MHz met | setup +2.397 and +39.260 ns | setup +2.356 and +39.261 ns |
+| Scan shift on four chains | 25 MHz met, chains shift | +15.783 ns, chains of 2215 | +15.783 ns, chains of 2215, 2215, 2219 and 2233 |
+| Panel outputs at the board | 3 ns setup and hold at 10 pF | setup +2.489, hold +3.287 ns | setup +2.489, hold +3.287 ns |
+| Panel port skew, slow corner | at most 0.5 ns | 0.076 ns | 0.074 ns |
+| Read latency, banks 0 to 7, without contention | at most 6 byte clocks | 5 for every bank | 5 for every bank |
+| Payload per byte clock, workload | at least 4.0 bytes | 4.0, no underrun cycle | 4.0, no underrun cycle |
+| Logic cells | about 31,000 | 31,709 | 31,810 |
+| Die outline | at most 7,507,600 um2 | 7,507,600 um2 | 7,507,600 um2 |
+| Static IR drop | 3% per rail | 0.64% | 0.64% |
+| Power, workload | not bounded | 107.3 mW | 107.4 mW |
+| DRC and LVS | clean | DRC clean, LVS 24 of 24 | DRC clean, LVS 24 of 24 |
+| Coverage and mutants | the sign-off bars | 96.4% lines, 95.0% branches; 90% and 95% of mutants | 96.4% lines, 95.0% branches; 90% and 95% of mutants |
+| ECO: cells added, removed, start cells moved | plan: at most 600 added, none moved | | 480 added, 220 removed, 0 resized, 0 moved |
+| ECO: nets rerouted | plan: at most 1100 | | 1327 (missed, see above) |
+| ECO: equivalence with the patched RTL and its synthesis | every point proved | | every point proved |
+| Own checks | pass | all 7 pass | all 7 pass (chains of 2215, 2215, 2219, 2233); floorplan check of the ECO layout fails on one flop |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (routing top layer, `tool:`) | SIGNOFF FAIL on the rerouted nets goal, routing top layer open (`tool:`) |
 
-## Release 1.0
+The ECO kept every clock group's worst hold at or above release 1.0's. Setup moved by less
+than 0.05 ns in three groups, each on a path that the ECO did not change: the pixel clock's
+worst path to `lcd_rgb[32]` lost 41 ps to wires that the router moved beside it, the `rst_n`
+bypass bound lost 71 ps (+0.784 against +0.855 ns) to the new pixel-domain reset synchronizer's
+loads on the reset net, and the recovery group lost 13 ps on the same net. The record gives
+every group.
 
-Release 1.0 is commit 8d776e3. It contains the RTL, the testbench and its reference model, the
-constraints of both modes, the flow from synthesis to the GDS with seal ring and fill, the
-sign-off configuration, the project's own checks, and the hand-off notes. `make views` builds the
-hand-off views of the final layout: GDS, abstract LEF, Liberty and SPEF at the slow, typical and
-fast corners, the netlist with and without physical cells, and the SDC of each mode
-(doc/integration.rst). The package pin table is doc/package.rst.
+## Release 1.1
 
-Closed: function, coverage and mutants at the sign-off bars; equivalence with every compare point
-proved; timing at every corner in both modes; the power grid, IR drop and electromigration;
-DRC with the kit's density rules and LVS; the floorplan's outline goal; a global route without
-overflow; and every own check of the project.
+Release 1.1 is commit e470de2, release 1.0's commit 8d776e3 with the ECO added. What changed:
 
-Open: the routing check's top layer, as above. The weak points are listed under Status.
+- the `POLARITY` register at 0x22, written and read over HS and LPDT, cleared only by `rst_n`;
+- a two-flop synchronizer per bit into the pixel domain, the value taken in the last line of each
+  frame, and each output switched only after two deasserted clocks, so no pulse is shortened,
+  split or doubled;
+- the inversion ahead of the output registers, which still drive the pads directly, so the
+  panel's timing and port skew stay as they were;
+- the DE, HSYNC and VSYNC output registers cleared by `rst_n` alone, so a pixel soft reset shows
+  the deasserted level of the programmed polarity;
+- the ECO stage (`flow/eco_function.tcl`, `scripts/eco_patch.py`, `flow/eco_hold.tcl`), the ECO
+  level's sign-off configuration `signoff/dsirx_chip_eco.toml` with its frozen table and targets,
+  and the ECO's 22 new flops in the scan chains.
 
-To rebuild it, clone the repository at commit 8d776e3 into a folder with an empty `build/`,
-then run `make ci` and `make signoff SIGNOFF_ARGS=--record`. On 15 cores the two took 5
-and 67 minutes. The later commits change only documents and records, and add the strict antenna
-check to the own checks of `make signoff`, which makes it about 35 minutes longer.
+`make eco-views` builds release 1.1's hand-off views under `build/eco/backend/views`, and the
+board designer's settings for each panel polarity are in doc/integration.rst, section Panel
+polarity. Release 1.0 is rebuilt by the same `make signoff`, and its views by `make views`.
 
 ## Status
 
 Closed:
-- the specification, interface and review table, and the RTL of every unit with its unit tests;
-- the chip testbench (12 runs, both simulators) against the reference model and the front end's
-  model, including calibration preambles with wrong bits and `te` in every tearing-effect mode;
-- coverage (96.4% of lines, 95.0% of branches) and mutants (90% and 95% caught);
-- the RTL-to-netlist check with every compare point proved, since synthesis uses only provable
-  rewrites;
-- the layout: no router or antenna violation, a global route without overflow after the trees
-  and after hold repair, timing met in both modes at all three corners, DRC and LVS clean,
-  IR drop 0.64% and power 107.3 mW;
-- the own checks on the final layout: scan shift through the four chains, no unknown control
-  output after reset, utilization, electromigration, signal layers, the remaining targets, and
-  the kit's antenna rules with a diode counted only where it joins the net.
+- the specification and interface of release 1.1, and the review table with rows F1 to F8;
+- the RTL change as a patch, and the bench and model change, with each new check seen failing on
+  a planted fault, in the twelve runs of release 1.0;
+- coverage and mutants on the patched RTL at the same bars;
+- the ECO on release 1.0's routed database: every point of both equivalence checks proved,
+  no start cell moved or resized, no router or antenna violation, DRC and LVS clean;
+- the front end's views rebuilt and compared in sign-off (`make fe-views`);
+- the own checks on both layouts.
 
 Open, in `signoff/pending`:
-- Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
-  `make check-route-layers` stands in.
+- Routing top layer on both levels (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as
+  signal routing. `make check-route-layers` stands in.
+- The ECO level's rerouted nets, 1327 against the plan's 1100.
+- The floorplan check of the ECO layout (`make eco-check-floorplan`): the pixel-domain reset
+  synchronizer's first stage stands in the channel of banks 6 and 7, because the ECO moved it
+  beside the nearest clock leaf with room. Every other item of the check passes.
 
 Weak points:
-- Hold passes by 0.083 ns at the front end's `LP_TX_DP` input at the fast corner, in both modes,
-  and by 0.106 ns inside the chip.
-- The router keeps no capacity in hand, since with any share kept it stopped while edges still ran
-  over. The detailed router needed none and left no violation.
-- The west SRAM column's inner edge is not on the global-route grid, because the SRAM's width is
-  no whole number of sites.
-- The SRAM layout is a black box to the sign-off command, so its off-grid Metal1 pins, which the
-  kit's deck flags when run on its own, are not judged. The front end is a black box in the GDS,
-  so its own fill and density are its designer's (doc/dphy_fe.rst).
-- Four mutants survive the bench, each argued in doc/verification.rst. Mutant 23, the clock
-  gate's test enable stuck at 0, has no bench run, because the specification defines `scan_en`
-  high only for shifting, and on the stitched netlist the gated flops then take scan data.
+- Hold passes by 0.083 ns at the front end's `LP_TX_DP` input at the fast corner in release 1.0,
+  and by 0.113 ns on the ECO level.
+- Three setup groups of the ECO level lost up to 71 ps against release 1.0, as above.
+- The shift mode's clock arrival spread grew from 0.28 to 0.69 ns at the slow corner, because a
+  new flop of the register unit hangs on an early leaf of the escape clock's tree (limit 1.2 ns).
+- The ECO took 533 decap cells out beside the new cells, 8% of release 1.0's.
+- A DE or sync pulse under way when a pixel soft reset asserts may end at that pixel clock edge
+  or the next (doc/interface.rst, Panel outputs in reset).
+- A chip reset shows low, that is asserted, outputs to an active-low panel until `POLARITY` is
+  written and taken; the board must keep such a panel disabled until then.
+- The router keeps no capacity in hand; the west SRAM column's inner edge is off the global-route
+  grid; the SRAM and front-end layouts are not judged inside; four argued mutant survivors
+  (doc/verification.rst).
 
 ## Building
 
@@ -107,13 +129,17 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement and scan stitching with its equivalence check, the early sign-off on the stitched DEF, and the floorplan check with its broken copy |
+| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement and scan stitching with its equivalence check, the early sign-off on the stitched DEF, the floorplan check with its broken copy, and the ECO level's function groups and early sign-off on its synthesis |
 | `make bench` | every testbench run in both simulators |
 | `make unit` | the unit tests of the lanes, line store, scan-out and escape groups |
 | `make groute pictures` | synthesis, floorplan, scan, power grid, placement and the first global route with the spine and channel-mouth report |
 | `make gds` | clock trees, routing, antennas, the ECO round, fill, the final layout and the GDS with seal ring and fill |
 | `make views` | the hand-off views of the final layout, and the check of the package pin table |
-| `make signoff` | everything to GDS and the views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
+| `make eco-src eco-synth` | the patched copy of RTL and bench under `build/eco/src`, and its synthesis |
+| `make eco-final eco-gds eco-views` | the ECO on release 1.0's final database, its GDS and its hand-off views |
+| `make eco-check-floorplan` | the floorplan and scan check on a placed view of the ECO layout |
+| `make fe-views` | the front end's views rebuilt from their generator, for sign-off's comparison |
+| `make signoff` | both levels to GDS and their views, each level's whole sign-off run and own checks, side by side (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 
 `build/` holds every result; nothing built is committed. Because the chip is one flat level,
 sign-off's timing is the flat timing.
