@@ -21,14 +21,15 @@ signs off both side by side. The steps were:
      - exit 2: release 1.0 OPEN with its own checks passing, the ECO level FAIL on its goal
        of rerouted nets with its own checks passing
    * - ``signoff run signoff/dsirx_chip.toml --release``
-     - RELEASE_BASE_TIME
-     - RELEASE_BASE_RESULT
+     - 1630 s
+     - exit 1, SIGNOFF FAIL on routing's top layer alone
    * - ``signoff run signoff/dsirx_chip_eco.toml --release``
-     - RELEASE_ECO_TIME
-     - RELEASE_ECO_RESULT
+     - 1642 s
+     - exit 1, SIGNOFF FAIL on routing's top layer and the goal of rerouted nets
 
-``runs/signoff.csv`` is the file that the recorded run wrote, with rows for ``dsirx_chip`` and
-``dsirx_chip-eco``. The ECO stage and its timing before and after are in *Functional ECO of
+``make signoff`` exits 2 because the ECO level's run failed its goal of rerouted nets, which is
+the sub-make's failure; both levels ran to the end with their own checks. ``runs/signoff.csv``
+is the file that the recorded run wrote, with rows for ``dsirx_chip`` and ``dsirx_chip-eco``. The ECO stage and its timing before and after are in *Functional ECO of
 release 1.1*.
 
 Verdicts
@@ -75,7 +76,20 @@ run OPEN with the same checks. Every other check of the ECO level passed, among 
 
 The release runs, as printed:
 
-RELEASE_LINES
+::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL dsirx_chip (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+
+    FAIL  goals        13 of 14 items passed, 0 s
+            fail nets_rerouted: 1327 (at most 1100)
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF FAIL dsirx_chip-eco (not signed off): 30 passed; failed: routing, goals; not applicable: levels, faults
+
+The release bars allow nothing open, so the ``tool:`` row of routing's top layer fails both
+levels, as it failed release 1.0's release run. Both record groups compared their figures with
+``runs/signoff.csv`` and passed. The two release runs ran side by side on the same build, with
+the two whole runs' folders kept, each in an output folder of its own.
 
 Own checks
 ----------
