@@ -59,8 +59,8 @@ from a fresh clone with an empty build folder, which builds and signs off both l
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (routing top layer, `tool:`) | SIGNOFF FAIL on the rerouted nets goal, routing top layer open (`tool:`) |
 
 The ECO kept every clock group's worst hold at or above release 1.0's (pixel and panel clocks
-equal to within 0.1 ps, the others higher). Setup moved by less
-than 0.05 ns in three groups, each on a path that the ECO did not change: the pixel clock's
+equal to within 0.1 ps, the others higher). Setup fell in three groups, each on a path that
+the ECO did not change, so these are not kept: the pixel clock's
 worst path to `lcd_rgb[32]` lost 41 ps to wires that the router moved beside it, the `rst_n`
 bypass bound lost 71 ps (+0.784 against +0.855 ns) to the new pixel-domain reset synchronizer's
 loads on the reset net, and the recovery group lost 13 ps on the same net. The record gives
