@@ -150,4 +150,3 @@ versions:
 include flow/backend.mk
 include scripts/checks.mk
 include ci.mk
-include eco/eco.mk

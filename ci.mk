@@ -51,8 +51,6 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=scan_stitch
-	$(MAKE) --no-print-directory eco-function
-	$(MAKE) --no-print-directory eco-early
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths
@@ -73,15 +71,11 @@ $(FE_VIEW_FILES) &: $(STAMPS)/fe_views.sha
 .PHONY: fe-views
 fe-views: $(FE_VIEW_FILES)
 
-# Everything to GDS and the hand-off views, the whole sign-off run and the own checks, for
-# release 1.0 and for the ECO level of release 1.1, side by side
-# SIGNOFF_ARGS passes options to the runs, such as --record or --release.
+# Everything to GDS and the hand-off views, the whole sign-off run and the own checks
+# SIGNOFF_ARGS passes options to the run, such as --record or --release.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-base
-signoff:
-	$(MAKE) --no-print-directory --output-sync=target -j2 signoff-base eco-signoff
-
-signoff-base: gds views fe-views
+.PHONY: signoff
+signoff: gds views fe-views
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory check-all || status=1; \

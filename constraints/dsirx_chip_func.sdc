@@ -3,8 +3,8 @@
 # Byte clock
 # Start the byte clock at the front end's output pin, which the lane-byte and
 # delay-code arcs of the front end's Liberty view count from.
-create_clock -name byte_clk -period 9.624 [get_pins u_dphy/BYTE_CLK]
-set_clock_uncertainty -setup 0.2887 [get_clocks byte_clk]
+create_clock -name byte_clk -period 8.000 [get_pins u_dphy/BYTE_CLK]
+set_clock_uncertainty -setup 0.24 [get_clocks byte_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks byte_clk]
 
 # Pixel clock
@@ -65,19 +65,19 @@ set_output_delay -clock pix_clk -min 0.0 [get_ports te]
 # and the LP transmitter by its arcs from ESC_CLK. Its LP line states come
 # straight from the lane comparators with no clock, so bound them to one byte
 # clock period. A path from a pin without a clock has no hold check to drop.
-set_max_delay 9.624 -ignore_clock_latency -from [get_pins {u_dphy/LPCLK_DP u_dphy/LPCLK_DN u_dphy/LP?_DP u_dphy/LP?_DN}]
+set_max_delay 8.000 -ignore_clock_latency -from [get_pins {u_dphy/LPCLK_DP u_dphy/LPCLK_DN u_dphy/LP?_DP u_dphy/LP?_DN}]
 
 # Reset
 # Bound rst_n to one byte clock period, because it is asserted with no clock
 # and released through a synchronizer in each domain.
-set_max_delay 9.624 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 8.000 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of an input that has no clock
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan inputs
 # Bound scan_in like rst_n, because it has no clock in this mode and reaches
 # only scan data pins, which scan_en deselects.
-set_max_delay 9.624 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 8.000 -ignore_clock_latency -from [get_ports scan_in*]
 # Drop the hold check of an input that has no clock
 set_false_path -hold -from [get_ports scan_in*]
 
@@ -85,15 +85,15 @@ set_false_path -hold -from [get_ports scan_in*]
 # The byte, pixel and escape clocks are asynchronous, and every crossing
 # passes a synchronizer, a held-data handshake or a Gray-coded pointer. Bound
 # each crossing to one byte clock period instead of timing it between edges.
-set_max_delay 9.624 -ignore_clock_latency -from [get_clocks {pix_clk esc_clk}] -to [get_clocks byte_clk]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks {pix_clk esc_clk}] -to [get_clocks byte_clk]
 # Drop hold between clocks whose edges have no fixed relation
 set_false_path -hold -from [get_clocks {pix_clk esc_clk}] -to [get_clocks byte_clk]
 # Bound crossings into the pixel clock the same way
-set_max_delay 9.624 -ignore_clock_latency -from [get_clocks {byte_clk esc_clk}] -to [get_clocks pix_clk]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks {byte_clk esc_clk}] -to [get_clocks pix_clk]
 # Drop hold into the pixel clock the same way
 set_false_path -hold -from [get_clocks {byte_clk esc_clk}] -to [get_clocks pix_clk]
 # Bound crossings into the escape clock the same way
-set_max_delay 9.624 -ignore_clock_latency -from [get_clocks {byte_clk pix_clk}] -to [get_clocks esc_clk]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks {byte_clk pix_clk}] -to [get_clocks esc_clk]
 # Drop hold into the escape clock the same way
 set_false_path -hold -from [get_clocks {byte_clk pix_clk}] -to [get_clocks esc_clk]
 

@@ -15,6 +15,7 @@ module clk_rst (
   output logic esc_rst_n,
   output logic byte_rst_n,
   output logic pix_rst_n,
+  output logic pix_por_rst_n,
   output logic byte_por_rst_n,
   output logic byte_run_esc,
   output logic pix_run_esc
@@ -80,6 +81,13 @@ module clk_rst (
     .rst_in_n (pix_reset_in_n),
     .test_mode(test_mode),
     .rst_out_n(pix_rst_n)
+  );
+
+  reset_sync u_pix_por_reset_sync (
+    .clk      (pix_clk),
+    .rst_in_n (rst_pad_n),
+    .test_mode(test_mode),
+    .rst_out_n(pix_por_rst_n)
   );
 
   // report domain run status to the escape clock

@@ -46,6 +46,7 @@ module dsirx_core
   logic esc_rst_n;
   logic byte_rst_n;
   logic pix_rst_n;
+  logic pix_por_rst_n;
   logic byte_por_rst_n;
   logic byte_run_esc;
   logic pix_run_esc;
@@ -67,6 +68,7 @@ module dsirx_core
     .esc_rst_n      (esc_rst_n),
     .byte_rst_n     (byte_rst_n),
     .pix_rst_n      (pix_rst_n),
+    .pix_por_rst_n  (pix_por_rst_n),
     .byte_por_rst_n (byte_por_rst_n),
     .byte_run_esc   (byte_run_esc),
     .pix_run_esc    (pix_run_esc)
@@ -79,6 +81,7 @@ module dsirx_core
   logic      cfg_byte_valid;
   logic      cfg_byte_load;
   cfg_pix_t  cfg_pix;
+  logic [2:0] polarity;
   logic      cfg_pix_valid;
 
   // lane receivers
@@ -278,6 +281,8 @@ module dsirx_core
     .byte_rst_n     (byte_rst_n),
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
+    .pix_por_rst_n  (pix_por_rst_n),
+    .polarity       (polarity),
     .scan_en        (scan_en),
     .cfg_byte       (cfg_byte),
     .cfg_byte_valid (cfg_byte_valid),
@@ -363,7 +368,8 @@ module dsirx_core
     .cfg_byte_valid (cfg_byte_valid),
     .cfg_byte_load  (cfg_byte_load),
     .cfg_pix        (cfg_pix),
-    .cfg_pix_valid  (cfg_pix_valid)
+    .cfg_pix_valid  (cfg_pix_valid),
+    .polarity       (polarity)
   );
 
   // panel outputs and scan-out test muxes

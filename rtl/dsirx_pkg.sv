@@ -49,6 +49,7 @@ package dsirx_pkg;
   localparam logic [7:0] REG_LS_LATENCY_HI = 8'h1F;
   localparam logic [7:0] REG_SCANLINE      = 8'h20;
   localparam logic [7:0] REG_POWER_MODE    = 8'h21;
+  localparam logic [7:0] REG_POLARITY      = 8'h22;
 
   // command kinds from the packet layer
   localparam logic [1:0] CMD_WRITE      = 2'd0;
@@ -70,6 +71,11 @@ package dsirx_pkg;
   localparam int ERR_VC_ID        = 12;
   localparam int ERR_LENGTH       = 13;
   localparam int ERR_PROTOCOL     = 15;
+
+  // polarity bits, each set for an active-low output
+  localparam int POL_HSYNC = 0;
+  localparam int POL_VSYNC = 1;
+  localparam int POL_DE    = 2;
 
   // status bits
   localparam int STAT_UNDERRUN    = 0;

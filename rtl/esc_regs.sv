@@ -62,7 +62,8 @@ module esc_regs
   input  logic        pix_underrun,
   input  logic [11:0] scanline,
   output cfg_pix_t    cfg_pix,
-  output logic        cfg_pix_valid
+  output logic        cfg_pix_valid,
+  output logic [2:0]  polarity
 );
 
   // command kinds inside the register block
@@ -169,6 +170,10 @@ module esc_regs
   logic [15:0] error_read_clear;
   logic [5:0]  status_read_clear;
   logic        form_error;
+
+  // panel polarity
+  logic        polarity_hit;
+  logic [2:0]  polarity_reg;
 
   // soft resets
   logic        byte_reset_request;
@@ -400,6 +405,21 @@ module esc_regs
     end
   end
 
+  // Keep the panel polarity beside the array, since its address lies past the array's end.
+  // Only rst_n clears it: a soft reset that restored active high would assert the syncs of an
+  // active-low panel for a frame or more.
+  assign polarity_hit = cmd_store && (cmd_addr == REG_POLARITY);
+
+  always_ff @(posedge esc_clk or negedge esc_rst_n) begin
+    if (!esc_rst_n) begin
+      polarity_reg <= '0;
+    end else if (polarity_hit) begin
+      polarity_reg <= cmd_data[2:0];
+    end
+  end
+
+  assign polarity = polarity_reg;
+
   // request the soft resets
   assign byte_reset_request = restore
                            || (write_hit[ADDR_SOFT_RESET] && !cmd_copy && write_value[ADDR_SOFT_RESET][0]);
@@ -444,6 +464,7 @@ module esc_regs
       REG_LS_LATENCY_HI: read_value = byte_levels_esc[59:44];
       REG_SCANLINE:      read_value = {4'd0, scanline_esc};
       REG_POWER_MODE:    read_value = {8'd0, 5'b10011, reg_value[ADDR_DISPLAY][0], 2'b00};
+      REG_POLARITY:      read_value = {13'd0, polarity_reg};
       default: begin
         if (cmd_addr < 8'(REG_COUNT)) begin
           read_value = reg_value[cmd_addr[4:0]];

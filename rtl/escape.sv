@@ -55,7 +55,8 @@ module escape
   output logic                        cfg_byte_valid,
   output logic                        cfg_byte_load,
   output cfg_pix_t                    cfg_pix,
-  output logic                        cfg_pix_valid
+  output logic                        cfg_pix_valid,
+  output logic [2:0]                  polarity
 );
 
   localparam int READ_WIDTH = 7 + 8 * READ_BYTES_MAX;
@@ -304,7 +305,8 @@ module escape
     .pix_underrun    (pix_underrun),
     .scanline        (scanline),
     .cfg_pix         (cfg_pix),
-    .cfg_pix_valid   (cfg_pix_valid)
+    .cfg_pix_valid   (cfg_pix_valid),
+    .polarity        (polarity)
   );
 
 endmodule

@@ -84,6 +84,10 @@ module reg_hs_image
   logic                   drain_copy;
   logic [ENTRY_WIDTH-1:0] launch_entry;
   logic [ENTRY_WIDTH-1:0] entry_esc;
+  logic                   polarity_hit;
+  logic                   polarity_dirty;
+  logic [2:0]             polarity_value;
+  logic                   launch_polarity;
 
   // After a soft reset that covers the byte domain, ignore everything until that reset
   // arrives: the domain is about to be cleared.
@@ -102,6 +106,21 @@ module reg_hs_image
       cmd_value[a]  = (cmd_addr == 8'(a)) ? cmd_data[15:0] : cmd_data[31:16];
       copy_value[a] = (copy_addr == 8'(a)) ? copy_data[15:0] : copy_data[31:16];
       load[a]       = (IMAGE_WIDTH[a] != 0) && (cmd_hit[a] || copy_hit[a]);
+    end
+  end
+
+  // POLARITY lies past the image's entries, so it has an entry of its own, drained after them
+  assign polarity_hit = cmd_write && (cmd_addr == REG_POLARITY);
+
+  always_ff @(posedge byte_clk or negedge byte_rst_n) begin
+    if (!byte_rst_n) begin
+      polarity_dirty <= 1'b0;
+      polarity_value <= '0;
+    end else if (polarity_hit) begin
+      polarity_dirty <= 1'b1;
+      polarity_value <= cmd_data[2:0];
+    end else if (launch_polarity) begin
+      polarity_dirty <= 1'b0;
     end
   end
 
@@ -220,15 +239,18 @@ module reg_hs_image
   end
 
   // drain entries first, then the waiting read, then the waiting reset
-  assign launch_image = src_ready && drain_found;
-  assign launch_read  = src_ready && !drain_found && read_waiting;
-  assign launch_reset = src_ready && !drain_found && !read_waiting
-                     && (dcs_reset_waiting || (soft_waiting != 2'd0));
-  assign launch       = launch_image || launch_read || launch_reset;
+  assign launch_image    = src_ready && drain_found;
+  assign launch_polarity = src_ready && !drain_found && polarity_dirty;
+  assign launch_read     = src_ready && !drain_found && !polarity_dirty && read_waiting;
+  assign launch_reset    = src_ready && !drain_found && !polarity_dirty && !read_waiting
+                        && (dcs_reset_waiting || (soft_waiting != 2'd0));
+  assign launch          = launch_image || launch_polarity || launch_read || launch_reset;
 
   always_comb begin
     if (drain_found) begin
       launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, 3'd0, drain_index, drain_value};
+    end else if (polarity_dirty) begin
+      launch_entry = {KIND_WRITE, REG_POLARITY, 13'd0, polarity_value};
     end else if (read_waiting) begin
       launch_entry = {KIND_READ, read_addr, 14'd0, read_form};
     end else if (dcs_reset_waiting) begin

@@ -7,6 +7,8 @@ module scan_out
   input  logic                     byte_rst_n,
   input  logic                     pix_clk,
   input  logic                     pix_rst_n,
+  input  logic                     pix_por_rst_n,
+  input  logic [2:0]               polarity,
   input  logic                     scan_en,
 
   input  cfg_byte_t                cfg_byte,
@@ -179,6 +181,8 @@ module scan_out
   so_output u_output (
     .clk         (pix_clk),
     .rst_n       (pix_rst_n),
+    .por_rst_n   (pix_por_rst_n),
+    .polarity    (polarity),
     .cfg         (cfg_pix),
     .cfg_valid   (cfg_pix_valid),
     .restart_in  (restart_pix),
@@ -200,7 +204,7 @@ module scan_out
     .fifo_pop    (fifo_pop),
     .panel_frame (panel_frame_pix),
     .panel_line  (panel_line_pix),
-    .lcd_de      (lcd_de),
+    .panel_de    (lcd_de),
     .lcd_hsync   (lcd_hsync),
     .lcd_vsync   (lcd_vsync),
     .lcd_rgb     (lcd_rgb),

@@ -5,6 +5,8 @@ module so_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_rst_n,
+  input  logic [2:0]  polarity,
   input  cfg_pix_t    cfg,
   input  logic        cfg_valid,
   input  logic        restart_in,
@@ -30,7 +32,7 @@ module so_output
   output logic        panel_frame,
   output logic        panel_line,
 
-  output logic        lcd_de,
+  output logic        panel_de,
   output logic        lcd_hsync,
   output logic        lcd_vsync,
   output logic [47:0] lcd_rgb,
@@ -98,6 +100,7 @@ module so_output
   assign panel_line  = video & hblank_start & next_active & frame_restarted;
 
   // declarations of the line state
+  logic lcd_de;
   logic de_rise;
   logic data_line;
   logic seek_sof;
@@ -195,16 +198,12 @@ module so_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lcd_de    <= 1'b0;
-      lcd_hsync <= 1'b0;
-      lcd_vsync <= 1'b0;
       lcd_rgb   <= '0;
       te        <= 1'b0;
       underrun  <= 1'b0;
       scanline  <= '0;
     end else begin
       lcd_de    <= de;
-      lcd_hsync <= hsync;
-      lcd_vsync <= vsync;
       te        <= cfg_valid & cfg.te_enable & te_window;
       underrun  <= fail_now;
       scanline  <= line_number;
@@ -215,6 +214,59 @@ module so_output
       end else begin
         lcd_rgb <= '0;
       end
+    end
+  end
+
+  // Apply the polarity ahead of the output registers, so that they still drive the pads
+  // directly. The line logic above reads lcd_de, the registered DE in its active-high sense,
+  // which keeps its release 1.0 register beside the pin's own register panel_de.
+  // The register unit's value is synchronized here and taken in the last line of each frame,
+  // or while no configuration is loaded. Each output then changes polarity only after two
+  // deasserted clocks, so every pulse keeps its length. These flops and the output registers
+  // are cleared by the chip reset alone, so that a pixel soft reset holds each output at its
+  // deasserted level rather than low.
+  logic [2:0] level;
+  logic [2:0] level_before;
+  logic [2:0] polarity_sync;
+  logic [2:0] polarity_next;
+  logic [2:0] polarity_used;
+  logic [2:0] polarity_now;
+  logic [2:0] panel_level;
+
+  for (genvar i = 0; i < 3; i++) begin : g_polarity
+    sync_ff u_sync (
+      .clk  (clk),
+      .rst_n(por_rst_n),
+      .d    (polarity[i]),
+      .q    (polarity_sync[i])
+    );
+
+    assign polarity_now[i] = (level[i] | level_before[i]) ? polarity_used[i] : polarity_next[i];
+  end
+
+  assign level[POL_HSYNC]       = hsync;
+  assign level[POL_VSYNC]       = vsync;
+  assign level[POL_DE]          = de;
+  assign panel_level[POL_HSYNC] = lcd_hsync;
+  assign panel_level[POL_VSYNC] = lcd_vsync;
+  assign panel_level[POL_DE]    = panel_de;
+  assign level_before           = panel_level ^ polarity_used;
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      polarity_next <= '0;
+      polarity_used <= '0;
+      lcd_hsync     <= 1'b0;
+      lcd_vsync     <= 1'b0;
+      panel_de      <= 1'b0;
+    end else begin
+      if (last_line || !cfg_valid) begin
+        polarity_next <= polarity_sync;
+      end
+      polarity_used <= polarity_now;
+      lcd_hsync     <= hsync ^ polarity_now[POL_HSYNC];
+      lcd_vsync     <= vsync ^ polarity_now[POL_VSYNC];
+      panel_de      <= de ^ polarity_now[POL_DE];
     end
   end
 

@@ -33,14 +33,15 @@ density = true
 
 # bound on every crossing and asynchronous input: one byte clock
 [timing]
-max_delay_ns = 9.624
+max_delay_ns = 8.0
 
 # functional clocks, all asynchronous to each other
+# 125 MHz for 1.0 Gbps per lane, the grade of release 2.0 (103.9 MHz before)
 [[timing.clock]]
 name = "byte_clk"
 modes = ["func"]
-period_ns = 9.624
-uncertainty_ns = [0.05, 0.2887]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
 
 [[timing.clock]]
 name = "pix_clk"

@@ -101,6 +101,13 @@ from = ["u_core.u_clk_rst.u_byte_reset_sync.stage2_reg", "u_core.u_clk_rst.u_pix
 modes = ["func"]
 reason = "request and acknowledge toggles of the held-data handshakes, event toggles, the scan-out FIFO's Gray pointers, domain reset status and the front end's asynchronous LP line states, each into a two-flop synchronizer"
 
+# panel polarity, a quasi-static register
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_escape.u_esc_regs.polarity_reg"]
+modes = ["func"]
+reason = "the register unit's POLARITY bits, each into its own two-flop synchronizer in the pixel domain"
+
 # held words behind those synchronizers
 [[crossing]]
 scheme = "qualified"

@@ -114,6 +114,10 @@ package dsirx_bench_pkg;
         REG_PIXEL_FORMAT: command_format = format_of_code(value[7:0]);
         REG_MAX_RETURN:   mirror[address] = value > 64 ? 16'd64 : value;
         REG_TE_LINE:      mirror[address] = value & 16'h0FFF;
+        REG_POLARITY: begin
+          mirror[address] = value & POLARITY_BITS;
+          polarity_set(value, 1'b0);
+        end
         default: ;
       endcase
     endfunction

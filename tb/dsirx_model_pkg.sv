@@ -42,7 +42,15 @@ package dsirx_model_pkg;
   localparam logic [7:0] REG_LS_LATENCY_HI = 8'h1F;
   localparam logic [7:0] REG_SCANLINE      = 8'h20;
   localparam logic [7:0] REG_POWER_MODE    = 8'h21;
-  localparam int         REGISTER_COUNT    = 34;
+  localparam logic [7:0] REG_POLARITY      = 8'h22;
+  localparam int         REGISTER_COUNT    = 35;
+
+  // POLARITY bits, one per panel output
+  localparam int          POL_HSYNC       = 0;
+  localparam int          POL_VSYNC       = 1;
+  localparam int          POL_DE          = 2;
+  localparam logic [15:0] POLARITY_BITS   = 16'h0007;
+  localparam realtime     POLARITY_SETTLE = 5us;
 
   // Data types
   localparam logic [5:0] DT_VSS          = 6'h01;
@@ -421,7 +429,8 @@ package dsirx_model_pkg;
   endfunction
 
   function automatic bit is_writable(logic [7:0] address);
-    return address >= REG_MODE && address <= REG_MAX_RETURN && address != REG_SOFT_RESET;
+    return (address >= REG_MODE && address <= REG_MAX_RETURN && address != REG_SOFT_RESET) ||
+           address == REG_POLARITY;
   endfunction
 
   function automatic void reset_mirror(bit keep_codes = 1'b0);
@@ -458,6 +467,77 @@ package dsirx_model_pkg;
     if (mirror[REG_TE_CTRL][1])
       return !de;
     return panel_line >= int'(mirror[REG_V_ACTIVE]);
+  endfunction
+
+  // Panel output polarity. The pixel domain takes POLARITY in every clock of the last line of a frame
+  // and while its configuration is not loaded. Each output changes over in a clock in which it is
+  // deasserted and was deasserted in the clock before. A write close to a take may or may not be in
+  // it, so every value that the pixel domain can hold is kept as a candidate until the write has settled.
+  logic [2:0] polarity_in_use = '0;
+  logic [2:0] polarity_candidates[$] = '{3'b000};
+  realtime    polarity_write_time = -1s;
+  int         polarity_takes = 0;
+  int         polarity_switches = 0;
+
+  // Record a POLARITY value. With sure set, no older value can still reach the pixel domain.
+  function automatic void polarity_set(logic [15:0] value, bit sure);
+    if (sure)
+      polarity_candidates.delete();
+    else
+      polarity_settle();
+    polarity_candidates.push_back(value[2:0]);
+    polarity_write_time = $realtime;
+  endfunction
+
+  // A write on its way: it stays unsettled until polarity_set records it as sent
+  function automatic void polarity_send(logic [15:0] value);
+    polarity_set(value, 1'b0);
+    polarity_write_time = 1s;
+  endfunction
+
+  // Drop the older candidates once the last write has settled
+  function automatic void polarity_settle();
+    if ($realtime - polarity_write_time >= POLARITY_SETTLE)
+      polarity_candidates = '{polarity_candidates[$]};
+  endfunction
+
+  // rst_n clears the register and the pixel domain's polarity at once
+  function automatic void polarity_chip_reset();
+    polarity_in_use = '0;
+    polarity_candidates = '{3'b000};
+    polarity_write_time = -1s;
+  endfunction
+
+  function automatic logic pin_level(int output_index, bit asserted, logic [2:0] polarity);
+    return asserted ^ polarity[output_index];
+  endfunction
+
+  // Output asserted in clock c counted from the first clock of the frame's last line; -1 is the clock
+  // before it and line_clocks the first clock of line 0
+  function automatic bit frame_end_asserted(int output_index, int c);
+    int line;
+    int line_index;
+    int position;
+    int sync_start;
+    line = line_clocks();
+    line_index = (frame_lines() - 1 + (c < 0 ? -1 : c / line)) % frame_lines();
+    position = c < 0 ? line + c : c % line;
+    sync_start = mirror[REG_H_ACTIVE] / 2 + mirror[REG_H_FRONT] / 2;
+    case (output_index)
+      POL_DE:    return line_index < mirror[REG_V_ACTIVE] && position < mirror[REG_H_ACTIVE] / 2;
+      POL_HSYNC: return position >= sync_start && position < sync_start + mirror[REG_H_SYNC] / 2;
+      default:   return line_index >= mirror[REG_V_ACTIVE] + mirror[REG_V_FRONT] &&
+                        line_index < mirror[REG_V_ACTIVE] + mirror[REG_V_FRONT] + mirror[REG_V_SYNC];
+    endcase
+  endfunction
+
+  // Clock, counted as above, in which an output changes over to the value taken in the last line
+  function automatic int polarity_switch_clock(int output_index);
+    int c;
+    c = 1;
+    while (frame_end_asserted(output_index, c) || frame_end_asserted(output_index, c - 1))
+      c++;
+    return c;
   endfunction
 
   // Sixteen bits after HS-zero make a calibration preamble when at most one of them is zero
@@ -715,6 +795,28 @@ package dsirx_model_pkg;
   bit      panel_quiet = 1;
   realtime panel_de_rise_time = 0;
 
+  // Polarity and reset checks, written by the panel monitor
+  typedef struct {
+    realtime time_stamp;
+    longint  clock;
+    logic    de;
+    logic    hsync;
+    logic    vsync;
+    bit      rgb_zero;
+    logic    te;
+  } pin_sample_t;
+
+  logic [2:0]  polarity_in_force = '0;
+  realtime     polarity_take_time = 0;
+  longint      polarity_take_clock = 0;
+  realtime     panel_clear_time = 0;
+  bit          pin_log = 0;
+  pin_sample_t pin_samples[$];
+  bit          sync_watch = 0;
+  int          sync_errors = 0;
+  int          sync_frames = 0;
+  int          sync_lines = 0;
+
   // Line watch without frames, for frames too long to wait for
   bit          raw_watch = 0;
   int          raw_de_clocks = 0;
@@ -737,9 +839,14 @@ package dsirx_model_pkg;
       frame_strict_after = $realtime;
   endfunction
 
-  // A reset of the registers leaves the panel on reset timing until the test configures it again
+  // A reset of the registers leaves the panel on reset timing until the test configures it again.
+  // POLARITY, like the lane codes, is cleared by rst_n alone.
   function automatic void model_reset(bit keep_codes);
+    logic [15:0] polarity;
+    polarity = mirror[REG_POLARITY];
     reset_mirror(keep_codes);
+    if (keep_codes)
+      mirror[REG_POLARITY] = polarity;
     reset_window();
     check_enable = 1'b0;
   endfunction
@@ -921,6 +1028,46 @@ package dsirx_model_pkg;
         $display("model self-test: tearing effect high for a scan line past the frame");
         failures++;
       end
+    reset_mirror();
+
+    // Check the polarity register and the change-over clocks, on 4 active lines in 7 and with no back porch
+    if (reset_value(REG_POLARITY) != 16'h0000 || !is_writable(REG_POLARITY) || is_writable(REG_POWER_MODE)) begin
+      $display("model self-test: POLARITY register rule wrong");
+      failures++;
+    end
+    mirror[REG_H_ACTIVE] = 16'd128;
+    mirror[REG_H_FRONT] = 16'd16;
+    mirror[REG_H_SYNC] = 16'd16;
+    mirror[REG_H_BACK] = 16'd200;
+    mirror[REG_V_ACTIVE] = 16'd4;
+    mirror[REG_V_FRONT] = 16'd1;
+    mirror[REG_V_SYNC] = 16'd1;
+    mirror[REG_V_BACK] = 16'd1;
+    if (polarity_switch_clock(POL_DE) != 1 || polarity_switch_clock(POL_HSYNC) != 1 ||
+        polarity_switch_clock(POL_VSYNC) != 1 || !frame_end_asserted(POL_VSYNC, -1) ||
+        !frame_end_asserted(POL_DE, 180) || frame_end_asserted(POL_DE, 244) || !frame_end_asserted(POL_HSYNC, 72) ||
+        pin_level(POL_DE, 1'b1, 3'b100) != 1'b0 || pin_level(POL_HSYNC, 1'b1, 3'b100) != 1'b1) begin
+      $display("model self-test: polarity change-over clocks wrong");
+      failures++;
+    end
+    mirror[REG_V_BACK] = 16'd0;
+    if (polarity_switch_clock(POL_VSYNC) != 181 || polarity_switch_clock(POL_DE) != 1) begin
+      $display("model self-test: polarity change-over without a back porch wrong");
+      failures++;
+    end
+    polarity_chip_reset();
+    polarity_set(16'h0007, 1'b0);
+    polarity_set(16'hFFF1, 1'b0);
+    if (polarity_candidates.size() != 3 || polarity_candidates[0] != 3'b000 || polarity_candidates[2] != 3'b001) begin
+      $display("model self-test: polarity candidates wrong");
+      failures++;
+    end
+    polarity_set(16'h0004, 1'b1);
+    if (polarity_candidates.size() != 1 || polarity_candidates[0] != 3'b100) begin
+      $display("model self-test: polarity after a sure write wrong");
+      failures++;
+    end
+    polarity_chip_reset();
     reset_mirror();
 
     reset_window();

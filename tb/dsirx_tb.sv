@@ -82,7 +82,8 @@ module dsirx_tb;
     .lcd_hsync (lcd_hsync),
     .lcd_vsync (lcd_vsync),
     .lcd_rgb   (lcd_rgb),
-    .te        (te)
+    .te        (te),
+    .rst_n     (rst_n)
   );
 
   // Clocks from the board

@@ -4,6 +4,9 @@
   localparam logic [15:0] LINE_FLAGS = 16'h0006;
   localparam int          RACE_STEPS = 16;
 
+  // Pixel clocks in the shortest soft reset, 16 escape clocks, with the pixel reset synchronizer
+  localparam int          RESET_CLOCKS = 57;
+
   // Small panel used by most runs: 128 pixels in 180 clocks, 22 lines a frame
   static task small_panel(bit high_speed = 1'b1, int line_delay = 4);
     configure_panel(128, 16, 16, 200, 16, 2, 2, 2, line_delay, high_speed);
@@ -400,6 +403,24 @@
     wait_frame_shown(second, "frame after the underrun");
     check_enable = 1'b0;
     expect_flags(REG_STATUS, 16'h0001, 16'h0000, 1'b1, value);
+
+    step("POLARITY never written: it reads 0 and every frame above had active-high outputs");
+    expect_register(REG_POLARITY, 16'h0000);
+    check(polarity_takes > 0 && polarity_switches == 0 && polarity_in_force === 3'b000,
+          $sformatf("%0d takes, %0d output changes, polarity %03b in force", polarity_takes, polarity_switches,
+                    polarity_in_force));
+
+    step("video with every output active low");
+    write_polarity(16'h0007);
+    wait_panel_frames(1);
+    wait_lines(int'(mirror[REG_V_SYNC] + mirror[REG_V_BACK]) + 2);
+    expect_in_force(3'b111, "before the active-low video");
+    clear_flags();
+    allow_check();
+    plain_frame("active-low video");
+    plain_frame("second active-low frame");
+    check_enable = 1'b0;
+    expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
   endtask
 
   // Send memory writes with the panel check paused, since a line scanned during a write mixes old and new
@@ -745,6 +766,360 @@
     dcs_write(DCS_TEAR_ON, parameters);
   endtask
 
+  // Panel polarity
+
+  // The write is a candidate from the moment it is sent
+  static task write_polarity(logic [15:0] value, bit high_speed = 1'b1);
+    polarity_send(value);
+    write_register(REG_POLARITY, value, high_speed);
+  endtask
+
+  static function string output_name(int output_index);
+    case (output_index)
+      POL_HSYNC: return "hsync";
+      POL_VSYNC: return "vsync";
+      default:   return "de";
+    endcase
+  endfunction
+
+  // Wait in the horizontal blanking of panel line 0, far from the frame's last line
+  static task wait_mid_frame();
+    do
+      @(panel_line_end);
+    while (panel_last_line != 0);
+  endtask
+
+  // Watch the free-running panel: exact pulses, pixels and te against the model
+  static task watch_frames(int count, string what);
+    int errors;
+    int frames;
+    int lines;
+    errors = sync_errors;
+    frames = sync_frames;
+    lines = sync_lines;
+    te_checked_clocks = 0;
+    te_mismatches = 0;
+    te_check = 1'b1;
+    sync_watch = 1'b1;
+    wait_panel_frames(count + 1);
+    sync_watch = 1'b0;
+    te_check = 1'b0;
+    check(sync_frames - frames >= count, $sformatf("%s: %0d frames watched, expected %0d", what, sync_frames - frames,
+                                                   count));
+    check(sync_errors == errors, $sformatf("%s: %0d pulse errors", what, sync_errors - errors));
+    check(te_checked_clocks > 0 && te_mismatches == 0, $sformatf("%s: te differs from the model in %0d of %0d clocks",
+                                                                 what, te_mismatches, te_checked_clocks));
+    step($sformatf("%s: %0d frames and %0d active lines watched with POLARITY %03b in force", what,
+                   sync_frames - frames, sync_lines - lines, polarity_in_force));
+  endtask
+
+  static task expect_in_force(logic [2:0] expected, string what);
+    check(polarity_in_force === expected, $sformatf("%s: polarity %03b in force, expected %03b", what,
+                                                    polarity_in_force, expected));
+  endtask
+
+  static function logic [2:0] sample_pins(int index);
+    return {pin_samples[index].de, pin_samples[index].vsync, pin_samples[index].hsync};
+  endfunction
+
+  // First logged sample after the first rising edge of lcd_clk that follows a time
+  static function int sample_after_edge(realtime after);
+    foreach (pin_samples[i])
+      if (pin_samples[i].time_stamp - pixel_period / 2 > after)
+        return i;
+    return pin_samples.size();
+  endfunction
+
+  static function int sample_of_clock(longint clock);
+    foreach (pin_samples[i])
+      if (pin_samples[i].clock >= clock)
+        return i;
+    return pin_samples.size();
+  endfunction
+
+  static function int sample_at(realtime at);
+    foreach (pin_samples[i])
+      if (pin_samples[i].time_stamp >= at)
+        return i;
+    return pin_samples.size();
+  endfunction
+
+  // Pins held at one level from a sample on, with RGB low and te low through the reset; returns the
+  // sample that ends it
+  static function int held_from(int first, logic [2:0] level, string what);
+    int i;
+    bit reported;
+    reported = 1'b0;
+    for (i = first; i < pin_samples.size() && sample_pins(i) === level; i++)
+      if (!reported && (!pin_samples[i].rgb_zero || (i - first < RESET_CLOCKS && pin_samples[i].te !== 1'b0))) begin
+        fail($sformatf("%s: RGB or te not low %0d clocks after the reset edge", what, i - first));
+        reported = 1'b1;
+      end
+    check(i < pin_samples.size(), $sformatf("%s: the panel did not start again", what));
+    return i;
+  endfunction
+
+  // The frame's last line from its first clock: each output keeps the old polarity up to its
+  // change-over clock and then shows the new one
+  static function void check_change_over(int start, logic [2:0] old, logic [2:0] taken, string what);
+    for (int output_index = 0; output_index < 3; output_index++) begin
+      int change;
+      change = polarity_switch_clock(output_index);
+      if (start + change >= pin_samples.size()) begin
+        fail($sformatf("%s: pin log ends before the change-over of %s", what, output_name(output_index)));
+        continue;
+      end
+      for (int c = -1; c <= change; c++) begin
+        logic expected;
+        expected = pin_level(output_index, frame_end_asserted(output_index, c), c < change ? old : taken);
+        if (sample_pins(start + c)[output_index] !== expected) begin
+          fail($sformatf("%s: %s is %b in clock %0d of the last line, expected %b (polarity %03b, then %03b from clock %0d)",
+                         what, output_name(output_index), sample_pins(start + c)[output_index], c, expected, old,
+                         taken, change));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // POLARITY by HS and LPDT, short and long writes, bits 15:3 ignored
+  static task polarity_registers();
+    step("POLARITY by HS: a generic short write, then a long write with bits 15:3 set");
+    polarity_send(16'h0005);
+    hs_packets(short_packet(DT_GEN_WRITE2, REG_POLARITY, 8'h05));
+    hs_register_writes = 1;
+    mirror_write(REG_POLARITY, 16'h0005);
+    expect_register(REG_POLARITY, 16'h0005);
+    write_polarity(16'hFFFA);
+    expect_register(REG_POLARITY, 16'h0002);
+
+    step("POLARITY by LPDT: a short write, and a long write from SCANLINE across POWER_MODE");
+    polarity_send(16'h0001);
+    lpdt(short_packet(DT_GEN_WRITE2, REG_POLARITY, 8'h01));
+    mirror_write(REG_POLARITY, 16'h0001);
+    expect_register(REG_POLARITY, 16'h0001, 1'b0);
+    polarity_send(16'h0004);
+    lpdt(long_packet(DT_GEN_LONG, '{REG_SCANLINE, 8'h55, 8'h55, 8'h00, 8'h00, 8'h0C, 8'hF0}));
+    mirror_write(REG_POLARITY, 16'hF00C);
+    expect_register(REG_POLARITY, 16'h0004, 1'b0);
+    expect_register(REG_POWER_MODE, 16'h009C, 1'b0);
+    expect_register(REG_POLARITY, 16'h0004);
+    write_polarity(16'h0000, 1'b0);
+    expect_register(REG_POLARITY, 16'h0000, 1'b0);
+  endtask
+
+  // Each bit alone and all three, then two writes in one frame around a logged last line
+  static task polarity_changes();
+    logic [15:0] values[$];
+    logic [2:0] old;
+    realtime written;
+    int start;
+
+    step("free-running panel with POLARITY 0 for a frame, then each bit alone and all three, written in mid-frame");
+    allow_check();
+    watch_frames(1, "POLARITY 0");
+    expect_in_force(3'b000, "POLARITY never set");
+    values = '{16'h0001, 16'h0002, 16'h0004, 16'h0007};
+    foreach (values[i]) begin
+      wait_mid_frame();
+      write_polarity(values[i]);
+      watch_frames(2, $sformatf("POLARITY %03b written in mid-frame", values[i][2:0]));
+      expect_in_force(values[i][2:0], $sformatf("POLARITY %03b", values[i][2:0]));
+    end
+
+    step("two writes in one frame: the last line takes the later, each output changing over in its second deasserted clock");
+    wait_mid_frame();
+    old = polarity_in_force;
+    pin_samples.delete();
+    pin_log = 1'b1;
+    written = $realtime;
+    write_polarity(16'h0002);
+    write_polarity(16'h0005);
+    sync_watch = 1'b1;
+    while (polarity_take_time <= written)
+      @(panel_line_end);
+    wait_lines(2);
+    pin_log = 1'b0;
+    start = sample_of_clock(polarity_take_clock);
+    step($sformatf("last line %0.3f us after the first write, %0d clocks logged before it",
+                   (polarity_take_time - written) / 1us, start));
+    check_change_over(start, old, 3'b101, "change-over after two writes");
+    expect_in_force(3'b101, "after two writes in one frame");
+    watch_frames(1, "POLARITY 101 after the change-over");
+    write_polarity(16'h0000);
+    watch_frames(2, "back to POLARITY 0");
+    check_enable = 1'b0;
+  endtask
+
+  // A reset with the pins logged: RGB and te clear at once, the outputs hold the deasserted level of the
+  // polarity in use from the next clock edge until line 0 starts again with DE asserted
+  static task reset_pins(string what, byte_q packets, bit restores);
+    logic [2:0] level;
+    realtime cleared;
+    int first;
+    int start;
+    level = polarity_in_force;
+    check_enable = 1'b0;
+    disturb_begin();
+    cleared = panel_clear_time;
+    pin_samples.delete();
+    pin_log = 1'b1;
+    hs_packets(packets);
+    if (restores)
+      model_reset(1'b1);
+    #4us;
+    wait_lines(2);
+    pin_log = 1'b0;
+    check(panel_clear_time > cleared, $sformatf("%s: RGB and te were not cleared", what));
+    first = sample_after_edge(panel_clear_time);
+    for (int i = sample_at(panel_clear_time); i < first; i++)
+      check(pin_samples[i].rgb_zero && pin_samples[i].te === 1'b0,
+            $sformatf("%s: RGB or te not low at once", what));
+    start = held_from(first, level, what);
+    step($sformatf("%s: de %b hsync %b vsync %b held for %0d clocks from the first edge after the clear", what,
+                   level[POL_DE], level[POL_HSYNC], level[POL_VSYNC], start - first));
+    check(start - first > RESET_CLOCKS, $sformatf("%s: deasserted level held for %0d clocks, shorter than the reset", what,
+                                         start - first));
+    check(start < pin_samples.size() && sample_pins(start) === (level ^ 3'b100),
+          $sformatf("%s: line 0 starts with de %b hsync %b vsync %b", what, sample_pins(start)[POL_DE],
+                    sample_pins(start)[POL_HSYNC], sample_pins(start)[POL_VSYNC]));
+    disturb_end(1'b1);
+  endtask
+
+  // Active-low panel outputs through the pixel soft reset, DCS soft_reset and rst_n
+  static task polarity_resets();
+    logic [15:0] value;
+    realtime fell;
+    realtime released;
+    int first;
+    int start;
+    int after_release;
+
+    step("active-low outputs on 4 active lines in 7, te in mode 1, so that a reset always clears a high output");
+    check_enable = 1'b0;
+    set_background(24'h445566);
+    tear_on(1'b1);
+    configure_panel(128, 16, 16, 200, 4, 1, 1, 1, 2);
+    write_polarity(16'h0007);
+    allow_check();
+    watch_frames(2, "active low");
+    expect_in_force(3'b111, "active low");
+
+    step("pixel soft reset with active-low outputs");
+    reset_pins("pixel soft reset", register_write_packet(REG_SOFT_RESET, single(16'h0002)), 1'b0);
+    allow_check();
+    watch_frames(1, "after the pixel soft reset");
+    expect_in_force(3'b111, "after the pixel soft reset");
+
+    step("HS write of POLARITY swept over the end of a pixel soft reset, one step per escape clock");
+    for (int k = 0; k < 8; k++) begin
+      burst_q burst;
+      realtime began;
+      realtime length;
+      realtime target;
+      logic [15:0] written;
+      written = 16'((3 * k + 1) % 8);
+      target = 650ns + k * 50ns;
+      check_enable = 1'b0;
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_SOFT_RESET, single(16'h0002)));
+      began = $realtime;
+      hs_burst(burst);
+      length = $realtime - began;
+      if (target > length)
+        #(target - length);
+      burst.delete();
+      add_packet(burst, register_write_packet(REG_POLARITY, single(written)));
+      polarity_send(written);
+      hs_burst(burst);
+      mirror_write(REG_POLARITY, written);
+      hs_register_writes = 1;
+      read_register(REG_POLARITY, value);
+      step($sformatf("sweep %0d: POLARITY %03b written %0.0f ns after the reset write, reads 0x%04h", k, written[2:0],
+                     target / 1ns, value));
+      check(value === written, $sformatf("sweep %0d: POLARITY reads 0x%04h, expected 0x%04h", k, value, written));
+    end
+    allow_check();
+    watch_frames(2, "after the sweep");
+    expect_in_force(mirror[REG_POLARITY][2:0], "after the sweep");
+
+    step("pixel soft reset and a POLARITY write in one LPDT transmission");
+    check_enable = 1'b0;
+    polarity_send(16'h0007);
+    lpdt({register_write_packet(REG_SOFT_RESET, single(16'h0002)), register_write_packet(REG_POLARITY, single(16'h0007))});
+    mirror_write(REG_POLARITY, 16'h0007);
+    expect_register(REG_POLARITY, 16'h0007, 1'b0);
+    allow_check();
+    watch_frames(2, "after the LPDT pixel soft reset");
+    expect_in_force(3'b111, "after the LPDT pixel soft reset");
+
+    step("DCS soft_reset with active-low outputs: deasserted through the reset, and POLARITY kept");
+    reset_pins("DCS soft_reset", dcs_packet(DCS_SOFT_RESET, no_parameters()), 1'b1);
+    expect_in_force(3'b111, "after DCS soft_reset");
+    expect_register(REG_POLARITY, 16'h0007, 1'b0);
+    write_polarity(16'h0006, 1'b0);
+    expect_register(REG_POLARITY, 16'h0006, 1'b0);
+
+    step("rst_n with active-low outputs: every output low at once, through the reset and until line 0");
+    window_low = '{0, 0, 0, 0};
+    window_high = '{31, 31, 31, 31};
+    set_background(24'h445566);
+    tear_on(1'b1);
+    configure_panel(128, 16, 16, 200, 4, 1, 1, 1, 2);
+    write_polarity(16'h0007);
+    allow_check();
+    watch_frames(1, "active low before rst_n");
+    expect_in_force(3'b111, "active low before rst_n");
+    check_enable = 1'b0;
+    pin_samples.delete();
+    pin_log = 1'b1;
+    reset_n = 1'b0;
+    fell = $realtime;
+    #1ns;
+    check(panel_quiet, "rst_n: panel outputs not low at once");
+    #199ns;
+    reset_n = 1'b1;
+    released = $realtime;
+    model_reset(1'b0);
+    frames.delete();
+
+    step("LPDT write and read of POLARITY from the first escape clock after rst_n");
+    #(2 * esc_period);
+    write_polarity(16'h0007, 1'b0);
+    expect_register(REG_POLARITY, 16'h0007, 1'b0);
+    if ($realtime < released + 20us)
+      #(released + 20us - $realtime);
+    pin_log = 1'b0;
+    first = sample_at(fell);
+    after_release = sample_at(released);
+    start = held_from(first, 3'b000, "rst_n");
+    step($sformatf("rst_n: outputs low for %0d clocks in the reset and %0d after it until line 0", after_release - first,
+                   start - after_release));
+    check(after_release - first >= 10 && start > after_release,
+          $sformatf("rst_n: outputs low for %0d clocks in the reset and %0d after it", after_release - first,
+                    start - after_release));
+    check(start < pin_samples.size() && sample_pins(start) === 3'b100,
+          $sformatf("rst_n: line 0 starts with de %b hsync %b vsync %b", sample_pins(start)[POL_DE],
+                    sample_pins(start)[POL_HSYNC], sample_pins(start)[POL_VSYNC]));
+
+    step("HS write and read of POLARITY in the first cycle after rst_n");
+    chip_reset(200ns);
+    write_polarity(16'h0003);
+    read_register(REG_POLARITY, value);
+    step($sformatf("POLARITY written by HS at the end of rst_n reads 0x%04h", value));
+    check(value === 16'h0003 || value === 16'h0000, $sformatf("POLARITY 0x%04h after an HS write at reset end", value));
+    mirror_write(REG_POLARITY, value);
+    write_polarity(16'h0005);
+    expect_register(REG_POLARITY, 16'h0005);
+    set_background(24'h445566);
+    tear_on(1'b1);
+    configure_panel(128, 16, 16, 200, 4, 1, 1, 1, 2);
+    allow_check();
+    watch_frames(2, "after rst_n and POLARITY 101");
+    expect_in_force(3'b101, "after rst_n and POLARITY 101");
+    check_enable = 1'b0;
+  endtask
+
   // Register map, 64 HS writes in one burst, tearing effect
   static task test_registers();
     burst_q burst;
@@ -843,6 +1218,8 @@
 
     error_reports();
     error_race_sweep();
+    polarity_registers();
+    polarity_changes();
   endtask
 
   // Error report clearing
@@ -1046,6 +1423,7 @@
     expect_register(REG_CAL_STATUS, 16'h0000, 1'b0);
 
     test_mode_phase();
+    polarity_resets();
   endtask
 
   // Line watch without frames

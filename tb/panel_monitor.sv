@@ -5,7 +5,8 @@ module panel_monitor (
   input logic        lcd_hsync,
   input logic        lcd_vsync,
   input logic [47:0] lcd_rgb,
-  input logic        te
+  input logic        te,
+  input logic        rst_n
 );
 
   timeunit 1ns;
@@ -44,6 +45,21 @@ module panel_monitor (
   longint      vsync_fall = 0;
   pixel_q      captured;
   int          te_line = -1;
+
+  // Panel outputs as asserted levels, through the polarity in use
+  logic        de_now;
+  logic        hsync_now;
+  logic        vsync_now;
+  logic [2:0]  pins_before = '0;
+  longint      switch_at[3] = '{-1, -1, -1};
+  logic [2:0]  take_choices[$];
+  longint      clear_check_at = -1;
+  longint      take_at = -1;
+  longint      take_end = -1;
+  bit          take_certain = 1'b1;
+  bit          unloaded = 1'b1;
+  bit          unloaded_first = 1'b1;
+  logic        rgb_te_zero_before = 1'b1;
 
   function automatic void fail(string message);
     panel_failures++;
@@ -272,10 +288,226 @@ module panel_monitor (
     end
   endfunction
 
+  // Pulse watch without video, where every period is exact
+  bit     sync_watch_before = 0;
+  longint watch_de_rise = -1;
+  longint watch_hsync_rise = -1;
+  longint watch_vsync_rise = -1;
+  int     watch_de_pulses = 0;
+  int     watch_hsync_pulses = 0;
+
+  function automatic void sync_fail(string message);
+    sync_errors++;
+    fail({"sync watch: ", message});
+  endfunction
+
+  function automatic void watch_pulses();
+    longint line;
+    line = line_clocks();
+    if (!sync_watch_before) begin
+      watch_de_rise = -1;
+      watch_hsync_rise = -1;
+      watch_vsync_rise = -1;
+      watch_de_pulses = 0;
+      watch_hsync_pulses = 0;
+    end
+
+    // DE: width, line period, first line after vsync
+    if (de_now === 1'b1 && de_before !== 1'b1 && sync_watch_before) begin
+      if (watch_vsync_rise >= 0 && watch_de_pulses == 0 &&
+          clock_count - watch_vsync_rise != (mirror[REG_V_SYNC] + mirror[REG_V_BACK]) * line)
+        sync_fail($sformatf("first DE %0d clocks after vsync, expected %0d", clock_count - watch_vsync_rise,
+                            (mirror[REG_V_SYNC] + mirror[REG_V_BACK]) * line));
+      if (watch_de_rise >= 0 && watch_de_pulses > 0 && clock_count - watch_de_rise != line)
+        sync_fail($sformatf("DE period %0d clocks, expected %0d", clock_count - watch_de_rise, line));
+      watch_de_rise = clock_count;
+      watch_de_pulses++;
+      sync_lines++;
+    end
+    if (de_now !== 1'b1 && de_before === 1'b1 && watch_de_rise >= 0 &&
+        clock_count - watch_de_rise != mirror[REG_H_ACTIVE] / 2)
+      sync_fail($sformatf("DE lasted %0d clocks, expected %0d", clock_count - watch_de_rise, mirror[REG_H_ACTIVE] / 2));
+    if (de_now !== 1'b1 && lcd_rgb !== '0)
+      sync_fail($sformatf("rgb %012h outside DE", lcd_rgb));
+
+    // HSYNC: width, period, place after DE
+    if (hsync_now === 1'b1 && hsync_before !== 1'b1 && sync_watch_before) begin
+      if (watch_hsync_rise >= 0 && clock_count - watch_hsync_rise != line)
+        sync_fail($sformatf("hsync period %0d clocks, expected %0d", clock_count - watch_hsync_rise, line));
+      if (watch_de_rise >= 0 && clock_count - watch_de_rise < line &&
+          clock_count - watch_de_rise != mirror[REG_H_ACTIVE] / 2 + mirror[REG_H_FRONT] / 2)
+        sync_fail($sformatf("hsync %0d clocks after DE, expected %0d", clock_count - watch_de_rise,
+                            mirror[REG_H_ACTIVE] / 2 + mirror[REG_H_FRONT] / 2));
+      watch_hsync_rise = clock_count;
+      watch_hsync_pulses++;
+    end
+    if (hsync_now !== 1'b1 && hsync_before === 1'b1 && watch_hsync_rise >= 0 &&
+        clock_count - watch_hsync_rise != mirror[REG_H_SYNC] / 2)
+      sync_fail($sformatf("hsync lasted %0d clocks, expected %0d", clock_count - watch_hsync_rise,
+                          mirror[REG_H_SYNC] / 2));
+
+    // VSYNC: width, frame period, place after the last active line, pulses of the frame
+    if (vsync_now === 1'b1 && vsync_before !== 1'b1 && sync_watch_before) begin
+      if (watch_de_rise >= 0 && clock_count - watch_de_rise != (mirror[REG_V_FRONT] + 1) * line)
+        sync_fail($sformatf("vsync %0d clocks after the last DE, expected %0d", clock_count - watch_de_rise,
+                            (mirror[REG_V_FRONT] + 1) * line));
+      if (watch_vsync_rise >= 0) begin
+        if (clock_count - watch_vsync_rise != frame_lines() * line)
+          sync_fail($sformatf("frame period %0d clocks, expected %0d", clock_count - watch_vsync_rise,
+                              frame_lines() * line));
+        if (watch_de_pulses != mirror[REG_V_ACTIVE] || watch_hsync_pulses != frame_lines())
+          sync_fail($sformatf("frame with %0d DE and %0d hsync pulses, expected %0d and %0d", watch_de_pulses,
+                              watch_hsync_pulses, mirror[REG_V_ACTIVE], frame_lines()));
+        sync_frames++;
+      end
+      watch_vsync_rise = clock_count;
+      watch_de_pulses = 0;
+      watch_hsync_pulses = 0;
+    end
+    if (vsync_now !== 1'b1 && vsync_before === 1'b1 && watch_vsync_rise >= 0 &&
+        clock_count - watch_vsync_rise != mirror[REG_V_SYNC] * line)
+      sync_fail($sformatf("vsync lasted %0d clocks, expected %0d", clock_count - watch_vsync_rise,
+                          mirror[REG_V_SYNC] * line));
+  endfunction
+
+  // Change an output over to the polarity taken in the last line; where a write may have missed the
+  // take, the pin in its change-over clock tells which of the candidate values was taken
+  function automatic void change_over(int output_index, logic pin);
+    logic [2:0] kept[$];
+    bit changes;
+    changes = 1'b0;
+    foreach (take_choices[i])
+      if (take_choices[i][output_index] !== polarity_in_use[output_index])
+        changes = 1'b1;
+    foreach (take_choices[i])
+      if (take_choices[i][output_index] === pin || !changes)
+        kept.push_back(take_choices[i]);
+    if (kept.size() == 0) begin
+      fail($sformatf("output %0d shows %b in its change-over clock, which no POLARITY value written gives",
+                     output_index, pin));
+      kept.push_back(take_choices[$]);
+    end
+    take_choices = kept;
+    if (trace)
+      $display("%t panel: %0d clocks into the last line output %0d shows %b, polarity %03b", $realtime,
+               clock_count - polarity_take_clock, output_index, pin, take_choices[0]);
+    if (polarity_in_use[output_index] !== take_choices[0][output_index])
+      polarity_switches++;
+    polarity_in_use[output_index] = take_choices[0][output_index];
+    switch_at[output_index] = -1;
+    if (switch_at[POL_DE] < 0 && switch_at[POL_HSYNC] < 0 && switch_at[POL_VSYNC] < 0) begin
+      if (polarity_candidates.size() > 1 && take_choices.size() == 1)
+        while (polarity_candidates.size() > 1 && polarity_candidates[0] !== take_choices[0])
+          void'(polarity_candidates.pop_front());
+      polarity_in_force = polarity_in_use;
+    end
+  endfunction
+
+  // Take POLARITY in the first clock of the frame's last line
+  function automatic void take_polarity();
+    polarity_settle();
+    take_choices = polarity_candidates;
+    polarity_takes++;
+    polarity_take_time = $realtime;
+    polarity_take_clock = clock_count;
+    if (trace)
+      $display("%t panel: last line takes one of %0d POLARITY values, the newest %03b", $realtime,
+               take_choices.size(), take_choices[$]);
+    for (int i = 0; i < 3; i++)
+      switch_at[i] = clock_count + polarity_switch_clock(i);
+    take_end = clock_count + line_clocks() + 3;
+    take_certain = take_choices.size() == 1;
+  endfunction
+
+  // While the pixel domain waits for its configuration it takes POLARITY in every clock, so the
+  // outputs show a deasserted level of the old or of a written value. The generator then starts at
+  // line 0 with DE alone asserted, which tells the value in use.
+  function automatic void wait_for_line0(logic [2:0] pins);
+    logic [2:0] choices[$];
+    choices = polarity_candidates;
+    choices.push_front(polarity_in_use);
+    foreach (choices[i])
+      if (unloaded && pins === (choices[i] ^ 3'b100) && pins_before === choices[i]) begin
+        polarity_in_use = choices[i];
+        polarity_in_force = choices[i];
+        polarity_takes++;
+        while (polarity_candidates.size() > 1 && polarity_candidates[0] !== choices[i])
+          void'(polarity_candidates.pop_front());
+        unloaded = 1'b0;
+      end
+    if (unloaded && !unloaded_first)
+      for (int output_index = 0; output_index < 3; output_index++) begin
+        bit deasserted;
+        deasserted = 1'b0;
+        foreach (choices[i])
+          if (pins[output_index] === choices[i][output_index])
+            deasserted = 1'b1;
+        if (!deasserted)
+          fail($sformatf("%s %b while the pixel domain waits for its configuration", output_index == POL_DE ? "de" :
+                         output_index == POL_HSYNC ? "hsync" : "vsync", pins[output_index]));
+      end
+    unloaded_first = 1'b0;
+  endfunction
+
   // Sample on the falling edge of lcd_clk
   always @(negedge lcd_clk) begin
     bit timing_strict;
+    logic [2:0] pins;
     clock_count++;
+
+    // Change over, then read the outputs through the polarity in use
+    pins = {lcd_de, lcd_vsync, lcd_hsync};
+    if (take_at >= 0 && clock_count >= take_at) begin
+      take_polarity();
+      take_at = -1;
+    end
+    for (int i = 0; i < 3; i++)
+      if (switch_at[i] >= 0 && take_certain && clock_count >= switch_at[i])
+        change_over(i, pins[i]);
+
+    // A write that reaches the pixel domain during the last line is taken there, and each output
+    // changes over in any clock in which it has been deasserted for two clocks
+    if (!take_certain && take_end >= 0) begin
+      for (int i = 0; i < 3; i++) begin
+        longint c;
+        c = clock_count - polarity_take_clock;
+        if (switch_at[i] >= 0 && c >= 1 && !frame_end_asserted(i, int'(c)) && !frame_end_asserted(i, int'(c) - 1) &&
+            pins[i] !== pin_level(i, 1'b0, polarity_in_use))
+          change_over(i, pins[i]);
+      end
+      if (clock_count >= take_end) begin
+        switch_at = '{-1, -1, -1};
+        polarity_in_force = polarity_in_use;
+        take_end = -1;
+      end
+    end
+    if (unloaded && panel_armed)
+      wait_for_line0(pins);
+    de_now = unloaded ? 1'b0 : lcd_de ^ polarity_in_use[POL_DE];
+    hsync_now = unloaded ? 1'b0 : lcd_hsync ^ polarity_in_use[POL_HSYNC];
+    vsync_now = unloaded ? 1'b0 : lcd_vsync ^ polarity_in_use[POL_VSYNC];
+
+    // A pixel-domain reset cleared RGB and te at once; DE and the syncs follow at the next clock edge
+    if (clear_check_at >= 0 && clock_count >= clear_check_at) begin
+      clear_check_at = -1;
+      if (pins !== polarity_in_use || lcd_rgb !== '0 || te !== 1'b0)
+        fail($sformatf("after the asynchronous clear: de %b hsync %b vsync %b rgb %012h te %b, expected de %b hsync %b vsync %b, rgb and te low",
+                       lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te, polarity_in_use[POL_DE], polarity_in_use[POL_HSYNC],
+                       polarity_in_use[POL_VSYNC]));
+    end
+
+    // Record the pins for the reset checks
+    if (pin_log) begin
+      pin_sample_t sample;
+      sample.time_stamp = $realtime;
+      sample.clock = clock_count;
+      sample.de = lcd_de;
+      sample.hsync = lcd_hsync;
+      sample.vsync = lcd_vsync;
+      sample.rgb_zero = lcd_rgb === '0;
+      sample.te = te;
+      pin_samples.push_back(sample);
+    end
 
     // Flag unknown control outputs; unknown pixels fail the line check instead
     if (panel_armed && ($isunknown(lcd_de) || $isunknown(lcd_hsync) || $isunknown(lcd_vsync) || $isunknown(te))) begin
@@ -287,7 +519,7 @@ module panel_monitor (
     timing_strict = panel_armed && check_enable && !disturbed && frame_timed && $realtime > line_strict_after;
 
     // Line end, ahead of a frame start in the same clock
-    if (panel_armed && lcd_de !== 1'b1 && de_before === 1'b1) begin
+    if (panel_armed && de_now !== 1'b1 && de_before === 1'b1) begin
       if (timing_strict && clock_count - de_rise != mirror[REG_H_ACTIVE] / 2)
         fail($sformatf("active line lasted %0d clocks, expected %0d", clock_count - de_rise, mirror[REG_H_ACTIVE] / 2));
       if (trace)
@@ -300,7 +532,9 @@ module panel_monitor (
 
     // Panel line for the tearing effect: vsync starts line V_ACTIVE + V_FRONT, and every line
     // starts H_SYNC / 2 + H_BACK / 2 clocks after its hsync rose
-    if (lcd_vsync === 1'b1 && vsync_before !== 1'b1)
+    if (vsync_now === 1'b1 && vsync_before !== 1'b1)
+      take_at = clock_count + longint'(mirror[REG_V_SYNC] + mirror[REG_V_BACK] - 1) * line_clocks();
+    if (vsync_now === 1'b1 && vsync_before !== 1'b1)
       te_line = mirror[REG_V_ACTIVE] + mirror[REG_V_FRONT];
     else if (te_line >= 0 && clock_count == hsync_rise + mirror[REG_H_SYNC] / 2 + mirror[REG_H_BACK] / 2)
       te_line = (te_line + 1) % frame_lines();
@@ -308,7 +542,7 @@ module panel_monitor (
       te_line = -1;
 
     // Frame start
-    if (panel_armed && lcd_vsync === 1'b1 && vsync_before !== 1'b1) begin
+    if (panel_armed && vsync_now === 1'b1 && vsync_before !== 1'b1) begin
       if (frame_started && timing_strict && !(frame != null && frame.partial) && frame_line != mirror[REG_V_ACTIVE])
         fail($sformatf("frame had %0d active lines, expected %0d", frame_line, mirror[REG_V_ACTIVE]));
       start_frame();
@@ -317,26 +551,27 @@ module panel_monitor (
       vsync_rise = clock_count;
       hsync_after_vsync = 1'b1;
     end
-    if (panel_armed && lcd_vsync !== 1'b1 && vsync_before === 1'b1)
+    if (panel_armed && vsync_now !== 1'b1 && vsync_before === 1'b1)
       vsync_fall = clock_count;
 
     // Line timing
-    if (panel_armed && lcd_hsync === 1'b1 && hsync_before !== 1'b1) begin
+    if (panel_armed && hsync_now === 1'b1 && hsync_before !== 1'b1) begin
       previous_hsync_rise = hsync_rise;
       hsync_rise = clock_count;
-      if (timing_strict && !hsync_after_vsync && lcd_vsync !== 1'b1 && frame_line > 0 &&
+      if (timing_strict && !hsync_after_vsync && vsync_now !== 1'b1 && frame_line > 0 &&
           hsync_rise - previous_hsync_rise != line_clocks())
         fail($sformatf("line period %0d clocks, expected %0d", hsync_rise - previous_hsync_rise, line_clocks()));
       hsync_after_vsync = 1'b0;
     end
-    if (panel_armed && lcd_hsync !== 1'b1 && hsync_before === 1'b1 && timing_strict &&
+    if (panel_armed && hsync_now !== 1'b1 && hsync_before === 1'b1 && timing_strict &&
         clock_count - hsync_rise != mirror[REG_H_SYNC] / 2)
       fail($sformatf("hsync lasted %0d clocks, expected %0d", clock_count - hsync_rise, mirror[REG_H_SYNC] / 2));
 
     // Active pixels
-    if (panel_armed && lcd_de === 1'b1) begin
+    if (panel_armed && de_now === 1'b1) begin
       if (de_before !== 1'b1) begin
         captured.delete();
+
         de_rise = clock_count;
         line_start_time = $realtime;
         if (first_de_in_frame) begin
@@ -369,13 +604,13 @@ module panel_monitor (
     // Tearing effect against the model, clock by clock
     if (panel_armed && te_check && te_line >= 0) begin
       bit expected;
-      expected = te_level(te_line, lcd_de === 1'b1);
+      expected = te_level(te_line, de_now === 1'b1);
       te_checked_clocks++;
       if (expected)
         te_expected_high++;
       if (te !== expected) begin
         if (te_mismatches == 0)
-          fail($sformatf("te %b on panel line %0d with de %b, expected %b", te, te_line, lcd_de, expected));
+          fail($sformatf("te %b on panel line %0d with de %b, expected %b", te, te_line, de_now, expected));
         te_mismatches++;
       end
     end
@@ -383,23 +618,67 @@ module panel_monitor (
       te_rises++;
     te_before = te;
 
-    de_before = lcd_de;
-    hsync_before = lcd_hsync;
-    vsync_before = lcd_vsync;
+    // Pulse widths, periods and counts of a free-running panel
+    if (panel_armed && sync_watch)
+      watch_pulses();
+    sync_watch_before = panel_armed && sync_watch;
+
+    de_before = de_now;
+    hsync_before = hsync_now;
+    vsync_before = vsync_now;
+    pins_before = pins;
   end
 
   // Output changes against lcd_clk. The panel samples on the falling edge, so a change must come
-  // while lcd_clk is high; a change to all low may be an asynchronous reset and can come at any time.
-  always @(lcd_de, lcd_hsync, lcd_vsync, lcd_rgb) begin
+  // while lcd_clk is high. Two asynchronous changes are allowed while it is low: every output low
+  // while rst_n is low, and RGB and te cleared by a pixel-domain reset with DE and the syncs kept,
+  // which must then show their deasserted levels after the next rising edge.
+  always @(lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te) begin
     panel_changes++;
-    panel_quiet = {lcd_de, lcd_hsync, lcd_vsync, lcd_rgb} === '0;
+    panel_quiet = {lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te} === '0;
     if (panel_armed && lcd_clk !== 1'b1) begin
       #1ps;
-      if ({lcd_de, lcd_hsync, lcd_vsync, lcd_rgb} !== '0) begin
-        fail($sformatf("outputs changed while lcd_clk was %b: de %b hsync %b vsync %b rgb %012h",
-                       lcd_clk, lcd_de, lcd_hsync, lcd_vsync, lcd_rgb));
+      if ({lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te} === '0 && rst_n === 1'b0)
+        ;
+      else if ({lcd_rgb, te} === '0 && {lcd_de, lcd_vsync, lcd_hsync} === pins_before)
+        clear_check_at = clock_count + 1;
+      else
+        fail($sformatf("outputs changed while lcd_clk was %b: de %b hsync %b vsync %b rgb %012h te %b",
+                       lcd_clk, lcd_de, lcd_hsync, lcd_vsync, lcd_rgb, te));
+    end
+  end
+
+  // Rising edges of lcd_clk, to tell a clear by a reset from a clocked change
+  realtime clock_rise_time = 0;
+
+  always @(posedge lcd_clk)
+    clock_rise_time = $realtime;
+
+  // Chip reset: the polarity is active high at once
+  always @(negedge rst_n) begin
+    polarity_chip_reset();
+    polarity_in_force = '0;
+    switch_at = '{-1, -1, -1};
+    take_at = -1;
+    unloaded = 1'b1;
+    unloaded_first = 1'b1;
+  end
+
+  // Time of the last clear of RGB and te
+  always @(lcd_rgb, te) begin
+    realtime changed;
+    if (!rgb_te_zero_before && {lcd_rgb, te} === '0) begin
+      changed = $realtime;
+      #1ps;
+      if (clock_rise_time != changed) begin
+        panel_clear_time = changed;
+        switch_at = '{-1, -1, -1};
+        take_at = -1;
+        unloaded = 1'b1;
+        unloaded_first = 1'b1;
       end
     end
+    rgb_te_zero_before = {lcd_rgb, te} === '0;
   end
 
   // Line watch without frames
@@ -425,7 +704,13 @@ module panel_monitor (
   end
 
   always @(negedge lcd_clk) begin
-    if (lcd_de === 1'b1 && raw_de_before !== 1'b1)
+    logic de;
+    logic hsync;
+    logic vsync;
+    de = lcd_de ^ polarity_in_use[POL_DE];
+    hsync = lcd_hsync ^ polarity_in_use[POL_HSYNC];
+    vsync = lcd_vsync ^ polarity_in_use[POL_VSYNC];
+    if (de === 1'b1 && raw_de_before !== 1'b1)
       panel_de_rise_time = $realtime;
 
     if (!raw_watch) begin
@@ -436,30 +721,30 @@ module panel_monitor (
       raw_count++;
 
       // Active lines
-      if (lcd_de === 1'b1 && raw_de_before !== 1'b1) begin
+      if (de === 1'b1 && raw_de_before !== 1'b1) begin
         if (raw_de_rise >= 0 && raw_count - raw_de_rise != raw_line_clocks)
           raw_fail($sformatf("line period %0d clocks, expected %0d", raw_count - raw_de_rise, raw_line_clocks));
         raw_de_rise = raw_count;
       end
-      if (lcd_de !== 1'b1 && raw_de_before === 1'b1 && raw_de_rise >= 0) begin
+      if (de !== 1'b1 && raw_de_before === 1'b1 && raw_de_rise >= 0) begin
         if (raw_count - raw_de_rise != raw_de_clocks)
           raw_fail($sformatf("active line lasted %0d clocks, expected %0d", raw_count - raw_de_rise, raw_de_clocks));
         raw_lines++;
       end
-      if (lcd_de === 1'b1 && raw_de_rise >= 0 && (lcd_rgb[23:0] !== raw_color || lcd_rgb[47:24] !== raw_color))
+      if (de === 1'b1 && raw_de_rise >= 0 && (lcd_rgb[23:0] !== raw_color || lcd_rgb[47:24] !== raw_color))
         raw_fail($sformatf("pixels %012h in an active line, expected %06h twice", lcd_rgb, raw_color));
 
       // Horizontal sync
-      if (lcd_hsync === 1'b1 && raw_hsync_before !== 1'b1)
+      if (hsync === 1'b1 && raw_hsync_before !== 1'b1)
         raw_hsync_rise = raw_count;
-      if (lcd_hsync !== 1'b1 && raw_hsync_before === 1'b1 && raw_hsync_rise >= 0 &&
+      if (hsync !== 1'b1 && raw_hsync_before === 1'b1 && raw_hsync_rise >= 0 &&
           raw_count - raw_hsync_rise != raw_hsync_clocks)
         raw_fail($sformatf("hsync lasted %0d clocks, expected %0d", raw_count - raw_hsync_rise, raw_hsync_clocks));
-      if (lcd_vsync !== 1'b0)
-        raw_fail($sformatf("vsync %b while lines are watched", lcd_vsync));
+      if (vsync !== 1'b0)
+        raw_fail($sformatf("vsync %b while lines are watched", vsync));
     end
-    raw_de_before = lcd_de;
-    raw_hsync_before = lcd_hsync;
+    raw_de_before = de;
+    raw_hsync_before = hsync;
   end
 
 endmodule
