@@ -150,3 +150,14 @@ versions:
 include flow/backend.mk
 include scripts/checks.mk
 include ci.mk
+
+# Failing setup paths by class (clock, start and end unit, worst slack, logic levels, distance)
+# CLASS_BUILD=build/backend CLASS_STAGE=cts reads a stage of the back end.
+CLASS_BUILD ?= $(FLOW)
+CLASS_STAGE ?= place
+CLASS_DEPTH ?= 3
+.PHONY: path-classes
+path-classes: $(CLASS_BUILD)/$(CLASS_STAGE)/$(DESIGN_NAME).odb
+	@FLOW_BUILD=$(CLASS_BUILD) CLASS_STAGE=$(CLASS_STAGE) CLASS_DEPTH=$(CLASS_DEPTH) $(call pnr_run,$(LOGS)/path_classes.log) \
+	  scripts/report_path_classes.tcl | $(progress)
+	@cat $(REPORTS)/path_classes_$(CLASS_STAGE).txt
