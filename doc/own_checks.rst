@@ -236,6 +236,61 @@ A latency field of 0 means that no read of that bank was measured, so it fails t
 end's views give a delay that grows with load. A view may only be slower than the
 specification, so the least value of each table must reach the specification's figure.
 
+Runs at release 2.0's clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs the byte clock at 8.0 ns against the same 14.44 ns pixel clock. The bench keeps
+its byte clock at 9.624 ns, so the check stretches the pixel period instead, to
+14.44 x 9.624 / 8.0 = 17.37 ns, which gives 2.0's number of byte clocks per pixel clock. It runs
+each line of ``tests/cases/bench_runs_2g.txt`` in the four-state simulator with
+``+period_ns=17.37`` as the only period argument. Each run takes about 1.5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Target
+     - Input
+     - Pass rule
+   * - Each run at 17.37 ns
+     - ``+test=workload``, and ``+test=reset_random`` with seeds 1 and 7
+     - the log gives a pixel period of 17.370 ns, ends in ``BENCH PASS`` and has no
+       ``BENCH FAIL``, error or failed assertion
+   * - Payload rate
+     - ``FIGURE payload_bytes_per_clock`` of the workload run
+     - at least 4.0 bytes per byte clock
+   * - Underrun
+     - ``FIGURE underrun_cycles`` of the workload run
+     - 0 cycles
+
+A run also fails when the simulator cannot build or start it, when it ends with a non-zero status,
+and when it outlasts the bench's time budget in ``design.json`` (40 s). A missing or unreadable
+``FIGURE`` line fails the check too.
+
+To judge logs from elsewhere, give them as ``RATIO_LOGS``, separated by spaces. Each log stands in
+for the run that its start line names (``workload: start, seed 1``), and the check runs the others
+itself. The self-test gives it these hand-written logs from ``tests/cases/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Case
+     - Bad input
+     - Expected message
+   * - ``ratio_payload_short``
+     - a workload run at 17.37 ns that moves 3.9 bytes per byte clock
+     - ``payload at 17.37 ns: 3.900 bytes``
+   * - ``ratio_underrun``
+     - a workload run at 17.37 ns with 12 underrun cycles
+     - ``underrun at 17.37 ns: 12 cycles``
+   * - ``ratio_reset_random_fail``
+     - a run of ``reset_random`` with seed 7 that ends in ``BENCH FAIL``
+     - ``run reset_random seed 7 at 17.37 ns: BENCH FAIL``
+   * - ``ratio_wrong_period``
+     - a passing workload run at the 14.44 ns pixel period
+     - ``run workload at 17.37 ns: BENCH PASS at 14.440 ns``
+
 Self-test
 ---------
 

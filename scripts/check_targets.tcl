@@ -183,13 +183,13 @@ proc bench_sources {design_files bench} {
   return [list $ordered $folders]
 }
 
-# Line-store read latency of every bank, from the bench's FIGURE lines
-set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
-set log [expr {[info exists ::env(BENCH_LOG)] ? [string trim $::env(BENCH_LOG)] : ""}]
-if {$log eq ""} {
-  set simulate [setting CHECK_SIM]
+# Write the cell models and the file list once, for the first run that the check simulates
+proc prepare_simulation {} {
+  if {[info exists ::simulate]} {
+    return
+  }
+  set folder $::folder
   set file_list [setting CHECK_FILE_LIST]
-  set log $folder/latency.log
 
   # Build cell models from the slow Liberty with Yosys, for the kit cells in the RTL
   set liberty {}
@@ -212,7 +212,7 @@ if {$log eq ""} {
   file delete $cells.body
 
   # List the kit's models, then the design and bench
-  lassign [bench_sources $design_files $bench] sources folders
+  lassign [bench_sources $::design_files $::bench] sources folders
   set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
   set sram [setting SRAM_MASTER]
   set out [open $file_list w]
@@ -227,10 +227,17 @@ if {$log eq ""} {
     puts $out $file
   }
   close $out
+  set ::simulate [setting CHECK_SIM]
+}
 
-  # Run the bench's latency run
-  note "running the bench with +test=latency, log $log"
-  set run [open "| sh -c {$simulate +test=latency} 2>@1" r]
+# Run the bench once and return the simulator's exit status, 124 after a time-out
+# A run may take the time that the sign-off command allows all runs together.
+proc run_bench {plusargs log} {
+  prepare_simulation
+  set seconds [dict get $::bench seconds]
+  note "running the bench with $plusargs, log $log"
+  set start [clock milliseconds]
+  set run [open |[list sh -c "timeout -k 10 $seconds $::simulate $plusargs" 2>@1] r]
   set log_file [open $log w]
   while {[gets $run line] >= 0} {
     puts $log_file $line
@@ -239,43 +246,181 @@ if {$log eq ""} {
     }
   }
   close $log_file
-  if {[catch {close $run}]} {
+  set status 0
+  if {[catch {close $run} message options]} {
+    set code [dict get $options -errorcode]
+    set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
+  }
+  note "run $plusargs ended after [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s with status $status"
+  return $status
+}
+
+# Read a bench log: its run, pixel period, figures, verdict and first error
+# The last line leaves out the simulator's closing report, whose lines start with a dash.
+proc read_bench_log {log} {
+  set result [dict create test "" seed "" period "" figures {} error "" passed 0 failed 0 last ""]
+  foreach line [split [read_text $log] \n] {
+    set text [string trim $line]
+    if {[dict get $result error] eq "" && ([regexp -nocase {^%?(error|fatal)\M|assertion failed} $text]
+        || [regexp {\mERROR\M|\mFATAL\M|: error:} $text])} {
+      dict set result error $text
+    }
+    if {[regexp {^FIGURE (\S+) (\S+)$} $text -> name value]} {
+      dict set result figures $name [number $value "FIGURE $name of $log"]
+    } elseif {[regexp {^FIGURE} $text]} {
+      give_up "$log has a FIGURE line that cannot be read: $line"
+    }
+    if {[regexp {^bench: pixel clock period (\S+) ns$} $text -> period]} {
+      dict set result period [number $period "the pixel clock period of $log"]
+    }
+    if {[regexp {^\[\s*[0-9.]+ us\] (\w+): start, seed (\d+)$} $text -> test seed]} {
+      dict set result test $test
+      dict set result seed $seed
+    }
+    if {$text eq "BENCH PASS"} {
+      dict set result passed 1
+    }
+    if {$text eq "BENCH FAIL"} {
+      dict set result failed 1
+    }
+    if {$text ne "" && ![string match "- *" $text]} {
+      dict set result last $text
+    }
+  }
+  return $result
+}
+
+proc bench_passed {result} {
+  return [expr {[dict get $result passed] && ![dict get $result failed] && [dict get $result last] eq "BENCH PASS"}]
+}
+
+# Line-store read latency of every bank, from the bench's FIGURE lines
+set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
+set log [expr {[info exists ::env(BENCH_LOG)] ? [string trim $::env(BENCH_LOG)] : ""}]
+if {$log eq ""} {
+  set log $folder/latency.log
+  set status [run_bench +test=latency $log]
+  if {$status == 124} {
+    fail "the bench's latency run timed out after [dict get $bench seconds] s"
+  } elseif {$status != 0} {
     fail "the simulator ended the bench's latency run with an error status"
   }
 } else {
   note "bench log $log"
 }
-set passed 0
-set first_error ""
-foreach line [split [read_text $log] \n] {
-  if {$first_error eq "" && [regexp -nocase {^\s*(error|fatal)|assertion failed} $line]} {
-    set first_error [string trim $line]
-  }
-  if {[regexp {^FIGURE (\S+) (\S+)\s*$} $line -> name value]} {
-    set figure($name) [number $value "FIGURE $name"]
-  } elseif {[regexp {^FIGURE} $line]} {
-    give_up "$log has a FIGURE line that cannot be read: $line"
-  }
-  if {[string trim $line] eq "BENCH PASS"} {
-    set passed 1
-  }
-  if {[string trim $line] eq "BENCH FAIL"} {
-    set passed -1
-  }
+set latency [read_bench_log $log]
+if {[dict get $latency error] ne ""} {
+  fail "the bench's latency run reports an error: [dict get $latency error]"
 }
-if {$first_error ne ""} {
-  fail "the bench's latency run reports an error: $first_error"
-}
-if {$passed != 1} {
+if {![bench_passed $latency]} {
   fail "the bench's latency run did not pass, see $log"
 }
 for {set bank 0} {$bank < 8} {incr bank} {
-  if {![info exists figure(read_latency_bank$bank)]} {
+  if {![dict exists $latency figures read_latency_bank$bank]} {
     fail "$log gives no FIGURE read_latency_bank$bank"
     continue
   }
-  set cycles $figure(read_latency_bank$bank)
+  set cycles [dict get $latency figures read_latency_bank$bank]
   judge "read latency of bank $bank" "[format %g $cycles] cycles" "at most $limit" [expr {$cycles >= 1 && $cycles <= $limit}]
+}
+
+# Runs at release 2.0's byte-to-pixel ratio
+# The bench keeps its byte clock at 9.624 ns, so these runs stretch the pixel period instead.
+# The period goes ahead of any other period argument, because the bench reads the first.
+set ratio_period [number [setting RATIO_PERIOD_NS] RATIO_PERIOD_NS]
+set payload_least [number [setting PAYLOAD_RATE_MIN] PAYLOAD_RATE_MIN]
+set run_list [setting RATIO_RUNS]
+set runs {}
+foreach line [split [read_text $run_list] \n] {
+  set plusargs [string trim $line]
+  if {$plusargs eq ""} {
+    continue
+  }
+  if {![regexp {(?:^|\s)\+test=(\w+)(?:\s|$)} $plusargs -> test] || [regexp {\+period_ns=} $plusargs]} {
+    give_up "$run_list has a run that cannot be read: $plusargs"
+  }
+  set seed 1
+  set name $test
+  if {[regexp {(?:^|\s)\+seed=(\d+)(?:\s|$)} $plusargs -> seed]} {
+    set name "$test seed $seed"
+  }
+  dict set runs [list $test $seed] [list $plusargs $name]
+}
+if {[dict size $runs] == 0} {
+  give_up "$run_list lists no run"
+}
+
+# Take each given log in place of the run that it names
+set given {}
+foreach log [expr {[info exists ::env(RATIO_LOGS)] ? $::env(RATIO_LOGS) : ""}] {
+  set result [read_bench_log $log]
+  set key [list [dict get $result test] [dict get $result seed]]
+  if {[dict get $result test] eq ""} {
+    fail "$log names no run of the bench"
+  } elseif {![dict exists $runs $key]} {
+    fail "$log is a run that $run_list does not list ([join $key {, seed }])"
+  } elseif {[dict exists $given $key]} {
+    fail "$log and [dict get $given $key] are logs of one run"
+  } else {
+    dict set given $key $log
+  }
+}
+
+dict for {key run} $runs {
+  lassign $run plusargs name
+  set target "$name at $ratio_period ns"
+  if {[dict exists $given $key]} {
+    set log [dict get $given $key]
+    note "bench log $log for $name"
+  } else {
+    set log $folder/ratio_[string map {" " _} $name].log
+    set status [run_bench "$plusargs +period_ns=$ratio_period" $log]
+    if {$status == 124} {
+      judge "run $target" "timed out after [dict get $bench seconds] s" "BENCH PASS at $ratio_period ns" 0
+      continue
+    } elseif {$status != 0} {
+      fail "the simulator ended the bench's run $target with status $status"
+    }
+  }
+
+  # Judge the verdict, then the figures of the workload
+  set result [read_bench_log $log]
+  if {[dict get $result error] ne ""} {
+    fail "the bench's run $target reports an error: [dict get $result error]"
+  }
+  if {[bench_passed $result]} {
+    set verdict "BENCH PASS"
+  } elseif {[dict get $result failed]} {
+    set verdict "BENCH FAIL"
+  } else {
+    set verdict "no final BENCH PASS"
+  }
+  set period [dict get $result period]
+  if {$period eq ""} {
+    append verdict " at the default period"
+    set period 0
+  } else {
+    append verdict " at [format %.3f $period] ns"
+  }
+  judge "run $target" $verdict "BENCH PASS at $ratio_period ns" [expr {[bench_passed $result]
+      && [dict get $result error] eq "" && abs($period - $ratio_period) < 0.0005}]
+  if {[lindex $key 0] ne "workload"} {
+    continue
+  }
+  foreach figure_name {payload_bytes_per_clock underrun_cycles} {
+    if {![dict exists $result figures $figure_name]} {
+      fail "$log gives no FIGURE $figure_name"
+    }
+  }
+  if {[dict exists $result figures payload_bytes_per_clock]} {
+    set rate [dict get $result figures payload_bytes_per_clock]
+    judge "payload at $ratio_period ns" "[format %.3f $rate] bytes per byte clock" "at least $payload_least" \
+        [expr {$rate >= $payload_least}]
+  }
+  if {[dict exists $result figures underrun_cycles]} {
+    set underrun [dict get $result figures underrun_cycles]
+    judge "underrun at $ratio_period ns" "[format %g $underrun] cycles" "0 cycles" [expr {$underrun == 0}]
+  }
 }
 
 # Standard cells of the synthesized netlist, without buffers and tie cells

@@ -79,10 +79,13 @@ check-antenna-strict:
 	$(call run_check,check_antenna_strict,$(CHECK_RUN)/antenna,python3 scripts/check_antenna_strict.py \
 	  --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(CHECK_RUN)/antenna --threads $(CHECK_THREADS))
 
+# Release 2.0 runs the byte clock at 8.0 ns, and the bench keeps 9.624 ns. Its runs at 2.0's
+# ratio therefore stretch the pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns.
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
 	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/targets/files.f,$(BENCH_TOP))' \
+	  RATIO_RUNS=tests/cases/bench_runs_2g.txt RATIO_PERIOD_NS=17.37 PAYLOAD_RATE_MIN=4.0 RATIO_LOGS='$(RATIO_LOGS)' \
 	  tclsh scripts/check_targets.tcl)
 
 # Run every check, and report each verdict before failing on any
@@ -125,6 +128,10 @@ check-selftest:
 	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
 	$(call expect_failure,em_stray_segment,VDD: 2 segments lie on no shape,check-em CHECK_DEF=$(CASES)/em_stray_segment.def IR_FOLDER=$(CASES)/em_stray_segment EM_NETS=VDD)
 	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,check-targets BENCH_LOG=$(CASES)/latency_bank5_slow.log)
+	$(call expect_failure,ratio_payload_short,payload at 17.37 ns: 3.900 bytes,check-targets RATIO_LOGS=$(CASES)/ratio_payload_short.log)
+	$(call expect_failure,ratio_underrun,underrun at 17.37 ns: 12 cycles,check-targets RATIO_LOGS=$(CASES)/ratio_underrun.log)
+	$(call expect_failure,ratio_reset_random_fail,run reset_random seed 7 at 17.37 ns: BENCH FAIL,check-targets RATIO_LOGS=$(CASES)/ratio_reset_random_fail.log)
+	$(call expect_failure,ratio_wrong_period,run workload at 17.37 ns: BENCH PASS at 14.440 ns,check-targets RATIO_LOGS=$(CASES)/ratio_wrong_period.log)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
