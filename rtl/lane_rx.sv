@@ -42,6 +42,7 @@ module lane_rx (
   logic stop_seen;
   logic dp_sync;
   logic dn_sync;
+  logic [1:0] lp_sample;
   logic [1:0] lp_state;
   logic [1:0] lp_last;
   logic       lp_stable;
@@ -60,18 +61,33 @@ module lane_rx (
     .q    (dn_sync)
   );
 
+  // Delay the line state by one more register to keep it in step with the raw byte register below,
+  // so that HS entry and exit fall on the same bytes as before that register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lp_last <= 2'b11;
+      lp_sample <= 2'b11;
+      lp_last   <= 2'b11;
     end else begin
-      lp_last <= {dp_sync, dn_sync};
+      lp_sample <= {dp_sync, dn_sync};
+      lp_last   <= lp_sample;
     end
   end
 
   // accept a line state after two equal samples
-  assign lp_stable = (lp_last == {dp_sync, dn_sync});
+  assign lp_stable = (lp_last == lp_sample);
   assign lp_state  = lp_last;
   assign stop_seen = lp_stable && (lp_state == 2'b11);
+
+  // Register the raw byte with no logic in front, because the front end delivers it late in the cycle.
+  logic [7:0] raw_reg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_reg <= 8'd0;
+    end else begin
+      raw_reg <= raw_byte;
+    end
+  end
 
   // hold the last four raw bytes
   logic [7:0]  prev_byte;
@@ -87,7 +103,7 @@ module lane_rx (
       older_byte  <= 8'd0;
       oldest_byte <= 8'd0;
     end else begin
-      prev_byte   <= raw_byte;
+      prev_byte   <= raw_reg;
       older_byte  <= prev_byte;
       oldest_byte <= older_byte;
     end
@@ -95,7 +111,7 @@ module lane_rx (
 
   assign window          = {prev_byte, older_byte};
   assign search_window   = {older_byte, oldest_byte};
-  assign preamble_window = {raw_byte, prev_byte, older_byte, oldest_byte};
+  assign preamble_window = {raw_reg, prev_byte, older_byte, oldest_byte};
 
   // Search two bytes behind the newest, so that a calibration preamble at any offset is seen whole
   // before the edge between HS-zero and its ones, which is one bit away from the sync byte.
@@ -183,10 +199,12 @@ module lane_rx (
   logic [4:0] phase_count;
   logic       code_pass;
   logic [7:0] last_raw;
+  logic       dwell_last;
   logic       sweep_last;
   logic       center_last;
 
-  assign sweep_last  = (sweep_code == 5'd31) && (phase_count == 5'(SETTLE_CYCLES + CHECK_CYCLES - 1));
+  assign dwell_last  = (phase_count == 5'(SETTLE_CYCLES + CHECK_CYCLES - 1));
+  assign sweep_last  = (sweep_code == 5'd31) && dwell_last;
   assign center_last = (sweep_code == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,19 +319,19 @@ module lane_rx (
       code_pass   <= 1'b1;
       pass_map    <= 32'd0;
     end else if (state == CAL_SWEEP) begin
-      last_raw <= raw_byte;
+      last_raw <= raw_reg;
       if (phase_count >= 5'(SETTLE_CYCLES)) begin
-        if (((raw_byte != 8'h55) && (raw_byte != 8'hAA)) || (raw_byte != last_raw)) begin
+        if (((raw_reg != 8'h55) && (raw_reg != 8'hAA)) || (raw_reg != last_raw)) begin
           code_pass <= 1'b0;
         end
       end
-      if (phase_count == 5'(SETTLE_CYCLES + CHECK_CYCLES - 1)) begin
+      if (dwell_last) begin
         phase_count          <= 5'd0;
         sweep_code           <= sweep_code + 5'd1;
         code_pass            <= 1'b1;
         pass_map[sweep_code] <= code_pass
-                              && (raw_byte == last_raw)
-                              && ((raw_byte == 8'h55) || (raw_byte == 8'hAA));
+                              && (raw_reg == last_raw)
+                              && ((raw_reg == 8'h55) || (raw_reg == 8'hAA));
       end else begin
         phase_count <= phase_count + 5'd1;
       end
@@ -388,8 +406,35 @@ module lane_rx (
     end
   end
 
-  // drive the sweep code while sweeping
-  assign dly_code = (state == CAL_SWEEP) ? sweep_code : code_reg;
+  // Load the delay code for the state that the next edge enters, so that the front end's pins are
+  // driven by flip-flops alone and still change in the same cycle as the state.
+  logic       sweep_start;
+  logic       sweep_stay;
+  logic [4:0] code_next;
+
+  assign sweep_start = (state == SEARCH) && !stop_seen && cal_sync && cal_enable;
+  assign sweep_stay  = (state == CAL_SWEEP) && !stop_seen && !sweep_last;
+
+  always_comb begin
+    code_next = code_reg;
+    if (sweep_start) begin
+      code_next = 5'd0;
+    end else if (sweep_stay) begin
+      code_next = dwell_last ? (sweep_code + 5'd1) : sweep_code;
+    end else if (finishing && (best_length != 6'd0)) begin
+      code_next = center_code[4:0];
+    end
+  end
+
+  // keep through soft resets, as code_reg
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      dly_code <= DEFAULT_CODE;
+    end else begin
+      dly_code <= code_next;
+    end
+  end
+
   assign cal_done = done_reg;
   assign cal_fail = fail_reg;
 

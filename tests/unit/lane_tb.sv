@@ -26,6 +26,32 @@ module lane_tb;
 
   always #4.812 clk = ~clk;
 
+  // count clock edges
+  int edges = 0;
+
+  always @(posedge clk) begin
+    edges <= edges + 1;
+  end
+
+  // collect each lane's bytes, error pulses and delay code with the edge that registered them
+  logic [7:0] lane_bytes [4][$];
+  int         lane_edges [4][$];
+  int         sot_count [4];
+  int         sync_count [4];
+  logic [4:0] code_log [4][$];
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (valid[lane]) begin
+        lane_bytes[lane].push_back(data[8*lane +: 8]);
+        lane_edges[lane].push_back(edges);
+      end
+      sot_count[lane]  += int'(sot_error[lane]);
+      sync_count[lane] += int'(sync_error[lane]);
+      code_log[lane].push_back(codes[5*lane +: 5]);
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     lane_rx u_lane_rx (
       .clk           (clk),
@@ -125,12 +151,21 @@ module lane_tb;
   endtask
 
   // Shift the streams out as raw bytes. Outside its window a lane samples on the edge, so every bit
-  // that differs from the bit before it comes out random.
-  bit last_bit [4];
+  // that differs from the bit before it comes out random. The front end samples the delay code before
+  // the edge that launches a byte, so each byte uses the code of the cycle before it.
+  bit         last_bit [4];
+  int         drive_edge [$];
+  logic [7:0] sent_bytes [4][$];
 
   task automatic send(input bit calibrating);
     int cycles;
+    int applied [4];
     cycles = 0;
+    drive_edge.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      sent_bytes[lane].delete();
+      applied[lane] = codes[5*lane +: 5];
+    end
     for (int lane = 0; lane < 4; lane++) begin
       if (stream[lane].size() / 8 + 4 > cycles) begin
         cycles = stream[lane].size() / 8 + 4;
@@ -143,7 +178,7 @@ module lane_tb;
         logic [7:0] value;
         int         code;
         value = 8'hFF;
-        code  = codes[5*lane +: 5];
+        code  = applied[lane];
         for (int i = 0; i < 8; i++) begin
           bit sent;
           sent = 1'b1;
@@ -157,12 +192,24 @@ module lane_tb;
           last_bit[lane] = sent;
         end
         raw_bytes[8*lane +: 8] = value;
+        sent_bytes[lane].push_back(value);
+        applied[lane] = codes[5*lane +: 5];
       end
+      drive_edge.push_back(edges);
     end
   endtask
 
   // walk the LP states around a burst
+  int burst_edge;
+
   task automatic run_burst(input bit calibrating);
+    burst_edge = edges;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_bytes[lane].delete();
+      lane_edges[lane].delete();
+      sot_count[lane]  = 0;
+      sync_count[lane] = 0;
+    end
     lp_dp = 4'h0;
     lp_dn = 4'hF;
     repeat (4) @(posedge clk);
@@ -204,6 +251,112 @@ module lane_tb;
     received.delete();
   endtask
 
+  // Check each lane's own bytes: the payload bytes of its lane, then ones up to the raw byte sent with
+  // LP-11, each registered exactly LANE_LATENCY edges after the edge that sampled the raw byte holding
+  // its first bit. The lane must report a SoT error only for the flipped sync bit.
+  localparam int LANE_LATENCY = 3;
+
+  task automatic check_lanes(input string name, input bit flip_sync);
+    int length;
+    length = expected.size();
+    for (int lane = 0; lane < 4; lane++) begin
+      int first_raw;
+      int count;
+      first_raw = (offset[lane] + 8 * (8 + skew[lane]) + 8) / 8;
+      count = drive_edge.size() - first_raw;
+      if (lane_bytes[lane].size() != count) begin
+        $display("FAIL %s lane %0d: %0d bytes, expected %0d", name, lane, lane_bytes[lane].size(), count);
+        errors++;
+        continue;
+      end
+      for (int k = 0; k < count; k++) begin
+        logic [7:0] wanted;
+        int         edge_wanted;
+        wanted = 8'hFF;
+        if (lane + 4 * k < length) begin
+          wanted = expected[lane + 4 * k];
+        end
+        edge_wanted = drive_edge[first_raw + k] + 1 + LANE_LATENCY;
+        if (lane_bytes[lane][k] != wanted || lane_edges[lane][k] != edge_wanted) begin
+          $display("FAIL %s lane %0d: byte %0d is %02x at edge %0d, expected %02x at edge %0d", name, lane, k,
+                   lane_bytes[lane][k], lane_edges[lane][k], wanted, edge_wanted);
+          errors++;
+          break;
+        end
+      end
+      if (sot_count[lane] != int'(flip_sync && lane == 0) || sync_count[lane] != 0) begin
+        $display("FAIL %s lane %0d: %0d SoT errors, %0d sync errors", name, lane, sot_count[lane], sync_count[lane]);
+        errors++;
+      end
+    end
+  endtask
+
+  // Find the raw byte that completes a calibration preamble: a byte of zeros followed by sixteen bits with
+  // at most one zero, at any bit offset of the four newest raw bytes. Look no further than the byte after
+  // the preamble, since later bytes are pattern.
+  function automatic int preamble_byte(input int lane);
+    int last;
+    last = (offset[lane] + 8 * 8 + 16 + 8) / 8;
+    for (int index = 3; index <= last && index < sent_bytes[lane].size(); index++) begin
+      logic [31:0] history;
+      history = {sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
+                 sent_bytes[lane][index - 3]};
+      for (int bit_offset = 0; bit_offset < 8; bit_offset++) begin
+        logic [15:0] zero_bits;
+        zero_bits = ~history[bit_offset + 8 +: 16];
+        if (history[bit_offset +: 8] == 8'd0 && $countones(zero_bits) <= 1) begin
+          return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check the delay code on each lane's pins in every cycle since the burst began. A lane that found a
+  // preamble drives codes 0 to 31 for DWELL cycles each from SWEEP_DELAY edges after the edge that launched
+  // the preamble's last byte, then its old code while it chooses, then the chosen code. LP-11 stops the
+  // sweep STOP_DELAY edges after the edge that launched the last byte, and the old code then stays. Every
+  // other lane keeps its code.
+  localparam int SWEEP_DELAY = 2;
+  localparam int STOP_DELAY  = 5;
+  localparam int DWELL       = 20;
+  localparam int CHOOSE      = 33;
+
+  task automatic check_codes(input string name, input bit calibrating);
+    for (int lane = 0; lane < 4; lane++) begin
+      int         found;
+      int         start;
+      int         stop;
+      int         sweep_end;
+      logic [4:0] first_code;
+      logic [4:0] last_code;
+      found      = calibrating ? preamble_byte(lane) : -1;
+      start      = (found < 0) ? edges + 1 : drive_edge[found] + SWEEP_DELAY;
+      stop       = drive_edge[drive_edge.size() - 1] + STOP_DELAY;
+      sweep_end  = (start + 32 * DWELL < stop) ? start + 32 * DWELL : stop;
+      first_code = code_log[lane][burst_edge];
+      last_code  = (sweep_end == stop) ? first_code : code_log[lane][edges - 1];
+      for (int edge_index = burst_edge; edge_index < edges; edge_index++) begin
+        logic [4:0] wanted;
+        if (edge_index < start) begin
+          wanted = first_code;
+        end else if (edge_index < sweep_end) begin
+          wanted = 5'((edge_index - start) / DWELL);
+        end else if (edge_index < sweep_end + CHOOSE) begin
+          wanted = first_code;
+        end else begin
+          wanted = last_code;
+        end
+        if (code_log[lane][edge_index] != wanted) begin
+          $display("FAIL %s lane %0d: code %0d at edge %0d, expected %0d (sweep from edge %0d)", name, lane,
+                   code_log[lane][edge_index], edge_index, wanted, start);
+          errors++;
+          break;
+        end
+      end
+    end
+  endtask
+
   // Calibrate at the lane offsets with the preambles of preamble_flip. Each window is moved by three
   // codes but still holds the lane's code, so the preamble arrives as sent.
   task automatic check_preambles(input string name);
@@ -223,6 +376,7 @@ module lane_tb;
     load_calibration(32 * 20 + 64);
     run_burst(1'b1);
     repeat (40) @(posedge clk);
+    check_codes(name, 1'b1);
     for (int lane = 0; lane < 4; lane++) begin
       if (codes[5*lane +: 5] != 5'(expected_code[lane])) begin
         $display("FAIL %s lane %0d: offset %0d, preamble %04x, code %0d, expected %0d", name, lane, offset[lane],
@@ -234,7 +388,7 @@ module lane_tb;
   endtask
 
   initial begin
-    #200000;
+    #400000;
     $display("FAIL watchdog");
     $finish;
   end
@@ -253,6 +407,8 @@ module lane_tb;
       load_burst(64 + trial, 1'b0, 0);
       run_burst(1'b0);
       check_burst($sformatf("offset trial %0d", trial));
+      check_lanes($sformatf("offset trial %0d", trial), 1'b0);
+      check_codes($sformatf("offset trial %0d", trial), 1'b0);
     end
     $display("lane_tb: offsets and skew done");
 
@@ -265,6 +421,8 @@ module lane_tb;
       load_burst(48, 1'b0, 0, 1'b1);
       run_burst(1'b0);
       check_burst($sformatf("ones after sync, trial %0d", trial));
+      check_lanes($sformatf("ones after sync, trial %0d", trial), 1'b0);
+      check_codes($sformatf("ones after sync, trial %0d", trial), 1'b0);
     end
     $display("lane_tb: ones after sync done");
 
@@ -277,6 +435,8 @@ module lane_tb;
       load_burst(32, 1'b1, flip);
       run_burst(1'b0);
       check_burst($sformatf("sync error bit %0d", flip));
+      check_lanes($sformatf("sync error bit %0d", flip), 1'b1);
+      check_codes($sformatf("sync error bit %0d", flip), 1'b0);
     end
     $display("lane_tb: sync errors done");
 
@@ -321,6 +481,7 @@ module lane_tb;
     load_calibration(32 * 20 + 64);
     run_burst(1'b1);
     repeat (40) @(posedge clk);
+    check_codes("calibration", 1'b1);
     for (int lane = 0; lane < 4; lane++) begin
       int centre;
       centre = window_low[lane] + (window_high[lane] - window_low[lane]) / 2;
@@ -337,6 +498,7 @@ module lane_tb;
     load_calibration(32 * 20 + 64);
     run_burst(1'b1);
     repeat (40) @(posedge clk);
+    check_codes("no window", 1'b1);
     if (!cal_fail[3] || cal_done[3] || codes[19:15] != 5'd25 || !cal_done[0]) begin
       $display("FAIL no window: lane 3 fail %0b done %0b code %0d", cal_fail[3], cal_done[3], codes[19:15]);
       errors++;
@@ -365,6 +527,37 @@ module lane_tb;
       check_preambles($sformatf("two wrong bits, trial %0d", trial));
     end
     $display("lane_tb: two wrong bits done");
+
+    // Calibrate into windows of one code each, which pass only if every checked byte was sampled at that
+    // code, so the settle cycles cover the front end and the raw byte register.
+    window_low  = '{5, 17, 0, 31};
+    window_high = '{5, 17, 0, 31};
+    load_calibration(32 * 20 + 64);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    check_codes("one-code windows", 1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!cal_done[lane] || cal_fail[lane] || codes[5*lane +: 5] != 5'(window_low[lane])) begin
+        $display("FAIL one-code window lane %0d: code %0d done %0b fail %0b, expected %0d", lane, codes[5*lane +: 5],
+                 cal_done[lane], cal_fail[lane], window_low[lane]);
+        errors++;
+      end
+    end
+    $display("lane_tb: one-code windows done");
+
+    // end the burst in the middle of the sweep, which must keep every code
+    window_low  = '{10, 10, 10, 10};
+    window_high = '{20, 20, 20, 20};
+    load_calibration(300);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    check_codes("short burst", 1'b1);
+    if (codes != {5'd31, 5'd0, 5'd17, 5'd5} || cal_done != 4'hF || cal_fail != 4'h0) begin
+      $display("FAIL short burst: codes %0d %0d %0d %0d, done %b, fail %b", codes[4:0], codes[9:5], codes[14:10],
+               codes[19:15], cal_done, cal_fail);
+      errors++;
+    end
+    $display("lane_tb: short burst done");
 
     if (errors == 0) begin
       $display("PASS lane_tb");
