@@ -95,6 +95,7 @@ module so_reader
   frame_tag_t  frame_tag;
   frame_tag_t  frame_tag_next;
   logic        line_taken;
+  logic        delay_reached;
   logic        restart;
 
   always_comb begin
@@ -107,9 +108,13 @@ module so_reader
     end
   end
 
+  // Compare the count ahead of its increment, to keep the adder out of the restart's path. The
+  // delay is at most 15, so a count held at its last value never matches.
+  assign delay_reached  = link_vss ? (cfg.line_delay == 4'd0)
+                                   : (cfg.line_delay != 4'd0)
+                                     & (link_count == 12'(cfg.line_delay) - 12'd1);
   assign frame_tag_next = frame_tag + {1'b0, video & link_vss};
-  assign restart = video & link_line & (frame_sync | link_vss)
-                 & (link_count_next == 12'(cfg.line_delay));
+  assign restart        = video & link_line & (frame_sync | link_vss) & delay_reached;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,6 +208,9 @@ module so_reader
   logic        end_free;
   logic        start_free;
 
+  // Keep this compare with the current line_index, because a line end is not held back by settle.
+  // An answer one clock old could mark a line complete that the reader has just passed, and its
+  // slot would then stay taken until the frame changes.
   assign writing_passed = (writing_tag == reader_tag)
                         & ((writing_line < line_index)
                            | ((writing_line == line_index) & job_active));
@@ -233,6 +241,7 @@ module so_reader
   logic        newest_valid;
   logic [11:0] previous_line;
   logic        previous_valid;
+  logic        later_complete_next;
   logic        later_complete;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,11 +265,11 @@ module so_reader
 
   always_comb begin
     if (reader_tag == frame_tag) begin
-      later_complete = newest_valid & (newest_line > line_index);
+      later_complete_next = newest_valid & (newest_line > line_index);
     end else if (reader_tag == frame_tag - frame_tag_t'(1)) begin
-      later_complete = previous_valid & (previous_line > line_index);
+      later_complete_next = previous_valid & (previous_line > line_index);
     end else begin
-      later_complete = 1'b0;
+      later_complete_next = 1'b0;
     end
   end
 
@@ -389,8 +398,37 @@ module so_reader
     end
   end
 
-  assign panel_here = due_valid & (due_tag == reader_tag) & (due_line == line_index);
-  assign panel_past = due_valid & (due_tag == reader_tag) & (due_line > line_index);
+  // Register every compare with line_index, to keep it out of the decision's path. settle holds
+  // decide low in the cycle after each change of line_index or reader_tag, and a job keeps its
+  // line, so a compare in use has always seen the current line. The panel's line and the newest
+  // lines can be one byte clock old, which moves a skip, cut or background line by one clock.
+  logic due_after_line;
+  logic due_at_line;
+  logic frame_done;
+  logic rows_done;
+  logic line_after_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_after_line   <= 1'b0;
+      due_at_line      <= 1'b0;
+      later_complete   <= 1'b0;
+      frame_done       <= 1'b1;
+      rows_done        <= 1'b1;
+      line_after_first <= 1'b1;
+    end else begin
+      due_after_line   <= due_valid & (due_tag == reader_tag) & (due_line > line_index);
+      due_at_line      <= due_valid & (due_tag == reader_tag) & (due_line == line_index);
+      later_complete   <= later_complete_next;
+      frame_done       <= line_index >= cfg.v_active;
+      rows_done        <= line_index >= 12'(LINE_SLOTS);
+      line_after_first <= line_index != 12'd0;
+    end
+  end
+
+  // Apply the current due_valid as well, so that a restart stops a skip or a cut at once.
+  assign panel_past = due_valid & due_after_line;
+  assign panel_here = due_valid & due_at_line;
 
   // Hold line 0 back until its frame's restart has been sent, so that the pixel side's search for
   // a frame start never stops at the first line of a frame that the panel will not show.
@@ -398,7 +436,7 @@ module so_reader
   logic line_allowed;
 
   assign frame_started = (due_armed | due_valid) & (due_tag == reader_tag);
-  assign line_allowed  = frame_started | (line_index != 12'd0);
+  assign line_allowed  = frame_started | line_after_first;
 
   // decide at each line boundary
   logic drain;
@@ -406,8 +444,6 @@ module so_reader
   logic abandon;
   logic command_restart;
   logic decide;
-  logic frame_done;
-  logic rows_done;
   logic skip_lines;
   logic start_line;
   logic start_background;
@@ -416,8 +452,6 @@ module so_reader
   logic job_end;
 
   assign decide           = !reinit & !drain & !settle & !job_active;
-  assign frame_done       = line_index >= cfg.v_active;
-  assign rows_done        = line_index >= 12'(LINE_SLOTS);
   assign switch_frame     = decide & video & (frame_tag != reader_tag) & (abandon | frame_done);
   assign skip_lines       = decide & video & !switch_frame & !frame_done & panel_past;
   assign start_line       = decide & video & !switch_frame & !frame_done & !panel_past
@@ -707,6 +741,11 @@ module so_reader
   answer_next_cycle: assert property (
     @(posedge clk) disable iff (!rst_n)
     !$past(vid_line_start) || vid_alloc_valid
+  );
+
+  compare_sees_line: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(decide || job_active) || (line_index == $past(line_index) && reader_tag == $past(reader_tag))
   );
 
   slot_given_free: assert property (

@@ -5,7 +5,6 @@
 module scan_out_tb;
   import dsirx_pkg::*;
 
-  localparam realtime BYTE_PERIOD = 9.624ns;
   localparam realtime PIX_PERIOD  = 14.44ns;
   localparam int      READ_LATENCY = 5;
   localparam int      PACKET_CLOCKS = 50;
@@ -23,10 +22,20 @@ module scan_out_tb;
   localparam byte RESET_CUT  = 5;
 
   // clocks
-  logic byte_clk = 1'b0;
-  logic pix_clk  = 1'b0;
+  // +byte_period_ns=8.0 runs the byte clock of release 2.0 against the same pixel clock.
+  realtime byte_period = 9.624ns;
+  logic    byte_clk = 1'b0;
+  logic    pix_clk  = 1'b0;
 
-  always #(BYTE_PERIOD / 2) byte_clk = ~byte_clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("byte_period_ns=%f", period_ns)) begin
+      byte_period = period_ns * 1ns;
+    end
+    $display("%t   byte clock %0.3f ns, pixel clock %0.3f ns", $realtime, byte_period, PIX_PERIOD);
+    forever #(byte_period / 2) byte_clk = ~byte_clk;
+  end
+
   always #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
 
   longint host_cycle = 0;
@@ -36,6 +45,7 @@ module scan_out_tb;
   // closed clock gate, as a reset held low from power-up does in silicon.
   logic                     byte_rst_n = 1'b1;
   logic                     pix_rst_n = 1'b1;
+  logic                     pix_por_rst_n = 1'b1;
   cfg_byte_t                cfg_byte;
   logic                     cfg_byte_valid = 1'b0;
   cfg_pix_t                 cfg_pix;
@@ -68,6 +78,8 @@ module scan_out_tb;
     .byte_rst_n     (byte_rst_n),
     .pix_clk        (pix_clk),
     .pix_rst_n      (pix_rst_n),
+    .pix_por_rst_n  (pix_por_rst_n),
+    .polarity       (3'b000),
     .scan_en        (1'b0),
     .cfg_byte       (cfg_byte),
     .cfg_byte_valid (cfg_byte_valid),
@@ -300,9 +312,9 @@ module scan_out_tb;
       bit     accepted;
       line = link - v_sync - v_back;
       if (fast_frame[frame] && line >= 0 && line < v_active) begin
-        host_cycles += line_time() / BYTE_PERIOD / fast_divider;
+        host_cycles += line_time() / byte_period / fast_divider;
       end else begin
-        host_cycles += line_time() / BYTE_PERIOD;
+        host_cycles += line_time() / byte_period;
       end
       line_end_cycle = longint'(host_cycles);
       link_time[frame][link] = $realtime;
@@ -335,7 +347,10 @@ module scan_out_tb;
     end
   endtask
 
+  // Start on a falling byte clock edge, because a VSS driven just after a rising edge would
+  // end before the next one.
   task automatic run_frames(int count);
+    byte_wait(1);
     host_cycles = real'(host_cycle);
     for (int index = 0; index < count; index++) begin
       host_frame++;
@@ -557,17 +572,154 @@ module scan_out_tb;
     lowest_fill = 1000;
   endtask
 
+  // decisions against the line they act on
+  // The reader's compares may see the panel's line and the newest lines one byte clock late,
+  // but never an older line_index or reader_tag than the decision or job that uses them.
+  typedef struct {
+    logic [11:0] line_index;
+    logic [1:0]  reader_tag;
+    logic [1:0]  frame_tag;
+    logic        due_valid;
+    logic [1:0]  due_tag;
+    logic [11:0] due_line;
+    logic        newest_valid;
+    logic [11:0] newest_line;
+    logic        previous_valid;
+    logic [11:0] previous_line;
+  } reader_view_t;
+
+  reader_view_t reader_now;
+  reader_view_t reader_last;
+  int           decision_checks = 0;
+  int           cut_checks = 0;
+  int           skip_checks = 0;
+  int           background_checks = 0;
+  int           switch_checks = 0;
+  int           compare_faults = 0;
+
+  function automatic bit due_after(reader_view_t due, reader_view_t line);
+    return due.due_valid && due.due_tag == line.reader_tag && due.due_line > line.line_index;
+  endfunction
+
+  function automatic bit due_at(reader_view_t due, reader_view_t line);
+    return due.due_valid && due.due_tag == line.reader_tag && due.due_line == line.line_index;
+  endfunction
+
+  function automatic bit later_of(reader_view_t newest, reader_view_t line);
+    if (line.reader_tag == newest.frame_tag) begin
+      return newest.newest_valid && newest.newest_line > line.line_index;
+    end else if (line.reader_tag == newest.frame_tag - 2'd1) begin
+      return newest.previous_valid && newest.previous_line > line.line_index;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic compare_fault(string message);
+    compare_faults++;
+    if (compare_faults <= 8) begin
+      fail($sformatf("reader line %0d: %s", reader_now.line_index, message));
+    end
+  endtask
+
+  always @(negedge byte_clk) begin
+    bit decide;
+    bit job_active;
+    bit frame_started;
+    decide     = dut.u_reader.decide;
+    job_active = dut.u_reader.job_active;
+
+    // sample the reader's state
+    reader_now.line_index     = dut.u_reader.line_index;
+    reader_now.reader_tag     = dut.u_reader.reader_tag;
+    reader_now.frame_tag      = dut.u_reader.frame_tag;
+    reader_now.due_valid      = dut.u_reader.due_valid;
+    reader_now.due_tag        = dut.u_reader.due_tag;
+    reader_now.due_line       = dut.u_reader.due_line;
+    reader_now.newest_valid   = dut.u_reader.newest_valid;
+    reader_now.newest_line    = dut.u_reader.newest_line;
+    reader_now.previous_valid = dut.u_reader.previous_valid;
+    reader_now.previous_line  = dut.u_reader.previous_line;
+
+    // check the line and the compares of each decision and job
+    if (byte_rst_n && (decide || job_active)) begin
+      if (reader_now.line_index != reader_last.line_index
+          || reader_now.reader_tag != reader_last.reader_tag) begin
+        compare_fault($sformatf("decision or job in the cycle after line_index moved from %0d",
+                                reader_last.line_index));
+      end
+      if (dut.u_reader.panel_past != due_after(reader_now, reader_now)
+          && dut.u_reader.panel_past != due_after(reader_last, reader_now)) begin
+        compare_fault($sformatf("panel_past %0d for due line %0d", dut.u_reader.panel_past,
+                                reader_now.due_line));
+      end
+      if (job_active && dut.u_reader.job_cut) begin
+        cut_checks++;
+      end
+    end
+    if (byte_rst_n && decide) begin
+      decision_checks++;
+      frame_started = (dut.u_reader.due_armed || reader_now.due_valid)
+                    && reader_now.due_tag == reader_now.reader_tag;
+      if (dut.u_reader.panel_here != due_at(reader_now, reader_now)
+          && dut.u_reader.panel_here != due_at(reader_last, reader_now)) begin
+        compare_fault($sformatf("panel_here %0d for due line %0d", dut.u_reader.panel_here,
+                                reader_now.due_line));
+      end
+      if (dut.u_reader.later_complete != later_of(reader_now, reader_now)
+          && dut.u_reader.later_complete != later_of(reader_last, reader_now)) begin
+        compare_fault($sformatf("later_complete %0d for newest line %0d",
+                                dut.u_reader.later_complete, reader_now.newest_line));
+      end
+      if (dut.u_reader.frame_done != (reader_now.line_index >= cfg_byte.v_active)) begin
+        compare_fault($sformatf("frame_done %0d", dut.u_reader.frame_done));
+      end
+      if (dut.u_reader.rows_done != (reader_now.line_index >= LINE_SLOTS)) begin
+        compare_fault($sformatf("rows_done %0d", dut.u_reader.rows_done));
+      end
+      if (dut.u_reader.line_allowed != (frame_started || reader_now.line_index != 12'd0)) begin
+        compare_fault($sformatf("line_allowed %0d", dut.u_reader.line_allowed));
+      end
+      if (dut.u_reader.skip_lines) begin
+        skip_checks++;
+      end
+      if (dut.u_reader.start_background) begin
+        background_checks++;
+      end
+      if (dut.u_reader.switch_frame) begin
+        switch_checks++;
+      end
+    end
+    reader_last = reader_now;
+  end
+
+  // Every kind of decision must have been checked, or the check did not run.
+  task automatic report_compare_checks();
+    string kinds;
+    kinds = $sformatf("%0d skips, %0d background lines, %0d frame switches, %0d cuts", skip_checks,
+                      background_checks, switch_checks, cut_checks);
+    $display("%t   compare checks: %0d decisions, %s", $realtime, decision_checks, kinds);
+    if (compare_faults > 8) begin
+      fail($sformatf("%0d compare faults in all, the first 8 shown", compare_faults));
+    end
+    if (decision_checks == 0 || skip_checks == 0 || background_checks == 0 || switch_checks == 0
+        || cut_checks == 0) begin
+      fail("a kind of reader decision was never checked against its line");
+    end
+  endtask
+
   // resets and configuration
   task automatic reset_all();
     cfg_byte_valid = 1'b0;
     cfg_pix_valid  = 1'b0;
     byte_rst_n     = 1'b0;
     pix_rst_n      = 1'b0;
+    pix_por_rst_n  = 1'b0;
     #200ns;
     @(negedge byte_clk);
     byte_rst_n = 1'b1;
     @(negedge pix_clk);
-    pix_rst_n = 1'b1;
+    pix_rst_n     = 1'b1;
+    pix_por_rst_n = 1'b1;
     byte_wait(4);
   endtask
 
@@ -874,6 +1026,41 @@ module scan_out_tb;
       end
       expect_slots_free();
     end
+  endtask
+
+  // a read stall across a frame start
+  // Hold the read port from frame 2's last line until panel line 1 of frame 3 has ended, so that
+  // the reader reaches frame 3 after the panel has passed lines 0 and 1 and must skip them.
+  task automatic test_stall_skip();
+    int shown;
+    int skips;
+    default_timing();
+    start_test("read stall across a frame start");
+    load_config();
+    skips = skip_checks;
+    fork
+      run_frames(5);
+      begin
+        wait (panel_frame_of(2) >= 0);
+        shown = panel_frame_of(2);
+        wait (panel_frame == shown && panel_line == v_active - 1);
+        grant_block = 1'b1;
+        wait (panel_frame == shown + 1 && panel_line == 1);
+        wait (!lcd_de);
+        repeat (4) @(negedge pix_clk);
+        grant_block = 1'b0;
+      end
+    join
+    finish_run();
+    expect_line(3, 0, BLANK_LINE);
+    expect_line(3, 1, BLANK_LINE);
+    for (int line = 3; line < v_active; line++) begin
+      expect_line(3, line, FULL);
+    end
+    expect_frame_full(4);
+    expect_frame_full(5);
+    expect_count("skip", skip_checks - skips, 1, 1);
+    expect_slots_free();
   endtask
 
   // contention on the read port
@@ -1342,6 +1529,7 @@ module scan_out_tb;
     test_frame_change();
     test_short_frame();
     test_underrun();
+    test_stall_skip();
     test_contention();
     test_store_full();
     test_full_width();
@@ -1352,6 +1540,7 @@ module scan_out_tb;
     test_mode_change();
     test_tearing_effect();
     test_timing_change();
+    report_compare_checks();
     if (errors == 0) begin
       $display("%t scan_out_tb PASS", $realtime);
     end else begin
