@@ -27,6 +27,7 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export FE_REGISTER_CLOCK_BUFFER = sg13g2_buf_4
 export SRAM_DATA_PINS = A_DIN*
 export LCD_CLOCK_PORT = lcd_clk
 export LCD_DATA_PORTS = lcd_rgb* lcd_de lcd_hsync lcd_vsync
@@ -36,6 +37,10 @@ export LCD_DATA_PORTS = lcd_rgb* lcd_de lcd_hsync lcd_vsync
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 export HOLD_BUFFER_PERCENT = 20
+# The SRAM clock's tap must leave its DOUT path this much setup slack at the tree, because the
+# routed wires read up to 0.38 ns worse than the placement estimate there (bank 2: +0.313 ns at
+# the tree, -0.067 ns routed, in the first pass at 8.0 ns).
+export SRAM_DOUT_MARGIN = 0.5
 # The ECO times the routed wires with the extraction that sign-off uses, whose fast-corner
 # hold it matched within 2 ps, so it pads hold to a smaller margin than the estimates need.
 export ECO_HOLD_MARGIN = 0.03
@@ -75,7 +80,7 @@ export FAST_CORNER = fast_1p32V_m40C
 # Stage inputs
 BACKEND_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FE_LEF) $(FE_SLOW_LIB) $(FE_FAST_LIB)
 BACKEND_VARS = NUM_CORES SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER SRAM_DATA_PINS LCD_CLOCK_PORT LCD_DATA_PORTS SETUP_SLACK_MARGIN \
+CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER FE_REGISTER_CLOCK_BUFFER SRAM_DOUT_MARGIN SRAM_DATA_PINS LCD_CLOCK_PORT LCD_DATA_PORTS SETUP_SLACK_MARGIN \
            HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 ANTENNA_VARS = ANTENNA_CELL ANTENNA_MARGIN

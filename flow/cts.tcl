@@ -110,20 +110,31 @@ proc hold_shortfall {pins} {
   return $shortfall
 }
 
+# Take the worst setup slack of the paths from an SRAM's DOUT pins at the slow corner
+proc dout_setup {outputs} {
+  set worst [lindex [find_timing_paths -through $outputs -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $worst slack]
+}
+
 # Hang each SRAM clock pin on the tree buffer that leaves its inputs the least hold to mend
+# and still gives its DOUT path the setup margin
 # The candidates are the ungated buffers above the bank's own registers, so that the SRAM
 # clock shares their path for as long as it can. A buffer of its own, beside the chosen one,
 # drives the SRAM pin. Each candidate is timed at both corners, because the wire from a high
-# branch to the pin does not scale with the corner as the skipped tree levels do.
+# branch to the pin does not scale with the corner as the skipped tree levels do. At 8.0 ns
+# the DOUT path needs the SRAM clock about 0.4 ns ahead of its registers, so a tap that
+# misses the DOUT margin is taken only when none meets it, and then the one with most slack.
 foreach sram $srams pin $sram_clock_pins {
   set bank [bank_index [get_full_name $sram]]
   set inputs [get_pins -of_objects $sram -filter "direction == input"]
+  set outputs [get_pins -of_objects $sram -filter "direction == output"]
   set data [get_pins -of_objects $sram -filter "lib_pin_name =~ $::env(SRAM_DATA_PINS)"]
   set register_pin [lindex [get_fanin -to [lindex $data 0] -startpoints_only -flat] 0]
   set iterm [$block findITerm [get_full_name $pin]]
   set buffer {}
   set best {}
   set best_shortfall 1e9
+  set best_setup -1e9
   foreach tap [ungated_buffers [get_full_name $register_pin]] {
     set net [[$tap findITerm X] getNet]
     if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
@@ -146,9 +157,13 @@ foreach sram $srams pin $sram_clock_pins {
     }
     estimate_parasitics -placement
     set shortfall [hold_shortfall $inputs]
-    if {$shortfall < $best_shortfall} {
+    set setup [dout_setup $outputs]
+    set meets [expr {$setup >= $::env(SRAM_DOUT_MARGIN)}]
+    set best_meets [expr {$best_setup >= $::env(SRAM_DOUT_MARGIN)}]
+    if {$best eq "" || ($meets && (!$best_meets || $shortfall < $best_shortfall)) || (!$meets && !$best_meets && $setup > $best_setup)} {
       set best $tap
       set best_shortfall $shortfall
+      set best_setup $setup
     }
   }
   [$buffer findITerm A] disconnect
@@ -159,7 +174,98 @@ foreach sram $srams pin $sram_clock_pins {
   set_dont_touch [get_nets -of_objects $pin]
   set sram_tap($bank) $best
   set sram_register($bank) $register_pin
+  stage_note [format "bank %d tapped at %s: DOUT setup %.3f ns, input hold short by %.3f ns in all" \
+    $bank [$best getName] $best_setup $best_shortfall]
 }
+estimate_parasitics -placement
+
+# Hang each lane's delay-code registers on an early branch of their own
+# The front end takes the codes 4.8 ns before the next BYTE_CLK edge, which leaves 2.96 ns
+# from BYTE_CLK at its pin for the tree, the register and the wire, against a tree of about
+# 2.7 ns at the slow corner. Each lane's registers get a buffer of their own on the tap,
+# from their leaf up to the root's driver, that leaves the worst of the code outputs' setup
+# and the registers' own input setup the largest.
+set fe_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(FE_MASTER)"] -filter "name =~ $::env(FE_OUTPUT_REGISTER_PINS)"]
+array unset code_registers
+foreach pin $fe_pins {
+  set register [lindex [get_fanin -to $pin -startpoints_only -flat] 0]
+  if {![regexp {g_lane\[([0-9]+)\]} [get_full_name $register] -> lane]} {
+    utl::error FLW 41 "[get_full_name $pin] is driven by [get_full_name $register], which is in no lane"
+  }
+  lappend code_registers($lane) [$block findITerm [get_full_name $register]]
+}
+foreach lane [lsort [array names code_registers]] {
+  set clock_pins [lmap iterm $code_registers($lane) {[$iterm getInst] findITerm CLK}]
+  set first [lindex $clock_pins 0]
+  set taps {}
+  set net [$first getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm GCLK] ne "NULL"} {
+      utl::error FLW 42 "the delay-code registers of lane $lane are behind a clock gate"
+    }
+    lappend taps $net
+    if {[[$driver getMaster] getName] ni $::env(CTS_BUFFERS)} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == $::env(FE_MASTER)"] -filter "name =~ LANE${lane}_DLY*"]
+  set data_pins [lmap iterm $code_registers($lane) {get_pins [[$iterm getInst] getName]/D}]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $clock_pins {
+    lassign [centre [$pin getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $clock_pins]}]
+  set y [expr {$sum_y / [llength $clock_pins]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FE_REGISTER_CLOCK_BUFFER)] code_clock_buffer_$lane]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block code_clock_$lane]
+  $branch setSigType CLOCK
+  [$buffer findITerm X] connect $branch
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $branch
+  }
+  [$buffer findITerm A] connect [lindex $taps 0]
+  set best {}
+  set best_slack -1e9
+  foreach tap [lrange $taps 1 end] {
+    if {[llength [$tap getITerms]] >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set slack 1e9
+    foreach ends [list $outputs $data_pins] {
+      set worst [lindex [find_timing_paths -to $ends -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {min($slack, [get_property $worst slack])}]
+    }
+    if {$slack > $best_slack} {
+      set best $tap
+      set best_slack $slack
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 43 "no tap above the delay-code registers of lane $lane has room for their buffer"
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets code_clock_$lane]
+  stage_note [format "lane %s delay codes clocked from %s: worst setup %.3f ns" $lane [$best getName] $best_slack]
+}
+global_connect
 estimate_parasitics -placement
 
 # Report the lead of each SRAM clock
@@ -231,7 +337,8 @@ report_scene_slack $reports/cts_tree_scenes.txt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
 set count [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_cells [expr {[llength [$block getInsts]] - $count}]
 stage_note "hold repair added $hold_cells cells"
 

@@ -259,6 +259,61 @@ foreach unit [array names group] {
   odb::dbRegion_destroy $region($unit)
 }
 stage_note "regions dropped after legalization"
+
+# Move the delay-code registers beside the front end's pins
+# The codes must reach the front end 4.8 ns before the next BYTE_CLK edge, 2.96 ns after it
+# with the clock tree included, so each register stands just outside the guard band,
+# facing its pin, on a short wire.
+set fe_inst {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(FE_MASTER)} {
+    set fe_inst $inst
+  }
+}
+set moved 0
+foreach iterm [$fe_inst getITerms] {
+  if {![string match $::env(FE_OUTPUT_REGISTER_PINS) [[$iterm getMTerm] getName]]} {
+    continue
+  }
+  # Walk back through the inverter that a register with a reset value of 1 has on its output
+  set cells {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [llength $cells] > 2} {
+      utl::error FLW 40 "[[$iterm getMTerm] getName] of the front end is not driven by a register"
+    }
+    lappend cells $driver
+    if {[$driver findITerm CLK] ne "NULL"} {
+      break
+    }
+    if {![regexp {_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+      utl::error FLW 40 "[[$iterm getMTerm] getName] of the front end is driven through [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_y - [lindex $fe 1] < [lindex $fe 2] - $pin_x} {
+    set x [snap $pin_x $core_x1 $site_width]
+    set y [snap [expr {[lindex $fe 1] - $guard - 2 * $row_height}] $core_y1 $row_height]
+  } else {
+    set x [snap [expr {[lindex $fe 2] + $guard + [um 2]}] $core_x1 $site_width]
+    set y [snap $pin_y $core_y1 $row_height]
+  }
+  foreach cell $cells {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+detailed_placement
+stage_note "$moved delay-code registers moved beside the front end's pins"
 report_design_area
 
 save_stage

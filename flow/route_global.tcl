@@ -136,7 +136,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set count [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 stage_note "hold repair added [expr {[llength [$block getInsts]] - $count}] cells"
 detailed_placement
 check_placement -verbose

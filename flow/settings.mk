@@ -140,6 +140,8 @@ export TIMING_DERATE = 0.05
 # spine's open stretch keep this far inside the core's edge, so that those cells have rows
 # beside their pads.
 export PAD_SIDE_MARGIN = 20
+# Registers that drive these front-end pins stand beside them, on a short clock branch.
+export FE_OUTPUT_REGISTER_PINS = LANE*_DLY*
 
 # Routing
 # Signals route on Metal2 to Metal5, and the SRAMs' own obstructions leave only Metal5 over them.
