@@ -1,9 +1,18 @@
 Kathmandu-DSIRX interface
 =========================
 
-This is what you see at the pins and registers of ``dsirx_chip``, release 1.1. Behaviour inside the
-units is in *Kathmandu-DSIRX specification*. Release 1.1 adds the register ``POLARITY`` (0x22),
-which release 1.0 read as 0 and ignored on write.
+This is what you see at the pins and registers of ``dsirx_chip``, release 2.0. Behaviour inside the
+units is in *Kathmandu-DSIRX specification*. The pins and registers are those of release 1.1, with
+the register ``POLARITY`` (0x22), which release 1.0 read as 0 and ignored on write. Release 2.0
+accepts a faster byte clock, up to 125.0 MHz (1.0 Gbps per lane) against 103.9 MHz (831 Mbps) in
+releases 1.0 and 1.1.
+
+Inside the chip the path from a lane to the panel is one byte clock longer than in release 1.1,
+because the lane receivers take 3 byte clocks from the front end's byte to the aligned byte
+instead of 2. The scan-out can also skip, cut or replace a line one byte clock later than in
+release 1.1, so the outcome can differ from release 1.1 only for a line that completes within a
+byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
+``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
 
 Pins
 ----
@@ -72,11 +81,17 @@ Every signal goes through an sg13g2 pad cell. The pad order is in ``flow/pad_lis
 Link
 ----
 
-The bridge accepts DSI packets on virtual channel 0 in HS bursts and by LPDT on lane 0. The header
-is the data identifier, the word count (low byte first) and the ECC. One header bit error is
-corrected, two are detected and the packet is dropped. Long packets carry a CRC-16 (polynomial
-x^16 + x^12 + x^5 + 1, bits reflected, initial value 0xFFFF, no final inversion, low byte first),
-and every CRC is checked.
+The bridge accepts DSI packets on virtual channel 0 in HS bursts and by LPDT on lane 0. HS bursts
+can run at any rate from 831 Mbps to 1.0 Gbps per lane, so the byte clock lies between 103.9 and
+125.0 MHz. At 831 Mbps an RGB888 video line takes nearly the whole panel line on the link, and at
+1.0 Gbps the host has time to return the data lanes to LP in every line. The figures and the
+other host requirements are given in *Kathmandu-DSIRX specification*, sections Data flow and
+rates and Host requirements.
+
+The header is the data identifier, the word count (low byte first) and the ECC. One header bit
+error is corrected, two are detected and the packet is dropped. Long packets carry a CRC-16
+(polynomial x^16 + x^12 + x^5 + 1, bits reflected, initial value 0xFFFF, no final inversion, low
+byte first), and every CRC is checked.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +486,9 @@ asserted sync or DE. Each reset in the table clears ``lcd_rgb`` and ``te`` at on
 reset leaves the three outputs running.
 
 With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft reset, a DCS
-``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and release 1.1
-ends them at the next ``pix_clk`` edge, up to 14.44 ns later. ``lcd_rgb`` and ``te`` clear at once
-in both releases.
+``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and releases 1.1
+and 2.0 end them at the next ``pix_clk`` edge, up to 14.44 ns later. ``lcd_rgb`` and ``te`` clear
+at once in every release.
 
 Note that a DE or sync pulse under way when a pixel soft reset asserts ends at the first
 ``pix_clk`` edge after the assertion or at the edge after it. Which of the two is not defined,

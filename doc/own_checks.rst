@@ -18,13 +18,10 @@ Running the checks
 
 The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
 
-``make signoff`` runs every check on both levels: on release 1.0's layout with the defaults
-below, and on the ECO level of release 1.1 through ``make eco-check-all``, which points the same
-checks at the ECO's final DEF and GDS, its chain report, its sign-off folder and the patched
-design (``eco/eco.mk``). ``make eco-check-floorplan`` holds the ECO layout to the floorplan
-check. That check judges a placed design, so it reads a view of the ECO layout without the cells
-that the flow adds after placement (``scripts/eco_placed_view.tcl``), with the chain spread that
-``eco/settings.mk`` allows for the ECO's new flops.
+``make signoff`` builds the layout, runs the sign-off command and then every check through
+``make check-all`` with the defaults below, so the checks judge the final layout of
+``dsirx_chip``. ``make ci`` also runs ``check-targets``, after the flow, because its simulations
+take only a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +137,8 @@ Unknown outputs after reset
 ``design.json``, and simulates the bench ``scripts/check_xprop.sv`` in four states. The bench
 holds ``test_mode`` and ``scan_en`` low, runs ``esc_clk`` at 50 ns and ``pix_clk`` at 14.44 ns,
 and asserts ``rst_n`` for 1 us. In place of the front end it brings a stand-in that runs
-``BYTE_CLK`` at 9.624 ns, as a continuous HS clock does, with the data lanes in LP-11 and the lane
-bytes at zero.
+``BYTE_CLK`` at 9.624 ns, as a continuous HS clock at 831 Mbps does, with the data lanes in LP-11
+and the lane bytes at zero.
 
 It watches ``lcd_de``, ``lcd_hsync``, ``lcd_vsync``, ``lcd_clk`` and ``te`` at the ports, and
 ``LP_TX_EN``, ``LP_TX_DP``, ``LP_TX_DN`` and ``LANE0_DLY`` to ``LANE3_DLY`` at the front end's

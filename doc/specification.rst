@@ -18,17 +18,38 @@ clock stopped.
 The ports and registers, with every ordering rule, are given in *Kathmandu-DSIRX interface*. The
 units are described in the sections at the end of this document.
 
-Release 1.1 adds the register ``POLARITY`` (0x22), which makes ``lcd_hsync``, ``lcd_vsync`` and
-``lcd_de`` each programmable active low. It is built as a functional ECO on the layout of release
-1.0, which drives the three outputs active high only, reads 0 at address 0x22 and ignores writes
-there. With ``POLARITY`` at 0 the pins differ from release 1.0 only in a reset of the pixel
-domain, as given in *Kathmandu-DSIRX interface*, section Panel outputs in reset. ``te`` stays
-active high.
+The register ``POLARITY`` (0x22) makes ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de`` each
+programmable active low, and ``te`` stays active high. With ``POLARITY`` at 0 the pins differ from
+release 1.0 only in a reset of the pixel domain, as given in *Kathmandu-DSIRX interface*, section
+Panel outputs in reset.
+
+Release 2.0
+-----------
+
+Release 2.0 runs the byte clock at up to 125.0 MHz (8.000 ns), which is 1.0 Gbps per lane.
+Releases 1.0 and 1.1 were built for 103.9 MHz (9.624 ns, 831 Mbps per lane), where a 1080p60
+RGB888 line nearly fills the four lanes and the host must run its link at exactly that rate. A host
+can now run its lanes at any HS rate from 831 Mbps to 1.0 Gbps, and at 1.0 Gbps each line leaves
+time for a return to LP. The pixel clock, escape clock, scan shift, panel window, package,
+pads, die and the 6-cycle read bound are unchanged, and so are the pins and registers of release
+1.1.
+
+Three RTL changes make room for the shorter period. Each lane receiver registers the raw bytes of
+the front end before any logic, which adds one byte clock of lane latency, and drives its delay
+code from a register of its own. The scan-out reader registers its line compares, which can move
+a skipped, cut or background line by one byte clock. The layout places the delay-code registers
+beside the front end's pins on a clock branch of their own, and taps each SRAM clock for the DOUT
+path's setup. The budgets are derived in section Timing budgets at 8.0 ns.
+
+The ``POLARITY`` change of release 1.1 is part of the source. Releases 1.0 and 1.1 are rebuilt
+from their release commit e470de2.
 
 Data flow and rates
 -------------------
 
-All rates below follow from the link and panel timing of the customer requirements.
+All rates below follow from the link and panel timing of the customer requirements. Figures
+that depend on the byte clock are given at 125.0 MHz and, in parentheses, at the lowest accepted
+rate of 103.9 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -38,21 +59,21 @@ All rates below follow from the link and panel timing of the customer requiremen
      - Value
      - Derivation
    * - Lane rate
-     - 831 Mbps
-     - 8 bits per byte clock at 103.9 MHz
+     - 1.0 Gbps (831 Mbps)
+     - 8 bits per byte clock at 125.0 MHz (103.9 MHz)
    * - Link payload rate
      - 4 bytes per byte clock
-     - four lanes, one byte each, 415.6 Mbyte/s
+     - four lanes, one byte each, 500 Mbyte/s (415.6 Mbyte/s)
    * - Panel pixel rate
      - 138.5 Mpixel/s
      - 2080 x 1111 total at 59.93 Hz, two pixels per 69.25 MHz clock
    * - Panel line time
      - 15.02 us
-     - 1040 pixel clocks, or 1560 byte clocks
+     - 1040 pixel clocks, or 1877 byte clocks (1560)
    * - RGB888 line on the link
      - 1442 byte clocks
-     - 4 + 5760 + 2 bytes at 4 bytes per clock, which leaves 118 byte clocks for the sync packet,
-       the EoT packet and the LP transitions of one line
+     - 4 + 5760 + 2 bytes at 4 bytes per clock, which leaves 435 byte clocks (118) of the panel
+       line for the sync packet, the EoT packet and the LP transitions
    * - Line-store word
      - 64 bits, 8 pixels in 3 words
      - a 1920-pixel line is 720 words
@@ -63,17 +84,17 @@ All rates below follow from the link and panel timing of the customer requiremen
      - 0.75 word per byte clock at most
      - RGB565 delivers two pixels (6 bytes) per byte clock
    * - Scan-out read load
-     - 0.5 word per byte clock on average
-     - 138.5 Mpixel/s x 3 bytes / 8 bytes / 103.9 MHz
+     - 0.42 word per byte clock on average (0.5)
+     - 138.5 Mpixel/s x 3 bytes / 8 bytes / 125.0 MHz
    * - Scan-out FIFO refill
      - 1 entry per byte clock
      - three words (eight pixels, four pairs) in four byte clocks, because the third word of a
-       group gives two pairs, against 0.67 pairs drained per byte clock
+       group gives two pairs, against 0.55 pairs (0.67) drained per byte clock
 
 Video is burst mode. The host must keep the clock lane in continuous HS mode while the display is
 on and during memory writes and read-back, because the lane receivers, the line store and the
-scan-out reader run on the byte clock. Escape mode, LPDT and bus turnaround work with the HS clock
-stopped.
+scan-out reader run on the byte clock. The data lanes can return to LP between bursts. Escape
+mode, LPDT and bus turnaround work with the HS clock stopped.
 
 Host requirements
 ~~~~~~~~~~~~~~~~~
@@ -84,22 +105,27 @@ Host requirements
 
    * - Requirement
      - Reason
+   * - HS rate from 831 Mbps to 1.0 Gbps per lane
+     - a 1080p60 RGB888 line needs 831 Mbps, and the layout is timed for a byte clock of
+       8.000 ns
    * - Continuous HS clock while the display is on and during memory write and read-back
      - the byte domain holds the line store and the reader
    * - TLPX and every LP state at least 100 ns
      - the escape clock samples LP states through a two-flop synchronizer and needs two equal samples
-   * - At least two bytes of HS-zero after LP-00, sync within 64 byte clocks of LP-00
+   * - At least two bytes of HS-zero after LP-00, sync within 64 byte clocks of LP-00 (512 ns at
+       1.0 Gbps, 616 ns at 831 Mbps)
      - the sync search starts on HS-zero and gives up after 64 byte clocks
    * - Every HS burst ends with an EoT packet
      - the packet layer ignores the trail bytes after it
    * - At least 1 us from the start of the HS clock to the first HS burst
-     - the byte domain leaves reset two byte clocks after the clock starts and then loads its
-       configuration image (about 250 ns per transfer, at most two transfers)
+     - the byte domain leaves reset two byte clocks (16 ns at 125 MHz) after the clock starts and
+       then loads its configuration image (about 250 ns per transfer, at most two transfers)
    * - Command-mode windows start and end on multiples of 8 pixels
      - every 8 pixels are exactly 3 line-store words, so a window row never needs more than
        0.75 word write per byte clock
-   * - A calibration pattern of at least 700 byte clocks after its preamble
-     - the delay sweep takes 32 codes of 20 byte clocks
+   * - A calibration pattern of at least 700 byte clocks after its preamble (5.6 us at 1.0 Gbps,
+       6.7 us at 831 Mbps)
+     - the delay sweep takes 32 codes of 20 byte clocks, and choosing the code 33 more
 
 Clocks
 ------
@@ -114,7 +140,7 @@ Clocks
      - Domain
    * - ``byte_clk``
      - front-end pin ``u_dphy/BYTE_CLK`` through the byte clock mux
-     - 9.624 ns
+     - 8.000 ns
      - lane receivers, merger, packet layer, line store, scan-out reader, HS register image
    * - ``pix_clk``
      - pad ``pix_clk`` through the pixel clock mux
@@ -133,15 +159,19 @@ Clocks
      - 40.0 ns
      - every flip-flop while shifting
 
+The byte clock is the lanes' HS rate divided by 8, from 103.9 to 125.0 MHz. The constraints time
+it at 8.000 ns, the fastest accepted rate, so every slower rate is covered.
+
 The three functional clocks are asynchronous to each other. Every crossing goes through a
 two-flop synchronizer, a pulse synchronizer (toggle), a held-data handshake or the Gray pointers of
-the scan-out FIFO, and is bounded to one byte-clock period in the constraints. In the shift mode
-(``test_mode`` and ``scan_en`` high) the clock muxes at the roots of the byte and pixel trees select
-the ``esc_clk`` pad, so every flip-flop shifts at 25 MHz on four chains from ``scan_in[3:0]`` to
-``lcd_rgb[3:0]``. Clock gates are integrated clock gates whose test enable is ``scan_en``, and
-lockup latches join chain segments of different trees. Each chain holds 2215 flip-flops in
-release 1.0. The ECO of release 1.1 adds 22, and its layout has chains of 2215, 2215, 2219 and
-2233 flip-flops.
+the scan-out FIFO, and is bounded to 8.0 ns, one byte-clock period, in the constraints. In the
+shift mode (``test_mode`` and ``scan_en`` high) the clock muxes at the roots of the byte and pixel
+trees select the ``esc_clk`` pad, so every flip-flop shifts at 25 MHz on four chains from
+``scan_in[3:0]`` to ``lcd_rgb[3:0]``. Clock gates are integrated clock gates whose test enable is
+``scan_en``, and lockup latches join chain segments of different trees. The flow stitches the
+chains anew in every build, cut into four balanced chains at unit boundaries. Release 2.0 has
+8,948 flip-flops, which are the 8,860 of release 1.0, 22 for ``POLARITY``, 15 in each lane
+receiver and 6 in the scan-out reader, so each chain holds about 2,237.
 
 Resets
 ------
@@ -169,8 +199,8 @@ The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` re
        reader and FIFO write side, HS register image, and the escape side of the byte
        domain's crossings. The FIFO's pixel side is cleared with it.
      - Held for 16 escape clocks (800 ns) by the register. The deepest byte pipeline is under
-       20 byte clocks (200 ns) and the escape side of a handshake clears within 3 escape
-       clocks (150 ns).
+       20 byte clocks (160 ns at 125 MHz, 193 ns at 103.9 MHz) and the escape side of a
+       handshake clears within 3 escape clocks (150 ns).
    * - Pixel soft reset (``SOFT_RESET[1]``)
      - panel timing, FIFO read side, RGB output registers, tearing effect, and the other side
        of the pixel domain's crossings. The FIFO's byte side is cleared with it. DE and the syncs
@@ -244,8 +274,8 @@ edge, and they block Metal1 to Metal4. They stand in R0 or MX in two columns of 
 in the west column and 4 to 7 in the east, each column 20 um from the south side of the core and
 20 um from its west or east side. In each column two pairs face each other across a horizontal pin
 channel that opens onto the spine between the columns. The bank input and DOUT registers sit in
-these channels, within about 100 um of the pins, because the SRAM's clock-to-DOUT of 7.2 to 7.6 ns
-(7.9 ns with the 5% derate) leaves about 1.7 ns of a 9.624 ns period.
+these channels, within about 100 um of the pins, because the SRAM's clock-to-DOUT uses nearly all
+of the 8.0 ns period (section Timing budgets at 8.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +313,7 @@ these channels, within about 100 um of the pins, because the SRAM's clock-to-DOU
        corners, bond pads and the seal ring
 
 The core was first sized at 2086.56 um from an estimate of the cell area, and fixed at 2026.08 um
-at RTL freeze from the cell area of the first full pass.
+at RTL freeze from the cell area of the first full pass. Release 2.0 keeps this floorplan.
 
 Every unit has a placement region where this plan puts it. Each bank pair's registers stand in
 their own channel, which holds nothing else. The crossbar and the line store's port registers
@@ -292,7 +322,9 @@ because their buses cross the spine upright. The band above the
 columns holds, from west to east, the front end and its guard band, the lane receivers under the
 front end, the escape unit beside it, the merger and packet layer at the head of the spine, and the
 pixel-side scan-out near the north-east panel pads and ``pix_clk``. The rest of the spine is kept
-free for wires. The 60 um guard band around the front end holds no cells or SRAMs. On its north
+free for wires. The 60 um guard band around the front end holds no cells or SRAMs. Each register
+that drives a ``LANEn_DLY`` pin of the front end is placed just outside the guard band, facing
+its pin. On its north
 and west sides it crosses the 35 and 37 um gap between the core and the pad ring and reaches
 about 25 um into the ring, where only the front end's own pads, their I/O filler and the corner
 cell stand. The front end's origin is placed on a Metal3 track, so that its pins lie on tracks.
@@ -352,4 +384,181 @@ The front end is a black box of 300 x 300 um whose views and pin order are given
 4.3 ns after its rising edge, and the LP line state of each of the five lanes, which is
 asynchronous. It takes a 5-bit sampling delay code per lane, valid 4.8 ns before the next
 ``BYTE_CLK`` edge, and the lane-0 LP transmitter inputs, valid 4.8 ns before the next ``ESC_CLK``
-edge. ``BYTE_CLK`` runs at 9.624 ns while the clock lane is in HS and stops in LP and ULPS.
+edge. ``BYTE_CLK`` runs while the clock lane is in HS, with a period of 8.000 ns at 1.0 Gbps, and
+stops in LP and ULPS. The front end is qualified to 1.0 Gbps with the same delays in nanoseconds,
+so they take a larger share of the 8.0 ns period than of release 1.x's 9.624 ns.
+
+Timing budgets at 8.0 ns
+------------------------
+
+The budgets are taken at the slow corner with 5% OCV and 0.24 ns of setup uncertainty, which is
+3% of the 8.0 ns byte clock. Hold is checked at the fast corner with 50 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 28 22
+
+   * - Path
+     - Budget at 8.0 ns
+     - Derivation
+     - Release 1.x at 9.624 ns
+   * - SRAM ``A_DOUT`` to the bank's DOUT register
+     - SRAM clock at least about 0.4 ns ahead of its DOUT registers, plus margin
+     - SRAM arc of about 8.0 ns with its load, against 8.0 - 0.24 ns less the register's setup
+     - SRAM clock 0.72 to 1.6 ns ahead
+   * - Delay-code register to ``LANEn_DLY``
+     - 2.96 ns from ``BYTE_CLK`` at the front end's pin, tree included
+     - 8.0 - 0.24 - 4.8
+     - 4.54 ns, of which 3.85 ns used
+   * - ``LANEn_DATA`` to ``raw_reg``
+     - 3.46 ns plus the capture clock's latency
+     - 8.0 - 0.24 - 4.3
+     - 5.04 ns plus latency, through the sync search and offset multiplexer
+   * - ``rst_n`` to every reset synchronizer and its bypass
+     - 8.0 ns
+     - one byte-clock period
+     - 8.84 ns used of 9.624 ns
+   * - Clock crossings, LP line states, ``scan_in``
+     - 8.0 ns
+     - one byte-clock period
+     - 9.624 ns
+   * - Line-store read, request register to data register
+     - 6 byte clocks
+     - the read bound of the requirements
+     - 5 used, unchanged
+
+SRAM read
+~~~~~~~~~
+
+The SRAM's clock-to-DOUT is 7.3 ns in the slow Liberty and 7.7 ns with the 5% derate, and the flow
+reports the arc with its real load at about 8.0 ns. That leaves no room within one period of a
+common clock, so the SRAM's clock pin is tapped higher in the byte tree than its DOUT registers.
+The lead must be at least about 0.4 ns, plus a margin for the routed wires. An earlier SRAM clock
+by itself eases the hold of ``A_ADDR``, ``A_DIN`` and ``A_BM``, which need up to 1.05 ns at the
+slow corner and 0.41 ns at the fast one. A high tap reaches a far bank over a long wire, though,
+and the tap that suits DOUT is not always the one that leaves the least hold to mend. The clock
+tree stage therefore takes, for each bank, the tap with the least hold work among the taps that leave the
+DOUT path 0.5 ns of setup at the tree, and the tap with the most DOUT setup where none does. The
+margin is 0.5 ns because the first routed pass at 8.0 ns read this path up to 0.38 ns worse than
+the placement estimate (run record *Release 2.0 RTL changes and closure at 8.0 ns*).
+
+Delay codes
+~~~~~~~~~~~
+
+The front end samples each delay code 4.8 ns before the next ``BYTE_CLK`` edge. That leaves
+2.96 ns from ``BYTE_CLK`` at its pin for the clock tree, the register and the wire, while a leaf of
+the byte tree is about 2.8 ns after ``BYTE_CLK`` at the slow corner. Each lane's five delay-code
+registers therefore hang on a clock buffer of their own on the root net of the byte tree, after
+``BYTE_CLK``, one buffer and the byte clock mux, about 1.45 ns after ``BYTE_CLK``. They are placed
+just outside the guard band, facing their pins. The early clock takes about 1.35 ns from the
+paths into these registers, so each lane takes the tap that leaves the most setup on both its
+code outputs and its registers' inputs.
+``dly_code`` is loaded with the code that the next state applies, so the pin still changes in the
+same clock as in release 1.x.
+
+Lane bytes and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane byte arrives 4.3 ns after ``BYTE_CLK``, which leaves 3.46 ns plus the capture clock's
+latency. ``raw_reg`` takes it with no logic in front, and the sync search and offset multiplexer
+work from the registered byte in the next clock.
+
+``rst_n`` has no clock and is bounded to 8.0 ns. Hold repair keeps 0.1 ns of setup margin, because
+hold cells on the reset input in the shift mode would otherwise eat into this bound.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The figures below come from the routed layout of commit 86d0ab8, timed with the flow's own
+extraction, as recorded in the run record *Release 2.0 RTL changes and closure at 8.0 ns*. They
+are not sign-off figures, and release 2.0 has no completed sign-off run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Path
+     - Corner
+     - Release 2.0
+     - Release 1.x
+   * - ``BYTE_CLK`` to a delay code at the front end
+     - slow
+     - 1.881 ns (+1.079 ns)
+     - 3.85 ns (+0.687 ns)
+   * - Delay-code hold at the front end
+     - fast
+     - +0.348 ns
+     -
+   * - Lane byte into ``raw_reg``, setup and hold
+     - slow, fast
+     - +5.074 ns, +0.897 ns
+     -
+   * - ``rst_n`` to the last reset synchronizer's bypass
+     - slow
+     - 7.500 ns (+0.500 ns)
+     - 8.84 ns
+   * - ``LP_TX_DN`` hold (release 1.x: ``LP_TX_DP``)
+     - fast
+     - +0.096 ns
+     - +0.083 ns
+   * - SRAM DOUT setup
+     - slow
+     - +0.535 ns (bank 0) to +0.913 ns (bank 7)
+     -
+   * - SRAM input hold
+     - fast
+     - at least +0.170 ns
+     -
+   * - Worst setup, byte clock
+     - slow
+     - +0.535 ns
+     -
+   * - Worst setup, pixel clock
+     - slow
+     - +2.198 ns
+     -
+   * - Worst setup, panel outputs
+     - slow
+     - +1.856 ns
+     -
+   * - Worst setup, escape clock
+     - slow
+     - +37.793 ns
+     -
+
+The SRAM clock leads were taken at the clock tree stage of the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bank
+     - Lead at slow (ns)
+     - Lead at fast (ns)
+   * - 0
+     - 0.922
+     - 0.333
+   * - 1
+     - 0.940
+     - 0.349
+   * - 2
+     - 1.124
+     - 0.425
+   * - 3
+     - 1.292
+     - 0.492
+   * - 4
+     - 1.047
+     - 0.339
+   * - 5
+     - 0.926
+     - 0.341
+   * - 6
+     - 1.371
+     - 0.562
+   * - 7
+     - 1.403
+     - 0.584
+
+The layout holds 3,051 hold cells, of which 1,273 sit in chains that end at SRAM pins. Release 1.x's
+final layout held 1,358, of which 891 were on SRAM inputs.

@@ -67,10 +67,12 @@ include folder. The model must replace ``views/dphy_fe_stub.sv``, since both def
 Clocks and reset
 ~~~~~~~~~~~~~~~~
 
-The bench drives ``pix_clk`` at 14.440 ns (or the ``+period_ns`` value, which names the first
-clock of ``design.json``) and ``esc_clk`` at 50.0 ns. The front-end model makes ``BYTE_CLK`` at
-9.624 ns while the clock lane is in HS. ``rst_n`` first rises and then falls, so that a reset
-which is low from time zero still gives the asynchronous resets an edge, and the panel checker
+The bench drives ``pix_clk`` at 14.440 ns (or the ``+period_ns`` value, which names the first clock
+of ``design.json``) and ``esc_clk`` at 50.0 ns. The front-end model makes ``BYTE_CLK`` at 9.624 ns
+while the clock lane is in HS, which is the byte clock of releases 1.0 and 1.1 and the slowest that
+release 2.0 accepts. Runs at release 2.0's ratio of byte to pixel clocks stretch the pixel period
+instead, as given in section Release 2.0 checks. ``rst_n`` first rises and then falls, so that a
+reset which is low from time zero still gives the asynchronous resets an edge, and the panel checker
 is armed 100 ns into that reset. A watchdog ends a run after 4 ms.
 
 ``scan_en`` and ``scan_in`` stay low. The ``resets`` run raises ``test_mode`` for a while: the
@@ -325,11 +327,11 @@ Rules the bench follows where the specification is open
   rising (the first configuration image takes a few escape clocks), run the register timing with
   ``lcd_clk`` at the escape clock's period, and ignore ``SOFT_RESET``.
 
-Results against the RTL
------------------------
+Results against the RTL of release 1.0
+---------------------------------------
 
-All 12 runs pass in both simulators on the RTL of the working tree, and the loopback check
-passes too. The Verilator runs took 31.2 s together on a loaded machine, and 21.9 s in the
+All 12 runs of the release 1.0 bench pass in both simulators on the RTL of release 1.0, and the
+loopback check passes too. The Verilator runs took 31.2 s together on a loaded machine, and 21.9 s in the
 sign-off's bench group. The sign-off's groups lock, design, bench, coverage and mutants pass with
 these runs, with 96.4% of the RTL's lines and 95.0% of its branches covered and the mutant
 figures given below.
@@ -582,10 +584,9 @@ Release 1.1 checks
 ------------------
 
 Release 1.1 adds ``POLARITY`` (0x22), which makes ``lcd_hsync``, ``lcd_vsync`` and ``lcd_de``
-active low bit by bit. The release 1.0 bench stays as it is, and ``eco/tb.patch`` changes a copy of
-it together with the RTL change, so that ``make eco-src`` builds the release 1.1 bench in
-``build/eco/src``. The runs are the twelve of release 1.0, and the new checks sit in
-``registers``, ``frame`` and ``resets``.
+active low bit by bit. The bench in ``tb/`` is the locked bench of release 1.1, which is the
+release 1.0 bench with the checks below added. It stays locked for release 2.0. The runs are the
+twelve of release 1.0, and the new checks sit in ``registers``, ``frame`` and ``resets``.
 
 Model and panel checker
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -672,7 +673,7 @@ Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
 Each new check was run once in Verilator on a copy of the release 1.1 RTL with a fault planted by
-hand, in a scratch folder outside the repository, with the bench of ``eco/tb.patch``.
+hand, in a scratch folder outside the repository, with the release 1.1 bench.
 
 .. list-table::
    :header-rows: 1
@@ -732,8 +733,8 @@ hand, in a scratch folder outside the repository, with the bench of ``eco/tb.pat
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All twelve runs were run in Verilator on ``build/eco/src`` after ``make eco-src``, and
-``registers``, ``frame`` and ``resets`` in the four-state simulator. The planted faults were run in
+All twelve runs were run in Verilator on the RTL of release 1.1, and ``registers``, ``frame``
+and ``resets`` in the four-state simulator. The planted faults were run in
 Verilator only, each with the one run named in its row.
 
 The bench does not check the following:
@@ -752,7 +753,7 @@ The bench does not check the following:
 Results
 ~~~~~~~
 
-Every run passes on ``build/eco/src``, and the loopback check passes in both simulators. The
+Every run passes on the RTL of release 1.1, and the loopback check passes in both simulators. The
 sign-off's bench group on the release 1.1 configuration passes too, 16 of 16 items in 29 s. The
 Verilator runs took 36.5 s together on a loaded machine. The release 1.0 bench took 50.2 s on the
 same machine earlier that day, and 3.4 s, 1.7 s and 4.5 s for ``registers``, ``frame`` and
@@ -811,3 +812,116 @@ less than half.
      - pass
      - not run
      - 2.4 s, 1.7 s
+
+Release 2.0 checks
+------------------
+
+Release 2.0 changes the lane receivers and the scan-out reader for its 8.0 ns byte clock, and
+the bench stays the locked bench of release 1.1. Its byte clock stays at 9.624 ns, so the runs at
+the 14.44 ns pixel period check the new RTL at release 1.x's ratio of byte to pixel clocks. Runs
+with ``+period_ns=17.37`` stretch the pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns, which gives
+release 2.0's ratio.
+
+``make check-targets`` runs ``workload`` and ``reset_random`` with seeds 1 and 7 at 17.37 ns in
+the four-state simulator, and fails unless each passes and the workload moves at least 4.0
+payload bytes per byte clock with no underrun cycle (*Own sign-off checks*, section Runs at
+release 2.0's clock ratio). ``make ci`` runs that check on every landing. The other nine runs at
+17.37 ns are not part of any check.
+
+Results
+~~~~~~~
+
+Every run of ``tests/cases/bench_runs.txt`` was run on the RTL of commit 86d0ab8 in both
+simulators, at 14.44 ns with the bench's own script and at 17.37 ns with the same design and
+bench files. The loopback check passes in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Run
+     - 14.44 ns
+     - 17.37 ns
+     - Figures
+   * - ``workload``
+     - pass
+     - pass
+     - ``payload_bytes_per_clock`` 4.000, ``underrun_cycles`` 0 at both periods
+   * - ``latency``
+     - pass
+     - pass
+     - every bank 5 cycles
+   * - ``calibration``
+     - pass
+     - pass
+     -
+   * - ``link``
+     - pass
+     - pass
+     -
+   * - ``frame``
+     - pass
+     - pass
+     -
+   * - ``command``
+     - pass
+     - fail
+     - open miss, below
+   * - ``lpdt``
+     - pass
+     - pass
+     -
+   * - ``registers``
+     - pass
+     - pass
+     -
+   * - ``resets``
+     - pass
+     - pass
+     -
+   * - ``reset_sweep``
+     - pass
+     - pass
+     -
+   * - ``reset_random``, seeds 1 and 7
+     - pass
+     - pass
+     -
+
+Each entry holds for both simulators. The Verilator runs at 14.44 ns took 35.8 s together.
+
+``command`` at 17.37 ns fails in both simulators in the step that switches the display off. One
+panel line mixes image and background, and the run ends with one panel error:
+
+.. code-block:: text
+
+   ERROR panel: line 11 is neither its own line, background nor another whole line (x=0 shows ded708)
+   ERROR command: 1 panel errors
+   BENCH FAIL
+
+Its cause is not yet known, and it stands as an open miss of release 2.0 at that ratio.
+
+Unit tests
+~~~~~~~~~~
+
+The unit tests of the lanes and the scan-out gained checks for the changed RTL. The lane test
+now checks each lane's byte stream, latency and edge at all eight bit offsets, the SoT error
+counts, and the code on ``LANEn_DLY`` in every clock of every burst, and it calibrates into
+windows of one code and through a burst that ends mid-sweep. The scan-out test checks every
+reader decision against the line it acts on, stalls the read port across a frame start, and
+can run with an 8.0 ns byte clock. Each new check was seen failing once on a fault planted by
+hand in a copy of the RTL. The checks are listed in the unit tests of section Lane receivers
+and merger and of section Scan-out in *Kathmandu-DSIRX specification*.
+
+Both unit tests pass on the RTL of commit 86d0ab8, the scan-out test with a byte clock of both
+9.624 ns and 8.0 ns. Its compare check counted 191,848 decisions at 9.624 ns and 227,826 at 8.0 ns,
+with 1 skip, 8 background lines, 121 frame switches and 1 cut in each.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The bench has no run with an 8.0 ns byte clock, because it is locked, and it meets the faster
+clock only through the stretched pixel period. The planted faults of the new unit checks were
+run in a scratch folder and are not kept. The coverage and mutant figures above are those of
+release 1.0, and the gate-level runs of the bench on release 2.0's netlists belong to its
+sign-off run, which has not completed.

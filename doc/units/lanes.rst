@@ -8,17 +8,21 @@ the raw bytes of the front end and sweeps its lane's delay code on calibration b
 HS entry and exit
 ~~~~~~~~~~~~~~~~~
 
-The LP state (Dp, Dn) passes through a two-flop synchronizer, and a state is taken once two
-samples agree. A burst begins with LP-11, LP-01 and LP-00. From LP-00 on, the receiver waits for a
+The LP state (Dp, Dn) passes through a two-flop synchronizer and one more register
+(``lp_sample``), and a state is taken once two samples agree. The extra register keeps the line
+state in step with the raw byte register below, so HS entry and exit fall on the same bytes as in
+release 1.x. A burst begins with LP-11, LP-01 and LP-00. From LP-00 on, the receiver waits for a
 raw byte of all zeros (HS-zero) and then searches for the sync byte. It leaves HS when LP-11 is
 seen, and every byte in between is passed on, trail bytes included.
 
 Sync search
 ~~~~~~~~~~~
 
-The receiver keeps the newest raw byte and the three before it. Bit 0 of a raw byte is the first bit
-received, so the sync sequence 00011101 is the byte 0xB8. At each byte clock it compares the eight
-bytes that start at bit offsets 0 to 7 of the two oldest of these raw bytes against 0xB8.
+Each raw byte from the front end is registered in ``raw_reg`` with no logic in front, because it
+arrives 4.3 ns into the 8.0 ns period. The receiver keeps this registered byte and the three before
+it. Bit 0 of a raw byte is the first bit received, so the sync sequence 00011101 is the byte 0xB8.
+At each byte clock it compares the eight bytes that start at bit offsets 0 to 7 of the two oldest of
+these raw bytes against 0xB8.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +48,8 @@ the preamble wins at every offset.
 
 Once sync is found the offset is held for the burst, and each aligned byte is taken from the middle
 two of the four raw bytes at that offset. The first aligned byte is the first byte after sync.
-``byte_data`` is registered two byte clocks after the edge that samples the raw byte holding the
-aligned byte's first bit.
+``byte_data`` is registered three byte clocks after the edge that samples the raw byte holding the
+aligned byte's first bit, one more than in release 1.x because of ``raw_reg``.
 
 Calibration
 ~~~~~~~~~~~
@@ -79,7 +83,9 @@ lanes calibrate as usual.
    * - Step
      - Rule
    * - Dwell per code
-     - 20 byte clocks: 4 to settle, then 16 checked
+     - 20 byte clocks: 4 to settle, then 16 checked. A byte sampled with a new code reaches
+       ``raw_reg`` two clocks after the code changes, and the first checked byte is also
+       compared with the one before it, so one settle clock is spare (two in release 1.x).
    * - Pass
      - all 16 checked raw bytes are equal, and each is 0x55 or 0xAA
    * - Choice
@@ -93,9 +99,14 @@ lanes calibrate as usual.
    * - Burst ends early
      - the sweep stops and the previous code stays
 
-The code drives ``LANEn_DLY`` straight from a register. The calibrated code and the status bits are
-reset only by ``rst_n`` (code 16), because the host calibrates once, at PHY start. The calibration
-registers sit behind a clock gate that is enabled only while a burst is being searched or swept.
+``LANEn_DLY`` is driven by ``dly_code``, a register with no logic between it and the pin. It is
+loaded with the code that the next state applies: 0 when a sweep starts, the next code at the end of
+each dwell, the chosen centre when the choice ends, and otherwise the stored code. The pin therefore
+changes in the same clock as the state, as in release 1.x. The register is placed beside the front
+end, and its clock timing is given in section Timing budgets at 8.0 ns. The calibrated code,
+``dly_code`` and the status bits are reset only by ``rst_n`` (code 16), because the host calibrates
+once, at PHY start. The calibration registers sit behind a clock gate that is enabled only while a
+burst is being searched or swept.
 
 Merger
 ~~~~~~
@@ -125,14 +136,26 @@ Unit test
 
 ``tests/unit/lane_tb.sv`` (``make unit``) runs the four receivers and the merger on bit streams
 that it builds itself, and compares the merged words with the bytes it sent. Outside a lane's
-passing window every bit that differs from the bit before it comes out random.
+passing window every bit that differs from the bit before it comes out random. The front end's
+model samples each lane's delay code in the clock before the byte that uses it.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Phase
+   * - Phase or check
      - What it shows
+   * - lane check, in the first three phases
+     - Each lane's own bytes are the payload bytes of that lane, followed by ones up to the raw
+       byte sent with LP-11. Each is registered exactly 3 byte clocks after the edge that
+       sampled the raw byte holding its first bit. The lane counts a SoT error only for a
+       flipped sync bit, and no sync error.
+   * - code check, in every phase but escape entry
+     - ``LANEn_DLY`` in every clock since the burst began. A lane that found a preamble drives
+       codes 0 to 31 for 20 clocks each, from 2 clocks after the edge that launched the
+       preamble's last byte, then its old code for the 33 clocks of the choice, then the chosen
+       code. LP-11 stops the sweep 5 clocks after the edge that launched the last byte, and the
+       old code stays. Every other lane keeps its code.
    * - offsets and skew
      - Eight bursts with sync at every bit offset and lane skew of 0 to 2 byte clocks.
    * - ones after sync
@@ -152,9 +175,17 @@ passing window every bit that differs from the bit before it comes out random.
    * - two wrong bits
      - Eight bursts with two wrong bits on one lane, at each bit offset in turn. That lane must
        keep its code while the others calibrate.
+   * - one-code windows
+     - A window of one code on each lane (5, 17, 0 and 31), which passes only if every checked
+       byte was sampled at that code. Each lane must calibrate to it, so the settle clocks cover
+       the front end and ``raw_reg``.
+   * - short burst
+     - A calibration pattern of 300 bytes, which ends the burst in the middle of the sweep. Every
+       lane must keep its code and its status bits.
 
-Each of the last three phases was seen failing once on a copy of the RTL with a fault planted by
-hand, in a scratch folder outside the repository.
+The two checks and the last two phases came with release 2.0's change to the receiver. Each of
+them, and each phase in the table below, was seen failing once on a copy of the RTL with a fault
+planted by hand, in a scratch folder outside the repository.
 
 .. list-table::
    :header-rows: 1

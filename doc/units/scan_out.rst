@@ -209,7 +209,8 @@ is complete and the FIFO has room, and it counts reads in flight as occupied. A 
 
 The FIFO takes one pair a cycle, so the reader leaves one cycle free after the grant of
 each group's third word. It issues at most three words in four byte clocks, which is one
-pair a byte clock or 1.5 pairs a pixel clock against one shown. Read data must return in
+pair a byte clock, or 1.8 pairs a pixel clock at 125 MHz (1.5 at 103.9 MHz) against one
+shown. Read data must return in
 request order, and no two words may return in consecutive cycles after a group's third
 word. This holds for the line store's fixed latency and is checked by an assertion.
 
@@ -223,14 +224,14 @@ reach that address hundreds of cycles later.
 Frame alignment
 ~~~~~~~~~~~~~~~
 
-When the link line counter reaches ``LINE_DELAY`` the reader sends a frame restart to
-the pixel side. The timing generator then jumps to the first line of vertical sync.
-Panel line 0 therefore begins ``V_SYNC`` + ``V_BACK`` panel lines later, and panel line
-*k* begins with link line ``V_SYNC`` + ``V_BACK`` + ``LINE_DELAY`` + *k*. DE of panel
-line 0 is asserted at the group's outputs 75 to 82 ns after the ``link_line`` of its link
-line. That is one byte clock for the toggle, two to three pixel clocks of synchronizer
-and two clocks of panel timing and output registers. With equal panel and link line
-times the restart finds the panel already at that position, and the jump is at most a
+When the link line counter reaches ``LINE_DELAY`` the reader sends a frame restart to the
+pixel side. The timing generator then jumps to the first line of vertical sync. Panel line 0
+therefore begins ``V_SYNC`` + ``V_BACK`` panel lines later, and panel line *k* begins with
+link line ``V_SYNC`` + ``V_BACK`` + ``LINE_DELAY`` + *k*. DE of panel line 0 is asserted at
+the group's outputs 73 to 80 ns after the ``link_line`` of its link line at 125 MHz, and 75
+to 82 ns at 103.9 MHz. That is one byte clock for the toggle, two to three pixel clocks of
+synchronizer and two clocks of panel timing and output registers. With equal panel and link
+line times the restart finds the panel already at that position, and the jump is at most a
 few clocks.
 
 The pixel side reports two events back to the reader. The frame event says that panel
@@ -251,6 +252,32 @@ If the panel has already passed a line that the reader is still sending, the rea
 that line short and goes on with the line that the panel shows next. Lines that the panel
 has passed before the reader reached them are skipped. This keeps a long stall on port P2
 from costing more than the lines it falls into.
+
+Decision timing
+~~~~~~~~~~~~~~~
+
+The reader decides at each line boundary whether to start the next line, skip, send a
+background line or switch frames. The loop from ``line_index`` through its compares and the
+decision back to ``line_index`` failed by 1.126 ns over 26 logic levels at 8.0 ns in the
+placed trial of release 1.1's RTL (run record *Trial of release 1.1's RTL at the 8.0 ns byte
+clock*). The compares that the decisions read are therefore registered. They are
+``frame_done``, ``rows_done``, ``later_complete``, ``line_index`` ≠ 0 and the two compares
+of the panel's due line (``due_at_line``, ``due_after_line``).
+
+A registered compare lags the line it was made for by one clock, so ``settle`` holds every
+decision off in the clock after ``line_index`` or ``reader_tag`` changes, and a job keeps
+its line. A compare in use has therefore always seen the current line. The panel's due line
+and the newest complete lines can still be one byte clock old, which moves a skip, a cut or
+a background line one byte clock later than in release 1.x. The current ``due_valid`` is
+applied on top of the registered panel compares, so that a restart stops a skip or a cut at
+once.
+
+Two compares stay combinational. ``writing_passed`` uses the current ``line_index``, because
+a line end is not held back by ``settle``, and an answer one clock old could mark a line
+complete that the reader has just passed. Its slot would then stay taken until the frame
+changes. ``frame_started`` also stays as it was. The restart compares the link line count
+with ``LINE_DELAY`` − 1 before its increment, which keeps the adder out of the restart's
+path and sends the restart in the same clock as in release 1.x.
 
 Frame change
 ~~~~~~~~~~~~
@@ -484,15 +511,17 @@ hold at least as many entries as the panel takes during one loop.
      -
      - 3
    * - total
-     - 13 (125 ns)
+     - 13 (125 ns at 103.9 MHz)
      - 8.7 + 3 = 11.7
 
-The loop is 12 pixel clocks, and a group's third word reserves two entries at once, so 13
-entries must be in the loop while the panel takes one each clock. A depth of 16 leaves 3
-entries. In the unit testbench the lowest fill during shown lines of 1920 pixels was 7 of
-16 with every cycle granted and 6 of 16 with port P2 granted only every other cycle (22 and
-23 of 32 at depth 32). With every other cycle the reader delivers exactly one pair a pixel
-clock, so the FIFO holds its level during DE and refills in horizontal blanking.
+The loop is longest at the slowest byte clock, 12 pixel clocks at 103.9 MHz against 10.2 at
+125 MHz. A group's third word reserves two entries at once, so 13 entries must be in the loop
+while the panel takes one each clock. A depth of 16 leaves 3 entries. In the unit testbench
+with a 9.624 ns byte clock, the lowest fill during shown lines of 1920 pixels was 7 of 16 with
+every cycle granted and 6 of 16 with port P2 granted only every other cycle (22 and 23 of 32
+at depth 32). With every other cycle at 103.9 MHz the reader delivers exactly one pair a pixel
+clock, so the FIFO holds its level during DE and refills in horizontal blanking. With an
+8.0 ns byte clock the same cases gave 8 and 7 of 16.
 
 Resets
 ------
@@ -586,15 +615,79 @@ Assertions
      - every ``vid_line_start`` is answered in the next cycle
    * - ``slot_given_free``
      - a slot is given only while it is free
+   * - ``compare_sees_line``
+     - ``line_index`` and ``reader_tag`` hold their value of the clock before while a decision
+       is taken or a job runs
    * - ``write_within_depth``, ``pointers_gray``
      - no write overruns the FIFO, and the write pointer changes one bit at a time
    * - ``pop_only_valid``, ``underrun_only_in_data``
      - the pixel side takes only valid entries, and underruns only while DE is asserted
+
+Unit test
+---------
+
+``tests/unit/scan_out_tb.sv`` (``make unit``) runs the scan-out group with a model of port P2
+that returns each word 5 byte clocks after its grant, and checks every panel line against the
+lines it sent. ``make unit`` runs it with a 9.624 ns byte clock. ``+byte_period_ns=8.0`` runs
+the byte clock of release 2.0 against the same 14.44 ns pixel clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test or check
+     - What it shows
+   * - video alignment
+     - panel lines locked to the link lines ``LINE_DELAY`` earlier
+   * - background replacement
+     - missing and cut lines replaced by background, and refused packets
+   * - frame change, last line shown
+     - the reader moves to the next frame after its last line
+   * - frame cut short by the next VSS
+     - a short frame, and frames cut before their restart at several front porches
+   * - underrun recovery
+     - an underrun costs only its own line
+   * - read stall across a frame start
+     - port P2 held from frame 2's last line until panel line 1 of frame 3 has ended, so the
+       reader reaches frame 3 late. Lines 0 and 1 must be blank after exactly one skip, and the
+       rest of frame 3 and the next two frames must be whole. This is the first test that makes
+       the reader skip lines.
+   * - read port contention
+     - port P2 granted every cycle, every other cycle and three cycles in four, with the lowest
+       FIFO fill
+   * - full store
+     - lines sent eight times faster than the panel shows them, dropped lines and recovery
+   * - full-width lines
+     - 1920-pixel lines at the panel's own horizontal timing
+   * - command mode placement
+     - the eleven rows at ``IMAGE_ROW`` on the background
+   * - resets of each side
+     - byte, pixel and both resets in video mode, and a pixel reset at each byte clock phase
+       of a transfer
+   * - display off, mode changes
+     - the display switched off and on, also while row 0 waits in the FIFO and across a line,
+       and mode changes while a frame start waits
+   * - tearing effect
+     - ``te`` in each mode and on ``TE_LINE``
+   * - timing change at the next frame start
+     - a new panel timing taken at the next frame start and never within a frame
+   * - compare check
+     - in every byte clock of a decision or a job, ``line_index`` and ``reader_tag`` equal those
+       of the clock before, and ``panel_past``, ``panel_here`` and ``later_complete`` agree
+       with the reader's current state or with that of the clock before. ``frame_done``,
+       ``rows_done`` and ``line_allowed`` must agree with the current line. The run fails
+       unless skips, background lines, frame switches and cuts were all checked.
+
+The testbench drives the ports that release 1.1 added to ``scan_out`` (``pix_por_rst_n``,
+and ``polarity`` tied to 0). The read stall, the compare check and the 8.0 ns run came with
+release 2.0's change to the reader, and each new check was seen failing once on a copy of the
+RTL with a fault planted by hand.
 
 Size
 ----
 
 Trial synthesis for the slow corner gives about 5,300 cells, of which 1,623 are
 registers (800 of them FIFO entries). The reader is about 2,300 cells, the FIFO 1,700, the
-timing generator 1,050 and the output stage 230. The byte clock met its period in that
-trial with 0.9 ns to spare by the synthesis estimate of layout.
+timing generator 1,050 and the output stage 230. The byte clock met its 9.624 ns period in that
+trial with 0.9 ns to spare by the synthesis estimate of layout. Release 2.0 adds six registers
+for the compares.
