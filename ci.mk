@@ -28,10 +28,10 @@ unit:
 	@$(UNIT)/line_store_tb/Vline_store_tb +seed=1 | tee $(UNIT)/line_store_tb.log | grep -E 'line_store_tb: (PASS|FAIL)'
 	@echo "unit: scan-out"
 	@$(call unit_build,scan_out_tb,rtl/dsirx_pkg.sv rtl/sync_ff.sv rtl/pulse_sync.sv rtl/clk_gate.sv rtl/so_fifo.sv rtl/so_reader.sv rtl/so_timing.sv rtl/so_output.sv rtl/scan_out.sv tests/unit/scan_out_tb.sv)
-	@$(UNIT)/scan_out_tb/Vscan_out_tb | tee $(UNIT)/scan_out_tb.log | tail -n 1
+	@$(UNIT)/scan_out_tb/Vscan_out_tb | tee $(UNIT)/scan_out_tb.log | grep -E 'scan_out_tb (PASS|FAIL)'
 	@echo "unit: escape"
 	@$(call unit_build,escape_tb,rtl/dsirx_pkg.sv tests/unit/escape_tb.sv rtl/clk_rst.sv rtl/escape.sv rtl/esc_rx.sv rtl/esc_tx.sv rtl/esc_pkt.sv rtl/esc_bta.sv rtl/esc_regs.sv rtl/reg_hs_image.sv rtl/sync_ff.sv rtl/reset_sync.sv rtl/clk_mux.sv rtl/clk_buf.sv rtl/clk_gate.sv rtl/cdc_handshake.sv rtl/pulse_sync.sv)
-	@$(UNIT)/escape_tb/Vescape_tb | tee $(UNIT)/escape_tb.log | tail -n 1
+	@$(UNIT)/escape_tb/Vescape_tb | tee $(UNIT)/escape_tb.log | grep -E 'escape_tb: (PASS|FAIL)'
 
 # Sign-off groups that need only the sources
 .PHONY: signoff-function

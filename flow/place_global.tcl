@@ -49,7 +49,7 @@ proc snap {value origin step} {
 # outputs, clocks and resets join no unit, so that each can stand beside its own pad or pin.
 set patterns {
   pixel      {^u_core\.u_scan_out\.(u_timing|u_frame_sync|u_line_sync|u_restart_sync|u_fifo\.(read_gray|read_pointer|read_run|u_sync_write_link|g_write_sync))}
-  reader     {^u_core\.u_scan_out\.(u_reader|u_fifo)\.}
+  reader     {^u_core\.u_scan_out\.(u_reader|u_fifo|u_panel_on_sync)\.}
   line_store {^u_core\.u_line_store\.}
   lanes      {^u_core\.g_lane}
   escape     {^u_core\.u_escape\.}

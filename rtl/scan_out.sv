@@ -82,6 +82,8 @@ module scan_out
   logic panel_frame_byte;
   logic panel_line_pix;
   logic panel_line_byte;
+  logic panel_on_pix;
+  logic panel_on_byte;
 
   pulse_sync u_restart_sync (
     .src_clk  (byte_clk),
@@ -108,6 +110,13 @@ module scan_out
     .dst_clk  (byte_clk),
     .dst_rst_n(byte_rst_n),
     .dst_pulse(panel_line_byte)
+  );
+
+  sync_ff u_panel_on_sync (
+    .clk  (byte_clk),
+    .rst_n(byte_rst_n),
+    .d    (panel_on_pix),
+    .q    (panel_on_byte)
   );
 
   // byte side
@@ -140,6 +149,7 @@ module scan_out
     .panel_restart     (restart_byte),
     .panel_frame       (panel_frame_byte),
     .panel_line        (panel_line_byte),
+    .panel_on          (panel_on_byte),
     .line_dropped      (line_dropped),
     .line_replaced     (line_replaced)
   );
@@ -204,6 +214,7 @@ module scan_out
     .fifo_pop    (fifo_pop),
     .panel_frame (panel_frame_pix),
     .panel_line  (panel_line_pix),
+    .panel_on    (panel_on_pix),
     .panel_de    (lcd_de),
     .lcd_hsync   (lcd_hsync),
     .lcd_vsync   (lcd_vsync),

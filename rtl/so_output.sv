@@ -31,6 +31,7 @@ module so_output
 
   output logic        panel_frame,
   output logic        panel_line,
+  output logic        panel_on,
 
   output logic        panel_de,
   output logic        lcd_hsync,
@@ -43,19 +44,28 @@ module so_output
 
   // enables
   logic mode_reg;
+  logic display_reg;
+  logic display_shown;
   logic enabled;
   logic video;
   logic command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_reg <= 1'b0;
+      mode_reg    <= 1'b0;
+      display_reg <= 1'b0;
     end else begin
-      mode_reg <= cfg.cmd_mode;
+      mode_reg    <= cfg.cmd_mode;
+      display_reg <= display_shown;
     end
   end
 
-  assign enabled = cfg_valid & cfg.display_on & fifo_ready & (cfg.cmd_mode == mode_reg);
+  // Keep the display on until the line in progress has ended, so that a display off never cuts
+  // a line. The reader goes on filling the FIFO until it sees panel_on fall.
+  assign display_shown = cfg.display_on | (display_reg & de);
+  assign panel_on      = display_reg;
+
+  assign enabled = cfg_valid & display_shown & fifo_ready & (cfg.cmd_mode == mode_reg);
   assign video   = enabled & !cfg.cmd_mode;
   assign command = enabled & cfg.cmd_mode;
   assign restart = restart_in & video;

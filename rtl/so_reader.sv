@@ -35,6 +35,7 @@ module so_reader
   output logic                     panel_restart,
   input  logic                     panel_frame,
   input  logic                     panel_line,
+  input  logic                     panel_on,
 
   output logic                     line_dropped,
   output logic                     line_replaced
@@ -50,6 +51,8 @@ module so_reader
 
   // configuration and enables
   logic        mode_reg;
+  logic        display_held;
+  logic        display_active;
   logic        running;
   logic        reinit;
   logic        video;
@@ -61,18 +64,23 @@ module so_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_reg          <= 1'b0;
+      display_held      <= 1'b0;
       line_groups       <= '0;
       frame_first_count <= '0;
       frame_end_count   <= '0;
     end else begin
       mode_reg          <= cfg.cmd_mode;
+      display_held      <= display_active;
       line_groups       <= 10'((13'(cfg.h_active) + 13'd7) >> 3);
       frame_first_count <= 13'(cfg.v_sync) + 13'(cfg.v_back);
       frame_end_count   <= 14'(frame_first_count) + 14'(cfg.v_active);
     end
   end
 
-  assign running = cfg_valid & cfg.display_on & fifo_ready;
+  // Keep reading after a display off until the panel has finished its line, because the pixel
+  // side shows that line whole and needs the rest of it from the FIFO.
+  assign display_active = cfg.display_on | (display_held & panel_on);
+  assign running        = cfg_valid & display_active & fifo_ready;
   assign reinit  = !running | (cfg.cmd_mode != mode_reg);
   assign video   = !reinit & !cfg.cmd_mode;
   assign command = !reinit & cfg.cmd_mode;

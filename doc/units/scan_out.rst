@@ -459,7 +459,12 @@ Display off and unloaded configuration
 --------------------------------------
 
 With ``DISPLAY[0]`` = 0 the reader is idle and port P2 sees no request, the slot table is
-held empty, and every active pixel shows the background colour. When the display is
+held empty, and every active pixel shows the background colour. A display off takes effect at the
+end of the panel line in progress, so no line is cut: the pixel side keeps the display on while
+DE is high and reports its state to the byte side through a two-flop synchronizer
+(``panel_on``), and the reader goes on filling the FIFO until that state falls, about three byte
+clocks after the line ends. Release 1.x switched the display off at once, which cut the line in
+progress into image and background wherever the switch fell inside a line. When the display is
 switched on, the video path starts with the next VSS and the command path with the next
 vertical blanking. Until ``cfg_byte_valid`` is high the reader is idle and refuses every
 packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC and VSYNC stay at the

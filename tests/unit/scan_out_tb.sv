@@ -8,7 +8,7 @@ module scan_out_tb;
   localparam realtime PIX_PERIOD  = 14.44ns;
   localparam int      READ_LATENCY = 5;
   localparam int      PACKET_CLOCKS = 50;
-  localparam int      MAX_FRAMES = 600;
+  localparam int      MAX_FRAMES = 1024;
   localparam int      MAX_LINES = 64;
   localparam logic [23:0] BACKGROUND = 24'hFFFFFF;
   localparam logic [5:0]  ROW_MARK = 6'd63;
@@ -1370,6 +1370,148 @@ module scan_out_tb;
     end
   endtask
 
+  // display switched at a point of a line
+  int  switch_frame;
+  int  switch_line;
+  bit  switch_in_line;
+  int  display_checks = 0;
+
+  task automatic switch_display(bit on, bit pixel_first, int skew);
+    if (!pixel_first) begin
+      cfg_byte.display_on = on;
+      byte_wait(skew);
+    end
+    @(negedge pix_clk);
+    cfg_pix.display_on = on;
+    switch_frame   = panel_frame;
+    switch_line    = panel_line;
+    switch_in_line = lcd_de;
+    if (pixel_first) begin
+      byte_wait(skew);
+      cfg_byte.display_on = on;
+    end
+  endtask
+
+  // wait for a line of the next frame, then for a number of pixel clocks from its DE rise
+  task automatic wait_line_point(int line, int offset);
+    int frame;
+    frame = panel_frame;
+    @(negedge pix_clk iff (panel_frame > frame && panel_line == line && lcd_de));
+    repeat (offset) @(negedge pix_clk);
+  endtask
+
+  // The display must go off at a line boundary: whole lines up to the switch, then background.
+  task automatic check_off_frame(int frame, int first_image, int last_image, string what);
+    display_checks++;
+    for (int line = 0; line < v_active; line++) begin
+      byte status;
+      bit  image;
+      status = line_status[frame][line];
+      image  = line >= first_image && line <= last_image;
+      if (status == PARTIAL || status == BAD) begin
+        fail($sformatf("%s: line %0d cut by the display switch, status %0d", what, line, status));
+      end else if (image && line < switch_line && status != FULL) begin
+        fail($sformatf("%s: line %0d before the switch status %0d, expected full", what, line,
+                       status));
+      end else if (image && line == switch_line && switch_in_line && status != FULL) begin
+        fail($sformatf("%s: line %0d in progress at the switch status %0d, expected full", what,
+                       line, status));
+      end else if ((!image || line > switch_line + 1) && status != BLANK_LINE) begin
+        fail($sformatf("%s: line %0d after the switch status %0d, expected background", what,
+                       line, status));
+      end
+    end
+  endtask
+
+  task automatic check_blank_frame(int frame, string what);
+    for (int line = 0; line < v_active; line++) begin
+      if (line_status[frame][line] != BLANK_LINE) begin
+        fail($sformatf("%s: line %0d status %0d, expected background", what, line,
+                       line_status[frame][line]));
+      end
+    end
+  endtask
+
+  task automatic check_shown_frame(int frame, int first_image, int last_image, string what);
+    for (int line = 0; line < v_active; line++) begin
+      byte expected;
+      expected = (line >= first_image && line <= last_image) ? FULL : BLANK_LINE;
+      if (line_status[frame][line] != expected) begin
+        fail($sformatf("%s: line %0d status %0d, expected %0d", what, line,
+                       line_status[frame][line], expected));
+      end
+    end
+  endtask
+
+  localparam int SWITCH_OFFSETS [8] = '{0, 1, 10, 30, 31, 32, 40, 47};
+  localparam int SWITCH_SKEWS [2] = '{2, 30};
+  localparam int SWITCH_FRAMES = 7 * $size(SWITCH_OFFSETS) + 4;
+
+  // Switch the display off and on at points across a line.
+  task automatic switch_at_points(int target, int first_image, int last_image, bit pixel_first,
+                                  int skew);
+    string what;
+    string side;
+    int    on_frame;
+    if (pixel_first) begin
+      side = "pixel";
+    end else begin
+      side = "byte";
+    end
+    foreach (SWITCH_OFFSETS[offset_index]) begin
+      what = $sformatf("%s side first by %0d byte clocks, %0d clocks into line %0d", side, skew,
+                       SWITCH_OFFSETS[offset_index], target);
+      $display("%t   %s", $realtime, what);
+      underrun_count = 0;
+      wait_line_point(target, SWITCH_OFFSETS[offset_index]);
+      switch_display(1'b0, pixel_first, skew);
+      wait (panel_frame == switch_frame + 2);
+      check_off_frame(switch_frame, first_image, last_image, {"off, ", what});
+      check_blank_frame(switch_frame + 1, {"frame after off, ", what});
+      wait_line_point(target, SWITCH_OFFSETS[offset_index]);
+      switch_display(1'b1, pixel_first, skew);
+      on_frame = switch_frame;
+      wait (panel_frame == on_frame + 3);
+      check_blank_frame(on_frame, {"on, ", what});
+      check_shown_frame(on_frame + 2, first_image, last_image, {"second frame after on, ", what});
+      expect_count("underrun", underrun_count, 0, 0);
+    end
+  endtask
+
+  // Each video run stays below 64 host frames, because the frame field of a pixel is 6 bits.
+  task automatic test_display_switch_points();
+    foreach (SWITCH_SKEWS[skew_index]) begin
+      for (int pixel_first = 0; pixel_first < 2; pixel_first++) begin
+        default_timing();
+        command_mode = 1'b1;
+        v_active = 16;
+        image_row = 2;
+        start_test("command mode, display switched across a line");
+        fill_rows();
+        load_config();
+        wait (panel_frame == test_base + 2);
+        switch_at_points(5, image_row, image_row + LINE_SLOTS - 1, pixel_first[0],
+                         SWITCH_SKEWS[skew_index]);
+
+        default_timing();
+        start_test("video mode, display switched across a line");
+        load_config();
+        fork
+          run_frames(SWITCH_FRAMES);
+          begin
+            wait (panel_frame == test_base + 3);
+            switch_at_points(2, 0, v_active - 1, pixel_first[0], SWITCH_SKEWS[skew_index]);
+          end
+        join
+      end
+    end
+    $display("%t   %0d switch points checked, up to panel frame %0d", $realtime, display_checks,
+             panel_frame);
+    if (display_checks != 2 * 2 * $size(SWITCH_OFFSETS) * $size(SWITCH_SKEWS)) begin
+      fail("a display switch point was not checked");
+    end
+  endtask
+
   // mode changes while a frame start waits in the FIFO
   task automatic test_mode_change();
     int first;
@@ -1537,6 +1679,7 @@ module scan_out_tb;
     test_resets();
     test_display_off();
     test_command_display_off();
+    test_display_switch_points();
     test_mode_change();
     test_tearing_effect();
     test_timing_change();
