@@ -184,7 +184,17 @@ estimate_parasitics -placement
 # from BYTE_CLK at its pin for the tree, the register and the wire, against a tree of about
 # 2.7 ns at the slow corner. Each lane's registers get a buffer of their own on the tap,
 # from their leaf up to the root's driver, that leaves the worst of the code outputs' setup
-# and the registers' own input setup the largest.
+# and the registers' own input setup the largest. A tap may not lead the mean of the byte
+# tree's registers by more than FE_CODE_MAX_LEAD, because in scan shift every flop is on a
+# port path and must be clocked within 1.2 ns (3% of 40 ns) of the mean; the root put the
+# codes 1.45 ns early.
+set byte_clock_pins [all_registers -clock byte_clk -clock_pins]
+set sum 0.0
+foreach pin $byte_clock_pins {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set byte_mean [expr {$sum / [llength $byte_clock_pins]}]
+stage_note [format "byte tree registers clocked at %.3f ns on average at the slow corner" $byte_mean]
 set fe_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(FE_MASTER)"] -filter "name =~ $::env(FE_OUTPUT_REGISTER_PINS)"]
 array unset code_registers
 foreach pin $fe_pins {
@@ -239,6 +249,7 @@ foreach lane [lsort [array names code_registers]] {
   [$buffer findITerm A] connect [lindex $taps 0]
   set best {}
   set best_slack -1e9
+  set best_lead 0.0
   foreach tap [lrange $taps 1 end] {
     if {[llength [$tap getITerms]] >= $::env(CTS_CLUSTER_SIZE)} {
       continue
@@ -246,6 +257,10 @@ foreach lane [lsort [array names code_registers]] {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
     estimate_parasitics -placement
+    set lead [expr {$byte_mean - [get_property [get_pins [[$first getInst] getName]/CLK] arrival_max_rise]}]
+    if {$lead > $::env(FE_CODE_MAX_LEAD)} {
+      continue
+    }
     set slack 1e9
     foreach ends [list $outputs $data_pins] {
       set worst [lindex [find_timing_paths -to $ends -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
@@ -254,16 +269,18 @@ foreach lane [lsort [array names code_registers]] {
     if {$slack > $best_slack} {
       set best $tap
       set best_slack $slack
+      set best_lead $lead
     }
   }
   if {$best eq ""} {
-    utl::error FLW 43 "no tap above the delay-code registers of lane $lane has room for their buffer"
+    utl::error FLW 43 "no tap above the delay-code registers of lane $lane has room for their buffer within the lead"
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $best
   set_dont_touch [get_cells [$buffer getName]]
   set_dont_touch [get_nets code_clock_$lane]
-  stage_note [format "lane %s delay codes clocked from %s: worst setup %.3f ns" $lane [$best getName] $best_slack]
+  stage_note [format "lane %s delay codes clocked from %s, %.3f ns ahead of the mean: worst setup %.3f ns" \
+    $lane [$best getName] $best_lead $best_slack]
 }
 global_connect
 estimate_parasitics -placement
