@@ -236,11 +236,22 @@ specification, so the least value of each table must reach the specification's f
 Runs at release 2.0's clock ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 runs the byte clock at 8.0 ns against the same 14.44 ns pixel clock. The bench keeps
-its byte clock at 9.624 ns, so the check stretches the pixel period instead, to
-14.44 x 9.624 / 8.0 = 17.37 ns, which gives 2.0's number of byte clocks per pixel clock. It runs
-each line of ``tests/cases/bench_runs_2g.txt`` in the four-state simulator with
-``+period_ns=17.37`` as the only period argument. Each run takes about 1.5 s.
+Release 2.0 runs the byte clock at 8.0 ns against the same 14.44 ns pixel clock and 50 ns escape
+clock. The front end's model gives ``BYTE_CLK`` a period of 9.624 ns unless the run sets another
+with ``+byte_period_ns``, and it prints the period that it uses
+(``dphy_fe: byte clock period 8.000 ns``). A period that is not longer than the 4.3 ns lane data
+delay stops the run. The check runs two lists in the four-state simulator and adds the clock
+arguments itself, so a list must name neither clock.
+
+* ``tests/cases/bench_runs_2g.txt`` keeps the model's 9.624 ns and stretches the pixel period to
+  14.44 x 9.624 / 8.0 = 17.37 ns with ``+period_ns=17.37``. This gives 2.0's number of byte clocks
+  per pixel clock, but the escape clock keeps release 1.x's ratio to the byte clock.
+* ``tests/cases/bench_runs_2g_clocks.txt`` holds the twelve runs of the bench at 2.0's own clocks,
+  with ``+period_ns=14.44 +byte_period_ns=8.0``. The pixel period is the first clock of
+  ``design.json``, as in the sign-off runs. These runs also take the crossings between the byte
+  and escape clocks, the soft-reset stretches and the register transfers at 2.0's ratios.
+
+Each run takes 1 to 8 s, and the whole check about a minute.
 
 .. list-table::
    :header-rows: 1
@@ -250,23 +261,38 @@ each line of ``tests/cases/bench_runs_2g.txt`` in the four-state simulator with
      - Input
      - Pass rule
    * - Each run at 17.37 ns
-     - ``+test=workload``, and ``+test=reset_random`` with seeds 1 and 7
+     - the twelve runs of the bench
      - the log gives a pixel period of 17.370 ns, ends in ``BENCH PASS`` and has no
        ``BENCH FAIL``, error or failed assertion
+   * - Each run at the 8.0 ns byte clock
+     - the twelve runs of the bench
+     - the log gives a pixel period of 14.440 ns and a byte clock period of 8.000 ns, ends in
+       ``BENCH PASS`` and has no ``BENCH FAIL``, error or failed assertion
    * - Payload rate
-     - ``FIGURE payload_bytes_per_clock`` of the workload run
+     - ``FIGURE payload_bytes_per_clock`` of each list's workload run
      - at least 4.0 bytes per byte clock
    * - Underrun
-     - ``FIGURE underrun_cycles`` of the workload run
+     - ``FIGURE underrun_cycles`` of each list's workload run
      - 0 cycles
+   * - Read latency of each bank at 8.0 ns
+     - ``FIGURE read_latency_bankN`` of the latency run at the 8.0 ns byte clock
+     - all eight present, each from 1 to 6 cycles
 
 A run also fails when the simulator cannot build or start it, when it ends with a non-zero status,
 and when it outlasts the bench's time budget in ``design.json`` (40 s). A missing or unreadable
 ``FIGURE`` line fails the check too.
 
-To judge logs from elsewhere, give them as ``RATIO_LOGS``, separated by spaces. Each log stands in
-for the run that its start line names (``workload: start, seed 1``), and the check runs the others
-itself. The self-test gives it these hand-written logs from ``tests/cases/checks/``.
+The testbench itself still assumes 9.624 ns in two places, which the runs at 8.0 ns cannot change.
+It expects each frame's first packet 26 byte clocks after the start of the burst, which at 8.0 ns
+is 42 ns early. That is far inside the one-line window in which the panel monitor matches frames.
+The ``rst_n`` sweep of ``reset_sweep`` aims its first reset 30 byte clocks into the burst, and at
+8.0 ns every step lands 49 ns (about six byte clocks) later in the burst than it does at 9.624 ns.
+Note that this sweep then starts later in the register write's transfer.
+
+To judge logs from elsewhere, give them as ``RATIO_LOGS`` or ``BYTE_CLOCK_LOGS``, separated by
+spaces. Each log stands in for the run of its list that its start line names
+(``workload: start, seed 1``), and the check runs the others itself. The self-test gives it these
+hand-written logs from ``tests/cases/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +313,10 @@ itself. The self-test gives it these hand-written logs from ``tests/cases/checks
    * - ``ratio_wrong_period``
      - a passing workload run at the 14.44 ns pixel period
      - ``run workload at 17.37 ns: BENCH PASS at 14.440 ns``
+   * - ``clocks_byte_period_default``
+     - a passing workload run at 14.44 ns with the model's 9.624 ns byte clock, given for the
+       8.0 ns list
+     - ``run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns, byte clock 9.624 ns``
 
 Self-test
 ---------

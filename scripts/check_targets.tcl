@@ -241,7 +241,7 @@ proc run_bench {plusargs log} {
   set log_file [open $log w]
   while {[gets $run line] >= 0} {
     puts $log_file $line
-    if {[regexp {^FIGURE |^BENCH } $line]} {
+    if {[regexp {^FIGURE |^BENCH |^dphy_fe: byte clock } $line]} {
       note "bench: $line"
     }
   }
@@ -255,10 +255,10 @@ proc run_bench {plusargs log} {
   return $status
 }
 
-# Read a bench log: its run, pixel period, figures, verdict and first error
+# Read a bench log: its run, clock periods, figures, verdict and first error
 # The last line leaves out the simulator's closing report, whose lines start with a dash.
 proc read_bench_log {log} {
-  set result [dict create test "" seed "" period "" figures {} error "" passed 0 failed 0 last ""]
+  set result [dict create test "" seed "" period "" byte_period "" figures {} error "" passed 0 failed 0 last ""]
   foreach line [split [read_text $log] \n] {
     set text [string trim $line]
     if {[dict get $result error] eq "" && ([regexp -nocase {^%?(error|fatal)\M|assertion failed} $text]
@@ -272,6 +272,9 @@ proc read_bench_log {log} {
     }
     if {[regexp {^bench: pixel clock period (\S+) ns$} $text -> period]} {
       dict set result period [number $period "the pixel clock period of $log"]
+    }
+    if {[regexp {^dphy_fe: byte clock period (\S+) ns$} $text -> period]} {
+      dict set result byte_period [number $period "the byte clock period of $log"]
     }
     if {[regexp {^\[\s*[0-9.]+ us\] (\w+): start, seed (\d+)$} $text -> test seed]} {
       dict set result test $test
@@ -324,104 +327,153 @@ for {set bank 0} {$bank < 8} {incr bank} {
   judge "read latency of bank $bank" "[format %g $cycles] cycles" "at most $limit" [expr {$cycles >= 1 && $cycles <= $limit}]
 }
 
-# Runs at release 2.0's byte-to-pixel ratio
-# The bench keeps its byte clock at 9.624 ns, so these runs stretch the pixel period instead.
-# The period goes ahead of any other period argument, because the bench reads the first.
-set ratio_period [number [setting RATIO_PERIOD_NS] RATIO_PERIOD_NS]
-set payload_least [number [setting PAYLOAD_RATE_MIN] PAYLOAD_RATE_MIN]
-set run_list [setting RATIO_RUNS]
-set runs {}
-foreach line [split [read_text $run_list] \n] {
-  set plusargs [string trim $line]
-  if {$plusargs eq ""} {
-    continue
-  }
-  if {![regexp {(?:^|\s)\+test=(\w+)(?:\s|$)} $plusargs -> test] || [regexp {\+period_ns=} $plusargs]} {
-    give_up "$run_list has a run that cannot be read: $plusargs"
-  }
-  set seed 1
-  set name $test
-  if {[regexp {(?:^|\s)\+seed=(\d+)(?:\s|$)} $plusargs -> seed]} {
-    set name "$test seed $seed"
-  }
-  dict set runs [list $test $seed] [list $plusargs $name]
-}
-if {[dict size $runs] == 0} {
-  give_up "$run_list lists no run"
-}
-
-# Take each given log in place of the run that it names
-set given {}
-foreach log [expr {[info exists ::env(RATIO_LOGS)] ? $::env(RATIO_LOGS) : ""}] {
-  set result [read_bench_log $log]
-  set key [list [dict get $result test] [dict get $result seed]]
-  if {[dict get $result test] eq ""} {
-    fail "$log names no run of the bench"
-  } elseif {![dict exists $runs $key]} {
-    fail "$log is a run that $run_list does not list ([join $key {, seed }])"
-  } elseif {[dict exists $given $key]} {
-    fail "$log and [dict get $given $key] are logs of one run"
-  } else {
-    dict set given $key $log
-  }
-}
-
-dict for {key run} $runs {
-  lassign $run plusargs name
-  set target "$name at $ratio_period ns"
-  if {[dict exists $given $key]} {
-    set log [dict get $given $key]
-    note "bench log $log for $name"
-  } else {
-    set log $folder/ratio_[string map {" " _} $name].log
-    set status [run_bench "$plusargs +period_ns=$ratio_period" $log]
-    if {$status == 124} {
-      judge "run $target" "timed out after [dict get $bench seconds] s" "BENCH PASS at $ratio_period ns" 0
+# Judge the runs of one list at one pixel period, and at one byte period where one is given
+# The check adds both clock arguments, so a list names neither. An empty byte period leaves the
+# front-end model at its own.
+proc judge_runs {run_list pixel_period byte_period label prefix logs} {
+  set runs {}
+  foreach line [split [read_text $run_list] \n] {
+    set plusargs [string trim $line]
+    if {$plusargs eq ""} {
       continue
-    } elseif {$status != 0} {
-      fail "the simulator ended the bench's run $target with status $status"
+    }
+    if {![regexp {(?:^|\s)\+test=(\w+)(?:\s|$)} $plusargs -> test] || [regexp {\+(?:byte_)?period_ns=} $plusargs]} {
+      give_up "$run_list has a run that cannot be read: $plusargs"
+    }
+    set seed 1
+    set name $test
+    if {[regexp {(?:^|\s)\+seed=(\d+)(?:\s|$)} $plusargs -> seed]} {
+      set name "$test seed $seed"
+    }
+    dict set runs [list $test $seed] [list $plusargs $name]
+  }
+  if {[dict size $runs] == 0} {
+    give_up "$run_list lists no run"
+  }
+  set clocks "+period_ns=$pixel_period"
+  set rule "BENCH PASS at $pixel_period ns"
+  if {$byte_period ne ""} {
+    append clocks " +byte_period_ns=$byte_period"
+    append rule ", byte clock $byte_period ns"
+  }
+
+  # Take each given log in place of the run that it names
+  set given {}
+  foreach log $logs {
+    set result [read_bench_log $log]
+    set key [list [dict get $result test] [dict get $result seed]]
+    if {[dict get $result test] eq ""} {
+      fail "$log names no run of the bench"
+    } elseif {![dict exists $runs $key]} {
+      fail "$log is a run that $run_list does not list ([join $key {, seed }])"
+    } elseif {[dict exists $given $key]} {
+      fail "$log and [dict get $given $key] are logs of one run"
+    } else {
+      dict set given $key $log
     }
   }
 
-  # Judge the verdict, then the figures of the workload
-  set result [read_bench_log $log]
-  if {[dict get $result error] ne ""} {
-    fail "the bench's run $target reports an error: [dict get $result error]"
-  }
-  if {[bench_passed $result]} {
-    set verdict "BENCH PASS"
-  } elseif {[dict get $result failed]} {
-    set verdict "BENCH FAIL"
-  } else {
-    set verdict "no final BENCH PASS"
-  }
-  set period [dict get $result period]
-  if {$period eq ""} {
-    append verdict " at the default period"
-    set period 0
-  } else {
-    append verdict " at [format %.3f $period] ns"
-  }
-  judge "run $target" $verdict "BENCH PASS at $ratio_period ns" [expr {[bench_passed $result]
-      && [dict get $result error] eq "" && abs($period - $ratio_period) < 0.0005}]
-  if {[lindex $key 0] ne "workload"} {
-    continue
-  }
-  foreach figure_name {payload_bytes_per_clock underrun_cycles} {
-    if {![dict exists $result figures $figure_name]} {
-      fail "$log gives no FIGURE $figure_name"
+  dict for {key run} $runs {
+    lassign $run plusargs name
+    set target "$name at $label"
+    if {[dict exists $given $key]} {
+      set log [dict get $given $key]
+      note "bench log $log for $name"
+    } else {
+      set log $::folder/${prefix}_[string map {" " _} $name].log
+      set status [run_bench "$plusargs $clocks" $log]
+      if {$status == 124} {
+        judge "run $target" "timed out after [dict get $::bench seconds] s" $rule 0
+        continue
+      } elseif {$status != 0} {
+        fail "the simulator ended the bench's run $target with status $status"
+      }
+    }
+
+    # Judge the verdict and the clocks that the log shows
+    set result [read_bench_log $log]
+    if {[dict get $result error] ne ""} {
+      fail "the bench's run $target reports an error: [dict get $result error]"
+    }
+    if {[bench_passed $result]} {
+      set verdict "BENCH PASS"
+    } elseif {[dict get $result failed]} {
+      set verdict "BENCH FAIL"
+    } else {
+      set verdict "no final BENCH PASS"
+    }
+    set period [dict get $result period]
+    if {$period eq ""} {
+      append verdict " at the default period"
+      set period 0
+    } else {
+      append verdict " at [format %.3f $period] ns"
+    }
+    set clocks_right [expr {abs($period - $pixel_period) < 0.0005}]
+    if {$byte_period ne ""} {
+      set byte [dict get $result byte_period]
+      if {$byte eq ""} {
+        append verdict ", no byte clock period"
+        set clocks_right 0
+      } else {
+        append verdict ", byte clock [format %.3f $byte] ns"
+        set clocks_right [expr {$clocks_right && abs($byte - $byte_period) < 0.0005}]
+      }
+    }
+    set passed [expr {[bench_passed $result] && [dict get $result error] eq "" && $clocks_right}]
+    judge "run $target" $verdict $rule $passed
+
+    # Judge the figures of the workload and the latency run
+    set test [lindex $key 0]
+    if {$test eq "latency"} {
+      for {set bank 0} {$bank < 8} {incr bank} {
+        if {![dict exists $result figures read_latency_bank$bank]} {
+          fail "$log gives no FIGURE read_latency_bank$bank"
+          continue
+        }
+        set cycles [dict get $result figures read_latency_bank$bank]
+        judge "read latency of bank $bank at $label" "[format %g $cycles] cycles" "at most $::limit" \
+            [expr {$cycles >= 1 && $cycles <= $::limit}]
+      }
+    }
+    if {$test ne "workload"} {
+      continue
+    }
+    foreach figure_name {payload_bytes_per_clock underrun_cycles} {
+      if {![dict exists $result figures $figure_name]} {
+        fail "$log gives no FIGURE $figure_name"
+      }
+    }
+    if {[dict exists $result figures payload_bytes_per_clock]} {
+      set rate [dict get $result figures payload_bytes_per_clock]
+      judge "payload at $label" "[format %.3f $rate] bytes per byte clock" "at least $::payload_least" \
+          [expr {$rate >= $::payload_least}]
+    }
+    if {[dict exists $result figures underrun_cycles]} {
+      set underrun [dict get $result figures underrun_cycles]
+      judge "underrun at $label" "[format %g $underrun] cycles" "0 cycles" [expr {$underrun == 0}]
     }
   }
-  if {[dict exists $result figures payload_bytes_per_clock]} {
-    set rate [dict get $result figures payload_bytes_per_clock]
-    judge "payload at $ratio_period ns" "[format %.3f $rate] bytes per byte clock" "at least $payload_least" \
-        [expr {$rate >= $payload_least}]
-  }
-  if {[dict exists $result figures underrun_cycles]} {
-    set underrun [dict get $result figures underrun_cycles]
-    judge "underrun at $ratio_period ns" "[format %g $underrun] cycles" "0 cycles" [expr {$underrun == 0}]
-  }
 }
+
+proc given_logs {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+set payload_least [number [setting PAYLOAD_RATE_MIN] PAYLOAD_RATE_MIN]
+
+# Runs at release 2.0's byte-to-pixel ratio with the model's 9.624 ns byte clock
+# These runs stretch the pixel period instead of shortening the byte clock.
+set ratio_period [number [setting RATIO_PERIOD_NS] RATIO_PERIOD_NS]
+judge_runs [setting RATIO_RUNS] $ratio_period "" "$ratio_period ns" ratio [given_logs RATIO_LOGS]
+
+# Runs at release 2.0's own clocks
+# The pixel period is the design's first clock, which the sign-off runs also pass to the bench.
+set pixel_period [dict get [lindex [dict get $design clocks] 0] period_ns]
+set pixel_period [number $pixel_period "the first clock's period in $description"]
+set byte_period [number [setting BYTE_CLOCK_NS] BYTE_CLOCK_NS]
+judge_runs [setting BYTE_CLOCK_RUNS] $pixel_period $byte_period "byte clock $byte_period ns" clocks \
+    [given_logs BYTE_CLOCK_LOGS]
 
 # Standard cells of the synthesized netlist, without buffers and tie cells
 set netlist [setting SYNTH_NETLIST]
@@ -596,9 +648,9 @@ foreach pin {LP_TX_EN LP_TX_DP LP_TX_DN} {
 
 # Write the table of targets
 set out [open $folder/targets.txt w]
-puts $out [format "%-34s %-40s %-16s %s" target figure rule result]
+puts $out [format "%-46s %-46s %-42s %s" target figure rule result]
 foreach row $results {
-  puts $out [format "%-34s %-40s %-16s %s" {*}$row]
+  puts $out [format "%-46s %-46s %-42s %s" {*}$row]
 }
 close $out
 note "table of targets in $folder/targets.txt"

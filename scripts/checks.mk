@@ -79,13 +79,16 @@ check-antenna-strict:
 	$(call run_check,check_antenna_strict,$(CHECK_RUN)/antenna,python3 scripts/check_antenna_strict.py \
 	  --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(CHECK_RUN)/antenna --threads $(CHECK_THREADS))
 
-# Release 2.0 runs the byte clock at 8.0 ns, and the bench keeps 9.624 ns. Its runs at 2.0's
-# ratio therefore stretch the pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns.
+# Release 2.0 runs the byte clock at 8.0 ns, and the front-end model keeps 9.624 ns unless a run
+# gives +byte_period_ns. The first list keeps 9.624 ns and holds 2.0's ratio by stretching the
+# pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns. The second runs 2.0's own clocks, which also
+# give the escape clock 2.0's ratio to the byte clock.
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
 	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/targets/files.f,$(BENCH_TOP))' \
 	  RATIO_RUNS=tests/cases/bench_runs_2g.txt RATIO_PERIOD_NS=17.37 PAYLOAD_RATE_MIN=4.0 RATIO_LOGS='$(RATIO_LOGS)' \
+	  BYTE_CLOCK_RUNS=tests/cases/bench_runs_2g_clocks.txt BYTE_CLOCK_NS=8.0 BYTE_CLOCK_LOGS='$(BYTE_CLOCK_LOGS)' \
 	  tclsh scripts/check_targets.tcl)
 
 # Run every check, and report each verdict before failing on any
@@ -132,6 +135,7 @@ check-selftest:
 	$(call expect_failure,ratio_underrun,underrun at 17.37 ns: 12 cycles,check-targets RATIO_LOGS=$(CASES)/ratio_underrun.log)
 	$(call expect_failure,ratio_reset_random_fail,run reset_random seed 7 at 17.37 ns: BENCH FAIL,check-targets RATIO_LOGS=$(CASES)/ratio_reset_random_fail.log)
 	$(call expect_failure,ratio_wrong_period,run workload at 17.37 ns: BENCH PASS at 14.440 ns,check-targets RATIO_LOGS=$(CASES)/ratio_wrong_period.log)
+	$(call expect_failure,clocks_byte_period_default,run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,check-targets BYTE_CLOCK_LOGS=$(CASES)/clocks_byte_period_default.log)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)

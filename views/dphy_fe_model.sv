@@ -49,14 +49,29 @@ module dphy_fe (
   logic [7:0] previous_byte[DATA_LANES] = '{default: '0};
   int         sampled_code[DATA_LANES] = '{default: 0};
 
+  // Byte clock period, the lane package's unless the run names another
+  realtime byte_period = BYTE_PERIOD;
+
   // Byte clock while the clock lane is in HS
   initial begin
+    real period_ns;
+
+    if ($value$plusargs("byte_period_ns=%f", period_ns))
+      byte_period = period_ns * 1ns;
+    $display("dphy_fe: byte clock period %0.3f ns", byte_period / 1ns);
+
+    // Stop a run whose period is not longer than DATA_DELAY, because its lane bytes would
+    // change after the edge that should take them.
+    if (byte_period <= DATA_DELAY)
+      $fatal(1, "dphy_fe: byte clock period %0.3f ns is not longer than the %0.3f ns lane data delay",
+             byte_period / 1ns, DATA_DELAY / 1ns);
+
     BYTE_CLK = 1'b0;
     forever begin
       wait (clock_hs);
       while (clock_hs) begin
-        #(BYTE_PERIOD / 2.0) BYTE_CLK = 1'b1;
-        #(BYTE_PERIOD / 2.0) BYTE_CLK = 1'b0;
+        #(byte_period / 2.0) BYTE_CLK = 1'b1;
+        #(byte_period / 2.0) BYTE_CLK = 1'b0;
       end
     end
   end
