@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 the failing case, its severity, the fix and the test or run that covers it. Rows R12 to R17 come
 from a second reading of the plan against the requirements, and rows from R18 on were found
 during the design. Rows from F1 on concern the release 1.1 change, which makes DE and the syncs
-programmable active low.
+programmable active low. Rows from G1 on concern release 2.0, the 8.0 ns byte clock; they come
+from working concrete cases through the requirements, the 1.x specification and the 2.0 change
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +223,63 @@ programmable active low.
      - the value is taken in the last line of each frame and in every clock while no
        configuration is loaded, and ``POLARITY`` no longer travels in the image.
      - bench runs ``registers`` and ``resets``
+   * - G1
+     - ``set_display_off`` inside an active line showed that line as image followed by
+       background. The bench's ``command`` run failed at pixel periods of 15.0, 17.37 (2.0's
+       ratio) and 18.0 ns, and passed at 14.44 ns only because the switch fell in blanking.
+     - serious
+     - a display off takes effect at the end of the panel line in progress: the pixel side keeps
+       the display on while DE is high and the reader keeps filling the FIFO until it sees that
+       state fall (commit f9a2d90).
+     - scan-out unit test, display switched at eight points of a line in both modes; bench run
+       ``command`` at 14.44 and 17.37 ns
+   * - G2
+     - The runs at 17.37 ns keep 1.x's byte-to-escape ratio, so the escape-domain crossings,
+       register transfers and soft-reset stretches were never simulated at 2.0's clocks.
+     - serious
+     - the front end's model takes ``+byte_period_ns``, and the targets check runs the bench at a
+       byte clock of 8.0 ns with the 14.44 ns pixel and 50 ns escape clocks.
+     - ``make check-targets``, runs at 2.0's clocks
+   * - G3
+     - Shift-mode hold on ``rst_n`` could be left unmet once hold repair keeps a setup margin
+       on the 8.0 ns ``rst_n`` bound.
+     - serious
+     - none needed: hold repair pads the shift mode downstream of the bound, and the lock keeps
+       ``rst_n``'s hold check in shift mode, so it is not declared static. The routed layout of
+       commit 86d0ab8 meets shift hold (+0.096 ns fast) with ``rst_n`` at 7.500 ns.
+     - sign-off's slack group in both modes; ``make check-scan``
+   * - G4
+     - The SRAM's Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 pF, so repair puts two
+       or three buffers (about 0.35 ns) into the read path.
+     - minor
+     - tried without buffers (read nets kept untouched): the byte clock's worst path moved into
+       the packet parser at +0.054 ns and the hold cells did not fall, so the buffers stay. The
+       DOUT path passes with them (+0.535 ns routed, commit 86d0ab8).
+     - sign-off's slack and electrical groups (``A_DOUT`` under ``[[timing.macro_pin]]``)
+   * - G5
+     - The hold cells grew from 1,358 in 1.x to about 3,000, which raises utilization.
+     - minor
+     - the count is broken down in the run record: 1,273 in chains that end at SRAM pins, the
+       rest mostly the shift mode's reset and chain inputs; utilization is held by its check.
+     - ``make check-util``; run record *Release 2.0 RTL changes and closure at 8.0 ns*
+   * - G6
+     - Host rules counted in byte clocks get shorter in time: sync within 64 byte clocks of LP-00
+       is 512 ns at 1.0 Gbps against 616 ns at 831 Mbps.
+     - minor
+     - the specification's host requirements give each such rule in ns at both rates.
+     - lane unit test (sync time-out in byte clocks)
+   * - G7
+     - The delay-code registers run on an early branch, about 1.45 ns ahead of the leaves, which
+       in scan shift puts them beside flops on late leaves, and the chain lengths of 2.0 were not
+       stated.
+     - minor
+     - sign-off then failed the shift mode's port skew (1.451 ns against 1.2 ns), so the tap may
+       lead the byte tree's mean by at most 1.0 ns (commit 69f515f); shift hold is repaired by
+       the flow, and the specification gives the chain lengths as the flow builds them.
+     - sign-off's clocks group; ``make check-scan``
+   * - G8
+     - The change gave no sign-off figures: slow-corner hold, shift-mode timing, IR drop and EM
+       at 125 MHz.
+     - minor
+     - the release run signs off both corners and both modes with IR drop and EM.
+     - run record *Release 2.0 sign-off run*

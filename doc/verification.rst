@@ -865,8 +865,8 @@ bench files. The loopback check passes in both simulators.
      -
    * - ``command``
      - pass
-     - fail
-     - open miss, below
+     - pass from commit f9a2d90
+     - failed before it, below
    * - ``lpdt``
      - pass
      - pass
@@ -890,8 +890,9 @@ bench files. The loopback check passes in both simulators.
 
 Each entry holds for both simulators. The Verilator runs at 14.44 ns took 35.8 s together.
 
-``command`` at 17.37 ns fails in both simulators in the step that switches the display off. One
-panel line mixes image and background, and the run ends with one panel error:
+``command`` at 17.37 ns failed in both simulators at commit 86d0ab8, in the step that switches
+the display off. One panel line mixed image and background, and the run ended with one panel
+error:
 
 .. code-block:: text
 
@@ -899,7 +900,24 @@ panel line mixes image and background, and the run ends with one panel error:
    ERROR command: 1 panel errors
    BENCH FAIL
 
-Its cause is not yet known, and it stands as an open miss of release 2.0 at that ratio.
+The display off took effect at once, so a switch inside an active line cut that line. The default
+period passed only because its switch fell in blanking, and periods of 15.0 and 18.0 ns failed
+too. From commit f9a2d90 a display off takes effect at the end of the line in progress, and the
+run passes at 13.0, 14.44, 15.0, 16.0, 17.37, 18.0 and 19.0 ns.
+
+Runs at the 8.0 ns byte clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end's model takes ``+byte_period_ns``, so the bench also runs at 2.0's own clocks: an
+8.0 ns byte clock with the 14.44 ns pixel and 50 ns escape clocks. These runs also meet the
+crossings between the byte and escape domains, the register transfers and the soft-reset
+stretches at 2.0's ratios, which the stretched pixel period leaves at 1.x's. All twelve runs pass
+in both simulators at commit ba5a61a, with ``payload_bytes_per_clock`` 4.000, no underrun cycle
+and 5 cycles of read latency on every bank. Two of the bench's own timings follow the model's
+default period and land later at 8.0 ns without failing: the expected arrival of each frame's
+first packet (42 ns late, inside a window about one line long) and the ``rst_n`` sweep of
+``reset_sweep``, which starts about six byte clocks later in a register write's transfer and so
+covers less of it. ``make check-targets`` runs all twelve runs at both ratios.
 
 Unit tests
 ~~~~~~~~~~
@@ -920,8 +938,6 @@ with 1 skip, 8 background lines, 121 frame switches and 1 cut in each.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The bench has no run with an 8.0 ns byte clock, because it is locked, and it meets the faster
-clock only through the stretched pixel period. The planted faults of the new unit checks were
-run in a scratch folder and are not kept. The coverage and mutant figures above are those of
-release 1.0, and the gate-level runs of the bench on release 2.0's netlists belong to its
-sign-off run, which has not completed.
+The planted faults of the new unit checks were run in a scratch folder and are not kept. The
+coverage and mutant figures above are those of release 1.0; release 2.0's, and the gate-level runs
+of the bench on its netlists, belong to its sign-off run.

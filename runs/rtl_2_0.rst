@@ -130,9 +130,17 @@ release 1.x's final layout. The larger leads at 8.0 ns cost about 380 more hold 
 inputs; the rest of the growth is the shift mode's reset and chain inputs, which hold repair now
 pads downstream of the ``rst_n`` bound.
 
-What was not checked here
--------------------------
+Later changes
+-------------
 
-The command run of the bench fails at the 17.37 ns pixel period (2.0's ratio) in the step that
-switches the display off, as it does with release 1.1's reader; it is a listed miss until its
-cause is known. The sign-off figures are in the release run's record.
+Two changes followed the freeze, each for a failing test or run. The command run of the bench
+failed at the 17.37 ns pixel period (2.0's ratio), and at 15.0 and 18.0 ns, because a display off
+inside an active line cut it into image and background; from commit f9a2d90 a display off takes
+effect at the end of the line in progress. The first sign-off run failed the shift mode's port
+skew on the delay-code registers, which the root tap put 1.45 ns ahead of the mean (1.2 ns
+allowed); from commit 69f515f their tap may lead the byte tree's mean by 1.0 ns at most.
+
+One flow change was tried and not kept. With the SRAM read nets held unbuffered, which the
+SRAM's Liberty capacitance limit of 6.4e-14 pF otherwise fills with two or three buffers, the
+byte clock's worst routed path moved into the packet parser at +0.054 ns (a ``data_left``
+register) and the hold repair added 2,197 and 879 cells against 2,233 and 693. The buffers stay.
