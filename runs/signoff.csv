@@ -22,26 +22,3 @@ dsirx_chip,setup_slack_ns,0.687382
 dsirx_chip,synth_cells,33660
 dsirx_chip,timed_endpoints,55695
 dsirx_chip,wire_length_um,3.48958e+06
-dsirx_chip-eco,bench_payload_bytes_per_clock,4
-dsirx_chip-eco,bench_read_latency_bank0,5
-dsirx_chip-eco,bench_read_latency_bank1,5
-dsirx_chip-eco,bench_read_latency_bank2,5
-dsirx_chip-eco,bench_read_latency_bank3,5
-dsirx_chip-eco,bench_read_latency_bank4,5
-dsirx_chip-eco,bench_read_latency_bank5,5
-dsirx_chip-eco,bench_read_latency_bank6,5
-dsirx_chip-eco,bench_read_latency_bank7,5
-dsirx_chip-eco,bench_underrun_cycles,0
-dsirx_chip-eco,cell_area_um2,898905
-dsirx_chip-eco,core_area_um2,4.105e+06
-dsirx_chip-eco,die_area_um2,7.5076e+06
-dsirx_chip-eco,excepted_endpoints,2088
-dsirx_chip-eco,exceptions,19
-dsirx_chip-eco,hold_slack_ns,0.113196
-dsirx_chip-eco,max_delays_ns,9.624
-dsirx_chip-eco,period_ns,14.44
-dsirx_chip-eco,power_mw,107.361
-dsirx_chip-eco,setup_slack_ns,0.687117
-dsirx_chip-eco,synth_cells,33723
-dsirx_chip-eco,timed_endpoints,55826
-dsirx_chip-eco,wire_length_um,3.53069e+06

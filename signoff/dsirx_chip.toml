@@ -12,6 +12,11 @@ synth = "build/flow/synth/dsirx_chip.v"
 def = "$layout/dsirx_chip.def"
 gds = "$layout/dsirx_chip.gds"
 
+# Power comes from the workload run at release 2.0's byte clock of 8.0 ns, which the front end's
+# model sets, with the 14.44 ns pixel and 50 ns escape clocks.
+[power]
+workload = "test=workload +byte_period_ns=8.0"
+
 # pad cells at each corner
 [[corner]]
 name = "slow_1p08V_125C"
