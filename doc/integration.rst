@@ -8,14 +8,11 @@ implementation.
 Hand-off views
 --------------
 
-Release 1.1 is the current release. Its layout is release 1.0's routed database with the
-functional ECO that adds ``POLARITY`` (section Panel polarity below), so its views are built in a
-folder of their own. ``make eco-views`` builds them under ``build/eco/backend/views`` from the
-database in ``build/eco/backend/final``, with the same names, corners and modes as the table
-below, and checks the committed pad table against that layout. The ECO moves no pad, port or
-start cell, so the abstract, the pad table and the pins of the two releases agree. Only the
-netlists, the parasitics and the timing views differ. ``make views`` still builds release 1.0's
-views under ``build/backend/views``, as described next, and ``make signoff`` builds both.
+Release 2.0 is the current release: the same chip, pins and package as release 1.1, timed at a
+125 MHz byte clock (1.0 Gbps per lane). Releases 1.0 and 1.1 are rebuilt from their release
+commit e470de2, where ``make signoff`` builds both and ``make views`` and ``make eco-views`` give
+their views. The pins, the abstract and the pad table of the three releases agree; the netlists,
+parasitics and timing views differ.
 
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
@@ -192,6 +189,15 @@ The host must follow the requirements in *Kathmandu-DSIRX specification*, Host r
 continuous HS clock during video and memory access, every LP state at least 100 ns, an EoT packet
 at the end of each burst, and at least 1 us from the start of the HS clock to the first burst.
 
+Link rates
+~~~~~~~~~~
+
+A host may run its D-PHY at any HS rate from 831 Mbps to 1.0 Gbps per lane, which gives a byte
+clock of 103.9 to 125 MHz on ``BYTE_CLK``. Release 2.0 is timed at 125 MHz. A 1080p60 RGB888 line
+needs 1442 byte clocks of the panel's line time, which is 1560 byte clocks at 831 Mbps and 1877 at
+1.0 Gbps, so at 1.0 Gbps a host can send each line as a burst and return to LP. Below 831 Mbps
+the link cannot carry 1080p60 RGB888. Releases 1.0 and 1.1 are timed for 831 Mbps only.
+
 Panel polarity
 --------------
 
@@ -268,9 +274,10 @@ RTL runs are those of ``tb/run_bench.sh latency``. The netlist runs are sign-off
 whose ``latency`` run passed on the final netlist and on the synthesized one from three random
 starts and from all ones; the group prints no figure of its own, so the figures are taken from
 the ``FIGURE read_latency_bankN`` lines of its run logs. The figures below are those of the
-release 1.0 build at commit 8d776e3 (run record *Release 1.0 sign-off run*): the bench group's
+release 2.0 build at commit 263dfb8 (run record *Release 2.0 sign-off run*): the bench group's
 RTL run and the gatesim group's eight netlist runs each gave 5 for every bank, and so did the
-project's own target check. The earlier runs at commit 9980686 gave the same figures.
+project's own targets check at the 9.624 ns and the 8.0 ns byte clock. The read pipeline is the
+same as in releases 1.0 and 1.1, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -335,31 +342,9 @@ through each.
 Open items
 ----------
 
-The chip is not signed off at either release. The figures below are those of the release 1.0
-run at commit 8d776e3 (run record *Release 1.0 sign-off run*). Release 1.1 (commit e470de2, run
-record *Release 1.1 sign-off run*) keeps every item of this table, with the ECO level's figures
-where they differ: worst hold +0.113 ns (the front end's ``LP_TX_DP`` input +0.119 ns), worst
-byte clock setup +0.687 ns, and the same density, SRAM and front-end items. It adds three items:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Item
-     - State
-   * - Rerouted nets of the ECO
-     - Sign-off counts 1327 rerouted nets against the ECO plan's 1100, because it also counts
-       the neighbours that the detailed router moved. Listed in ``signoff/pending``.
-   * - Floorplan check of the ECO layout
-     - One new flop, the first stage of the pixel-domain reset synchronizer, stands in the
-       channel of banks 6 and 7, which the plan keeps for the bank registers. It is a single
-       flop clocked by the pixel clock, and sign-off's placement, timing and DRC pass. Listed
-       in ``signoff/pending``.
-   * - Panel reset behaviour
-     - During and after ``rst_n`` the three panel outputs are low until ``POLARITY`` is written
-       and taken, see section Panel polarity. Keep an active-low panel disabled until then.
-
-The items of release 1.0 follow.
+Release 2.0 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
+did for releases 1.0 and 1.1. The figures are those of the release run (run record *Release 2.0
+sign-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -370,21 +355,24 @@ The items of release 1.0 follow.
    * - Routing top layer
      - Sign-off's routing check counts the ports' own shapes, and the ports of this chip are its
        74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The row
-       ``dsirx_chip:routing:top_layer`` in ``signoff/pending`` keeps it open as a fault of the
-       check, and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands
-       in: it reads every regular net of the final DEF and fails when a signal wire lies above
-       Metal5. It passes on the final layout, and sign-off's own wire lengths on TopMetal1 and
-       TopMetal2 are 0.
+       ``dsirx_chip:routing:top_layer`` in ``tb/pending`` keeps it open as a fault of the check,
+       and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
+       reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
    * - Hold margin
-     - The worst hold slack is +0.083 ns, at the front end's ``LP_TX_DP`` input at the fast
-       corner in both modes, against its output delay of 4.8 ns. Inside the chip the worst is
-       +0.106 ns (byte clock, fast corner). The worst setup slack is +0.687 ns at the slow corner.
-       A real front end whose hold requirement at ``LP_TX_*`` exceeds the view's needs a new
-       hold repair.
+     - The worst hold slack is +0.100 ns, at the front end's ``LP_TX`` inputs at the fast corner,
+       against their output delay of 4.8 ns; release 1.0 had +0.083 ns there and release 1.1
+       +0.119 ns. A real front end whose hold requirement at ``LP_TX_*`` exceeds the view's needs
+       a new hold repair.
+   * - Host timing
+     - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
+       within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX
+       specification*, Host requirements.
+   * - Mode change in mid-line
+     - A display off now takes effect at the end of the line in progress, but a change of
+       ``MODE[0]`` inside an active line can still cut that line.
    * - Density
-     - Activ reaches 37.67% against its minimum of 35%, GatPoly 17.65% against 15% and Metal2
-       39.38% against 35%. The front end and its guard band take no base-layer fill, so
-       anything that takes room from the fill lowers Activ first.
+     - The front end and its guard band take no base-layer fill, so anything that takes room
+       from the fill lowers Activ first.
    * - Front end's fill and density
      - The die's density figures count the front end's outline as empty. The real front end must
        meet the kit's density rules inside its own outline with its own fill, because the

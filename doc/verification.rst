@@ -939,5 +939,9 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 The planted faults of the new unit checks were run in a scratch folder and are not kept. The
-coverage and mutant figures above are those of release 1.0; release 2.0's, and the gate-level runs
-of the bench on its netlists, belong to its sign-off run.
+coverage and mutant figures above are those of release 1.0. Release 2.0's release run (commit
+263dfb8, run record *Release 2.0 sign-off run*) gave 96.5% of lines and 95.1% of branches, caught
+27 of 30 mutants (90%) and 19 of 20 control mutants (95%) with the same four argued survivors,
+and passed every run of the bench on the synthesized and the final netlist from three random
+starts and from all ones (gatesim, 24 of 24 items). Those netlist runs use the model's default
+byte clock of 9.624 ns; the runs at 8.0 ns are RTL runs.

@@ -21,3 +21,7 @@ clocks before the clock tree. Area is standard-cell area.
 | Release 1.0: fresh clone, `make ci`, `make signoff --record`, `--release`, strict antenna deck | 8d776e3 | sign-off | +0.687 | 0 | +0.083 | 0 | 0 markers; Activ 37.67% | 0.896 mm2 | [signoff_release.rst](signoff_release.rst) |
 | Functional ECO of release 1.1, development build: patch, placement, clock leaves, hold round, sign-off's logic, timing and layout groups | 466f0dd to e470de2 | ECO final layout and partial sign-off | +0.666 (flow's extraction) | 0 | +0.113 | n/a (incremental route) | 0 router markers; DRC clean on an earlier ECO layout | 0.899 mm2 | [eco_release_1_1.rst](eco_release_1_1.rst) |
 | Release 1.1: fresh clone, `make ci`, `make signoff --record` on both levels, `--release` on each | e470de2 | sign-off, both levels | +0.687 | 0 | +0.083 (1.0), +0.113 (ECO) | 0 (1.0) | 0 markers on both | 0.896 and 0.899 mm2 | [signoff_release_1_1.rst](signoff_release_1_1.rst) |
+| Release 2.0 trial: release 1.1's RTL at the 8.0 ns byte clock | fe00b1b | first global route, clock trees | -1.126 placed, -1.032 with the trees | -138.0 placed | +0.100 (trees, estimate) | 0 | not run | | [trial_8ns.rst](trial_8ns.rst) |
+| Release 2.0 RTL and flow changes, clean clone | 86d0ab8 | GDS | -0.234 placed, +0.535 routed | 0 routed | +0.096 | 0 | 0 router markers | | [rtl_2_0.rst](rtl_2_0.rst) |
+| Release 2.0 sign-off, first run (stopped in DRC) | 86d0ab8 | sign-off | +0.531 | 0 | +0.094 | n/a | not finished | | [signoff_2_0_closure.rst](signoff_2_0_closure.rst) |
+| Release 2.0 sign-off, second run | 69f515f | sign-off | +0.456 | 0 | +0.100 | n/a | see record | | [signoff_2_0_closure.rst](signoff_2_0_closure.rst) |
