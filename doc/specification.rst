@@ -471,7 +471,8 @@ Measured figures
 
 The figures below come from the routed layout of commit 86d0ab8, timed with the flow's own
 extraction, as recorded in the run record *Release 2.0 RTL changes and closure at 8.0 ns*. They
-are not sign-off figures, and release 2.0 has no completed sign-off run yet.
+are not sign-off figures. Sign-off's figures of the release build are in the run record
+*Release 2.0 sign-off run* and the README.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ specification stands, and so do the package, pad ring, pin order, die and floorp
 - The clock tree stage chooses each SRAM's clock tap for DOUT setup first, since the read needs
   the SRAM clock about 0.4 ns ahead of its registers at 8.0 ns.
 
-**Release 2.0 is not signed off.** Its release run at commit 263dfb8 ends in SIGNOFF OPEN with
+**Release 2.0 is not signed off.** Its recorded run at commit 263dfb8 ends in SIGNOFF OPEN with
 one open item, routing's top layer, a fault of the check for a chip with a pad ring (below), and
 `signoff run --release` fails on that item alone. Every other check of sign-off and every own
 check passes.
@@ -73,6 +73,7 @@ rest from sign-off.
 | SRAM clock lead, slow corner (fast corner) | 0.72 to 1.6 ns | 0.96 to 1.39 ns (0.33 to 0.53 ns) |
 | Hold cells, of them in chains that end at SRAM pins | 1,358 and 891 (release 1.0) | 2,662 and 1,661 |
 | Clock slew at the clock pins, typical corner | at most 73 ps | at most 54 ps (limit 150) |
+| DC electromigration, worst share of the limit | 26.0% | 36.1% (VSS Metal1) |
 | Delay codes at the front end, from `BYTE_CLK`, slow corner | 3.85 ns | 2.47 ns (budget 2.96 ns) |
 | Worst hold by group: byte, escape, pixel, shift | +0.113, +0.119, +0.152, +0.113 ns | +0.107, +0.099, +0.139, +0.099 ns |
 
