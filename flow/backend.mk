@@ -44,8 +44,15 @@ export HOLD_BUFFER_PERCENT = 20
 # the tree, -0.067 ns routed, in the first pass at 8.0 ns).
 export SRAM_DOUT_MARGIN = 0.5
 # The ECO times the routed wires with the extraction that sign-off uses, whose fast-corner
-# hold it matched within 2 ps, so it pads hold to a smaller margin than the estimates need.
-export ECO_HOLD_MARGIN = 0.03
+# hold it matched within 2 ps. It pads each clock to its own floor, its worst hold in release
+# 1.1 plus 10 ps, the most that the round's own rerouting moved a path, so that no group keeps
+# less hold than that release. The round raises each clock's hold uncertainty by its floor
+# while it repairs. Its margin stands just under zero, because from zero up the repair also
+# pads every endpoint that meets hold narrowly, up to a share of the area (1,902 buffers for
+# 69 endpoints in a trial).
+export HOLD_UNCERTAINTY = 0.05
+export ECO_HOLD_FLOORS = func byte_clk 0.123 func esc_clk 0.129 func pix_clk 0.162 shift scan_clk 0.123
+export ECO_HOLD_MARGIN = -0.001
 
 # Global route and antennas
 # Detailed routing starts only from a global route with no overflow.
@@ -87,7 +94,7 @@ CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER FE_REGIST
 ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 ANTENNA_VARS = ANTENNA_CELL ANTENNA_MARGIN
 DETAIL_VARS = DECAP_CAPACITANCE DECAP_CELLS RCX_RULES RCX_SCALE_SLOW RCX_SCALE_FAST
-ECO_VARS = RCX_RULES RCX_SCALE_SLOW RCX_SCALE_FAST ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT
+ECO_VARS = RCX_RULES RCX_SCALE_SLOW RCX_SCALE_FAST ECO_HOLD_MARGIN HOLD_UNCERTAINTY ECO_HOLD_FLOORS HOLD_BUFFER_PERCENT
 FILL_VARS = FILL_CELLS
 FINAL_VARS = PHYSICAL_CELLS SLOW_CORNER TYP_CORNER FAST_CORNER RCX_RULES RCX_SCALE_SLOW RCX_SCALE_TYP RCX_SCALE_FAST
 

@@ -142,7 +142,22 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Raise each clock's hold target to its floor while hold is repaired
+proc set_hold_floors {raise} {
+  foreach {mode clock floor} $::env(ECO_HOLD_FLOORS) {
+    set_mode $mode
+    set uncertainty $::env(HOLD_UNCERTAINTY)
+    if {$raise} {
+      set uncertainty [expr {$uncertainty + $floor - $::env(ECO_HOLD_MARGIN)}]
+    }
+    set_clock_uncertainty -hold $uncertainty [get_clocks $clock]
+  }
+  set_mode func
+}
+set_hold_floors 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_hold_floors 0
 
 # Legalize the new and resized cells alone
 # Every other cell is locked, so that only the cells of this round move.
