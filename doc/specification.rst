@@ -466,6 +466,28 @@ work from the registered byte in the next clock.
 ``rst_n`` has no clock and is bounded to 8.0 ns. Hold repair keeps 0.1 ns of setup margin, because
 hold cells on the reset input in the shift mode would otherwise eat into this bound.
 
+Hold
+~~~~
+
+The ECO round on the routed layout pads each clock group to its own hold floor, so that no group
+keeps less hold than in release 1.1. A floor is release 1.1's worst hold in that group plus
+10 ps, for the few ps between the flow's extraction and sign-off's and for the wires that the
+round reroutes.
+
+=========  ==================  =========
+Clock      Release 1.1, ns     Floor, ns
+=========  ==================  =========
+byte_clk   +0.113              0.123
+esc_clk    +0.119              0.129
+pix_clk    +0.152              0.162
+scan_clk   +0.113              0.123
+=========  ==================  =========
+
+The escape clock's floor covers the front end's ``LP_TX`` inputs, the thinnest hold of releases
+1.0 (+0.083 ns) and 2.0 before the floors (+0.099 ns). One margin of 0.13 ns for every endpoint
+cost 2,290 more hold cells in a trial, since thousands of scan data inputs lie within 0.2 ns of
+their hold limit.
+
 Measured figures
 ~~~~~~~~~~~~~~~~
 

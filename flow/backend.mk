@@ -44,10 +44,10 @@ export HOLD_BUFFER_PERCENT = 20
 # the tree, -0.067 ns routed, in the first pass at 8.0 ns).
 export SRAM_DOUT_MARGIN = 0.5
 # The ECO times the routed wires with the extraction that sign-off uses, whose fast-corner
-# hold it matched within 2 ps. It pads each clock to its own floor, its worst hold in release
-# 1.1 plus 10 ps, the most that the round's own rerouting moved a path, so that no group keeps
-# less hold than that release. The round raises each clock's hold uncertainty by its floor
-# while it repairs. Its margin stands just under zero, because from zero up the repair also
+# hold it matched within 3 ps. It pads each clock to its own floor, its worst hold in release
+# 1.1 plus 10 ps for that difference and for the wires that the round reroutes, so that no
+# group keeps less hold than that release. The round raises each clock's hold uncertainty by
+# its floor while it repairs. Its margin stands just under zero, because from zero up the repair also
 # pads every endpoint that meets hold narrowly, up to a share of the area (1,902 buffers for
 # 69 endpoints in a trial).
 export HOLD_UNCERTAINTY = 0.05
