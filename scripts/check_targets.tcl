@@ -68,9 +68,49 @@ set design [json::json2dict [read_text $description]]
 set design_files [dict get $design files]
 set bench [dict get $design bench]
 
+# Netlists for the bench's runs at release 2.0's clocks
+# Each named netlist must exist, so a build that stopped short fails here, before any run.
+set netlists {}
+foreach netlist [setting BENCH_NETLISTS] {
+  if {![file readable $netlist]} {
+    give_up "no netlist $netlist"
+  }
+  set tag [file tail [file dirname [file normalize $netlist]]]
+  if {[dict exists $netlists $tag]} {
+    give_up "netlists $netlist and [dict get $netlists $tag] come from one folder, $tag"
+  }
+  dict set netlists $tag $netlist
+  note "netlist $netlist, runs named $tag"
+}
+
+# Take the logs given for netlist runs, as NETLIST=LOG
+proc netlist_logs {name} {
+  set logs {}
+  set given [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  foreach pair $given {
+    if {![regexp {^(.+)=(.+)$} $pair -> netlist log]} {
+      give_up "$name has an entry that is not NETLIST=LOG: $pair"
+    }
+    set found ""
+    dict for {tag named} $::netlists {
+      if {[file normalize $named] eq [file normalize $netlist]} {
+        set found $tag
+      }
+    }
+    if {$found eq ""} {
+      give_up "$name gives $log for $netlist, which BENCH_NETLISTS does not name"
+    }
+    dict lappend logs $found $log
+  }
+  return $logs
+}
+set netlist_ratio_logs [netlist_logs NETLIST_RATIO_LOGS]
+set netlist_clock_logs [netlist_logs NETLIST_BYTE_CLOCK_LOGS]
+
 # Find the bench's sources as its simulator would: the listed files, then whatever package or
-# module they name from their folders and include folders, packages ahead of their users
-proc bench_sources {design_files bench} {
+# module they name from their folders and include folders, or from the extra files, packages
+# ahead of their users
+proc bench_sources {design_files bench {extra {}}} {
   set bench_files [dict get $bench files]
   set folders [dict get $bench inc]
   foreach file $bench_files {
@@ -112,14 +152,14 @@ proc bench_sources {design_files bench} {
   # definition, and the front end's black-box stub would then replace the bench's model.
   set candidates {}
   foreach dir $folders {
-    foreach file [lsort [glob -nocomplain -directory $dir *.sv]] {
-      if {$file ni $chosen && $file ni $dropped} {
-        set text [without_comments [read_text $file]]
-        set texts($file) $text
-        set defines($file) [lmap {whole name} [regexp -all -inline -line {^\s*(?:module|package|interface)\s+(\w+)} $text] {set name}]
-        lappend candidates $file
-      }
-    }
+    lappend candidates {*}[lsort [glob -nocomplain -directory $dir *.sv]]
+  }
+  lappend candidates {*}$extra
+  set candidates [lmap file $candidates {expr {$file in $chosen || $file in $dropped ? [continue] : $file}}]
+  foreach file $candidates {
+    set text [without_comments [read_text $file]]
+    set texts($file) $text
+    set defines($file) [lmap {whole name} [regexp -all -inline -line {^\s*(?:module|package|interface)\s+(\w+)} $text] {set name}]
   }
   set added 1
   while {$added} {
@@ -183,15 +223,14 @@ proc bench_sources {design_files bench} {
   return [list $ordered $folders]
 }
 
-# Write the cell models and the file list once, for the first run that the check simulates
-proc prepare_simulation {} {
-  if {[info exists ::simulate]} {
-    return
+# Write the cell models once, for the first run that the check simulates
+proc cell_models {} {
+  set cells $::folder/cells.v
+  if {[info exists ::cells_written]} {
+    return $cells
   }
-  set folder $::folder
-  set file_list [setting CHECK_FILE_LIST]
 
-  # Build cell models from the slow Liberty with Yosys, for the kit cells in the RTL
+  # Build cell models from the slow Liberty with Yosys, for the kit cells in the RTL and netlists
   set liberty {}
   foreach lib [setting SLOW_LIB_FILES] {
     if {[string match *sg13g2_stdcell* [file tail $lib]]} {
@@ -201,7 +240,6 @@ proc prepare_simulation {} {
   if {$liberty eq "" || ![file readable $liberty]} {
     give_up "SLOW_LIB_FILES names no readable standard cell Liberty"
   }
-  set cells $folder/cells.v
   if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $cells.body" 2>@1} message]} {
     give_up "Yosys could not read $liberty: $message"
   }
@@ -210,12 +248,51 @@ proc prepare_simulation {} {
   puts $out [read_text $cells.body]
   close $out
   file delete $cells.body
+  set ::cells_written 1
+  return $cells
+}
 
-  # List the kit's models, then the design and bench
-  lassign [bench_sources $::design_files $::bench] sources folders
+# Copy a netlist without its bond pads, which are only metal and have no simulation model
+proc netlist_copy {tag netlist} {
+  set text [read_text $netlist]
+  set pad [setting IO_BONDPAD_NAME]
+  set pads [regsub -all -lineanchor "^\\s*$pad\\s+\[^;\]*;\n?" $text {} text]
+  set modules [lmap {whole name} [regexp -all -inline -line {^\s*module\s+(\w+)} [without_comments $text]] {set name}]
+  if {[llength $modules] == 0} {
+    give_up "$netlist defines no module"
+  }
+  file mkdir $::folder/$tag
+  set copy $::folder/$tag/[file tail $netlist]
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  note "$netlist defines [join $modules {, }]; $pads instances of $pad left out in $copy"
+  return $copy
+}
+
+# Write the file list of the design under test: the kit's models, the design and the bench
+# The simulator command always reads CHECK_FILE_LIST, so each design's list is copied there
+# before its first run, and kept beside that design's logs.
+proc prepare_simulation {} {
+  if {[info exists ::listed] && $::listed eq $::under_test} {
+    return
+  }
+  set cells [cell_models]
+  if {$::under_test eq "rtl"} {
+    lassign [bench_sources $::design_files $::bench] sources folders
+    set kept $::folder/files_rtl.f
+  } else {
+    # Take RTL files only for a package or module that the bench needs and the netlist lacks
+    set netlist [dict get $::netlists $::under_test]
+    set copy [netlist_copy $::under_test $netlist]
+    lassign [bench_sources [list $copy] $::bench $::design_files] sources folders
+    set taken [lmap file $sources {expr {$file in $::design_files ? $file : [continue]}}]
+    note "RTL files that the bench needs beside $netlist: [expr {[llength $taken] ? [join $taken {, }] : "none"}]"
+    set kept $::folder/$::under_test/files.f
+  }
   set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
   set sram [setting SRAM_MASTER]
-  set out [open $file_list w]
+  set out [open $kept w]
   foreach dir $folders {
     puts $out "+incdir+$dir"
   }
@@ -227,6 +304,9 @@ proc prepare_simulation {} {
     puts $out $file
   }
   close $out
+  file copy -force $kept [setting CHECK_FILE_LIST]
+  note "file list of the $::under_test runs in $kept"
+  set ::listed $::under_test
   set ::simulate [setting CHECK_SIM]
 }
 
@@ -237,10 +317,14 @@ proc run_bench {plusargs log} {
   set seconds [dict get $::bench seconds]
   note "running the bench with $plusargs, log $log"
   set start [clock milliseconds]
+  set started ""
   set run [open |[list sh -c "timeout -k 10 $seconds $::simulate $plusargs" 2>@1] r]
   set log_file [open $log w]
   while {[gets $run line] >= 0} {
     puts $log_file $line
+    if {$started eq "" && [regexp {^bench: |^\[\s*0\.000 us\] } $line]} {
+      set started [expr {([clock milliseconds] - $start) / 1000.0}]
+    }
     if {[regexp {^FIGURE |^BENCH |^dphy_fe: byte clock } $line]} {
       note "bench: $line"
     }
@@ -251,7 +335,15 @@ proc run_bench {plusargs log} {
     set code [dict get $options -errorcode]
     set status [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : -1}]
   }
-  note "run $plusargs ended after [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s with status $status"
+  set elapsed [expr {([clock milliseconds] - $start) / 1000.0}]
+  set ::run_seconds($::under_test) [expr {$::run_seconds($::under_test) + $elapsed}]
+  incr ::run_count($::under_test)
+  if {$started eq ""} {
+    set started "never"
+  } else {
+    set started "after [format %.1f $started] s"
+  }
+  note "run $plusargs ($::under_test) ended after [format %.1f $elapsed] s with status $status, the bench started $started"
   return $status
 }
 
@@ -298,6 +390,9 @@ proc bench_passed {result} {
 }
 
 # Line-store read latency of every bank, from the bench's FIGURE lines
+set under_test rtl
+set run_seconds(rtl) 0
+set run_count(rtl) 0
 set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
 set log [expr {[info exists ::env(BENCH_LOG)] ? [string trim $::env(BENCH_LOG)] : ""}]
 if {$log eq ""} {
@@ -474,6 +569,21 @@ set pixel_period [number $pixel_period "the first clock's period in $description
 set byte_period [number [setting BYTE_CLOCK_NS] BYTE_CLOCK_NS]
 judge_runs [setting BYTE_CLOCK_RUNS] $pixel_period $byte_period "byte clock $byte_period ns" clocks \
     [given_logs BYTE_CLOCK_LOGS]
+note "RTL: $run_count(rtl) runs in [format %.1f $run_seconds(rtl)] s"
+
+# Runs of the netlists at both of release 2.0's clock settings
+# They are judged exactly as the RTL runs, each target named with its netlist.
+set netlist_runs [setting NETLIST_RUNS]
+dict for {tag netlist} $netlists {
+  set under_test $tag
+  set run_seconds($tag) 0
+  set run_count($tag) 0
+  set logs [expr {[dict exists $netlist_ratio_logs $tag] ? [dict get $netlist_ratio_logs $tag] : ""}]
+  judge_runs $netlist_runs $ratio_period "" "$ratio_period ns, $tag netlist" $tag/ratio $logs
+  set logs [expr {[dict exists $netlist_clock_logs $tag] ? [dict get $netlist_clock_logs $tag] : ""}]
+  judge_runs $netlist_runs $pixel_period $byte_period "byte clock $byte_period ns, $tag netlist" $tag/clocks $logs
+  note "$tag netlist $netlist: $run_count($tag) runs in [format %.1f $run_seconds($tag)] s"
+}
 
 # Standard cells of the synthesized netlist, without buffers and tie cells
 set netlist [setting SYNTH_NETLIST]

@@ -83,12 +83,21 @@ check-antenna-strict:
 # gives +byte_period_ns. The first list keeps 9.624 ns and holds 2.0's ratio by stretching the
 # pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns. The second runs 2.0's own clocks, which also
 # give the escape clock 2.0's ratio to the byte clock.
+# Every netlist of BENCH_NETLISTS runs NETLIST_RUNS at both settings, and a named netlist that
+# does not exist fails the check. A build that stops at global placement has no final netlist,
+# so it must name the synthesized netlist alone (BENCH_NETLISTS=$(SYNTH_NETLIST)).
+FINAL_NETLIST ?= build/backend/final/$(DESIGN_NAME).v
+BENCH_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
+NETLIST_RUNS ?= tests/cases/bench_runs_2g_netlist.txt
+
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
 	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/targets/files.f,$(BENCH_TOP))' \
 	  RATIO_RUNS=tests/cases/bench_runs_2g.txt RATIO_PERIOD_NS=17.37 PAYLOAD_RATE_MIN=4.0 RATIO_LOGS='$(RATIO_LOGS)' \
 	  BYTE_CLOCK_RUNS=tests/cases/bench_runs_2g_clocks.txt BYTE_CLOCK_NS=8.0 BYTE_CLOCK_LOGS='$(BYTE_CLOCK_LOGS)' \
+	  BENCH_NETLISTS='$(BENCH_NETLISTS)' NETLIST_RUNS=$(NETLIST_RUNS) \
+	  NETLIST_RATIO_LOGS='$(NETLIST_RATIO_LOGS)' NETLIST_BYTE_CLOCK_LOGS='$(NETLIST_BYTE_CLOCK_LOGS)' \
 	  tclsh scripts/check_targets.tcl)
 
 # Run every check, and report each verdict before failing on any
@@ -105,6 +114,9 @@ check-all:
 SELFTEST := $(CHECKS)/selftest
 CASES := tests/cases/checks
 comma := ,
+
+# The targets cases simulate the synthesized netlist with the workload alone, to keep them short.
+selftest_targets = check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) NETLIST_RUNS=$(CASES)/netlist_workload.txt
 
 # $(call expect_failure,CASE,MESSAGE,TARGET VARIABLES)
 define expect_failure
@@ -130,12 +142,17 @@ check-selftest:
 	$(call expect_failure,utilization_guard_band,guard band holds,check-util CHECK_DEF=$(CASES)/utilization_guard_band.def)
 	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
 	$(call expect_failure,em_stray_segment,VDD: 2 segments lie on no shape,check-em CHECK_DEF=$(CASES)/em_stray_segment.def IR_FOLDER=$(CASES)/em_stray_segment EM_NETS=VDD)
-	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,check-targets BENCH_LOG=$(CASES)/latency_bank5_slow.log)
-	$(call expect_failure,ratio_payload_short,payload at 17.37 ns: 3.900 bytes,check-targets RATIO_LOGS=$(CASES)/ratio_payload_short.log)
-	$(call expect_failure,ratio_underrun,underrun at 17.37 ns: 12 cycles,check-targets RATIO_LOGS=$(CASES)/ratio_underrun.log)
-	$(call expect_failure,ratio_reset_random_fail,run reset_random seed 7 at 17.37 ns: BENCH FAIL,check-targets RATIO_LOGS=$(CASES)/ratio_reset_random_fail.log)
-	$(call expect_failure,ratio_wrong_period,run workload at 17.37 ns: BENCH PASS at 14.440 ns,check-targets RATIO_LOGS=$(CASES)/ratio_wrong_period.log)
-	$(call expect_failure,clocks_byte_period_default,run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,check-targets BYTE_CLOCK_LOGS=$(CASES)/clocks_byte_period_default.log)
+	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,$(selftest_targets) BENCH_LOG=$(CASES)/latency_bank5_slow.log)
+	$(call expect_failure,ratio_payload_short,payload at 17.37 ns: 3.900 bytes,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_payload_short.log)
+	$(call expect_failure,ratio_underrun,underrun at 17.37 ns: 12 cycles,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_underrun.log)
+	$(call expect_failure,ratio_reset_random_fail,run reset_random seed 7 at 17.37 ns: BENCH FAIL,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_reset_random_fail.log)
+	$(call expect_failure,ratio_wrong_period,run workload at 17.37 ns: BENCH PASS at 14.440 ns,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_wrong_period.log)
+	$(call expect_failure,clocks_byte_period_default,run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) BYTE_CLOCK_LOGS=$(CASES)/clocks_byte_period_default.log)
+	$(call expect_failure,netlist_missing,cannot run: no netlist,check-targets BENCH_NETLISTS=$(SELFTEST)/netlist_missing/$(DESIGN_NAME).v)
+	$(call expect_failure,netlist_none,cannot run: BENCH_NETLISTS is not set,check-targets BENCH_NETLISTS=)
+	$(call expect_failure,netlist_log_unnamed,which BENCH_NETLISTS does not name,$(selftest_targets) NETLIST_RATIO_LOGS=$(FINAL_NETLIST)=$(CASES)/ratio_wrong_period.log)
+	$(call expect_failure,netlist_workload_fail,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH FAIL,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/netlist_workload_fail.log)
+	$(call expect_failure,netlist_byte_period_default,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/clocks_byte_period_default.log)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
