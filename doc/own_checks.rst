@@ -251,7 +251,7 @@ arguments itself, so a list must name neither clock.
   ``design.json``, as in the sign-off runs. These runs also take the crossings between the byte
   and escape clocks, the soft-reset stretches and the register transfers at 2.0's ratios.
 
-Each run takes 1 to 8 s, and the whole check about a minute.
+Each run on the RTL takes 1 to 8 s, and the RTL runs take about a minute together.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +317,116 @@ hand-written logs from ``tests/cases/checks/``.
      - a passing workload run at 14.44 ns with the model's 9.624 ns byte clock, given for the
        8.0 ns list
      - ``run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns, byte clock 9.624 ns``
+
+Runs on the netlists
+~~~~~~~~~~~~~~~~~~~~
+
+The check also runs the bench on gate-level netlists at both clock settings. Every netlist of
+``BENCH_NETLISTS`` runs the four runs of ``tests/cases/bench_runs_2g_netlist.txt`` (``workload``,
+``latency`` and ``reset_random`` with seeds 1 and 7) at 17.37 ns and at the 8.0 ns byte clock. Each
+run is judged by the rules of the table above, with its verdict, both clock periods, the
+workload's payload and underrun, and the latency of every bank. A target is named after the folder
+of its netlist (``run workload at 17.37 ns, synth netlist``), so two netlists from one folder
+cannot be given together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - ``BENCH_NETLISTS``
+     - Use
+   * - ``build/flow/synth/dsirx_chip.v build/backend/final/dsirx_chip.v``, the default
+     - ``make check-all`` and so ``make signoff``, on the synthesized and the final netlist
+   * - ``build/flow/synth/dsirx_chip.v``
+     - a build that stops at global placement, as the test command's flow does
+
+A named netlist that does not exist fails the check before any run, and so does an empty
+``BENCH_NETLISTS``. After a build through global placement you must therefore give the
+synthesized netlist alone::
+
+    make check-targets BENCH_NETLISTS=build/flow/synth/dsirx_chip.v
+
+The netlist takes the place of the RTL files in the file list. The check reads which modules
+the netlist defines, and it takes an RTL file only where that file defines a package or module
+that the bench names and the netlist does not. Both netlists are flat and define only
+``dsirx_chip``, and the bench imports no package of the design, so no RTL file is taken. The
+bench's files and the front end's model stay, and the cell, clock gate, pad and SRAM models are
+those of the RTL runs. The final netlist holds the 94 bond pads (``bondpad_70x70``), which are
+only metal and have no model, so the check simulates a copy without them, written to
+``build/checks/targets/final/``. The runs start from unknown flip-flops in four states and
+without specify blocks, so they check function and reset at gate level, not timing.
+
+The simulator runs on 4 threads. It builds and starts a netlist run in 0.4 to 0.7 s, counted to
+the bench's first line, against 0.1 to 0.2 s for the RTL. The check prints each run's build and
+wall time, and each design's total. The figures below come from one run of ``make
+check-targets`` with both netlists, while other jobs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 20 34
+
+   * - Design
+     - Runs
+     - Wall time of the runs
+     - Slowest run
+   * - RTL, both lists of twelve and the latency run
+     - 25
+     - 45.8 s
+     - 4.1 s, ``resets`` at 17.37 ns
+   * - Synthesized netlist
+     - 8
+     - 61.5 s
+     - 9.4 s, ``workload`` at 17.37 ns
+   * - Final netlist
+     - 8
+     - 126.9 s
+     - 18.7 s, ``reset_random`` seed 1 at 8.0 ns
+   * - Whole check
+     - 41
+     - 3 min 59 s
+     -
+
+The netlist runs add about 3 minutes to ``make check-all``, and about 1 minute where the
+synthesized netlist is given alone. The other eight runs of each list are not part of the check,
+because the final netlist does not fit them into the budget of a run. All twelve runs at the
+8.0 ns byte clock passed on both netlists outside the check, each beside one other simulation.
+They took 139 s together on the synthesized netlist (9 to 18 s each) and 451 s on the final
+netlist. There ``command``, ``registers`` and ``resets`` took 62 to 90 s, beyond the 40 s budget
+of a run, and ``frame`` and ``reset_sweep`` 37 to 40 s. Both full lists on both netlists would
+add about 20 minutes.
+
+To judge netlist logs from elsewhere, give them as ``NETLIST_RATIO_LOGS`` or
+``NETLIST_BYTE_CLOCK_LOGS``, each entry in the form ``NETLIST=LOG``, since a log does not name its
+netlist. A log for a netlist that ``BENCH_NETLISTS`` does not name fails the check. The
+self-test's cases of this check give ``BENCH_NETLISTS`` the synthesized netlist alone and run the
+workload alone on it (``tests/cases/checks/netlist_workload.txt``), which keeps each case to about
+a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Case
+     - Bad input
+     - Expected message
+   * - ``netlist_missing``
+     - ``BENCH_NETLISTS`` naming a netlist that does not exist
+     - ``cannot run: no netlist``
+   * - ``netlist_none``
+     - an empty ``BENCH_NETLISTS``
+     - ``cannot run: BENCH_NETLISTS is not set``
+   * - ``netlist_log_unnamed``
+     - a log given for the final netlist while only the synthesized netlist is named
+     - ``which BENCH_NETLISTS does not name``
+   * - ``netlist_workload_fail``
+     - a workload run of the synthesized netlist at 8.0 ns with an unknown ``lcd_de``, ending in
+       ``BENCH FAIL``
+     - ``run workload at byte clock 8.0 ns, synth netlist: BENCH FAIL``
+   * - ``netlist_byte_period_default``
+     - the log of ``clocks_byte_period_default``, given for the synthesized netlist's runs at the
+       8.0 ns byte clock
+     - ``run workload at byte clock 8.0 ns, synth netlist: BENCH PASS at 14.440 ns, byte clock
+       9.624 ns``
 
 Self-test
 ---------
