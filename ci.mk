@@ -44,15 +44,15 @@ signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # The test command: function, the flow through global placement, equivalence, early sign-off,
-# the floorplan check and the targets check with its runs at release 2.0's clock ratio, each
-# failing the run
+# the floorplan check and the targets check with its runs at release 2.0's clocks on the RTL and
+# the synthesized netlist, each failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=scan_stitch
-	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST)
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths

@@ -20,8 +20,9 @@ The targets are defined in ``scripts/checks.mk``, which the Makefile includes.
 
 ``make signoff`` builds the layout, runs the sign-off command and then every check through
 ``make check-all`` with the defaults below, so the checks judge the final layout of
-``dsirx_chip``. ``make ci`` also runs ``check-targets``, after the flow, because its simulations
-take only a few seconds.
+``dsirx_chip``. ``make ci`` also runs ``check-targets`` after the flow, with the synthesized
+netlist alone (``BENCH_NETLISTS=$(SYNTH_NETLIST)``), since a build that stops at global
+placement has no final netlist. Its simulations take about 2 minutes there.
 
 .. list-table::
    :header-rows: 1

@@ -127,14 +127,14 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement and scan stitching with its equivalence check, the early sign-off on the stitched DEF, the floorplan check with its broken copy, and the targets check with the bench's runs at release 2.0's clocks |
+| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement and scan stitching with its equivalence check, the early sign-off on the stitched DEF, the floorplan check with its broken copy, and the targets check with the bench's runs at release 2.0's clocks on the RTL and the synthesized netlist |
 | `make bench` | every testbench run in both simulators |
 | `make unit` | the unit tests of the lanes, line store, scan-out and escape groups |
 | `make groute pictures` | synthesis, floorplan, scan, power grid, placement and the first global route with the spine and channel-mouth report |
 | `make gds` | clock trees, routing, antennas, the ECO round, fill, the final layout and the GDS with seal ring and fill |
 | `make views` | the hand-off views of the final layout, and the check of the package pin table |
 | `make path-classes` | the failing setup paths of a stage by clock and unit (`CLASS_BUILD=build/backend CLASS_STAGE=cts` for a back-end stage) |
-| `make check-all` | the project's own checks on the final layout (scan shift, X after reset, utilization, EM, routing layers, targets, strict antenna) |
+| `make check-all` | the project's own checks on the final layout (scan shift, X after reset, utilization, EM, routing layers, targets with both netlists, strict antenna) |
 | `make fe-views` | the front end's views rebuilt from their generator, for sign-off's comparison |
 | `make signoff` | everything to GDS and the views, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 
