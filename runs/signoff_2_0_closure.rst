@@ -138,6 +138,8 @@ trial raised the ECO round's hold margin from 0.03 to 0.13 ns: every group then 
 +0.146 ns on the flow's extraction, but the round added 2,290 hold buffers and utilization rose to
 54.7%, outside 52 +/- 2 points (the layout without it: 53.7%). The margin stays at 0.03 ns, and
 the escape group's worst, at the front end's ``LP_TX`` pins, stays above release 1.0's +0.083 ns.
+Commit d56ad20 later gave each clock a floor of its own, which raised every group above release
+1.1's for 142 hold cells (run record *Hold floors in the ECO round*).
 
 Power
 -----
