@@ -117,7 +117,10 @@ obstructs Metal1 to TopMetal1 over the whole die and TopMetal2 inside the seal r
 included, so it serves placement and bonding but not routing to the pads.
 
 The timing views are written in the functional mode, one corner per session, from the placed
-and extracted layout. ``lcd_rgb``, ``lcd_de``, ``lcd_hsync``, ``lcd_vsync`` and ``te`` have
+and extracted layout. With several corners loaded, the fast view would take the slow corner's
+clock arrivals and so hide hold misses at the board. In the release 2.0 views, ``lcd_de`` leaves
+``pix_clk`` after 5.878 ns at the slow corner and 2.376 ns at the fast one, at the first point
+of its delay table. ``lcd_rgb``, ``lcd_de``, ``lcd_hsync``, ``lcd_vsync`` and ``te`` have
 clock-to-output arcs from the rising edge of ``pix_clk``, and ``lcd_clk`` a combinational arc
 from ``pix_clk``. ``rst_n`` has setup arcs to ``pix_clk`` and ``esc_clk``. The byte clock starts
 inside the front end, so no arc refers to it. The lane pins, ``dphy_avdd``, ``dphy_avss``,
@@ -274,9 +277,10 @@ RTL runs are those of ``tb/run_bench.sh latency``. The netlist runs are sign-off
 whose ``latency`` run passed on the final netlist and on the synthesized one from three random
 starts and from all ones; the group prints no figure of its own, so the figures are taken from
 the ``FIGURE read_latency_bankN`` lines of its run logs. The figures below are those of the
-release 2.0 build at commit 263dfb8 (run record *Release 2.0 sign-off run*): the bench group's
+release 2.0 build at commit 270bffb (run record *Release 2.0 sign-off run*): the bench group's
 RTL run and the gatesim group's eight netlist runs each gave 5 for every bank, and so did the
-project's own targets check at the 9.624 ns and the 8.0 ns byte clock. The read pipeline is the
+project's own targets check at the 9.624 ns and the 8.0 ns byte clock, on the RTL and on both
+netlists. The read pipeline is the
 same as in releases 1.0 and 1.1, which gave the same figures.
 
 .. list-table::
@@ -359,10 +363,10 @@ sign-off run*).
        and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
        reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
    * - Hold margin
-     - The worst hold slack is +0.100 ns, at the front end's ``LP_TX`` inputs at the fast corner,
-       against their output delay of 4.8 ns; release 1.0 had +0.083 ns there and release 1.1
-       +0.119 ns. A real front end whose hold requirement at ``LP_TX_*`` exceeds the view's needs
-       a new hold repair.
+     - The worst hold slack at the front end's ``LP_TX`` inputs is +0.140 ns at the fast corner,
+       against their output delay of 4.8 ns (release 1.0 +0.083 ns, release 1.1 +0.119 ns), and
+       the chip's worst is +0.129 ns. A real front end whose hold requirement at ``LP_TX_*``
+       exceeds the view's by more than that needs a new hold repair.
    * - Host timing
      - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
        within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX

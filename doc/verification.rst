@@ -940,14 +940,15 @@ What was not run
 
 The planted faults of the new unit checks were run in a scratch folder and are not kept. The
 coverage and mutant figures above are those of release 1.0. Release 2.0's release run (commit
-263dfb8, run record *Release 2.0 sign-off run*) gave 96.5% of lines and 95.1% of branches, caught
+270bffb, run record *Release 2.0 sign-off run*) gave 96.5% of lines and 95.1% of branches, caught
 27 of 30 mutants (90%) and 19 of 20 control mutants (95%) with the same four argued survivors,
 and passed every run of the bench on the synthesized and the final netlist from three random
 starts and from all ones (gatesim, 24 of 24 items). Those netlist runs use the model's default
 byte clock of 9.624 ns. ``make check-targets`` runs ``workload``, ``latency`` and ``reset_random``
 with seeds 1 and 7 on the synthesized and the final netlist, at 17.37 ns and at the 8.0 ns byte
 clock, in four states from unknown flip-flops (*Own sign-off checks*, section Runs on the
-netlists). On the netlists of the release build all sixteen runs pass, each workload moves 4.000 payload bytes per byte clock with no underrun cycle, and every
-bank reads in 5 cycles, as on the RTL. The other eight runs at the 8.0 ns byte clock passed on
+netlists). On the netlists of the release build all sixteen runs pass, each workload moves
+4.000 payload bytes per byte clock with no underrun cycle, and every bank reads in 5 cycles, as
+on the RTL. The other eight runs at the 8.0 ns byte clock passed on
 both netlists once, outside the check. The other eight runs at 17.37 ns were not run on a
 netlist.

@@ -26,27 +26,30 @@ specification stands, and so do the package, pad ring, pin order, die and floorp
   found it.
 - The clock tree stage chooses each SRAM's clock tap for DOUT setup first, since the read needs
   the SRAM clock about 0.4 ns ahead of its registers at 8.0 ns.
+- The ECO round pads each clock group's hold to release 1.1's worst hold in that group plus
+  10 ps, so that no group keeps less hold than in 1.1. The front end's `LP_TX` pins had fallen
+  to +0.099 ns at 8.0 ns, and 142 more hold cells bring them to +0.140 ns.
 
-**Release 2.0 is not signed off.** Its recorded run at commit 263dfb8 ends in SIGNOFF OPEN with
+**Release 2.0 is not signed off.** Its recorded run at commit 270bffb ends in SIGNOFF OPEN with
 one open item, routing's top layer, a fault of the check for a chip with a pad ring (below), and
 `signoff run --release` fails on that item alone. Every other check of sign-off and every own
 check passes.
 
 ## Targets and results
 
-Release 2.0's figures come from its release run at commit 263dfb8: `make ci`, then `make signoff
+Release 2.0's figures come from its release run at commit 270bffb: `make ci`, then `make signoff
 SIGNOFF_ARGS=--record`, then `signoff run --release`, from a fresh clone with an empty build
-folder (runs/signoff_release_2_0.rst). Release 1.1's come from its release run at commit e470de2
-(runs/signoff_release_1_1.rst). Slack is sign-off's, at the slow corner for setup and the fast
-corner for hold, with 5% derates.
+folder (runs/signoff_release_2_0.rst). Later commits change only documents and records.
+Release 1.1's come from its release run at commit e470de2 (runs/signoff_release_1_1.rst). Slack
+is sign-off's, at the slow corner for setup and the fast corner for hold, with 5% derates.
 
 | Target | Specification | Release 1.1 (103.9 MHz) | Release 2.0 (125 MHz) |
 |---|---|---|---|
 | Byte clock, slow corner, 5% OCV, 3% uncertainty | 125 MHz (8.000 ns) met; 1.x: 103.9 MHz | setup +0.687 ns | setup +0.456 ns |
-| Hold, 50 ps uncertainty, every corner and mode | met | +0.113 ns | +0.099 ns (front end's `LP_TX` pins) |
-| Pixel and escape clocks | 69.25 and 20 MHz met | setup +2.356 and +39.261 ns | setup +1.593 and +38.734 ns |
+| Hold, 50 ps uncertainty, every corner and mode | met | +0.113 ns | +0.129 ns (byte and scan clocks) |
+| Pixel and escape clocks | 69.25 and 20 MHz met | setup +2.356 and +39.261 ns | setup +1.582 and +38.734 ns |
 | `rst_n`, crossings and LP states bounded to one byte clock | 8.0 ns; 1.x: 9.624 ns | +0.784 ns | +0.432 ns |
-| Scan shift on four chains | 25 MHz met, chains shift | +15.783 ns, chains of 2215 to 2233 | +15.623 ns, chains of 2238 |
+| Scan shift on four chains | 25 MHz met, chains shift | +15.783 ns, chains of 2215 to 2233 | +15.624 ns, chains of 2238 |
 | Panel outputs at the board | 3 ns setup and hold at 10 pF | setup +2.489, hold +3.287 ns | setup +2.022, hold +3.360 ns |
 | Panel port skew, slow corner | at most 0.5 ns | 0.074 ns | 0.076 ns |
 | Read latency, banks 0 to 7, without contention | at most 6 byte clocks | 5 for every bank | 5 for every bank |
@@ -71,16 +74,15 @@ rest from sign-off.
 | Layout figure, release 1.1 against 2.0 | Release 1.1 | Release 2.0 |
 |---|---|---|
 | SRAM clock lead, slow corner (fast corner) | 0.72 to 1.6 ns | 0.96 to 1.39 ns (0.33 to 0.53 ns) |
-| Hold cells, of them in chains that end at SRAM pins | 1,358 and 891 (release 1.0) | 2,662 and 1,661 |
+| Hold cells, of them in chains that end at SRAM pins | 1,358 and 891 (release 1.0) | 2,804 and 1,661 |
 | Clock slew at the clock pins, typical corner | at most 73 ps | at most 54 ps (limit 150) |
 | DC electromigration, worst share of the limit | 26.0% | 36.1% (VSS Metal1) |
 | Delay codes at the front end, from `BYTE_CLK`, slow corner | 3.85 ns | 2.47 ns (budget 2.96 ns) |
-| Worst hold by group: byte, escape, pixel, shift | +0.113, +0.119, +0.152, +0.113 ns | +0.107, +0.099, +0.139, +0.099 ns |
+| Worst hold by group: byte, escape, pixel, shift | +0.113, +0.119, +0.152, +0.113 ns | +0.129, +0.139, +0.166, +0.129 ns |
 
-Hold fell by 6 to 19 ps in four groups. Release 1.1's figures came from its ECO's last hold
-round, which padded every endpoint to 0.06 ns on the routed wires; keeping them took 2,290 more
-hold buffers in a trial and put utilization at 54.7%, outside its bar, so the escape group stays
-above release 1.0's +0.083 ns at `LP_TX_DP` instead (runs/signoff_2_0_closure.rst). The SRAM
+Every clock group keeps more hold than in release 1.1. The first release run of 2.0 (commit
+263dfb8) read 6 to 20 ps less in four groups, and one margin for every endpoint would have cost
+2,290 hold cells; the ECO round's floors per clock took 142 (runs/eco_hold_floors.rst). The SRAM
 inputs carry about 770 more hold cells than in release 1.x, whose taps were chosen for hold
 alone, where 2.0's are chosen for DOUT setup first.
 
@@ -98,23 +100,27 @@ Closed:
   and review rows G1 to G8;
 - the RTL changes for 8.0 ns, frozen at commit 92b899b, and the display-off fix after it;
 - the locked bench on the RTL and both netlists, and the project's targets check with every run
-  at 2.0's clock ratio (pixel period 17.37 ns) and at 2.0's own clocks (8.0 ns byte clock);
+  at 2.0's clock ratio (pixel period 17.37 ns) and at 2.0's own clocks (8.0 ns byte clock) on the
+  RTL, and the workload, latency and two `reset_random` runs at both on both netlists;
 - coverage and mutants at the sign-off bars;
 - the whole flow to GDS with seal ring and fill, the hand-off views, every sign-off check but
-  one, and every own check.
+  one, and every own check;
+- hold in every clock group at or above release 1.1's.
 
 Open, in `tb/pending`:
 - Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
-  `make check-route-layers` stands in and passes.
+  Tried again on the release build of commit 270bffb with the same command version (1.6d), it
+  fails the same way. `make check-route-layers` stands in and passes.
 
 Weak points:
-- Hold passes by 0.099 ns at the front end's `LP_TX` pins at the fast corner, below release
-  1.1's +0.119 ns and above release 1.0's +0.083 ns.
 - The delay-code registers' clock may lead the byte tree's mean by at most 1.0 ns, against the
   scan shift's port skew limit of 1.2 ns; their paths keep +0.49 ns on the flow's extraction.
 - A change of `MODE[0]` inside an active line can still cut that line.
 - Host rules counted in byte clocks are shorter in time at 1.0 Gbps (sync within 512 ns of
   LP-00); the specification gives them at both rates.
+- The netlist runs of the targets check have no cell delays, and only four of the twelve runs
+  go through the netlists at 2.0's clocks; the final netlist's runs take up to 19 s of the
+  bench's 40 s limit each.
 - The router keeps no capacity in hand; the SRAM and front-end layouts are not judged inside;
   four argued mutant survivors (doc/verification.rst).
 

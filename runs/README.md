@@ -25,4 +25,7 @@ clocks before the clock tree. Area is standard-cell area.
 | Release 2.0 RTL and flow changes, clean clone | 86d0ab8 | GDS | -0.234 placed, +0.535 routed | 0 routed | +0.096 | 0 | 0 router markers | | [rtl_2_0.rst](rtl_2_0.rst) |
 | Release 2.0 sign-off, first run (stopped in DRC) | 86d0ab8 | sign-off | +0.531 | 0 | +0.094 | n/a | not finished | | [signoff_2_0_closure.rst](signoff_2_0_closure.rst) |
 | Release 2.0 sign-off, second run | 69f515f | sign-off | +0.456 | 0 | +0.100 | n/a | see record | | [signoff_2_0_closure.rst](signoff_2_0_closure.rst) |
-| Release 2.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 263dfb8 | sign-off | +0.456 | 0 | +0.099 | 0 | 0 markers | 0.903 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
+| Release 2.0, first release run: fresh clone, `make ci`, `make signoff --record`, `--release` | 263dfb8 | sign-off | +0.456 | 0 | +0.099 | 0 | 0 markers | 0.903 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
+| Hold floors per clock in the ECO round, development build from the release build's routed database | d56ad20 | GDS, sign-off's timing, placement, power and IR groups | +0.456 | 0 | +0.129 | n/a (incremental route) | 0 router markers | 0.904 mm2 | [eco_hold_floors.rst](eco_hold_floors.rst) |
+| Release 2.0 run of 81cf5d3, stopped in its own checks after SIGNOFF OPEN | 81cf5d3 | sign-off | +0.456 | 0 | +0.129 | 0 | 0 markers | 0.904 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
+| Release 2.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 270bffb | sign-off | +0.456 | 0 | +0.129 | 0 | 0 markers | 0.904 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
