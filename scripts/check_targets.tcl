@@ -756,6 +756,162 @@ foreach pin {LP_TX_EN LP_TX_DP LP_TX_DN} {
   judge "$pin setup" "[format %.3f $least] ns" "at least $setup ns" [expr {$least >= $setup - 1e-6}]
 }
 
+# Power and hold targets of the layout
+# A build that stops before the final layout gives LAYOUT_TARGETS=0, and the check says so.
+# A target named in TARGET_MISSES (NAME=REASON, separated by semicolons) that fails is listed
+# as a miss with its reason instead of failing the check.
+proc listed_miss {target} {
+  foreach entry [split [expr {[info exists ::env(TARGET_MISSES)] ? $::env(TARGET_MISSES) : ""}] ";"] {
+    set entry [string trim $entry]
+    if {$entry eq ""} {
+      continue
+    }
+    set separator [string first "=" $entry]
+    if {$separator < 1} {
+      give_up "TARGET_MISSES entry without a reason: $entry"
+    }
+    if {[string trim [string range $entry 0 [expr {$separator - 1}]]] eq $target} {
+      return [string trim [string range $entry [expr {$separator + 1}] end]]
+    }
+  }
+  return ""
+}
+
+proc judge_layout {target figure rule passed} {
+  set reason [listed_miss $target]
+  if {$passed || $reason eq ""} {
+    judge $target $figure $rule $passed
+    return
+  }
+  lappend ::results [list $target $figure $rule "miss"]
+  note "$target: $figure, not $rule (listed miss: $reason)"
+}
+
+# Worst slack of each path group in a timing report
+proc group_slacks {report} {
+  set slacks {}
+  set group ""
+  foreach line [split [read_text $report] "\n"] {
+    if {[regexp {^Path Group:\s+(\S+)} $line -> name]} {
+      set group $name
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+      if {$group eq ""} {
+        give_up "$report gives a slack before any path group"
+      }
+      if {![dict exists $slacks $group] || $slack < [dict get $slacks $group]} {
+        dict set slacks $group $slack
+      }
+    }
+  }
+  if {[dict size $slacks] == 0} {
+    give_up "$report holds no path"
+  }
+  return $slacks
+}
+
+set layout_targets [setting LAYOUT_TARGETS]
+if {$layout_targets eq "0"} {
+  note "core power, hold cells and idle power are not judged: LAYOUT_TARGETS=0 (a build without a final layout)"
+} else {
+  # Core power on the workload, against release 2.0's on the same run, corner and command
+  set report [json::json2dict [read_text [setting SIGNOFF_REPORT]]]
+  if {![dict exists $report checks power figures]} {
+    give_up "[setting SIGNOFF_REPORT] has no power figures"
+  }
+  set power [dict get $report checks power]
+  foreach name {power_mw pad_power_mw} {
+    if {![dict exists $power figures $name value]} {
+      give_up "[setting SIGNOFF_REPORT] has no $name"
+    }
+    set figure($name) [number [dict get $power figures $name value] $name]
+  }
+  set run ""
+  foreach item [dict get $power items] {
+    if {[dict get $item name] eq "total"} {
+      set run [dict get $item text]
+    }
+  }
+  set expected_run [setting POWER_RUN]
+  set version [dict get $report version]
+  set baseline_version [setting POWER_BASELINE_VERSION]
+  if {[string first $expected_run $run] < 0} {
+    fail "core power: sign-off's power run is \"$run\", not on \"$expected_run\""
+  } elseif {$version ne $baseline_version} {
+    fail "core power: sign-off version $version, not $baseline_version of the baseline"
+  } else {
+    set core [expr {$figure(power_mw) - $figure(pad_power_mw)}]
+    set baseline [number [setting CORE_POWER_BASELINE_MW] CORE_POWER_BASELINE_MW]
+    set cut [number [setting CORE_POWER_CUT_PCT] CORE_POWER_CUT_PCT]
+    set ceiling [expr {$baseline * (1 - $cut / 100.0)}]
+    set saved [expr {100.0 * (1 - $core / $baseline)}]
+    judge_layout "core power on the workload" \
+      [format "%.2f mW (%.1f%% below %.2f mW)" $core $saved $baseline] \
+      [format "at most %.2f mW" $ceiling] [expr {$core <= $ceiling}]
+  }
+
+  # Hold cells of the final layout
+  set def [setting CHECK_DEF]
+  set hold_cells 0
+  set delay_cells 0
+  set in_components 0
+  set in [open $def]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^COMPONENTS\s} $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      if {[string match [setting HOLD_CELL_NAMES] $name]} {
+        incr hold_cells
+      }
+      if {[string match sg13g2_dlygate* $master]} {
+        incr delay_cells
+      }
+    }
+  }
+  close $in
+  if {!$in_components} {
+    give_up "$def has no COMPONENTS section"
+  }
+  set hold_baseline [number [setting HOLD_CELL_BASELINE] HOLD_CELL_BASELINE]
+  set hold_ceiling [expr {int(floor($hold_baseline * 2 / 3.0))}]
+  judge_layout "hold cells" "$hold_cells cells, $delay_cells of them delay cells" \
+    "at most $hold_ceiling, a third fewer than $hold_baseline" [expr {$hold_cells <= $hold_ceiling}]
+
+  # Worst hold of each clock group at the fast corner, against release 1.1's
+  set timing [setting SIGNOFF_TIMING]
+  foreach {mode group floor} [setting HOLD_FLOORS] {
+    set slacks [group_slacks $timing/$mode/[setting FAST_CORNER]/hold.rpt]
+    if {![dict exists $slacks $group]} {
+      fail "hold of $group in $mode: no path in $timing/$mode/[setting FAST_CORNER]/hold.rpt"
+      continue
+    }
+    set slack [dict get $slacks $group]
+    judge_layout "hold of $group in $mode" [format "%+.3f ns" $slack] "at least +$floor ns, release 1.1's" \
+      [expr {$slack >= $floor - 1e-6}]
+  }
+
+  # Core power with the display off and the link in ULPS, against the workload's
+  set states [setting POWER_STATES]
+  set idle ""
+  foreach line [split [read_text $states] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq [setting IDLE_STATE]} {
+      set idle [number [lindex $fields [setting IDLE_CORE_COLUMN]] "core power of [setting IDLE_STATE]"]
+    }
+  }
+  if {$idle eq ""} {
+    give_up "$states has no state [setting IDLE_STATE]"
+  }
+  if {[info exists core]} {
+    set share [expr {$idle / $core}]
+    judge_layout "core power, display off in ULPS" [format "%.3f mW, %.1f%% of %.2f mW" $idle [expr {100 * $share}] $core] \
+      "at most a quarter of the workload's" [expr {$share <= 0.25}]
+  } else {
+    fail "core power, display off in ULPS: no workload figure to compare"
+  }
+}
+
 # Write the table of targets
 set out [open $folder/targets.txt w]
 puts $out [format "%-46s %-46s %-42s %s" target figure rule result]
@@ -770,5 +926,10 @@ if {[llength $faults] > 0} {
   puts "check_targets: FAIL [join $faults {; }]"
   exit 1
 }
-puts "check_targets: PASS [llength $results] targets met"
+set misses [llength [lsearch -all -index 3 $results miss]]
+if {$misses > 0} {
+  puts "check_targets: PASS [expr {[llength $results] - $misses}] targets met, $misses listed as misses"
+} else {
+  puts "check_targets: PASS [llength $results] targets met"
+}
 exit 0

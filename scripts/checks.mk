@@ -90,6 +90,30 @@ FINAL_NETLIST ?= build/backend/final/$(DESIGN_NAME).v
 BENCH_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
 NETLIST_RUNS ?= tests/cases/bench_runs_2g_netlist.txt
 
+# Release 2.1's targets on the final layout: core power on sign-off's workload at least 15% below
+# release 2.0's (110.777 mW less 69.627 mW of pads), a third fewer hold cells than 2.0's 2,804
+# with each clock group's hold at fast at least release 1.1's, and core power with the display
+# off in ULPS at most a quarter of the workload's. CI builds no final layout and gives
+# LAYOUT_TARGETS=0.
+LAYOUT_TARGETS ?= 1
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN_NAME)/timing
+POWER_RUN ?= test=workload +byte_period_ns=8.0, mode func, corner typ_1p20V_25C
+POWER_BASELINE_VERSION ?= 1.6d
+CORE_POWER_BASELINE_MW ?= 41.150
+CORE_POWER_CUT_PCT ?= 15
+HOLD_CELL_NAMES ?= hold*
+HOLD_CELL_BASELINE ?= 2804
+FAST_CORNER ?= fast_1p32V_m40C
+HOLD_FLOORS ?= func byte_clk 0.113 func esc_clk 0.119 func pix_clk 0.152 func lcd_clk 3.803 shift scan_clk 0.113
+POWER_STATES ?= build/power/states.tsv
+IDLE_STATE ?= ulps_display_off
+IDLE_CORE_COLUMN ?= 1
+TARGET_MISSES ?=
+export LAYOUT_TARGETS SIGNOFF_REPORT SIGNOFF_TIMING POWER_RUN POWER_BASELINE_VERSION CORE_POWER_BASELINE_MW
+export CORE_POWER_CUT_PCT HOLD_CELL_NAMES HOLD_CELL_BASELINE FAST_CORNER HOLD_FLOORS POWER_STATES IDLE_STATE
+export IDLE_CORE_COLUMN TARGET_MISSES
+
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
@@ -153,6 +177,12 @@ check-selftest:
 	$(call expect_failure,netlist_log_unnamed,which BENCH_NETLISTS does not name,$(selftest_targets) NETLIST_RATIO_LOGS=$(FINAL_NETLIST)=$(CASES)/ratio_wrong_period.log)
 	$(call expect_failure,netlist_workload_fail,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH FAIL,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/netlist_workload_fail.log)
 	$(call expect_failure,netlist_byte_period_default,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/clocks_byte_period_default.log)
+	$(call expect_failure,core_power_release_2_0,core power on the workload: 41.15 mW,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_release_2_0.json)
+	$(call expect_failure,core_power_other_run,sign-off's power run is,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_other_run.json)
+	@python3 $(CASES)/hold_cells_def.py $(SELFTEST)/hold_cells_2_0.def
+	$(call expect_failure,hold_cells_release_2_0,hold cells: 2804 cells,$(selftest_targets) CHECK_DEF=$(SELFTEST)/hold_cells_2_0.def)
+	$(call expect_failure,hold_below_floor,hold of byte_clk in func: +0.100 ns,$(selftest_targets) SIGNOFF_TIMING=$(CASES)/hold_below_floor)
+	$(call expect_failure,idle_power_over,core power$(comma) display off in ULPS: 12.500 mW,$(selftest_targets) POWER_STATES=$(CASES)/idle_over.tsv)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
