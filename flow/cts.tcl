@@ -354,8 +354,10 @@ report_scene_slack $reports/cts_tree_scenes.txt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
 set count [llength [$block getInsts]]
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 set hold_cells [expr {[llength [$block getInsts]] - $count}]
 stage_note "hold repair added $hold_cells cells"
 

@@ -156,7 +156,9 @@ proc set_hold_floors {raise} {
   set_mode func
 }
 set_hold_floors 1
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 set_hold_floors 0
 
 # Legalize the new and resized cells alone

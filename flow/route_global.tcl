@@ -136,8 +136,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set count [llength [$block getInsts]]
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 stage_note "hold repair added [expr {[llength [$block getInsts]] - $count}] cells"
 detailed_placement
 check_placement -verbose

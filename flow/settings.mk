@@ -127,8 +127,11 @@ export SCAN_ENABLE_BUFFER = sg13g2_buf_4
 export SCAN_ENABLE_FANOUT = 8
 
 # Placement
-# Repair keeps the scan flops and adds no clock gate or latch of its own.
-export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dl*
+# Repair keeps the scan flops and adds no clock gate or latch of its own. The delay cells
+# are barred here too, because with them free repair_design took 21 of them as slew buffers.
+# Hold repair frees them alone (HOLD_DELAY_CELLS).
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* \
+                        sg13g2_dlygate4sd*
 # The fences hold the band's units at the fill that the band above the columns needs, about
 # 72% (reports/place_units.txt), so the target density stands a little above it. The
 # crossbar and the reader in the spine are held lower.
