@@ -1,0 +1,5 @@
+// Bond pad stub
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule
