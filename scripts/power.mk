@@ -19,6 +19,7 @@ POWER_BENCH_ARGS ?=
 POWER_UNANNOTATED_MAX ?= 0.1
 SIGNOFF_INSTANCES ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
 POWER_TABLE = $(PYTHON_EXE) scripts/power_table.py
+power_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_STDCELL_LIB = $(firstword $(TYP_LIB_FILES))
 
@@ -62,14 +63,14 @@ power-$(1): $(POWER)/files.f
 	@start=$$$$(date +%s); set -o pipefail; \
 	 POWER_STATE=$(1) POWER_OUT=$(POWER)/$(1) POWER_VCD=$(POWER)/$(1)/window.vcd POWER_SCOPE=$(POWER_SCOPE) \
 	   openroad -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/power_states.tcl 2>&1 \
-	   | tee $(POWER)/$(1)/power.log | grep --line-buffered '^power_states:'; \
-	 echo "power_states: $(1): power engine took $$$$(( $$$$(date +%s) - start )) s"
+	   | tee $(POWER)/$(1)/power.log | grep --line-buffered '^power_states:'; status=$$$$?; \
+	 echo "power_states: $(1): power engine took $$$$(( $$$$(date +%s) - start )) s"; exit $$$$status
 	@rm $(POWER)/$(1)/window.vcd
 endef
 $(foreach state,$(POWER_STATES) $(POWER_CROSS_CHECK),$(eval $(call power_state,$(state))))
 
 power-states: $(addprefix power-,$(POWER_STATES) $(POWER_CROSS_CHECK))
-	@$(MAKE) --no-print-directory power-tables
+	@$(power_make) power-tables
 
 # Tables of sign-off's workload power and of each state
 power-tables:
@@ -102,7 +103,7 @@ define power_expect_failure
 	@echo "power-selftest: $(1) failed as it must: $$(grep -m 1 -e '$(2)' $(POWER_SELFTEST)/$(1).txt)"
 endef
 
-power_case_make = $(MAKE) --no-print-directory POWER=$(POWER_SELFTEST)/$(1) POWER_WINDOW_US=2 POWER_SETTLE_US=2
+power_case_make = $(power_make) POWER=$(POWER_SELFTEST)/$(1) POWER_WINDOW_US=2 POWER_SETTLE_US=2
 
 power-selftest: $(POWER)/files.f
 	$(call power_expect_failure,ulps_skipped,state not reached: BYTE_CLK stopped,$(call power_case_make,ulps_skipped) power-ulps_off POWER_BENCH_ARGS=+skip_ulps)
