@@ -149,6 +149,7 @@ versions:
 # Back end, own checks, verification and sign-off
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/power.mk
 include ci.mk
 
 # Failing setup paths by class (clock, start and end unit, worst slack, logic levels, distance)

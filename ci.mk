@@ -73,12 +73,14 @@ $(FE_VIEW_FILES) &: $(STAMPS)/fe_views.sha
 .PHONY: fe-views
 fe-views: $(FE_VIEW_FILES)
 
-# Everything to GDS and the hand-off views, the whole sign-off run and the own checks
+# Everything to GDS and the hand-off views, the whole sign-off run, the power states and the own
+# checks, whose targets check reads the power states
 # SIGNOFF_ARGS passes options to the run, such as --record or --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: gds views fe-views
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	 $(MAKE) --no-print-directory power-states || status=1; \
 	 $(MAKE) --no-print-directory check-all || status=1; \
 	 exit $$status

@@ -892,16 +892,15 @@ if {$layout_targets eq "0"} {
   }
 
   # Core power with the display off and the link in ULPS, against the workload's
-  set states [setting POWER_STATES]
+  set summary [setting IDLE_SUMMARY]
   set idle ""
-  foreach line [split [read_text $states] "\n"] {
-    set fields [split $line "\t"]
-    if {[lindex $fields 0] eq [setting IDLE_STATE]} {
-      set idle [number [lindex $fields [setting IDLE_CORE_COLUMN]] "core power of [setting IDLE_STATE]"]
+  foreach line [split [read_text $summary] "\n"] {
+    if {[lindex $line 0] eq "core"} {
+      set idle [number [lindex $line 1] "core power in $summary"]
     }
   }
   if {$idle eq ""} {
-    give_up "$states has no state [setting IDLE_STATE]"
+    give_up "$summary gives no core power"
   }
   if {[info exists core]} {
     set share [expr {$idle / $core}]

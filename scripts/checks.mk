@@ -106,13 +106,11 @@ HOLD_CELL_NAMES ?= hold*
 HOLD_CELL_BASELINE ?= 2804
 FAST_CORNER ?= fast_1p32V_m40C
 HOLD_FLOORS ?= func byte_clk 0.113 func esc_clk 0.119 func pix_clk 0.152 func lcd_clk 3.803 shift scan_clk 0.113
-POWER_STATES ?= build/power/states.tsv
-IDLE_STATE ?= ulps_display_off
-IDLE_CORE_COLUMN ?= 1
+IDLE_SUMMARY ?= build/power/ulps_off/summary.txt
 TARGET_MISSES ?=
 export LAYOUT_TARGETS SIGNOFF_REPORT SIGNOFF_TIMING POWER_RUN POWER_BASELINE_VERSION CORE_POWER_BASELINE_MW
-export CORE_POWER_CUT_PCT HOLD_CELL_NAMES HOLD_CELL_BASELINE FAST_CORNER HOLD_FLOORS POWER_STATES IDLE_STATE
-export IDLE_CORE_COLUMN TARGET_MISSES
+export CORE_POWER_CUT_PCT HOLD_CELL_NAMES HOLD_CELL_BASELINE FAST_CORNER HOLD_FLOORS IDLE_SUMMARY
+export TARGET_MISSES
 
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
@@ -182,7 +180,7 @@ check-selftest:
 	@python3 $(CASES)/hold_cells_def.py $(SELFTEST)/hold_cells_2_0.def
 	$(call expect_failure,hold_cells_release_2_0,hold cells: 2804 cells,$(selftest_targets) CHECK_DEF=$(SELFTEST)/hold_cells_2_0.def)
 	$(call expect_failure,hold_below_floor,hold of byte_clk in func: +0.100 ns,$(selftest_targets) SIGNOFF_TIMING=$(CASES)/hold_below_floor)
-	$(call expect_failure,idle_power_over,core power$(comma) display off in ULPS: 12.500 mW,$(selftest_targets) POWER_STATES=$(CASES)/idle_over.tsv)
+	$(call expect_failure,idle_power_over,core power$(comma) display off in ULPS: 12.500 mW,$(selftest_targets) IDLE_SUMMARY=$(CASES)/idle_over.txt)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
