@@ -26,6 +26,12 @@ export SHIFT_SDC_FILE = constraints/dsirx_chip_shift.sdc
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.15
+# The leaves are buf_2 and aim at 0.13 ns at the register clock pins at the slow corner,
+# which leaves room for the routed wires under sign-off's 150 ps at the typical corner. Left
+# to the kit's own aim of 84 ps the tree took buf_4 and buf_8 leaves, which drew 1.4 mW more
+# on the workload.
+export CTS_MAX_SLEW = 0.13
+export CTS_LEAF_BUFFER = sg13g2_buf_2
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export FE_REGISTER_CLOCK_BUFFER = sg13g2_buf_4
 # The scan shift's port skew limit is 1.2 ns, and the routed tree moves a branch by up to 0.2 ns.
@@ -92,7 +98,7 @@ export FAST_CORNER = fast_1p32V_m40C
 # Stage inputs
 BACKEND_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FE_LEF) $(FE_SLOW_LIB) $(FE_FAST_LIB)
 BACKEND_VARS = NUM_CORES SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_BUFFER FE_REGISTER_CLOCK_BUFFER FE_CODE_MAX_LEAD SRAM_DOUT_MARGIN SRAM_DATA_PINS \
+CTS_VARS = CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_BUFFER SRAM_CLOCK_BUFFER FE_REGISTER_CLOCK_BUFFER FE_CODE_MAX_LEAD SRAM_DOUT_MARGIN SRAM_DATA_PINS \
            LCD_CLOCK_PORT LCD_DATA_PORTS SETUP_SLACK_MARGIN \
            HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_DELAY_CELLS
 ROUTE_VARS = ROUTING_LAYER_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT ANTENNA_CELL SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT \

@@ -65,7 +65,7 @@ foreach pin $sram_clock_pins {
 estimate_parasitics -placement
 report_clock_slack $reports/cts_placed_slack.txt
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -max_skew $::env(CTS_MAX_SKEW)
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 report_cts -out_file $reports/cts_trees.txt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -284,6 +284,36 @@ foreach lane [lsort [array names code_registers]] {
 }
 global_connect
 estimate_parasitics -placement
+
+# Report the tree's buffers by master
+array unset tree_cells
+array unset tree_area
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $::env(CTS_BUFFERS)} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set key "[expr {[string match clkbuf_leaf_* [$inst getName]] ? "leaf" : "branch"}] [$master getName]"
+  incr tree_cells($key)
+  set tree_area($key) [expr {[info exists tree_area($key)] ? $tree_area($key) : 0.0}]
+  set tree_area($key) [expr {$tree_area($key) + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+}
+set summary [open $reports/cts_tree_cells.txt w]
+puts $summary [format "%-8s %-16s %7s %10s" level master cells area_um2]
+set total_cells 0
+set total_area 0.0
+foreach key [lsort [array names tree_cells]] {
+  puts $summary [format "%-8s %-16s %7d %10.1f" {*}$key $tree_cells($key) $tree_area($key)]
+  incr total_cells $tree_cells($key)
+  set total_area [expr {$total_area + $tree_area($key)}]
+}
+puts $summary [format "%-25s %7d %10.1f" total $total_cells $total_area]
+close $summary
+stage_note [format "clock tree of %d buffers in %.0f um2" $total_cells $total_area]
 
 # Report the lead of each SRAM clock
 # Late arrivals stand for the slow corner and early ones for the fast corner.
