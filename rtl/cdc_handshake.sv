@@ -3,6 +3,8 @@
 module cdc_handshake #(
   parameter int WIDTH = 16
 ) (
+  input  logic             scan_en,
+
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic             src_valid,
@@ -26,16 +28,35 @@ module cdc_handshake #(
   logic             valid_reg;
 
   // capture and launch on the source side
+  logic launch;
+  logic src_gated_clk;
+
   assign busy      = req_toggle ^ ack_toggle_src;
   assign src_ready = ~busy;
+  assign launch    = src_valid && !busy;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       req_toggle <= 1'b0;
-      hold_reg   <= '0;
-    end else if (src_valid && !busy) begin
+    end else if (launch) begin
       req_toggle <= ~req_toggle;
-      hold_reg   <= src_data;
+    end
+  end
+
+  // Gate the held word, which loads only at a launch. The gate also opens during reset,
+  // so that a simulation starting with the reset already low still clears it.
+  clk_gate u_src_gate (
+    .clk        (src_clk),
+    .enable     (launch || !src_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (src_gated_clk)
+  );
+
+  always_ff @(posedge src_gated_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      hold_reg <= '0;
+    end else begin
+      hold_reg <= src_data;
     end
   end
 
@@ -59,14 +80,30 @@ module cdc_handshake #(
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       ack_toggle <= 1'b0;
-      data_reg   <= '0;
       valid_reg  <= 1'b0;
     end else begin
       valid_reg <= req_seen;
       if (req_seen) begin
         ack_toggle <= ~ack_toggle;
-        data_reg   <= hold_reg;
       end
+    end
+  end
+
+  // gate the copy, which loads only on a request
+  logic dst_gated_clk;
+
+  clk_gate u_dst_gate (
+    .clk        (dst_clk),
+    .enable     (req_seen || !dst_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (dst_gated_clk)
+  );
+
+  always_ff @(posedge dst_gated_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      data_reg <= '0;
+    end else begin
+      data_reg <= hold_reg;
     end
   end
 

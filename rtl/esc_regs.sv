@@ -665,6 +665,7 @@ module esc_regs
   cdc_handshake #(
     .WIDTH($bits(cfg_byte_t))
   ) u_byte_shadow (
+    .scan_en  (scan_en),
     .src_clk  (esc_clk),
     .src_rst_n(byte_link_rst_n),
     .src_valid(byte_launch),
@@ -688,6 +689,7 @@ module esc_regs
   cdc_handshake #(
     .WIDTH($bits(cfg_pix_t))
   ) u_pix_shadow (
+    .scan_en  (scan_en),
     .src_clk  (esc_clk),
     .src_rst_n(pix_link_rst_n),
     .src_valid(pix_launch),
@@ -714,6 +716,7 @@ module esc_regs
   cdc_handshake #(
     .WIDTH(60)
   ) u_byte_status (
+    .scan_en  (scan_en),
     .src_clk  (byte_clk),
     .src_rst_n(byte_rst_n),
     .src_valid(1'b1),
@@ -728,6 +731,7 @@ module esc_regs
   cdc_handshake #(
     .WIDTH(12)
   ) u_pix_status (
+    .scan_en  (scan_en),
     .src_clk  (pix_clk),
     .src_rst_n(pix_rst_n),
     .src_valid(1'b1),

@@ -174,6 +174,7 @@ module escape
   cdc_handshake #(
     .WIDTH(READ_WIDTH)
   ) u_read_cdc (
+    .scan_en  (scan_en),
     .src_clk  (byte_clk),
     .src_rst_n(byte_rst_n),
     .src_valid(rd_valid),

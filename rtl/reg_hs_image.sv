@@ -264,6 +264,7 @@ module reg_hs_image
   cdc_handshake #(
     .WIDTH(ENTRY_WIDTH)
   ) u_entry_cdc (
+    .scan_en  (scan_en),
     .src_clk  (byte_clk),
     .src_rst_n(byte_rst_n),
     .src_valid(launch),
