@@ -81,6 +81,7 @@ module packet_layer
   pkt_parse u_pkt_parse (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .cfg_valid     (cfg_valid),
     .word_valid    (word_valid),
@@ -125,6 +126,7 @@ module packet_layer
   pixel_unpack u_pixel_unpack (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .h_active       (cfg.h_active),
     .pay_valid      (pay_valid),

@@ -3,6 +3,7 @@
 module pkt_crc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        feed_valid,
   input  logic        feed_first,
   input  logic [31:0] feed_data,
@@ -80,10 +81,20 @@ module pkt_crc (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate the state outside a payload
+  logic feed_clk;
+
+  clk_gate u_feed_gate (
+    .clk        (clk),
+    .enable     (feed_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_reg <= 16'hFFFF;
-    end else if (feed_valid) begin
+    end else begin
       crc_reg <= next_value;
     end
   end

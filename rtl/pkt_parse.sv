@@ -5,6 +5,7 @@ module pkt_parse
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  cfg_byte_t   cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -110,14 +111,31 @@ module pkt_parse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_data  <= '0;
       in_start <= 1'b0;
       in_end   <= 1'b0;
     end else begin
       in_valid <= word_valid;
-      in_data  <= word_data;
       in_start <= burst_start;
       in_end   <= burst_end;
+    end
+  end
+
+  // Gate the input word, which is read only while in_valid is set. The gates in this unit
+  // also open during reset, so that a simulation starting with the reset low clears them.
+  logic in_clk;
+
+  clk_gate u_in_gate (
+    .clk        (clk),
+    .enable     (word_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data <= '0;
+    end else begin
+      in_data <= word_data;
     end
   end
 
@@ -127,17 +145,32 @@ module pkt_parse
   assign step_last  = hold_end | ~in_valid | in_start;
 
   // hold the newest word
+  logic hold_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      hold_data  <= '0;
-      hold_end   <= 1'b0;
     end else if (in_valid) begin
       hold_valid <= 1'b1;
-      hold_data  <= in_data;
-      hold_end   <= in_end;
     end else if (step_valid) begin
       hold_valid <= 1'b0;
+    end
+  end
+
+  clk_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (in_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data <= '0;
+      hold_end  <= 1'b0;
+    end else begin
+      hold_data <= in_data;
+      hold_end  <= in_end;
     end
   end
 
@@ -192,14 +225,23 @@ module pkt_parse
 
   // The last word of a burst leaves the state ready for byte 0 of the next burst, which keeps
   // a first-word select out of the header path.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+
+  clk_gate u_step_gate (
+    .clk        (clk),
+    .enable     (step_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       parse_active  <= 1'b1;
       gap_words     <= '0;
       gap_extra     <= '0;
       start_offset  <= '0;
       offset_select <= 4'b0001;
-    end else if (step_valid) begin
+    end else begin
       if (step_last) begin
         parse_active  <= 1'b1;
         gap_words     <= '0;
@@ -239,30 +281,38 @@ module pkt_parse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_step       <= 1'b0;
-      b_word       <= '0;
-      b_last       <= 1'b0;
       b_header     <= 1'b0;
       b_header_cut <= 1'b0;
       b_ecc_single <= 1'b0;
       b_ecc_multi  <= 1'b0;
-      b_type       <= '0;
-      b_channel    <= '0;
-      b_count      <= '0;
-      b_long       <= 1'b0;
-      b_offset     <= '0;
     end else begin
       b_step       <= step_valid;
-      b_word       <= hold_data;
-      b_last       <= step_last;
       b_header     <= header_good;
       b_header_cut <= header_due & ~header_complete;
       b_ecc_single <= header_good & ecc_corrected;
       b_ecc_multi  <= header_due & header_complete & ecc_uncorrectable;
-      b_type       <= header_fixed[5:0];
-      b_channel    <= header_fixed[7:6];
-      b_count      <= header_fixed[23:8];
-      b_long       <= header_long;
-      b_offset     <= start_offset;
+    end
+  end
+
+  // Load the step's word and header fields only on a step. They are read only in a step,
+  // and the header fields only with b_header.
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_word    <= '0;
+      b_last    <= 1'b0;
+      b_type    <= '0;
+      b_channel <= '0;
+      b_count   <= '0;
+      b_long    <= 1'b0;
+      b_offset  <= '0;
+    end else begin
+      b_word    <= hold_data;
+      b_last    <= step_last;
+      b_type    <= header_fixed[5:0];
+      b_channel <= header_fixed[7:6];
+      b_count   <= header_fixed[23:8];
+      b_long    <= header_long;
+      b_offset  <= start_offset;
     end
   end
 
@@ -465,7 +515,17 @@ module pkt_parse
   // start and advance the data walker
   assign lead_offset = {1'b0, b_offset} + {2'b00, skip_lead};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gate both walkers outside a step
+  logic walk_clk;
+
+  clk_gate u_walk_gate (
+    .clk        (clk),
+    .enable     (b_step || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_active <= 1'b0;
       data_wait   <= 1'b0;
@@ -476,7 +536,7 @@ module pkt_parse
       data_kind   <= '0;
       data_format <= '0;
       data_lead   <= '0;
-    end else if (b_step) begin
+    end else begin
       if (data_active) begin
         if (data_wait) begin
           data_wait   <= 1'b0;
@@ -502,7 +562,7 @@ module pkt_parse
   end
 
   // start and advance the CRC walker
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_active       <= 1'b0;
       crc_offset       <= '0;
@@ -513,7 +573,7 @@ module pkt_parse
       crc_record       <= 1'b0;
       crc_record_cmd   <= '0;
       crc_record_count <= '0;
-    end else if (b_step) begin
+    end else begin
       if (crc_active) begin
         crc_active <= ~crc_done & ~b_last;
         crc_first  <= 1'b0;
@@ -577,22 +637,88 @@ module pkt_parse
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_record            <= 1'b0;
-      c_record_class      <= '0;
-      c_record_byte       <= '0;
-      c_record_param      <= '0;
-      c_record_count      <= '0;
-      c_word_valid        <= 1'b0;
-      c_word              <= '0;
-      c_word_count        <= '0;
-      c_word_first        <= 1'b0;
-      c_word_last         <= 1'b0;
-      c_word_cut          <= 1'b0;
-      c_word_route        <= ROUTE_NONE;
-      c_word_kind         <= '0;
-      c_word_format       <= '0;
-      c_word_lead         <= '0;
-      c_feed_valid        <= 1'b0;
+      c_record     <= 1'b0;
+      c_word_valid <= 1'b0;
+      c_feed_valid <= 1'b0;
+      c_error      <= '0;
+    end else begin
+      c_record     <= record_next;
+      c_word_valid <= data_emit;
+      c_feed_valid <= b_step & crc_active & crc_check & ~crc_cut;
+      c_error      <= error_next;
+    end
+  end
+
+  // Gate the record, word and feed fields by their valid bits, or by a register that every
+  // valid cycle implies, to keep each enable within one gate of a flop.
+  logic record_clk;
+  logic word_clk;
+  logic feed_open;
+  logic feed_clk;
+
+  clk_gate u_record_gate (
+    .clk        (clk),
+    .enable     (b_header || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_record_class <= '0;
+      c_record_byte  <= '0;
+      c_record_param <= '0;
+      c_record_count <= '0;
+    end else begin
+      c_record_class <= record_class_next;
+      c_record_byte  <= data0;
+      c_record_param <= record_param_next;
+      c_record_count <= record_count_next;
+    end
+  end
+
+  clk_gate u_word_gate (
+    .clk        (clk),
+    .enable     (data_emit || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_word        <= '0;
+      c_word_count  <= '0;
+      c_word_first  <= 1'b0;
+      c_word_last   <= 1'b0;
+      c_word_cut    <= 1'b0;
+      c_word_route  <= ROUTE_NONE;
+      c_word_kind   <= '0;
+      c_word_format <= '0;
+      c_word_lead   <= '0;
+    end else begin
+      c_word        <= data_word;
+      c_word_count  <= data_count;
+      c_word_first  <= data_first;
+      c_word_last   <= data_done | data_cut;
+      c_word_cut    <= data_cut;
+      c_word_route  <= data_route;
+      c_word_kind   <= data_kind;
+      c_word_format <= data_format;
+      c_word_lead   <= data_lead;
+    end
+  end
+
+  assign feed_open = b_step & crc_active;
+
+  clk_gate u_feed_gate (
+    .clk        (clk),
+    .enable     (feed_open || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c_feed_first        <= 1'b0;
       c_feed_data         <= '0;
       c_feed_count        <= '0;
@@ -600,24 +726,7 @@ module pkt_parse
       c_feed_record       <= 1'b0;
       c_feed_record_cmd   <= '0;
       c_feed_record_count <= '0;
-      c_error             <= '0;
     end else begin
-      c_record            <= record_next;
-      c_record_class      <= record_class_next;
-      c_record_byte       <= data0;
-      c_record_param      <= record_param_next;
-      c_record_count      <= record_count_next;
-      c_word_valid        <= data_emit;
-      c_word              <= data_word;
-      c_word_count        <= data_count;
-      c_word_first        <= data_first;
-      c_word_last         <= data_done | data_cut;
-      c_word_cut          <= data_cut;
-      c_word_route        <= data_route;
-      c_word_kind         <= data_kind;
-      c_word_format       <= data_format;
-      c_word_lead         <= data_lead;
-      c_feed_valid        <= b_step & crc_active & crc_check & ~crc_cut;
       c_feed_first        <= crc_first;
       c_feed_data         <= crc_word;
       c_feed_count        <= crc_done ? crc_left[2:0] : 3'd4;
@@ -625,7 +734,6 @@ module pkt_parse
       c_feed_record       <= crc_record;
       c_feed_record_cmd   <= crc_record_cmd;
       c_feed_record_count <= crc_record_count;
-      c_error             <= error_next;
     end
   end
 
@@ -638,6 +746,7 @@ module pkt_parse
   pkt_crc u_crc (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .feed_valid(c_feed_valid),
     .feed_first(c_feed_first),
     .feed_data (c_feed_data),
@@ -667,11 +776,20 @@ module pkt_parse
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic params_clk;
+
+  clk_gate u_params_gate (
+    .clk        (clk),
+    .enable     (c_feed_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (params_clk)
+  );
+
+  always_ff @(posedge params_clk or negedge rst_n) begin
     if (!rst_n) begin
       long_params  <= '0;
       param_second <= 1'b0;
-    end else if (c_feed_valid) begin
+    end else begin
       long_params  <= params_now;
       param_second <= c_feed_first & c_feed_record;
     end
@@ -736,13 +854,28 @@ module pkt_parse
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_record       <= 1'b0;
+      d_record <= 1'b0;
+    end else begin
+      d_record <= c_record;
+    end
+  end
+
+  logic delay_clk;
+
+  clk_gate u_delay_gate (
+    .clk        (clk),
+    .enable     (c_record || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       d_record_class <= '0;
       d_record_byte  <= '0;
       d_record_param <= '0;
       d_record_count <= '0;
     end else begin
-      d_record       <= c_record;
       d_record_class <= c_record_class;
       d_record_byte  <= c_record_byte;
       d_record_param <= c_record_param;
@@ -863,52 +996,103 @@ module pkt_parse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pay_valid      <= 1'b0;
-      pay_data       <= '0;
-      pay_count      <= '0;
-      pay_first      <= 1'b0;
-      pay_last       <= 1'b0;
-      pay_cut        <= 1'b0;
-      pay_kind       <= '0;
-      pay_format     <= '0;
       link_vss       <= 1'b0;
       link_line      <= 1'b0;
       vid_line_start <= 1'b0;
       dcs_valid      <= 1'b0;
-      dcs_cmd        <= '0;
-      dcs_param      <= '0;
-      dcs_count      <= '0;
       maxret_valid   <= 1'b0;
-      maxret_value   <= '0;
       cmd_valid      <= 1'b0;
-      cmd_kind       <= CMD_WRITE;
-      cmd_addr       <= '0;
-      cmd_data       <= '0;
-      cmd_double     <= 1'b0;
       error_pulse    <= '0;
     end else begin
       pay_valid      <= word_pixel;
-      pay_data       <= c_word;
-      pay_count      <= c_word_count;
-      pay_first      <= c_word_first;
-      pay_last       <= c_word_last;
-      pay_cut        <= c_word_cut;
-      pay_kind       <= c_word_kind;
-      pay_format     <= (c_word_kind == 2'd0) ? c_word_format : 2'd0;
       link_vss       <= link_vss_next;
       link_line      <= link_line_next;
       vid_line_start <= vid_start_next;
       dcs_valid      <= decoded_dcs;
-      dcs_cmd        <= decode_byte;
-      dcs_param      <= decode_param;
-      dcs_count      <= decode_count;
       maxret_valid   <= decoded_maxret;
-      maxret_value   <= {decode_param[7:0], decode_byte};
       cmd_valid      <= write_next | decoded_cmd;
-      cmd_kind       <= write_next ? CMD_WRITE : decoded_kind;
-      cmd_addr       <= write_next ? write_base : decoded_addr;
-      cmd_data       <= write_next ? write_data_next : {16'h0000, decoded_data};
-      cmd_double     <= write_next & write_double_next;
       error_pulse    <= c_error | {5'd0, crc_error, 10'd0};
+    end
+  end
+
+  // Load each output field only in a cycle that can set its valid bit, since the units
+  // behind this one read the fields only with it.
+  logic pay_clk;
+  logic decode_open;
+  logic decode_clk;
+  logic command_open;
+  logic command_clk;
+
+  clk_gate u_pay_gate (
+    .clk        (clk),
+    .enable     (c_word_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pay_clk)
+  );
+
+  always_ff @(posedge pay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pay_data   <= '0;
+      pay_count  <= '0;
+      pay_first  <= 1'b0;
+      pay_last   <= 1'b0;
+      pay_cut    <= 1'b0;
+      pay_kind   <= '0;
+      pay_format <= '0;
+    end else begin
+      pay_data   <= c_word;
+      pay_count  <= c_word_count;
+      pay_first  <= c_word_first;
+      pay_last   <= c_word_last;
+      pay_cut    <= c_word_cut;
+      pay_kind   <= c_word_kind;
+      pay_format <= (c_word_kind == 2'd0) ? c_word_format : 2'd0;
+    end
+  end
+
+  assign decode_open = d_record | (c_feed_valid & c_feed_end & c_feed_record);
+
+  clk_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (decode_open || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcs_cmd      <= '0;
+      dcs_param    <= '0;
+      dcs_count    <= '0;
+      maxret_value <= '0;
+    end else begin
+      dcs_cmd      <= decode_byte;
+      dcs_param    <= decode_param;
+      dcs_count    <= decode_count;
+      maxret_value <= {decode_param[7:0], decode_byte};
+    end
+  end
+
+  assign command_open = word_write | decode_open;
+
+  clk_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_open || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_kind   <= CMD_WRITE;
+      cmd_addr   <= '0;
+      cmd_data   <= '0;
+      cmd_double <= 1'b0;
+    end else begin
+      cmd_kind   <= write_next ? CMD_WRITE : decoded_kind;
+      cmd_addr   <= write_next ? write_base : decoded_addr;
+      cmd_data   <= write_next ? write_data_next : {16'h0000, decoded_data};
+      cmd_double <= write_next & write_double_next;
     end
   end
 

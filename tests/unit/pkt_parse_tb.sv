@@ -96,6 +96,7 @@ module pkt_parse_tb;
   pkt_parse dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .cfg           (cfg),
     .cfg_valid     (cfg_valid),
     .word_valid    (word_valid),
