@@ -5,6 +5,7 @@ module pixel_unpack
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     cfg_valid,
   input  logic [11:0]              h_active,
 
@@ -135,13 +136,25 @@ module pixel_unpack
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the payload fields, the unpacker and the packer by their own load conditions.
+  // The gates also open during reset, so that a simulation starting with the reset low
+  // still clears the flops behind them.
+  logic take_clk;
+
+  clk_gate u_take_gate (
+    .clk        (clk),
+    .enable     (pay_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_data   <= '0;
       s1_count  <= '0;
       s1_kind   <= '0;
       s1_format <= '0;
-    end else if (pay_take) begin
+    end else begin
       s1_data   <= pay_data;
       s1_count  <= pay_count;
       s1_kind   <= pay_kind;
@@ -252,10 +265,19 @@ module pixel_unpack
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic unpack_clk;
+
+  clk_gate u_unpack_gate (
+    .clk        (clk),
+    .enable     (s1_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (unpack_clk)
+  );
+
+  always_ff @(posedge unpack_clk or negedge rst_n) begin
     if (!rst_n) begin
       room <= '0;
-    end else if (s1_valid) begin
+    end else begin
       room <= room_left;
     end
   end
@@ -282,12 +304,12 @@ module pixel_unpack
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unpack_clk or negedge rst_n) begin
     if (!rst_n) begin
       residue       <= '0;
       residue_bits  <= '0;
       packet_format <= '0;
-    end else if (s1_valid) begin
+    end else begin
       residue       <= stream_left;
       residue_bits  <= 5'(avail_bits - used_bits);
       packet_format <= unpack_format;
@@ -328,14 +350,14 @@ module pixel_unpack
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unpack_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_pixel0 <= '0;
       s2_pixel1 <= '0;
       s2_kind   <= '0;
       s2_full   <= 1'b0;
       s2_lane   <= '0;
-    end else if (s1_valid) begin
+    end else begin
       s2_pixel0 <= expand_pixel(unpack_format, stream[23:0]);
       s2_pixel1 <= expand_pixel(unpack_format, raw_second);
       s2_kind   <= s1_kind;
@@ -435,7 +457,21 @@ module pixel_unpack
                   | (flush_pending & (packet_kind != KIND_VIDEO));
 
   // update the packer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every load of the packer and its word needs s2_valid or flush_pending, because lost_end
+  // and s2_wraps both imply s2_valid. That pair enables the gate.
+  logic pack_open;
+  logic pack_clk;
+
+  assign pack_open = s2_valid | flush_pending;
+
+  clk_gate u_pack_gate (
+    .clk        (clk),
+    .enable     (pack_open || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc          <= '0;
       acc_be       <= '0;
@@ -621,7 +657,7 @@ module pixel_unpack
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_data <= '0;
       word_be   <= '0;

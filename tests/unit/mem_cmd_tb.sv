@@ -83,6 +83,7 @@ module mem_cmd_tb;
   pixel_unpack u_pixel_unpack (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .cfg_valid      (cfg_valid),
     .h_active       (12'd1920),
     .pay_valid      (pay_valid),

@@ -58,6 +58,7 @@ module pixel_unpack_tb;
   pixel_unpack dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .cfg_valid      (cfg_valid),
     .h_active       (h_active),
     .pay_valid      (pay_valid),
