@@ -133,6 +133,7 @@ module dsirx_core
   lane_merge u_lane_merge (
     .clk        (byte_clk),
     .rst_n      (byte_rst_n),
+    .scan_en    (scan_en),
     .lane_active(lane_active),
     .lane_valid (lane_valid),
     .lane_data  (lane_data),

@@ -3,6 +3,7 @@
 module lane_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  lane_active,
   input  logic [3:0]  lane_valid,
   input  logic [31:0] lane_data,
@@ -57,21 +58,16 @@ module lane_merge (
         fifo_count[lane]  <= 3'd0;
         read_index[lane]  <= 2'd0;
         write_index[lane] <= 2'd0;
-        for (int entry = 0; entry < DEPTH; entry++) begin
-          fifo_data[lane][entry] <= 8'd0;
-        end
       end
     end else if (ending || !in_burst) begin
       for (int lane = 0; lane < 4; lane++) begin
         fifo_count[lane]  <= {2'd0, lane_valid[lane] && !ending};
         read_index[lane]  <= 2'd0;
         write_index[lane] <= {1'b0, lane_valid[lane] && !ending};
-        fifo_data[lane][0] <= lane_data[8*lane +: 8];
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_valid[lane] && !overflow[lane]) begin
-          fifo_data[lane][write_index[lane]] <= lane_data[8*lane +: 8];
           write_index[lane] <= write_index[lane] + 2'd1;
         end
         if (pop) begin
@@ -80,6 +76,31 @@ module lane_merge (
         fifo_count[lane] <= fifo_count[lane]
                           + 3'(lane_valid[lane] && !overflow[lane])
                           - 3'(pop);
+      end
+    end
+  end
+
+  // Gate each lane's entries by its byte valid. A byte written without it is never read,
+  // because the count stays at zero, so the gate drops only the idle loads.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_fifo
+    logic lane_clk;
+
+    clk_gate u_fifo_gate (
+      .clk        (clk),
+      .enable     (lane_valid[lane] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          fifo_data[lane][entry] <= 8'd0;
+        end
+      end else if (ending || !in_burst) begin
+        fifo_data[lane][0] <= lane_data[8*lane +: 8];
+      end else if (!overflow[lane]) begin
+        fifo_data[lane][write_index[lane]] <= lane_data[8*lane +: 8];
       end
     end
   end
@@ -123,7 +144,6 @@ module lane_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid  <= 1'b0;
-      word_data   <= 32'd0;
       burst_start <= 1'b0;
       burst_end   <= 1'b0;
       skew_error  <= 1'b0;
@@ -132,6 +152,23 @@ module lane_merge (
       burst_start <= pop && first_word;
       burst_end   <= ending;
       skew_error  <= (|overflow) || late_lane;
+    end
+  end
+
+  // The packet layer reads the word only with word_valid, which needs in_burst.
+  logic word_clk;
+
+  clk_gate u_word_gate (
+    .clk        (clk),
+    .enable     (in_burst || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= 32'd0;
+    end else begin
       for (int lane = 0; lane < 4; lane++) begin
         word_data[8*lane +: 8] <= fifo_data[lane][read_index[lane]];
       end

@@ -78,10 +78,25 @@ module lane_rx (
   assign lp_state  = lp_last;
   assign stop_seen = lp_stable && (lp_state == 2'b11);
 
+  // Stop the byte path while every stage of the line state shows LP-11. HS entry leaves
+  // LP-11 at least four clocks before the search starts, so the four byte registers are
+  // full again by then, and a burst's last byte is loaded before the stop state settles.
+  logic line_busy;
+  logic hs_clk;
+
+  assign line_busy = ~(dp_sync & dn_sync & (&lp_sample) & (&lp_last));
+
+  clk_gate u_byte_gate (
+    .clk        (clk),
+    .enable     (line_busy || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (hs_clk)
+  );
+
   // Register the raw byte with no logic in front, because the front end delivers it late in the cycle.
   logic [7:0] raw_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hs_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_reg <= 8'd0;
     end else begin
@@ -97,7 +112,7 @@ module lane_rx (
   logic [15:0] search_window;
   logic [31:0] preamble_window;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hs_clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_byte   <= 8'd0;
       older_byte  <= 8'd0;
@@ -282,11 +297,18 @@ module lane_rx (
     if (!rst_n) begin
       hs_active  <= 1'b0;
       byte_valid <= 1'b0;
-      byte_data  <= 8'd0;
     end else begin
       hs_active  <= ((state == DATA) || sync_commit) && !stop_seen;
       byte_valid <= ((state == DATA) || sync_commit) && !stop_seen;
-      byte_data  <= aligned_byte;
+    end
+  end
+
+  // A valid byte needs !stop_seen, which implies line_busy, so the gated byte is never stale.
+  always_ff @(posedge hs_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_data <= 8'd0;
+    end else begin
+      byte_data <= aligned_byte;
     end
   end
 

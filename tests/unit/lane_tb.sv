@@ -76,6 +76,7 @@ module lane_tb;
   lane_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .lane_active(active),
     .lane_valid (valid),
     .lane_data  (data),
