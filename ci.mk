@@ -32,6 +32,13 @@ unit:
 	@echo "unit: escape"
 	@$(call unit_build,escape_tb,rtl/dsirx_pkg.sv tests/unit/escape_tb.sv rtl/clk_rst.sv rtl/escape.sv rtl/esc_rx.sv rtl/esc_tx.sv rtl/esc_pkt.sv rtl/esc_bta.sv rtl/esc_regs.sv rtl/reg_hs_image.sv rtl/sync_ff.sv rtl/reset_sync.sv rtl/clk_mux.sv rtl/clk_buf.sv rtl/clk_gate.sv rtl/cdc_handshake.sv rtl/pulse_sync.sv)
 	@$(UNIT)/escape_tb/Vescape_tb | tee $(UNIT)/escape_tb.log | grep -E 'escape_tb: (PASS|FAIL)'
+	@echo "unit: idle clock gates, then each gate forced open"
+	@$(call unit_build,gating_tb,$(filter-out rtl/dsirx_chip.sv %_stub.sv,$(RTL_FILES)) tests/unit/gating_tb.sv $(SRAM_MODELS))
+	@$(UNIT)/gating_tb/Vgating_tb | tee $(UNIT)/gating_tb.log | grep -E 'gating_tb: (PASS|FAIL)'
+	@for gate in $$(seq 0 32); do \
+	  $(UNIT)/gating_tb/Vgating_tb +open=$$gate > $(UNIT)/gating_tb_open$$gate.log 2>&1; \
+	  grep -q 'gating_tb: FAIL' $(UNIT)/gating_tb_open$$gate.log || { echo "gating_tb: passed with gate $$gate forced open"; exit 1; }; \
+	done; echo "gating_tb: failed with each of the 33 gates forced open, as it must"
 
 # Sign-off groups that need only the sources
 .PHONY: signoff-function
