@@ -173,6 +173,82 @@ chains anew in every build, cut into four balanced chains at unit boundaries. Re
 8,948 flip-flops, which are the 8,860 of release 1.0, 22 for ``POLARITY``, 15 in each lane
 receiver and 6 in the scan-out reader, so each chain holds about 2,237.
 
+Clock gating
+------------
+
+Registers that load on an enable sit behind an integrated clock gate (``clk_gate``) whose
+enable is that load condition, or a register that every load implies, so that each enable is a
+register or one or two gates of logic. Release 2.1 adds the gates below to those of release 2.0
+in the line store, the memory command unit, the scan-out and the register image. A field that
+the next unit reads only with its valid bit may hold a stale value while that bit is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 28 30
+
+   * - Gate
+     - Unit
+     - Enable
+     - Closed
+   * - ``u_byte_gate``
+     - each lane receiver
+     - line state not LP-11 in any of its three registers
+     - in LP-11 between bursts and after reset
+   * - ``g_fifo[n].u_fifo_gate``
+     - merger
+     - byte valid of lane n
+     - outside a burst
+   * - ``u_word_gate``
+     - merger
+     - ``in_burst``
+     - outside a burst
+   * - ``u_in_gate``, ``u_hold_gate``, ``u_step_gate``
+     - packet parser
+     - merged word valid, ``in_valid``, ``step_valid``
+     - outside a burst
+   * - ``u_walk_gate``, ``u_record_gate``, ``u_word_gate``, ``u_feed_gate``
+     - packet parser
+     - ``b_step``, ``b_header``, ``data_emit``, a CRC step
+     - outside a payload or header
+   * - ``u_params_gate``, ``u_crc.u_feed_gate``
+     - packet parser
+     - ``c_feed_valid``
+     - outside a payload
+   * - ``u_delay_gate``, ``u_pay_gate``, ``u_decode_gate``, ``u_command_gate``
+     - packet parser
+     - ``c_record``, ``c_word_valid``, a decoded record, a register write or record
+     - while no packet of that kind completes
+   * - ``u_take_gate``, ``u_unpack_gate``, ``u_pack_gate``
+     - pixel unpacker
+     - ``pay_take``, ``s1_valid``, ``s2_valid`` or ``flush_pending``
+     - outside a pixel or memory-write payload
+   * - ``u_src_gate``
+     - every held-data handshake
+     - a launch
+     - until the next transfer
+   * - ``u_dst_gate``
+     - every held-data handshake
+     - the synchronized request
+     - until the next transfer
+
+Every new gate also opens while its domain's reset is asserted. The reset itself is
+asynchronous and clears the flops with the gate closed, and the open gate only lets a
+simulation that starts with the reset low clear them on a clock edge. The status words that
+the handshakes ``u_byte_status`` and ``u_pix_status`` resend without pause open their gates once
+per handshake round, and the check below leaves them out.
+
+A lane's byte registers stop while all three registers of its line state read LP-11. HS entry
+passes LP-01 and LP-00, and the sync search begins at least four byte clocks after the line
+left LP-11, so the raw byte and its three older copies are loaded again before the search reads
+them. At the end of a burst the last valid byte is taken before the stop state is confirmed. In
+ULPS the data lanes rest in LP-00, so the byte registers are not gated there. The byte clock
+stops in ULPS, as given in section Front end.
+
+The unit test ``gating_tb`` counts the edges of each of these gated clocks in LP-11 after reset,
+in LP-11 between two bursts, in ULPS (except the lanes' own gates) and in LP-11 after ULPS, and
+fails on any edge. ``make unit`` also runs it with each gate forced open (``+open=N``) and fails
+unless every such run fails.
+
 Resets
 ------
 
