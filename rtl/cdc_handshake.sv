@@ -1,7 +1,8 @@
 // Held-data transfer between clocks
 
 module cdc_handshake #(
-  parameter int WIDTH = 16
+  parameter int WIDTH     = 16,
+  parameter bit GATE_HOLD = 1'b1
 ) (
   input  logic             scan_en,
 
@@ -29,7 +30,6 @@ module cdc_handshake #(
 
   // capture and launch on the source side
   logic launch;
-  logic src_gated_clk;
 
   assign busy      = req_toggle ^ ack_toggle_src;
   assign src_ready = ~busy;
@@ -44,19 +44,32 @@ module cdc_handshake #(
   end
 
   // Gate the held word, which loads only at a launch. The gate also opens during reset,
-  // so that a simulation starting with the reset already low still clears it.
-  clk_gate u_src_gate (
-    .clk        (src_clk),
-    .enable     (launch || !src_rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (src_gated_clk)
-  );
+  // so that a simulation starting with the reset already low still clears it. A source
+  // whose valid is too deep for a gate enable keeps the word on the plain clock.
+  if (GATE_HOLD) begin : g_hold_gated
+    logic src_gated_clk;
 
-  always_ff @(posedge src_gated_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      hold_reg <= '0;
-    end else begin
-      hold_reg <= src_data;
+    clk_gate u_src_gate (
+      .clk        (src_clk),
+      .enable     (launch || !src_rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (src_gated_clk)
+    );
+
+    always_ff @(posedge src_gated_clk or negedge src_rst_n) begin
+      if (!src_rst_n) begin
+        hold_reg <= '0;
+      end else begin
+        hold_reg <= src_data;
+      end
+    end
+  end else begin : g_hold_plain
+    always_ff @(posedge src_clk or negedge src_rst_n) begin
+      if (!src_rst_n) begin
+        hold_reg <= '0;
+      end else if (launch) begin
+        hold_reg <= src_data;
+      end
     end
   end
 

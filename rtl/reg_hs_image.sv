@@ -260,9 +260,11 @@ module reg_hs_image
     end
   end
 
-  // cross one entry at a time
+  // Cross one entry at a time. The launch comes out of the drain arbiter, too deep for a
+  // gate enable, so the held entry stays on the plain clock.
   cdc_handshake #(
-    .WIDTH(ENTRY_WIDTH)
+    .WIDTH    (ENTRY_WIDTH),
+    .GATE_HOLD(1'b0)
   ) u_entry_cdc (
     .scan_en  (scan_en),
     .src_clk  (byte_clk),
