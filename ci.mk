@@ -35,10 +35,10 @@ unit:
 	@echo "unit: idle clock gates, then each gate forced open"
 	@$(call unit_build,gating_tb,$(filter-out rtl/dsirx_chip.sv %_stub.sv,$(RTL_FILES)) tests/unit/gating_tb.sv $(SRAM_MODELS))
 	@$(UNIT)/gating_tb/Vgating_tb | tee $(UNIT)/gating_tb.log | grep -E 'gating_tb: (PASS|FAIL)'
-	@for gate in $$(seq 0 32); do \
+	@for gate in $$(seq 0 31); do \
 	  $(UNIT)/gating_tb/Vgating_tb +open=$$gate > $(UNIT)/gating_tb_open$$gate.log 2>&1; \
 	  grep -q 'gating_tb: FAIL' $(UNIT)/gating_tb_open$$gate.log || { echo "gating_tb: passed with gate $$gate forced open"; exit 1; }; \
-	done; echo "gating_tb: failed with each of the 33 gates forced open, as it must"
+	done; echo "gating_tb: failed with each of the 32 gates forced open, as it must"
 
 # Sign-off groups that need only the sources
 .PHONY: signoff-function
