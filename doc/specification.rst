@@ -223,7 +223,7 @@ the next unit reads only with its valid bit may hold a stale value while that bi
      - ``pay_take``, ``s1_valid``, ``s2_valid`` or ``flush_pending``
      - outside a pixel or memory-write payload
    * - ``u_src_gate``
-     - every held-data handshake
+     - every held-data handshake but the register image's entry crossing
      - a launch
      - until the next transfer
    * - ``u_dst_gate``
@@ -235,7 +235,9 @@ Every new gate also opens while its domain's reset is asserted. The reset itself
 asynchronous and clears the flops with the gate closed, and the open gate only lets a
 simulation that starts with the reset low clear them on a clock edge. The status words that
 the handshakes ``u_byte_status`` and ``u_pix_status`` resend without pause open their gates once
-per handshake round, and the check below leaves them out.
+per handshake round, and the check below leaves them out. The entry crossing of the HS
+register image keeps its held entry on the plain clock, because its launch comes out of the
+drain arbiter, which is too deep for a gate enable.
 
 A lane's byte registers stop while all three registers of its line state read LP-11. HS entry
 passes LP-01 and LP-00, and the sync search begins at least four byte clocks after the line
