@@ -385,6 +385,12 @@ flip-flops, and meets the byte clock with 2.5 ns to spare before layout. About 3
 of a generic mapping are the handshake wrappers, of which the 519-bit memory read response
 takes 2,100. The table splits the generic mapping by part.
 
+Each handshake clocks its held word through a gate enabled by a launch and its copy through a
+gate enabled by the synchronized request, so the 519-bit read response and the two images
+load only when a transfer is made. The entry crossing of ``reg_hs_image`` keeps its held
+entry on the plain clock, because its launch comes out of the drain arbiter. The gates replace
+the hold multiplexers, so the handshakes now map to fewer cells than the table gives.
+
 .. table:: Cell estimate
 
    ==========================  =====

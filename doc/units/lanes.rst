@@ -108,6 +108,13 @@ end, and its clock timing is given in section Timing budgets at 8.0 ns. The cali
 once, at PHY start. The calibration registers sit behind a clock gate that is enabled only while a
 burst is being searched or swept.
 
+The raw byte, its three older copies and ``byte_data`` sit behind a second gate, which is closed
+while all three registers of the line state read LP-11. The LP synchronizers and the state
+machine stay on the plain clock, so HS entry is seen as before, and the byte registers are
+reloaded in the four or more clocks between leaving LP-11 and the start of the sync search.
+``byte_data`` therefore holds its last value between bursts, and it is defined only with
+``byte_valid``.
+
 Merger
 ~~~~~~
 
@@ -118,6 +125,10 @@ ends when the first lane that joined it leaves HS; the FIFOs are then cleared, b
 left in them are trail bytes. A lane that starts four or more byte clocks after the first, or a
 FIFO overflow, pulses ``skew_error`` (error report bit 15).
 
+Each lane's FIFO entries are clocked through a gate enabled by that lane's ``byte_valid``, and
+``word_data`` through a gate enabled by ``in_burst``, so the merger's data registers hold between
+bursts.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -125,7 +136,8 @@ FIFO overflow, pulses ``skew_error`` (error report bit 15).
    * - Output
      - Meaning
    * - ``word_valid``, ``word_data``
-     - one merged word per byte clock during a burst, registered
+     - one merged word per byte clock during a burst, registered. ``word_data`` is defined only
+       with ``word_valid``.
    * - ``burst_start``
      - with the first word of a burst
    * - ``burst_end``

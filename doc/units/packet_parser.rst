@@ -23,6 +23,7 @@ Port               Dir   Description
 ================== ===== =====================================================================
 ``clk``            in    Byte clock
 ``rst_n``          in    Asynchronous reset, active low
+``scan_en``        in    Test enable of the clock gates
 ``cfg``            in    Byte-domain configuration. Only ``cfg.cmd_mode`` is used.
 ``cfg_valid``      in    Configuration loaded. Every packet whose header is decoded while it
                          is low is dropped without any output or error pulse.
@@ -257,6 +258,14 @@ header positions of the next word pair one clock ahead, so the loop only selects
 syndrome. Synthesized against a 6.6 ns clock at the same corner, with the byte clock's
 0.29 ns uncertainty and a 5% derate, every path of the parser has about 6.1 ns of logic or
 less, within the 6.5 ns that a byte clock path may use.
+
+The stages load through clock gates. The input and held words are gated by their valid bits,
+the header fields and the step word by ``step_valid``, the two walkers by ``b_step``, the
+stage C fields by ``b_header``, ``data_emit`` and a CRC step, and the CRC state and long-write
+parameters by ``c_feed_valid``. The output fields are gated by ``c_word_valid``, by a record
+or long-write end, or by a register write, so they hold between packets and are defined only
+with their valid bits. Every enable is a register or one or two gates of logic. Synthesized in
+the chip, 556 of the parser's 636 flops are behind a gate.
 
 Verification
 ------------

@@ -369,6 +369,12 @@ before layout. Mapped alone, ``pixel_unpack`` and ``mem_cmd`` take about 2,300 a
 cells. The response buffer is 512 flip-flops under one clock gate with no
 multiplexer, because it always shifts by two bytes.
 
+In ``pixel_unpack`` the payload fields load through a gate enabled by ``pay_take``, the unpack
+state and pixel registers through one enabled by ``s1_valid``, and the packer and its output
+word through one enabled by ``s2_valid`` or ``flush_pending``, which every load of the packer
+implies. Each group keeps its own load condition behind the gate, so the loads are the same
+as without it.
+
 Unit tests
 ~~~~~~~~~~
 
