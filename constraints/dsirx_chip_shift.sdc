@@ -44,6 +44,11 @@ set_max_fanout 8 [current_design]
 # rst_n against the scan clock like a chain input.
 set_input_delay -clock scan_clk -max 10.0 [get_ports {scan_in* rst_n}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in* rst_n}]
+# Leave out the hold of rst_n at the clock gates' enables, which it reaches through the
+# bypassed synchronizers and the gates' reset terms. scan_en holds every gate open through
+# its test enable in this mode, so the enable cannot change a gated clock, and padding rst_n
+# for these pins would push its functional 8.0 ns bound past the byte reset synchronizer.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {*u_icg/GATE}]
 
 # Chain and panel outputs
 set_output_delay -clock scan_clk -max 10.0 [get_ports {te lcd_de lcd_hsync lcd_vsync lcd_rgb*}]

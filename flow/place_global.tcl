@@ -46,12 +46,15 @@ proc snap {value origin step} {
 # Name the units by their instances
 # The first pattern that matches names a cell's unit. The FIFO's read side runs on the pixel
 # clock and goes with the panel timing, and its write side stays with the reader. The panel
-# outputs, clocks and resets join no unit, so that each can stand beside its own pad or pin.
+# outputs and clocks join no unit, so that each can stand beside its own pad or pin. The
+# reset synchronizers go with the lanes, whose box is the nearest rows to the rst_n pad
+# beyond the west column, because rst_n must reach their clear pins within one byte clock.
+# Left free, one was placed in the north-east and rst_n crossed the core twice to reach it.
 set patterns {
   pixel      {^u_core\.u_scan_out\.(u_timing|u_frame_sync|u_line_sync|u_restart_sync|u_fifo\.(read_gray|read_pointer|read_run|u_sync_write_link|g_write_sync))}
   reader     {^u_core\.u_scan_out\.(u_reader|u_fifo|u_panel_on_sync)\.}
   line_store {^u_core\.u_line_store\.}
-  lanes      {^u_core\.g_lane}
+  lanes      {^u_core\.(g_lane|u_clk_rst\.u_(esc|byte|byte_por|pix|pix_por)_reset_sync\.)}
   escape     {^u_core\.u_escape\.}
   packet     {^u_core\.u_(lane_merge|packet_layer)\.}
 }
