@@ -39,6 +39,13 @@ unit:
 	  $(UNIT)/gating_tb/Vgating_tb +open=$$gate > $(UNIT)/gating_tb_open$$gate.log 2>&1; \
 	  grep -q 'gating_tb: FAIL' $(UNIT)/gating_tb_open$$gate.log || { echo "gating_tb: passed with gate $$gate forced open"; exit 1; }; \
 	done; echo "gating_tb: failed with each of the 32 gates forced open, as it must"
+	@echo "unit: clock gate in shift"
+	@$(call unit_build,shift_gate_tb,rtl/clk_gate.sv tests/unit/shift_gate_tb.sv)
+	@$(UNIT)/shift_gate_tb/Vshift_gate_tb | tee $(UNIT)/shift_gate_tb.log | grep -E 'shift_gate_tb: (PASS|FAIL)'
+	@grep -q 'shift_gate_tb: PASS' $(UNIT)/shift_gate_tb.log
+	@$(UNIT)/shift_gate_tb/Vshift_gate_tb +test_enable=0 > $(UNIT)/shift_gate_tb_off.log 2>&1; \
+	 grep -q 'shift_gate_tb: FAIL' $(UNIT)/shift_gate_tb_off.log || { echo "shift_gate_tb: passed with the test enable low"; exit 1; }; \
+	 echo "shift_gate_tb: failed with the test enable low, as it must"
 
 # Sign-off groups that need only the sources
 .PHONY: signoff-function

@@ -79,6 +79,7 @@ power-tables:
 	  > $(POWER)/tables_signoff.txt
 	@for state in $(POWER_STATES) $(POWER_CROSS_CHECK); do \
 	   $(POWER_TABLE) --instances $(POWER)/$$state/instances.tsv --netlist $(POWER_NETLIST) --title "State $$state" \
+	     --clocks $(POWER)/$$state/clocks.tsv \
 	     > $(POWER)/tables_$$state.txt || exit 1; \
 	 done
 	$(PYTHON_EXE) scripts/clock_gating_census.py --netlist $(POWER_NETLIST) > $(POWER)/clock_gating.txt
@@ -113,6 +114,7 @@ power-selftest: $(POWER)/files.f
 	$(call power_expect_failure,table_bad_line,line 3 is not,$(POWER_TABLE) --instances $(POWER_CASES)/bad_line.tsv --netlist $(POWER_NETLIST))
 	$(call power_expect_failure,table_unpowered,has no power,$(POWER_TABLE) --instances $(POWER_CASES)/unpowered.tsv --netlist $(POWER_NETLIST))
 	$(call power_expect_failure,table_missing_instance,instances of the netlist have no power,$(POWER_TABLE) --instances $(POWER_CASES)/short.tsv --netlist $(POWER_NETLIST))
+	$(call power_expect_failure,table_clocks_short,registers have no clock density,$(POWER_TABLE) --instances $(SIGNOFF_INSTANCES) --netlist $(POWER_NETLIST) --clocks $(POWER_CASES)/clocks_short.tsv)
 	$(call power_expect_failure,census_missing_file,cannot read,$(PYTHON_EXE) scripts/clock_gating_census.py --netlist $(POWER_SELFTEST)/no_such.v)
 	$(call power_expect_failure,census_no_flops,no flip-flop,$(PYTHON_EXE) scripts/clock_gating_census.py --netlist $(POWER_CASES)/no_flops.v)
 	@echo "power-selftest: every check failed on its bad input"

@@ -104,6 +104,18 @@ if {$share > $unannotated_limit} {
 # Report the design
 report_power -digits 6 > $out_folder/power.txt
 
+# Write the toggle density of every register's clock pin
+set channel [open $out_folder/clocks.tsv w]
+puts $channel "instance\tdensity"
+foreach pin [get_pins {*/CLK}] {
+  set inst [get_property $pin instance]
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  puts $channel "[get_full_name $inst]\t[lindex [get_property $pin activity] 0]"
+}
+close $channel
+
 # Write each instance's power
 set scene [sta::cmd_scene]
 set table [open $out_folder/instances.tsv w]

@@ -272,6 +272,8 @@ def main():
     parser.add_argument("--instances", required=True, help="per-instance power table")
     parser.add_argument("--netlist", required=True, help="flat netlist of the same layout")
     parser.add_argument("--title", default="Power")
+    parser.add_argument("--clocks", help="toggle density of each register's clock pin, for the table of "
+                                         "flip-flops whose clock runs")
     args = parser.parse_args()
 
     try:
@@ -320,7 +322,54 @@ def main():
     print()
     print(table("By clock domain", "domain", by_domain, list(DOMAINS) + ["crossing", "none", "pads"], total))
     print()
+    if args.clocks:
+        try:
+            running = read_clocks(args.clocks, design)
+        except Fault as fault:
+            print(f"power_table: FAIL {fault}")
+            return 1
+        print(running_table(running, design))
+        print()
     return 0
+
+
+def read_clocks(path, design):
+    """Registers whose clock pin toggles, from the power engine's clock file"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error}")
+    if not lines or lines[0].split("\t") != ["instance", "density"]:
+        raise Fault(f"{path} has no header line")
+    running = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            running[fields[0]] = float(fields[1]) > 0.0
+        except (IndexError, ValueError):
+            raise Fault(f"line {number} of {path} is not an instance and a density: {line!r}")
+    missing = [name for name in design.register_domain if name not in running]
+    if missing:
+        raise Fault(f"{len(missing)} registers have no clock density in {path}, first {missing[0]}")
+    return running
+
+
+def running_table(running, design):
+    counts = collections.defaultdict(lambda: collections.Counter())
+    for name, domain in design.register_domain.items():
+        if running[name]:
+            counts[design.unit(name)][domain] += 1
+    domains = list(DOMAINS)
+    lines = ["Flip-flops whose clock runs, by unit and clock domain", ""]
+    lines.append(f"{'unit':28s}" + "".join(f"{domain:>10s}" for domain in domains) + f"{'all':>10s}")
+    for unit in UNIT_ORDER + sorted(set(counts) - set(UNIT_ORDER)):
+        if unit in counts:
+            row = counts[unit]
+            lines.append(f"{unit:28s}" + "".join(f"{row[domain]:10d}" for domain in domains)
+                         + f"{sum(row.values()):10d}")
+    total = sum(sum(row.values()) for row in counts.values())
+    lines.append(f"{'all units':28s}" + " " * 10 * len(domains) + f"{total:10d}")
+    return "\n".join(lines)
 
 
 if __name__ == "__main__":
