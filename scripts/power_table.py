@@ -11,7 +11,7 @@ import sys
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "pad", "BYTE_CLK"}
 CLOCK_PINS = {"CLK", "GATE_N", "A_CLK"}
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_")
-REGISTERS = re.compile(r"^sg13g2_(s?df|dl)")
+REGISTERS = re.compile(r"^sg13g2_(s?df|dl[lh])")
 SRAMS = re.compile(r"^RM_IHPSG13_")
 PADS = re.compile(r"^sg13g2_(IOPad|Corner|Filler\d)|^bondpad_")
 MUXES = re.compile(r"^sg13g2_mux2_")
