@@ -108,7 +108,7 @@ report_power -digits 6 > $out_folder/power.txt
 set channel [open $out_folder/clocks.tsv w]
 puts $channel "instance\tdensity"
 foreach pin [get_pins {*/CLK}] {
-  set inst [get_property $pin instance]
+  set inst [get_cells -of_objects $pin]
   if {![get_property $pin is_register_clock]} {
     continue
   }
