@@ -12,6 +12,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c", "pad", "BYTE
 CLOCK_PINS = {"CLK", "GATE_N", "A_CLK"}
 CLOCK_GATES = re.compile(r"^sg13g2_s?lgcp_")
 REGISTERS = re.compile(r"^sg13g2_(s?df|dl[lh])")
+FLIP_FLOPS = re.compile(r"^sg13g2_s?df")
 SRAMS = re.compile(r"^RM_IHPSG13_")
 PADS = re.compile(r"^sg13g2_(IOPad|Corner|Filler\d)|^bondpad_")
 MUXES = re.compile(r"^sg13g2_mux2_")
@@ -348,7 +349,8 @@ def read_clocks(path, design):
             running[fields[0]] = float(fields[1]) > 0.0
         except (IndexError, ValueError):
             raise Fault(f"line {number} of {path} is not an instance and a density: {line!r}")
-    missing = [name for name in design.register_domain if name not in running]
+    flops = [name for name in design.register_domain if FLIP_FLOPS.match(design.netlist.cells[name])]
+    missing = [name for name in flops if name not in running]
     if missing:
         raise Fault(f"{len(missing)} registers have no clock density in {path}, first {missing[0]}")
     return running
@@ -357,7 +359,7 @@ def read_clocks(path, design):
 def running_table(running, design):
     counts = collections.defaultdict(lambda: collections.Counter())
     for name, domain in design.register_domain.items():
-        if running[name]:
+        if running.get(name) and FLIP_FLOPS.match(design.netlist.cells[name]):
             counts[design.unit(name)][domain] += 1
     domains = list(DOMAINS)
     lines = ["Flip-flops whose clock runs, by unit and clock domain", ""]
