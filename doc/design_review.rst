@@ -7,7 +7,9 @@ from a second reading of the plan against the requirements, and rows from R18 on
 during the design. Rows from F1 on concern the release 1.1 change, which makes DE and the syncs
 programmable active low. Rows from G1 on concern release 2.0, the 8.0 ns byte clock; they come
 from working concrete cases through the requirements, the 1.x specification and the 2.0 change
-alone.
+alone. Rows from H1 on concern release 2.1, the clock gates, delay cells and lighter clock tree;
+they come from working the cases below through the requirements, the specification and the 2.1
+change alone, and from the first layout of the change.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +285,87 @@ alone.
      - minor
      - the release run signs off both corners and both modes with IR drop and EM.
      - run record *Release 2.0 sign-off run*
+   * - H1
+     - Shift mode times ``rst_n`` against the scan clock, and through the bypassed reset
+       synchronizers it now reaches the reset term of 30 new gate enables. Hold repair padded
+       ``rst_n`` for those pins, which pushed its functional 8.0 ns bound at the byte reset
+       synchronizer to -0.224 ns (slow), with the synchronizer's first stage placed in the
+       north-east and rst_n crossing the core twice.
+     - serious
+     - shift mode leaves out ``rst_n``'s hold at the gates' enables alone, because ``scan_en``
+       holds every gate open there; the reset synchronizers are placed with the lanes, the
+       nearest rows to the ``rst_n`` pad. The bound then reads +1.002 ns at slow.
+     - unit test ``shift_gate_tb`` (the gate passes the clock for any enable while its test
+       enable is high, and fails with it low); sign-off's slack and exceptions groups
+   * - H2
+     - The ECO round's hold repair keeps no setup margin, and one delay cell adds 0.33 to 0.71 ns
+       at the slow corner, which could eat the ``rst_n`` bound or a byte path.
+     - minor
+     - none needed: sign-off reads +0.479 ns of setup at slow after the round, with the
+       asynchronous group at +1.002 ns.
+     - sign-off's slack group; ``make check-targets``
+   * - H3
+     - A clock gate (``sg13g2_slgcp_1``, drive 1) that drives its registers with no buffer gives
+       0.163 ns of slew at 23 fF at slow, over the tree's 0.13 ns aim.
+     - minor
+     - none needed: the worst clock slew is 82 ps at the typical corner against 150 ps, and no
+       pin is over its Liberty slew limit at any corner.
+     - sign-off's clocks group
+   * - H4
+     - The lanes' raw byte register now clocks behind a gate, which takes 0.1 to 0.2 ns from its
+       hold against the front end's bytes (+0.897 ns at fast in 2.0).
+     - minor
+     - none needed: the byte clock's worst hold at fast is +0.127 ns over every endpoint, these
+       included.
+     - sign-off's slack group
+
+Release 2.1 cases that hold
+---------------------------
+
+The 2.1 change was also worked through these cases, which showed no fault. Each is covered as
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Why it holds
+     - Covered by
+   * - First HS burst after ULPS exit
+     - The lane's gate opens at the first edge after the line leaves LP-11 and the sync search
+       starts no earlier than the fifth, so the raw byte and its three older copies are loaded
+       first. The merger's entries load with their lane's valid bit, the parser's fields with
+       their step or valid bits, and every reader needs those bits.
+     - unit test ``gating_tb`` (LP-11 after ULPS); bench runs ``link`` and ``lpdt``
+   * - Calibration burst
+     - The sweep reads the raw byte, whose gate stays open while the line is out of LP-11, and
+       the sweep registers keep release 2.0's gate.
+     - bench run ``calibration``
+   * - Reset assertion and release with gated clocks
+     - Every gated register has an asynchronous reset. The gate cell cannot glitch from its
+       enable, and the reset term only opens gates whose registers are held in reset.
+     - bench runs ``resets``, ``reset_sweep`` and ``reset_random``
+   * - Display off and on at a line's and a frame's edge
+     - The display state crosses through the pixel shadow, whose copy loads at the same edges
+       as in 2.0.
+     - scan-out unit test; bench run ``command``
+   * - Scan shift and capture
+     - ``scan_en`` is ORed ahead of each gate's latch, so every gated register shifts; capture
+       uses the functional enables.
+     - ``make check-scan``; unit test ``shift_gate_tb``
+   * - Crossings behind a gate
+     - A held word changes only after the acknowledge returns, and the copy's enable is the
+       signal that toggles the acknowledge, so no request meets a closed gate.
+     - sign-off's crossings group; bench run ``registers``
+   * - Merger FIFO pointers and lane skew
+     - Worked cycle by cycle with one lane two clocks late; entries are written only with their
+       lane's valid bit and read only when counted.
+     - bench run ``link``; lane unit test
+   * - New gate enables at slow
+     - The deepest enable is three levels of logic and the reset term, which comes from the
+       reset synchronizer a whole cycle earlier.
+     - sign-off's slack group (byte clock +0.579 ns at slow)
+   * - SRAM input hold at both corners
+     - Hold repair pads the SRAM inputs with delay cells, which never land on clock nets.
+     - sign-off's slack group; ``make hold-census``
