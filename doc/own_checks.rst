@@ -469,6 +469,56 @@ when every check fails with the expected message. The scan and X cases edit a co
      - a GDS, written by ``tests/cases/checks/antenna_long_wire.py``, with one 0.065 um2 gate
        whose only net is a 10 x 10 um Metal1 plate and no diode
      - ``antenna markers: Ant.b_Metal1``
+   * - ``core_power_release_2_0``
+     - sign-off's power figures of release 2.0 (``power_release_2_0.json``)
+     - ``core power on the workload: 41.15 mW``
+   * - ``core_power_other_run``
+     - a power figure from the workload without its byte period
+     - ``sign-off's power run is``
+   * - ``hold_cells_release_2_0``
+     - a layout of release 2.0's 2,804 hold cells, written by ``hold_cells_def.py``
+     - ``hold cells: 2804 cells``
+   * - ``hold_below_floor``
+     - timing reports with the byte clock's hold at +0.100 ns
+     - ``hold of byte_clk in func: +0.100 ns``
+   * - ``idle_power_over``
+     - a display-off state of 12.5 mW of core power
+     - ``core power, display off in ULPS: 12.500 mW``
+
+Release 2.1's layout targets
+----------------------------
+
+On the final layout the targets check also holds release 2.1's three targets. CI builds no final
+layout, so it gives ``LAYOUT_TARGETS=0`` and the check prints that these are not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Figure
+     - Bound
+   * - Core power on the workload
+     - sign-off's ``power_mw`` less ``pad_power_mw`` (``SIGNOFF_REPORT``), only from the run
+       ``test=workload +byte_period_ns=8.0`` in mode ``func`` at ``typ_1p20V_25C`` and from
+       sign-off 1.6d, as for release 2.0
+     - at most 85% of release 2.0's 41.150 mW, that is 34.98 mW
+   * - Hold cells
+     - instances named ``hold*`` in the final DEF; delay cells among them are counted too
+     - at most 1,869, a third fewer than release 2.0's 2,804
+   * - Hold of each clock group that release 2.0's ECO round pads
+     - the worst slack of each path group in sign-off's hold report at the fast corner
+       (``SIGNOFF_TIMING``)
+     - release 1.1's worst: byte +0.113, escape +0.119, pixel +0.152, scan +0.113 ns
+   * - Core power with the display off and the link in ULPS
+     - the ``core`` line of the state's summary from ``make power-states`` (``IDLE_SUMMARY``,
+       *Power of the idle states*)
+     - at most a quarter of the workload's core power above
+
+A target named in ``TARGET_MISSES`` (``NAME=REASON``, separated by semicolons) that fails is
+printed as a listed miss with its reason, and the check still passes. No target is listed today.
+``make signoff`` runs ``make power-states`` after the sign-off run, so that the check finds both
+reports.
 
 Routing layers
 --------------
