@@ -542,7 +542,12 @@ latency. ``raw_reg`` takes it with no logic in front, and the sync search and of
 work from the registered byte in the next clock.
 
 ``rst_n`` has no clock and is bounded to 8.0 ns. Hold repair keeps 0.1 ns of setup margin, because
-hold cells on the reset input in the shift mode would otherwise eat into this bound.
+hold cells on the reset input in the shift mode would otherwise eat into this bound. In the shift
+mode ``rst_n`` also reaches the reset term of every clock gate's enable through the bypassed
+synchronizers. ``scan_en`` holds every gate open there, so the shift constraints leave out
+``rst_n``'s hold at the gates' enable pins alone, and hold repair does not pad ``rst_n`` for them.
+The reset synchronizers are placed with the lane receivers, the nearest rows to the ``rst_n`` pad
+beyond the west SRAM column.
 
 Hold
 ~~~~
@@ -560,6 +565,11 @@ esc_clk    +0.119              0.129
 pix_clk    +0.152              0.162
 scan_clk   +0.113              0.123
 =========  ==================  =========
+
+Hold repair pads with the kit's delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), which are
+free to hold repair alone. Every other repair and the placer keep to buffers, because freed for
+all of them the delay cells were taken as slow slew buffers. One delay cell replaces a chain of up
+to 17 ``buf_1`` stages of about 25 ps each at the fast corner.
 
 The escape clock's floor covers the front end's ``LP_TX`` inputs, the thinnest hold of releases
 1.0 (+0.083 ns) and 2.0 before the floors (+0.099 ns). One margin of 0.13 ns for every endpoint
