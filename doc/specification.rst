@@ -568,8 +568,8 @@ scan_clk   +0.113              0.123
 
 Hold repair pads with the kit's delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), which are
 free to hold repair alone. Every other repair and the placer keep to buffers, because freed for
-all of them the delay cells were taken as slow slew buffers. One delay cell replaces a chain of up
-to 17 ``buf_1`` stages of about 25 ps each at the fast corner.
+all of them the delay cells were taken as slow slew buffers. Release 2.0, without them, built
+chains of up to 17 buffers of about 25 ps each at the fast corner.
 
 The escape clock's floor covers the front end's ``LP_TX`` inputs, the thinnest hold of releases
 1.0 (+0.083 ns) and 2.0 before the floors (+0.099 ns). One margin of 0.13 ns for every endpoint
