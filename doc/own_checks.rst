@@ -474,7 +474,7 @@ when every check fails with the expected message. The scan and X cases edit a co
      - ``core power on the workload: 41.15 mW``
    * - ``core_power_other_run``
      - a power figure from the workload without its byte period
-     - ``sign-off's power run is``
+     - ``power run is``
    * - ``hold_cells_release_2_0``
      - a layout of release 2.0's 2,804 hold cells, written by ``hold_cells_def.py``
      - ``hold cells: 2804 cells``

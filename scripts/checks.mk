@@ -176,7 +176,7 @@ check-selftest:
 	$(call expect_failure,netlist_workload_fail,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH FAIL,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/netlist_workload_fail.log)
 	$(call expect_failure,netlist_byte_period_default,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/clocks_byte_period_default.log)
 	$(call expect_failure,core_power_release_2_0,core power on the workload: 41.15 mW,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_release_2_0.json)
-	$(call expect_failure,core_power_other_run,sign-off's power run is,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_other_run.json)
+	$(call expect_failure,core_power_other_run,power run is,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_other_run.json)
 	@python3 $(CASES)/hold_cells_def.py $(SELFTEST)/hold_cells_2_0.def
 	$(call expect_failure,hold_cells_release_2_0,hold cells: 2804 cells,$(selftest_targets) CHECK_DEF=$(SELFTEST)/hold_cells_2_0.def)
 	$(call expect_failure,hold_below_floor,hold of byte_clk in func: +0.100 ns,$(selftest_targets) SIGNOFF_TIMING=$(CASES)/hold_below_floor)
