@@ -8,11 +8,12 @@ implementation.
 Hand-off views
 --------------
 
-Release 2.0 is the current release: the same chip, pins and package as release 1.1, timed at a
-125 MHz byte clock (1.0 Gbps per lane). Releases 1.0 and 1.1 are rebuilt from their release
-commit e470de2, where ``make signoff`` builds both and ``make views`` and ``make eco-views`` give
-their views. The pins, the abstract and the pad table of the three releases agree; the netlists,
-parasitics and timing views differ.
+Release 2.1 is the current release: the same chip, pins, package and clocks as release 2.0, with
+more clock gates, delay cells for hold and a lighter clock tree, which lower the core's power.
+Release 2.0 is rebuilt from its release commit 270bffb. Releases 1.0 and 1.1 are rebuilt from
+their release commit e470de2, where ``make signoff`` builds both and ``make views`` and ``make
+eco-views`` give their views. The pins, the abstract and the pad table of the four releases
+agree; the netlists, parasitics and timing views differ.
 
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
@@ -184,7 +185,8 @@ Clocks and resets at the pins
    * - ``rst_n``
      - low for at least 200 ns; asynchronous
    * - ``test_mode``, ``scan_en``
-     - tie low on the board for operation; both high only to shift the chains
+     - tie low on the board for operation; both high only to shift the chains, with ``rst_n``
+       held high
    * - ``lcd_clk``
      - the panel samples on its falling edge; data and syncs change after its rising edge
 
