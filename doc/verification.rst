@@ -952,3 +952,38 @@ netlists). On the netlists of the release build all sixteen runs pass, each work
 on the RTL. The other eight runs at the 8.0 ns byte clock passed on
 both netlists once, outside the check. The other eight runs at 17.37 ns were not run on a
 netlist.
+
+Release 2.1 checks
+------------------
+
+Release 2.1 adds clock gates and changes no function, so the locked bench applies unchanged. A
+gate forced open costs only power and shows nothing at the pins, and a gate that stays shut where
+it must open breaks the function, which the bench sees. The unit test ``gating_tb``
+(``tests/unit/gating_tb.sv``, ``make unit``) therefore checks that each new gated clock makes no
+edge where the specification says its unit is idle: LP-11 after reset, LP-11 between bursts,
+ULPS and LP-11 after ULPS, 136 checks in all. It also checks that the lanes', merger's and
+parser's input gates open in a burst. The test runs once more with each of the 32 gates forced
+open (``+open=N``), and every one of those runs must fail.
+
+The unit test ``shift_gate_tb`` drives the clock gate with its test enable high, as ``scan_en``
+holds it in scan shift, and its enable moving at random in both phases of a 40 ns clock. The
+gated clock must equal the clock over 2,500 edges, and the run with the test enable low must fail.
+The shift mode's exception on ``rst_n`` at the gates' enables rests on this test.
+
+Results
+~~~~~~~
+
+On the release run of commit 11962c6 every run of the bench passes on the RTL (bench, 16 of 16
+items) and on the synthesized and final netlists from three random starts and from all ones
+(gatesim, 24 of 24). Coverage is 96.4% of lines and 95.0% of branches. The mutant check catches
+27 of 30 mutants over all modules (90%, with 2 others proved equivalent) and 19 of 20 in control
+logic (95%). The survivors are the four kinds argued above, numbered 1, 24, 26 and 100 in this
+draw (26 is the test-enable mutant, on a gate of the HS register image). ``make unit`` passes every unit test, including ``gating_tb`` with each of its 32
+forced-open runs failing and ``shift_gate_tb`` failing with its test enable low.
+
+Not run or not kept: a lock-step comparison of the 2.0 and 2.1 cores under all twelve bench runs,
+with every core output compared at every clock, gave no mismatch, and a narrowed gate enable in a
+copy gave mismatches at once. That harness ran outside the project and is not kept. No mutant
+of this draw changes a new gate's enable, so the unit test's forced-open runs are the only check
+of a gate held open.
+
