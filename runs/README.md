@@ -29,3 +29,7 @@ clocks before the clock tree. Area is standard-cell area.
 | Hold floors per clock in the ECO round, development build from the release build's routed database | d56ad20 | GDS, sign-off's timing, placement, power and IR groups | +0.456 | 0 | +0.129 | n/a (incremental route) | 0 router markers | 0.904 mm2 | [eco_hold_floors.rst](eco_hold_floors.rst) |
 | Release 2.0 run of 81cf5d3, stopped in its own checks after SIGNOFF OPEN | 81cf5d3 | sign-off | +0.456 | 0 | +0.129 | 0 | 0 markers | 0.904 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
 | Release 2.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 270bffb | sign-off | +0.456 | 0 | +0.129 | 0 | 0 markers | 0.904 mm2 | [signoff_release_2_0.rst](signoff_release_2_0.rst) |
+| Hold repair with the kit's delay cells, development build of release 2.0's RTL | 32ce19d | final layout, sign-off's timing groups | +0.251 | 0 | +0.129 | 0 | not run | | [backend_hold_delay_cells.rst](backend_hold_delay_cells.rst) |
+| Clock trees from `buf_2` leaves, development build | 4ca4012 | final layout, sign-off's timing and power groups | +0.262 | 0 | +0.127 | 0 | not run | | [backend_clock_power.rst](backend_clock_power.rst) |
+| Clock gates with the flow changes, first layout | a18ec57 | final layout, sign-off's timing and power groups | -0.231 (`rst_n` bound) | | +0.123 | 0 | not run | | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
+| Shift-mode `rst_n` exception and reset synchronizers placed with the lanes | 8dc3bab | final layout, sign-off's timing, power and layout groups | +0.479 | 0 | +0.127 | 0 | not run | 0.861 mm2 | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
