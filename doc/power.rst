@@ -144,6 +144,68 @@ In ULPS the byte domain draws only leakage (14 uW). The core's 4.1 mW is the esc
 (1.8 mW, whose 1,448 ungated flip-flops load on every edge), the pixel domain (2.3 mW) and their
 clock trees, and the pads draw 11 mW for ``lcd_clk``, the syncs and DE into 10 pF.
 
+Release 2.1
+-----------
+
+On the final layout of release 2.1 (release run of commit 11962c6) the states give these figures,
+in mW at the typical corner. The whole workload run lands within 0.35% of sign-off's core power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - Total
+     - Pads
+     - Core
+     - Clock trees
+     - Flip-flops
+     - SRAMs
+   * - Sign-off, workload run
+     - 98.36
+     - 69.63
+     - 28.73
+     - 6.69
+     - 13.22
+     - 6.00
+   * - ``workload_run``
+     - 98.43
+     - 69.60
+     - 28.83
+     - 6.78
+     - 13.22
+     - 6.00
+   * - ``workload`` (window)
+     - 145.39
+     - 105.97
+     - 39.42
+     - 7.79
+     - 17.36
+     - 9.62
+   * - ``ulps_on``
+     - 13.20
+     - 10.99
+     - 2.21
+     - 0.85
+     - 1.32
+     - 0.01
+   * - ``ulps_off``
+     - 13.31
+     - 11.09
+     - 2.21
+     - 0.85
+     - 1.32
+     - 0.01
+
+With the display off in ULPS the core draws 2.21 mW, 7.7% of the workload's core power, against
+4.11 mW in release 2.0. The clock gates of the register unit's images and handshakes stop 1,118
+of the escape domain's 1,676 flip-flops, so the escape domain falls from 1.8 to 0.8 mW. In both
+states 862 flip-flops keep a running clock: 570 in the escape domain (the escape receiver, which
+must see the ULPS exit, and the register unit), 292 in the pixel domain (the panel timing and
+the pixel side of the register unit, which keep the syncs and the background going), and the
+reset synchronizers of those two domains. The table of them by unit is part of
+``build/power/tables_STATE.txt``.
+
 Method
 ------
 
