@@ -33,3 +33,4 @@ clocks before the clock tree. Area is standard-cell area.
 | Clock trees from `buf_2` leaves, development build | 4ca4012 | final layout, sign-off's timing and power groups | +0.262 | 0 | +0.127 | 0 | not run | | [backend_clock_power.rst](backend_clock_power.rst) |
 | Clock gates with the flow changes, first layout | a18ec57 | final layout, sign-off's timing and power groups | -0.231 (`rst_n` bound) | | +0.123 | 0 | not run | | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
 | Shift-mode `rst_n` exception and reset synchronizers placed with the lanes | 8dc3bab | final layout, sign-off's timing, power and layout groups | +0.479 | 0 | +0.127 | 0 | not run | 0.861 mm2 | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
+| Release 2.1: fresh clone, `make ci`, `make signoff --record`, `--release` | 11962c6 | sign-off | +0.479 | 0 | +0.127 | 0 | 0 markers | 0.861 mm2 | [signoff_release_2_1.rst](signoff_release_2_1.rst) |
