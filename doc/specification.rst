@@ -454,6 +454,123 @@ The panel samples ``lcd_rgb``, ``lcd_de`` and the syncs on the falling edge of `
 setup and 3 ns hold into 10 pF, which leaves a window of plus and minus 4.2 ns between data and
 clock at the pins.
 
+Spare cells
+-----------
+
+Release 2.2 adds spare cells in the base layers, so that a later fix can be made in metal and
+vias alone. The spares are placed in clusters over the logic area, and every logic cell lies
+within 150 um of a cluster's centre, measured as a straight line from the cell's centre, so an
+ECO net stays short beside its fix. The spares change no function. Each input is tied, no spare
+output drives a net, and no spare joins a scan chain, so the chains stay four of 2,238.
+
+.. list-table:: Mix of a full cluster
+   :header-rows: 1
+   :widths: 16 30 10 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD and SCE low, each flip-flop by a ``sg13g2_tielo`` of its own; CLK and RESET_B on
+       the cluster's domain
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - high
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - low
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - low
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - high
+
+The flip-flops are the design's own scan flip-flop. The gates share two ``sg13g2_tielo`` and one
+``sg13g2_tiehi``, because the kit's Liberty sets a fanout limit of 8 on every output and the
+gates have 22 inputs. A full cluster is therefore 18 cells in two rows of one row pair, the
+flip-flops and their ties below and the gates above, 37.44 x 7.56 um and 263 um2 of cells. Each
+cluster has a high and a low tie, so an ECO that needs a constant takes it from the cluster.
+
+The strips between the SRAM columns' outer edges and the core's west and east edges are 10.2 and
+11.5 um wide outside the halos, narrower than a flip-flop (16.8 um). Where a logic cell in such a
+strip has no full cluster within reach, a strip cluster is placed there instead: the gates and
+their three ties of a full cluster, in rows of at most 10 um, 8.64 x 15.12 um and 122 um2. A fix
+there that needs a flip-flop takes one from the nearest full cluster.
+
+Placement
+~~~~~~~~~
+
+The stage ``spares`` runs after scan stitching and before detailed placement. It finds the
+SRAMs, their halos and the front end with its guard band by query, and places no cluster box over
+any of them or over a fixed cell. A full cluster is placed at the free box nearest to each point of
+a 200 um lattice over the core that has a logic cell within reach, if one lies within 40 um of
+the point. Points over an SRAM, a halo or the guard band are dropped there. Clusters are then
+added, one at a time, at the free box nearest to the centre of the cells still out of reach near
+the first such cell, with that cell within reach, until no logic cell is out of reach. The
+clusters fall in the north band, in the spine and the crossbar's rows, in the four channels
+between the SRAM rows and beside the south and east panel pads.
+
+Every spare is placed FIRM, so detailed placement, the clock tree and the ECO round never move
+it and legalize the logic around it. The gates and ties are dont-touch, which keeps them out of
+repair and resizing. The tie nets are dont-touch too. Filler cells fill the rows around the
+clusters as elsewhere.
+
+Names follow kind and cluster: ``spare_c07_nand2_1`` is the second NAND2 of cluster 7,
+``spare_c07_tielo_flop_0`` the tie of its first flip-flop, and ``spare_c07_tielo_0`` and
+``spare_c07_tiehi_0`` the gates' ties, each on a net of its own name. Clusters are numbered from
+the south-west, row by row of the lattice. ``make views`` writes the spare list from the final
+layout, with each spare's kind, place and cluster.
+
+Clock and reset of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flip-flop is on the clock tree and the synchronized reset of its cluster's domain
+from the start. The domain is the one with the most flip-flops within reach of the cluster
+(byte, escape or pixel), or the nearest flip-flop's where none is within reach. The stage
+connects the clock pin to the root of that domain's tree, the net on the clock pin of its reset
+synchronizer, before the tree is built, and the reset pin to the reset net of most of the
+domain's flip-flops. A fix then moves only the D and Q wires.
+
+The other choice, clock pins tied and a leaf of each domain left within reach, was not taken for
+two reasons. A flip-flop with a tied clock pin is an unclocked register, which the timing checks
+list, so every timing run would carry some 120 of them. And an ECO would have to branch a routed
+leaf net, whose buffer drives 8 sinks, the fanout limit, which would move that leaf's arrival and
+break the limit. The cost of the choice taken is the spare flip-flops' clock pins on the trees,
+ungated: clock power, given in the power table, and a few clock buffers. No hold cell is needed,
+because D is tied, and the reset pins add only removal and recovery checks.
+
+Cost
+~~~~
+
+The spare cells' area, leakage and clock power, and their share of utilization, are given in the
+run record of the spare stage and in the release table. Spare cells are counted apart from the
+logic cells, whose count stays the function's.
+
+
 Front end
 ---------
 
