@@ -37,7 +37,8 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 endef
 
-STAGE_VARS = NUM_CORES FE_LEF FE_SLOW_LIB SDC_FILE SLOW_LIB_FILES RTL_FILES PLACE_DENSITY GPL_ROUTABILITY_DRIVEN
+STAGE_VARS = NUM_CORES FE_LEF FE_SLOW_LIB SDC_FILE SLOW_LIB_FILES RTL_FILES PLACE_DENSITY GPL_ROUTABILITY_DRIVEN \
+             SPARE_PITCH SPARE_REACH SPARE_SHIFT SPARE_CELLS SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIED_HIGH SPARE_TIE_FANOUT SPARE_STRIP_WIDTH SPARE_DOMAINS
 LAYOUT_INPUTS = flow/settings.mk tools/tools.mk flow/load.tcl $(FE_LEF) $(FE_SLOW_LIB) $(SDC_FILE)
 
 # Show a stage's own progress lines and its errors
@@ -76,14 +77,15 @@ $(1): $(FLOW)/$(1)/$(DESIGN_NAME).odb
 endef
 
 stage_odb = $(FLOW)/$(1)/$(DESIGN_NAME).odb
-STAGES = floorplan scan_swap pdn place_global scan_stitch place groute
+STAGES = floorplan scan_swap pdn place_global scan_stitch spares place groute
 
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(PAD_LIST)))
 $(eval $(call layout_stage,scan_swap,$(call stage_odb,floorplan)))
 $(eval $(call layout_stage,pdn,$(call stage_odb,scan_swap)))
 $(eval $(call layout_stage,place_global,$(call stage_odb,pdn)))
 $(eval $(call layout_stage,scan_stitch,$(call stage_odb,place_global)))
-$(eval $(call layout_stage,place,$(call stage_odb,scan_stitch)))
+$(eval $(call layout_stage,spares,$(call stage_odb,scan_stitch)))
+$(eval $(call layout_stage,place,$(call stage_odb,spares)))
 $(eval $(call layout_stage,groute,$(call stage_odb,place)))
 
 # Floorplan check
@@ -110,8 +112,8 @@ check-floorplan-broken: $(call stage_odb,$(CHECK_STAGE))
 # Equivalence of the last netlist of the flow through global placement with the RTL
 EQUIVALENCE := $(FLOW)/equivalence
 .PHONY: equivalence
-equivalence: $(call stage_odb,scan_stitch) $(EQUIVALENCE_INPUTS) $(SYNTH_VIEWS)
-	$(call timed,equivalence,($(call equivalence_run,$(FLOW)/scan_stitch/$(DESIGN_NAME).v,$(EQUIVALENCE))) 2>&1 | tee $(LOGS)/equivalence.log | $(equivalence_verdict))
+equivalence: $(call stage_odb,spares) $(EQUIVALENCE_INPUTS) $(SYNTH_VIEWS)
+	$(call timed,equivalence,($(call equivalence_run,$(FLOW)/spares/$(DESIGN_NAME).v,$(EQUIVALENCE))) 2>&1 | tee $(LOGS)/equivalence.log | $(equivalence_verdict))
 
 # Pictures of the placed design and its congestion
 PICTURES := $(FLOW)/pictures
@@ -127,16 +129,16 @@ $(PICTURES)/congestion.png: $(call stage_odb,groute) flow/picture.tcl
 flow: groute pictures check-floorplan
 
 # Continuous integration
-# The flow through global placement and scan stitching, held to the floorplan check and
+# The flow through global placement, scan stitching and the spare cells, held to the floorplan check and
 # proved equal to the RTL, with its DEF placed where the early sign-off run reads it.
 EARLY_DEF := $(FLOW)/early/$(DESIGN_NAME).def
 .PHONY: ci-flow early-def
 ci-flow: equivalence early-def
-	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=scan_stitch
+	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=spares
 
-early-def: $(call stage_odb,scan_stitch)
+early-def: $(call stage_odb,spares)
 	@mkdir -p $(dir $(EARLY_DEF))
-	cp $(FLOW)/scan_stitch/$(DESIGN_NAME).def $(EARLY_DEF)
+	cp $(FLOW)/spares/$(DESIGN_NAME).def $(EARLY_DEF)
 
 .PHONY: clean-flow versions
 clean-flow:

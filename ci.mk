@@ -65,7 +65,7 @@ ci:
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
-	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=scan_stitch
+	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
 
 # A timed path through every interface pin of the front end, on the placed design

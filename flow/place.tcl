@@ -3,7 +3,7 @@
 set stage place
 source flow/load.tcl
 
-load_stage scan_stitch
+load_stage spares
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

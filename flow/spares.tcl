@@ -1,0 +1,415 @@
+# Spare cells
+
+set stage spares
+source flow/load.tcl
+
+load_stage scan_stitch
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x1 core_y1 core_x2 core_y2
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set reach [um $::env(SPARE_REACH)]
+set pitch [um $::env(SPARE_PITCH)]
+
+# Find the blocked areas: each SRAM with its halo, the front end with its guard band
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set blocked {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq $::env(SRAM_MASTER)} {
+    set margin_x [um $halo_x]
+    set margin_y [um $halo_y]
+  } elseif {$master eq $::env(FE_MASTER)} {
+    set margin_x [um $::env(FE_GUARD_BAND)]
+    set margin_y $margin_x
+  } else {
+    continue
+  }
+  lappend blocked [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+
+# Collect the logic cells and the fixed ones
+set logic {}
+set fixed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  lappend logic [centre $inst]
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+stage_note "[llength $logic] logic cells, [llength $blocked] blocked areas"
+
+# Lay out one cluster: the flip-flops in the lower row, the gates and ties in the upper one
+# Each flip-flop has a tie cell of its own on its data, scan data and scan enable pins, so that
+# an ECO on one leaves the other as it is. Its clock and reset pins join its domain's nets.
+# The gates share tie cells of at most SPARE_TIE_FANOUT loads, the kit's fanout limit.
+set flop_row {}
+set gate_row {}
+set gate_low {}
+set gate_high {}
+foreach {kind master count} $::env(SPARE_CELLS) {
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${kind}_$index
+    set cell_master($name) $master
+    set inputs {}
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        lappend inputs [$mterm getName]
+      }
+    }
+    if {[[[ord::get_db] findMaster $master] isSequential]} {
+      set tie tielo_$name
+      set cell_master($tie) $::env(SPARE_TIE_LOW)
+      lappend flop_row $name $tie
+      foreach pin $inputs {
+        if {$pin ni {CLK RESET_B}} {
+          lappend tied($tie) $name $pin
+        }
+      }
+    } else {
+      lappend gate_row $name
+      foreach pin $inputs {
+        if {$kind in $::env(SPARE_TIED_HIGH)} {
+          lappend gate_high $name $pin
+        } else {
+          lappend gate_low $name $pin
+        }
+      }
+    }
+  }
+}
+set fanout $::env(SPARE_TIE_FANOUT)
+foreach {level pins master} [list lo $gate_low $::env(SPARE_TIE_LOW) hi $gate_high $::env(SPARE_TIE_HIGH)] {
+  for {set first 0} {$first < [llength $pins]} {incr first [expr {2 * $fanout}]} {
+    set tie tie${level}_[expr {$first / 2 / $fanout}]
+    set cell_master($tie) $master
+    set tied($tie) [lrange $pins $first [expr {$first + 2 * $fanout - 1}]]
+    lappend gate_row $tie
+  }
+}
+proc row_width {names} {
+  set width 0
+  foreach name $names {
+    incr width [[[ord::get_db] findMaster $::cell_master($name)] getWidth]
+  }
+  return $width
+}
+
+# Shape the two kinds of cluster
+# A full cluster is two rows, flip-flops below and gates above. A strip cluster holds the gates
+# alone, in rows of at most SPARE_STRIP_WIDTH, for the strips between the SRAM columns' outer
+# edges and the core's edge, which are narrower than a flip-flop outside the halo.
+set layout(full) [list $flop_row $gate_row]
+set layout(strip) {}
+set row {}
+foreach name $gate_row {
+  if {[row_width [concat $row $name]] > [um $::env(SPARE_STRIP_WIDTH)]} {
+    lappend layout(strip) $row
+    set row {}
+  }
+  lappend row $name
+}
+lappend layout(strip) $row
+foreach shape {full strip} {
+  set width 0
+  foreach row $layout($shape) {
+    set width [expr {max($width, [row_width $row])}]
+  }
+  set size($shape) [list $width [expr {2 * (([llength $layout($shape)] + 1) / 2) * $row_height}]]
+  stage_note [format "a %s cluster is %d cells, %.2f x %.2f um" $shape [llength [concat {*}$layout($shape)]] \
+    [dbu [lindex $size($shape) 0]] [dbu [lindex $size($shape) 1]]]
+}
+
+# Check a cluster's box against the core, the blocked areas, fixed cells and other clusters
+proc overlaps {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+set clusters {}
+proc free_box {box} {
+  lassign $box x1 y1 x2 y2
+  if {$x1 < $::core_x1 || $y1 < $::core_y1 || $x2 > $::core_x2 || $y2 > $::core_y2} {
+    return 0
+  }
+  return [expr {![overlaps $box $::blocked] && ![overlaps $box $::fixed] && ![overlaps $box $::clusters]}]
+}
+
+# Find the free box on the row and site grid nearest to a point, within a radius
+# Rows pair up from the core's first row, so both rows of a cluster share one pair and a
+# flip-flop row never faces another cluster's across a rail. An anchor, where given, must lie
+# within reach of the box's centre.
+proc nearest_box {shape x y radius {anchor {}}} {
+  lassign $::size($shape) width height
+  set step_x [expr {4 * $::site_width}]
+  set step_y [expr {2 * $::row_height}]
+  set half_w [expr {$width / 2}]
+  set half_h [expr {$height / 2}]
+  set base_x [expr {$::core_x1 + ($x - $half_w - $::core_x1) / $step_x * $step_x}]
+  set base_y [expr {$::core_y1 + ($y - $half_h - $::core_y1) / $step_y * $step_y}]
+  set span_x [expr {$radius / $step_x + 1}]
+  set span_y [expr {$radius / $step_y + 1}]
+  set candidates {}
+  for {set j -$span_y} {$j <= $span_y} {incr j} {
+    set y1 [expr {$base_y + $j * $step_y}]
+    for {set i -$span_x} {$i <= $span_x} {incr i} {
+      set x1 [expr {$base_x + $i * $step_x}]
+      set distance [expr {hypot($x1 + $half_w - $x, $y1 + $half_h - $y)}]
+      if {$distance > $radius} {
+        continue
+      }
+      if {$anchor ne "" && hypot($x1 + $half_w - [lindex $anchor 0], $y1 + $half_h - [lindex $anchor 1]) > $::reach} {
+        continue
+      }
+      lappend candidates [list $distance $x1 $y1]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate distance x1 y1
+    set box [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}] $shape]
+    if {[free_box $box]} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Count the logic cells within reach of a point
+proc within_reach {x y cells} {
+  set inside {}
+  foreach cell $cells {
+    lassign $cell cx cy
+    if {hypot($cx - $x, $cy - $y) <= $::reach} {
+      lappend inside $cell
+    }
+  }
+  return $inside
+}
+
+# Put a cluster near each lattice point that has logic cells within reach
+# A point over an SRAM, its halo or the guard band is left to the next step.
+set lattice_x [expr {$core_x1 + $pitch / 2}]
+set lattice_y [expr {$core_y1 + $pitch / 2}]
+for {set y $lattice_y} {$y < $core_y2} {incr y $pitch} {
+  for {set x $lattice_x} {$x < $core_x2} {incr x $pitch} {
+    if {[llength [within_reach $x $y $logic]] == 0} {
+      continue
+    }
+    set box [nearest_box full $x $y [um $::env(SPARE_SHIFT)]]
+    if {$box ne ""} {
+      lappend clusters $box
+    }
+  }
+}
+stage_note "[llength $clusters] clusters on the ${::env(SPARE_PITCH)} um lattice"
+
+# Add clusters where logic cells are still out of reach
+# Each new cluster goes to the centre of the uncovered cells near the first one left.
+proc uncovered {} {
+  set left {}
+  foreach cell $::logic {
+    lassign $cell cx cy
+    set near 0
+    foreach box $::clusters {
+      lassign $box x1 y1 x2 y2
+      if {hypot($cx - ($x1 + $x2) / 2, $cy - ($y1 + $y2) / 2) <= $::reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend left $cell
+    }
+  }
+  return $left
+}
+set added 0
+while {[llength [set left [uncovered]]] > 0} {
+  lassign [lindex $left 0] x y
+  set group [within_reach $x $y $left]
+  set sum_x 0
+  set sum_y 0
+  foreach cell $group {
+    incr sum_x [lindex $cell 0]
+    incr sum_y [lindex $cell 1]
+  }
+  set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set box [nearest_box full {*}$centre $reach [list $x $y]]
+  if {$box eq ""} {
+    set box [nearest_box strip {*}$centre $reach [list $x $y]]
+  }
+  if {$box eq "" || $added > 100} {
+    utl::error FLW 50 "no free place for a cluster near ([dbu $x], [dbu $y])"
+  }
+  lappend clusters $box
+  incr added
+}
+stage_note "$added clusters added for cells out of reach"
+
+# Find each domain's clock and reset nets
+# A domain's clock is the net on its reset synchronizer's clock pin, the root of its tree before
+# the tree is built, and its reset is the net on the reset pins of most of the flip-flops that
+# this clock reaches, directly or through a clock gate.
+proc clock_root_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm RESET_B] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+foreach {domain synchronizer} $::env(SPARE_DOMAINS) {
+  set reference [$block findInst $synchronizer]
+  if {$reference eq "NULL"} {
+    utl::error FLW 51 "no reset synchronizer $synchronizer for the $domain domain"
+  }
+  set root [clock_root_net $reference]
+  set domain_clock($domain) $root
+  set count [dict create]
+  foreach inst $flops {
+    if {[clock_root_net $inst] eq $root} {
+      lappend domain_flops $domain [centre $inst]
+      set reset [[$inst findITerm RESET_B] getNet]
+      if {$reset ne "NULL"} {
+        dict incr count [$reset getName]
+      }
+    }
+  }
+  set domain_reset($domain) [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
+  stage_note "$domain domain: clock [$root getName], reset [$domain_reset($domain) getName]"
+}
+
+# Give each cluster the domain with the most flip-flops within reach, or that of the nearest
+proc cluster_domain {box} {
+  lassign $box x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set votes [dict create]
+  set nearest {}
+  set nearest_distance inf
+  foreach {domain position} $::domain_flops {
+    set distance [expr {hypot([lindex $position 0] - $x, [lindex $position 1] - $y)}]
+    if {$distance <= $::reach} {
+      dict incr votes $domain
+    }
+    if {$distance < $nearest_distance} {
+      set nearest $domain
+      set nearest_distance $distance
+    }
+  }
+  if {[dict size $votes] == 0} {
+    return $nearest
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+# Order the clusters from south-west to north-east and create their cells
+set clusters [lsort -command {apply {{a b} {
+  set row_a [expr {[lindex $a 1] / $::pitch}]
+  set row_b [expr {[lindex $b 1] / $::pitch}]
+  if {$row_a != $row_b} {
+    return [expr {$row_a - $row_b}]
+  }
+  return [expr {[lindex $a 0] - [lindex $b 0]}]
+}}} $clusters]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
+}
+set number 0
+set cluster_domains {}
+foreach box $clusters {
+  set prefix [format "spare_c%02d" $number]
+  lassign $box x1 y1 x2 y2 shape
+  set y $y1
+  set members {}
+  foreach names $layout($shape) {
+    set x $x1
+    foreach name $names {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell_master($name)] ${prefix}_$name]
+      $inst setOrient [dict get $rows_by_y $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend members $inst
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr y $row_height
+  }
+  foreach tie [array names tied] {
+    if {[$block findInst ${prefix}_$tie] eq "NULL"} {
+      continue
+    }
+    set net [odb::dbNet_create $block ${prefix}_$tie]
+    [[$block findInst ${prefix}_$tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
+    foreach {name pin} $tied($tie) {
+      [[$block findInst ${prefix}_$name] findITerm $pin] connect $net
+    }
+    $net setDoNotTouch 1
+  }
+  # Put each flip-flop on its domain's clock and reset
+  # The flip-flops stay free of dont-touch, because the tree builder must move their clock pins
+  # onto its leaves.
+  set domain [cluster_domain $box]
+  lappend cluster_domains $domain
+  foreach inst $members {
+    if {[[$inst getMaster] isSequential]} {
+      [$inst findITerm CLK] connect $domain_clock($domain)
+      [$inst findITerm RESET_B] connect $domain_reset($domain)
+    } else {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr number
+}
+global_connect
+stage_note "$number clusters placed, fixed and tied"
+
+# Report each cluster and the reach over every logic cell
+set report [open $reports/spares.txt w]
+puts $report [format "%-10s %-6s %-6s %10s %10s %6s" cluster shape domain x_um y_um cells]
+set number 0
+foreach box $clusters {
+  lassign $box x1 y1 x2 y2 shape
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  puts $report [format "spare_c%02d %-6s %-6s %10.2f %10.2f %6d" $number $shape [lindex $cluster_domains $number] [dbu $x] [dbu $y] [llength [within_reach $x $y $logic]]]
+  incr number
+}
+set farthest 0.0
+foreach cell $logic {
+  lassign $cell cx cy
+  set nearest inf
+  foreach box $clusters {
+    lassign $box x1 y1 x2 y2
+    set nearest [expr {min($nearest, hypot($cx - ($x1 + $x2) / 2, $cy - ($y1 + $y2) / 2))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+set line [format "%d clusters; farthest logic cell %.1f um from its nearest cluster" [llength $clusters] [dbu $farthest]]
+puts $report $line
+close $report
+stage_note $line
+
+save_stage
+save_netlist
