@@ -148,12 +148,14 @@ export FE_OUTPUT_REGISTER_PINS = LANE*_DLY*
 
 # Spare cells
 # Clusters for metal-only changes, near the points of a 200 um lattice over the logic area, so
-# that every logic cell lies within 150 um of one. A lattice point with no free box within
+# that every logic cell and every free row lies within 150 um of one. A lattice point with no free box within
 # 40 um (over an SRAM, a halo or the guard band) is dropped, and clusters are then added where
 # cells are still out of reach. The mix is kind, cell and count.
 export SPARE_PITCH = 200
 export SPARE_REACH = 150
 export SPARE_SHIFT = 40
+# The reach is also kept over the free rows, sampled on this grid.
+export SPARE_SAMPLE = 5
 export SPARE_CELLS = flop sg13g2_sdfrbpq_1 2 mux2 sg13g2_mux2_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
                      inv sg13g2_inv_1 2 xor2 sg13g2_xor2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1 \
                      buf sg13g2_buf_2 1
@@ -162,6 +164,8 @@ export SPARE_TIE_HIGH = sg13g2_tiehi
 export SPARE_TIED_HIGH = nand2 inv buf
 export SPARE_TIE_FANOUT = 8
 export SPARE_STRIP_WIDTH = 10
+# Clusters keep this far from the delay-code registers beside the front end's pins.
+export SPARE_REGISTER_CLEARANCE = 10
 # A spare flip-flop takes the clock and reset of the domain with the most flip-flops within
 # reach of its cluster. The domains are found by their reset synchronizers.
 export SPARE_DOMAINS = byte u_core.u_clk_rst.u_byte_reset_sync.stage2_reg\$$_DFF_PN0_ \

@@ -46,7 +46,42 @@ foreach inst [$block getInsts] {
     lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-stage_note "[llength $logic] logic cells, [llength $blocked] blocked areas"
+# Keep clear of the delay-code registers beside the front end's pins
+# Their places are chosen for the code outputs' 4.8 ns budget, so a cluster that pushed one
+# aside would cost that path its setup. The inverter of a register with a reset value of 1
+# counts with it.
+set clear [um $::env(SPARE_REGISTER_CLEARANCE)]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(FE_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match $::env(FE_OUTPUT_REGISTER_PINS) [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 2} {incr depth} {
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set box [$driver getBBox]
+      lappend fixed [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+      incr kept
+      if {[$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+stage_note "[llength $logic] logic cells, [llength $blocked] blocked areas, $kept delay-code cells kept clear"
 
 # Lay out one cluster: the flip-flops in the lower row, the gates and ties in the upper one
 # Each flip-flop has a tie cell of its own on its data, scan data and scan enable pins, so that
@@ -200,13 +235,29 @@ proc within_reach {x y cells} {
   return $inside
 }
 
-# Put a cluster near each lattice point that has logic cells within reach
+# Sample the free rows
+# The reach is kept over every point of the core outside the blocked areas as well as over the
+# logic cells, because repair, the clock tree and the ECO round later place buffers wherever
+# there is room, even in the strips beside the columns.
+set sample [um $::env(SPARE_SAMPLE)]
+set samples {}
+for {set y [expr {$core_y1 + $sample / 2}]} {$y < $core_y2} {incr y $sample} {
+  for {set x [expr {$core_x1 + $sample / 2}]} {$x < $core_x2} {incr x $sample} {
+    if {![overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $blocked]} {
+      lappend samples [list $x $y]
+    }
+  }
+}
+set targets [concat $logic $samples]
+stage_note "[llength $samples] points of the free rows sampled every $::env(SPARE_SAMPLE) um"
+
+# Put a cluster near each lattice point that has logic or free rows within reach
 # A point over an SRAM, its halo or the guard band is left to the next step.
 set lattice_x [expr {$core_x1 + $pitch / 2}]
 set lattice_y [expr {$core_y1 + $pitch / 2}]
 for {set y $lattice_y} {$y < $core_y2} {incr y $pitch} {
   for {set x $lattice_x} {$x < $core_x2} {incr x $pitch} {
-    if {[llength [within_reach $x $y $logic]] == 0} {
+    if {[llength [within_reach $x $y $targets]] == 0} {
       continue
     }
     set box [nearest_box full $x $y [um $::env(SPARE_SHIFT)]]
@@ -217,48 +268,50 @@ for {set y $lattice_y} {$y < $core_y2} {incr y $pitch} {
 }
 stage_note "[llength $clusters] clusters on the ${::env(SPARE_PITCH)} um lattice"
 
-# Add clusters where logic cells are still out of reach
-# Each new cluster goes to the centre of the uncovered cells near the first one left.
-proc uncovered {} {
+# Add clusters where cells or free rows are still out of reach
+# Each new cluster goes to the centre of the points out of reach near the first one left.
+proc out_of_reach {points boxes} {
   set left {}
-  foreach cell $::logic {
-    lassign $cell cx cy
+  foreach point $points {
+    lassign $point px py
     set near 0
-    foreach box $::clusters {
+    foreach box $boxes {
       lassign $box x1 y1 x2 y2
-      if {hypot($cx - ($x1 + $x2) / 2, $cy - ($y1 + $y2) / 2) <= $::reach} {
+      if {hypot($px - ($x1 + $x2) / 2, $py - ($y1 + $y2) / 2) <= $::reach} {
         set near 1
         break
       }
     }
     if {!$near} {
-      lappend left $cell
+      lappend left $point
     }
   }
   return $left
 }
 set added 0
-while {[llength [set left [uncovered]]] > 0} {
+set left [out_of_reach $targets $clusters]
+while {[llength $left] > 0} {
   lassign [lindex $left 0] x y
   set group [within_reach $x $y $left]
   set sum_x 0
   set sum_y 0
-  foreach cell $group {
-    incr sum_x [lindex $cell 0]
-    incr sum_y [lindex $cell 1]
+  foreach point $group {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
   }
   set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   set box [nearest_box full {*}$centre $reach [list $x $y]]
   if {$box eq ""} {
     set box [nearest_box strip {*}$centre $reach [list $x $y]]
   }
-  if {$box eq "" || $added > 100} {
+  if {$box eq "" || $added > 200} {
     utl::error FLW 50 "no free place for a cluster near ([dbu $x], [dbu $y])"
   }
   lappend clusters $box
+  set left [out_of_reach $left [list $box]]
   incr added
 }
-stage_note "$added clusters added for cells out of reach"
+stage_note "$added clusters added where cells or free rows were out of reach"
 
 # Find each domain's clock and reset nets
 # A domain's clock is the net on its reset synchronizer's clock pin, the root of its tree before
@@ -360,7 +413,7 @@ foreach box $clusters {
     if {[$block findInst ${prefix}_$tie] eq "NULL"} {
       continue
     }
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_${tie}_net]
     [[$block findInst ${prefix}_$tie] findITerm [expr {[string match tielo* $tie] ? "L_LO" : "L_HI"}]] connect $net
     foreach {name pin} $tied($tie) {
       [[$block findInst ${prefix}_$name] findITerm $pin] connect $net
