@@ -31,13 +31,14 @@ UNITS = [
     (re.compile(r"^u_core\.u_scan_out\."), "scan-out"),
     (re.compile(r"^(clkbuf_|sram_clock_buffer_|code_clock_buffer_)"), "clock trees"),
     (re.compile(r"^hold"), "hold cells"),
+    (re.compile(r"^spare_c\d+_"), "spare cells"),
     (re.compile(r"^u_pad_|^IO_"), "pads"),
 ]
 UNIT_ORDER = ["lane 0 receiver", "lane 1 receiver", "lane 2 receiver", "lane 3 receiver", "merger", "packet layer",
-              "line store logic", "SRAMs", "escape and registers", "scan-out", "clock trees", "hold cells", "pads",
-              "other"]
-CATEGORY_ORDER = ["clock-tree buffers and gates", "flip-flops", "SRAMs", "hold cells", "combinational", "pads",
-                  "other"]
+              "line store logic", "SRAMs", "escape and registers", "scan-out", "clock trees", "hold cells", "spare cells",
+              "pads", "other"]
+CATEGORY_ORDER = ["clock-tree buffers and gates", "flip-flops", "SRAMs", "hold cells", "combinational", "spare cells",
+                  "pads", "other"]
 # Repair buffers carry no unit in their name and take the unit of the cells that they drive.
 REPAIR = re.compile(r"^(rebuffer|load_slew|fanout|max_cap|remap|split|wire)")
 
@@ -210,6 +211,8 @@ class Design:
             return "SRAMs"
         if name.startswith("hold"):
             return "hold cells"
+        if name.startswith("spare_c"):
+            return "spare cells"
         if name in self.clock_cells or CLOCK_GATES.match(cell):
             return "clock-tree buffers and gates"
         if REGISTERS.match(cell):
