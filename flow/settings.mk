@@ -162,6 +162,8 @@ export SPARE_TIE_HIGH = sg13g2_tiehi
 export SPARE_TIED_HIGH = nand2 inv buf
 export SPARE_TIE_FANOUT = 8
 export SPARE_STRIP_WIDTH = 10
+# The floorplan check fails on fewer full clusters than this.
+export SPARE_MIN_CLUSTERS = 45
 # A spare flip-flop takes the clock and reset of the domain with the most flip-flops within
 # reach of its cluster. The domains are found by their reset synchronizers.
 export SPARE_DOMAINS = byte u_core.u_clk_rst.u_byte_reset_sync.stage2_reg\$$_DFF_PN0_ \

@@ -133,6 +133,8 @@ note "routing on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], ove
 set srams {}
 set fe {}
 set cells {}
+set spares {}
+set logic {}
 set pads {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -143,6 +145,11 @@ foreach inst [$block getInsts] {
     lappend fe $inst
   } elseif {[string match CORE* $type]} {
     lappend cells $inst
+    if {[string match spare* [$inst getName]]} {
+      lappend spares $inst
+    } elseif {$type eq "CORE"} {
+      lappend logic $inst
+    }
   } elseif {[string match PAD* $type]} {
     lappend pads $inst
   }
@@ -328,6 +335,10 @@ set wiring [list [lindex [setting TIE_LOW] 0] [lindex [setting TIE_HIGH] 0]]
 set checked 0
 foreach inst $cells {
   set name [$inst getName]
+  # Spare clusters stand in the channels by plan, so the spare section judges them.
+  if {[string match spare* $name]} {
+    continue
+  }
   set own ""
   foreach bank [array names scope] {
     if {[string first "$scope($bank)." $name] == 0} {
@@ -451,7 +462,7 @@ for {set k 0} {$k < [setting SCAN_CHAINS]} {incr k} {
 }
 set scan_flops 0
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -463,6 +474,281 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 if {$spread > [setting SCAN_BALANCE]} {
   fail "the chains differ by $spread flops: $lengths"
 }
+
+# Spare cells
+# Build the planned mix of a cluster from the spare settings, as the spare stage does. Each
+# flip-flop has its own low tie, and the gates share ties of at most SPARE_TIE_FANOUT loads.
+set tie_low [setting SPARE_TIE_LOW]
+set tie_high [setting SPARE_TIE_HIGH]
+set tied_high [setting SPARE_TIED_HIGH]
+set fanout [setting SPARE_TIE_FANOUT]
+set mix(full) [dict create]
+set mix(strip) [dict create]
+set tie_pins [dict create lo 0 hi 0]
+set kinds {}
+foreach {kind master count} [setting SPARE_CELLS] {
+  set spare_master [[ord::get_db] findMaster $master]
+  if {$spare_master eq "NULL"} {
+    fail "the spare kind $kind names $master, which no LEF holds"
+    continue
+  }
+  set inputs {}
+  foreach mterm [$spare_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      lappend inputs [$mterm getName]
+    }
+  }
+  lappend kinds $kind
+  set clocked($kind) [expr {"CLK" in $inputs}]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set mix(full) ${kind}_$index $master
+    if {$clocked($kind)} {
+      dict set mix(full) tielo_${kind}_$index $tie_low
+    } else {
+      dict set mix(strip) ${kind}_$index $master
+      dict incr tie_pins [expr {$kind in $tied_high ? "hi" : "lo"}] [llength $inputs]
+    }
+  }
+}
+foreach level {lo hi} master [list $tie_low $tie_high] {
+  for {set index 0} {$index * $fanout < [dict get $tie_pins $level]} {incr index} {
+    dict set mix(full) tie${level}_$index $master
+    dict set mix(strip) tie${level}_$index $master
+  }
+}
+note "a full cluster holds [dict size $mix(full)] cells, a strip cluster [dict size $mix(strip)]"
+
+# Group the spares by cluster and check their names
+set kind_pattern "(?:[join $kinds |])"
+set name_pattern "^spare_c(\[0-9\]{2,})_(${kind_pattern}_\[0-9\]+|tie(?:lo|hi)_(?:${kind_pattern}_)?\[0-9\]+)\$"
+set misnamed {}
+set spare_area 0.0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[regexp $name_pattern [$inst getName] -> number member]} {
+    lappend cluster_cells($number) $inst
+    dict set members($number) $member [$master getName]
+  } else {
+    lappend misnamed [$inst getName]
+  }
+}
+if {[llength $misnamed] > 0} {
+  fail "[llength $misnamed] spares are named outside spare_cNN_<kind>_<index> and spare_cNN_tie<level>_..., such as [lrange $misnamed 0 2]"
+}
+
+# Find the strips between the columns' outer edges and the core's edge
+set strips {}
+foreach column {west east} {
+  set column_x1 [lindex $core_box 2]
+  set column_x2 [lindex $core_box 0]
+  foreach item $stack($column) {
+    lassign $sram_box([lindex $item 2]) x1 y1 x2 y2
+    set column_x1 [expr {min($column_x1, $x1 - $halo_x)}]
+    set column_x2 [expr {max($column_x2, $x2 + $halo_x)}]
+  }
+  set items [lsort -integer -index 0 $stack($column)]
+  set column_y1 [expr {[lindex $items 0 0] - $halo_y}]
+  set column_y2 [expr {[lindex $items end 1] + $halo_y}]
+  if {$column eq "west"} {
+    lappend strips [list [lindex $core_box 0] $column_y1 $column_x1 $column_y2]
+  } else {
+    lappend strips [list $column_x2 $column_y1 [lindex $core_box 2] $column_y2]
+  }
+}
+
+# Check each cluster against the planned mix of its shape
+# A cluster that lies wholly in a strip is a strip cluster, and any other must be full.
+set shapes [dict create full 0 strip 0]
+set centres {}
+foreach number [lsort -dictionary [array names cluster_cells]] {
+  set box {}
+  foreach inst $cluster_cells($number) {
+    lassign [box_of $inst] x1 y1 x2 y2
+    if {$box eq ""} {
+      set box [list $x1 $y1 $x2 $y2]
+    }
+    lassign $box b1 c1 b2 c2
+    set box [list [expr {min($b1, $x1)}] [expr {min($c1, $y1)}] [expr {max($b2, $x2)}] [expr {max($c2, $y2)}]]
+  }
+  lassign $box x1 y1 x2 y2
+  set shape full
+  foreach strip $strips {
+    lassign $strip s1 t1 s2 t2
+    if {$x1 >= $s1 && $x2 <= $s2 && $y1 >= $t1 && $y2 <= $t2} {
+      set shape strip
+    }
+  }
+  dict incr shapes $shape
+  lappend centres [list $number [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  set differences {}
+  dict for {member master} $mix($shape) {
+    if {![dict exists $members($number) $member]} {
+      lappend differences "no $member"
+    } elseif {[dict get $members($number) $member] ne $master} {
+      lappend differences "$member is [dict get $members($number) $member], not $master"
+    }
+  }
+  dict for {member master} $members($number) {
+    if {![dict exists $mix($shape) $member]} {
+      lappend differences "an extra $member ($master)"
+    }
+  }
+  if {[llength $differences] > 0} {
+    fail "cluster $number ($shape) differs from the planned mix: [join $differences {, }]"
+  }
+}
+set full_clusters [dict get $shapes full]
+note [format "spares: %d full and %d strip clusters, %d cells, %.0f um2 (%.2f points of utilization)" \
+  $full_clusters [dict get $shapes strip] [llength $spares] $spare_area \
+  [expr {100.0 * $spare_area * $units * $units / $free}]]
+if {$full_clusters < [setting SPARE_MIN_CLUSTERS]} {
+  fail "$full_clusters full spare clusters, fewer than [setting SPARE_MIN_CLUSTERS]"
+}
+
+# Check that every logic cell lies within reach of a cluster's centre
+set reach [expr {[setting SPARE_REACH] * $units}]
+set farthest 0.0
+set farthest_cell ""
+set beyond {}
+foreach inst $logic {
+  lassign [box_of $inst] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2.0}]
+  set y [expr {($y1 + $y2) / 2.0}]
+  set nearest inf
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 1], $y - [lindex $centre 2]))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+  if {$nearest > $reach} {
+    lappend beyond [$inst getName]
+  }
+}
+note [format "%d logic cells, the farthest %.1f um from its nearest cluster (%s)" [llength $logic] [expr {$farthest / $units}] $farthest_cell]
+if {[llength $beyond] > 0} {
+  fail [format "%d logic cells lie farther than %s um from every spare cluster, such as %s at %.1f um" \
+    [llength $beyond] [setting SPARE_REACH] $farthest_cell [expr {$farthest / $units}]]
+}
+
+# Check that no spare lies in the guard band, an SRAM or its halo
+set guard_box [list [expr {$fe_x1 - $guard}] [expr {$fe_y1 - $guard}] [expr {$fe_x2 + $guard}] [expr {$fe_y2 + $guard}]]
+set in_guard {}
+set in_halo {}
+foreach inst $spares {
+  set box [box_of $inst]
+  if {[overlaps $box $guard_box]} {
+    lappend in_guard [$inst getName]
+  }
+  foreach sram $srams {
+    lassign [box_of $sram] x1 y1 x2 y2
+    if {[overlaps $box [list [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]]]} {
+      lappend in_halo [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $in_guard] > 0} {
+  fail "[llength $in_guard] spares lie in the front end's guard band, such as [lrange $in_guard 0 2]"
+}
+if {[llength $in_halo] > 0} {
+  fail "[llength $in_halo] spares lie on an SRAM or its halo, such as [lrange $in_halo 0 2]"
+}
+
+# Name the spare tie cell that drives a net
+# Repair renames the tie nets (spare_c00_tielo_0_net), so the tie is found by its driver.
+proc spare_tie {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] && [regexp {^spare_c[0-9]+_tie(lo|hi)_} $name]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Check the spares' pins: inputs on their own ties, outputs driving nothing
+# A flip-flop's D, SCD and SCE sit on its own low tie, and its clock and reset pins on a
+# domain's nets. A gate's inputs sit on a tie of its own cluster at the planned level.
+set in_chain {}
+set untied {}
+set unclocked {}
+set driving {}
+set driven {}
+set checked 0
+foreach inst $spares {
+  set name [$inst getName]
+  set prefix spare_c\[0-9\]+
+  set kind ""
+  set member ""
+  if {[regexp $name_pattern $name -> number member]} {
+    set prefix spare_c$number
+    regexp {^(.*)_[0-9]+$} $member -> kind
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    incr checked [expr {[$iterm isOutputSignal] || [$iterm isInputSignal]}]
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {![string match tie* $member]} {
+        lappend driving "$name/$pin ([$net getName])"
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![string match spare* [[$other getInst] getName]]} {
+          lappend driven "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend driven [$bterm getName]
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set tie [spare_tie $net]
+      set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {[info exists clocked($kind)] && $clocked($kind) && $pin in {CLK RESET_B}} {
+        if {$net eq "NULL" || $tie ne ""} {
+          lappend unclocked "$name/$pin ($on)"
+        }
+      } elseif {[info exists clocked($kind)] && $clocked($kind)} {
+        if {$tie ne "${prefix}_tielo_$member"} {
+          if {$pin in {SCD SCE}} {
+            lappend in_chain "$name/$pin ($on)"
+          } else {
+            lappend untied "$name/$pin ($on)"
+          }
+        }
+      } else {
+        set level [expr {$kind eq "" ? "(lo|hi)" : ($kind in $tied_high ? "hi" : "lo")}]
+        if {![regexp "^${prefix}_tie${level}_\[0-9\]+\$" $tie]} {
+          lappend untied "$name/$pin ($on)"
+        }
+      }
+    }
+  }
+}
+if {[llength $in_chain] > 0} {
+  fail "[llength $in_chain] scan pins of spare flip-flops are off their own tie, such as [join [lrange $in_chain 0 1] {, }]"
+}
+if {[llength $driving] > 0} {
+  fail "[llength $driving] spare outputs have a net, such as [join [lrange $driving 0 1] {, }]"
+}
+if {[llength $driven] > 0} {
+  fail "[llength $driven] pins outside the spares are driven by a spare, such as [join [lrange $driven 0 1] {, }]"
+}
+if {[llength $untied] > 0} {
+  fail "[llength $untied] spare inputs are not on a spare tie of their cluster and level, such as [join [lrange $untied 0 1] {, }]"
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] clock or reset pins of spare flip-flops are loose or tied, such as [join [lrange $unclocked 0 1] {, }]"
+}
+note "$checked spare pins checked for ties, open outputs and scan"
 
 if {[llength $faults] > 0} {
   puts "check_floorplan: [llength $faults] faults"
