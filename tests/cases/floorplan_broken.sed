@@ -6,8 +6,8 @@
 # Move the tearing-effect pad to an unused west site
 /^    - u_pad_te / s/( \([0-9]*\) [0-9]* )/( \1 1699000 )/
 
-# Move a scan-enable buffer into the guard band
-/^    - scan_enable_buffer_1_0 / s/( [0-9]* [0-9]* )/( 500000 2100000 )/
+# Move a scan-enable buffer into the guard band east of the front end
+/^    - scan_enable_buffer_1_0 / s/( [0-9]* [0-9]* )/( 680160 2100000 )/
 
 # Move a packet-layer register into the channel of banks 0 and 1
 /^    - u_core\.u_packet_layer\.u_pkt_parse\.crc_left\\\[0\\\]/ s/( [0-9]* [0-9]* )/( 700000 750000 )/
@@ -20,3 +20,25 @@
 
 # Move bank 4 one site east, off the gcell grid
 /g_bank\\\[4\\\]\.u_bank\.u_sram\.u_sram RM_/ s/( 1576800 /( 1577280 /
+
+# Move a spare flip-flop of cluster 37 ten sites west, into the front end's guard band
+/^    - spare_c37_flop_0 / s/( 718080 /( 713280 /
+
+# Turn the XOR of spare cluster 5 into a third NAND2
+/^    - spare_c05_xor2_0 / s/ sg13g2_xor2_1 / sg13g2_nand2_1 /
+
+# Move a tie of spare cluster 18 up into the halo of bank 3
+/^    - spare_c18_tiehi_0 / s/( \([0-9]*\) [0-9]* )/( \1 1576260 )/
+
+# Rename a spare inverter off the naming pattern
+s/spare_c44_inv_1 /spare_c4_inv_1 /g
+
+# Drive a scan input of a lane register from a spare flip-flop
+s/( u_core\.g_lane\\\[0\\\]\.u_lane_rx\.dly_code\\\[2\\\]\$_DFF_PN0_ SCD )/& ( spare_c12_flop_1 Q )/
+
+# Take a spare flip-flop's scan enable off its tie, and another one's reset off its net
+s/ ( spare_c12_flop_0 SCE )//
+s/ ( spare_c12_flop_1 RESET_B )//
+
+# Take a spare buffer's input off its tie
+s/ ( spare_c20_buf_0 A )//
