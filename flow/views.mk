@@ -61,6 +61,29 @@ pad-table-check: $(call backend_odb,final)
 	 fi
 	@echo "pad_table: PASS $(PAD_TABLE_DOC) matches the final layout"
 
+# Spare cells
+# The report reads the global route and the final layout in two runs of its script, because a
+# session holds one database. The list gives each spare's placement point as DEF does, the
+# lower-left corner, beside its centre.
+SPARE_LIST := $(VIEWS)/$(DESIGN_NAME)_spares.csv
+SPARE_TABLE ?= $(FLOW_BUILD)/reports/spares.txt
+# Route use is measured in windows of 40 um, rounded to whole gcells, and marked above 80%.
+export SPARE_USE_WINDOW = 40
+export SPARE_USE_MARK = 0.8
+define spare_report
+$(backend_env) SPARE_REPORT_PART=route \
+  $(call pnr_run,$(BACKEND_LOGS)/spare_report_route.log) scripts/report_spares.tcl | $(progress) && \
+ $(backend_env) SPARE_TABLE=$(SPARE_TABLE) SPARE_REPORT_PART=final SPARE_LIST=$(SPARE_LIST) \
+  $(call pnr_run,$(BACKEND_LOGS)/spare_report.log) scripts/report_spares.tcl | $(progress)
+endef
+
+$(SPARE_LIST): $(call backend_odb,final) $(call backend_odb,route_global) scripts/report_spares.tcl
+	$(call backend_timed,spare_report,$(spare_report))
+
+.PHONY: spare-report
+spare-report: $(call backend_odb,final) $(call backend_odb,route_global)
+	$(call backend_timed,spare_report,$(spare_report))
+
 .PHONY: views
 views: $(FINAL_VIEWS) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(MODE_SDC_FILES) \
-       $(VIEWS)/$(DESIGN_NAME).gds pad-table-check
+       $(VIEWS)/$(DESIGN_NAME).gds pad-table-check $(SPARE_LIST)
