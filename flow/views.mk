@@ -84,6 +84,28 @@ $(SPARE_LIST): $(call backend_odb,final) $(call backend_odb,route_global) script
 spare-report: $(call backend_odb,final) $(call backend_odb,route_global)
 	$(call backend_timed,spare_report,$(spare_report))
 
+# Show the report failing on a layout without spares and on one spare pin that the router
+# cannot reach
+SPARE_BROKEN := $(BACKEND)/spare_broken
+spare_broken_report = $(backend_env) FLOW_REPORTS=$(SPARE_BROKEN) SPARE_TABLE=$(SPARE_TABLE) SPARE_REPORT_PART=final \
+                      SPARE_FINAL_ODB=$(SPARE_BROKEN)/$(1).odb SPARE_LIST=$(SPARE_BROKEN)/$(1).csv \
+                      $(call pnr_run,$(SPARE_BROKEN)/$(1).log) scripts/report_spares.tcl > $(SPARE_BROKEN)/$(1).txt
+
+.PHONY: spare-report-broken
+spare-report-broken: $(call backend_odb,final) $(call backend_odb,route_global)
+	@mkdir -p $(SPARE_BROKEN)
+	@$(backend_env) SPARE_BROKEN_INPUT=$(call backend_odb,final) SPARE_BROKEN_FOLDER=$(SPARE_BROKEN) \
+	  $(call pnr_run,$(SPARE_BROKEN)/broken.log) tests/cases/spare_broken.tcl | $(progress)
+	@$(backend_env) FLOW_REPORTS=$(SPARE_BROKEN) SPARE_REPORT_PART=route \
+	  $(call pnr_run,$(SPARE_BROKEN)/route.log) scripts/report_spares.tcl | $(progress)
+	@if $(call spare_broken_report,no_spares); then echo "spare_report: passed a layout without spares"; exit 1; fi
+	@grep -q '^spare_report: FAIL no spares found' $(SPARE_BROKEN)/no_spares.txt
+	@grep '^spare_report: FAIL' $(SPARE_BROKEN)/no_spares.txt
+	@if $(call spare_broken_report,walled_pin); then echo "spare_report: passed a spare pin without access"; exit 1; fi
+	@grep -q '^spare_report: no access point on spare_c00_inv_0/A$$' $(SPARE_BROKEN)/walled_pin.txt
+	@grep '^spare_report: FAIL' $(SPARE_BROKEN)/walled_pin.txt
+	@echo "spare_report: failed on both broken copies, as it must"
+
 .PHONY: views
 views: $(FINAL_VIEWS) $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) $(MODE_SDC_FILES) \
        $(VIEWS)/$(DESIGN_NAME).gds pad-table-check $(SPARE_LIST)
