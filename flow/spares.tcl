@@ -164,7 +164,33 @@ foreach shape {full strip} {
     [dbu [lindex $size($shape) 0]] [dbu [lindex $size($shape) 1]]]
 }
 
-# Check a cluster's box against the core, the blocked areas, fixed cells and other clusters
+# Find the rails of the rows
+# A row carries cells only where the grid's Metal1 rails run along both its edges. The grid
+# leaves none in the rows between the SRAM columns' south edge and the core's edge.
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getWireShapeType] ne "FOLLOWPIN" || [[$wire getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      lappend rails([expr {([$wire yMin] + [$wire yMax]) / 2}]) [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+proc powered {x1 x2 y} {
+  if {![info exists ::rails($y)]} {
+    return 0
+  }
+  foreach span $::rails($y) {
+    if {[lindex $span 0] <= $x1 && $x2 <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+stage_note "[array size rails] rails of Metal1 found"
+
+# Check a cluster's box against the core, the rails, the blocked areas, fixed cells and other clusters
 proc overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
   foreach other $boxes {
@@ -180,6 +206,11 @@ proc free_box {box} {
   lassign $box x1 y1 x2 y2
   if {$x1 < $::core_x1 || $y1 < $::core_y1 || $x2 > $::core_x2 || $y2 > $::core_y2} {
     return 0
+  }
+  for {set y $y1} {$y <= $y2} {incr y $::row_height} {
+    if {![powered $x1 $x2 $y]} {
+      return 0
+    }
   }
   return [expr {![overlaps $box $::blocked] && ![overlaps $box $::fixed] && ![overlaps $box $::clusters]}]
 }
@@ -243,7 +274,9 @@ set sample [um $::env(SPARE_SAMPLE)]
 set samples {}
 for {set y [expr {$core_y1 + $sample / 2}]} {$y < $core_y2} {incr y $sample} {
   for {set x [expr {$core_x1 + $sample / 2}]} {$x < $core_x2} {incr x $sample} {
-    if {![overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $blocked]} {
+    set row_y [expr {$core_y1 + ($y - $core_y1) / $row_height * $row_height}]
+    if {![overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $blocked] && [powered $x $x $row_y] \
+        && [powered $x $x [expr {$row_y + $row_height}]]} {
       lappend samples [list $x $y]
     }
   }
