@@ -345,6 +345,43 @@ the scan clock on ``esc_clk``. The chains are stitched by location after the fir
 so their order follows the layout; ``make check-scan`` flushes them and shifts a known pattern
 through each.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.2 carries spare cells in the base layers for fixes made in metal and vias alone. They
+stand in clusters over the logic area, so that every logic cell and every free row lies within
+150 um of one, as planned in *Kathmandu-DSIRX specification*, Spare cells. A full cluster holds
+two scan flip-flops, a MUX2, two NAND2, two NOR2, two inverters, an XOR2, an AOI21, an OAI21,
+a BUF2 and its tie cells. A strip cluster, in the strips between the SRAM columns' outer edges and
+the core's edge, holds the same gates without the flip-flops. ``make views`` writes the list of
+every spare from the final layout to ``build/backend/views/dsirx_chip_spares.csv``, with its kind,
+cell, place, cluster, the cluster's shape and the domain of its flip-flops. ``make spare-report``
+gives the router's access to every spare pin and the global route's use of Metal2 to Metal5
+around each cluster, so you can see which clusters lie in crowded routing before a fix needs
+them.
+
+A metal-only change works as follows.
+
+#. Pick the nearest cluster with the cells that the fix needs and room on the layers around it.
+   Flip-flops of the right domain stand in full clusters only.
+#. Cut each spare input that the fix uses from its tie net, by removing the via or wire of the
+   tie net that reaches the pin, and route the pin to its new driver. The tie cells stay. A spare
+   input that the fix leaves unused stays tied.
+#. Connect each spare output that the fix uses. No spare output has a wire before the change.
+#. A spare flip-flop is already on a leaf of its domain's clock tree and on the domain's
+   synchronized reset, with D, SCD and SCE tied low, so it holds 0. The fix cuts D from its tie
+   and uses Q. It keeps SCD and SCE tied, so it stays outside the scan chains, and the chains keep
+   their length of 2,238. Such a flip-flop is not covered by scan, and the test notes must list it.
+#. Change only Via1 to Via4 and Metal2 to Metal5. Metal1 inside the cells, the base layers and
+   the grid on TopMetal1 and TopMetal2 stay as they are.
+
+The change is a script on the routed database of release 2.2, with the RTL change as a patch,
+and it has a sign-off configuration of its own with the same limits. Its ``[frozen]`` table names
+that database as the start and keeps the base layers, the pins, the pin order and the outline,
+so that sign-off fails on any moved, added or removed cell, and its equivalence checks compare
+the final netlist with the patched RTL. The spare cells that the fix takes are its only new
+connections.
+
 Open items
 ----------
 
