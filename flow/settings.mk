@@ -168,11 +168,9 @@ export SPARE_STRIP_WIDTH = 10
 export SPARE_REGISTER_CLEARANCE = 10
 # The floorplan check fails on fewer full clusters than this.
 export SPARE_MIN_CLUSTERS = 45
-# A spare flip-flop takes the clock and reset of the domain with the most flip-flops within
-# reach of its cluster. The domains are found by their reset synchronizers.
-export SPARE_DOMAINS = byte u_core.u_clk_rst.u_byte_reset_sync.stage2_reg\$$_DFF_PN0_ \
-                       esc u_core.u_clk_rst.u_esc_reset_sync.stage2_reg\$$_DFF_PN0_ \
-                       pix u_core.u_clk_rst.u_pix_reset_sync.stage2_reg\$$_DFF_PN0_
+# Spare flip-flops take the clock and reset of a domain, found by its reset synchronizer.
+export SPARE_DOMAINS = byte u_core.u_clk_rst.u_byte_reset_sync esc u_core.u_clk_rst.u_esc_reset_sync \
+                       pix u_core.u_clk_rst.u_pix_reset_sync
 
 # Routing
 # Signals route on Metal2 to Metal5, and the SRAMs' own obstructions leave only Metal5 over them.

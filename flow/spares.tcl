@@ -346,10 +346,20 @@ while {[llength $left] > 0} {
 }
 stage_note "$added clusters added where cells or free rows were out of reach"
 
+# Order the clusters from south-west to north-east
+set clusters [lsort -command {apply {{a b} {
+  set row_a [expr {[lindex $a 1] / $::pitch}]
+  set row_b [expr {[lindex $b 1] / $::pitch}]
+  if {$row_a != $row_b} {
+    return [expr {$row_a - $row_b}]
+  }
+  return [expr {[lindex $a 0] - [lindex $b 0]}]
+}}} $clusters]
 # Find each domain's clock and reset nets
 # A domain's clock is the net on its reset synchronizer's clock pin, the root of its tree before
-# the tree is built, and its reset is the net on the reset pins of most of the flip-flops that
-# this clock reaches, directly or through a clock gate.
+# the tree is built, and its reset is the synchronizer's output after its test bypass, the reset
+# of the domain's registers. The reset of most flip-flops would not do: in the escape domain
+# that is the reset of the read handshake, which is held while the byte clock is stopped.
 proc clock_root_net {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -359,66 +369,106 @@ proc clock_root_net {inst} {
   }
   return $net
 }
-set flops {}
+foreach {domain synchronizer} $::env(SPARE_DOMAINS) {
+  set reference [$block findInst "$synchronizer.stage2_reg\$_DFF_PN0_"]
+  set bypass [$block findInst "$synchronizer.u_test_mux.u_mux"]
+  if {$reference eq "NULL" || $bypass eq "NULL"} {
+    utl::error FLW 51 "no reset synchronizer $synchronizer with a test bypass for the $domain domain"
+  }
+  set domain_clock($domain) [clock_root_net $reference]
+  set domain_reset($domain) [[$bypass findITerm X] getNet]
+  stage_note "$domain domain: clock [$domain_clock($domain) getName], reset [$domain_reset($domain) getName]"
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm RESET_B] ne "NULL"} {
-    lappend flops $inst
+  if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set root [clock_root_net $inst]
+  foreach domain [array names domain_clock] {
+    if {$root eq $domain_clock($domain)} {
+      lappend domain_flops($domain) [centre $inst]
+    }
   }
 }
-foreach {domain synchronizer} $::env(SPARE_DOMAINS) {
-  set reference [$block findInst $synchronizer]
-  if {$reference eq "NULL"} {
-    utl::error FLW 51 "no reset synchronizer $synchronizer for the $domain domain"
+
+# Give each cluster's flip-flops their domains
+# The first takes the domain with the most flip-flops within reach of the cluster. The second
+# goes, one cluster at a time, where it brings the most flip-flops that have no spare of their
+# own domain within reach yet, so that the smaller domains get spares beside their logic too.
+proc centre_of {box} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+set slots {}
+foreach box $clusters {
+  set index [llength $slots]
+  lappend slots {}
+  if {[lindex $box 4] ne "full"} {
+    continue
   }
-  set root [clock_root_net $reference]
-  set domain_clock($domain) $root
-  set count [dict create]
-  foreach inst $flops {
-    if {[clock_root_net $inst] eq $root} {
-      lappend domain_flops $domain [centre $inst]
-      set reset [[$inst findITerm RESET_B] getNet]
-      if {$reset ne "NULL"} {
-        dict incr count [$reset getName]
+  lassign [centre_of $box] x y
+  set best ""
+  set best_count 0
+  foreach domain [lsort [array names domain_flops]] {
+    set near($index,$domain) [within_reach $x $y $domain_flops($domain)]
+    if {[llength $near($index,$domain)] > $best_count} {
+      set best $domain
+      set best_count [llength $near($index,$domain)]
+    }
+  }
+  if {$best eq ""} {
+    set nearest_distance inf
+    foreach domain [array names domain_flops] {
+      foreach point $domain_flops($domain) {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {$distance < $nearest_distance} {
+          set best $domain
+          set nearest_distance $distance
+        }
       }
     }
   }
-  set domain_reset($domain) [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]]
-  stage_note "$domain domain: clock [$root getName], reset [$domain_reset($domain) getName]"
+  lset slots $index [list $best]
+  foreach point $near($index,$best) {
+    set covered($best,$point) 1
+  }
+}
+while {1} {
+  set best_gain 0
+  foreach index [lsearch -all -regexp $slots {^\S+$}] {
+    foreach domain [array names domain_flops] {
+      set gain 0
+      foreach point $near($index,$domain) {
+        if {![info exists covered($domain,$point)]} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best [list $index $domain]
+      }
+    }
+  }
+  if {$best_gain == 0} {
+    break
+  }
+  lassign $best index domain
+  lset slots $index [list [lindex $slots $index 0] $domain]
+  foreach point $near($index,$domain) {
+    set covered($domain,$point) 1
+  }
+}
+foreach domain [lsort [array names domain_flops]] {
+  set alone 0
+  foreach point $domain_flops($domain) {
+    if {![info exists covered($domain,$point)]} {
+      incr alone
+    }
+  }
+  stage_note "$domain domain: $alone of [llength $domain_flops($domain)] flip-flops without a spare of their domain within reach"
 }
 
-# Give each cluster the domain with the most flip-flops within reach, or that of the nearest
-proc cluster_domain {box} {
-  lassign $box x1 y1 x2 y2
-  set x [expr {($x1 + $x2) / 2}]
-  set y [expr {($y1 + $y2) / 2}]
-  set votes [dict create]
-  set nearest {}
-  set nearest_distance inf
-  foreach {domain position} $::domain_flops {
-    set distance [expr {hypot([lindex $position 0] - $x, [lindex $position 1] - $y)}]
-    if {$distance <= $::reach} {
-      dict incr votes $domain
-    }
-    if {$distance < $nearest_distance} {
-      set nearest $domain
-      set nearest_distance $distance
-    }
-  }
-  if {[dict size $votes] == 0} {
-    return $nearest
-  }
-  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-}
-
-# Order the clusters from south-west to north-east and create their cells
-set clusters [lsort -command {apply {{a b} {
-  set row_a [expr {[lindex $a 1] / $::pitch}]
-  set row_b [expr {[lindex $b 1] / $::pitch}]
-  if {$row_a != $row_b} {
-    return [expr {$row_a - $row_b}]
-  }
-  return [expr {[lindex $a 0] - [lindex $b 0]}]
-}}} $clusters]
+# Create the clusters' cells
 set rows_by_y [dict create]
 foreach row [$block getRows] {
   dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
@@ -456,10 +506,15 @@ foreach box $clusters {
   # Put each flip-flop on its domain's clock and reset
   # The flip-flops stay free of dont-touch, because the tree builder must move their clock pins
   # onto its leaves.
-  set domain [cluster_domain $box]
-  lappend cluster_domains $domain
+  set domains [lindex $slots $number]
+  if {[llength $domains] == 1} {
+    lappend domains [lindex $domains 0]
+  }
+  lappend cluster_domains [expr {[llength $domains] ? [join [lsort -unique $domains] +] : "-"}]
   foreach inst $members {
     if {[[$inst getMaster] isSequential]} {
+      regexp {_([0-9]+)$} [$inst getName] -> slot
+      set domain [lindex $domains $slot]
       [$inst findITerm CLK] connect $domain_clock($domain)
       [$inst findITerm RESET_B] connect $domain_reset($domain)
     } else {
@@ -473,13 +528,13 @@ stage_note "$number clusters placed, fixed and tied"
 
 # Report each cluster and the reach over every logic cell
 set report [open $reports/spares.txt w]
-puts $report [format "%-10s %-6s %-6s %10s %10s %6s" cluster shape domain x_um y_um cells]
+puts $report [format "%-10s %-6s %-8s %10s %10s %6s" cluster shape domains x_um y_um cells]
 set number 0
 foreach box $clusters {
   lassign $box x1 y1 x2 y2 shape
   set x [expr {($x1 + $x2) / 2}]
   set y [expr {($y1 + $y2) / 2}]
-  puts $report [format "spare_c%02d %-6s %-6s %10.2f %10.2f %6d" $number $shape [lindex $cluster_domains $number] [dbu $x] [dbu $y] [llength [within_reach $x $y $logic]]]
+  puts $report [format "spare_c%02d %-6s %-8s %10.2f %10.2f %6d" $number $shape [lindex $cluster_domains $number] [dbu $x] [dbu $y] [llength [within_reach $x $y $logic]]]
   incr number
 }
 set farthest 0.0
