@@ -97,7 +97,8 @@ check_floorplan = CHECK_SETTINGS="$(1)" CHECK_DEF=$(2) openroad -no_init -no_spl
 check-floorplan: $(call stage_odb,$(CHECK_STAGE))
 	@$(call check_floorplan,flow/settings.mk,$(FLOW)/$(CHECK_STAGE)/$(DESIGN_NAME).def) | tee $(REPORTS)/check_floorplan.txt | grep '^check_floorplan:'
 
-# Show the check failing on a broken copy of the placed design and settings
+# Show the check failing on a broken copy of the placed design and settings, with each fault
+# that the copy holds
 BROKEN := $(FLOW)/broken
 check-floorplan-broken: $(call stage_odb,$(CHECK_STAGE))
 	@mkdir -p $(BROKEN)
@@ -107,7 +108,10 @@ check-floorplan-broken: $(call stage_odb,$(CHECK_STAGE))
 	  echo "check_floorplan: passed a broken floorplan"; exit 1; \
 	fi
 	@grep '^check_floorplan:' $(BROKEN)/check_floorplan.txt
-	@echo "check_floorplan: failed on the broken copy, as it must"
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(BROKEN)/check_floorplan.txt || { echo "check_floorplan: missed the broken case \"$$expected\""; exit 1; }; \
+	done < tests/cases/floorplan_broken.expected
+	@echo "check_floorplan: failed on the broken copy with each of its $$(wc -l < tests/cases/floorplan_broken.expected) faults, as it must"
 
 # Equivalence of the last netlist of the flow through global placement with the RTL
 EQUIVALENCE := $(FLOW)/equivalence

@@ -659,6 +659,33 @@ if {[llength $in_halo] > 0} {
 
 # Name the spare tie cell that drives a net
 # Repair renames the tie nets (spare_c00_tielo_0_net), so the tie is found by its driver.
+# Trace a reset net back through buffers to a reset synchronizer's test bypass
+# A spare flip-flop must take its domain's register reset, the synchronizer's output, and not
+# some other reset that happens to reach many flip-flops.
+proc reset_source {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {domain synchronizer} [setting SPARE_DOMAINS] {
+      if {[$driver getName] eq "$synchronizer.u_test_mux.u_mux"} {
+        return $domain
+      }
+    }
+    if {![regexp {_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc spare_tie {net} {
   if {$net eq "NULL"} {
     return ""
@@ -678,6 +705,7 @@ proc spare_tie {net} {
 set in_chain {}
 set untied {}
 set unclocked {}
+set wrong_reset {}
 set driving {}
 set driven {}
 set checked 0
@@ -715,6 +743,8 @@ foreach inst $spares {
       if {[info exists clocked($kind)] && $clocked($kind) && $pin in {CLK RESET_B}} {
         if {$net eq "NULL" || $tie ne ""} {
           lappend unclocked "$name/$pin ($on)"
+        } elseif {$pin eq "RESET_B" && [reset_source $net] eq ""} {
+          lappend wrong_reset "$name/$pin ($on)"
         }
       } elseif {[info exists clocked($kind)] && $clocked($kind)} {
         if {$tie ne "${prefix}_tielo_$member"} {
@@ -744,6 +774,9 @@ if {[llength $driven] > 0} {
 }
 if {[llength $untied] > 0} {
   fail "[llength $untied] spare inputs are not on a spare tie of their cluster and level, such as [join [lrange $untied 0 1] {, }]"
+}
+if {[llength $wrong_reset] > 0} {
+  fail "[llength $wrong_reset] reset pins of spare flip-flops are not on a domain's synchronized reset, such as [join [lrange $wrong_reset 0 1] {, }]"
 }
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] clock or reset pins of spare flip-flops are loose or tied, such as [join [lrange $unclocked 0 1] {, }]"

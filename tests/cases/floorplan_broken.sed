@@ -21,14 +21,14 @@
 # Move bank 4 one site east, off the gcell grid
 /g_bank\\\[4\\\]\.u_bank\.u_sram\.u_sram RM_/ s/( 1576800 /( 1577280 /
 
-# Move a spare flip-flop of cluster 37 ten sites west, into the front end's guard band
-/^    - spare_c37_flop_0 / s/( 718080 /( 713280 /
+# Move a spare flip-flop of cluster 37 into the front end's guard band
+/^    - spare_c37_flop_0 / s/( [0-9]* [0-9]* )/( 690240 2150820 )/
 
 # Turn the XOR of spare cluster 5 into a third NAND2
 /^    - spare_c05_xor2_0 / s/ sg13g2_xor2_1 / sg13g2_nand2_1 /
 
-# Move a tie of spare cluster 18 up into the halo of bank 3
-/^    - spare_c18_tiehi_0 / s/( \([0-9]*\) [0-9]* )/( \1 1576260 )/
+# Move a tie of spare cluster 18 into the halo of bank 3
+/^    - spare_c18_tiehi_0 / s/( [0-9]* [0-9]* )/( 700320 1576260 )/
 
 # Rename a spare inverter off the naming pattern
 s/spare_c44_inv_1 /spare_c4_inv_1 /g
@@ -42,3 +42,7 @@ s/ ( spare_c12_flop_1 RESET_B )//
 
 # Take a spare buffer's input off its tie
 s/ ( spare_c20_buf_0 A )//
+
+# Move a spare flip-flop's reset from its domain's synchronized reset onto a register's output
+s/ ( spare_c14_flop_0 RESET_B )//
+s/^\(    - u_core\.g_lane\\\[2\\\]\.u_lane_rx\.dly_code\\\[3\\\] \)(/\1( spare_c14_flop_0 RESET_B ) (/
