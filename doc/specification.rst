@@ -458,9 +458,9 @@ Spare cells
 -----------
 
 Release 2.2 adds spare cells in the base layers, so that a later fix can be made in metal and
-vias alone. The spares are placed in clusters over the logic area, and every logic cell lies
-within 150 um of a cluster's centre, measured as a straight line from the cell's centre, so an
-ECO net stays short beside its fix. The spares change no function. Each input is tied, no spare
+vias alone. The spares are placed in clusters over the logic area, and every logic cell, and every point
+of a row that can take one, lies within 150 um of a cluster's centre, measured as a straight
+line from the cell's centre, so an ECO net stays short beside its fix. The spares change no function. Each input is tied, no spare
 output drives a net, and no spare joins a scan chain, so the chains stay four of 2,238.
 
 .. list-table:: Mix of a full cluster
@@ -525,14 +525,19 @@ Placement
 ~~~~~~~~~
 
 The stage ``spares`` runs after scan stitching and before detailed placement. It finds the
-SRAMs, their halos and the front end with its guard band by query, and places no cluster box over
-any of them or over a fixed cell. A full cluster is placed at the free box nearest to each point of
-a 200 um lattice over the core that has a logic cell within reach, if one lies within 40 um of
-the point. Points over an SRAM, a halo or the guard band are dropped there. Clusters are then
-added, one at a time, at the free box nearest to the centre of the cells still out of reach near
-the first such cell, with that cell within reach, until no logic cell is out of reach. The
-clusters fall in the north band, in the spine and the crossbar's rows, in the four channels
-between the SRAM rows and beside the south and east panel pads.
+SRAMs, their halos, the front end with its guard band and the grid's Metal1 rails by query. A
+cluster box lies only on rows with rails along both edges, which the grid does not draw between
+the SRAM columns and the core's south edge, and never over an SRAM, a halo, the guard band or a
+fixed cell, nor within 10 um of a delay-code register beside the front end's pins, whose place
+sets its output budget. The reach is kept over every logic cell and over the free rows, sampled
+every 5 um, because repair, the clock tree and the ECO round later place buffers wherever there
+is room. A full cluster is placed at the free box nearest to each point of a 200 um lattice over
+the core that has a cell or free row within reach, if one lies within 40 um of the point. Points
+over an SRAM, a halo or the guard band are dropped there. Clusters are then added, one at a time,
+at the free box nearest to the centre of the points still out of reach near the first such
+point, with that point within reach, until none is out of reach. The clusters fall in the north
+band, in the spine and the crossbar's rows, in the four channels between the SRAM rows, beside
+the panel pads and in the strips beside the columns.
 
 Every spare is placed FIRM, so detailed placement, the clock tree and the ECO round never move
 it and legalize the logic around it. The gates and ties are dont-touch, which keeps them out of
@@ -548,20 +553,27 @@ layout, with each spare's kind, place and cluster.
 Clock and reset of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each spare flip-flop is on the clock tree and the synchronized reset of its cluster's domain
-from the start. The domain is the one with the most flip-flops within reach of the cluster
-(byte, escape or pixel), or the nearest flip-flop's where none is within reach. The stage
-connects the clock pin to the root of that domain's tree, the net on the clock pin of its reset
-synchronizer, before the tree is built, and the reset pin to the reset net of most of the
-domain's flip-flops. A fix then moves only the D and Q wires.
+Each spare flip-flop is on the clock tree and the synchronized reset of a domain (byte, escape
+or pixel) from the start. The stage connects the clock pin to the root of the domain's tree, the
+net on the clock pin of its reset synchronizer, before the tree is built, and the reset pin to
+that synchronizer's output after its test bypass (``byte_rst_n``, ``esc_rst_n``, ``pix_rst_n``),
+the reset of the domain's registers. A fix then moves only the D and Q wires. A register that
+must survive a soft reset or take ``byte_por_rst_n`` or ``pix_por_rst_n`` needs its reset pin
+moved too.
+
+A cluster's first flip-flop takes the domain with the most flip-flops within reach. The second
+is given, one cluster at a time, to the domain that then gains the most flip-flops with a spare
+of their own domain within reach, so the pixel and escape domains get spares beside their own
+logic and not only where the byte domain outnumbers them.
 
 The other choice, clock pins tied and a leaf of each domain left within reach, was not taken for
 two reasons. A flip-flop with a tied clock pin is an unclocked register, which the timing checks
 list, so every timing run would carry some 120 of them. And an ECO would have to branch a routed
 leaf net, whose buffer drives 8 sinks, the fanout limit, which would move that leaf's arrival and
 break the limit. The cost of the choice taken is the spare flip-flops' clock pins on the trees,
-ungated: clock power, given in the power table, and a few clock buffers. No hold cell is needed,
-because D is tied, and the reset pins add only removal and recovery checks.
+ungated: clock power, given in the power table, and the clock buffers that reach them, many of
+which drive spare flip-flops alone. No hold cell is needed, because D is tied, and the reset pins
+add only removal and recovery checks.
 
 Cost
 ~~~~
