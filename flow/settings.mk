@@ -153,6 +153,7 @@ export FE_OUTPUT_REGISTER_PINS = LANE*_DLY*
 # cells are still out of reach. The mix is kind, cell and count.
 export SPARE_PITCH = 200
 export SPARE_REACH = 150
+export SPARE_MIN_CLUSTERS = 45
 export SPARE_SHIFT = 40
 export SPARE_CELLS = flop sg13g2_sdfrbpq_1 2 mux2 sg13g2_mux2_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
                      inv sg13g2_inv_1 2 xor2 sg13g2_xor2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1 \

@@ -627,6 +627,15 @@ set high [expr {round($cell_target * (1 + $tolerance / 100.0))}]
 judge "standard cells" "$count(logic) cells" "$low to $high" [expr {$count(logic) >= $low && $count(logic) <= $high}]
 judge "clock gating" "$count(gate) integrated clock gates" "at least one" [expr {$count(gate) > 0}]
 
+# Keep spare cells out of the count above
+# The layout adds the spares after synthesis, so a spare in this netlist would be counted as logic.
+set netlist_spares [regexp -all -line {^\s*[A-Za-z_][\w$]*\s+spare_c\d+_\S*\s*\(} [read_text $netlist]]
+if {$netlist_spares > 0} {
+  fail "standard cells: $netlist holds $netlist_spares spare cells, which the count would take as logic"
+} else {
+  note "standard cells counts $netlist, which holds no spare cell; the final layout's spares are counted apart"
+}
+
 # Scan-out FIFO depth of the RTL
 set depth ""
 foreach file $design_files {
@@ -809,9 +818,190 @@ proc group_slacks {report} {
   return $slacks
 }
 
+proc report_layout {target figure} {
+  lappend ::results [list $target $figure reported reported]
+  note "$target: $figure (reported)"
+}
+
+# Class and size in microns of each macro and site of some LEF files
+proc lef_sizes {files} {
+  set sizes {}
+  foreach file $files {
+    set name ""
+    foreach line [split [read_text $file] \n] {
+      if {[regexp {^\s*(?:MACRO|SITE)\s+([^\s;]+)\s*$} $line -> word]} {
+        set name $word
+        dict set sizes $name [dict create class "" width "" height ""]
+      } elseif {$name eq ""} {
+        continue
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> word] && $word eq $name} {
+        set name ""
+      } elseif {[regexp {^\s*CLASS\s+([^;]*?)\s*;} $line -> class] && [dict get $sizes $name class] eq ""} {
+        dict set sizes $name class $class
+      } elseif {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height] && [dict get $sizes $name width] eq ""} {
+        dict set sizes $name width [number $width "the width of $name in $file"]
+        dict set sizes $name height [number $height "the height of $name in $file"]
+      }
+    }
+  }
+  return $sizes
+}
+
+proc lef_size {sizes master} {
+  if {![dict exists $sizes $master] || [dict get $sizes $master width] eq ""} {
+    give_up "no LEF file gives the size of $master"
+  }
+  return [list [dict get $sizes $master width] [dict get $sizes $master height]]
+}
+
+# Units, rows and components of a DEF, up to the end of its components
+# Each row is {site x y columns rows step_x step_y} and each component {name master x y orient},
+# in the DEF's units.
+proc def_placement {def} {
+  if {![file readable $def]} {
+    give_up "no file $def"
+  }
+  set units ""
+  set rows {}
+  set components {}
+  set statement ""
+  set in_components 0
+  set in [open $def]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} {
+      continue
+    }
+    if {[regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?} \
+        $line -> site x y columns lines step_x step_y]} {
+      lappend rows [list $site $x $y [expr {$columns eq "" ? 1 : $columns}] [expr {$lines eq "" ? 1 : $lines}] \
+        [expr {$step_x eq "" ? 0 : $step_x}] [expr {$step_y eq "" ? 0 : $step_y}]]
+      continue
+    }
+    if {[regexp {^COMPONENTS\s} $line]} {
+      set in_components 1
+      continue
+    }
+    if {!$in_components} {
+      continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+      break
+    }
+    append statement " " $line
+    if {![regexp {;\s*$} $line]} {
+      continue
+    }
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]} {
+      give_up "$def has a component that cannot be read: [string trim $statement]"
+    }
+    if {[regexp {\+\s*(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> x y orient]} {
+      lappend components [list $name $master $x $y $orient]
+    } else {
+      lappend components [list $name $master "" "" ""]
+    }
+    set statement ""
+  }
+  close $in
+  if {!$in_components} {
+    give_up "$def has no COMPONENTS section"
+  }
+  if {$units eq ""} {
+    give_up "$def gives no database units"
+  }
+  return [dict create units $units rows $rows components $components]
+}
+
+# Box of a placed component, in the DEF's units
+proc placed_box {component sizes units} {
+  lassign $component name master x y orient
+  if {$x eq ""} {
+    give_up "$name ($master) is not placed"
+  }
+  lassign [lef_size $sizes $master] width height
+  if {$orient in {E W FE FW}} {
+    lassign [list $height $width] width height
+  }
+  return [list $x $y [expr {$x + round($width * $units)}] [expr {$y + round($height * $units)}]]
+}
+
+# Area of the union of boxes clipped to a window, summed over strips between the boxes' x edges
+proc union_area {boxes window} {
+  lassign $window wx1 wy1 wx2 wy2
+  set clipped {}
+  set edges [list $wx1 $wx2]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, $wx1)}]
+    set y1 [expr {max($y1, $wy1)}]
+    set x2 [expr {min($x2, $wx2)}]
+    set y2 [expr {min($y2, $wy2)}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend edges $x1 $x2
+    }
+  }
+  set area 0.0
+  set edges [lsort -integer -unique $edges]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach box $clipped {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set covered 0
+    set top ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$top eq "" || $low > $top} {
+        incr covered [expr {$high - $low}]
+        set top $high
+      } elseif {$high > $top} {
+        incr covered [expr {$high - $top}]
+        set top $high
+      }
+    }
+    set area [expr {$area + double($right - $left) * $covered}]
+  }
+  return $area
+}
+
+# Farthest of some points from its nearest centre, and the points beyond a reach
+# The result is {distance index outside}, or {} without centres, and outside lists
+# {distance index} of each point beyond the reach.
+proc farthest_point {points centres reach} {
+  if {[llength $centres] == 0} {
+    return {}
+  }
+  set worst -1.0
+  set worst_index -1
+  set outside {}
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set nearest Inf
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_index $index
+    }
+    if {$nearest > $reach} {
+      lappend outside [list $nearest $index]
+    }
+    incr index
+  }
+  return [list $worst $worst_index $outside]
+}
+
 set layout_targets [setting LAYOUT_TARGETS]
 if {$layout_targets eq "0"} {
-  note "core power, hold cells and idle power are not judged: LAYOUT_TARGETS=0 (a build without a final layout)"
+  note "core power, hold cells, idle power and spare cells are not judged: LAYOUT_TARGETS=0 (a build without a final layout)"
 } else {
   # Core power on the workload, against release 2.0's on the same run, corner and command
   set report [json::json2dict [read_text [setting SIGNOFF_REPORT]]]
@@ -909,6 +1099,199 @@ if {$layout_targets eq "0"} {
   } else {
     fail "core power, display off in ULPS: no workload figure to compare"
   }
+
+  # Spare cells of the final layout
+  # A cluster is every instance named spare_cNN_*, and its centre is that of the cells' bounding
+  # box. Logic cells are the CORE cells that are not spares, so fill, decap and antenna cells
+  # (CORE SPACER and CORE ANTENNACELL) are left out.
+  set sizes [lef_sizes [concat [setting SC_LEF] [setting ADDITIONAL_LEFS]]]
+  set placement [def_placement $def]
+  set units [dict get $placement units]
+  set clusters {}
+  set logic {}
+  set logic_names {}
+  set fe {}
+  set srams {}
+  set spare_area 0.0
+  foreach component [dict get $placement components] {
+    lassign $component name master
+    if {[regexp {^spare_c(\d+)_(.+)$} $name -> cluster member]} {
+      set box [placed_box $component $sizes $units]
+      dict lappend clusters $cluster [list $member $master $box]
+      lassign [lef_size $sizes $master] width height
+      set spare_area [expr {$spare_area + $width * $height}]
+    } elseif {$master eq [setting FE_MASTER]} {
+      lappend fe [placed_box $component $sizes $units]
+    } elseif {$master eq [setting SRAM_MASTER]} {
+      lappend srams [placed_box $component $sizes $units]
+    } elseif {[dict exists $sizes $master] && [dict get $sizes $master class] eq "CORE"} {
+      lassign [placed_box $component $sizes $units] x1 y1 x2 y2
+      lappend logic [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+      lappend logic_names "$name ($master)"
+    } elseif {![dict exists $sizes $master]} {
+      give_up "no LEF file gives the class of $master"
+    }
+  }
+  set spare_count 0
+  dict for {cluster members} $clusters {
+    incr spare_count [llength $members]
+  }
+  note "$def: [llength $logic] logic cells, $spare_count spare cells in [dict size $clusters] clusters"
+
+  # Count the clusters that hold the planned mix and both ties
+  set planned {}
+  foreach {kind spare_master copies} [setting SPARE_CELLS] {
+    for {set index 0} {$index < $copies} {incr index} {
+      lappend planned ${kind}_$index $spare_master
+    }
+  }
+  set tie_low [setting SPARE_TIE_LOW]
+  set tie_high [setting SPARE_TIE_HIGH]
+  set full 0
+  set lacking {}
+  set centres {}
+  foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set members {}
+    set boxes {}
+    foreach entry [dict get $clusters $cluster] {
+      lassign $entry member master box
+      dict set members $member $master
+      lappend boxes $box
+    }
+    set missing {}
+    foreach {member cell} $planned {
+      if {![dict exists $members $member] || [dict get $members $member] ne $cell} {
+        lappend missing "$member ($cell)"
+      }
+    }
+    foreach {prefix cell} [list tielo $tie_low tiehi $tie_high] {
+      set found 0
+      dict for {member master} $members {
+        if {[regexp "^${prefix}_\\d+\$" $member] && $master eq $cell} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend missing "a $prefix tie ($cell)"
+      }
+    }
+    if {[llength $missing] == 0} {
+      incr full
+    } else {
+      lappend lacking "spare_c$cluster lacks [join $missing {, }]"
+    }
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+  }
+  foreach line [lrange $lacking 0 4] {
+    note $line
+  }
+  if {[llength $lacking] > 5} {
+    note "and [expr {[llength $lacking] - 5}] more clusters without the full mix"
+  }
+  set least [number [setting SPARE_MIN_CLUSTERS] SPARE_MIN_CLUSTERS]
+  judge_layout "full spare clusters" "$full of [dict size $clusters] clusters" \
+    "at least $least with the planned mix" [expr {$full >= $least}]
+
+  # Find the logic cell farthest from its nearest cluster
+  set reach [number [setting SPARE_REACH] SPARE_REACH]
+  if {[llength $logic] == 0} {
+    give_up "$def has no logic cell"
+  }
+  set farthest [farthest_point $logic $centres [expr {$reach * $units + 1e-3}]]
+  if {[llength $farthest] == 0} {
+    judge_layout "spare reach" "no cluster" "every logic cell within $reach um" 0
+  } else {
+    lassign $farthest distance index outside
+    set distance [expr {$distance / $units}]
+    note "[llength $outside] logic cells lie farther than $reach um from every cluster"
+    foreach far [lrange [lsort -real -decreasing -index 0 $outside] 0 4] {
+      note [format "%.1f um from the nearest cluster: %s" [expr {[lindex $far 0] / $units}] [lindex $logic_names [lindex $far 1]]]
+    }
+    judge_layout "spare reach" [format "%.1f um, %s" $distance [lindex $logic_names $index]] \
+      "every logic cell within $reach um" [expr {[llength $outside] == 0}]
+  }
+
+  # Measure the spares' share of the core left by SRAMs, halos and the keep-out
+  # The rows' bounding box is the core, as the layout database takes it.
+  set core_box {}
+  foreach row [dict get $placement rows] {
+    lassign $row site x y columns lines step_x step_y
+    lassign [lef_size $sizes $site] width height
+    set box [list $x $y [expr {$x + ($columns - 1) * $step_x + round($width * $units)}] \
+      [expr {$y + ($lines - 1) * $step_y + round($height * $units)}]]
+    if {$core_box eq ""} {
+      set core_box $box
+    } else {
+      set core_box [list [expr {min([lindex $core_box 0], [lindex $box 0])}] [expr {min([lindex $core_box 1], [lindex $box 1])}] \
+        [expr {max([lindex $core_box 2], [lindex $box 2])}] [expr {max([lindex $core_box 3], [lindex $box 3])}]]
+    }
+  }
+  if {$core_box eq ""} {
+    give_up "$def has no rows"
+  }
+  if {[llength $fe] != 1} {
+    give_up "$def has [llength $fe] instances of [setting FE_MASTER], not one"
+  }
+  set guard [expr {round([number [setting FE_GUARD_BAND] FE_GUARD_BAND] * $units)}]
+  lassign [lindex $fe 0] x1 y1 x2 y2
+  set taken [list [list [expr {$x1 - $guard}] [expr {$y1 - $guard}] [expr {$x2 + $guard}] [expr {$y2 + $guard}]]]
+  lassign [setting MACRO_PLACE_HALO] halo_x halo_y
+  set halo_x [expr {round([number $halo_x MACRO_PLACE_HALO] * $units)}]
+  set halo_y [expr {round([number $halo_y MACRO_PLACE_HALO] * $units)}]
+  foreach box $srams {
+    lassign $box x1 y1 x2 y2
+    lappend taken [list [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]]
+  }
+  lassign $core_box x1 y1 x2 y2
+  set free [expr {(double($x2 - $x1) * ($y2 - $y1) - [union_area $taken $core_box]) / $units / $units}]
+  if {$free <= 0} {
+    give_up "SRAMs, halos and keep-out leave no core area in $def"
+  }
+  set area_limit [number [setting SPARE_AREA_MAX_PCT] SPARE_AREA_MAX_PCT]
+  set area_share [expr {100.0 * $spare_area / $free}]
+  judge_layout "spare cell area" [format "%.0f um2, %.2f%% of %.3f mm2" $spare_area $area_share [expr {$free / 1e6}]] \
+    "at most $area_limit% of the free core" [expr {$area_share <= $area_limit}]
+
+  # Count the logic cells apart from the spares
+  report_layout "cells of the final layout" "[llength $logic] logic cells and $spare_count spare cells"
+
+  # Sum the spares' rows of sign-off's power table
+  # A table with another number of spares is of another layout, so it fails and cannot be listed
+  # as a miss.
+  set table [setting SIGNOFF_INSTANCES]
+  set lines [split [string trimright [read_text $table] \n] \n]
+  if {[lrange [split [lindex $lines 0] \t] 0 5] ne {instance cell internal_w switching_w leakage_w total_w}} {
+    give_up "$table does not begin with the header of an instance table"
+  }
+  set total_power 0.0
+  set spare_power 0.0
+  set spare_rows 0
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      give_up "$table has a line that cannot be read: $line"
+    }
+    set watts [number [lindex $fields 5] "the power of [lindex $fields 0] in $table"]
+    set total_power [expr {$total_power + $watts}]
+    if {[string match spare_c* [lindex $fields 0]]} {
+      set spare_power [expr {$spare_power + $watts}]
+      incr spare_rows
+    }
+  }
+  if {$total_power <= 0} {
+    give_up "$table gives no power"
+  }
+  set power_figure [format "%.3f mW, %.2f%% of %.3f mW in %d rows" [expr {$spare_power * 1e3}] \
+    [expr {100.0 * $spare_power / $total_power}] [expr {$total_power * 1e3}] $spare_rows]
+  if {$spare_rows == $spare_count} {
+    report_layout "spare cells' power" $power_figure
+  } else {
+    judge "spare cells' power" $power_figure "a table with the $spare_count spares" 0
+  }
 }
 
 # Write the table of targets
@@ -926,9 +1309,14 @@ if {[llength $faults] > 0} {
   exit 1
 }
 set misses [llength [lsearch -all -index 3 $results miss]]
+set met [llength [lsearch -all -index 3 $results pass]]
+set reported [llength [lsearch -all -index 3 $results reported]]
+set verdict "check_targets: PASS $met targets met"
 if {$misses > 0} {
-  puts "check_targets: PASS [expr {[llength $results] - $misses}] targets met, $misses listed as misses"
-} else {
-  puts "check_targets: PASS [llength $results] targets met"
+  append verdict ", $misses listed as misses"
 }
+if {$reported > 0} {
+  append verdict ", $reported [expr {$reported == 1 ? "figure" : "figures"}] reported"
+}
+puts $verdict
 exit 0

@@ -112,6 +112,13 @@ export LAYOUT_TARGETS SIGNOFF_REPORT SIGNOFF_TIMING POWER_RUN POWER_BASELINE_VER
 export CORE_POWER_CUT_PCT HOLD_CELL_NAMES HOLD_CELL_BASELINE FAST_CORNER HOLD_FLOORS IDLE_SUMMARY
 export TARGET_MISSES
 
+# Release 2.2's spare targets on the final layout: at least SPARE_MIN_CLUSTERS clusters of the
+# full mix, every logic cell within SPARE_REACH of a cluster, and the spares' area at most 1.5%
+# of the core left by the SRAMs, their halos and the keep-out. The spares' share of sign-off's
+# power (SIGNOFF_INSTANCES, from the power make include) is reported without a bound.
+SPARE_AREA_MAX_PCT ?= 1.5
+export SPARE_AREA_MAX_PCT
+
 check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
@@ -120,7 +127,7 @@ check-targets:
 	  BYTE_CLOCK_RUNS=tests/cases/bench_runs_2g_clocks.txt BYTE_CLOCK_NS=8.0 BYTE_CLOCK_LOGS='$(BYTE_CLOCK_LOGS)' \
 	  BENCH_NETLISTS='$(BENCH_NETLISTS)' NETLIST_RUNS=$(NETLIST_RUNS) \
 	  NETLIST_RATIO_LOGS='$(NETLIST_RATIO_LOGS)' NETLIST_BYTE_CLOCK_LOGS='$(NETLIST_BYTE_CLOCK_LOGS)' \
-	  tclsh scripts/check_targets.tcl)
+	  SIGNOFF_INSTANCES='$(SIGNOFF_INSTANCES)' tclsh scripts/check_targets.tcl)
 
 # Run every check, and report each verdict before failing on any
 check-all:
