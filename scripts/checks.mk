@@ -139,7 +139,7 @@ check-all:
 
 # Self-test on bad inputs
 # Each case runs one check on a bad input from tests/cases/checks and passes only when the
-# check fails with the expected message. The scan and X cases edit a copy of CHECK_DEF.
+# check fails with the expected message. The scan, X and spare cases edit a copy of CHECK_DEF.
 SELFTEST := $(CHECKS)/selftest
 CASES := tests/cases/checks
 comma := ,
@@ -188,6 +188,13 @@ check-selftest:
 	$(call expect_failure,hold_cells_release_2_0,hold cells: 2804 cells,$(selftest_targets) CHECK_DEF=$(SELFTEST)/hold_cells_2_0.def)
 	$(call expect_failure,hold_below_floor,hold of byte_clk in func: +0.100 ns,$(selftest_targets) SIGNOFF_TIMING=$(CASES)/hold_below_floor)
 	$(call expect_failure,idle_power_over,core power$(comma) display off in ULPS: 12.500 mW,$(selftest_targets) IDLE_SUMMARY=$(CASES)/idle_over.txt)
+	@for case in spares_few_clusters spares_cell_out_of_reach spares_area_over; do \
+	   sed -f $(CASES)/$$case.sed $(CHECK_DEF) > $(SELFTEST)/$$case.def || exit 1; \
+	 done
+	$(call expect_failure,spares_few_clusters,FAIL full spare clusters: 0 of,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_few_clusters.def)
+	$(call expect_failure,spares_cell_out_of_reach,FAIL spare reach: [0-9.]* um$(comma) u_core.u_clk_rst.u_byte_reset_sync.stage2_reg,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_cell_out_of_reach.def)
+	$(call expect_failure,spares_area_over,FAIL spare cell area:,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_area_over.def)
+	$(call expect_failure,spares_power_table_missing,cannot run: no file $(SELFTEST)/no_such.tsv,$(selftest_targets) SIGNOFF_INSTANCES=$(SELFTEST)/no_such.tsv)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
 	$(call expect_failure,route_above_metal5,routed above Metal5,check-route-layers CHECK_DEF=$(CASES)/route_above_metal5.def)
