@@ -494,6 +494,8 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
       set verdict "BENCH PASS"
     } elseif {[dict get $result failed]} {
       set verdict "BENCH FAIL"
+    } elseif {[dict get $result passed]} {
+      set verdict "BENCH PASS, then \"[dict get $result last]\""
     } else {
       set verdict "no final BENCH PASS"
     }
