@@ -153,7 +153,6 @@ export FE_OUTPUT_REGISTER_PINS = LANE*_DLY*
 # cells are still out of reach. The mix is kind, cell and count.
 export SPARE_PITCH = 200
 export SPARE_REACH = 150
-export SPARE_MIN_CLUSTERS = 45
 export SPARE_SHIFT = 40
 # The reach is also kept over the free rows, sampled on this grid.
 export SPARE_SAMPLE = 5
