@@ -286,7 +286,7 @@ proc clock_root {net} {
 
 # Find each domain's clock root from its reset synchronizer
 foreach {domain synchronizer} $::env(SPARE_DOMAINS) {
-  set inst [$block findInst $synchronizer]
+  set inst [$block findInst "$synchronizer.stage2_reg\$_DFF_PN0_"]
   if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
     fail "no clocked reset synchronizer $synchronizer for the $domain domain"
   }
@@ -295,9 +295,9 @@ foreach {domain synchronizer} $::env(SPARE_DOMAINS) {
   stage_note "$domain domain: clock root [$root getName]"
 }
 
-# Find each cluster's shape and domain
-# A cluster's flip-flops give its domain, and the spare stage's table that of a strip cluster,
-# which has none. The two must agree where both are known.
+# Find each cluster's shape and domains
+# A cluster's flip-flops give its domains, one each, and the spare stage's table those of a strip
+# cluster, which has none. The two must agree where both are known.
 foreach cluster $clusters {
   set domains {}
   set shape strip
@@ -315,13 +315,11 @@ foreach cluster $clusters {
       fail "[$inst getName] is clocked from $root, the root of no domain"
     }
     lappend domains $domain_of_root($root)
+    set flop_domain([$inst getName]) $domain_of_root($root)
   }
   set domains [lsort -unique $domains]
-  if {[llength $domains] > 1} {
-    fail "the flip-flops of $cluster are in the domains [join $domains {, }]"
-  }
   set cluster_shape($cluster) $shape
-  set cluster_domain($cluster) [expr {[llength $domains] ? [lindex $domains 0] : "-"}]
+  set cluster_domain($cluster) [expr {[llength $domains] ? [join $domains +] : "-"}]
   if {[info exists table_shape($cluster)]} {
     if {$table_shape($cluster) ne $shape} {
       fail "$cluster is $shape in the layout but $table_shape($cluster) in $table"
@@ -345,7 +343,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   lassign [$inst getLocation] x y
   lassign [centre $inst] centre_x centre_y
   puts $out [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%s,%s,%s,%s" [$inst getName] $kind [[$inst getMaster] getName] \
-    [dbu $x] [dbu $y] [dbu $centre_x] [dbu $centre_y] [$inst getOrient] $cluster $cluster_shape($cluster) $cluster_domain($cluster)]
+    [dbu $x] [dbu $y] [dbu $centre_x] [dbu $centre_y] [$inst getOrient] $cluster $cluster_shape($cluster) \
+    [expr {[info exists flop_domain([$inst getName])] ? $flop_domain([$inst getName]) : $cluster_domain($cluster)}]]
 }
 close $out
 stage_note "wrote [llength $spares] spares to $list_file"
@@ -455,7 +454,7 @@ set report [open $reports/spare_report.txt w]
 lassign $window([lindex $clusters 0]) x1 y1 x2 y2
 puts $report [format "Global route use in windows of %.1f x %.1f um around the clusters, at the busiest gcell edge of each layer" \
   [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-set header [format "%-10s %-6s %-6s %9s %9s %6s" cluster shape domain x_um y_um cells]
+set header [format "%-10s %-6s %-8s %9s %9s %6s" cluster shape domains x_um y_um cells]
 foreach layer $layers {
   append header [format " %7s" $layer]
 }
@@ -465,7 +464,7 @@ set crowded 0
 foreach item $ranked {
   lassign $item cluster worst
   lassign $cluster_centre($cluster) x y
-  set line [format "%-10s %-6s %-6s %9.2f %9.2f %6d" $cluster $cluster_shape($cluster) $cluster_domain($cluster) [dbu $x] [dbu $y] $reached($cluster)]
+  set line [format "%-10s %-6s %-8s %9.2f %9.2f %6d" $cluster $cluster_shape($cluster) $cluster_domain($cluster) [dbu $x] [dbu $y] $reached($cluster)]
   foreach layer $layers {
     append line [format " %6.1f%%" [expr {100 * $use($cluster,$layer)}]]
   }
