@@ -202,6 +202,17 @@ $(BACKEND)/pictures/layout.png: $(call backend_odb,final) flow/picture.tcl
 .PHONY: final-picture
 final-picture: $(BACKEND)/pictures/layout.png
 
+# Map of the spare clusters on the final layout, by the domains of their flip-flops
+SPARE_MAP_LEFS = $(SC_LEF) $(SRAM_LEF) $(FE_LEF)
+$(BACKEND)/pictures/spares.png: $(call backend_odb,final) $(VIEWS)/$(DESIGN_NAME)_spares.csv scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(BACKEND)/final/$(DESIGN_NAME).def --lef $(SPARE_MAP_LEFS) \
+	  --spare-list $(VIEWS)/$(DESIGN_NAME)_spares.csv --guard-band $(FE_GUARD_BAND) --reach $(SPARE_REACH) \
+	  --front-end $(FE_MASTER) --output $@
+
+.PHONY: spare-map
+spare-map: $(BACKEND)/pictures/spares.png
+
 # Hand-off views
 include flow/views.mk
 
