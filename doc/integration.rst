@@ -372,8 +372,23 @@ A metal-only change works as follows.
    synchronized reset, with D, SCD and SCE tied low, so it holds 0. The fix cuts D from its tie
    and uses Q. It keeps SCD and SCE tied, so it stays outside the scan chains, and the chains keep
    their length of 2,238. Such a flip-flop is not covered by scan, and the test notes must list it.
+#. A register on another reset (``byte_por_rst_n``, ``pix_por_rst_n`` or the reset of a
+   handshake's held words) has its spare's reset pin moved to a leaf of that reset net that drives
+   fewer than 8 pins. A spare cannot stand in for a delay-code register: it sits on a byte-tree
+   leaf about five buffers after the delay codes' own branch, which misses their 2.96 ns output
+   budget by about 0.27 ns.
+#. Take a constant from ``tielo_1``, ``tiehi_0`` or an unused flip-flop's tie. The first low tie
+   of each cluster already drives 8 inputs, the fanout limit.
 #. Change only Via1 to Via4 and Metal2 to Metal5. Metal1 inside the cells, the base layers and
    the grid on TopMetal1 and TopMetal2 stay as they are.
+
+A fix that spans two domains needs a crossing of the kinds given in *Kathmandu-DSIRX
+specification*, Configuration crossings, and a constraint for it. The first planned change, a
+``MODE[0]`` change held to the end of the active line, takes five gates and a flip-flop of a
+pixel cluster beside the scan-out's output registers and a multiplexer of a byte cluster beside
+the reader, and it can reuse the display state's existing crossing. A new register bit takes
+a flip-flop and a multiplexer in the escape domain and a copy in the byte domain, so it spans
+three or four clusters, because each cluster has one multiplexer.
 
 The change is a script on the routed database of release 2.2, with the RTL change as a patch,
 and it has a sign-off configuration of its own with the same limits. Its ``[frozen]`` table names

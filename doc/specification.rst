@@ -511,12 +511,14 @@ output drives a net, and no spare joins a scan chain, so the chains stay four of
 
 The flip-flops are the design's own scan flip-flop. The gates share two ``sg13g2_tielo`` and one
 ``sg13g2_tiehi``, because the kit's Liberty sets a fanout limit of 8 on every output and the
-gates have 22 inputs. A full cluster is therefore 18 cells in two rows of one row pair, the
+gates have 22 inputs. The first low tie drives 8 inputs, the limit, and the other two 7 each, so
+a constant that a fix needs is taken from ``tielo_1`` or ``tiehi_0``, or from the tie of an unused
+flip-flop, which drives 3. A full cluster is therefore 18 cells in two rows of one row pair, the
 flip-flops and their ties below and the gates above, 37.44 x 7.56 um and 263 um2 of cells. Each
 cluster has a high and a low tie, so an ECO that needs a constant takes it from the cluster.
 
 The strips between the SRAM columns' outer edges and the core's west and east edges are 10.2 and
-11.5 um wide outside the halos, narrower than a flip-flop (16.8 um). Where a logic cell in such a
+11.9 um wide outside the halos, narrower than a flip-flop (16.8 um). Where a logic cell in such a
 strip has no full cluster within reach, a strip cluster is placed there instead: the gates and
 their three ties of a full cluster, in rows of at most 10 um, 8.64 x 15.12 um and 122 um2. A fix
 there that needs a flip-flop takes one from the nearest full cluster.
@@ -568,7 +570,7 @@ logic and not only where the byte domain outnumbers them.
 
 The other choice, clock pins tied and a leaf of each domain left within reach, was not taken for
 two reasons. A flip-flop with a tied clock pin is an unclocked register, which the timing checks
-list, so every timing run would carry some 120 of them. And an ECO would have to branch a routed
+list, so every timing run would carry some 140 of them. And an ECO would have to branch a routed
 leaf net, whose buffer drives 8 sinks, the fanout limit, which would move that leaf's arrival and
 break the limit. The cost of the choice taken is the spare flip-flops' clock pins on the trees,
 ungated: clock power, given in the power table, and the clock buffers that reach them, many of
