@@ -9,7 +9,11 @@ programmable active low. Rows from G1 on concern release 2.0, the 8.0 ns byte cl
 from working concrete cases through the requirements, the 1.x specification and the 2.0 change
 alone. Rows from H1 on concern release 2.1, the clock gates, delay cells and lighter clock tree;
 they come from working the cases below through the requirements, the specification and the 2.1
-change alone, and from the first layout of the change.
+change alone, and from the first layout of the change. Rows from S1 on concern release 2.2, the
+spare cells; they come from working the fixes in section Release 2.2 worked fixes through the
+requirements, the specification with its spare plan and the spare list of the layout, twice (on
+the first layout with spares and on the release layout), and from the first layouts of the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +322,91 @@ change alone, and from the first layout of the change.
      - none needed: the byte clock's worst hold at fast is +0.127 ns over every endpoint, these
        included.
      - sign-off's slack group
+   * - S1
+     - Every escape-domain spare flip-flop took the reset of most escape flip-flops, which is the
+       read handshake's (``esc_rst_n`` held while the byte clock is stopped). A register bit built
+       from one loses an LPDT write made with the HS clock stopped, and a byte soft reset clears
+       it.
+     - serious
+     - each spare flip-flop takes its domain's synchronizer output after the test bypass
+       (``byte_rst_n``, ``esc_rst_n``, ``pix_rst_n``), the reset of the domain's registers.
+     - ``make check-floorplan`` (reset pins on a synchronizer's output) and its broken case
+       ``spare_c14_flop_0``; second review pass, case (b)
+   * - S2
+     - Clusters took the domain of most flip-flops within reach, so no pixel spare flip-flop lay
+       within 150 um of the scan-out's ``mode_reg`` (253 um), and 227 pixel and 225 escape
+       flip-flops had no spare of their own domain within reach.
+     - minor
+     - a cluster's second flip-flop goes to the domain that then gains most flip-flops with a
+       spare of their domain within reach: 12 byte, 4 escape and 1 pixel flip-flop are left,
+       all beside the strips, the farthest 169.5 um away.
+     - the spare stage's report; second review pass, cases (a) and (d)
+   * - S3
+     - The reach held for the cells placed before the spares only. Repair, the tree and the ECO
+       round put 25 buffers in the strips beside the columns, up to 399 um from a cluster.
+     - minor
+     - the reach is kept over the free rows too, sampled every 5 um, with strip clusters where a
+       full one does not fit: 0 of 40,036 logic cells beyond 150 um, the farthest 143.0 um.
+     - ``make check-targets`` (spare reach) on the final layout; ``make spare-report``
+   * - S4
+     - Eight clusters in the rows between the SRAM columns and the core's south edge were cut
+       off from VDD: the grid draws no Metal1 rails there.
+     - serious
+     - clusters lie only on rows with rails along both edges, found by query.
+     - the flow's grid check before detailed routing; sign-off's grid group
+   * - S5
+     - A cluster over the lane 2 delay-code registers pushed them off their places beside the
+       front end's pins, which took 0.25 ns from the codes' 2.96 ns output budget.
+     - serious
+     - clusters keep 10 um from the registers that drive the front end's code pins.
+     - sign-off's slack group (byte clock +0.528 ns at slow on the development layout)
+   * - S6
+     - The tie nets had their tie cells' names, and the written netlist then held a net and an
+       instance of one name, which the netlist reader of the power check refused.
+     - serious
+     - tie nets end in ``_net``.
+     - sign-off's power and parasitics groups
+   * - S7
+     - A new register bit needs a flip-flop and a multiplexer in the escape domain and a copy in
+       the byte register image, so it spans three or four clusters, because each has one MUX2.
+     - minor
+     - none: the clusters within reach of the register unit hold enough MUX2s together, and the
+       integration notes give the count.
+     - second review pass, case (b)
+   * - S8
+     - The mix has no delay cell, so a hold padding of 0.1 ns on an ECO path takes the BUF2s of
+       about four clusters.
+     - minor
+     - none: none of the worked fixes needs hold padding, so the mix stays as planned.
+     - second review pass, case (d)
+   * - S9
+     - A spare flip-flop cannot stand in for a delay-code register: its byte-tree leaf is about
+       five buffers after the codes' own branch (0.27 ns over their budget), and code bit 4
+       resets to 1.
+     - minor
+     - none: the integration notes say so, and a fix there keeps the existing registers.
+     - second review pass, case (e)
+   * - S10
+     - The first low tie of each cluster drives 8 inputs, the fanout limit, so a constant taken
+       from it breaks the limit.
+     - minor
+     - the specification and integration notes name the ties with room.
+     - ``make check-floorplan`` (tie fanout); sign-off's electrical group
+   * - S11
+     - About 140 spare flip-flops hang on the clock trees, ungated, and 48 clock buffers drive
+       spare flip-flops alone.
+     - minor
+     - none: the cost is measured, 0.605 mW of sign-off's power for every spare cell together,
+       with core power 29.87 mW against the bound of 34.98 mW.
+     - ``make check-targets`` (spare cells' power, core power)
+   * - S12
+     - 987 escape-clock flip-flops of the crossings' held words are on handshake resets, which no
+       spare flip-flop shares, so a bit added there from a spare is not cleared with its
+       neighbours.
+     - minor
+     - none in the layout: the integration notes tell a fix to move the spare's reset pin to a
+       leaf of that reset net with room (46 of 126 leaf nets drive fewer than 8 pins).
+     - second review pass, case (d)
 
 Release 2.1 cases that hold
 ---------------------------
@@ -369,3 +458,43 @@ shown.
    * - SRAM input hold at both corners
      - Hold repair pads the SRAM inputs with delay cells, which never land on clock nets.
      - sign-off's slack group; ``make hold-census``
+
+Release 2.2 worked fixes
+------------------------
+
+Each fix was worked through the spare plan, with its cells and nets counted against the nearest
+cluster of the release layout. Distances are between cell centres, and routing use is the global
+route's in the spare report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Fix
+     - Cells, nets and clusters
+     - Covered by
+   * - ``MODE[0]`` held to the end of the active line
+     - Pixel side: a MUX2 ahead of ``mode_reg``, an XOR2, two inverters and an OAI21 that hold
+       the display state's line-end stop while a change is pending, in cluster 52, 86 um from
+       ``mode_reg`` and 24 um from ``display_reg``, on the pixel tree and ``pix_rst_n``. Byte side:
+       a MUX2 at the reader's ``mode_reg`` in cluster 22, 78 um away. The display state's
+       crossing carries the hold, so no new crossing is needed. About 3 cut and 14 new nets.
+     - second review pass, case (a); the spare report (cluster 22 at 56% on Metal4)
+   * - One more register bit, written by DCS, with read-back
+     - A flip-flop on ``esc_clk`` and ``esc_rst_n`` with a MUX2 for its write enable (cluster
+       74, 24 um), its copy in the byte register image (cluster 77, 91 um) and the read
+       multiplexer's term, with the decode shared between the escape and byte parsers over three
+       or four clusters.
+     - second review pass, case (b); row S1
+   * - Data-type decode in the packet layer
+     - Seven of a cluster's eleven gates in cluster 50, 72 um from the decoded type, one cut and
+       about ten new nets. The one-clock header loop needs the change's own timing sign-off.
+     - second review pass, case (c)
+   * - A spare flip-flop in each domain
+     - 97 byte, 20 escape and 23 pixel spare flip-flops, each on its domain's tree and reset;
+       17 logic flip-flops have none of their own domain within 150 um, the farthest 170 um.
+     - the spare stage's report; ``make check-floorplan``
+   * - A fix beside the guard band
+     - Clusters 44 and 53 stand 17 to 56 um from the delay-code registers, outside the guard
+       band, so no ECO net has to cross it.
+     - ``make check-floorplan`` (no spare in the guard band); second review pass, case (e)
