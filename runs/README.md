@@ -34,3 +34,4 @@ clocks before the clock tree. Area is standard-cell area.
 | Clock gates with the flow changes, first layout | a18ec57 | final layout, sign-off's timing and power groups | -0.231 (`rst_n` bound) | | +0.123 | 0 | not run | | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
 | Shift-mode `rst_n` exception and reset synchronizers placed with the lanes | 8dc3bab | final layout, sign-off's timing, power and layout groups | +0.479 | 0 | +0.127 | 0 | not run | 0.861 mm2 | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
 | Release 2.1: fresh clone, `make ci`, `make signoff --record`, `--release` | 11962c6 | sign-off | +0.479 | 0 | +0.127 | 0 | 0 markers | 0.861 mm2 | [signoff_release_2_1.rst](signoff_release_2_1.rst) |
+| Spare-cell stage, development builds from the first lattice to the release plan | 624259b to 804d415 | final layout, sign-off's timing, power and logic groups | +0.528 | 0 | +0.129 | 0 | not run | 0.882 mm2 | [backend_spares.rst](backend_spares.rst) |
