@@ -657,8 +657,6 @@ if {[llength $in_halo] > 0} {
   fail "[llength $in_halo] spares lie on an SRAM or its halo, such as [lrange $in_halo 0 2]"
 }
 
-# Name the spare tie cell that drives a net
-# Repair renames the tie nets (spare_c00_tielo_0_net), so the tie is found by its driver.
 # Trace a reset net back through buffers to a reset synchronizer's test bypass
 # A spare flip-flop must take its domain's register reset, the synchronizer's output, and not
 # some other reset that happens to reach many flip-flops.
@@ -686,6 +684,8 @@ proc reset_source {net} {
   return ""
 }
 
+# Name the spare tie cell that drives a net
+# A tie net is found by its driver, not by its name.
 proc spare_tie {net} {
   if {$net eq "NULL"} {
     return ""
