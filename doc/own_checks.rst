@@ -2,8 +2,8 @@ Own sign-off checks
 ===================
 
 The sign-off command judges the function, timing, layout and power integrity of ``dsirx_chip``.
-Seven short scripts of the project cover what it does not measure. They shift patterns through the
-scan chains, look for unknown control outputs after reset, measure utilization and the front
+Seven short scripts of the project cover what it does not measure, beside the floorplan check
+that CI runs. They shift patterns through the scan chains, look for unknown control outputs after reset, measure utilization and the front
 end's guard band, judge DC electromigration on the power grid, keep signal routing on Metal1 to
 Metal5, hold the remaining targets of the specification to their figures, and run the kit's
 antenna rules with a diode counted only where it joins the net.
@@ -484,6 +484,18 @@ when every check fails with the expected message. The scan and X cases edit a co
    * - ``idle_power_over``
      - a display-off state of 12.5 mW of core power
      - ``core power, display off in ULPS: 12.500 mW``
+   * - ``spares_few_clusters``
+     - the final layout without the multiplexer of any cluster (``spares_few_clusters.sed``)
+     - ``FAIL full spare clusters: 0 of``
+   * - ``spares_cell_out_of_reach``
+     - the final layout with the byte reset synchronizer moved to the die's south-west corner
+     - ``FAIL spare reach:``
+   * - ``spares_area_over``
+     - the final layout with every spare placed three times over (``spares_area_over.sed``)
+     - ``FAIL spare cell area:``
+   * - ``spares_power_table_missing``
+     - no power instance table from sign-off
+     - ``cannot run: no file``
 
 Release 2.1's layout targets
 ----------------------------
@@ -519,6 +531,61 @@ A target named in ``TARGET_MISSES`` (``NAME=REASON``, separated by semicolons) t
 printed as a listed miss with its reason, and the check still passes. No target is listed today.
 ``make signoff`` runs ``make power-states`` after the sign-off run, so that the check finds both
 reports.
+
+Release 2.2's spare targets
+---------------------------
+
+On the final layout the targets check also holds the spare cells to the specification's plan
+(section Spare cells). Spares are the instances named ``spare_cNN_*``, and a cluster's centre is
+the centre of the box around its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Figure
+     - Bound
+   * - Full clusters
+     - clusters that hold every kind of ``SPARE_CELLS`` in its count, with the planned cells
+     - at least ``SPARE_MIN_CLUSTERS``, 45
+   * - Reach
+     - the distance from every logic cell's centre to the nearest cluster's centre, straight;
+       every core cell counts that is not a spare, filler, decap or antenna cell
+     - at most ``SPARE_REACH``, 150 um
+   * - Spare area
+     - the spares' cell area over the core left by SRAMs, halos and the keep-out, as
+       ``check-util`` measures it
+     - at most 1.5%
+   * - Cells of the final layout
+     - logic cells and spare cells, counted apart; the planned size is judged on the synthesized
+       netlist, which holds no spare
+     - reported
+   * - Spare cells' power
+     - the sum of the spares' rows of sign-off's power instance table
+     - reported
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds a placed DEF (by default the detailed placement, in CI the spare
+stage's) and the flow's settings to the floorplan: routing layers, utilization, the front end's
+keep-out, pad sides and sites, SRAM orientation and columns, channel contents and the scan
+chains. It also holds the spare cells:
+
+* at least ``SPARE_MIN_CLUSTERS`` full clusters, each cluster exactly the planned mix of its
+  shape, and names by kind and cluster;
+* every logic cell within ``SPARE_REACH`` of a cluster's centre;
+* no spare in the front end's guard band, on an SRAM or in its halo;
+* every spare input on a tie of its own cluster at the planned level, each flip-flop's D, SCD and
+  SCE on its own low tie, its clock pin on a clock net and its reset pin on a domain's
+  synchronizer output;
+* no spare output on a net, so no spare drives logic or joins a chain.
+
+``make check-floorplan-broken`` runs the check on a copy of the DEF and settings broken by
+``tests/cases/floorplan_broken.sed`` and ``floorplan_broken_settings.mk``. It passes only when
+the check fails with each line of ``tests/cases/floorplan_broken.expected``, one for each fault
+that the copy holds.
 
 Routing layers
 --------------
