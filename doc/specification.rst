@@ -580,9 +580,33 @@ add only removal and recovery checks.
 Cost
 ~~~~
 
-The spare cells' area, leakage and clock power, and their share of utilization, are given in the
-run record of the spare stage and in the release table. Spare cells are counted apart from the
-logic cells, whose count stays the function's.
+Release 2.2 holds 80 clusters, 70 full and 10 strip, of 1,400 cells. The figures below come from
+its final layout, with sign-off's power on the workload and ``make power-states`` for ULPS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cost
+     - Release 2.2
+     - Against release 2.1
+   * - Spare cell area
+     - 19,632 um2, 1.17% of the free core
+     - utilization 51.2% to 52.4%
+   * - Spare cells' power on the workload
+     - 0.605 mW, of which 0.23 uW leakage
+     - the spare flip-flops' clock pins
+   * - Clock trees on the workload
+     - 6.968 mW
+     - 6.411 mW, so 0.56 mW for the branches to the spare flip-flops
+   * - Core power on the workload
+     - 29.87 mW
+     - 28.73 mW
+   * - Spare cells' power, display off in ULPS
+     - 0.086 mW
+     - pixel and escape spare flip-flops, whose clocks run
+
+Spare cells are counted apart from the logic cells, whose count stays the function's.
 
 
 Front end
