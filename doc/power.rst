@@ -85,6 +85,10 @@ that their outputs reach, or ``crossing`` where these differ. Repair buffers tak
 the cells that they drive. The census (``scripts/clock_gating_census.py``) counts the
 flip-flops behind a clock gate, by unit and domain, from the netlist alone.
 
+The spare cells of release 2.2 (``spare_c*``) form a category and a unit of their own. Their
+flip-flops sit on the clock trees ungated, so their clock pins draw power while their domain's
+clock runs, and the clock buffers that reach them are counted with the clock trees.
+
 Release 2.0
 -----------
 
