@@ -8,12 +8,12 @@ implementation.
 Hand-off views
 --------------
 
-Release 2.1 is the current release: the same chip, pins, package and clocks as release 2.0, with
-more clock gates, delay cells for hold and a lighter clock tree, which lower the core's power.
-Release 2.0 is rebuilt from its release commit 270bffb. Releases 1.0 and 1.1 are rebuilt from
-their release commit e470de2, where ``make signoff`` builds both and ``make views`` and ``make
-eco-views`` give their views. The pins, the abstract and the pad table of the four releases
-agree; the netlists, parasitics and timing views differ.
+Release 2.2 is the current release: release 2.1's chip, RTL, pins, package and clocks, with spare
+cells in the base layers for metal-only changes (section Spare cells and metal-only changes).
+Release 2.1 is rebuilt from its release commit 11962c6 and release 2.0 from 270bffb. Releases 1.0
+and 1.1 are rebuilt from their release commit e470de2, where ``make signoff`` builds both and
+``make views`` and ``make eco-views`` give their views. The pins, the abstract and the pad table of
+the five releases agree; the netlists, parasitics and timing views differ.
 
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
@@ -105,6 +105,11 @@ the table are under ``build/backend``.
      - ``views/package.rst``, compared with the committed ``doc/package.rst``
      - none
      - bonding diagram and package pin-out
+   * - Spare list
+     - ``views``, ``spare-report``
+     - ``views/dsirx_chip_spares.csv``, with ``reports/spare_report.txt``
+     - none
+     - every spare cell with its kind, place, cluster and domain, for metal-only changes
 
 The committed views of the front end are listed in *D-PHY front end*, Views. The constraints are
 also committed, as ``constraints/dsirx_chip_func.sdc`` and ``constraints/dsirx_chip_shift.sdc``.
