@@ -122,7 +122,9 @@ shift mode does not use it.
 The check passes when all of the following hold.
 
 * The chain report lists four chains.
-* Every flip-flop of the layout is a scan flop.
+* Every flip-flop of the layout is a scan flop. The spare flip-flops (``spare_cNN_flop_N``) are
+  counted apart, because they join no chain, and the floorplan check holds them out of the
+  chains.
 * Every output bit of each chain, from the chain's length in cycles on, equals the input bit of
   exactly that many cycles before, with no unknown bit.
 * The four lengths add up to the number of flip-flops, so the design has full scan.

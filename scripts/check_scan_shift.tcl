@@ -90,18 +90,24 @@ if {$block eq "NULL"} {
 }
 
 # Count the flip-flops: cells with a CLK pin that are no clock gates, since latches have none
+# Spare flip-flops (spare_cNN_flop_N) join no chain by design, so they are counted apart.
 set flops 0
+set spares 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match CORE* [$master getType]] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+    if {[regexp {^spare_c[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr flops
     if {[$master findMTerm SCD] eq "NULL"} {
       lappend plain "[$inst getName] ([$master getName])"
     }
   }
 }
-note "$flops flip-flops, [llength $plain] without a scan input"
+note "$flops flip-flops, [llength $plain] without a scan input, and $spares spare flip-flops outside the chains"
 if {[llength $plain] > 0} {
   fail "[llength $plain] flip-flops are not scan flops, such as [join [lrange $plain 0 2] {, }]"
 }
