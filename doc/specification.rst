@@ -44,6 +44,10 @@ path's setup. The budgets are derived in section Timing budgets at 8.0 ns.
 The ``POLARITY`` change of release 1.1 is part of the source. Releases 1.0 and 1.1 are rebuilt
 from their release commit e470de2.
 
+Release 2.1 adds clock gates and lowers the core's power with the same function. Release 2.2 adds
+spare cells in the base layers for metal-only changes, as given in section Spare cells, with
+release 2.1's RTL, clocks and floorplan.
+
 Data flow and rates
 -------------------
 
