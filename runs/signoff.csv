@@ -9,16 +9,16 @@ dsirx_chip,bench_read_latency_bank5,5
 dsirx_chip,bench_read_latency_bank6,5
 dsirx_chip,bench_read_latency_bank7,5
 dsirx_chip,bench_underrun_cycles,0
-dsirx_chip,cell_area_um2,861076
+dsirx_chip,cell_area_um2,881709
 dsirx_chip,core_area_um2,4.105e+06
 dsirx_chip,die_area_um2,7.5076e+06
 dsirx_chip,excepted_endpoints,2173
 dsirx_chip,exceptions,20
-dsirx_chip,hold_slack_ns,0.127077
+dsirx_chip,hold_slack_ns,0.128972
 dsirx_chip,max_delays_ns,8
 dsirx_chip,period_ns,14.44
-dsirx_chip,power_mw,98.358
-dsirx_chip,setup_slack_ns,0.478698
+dsirx_chip,power_mw,99.5004
+dsirx_chip,setup_slack_ns,0.527836
 dsirx_chip,synth_cells,29352
-dsirx_chip,timed_endpoints,56318
-dsirx_chip,wire_length_um,3.40891e+06
+dsirx_chip,timed_endpoints,56598
+dsirx_chip,wire_length_um,3.4367e+06

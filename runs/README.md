@@ -4,6 +4,12 @@ One row per run that decided something; the record of each is the file named in 
 Slack is the byte clock's at the slow corner (5% derates, 3% uncertainty), in ns, with ideal
 clocks before the clock tree. Area is standard-cell area.
 
+The pictures in `pictures/` are generated: `final.png` is the final layout of release 2.2
+(`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
+spare-map`, `scripts/spare_map.py`), both drawn in the development build of commit 804d415,
+whose final DEF is release 2.2's to the byte. The others are kept from the runs whose records
+show them.
+
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
 |---|---|---|---|---|---|---|---|---|---|
 | First synthesis, FIFO depth 16 and 32 | cfb532c | synthesis | -1.30 (estimate) | -38.4 | n/a | n/a | n/a | 30,744 and 32,228 cells | [synth_first.rst](synth_first.rst) |
@@ -35,3 +41,4 @@ clocks before the clock tree. Area is standard-cell area.
 | Shift-mode `rst_n` exception and reset synchronizers placed with the lanes | 8dc3bab | final layout, sign-off's timing, power and layout groups | +0.479 | 0 | +0.127 | 0 | not run | 0.861 mm2 | [power_recovery_2_1.rst](power_recovery_2_1.rst) |
 | Release 2.1: fresh clone, `make ci`, `make signoff --record`, `--release` | 11962c6 | sign-off | +0.479 | 0 | +0.127 | 0 | 0 markers | 0.861 mm2 | [signoff_release_2_1.rst](signoff_release_2_1.rst) |
 | Spare-cell stage, development builds from the first lattice to the release plan | 624259b to 804d415 | final layout, sign-off's timing, power and logic groups | +0.528 | 0 | +0.129 | 0 | not run | 0.882 mm2 | [backend_spares.rst](backend_spares.rst) |
+| Release 2.2: fresh clone, `make ci`, `make signoff --record`, `--release` | 2a53350 | sign-off | +0.528 | 0 | +0.129 | 0 | 0 markers | 0.882 mm2 | [signoff_release_2_2.rst](signoff_release_2_2.rst) |
