@@ -987,3 +987,25 @@ copy gave mismatches at once. That harness ran outside the project and is not ke
 of this draw changes a new gate's enable, so the unit test's forced-open runs are the only check
 of a gate held open.
 
+
+Release 2.2 checks
+------------------
+
+Release 2.2 adds spare cells and changes neither the RTL nor the function, so the locked bench
+applies unchanged and its coverage and mutants are release 2.1's. The spares must change nothing
+that the bench or the netlist checks see: their inputs are tied, their outputs have no net, and
+their flip-flops hold 0 on their domain's clock and reset. The netlist runs (gatesim) therefore
+run the final netlist with the 1,400 spares in it, and sign-off's equivalence and RTL checks
+compare it register by register, spare flip-flops included, with no entry for them. The scan
+shift check counts the 140 spare flip-flops apart from the chains, and the floorplan check holds
+them out of the chains.
+
+Results
+~~~~~~~
+
+On the release run of commit 2a53350 every run of the bench passes on the RTL (bench, 16 of 16
+items) and on the synthesized and final netlists from three random starts and from all ones
+(gatesim, 24 of 24). Coverage is 96.4% of lines and 95.0% of branches, and the mutant check
+catches 90% of the mutants over all modules and 95% of those in control logic, with the four
+survivors of the kinds argued above. Sign-off's structure, crossings, equivalence and RTL checks
+pass. The scan shift check flushes and shifts four chains of 2,238 flip-flops.
