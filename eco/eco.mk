@@ -40,3 +40,91 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 .PHONY: eco-function
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
+# Layout of the change level
+# The change applies eco/change_list.tsv to release 2.2's final database and routes the changed
+# nets again. It saves where the fill stage saves, and the frozen final stage then runs
+# unchanged on this level's folder.
+ECO_BACKEND := $(ECO)/backend
+ECO_REPORTS := $(ECO_BACKEND)/reports
+ECO_LOGS := $(ECO_BACKEND)/logs
+ECO_VIEWS := $(ECO_BACKEND)/views
+ECO_CHANGE_LIST := eco/change_list.tsv
+ECO_START := $(BACKEND)/final
+eco_env = FLOW_BUILD=$(ECO_BACKEND) FLOW_REPORTS=$(ECO_REPORTS) VIEWS_DIR=$(ECO_VIEWS) \
+          ECO_START_ODB=$(ECO_START)/$(DESIGN_NAME).odb ECO_CHANGE_LIST=$(ECO_CHANGE_LIST) \
+          ECO_START_SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(SLOW_CORNER).spef \
+          ECO_START_FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(FAST_CORNER).spef
+eco_odb = $(ECO_BACKEND)/$(1)/$(DESIGN_NAME).odb
+
+# $(call eco_stage,OUTPUT_STAGE,SCRIPT,INPUTS)
+define eco_stage
+$(eval $(call stamp_rule,eco_$(1),$(2) $(BACKEND_INPUTS) $(3)))
+$(call eco_odb,$(1)): $(STAMPS)/eco_$(1).sha $(3)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$$(call timed,eco_$(1),$(eco_env) $$(call pnr_run,$(ECO_LOGS)/$(1).log) $(2) | $$(progress))
+endef
+
+$(eval $(call eco_stage,fill,flow/eco_spares.tcl,$(ECO_CHANGE_LIST) $(call backend_odb,final) $(FINAL_VIEWS)))
+$(eval $(call eco_stage,final,flow/final.tcl,$(call eco_odb,fill)))
+
+.PHONY: eco-route eco-final
+eco-route: $(call eco_odb,fill)
+eco-final: $(call eco_odb,final)
+
+# Nets whose wiring differs from release 2.2's, each a change net or a neighbour
+ECO_REROUTED := $(ECO_REPORTS)/eco_rerouted.txt
+$(ECO_REROUTED): $(call eco_odb,final) $(ECO_CHANGE_LIST) scripts/eco_rerouted.py
+	python3 scripts/eco_rerouted.py --start $(ECO_START)/$(DESIGN_NAME).def --final $(ECO_BACKEND)/final/$(DESIGN_NAME).def \
+	  --change-list $(ECO_CHANGE_LIST) --output $@
+
+.PHONY: eco-rerouted
+eco-rerouted: $(ECO_REROUTED)
+
+# GDS of the change level, made as release 2.2's
+# The merge lays the Activ and GatPoly fill from the cells alone, which the change leaves in
+# place, and the metal fill in tiles, so only tiles that the new wires cross change.
+ECO_GDS := $(ECO_BACKEND)/final/$(DESIGN_NAME).gds
+
+$(ECO_BACKEND)/gds/merged.gds: $(call eco_odb,final) flow/gds.py
+	@mkdir -p $(@D)
+	$(call timed,eco_gds_merge,$(PYTHON_EXE) flow/gds.py --def $(ECO_BACKEND)/final/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	  --black-box $(FE_MASTER) --allow-empty '$(GDS_ALLOW_EMPTY)' --guard-band $(FE_GUARD_BAND) \
+	  --seal-ring $(SEAL_RING_CLEARANCE) --pads '$(GDS_PAD_CELLS)' --macros $(SRAM_MASTER) \
+	  --output $@ 2>&1 | tee $(ECO_LOGS)/gds_merge.log | $(progress))
+
+$(ECO_BACKEND)/gds/sealed.gds: $(ECO_BACKEND)/gds/merged.gds
+	$(call timed,eco_gds_seal_ring,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$< -rd output=$@ > $(ECO_LOGS)/gds_seal_ring.log 2>&1)
+
+$(ECO_GDS): $(ECO_BACKEND)/gds/sealed.gds
+	$(call timed,eco_gds_fill,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(ECO_LOGS)/gds_fill.log 2>&1)
+
+.PHONY: eco-gds
+eco-gds: $(ECO_GDS)
+
+# Mask list: the layers on which release 2.2.1's GDS differs from 2.2's
+ECO_MASKS := $(ECO_VIEWS)/$(DESIGN_NAME)_masks.txt
+KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(ECO_MASKS): $(ECO_GDS) $(FINAL_GDS) scripts/gds_xor.py
+	@mkdir -p $(@D)
+	$(call timed,eco_masks,$(PYTHON_EXE) scripts/gds_xor.py --before $(FINAL_GDS) --after $(ECO_GDS) --lyp $(KIT_LAYERS) --output $@)
+
+.PHONY: eco-masks eco-masks-broken
+eco-masks: $(ECO_MASKS)
+
+# Show the mask list failing on a copy of release 2.2's GDS with one cell moved
+ECO_MASKS_BROKEN := $(ECO)/masks_broken
+eco-masks-broken: $(FINAL_GDS) scripts/gds_xor.py tests/cases/gds_moved_cell.py
+	@mkdir -p $(ECO_MASKS_BROKEN)
+	$(PYTHON_EXE) tests/cases/gds_moved_cell.py --input $(FINAL_GDS) --output $(ECO_MASKS_BROKEN)/moved_cell.gds
+	@if $(PYTHON_EXE) scripts/gds_xor.py --before $(FINAL_GDS) --after $(ECO_MASKS_BROKEN)/moved_cell.gds --lyp $(KIT_LAYERS) \
+	     --output $(ECO_MASKS_BROKEN)/masks.txt > $(ECO_MASKS_BROKEN)/gds_xor.txt 2>&1; then \
+	   echo "gds_xor: passed a GDS with a moved cell"; exit 1; \
+	 fi
+	@grep -q '^gds_xor: FAIL layers outside the routing metals and vias differ: .*Activ' $(ECO_MASKS_BROKEN)/gds_xor.txt
+	@grep '^gds_xor: FAIL' $(ECO_MASKS_BROKEN)/gds_xor.txt
+	@echo "gds_xor: failed on the GDS with a moved cell, as it must"
