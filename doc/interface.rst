@@ -14,6 +14,9 @@ release 1.1, so the outcome can differ from release 1.1 only for a line that com
 byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
 ``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
 
+Release 2.2.1 changes only when a write of ``MODE[0]`` takes effect, as given in section Mode
+changes.
+
 Pins
 ----
 
@@ -148,9 +151,11 @@ byte first), and every CRC is checked.
      - set maximum return packet size
      - sets ``MAX_RETURN``
 
-Pixel streams are accepted in video mode only, memory writes and reads in command mode only;
-other cases set error bit 15 and are ignored. Memory writes and read-back need the HS clock: the
-same commands by LPDT are answered with error bit 11.
+Pixel streams and VSS are accepted in video mode only, memory writes and reads in command mode
+only; other cases set error bit 15 and are ignored. Release 2.2 also accepted a VSS in command
+mode, and ignored it. The mode is the one that the chip has applied,
+which can lag a write of ``MODE[0]`` by up to a line (section Mode changes). Memory writes and
+read-back need the HS clock: the same commands by LPDT are answered with error bit 11.
 
 DCS commands
 ~~~~~~~~~~~~
@@ -280,7 +285,8 @@ over HS or LPDT, and read by generic reads. RC registers clear when read.
      - MODE
      - RW
      - 0x0000
-     - [0] command mode (1) or video mode (0)
+     - [0] command mode (1) or video mode (0), applied at the end of the active line in
+       progress
    * - 0x02
      - DISPLAY
      - RW
@@ -446,7 +452,77 @@ Error report bits
    * - 13
      - packet cut by the end of its burst
    * - 15
-     - protocol violation (lanes out of step, pixels in command mode, memory commands in video mode)
+     - protocol violation (lanes out of step, pixels or VSS in command mode, memory commands in
+       video mode)
+
+Mode changes
+~~~~~~~~~~~~
+
+A write of ``MODE[0]`` takes effect at the end of the active line that the panel shows when the
+write reaches the pixel domain, so no line is cut. If it arrives while DE is deasserted, it takes
+effect at once. The packet layer changes its mode check two to three byte clocks after the
+pixel domain. Release 2.2 applied the change at once in each clock domain, which could cut the line
+in progress into image and background.
+
+Until the packet layer changes its check it keeps the old mode's rule. Pixel streams, memory
+writes and read-back of the old mode are still accepted, and an old video line is shown if the
+panel reaches it before the change. VSE, HSS, HSE, register and other DCS packets are accepted
+in both modes. A packet of the new mode sent too early has this outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Packet
+     - Outcome
+   * - memory write or read-back after a switch to command mode
+     - ignored, error bit 15 (protocol violation)
+   * - pixel stream after a switch to video mode
+     - ignored, error bit 15
+   * - VSS after a switch to video mode
+     - ignored, error bit 15. That frame is not shown, and video starts with the next VSS.
+
+To have every packet of the new mode accepted, leave at least the time below between the end of
+the write packet and the first packet of the new mode. The figures are for a 1920-pixel line
+with a 20 MHz escape clock, a 69.25 MHz pixel clock and a 103.9 MHz byte clock. The first row
+covers the crossing of an HS write into the register unit, and an LPDT write takes no longer.
+At the default panel timing the total is within one panel line (15.02 us).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Step
+     - Worst case
+     - Time
+   * - HS register image to ``MODE``, one entry ahead
+     - 8 escape and 5 byte clocks
+     - 448 ns
+   * - ``MODE`` to the pixel domain's image, one transfer ahead
+     - 4 escape and 7 pixel clocks
+     - 301 ns
+   * - rest of the active line, and the clock that applies the change
+     - ``H_ACTIVE`` / 2 + 1 pixel clocks
+     - 13.88 us
+   * - synchronizer into the byte domain
+     - 3 byte clocks
+     - 29 ns
+   * - total
+     - 12 escape, ``H_ACTIVE`` / 2 + 8 pixel and 8 byte clocks
+     - 14.66 us
+
+Video is shown again from the first frame whose VSS arrives after the change, and command mode
+from the frame after the next start of vertical blanking. Each first frame is shown whole, and
+the panel shows background until then.
+
+The change is made by the pixel domain, so it needs ``pix_clk``. A write while ``pix_clk`` is
+stopped takes effect in neither domain until the clock runs again. While the pixel domain is in
+reset, and until its image has arrived after the reset, the packet layer checks packets as in
+video mode whatever ``MODE[0]`` holds, so memory writes and read-back are refused with error bit
+15. This covers a pixel soft reset (``SOFT_RESET[1]``, 800 ns and one image transfer), and the
+time before ``pix_clk`` first runs after ``rst_n``. DCS ``soft_reset``, the reset trigger and
+``rst_n`` also return ``MODE`` to 0. A byte soft reset leaves the mode as the pixel domain
+has applied it.
 
 Panel outputs in reset
 ----------------------
@@ -530,6 +606,13 @@ Where requests meet
        configuration image again
    * - A register write during a configuration transfer
      - it is merged into the next image
+   * - ``MODE[0]`` written twice within one active line
+     - only the value held when DE ends is applied. A write back to the old value within the
+       line changes nothing in either domain.
+   * - ``MODE[0]`` written and written back a few byte clocks apart, across the end of a line
+     - both values are applied in turn and both domains end in the last value. The rest of
+       the frame shows background. Pixel streams or memory commands of the last value that are
+       sent in between are refused with error bit 15, as given in section Mode changes.
    * - ``POLARITY`` written during a frame, once or several times
      - the pixel domain takes the value that it holds during the frame's last line, so the last
        write before that line is used. A write that lands within about 3 pixel clocks of the end

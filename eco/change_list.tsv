@@ -61,6 +61,30 @@ move	_21440_	B	net26180	eco_mode_byte
 move	_21459_	A1	net26180	eco_mode_byte
 move	_41176_	A2	net26180	eco_mode_byte
 
+# byte side: refuse a VSS in command mode
+# The parser's command-mode check takes is_pixel | is_vss in place of is_pixel. Where the
+# check applies, the nand2 is low only for types 0x1, 0x5, 0x9, 0x21 and so on, which share
+# the low nibble 0001 and are never pixel streams, so the mux gives is_vss there from the
+# upper bits' zero test and is_pixel elsewhere.
+spare	spare_c49_nand2_0	low-nibble test of the VSS type, 0001	_21459_	75.4	nearest free gates to the parser's mode check, in the synchronizer's cluster
+spare	spare_c49_mux2_0	is_pixel | is_vss	_21459_	76.4	nearest free mux2 to the parser's mode check
+net	eco_type_low_n
+net	eco_pixel_or_vss
+cut	spare_c49_nand2_0	A	spare_c49_tiehi_0_net
+connect	spare_c49_nand2_0	A	_01220_
+cut	spare_c49_nand2_0	B	spare_c49_tiehi_0_net
+connect	spare_c49_nand2_0	B	_01280_
+connect	spare_c49_nand2_0	Y	eco_type_low_n
+cut	spare_c49_mux2_0	S	spare_c49_tielo_0_net
+connect	spare_c49_mux2_0	S	eco_type_low_n
+cut	spare_c49_mux2_0	A0	spare_c49_tielo_0_net
+connect	spare_c49_mux2_0	A0	_01218_
+cut	spare_c49_mux2_0	A1	spare_c49_tielo_0_net
+connect	spare_c49_mux2_0	A1	_01270_
+connect	spare_c49_mux2_0	X	eco_pixel_or_vss
+move	_21459_	A2	_01270_	eco_pixel_or_vss
+move	_41176_	A1	_01270_	eco_pixel_or_vss
+
 # byte side: drive the reader's mode loads from the synchronizer
 spare	spare_c49_buf_0	buffer of the applied mode to the reader	u_core.u_scan_out.u_reader.mode_reg$_DFF_PN0_	971.2	buffer beside the synchronizer, which drives the wire to the reader as 2.2's load_slew26179 did from the byte copy over a like length
 net	eco_mode_reader

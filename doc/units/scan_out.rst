@@ -16,7 +16,7 @@ eleven rows of the frame memory at a programmed position on a background colour.
      - Contents
    * - ``scan_out``
      - both
-     - group top, the three panel event crossings
+     - group top, the three panel event crossings, the mode synchronizer
    * - ``so_reader``
      - ``byte_clk``
      - link line counter, slot table, line reader on port P2, pixel-pair unpacker,
@@ -30,8 +30,8 @@ eleven rows of the frame memory at a programmed position on a background colour.
      - panel timing generator, two pixels a clock
    * - ``so_output``
      - ``pix_clk``
-     - line alignment, underrun handling, output polarity, output registers, tearing effect,
-       scan line
+     - held mode, line alignment, underrun handling, output polarity, output registers,
+       tearing effect, scan line
 
 Ports
 -----
@@ -68,7 +68,7 @@ Ports
    * - ``cfg_byte``, ``cfg_byte_valid``
      - in
      - byte
-     - byte-domain shadow, used once valid is high
+     - byte-domain shadow, used once valid is high. Its ``cmd_mode`` is ``mode_byte``.
    * - ``cfg_pix``, ``cfg_pix_valid``
      - in
      - pixel
@@ -130,6 +130,10 @@ Ports
      - out
      - pixel
      - current panel line, 0 at the first active line
+   * - ``mode_byte``
+     - out
+     - byte
+     - mode applied by the pixel side, after ``u_mode_sync``
 
 Video mode
 ----------
@@ -468,10 +472,156 @@ progress into image and background wherever the switch fell inside a line. When 
 switched on, the video path starts with the next VSS and the command path with the next
 vertical blanking. Until ``cfg_byte_valid`` is high the reader is idle and refuses every
 packet without a flag. Until ``cfg_pix_valid`` is high DE, HSYNC and VSYNC stay at the
-deasserted level of ``POLARITY``, and ``te`` and RGB stay low. A change of ``MODE[0]``
-restarts each domain's path as if the display had been switched on. The first frame of
-the new path is shown whole, because the pixel side discards what the old path left in
-the FIFO.
+deasserted level of ``POLARITY``, and ``te`` and RGB stay low. A change of ``MODE[0]`` is
+held to the end of the line in the same way, as given in section Mode changes.
+
+Mode changes
+------------
+
+From release 2.2.1 a change of ``MODE[0]`` waits for the end of the active line in progress,
+as a display off does, and both domains take it from the pixel side. Release 2.2 applied it
+at once in each domain, each from its own copy of the register, which cut the line in
+progress into image and background.
+
+``so_output`` keeps the applied mode in ``mode_reg``, cleared by ``pix_rst_n``. In every
+pixel clock it takes ``mode_applied``, which is ``mode_reg`` while DE is high and
+``cfg_pix.cmd_mode`` while DE is low. A change that arrives during DE therefore waits, and
+one that arrives with DE low is applied in the clock in which it arrives. DE here is the
+timing generator's, one pixel clock ahead of the ``lcd_de`` pin. The byte side follows
+``mode_reg`` as a level: ``u_mode_sync``, a two-flop synchronizer on ``byte_clk`` cleared by
+``byte_rst_n``, drives ``mode_byte``, and ``dsirx_core`` puts it in place of
+``cfg_byte.cmd_mode`` in the configuration of the packet layer and the reader. The byte-domain
+copy of ``MODE[0]`` still travels in the byte image, but nothing reads it.
+
+.. list-table:: Loads that decide the path
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - Module
+     - Clock
+     - Load
+     - Mode read
+   * - ``so_output``
+     - pixel
+     - mode compare (``mode_applied`` = ``mode_reg``), video and command decodes
+     - ``mode_applied``
+   * - ``so_reader``
+     - byte
+     - mode compare (``reinit``), video and command decodes
+     - ``mode_byte``
+   * - ``pkt_parse``
+     - byte
+     - which packets the mode allows (``violation``)
+     - ``mode_byte``
+
+The compare fails in exactly one pixel clock, the one in which the new value is applied. That
+clock drops ``enabled``, so the pixel side leaves step and restarts its path as in release
+2.2. The reader sees ``mode_byte`` change two to three byte clocks later, runs one clock of
+``reinit`` and restarts its own path. The table follows a change that arrives during a line,
+with *m* the last pixel clock of DE.
+
+.. list-table:: Change during a line
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Clock
+     - Action
+   * - pixel clocks up to *m*
+     - ``cfg_pix.cmd_mode`` holds the new value, ``mode_applied`` the old one. The line is shown
+       whole in the old mode, and the packet layer checks the old mode.
+   * - pixel *m* + 1
+     - DE is low, so ``mode_applied`` takes the new value and ``enabled`` is low. At the end of
+       the clock ``mode_reg`` takes the new value and ``synced``, ``restart_pending`` and
+       ``frame_restarted`` clear. The pin shows the line's last pair in this clock.
+   * - pixel *m* + 2 on
+     - the pixel side runs in the new mode, out of step, and discards every FIFO entry
+   * - byte, 2 to 3 clocks after *m* + 1
+     - ``mode_byte`` changes. The packet layer checks the new mode from this clock on.
+   * - byte, next clock
+     - the reader's ``reinit`` is high for one clock. It frees every slot, clears the frame
+       tags, returns the line index to its idle value and sets ``drain``, so reads still in
+       flight are discarded.
+
+When ``mode_reg`` changes the FIFO still holds entries of the old path, up to its depth, and the
+reader writes a few more until ``mode_byte`` changes. The pixel side discards all of them, one
+a pixel clock, because it is out of step, and the reader discards every word that returns after
+its ``reinit``. Nothing of the old path is shown, and the new path starts as follows.
+
+- Video mode. The reader takes the first VSS that arrives after ``mode_byte`` has changed and
+  sends the frame restart at link line ``LINE_DELAY``. That frame is the first shown, whole from
+  panel line 0. A VSS that arrives earlier meets the packet layer's command-mode check and is
+  refused with error bit 15, so its frame is not shown. Until the restart the panel shows
+  background without underruns.
+- Command mode. The pixel side starts its path at the next start of vertical blanking (the first
+  line of the vertical front porch) and sends the frame event, and the reader then reads rows 0
+  to 10. The frame after that vertical blanking is the first shown, whole. A change applied in
+  the very clock in which vertical blanking starts waits for the next one. Until then the active
+  lines show background without underruns. The store still holds what the video path left, so
+  you must write the rows after the change.
+
+.. list-table:: Cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - write that arrives in the last clock of DE
+     - as in the table above, with *m* the arrival clock. The last pair is shown in the old mode.
+       A write that arrives one clock later, with DE low, gives the same outcome in the same
+       clocks.
+   * - two writes within one line
+     - only the value that ``cfg_pix`` holds in the first clock with DE low is applied, so two
+       changes act as the last one
+   * - write back to the old value within the line
+     - ``mode_reg`` keeps its value and ``enabled`` stays high. Neither domain restarts, and the
+       packet layer never changes its check.
+   * - change with the display off
+     - the timing generator runs, so the change still waits for the end of the line and the
+       byte side follows it. Nothing changes on the panel. When the display is switched on, the
+       new mode's path starts with the next VSS or the next vertical blanking.
+   * - change before ``cfg_pix_valid``
+     - ``cfg_pix`` and ``mode_reg`` hold 0 and DE is low, so the byte side works in video mode
+       whatever the register holds. The first image is applied in the clock in which it
+       arrives, one clock before ``cfg_pix_valid`` rises, and ``mode_byte`` follows two to three
+       byte clocks later. Before ``cfg_byte_valid`` the packet layer drops every packet without
+       a flag, whatever ``mode_byte`` is.
+   * - byte soft reset, change pending
+     - the pixel side is not reset and applies the change at the end of the line. ``mode_byte``
+       is 0 during the reset and takes ``mode_reg`` two to three byte clocks after the reset
+       ends, before the byte image arrives. The byte side then starts in the mode applied at that
+       time and follows a later change as usual. The FIFO link drop restarts both paths as for
+       any byte reset.
+   * - pixel soft reset, change pending
+     - ``mode_reg`` and ``cfg_pix`` clear at once, so the pending change is dropped and
+       ``mode_byte`` goes to 0 two to three byte clocks later. The reader reinitializes, and the
+       packet layer checks video mode for the length of the reset. The full image that follows
+       the reset is applied at once, because DE is low until the generator runs, and the byte
+       side follows it two to three byte clocks later.
+   * - chip reset, DCS ``soft_reset`` or reset trigger, change pending
+     - ``MODE`` returns to 0 and the change is lost. Both sides start in video mode.
+   * - byte soft reset in command mode, display on
+     - ``mode_byte`` returns to 1 two to three byte clocks after the reset ends, before
+       ``cfg_byte_valid`` rises, so memory writes are taken from the first cycle after the image
+       has arrived. The reader is in command mode once it runs again, and the rows return with
+       the next vertical blanking, as after any byte reset.
+   * - ULPS with ``byte_clk`` stopped, change pending
+     - the pixel side applies the change at the end of the line. ``mode_byte`` keeps the old
+       value while the clock is stopped and takes the applied mode two to three byte clocks after
+       the clock restarts. The reader then reinitializes and the packet layer checks the new
+       mode.
+   * - ``MODE[0]`` set to 0 by LPDT in ULPS, then HS video
+     - the pixel image needs no byte clock, so the pixel side switches to video at the end of
+       its line and shows background. The reader follows within three byte clocks of the HS
+       clock's start, takes the first VSS of the HS video, and that frame is shown whole.
+   * - write and its reverse a few byte clocks apart, at a line end
+     - the register unit sends the two values in separate image transfers, unless the second
+       write arrives before the first transfer has started, which leaves nothing to change. If
+       DE falls while the first value is held, it is applied at the line end, and the reverse is
+       applied on arrival, or at the end of the next line if DE has risen again. Each application
+       restarts the pixel side. ``mode_byte`` follows the level, so the reader restarts with it
+       and both domains end in the last value. The rest of the frame shows background. Video
+       returns with the next VSS and command mode with the next vertical blanking. If both values
+       arrive within one line, the case is the write back above.
 
 FIFO
 ----
