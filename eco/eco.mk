@@ -128,3 +128,76 @@ eco-masks-broken: $(FINAL_GDS) scripts/gds_xor.py tests/cases/gds_moved_cell.py
 	@grep -q '^gds_xor: FAIL layers outside the routing metals and vias differ: .*Activ' $(ECO_MASKS_BROKEN)/gds_xor.txt
 	@grep '^gds_xor: FAIL' $(ECO_MASKS_BROKEN)/gds_xor.txt
 	@echo "gds_xor: failed on the GDS with a moved cell, as it must"
+
+# Hand-off views of the change level
+ECO_FINAL_VIEWS = $(patsubst $(VIEWS)/%,$(ECO_VIEWS)/%,$(FINAL_VIEWS))
+
+$(ECO_FINAL_VIEWS): $(call eco_odb,final)
+	@test -s $@ || { echo "views: the change level's final stage wrote no $@"; exit 1; }
+
+$(ECO_VIEWS)/$(DESIGN_NAME)_%.lib: $(call eco_odb,final) $(ECO_VIEWS)/$(DESIGN_NAME)_%.spef $(VIEW_SDC) flow/final.tcl
+	$(call timed,eco_view_$*,$(eco_env) VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) \
+	  $(call pnr_run,$(ECO_LOGS)/view_$*.log) flow/final.tcl | $(progress))
+
+$(ECO_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN_NAME).gds: $(ECO_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN_NAME)_changes.tsv: $(ECO_CHANGE_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Spare list after the change, with the used spares marked
+# The route part reads release 2.2's global route, which the change leaves as it was.
+ECO_SPARE_LIST := $(ECO_VIEWS)/$(DESIGN_NAME)_spares.csv
+$(ECO_SPARE_LIST): $(call eco_odb,final) $(call backend_odb,route_global) scripts/report_spares.tcl
+	$(call timed,eco_spare_report,$(eco_env) SPARE_REPORT_PART=route SPARE_ROUTE_ODB=$(call backend_odb,route_global) \
+	  $(call pnr_run,$(ECO_LOGS)/spare_report_route.log) scripts/report_spares.tcl | $(progress) && \
+	 $(eco_env) SPARE_TABLE=$(SPARE_TABLE) SPARE_REPORT_PART=final SPARE_LIST=$@ \
+	  $(call pnr_run,$(ECO_LOGS)/spare_report.log) scripts/report_spares.tcl | $(progress))
+
+.PHONY: eco-views eco-pad-table-check
+eco-pad-table-check: $(call eco_odb,final)
+	@mkdir -p $(ECO_VIEWS)
+	@$(or $(PYTHON_EXE),python3) scripts/pad_table.py --pads $(PAD_LIST) --def $(ECO_BACKEND)/final/$(DESIGN_NAME).def \
+	  --lef $(IO_LEF) $(BONDPAD_LEF) --sites $(IO_SITES) --pitch $(IO_SITE_PITCH) --bondpad $(IO_BONDPAD_NAME) \
+	  --output $(ECO_VIEWS)/package.rst
+	@if ! diff -u $(PAD_TABLE) $(ECO_VIEWS)/package.rst > $(ECO_VIEWS)/package.diff; then \
+	   head -n 20 $(ECO_VIEWS)/package.diff; echo "pad_table: FAIL the change level's pads differ from $(PAD_TABLE)"; exit 1; \
+	 fi
+	@echo "pad_table: PASS $(PAD_TABLE) matches the change level's layout"
+
+eco-views: $(ECO_FINAL_VIEWS) $(foreach corner,$(CORNERS),$(ECO_VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
+           $(patsubst $(VIEWS)/%,$(ECO_VIEWS)/%,$(MODE_SDC_FILES)) $(ECO_VIEWS)/$(DESIGN_NAME).gds \
+           $(ECO_VIEWS)/$(DESIGN_NAME)_changes.tsv $(ECO_SPARE_LIST) $(ECO_MASKS) $(ECO_REROUTED) eco-pad-table-check
+
+# Sign-off of the change level, its power states and its own checks
+ECO_POWER := $(POWER)/eco
+ECO_POWER_VARS = POWER=$(ECO_POWER) POWER_NETLIST=$(ECO_BACKEND)/final/$(DESIGN_NAME).v \
+                 POWER_DEF=$(ECO_BACKEND)/final/$(DESIGN_NAME).def \
+                 POWER_SPEF=$(ECO_VIEWS)/$(DESIGN_NAME)_$(POWER_CORNER).spef \
+                 SIGNOFF_INSTANCES=$(ECO_SIGNOFF_OUT)/power/instances.tsv
+ECO_CHECK_VARS = CHECK_RUN=$(CHECKS)/eco CHECK_DEF=$(ECO_BACKEND)/final/$(DESIGN_NAME).def \
+                 IR_FOLDER=$(ECO_SIGNOFF_OUT)/ir ANTENNA_GDS=$(ECO_GDS) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+                 SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) FINAL_NETLIST=$(ECO_BACKEND)/final/$(DESIGN_NAME).v \
+                 SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json SIGNOFF_TIMING=$(ECO_SIGNOFF_OUT)/timing \
+                 SIGNOFF_INSTANCES=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
+                 IDLE_SUMMARY=$(ECO_POWER)/ulps_off/summary.txt
+
+.PHONY: eco-signoff eco-power-states eco-check-all
+eco-signoff: eco-gds eco-views fe-views eco-synth eco-src
+	@status=0; \
+	 signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	 $(MAKE) --no-print-directory eco-power-states || status=1; \
+	 $(MAKE) --no-print-directory eco-check-all || status=1; \
+	 exit $$status
+
+eco-power-states:
+	$(MAKE) --no-print-directory power-states $(ECO_POWER_VARS)
+
+eco-check-all:
+	$(MAKE) --no-print-directory check-all $(ECO_CHECK_VARS)

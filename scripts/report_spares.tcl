@@ -333,18 +333,50 @@ foreach cluster $clusters {
 }
 
 # Write the spare list
+# Mark the spares that a metal-only change has taken into use
+# A spare is used once a signal pin other than a flop's clock and reset leaves its cluster's tie
+# nets, or its output drives a net.
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSupply] || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+      continue
+    }
+    if {![string match spare_c*_net [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set used {}
+foreach inst $spares {
+  if {[spare_used $inst]} {
+    regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster
+    lappend used [$inst getName]
+    set cluster_used($cluster) 1
+  }
+}
+set full_left 0
+foreach cluster [lsort -unique [lmap inst $spares {regexp -inline {^spare_c[0-9]+} [$inst getName]}]] {
+  if {$cluster_shape($cluster) eq "full" && ![info exists cluster_used($cluster)]} {
+    incr full_left
+  }
+}
+stage_note "[llength $used] spares used, $full_left full clusters left whole"
+
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$::env(VIEWS_DIR)/${design}_spares.csv"}]
 file mkdir [file dirname $list_file]
 set out [open $list_file w]
-puts $out "name,kind,cell,x_um,y_um,centre_x_um,centre_y_um,orientation,cluster,shape,domain"
+puts $out "name,kind,cell,x_um,y_um,centre_x_um,centre_y_um,orientation,cluster,shape,domain,used"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
   regexp {^(spare_c[0-9]+)_(.+)$} [$inst getName] -> cluster member
   regsub {_[0-9]+$} $member {} kind
   lassign [$inst getLocation] x y
   lassign [centre $inst] centre_x centre_y
-  puts $out [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%s,%s,%s,%s" [$inst getName] $kind [[$inst getMaster] getName] \
+  puts $out [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%s,%s,%s,%s,%s" [$inst getName] $kind [[$inst getMaster] getName] \
     [dbu $x] [dbu $y] [dbu $centre_x] [dbu $centre_y] [$inst getOrient] $cluster $cluster_shape($cluster) \
-    [expr {[info exists flop_domain([$inst getName])] ? $flop_domain([$inst getName]) : $cluster_domain($cluster)}]]
+    [expr {[info exists flop_domain([$inst getName])] ? $flop_domain([$inst getName]) : $cluster_domain($cluster)}] \
+    [expr {[$inst getName] in $used ? "yes" : "no"}]]
 }
 close $out
 stage_note "wrote [llength $spares] spares to $list_file"
@@ -478,6 +510,7 @@ foreach item $ranked {
 }
 set summary [list \
   "[llength $spares] spares in [llength $clusters] clusters" \
+  "[llength $used] spares used[expr {[llength $used] ? ": [join [lsort $used] {, }]" : ""}], $full_left full clusters left whole" \
   "[expr {[llength $pins] - [llength $without]}] spare pins with an access point, [llength $without] without" \
   "$crowded clusters over [expr {round(100 * $mark)}]% of the tracks of a layer" \
   [format "%d of %d logic cells beyond the %s um reach, the farthest %.1f um from its nearest cluster" \
