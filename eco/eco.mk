@@ -201,3 +201,9 @@ eco-power-states:
 
 eco-check-all:
 	$(MAKE) --no-print-directory check-all $(ECO_CHECK_VARS)
+
+# Constraints of the change level on its synthesized netlist, which continuous integration does
+# not place
+.PHONY: eco-early
+eco-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/eco_early
