@@ -207,3 +207,8 @@ eco-check-all:
 .PHONY: eco-early
 eco-early: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/eco_early
+
+# Slack of each path through the change's new nets, at slow and fast in both modes
+.PHONY: eco-paths
+eco-paths: $(call eco_odb,final)
+	@$(eco_env) $(call pnr_run,$(ECO_LOGS)/eco_paths.log) scripts/report_eco_paths.tcl | $(progress)

@@ -145,6 +145,8 @@ committed = "views/dphy_fe_fast.lib"
 built = "build/fe_views/dphy_fe_fast.lib"
 
 # release 2.2's routed layout, which the change leaves in its base layers, pins and outline
+# Metal1 is left out of the layers, because each pin that the change joins is a Metal1 shape
+# and takes a new Via1 with its Metal1 enclosure (12 such changes on Metal1).
 [frozen]
 start = "build/backend/final/dsirx_chip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
