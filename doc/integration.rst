@@ -8,12 +8,16 @@ implementation.
 Hand-off views
 --------------
 
-Release 2.2 is the current release: release 2.1's chip, RTL, pins, package and clocks, with spare
-cells in the base layers for metal-only changes (section Spare cells and metal-only changes).
-Release 2.1 is rebuilt from its release commit 11962c6 and release 2.0 from 270bffb. Releases 1.0
+Release 2.2.1 is the current release: release 2.2's layout with one change of ``MODE[0]`` made
+in metal and vias alone from its spare cells (section Release 2.2.1). Release 2.2 is rebuilt from
+its release commit 2a53350, release 2.1 from 11962c6 and release 2.0 from 270bffb. Releases 1.0
 and 1.1 are rebuilt from their release commit e470de2, where ``make signoff`` builds both and
 ``make views`` and ``make eco-views`` give their views. The pins, the abstract and the pad table of
-the five releases agree; the netlists, parasitics and timing views differ.
+the six releases agree; the netlists, parasitics and timing views differ.
+
+At the current commit ``make views`` gives release 2.2's views and ``make eco-views`` those of
+release 2.2.1, under ``build/eco/backend`` with the same names, beside three files of the change
+alone (section Release 2.2.1).
 
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
@@ -401,6 +405,50 @@ that database as the start and keeps the base layers, the pins, the pin order an
 so that sign-off fails on any moved, added or removed cell, and its equivalence checks compare
 the final netlist with the patched RTL. The spare cells that the fix takes are its only new
 connections.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 holds a write of ``MODE[0]`` to the end of the active line in progress, as a
+display off already is, and has the byte side follow the mode that the pixel side has applied.
+The behaviour is given in *Kathmandu-DSIRX interface*, Mode changes, and in the scan-out's
+unit document. Release 2.2 applied the change at once in each clock domain and could cut a
+line into image and background. A VSS is now refused in command mode with error bit 15, and a
+host must leave one panel line after the write before it sends packets of the new mode.
+
+The change is made on release 2.2's routed database, with no cell added, removed, moved or
+resized. ``eco/change_list.tsv`` lists it pin by pin: nine spares of clusters 49 and 52, each
+tie that was cut, each net that was cut or added, and each spare's distance to the cell that it
+serves. ``make eco-final`` applies it with ``flow/eco_spares.tcl``, which routes the changed nets
+again and fails on any pin that is not where the list says, then runs the frozen final stage on
+the result. ``make eco-views`` writes the change level's views, and three more files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File under ``build/eco/backend``
+     - Content
+   * - ``views/dsirx_chip_changes.tsv``
+     - the change list as applied
+   * - ``views/dsirx_chip_spares.csv``
+     - the spare list after the change, with a column ``used``, and ``reports/spare_report.txt``
+       with the full clusters left whole
+   * - ``views/dsirx_chip_masks.txt``
+     - the mask list: each GDS layer on which 2.2.1 differs from 2.2, its XOR area and extent
+   * - ``reports/eco_rerouted.txt``
+     - each net whose wiring differs from 2.2's, as a change net or a neighbour that the router
+       moved
+
+Only metal and via masks change: Metal1 to Metal5 and Via1 to Via4, in their drawing and fill
+purposes. The mask list fails on any other layer. Metal1 changes only where a new Via1 lands on a
+cell's pin. Activ, GatPoly, the implants, the wells, Cont and the grid on TopMetal1 and
+TopMetal2 stay as in 2.2, and so do the cells' own Metal1 shapes.
+
+The next full build folds the change into the source. Apply ``eco/rtl.patch`` and
+``eco/tb.patch`` to ``rtl/`` and ``tb/``, remove the change level (``eco/``, its configuration
+and its make include), and rebuild. Synthesis then makes the held mode from ordinary cells, and
+the spares of clusters 49 and 52 are placed again unused.
 
 Open items
 ----------
