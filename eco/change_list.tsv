@@ -48,7 +48,7 @@ connect	spare_c49_inv_1	Y	eco_mode_crossing_held
 
 # byte side: synchronize the applied mode beside the packet parser
 spare	spare_c49_flop_0	mode synchronizer, first stage	spare_c49_flop_1	18.7	byte cluster nearest the parser's mode gates, on the short side of the crossing (634 um straight from the pixel mode register, against 1,350 um for the reader's cluster spare_c22)
-spare	spare_c49_flop_1	mode synchronizer, second stage	_21459_	75.6	second byte flop of the same cluster
+spare	spare_c49_flop_1	mode synchronizer, second stage	spare_c49_buf_0	4.2	second byte flop of the same cluster
 net	eco_mode_sync
 net	eco_mode_byte
 cut	spare_c49_flop_0	D	spare_c49_tielo_flop_0_net
@@ -57,9 +57,6 @@ connect	spare_c49_flop_0	Q	eco_mode_sync
 cut	spare_c49_flop_1	D	spare_c49_tielo_flop_1_net
 connect	spare_c49_flop_1	D	eco_mode_sync
 connect	spare_c49_flop_1	Q	eco_mode_byte
-move	_21440_	B	net26180	eco_mode_byte
-move	_21459_	A1	net26180	eco_mode_byte
-move	_41176_	A2	net26180	eco_mode_byte
 
 # byte side: refuse a VSS in command mode
 # The parser's command-mode check takes is_pixel | is_vss in place of is_pixel. Where the
@@ -84,6 +81,18 @@ connect	spare_c49_mux2_0	A1	_01270_
 connect	spare_c49_mux2_0	X	eco_pixel_or_vss
 move	_21459_	A2	_01270_	eco_pixel_or_vss
 move	_41176_	A1	_01270_	eco_pixel_or_vss
+
+# byte side: give the parser's check the reader's copy of the mode, one byte clock later
+# A VSS that the parser accepts in the first clock of video mode then reaches the reader after
+# its restart, not in the restart's own clock.
+spare	spare_c22_buf_0	buffer of the reader's mode to the parser's check	u_core.u_scan_out.u_reader.mode_reg$_DFF_PN0_	84.8	buffer of the reader's own cluster, which drives the 1,000 um wire to the parser
+net	eco_mode_checked
+cut	spare_c22_buf_0	A	spare_c22_tiehi_0_net
+connect	spare_c22_buf_0	A	u_core.u_scan_out.u_reader.mode_reg
+connect	spare_c22_buf_0	X	eco_mode_checked
+move	_21440_	B	net26180	eco_mode_checked
+move	_21459_	A1	net26180	eco_mode_checked
+move	_41176_	A2	net26180	eco_mode_checked
 
 # byte side: drive the reader's mode loads from the synchronizer
 spare	spare_c49_buf_0	buffer of the applied mode to the reader	u_core.u_scan_out.u_reader.mode_reg$_DFF_PN0_	971.2	buffer beside the synchronizer, which drives the wire to the reader as 2.2's load_slew26179 did from the byte copy over a like length

@@ -1,18 +1,24 @@
 diff -ru a/rtl/dsirx_core.sv b/rtl/dsirx_core.sv
 --- a/rtl/dsirx_core.sv
 +++ b/rtl/dsirx_core.sv
-@@ -192,11 +192,21 @@
+@@ -192,11 +192,27 @@
    logic [15:0]                  pkt_error;
    logic                         window_reject;
  
 +  // Give the byte side the mode that the scan-out's pixel side has applied, so that the packet
-+  // check and the reader change with the panel at a line end.
++  // check and the reader change with the panel at a line end. The packet check takes the
++  // reader's copy, one byte clock later, so that the first VSS it accepts in video mode reaches
++  // the reader after the reader's restart.
 +  logic      mode_byte;
++  logic      mode_reader;
 +  cfg_byte_t cfg_byte_held;
++  cfg_byte_t cfg_byte_checked;
 +
 +  always_comb begin
-+    cfg_byte_held          = cfg_byte;
-+    cfg_byte_held.cmd_mode = mode_byte;
++    cfg_byte_held             = cfg_byte;
++    cfg_byte_held.cmd_mode    = mode_byte;
++    cfg_byte_checked          = cfg_byte;
++    cfg_byte_checked.cmd_mode = mode_reader;
 +  end
 +
    packet_layer u_packet_layer (
@@ -20,11 +26,11 @@ diff -ru a/rtl/dsirx_core.sv b/rtl/dsirx_core.sv
      .rst_n          (byte_rst_n),
      .scan_en        (scan_en),
 -    .cfg            (cfg_byte),
-+    .cfg            (cfg_byte_held),
++    .cfg            (cfg_byte_checked),
      .cfg_valid      (cfg_byte_valid),
      .cfg_load       (cfg_byte_load),
      .word_valid     (word_valid),
-@@ -285,7 +295,7 @@
+@@ -285,7 +301,7 @@
      .pix_por_rst_n  (pix_por_rst_n),
      .polarity       (polarity),
      .scan_en        (scan_en),
@@ -33,13 +39,14 @@ diff -ru a/rtl/dsirx_core.sv b/rtl/dsirx_core.sv
      .cfg_byte_valid (cfg_byte_valid),
      .cfg_pix        (cfg_pix),
      .cfg_pix_valid  (cfg_pix_valid),
-@@ -310,7 +320,8 @@
+@@ -310,7 +326,9 @@
      .underrun       (so_underrun),
      .line_dropped   (so_dropped),
      .line_replaced  (so_replaced),
 -    .scanline       (scanline)
 +    .scanline       (scanline),
-+    .mode_byte      (mode_byte)
++    .mode_byte      (mode_byte),
++    .mode_reader    (mode_reader)
    );
  
    // escape, turnaround and registers
@@ -60,17 +67,18 @@ diff -ru a/rtl/pkt_parse.sv b/rtl/pkt_parse.sv
 diff -ru a/rtl/scan_out.sv b/rtl/scan_out.sv
 --- a/rtl/scan_out.sv
 +++ b/rtl/scan_out.sv
-@@ -39,7 +39,8 @@
+@@ -39,7 +39,9 @@
    output logic                     underrun,
    output logic                     line_dropped,
    output logic                     line_replaced,
 -  output logic [11:0]              scanline
 +  output logic [11:0]              scanline,
-+  output logic                     mode_byte
++  output logic                     mode_byte,
++  output logic                     mode_reader
  );
  
    localparam int POINTER_WIDTH = $clog2(SO_FIFO_DEPTH) + 1;
-@@ -84,6 +85,7 @@
+@@ -84,6 +86,7 @@
    logic panel_line_byte;
    logic panel_on_pix;
    logic panel_on_byte;
@@ -78,7 +86,7 @@ diff -ru a/rtl/scan_out.sv b/rtl/scan_out.sv
  
    pulse_sync u_restart_sync (
      .src_clk  (byte_clk),
-@@ -119,6 +121,15 @@
+@@ -119,6 +122,15 @@
      .q    (panel_on_byte)
    );
  
@@ -94,7 +102,17 @@ diff -ru a/rtl/scan_out.sv b/rtl/scan_out.sv
    // byte side
    so_reader #(
      .DEPTH(SO_FIFO_DEPTH)
-@@ -215,6 +226,7 @@
+@@ -151,7 +163,8 @@
+     .panel_line        (panel_line_byte),
+     .panel_on          (panel_on_byte),
+     .line_dropped      (line_dropped),
+-    .line_replaced     (line_replaced)
++    .line_replaced     (line_replaced),
++    .mode_held         (mode_reader)
+   );
+ 
+   // pixel side
+@@ -215,6 +228,7 @@
      .panel_frame (panel_frame_pix),
      .panel_line  (panel_line_pix),
      .panel_on    (panel_on_pix),
@@ -148,3 +166,24 @@ diff -ru a/rtl/so_output.sv b/rtl/so_output.sv
    assign restart = restart_in & video;
  
    // follow the frames started by the byte side
+diff -ru a/rtl/so_reader.sv b/rtl/so_reader.sv
+--- a/rtl/so_reader.sv
++++ b/rtl/so_reader.sv
+@@ -38,7 +38,8 @@
+   input  logic                     panel_on,
+ 
+   output logic                     line_dropped,
+-  output logic                     line_replaced
++  output logic                     line_replaced,
++  output logic                     mode_held
+ );
+ 
+   localparam int POINTER_WIDTH = $clog2(DEPTH) + 1;
+@@ -81,6 +82,7 @@
+   // side shows that line whole and needs the rest of it from the FIFO.
+   assign display_active = cfg.display_on | (display_held & panel_on);
+   assign running        = cfg_valid & display_active & fifo_ready;
++  assign mode_held      = mode_reg;
+   assign reinit  = !running | (cfg.cmd_mode != mode_reg);
+   assign video   = !reinit & !cfg.cmd_mode;
+   assign command = !reinit & cfg.cmd_mode;
