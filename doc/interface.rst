@@ -14,8 +14,17 @@ release 1.1, so the outcome can differ from release 1.1 only for a line that com
 byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
 ``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
 
-Release 2.2.1 changes only when a write of ``MODE[0]`` takes effect, as given in section Mode
-changes.
+Release 2.2.1 differs from release 2.2 only in the following, given in section Mode changes:
+
+- A write of ``MODE[0]`` takes effect at the end of the active line in progress, and the packet
+  layer follows the mode that the pixel domain has applied. Packets of the new mode can therefore
+  be refused with error bit 15 for up to one panel line after the write.
+- A VSS in command mode is refused with error bit 15. Release 2.2 accepted it and ignored it.
+- Memory writes and read-back are refused with error bit 15, even with ``MODE[0]`` = 1, during a
+  pixel soft reset and until the pixel domain's image has arrived after it, and before
+  ``pix_clk`` first runs after ``rst_n``.
+- A write of ``MODE[0]`` made while ``pix_clk`` is stopped takes effect in neither domain until
+  the clock runs.
 
 Pins
 ----
@@ -105,7 +114,7 @@ byte first), and every CRC is checked.
      - Action
    * - 0x01
      - vertical sync start
-     - starts link line 0 of a frame
+     - starts link line 0 of a frame (video mode)
    * - 0x11, 0x21
      - vertical sync end, horizontal sync start
      - start the next link line
@@ -152,10 +161,9 @@ byte first), and every CRC is checked.
      - sets ``MAX_RETURN``
 
 Pixel streams and VSS are accepted in video mode only, memory writes and reads in command mode
-only; other cases set error bit 15 and are ignored. Release 2.2 also accepted a VSS in command
-mode, and ignored it. The mode is the one that the chip has applied,
-which can lag a write of ``MODE[0]`` by up to a line (section Mode changes). Memory writes and
-read-back need the HS clock: the same commands by LPDT are answered with error bit 11.
+only; other cases set error bit 15 and are ignored. The mode is the one that the chip has
+applied, which can lag a write of ``MODE[0]`` by up to a line (section Mode changes). Memory
+writes and read-back need the HS clock: the same commands by LPDT are answered with error bit 11.
 
 DCS commands
 ~~~~~~~~~~~~
@@ -223,6 +231,15 @@ rule is rejected, the old window stays and ``STATUS[3]`` is set.
 Pixel (x, y) is stored at line byte addresses 3x (blue), 3x + 1 (green) and 3x + 2 (red) of row y,
 and line byte address ``a`` of row ``y`` is byte ``a mod 8`` of word ``720*y + floor(a/8)``. The panel
 shows rows 0 to 10 at panel lines ``IMAGE_ROW`` to ``IMAGE_ROW`` + 10, on the background colour.
+
+The chip reads each row from the store shortly before the panel shows it. Row 0 is read first at
+the start of vertical blanking, when the first 32 pixels of row 0 are taken into the scan-out
+FIFO, and every later pixel is read at most 32 pixels ahead of the panel. A row that you write
+while it is being read shows old pixels and then new ones on that frame. To write a frame without
+tearing, set ``TE_LINE`` to ``IMAGE_ROW`` + 11 or later (and below ``V_ACTIVE``), start writing
+when ``te`` rises and finish before vertical blanking starts. Note that ``te`` with ``TE_LINE`` = 0
+rises at the start of vertical blanking, when row 0 is already being read, so a write started on
+it tears row 0.
 
 Escape mode and turnaround
 --------------------------
@@ -460,7 +477,7 @@ Mode changes
 
 A write of ``MODE[0]`` takes effect at the end of the active line that the panel shows when the
 write reaches the pixel domain, so no line is cut. If it arrives while DE is deasserted, it takes
-effect at once. The packet layer changes its mode check two to three byte clocks after the
+effect at once. The packet layer changes its mode check three to four byte clocks after the
 pixel domain. Release 2.2 applied the change at once in each clock domain, which could cut the line
 in progress into image and background.
 
@@ -482,11 +499,15 @@ in both modes. A packet of the new mode sent too early has this outcome:
    * - VSS after a switch to video mode
      - ignored, error bit 15. That frame is not shown, and video starts with the next VSS.
 
-To have every packet of the new mode accepted, leave at least the time below between the end of
-the write packet and the first packet of the new mode. The figures are for a 1920-pixel line
-with a 20 MHz escape clock, a 69.25 MHz pixel clock and a 103.9 MHz byte clock. The first row
-covers the crossing of an HS write into the register unit, and an LPDT write takes no longer.
-At the default panel timing the total is within one panel line (15.02 us).
+To have every packet of the new mode accepted, wait one panel line plus 1 us from the end of the
+write packet before you send the first packet of the new mode. The table derives the worst case
+for a 1920-pixel line with a 20 MHz escape clock, a 69.25 MHz pixel clock and a 103.9 MHz byte
+clock. At the default panel timing it is 14.69 us, and the rule gives 16.02 us. An LPDT write
+takes no longer than the first two rows. The figures hold whatever other register writes wait in
+the HS register image, because ``MODE`` has its lowest address and is drained first, and the
+pixel domain's image waits for at most the one transfer in flight. They assume that ``pix_clk``
+runs, that the pixel domain is out of reset and that ``MODE`` is not written again within the
+wait.
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +516,9 @@ At the default panel timing the total is within one panel line (15.02 us).
    * - Step
      - Worst case
      - Time
+   * - write command out of the packet parser, after the next packet's check
+     - 3 byte clocks
+     - 29 ns
    * - HS register image to ``MODE``, one entry ahead
      - 8 escape and 5 byte clocks
      - 448 ns
@@ -507,22 +531,54 @@ At the default panel timing the total is within one panel line (15.02 us).
    * - synchronizer into the byte domain
      - 3 byte clocks
      - 29 ns
+   * - scan-out reader's copy, which the packet layer checks
+     - 1 byte clock
+     - 10 ns
    * - total
-     - 12 escape, ``H_ACTIVE`` / 2 + 8 pixel and 8 byte clocks
-     - 14.66 us
+     - 12 escape, ``H_ACTIVE`` / 2 + 8 pixel and 12 byte clocks
+     - 14.69 us
 
-Video is shown again from the first frame whose VSS arrives after the change, and command mode
-from the frame after the next start of vertical blanking. Each first frame is shown whole, and
-the panel shows background until then.
+Video is shown again from the first frame whose VSS the packet layer accepts after the change,
+whole from panel line 0. That frame's restart moves the panel timing to the first line of
+vertical sync from wherever it is, so the panel sees one frame of irregular length before it,
+and a line in progress at that moment ends early, DE included. The panel shows background
+until the restart.
+
+Command mode is shown from the frame after the next start of vertical blanking, whole and without
+underruns. If the change takes effect within about three pixel clocks before vertical blanking
+starts, the pixel domain starts its path at that vertical blanking, but the scan-out reader can
+miss its frame event because it has not yet changed mode. The rows then start one frame later,
+so the image rows of the next frame show background and set ``STATUS[0]`` (underrun), and the
+frame after it is whole.
+
+The first command frame shows the store as it stands when that frame is read, which at first is
+what the video path left. A row that you write while it is being read shows old and new pixels
+on that frame (section Command-mode windows). For a clean first frame, use this sequence:
+
+#. Switch the display off.
+#. Write ``MODE[0]`` = 1 and wait one panel line plus 1 us.
+#. Write the rows.
+#. Switch the display on.
+
+The panel shows background from the end of the line in which the display off takes effect. While
+the display is off the chip reads no rows. The display-on write reaches the byte domain well
+before the pixel domain can send the frame event of the next vertical blanking, so the rows are
+read at that vertical blanking as you wrote them, and the frame after it is shown whole and
+without underruns. Send no other register write in the microsecond before the display-on write,
+so that the images of both domains leave together.
+
+``te`` and ``SCANLINE`` run on unchanged across a change, because the panel timing does not
+depend on the mode. After a switch to video they move with the panel timing at the first restart.
 
 The change is made by the pixel domain, so it needs ``pix_clk``. A write while ``pix_clk`` is
 stopped takes effect in neither domain until the clock runs again. While the pixel domain is in
 reset, and until its image has arrived after the reset, the packet layer checks packets as in
 video mode whatever ``MODE[0]`` holds, so memory writes and read-back are refused with error bit
 15. This covers a pixel soft reset (``SOFT_RESET[1]``, 800 ns and one image transfer), and the
-time before ``pix_clk`` first runs after ``rst_n``. DCS ``soft_reset``, the reset trigger and
-``rst_n`` also return ``MODE`` to 0. A byte soft reset leaves the mode as the pixel domain
-has applied it.
+time before ``pix_clk`` first runs after ``rst_n``. The image that follows the reset carries the
+value that ``MODE`` holds, and it is applied at once, because DE is low until the panel timing
+runs. DCS ``soft_reset``, the reset trigger and ``rst_n`` also return ``MODE`` to 0. A byte soft
+reset leaves the mode as the pixel domain has applied it.
 
 Panel outputs in reset
 ----------------------
@@ -609,10 +665,14 @@ Where requests meet
    * - ``MODE[0]`` written twice within one active line
      - only the value held when DE ends is applied. A write back to the old value within the
        line changes nothing in either domain.
-   * - ``MODE[0]`` written and written back a few byte clocks apart, across the end of a line
-     - both values are applied in turn and both domains end in the last value. The rest of
-       the frame shows background. Pixel streams or memory commands of the last value that are
-       sent in between are refused with error bit 15, as given in section Mode changes.
+   * - ``MODE[0]`` written and written back a few byte clocks apart
+     - if the two values merge in the HS register image or in one transfer of the pixel
+       domain's image, nothing changes. Otherwise each value is applied at the first pixel clock
+       with DE low after it reaches the pixel domain, and a value replaced before then is never
+       applied. Which of these happens is not defined, so you must not count on either. Both
+       domains end in the last value. If the first value was applied, each path restarts as in
+       section Mode changes, and packets of the last value sent in between can be refused with
+       error bit 15.
    * - ``POLARITY`` written during a frame, once or several times
      - the pixel domain takes the value that it holds during the frame's last line, so the last
        write before that line is used. A write that lands within about 3 pixel clocks of the end
@@ -628,4 +688,7 @@ Where requests meet
        are dropped and the panel shows blank. Register accesses by LPDT, ``POLARITY`` included,
        are taken from the first escape clock after the escape domain leaves reset, two escape
        clock edges after ``rst_n`` rises. HS register writes are taken once the byte domain's
-       image has arrived.
+       image has arrived. In command mode, memory writes and read-back after a pixel soft reset
+       are refused with error bit 15 until the pixel domain's image has arrived and the packet
+       layer has followed it, one pixel clock and up to 4 byte clocks later. After a byte soft
+       reset they are taken once the byte domain's image has arrived.

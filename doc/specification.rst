@@ -286,7 +286,10 @@ The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` re
    * - Pixel soft reset (``SOFT_RESET[1]``)
      - panel timing, FIFO read side, RGB output registers, tearing effect, and the other side
        of the pixel domain's crossings. The FIFO's byte side is cleared with it. DE and the syncs
-       go to their deasserted level at the next pixel clock edge.
+       go to their deasserted level at the next pixel clock edge. The applied mode clears too, so
+       in command mode the byte side goes to video mode for the reset and returns when the pixel
+       image has arrived, and the scan-out reader reinitializes at each change. Memory writes
+       and read-back in between are refused with error bit 15.
      - Held for 16 escape clocks (800 ns), which is 55 pixel clocks.
    * - DCS ``soft_reset``, reset trigger
      - both soft resets and every register except ``POLARITY`` back to its reset value

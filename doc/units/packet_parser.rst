@@ -24,7 +24,9 @@ Port               Dir   Description
 ``clk``            in    Byte clock
 ``rst_n``          in    Asynchronous reset, active low
 ``scan_en``        in    Test enable of the clock gates
-``cfg``            in    Byte-domain configuration. Only ``cfg.cmd_mode`` is used.
+``cfg``            in    Byte-domain configuration. Only ``cfg.cmd_mode`` is used. It is the
+                         mode that the scan-out reader has applied (``mode_reader``), not the
+                         register's copy in the byte image.
 ``cfg_valid``      in    Configuration loaded. Every packet whose header is decoded while it
                          is low is dropped without any output or error pulse.
 ``word_valid``     in    Word on ``word_data``. Stream byte 0 is in bits 7:0.
@@ -115,16 +117,21 @@ Packet handling
 
 A packet is accepted when ``cfg_valid`` is high, its VC is 0, its data type is one of the
 table below and the mode allows it. In command mode (``cfg.cmd_mode`` = 1) pixel streams
-are refused. In video mode every DCS packet that carries ``write_memory_start`` (0x2C),
+and VSS are refused. In video mode every DCS packet that carries ``write_memory_start`` (0x2C),
 ``write_memory_continue`` (0x3C), ``read_memory_start`` (0x2E) or
 ``read_memory_continue`` (0x3E) is refused. A refused packet sets ERROR[15] and is
 skipped by its length. A packet with a VC other than 0 sets ERROR[12], and one with any
 other data type sets ERROR[11]. Both are skipped, and their CRC is not checked.
 
+A VSS is refused in command mode so that one sent before the chip has followed a switch to
+video is reported rather than lost. ``cfg.cmd_mode`` changes at the end of the scan-out
+reader's one-clock reinitialization for the new mode, so every VSS that the parser accepts after
+a switch to video reaches the reader after its restart.
+
 ========= ========================= =========================================================
 DT        Packet                    Action
 ========= ========================= =========================================================
-0x01      VSS                       ``link_vss`` and ``link_line``
+0x01      VSS                       Video mode: ``link_vss`` and ``link_line``
 0x11 0x21 VSE, HSS                  ``link_line``
 0x31      HSE                       None
 0x08      EoT                       The rest of the burst is ignored, whatever the VC.
@@ -222,7 +229,7 @@ Bit   Pulsed when
 11    A VC 0 packet had a data type that the parser does not use
 12    A packet had a VC other than 0
 13    The burst ended inside a header, inside a body or right after a long header
-15    A pixel stream arrived in command mode, or a memory command in video mode
+15    A pixel stream or VSS arrived in command mode, or a memory command in video mode
 ===== ===================================================================================
 
 Cut packets

@@ -134,6 +134,11 @@ Ports
      - out
      - byte
      - mode applied by the pixel side, after ``u_mode_sync``
+   * - ``mode_reader``
+     - out
+     - byte
+     - the reader's registered copy of ``mode_byte``, one clock later, for the packet layer's
+       mode check
 
 Video mode
 ----------
@@ -488,10 +493,12 @@ pixel clock it takes ``mode_applied``, which is ``mode_reg`` while DE is high an
 ``cfg_pix.cmd_mode`` while DE is low. A change that arrives during DE therefore waits, and
 one that arrives with DE low is applied in the clock in which it arrives. DE here is the
 timing generator's, one pixel clock ahead of the ``lcd_de`` pin. The byte side follows
-``mode_reg`` as a level: ``u_mode_sync``, a two-flop synchronizer on ``byte_clk`` cleared by
-``byte_rst_n``, drives ``mode_byte``, and ``dsirx_core`` puts it in place of
-``cfg_byte.cmd_mode`` in the configuration of the packet layer and the reader. The byte-domain
-copy of ``MODE[0]`` still travels in the byte image, but nothing reads it.
+``mode_reg`` as a level. ``u_mode_sync``, a two-flop synchronizer on ``byte_clk`` cleared by
+``byte_rst_n``, drives ``mode_byte``, which ``dsirx_core`` puts in place of
+``cfg_byte.cmd_mode`` in the reader's configuration. The reader registers it in its own
+``mode_reg``, which leaves ``so_reader`` as ``mode_held`` and the group as ``mode_reader``, and
+the packet layer's configuration carries that copy, one byte clock behind ``mode_byte``. The byte-domain copy of ``MODE[0]`` still travels in
+the byte image, but nothing reads it.
 
 .. list-table:: Loads that decide the path
    :header-rows: 1
@@ -507,18 +514,20 @@ copy of ``MODE[0]`` still travels in the byte image, but nothing reads it.
      - ``mode_applied``
    * - ``so_reader``
      - byte
-     - mode compare (``reinit``), video and command decodes
+     - mode compare (``reinit``, ``mode_byte`` against its ``mode_reg``), video and command
+       decodes
      - ``mode_byte``
    * - ``pkt_parse``
      - byte
      - which packets the mode allows (``violation``)
-     - ``mode_byte``
+     - ``mode_reader``
 
 The compare fails in exactly one pixel clock, the one in which the new value is applied. That
 clock drops ``enabled``, so the pixel side leaves step and restarts its path as in release
 2.2. The reader sees ``mode_byte`` change two to three byte clocks later, runs one clock of
-``reinit`` and restarts its own path. The table follows a change that arrives during a line,
-with *m* the last pixel clock of DE.
+``reinit`` and restarts its own path. The packet layer changes its check at the end of that
+clock. The table follows a change that arrives during a line, with *m* the last pixel clock of
+DE and *b* the first byte clock in which ``mode_byte`` holds the new value.
 
 .. list-table:: Change during a line
    :header-rows: 1
@@ -535,29 +544,66 @@ with *m* the last pixel clock of DE.
        ``frame_restarted`` clear. The pin shows the line's last pair in this clock.
    * - pixel *m* + 2 on
      - the pixel side runs in the new mode, out of step, and discards every FIFO entry
-   * - byte, 2 to 3 clocks after *m* + 1
-     - ``mode_byte`` changes. The packet layer checks the new mode from this clock on.
-   * - byte, next clock
+   * - byte *b*, 2 to 3 clocks after the end of *m* + 1
      - the reader's ``reinit`` is high for one clock. It frees every slot, clears the frame
        tags, returns the line index to its idle value and sets ``drain``, so reads still in
-       flight are discarded.
+       flight are discarded. The packet layer still checks the old mode. At the end of the
+       clock ``mode_reader`` takes the new value.
+   * - byte *b* + 1 on
+     - the reader runs in the new mode and the packet layer checks it
 
 When ``mode_reg`` changes the FIFO still holds entries of the old path, up to its depth, and the
 reader writes a few more until ``mode_byte`` changes. The pixel side discards all of them, one
 a pixel clock, because it is out of step, and the reader discards every word that returns after
 its ``reinit``. Nothing of the old path is shown, and the new path starts as follows.
 
-- Video mode. The reader takes the first VSS that arrives after ``mode_byte`` has changed and
-  sends the frame restart at link line ``LINE_DELAY``. That frame is the first shown, whole from
-  panel line 0. A VSS that arrives earlier meets the packet layer's command-mode check and is
-  refused with error bit 15, so its frame is not shown. Until the restart the panel shows
-  background without underruns.
+- Video mode. The packet layer refuses a VSS that it checks in clock *b* or earlier with error
+  bit 15, so that frame is not shown. It accepts one checked from *b* + 1 on, and ``link_vss``
+  leaves it at least three byte clocks after the check, so the reader, already in video mode,
+  takes that VSS and sends the frame restart at link line ``LINE_DELAY``. That frame is the
+  first shown, whole from panel line 0. The restart moves the timing generator from wherever it
+  ran in command mode to the first line of vertical sync, so the panel sees one frame of
+  irregular length before it, and a line in progress at the restart ends early, DE included.
+  Until the restart the panel shows background without underruns.
 - Command mode. The pixel side starts its path at the next start of vertical blanking (the first
   line of the vertical front porch) and sends the frame event, and the reader then reads rows 0
-  to 10. The frame after that vertical blanking is the first shown, whole. A change applied in
-  the very clock in which vertical blanking starts waits for the next one. Until then the active
-  lines show background without underruns. The store still holds what the video path left, so
-  you must write the rows after the change.
+  to 10. The frame after that vertical blanking is the first shown, whole. Until then the active
+  lines show background without underruns. The reader takes the first 2 × ``SO_FIFO_DEPTH``
+  pixels of row 0 at that vertical blanking, from the store as it stands, which at first holds
+  what the video path left. A row written after the reader has begun it shows old and then new
+  pixels on that frame.
+
+A change applied in the very clock in which vertical blanking starts waits for the next one,
+because ``enabled`` is low in that clock and no frame event is sent. A change applied within
+about three pixel clocks before that clock can lose the frame event. The frame and line events
+cross to ``byte_clk`` as toggles, registered one pixel clock after the event and taken through a
+two-flop synchronizer of the same depth as ``u_mode_sync``, so the reader sees the pulse two to
+three byte clocks after the toggle. The reader is in command mode only from *b* + 1, one byte
+clock after ``mode_byte``, and clears ``command_restart`` while it is not. An event that arrives
+in clock *b* or earlier is therefore lost. The reader then keeps ``line_index`` idle until the
+next frame event, while the pixel side is in step and finds the FIFO empty at the first image
+row. Every image row of the next frame underruns (``STATUS[0]``) and shows background, and the
+frame after the following vertical blanking is whole.
+
+A frame restart that reaches the pixel side after it has applied command mode is ignored,
+because ``restart`` is ``restart_in`` gated by ``video``, so the timing generator does not
+move. ``te`` and ``scanline`` come from the timing generator and the pixel image alone, so they
+run on unchanged across a change. After a switch to video they move with the generator at the
+first restart.
+
+After a switch to video a ``link_vss`` never meets the reader's ``reinit`` clock, because the
+packet layer refuses every VSS that it checks up to clock *b*. After a switch to command mode a
+VSS accepted before the check changed can reach the reader in that clock or later, and it is
+ignored there as in command mode. In a ``reinit`` clock for another reason (display on, the FIFO
+link coming up, the first image) ``link_vss`` finds ``video`` low, so it clears the link line
+count but leaves ``frame_sync`` clear, and video starts with the next VSS.
+
+``reinit`` clears ``writing_valid``, so the ``vid_line_end`` of a packet whose slot it freed
+neither completes nor frees a slot. The packet layer still writes the rest of that packet into
+the slot. A later line can take the slot only after this packet has ended, because a line start
+is held until the previous line has ended, and it is written from its first word. After a
+switch to command mode the slot's words are a row of the frame memory, and the rest of the line
+lands in that row ahead of any memory write that follows it on the link.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -577,51 +623,65 @@ its ``reinit``. Nothing of the old path is shown, and the new path starts as fol
        packet layer never changes its check.
    * - change with the display off
      - the timing generator runs, so the change still waits for the end of the line and the
-       byte side follows it. Nothing changes on the panel. When the display is switched on, the
-       new mode's path starts with the next VSS or the next vertical blanking.
+       byte side and the packet layer follow it. Nothing changes on the panel. When the display
+       is switched on, the new mode's path starts with the next VSS or the next vertical
+       blanking.
+   * - display off, change, rows written, display on
+     - the reader reads nothing while the display is off. Both images leave the register unit
+       in the same escape clock when no other transfer is in flight. The byte image arrives
+       within 3 byte clocks, and a frame event needs at least 2 pixel clocks for the pixel
+       image, one for the toggle and 2 byte clocks for the synchronizer. The reader is therefore
+       running in command mode when the event of the next vertical blanking arrives, and the
+       frame after it is whole, from the rows as written.
    * - change before ``cfg_pix_valid``
      - ``cfg_pix`` and ``mode_reg`` hold 0 and DE is low, so the byte side works in video mode
        whatever the register holds. The first image is applied in the clock in which it
        arrives, one clock before ``cfg_pix_valid`` rises, and ``mode_byte`` follows two to three
-       byte clocks later. Before ``cfg_byte_valid`` the packet layer drops every packet without
-       a flag, whatever ``mode_byte`` is.
+       byte clocks later and ``mode_reader`` one clock after it. Before ``cfg_byte_valid`` the
+       packet layer drops every packet without a flag, whatever its mode.
    * - byte soft reset, change pending
      - the pixel side is not reset and applies the change at the end of the line. ``mode_byte``
-       is 0 during the reset and takes ``mode_reg`` two to three byte clocks after the reset
-       ends, before the byte image arrives. The byte side then starts in the mode applied at that
-       time and follows a later change as usual. The FIFO link drop restarts both paths as for
-       any byte reset.
+       and ``mode_reader`` are 0 during the reset and take ``mode_reg`` two and three byte clocks
+       after the reset ends, before the byte image arrives. The byte side then starts in the mode
+       applied at that time and follows a later change as usual. The FIFO link drop restarts
+       both paths as for any byte reset.
    * - pixel soft reset, change pending
-     - ``mode_reg`` and ``cfg_pix`` clear at once, so the pending change is dropped and
-       ``mode_byte`` goes to 0 two to three byte clocks later. The reader reinitializes, and the
-       packet layer checks video mode for the length of the reset. The full image that follows
-       the reset is applied at once, because DE is low until the generator runs, and the byte
-       side follows it two to three byte clocks later.
+     - ``mode_reg`` and ``cfg_pix`` clear at once, and ``mode_byte`` goes to 0 two to three byte
+       clocks later. The reader reinitializes, and the packet layer checks video mode for the
+       length of the reset and until the byte side has followed the new image. ``MODE`` keeps
+       the written value, so the full image that follows the reset carries it. That image is
+       applied in the clock in which it arrives, because DE is low until the generator runs, and
+       the byte side follows it two to three byte clocks later. The pending change therefore
+       takes effect when the image arrives.
    * - chip reset, DCS ``soft_reset`` or reset trigger, change pending
      - ``MODE`` returns to 0 and the change is lost. Both sides start in video mode.
    * - byte soft reset in command mode, display on
-     - ``mode_byte`` returns to 1 two to three byte clocks after the reset ends, before
-       ``cfg_byte_valid`` rises, so memory writes are taken from the first cycle after the image
-       has arrived. The reader is in command mode once it runs again, and the rows return with
-       the next vertical blanking, as after any byte reset.
+     - ``mode_byte`` returns to 1 two byte clocks after the reset ends and ``mode_reader`` one
+       clock later, before ``cfg_byte_valid`` rises, so memory writes are taken from the first
+       cycle after the image has arrived. The reader is in command mode once it runs again, and
+       the rows return with the next vertical blanking, as after any byte reset.
+   * - pixel soft reset in command mode
+     - ``mode_byte`` falls to 0 for the reset and returns to 1 after the image has arrived, and
+       the reader reinitializes at each change. Memory writes and read-back in between are
+       refused with error bit 15. The rows return with the vertical blanking of the first frame
+       after the reset.
    * - ULPS with ``byte_clk`` stopped, change pending
      - the pixel side applies the change at the end of the line. ``mode_byte`` keeps the old
        value while the clock is stopped and takes the applied mode two to three byte clocks after
        the clock restarts. The reader then reinitializes and the packet layer checks the new
-       mode.
+       mode from the next clock.
    * - ``MODE[0]`` set to 0 by LPDT in ULPS, then HS video
      - the pixel image needs no byte clock, so the pixel side switches to video at the end of
-       its line and shows background. The reader follows within three byte clocks of the HS
-       clock's start, takes the first VSS of the HS video, and that frame is shown whole.
-   * - write and its reverse a few byte clocks apart, at a line end
-     - the register unit sends the two values in separate image transfers, unless the second
-       write arrives before the first transfer has started, which leaves nothing to change. If
-       DE falls while the first value is held, it is applied at the line end, and the reverse is
-       applied on arrival, or at the end of the next line if DE has risen again. Each application
-       restarts the pixel side. ``mode_byte`` follows the level, so the reader restarts with it
-       and both domains end in the last value. The rest of the frame shows background. Video
-       returns with the next VSS and command mode with the next vertical blanking. If both values
-       arrive within one line, the case is the write back above.
+       its line and shows background. The packet layer follows within four byte clocks of the HS
+       clock's start, the reader takes the first VSS of the HS video, and that frame is shown
+       whole.
+   * - write and its reverse a few byte clocks apart
+     - if the two values merge in the HS register image or in one pixel image transfer, nothing
+       changes, as for the write back above. Otherwise each value is applied at the first pixel
+       clock with DE low after it arrives, and one replaced before then is never applied. Which
+       of these happens is not defined. Each application restarts the pixel side, and
+       ``mode_byte`` follows the level, so the reader restarts with it and both domains end in
+       the last value.
 
 FIFO
 ----
