@@ -859,6 +859,45 @@ proc lef_size {sizes master} {
 # Units, rows and components of a DEF, up to the end of its components
 # Each row is {site x y columns rows step_x step_y} and each component {name master x y orient},
 # in the DEF's units.
+# Spare cells that a metal-only change has taken into use
+# A spare is used once one of its pins, other than a flip-flop's clock and reset, is on a net that
+# is not one of the spare ties (spare_cNN_..._net).
+proc def_spares_used {def} {
+  set used {}
+  set statement ""
+  set in_nets 0
+  set in [open $def]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    append statement " " $line
+    if {![regexp {;\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)} $statement -> net] && ![string match spare_c*_net $net]} {
+      foreach {all inst pin} [regexp -all -inline {\(\s*(spare_c\d+_\S+)\s+(\S+)\s*\)} $statement] {
+        if {$pin ni {CLK RESET_B}} {
+          dict set used $inst 1
+        }
+      }
+    }
+    set statement ""
+  }
+  close $in
+  if {!$in_nets} {
+    give_up "$def has no NETS section"
+  }
+  return [dict keys $used]
+}
+
 proc def_placement {def} {
   if {![file readable $def]} {
     give_up "no file $def"
@@ -1149,6 +1188,8 @@ if {$layout_targets eq "0"} {
   }
   set tie_low [setting SPARE_TIE_LOW]
   set tie_high [setting SPARE_TIE_HIGH]
+  set spares_used [def_spares_used $def]
+  report_layout "spare cells used" "[llength $spares_used][expr {[llength $spares_used] ? " ([join [lsort $spares_used] {, }])" : ""}]"
   set full 0
   set lacking {}
   set centres {}
@@ -1177,7 +1218,10 @@ if {$layout_targets eq "0"} {
         lappend missing "a $prefix tie ($cell)"
       }
     }
-    if {[llength $missing] == 0} {
+    set taken [lsearch -all -inline -glob $spares_used spare_c${cluster}_*]
+    if {[llength $taken] > 0} {
+      lappend lacking "spare_c$cluster has used spares: [join [lsort $taken] {, }]"
+    } elseif {[llength $missing] == 0} {
       incr full
     } else {
       lappend lacking "spare_c$cluster lacks [join $missing {, }]"
@@ -1195,7 +1239,7 @@ if {$layout_targets eq "0"} {
     note "and [expr {[llength $lacking] - 5}] more clusters without the full mix"
   }
   set least [number [setting SPARE_MIN_CLUSTERS] SPARE_MIN_CLUSTERS]
-  judge_layout "full spare clusters" "$full of [dict size $clusters] clusters" \
+  judge_layout "full spare clusters" "$full of [dict size $clusters] clusters, none of their spares used" \
     "at least $least with the planned mix" [expr {$full >= $least}]
 
   # Find the logic cell farthest from its nearest cluster
