@@ -13,7 +13,10 @@ change alone, and from the first layout of the change. Rows from S1 on concern r
 spare cells; they come from working the fixes in section Release 2.2 worked fixes through the
 requirements, the specification with its spare plan and the spare list of the layout, twice (on
 the first layout with spares and on the release layout), and from the first layouts of the
-change.
+change. Rows from E1 on concern release 2.2.1, the metal-only change of
+``MODE[0]``: E1 to E5 were found in the plan of the change, and E6 to E15 by working the cases of
+section Release 2.2.1 cases through the requirements, the 2.2 specification and the change's own
+specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +410,118 @@ change.
      - none in the layout: the integration notes tell a fix to move the spare's reset pin to a
        leaf of that reset net with room (46 of 126 leaf nets drive fewer than 8 pins).
      - second review pass, case (d)
+   * - E1
+     - The byte side was released by a one-clock drop of the pixel side's display state, sent
+       once. A byte soft reset in command mode clears the reader's mode, the byte copy of
+       ``MODE[0]`` lands about 175 ns later and no drop follows, so the reader stays in video:
+       background and an underrun every frame. The same happens for a ``MODE[0]`` write by LPDT
+       with the byte clock stopped in ULPS.
+     - serious
+     - the byte side follows the pixel side's applied mode as a level, through a two-flop
+       synchronizer of byte-domain spare flip-flops on the byte reset (``u_mode_sync``, spares
+       ``spare_c49_flop_0`` and ``_1``), sampled again after a byte reset and when the clock
+       restarts.
+     - ``+test=mode_change``, group resets: a byte soft reset in command mode with the display
+       on; ULPS, a ``MODE[0]`` write by LPDT, then HS video
+   * - E2
+     - The packet parser's mode check read the raw bit. After a switch to command mode in
+       mid-line a memory write overwrote the words of the line still shown; after a switch to
+       video a VSS sent within the held line was dropped and its frame lost without an error.
+     - serious
+     - the parser's check takes the applied mode, and a VSS is refused in command mode with error
+       bit 15, so an early packet of the new mode is refused and reported.
+     - ``+test=mode_change``, group packets: a memory write at once after a switch to command
+       mode, a VSS at once after a switch to video
+   * - E3
+     - A multiplexer ahead of each mode register, as release 2.2's worked fix planned, holds
+       nothing: the compare and the decodes read the raw bit, so the line is cut as in 2.2, and
+       equivalence against RTL patched the same way still passes.
+     - serious
+     - the held mode replaces the raw bit at every load that decides the path, and the change
+       list moves every functional load of the two register copies, pin by pin.
+     - the whole-line check of ``+test=mode_change`` on the patched RTL and the change level's
+       final netlist; every group fails on release 2.2's RTL (``make eco-bench-2.2``)
+   * - E4
+     - Two writes that straddle a line end reach the byte and pixel copies on either side of it,
+       so the pixel side switches twice and the reader never restarts.
+     - minor
+     - covered by E1's level: the reader follows whatever mode the pixel side applies.
+     - ``+test=mode_change``, group switches: a write and its reverse a few byte clocks apart at a
+       line end
+   * - E5
+     - ``[frozen] layers`` names the layers whose wires, vias and fill must stay, so listing the
+       layers that the change uses fails on the change's own wires.
+     - minor
+     - the table lists TopMetal1, TopMetal2 and their vias. Metal1 is left out, because each new
+       connection lands a Via1 on a cell's Metal1 pin (12 such shapes), which the check counts.
+     - sign-off's frozen check on the change level (seen failing with Metal1 listed)
+   * - E6
+     - A switch to command applied within about three pixel clocks before vertical blanking can
+       bring the frame event to the reader in or before its reinit clock. The event is lost, the
+       command path starts a frame later and that frame's image rows underrun.
+     - minor
+     - stated in the interface and the scan-out's unit document; the layout has no spare margin
+       for a longer wait, and the outcome is one frame of background with ``STATUS[0]`` set.
+     - not tested: the bench keeps its switches out of that window
+   * - E7
+     - A VSS accepted in the first clock of video mode could reach the reader in its reinit clock.
+     - minor
+     - the parser's check takes the reader's registered copy, one byte clock later
+       (``spare_c22_buf_0``). A later reading found that ``link_vss`` already lags the check by
+       three byte clocks, so the case could not occur; the change costs one byte clock of the
+       host's wait.
+     - ``+test=mode_change``, group packets
+   * - E8
+     - The first command frame after a switch shows row 0 mixed when the host writes it after the
+       next vertical blanking, because the reader reads the first 32 pixels of row 0 there.
+     - serious
+     - the interface states the outcome and gives the sequence for a clean first frame: display
+       off, the mode change, the rows, display on.
+     - ``+test=mode_change``, groups switches and resets, which follow the sequence
+   * - E9
+     - The interface said a write and its reverse a few byte clocks apart are both applied; they
+       can also merge in the register image and change nothing.
+     - minor
+     - the interface gives both outcomes and tells the host to count on neither.
+     - ``+test=mode_change``, group switches, which accepts either
+   * - E10
+     - The packet parser's unit document and the interface's link table still let a VSS through
+       in command mode.
+     - minor
+     - both documents now refuse it with bit 15.
+     - ``+test=mode_change``, group packets
+   * - E11
+     - The host's wait after a ``MODE[0]`` write left out the parser's own lag.
+     - minor
+     - the wait table adds it, and the interface gives the host one panel line plus 1 us.
+     - the bench's host waits in ``+test=mode_change``
+   * - E12
+     - The release notes named only the line-end hold. A VSS in command mode is now refused, and
+       memory commands are refused until the pixel image has arrived after a pixel soft reset or
+       the first ``pix_clk``, which release 2.2 accepted.
+     - minor
+     - the interface lists every difference from 2.2, and the specification's resets table gives
+       the pixel soft reset's byte-side effect.
+     - ``+test=mode_change``, group resets (pixel soft reset with a change pending)
+   * - E13
+     - The first restart of the new video path makes the timing generator jump to vertical sync,
+       so the panel sees one frame of irregular length.
+     - note
+     - stated in the interface, as for a display on or a reset in 2.2.
+     - none
+   * - E14
+     - With ``TE_LINE`` at 0, ``te`` rises at the vertical blanking in which the reader starts row
+       0, so a host that writes on ``te`` tears row 0.
+     - note
+     - the interface tells the host to set ``TE_LINE`` to ``IMAGE_ROW`` + 11 or later.
+     - none
+   * - E15
+     - The scan-out document was silent on a frame restart after command mode is applied, on
+       ``te`` and ``scanline`` across a change, on the depth of the event crossings and on a video
+       line still being written when the reader restarts.
+     - note
+     - each outcome is stated in the scan-out's unit document.
+     - none
 
 Release 2.1 cases that hold
 ---------------------------
@@ -498,3 +613,22 @@ route's in the spare report.
      - Clusters 44 and 53 stand 17 to 56 um from the delay-code registers, outside the guard
        band, so no ECO net has to cross it.
      - ``make check-floorplan`` (no spare in the guard band); second review pass, case (e)
+
+Release 2.2.1 cases
+-------------------
+
+The change's specification was worked through these cases, each in both clock domains: a switch
+from video to command and back in mid-line, on the last active pixel and in blanking; two writes
+within one line and a write back; a change with the display off and with the configuration not
+yet valid; a byte soft reset, a pixel soft reset and a chip reset with a change pending; a byte
+soft reset in command mode with the display on; ULPS with a change pending; a ``MODE[0]`` write by
+LPDT in ULPS followed by HS video; a memory write at once after a switch to command mode; a VSS at
+once after a switch to video; and a write and its reverse at a line end. Those not named in rows
+E6 to E15 showed no fault.
+
+Release 2.2's worked fix for ``MODE[0]`` planned five gates and a flip-flop in cluster 52 and a
+multiplexer in cluster 22, and leaned on the display state's crossing. Row E3 shows that it held
+nothing. The change as made takes ten spares: a multiplexer and a buffer in cluster 52 beside the
+pixel side's mode register, two flip-flops, two inverters, a NAND2, a multiplexer and a buffer in
+cluster 49 beside the packet parser, and a buffer in cluster 22 beside the reader. Its crossing is
+new, from the pixel side's ``mode_reg`` into the two spare flip-flops.
