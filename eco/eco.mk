@@ -194,6 +194,7 @@ eco-signoff: eco-gds eco-views fe-views eco-synth eco-src
 	 signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	 $(MAKE) --no-print-directory eco-power-states || status=1; \
 	 $(MAKE) --no-print-directory eco-check-all || status=1; \
+	 $(MAKE) --no-print-directory eco-masks-broken eco-rerouted-broken || status=1; \
 	 exit $$status
 
 eco-power-states:
@@ -212,3 +213,18 @@ eco-early: $(ECO_SYNTH_NETLIST)
 .PHONY: eco-paths
 eco-paths: $(call eco_odb,final)
 	@$(eco_env) $(call pnr_run,$(ECO_LOGS)/eco_paths.log) scripts/report_eco_paths.tcl | $(progress)
+
+# Show the rerouted-net list failing on a copy of the final DEF in which a net outside the
+# change list has lost a pin
+ECO_REROUTED_BROKEN := $(ECO)/rerouted_broken
+.PHONY: eco-rerouted-broken
+eco-rerouted-broken: $(call eco_odb,final) scripts/eco_rerouted.py tests/cases/eco_rerouted_broken.sed
+	@mkdir -p $(ECO_REROUTED_BROKEN)
+	@sed -f tests/cases/eco_rerouted_broken.sed $(ECO_BACKEND)/final/$(DESIGN_NAME).def > $(ECO_REROUTED_BROKEN)/$(DESIGN_NAME).def
+	@if python3 scripts/eco_rerouted.py --start $(ECO_START)/$(DESIGN_NAME).def --final $(ECO_REROUTED_BROKEN)/$(DESIGN_NAME).def \
+	     --change-list $(ECO_CHANGE_LIST) --output $(ECO_REROUTED_BROKEN)/rerouted.txt > $(ECO_REROUTED_BROKEN)/check.txt 2>&1; then \
+	   echo "eco_rerouted: passed a DEF with a net outside the list changed"; exit 1; \
+	 fi
+	@grep -q '^eco_rerouted: FAIL nets outside the list changed their pins: _01217_' $(ECO_REROUTED_BROKEN)/check.txt
+	@grep '^eco_rerouted: FAIL' $(ECO_REROUTED_BROKEN)/check.txt
+	@echo "eco_rerouted: failed on the broken copy, as it must"
