@@ -50,9 +50,8 @@ def top_content(layout):
     cache = {}
     instances = {}
     for inst in top.each_inst():
-        key = (cell_digest(layout, layout.cell(inst.cell_index), cache), str(inst.cplx_trans), str(inst.array_a if inst.is_regular_array() else ""),
-               str(inst.array_b if inst.is_regular_array() else ""), inst.na if inst.is_regular_array() else 1,
-               inst.nb if inst.is_regular_array() else 1)
+        array = (str(inst.a), str(inst.b), inst.na, inst.nb) if inst.is_regular_array() else ("", "", 1, 1)
+        key = (cell_digest(layout, layout.cell(inst.cell_index), cache), str(inst.cplx_trans)) + array
         instances.setdefault(key, []).append(inst)
     return top, instances
 

@@ -339,7 +339,7 @@ foreach cluster $clusters {
 proc spare_used {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSupply] || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
       continue
     }
     if {![string match spare_c*_net [$net getName]]} {
@@ -348,11 +348,11 @@ proc spare_used {inst} {
   }
   return 0
 }
-set used {}
+set spares_used {}
 foreach inst $spares {
   if {[spare_used $inst]} {
     regexp {^(spare_c[0-9]+)_} [$inst getName] -> cluster
-    lappend used [$inst getName]
+    lappend spares_used [$inst getName]
     set cluster_used($cluster) 1
   }
 }
@@ -362,7 +362,7 @@ foreach cluster [lsort -unique [lmap inst $spares {regexp -inline {^spare_c[0-9]
     incr full_left
   }
 }
-stage_note "[llength $used] spares used, $full_left full clusters left whole"
+stage_note "[llength $spares_used] spares used, $full_left full clusters left whole"
 
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$::env(VIEWS_DIR)/${design}_spares.csv"}]
 file mkdir [file dirname $list_file]
@@ -376,7 +376,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts $out [format "%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%s,%s,%s,%s,%s" [$inst getName] $kind [[$inst getMaster] getName] \
     [dbu $x] [dbu $y] [dbu $centre_x] [dbu $centre_y] [$inst getOrient] $cluster $cluster_shape($cluster) \
     [expr {[info exists flop_domain([$inst getName])] ? $flop_domain([$inst getName]) : $cluster_domain($cluster)}] \
-    [expr {[$inst getName] in $used ? "yes" : "no"}]]
+    [expr {[$inst getName] in $spares_used ? "yes" : "no"}]]
 }
 close $out
 stage_note "wrote [llength $spares] spares to $list_file"
@@ -510,7 +510,7 @@ foreach item $ranked {
 }
 set summary [list \
   "[llength $spares] spares in [llength $clusters] clusters" \
-  "[llength $used] spares used[expr {[llength $used] ? ": [join [lsort $used] {, }]" : ""}], $full_left full clusters left whole" \
+  "[llength $spares_used] spares used[expr {[llength $spares_used] ? ": [join [lsort $spares_used] {, }]" : ""}], $full_left full clusters left whole" \
   "[expr {[llength $pins] - [llength $without]}] spare pins with an access point, [llength $without] without" \
   "$crowded clusters over [expr {round(100 * $mark)}]% of the tracks of a layer" \
   [format "%d of %d logic cells beyond the %s um reach, the farthest %.1f um from its nearest cluster" \
