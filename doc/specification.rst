@@ -46,7 +46,11 @@ from their release commit e470de2.
 
 Release 2.1 adds clock gates and lowers the core's power with the same function. Release 2.2 adds
 spare cells in the base layers for metal-only changes, as given in section Spare cells, with
-release 2.1's RTL, clocks and floorplan.
+release 2.1's RTL, clocks and floorplan. Release 2.2.1 is the first such change: a write of
+``MODE[0]`` takes effect at the end of the active line in progress, and both domains follow the
+mode that the pixel side has applied, as given in *Kathmandu-DSIRX interface*, Mode changes. It
+is made from ten spares on release 2.2's routed database, and its RTL change is the patch
+``eco/rtl.patch``, which the next full build folds into the source.
 
 Data flow and rates
 -------------------
@@ -614,6 +618,11 @@ its final layout, with sign-off's power on the workload and ``make power-states`
      - pixel and escape spare flip-flops, whose clocks run
 
 Spare cells are counted apart from the logic cells, whose count stays the function's.
+
+Release 2.2.1 uses ten spares: a multiplexer and a buffer of cluster 52, two flip-flops, two
+inverters, a NAND2, a multiplexer and a buffer of cluster 49, and a buffer of cluster 22. The
+other 67 full clusters are left whole. The change list and its reasons are in
+``eco/change_list.tsv``.
 
 
 Front end
