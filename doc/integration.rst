@@ -392,12 +392,11 @@ A metal-only change works as follows.
    the grid on TopMetal1 and TopMetal2 stay as they are.
 
 A fix that spans two domains needs a crossing of the kinds given in *Kathmandu-DSIRX
-specification*, Configuration crossings, and a constraint for it. The first planned change, a
-``MODE[0]`` change held to the end of the active line, takes five gates and a flip-flop of a
-pixel cluster beside the scan-out's output registers and a multiplexer of a byte cluster beside
-the reader, and it can reuse the display state's existing crossing. A new register bit takes
-a flip-flop and a multiplexer in the escape domain and a copy in the byte domain, so it spans
-three or four clusters, because each cluster has one multiplexer.
+specification*, Configuration crossings, named in the change level's sign-off configuration. The
+first change, release 2.2.1's ``MODE[0]`` held to the end of the active line, took ten spares of
+clusters 22, 49 and 52 and a new two-flop crossing of spare flip-flops (section Release 2.2.1).
+A new register bit takes a flip-flop and a multiplexer in the escape domain and a copy in the
+byte domain, so it spans three or four clusters, because each cluster has one multiplexer.
 
 The change is a script on the routed database of release 2.2, with the RTL change as a patch,
 and it has a sign-off configuration of its own with the same limits. Its ``[frozen]`` table names
