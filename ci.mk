@@ -97,7 +97,7 @@ fe-views: $(FE_VIEW_FILES)
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-base
 signoff: gds views fe-views eco-gds eco-views eco-synth
-	$(MAKE) --no-print-directory -j 2 signoff-base eco-signoff
+	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-base eco-signoff
 
 signoff-base: gds views fe-views
 	@status=0; \
