@@ -228,3 +228,6 @@ eco-rerouted-broken: $(call eco_odb,final) scripts/eco_rerouted.py tests/cases/e
 	@grep -q '^eco_rerouted: FAIL nets outside the list changed their pins: _01217_' $(ECO_REROUTED_BROKEN)/check.txt
 	@grep '^eco_rerouted: FAIL' $(ECO_REROUTED_BROKEN)/check.txt
 	@echo "eco_rerouted: failed on the broken copy, as it must"
+
+# The hand-off views of both levels
+views: eco-views
