@@ -83,8 +83,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=7"
+      "+test=reset_random +seed=1 +next_seed=7",
+      "+test=mode_change"
     ]
   },
   "spec": "doc/specification.rst",
