@@ -40,3 +40,4 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 .PHONY: eco-function
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+include eco/bench.mk
