@@ -64,7 +64,7 @@ diff -ruN a/tb/dsirx_tb.sv b/tb/dsirx_tb.sv
 diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 --- a/tb/dsirx_tests.svh
 +++ b/tb/dsirx_tests.svh
-@@ -1792,6 +1792,406 @@
+@@ -1792,6 +1792,419 @@
      end
    endtask
  
@@ -130,14 +130,20 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 +
 +  // Settle in command mode with the image filled and a whole frame shown
 +  static task enter_command(string what);
++    logic [15:0] value;
 +    step($sformatf("%s: command mode with the image filled", what));
++    clear_flags();
++    disturb_begin();
 +    write_register(REG_MODE, 16'h0001);
 +    command_view = 1'b1;
-+    #2us;
++
++    // Give the byte side a line and 1 us to follow, or the memory writes are refused
++    #(line_period() + 1us);
 +    fill_rows();
++    expect_flags(REG_ERROR, 16'h0000, 16'h8000, 1'b1, value);
 +    mode_rule = 1'b0;
 +
-+    // Skip the frame that the write may have reached during vertical blanking
++    // Skip the frame whose blanking read row 0 before the rows were written
 +    wait_panel_frames(1);
 +    allow_check();
 +    command_frames(what);
@@ -232,6 +238,7 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 +    for (int k = 0; k < 4; k++) begin
 +      video_frame sent;
 +      realtime offset;
++      int background;
 +      offset = active_time() - 900ns + k * 120ns;
 +      step($sformatf("%s %0d: MODE[0] = 1, a NULL packet and MODE[0] = 0 in one burst, %0.0f ns after DE rises",
 +                     what, k, offset / 1ns));
@@ -240,12 +247,18 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 +      wait_line_start(2);
 +      #(offset);
 +      disturb_begin();
-+      hs_packets({register_write_packet(REG_MODE, single(16'h0001)), short_packet(DT_NULL, 8'h00, 8'h00),
++      hs_packets({register_write_packet(REG_MODE, single(16'h0001)), long_packet(DT_NULL, random_bytes(8)),
 +                  register_write_packet(REG_MODE, single(16'h0000))});
 +      mirror_write(REG_MODE, 16'h0000);
++      background = panel_background_lines;
 +      wait_lines(3);
 +      disturb_end(1'b1);
++
++      // Either outcome is allowed: both values applied in turn, or merged before the first transfer
++      step($sformatf("%s %0d: %0s", what, k, panel_background_lines > background ?
++                     "both values applied, background until the next VSS" : "values merged, video kept"));
 +      plain_frame($sformatf("%s %0d, next video frame", what, k));
++      expect_register(REG_MODE, 16'h0000);
 +    end
 +  endtask
 +
@@ -471,7 +484,7 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
    // Run one test and give the verdict
    static task run(string name);
      int model_failures;
-@@ -1811,7 +2211,21 @@
+@@ -1811,7 +2224,21 @@
        "registers":    test_registers();
        "resets":       test_resets();
        "reset_sweep":  test_reset_sweep();
