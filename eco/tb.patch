@@ -64,7 +64,7 @@ diff -ruN a/tb/dsirx_tb.sv b/tb/dsirx_tb.sv
 diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 --- a/tb/dsirx_tests.svh
 +++ b/tb/dsirx_tests.svh
-@@ -1792,6 +1792,419 @@
+@@ -1792,6 +1792,423 @@
      end
    endtask
  
@@ -254,7 +254,7 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 +      wait_lines(3);
 +      disturb_end(1'b1);
 +
-+      // Either outcome is allowed: both values applied in turn, or merged before the first transfer
++      // Accept either outcome: both values applied in turn, or merged before the first transfer
 +      step($sformatf("%s %0d: %0s", what, k, panel_background_lines > background ?
 +                     "both values applied, background until the next VSS" : "values merged, video kept"));
 +      plain_frame($sformatf("%s %0d, next video frame", what, k));
@@ -337,6 +337,10 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
 +    fill_rows();
 +    command_frames("command frames after the refused memory write");
 +    check_rule(1'b1, "memory write after the switch");
++
++    step("VSS in command mode");
++    hs_packets(short_packet(DT_VSS, 8'h00, 8'h00));
++    expect_flags(REG_ERROR, 16'h8000, 16'h7FFF, 1'b1, value);
 +
 +    step("VSS and a pixel line at once after a switch to video");
 +    wait_line_start(2);
@@ -484,7 +488,7 @@ diff -ruN a/tb/dsirx_tests.svh b/tb/dsirx_tests.svh
    // Run one test and give the verdict
    static task run(string name);
      int model_failures;
-@@ -1811,7 +2224,21 @@
+@@ -1811,7 +2228,21 @@
        "registers":    test_registers();
        "resets":       test_resets();
        "reset_sweep":  test_reset_sweep();
