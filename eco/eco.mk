@@ -231,3 +231,5 @@ eco-rerouted-broken: $(call eco_odb,final) scripts/eco_rerouted.py tests/cases/e
 
 # The hand-off views of both levels
 views: eco-views
+
+include eco/bench.mk
