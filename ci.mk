@@ -60,7 +60,8 @@ signoff-early: early-def
 # The test command: function, the flow through global placement, equivalence, early sign-off,
 # the floorplan check and the targets check with its runs at release 2.0's clocks on the RTL and
 # the synthesized netlist, then release 2.2.1's patched RTL and bench with coverage and mutants,
-# and its constraints on its synthesized netlist, each failing the run
+# its MODE[0] cases failing on release 2.2's RTL and on a planted fault, and its constraints on
+# its synthesized netlist, each failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
@@ -69,6 +70,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
 	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory eco-bench-2.2 eco-bench-fault
 	$(MAKE) --no-print-directory eco-early
 
 # A timed path through every interface pin of the front end, on the placed design
