@@ -1009,3 +1009,88 @@ items) and on the synthesized and final netlists from three random starts and fr
 catches 90% of the mutants over all modules and 95% of those in control logic, with the four
 survivors of the kinds argued above. Sign-off's structure, crossings, equivalence and RTL checks
 pass. The scan shift check flushes and shifts four chains of 2,238 flip-flops.
+
+Release 2.2.1 checks
+--------------------
+
+Release 2.2.1 changes the function of ``MODE[0]``, so the change level runs a patched copy of the
+bench, ``eco/tb.patch`` applied to ``tb/`` by ``make eco-src``. The locked bench itself stays
+release 2.2's. The patch removes and loosens no check. It adds:
+
+- the model's rule for ``MODE[0]``: a write takes effect at the end of the active line in
+  progress, or at once with DE low. The line in progress must be a whole line of the old path, the
+  lines after it background until the new path starts (command mode at the next vertical
+  blanking, video mode with the first frame sent after the change), and that first frame is
+  judged strictly;
+- a whole-line check in the new run: every active line is all background or one whole line of a
+  recent frame or image row, and a cut line fails;
+- the run ``+test=mode_change``, in three groups that ``+mode_cases=`` can pick alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Group
+     - Cases
+     - Simulated
+   * - switches
+     - video to command and back in mid-line, swept over the last active pixel and in blanking;
+       two writes in one line; a change with the display off; a write and its reverse a few byte
+       clocks apart at a line end, either outcome accepted and ``MODE`` read back
+     - 4,186 us
+   * - packets
+     - a memory write at once after a switch to command mode, a VSS and a pixel line at once
+       after a switch to video, and a lone VSS in command mode, each refused with error bit 15
+     - 626 us
+   * - resets
+     - a byte soft reset, a pixel soft reset and a chip reset with a change pending; a byte soft
+       reset in command mode with the display on; ULPS entry with a change pending; a
+       ``MODE[0]`` write by LPDT in ULPS followed by HS video
+     - 2,451 us
+
+The host in these cases follows the interface's rules: it leaves one panel line and 1 us after
+a switch to command mode before its memory writes, and checks that they raise no error. Sign-off
+allows at most twelve runs, so the two ``reset_random`` seeds run as one run
+(``+test=reset_random +seed=1 +next_seed=7``), which reseeds and reruns the model's self-test
+between them.
+
+``make eco-bench-new`` runs each group on the patched RTL, ``make eco-bench-2.2`` on release
+2.2's own RTL with the patched bench, and ``make eco-bench-fault`` on the patched RTL with the
+planted fault ``tests/cases/eco_mode_fault.patch``, in which the reader follows the raw byte copy
+of ``MODE[0]`` at once while the pixel side holds. CI runs all three through ``make ci``, the
+first through sign-off's bench group. Every group fails on release 2.2's RTL and on the fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Group
+     - Release 2.2's RTL
+     - Planted fault
+   * - switches
+     - ``line 1 is cut: 372 of its first 512 pixels are background`` and ``line 1 was in
+       progress when MODE[0] changed but is not a whole line of the old path``
+     - ``line 1 is cut: 356 of its first 512 pixels are background`` and the same rule line
+   * - packets
+     - a cut line, then ``register 0x19 reads 0x0000, bits 0x8000 should be set`` for the memory
+       write and again for the lone VSS
+     - a cut line, then ``72 lines judged whole, 2 cut``; the packet checks pass, since the fault
+       leaves the parser on the held mode
+   * - resets
+     - ``line 1 is cut: 96 of its first 202 pixels are background``, then ``276 lines judged
+       whole, 4 cut``
+     - ``line 1 is cut: 80 of its first 202 pixels are background``, then ``276 lines judged
+       whole, 4 cut``
+
+Five faults were also planted by hand in the new logic, one at a time. Four fail a group: the
+line-end hold removed, the enable's compare removed, ``mode_reg`` taking the raw bit, and the
+packet check on the raw mode. The fifth, the packet check on ``mode_byte`` instead of the reader's
+registered copy, passes every group. The two differ only for a VSS accepted in the reader's
+restart clock, which cannot occur, because ``link_vss`` leaves the packet layer three byte clocks
+after its check.
+
+Coverage and mutants of the change level, on the patched RTL and bench: 96.43% of lines and
+95.04% of branches, and 27 of 30 mutants (90%) and 19 of 20 in control logic (95%), as for
+release 2.2. The draw put no mutant in the new logic. The runs now take about 45 s together,
+over the 40 s that sign-off takes as the budget of its netlist and mutant runs, because the new
+run takes about 20 s.
