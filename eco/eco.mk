@@ -233,3 +233,12 @@ eco-rerouted-broken: $(call eco_odb,final) scripts/eco_rerouted.py tests/cases/e
 views: eco-views
 
 include eco/bench.mk
+
+# Map of the change on the final layout: the change nets' wires and the used spares
+$(ECO_BACKEND)/pictures/change.png: $(call eco_odb,final) $(ECO_CHANGE_LIST) scripts/eco_map.py scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_map.py --def $(ECO_BACKEND)/final/$(DESIGN_NAME).def --lef $(SPARE_MAP_LEFS) \
+	  --change-list $(ECO_CHANGE_LIST) --front-end $(FE_MASTER) --output $@
+
+.PHONY: eco-map
+eco-map: $(ECO_BACKEND)/pictures/change.png

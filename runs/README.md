@@ -7,7 +7,10 @@ clocks before the clock tree. Area is standard-cell area.
 The pictures in `pictures/` are generated: `final.png` is the final layout of release 2.2
 (`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
 spare-map`, `scripts/spare_map.py`), both drawn in the development build of commit 804d415,
-whose final DEF is release 2.2's to the byte. The others are kept from the runs whose records
+whose final DEF is release 2.2's to the byte. `change.png` is release 2.2.1's change on its final
+layout (`make eco-map`, `scripts/eco_map.py`): the wires of the 18 nets that the change drives or
+loads, one colour a net, over the SRAMs (green) and the front end (red), with the used spares
+outlined in white; drawn in the development build of commit c3728f5. The others are kept from the runs whose records
 show them.
 
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
