@@ -89,13 +89,13 @@ In scan shift every flip-flop is on the scan clock, so the crossing from the pix
 ``mode_reg`` into the first synchronizer stage is a timed path there. Wired directly it met hold
 by 0.082 ns at the fast corner, under the scan group's floor of 0.113 ns (release 1.1's):
 
-=====================================  ===============  ============
+=====================================  ================  ============
 Crossing                               shift hold, fast  fast, func
-=====================================  ===============  ============
+=====================================  ================  ============
 ``mode_reg`` straight to the flop      +0.082 ns         untimed
 a spare buffer of cluster 52           +0.092 ns         untimed
 that buffer and an inverter pair       +0.130 ns         untimed
-=====================================  ===============  ============
+=====================================  ================  ============
 
 The functional crossing has no hold check (the constraints' clock groups), and its setup is
 bounded by the 8.0 ns limit, with 6.6 ns to spare. The second stage, 18.7 um from the first on
