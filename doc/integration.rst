@@ -452,9 +452,9 @@ the spares of clusters 49 and 52 are placed again unused.
 Open items
 ----------
 
-Release 2.0 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
-did for releases 1.0 and 1.1. The figures are those of the release run (run record *Release 2.0
-sign-off run*).
+Releases 2.2 and 2.2.1 are not signed off: sign-off's routing check fails on the chip's own bond
+pads on both levels, as it did for every release before. The figures are those of the release
+run (run record *Release 2.2.1 sign-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +464,10 @@ sign-off run*).
      - State
    * - Routing top layer
      - Sign-off's routing check counts the ports' own shapes, and the ports of this chip are its
-       74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The row
-       ``dsirx_chip:routing:top_layer`` in ``tb/pending`` keeps it open as a fault of the check,
-       and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
+       74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The rows
+       ``dsirx_chip:routing:top_layer`` and ``dsirx_chip-eco:routing:top_layer`` in
+       ``tb/pending`` keep it open as a fault of the check on each level, and ``signoff run
+       --release`` fails on it alone. ``make check-route-layers`` stands in: it
        reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
    * - Hold margin
      - The worst hold slack at the front end's ``LP_TX`` inputs is +0.140 ns at the fast corner,
@@ -477,9 +478,14 @@ sign-off run*).
      - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
        within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX
        specification*, Host requirements.
-   * - Mode change in mid-line
-     - A display off now takes effect at the end of the line in progress, but a change of
-       ``MODE[0]`` inside an active line can still cut that line.
+   * - Mode change near vertical blanking
+     - Release 2.2.1 holds a ``MODE[0]`` change to the end of the line, but a switch to command
+       mode applied within about three pixel clocks before vertical blanking can start the
+       command path a frame late, with one frame of underruns (*Kathmandu-DSIRX interface*, Mode
+       changes). Command mode also needs ``pix_clk`` running and the pixel domain out of reset.
+   * - Spare flip-flops in use
+     - The change's two synchronizer flip-flops stay outside the scan chains, so they are not
+       covered by scan, and the test notes must list them.
    * - Density
      - The front end and its guard band take no base-layer fill, so anything that takes room
        from the fill lowers Activ first.
