@@ -420,7 +420,9 @@ resized. ``eco/change_list.tsv`` lists it pin by pin: nine spares of clusters 49
 tie that was cut, each net that was cut or added, and each spare's distance to the cell that it
 serves. ``make eco-final`` applies it with ``flow/eco_spares.tcl``, which routes the changed nets
 again and fails on any pin that is not where the list says, then runs the frozen final stage on
-the result. ``make eco-views`` writes the change level's views, and three more files:
+the result. The stage lifts dont-touch from each spare that the list uses and from each tie net
+while a pin leaves it, sets it again on the tie nets, and fails if any unused spare gate or tie
+has lost it, so the other spares stay protected from repair and resizing. ``make eco-views`` writes the change level's views, and three more files:
 
 .. list-table::
    :header-rows: 1
