@@ -4,216 +4,139 @@ Kathmandu-DSIRX is a four-lane MIPI DSI-2 receiver on D-PHY that drives a 1920 x
 parallel RGB panel. It is one IHP SG13G2 chip, implemented flat as `dsirx_chip`: a ring of 94
 bonded pads in a 100-pin LQFP, a black-box D-PHY front end in the north-west corner, eight
 1024 x 64 SRAMs as an 11-line store, about 28,000 logic cells and 1,400 spare cells for
-metal-only changes. It is timed at a 125 MHz byte clock, which takes links of 831 Mbps to
-1.0 Gbps per lane.
+metal-only changes, ten of which release 2.2.1 has taken into use. It is timed at a 125 MHz byte
+clock, which takes links of 831 Mbps to 1.0 Gbps per lane.
 
 ![routed layout](runs/pictures/final.png)
 
-## Release 2.2
+## Release 2.2.1
 
-Release 2.2 is the current release. It is release 2.1 with spare cells in the base layers, so
-that a later fix can be made in metal and vias alone. The RTL, clocks, package, pad ring, die,
-floorplan and function are release 2.1's. What changed and why:
+Release 2.2.1 is the current release. It is release 2.2 with one change made in metal and vias
+alone, on release 2.2's routed database, from the spare cells that 2.2 placed for this. In 2.2 a
+write of `MODE[0]` restarted the scan-out's path in each clock domain at once, so a change made
+while the panel showed a line cut that line into image and background. In 2.2.1:
 
-- A layout stage between scan stitching and detailed placement places 80 clusters of spare
-  cells: 70 full clusters of two scan flip-flops, a MUX2, two NAND2, two NOR2, two inverters, an
-  XOR2, an AOI21, an OAI21, a BUF2 and five tie cells, and 10 strip clusters of the gates alone
-  in the strips beside the SRAM columns, which are narrower than a flip-flop. Every logic cell
-  and every free row lies within 150 um of a cluster, so an ECO net stays short.
-- The spare flip-flops sit on their domain's clock tree and synchronized reset from the start.
-  With their clock pins tied they would be unclocked registers in every timing run, and an ECO
-  would have to branch a routed leaf that already drives 8 sinks. The cost is 0.6 mW of clock-pin
-  power and 0.56 mW in the tree branches that reach them.
-- Every other spare input is tied, no spare output has a net, spares join no scan chain, and
-  the gates and ties are kept out of repair and resizing.
-- The floorplan check in CI, the targets check and a new spare report hold the plan: count, mix,
-  names, reach, the guard band, halos and SRAMs, ties, resets, chains, the router's access to
-  every spare pin and the global route's use around each cluster.
+- The pixel side holds the change until the end of the active line in progress, as it already
+  did for a display off, and takes it at once with DE low. Each domain then restarts its path as
+  in 2.2, and the first frame of the new path is shown whole.
+- The byte side follows the mode that the pixel side has applied, carried as a level through a
+  two-flop synchronizer of byte-domain spare flip-flops. A level is taken again after a byte soft
+  reset and when a stopped byte clock restarts after ULPS, so the reader cannot be left in the old
+  mode.
+- The held mode replaces the raw register bit at every load that decides the path: the pixel
+  side's compare and decodes, the reader's, and the packet parser's check. A packet of the new
+  mode sent before the byte side has followed is refused with error bit 15, and a VSS is now
+  refused in command mode too. A host leaves one panel line and 1 us after the write before it
+  sends packets of the new mode (doc/interface.rst, Mode changes).
 
-![spare clusters](runs/pictures/spares.png)
+![release 2.2.1 change](runs/pictures/change.png)
 
-The map shows the SRAMs (green), the front end and its guard band (red), each cluster's 150 um
-reach, and the clusters by the domains of their flip-flops: byte blue, escape green, pixel
-orange, two domains purple, strip clusters white.
+The map shows the change's nets over the SRAMs (green) and the front end (red): the held mode
+beside the scan-out's output registers at the north-east, its crossing west to the synchronizer
+beside the packet parser, and the wires south to the reader between the SRAM columns, with the
+ten used spares outlined in white.
 
-**Release 2.2 is not signed off.** Its recorded run at commit 2a53350 ends in SIGNOFF OPEN
-with one open item, routing's top layer, a fault of the check for a chip with a pad ring (below),
-and `signoff run --release` fails on that item alone. Every other check of sign-off and every own
-check passes.
+The RTL and bench changes are patches in `eco/` that make applies to a copy, so `rtl/`, `tb/`
+and the scripts stay release 2.2's and `make signoff` rebuilds 2.2 unchanged beside the change
+level `dsirx_chip-eco`. The gate-level change is the list `eco/change_list.tsv`: ten spares of
+clusters 22, 49 and 52, fifteen tie cuts, 25 connections and 14 moved loads. The stage
+`flow/eco_spares.tcl` applies it pin by pin and routes the 27 changed nets again; no cell is
+added, removed, moved or resized, and the router moved no other net. Only the masks of Metal1 to
+Metal5 and Via1 to Via4 change.
+
+**Release 2.2.1 is not signed off.** Its recorded run at commit c3728f5 ends in SIGNOFF OPEN on
+both levels with one open item, routing's top layer, a fault of the check for a chip with a pad
+ring (below), and `signoff run --release` fails on that item alone on each level. Every other
+check of sign-off and every own check passes on both levels.
 
 ## Targets and results
 
-Release 2.2's figures come from its release run at commit 2a53350: `make ci`, then `make
-signoff SIGNOFF_ARGS=--record`, then `signoff run --release`, from a fresh clone with an empty
-build folder (runs/signoff_release_2_2.rst). Later commits change only documents, records and
-pictures.
-Release 2.1's come from its release run at commit 11962c6 (runs/signoff_release_2_1.rst). Slack
-is sign-off's, at the slow corner for setup and the fast corner for hold, with 5% derates.
+The figures come from the release run at commit c3728f5: `make ci`, then `make signoff
+SIGNOFF_ARGS=--record`, then `signoff run --release` on each level, from a fresh clone with an
+empty build folder (runs/signoff_release_2_2_1.rst). Release 2.2's column is the same run's, whose
+release 2.2 layout is that of 2.2's own release commit 2a53350 to the byte. Later commits change
+only documents, records and pictures. Slack is sign-off's, at the slow corner for setup and the
+fast corner for hold, with 5% derates.
 
-| Target | Specification | Release 2.1 | Release 2.2 |
+| Target | Specification or change level | Release 2.2 | Release 2.2.1 |
 |---|---|---|---|
-| Spare clusters of the planned mix | at least 45 | none | **70** full, and 10 strip clusters without flip-flops |
-| Reach of every logic cell to a cluster | at most 150 um | none | **143.0 um** |
-| Spare cell area | at most 1.5% of the free core | none | **19,632 um2, 1.17%** |
-| Logic cells, counted apart from spares | 31,000 +/- 10% | 28,032 | 28,032 (synthesized netlist; 1,400 spare cells apart) |
-| Core power on the workload (sign-off's power less its pads) | at most 34.98 mW, 15% below 2.0's 41.15 mW | 28.73 mW | **29.87 mW**, of it 0.605 mW in spare cells |
-| Hold cells | at most 1,869 | 1,448 | **1,461** |
-| Hold by group at fast: byte, escape, pixel, scan | at least release 1.1's +0.113, +0.119, +0.152, +0.113 ns | +0.127, +0.135, +0.167, +0.127 ns | +0.129, +0.135, +0.166, +0.129 ns |
-| Core power, display off, link in ULPS | at most a quarter of the workload's | 2.21 mW, 7.7% (own measurement) | **2.46 mW, 8.2%** (own measurement) |
-| Byte clock, slow corner, 5% OCV, 3% uncertainty | 125 MHz (8.000 ns) | setup +0.579 ns | setup +0.528 ns |
-| Pixel and escape clocks | 69.25 and 20 MHz | setup +1.875 and +39.114 ns | setup +1.105 and +38.811 ns |
-| `rst_n`, crossings and LP states bounded to one byte clock | 8.0 ns | +0.479 ns | +1.118 ns |
-| Scan shift on four chains | 25 MHz, chains shift | +15.773 ns, chains of 2238 | +15.634 ns, chains of 2238 |
-| Scan shift port skew | at most 1.2 ns | 0.721 ns | 0.891 ns |
-| Panel port skew, slow corner | at most 0.5 ns | 0.095 ns | 0.075 ns |
-| Panel window at the pins | 3 ns setup and hold at the falling edge | +1.949 / +3.786 ns | +1.951 / +3.777 ns |
+| Cells added, removed, moved, resized | 0 | | **0, 0, 0, 0** |
+| Nets rerouted | at most 60, the plan, and 1% of 41,002 | | **27**, all change nets, no neighbour |
+| Masks that change | metal and vias only | | **Metal1 to Metal5, Via1 to Via4**; Metal1 over 0.97 um2 of via landings |
+| Equivalence with the patched RTL, RTL check | every point, no new allow entry | every point | every point, no allow entry |
+| Crossings | no new scheme | 8 of 8 | 8 of 8; the applied mode joins the synchronizer entry of the panel's display state |
+| `[frozen]` | base layers, pins, ports, outline, TopMetal1, TopMetal2 and their vias | | 10 of 10 |
+| Core power on the workload | at most 34.98 mW | 29.87 mW | **29.87 mW** (99.504 mW with pads, +0.004) |
+| Hold cells | as 2.2, at most 1,869 | 1,461 | **1,461** |
+| Hold by group at fast: byte, escape, pixel, scan | at least +0.113, +0.119, +0.152, +0.113 ns | +0.129, +0.135, +0.166, +0.129 ns | **+0.129, +0.135, +0.166, +0.129 ns** |
+| Setup at slow: byte, pixel, panel, escape | met | +0.528, +1.105, +1.951, +38.811 ns | **+0.528, +0.944, +1.953, +38.811 ns** |
+| Bounded paths and asynchronous inputs | 8.0 ns | +1.118, +1.414 ns | +1.118, +1.414 ns |
+| The crossing of the applied mode | 8.0 ns | | +6.61 ns; hold in scan shift +0.130 ns |
+| Scan shift | four chains of 2238 that shift, 25 MHz | +15.634 ns | +15.635 ns, chains of 2238 |
+| Scan shift port skew, panel port skew | at most 1.2 ns, 0.5 ns | 0.891, 0.075 ns | 0.891, 0.075 ns |
+| Panel window at the pins | 3 ns setup and hold | +1.951 / +3.777 ns | +1.953 / +3.776 ns |
+| Core power, display off in ULPS | at most a quarter of the workload's | 2.456 mW, 8.2% | 2.457 mW, 8.2% (own measurement) |
 | Read latency, every bank | at most 6 byte clocks | 5 | 5 |
-| Payload and underrun, also at the 8.0 ns byte clock | 4 bytes per byte clock, no underrun | 4.0, 0 | 4.0, 0 |
-| Utilization | 52 +/- 2% | 51.2% | 52.4% with the spares |
-| IR drop, EM | within 3%, clean | 0.51%, 21.7% of the limit | 0.48%, 24.7% of the limit |
-| DRC, LVS | clean | 0 markers, 24 of 24 | 0 markers, 24 of 24 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% | 96.4/95.0%, 90/95% | 96.4/95.0%, 90/95% |
+| Payload and underrun | 4 bytes per byte clock, none | 4.0, 0 | 4.0, 0 |
+| Full spare clusters left | at least 45 | 70 | **67** of 80 (strip clusters apart) |
+| Utilization, die | 52 +/- 2%, 2740 um | 52.4% | 52.4%, die unchanged |
+| IR drop, EM | within 3%, clean | 0.48%, 24.7% | 0.48%, 24.7% |
+| DRC, LVS | clean | 0, 24 of 24 | 0, 24 of 24 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% | 96.4/95.0%, 90/95% | 96.4/95.0%, 90/95% on the patched RTL and bench |
 
-### Power by category and unit
+The pixel clock's setup falls from +1.105 to +0.944 ns: its worst path now starts at the pixel
+side's mode register and passes the new multiplexer, then follows 2.2's worst path through the
+scan-out's enable and decode tree to the upper pixel's output registers. That tree is where 2.2
+lost 0.77 ns against 2.1, from longer nets among the spare clusters and two more clock-tree
+levels at `cfg_pix_valid` (runs/eco_release_2_2_1.rst).
 
-In mW at the typical corner. The workload columns are sign-off's own per-instance power, split
-by `make power-tables`. The ULPS columns are `make power-states` on the final layout with the
-display off and the link in ULPS, with activity from a zero-delay simulation of the final
-netlist (doc/power.rst). With the display on, 2.2 draws 2.456 mW of core power, as with it off.
+## Releases 2.2, 2.1, 2.0, 1.0 and 1.1
 
-| Category | Workload, 2.1 | Workload, 2.2 | ULPS, display off, 2.1 | ULPS, display off, 2.2 |
-|---|---|---|---|---|
-| clock-tree buffers and gates | 6.694 | 7.251 | 0.848 | 1.000 |
-| flip-flops | 13.219 | 13.224 | 1.320 | 1.325 |
-| SRAMs | 6.001 | 6.001 | 0.006 | 0.006 |
-| hold cells | 0.050 | 0.043 | 0.001 | 0.001 |
-| combinational | 2.721 | 2.702 | 0.035 | 0.035 |
-| spare cells | | 0.605 | | 0.086 |
-| pads | 69.630 | 69.629 | 11.094 | 11.094 |
-| other | 0.043 | 0.045 | 0.004 | 0.004 |
-| total | 98.358 | 99.500 | 13.309 | 13.551 |
-| core (total less pads) | 28.728 | 29.871 | 2.214 | 2.456 |
-
-| Unit | Workload, 2.1 | Workload, 2.2 | ULPS, display off, 2.1 | ULPS, display off, 2.2 |
-|---|---|---|---|---|
-| lane 0 to 3 receivers | 1.683 | 1.686 | 0.000 | 0.000 |
-| merger | 0.779 | 0.777 | 0.000 | 0.000 |
-| packet layer | 4.433 | 4.428 | 0.001 | 0.001 |
-| line store logic | 2.367 | 2.359 | 0.001 | 0.001 |
-| SRAMs | 6.012 | 6.010 | 0.006 | 0.006 |
-| escape and registers | 1.524 | 1.526 | 0.538 | 0.538 |
-| scan-out | 3.513 | 3.524 | 0.774 | 0.778 |
-| clock trees | 6.411 | 6.968 | 0.841 | 0.992 |
-| hold cells | 0.054 | 0.048 | 0.001 | 0.001 |
-| spare cells | | 0.605 | | 0.086 |
-| pads | 69.657 | 69.657 | 11.094 | 11.094 |
-| other | 1.925 | 1.913 | 0.052 | 0.052 |
-| total | 98.358 | 99.500 | 13.309 | 13.551 |
-
-| Domain | Workload, 2.1 | Workload, 2.2 | ULPS, display off, 2.1 | ULPS, display off, 2.2 |
-|---|---|---|---|---|
-| byte | 26.072 | 26.986 | 0.014 | 0.014 |
-| pixel | 1.664 | 1.925 | 1.373 | 1.650 |
-| escape | 0.854 | 0.814 | 0.799 | 0.765 |
-| crossing | 0.000 | 0.000 | 0.000 | 0.000 |
-| none | 0.137 | 0.146 | 0.028 | 0.027 |
-| pads | 69.630 | 69.629 | 11.094 | 11.094 |
-| total | 98.358 | 99.500 | 13.309 | 13.551 |
-
-The spare flip-flops' clock pins draw the spare cells' power, since their clocks run ungated, and
-the tree's branches to them draw most of the rise in the clock trees. Their leakage is 0.23 uW.
-
-### Layout and timing, 2.1 against 2.2
-
-| Figure | Release 2.1 | Release 2.2 |
-|---|---|---|
-| Spare cells, clusters, area | none | 1,400, 80, 19,632 um2 |
-| Hold cells | 1,448 | 1,461 |
-| Flip-flops behind a clock gate, clock gates | 7,024 of 8,954, 147 | 7,024 of 8,954, 147 (140 spare flip-flops apart) |
-| Cell area, utilization | 0.861 mm2, 51.2% | 0.882 mm2, 52.4% |
-| Setup at slow: byte, pixel, panel, escape, bounded paths, asynchronous | +0.579, +1.875, +1.949, +39.114, +0.479, +1.002 ns | +0.528, +1.105, +1.951, +38.811, +1.118, +1.414 ns |
-| Hold at fast: byte, escape, pixel, panel, asynchronous | +0.127, +0.135, +0.167, +3.786, +0.278 ns | +0.129, +0.135, +0.166, +3.777, +0.386 ns |
-| Shift mode: setup at slow, hold at fast | +15.773, +0.127 ns | +15.634, +0.129 ns |
-| Clock latency (scan clock, slow), worst clock slew (typical) | 3.06 ns, 82 ps | 3.04 ns, 86 ps |
-| Spare report: pins without access, clusters over 80% of a layer's tracks | none | 0 of 3,860, 0 (most crowded 77.8% on Metal4) |
-
-In ULPS the byte clock stops, so the byte domain draws leakage only. The flip-flops whose clock
-still runs with the display off and the link in ULPS:
-
-| Unit | Byte | Pixel | Escape | All |
-|---|---|---|---|---|
-| escape and registers | 0 | 27 | 564 | 591 |
-| scan-out | 0 | 261 | 0 | 261 |
-| spare cells | 0 | 23 | 20 | 43 |
-| reset synchronizers and other | 0 | 4 | 6 | 10 |
-| all units | 0 | 315 | 590 | 905 |
-
-The escape domain keeps its clock, because the escape receiver must watch the lanes for the ULPS
-exit and the register unit answers LPDT and turnaround without the HS clock. The pixel domain
-keeps its clock, because the panel timing keeps the syncs and the background going with the
-display off.
-
-## Release 2.1
-
-Release 2.1 draws less power and carries fewer hold cells than release 2.0: clock gates stop the
-byte-domain registers while their units are idle, hold repair pads with the kit's delay cells,
-the clock trees take `buf_2` leaves, and the shift mode leaves out `rst_n`'s hold at the gates'
-enables (runs/power_recovery_2_1.rst). Its release run is recorded in
-runs/signoff_release_2_1.rst.
-
-## Releases 2.1, 2.0, 1.0 and 1.1
-
-Release 2.1 rebuilds from its release commit 11962c6, release 2.0 from 270bffb, and releases 1.0
-and 1.1 from theirs, e470de2: check one out and run `make signoff`. At e470de2 it builds release 1.0 and the ECO level
-of release 1.1 and signs off both. Sign-off's lock check then differs from today's lock on the
-byte clock (9.624 ns) and on the bench (today's is release 1.1's bench, byte for byte), so
-compare those two against their own commit.
+At this commit `make signoff` builds release 2.2 and the change level of release 2.2.1 and signs
+off both. Release 2.2 is also rebuilt from its release commit 2a53350, release 2.1 from 11962c6,
+release 2.0 from 270bffb, and releases 1.0 and 1.1 from e470de2: check one out and run `make
+signoff`. At e470de2 it builds release 1.0 and the ECO level of release 1.1. Sign-off's lock check
+then differs from today's lock on the byte clock (9.624 ns) and on the bench (today's is release
+1.1's bench, byte for byte), so compare those two against their own commit. Release 2.2's
+spares, power and layout against 2.1 are recorded in runs/signoff_release_2_2.rst.
 
 ## Status
 
 Closed:
-- the spare plan in the specification (clusters, mix, ties, clock and reset of the spare
-  flip-flops, names, stage, protection and cost) and its review: rows S1 to S12 and the worked
-  fixes in doc/design_review.rst, from two passes;
-- the spare stage (`flow/spares.tcl`), rebuilt from committed files like every stage, with its
-  development runs in runs/backend_spares.rst;
-- the floorplan check's spare rules in CI, failing on each broken case of its copy; the router's
-  access to every spare pin and the global route's use around each cluster (`make spare-report`);
-- the spare targets, held by the targets check: 70 full clusters, reach 143.0 um, 1.17% of the
-  free core, logic and spare cells counted apart, the spares' power reported;
-- every bar of release 2.1, on the release run: core power, hold cells and each group's hold,
-  idle power, setup in every group and mode, the panel window and both port skews, four chains of
-  2238, read latency 5, payload 4.0 without underrun, utilization, the die, IR drop, EM, DRC, LVS,
-  coverage, mutants and every own check; sign-off's structure, equivalence and RTL checks pass
-  with no entry for the spares, and the RTL is release 2.1's;
-- the hand-off: the spare list in `make views`, the metal-only steps in doc/integration.rst, and
-  the cluster map above.
+- the behaviour of `MODE[0]` in doc/interface.rst and the scan-out's unit document, with the
+  difference from 2.2 and the outcome of every case asked for, and its review: rows E1 to E15
+  in doc/design_review.rst;
+- the bench change `eco/tb.patch`: the model's line-end rule, the whole-line check and the run
+  `mode_change` in three groups, each failing on release 2.2's RTL and on a planted reader
+  fault (`make eco-bench-2.2`, `make eco-bench-fault`, both in CI), passing on the patched RTL and
+  on the change level's synthesized and final netlists; coverage and mutants at 2.2's figures;
+- the change list and its stage, rebuilt from committed files; equivalence and the RTL check
+  against the patched RTL with no allow entry; the rerouted-net list and the mask list, each
+  seen failing on a bad input;
+- every bar of release 2.2 on the change level (table above), and the hand-off: `make views`
+  writes both levels' views, with the change list, the spare list marking the used spares and
+  the mask list (doc/integration.rst).
 
 Open, in `tb/pending`:
-- Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
-  Tried again on the release build of commit 2a53350 with the same command version (1.6d),
-  it fails the same way. `make check-route-layers` stands in and passes.
-
-Not done:
-- The first planned metal-only change, `MODE[0]` held to the end of the active line, is worked
-  through the plan in doc/design_review.rst but not made; a change of `MODE[0]` inside an active
-  line can still cut that line.
-- The mix has no delay cell; an ECO path that needs hold padding takes spare buffers.
+- Routing top layer (`tool:`), on both levels: sign-off counts the 74 bond pads on TopMetal2 as
+  signal routing. Tried again with the same command version (1.6d) on both layouts, it fails the
+  same way. `make check-route-layers` stands in and passes on both.
 
 Weak points:
-- 17 logic flip-flops beside the strips have no spare flip-flop of their own domain within
-  150 um (the farthest 170 um), and strip clusters hold no flip-flop.
-- A used spare flip-flop stays outside the scan chains, so a fix lowers scan coverage.
-- Spare flip-flops draw clock power while their domain's clock runs, 0.086 mW in ULPS.
-- The idle figures are estimates: zero-delay activity, 20 us windows, no front-end power.
-- The tree builder's result moves with small changes, and each figure comes from one placement:
-  the pixel clock's setup fell from +1.875 to +1.105 ns with the spares in.
-- Host rules counted in byte clocks are shorter in time at 1.0 Gbps; the specification gives
-  them at both rates.
-- The netlist runs of the targets check have no cell delays, and only four of the twelve runs
-  go through the netlists at 2.0's clocks.
-- The router keeps no capacity in hand; the SRAM and front-end layouts are not judged inside;
-  four argued mutant survivors (doc/verification.rst).
+- The applied mode's crossing needed a name in an existing synchronizer entry of the change
+  level's sign-off configuration; without it the crossings check fails on an unlisted crossing.
+- A switch to command mode applied within about three pixel clocks before vertical blanking can
+  lose the frame event, so the command path starts a frame later with one frame of underruns
+  (review row E6); the bench keeps out of that window.
+- Command mode now depends on the pixel domain: with `pix_clk` stopped or the pixel domain in
+  reset, memory commands are refused.
+- The packet check's one-clock delay (review row E7) cannot be told from its absence by any run.
+- The used spares stay outside the scan chains, so the change's two flip-flops are not covered by
+  scan.
+- The pixel clock's setup fell to +0.944 ns on the decode tree that 2.2 already lengthened.
+- From release 2.2: 17 flip-flops beside the strips without a same-domain spare flip-flop within
+  150 um; the mix has no delay cell; the idle figures are estimates; the targets check's netlist
+  runs have no cell delays; four argued mutant survivors (doc/verification.rst).
 
 ## Building
 
@@ -224,7 +147,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement, scan stitching and the spare cells with its equivalence check, the early sign-off on that DEF, the floorplan check with its broken copy, and the targets check with the bench's runs at release 2.0's clocks on the RTL and the synthesized netlist |
+| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement, scan stitching and the spare cells with its equivalence check, the early sign-off on that DEF, the floorplan check with its broken copy, the targets check with the bench's runs at release 2.0's clocks on the RTL and the synthesized netlist, and release 2.2.1's patched bench, MODE[0] runs and early constraints check |
 | `make bench` | every testbench run in both simulators |
 | `make unit` | the unit tests of the lanes, line store, scan-out, escape groups, the idle clock gates and the clock gate in shift |
 | `make groute pictures` | synthesis, floorplan, scan, power grid, placement and the first global route with the spine and channel-mouth report |
@@ -237,7 +160,11 @@ counts as signed off.
 | `make path-classes` | the failing setup paths of a stage by clock and unit (`CLASS_BUILD=build/backend CLASS_STAGE=cts` for a back-end stage) |
 | `make check-all` | the project's own checks on the final layout (scan shift, X after reset, utilization, EM, routing layers, targets with both netlists, the layout and spare targets, strict antenna) |
 | `make fe-views` | the front end's views rebuilt from their generator, for sign-off's comparison |
-| `make signoff` | everything to GDS and the views, the whole sign-off run, the power states and the own checks (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
+| `make eco-final` | release 2.2.1's change on release 2.2's final database (`eco/change_list.tsv`) and the final stage on it |
+| `make eco-views`, `make eco-masks` | the change level's views under `build/eco/backend/views`, its spare list, change list and mask list |
+| `make eco-paths`, `make eco-rerouted` | the slack of every path through the change's new nets, and the nets rerouted against 2.2 |
+| `make eco-function`, `make eco-bench-new`, `make eco-bench-2.2`, `make eco-bench-fault` | the patched bench with coverage and mutants, and the MODE[0] runs on the patched RTL, on 2.2's RTL and on the planted fault |
+| `make signoff` | both levels to GDS and their views, each level's whole sign-off run, power states and own checks, side by side (`SIGNOFF_ARGS=--record` records runs/signoff.csv) |
 
 `build/` holds every result; nothing built is committed. Because the chip is one flat level,
 sign-off's timing is the flat timing.
@@ -253,4 +180,5 @@ sign-off's timing is the flat timing.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own sign-off scripts
 - [doc/power.rst](doc/power.rst): the power states and how they are measured
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [eco/change_list.tsv](eco/change_list.tsv): release 2.2.1's change, pin by pin
 - [runs/README.md](runs/README.md): the table of runs and their records

@@ -45,3 +45,5 @@ show them.
 | Release 2.1: fresh clone, `make ci`, `make signoff --record`, `--release` | 11962c6 | sign-off | +0.479 | 0 | +0.127 | 0 | 0 markers | 0.861 mm2 | [signoff_release_2_1.rst](signoff_release_2_1.rst) |
 | Spare-cell stage, development builds from the first lattice to the release plan | 624259b to 804d415 | final layout, sign-off's timing, power and logic groups | +0.528 | 0 | +0.129 | 0 | not run | 0.882 mm2 | [backend_spares.rst](backend_spares.rst) |
 | Release 2.2: fresh clone, `make ci`, `make signoff --record`, `--release` | 2a53350 | sign-off | +0.528 | 0 | +0.129 | 0 | 0 markers | 0.882 mm2 | [signoff_release_2_2.rst](signoff_release_2_2.rst) |
+| Release 2.2.1 change on the spares, development builds: crossing hold, parser check, routing, new paths, pixel setup against 2.1 | 20f769c to c3728f5 | change level's final layout and GDS, sign-off's logic, timing and layout groups | +0.528 | 0 | +0.129 | n/a (incremental route, 27 nets) | 0 router markers | 0.882 mm2 | [eco_release_2_2_1.rst](eco_release_2_2_1.rst) |
+| Release 2.2.1: fresh clone, `make ci`, `make signoff --record` on both levels, `--release` on each | c3728f5 | sign-off, both levels | +0.528 | 0 | +0.129 | 0 (2.2) | 0 markers on both | 0.882 mm2 | [signoff_release_2_2_1.rst](signoff_release_2_2_1.rst) |
