@@ -55,7 +55,8 @@ The figures come from the release run at commit c3728f5: `make ci`, then `make s
 SIGNOFF_ARGS=--record`, then `signoff run --release` on each level, from a fresh clone with an
 empty build folder (runs/signoff_release_2_2_1.rst). Release 2.2's column is the same run's, whose
 release 2.2 layout is that of 2.2's own release commit 2a53350 to the byte. Later commits change
-only documents, records and pictures. Slack is sign-off's, at the slow corner for setup and the
+only documents, records and pictures, and add the map of the change (`make eco-map`), which
+builds nothing else. Slack is sign-off's, at the slow corner for setup and the
 fast corner for hold, with 5% derates.
 
 | Target | Specification or change level | Release 2.2 | Release 2.2.1 |
