@@ -58,10 +58,8 @@ signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # The test command: function, the flow through global placement, equivalence, early sign-off,
-# the floorplan check and the targets check with its runs at release 2.0's clocks on the RTL and
-# the synthesized netlist, then release 2.2.1's patched RTL and bench with coverage and mutants,
-# its MODE[0] cases failing on release 2.2's RTL and on a planted fault, and its constraints on
-# its synthesized netlist, each failing the run
+# the floorplan check and the targets check with its runs on the RTL and the synthesized netlist,
+# each failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
@@ -69,9 +67,6 @@ ci:
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
-	$(MAKE) --no-print-directory eco-function
-	$(MAKE) --no-print-directory eco-bench-2.2 eco-bench-fault
-	$(MAKE) --no-print-directory eco-early
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths
@@ -92,16 +87,12 @@ $(FE_VIEW_FILES) &: $(STAMPS)/fe_views.sha
 .PHONY: fe-views
 fe-views: $(FE_VIEW_FILES)
 
-# Both levels to GDS and their hand-off views, then each level's whole sign-off run, power
-# states and own checks, whose targets check reads the power states. The two levels run side by
-# side: release 2.2 (dsirx_chip) and release 2.2.1's change on it (dsirx_chip-eco).
-# SIGNOFF_ARGS passes options to the runs, such as --record or --release.
+# GDS and the hand-off views, then the whole sign-off run, the power states and the own checks,
+# whose targets check reads the power states
+# SIGNOFF_ARGS passes options to the run, such as --record or --release.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-base
-signoff: gds views fe-views eco-gds eco-views eco-synth
-	$(MAKE) --no-print-directory --output-sync=target -j 2 signoff-base eco-signoff
-
-signoff-base: gds views fe-views
+.PHONY: signoff
+signoff: gds views fe-views
 	@status=0; \
 	 signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	 $(MAKE) --no-print-directory power-states || status=1; \

@@ -42,8 +42,8 @@
   "clocks": [
     {
       "port": "pix_clk",
-      "period_ns": 14.44,
-      "target_ns": 14.44
+      "period_ns": 12.987,
+      "target_ns": 12.987
     },
     {
       "port": "esc_clk",
@@ -73,18 +73,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=calibration",
-      "+test=link",
-      "+test=frame",
-      "+test=command",
-      "+test=lpdt",
-      "+test=registers",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=7"
+      "+test=workload +byte_period_ns=8.0",
+      "+test=latency +byte_period_ns=8.0",
+      "+test=calibration +byte_period_ns=8.0",
+      "+test=link +byte_period_ns=8.0",
+      "+test=frame +byte_period_ns=8.0",
+      "+test=command +byte_period_ns=8.0",
+      "+test=lpdt +byte_period_ns=8.0",
+      "+test=registers +byte_period_ns=8.0",
+      "+test=resets +byte_period_ns=8.0",
+      "+test=reset_sweep +byte_period_ns=8.0",
+      "+test=reset_random +seed=1 +next_seed=7 +byte_period_ns=8.0",
+      "+test=mode_change +byte_period_ns=8.0"
     ]
   },
   "spec": "doc/specification.rst",

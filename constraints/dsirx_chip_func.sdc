@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 0.24 [get_clocks byte_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks byte_clk]
 
 # Pixel clock
-create_clock -name pix_clk -period 14.440 [get_ports pix_clk]
-set_clock_uncertainty -setup 0.4332 [get_clocks pix_clk]
+create_clock -name pix_clk -period 12.987 [get_ports pix_clk]
+set_clock_uncertainty -setup 0.3896 [get_clocks pix_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
 
 # Panel clock
@@ -20,7 +20,7 @@ create_generated_clock -name lcd_clk -source [get_ports pix_clk] -divide_by 1 [g
 # about 1 ns of clock tree, because the data pads count theirs. The timer
 # drops this latency once the clocks are propagated.
 set_clock_latency 3.0 [get_clocks lcd_clk]
-set_clock_uncertainty -setup 0.4332 [get_clocks lcd_clk]
+set_clock_uncertainty -setup 0.3896 [get_clocks lcd_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks lcd_clk]
 
 # Escape clock

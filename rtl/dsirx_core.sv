@@ -192,11 +192,27 @@ module dsirx_core
   logic [15:0]                  pkt_error;
   logic                         window_reject;
 
+  // Give the byte side the mode that the scan-out's pixel side has applied, so that the packet
+  // check and the reader change with the panel at a line end. The packet check takes the
+  // reader's copy, one byte clock later, so that the first VSS it accepts in video mode reaches
+  // the reader after the reader's restart.
+  logic      mode_byte;
+  logic      mode_reader;
+  cfg_byte_t cfg_byte_held;
+  cfg_byte_t cfg_byte_checked;
+
+  always_comb begin
+    cfg_byte_held             = cfg_byte;
+    cfg_byte_held.cmd_mode    = mode_byte;
+    cfg_byte_checked          = cfg_byte;
+    cfg_byte_checked.cmd_mode = mode_reader;
+  end
+
   packet_layer u_packet_layer (
     .clk            (byte_clk),
     .rst_n          (byte_rst_n),
     .scan_en        (scan_en),
-    .cfg            (cfg_byte),
+    .cfg            (cfg_byte_checked),
     .cfg_valid      (cfg_byte_valid),
     .cfg_load       (cfg_byte_load),
     .word_valid     (word_valid),
@@ -285,7 +301,7 @@ module dsirx_core
     .pix_por_rst_n  (pix_por_rst_n),
     .polarity       (polarity),
     .scan_en        (scan_en),
-    .cfg_byte       (cfg_byte),
+    .cfg_byte       (cfg_byte_held),
     .cfg_byte_valid (cfg_byte_valid),
     .cfg_pix        (cfg_pix),
     .cfg_pix_valid  (cfg_pix_valid),
@@ -310,7 +326,9 @@ module dsirx_core
     .underrun       (so_underrun),
     .line_dropped   (so_dropped),
     .line_replaced  (so_replaced),
-    .scanline       (scanline)
+    .scanline       (scanline),
+    .mode_byte      (mode_byte),
+    .mode_reader    (mode_reader)
   );
 
   // escape, turnaround and registers

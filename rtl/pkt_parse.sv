@@ -390,7 +390,9 @@ module pkt_parse
   assign memory_packet = ((is_dcs_write0 | is_dcs_write1) & short_memory)
                        | (is_dcs_read & read_memory)
                        | (is_dcs_long & count_nonzero & ~b_last & lead_memory);
-  assign violation     = cfg.cmd_mode ? is_pixel : memory_packet;
+  // A VSS in command mode is refused too, so that one sent before the byte side has followed a
+  // switch to video is reported rather than lost.
+  assign violation     = cfg.cmd_mode ? (is_pixel | is_vss) : memory_packet;
   assign take          = b_header & accept & is_known & ~violation;
   assign body_start    = b_header & b_long & ~b_last;
 

@@ -39,7 +39,9 @@ module scan_out
   output logic                     underrun,
   output logic                     line_dropped,
   output logic                     line_replaced,
-  output logic [11:0]              scanline
+  output logic [11:0]              scanline,
+  output logic                     mode_byte,
+  output logic                     mode_reader
 );
 
   localparam int POINTER_WIDTH = $clog2(SO_FIFO_DEPTH) + 1;
@@ -84,6 +86,7 @@ module scan_out
   logic panel_line_byte;
   logic panel_on_pix;
   logic panel_on_byte;
+  logic mode_pix;
 
   pulse_sync u_restart_sync (
     .src_clk  (byte_clk),
@@ -119,6 +122,15 @@ module scan_out
     .q    (panel_on_byte)
   );
 
+  // Carry the pixel side's applied mode as a level, so that the byte side takes it again after
+  // its own reset or a stopped clock.
+  sync_ff u_mode_sync (
+    .clk  (byte_clk),
+    .rst_n(byte_rst_n),
+    .d    (mode_pix),
+    .q    (mode_byte)
+  );
+
   // byte side
   so_reader #(
     .DEPTH(SO_FIFO_DEPTH)
@@ -151,7 +163,8 @@ module scan_out
     .panel_line        (panel_line_byte),
     .panel_on          (panel_on_byte),
     .line_dropped      (line_dropped),
-    .line_replaced     (line_replaced)
+    .line_replaced     (line_replaced),
+    .mode_held         (mode_reader)
   );
 
   // pixel side
@@ -215,6 +228,7 @@ module scan_out
     .panel_frame (panel_frame_pix),
     .panel_line  (panel_line_pix),
     .panel_on    (panel_on_pix),
+    .mode_held   (mode_pix),
     .panel_de    (lcd_de),
     .lcd_hsync   (lcd_hsync),
     .lcd_vsync   (lcd_vsync),

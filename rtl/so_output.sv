@@ -32,6 +32,7 @@ module so_output
   output logic        panel_frame,
   output logic        panel_line,
   output logic        panel_on,
+  output logic        mode_held,
 
   output logic        panel_de,
   output logic        lcd_hsync,
@@ -44,6 +45,7 @@ module so_output
 
   // enables
   logic mode_reg;
+  logic mode_applied;
   logic display_reg;
   logic display_shown;
   logic enabled;
@@ -55,7 +57,7 @@ module so_output
       mode_reg    <= 1'b0;
       display_reg <= 1'b0;
     end else begin
-      mode_reg    <= cfg.cmd_mode;
+      mode_reg    <= mode_applied;
       display_reg <= display_shown;
     end
   end
@@ -65,9 +67,14 @@ module so_output
   assign display_shown = cfg.display_on | (display_reg & de);
   assign panel_on      = display_reg;
 
-  assign enabled = cfg_valid & display_shown & fifo_ready & (cfg.cmd_mode == mode_reg);
-  assign video   = enabled & !cfg.cmd_mode;
-  assign command = enabled & cfg.cmd_mode;
+  // Hold a mode change in the same way until the line in progress has ended. The byte side
+  // follows mode_reg, the mode applied here, through its own synchronizer.
+  assign mode_applied = de ? mode_reg : cfg.cmd_mode;
+  assign mode_held    = mode_reg;
+
+  assign enabled = cfg_valid & display_shown & fifo_ready & (mode_applied == mode_reg);
+  assign video   = enabled & !mode_applied;
+  assign command = enabled & mode_applied;
   assign restart = restart_in & video;
 
   // follow the frames started by the byte side

@@ -38,7 +38,8 @@ module so_reader
   input  logic                     panel_on,
 
   output logic                     line_dropped,
-  output logic                     line_replaced
+  output logic                     line_replaced,
+  output logic                     mode_held
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH) + 1;
@@ -81,6 +82,7 @@ module so_reader
   // side shows that line whole and needs the rest of it from the FIFO.
   assign display_active = cfg.display_on | (display_held & panel_on);
   assign running        = cfg_valid & display_active & fifo_ready;
+  assign mode_held      = mode_reg;
   assign reinit  = !running | (cfg.cmd_mode != mode_reg);
   assign video   = !reinit & !cfg.cmd_mode;
   assign command = !reinit & cfg.cmd_mode;

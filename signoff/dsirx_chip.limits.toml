@@ -43,17 +43,18 @@ modes = ["func"]
 period_ns = 8.0
 uncertainty_ns = [0.05, 0.24]
 
+# 77.0 MHz for 1920x1200 at 60 Hz, the grade of release 3.0 (69.25 MHz before)
 [[timing.clock]]
 name = "pix_clk"
 modes = ["func"]
-period_ns = 14.440
-uncertainty_ns = [0.05, 0.4332]
+period_ns = 12.987
+uncertainty_ns = [0.05, 0.3896]
 
 [[timing.clock]]
 name = "lcd_clk"
 modes = ["func"]
-period_ns = 14.440
-uncertainty_ns = [0.05, 0.4332]
+period_ns = 12.987
+uncertainty_ns = [0.05, 0.3896]
 
 [[timing.clock]]
 name = "esc_clk"

@@ -106,6 +106,13 @@ from = ["u_core.u_clk_rst.u_byte_reset_sync.stage2_reg", "u_core.u_clk_rst.u_pix
 modes = ["func"]
 reason = "request and acknowledge toggles of the held-data handshakes, event toggles, the scan-out FIFO's Gray pointers, the panel's display state, domain reset status and the front end's asynchronous LP line states, each into a two-flop synchronizer"
 
+# applied mode, back into the byte domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_scan_out.u_output.mode_reg"]
+modes = ["func"]
+reason = "the mode that the pixel side applies at vertical blanking, into a two-flop synchronizer in the byte domain whose output the parser and the register unit read"
+
 # panel polarity, a quasi-static register
 [[crossing]]
 scheme = "synchroniser"

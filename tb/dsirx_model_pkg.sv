@@ -827,6 +827,45 @@ package dsirx_model_pkg;
   int          raw_lines = 0;
   int          raw_errors = 0;
 
+  // MODE[0] as the panel applies it. A write takes effect at the end of the active line in progress,
+  // or at once while DE is low, and each domain then restarts its path. The bench gives the window in
+  // which the write can reach the pixel domain, and the panel monitor judges every line against it.
+  bit      mode_rule = 0;
+  bit      mode_new = 0;
+  bit      mode_old_image = 0;
+  realtime mode_earliest = 0;
+  realtime mode_latest = 0;
+  bit      mode_path_started = 0;
+  int      mode_old_lines = 0;
+  int      mode_gap_lines = 0;
+
+  // Whole-line check: every active line is all background or one whole line of a frame or image row
+  bit      whole_line_check = 0;
+  realtime whole_pause_from = -1;
+  realtime whole_pause_until = -1;
+  int      whole_lines = 0;
+  int      cut_lines = 0;
+
+  // Path of a panel line under the rule: 0 old, 1 new, -1 either
+  function automatic int mode_line_path(realtime line_start, realtime line_end);
+    if (line_start > mode_latest)
+      return 1;
+    if (line_start <= mode_earliest || line_end <= mode_earliest)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic void mode_expect(bit new_mode, bit old_image, realtime earliest, realtime latest);
+    mode_rule = 1'b1;
+    mode_new = new_mode;
+    mode_old_image = old_image;
+    mode_earliest = earliest;
+    mode_latest = latest;
+    mode_path_started = 1'b0;
+    mode_old_lines = 0;
+    mode_gap_lines = 0;
+  endfunction
+
   function automatic void disturb_begin();
     disturbed = 1'b1;
   endfunction

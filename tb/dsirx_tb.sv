@@ -102,6 +102,10 @@ module dsirx_tb;
   // Stop a run that hangs
   initial begin
     #(watchdog_limit);
+
+    // Follow a limit that a run has raised since time zero
+    while ($realtime < watchdog_limit)
+      #(watchdog_limit - $realtime);
     bench::fail($sformatf("watchdog expired after %0.0f us", watchdog_limit / 1us));
     $display("BENCH FAIL");
     $fatal(1, "watchdog");

@@ -84,6 +84,8 @@ module panel_monitor (
     panel_frames_seen++;
     frame_strict = frame_ok();
     frame_timed = frame_strict && command_view;
+    if (mode_rule && mode_new && now > mode_latest)
+      mode_path_started = 1'b1;
   endfunction
 
   // A frame is judged strictly only if it began after the last settling point
@@ -112,6 +114,8 @@ module panel_monitor (
     if (frame != null) begin
       frame_strict = frame_ok();
       frame_timed = frame_strict && previous_matched;
+      if (mode_rule && !mode_new && frame.vss_time > mode_latest)
+        mode_path_started = 1'b1;
     end
   endfunction
 
@@ -229,6 +233,100 @@ module panel_monitor (
     return text;
   endfunction
 
+  function automatic int background_count(pixel_q seen, int length);
+    int count;
+    count = 0;
+    for (int i = 0; i < length; i++)
+      if (seen[i] === background())
+        count++;
+    return count;
+  endfunction
+
+  // One line of a recent frame or one image row starts with the first pixels seen
+  function automatic bit known_line(pixel_q seen, int length);
+    for (int i = frames.size() - 1; i >= 0 && i >= frames.size() - 3; i--)
+      foreach (frames[i].lines[k]) begin
+        bit same;
+        same = frames[i].lines[k].pixels.size() >= length;
+        for (int x = 0; x < length && same; x++)
+          same = seen[x] === frames[i].lines[k].pixels[x];
+        if (same)
+          return 1'b1;
+      end
+    for (int row = 0; row < IMAGE_ROWS; row++) begin
+      bit same;
+      same = 1'b1;
+      for (int x = 0; x < length && same; x++)
+        same = seen[x] === load_pixel(x, row);
+      if (same)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Pixels of a line to judge as a whole: all of them, those before a pause, or none
+  function automatic int whole_length(pixel_q seen);
+    int length;
+    length = seen.size();
+    if (whole_pause_from >= 0 && $realtime > whole_pause_from) begin
+      if (line_start_time >= whole_pause_from && (whole_pause_until < 0 || line_start_time <= whole_pause_until))
+        return 0;
+      if (line_start_time < whole_pause_from) begin
+        int prefix;
+        prefix = 2 * int'((whole_pause_from - 100ns - line_start_time) / pixel_period);
+        if (prefix < length)
+          length = prefix < 0 ? 0 : prefix;
+      end
+    end
+
+    // Leave out pixels that a pixel-domain reset cleared at the end of the line
+    while (length > 0 && seen[length - 1] === 24'h000000)
+      length--;
+    return length;
+  endfunction
+
+  // A line is all background or all one line of the image, never cut between the two
+  function automatic void judge_whole(pixel_q seen);
+    int length;
+    int count;
+    length = whole_length(seen);
+    if (length == 0)
+      return;
+    whole_lines++;
+    count = background_count(seen, length);
+    if (count == length)
+      return;
+    if (count > 0) begin
+      cut_lines++;
+      fail($sformatf("line %0d is cut: %0d of its first %0d pixels are background (%s)", frame_line, count, length,
+                     identify(seen)));
+    end else if (!known_line(seen, length)) begin
+      cut_lines++;
+      fail($sformatf("line %0d is neither background nor one whole line of a frame or image row", frame_line));
+    end
+  endfunction
+
+  // A MODE[0] write keeps the line in progress on the old path and shows background until the new path starts
+  function automatic void judge_mode(pixel_q seen);
+    int path;
+    if (!mode_rule)
+      return;
+    path = mode_line_path(line_start_time, $realtime);
+    if (path == 0 && mode_old_image && $realtime > mode_earliest) begin
+      mode_old_lines++;
+      if (background_count(seen, seen.size()) > 0 || seen.size() != mirror[REG_H_ACTIVE] ||
+          !known_line(seen, seen.size()))
+        fail($sformatf("line %0d was in progress when MODE[0] changed but is not a whole line of the old path (%s)",
+                       frame_line, identify(seen)));
+    end
+    if (path == 1 && !mode_path_started) begin
+      mode_gap_lines++;
+      if (!all_background(seen))
+        fail($sformatf("line %0d follows the MODE[0] change but shows %s before the new path's first frame",
+                       frame_line, identify(seen)));
+    end
+  endfunction
+
   // Judge one captured line
   function automatic void finish_line();
     pixel_q expected;
@@ -256,6 +354,9 @@ module panel_monitor (
     end
     if (all_background(captured))
       panel_background_lines++;
+    if (whole_line_check)
+      judge_whole(captured);
+    judge_mode(captured);
 
     if (!check_enable)
       return;
