@@ -183,8 +183,10 @@ estimate_parasitics -placement
 # The front end takes the codes 4.8 ns before the next BYTE_CLK edge, which leaves 2.96 ns
 # from BYTE_CLK at its pin for the tree, the register and the wire, against a tree of about
 # 2.7 ns at the slow corner. Each lane's registers get a buffer of their own on the tap,
-# from their leaf up to the root's driver, that leaves the worst of the code outputs' setup
-# and the registers' own input setup the largest. A tap may not lead the mean of the byte
+# from their leaf up to the root's driver, that leaves the code outputs' setup the largest.
+# The registers' own inputs are left to timing repair, because they come from the register
+# unit over about 1.2 mm of wire that repair buffers, while nothing can shorten the wire from
+# the registers at the guard band to the pins. A tap may not lead the mean of the byte
 # tree's registers by more than FE_CODE_MAX_LEAD, because in scan shift every flop is on a
 # port path and must be clocked within 1.2 ns (3% of 40 ns) of the mean; the root put the
 # codes 1.45 ns early.
@@ -261,11 +263,8 @@ foreach lane [lsort [array names code_registers]] {
     if {$lead > $::env(FE_CODE_MAX_LEAD)} {
       continue
     }
-    set slack 1e9
-    foreach ends [list $outputs $data_pins] {
-      set worst [lindex [find_timing_paths -to $ends -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {min($slack, [get_property $worst slack])}]
-    }
+    set worst [lindex [find_timing_paths -to $outputs -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slack [get_property $worst slack]
     if {$slack > $best_slack} {
       set best $tap
       set best_slack $slack
@@ -279,8 +278,10 @@ foreach lane [lsort [array names code_registers]] {
   [$buffer findITerm A] connect $best
   set_dont_touch [get_cells [$buffer getName]]
   set_dont_touch [get_nets code_clock_$lane]
-  stage_note [format "lane %s delay codes clocked from %s, %.3f ns ahead of the mean: worst setup %.3f ns" \
-    $lane [$best getName] $best_lead $best_slack]
+  estimate_parasitics -placement
+  set worst [lindex [find_timing_paths -to $data_pins -corner slow -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  stage_note [format "lane %s delay codes clocked from %s, %.3f ns ahead of the mean: code setup %.3f ns, register input setup %.3f ns before repair" \
+    $lane [$best getName] $best_lead $best_slack [get_property $worst slack]]
 }
 global_connect
 estimate_parasitics -placement
