@@ -167,7 +167,9 @@ module lane_rx (
     end
   end
 
-  // Look for sync only after HS-zero: bytes from before HS entry are undefined.
+  // Look for sync only after HS-zero: bytes from before HS entry are undefined. Wait for two
+  // raw bytes of zeros, because a lane that starts late can deliver two of those bytes after
+  // LP-00, and one of them alone can read as zeros with a near match of sync behind it.
   logic zero_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,7 +177,7 @@ module lane_rx (
       zero_seen <= 1'b0;
     end else if (state != SEARCH) begin
       zero_seen <= 1'b0;
-    end else if (older_byte == 8'd0) begin
+    end else if ((older_byte == 8'd0) && (oldest_byte == 8'd0)) begin
       zero_seen <= 1'b1;
     end
   end
