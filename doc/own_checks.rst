@@ -620,39 +620,9 @@ passes. The front end is a black box in the GDS, so the gates inside it are not 
 Release 2.2.1's change level
 ----------------------------
 
-``make signoff`` runs every check above on the change level's final layout too, as
-``eco-check-all``, with its own inputs: the layout under ``build/eco/backend/final``, the patched
-design list and bench, the change level's synthesized netlist and sign-off report, and its power
-states under ``build/power/eco``. Three more scripts judge what only a metal-only change has.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Check
-     - What it holds
-     - Seen failing on
-   * - the change list, in ``flow/eco_spares.tcl``
-     - each spare within 1 um of the distance that the list gives, each cut and move from the
-       net that it names, no cell added, removed, resized, moved or turned, no net changed outside
-       the list, the unused spares still dont-touch
-     - a pin on another net than listed (``FLW-0129``), a distance of 12.5 um where the cell
-       stood 6.1 um away (``FLW-0124``), both while the list was written
-   * - ``make eco-rerouted`` (``scripts/eco_rerouted.py``)
-     - every net whose pins or wires differ from release 2.2's final DEF, as a change net of the
-       list or a neighbour that the router moved; fails on a change net without wires and on a
-       net outside the list whose pins changed
-     - ``make eco-rerouted-broken``: a copy of the final DEF in which ``_01217_`` lost a pin
-   * - ``make eco-masks`` (``scripts/gds_xor.py``)
-     - the XOR of release 2.2's GDS against 2.2.1's, layer by layer, with area and extent; fails
-       when any layer other than Metal1 to Metal5 and Via1 to Via4 differs
-     - ``make eco-masks-broken``: 2.2's GDS with one logic cell moved by 0.96 um, which fails on
-       Activ, GatPoly, the implants and Cont
-
-The mask list pairs the top cell's instances that are equal in content and place, and XORs the
-top cell's own shapes with the flattened shapes of the instances left without a partner. A moved,
-added or changed cell therefore shows on every layer it draws. The targets check counts a
-cluster as full only when none of its spares is used, where a used spare has a pin other than a
-flip-flop's clock and reset on a net that is not a spare tie, and reports the used spares.
-``make eco-paths`` times every path through the change's new nets at slow and fast in both
-modes, and fails when a new net has no timed path at all.
+Release 2.2.1 was a metal-only change on release 2.2's layout, and its commit (c3728f5) holds the
+checks that only such a change needs: the change list's distances and pins, the list of rerouted
+nets and the mask list from an XOR of the two GDS files. Release 3.0 builds from RTL with the
+change folded in, so those checks are not part of the current build. The targets check still
+counts a cluster as full only when none of its spares is used, where a used spare has a pin other
+than a flip-flop's clock and reset on a net that is not a spare tie, and reports the used spares.
