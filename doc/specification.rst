@@ -2,7 +2,7 @@ Kathmandu-DSIRX specification
 =============================
 
 Kathmandu-DSIRX receives MIPI DSI video and commands over a four-lane D-PHY link and drives a
-1920 x 1080 parallel RGB panel at 60 Hz. It is one IHP SG13G2 chip, implemented flat as the level
+parallel RGB panel of 1920 x 1080 or 1920 x 1200 pixels at 60 Hz. It is one IHP SG13G2 chip, implemented flat as the level
 ``dsirx_chip``: a ring of 94 bonded pads, a black-box D-PHY front end in the north-west corner of
 the core, eight 1024 x 64 single-port SRAMs and about 31,000 standard cells.
 
@@ -23,8 +23,57 @@ programmable active low, and ``te`` stays active high. With ``POLARITY`` at 0 th
 release 1.0 only in a reset of the pixel domain, as given in *Kathmandu-DSIRX interface*, section
 Panel outputs in reset.
 
-Release 2.0
+Release 3.0
 -----------
+
+Release 3.0 runs the pixel clock at up to 77.0 MHz (12.987 ns), so that the bridge drives a
+1920 x 1200 panel at 60 Hz (WUXGA) as well as 1080p. Both panel timings are VESA reduced
+blanking with the same horizontal timing, and both are sent two pixels per clock. The line is
+still 1920 pixels, so the line store and its 11 lines stay as they are, and so do the byte clock
+(8.0 ns), escape clock, scan shift, board timing, package, pads, die and the 6-cycle read bound.
+The timing registers reset to 1080p, and you program WUXGA as given in *Kathmandu-DSIRX
+interface*, section Panel timings. A part timed for 77.0 MHz runs 1080p at 69.25 MHz.
+
+The change of ``MODE[0]`` that release 2.2.1 made from spare cells is now in the RTL, and its
+flip-flops are ordinary registers in the scan chains. A build of release 3.0 places its spare
+cells afresh by the rules of section Spare cells, and none of them is in use. Release 2.2.1 is
+rebuilt from commit c3728f5 of its release run.
+
+.. list-table:: Differences from release 2.2.1
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - Release 2.2.1
+     - Release 3.0
+   * - Pixel clock
+     - 69.25 MHz (14.440 ns)
+     - up to 77.0 MHz (12.987 ns)
+   * - Panel timings
+     - 1080p at 60 Hz
+     - 1080p at the reset values, WUXGA at 60 Hz as programmed
+   * - HS rate per lane
+     - 831 Mbps to 1.0 Gbps
+     - 831 Mbps to 1.0 Gbps for 1080p, 924 Mbps to 1.0 Gbps for WUXGA
+   * - Duty cycle of ``pix_clk``
+     - not stated
+     - high for 45% to 55% of the period at the pad
+   * - Panel window at the pins
+     - plus and minus 4.22 ns
+     - plus and minus 3.49 ns at 77.0 MHz
+   * - Switch to command mode within about three pixel clocks before vertical blanking
+     - the next frame's image rows show background and set ``STATUS[0]``
+     - the command frame starts at that vertical blanking without underruns
+   * - ``MODE[0]`` change
+     - made in metal from ten spare cells
+     - part of the RTL
+
+The pins, the registers and their reset values, and the latency from the link to the pins are
+those of release 2.2.1. The host requirements are in section Host requirements, and the budgets
+at the new pixel clock in section Timing budgets at 12.987 ns.
+
+Earlier releases
+----------------
 
 Release 2.0 runs the byte clock at up to 125.0 MHz (8.000 ns), which is 1.0 Gbps per lane.
 Releases 1.0 and 1.1 were built for 103.9 MHz (9.624 ns, 831 Mbps per lane), where a 1080p60
@@ -49,8 +98,7 @@ spare cells in the base layers for metal-only changes, as given in section Spare
 release 2.1's RTL, clocks and floorplan. Release 2.2.1 is the first such change: a write of
 ``MODE[0]`` takes effect at the end of the active line in progress, and both domains follow the
 mode that the pixel side has applied, as given in *Kathmandu-DSIRX interface*, Mode changes. It
-is made from ten spares on release 2.2's routed database, and its RTL change is the patch
-``eco/rtl.patch``, which the next full build folds into the source.
+is made from ten spares on release 2.2's routed database, and release 3.0 takes it into the RTL.
 
 Data flow and rates
 -------------------
@@ -619,10 +667,10 @@ its final layout, with sign-off's power on the workload and ``make power-states`
 
 Spare cells are counted apart from the logic cells, whose count stays the function's.
 
-Release 2.2.1 uses ten spares: a multiplexer and a buffer of cluster 52, two flip-flops, two
+Release 2.2.1 used ten spares: a multiplexer and a buffer of cluster 52, two flip-flops, two
 inverters, a NAND2, a multiplexer and a buffer of cluster 49, and a buffer of cluster 22. The
-other 67 full clusters are left whole. The change list and its reasons are in
-``eco/change_list.tsv``.
+other 67 full clusters were left whole. Its change list and the reasons for each connection are
+kept at the release's commit.
 
 
 Front end
