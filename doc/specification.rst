@@ -103,49 +103,65 @@ is made from ten spares on release 2.2's routed database, and release 3.0 takes 
 Data flow and rates
 -------------------
 
-All rates below follow from the link and panel timing of the customer requirements. Figures
-that depend on the byte clock are given at 125.0 MHz and, in parentheses, at the lowest accepted
-rate of 103.9 MHz.
+All rates below follow from the link and the two panel timings. Figures that depend on the
+byte clock are given at 125.0 MHz and, in parentheses, at the lowest rate accepted for that panel
+timing, 103.9 MHz for 1080p and 115.5 MHz for WUXGA.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 22 46
+   :widths: 22 20 20 38
 
    * - Figure
-     - Value
+     - 1080p
+     - WUXGA
      - Derivation
    * - Lane rate
      - 1.0 Gbps (831 Mbps)
-     - 8 bits per byte clock at 125.0 MHz (103.9 MHz)
+     - 1.0 Gbps (924 Mbps)
+     - 8 bits per byte clock. The WUXGA floor comes from the scan-out read share (section
+       Scan-out read share).
    * - Link payload rate
-     - 4 bytes per byte clock
-     - four lanes, one byte each, 500 Mbyte/s (415.6 Mbyte/s)
+     - 500 Mbyte/s (415.6)
+     - 500 Mbyte/s (462.0)
+     - four lanes, one byte each per byte clock
+   * - Panel timing
+     - 2080 x 1111 total, 1920 x 1080 active
+     - 2080 x 1235 total, 1920 x 1200 active
+     - VESA reduced blanking, the values in *Kathmandu-DSIRX interface*, section Panel timings
    * - Panel pixel rate
-     - 138.5 Mpixel/s
-     - 2080 x 1111 total at 59.93 Hz, two pixels per 69.25 MHz clock
+     - 138.5 Mpixel/s, 59.93 Hz
+     - 154.0 Mpixel/s, 59.95 Hz
+     - two pixels per clock at 69.25 or 77.0 MHz
    * - Panel line time
-     - 15.02 us
-     - 1040 pixel clocks, or 1877 byte clocks (1560)
+     - 15.02 us, 1877 byte clocks (1560)
+     - 13.51 us, 1688 byte clocks (1560)
+     - 1040 pixel clocks
    * - RGB888 line on the link
-     - 1442 byte clocks
-     - 4 + 5760 + 2 bytes at 4 bytes per clock, which leaves 435 byte clocks (118) of the panel
-       line for the sync packet, the EoT packet and the LP transitions
+     - 1442 byte clocks, 435 left (118)
+     - 1442 byte clocks, 246 left (118)
+     - 4 + 5760 + 2 bytes at 4 bytes per clock. What is left of the panel line carries the sync
+       packet, the EoT packet and the LP transitions.
    * - Line-store word
      - 64 bits, 8 pixels in 3 words
+     - same
      - a 1920-pixel line is 720 words
    * - Line-store capacity
      - 11 lines
+     - same
      - 7920 of 8192 words
    * - Write port load
      - 0.75 word per byte clock at most
+     - same
      - RGB565 delivers two pixels (6 bytes) per byte clock
    * - Scan-out read load
-     - 0.42 word per byte clock on average (0.5)
-     - 138.5 Mpixel/s x 3 bytes / 8 bytes / 125.0 MHz
+     - 0.42 word per byte clock (0.5)
+     - 0.46 word per byte clock (0.5)
+     - pixel rate x 3 bytes / 8 bytes / byte clock, on average over the frame
    * - Scan-out FIFO refill
-     - 1 entry per byte clock
+     - 1 entry per byte clock, against 0.55 pairs (0.67) drained
+     - 1 entry per byte clock, against 0.62 pairs (0.67) drained
      - three words (eight pixels, four pairs) in four byte clocks, because the third word of a
-       group gives two pairs, against 0.55 pairs (0.67) drained per byte clock
+       group gives two pairs
 
 Video is burst mode. The host must keep the clock lane in continuous HS mode while the display is
 on and during memory writes and read-back, because the lane receivers, the line store and the
@@ -161,9 +177,18 @@ Host requirements
 
    * - Requirement
      - Reason
-   * - HS rate from 831 Mbps to 1.0 Gbps per lane
-     - a 1080p60 RGB888 line needs 831 Mbps, and the layout is timed for a byte clock of
-       8.000 ns
+   * - HS rate from 831 Mbps to 1.0 Gbps per lane for 1080p, and from 924 Mbps to 1.0 Gbps
+       for WUXGA
+     - a 1080p60 RGB888 line needs 831 Mbps. At WUXGA the scan-out's read port needs a byte
+       clock of 115.5 MHz (section Scan-out read share). The layout is timed for a byte clock of
+       8.000 ns.
+   * - ``pix_clk`` at 69.25 MHz for 1080p or 77.0 MHz for WUXGA, high for 45% to 55% of its
+       period at the pad
+     - the layout is timed at 12.987 ns, and the falling edge of ``lcd_clk`` follows the duty
+       cycle of ``pix_clk`` (section Duty cycle of the pixel clock)
+   * - Link frames with the vertical timing programmed in ``V_SYNC`` and ``V_BACK``
+     - the scan-out numbers the active lines of a frame from its VSS, counting ``V_SYNC`` +
+       ``V_BACK`` link lines ahead of line 0
    * - Continuous HS clock while the display is on and during memory write and read-back
      - the byte domain holds the line store and the reader
    * - TLPX and every LP state at least 100 ns
@@ -200,7 +225,7 @@ Clocks
      - lane receivers, merger, packet layer, line store, scan-out reader, HS register image
    * - ``pix_clk``
      - pad ``pix_clk`` through the pixel clock mux
-     - 14.440 ns
+     - 12.987 ns
      - panel timing, FIFO read side, output registers
    * - ``esc_clk``
      - pad ``esc_clk``
@@ -208,15 +233,17 @@ Clocks
      - escape, turnaround, registers; forwarded to the front end's ``ESC_CLK``
    * - ``lcd_clk``
      - generated on port ``lcd_clk`` from ``pix_clk``
-     - 14.440 ns
+     - 12.987 ns
      - forwarded panel clock
    * - ``scan_clk``
      - pad ``esc_clk`` in the shift mode
      - 40.0 ns
      - every flip-flop while shifting
 
-The byte clock is the lanes' HS rate divided by 8, from 103.9 to 125.0 MHz. The constraints time
-it at 8.000 ns, the fastest accepted rate, so every slower rate is covered.
+The byte clock is the lanes' HS rate divided by 8, from 103.9 to 125.0 MHz, and from 115.5 MHz
+for WUXGA. The constraints time it at 8.000 ns, the fastest accepted rate, so every slower rate is
+covered. In the same way the pixel clock is timed at 12.987 ns (77.0 MHz), which covers 1080p at
+69.25 MHz.
 
 The three functional clocks are asynchronous to each other. Every crossing goes through a
 two-flop synchronizer, a pulse synchronizer (toggle), a held-data handshake or the Gray pointers of
@@ -342,7 +369,8 @@ The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` re
        in command mode the byte side goes to video mode for the reset and returns when the pixel
        image has arrived, and the scan-out reader reinitializes at each change. Memory writes
        and read-back in between are refused with error bit 15.
-     - Held for 16 escape clocks (800 ns), which is 55 pixel clocks.
+     - Held for 16 escape clocks (800 ns), which is 61 pixel clocks at 77.0 MHz and 55 at
+       69.25 MHz.
    * - DCS ``soft_reset``, reset trigger
      - both soft resets and every register except ``POLARITY`` back to its reset value
      - as the soft resets
@@ -510,8 +538,8 @@ it.
      - core pairs: north 1, south 1, west 2; IO pairs: north 1, east 2, south 2, west 1
 
 The panel samples ``lcd_rgb``, ``lcd_de`` and the syncs on the falling edge of ``lcd_clk`` with 3 ns
-setup and 3 ns hold into 10 pF, which leaves a window of plus and minus 4.2 ns between data and
-clock at the pins.
+setup and 3 ns hold into 10 pF. The window that this leaves between data and clock at the pins
+is given in section Panel window at the pins.
 
 Spare cells
 -----------
