@@ -920,3 +920,218 @@ The SRAM clock leads were taken at the clock tree stage of the same run.
 
 The layout holds 3,051 hold cells, of which 1,273 sit in chains that end at SRAM pins. Release 1.x's
 final layout held 1,358, of which 891 were on SRAM inputs.
+
+Timing budgets at 12.987 ns
+---------------------------
+
+The pixel and panel clocks are timed at 12.987 ns at the slow corner with 5% OCV and 0.3896 ns of
+setup uncertainty, which is 3% of the period. Hold is checked at the fast corner with 50 ps of
+uncertainty. The byte clock keeps the budgets of section Timing budgets at 8.0 ns. The last column
+gives the first layout of release 3.0's RTL at 12.987 ns, timed by sign-off's static timing. These
+are not the figures of a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 18 21 21
+
+   * - Path
+     - Budget at 12.987 ns
+     - Derivation
+     - Earlier, at 14.440 ns
+     - First layout
+   * - Pixel-domain registers
+     - 12.597 ns for clock to output, logic and setup
+     - 12.987 - 0.3896
+     - +0.944 ns (release 2.2.1)
+     - +1.404 ns
+   * - Panel outputs at the pins, against the falling edge of ``lcd_clk``
+     - plus and minus 3.49 ns
+     - 12.987 / 2 - 3.0, for the panel's 3 ns of setup and of hold
+     - plus and minus 4.22 ns, setup +1.953 ns, hold +3.776 ns (release 2.2.1)
+     - setup +1.473 ns, hold +2.601 ns at slow and +3.059 ns at fast
+   * - Panel port skew
+     - at most 0.5 ns
+     - the specification's limit
+     - 0.075 ns (release 2.2.1)
+     - 0.103 ns
+   * - ``te`` at its pin
+     - by 8.597 ns after the ``pix_clk`` edge
+     - 12.987 - 0.3896 - 4.0 ns of output delay
+     - 7.495 ns against 10.007 ns (release 1.0)
+     - 7.044 ns, +1.553 ns
+   * - Crossings into and out of the pixel domain
+     - 8.0 ns
+     - one byte-clock period, unchanged
+     - 8.0 ns
+     -
+
+The worst register path of the pixel domain runs from the timing generator's DE
+(``u_core.u_scan_out.u_timing.de``) through the enable and decode logic to the upper pixel's
+output register (``u_core.u_scan_out.u_output.lcd_rgb[36]``). Release 2.2.1's figure was taken
+on release 2.2's layout, whose spare cells lengthened this tree.
+
+``te`` is registered in the pixel-side scan-out near the north-east panel pads, and its pad is on
+the west edge, about 2 mm away. The budget covers the clock tree, the register, the wire across
+the core and the pad into 10 pF.
+
+.. list-table:: Other clock groups on the first layout
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - Slack
+     - Note
+   * - Byte clock setup, slow
+     - +0.005 ns
+     - the lane delay codes into the front end, at the 8.0 ns period
+   * - Escape clock setup, slow
+     - +37.58 ns
+     -
+   * - Hold at fast: byte, escape and pixel clocks
+     - +0.129, +0.137, +0.164 ns
+     - floors 0.123, 0.129 and 0.162 ns (section Hold)
+
+Duty cycle of the pixel clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints generate ``lcd_clk`` from ``pix_clk`` with the ideal waveform, so the timer puts
+its falling edge at half the period. The real falling edge follows the high time of ``pix_clk`` at
+its pad, and each 5% of duty cycle moves it by 0.65 ns at 77.0 MHz. A shorter high time moves
+margin from setup to hold, and a longer one from hold to setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ``pix_clk`` high time
+     - Edge moves by
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+   * - 50%, 6.494 ns
+     - 0
+     - +1.473 ns
+     - +2.601 ns
+     - +3.059 ns
+   * - 45%, 5.844 ns
+     - 0.649 ns earlier
+     - +0.824 ns
+     - +3.250 ns
+     - +3.708 ns
+   * - 55%, 7.143 ns
+     - 0.649 ns later
+     - +2.122 ns
+     - +1.952 ns
+     - +2.410 ns
+
+At 45% the setup margin is about half that at 50%, so the host's clock must be high for 45% to
+55% of its period. At 69.25 MHz the same range gives high and low times of at least 6.50 ns, no
+shorter than half of 12.987 ns, so 1080p is covered by the same timing.
+
+Scan-out refill loop
+~~~~~~~~~~~~~~~~~~~~
+
+An entry that the pixel side takes is replaced after the loop below (section Refill loop of the
+scan-out). The reader counts every read in flight as an occupied entry, so an entry is lost to it
+from the pixel side's pop until its replacement is visible to the pixel side. The FIFO must
+therefore hold every entry that the panel takes during one loop, at one entry per pixel clock,
+plus the extra entry that a group's third word reserves. The table gives the loop at 77.0 MHz
+with each byte clock at which WUXGA runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Part of the loop
+     - Clocks
+     - Pixel clocks, byte clock 125.0 MHz
+     - Pixel clocks, byte clock 115.5 MHz
+   * - pop not yet seen by the reader: read pointer synchronizer 3, Gray to binary 1
+     - 4 byte
+     - 2.46
+     - 2.67
+   * - reads in flight: room check and request 1, cycle lost to port P0 1, line-store read 5,
+       unpacker and FIFO write 2
+     - 9 byte
+     - 5.54
+     - 6.00
+   * - written but not yet seen by the pixel side: write pointer synchronizer
+     - 3 pixel
+     - 3
+     - 3
+   * - loop
+     - 13 byte and 3 pixel
+     - 11.0
+     - 11.7
+   * - entries needed, the loop rounded up and one for a group's third word
+     -
+     - 12
+     - 13
+   * - entries left at ``SO_FIFO_DEPTH`` = 16
+     -
+     - 4
+     - 3
+
+At 1080p the loop is 10.2 to 11.7 pixel clocks, as derived for the scan-out's own FIFO section.
+
+Scan-out read share
+~~~~~~~~~~~~~~~~~~~
+
+During a video burst, port P0 writes a word every second byte clock, and because it has the
+higher priority on a shared bank it can hold port P2 to one grant in two. The reader must still
+deliver one pixel pair per pixel clock during DE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Figure
+     - Value
+     - Derivation
+   * - P0 writes during an RGB888 burst
+     - 0.5 word per byte clock
+     - 4 bytes per byte clock, 8 bytes per word
+   * - P2 at one grant in two
+     - 0.5 word, 0.667 pairs per byte clock
+     - four pairs in three words
+   * - Pairs taken during DE at WUXGA
+     - 77.0 Mpairs/s
+     - one pair per 77.0 MHz clock
+   * - Least byte clock for WUXGA
+     - 115.5 MHz, 924 Mbps per lane
+     - 77.0 / 0.667
+   * - Pairs delivered at 125.0 MHz
+     - 83.3 Mpairs/s
+     - 8% more than the panel takes
+   * - Least byte clock for 1080p
+     - 103.9 MHz, 831 Mbps per lane
+     - 69.25 / 0.667, the link's own floor
+
+Below the floor the reader falls behind during DE. At 900 Mbps (112.5 MHz) it delivers
+75.0 Mpairs/s against 77.0, and a full FIFO of 16 runs empty about 8 us into every line.
+
+Link per panel line
+~~~~~~~~~~~~~~~~~~~
+
+An RGB888 line is 1442 byte clocks on the link, and a WUXGA panel line is 13.51 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - HS rate per lane
+     - RGB888 line
+     - Left of a WUXGA line
+     - Result
+   * - 1.0 Gbps
+     - 11.54 us
+     - 1.97 us, 246 byte clocks
+     - time for the sync packet, EoT and a return to LP
+   * - 924 Mbps
+     - 12.48 us
+     - 1.02 us, 118 byte clocks
+     - as 1080p at 831 Mbps
+   * - 831 Mbps
+     - 13.88 us
+     - none
+     - too slow. WUXGA needs the 1.0 Gbps grade of release 2.0 and later.
