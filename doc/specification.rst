@@ -1031,12 +1031,11 @@ shorter than half of 12.987 ns, so 1080p is covered by the same timing.
 Scan-out refill loop
 ~~~~~~~~~~~~~~~~~~~~
 
-An entry that the pixel side takes is replaced after the loop below (section Refill loop of the
-scan-out). The reader counts every read in flight as an occupied entry, so an entry is lost to it
+An entry that the pixel side takes is replaced after the loop of section Refill loop. The reader counts every read in flight as an occupied entry, so an entry is lost to it
 from the pixel side's pop until its replacement is visible to the pixel side. The FIFO must
 therefore hold every entry that the panel takes during one loop, at one entry per pixel clock,
 plus the extra entry that a group's third word reserves. The table gives the loop at 77.0 MHz
-with each byte clock at which WUXGA runs.
+with the fastest and the slowest byte clock that WUXGA accepts.
 
 .. list-table::
    :header-rows: 1
@@ -1072,7 +1071,7 @@ with each byte clock at which WUXGA runs.
      - 4
      - 3
 
-At 1080p the loop is 10.2 to 11.7 pixel clocks, as derived for the scan-out's own FIFO section.
+At 1080p the loop is 10.2 to 11.7 pixel clocks (section Refill loop), which the same depth covers.
 
 Scan-out read share
 ~~~~~~~~~~~~~~~~~~~
@@ -1134,4 +1133,7 @@ An RGB888 line is 1442 byte clocks on the link, and a WUXGA panel line is 13.51 
    * - 831 Mbps
      - 13.88 us
      - none
-     - too slow. WUXGA needs the 1.0 Gbps grade of release 2.0 and later.
+     - longer than the panel line
+
+WUXGA therefore needs the byte clock of release 2.0 and later, and the read share above sets its
+floor at 924 Mbps.
