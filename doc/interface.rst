@@ -1,7 +1,7 @@
 Kathmandu-DSIRX interface
 =========================
 
-This is what you see at the pins and registers of ``dsirx_chip``, release 2.0. Behaviour inside the
+This is what you see at the pins and registers of ``dsirx_chip``, release 3.0. Behaviour inside the
 units is in *Kathmandu-DSIRX specification*. The pins and registers are those of release 1.1, with
 the register ``POLARITY`` (0x22), which release 1.0 read as 0 and ignored on write. Release 2.0
 accepts a faster byte clock, up to 125.0 MHz (1.0 Gbps per lane) against 103.9 MHz (831 Mbps) in
@@ -13,6 +13,18 @@ instead of 2. The scan-out can also skip, cut or replace a line one byte clock l
 release 1.1, so the outcome can differ from release 1.1 only for a line that completes within a
 byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
 ``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
+
+Release 3.0 differs from release 2.2.1 only in the following:
+
+- The pixel clock can run at up to 77.0 MHz, so you can drive a 1920 x 1200 panel at 60 Hz with
+  the timing of section Panel timings. The timing registers still reset to 1080p.
+- For 1920 x 1200 the HS rate must be at least 924 Mbps per lane.
+- ``pix_clk`` must be high for 45% to 55% of its period.
+- A switch to command mode that takes effect just before vertical blanking no longer costs a
+  frame of background (section Mode changes).
+
+The pins, the registers and their reset values, and the latency from the link to the pins are
+unchanged.
 
 Release 2.2.1 differs from release 2.2 only in the following, given in section Mode changes:
 
@@ -58,7 +70,8 @@ Every signal goes through an sg13g2 pad cell. The pad order is in ``flow/pad_lis
    * - ``pix_clk``
      - in
      - sg13g2_IOPadIn
-     - pixel clock, 69.25 MHz
+     - pixel clock, 69.25 MHz for 1080p or 77.0 MHz for 1920 x 1200, high for 45% to 55% of its
+       period
    * - ``rst_n``
      - in
      - sg13g2_IOPadIn
@@ -94,9 +107,10 @@ Link
 ----
 
 The bridge accepts DSI packets on virtual channel 0 in HS bursts and by LPDT on lane 0. HS bursts
-can run at any rate from 831 Mbps to 1.0 Gbps per lane, so the byte clock lies between 103.9 and
-125.0 MHz. At 831 Mbps an RGB888 video line takes nearly the whole panel line on the link, and at
-1.0 Gbps the host has time to return the data lanes to LP in every line. The figures and the
+can run at any rate from 831 Mbps to 1.0 Gbps per lane for 1080p, and from 924 Mbps to 1.0 Gbps
+for 1920 x 1200, so the byte clock lies between 103.9 (115.5) and 125.0 MHz. At the lowest rate
+an RGB888 video line takes nearly the whole panel line on the link, and at 1.0 Gbps the host has
+time to return the data lanes to LP in every line. The figures and the
 other host requirements are given in *Kathmandu-DSIRX specification*, sections Data flow and
 rates and Host requirements.
 
@@ -619,7 +633,7 @@ reset leaves the three outputs running.
 
 With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft reset, a DCS
 ``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and releases 1.1
-and 2.0 end them at the next ``pix_clk`` edge, up to 14.44 ns later. ``lcd_rgb`` and ``te`` clear
+and later end them at the next ``pix_clk`` edge, up to one pixel clock later. ``lcd_rgb`` and ``te`` clear
 at once in every release.
 
 Note that a DE or sync pulse under way when a pixel soft reset asserts ends at the first
