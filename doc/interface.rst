@@ -449,6 +449,67 @@ over HS or LPDT, and read by generic reads. RC registers clear when read.
        it. Unlike the other RW registers it keeps its value at DCS ``soft_reset`` and the reset
        trigger.
 
+Panel timings
+~~~~~~~~~~~~~
+
+The timing registers reset to 1920 x 1080 at 60 Hz. For 1920 x 1200 at 60 Hz, write the values in
+the last column and run ``pix_clk`` at 77.0 MHz. Each register holds the count itself, in pixels
+or lines, not the count less one. Horizontal values must be even and ``H_ACTIVE`` a multiple of
+8, and a value of ``H_ACTIVE`` above 1920 is taken as 1920.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - Addr
+     - Register
+     - 1920 x 1080, reset value
+     - 1920 x 1200
+   * - 0x04
+     - ``H_ACTIVE``
+     - 1920
+     - 1920
+   * - 0x05
+     - ``H_FRONT``
+     - 48
+     - 48
+   * - 0x06
+     - ``H_SYNC``
+     - 32
+     - 32
+   * - 0x07
+     - ``H_BACK``
+     - 80
+     - 80
+   * - 0x08
+     - ``V_ACTIVE``
+     - 1080
+     - 1200
+   * - 0x09
+     - ``V_FRONT``
+     - 3
+     - 3
+   * - 0x0A
+     - ``V_SYNC``
+     - 5
+     - 6
+   * - 0x0B
+     - ``V_BACK``
+     - 23
+     - 26
+   * -
+     - total
+     - 2080 x 1111 at 69.25 MHz, 59.93 Hz
+     - 2080 x 1235 at 77.0 MHz, 59.95 Hz
+
+One generic long write (0x29) with the bytes 0x08, 0xB0, 0x04, 0x03, 0x00, 0x06, 0x00, 0x1A,
+0x00 sets ``V_ACTIVE`` to ``V_BACK``. The pixel domain copies the timing at each frame start, so
+write it before you start video or while the display is off. A set written while the panel runs
+can straddle a frame start and give one frame of mixed timing. The link must carry the same
+vertical timing, because the active lines of a video frame are counted from its VSS, ``V_SYNC`` +
+``V_BACK`` link lines ahead of line 0. Panel lines, as ``TE_LINE``, ``IMAGE_ROW`` and
+``SCANLINE`` count them, run from 0 to 1234 at 1920 x 1200.
+
 Error report bits
 ~~~~~~~~~~~~~~~~~
 
