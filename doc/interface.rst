@@ -575,43 +575,55 @@ in both modes. A packet of the new mode sent too early has this outcome:
      - ignored, error bit 15. That frame is not shown, and video starts with the next VSS.
 
 To have every packet of the new mode accepted, wait one panel line plus 1 us from the end of the
-write packet before you send the first packet of the new mode. The table derives the worst case
-for a 1920-pixel line with a 20 MHz escape clock, a 69.25 MHz pixel clock and a 103.9 MHz byte
-clock. At the default panel timing it is 14.69 us, and the rule gives 16.02 us. An LPDT write
-takes no longer than the first two rows. The figures hold whatever other register writes wait in
-the HS register image, because ``MODE`` has its lowest address and is drained first, and the
-pixel domain's image waits for at most the one transfer in flight. They assume that ``pix_clk``
-runs, that the pixel domain is out of reset and that ``MODE`` is not written again within the
-wait.
+write packet before you send the first packet of the new mode. That is 16.02 us at 1920 x 1080
+and 14.51 us at 1920 x 1200. The table derives the worst case for a 1920-pixel line with a 20 MHz
+escape clock, at each timing's pixel clock and lowest byte clock (103.9 MHz for 1080p, 115.5 MHz
+for 1920 x 1200). An LPDT write takes no longer than the first two rows. The figures hold whatever
+other register writes wait in the HS register image, because ``MODE`` has its lowest address and
+is drained first, and the pixel domain's image waits for at most the one transfer in flight. They
+assume that ``pix_clk`` runs, that the pixel domain is out of reset and that ``MODE`` is not
+written again within the wait.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 34 20
+   :widths: 36 30 17 17
 
    * - Step
      - Worst case
-     - Time
+     - 1080p
+     - 1920 x 1200
    * - write command out of the packet parser, after the next packet's check
      - 3 byte clocks
      - 29 ns
+     - 26 ns
    * - HS register image to ``MODE``, one entry ahead
      - 8 escape and 5 byte clocks
      - 448 ns
+     - 443 ns
    * - ``MODE`` to the pixel domain's image, one transfer ahead
      - 4 escape and 7 pixel clocks
      - 301 ns
+     - 291 ns
    * - rest of the active line, and the clock that applies the change
      - ``H_ACTIVE`` / 2 + 1 pixel clocks
      - 13.88 us
+     - 12.48 us
    * - synchronizer into the byte domain
      - 3 byte clocks
      - 29 ns
+     - 26 ns
    * - scan-out reader's copy, which the packet layer checks
      - 1 byte clock
      - 10 ns
+     - 9 ns
    * - total
      - 12 escape, ``H_ACTIVE`` / 2 + 8 pixel and 12 byte clocks
      - 14.69 us
+     - 13.28 us
+   * - wait, one panel line plus 1 us
+     - 1040 pixel clocks and 1 us
+     - 16.02 us
+     - 14.51 us
 
 Video is shown again from the first frame whose VSS the packet layer accepts after the change,
 whole from panel line 0. That frame's restart moves the panel timing to the first line of
@@ -620,11 +632,11 @@ and a line in progress at that moment ends early, DE included. The panel shows b
 until the restart.
 
 Command mode is shown from the frame after the next start of vertical blanking, whole and without
-underruns. If the change takes effect within about three pixel clocks before vertical blanking
-starts, the pixel domain starts its path at that vertical blanking, but the scan-out reader can
-miss its frame event because it has not yet changed mode. The rows then start one frame later,
-so the image rows of the next frame show background and set ``STATUS[0]`` (underrun), and the
-frame after it is whole.
+underruns. In release 3.0 this holds for every time of the switch. In release 2.2.1 a change that
+took effect within about three pixel clocks before vertical blanking could lose that vertical
+blanking's frame event in the scan-out reader, and the image rows of the next frame showed
+background and set ``STATUS[0]``. In release 3.0 the command frame starts at that vertical
+blanking, without underruns.
 
 The first command frame shows the store as it stands when that frame is read, which at first is
 what the video path left. A row that you write while it is being read shows old and new pixels
