@@ -16,8 +16,8 @@ byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`
 
 Release 3.0 differs from release 2.2.1 only in the following:
 
-- The pixel clock can run at up to 77.0 MHz, so you can drive a 1920 x 1200 panel at 60 Hz with
-  the timing of section Panel timings. The timing registers still reset to 1080p.
+- The pixel clock can run at up to 77.0 MHz, so you can drive a 1920 x 1200 panel at 60 Hz
+  (WUXGA) with the timing of section Panel timings. The timing registers still reset to 1080p.
 - For 1920 x 1200 the HS rate must be at least 924 Mbps per lane.
 - ``pix_clk`` must be high for 45% to 55% of its period.
 - A switch to command mode that takes effect just before vertical blanking no longer costs a
@@ -108,7 +108,8 @@ Link
 
 The bridge accepts DSI packets on virtual channel 0 in HS bursts and by LPDT on lane 0. HS bursts
 can run at any rate from 831 Mbps to 1.0 Gbps per lane for 1080p, and from 924 Mbps to 1.0 Gbps
-for 1920 x 1200, so the byte clock lies between 103.9 (115.5) and 125.0 MHz. At the lowest rate
+for 1920 x 1200. The byte clock therefore lies between 103.9 and 125.0 MHz, and from 115.5 MHz
+for 1920 x 1200. At the lowest rate
 an RGB888 video line takes nearly the whole panel line on the link, and at 1.0 Gbps the host has
 time to return the data lanes to LP in every line. The figures and the
 other host requirements are given in *Kathmandu-DSIRX specification*, sections Data flow and
@@ -575,10 +576,9 @@ in both modes. A packet of the new mode sent too early has this outcome:
      - ignored, error bit 15. That frame is not shown, and video starts with the next VSS.
 
 To have every packet of the new mode accepted, wait one panel line plus 1 us from the end of the
-write packet before you send the first packet of the new mode. That is 16.02 us at 1920 x 1080
-and 14.51 us at 1920 x 1200. The table derives the worst case for a 1920-pixel line with a 20 MHz
-escape clock, at each timing's pixel clock and lowest byte clock (103.9 MHz for 1080p, 115.5 MHz
-for 1920 x 1200). An LPDT write takes no longer than the first two rows. The figures hold whatever
+write packet before you send the first packet of the new mode. The table derives the worst case
+for a 1920-pixel line with a 20 MHz escape clock, at each timing's pixel clock and lowest byte
+clock (103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no longer than the first two rows. The figures hold whatever
 other register writes wait in the HS register image, because ``MODE`` has its lowest address and
 is drained first, and the pixel domain's image waits for at most the one transfer in flight. They
 assume that ``pix_clk`` runs, that the pixel domain is out of reset and that ``MODE`` is not
