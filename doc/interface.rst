@@ -706,8 +706,8 @@ reset leaves the three outputs running.
 
 With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft reset, a DCS
 ``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and releases 1.1
-and later end them at the next ``pix_clk`` edge, up to one pixel clock later. ``lcd_rgb`` and ``te`` clear
-at once in every release.
+and later end them at the next ``pix_clk`` edge, up to one pixel clock later. ``lcd_rgb`` and
+``te`` clear at once in every release.
 
 Note that a DE or sync pulse under way when a pixel soft reset asserts ends at the first
 ``pix_clk`` edge after the assertion or at the edge after it. Which of the two is not defined,
