@@ -2,9 +2,10 @@ Kathmandu-DSIRX specification
 =============================
 
 Kathmandu-DSIRX receives MIPI DSI video and commands over a four-lane D-PHY link and drives a
-parallel RGB panel of 1920 x 1080 or 1920 x 1200 pixels at 60 Hz. It is one IHP SG13G2 chip, implemented flat as the level
-``dsirx_chip``: a ring of 94 bonded pads, a black-box D-PHY front end in the north-west corner of
-the core, eight 1024 x 64 single-port SRAMs and about 31,000 standard cells.
+parallel RGB panel of 1920 x 1080 or 1920 x 1200 pixels at 60 Hz. It is one IHP SG13G2 chip,
+implemented flat as the level ``dsirx_chip``: a ring of 94 bonded pads, a black-box D-PHY front
+end in the north-west corner of the core, eight 1024 x 64 single-port SRAMs and about 31,000
+standard cells.
 
 The front end deserializes the clock lane and four data lanes. Four lane receivers find HS sync,
 align their bytes and calibrate their sampling delay. The merger lines the lanes up into 32-bit
@@ -539,7 +540,7 @@ it.
 
 The panel samples ``lcd_rgb``, ``lcd_de`` and the syncs on the falling edge of ``lcd_clk`` with 3 ns
 setup and 3 ns hold into 10 pF. The window that this leaves between data and clock at the pins
-is given in section Panel window at the pins.
+is derived in section Timing budgets at 12.987 ns.
 
 Spare cells
 -----------
@@ -951,7 +952,7 @@ are not the figures of a release run.
      - setup +1.473 ns, hold +2.601 ns at slow and +3.059 ns at fast
    * - Panel port skew
      - at most 0.5 ns
-     - the specification's limit
+     - the panel port skew target
      - 0.075 ns (release 2.2.1)
      - 0.103 ns
    * - ``te`` at its pin
@@ -1031,8 +1032,9 @@ shorter than half of 12.987 ns, so 1080p is covered by the same timing.
 Scan-out refill loop
 ~~~~~~~~~~~~~~~~~~~~
 
-An entry that the pixel side takes is replaced after the loop of section Refill loop. The reader counts every read in flight as an occupied entry, so an entry is lost to it
-from the pixel side's pop until its replacement is visible to the pixel side. The FIFO must
+An entry that the pixel side takes is replaced after the loop of section Refill loop. The
+reader counts every read in flight as an occupied entry, so an entry is lost to it from the pixel
+side's pop until its replacement is visible to the pixel side. The FIFO must
 therefore hold every entry that the panel takes during one loop, at one entry per pixel clock,
 plus the extra entry that a group's third word reserves. The table gives the loop at 77.0 MHz
 with the fastest and the slowest byte clock that WUXGA accepts.
