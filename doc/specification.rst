@@ -65,9 +65,6 @@ rebuilt from commit c3728f5 of its release run.
    * - Switch to command mode within about three pixel clocks before vertical blanking
      - the next frame's image rows show background and set ``STATUS[0]``
      - the command frame starts at that vertical blanking without underruns
-   * - ``MODE[0]`` change
-     - made in metal from ten spare cells
-     - part of the RTL
 
 The pins, the registers and their reset values, and the latency from the link to the pins are
 those of release 2.2.1. The host requirements are in section Host requirements, and the budgets
