@@ -773,9 +773,11 @@ The front end samples each delay code 4.8 ns before the next ``BYTE_CLK`` edge. 
 the byte tree is about 2.8 ns after ``BYTE_CLK`` at the slow corner. Each lane's five delay-code
 registers therefore hang on a clock buffer of their own on the root net of the byte tree, after
 ``BYTE_CLK``, one buffer and the byte clock mux, about 1.45 ns after ``BYTE_CLK``. They are placed
-just outside the guard band, facing their pins. The early clock takes about 1.35 ns from the
-paths into these registers, so each lane takes the tap that leaves the most setup on both its
-code outputs and its registers' inputs.
+just outside the guard band, facing their pins. Each lane takes the tap that leaves its code
+outputs the most setup. The early clock takes about 1.35 ns from the paths into these registers,
+which come from the register unit over about 1.2 mm of wire, and timing repair buffers that wire.
+Nothing can shorten the wire from the registers to the pins, so the tap is not traded against
+their inputs.
 ``dly_code`` is loaded with the code that the next state applies, so the pin still changes in the
 same clock as in release 1.x.
 
@@ -981,7 +983,9 @@ the core and the pad into 10 pF.
      - Note
    * - Byte clock setup, slow
      - +0.005 ns
-     - the lane delay codes into the front end, at the 8.0 ns period
+     - the lane delay codes into the front end, at the 8.0 ns period. That layout chose each
+       lane's clock tap against the registers' unrepaired inputs as well. With the tap chosen by
+       the code outputs alone (section Delay codes) the codes have +0.472 ns.
    * - Escape clock setup, slow
      - +37.58 ns
      -
