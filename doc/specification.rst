@@ -191,9 +191,11 @@ Host requirements
      - the byte domain holds the line store and the reader
    * - TLPX and every LP state at least 100 ns
      - the escape clock samples LP states through a two-flop synchronizer and needs two equal samples
-   * - At least two bytes of HS-zero after LP-00, sync within 64 byte clocks of LP-00 (512 ns at
+   * - At least three bytes of HS-zero after LP-00, sync within 64 byte clocks of LP-00 (512 ns at
        1.0 Gbps, 616 ns at 831 Mbps)
-     - the sync search starts on HS-zero and gives up after 64 byte clocks
+     - the sync search starts after two raw bytes of zeros, because a lane that starts late can
+       deliver two bytes from before HS entry, and gives up after 64 byte clocks. A D-PHY
+       transmitter's HS-zero of at least 145 ns and 10 UI is about 19 bytes at 1.0 Gbps
    * - Every HS burst ends with an EoT packet
      - the packet layer ignores the trail bytes after it
    * - At least 1 us from the start of the HS clock to the first HS burst
