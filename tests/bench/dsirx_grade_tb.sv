@@ -1,0 +1,541 @@
+// WUXGA grade testbench
+module dsirx_grade_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dphy_lane_pkg::*;
+  import dsirx_model_pkg::*;
+  import dsi_host_pkg::*;
+  import dsirx_bench_pkg::*;
+
+  // WUXGA reduced blanking at 60 Hz
+  localparam int H_ACTIVE = 1920;
+  localparam int H_FRONT  = 48;
+  localparam int H_SYNC   = 32;
+  localparam int H_BACK   = 80;
+  localparam int V_ACTIVE = 1200;
+  localparam int V_FRONT  = 3;
+  localparam int V_SYNC   = 6;
+  localparam int V_BACK   = 26;
+
+  // Release 1.0 timing, which the registers keep as reset values
+  localparam logic [15:0] RESET_TIMING[8] = '{16'd1920, 16'd48, 16'd32, 16'd80, 16'd1080, 16'd3, 16'd5, 16'd23};
+
+  localparam logic [15:0] LINE_FLAGS = 16'h0007;
+
+  // Escape clock start, and the phase after its rising edge at which the bench sends MODE writes
+  localparam realtime ESC_START = 7.7ns;
+  localparam realtime ESC_PHASE = 10ns;
+
+  // Command frames: eleven rows on a 12-line frame, row 0 on panel line 1
+  localparam int COMMAND_LINES = 12;
+  localparam int COMMAND_IMAGE_ROW = 1;
+
+  // Chip pins
+  wire        dsi_clk_p;
+  wire        dsi_clk_n;
+  wire        dsi_d0_p;
+  wire        dsi_d0_n;
+  wire        dsi_d1_p;
+  wire        dsi_d1_n;
+  wire        dsi_d2_p;
+  wire        dsi_d2_n;
+  wire        dsi_d3_p;
+  wire        dsi_d3_n;
+  wire        dphy_avdd;
+  wire        dphy_avss;
+  logic       esc_clk;
+  logic       pix_clk;
+  wire        rst_n;
+  wire        test_mode;
+  wire        scan_en;
+  wire  [3:0] scan_in;
+  wire        te;
+  wire        lcd_clk;
+  wire        lcd_de;
+  wire        lcd_hsync;
+  wire        lcd_vsync;
+  wire [47:0] lcd_rgb;
+
+  dsirx_chip dut (
+    .dsi_clk_p (dsi_clk_p),
+    .dsi_clk_n (dsi_clk_n),
+    .dsi_d0_p  (dsi_d0_p),
+    .dsi_d0_n  (dsi_d0_n),
+    .dsi_d1_p  (dsi_d1_p),
+    .dsi_d1_n  (dsi_d1_n),
+    .dsi_d2_p  (dsi_d2_p),
+    .dsi_d2_n  (dsi_d2_n),
+    .dsi_d3_p  (dsi_d3_p),
+    .dsi_d3_n  (dsi_d3_n),
+    .dphy_avdd (dphy_avdd),
+    .dphy_avss (dphy_avss),
+    .esc_clk   (esc_clk),
+    .pix_clk   (pix_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .te        (te),
+    .lcd_clk   (lcd_clk),
+    .lcd_de    (lcd_de),
+    .lcd_hsync (lcd_hsync),
+    .lcd_vsync (lcd_vsync),
+    .lcd_rgb   (lcd_rgb)
+  );
+
+  // Drive reset and test mode through nonblocking copies, as the chip testbench does, because the
+  // simulator otherwise folds a gate that reads only package variables into its time-zero settling
+  logic rst_n_drive = 1'b1;
+  logic test_mode_drive = 1'b0;
+
+  always @(reset_n) rst_n_drive <= reset_n;
+  always @(test_mode_pin) test_mode_drive <= test_mode_pin;
+
+  assign rst_n = rst_n_drive;
+  assign test_mode = test_mode_drive;
+  assign scan_en = 1'b0;
+  assign scan_in = 4'h0;
+
+  panel_monitor u_panel (
+    .lcd_clk   (lcd_clk),
+    .lcd_de    (lcd_de),
+    .lcd_hsync (lcd_hsync),
+    .lcd_vsync (lcd_vsync),
+    .lcd_rgb   (lcd_rgb),
+    .te        (te),
+    .rst_n     (rst_n)
+  );
+
+  // Clocks from the board
+  initial begin
+    pix_clk = 1'b0;
+    #3.1ns;
+    forever #(pixel_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  initial begin
+    esc_clk = 1'b0;
+    #(ESC_START);
+    forever #(esc_period / 2.0) esc_clk = ~esc_clk;
+  end
+
+  // Count pixel clocks and watch the panel pins
+  // A pin or register that changes at rising edge k reads as clock k at the falling edge after it.
+  longint  pixel_clocks = 0;
+  logic    de_seen = 1'b0;
+  logic    vsync_seen = 1'b0;
+  int      de_in_frame = -1;
+  int      watched_lines = 0;
+  longint  last_active_clock = -1;
+
+  always @(posedge pix_clk) pixel_clocks++;
+
+  always @(negedge pix_clk) begin
+    if (lcd_vsync === 1'b1 && vsync_seen !== 1'b1)
+      de_in_frame = 0;
+    if (lcd_de === 1'b1 && de_seen !== 1'b1 && de_in_frame >= 0) begin
+      if (de_in_frame == watched_lines - 1)
+        last_active_clock = pixel_clocks;
+      de_in_frame++;
+    end
+    de_seen = lcd_de;
+    vsync_seen = lcd_vsync;
+  end
+
+  // Watch the mode that the pixel side applies
+  // The applied mode has no pin, so the bench reads the register that holds it.
+  logic    mode_seen = 1'b0;
+  longint  mode_clock = -1;
+  int      mode_changes = 0;
+
+  always @(negedge pix_clk) begin
+    if (dut.u_core.u_scan_out.u_output.mode_reg !== mode_seen) begin
+      mode_seen = dut.u_core.u_scan_out.u_output.mode_reg;
+      mode_clock = pixel_clocks;
+      mode_changes++;
+    end
+  end
+
+  // Hold port P2 of the line store to one cycle in two
+  // The bench forces the bank conflict term of P2's grant in every second byte clock, as a write
+  // of P0 to the same bank would, so the crossbar refuses the read and the reader keeps it.
+  bit      p2_limit = 1'b0;
+  logic    p2_hold = 1'b0;
+  logic    p2_granted_before = 1'b0;
+  longint  p2_cycles = 0;
+  longint  p2_requests = 0;
+  longint  p2_grants = 0;
+  longint  p2_forced_refusals = 0;
+  longint  p2_write_refusals = 0;
+  longint  p2_back_to_back = 0;
+
+  always @(posedge dut.u_core.byte_clk) begin
+    logic request;
+    logic grant;
+    logic write_conflict;
+    request = dut.u_core.u_line_store.p2_req;
+    grant = dut.u_core.u_line_store.p2_gnt;
+    write_conflict = dut.u_core.u_line_store.u_xbar.write_req &&
+                     dut.u_core.u_line_store.u_xbar.write_bank == dut.u_core.u_line_store.u_xbar.p2_bank;
+    if (p2_limit) begin
+      p2_cycles++;
+      if (request === 1'b1)
+        p2_requests++;
+      if (request === 1'b1 && grant === 1'b1)
+        p2_grants++;
+      if (request === 1'b1 && grant === 1'b1 && p2_granted_before === 1'b1)
+        p2_back_to_back++;
+      if (request === 1'b1 && grant !== 1'b1 && write_conflict !== 1'b1)
+        p2_forced_refusals++;
+      if (request === 1'b1 && grant !== 1'b1 && write_conflict === 1'b1)
+        p2_write_refusals++;
+    end
+    p2_granted_before = request === 1'b1 && grant === 1'b1;
+  end
+
+  // Toggle the hold on the falling edge, because flops on the gated byte clocks sample after the
+  // rising edge and would see a hold changed there
+  always @(negedge dut.u_core.byte_clk)
+    p2_hold <= p2_limit ? ~p2_hold : 1'b0;
+
+  task automatic p2_limit_on();
+    force dut.u_core.u_line_store.u_xbar.p2_blocked =
+        p2_hold | (dut.u_core.u_line_store.u_xbar.write_req &&
+                   dut.u_core.u_line_store.u_xbar.write_bank == dut.u_core.u_line_store.u_xbar.p2_bank);
+    force dut.u_core.u_line_store.u_xbar.p2_hit =
+        8'(~p2_hold & dut.u_core.u_line_store.u_xbar.p2_req) << dut.u_core.u_line_store.u_xbar.p2_bank;
+    p2_limit = 1'b1;
+  endtask
+
+  task automatic p2_limit_off();
+    p2_limit = 1'b0;
+    release dut.u_core.u_line_store.u_xbar.p2_blocked;
+    release dut.u_core.u_line_store.u_xbar.p2_hit;
+  endtask
+
+  // Run settings
+  int lines_per_frame = 16;
+  int video_frames = 2;
+  int offset_count = 9;
+
+  function automatic logic [15:0] timing_value(int index);
+    int values[8];
+    values = '{H_ACTIVE, H_FRONT, H_SYNC, H_BACK, lines_per_frame, V_FRONT, V_SYNC, V_BACK};
+    return 16'(values[index]);
+  endfunction
+
+  // Program WUXGA as a host does: check the reset timing, write the registers by HS generic
+  // writes and restart the pixel domain so that the new timing takes effect at once
+  task automatic program_wuxga(int active_lines);
+    word_q values;
+    bench::step("read the timing registers: reset values of 1080p");
+    for (int i = 0; i < 8; i++)
+      bench::expect_register(REG_H_ACTIVE + 8'(i), RESET_TIMING[i]);
+
+    bench::step($sformatf("write WUXGA timing: %0d, %0d, %0d, %0d pixels, %0d, %0d, %0d, %0d lines",
+                          H_ACTIVE, H_FRONT, H_SYNC, H_BACK, active_lines, V_FRONT, V_SYNC, V_BACK));
+    bench::configure_panel(H_ACTIVE, H_FRONT, H_SYNC, H_BACK, active_lines, V_FRONT, V_SYNC, V_BACK, 4);
+    for (int i = 0; i < 8; i++)
+      bench::expect_register(REG_H_ACTIVE + 8'(i), i == 4 ? 16'(active_lines) : timing_value(i));
+    bench::check(line_clocks() == 1040, $sformatf("line of %0d pixel clocks, expected 1040", line_clocks()));
+  endtask
+
+  // Burst video across vertical blanking, every line checked pixel by pixel
+  task automatic video_frames_checked(string what);
+    frame_plan plan;
+    video_frame sent[$];
+    logic [15:0] value;
+    int strict;
+
+    bench::clear_flags();
+    bench::allow_check();
+    strict = panel_lines_strict;
+    bench::step($sformatf("send %0d frames of %0d RGB888 lines, %0d lines across %0d vertical blanking%s",
+                          video_frames, lines_per_frame, video_frames * lines_per_frame, video_frames - 1,
+                          video_frames > 2 ? "s" : ""));
+    plan = new();
+    for (int f = 0; f < video_frames; f++) begin
+      video_frame frame;
+      bench::send_frame(plan, frame);
+      sent.push_back(frame);
+      bench::step($sformatf("frame %0d sent", f));
+    end
+    foreach (sent[f])
+      bench::wait_frame_shown(sent[f], $sformatf("%s frame %0d", what, f));
+    check_enable = 1'b0;
+
+    bench::step("read the error and status flags");
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+    bench::expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+    bench::figure("underrun_cycles", real'(panel_underrun_clocks));
+    bench::check(panel_underrun_clocks == 0, $sformatf("%0d underrun clocks", panel_underrun_clocks));
+    bench::check(panel_lines_strict - strict >= video_frames * lines_per_frame,
+                 $sformatf("%0d lines judged strictly, expected %0d", panel_lines_strict - strict,
+                           video_frames * lines_per_frame));
+    bench::step($sformatf("%0d lines judged pixel by pixel", panel_lines_strict - strict));
+  endtask
+
+  task automatic test_wuxga_video();
+    watchdog_limit = 4ms + video_frames * (lines_per_frame + 40) * 15us;
+    bench::step($sformatf("WUXGA horizontal timing and porches with %0d active lines in place of %0d, to keep the run short",
+                          lines_per_frame, V_ACTIVE));
+    bench::step("power up with the HS clock running");
+    bench::power_up();
+    bench::set_background(24'h204060);
+    program_wuxga(lines_per_frame);
+    video_frames_checked("WUXGA video");
+  endtask
+
+  task automatic test_wuxga_p2_half();
+    watchdog_limit = 4ms + video_frames * (lines_per_frame + 40) * 15us;
+    bench::step($sformatf("WUXGA horizontal timing and porches with %0d active lines in place of %0d, to keep the run short",
+                          lines_per_frame, V_ACTIVE));
+    bench::step("power up with the HS clock running");
+    bench::power_up();
+    bench::set_background(24'h406020);
+    program_wuxga(lines_per_frame);
+
+    bench::step("limit P2 to one grant in two byte clocks by forcing its bank conflict in the RTL (u_xbar.p2_blocked)");
+    p2_limit_on();
+    video_frames_checked("WUXGA video with P2 held to one grant in two");
+    p2_limit_off();
+
+    bench::step($sformatf("P2: %0d byte clocks, %0d with a request, %0d grants, %0d refused by the forced conflict, %0d by P0 writes, %0d grants in consecutive clocks",
+                          p2_cycles, p2_requests, p2_grants, p2_forced_refusals, p2_write_refusals, p2_back_to_back));
+    bench::figure("p2_grant_share", p2_cycles == 0 ? 0.0 : real'(p2_grants) / real'(p2_cycles));
+    bench::check(p2_back_to_back == 0, $sformatf("P2 granted in %0d consecutive clocks", p2_back_to_back));
+    bench::check(p2_grants >= longint'(video_frames * lines_per_frame * H_ACTIVE * 3 / 8),
+                 $sformatf("%0d P2 grants, fewer than the lines shown need", p2_grants));
+    bench::check(p2_forced_refusals > 0, "the forced conflict refused no request of P2");
+    bench::check(2 * p2_grants <= p2_cycles + 1, $sformatf("%0d P2 grants in %0d byte clocks", p2_grants, p2_cycles));
+  endtask
+
+  // Rows of the frame memory: every pixel differs from its neighbours and from the background
+  task automatic write_rows();
+    byte_q stream;
+    stream = {bench::window_packets(0, H_ACTIVE - 1, 0, IMAGE_ROWS - 1), bench::format_packet(8'h77)};
+    for (int row = 0; row < IMAGE_ROWS; row++)
+      stream = {stream, bench::memory_write_packet(row == 0, bench::random_pixels(H_ACTIVE, FMT_RGB888))};
+    bench::hs_packets(stream);
+  endtask
+
+  // Next start of vertical blanking, in pixel clocks at the pins, at least lead ahead of now
+  function automatic longint next_blanking(longint lead);
+    longint frame;
+    longint blanking;
+    frame = longint'(frame_lines()) * line_clocks();
+    blanking = last_active_clock + line_clocks();
+    while (blanking < pixel_clocks + lead)
+      blanking += frame;
+    return blanking;
+  endfunction
+
+  function automatic realtime clock_time(longint clock);
+    return $realtime + real'(clock - pixel_clocks) * pixel_period;
+  endfunction
+
+  // One switch to command mode aimed at offset pixel clocks before vertical blanking starts.
+  // Offset is the applied clock's distance to the blanking's first clock, positive before it.
+  task automatic switch_before_blanking(int target, inout realtime latency, inout int measured,
+                                        output int offset);
+    longint blanking;
+    longint lead;
+    realtime sent;
+    realtime aim;
+    realtime limit;
+    int changes;
+    int strict;
+    int blanking_clocks;
+    logic [15:0] value;
+    string what;
+
+    blanking_clocks = line_clocks() - int'(mirror[REG_H_ACTIVE]) / 2;
+    lead = longint'((latency + 20us) / pixel_period);
+    blanking = next_blanking(lead);
+
+    // Send the write at a fixed phase of the escape clock, the last such time that lets the pixel
+    // side apply it target clocks ahead. The latency is then nearly fixed, and the offsets that
+    // one blanking allows move by about 5 ns a frame against the escape clock.
+    disturb_begin();
+    aim = clock_time(blanking) - target * pixel_period - latency;
+    aim = ESC_START + ESC_PHASE + esc_period * $floor((aim - ESC_START - ESC_PHASE) / esc_period);
+    #(aim - $realtime);
+    changes = mode_changes;
+    sent = $realtime;
+    bench::write_register(REG_MODE, 16'h0001);
+    limit = $realtime + 3 * bench::line_period();
+    while (mode_changes == changes && $realtime < limit)
+      #(pixel_period);
+    if (mode_changes == changes) begin
+      bench::fail("MODE[0] = 1 was never applied by the pixel side");
+      offset = -1000;
+      return;
+    end
+    offset = int'(blanking - mode_clock);
+
+    // Learn the write's latency from the last switch that DE did not hold back
+    if (offset < blanking_clocks - 1) begin
+      latency = clock_time(mode_clock) - sent;
+      measured++;
+    end
+
+    // Judge the first frame after this blanking when the change came 2 or more clocks before it,
+    // else the frame after the next blanking, with the frame between left to the tolerant check
+    what = $sformatf("switch %0d clocks before blanking (aimed at %0d)", offset, target);
+    bench::step(what);
+    #(clock_time(blanking) - $realtime + bench::line_period());
+    command_view = 1'b1;
+    if (offset < 2)
+      #(V_FRONT * bench::line_period() + bench::line_period());
+    disturb_end(1'b1);
+    strict = panel_lines_strict;
+    limit = $realtime + (2 * frame_lines() + COMMAND_LINES) * bench::line_period();
+    while (panel_lines_strict - strict < COMMAND_LINES && $realtime < limit)
+      #(bench::line_period());
+    bench::check(panel_lines_strict - strict >= COMMAND_LINES,
+                 $sformatf("%s: %0d command lines judged strictly", what, panel_lines_strict - strict));
+
+    bench::expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+    if (value[ST_UNDERRUN])
+      bench::fail($sformatf("%s: STATUS reads 0x%04h, an underrun in the first command frames", what, value));
+
+    // Return to video mode, which shows background without video
+    disturb_begin();
+    bench::write_register(REG_MODE, 16'h0000);
+    #(bench::line_period() + 2us);
+    command_view = 1'b0;
+    bench::wait_panel_frames(1);
+    disturb_end(1'b1);
+  endtask
+
+  task automatic test_mode_before_vb();
+    realtime latency;
+    int measured;
+    int hits;
+    int edge_hits;
+    int trial;
+    int targets[$];
+    logic [15:0] value;
+
+    watchdog_limit = 8ms + (offset_count + 6) * 2.5ms;
+    bench::step($sformatf("WUXGA horizontal timing and porches with %0d active lines in place of %0d, so that each switch costs few lines",
+                          COMMAND_LINES, V_ACTIVE));
+    bench::step("power up with the HS clock running");
+    bench::power_up();
+    bench::set_background(24'h3C5A78);
+    bench::write_register(REG_IMAGE_ROW, 16'(COMMAND_IMAGE_ROW));
+    program_wuxga(COMMAND_LINES);
+    watched_lines = COMMAND_LINES;
+
+    bench::step("display off, command mode, write the eleven rows, display on");
+    disturb_begin();
+    bench::dcs_write(DCS_DISPLAY_OFF, bench::no_parameters());
+    bench::write_register(REG_MODE, 16'h0001);
+    #(bench::line_period() + 1us);
+    write_rows();
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+    bench::dcs_write(DCS_DISPLAY_ON, bench::no_parameters());
+    command_view = 1'b1;
+    bench::allow_check();
+    bench::command_frames("command frames before the sweep");
+    bench::expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+
+    bench::step("back to video mode with no video, which shows background");
+    disturb_begin();
+    bench::write_register(REG_MODE, 16'h0000);
+    #(bench::line_period() + 2us);
+    command_view = 1'b0;
+    bench::wait_panel_frames(1);
+    disturb_end(1'b1);
+    bench::check(last_active_clock >= 0, "no last active line seen on the pins");
+
+    // Sweep the aim across the window, then aim at its edge next to the blanking until enough
+    // switches land there. The write reaches the pixel side on an escape clock edge, so one aim
+    // reaches only every fourth pixel clock, and the phase moves by about 5 ns a frame.
+    for (int target = (offset_count > 3 ? 6 : 3); targets.size() < offset_count; target--)
+      targets.push_back(target);
+    latency = 0.5us;
+    measured = 0;
+    hits = 0;
+    edge_hits = 0;
+    trial = 0;
+    bench::step($sformatf("sweep %0d switches to command mode across the blanking start", targets.size()));
+    while (trial < targets.size() || ((hits < 3 || edge_hits < 1) && trial < 3 * offset_count)) begin
+      int target;
+      int offset;
+      target = trial < targets.size() ? targets[trial] : 1;
+      switch_before_blanking(target, latency, measured, offset);
+      if (offset >= 1 && offset <= 3)
+        hits++;
+      if (offset == 1)
+        edge_hits++;
+      bench::step($sformatf("switch %0d: applied %0d clocks before the blanking start, write latency %0.1f ns",
+                            trial, offset, latency / 1ns));
+      trial++;
+    end
+    bench::figure("window_switches", real'(hits));
+    bench::check(hits >= 3 && edge_hits >= 1,
+                 $sformatf("%0d of %0d switches applied 1 to 3 clocks before the blanking start, %0d of them 1 clock before",
+                           hits, trial, edge_hits));
+    check_enable = 1'b0;
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    #(watchdog_limit);
+    while ($realtime < watchdog_limit)
+      #(watchdog_limit - $realtime);
+    bench::fail($sformatf("watchdog expired after %0.0f us", watchdog_limit / 1us));
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // Pick the run and give the verdict
+  initial begin
+    real period_ns;
+    int model_failures;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "wuxga_video";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      pixel_period = period_ns * 1ns;
+      $display("bench: pixel clock period %0.3f ns", period_ns);
+    end
+    void'($value$plusargs("lines=%d", lines_per_frame));
+    void'($value$plusargs("frames=%d", video_frames));
+    void'($value$plusargs("offsets=%d", offset_count));
+    void'($urandom(seed));
+
+    bench::step($sformatf("start, seed %0d", seed));
+    model_failures = self_test();
+    bench::check(model_failures == 0, "reference model self-test failed");
+    case (test_name)
+      "wuxga_video":    test_wuxga_video();
+      "wuxga_p2_half":  test_wuxga_p2_half();
+      "mode_before_vb": test_mode_before_vb();
+      default:          bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_enable = 1'b0;
+    bench::check(panel_failures == 0, $sformatf("%0d panel errors", panel_failures));
+    bench::check(host_errors == 0, $sformatf("%0d host protocol errors", host_errors));
+    bench::check(contention_events == 0, $sformatf("%0d LP contention events on lane 0", contention_events));
+    bench::step($sformatf("panel lines %0d (%0d strict, %0d tolerant), frames %0d; %0d HS bursts, %0d turnarounds",
+                          panel_lines_seen, panel_lines_strict, panel_lines_tolerant, panel_frames_seen,
+                          bursts_sent, turnarounds));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+      $fatal(1, "bench failed");
+    end
+  end
+
+endmodule

@@ -1,0 +1,35 @@
+# WUXGA grade testbench
+
+GRADE_RUN := tests/bench/run_grade.sh
+GRADE_FULL_RUNS := "wuxga_video" "wuxga_p2_half" "mode_before_vb"
+GRADE_SHORT_RUNS := "wuxga_video +lines=4" "wuxga_p2_half +lines=4" "mode_before_vb +offsets=3"
+
+# Planted faults, each with the run that must fail on it
+GRADE_FAULTS := grade_fifo_depth_8:wuxga_video grade_reader_idle:wuxga_p2_half
+
+.PHONY: grade-bench grade-bench-short grade-bench-fault
+
+grade-bench:
+	$(GRADE_RUN) $(GRADE_FULL_RUNS)
+
+grade-bench-short:
+	$(GRADE_RUN) $(GRADE_SHORT_RUNS)
+
+# Patch a copy of the RTL for each fault and fail unless its run builds and then fails
+grade-bench-fault:
+	@status=0; \
+	 for fault in $(GRADE_FAULTS); do \
+	   name=$${fault%%:*}; run=$${fault#*:}; copy=build/grade/$$name; \
+	   echo "grade-bench-fault: $$name, run $$run"; \
+	   rm -rf $$copy/rtl && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
+	   patch -s -d $$copy -p1 < tests/cases/$$name.patch || { echo "grade-bench-fault: FAIL $$name does not apply"; exit 1; }; \
+	   $(GRADE_RUN) --rtl $$copy/rtl --name $$name "$$run"; result=$$?; \
+	   if [ $$result -eq 1 ]; then \
+	     echo "grade-bench-fault: $$name made $$run fail, as it must"; \
+	   elif [ $$result -eq 0 ]; then \
+	     echo "grade-bench-fault: FAIL $$run passed with $$name"; status=1; \
+	   else \
+	     echo "grade-bench-fault: FAIL $$run could not run with $$name"; status=1; \
+	   fi; \
+	 done; \
+	 exit $$status
