@@ -157,6 +157,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/power.mk
 include ci.mk
+include tests/bench/grade.mk
 
 # Failing setup paths by class (clock, start and end unit, worst slack, logic levels, distance)
 # CLASS_BUILD=build/backend CLASS_STAGE=cts reads a stage of the back end.
