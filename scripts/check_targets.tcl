@@ -68,7 +68,7 @@ set design [json::json2dict [read_text $description]]
 set design_files [dict get $design files]
 set bench [dict get $design bench]
 
-# Netlists for the bench's runs at release 2.0's clocks
+# Netlists for the bench's runs at the grade's clocks
 # Each named netlist must exist, so a build that stopped short fails here, before any run.
 set netlists {}
 foreach netlist [setting BENCH_NETLISTS] {
@@ -104,8 +104,7 @@ proc netlist_logs {name} {
   }
   return $logs
 }
-set netlist_ratio_logs [netlist_logs NETLIST_RATIO_LOGS]
-set netlist_clock_logs [netlist_logs NETLIST_BYTE_CLOCK_LOGS]
+set netlist_grade_logs [netlist_logs NETLIST_GRADE_LOGS]
 
 # Find the bench's sources as its simulator would: the listed files, then whatever package or
 # module they name from their folders and include folders, or from the extra files, packages
@@ -281,6 +280,9 @@ proc prepare_simulation {} {
   if {$::under_test eq "rtl"} {
     lassign [bench_sources $::design_files $::bench] sources folders
     set kept $::folder/files_rtl.f
+  } elseif {$::under_test eq "grade"} {
+    lassign [bench_sources $::design_files $::grade_bench] sources folders
+    set kept $::folder/files_grade.f
   } else {
     # Take RTL files only for a package or module that the bench needs and the netlist lacks
     set netlist [dict get $::netlists $::under_test]
@@ -304,17 +306,22 @@ proc prepare_simulation {} {
     puts $out $file
   }
   close $out
-  file copy -force $kept [setting CHECK_FILE_LIST]
+  if {$::under_test eq "grade"} {
+    file copy -force $kept [setting GRADE_FILE_LIST]
+    set ::simulate [setting GRADE_SIM]
+  } else {
+    file copy -force $kept [setting CHECK_FILE_LIST]
+    set ::simulate [setting CHECK_SIM]
+  }
   note "file list of the $::under_test runs in $kept"
   set ::listed $::under_test
-  set ::simulate [setting CHECK_SIM]
 }
 
 # Run the bench once and return the simulator's exit status, 124 after a time-out
 # A run may take the time that the sign-off command allows all runs together.
 proc run_bench {plusargs log} {
   prepare_simulation
-  set seconds [dict get $::bench seconds]
+  set seconds [expr {$::under_test eq "grade" ? $::grade_seconds : [dict get $::bench seconds]}]
   note "running the bench with $plusargs, log $log"
   set start [clock milliseconds]
   set started ""
@@ -389,51 +396,27 @@ proc bench_passed {result} {
   return [expr {[dict get $result passed] && ![dict get $result failed] && [dict get $result last] eq "BENCH PASS"}]
 }
 
-# Line-store read latency of every bank, from the bench's FIGURE lines
-set under_test rtl
-set run_seconds(rtl) 0
-set run_count(rtl) 0
 set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
-set log [expr {[info exists ::env(BENCH_LOG)] ? [string trim $::env(BENCH_LOG)] : ""}]
-if {$log eq ""} {
-  set log $folder/latency.log
-  set status [run_bench +test=latency $log]
-  if {$status == 124} {
-    fail "the bench's latency run timed out after [dict get $bench seconds] s"
-  } elseif {$status != 0} {
-    fail "the simulator ended the bench's latency run with an error status"
-  }
-} else {
-  note "bench log $log"
-}
-set latency [read_bench_log $log]
-if {[dict get $latency error] ne ""} {
-  fail "the bench's latency run reports an error: [dict get $latency error]"
-}
-if {![bench_passed $latency]} {
-  fail "the bench's latency run did not pass, see $log"
-}
-for {set bank 0} {$bank < 8} {incr bank} {
-  if {![dict exists $latency figures read_latency_bank$bank]} {
-    fail "$log gives no FIGURE read_latency_bank$bank"
-    continue
-  }
-  set cycles [dict get $latency figures read_latency_bank$bank]
-  judge "read latency of bank $bank" "[format %g $cycles] cycles" "at most $limit" [expr {$cycles >= 1 && $cycles <= $limit}]
-}
 
-# Judge the runs of one list at one pixel period, and at one byte period where one is given
-# The check adds both clock arguments, so a list names neither. An empty byte period leaves the
-# front-end model at its own.
+# Judge the runs of one list at one pixel and byte period
+# The check adds both clock arguments, so a list names neither. A run of design.json may name the
+# byte period already, and it must name the one judged.
 proc judge_runs {run_list pixel_period byte_period label prefix logs} {
   set runs {}
-  foreach line [split [read_text $run_list] \n] {
+  foreach line $run_list {
     set plusargs [string trim $line]
     if {$plusargs eq ""} {
       continue
     }
+    if {[regexp {(?:^|\s)\+byte_period_ns=(\S+)} $plusargs -> named]} {
+      if {![string is double -strict $named] || abs($named - $byte_period) > 0.0005} {
+        give_up "the run $plusargs names a byte period other than $byte_period ns"
+      }
+      regsub {(?:^|\s)\+byte_period_ns=\S+} $plusargs {} plusargs
+      set plusargs [string trim $plusargs]
+    }
     if {![regexp {(?:^|\s)\+test=(\w+)(?:\s|$)} $plusargs -> test] || [regexp {\+(?:byte_)?period_ns=} $plusargs]} {
-      give_up "$run_list has a run that cannot be read: $plusargs"
+      give_up "a run cannot be read: $plusargs"
     }
     set seed 1
     set name $test
@@ -443,14 +426,10 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
     dict set runs [list $test $seed] [list $plusargs $name]
   }
   if {[dict size $runs] == 0} {
-    give_up "$run_list lists no run"
+    give_up "no run to judge at $label"
   }
-  set clocks "+period_ns=$pixel_period"
-  set rule "BENCH PASS at $pixel_period ns"
-  if {$byte_period ne ""} {
-    append clocks " +byte_period_ns=$byte_period"
-    append rule ", byte clock $byte_period ns"
-  }
+  set clocks "+byte_period_ns=$byte_period +period_ns=$pixel_period"
+  set rule "BENCH PASS at $pixel_period ns, byte clock $byte_period ns"
 
   # Take each given log in place of the run that it names
   set given {}
@@ -460,7 +439,7 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
     if {[dict get $result test] eq ""} {
       fail "$log names no run of the bench"
     } elseif {![dict exists $runs $key]} {
-      fail "$log is a run that $run_list does not list ([join $key {, seed }])"
+      fail "$log is a run that is not judged at $label ([join $key {, seed }])"
     } elseif {[dict exists $given $key]} {
       fail "$log and [dict get $given $key] are logs of one run"
     } else {
@@ -507,15 +486,13 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
       append verdict " at [format %.3f $period] ns"
     }
     set clocks_right [expr {abs($period - $pixel_period) < 0.0005}]
-    if {$byte_period ne ""} {
-      set byte [dict get $result byte_period]
-      if {$byte eq ""} {
-        append verdict ", no byte clock period"
-        set clocks_right 0
-      } else {
-        append verdict ", byte clock [format %.3f $byte] ns"
-        set clocks_right [expr {$clocks_right && abs($byte - $byte_period) < 0.0005}]
-      }
+    set byte [dict get $result byte_period]
+    if {$byte eq ""} {
+      append verdict ", no byte clock period"
+      set clocks_right 0
+    } else {
+      append verdict ", byte clock [format %.3f $byte] ns"
+      set clocks_right [expr {$clocks_right && abs($byte - $byte_period) < 0.0005}]
     }
     set passed [expr {[bench_passed $result] && [dict get $result error] eq "" && $clocks_right}]
     judge "run $target" $verdict $rule $passed
@@ -559,31 +536,46 @@ proc given_logs {name} {
 
 set payload_least [number [setting PAYLOAD_RATE_MIN] PAYLOAD_RATE_MIN]
 
-# Runs at release 2.0's byte-to-pixel ratio with the model's 9.624 ns byte clock
-# These runs stretch the pixel period instead of shortening the byte clock.
-set ratio_period [number [setting RATIO_PERIOD_NS] RATIO_PERIOD_NS]
-judge_runs [setting RATIO_RUNS] $ratio_period "" "$ratio_period ns" ratio [given_logs RATIO_LOGS]
+# Read a run list, one run a line
+proc run_lines {file} {
+  return [lmap line [split [read_text $file] \n] {expr {[string trim $line] eq "" ? [continue] : $line}}]
+}
 
-# Runs at release 2.0's own clocks
-# The pixel period is the design's first clock, which the sign-off runs also pass to the bench.
+# Runs of design.json at the grade's clocks: the pixel period of its first clock and the byte
+# period of the grade
 set pixel_period [dict get [lindex [dict get $design clocks] 0] period_ns]
 set pixel_period [number $pixel_period "the first clock's period in $description"]
-set byte_period [number [setting BYTE_CLOCK_NS] BYTE_CLOCK_NS]
-judge_runs [setting BYTE_CLOCK_RUNS] $pixel_period $byte_period "byte clock $byte_period ns" clocks \
-    [given_logs BYTE_CLOCK_LOGS]
+set byte_period [number [setting GRADE_BYTE_NS] GRADE_BYTE_NS]
+set grade_label "$pixel_period ns, byte clock $byte_period ns"
+set under_test rtl
+set run_seconds(rtl) 0
+set run_count(rtl) 0
+judge_runs [dict get $bench plusargs] $pixel_period $byte_period $grade_label grade [given_logs GRADE_LOGS]
 note "RTL: $run_count(rtl) runs in [format %.1f $run_seconds(rtl)] s"
 
-# Runs of the netlists at both of release 2.0's clock settings
+# Runs of the grade testbench on the RTL, at the same clocks
+# It shares the chip testbench's files and replaces only its top.
+set grade_top [setting GRADE_TOP]
+set grade_file [setting GRADE_FILE]
+set grade_bench [dict create files [concat [lrange [dict get $bench files] 0 end-1] [list $grade_file]] \
+  inc [dict get $bench inc]]
+set grade_seconds [number [setting GRADE_SECONDS] GRADE_SECONDS]
+set under_test grade
+set run_seconds(grade) 0
+set run_count(grade) 0
+judge_runs [run_lines [setting GRADE_RUNS]] $pixel_period $byte_period "$grade_label, $grade_top" extra \
+  [given_logs GRADE_EXTRA_LOGS]
+note "$grade_top: $run_count(grade) runs in [format %.1f $run_seconds(grade)] s"
+
+# Runs of the netlists at the grade's clocks
 # They are judged exactly as the RTL runs, each target named with its netlist.
-set netlist_runs [setting NETLIST_RUNS]
+set netlist_runs [run_lines [setting NETLIST_RUNS]]
 dict for {tag netlist} $netlists {
   set under_test $tag
   set run_seconds($tag) 0
   set run_count($tag) 0
-  set logs [expr {[dict exists $netlist_ratio_logs $tag] ? [dict get $netlist_ratio_logs $tag] : ""}]
-  judge_runs $netlist_runs $ratio_period "" "$ratio_period ns, $tag netlist" $tag/ratio $logs
-  set logs [expr {[dict exists $netlist_clock_logs $tag] ? [dict get $netlist_clock_logs $tag] : ""}]
-  judge_runs $netlist_runs $pixel_period $byte_period "byte clock $byte_period ns, $tag netlist" $tag/clocks $logs
+  set logs [expr {[dict exists $netlist_grade_logs $tag] ? [dict get $netlist_grade_logs $tag] : ""}]
+  judge_runs $netlist_runs $pixel_period $byte_period "$grade_label, $tag netlist" $tag/grade $logs
   note "$tag netlist $netlist: $run_count($tag) runs in [format %.1f $run_seconds($tag)] s"
 }
 

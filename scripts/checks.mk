@@ -14,7 +14,6 @@ CHECK_DEF ?= $(FINAL_DEF)
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 IR_FOLDER ?= build/signoff/$(DESIGN_NAME)/ir
 EM_NETS ?= VDD VSS
-BENCH_LOG ?=
 BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 CHECK_NETLIST ?=
 XPROP_SOURCE ?= layout
@@ -33,7 +32,7 @@ LANE_BYTE_DELAY_NS ?= 4.3
 FE_SETUP_NS ?= 4.8
 FIFO_DEPTH_RANGE ?= 8 32
 
-export CHECK_DEF CHECK_NETLIST SCAN_REPORT IR_FOLDER EM_NETS BENCH_LOG XPROP_SOURCE XPROP_RUN_NS FE_STUB DESIGN_JSON SYNTH_NETLIST
+export CHECK_DEF CHECK_NETLIST SCAN_REPORT IR_FOLDER EM_NETS XPROP_SOURCE XPROP_RUN_NS FE_STUB DESIGN_JSON SYNTH_NETLIST
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE CELL_TARGET CELL_TOLERANCE_PCT READ_LATENCY_MAX
 export LANE_BYTE_DELAY_NS FE_SETUP_NS FIFO_DEPTH_RANGE
 
@@ -79,16 +78,21 @@ check-antenna-strict:
 	$(call run_check,check_antenna_strict,$(CHECK_RUN)/antenna,python3 scripts/check_antenna_strict.py \
 	  --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(CHECK_RUN)/antenna --threads $(CHECK_THREADS))
 
-# Release 2.0 runs the byte clock at 8.0 ns, and the front-end model keeps 9.624 ns unless a run
-# gives +byte_period_ns. The first list keeps 9.624 ns and holds 2.0's ratio by stretching the
-# pixel period to 14.44 x 9.624 / 8.0 = 17.37 ns. The second runs 2.0's own clocks, which also
-# give the escape clock 2.0's ratio to the byte clock.
-# Every netlist of BENCH_NETLISTS runs NETLIST_RUNS at both settings, and a named netlist that
-# does not exist fails the check. A build that stops at global placement has no final netlist,
-# so it must name the synthesized netlist alone (BENCH_NETLISTS=$(SYNTH_NETLIST)).
+# Bench runs at the grade's clocks: the pixel period of design.json's first clock and an 8.0 ns
+# byte clock, which every run passes to the front-end model. design.json's runs and the grade
+# testbench's run on the RTL, NETLIST_RUNS on every netlist of BENCH_NETLISTS, and a named netlist
+# that does not exist fails the check. A build that stops at global placement has no final
+# netlist, so it must name the synthesized netlist alone (BENCH_NETLISTS=$(SYNTH_NETLIST)).
 FINAL_NETLIST ?= build/backend/final/$(DESIGN_NAME).v
 BENCH_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_NETLIST)
-NETLIST_RUNS ?= tests/cases/bench_runs_2g_netlist.txt
+NETLIST_RUNS ?= tests/cases/bench_runs_grade_netlist.txt
+GRADE_BYTE_NS ?= 8.0
+
+# The grade testbench's full runs take minutes in the four-state simulator. A build without a
+# final layout (CI) takes their short forms, and GRADE_FORM=full or short chooses either.
+GRADE_FORM ?= $(if $(filter 0,$(LAYOUT_TARGETS)),short,full)
+GRADE_RUNS ?= $(if $(filter short,$(GRADE_FORM)),tests/cases/bench_runs_grade_short.txt,tests/cases/bench_runs_grade.txt)
+GRADE_SECONDS ?= 600
 
 # Release 2.1's targets on the final layout: core power on sign-off's workload at least 15% below
 # release 2.0's (110.777 mW less 69.627 mW of pads), a third fewer hold cells than 2.0's 2,804,
@@ -123,10 +127,12 @@ check-targets:
 	$(call run_check,check_targets,$(CHECK_RUN)/targets,CHECK_FOLDER=$(CHECK_RUN)/targets \
 	  CHECK_FILE_LIST=$(CHECK_RUN)/targets/files.f \
 	  CHECK_SIM='$(call check_sim,$(CHECK_RUN)/targets/files.f,$(BENCH_TOP))' \
-	  RATIO_RUNS=tests/cases/bench_runs_2g.txt RATIO_PERIOD_NS=17.37 PAYLOAD_RATE_MIN=4.0 RATIO_LOGS='$(RATIO_LOGS)' \
-	  BYTE_CLOCK_RUNS=tests/cases/bench_runs_2g_clocks.txt BYTE_CLOCK_NS=8.0 BYTE_CLOCK_LOGS='$(BYTE_CLOCK_LOGS)' \
-	  BENCH_NETLISTS='$(BENCH_NETLISTS)' NETLIST_RUNS=$(NETLIST_RUNS) \
-	  NETLIST_RATIO_LOGS='$(NETLIST_RATIO_LOGS)' NETLIST_BYTE_CLOCK_LOGS='$(NETLIST_BYTE_CLOCK_LOGS)' \
+	  GRADE_BYTE_NS=$(GRADE_BYTE_NS) PAYLOAD_RATE_MIN=4.0 GRADE_LOGS='$(GRADE_LOGS)' \
+	  GRADE_TOP=dsirx_grade_tb GRADE_FILE=tests/bench/dsirx_grade_tb.sv GRADE_RUNS=$(GRADE_RUNS) \
+	  GRADE_SECONDS=$(GRADE_SECONDS) GRADE_EXTRA_LOGS='$(GRADE_EXTRA_LOGS)' \
+	  GRADE_FILE_LIST=$(CHECK_RUN)/targets/grade_files.f \
+	  GRADE_SIM='$(call check_sim,$(CHECK_RUN)/targets/grade_files.f,dsirx_grade_tb)' \
+	  BENCH_NETLISTS='$(BENCH_NETLISTS)' NETLIST_RUNS=$(NETLIST_RUNS) NETLIST_GRADE_LOGS='$(NETLIST_GRADE_LOGS)' \
 	  SIGNOFF_INSTANCES='$(SIGNOFF_INSTANCES)' tclsh scripts/check_targets.tcl)
 
 # Run every check, and report each verdict before failing on any
@@ -144,8 +150,9 @@ SELFTEST := $(CHECKS)/selftest
 CASES := tests/cases/checks
 comma := ,
 
-# The targets cases simulate the synthesized netlist with the workload alone, to keep them short.
-selftest_targets = check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) NETLIST_RUNS=$(CASES)/netlist_workload.txt
+# The targets cases simulate the synthesized netlist with the workload alone, and the grade
+# testbench's short forms, to keep them short.
+selftest_targets = check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) NETLIST_RUNS=$(CASES)/netlist_workload.txt GRADE_FORM=short
 
 # $(call expect_failure,CASE,MESSAGE,TARGET VARIABLES)
 define expect_failure
@@ -171,17 +178,18 @@ check-selftest:
 	$(call expect_failure,utilization_guard_band,guard band holds,check-util CHECK_DEF=$(CASES)/utilization_guard_band.def)
 	$(call expect_failure,em_overload,VDD Metal1 carries,check-em CHECK_DEF=$(CASES)/em_overload.def IR_FOLDER=$(CASES)/em_overload EM_NETS=VDD)
 	$(call expect_failure,em_stray_segment,VDD: 2 segments lie on no shape,check-em CHECK_DEF=$(CASES)/em_stray_segment.def IR_FOLDER=$(CASES)/em_stray_segment EM_NETS=VDD)
-	$(call expect_failure,latency_bank5_slow,read latency of bank 5: 7 cycles,$(selftest_targets) BENCH_LOG=$(CASES)/latency_bank5_slow.log)
-	$(call expect_failure,ratio_payload_short,payload at 17.37 ns: 3.900 bytes,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_payload_short.log)
-	$(call expect_failure,ratio_underrun,underrun at 17.37 ns: 12 cycles,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_underrun.log)
-	$(call expect_failure,ratio_reset_random_fail,run reset_random seed 7 at 17.37 ns: BENCH FAIL,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_reset_random_fail.log)
-	$(call expect_failure,ratio_wrong_period,run workload at 17.37 ns: BENCH PASS at 14.440 ns,$(selftest_targets) RATIO_LOGS=$(CASES)/ratio_wrong_period.log)
-	$(call expect_failure,clocks_byte_period_default,run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) BYTE_CLOCK_LOGS=$(CASES)/clocks_byte_period_default.log)
+	$(call expect_failure,grade_latency_bank5_slow,read latency of bank 5 at 12.987 ns$(comma) byte clock 8.0 ns: 7 cycles,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_latency_bank5_slow.log)
+	$(call expect_failure,grade_payload_short,payload at 12.987 ns$(comma) byte clock 8.0 ns: 3.900 bytes,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_payload_short.log)
+	$(call expect_failure,grade_underrun,underrun at 12.987 ns$(comma) byte clock 8.0 ns: 12 cycles,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_underrun.log)
+	$(call expect_failure,grade_reset_random_fail,run reset_random seed 1 at 12.987 ns$(comma) byte clock 8.0 ns: BENCH FAIL,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_reset_random_fail.log)
+	$(call expect_failure,grade_wrong_period,run workload at 12.987 ns$(comma) byte clock 8.0 ns: BENCH PASS at 14.440 ns,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_wrong_period.log)
+	$(call expect_failure,grade_byte_period_default,run workload at 12.987 ns$(comma) byte clock 8.0 ns: BENCH PASS at 12.987 ns$(comma) byte clock 9.624 ns,$(selftest_targets) GRADE_LOGS=$(CASES)/grade_byte_period_default.log)
+	$(call expect_failure,grade_extra_fail,run wuxga_video at 12.987 ns$(comma) byte clock 8.0 ns$(comma) dsirx_grade_tb: BENCH FAIL,$(selftest_targets) GRADE_EXTRA_LOGS=$(CASES)/grade_wuxga_video_fail.log)
 	$(call expect_failure,netlist_missing,cannot run: no netlist,check-targets BENCH_NETLISTS=$(SELFTEST)/netlist_missing/$(DESIGN_NAME).v)
 	$(call expect_failure,netlist_none,cannot run: BENCH_NETLISTS is not set,check-targets BENCH_NETLISTS=)
-	$(call expect_failure,netlist_log_unnamed,which BENCH_NETLISTS does not name,$(selftest_targets) NETLIST_RATIO_LOGS=$(FINAL_NETLIST)=$(CASES)/ratio_wrong_period.log)
-	$(call expect_failure,netlist_workload_fail,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH FAIL,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/netlist_workload_fail.log)
-	$(call expect_failure,netlist_byte_period_default,run workload at byte clock 8.0 ns$(comma) synth netlist: BENCH PASS at 14.440 ns$(comma) byte clock 9.624 ns,$(selftest_targets) NETLIST_BYTE_CLOCK_LOGS=$(SYNTH_NETLIST)=$(CASES)/clocks_byte_period_default.log)
+	$(call expect_failure,netlist_log_unnamed,which BENCH_NETLISTS does not name,$(selftest_targets) NETLIST_GRADE_LOGS=$(FINAL_NETLIST)=$(CASES)/grade_wrong_period.log)
+	$(call expect_failure,netlist_workload_fail,run workload at 12.987 ns$(comma) byte clock 8.0 ns$(comma) synth netlist: BENCH FAIL,$(selftest_targets) NETLIST_GRADE_LOGS=$(SYNTH_NETLIST)=$(CASES)/netlist_workload_fail.log)
+	$(call expect_failure,netlist_byte_period_default,run workload at 12.987 ns$(comma) byte clock 8.0 ns$(comma) synth netlist: BENCH PASS at 12.987 ns$(comma) byte clock 9.624 ns,$(selftest_targets) NETLIST_GRADE_LOGS=$(SYNTH_NETLIST)=$(CASES)/grade_byte_period_default.log)
 	$(call expect_failure,core_power_release_2_0,core power on the workload: 41.15 mW,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_release_2_0.json)
 	$(call expect_failure,core_power_other_run,power run is,$(selftest_targets) SIGNOFF_REPORT=$(CASES)/power_other_run.json)
 	@python3 $(CASES)/hold_cells_def.py $(SELFTEST)/hold_cells_2_0.def
