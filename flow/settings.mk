@@ -158,17 +158,23 @@ export SPARE_SHIFT = 40
 export SPARE_SAMPLE = 5
 export SPARE_CELLS = flop sg13g2_sdfrbpq_1 2 mux2 sg13g2_mux2_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
                      inv sg13g2_inv_1 2 xor2 sg13g2_xor2_1 1 aoi21 sg13g2_a21oi_1 1 oai21 sg13g2_o21ai_1 1 \
-                     buf sg13g2_buf_2 1
+                     buf sg13g2_buf_2 1 delay sg13g2_dlygate4sd3_1 1
 export SPARE_TIE_LOW = sg13g2_tielo
 export SPARE_TIE_HIGH = sg13g2_tiehi
 export SPARE_TIED_HIGH = nand2 inv buf
 export SPARE_TIE_FANOUT = 8
 export SPARE_STRIP_WIDTH = 10
-# Clusters keep this far from the delay-code registers beside the front end's pins.
+# Clusters keep this far from the delay-code registers beside the front end's pins, and from
+# every cell of the pixel decode tree, the fan-in of the RGB output registers.
 export SPARE_REGISTER_CLEARANCE = 10
+export SPARE_CLEAR_CONES = u_core.u_scan_out.u_output.lcd_rgb*
+export SPARE_CONE_CLEARANCE = 10
 # The floorplan check fails on fewer full clusters than this.
 export SPARE_MIN_CLUSTERS = 45
-# Spare flip-flops take the clock and reset of a domain, found by its reset synchronizer.
+# Spare flip-flops take the clock and reset of a domain, found by its reset synchronizer. Their
+# domains are chosen so that every flip-flop has a spare of its own domain within a reach this
+# much short of SPARE_REACH, which leaves room for detailed placement.
+export SPARE_FLOP_MARGIN = 5
 export SPARE_DOMAINS = byte u_core.u_clk_rst.u_byte_reset_sync esc u_core.u_clk_rst.u_esc_reset_sync \
                        pix u_core.u_clk_rst.u_pix_reset_sync
 

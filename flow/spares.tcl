@@ -83,6 +83,50 @@ foreach inst [$block getInsts] {
 }
 stage_note "[llength $logic] logic cells, [llength $blocked] blocked areas, $kept delay-code cells kept clear"
 
+# Keep clear of the pixel decode tree
+# A cluster among these cells pushes them apart in detailed placement, and repair then drives
+# the longer wires with weaker cells. In release 2.2 that cost the worst pixel path from DE
+# through the FIFO data select to the RGB output registers. The tree is the combinational
+# fan-in of the registers that SPARE_CLEAR_CONES names, up to the registers that feed it.
+set clear [um $::env(SPARE_CONE_CLEARANCE)]
+set front {}
+set cone {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(SPARE_CLEAR_CONES) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend front $inst
+      dict set cone [$inst getName] 1
+      break
+    }
+  }
+}
+set roots [llength $front]
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {![$other isOutputSignal] || [dict exists $cone [$driver getName]] || [[$driver getMaster] getType] ne "CORE"
+            || [[$driver getMaster] isSequential]} {
+          continue
+        }
+        dict set cone [$driver getName] 1
+        lappend next $driver
+      }
+    }
+  }
+  set front $next
+}
+foreach name [dict keys $cone] {
+  set box [[$block findInst $name] getBBox]
+  lappend fixed [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+}
+stage_note "[dict size $cone] cells of the fan-in of $roots decode-tree registers kept clear by $::env(SPARE_CONE_CLEARANCE) um"
+
 # Lay out one cluster: the flip-flops in the lower row, the gates and ties in the upper one
 # Each flip-flop has a tie cell of its own on its data, scan data and scan enable pins, so that
 # an ECO on one leaves the other as it is. Its clock and reset pins join its domain's nets.
@@ -255,11 +299,14 @@ proc nearest_box {shape x y radius {anchor {}}} {
 }
 
 # Count the logic cells within reach of a point
-proc within_reach {x y cells} {
+proc within_reach {x y cells {radius ""}} {
+  if {$radius eq ""} {
+    set radius $::reach
+  }
   set inside {}
   foreach cell $cells {
     lassign $cell cx cy
-    if {hypot($cx - $x, $cy - $y) <= $::reach} {
+    if {hypot($cx - $x, $cy - $y) <= $radius} {
       lappend inside $cell
     }
   }
@@ -391,81 +438,204 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each cluster's flip-flops their domains
-# The first takes the domain with the most flip-flops within reach of the cluster. The second
-# goes, one cluster at a time, where it brings the most flip-flops that have no spare of their
-# own domain within reach yet, so that the smaller domains get spares beside their logic too.
-proc centre_of {box} {
-  lassign $box x1 y1 x2 y2
-  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+# Find where each spare flip-flop sits in a full cluster
+set flop_offsets {}
+set x 0
+foreach name [lindex $layout(full) 0] {
+  set width [[[ord::get_db] findMaster $cell_master($name)] getWidth]
+  if {[[[ord::get_db] findMaster $cell_master($name)] isSequential]} {
+    lappend flop_offsets [expr {$x + $width / 2}]
+  }
+  incr x $width
 }
+
+# Give the clusters' flip-flops their domains
+# Each spare flip-flop in turn takes the domain and place that bring the most flip-flops with no
+# spare of their own domain within reach yet, until every flip-flop has one. The flip-flops that
+# are left then take their cluster's largest domain. The domains are chosen for a reach
+# SPARE_FLOP_MARGIN short of SPARE_REACH, because detailed placement still moves the logic.
+set flop_reach [expr {$reach - [um $::env(SPARE_FLOP_MARGIN)]}]
 set slots {}
+set free_slots {}
 foreach box $clusters {
   set index [llength $slots]
-  lappend slots {}
   if {[lindex $box 4] ne "full"} {
+    lappend slots {}
     continue
   }
-  lassign [centre_of $box] x y
-  set best ""
-  set best_count 0
-  foreach domain [lsort [array names domain_flops]] {
-    set near($index,$domain) [within_reach $x $y $domain_flops($domain)]
-    if {[llength $near($index,$domain)] > $best_count} {
-      set best $domain
-      set best_count [llength $near($index,$domain)]
-    }
-  }
-  if {$best eq ""} {
-    set nearest_distance inf
+  lappend slots [lrepeat [llength $flop_offsets] ""]
+  lassign $box x1 y1
+  set slot 0
+  foreach offset $flop_offsets {
+    set x [expr {$x1 + $offset}]
+    set y [expr {$y1 + $row_height / 2}]
     foreach domain [array names domain_flops] {
-      foreach point $domain_flops($domain) {
-        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-        if {$distance < $nearest_distance} {
-          set best $domain
-          set nearest_distance $distance
-        }
-      }
+      set near($index,$slot,$domain) [within_reach $x $y $domain_flops($domain) $flop_reach]
     }
-  }
-  lset slots $index [list $best]
-  foreach point $near($index,$best) {
-    set covered($best,$point) 1
+    lappend free_slots [list $index $slot]
+    incr slot
   }
 }
-while {1} {
+while {[llength $free_slots] > 0} {
   set best_gain 0
-  foreach index [lsearch -all -regexp $slots {^\S+$}] {
-    foreach domain [array names domain_flops] {
+  foreach free $free_slots {
+    lassign $free index slot
+    foreach domain [lsort [array names domain_flops]] {
       set gain 0
-      foreach point $near($index,$domain) {
+      foreach point $near($index,$slot,$domain) {
         if {![info exists covered($domain,$point)]} {
           incr gain
         }
       }
       if {$gain > $best_gain} {
         set best_gain $gain
-        set best [list $index $domain]
+        set best [list $index $slot $domain]
       }
     }
   }
   if {$best_gain == 0} {
     break
   }
-  lassign $best index domain
-  lset slots $index [list [lindex $slots $index 0] $domain]
-  foreach point $near($index,$domain) {
+  lassign $best index slot domain
+  lset slots $index $slot $domain
+  set free_slots [lsearch -all -inline -not -exact $free_slots [list $index $slot]]
+  foreach point $near($index,$slot,$domain) {
     set covered($domain,$point) 1
   }
 }
+foreach free $free_slots {
+  lassign $free index slot
+  set best ""
+  set best_count -1
+  foreach domain [lsort [array names domain_flops]] {
+    if {[llength $near($index,$slot,$domain)] > $best_count} {
+      set best $domain
+      set best_count [llength $near($index,$slot,$domain)]
+    }
+  }
+  lset slots $index $slot $best
+}
+
+# Trade domains between flip-flops where that covers more flip-flops than it uncovers
+# The first pass can spend a shared slot on a large domain that other clusters serve as well.
+foreach index [lsearch -all -not -exact $slots {}] {
+  for {set slot 0} {$slot < [llength $flop_offsets]} {incr slot} {
+    foreach point $near($index,$slot,[lindex $slots $index $slot]) {
+      incr holders([lindex $slots $index $slot],$point)
+    }
+  }
+}
+while {1} {
+  set best_net 0
+  foreach index [lsearch -all -not -exact $slots {}] {
+    for {set slot 0} {$slot < [llength $flop_offsets]} {incr slot} {
+      set old [lindex $slots $index $slot]
+      set loss 0
+      foreach point $near($index,$slot,$old) {
+        if {$holders($old,$point) == 1} {
+          incr loss
+        }
+      }
+      foreach domain [lsort [array names domain_flops]] {
+        if {$domain eq $old} {
+          continue
+        }
+        set gain 0
+        foreach point $near($index,$slot,$domain) {
+          if {![info exists holders($domain,$point)] || $holders($domain,$point) == 0} {
+            incr gain
+          }
+        }
+        if {$gain - $loss > $best_net} {
+          set best_net [expr {$gain - $loss}]
+          set best [list $index $slot $domain]
+        }
+      }
+    }
+  }
+  if {$best_net == 0} {
+    break
+  }
+  lassign $best index slot domain
+  foreach point $near($index,$slot,[lindex $slots $index $slot]) {
+    incr holders([lindex $slots $index $slot],$point) -1
+  }
+  foreach point $near($index,$slot,$domain) {
+    incr holders($domain,$point)
+  }
+  lset slots $index $slot $domain
+}
+# Add clusters where domains meet and the flip-flops nearby still lack a spare of their own
+# Each goes to the centre of the flip-flops left near the first one, and its flip-flops take
+# the domains that bring the most of them into reach.
+proc flops_alone {} {
+  set alone {}
+  foreach domain [lsort [array names ::domain_flops]] {
+    foreach point $::domain_flops($domain) {
+      if {![info exists ::holders($domain,$point)] || $::holders($domain,$point) == 0} {
+        lappend alone [concat $point $domain]
+      }
+    }
+  }
+  return $alone
+}
+set added_for_flops 0
+for {set alone [flops_alone]} {[llength $alone] > 0} {set alone [flops_alone]} {
+  lassign [lindex $alone 0] x y
+  set group [within_reach $x $y $alone $flop_reach]
+  set sum_x 0
+  set sum_y 0
+  foreach point $group {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set box [nearest_box full [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $flop_reach [list $x $y]]
+  if {$box eq "" || $added_for_flops > 20} {
+    utl::error FLW 52 "no free place for a cluster near the flip-flop at ([dbu $x], [dbu $y]) that lacks a spare of its domain"
+  }
+  set index [llength $clusters]
+  lappend clusters $box
+  lappend slots {}
+  lassign $box x1 y1
+  set slot 0
+  foreach offset $flop_offsets {
+    set slot_x [expr {$x1 + $offset}]
+    set slot_y [expr {$y1 + $row_height / 2}]
+    set best ""
+    set best_gain -1
+    foreach domain [lsort [array names domain_flops]] {
+      set near($index,$slot,$domain) [within_reach $slot_x $slot_y $domain_flops($domain) $flop_reach]
+      set gain 0
+      foreach point $near($index,$slot,$domain) {
+        if {![info exists holders($domain,$point)] || $holders($domain,$point) == 0} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best $domain
+        set best_gain $gain
+      }
+    }
+    lset slots $index end+1 $best
+    foreach point $near($index,$slot,$best) {
+      incr holders($best,$point)
+    }
+    incr slot
+  }
+  incr added_for_flops
+  stage_note [format "spare_c%02d added at (%.1f, %.1f) for %d flip-flops, domains %s" $index [dbu $x1] [dbu $y1] \
+    [llength $group] [join [lindex $slots $index] +]]
+}
+stage_note "$added_for_flops clusters added where flip-flops lacked a spare of their domain"
+
 foreach domain [lsort [array names domain_flops]] {
   set alone 0
   foreach point $domain_flops($domain) {
-    if {![info exists covered($domain,$point)]} {
+    if {![info exists holders($domain,$point)] || $holders($domain,$point) == 0} {
       incr alone
     }
   }
-  stage_note "$domain domain: $alone of [llength $domain_flops($domain)] flip-flops without a spare of their domain within reach"
+  stage_note "$domain domain: $alone of [llength $domain_flops($domain)] flip-flops without a spare of their domain within [dbu $flop_reach] um"
 }
 
 # Create the clusters' cells
@@ -507,9 +677,6 @@ foreach box $clusters {
   # The flip-flops stay free of dont-touch, because the tree builder must move their clock pins
   # onto its leaves.
   set domains [lindex $slots $number]
-  if {[llength $domains] == 1} {
-    lappend domains [lindex $domains 0]
-  }
   lappend cluster_domains [expr {[llength $domains] ? [join [lsort -unique $domains] +] : "-"}]
   foreach inst $members {
     if {[[$inst getMaster] isSequential]} {
