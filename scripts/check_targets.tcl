@@ -848,9 +848,6 @@ proc lef_size {sizes master} {
   return [list [dict get $sizes $master width] [dict get $sizes $master height]]
 }
 
-# Units, rows and components of a DEF, up to the end of its components
-# Each row is {site x y columns rows step_x step_y} and each component {name master x y orient},
-# in the DEF's units.
 # Spare cells that a metal-only change has taken into use
 # A spare is used once one of its pins, other than a flip-flop's clock and reset, is on a net that
 # is not one of the spare ties (spare_cNN_..._net).
@@ -888,6 +885,100 @@ proc def_spares_used {def} {
     give_up "$def has no NETS section"
   }
   return [dict keys $used]
+}
+
+# Units, rows and components of a DEF, up to the end of its components
+# Each row is {site x y columns rows step_x step_y} and each component {name master x y orient},
+# in the DEF's units.
+# Direction of every pin of the macros of some LEF files
+proc lef_pin_directions {files} {
+  set directions {}
+  foreach file $files {
+    set macro ""
+    set pin ""
+    foreach line [split [read_text $file] \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {$macro eq ""} {
+        continue
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+      } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\S+)\s*;} $line -> direction]} {
+        dict set directions $macro $pin $direction
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> word]} {
+        if {$word eq $pin} {
+          set pin ""
+        } elseif {$word eq $macro} {
+          set macro ""
+        }
+      }
+    }
+  }
+  return $directions
+}
+
+# Pins of every net of a DEF, each {component pin}, with a port as {PIN name}
+# Only the part of a net's statement ahead of its first option lists pins, since routing points
+# have the same form.
+proc def_net_pins {def} {
+  set nets {}
+  set statement ""
+  set in_nets 0
+  set in [open $def]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    append statement " " $line
+    if {![regexp {;\s*$} $line]} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)([^+;]*)} $statement -> net connections]} {
+      dict set nets $net [lmap {all component pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $connections] {
+        list $component $pin
+      }]
+    }
+    set statement ""
+  }
+  close $in
+  if {!$in_nets} {
+    give_up "$def has no NETS section"
+  }
+  return $nets
+}
+
+# Root of a clock net, traced up through every cell with a single input or a clock gate's CLK
+# The trace stops at a cell of several inputs (the clock multiplexers), a port or a pad.
+proc clock_root_of {net} {
+  set start $net
+  while {![dict exists $::clock_roots $net]} {
+    if {![dict exists $::net_drivers $net]} {
+      break
+    }
+    lassign [dict get $::net_drivers $net] component pin
+    set master [dict get $::component_masters $component]
+    if {![string match CORE* [dict get $::cell_sizes $master class]]} {
+      break
+    }
+    set inputs [dict get $::component_inputs $component]
+    if {[dict exists $inputs CLK] && [dict exists $::pin_directions $master GCLK]} {
+      set net [dict get $inputs CLK]
+    } elseif {[dict size $inputs] == 1} {
+      set net [lindex [dict values $inputs] 0]
+    } else {
+      break
+    }
+  }
+  set root [expr {[dict exists $::clock_roots $net] ? [dict get $::clock_roots $net] : $net}]
+  dict set ::clock_roots $start $root
+  return $root
 }
 
 proc def_placement {def} {
@@ -1252,6 +1343,134 @@ if {$layout_targets eq "0"} {
     judge_layout "spare reach" [format "%.1f um, %s" $distance [lindex $logic_names $index]] \
       "every logic cell within $reach um" [expr {[llength $outside] == 0}]
   }
+
+  # Trace every flip-flop's clock to its domain
+  # A flip-flop is a cell with a CLK input and a Q output. Each domain's root is that of its
+  # reset synchronizer's second stage, as the spare stage finds it.
+  set ::cell_sizes $sizes
+  set ::pin_directions [lef_pin_directions [concat [setting SC_LEF] [setting ADDITIONAL_LEFS]]]
+  set ::component_masters {}
+  foreach component [dict get $placement components] {
+    dict set ::component_masters [lindex $component 0] [lindex $component 1]
+  }
+  set ::net_drivers {}
+  set ::component_inputs {}
+  set ::clock_roots {}
+  dict for {net pins} [def_net_pins $def] {
+    foreach entry $pins {
+      lassign $entry component pin
+      if {$component eq "PIN" || ![dict exists $::component_masters $component]} {
+        continue
+      }
+      set master [dict get $::component_masters $component]
+      if {![dict exists $::pin_directions $master $pin]} {
+        continue
+      }
+      switch [dict get $::pin_directions $master $pin] {
+        OUTPUT {
+          dict set ::net_drivers $net [list $component $pin]
+        }
+        INPUT {
+          dict set ::component_inputs $component $pin $net
+        }
+      }
+    }
+  }
+  set domain_of_root {}
+  foreach {domain synchronizer} [setting SPARE_DOMAINS] {
+    set reference "$synchronizer.stage2_reg\$_DFF_PN0_"
+    if {![dict exists $::component_inputs $reference CLK]} {
+      give_up "$def has no clocked reset synchronizer $reference for the $domain domain"
+    }
+    dict set domain_of_root [clock_root_of [dict get $::component_inputs $reference CLK]] $domain
+  }
+  set flops {}
+  set spare_flops {}
+  set flops_alone {}
+  foreach component [dict get $placement components] {
+    lassign $component name master
+    if {![dict exists $::pin_directions $master CLK] || ![dict exists $::pin_directions $master Q]
+        || ![dict exists $::component_inputs $name CLK]} {
+      continue
+    }
+    set root [clock_root_of [dict get $::component_inputs $name CLK]]
+    lassign [placed_box $component $sizes $units] x1 y1 x2 y2
+    set entry [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $name]
+    if {![dict exists $domain_of_root $root]} {
+      lappend flops_alone "$name (clock $root)"
+    } elseif {[string match spare_c* $name]} {
+      dict lappend spare_flops [dict get $domain_of_root $root] $entry
+    } else {
+      dict lappend flops [dict get $domain_of_root $root] $entry
+    }
+  }
+
+  # Find the flip-flop farthest from a spare flip-flop of its own domain
+  set worst {-1 ""}
+  set beyond 0
+  dict for {domain entries} $flops {
+    set centres [expr {[dict exists $spare_flops $domain] ? [dict get $spare_flops $domain] : {}}]
+    set farthest [farthest_point $entries $centres [expr {$reach * $units + 1e-3}]]
+    if {[llength $farthest] == 0} {
+      note "$domain domain: [llength $entries] flip-flops and no spare flip-flop"
+      incr beyond [llength $entries]
+      set worst [list Inf "[lindex $entries 0 2] ($domain)"]
+      continue
+    }
+    lassign $farthest distance index outside
+    note [format "%s domain: %d flip-flops, %d spare flip-flops, %d beyond %s um, the farthest %.1f um" $domain \
+      [llength $entries] [llength $centres] [llength $outside] $reach [expr {$distance / $units}]]
+    foreach far [lrange [lsort -real -decreasing -index 0 $outside] 0 4] {
+      note [format "%.1f um from a %s spare flip-flop: %s" [expr {[lindex $far 0] / $units}] $domain [lindex $entries [lindex $far 1] 2]]
+    }
+    incr beyond [llength $outside]
+    if {$distance / $units > [lindex $worst 0]} {
+      set worst [list [expr {$distance / $units}] "[lindex $entries $index 2] ($domain)"]
+    }
+  }
+  foreach flop [lrange $flops_alone 0 4] {
+    note "flip-flop in no spare domain: $flop"
+  }
+  if {[dict size $flops] == 0} {
+    give_up "$def has no flip-flop in the domains of SPARE_DOMAINS"
+  }
+  set flop_figure [format "%.1f um, %s; %d beyond" {*}$worst $beyond]
+  if {[llength $flops_alone] > 0} {
+    append flop_figure ", [llength $flops_alone] in no domain"
+  }
+  judge_layout "spare flip-flop reach" $flop_figure "every flip-flop within $reach um of a spare flip-flop of its domain" \
+    [expr {$beyond == 0 && [llength $flops_alone] == 0}]
+
+  # Check that every full cluster holds a delay cell for hold fixes
+  # A full cluster is one that holds spare flip-flops.
+  set delay_masters [setting HOLD_DELAY_CELLS]
+  set full_clusters 0
+  set without_delay {}
+  foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set has_flop 0
+    set has_delay 0
+    foreach entry [dict get $clusters $cluster] {
+      lassign $entry member master
+      if {[dict exists $::pin_directions $master CLK] && [dict exists $::pin_directions $master Q]} {
+        set has_flop 1
+      }
+      if {$master in $delay_masters} {
+        set has_delay 1
+      }
+    }
+    if {$has_flop} {
+      incr full_clusters
+      if {!$has_delay} {
+        lappend without_delay spare_c$cluster
+      }
+    }
+  }
+  set delay_figure "[expr {$full_clusters - [llength $without_delay]}] of $full_clusters full clusters"
+  if {[llength $without_delay] > 0} {
+    append delay_figure ", none in [join [lrange $without_delay 0 2] {, }][expr {[llength $without_delay] > 3 ? " and [expr {[llength $without_delay] - 3}] more" : ""}]"
+  }
+  judge_layout "spare delay cells" $delay_figure "a delay cell of the hold repair in every full cluster" \
+    [expr {$full_clusters > 0 && [llength $without_delay] == 0}]
 
   # Measure the spares' share of the core left by SRAMs, halos and the keep-out
   # The rows' bounding box is the core, as the layout database takes it.

@@ -118,8 +118,10 @@ export TARGET_MISSES
 
 # Release 2.2's spare targets on the final layout: at least SPARE_MIN_CLUSTERS clusters of the
 # full mix, every logic cell within SPARE_REACH of a cluster, and the spares' area at most 1.5%
-# of the core left by the SRAMs, their halos and the keep-out. The spares' share of sign-off's
-# power (SIGNOFF_INSTANCES, from the power make include) is reported without a bound.
+# of the core left by the SRAMs, their halos and the keep-out. Release 3.0 adds a spare
+# flip-flop of its own domain within SPARE_REACH of every flip-flop, and a delay cell of
+# HOLD_DELAY_CELLS in every full cluster. The spares' share of sign-off's power
+# (SIGNOFF_INSTANCES, from the power make include) is reported without a bound.
 SPARE_AREA_MAX_PCT ?= 1.5
 export SPARE_AREA_MAX_PCT
 
@@ -196,12 +198,14 @@ check-selftest:
 	$(call expect_failure,hold_cells_release_2_0,hold cells: 2804 cells,$(selftest_targets) CHECK_DEF=$(SELFTEST)/hold_cells_2_0.def)
 	$(call expect_failure,hold_below_floor,hold of byte_clk in func: +0.100 ns,$(selftest_targets) SIGNOFF_TIMING=$(CASES)/hold_below_floor)
 	$(call expect_failure,idle_power_over,core power$(comma) display off in ULPS: 12.500 mW,$(selftest_targets) IDLE_SUMMARY=$(CASES)/idle_over.txt)
-	@for case in spares_few_clusters spares_cell_out_of_reach spares_area_over; do \
+	@for case in spares_few_clusters spares_cell_out_of_reach spares_area_over spares_flop_far spares_no_delay_cell; do \
 	   sed -f $(CASES)/$$case.sed $(CHECK_DEF) > $(SELFTEST)/$$case.def || exit 1; \
 	 done
 	$(call expect_failure,spares_few_clusters,FAIL full spare clusters: 0 of,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_few_clusters.def)
 	$(call expect_failure,spares_cell_out_of_reach,FAIL spare reach: [0-9.]* um$(comma) u_core.u_clk_rst.u_byte_reset_sync.stage2_reg,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_cell_out_of_reach.def)
 	$(call expect_failure,spares_area_over,FAIL spare cell area:,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_area_over.def)
+	$(call expect_failure,spares_flop_far,FAIL spare flip-flop reach: [0-9.]* um$(comma) u_core.u_scan_out.u_timing.de,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_flop_far.def)
+	$(call expect_failure,spares_no_delay_cell,FAIL spare delay cells: 0 of,$(selftest_targets) CHECK_DEF=$(SELFTEST)/spares_no_delay_cell.def)
 	$(call expect_failure,spares_power_table_missing,cannot run: no file $(SELFTEST)/no_such.tsv,$(selftest_targets) SIGNOFF_INSTANCES=$(SELFTEST)/no_such.tsv)
 	@$(PYTHON_EXE) $(CASES)/antenna_long_wire.py $(SELFTEST)/antenna_long_wire.gds
 	$(call expect_failure,antenna_long_wire,antenna markers: Ant.b_Metal1,check-antenna-strict ANTENNA_GDS=$(SELFTEST)/antenna_long_wire.gds ANTENNA_TOP=antenna_long_wire)
