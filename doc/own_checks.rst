@@ -495,6 +495,13 @@ when every check fails with the expected message. The scan and X cases edit a co
    * - ``spares_area_over``
      - the final layout with every spare placed three times over (``spares_area_over.sed``)
      - ``FAIL spare cell area:``
+   * - ``spares_flop_far``
+     - the final layout with the timing generator's DE register moved among lane 2's registers
+       in the west band (``spares_flop_far.sed``)
+     - ``FAIL spare flip-flop reach:``
+   * - ``spares_no_delay_cell``
+     - the final layout without the delay cell of any cluster (``spares_no_delay_cell.sed``)
+     - ``FAIL spare delay cells: 0 of``
    * - ``spares_power_table_missing``
      - no power instance table from sign-off
      - ``cannot run: no file``
@@ -534,8 +541,8 @@ printed as a listed miss with its reason, and the check still passes. No target 
 ``make signoff`` runs ``make power-states`` after the sign-off run, so that the check finds both
 reports.
 
-Release 2.2's spare targets
----------------------------
+Spare targets
+-------------
 
 On the final layout the targets check also holds the spare cells to the specification's plan
 (section Spare cells). Spares are the instances named ``spare_cNN_*``, and a cluster's centre is
@@ -555,6 +562,14 @@ the centre of the box around its cells.
      - the distance from every logic cell's centre to the nearest cluster's centre, straight;
        every core cell counts that is not a spare, filler, decap or antenna cell
      - at most ``SPARE_REACH``, 150 um
+   * - Spare flip-flop reach
+     - the distance from every flip-flop's centre to the nearest spare flip-flop of its clock
+       domain (``SPARE_DOMAINS``), found by tracing its clock pin up the tree to the root of a
+       domain's reset synchronizer; a flip-flop on no domain's root fails
+     - at most ``SPARE_REACH``, 150 um
+   * - Spare delay cells
+     - full clusters, those with spare flip-flops, that hold a cell of ``HOLD_DELAY_CELLS``
+     - every full cluster
    * - Spare area
      - the spares' cell area over the core left by SRAMs, halos and the keep-out, as
        ``check-util`` measures it

@@ -595,19 +595,25 @@ output drives a net, and no spare joins a scan chain, so the chains stay four of
      - ``sg13g2_buf_2``
      - 1
      - high
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - low
 
-The flip-flops are the design's own scan flip-flop. The gates share two ``sg13g2_tielo`` and one
-``sg13g2_tiehi``, because the kit's Liberty sets a fanout limit of 8 on every output and the
-gates have 22 inputs. The first low tie drives 8 inputs, the limit, and the other two 7 each, so
-a constant that a fix needs is taken from ``tielo_1`` or ``tiehi_0``, or from the tie of an unused
-flip-flop, which drives 3. A full cluster is therefore 18 cells in two rows of one row pair, the
-flip-flops and their ties below and the gates above, 37.44 x 7.56 um and 263 um2 of cells. Each
-cluster has a high and a low tie, so an ECO that needs a constant takes it from the cluster.
+The flip-flops are the design's own scan flip-flop. The delay cell is the slowest of the cells
+that hold repair uses (``HOLD_DELAY_CELLS``), so a fix that shortens a path can pad its hold
+without a new cell. The gates share two ``sg13g2_tielo`` and one ``sg13g2_tiehi``, because the
+kit's Liberty sets a fanout limit of 8 on every output and the gates have 23 inputs. Both low
+ties drive 8 inputs, the limit, and the high tie 7, so a low constant that a fix needs is taken
+from the tie of an unused flip-flop, which drives 3, and a high one from ``tiehi_0``. A full
+cluster is therefore 19 cells in two rows of one row pair, the flip-flops and their ties below
+and the gates above, 37.44 x 7.56 um and 279 um2 of cells. Each cluster has a high and a low
+tie, so an ECO that needs a constant takes it from the cluster.
 
 The strips between the SRAM columns' outer edges and the core's west and east edges are 10.2 and
 11.9 um wide outside the halos, narrower than a flip-flop (16.8 um). Where a logic cell in such a
 strip has no full cluster within reach, a strip cluster is placed there instead: the gates and
-their three ties of a full cluster, in rows of at most 10 um, 8.64 x 15.12 um and 122 um2. A fix
+their three ties of a full cluster, in rows of at most 10 um, 8.64 x 22.68 um and 138 um2. A fix
 there that needs a flip-flop takes one from the nearest full cluster.
 
 Placement
@@ -618,7 +624,10 @@ SRAMs, their halos, the front end with its guard band and the grid's Metal1 rail
 cluster box lies only on rows with rails along both edges, which the grid does not draw between
 the SRAM columns and the core's south edge, and never over an SRAM, a halo, the guard band or a
 fixed cell, nor within 10 um of a delay-code register beside the front end's pins, whose place
-sets its output budget. The reach is kept over every logic cell and over the free rows, sampled
+sets its output budget. Clusters also keep 10 um (``SPARE_CONE_CLEARANCE``) from every cell of
+the pixel decode tree, the combinational fan-in of the RGB output registers from ``de`` and the
+FIFO's read data select. In release 2.2 clusters among those cells pushed them apart, and the
+worst pixel path from ``u_timing.de`` to ``lcd_rgb`` lost about 0.9 ns to longer wires. The reach is kept over every logic cell and over the free rows, sampled
 every 5 um, because repair, the clock tree and the ECO round later place buffers wherever there
 is room. A full cluster is placed at the free box nearest to each point of a 200 um lattice over
 the core that has a cell or free row within reach, if one lies within 40 um of the point. Points
@@ -650,10 +659,14 @@ the reset of the domain's registers. A fix then moves only the D and Q wires. A 
 must survive a soft reset or take ``byte_por_rst_n`` or ``pix_por_rst_n`` needs its reset pin
 moved too.
 
-A cluster's first flip-flop takes the domain with the most flip-flops within reach. The second
-is given, one cluster at a time, to the domain that then gains the most flip-flops with a spare
-of their own domain within reach, so the pixel and escape domains get spares beside their own
-logic and not only where the byte domain outnumbers them.
+Every flip-flop has a spare flip-flop of its own domain within 150 um. The stage gives the
+spare flip-flops their domains one at a time, each to the place and domain that bring the most
+flip-flops into reach of a spare of their domain, and gives any flip-flop left over its
+cluster's largest domain. It then moves a spare to another domain wherever that covers more
+flip-flops than it leaves bare. Where three domains meet, as in the north band beside the
+escape unit's register image, two spares a cluster cannot serve them all, and a full cluster is
+added at the centre of the flip-flops still bare. The domains are chosen for 145 um, which
+leaves ``SPARE_FLOP_MARGIN`` (5 um) for detailed placement.
 
 The other choice, clock pins tied and a leaf of each domain left within reach, was not taken for
 two reasons. A flip-flop with a tied clock pin is an unclocked register, which the timing checks
