@@ -1177,9 +1177,9 @@ if {$layout_targets eq "0"} {
     } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
       if {[string match [setting HOLD_CELL_NAMES] $name]} {
         incr hold_cells
-      }
-      if {[string match sg13g2_dlygate* $master]} {
-        incr delay_cells
+        if {[string match sg13g2_dlygate* $master]} {
+          incr delay_cells
+        }
       }
     }
   }
