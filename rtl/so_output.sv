@@ -111,9 +111,38 @@ module so_output
     end
   end
 
+  // Hold the command path's frame event until the mode has been applied for four clocks. The
+  // mode and the event cross into the byte clock separately, and the mode's crossing may take
+  // up to 8.0 ns and resolve a byte clock late. An event sent sooner could reach the reader
+  // before it has left its reinit clock, where it is lost and the rows start a frame late.
+  logic [1:0] mode_age;
+  logic       mode_settled;
+  logic       frame_waiting;
+
+  assign mode_settled = mode_age == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_age      <= '0;
+      frame_waiting <= 1'b0;
+    end else begin
+      if (mode_applied != mode_reg) begin
+        mode_age <= '0;
+      end else if (!mode_settled) begin
+        mode_age <= mode_age + 2'd1;
+      end
+
+      if (!command || mode_settled) begin
+        frame_waiting <= 1'b0;
+      end else if (vblank_start) begin
+        frame_waiting <= 1'b1;
+      end
+    end
+  end
+
   // announce each frame and line to the reader
   assign panel_frame = video ? (hblank_start & last_line & restart_pending)
-                             : (command & vblank_start);
+                             : (command & mode_settled & (vblank_start | frame_waiting));
   assign panel_line  = video & hblank_start & next_active & frame_restarted;
 
   // declarations of the line state

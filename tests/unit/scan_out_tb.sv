@@ -5,7 +5,6 @@
 module scan_out_tb;
   import dsirx_pkg::*;
 
-  localparam realtime PIX_PERIOD  = 14.44ns;
   localparam int      READ_LATENCY = 5;
   localparam int      PACKET_CLOCKS = 50;
   localparam int      MAX_FRAMES = 1024;
@@ -22,8 +21,12 @@ module scan_out_tb;
   localparam byte RESET_CUT  = 5;
 
   // clocks
-  // +byte_period_ns=8.0 runs the byte clock of release 2.0 against the same pixel clock.
+  // +byte_period_ns and +pix_period_ns set the two periods, for example 8.0 and 12.987 for
+  // release 3.0's grade. A pix_pause stretches one low phase of the pixel clock once, which
+  // moves its phase against the byte clock.
   realtime byte_period = 9.624ns;
+  realtime pix_period = 14.44ns;
+  realtime pix_pause = 0.0;
   logic    byte_clk = 1'b0;
   logic    pix_clk  = 1'b0;
 
@@ -32,11 +35,21 @@ module scan_out_tb;
     if ($value$plusargs("byte_period_ns=%f", period_ns)) begin
       byte_period = period_ns * 1ns;
     end
-    $display("%t   byte clock %0.3f ns, pixel clock %0.3f ns", $realtime, byte_period, PIX_PERIOD);
-    forever #(byte_period / 2) byte_clk = ~byte_clk;
+    if ($value$plusargs("pix_period_ns=%f", period_ns)) begin
+      pix_period = period_ns * 1ns;
+    end
+    $display("%t   byte clock %0.3f ns, pixel clock %0.3f ns", $realtime, byte_period, pix_period);
+    fork
+      forever #(byte_period / 2) byte_clk = ~byte_clk;
+      forever begin
+        #(pix_period / 2) pix_clk = ~pix_clk;
+        if (!pix_clk && pix_pause > 0.0) begin
+          #(pix_pause);
+          pix_pause = 0.0;
+        end
+      end
+    join
   end
-
-  always #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
 
   longint host_cycle = 0;
 
@@ -72,6 +85,15 @@ module scan_out_tb;
   logic                     line_dropped;
   logic                     line_replaced;
   logic [11:0]              scanline;
+  logic                     mode_byte;
+  logic                     mode_reader;
+  cfg_byte_t                cfg_byte_held;
+
+  // Give the reader the mode that the pixel side has applied, as the chip does.
+  always_comb begin
+    cfg_byte_held          = cfg_byte;
+    cfg_byte_held.cmd_mode = mode_byte;
+  end
 
   scan_out dut (
     .byte_clk       (byte_clk),
@@ -81,7 +103,7 @@ module scan_out_tb;
     .pix_por_rst_n  (pix_por_rst_n),
     .polarity       (3'b000),
     .scan_en        (1'b0),
-    .cfg_byte       (cfg_byte),
+    .cfg_byte       (cfg_byte_held),
     .cfg_byte_valid (cfg_byte_valid),
     .cfg_pix        (cfg_pix),
     .cfg_pix_valid  (cfg_pix_valid),
@@ -106,7 +128,9 @@ module scan_out_tb;
     .underrun       (underrun),
     .line_dropped   (line_dropped),
     .line_replaced  (line_replaced),
-    .scanline       (scanline)
+    .scanline       (scanline),
+    .mode_byte      (mode_byte),
+    .mode_reader    (mode_reader)
   );
 
   // test settings
@@ -132,7 +156,7 @@ module scan_out_tb;
   endfunction
 
   function automatic realtime line_time();
-    return h_total_pairs() * PIX_PERIOD;
+    return h_total_pairs() * pix_period;
   endfunction
 
   task automatic apply_config();
@@ -844,12 +868,12 @@ module scan_out_tb;
         offset = de_rise_time[shown][0] - link_time[frame][v_sync + v_back + line_delay];
         $display("%t   frame %0d: panel line 0 starts %0.1f ns after link line %0d", $realtime,
                  frame, offset, v_sync + v_back + line_delay);
-        if (offset < 0.0 || offset > 12 * PIX_PERIOD) begin
+        if (offset < 0.0 || offset > 12 * pix_period) begin
           fail("panel line 0 is not aligned to its link line");
         end
         offset = de_rise_time[shown][v_active - 1]
                - link_time[frame + 1][v_sync + v_back + line_delay + v_active - 1 - v_total()];
-        if (offset < 0.0 || offset > 12 * PIX_PERIOD) begin
+        if (offset < 0.0 || offset > 12 * pix_period) begin
           fail("last panel line is not aligned to its link line");
         end
       end
@@ -876,7 +900,7 @@ module scan_out_tb;
     expect_line(3, 4, BLANK_LINE);
     // Waiting for the panel would replace the line only in the blanking before it.
     if (panel_frame_of(2) >= 0
-        && replaced_time[0] > de_rise_time[panel_frame_of(2)][2] - 20 * PIX_PERIOD) begin
+        && replaced_time[0] > de_rise_time[panel_frame_of(2)][2] - 20 * pix_period) begin
       fail("the missing line was not replaced once the next line was complete");
     end
     for (int line = 0; line < v_active; line++) begin
@@ -969,7 +993,7 @@ module scan_out_tb;
         // Hold the read port from pair 4 until 40 clocks into the blanking, so that the reader
         // must drop the rest of the starved line to show the next one in time.
         grant_block = 1'b1;
-        #((h_active / 2 - 4 + 40) * PIX_PERIOD);
+        #((h_active / 2 - 4 + 40) * pix_period);
         grant_block = 1'b0;
       end
     join
@@ -1330,12 +1354,15 @@ module scan_out_tb;
     end
   endtask
 
+  // The reader follows the pixel side's applied mode, so wait for it as a host waits before the
+  // first packet of the new mode.
   task automatic set_mode(bit command);
     command_mode = command;
     cfg_byte.cmd_mode = command;
     byte_wait(2);
     cfg_pix.cmd_mode = command;
     row_offset = command ? image_row : 0;
+    wait (mode_reader == command);
   endtask
 
   // display off and on while row 0 waits in the FIFO
@@ -1550,6 +1577,116 @@ module scan_out_tb;
     expect_count("underrun after the change", underrun_count, 0, 0);
   endtask
 
+  // switch to command mode at each pixel clock around the start of vertical blanking
+  // A lead of n applies the change n pixel clocks before the clock in which vertical blanking
+  // starts. From a lead of 1 the rows must be shown in the frame after that blanking, from a
+  // lead of 0 or less in the frame after the next one, and no lead may cause an underrun.
+  localparam int FIRST_LEAD = -1;
+  localparam int LAST_LEAD = 6;
+  localparam int SWITCH_PHASES = 4;
+  localparam realtime CROSSING_BOUND = 8.0ns;
+
+  // Delay the applied mode into its synchronizer by the crossing's bound and one byte clock
+  // more, the latest that a synchronizer resolving a clock late lets the byte side see it. The
+  // frame event's toggle keeps the zero delay of the RTL, so the two arrive as far apart as
+  // the layout allows.
+  logic mode_crossed = 1'b0;
+  bit   mode_delayed = 1'b0;
+
+  always @(dut.u_output.mode_reg) begin
+    mode_crossed <= #(CROSSING_BOUND + byte_period) dut.u_output.mode_reg;
+  end
+
+  // Force a constant at each change, because the simulator does not follow a forced expression.
+  always @(mode_crossed or mode_delayed) begin
+    if (!mode_delayed) begin
+      release dut.u_mode_sync.d;
+    end else if (mode_crossed) begin
+      force dut.u_mode_sync.d = 1'b1;
+    end else begin
+      force dut.u_mode_sync.d = 1'b0;
+    end
+  end
+
+  task automatic test_command_switch_window();
+    int frame_clocks;
+    int shown;
+    int first_command;
+    int lost_events;
+    int checks;
+    default_timing();
+    v_active = 13;
+    v_front = 1;
+    v_sync = 1;
+    v_back = 1;
+    image_row = 1;
+    start_test("switch to command mode around vertical blanking");
+    fill_rows();
+    load_config();
+    frame_clocks = v_total() * h_total_pairs();
+    lost_events = 0;
+    checks = 0;
+    mode_delayed = 1'b1;
+    for (int lead = FIRST_LEAD; lead <= LAST_LEAD; lead++) begin
+      for (int phase = 0; phase < SWITCH_PHASES; phase++) begin
+        // move the pixel clock against the byte clock in the vertical blanking of video mode
+        pix_pause = phase * byte_period / SWITCH_PHASES;
+        @(negedge pix_clk iff dut.u_output.vblank_start);
+
+        // switch lead clocks ahead of the next start of vertical blanking
+        repeat (frame_clocks - lead) @(negedge pix_clk);
+        shown = panel_frame;
+        underrun_count = 0;
+        cfg_byte.cmd_mode = 1'b1;
+        cfg_pix.cmd_mode  = 1'b1;
+        command_mode      = 1'b1;
+        row_offset        = image_row;
+        if (lead >= 0) begin
+          repeat (lead) @(negedge pix_clk);
+          if (!dut.u_output.vblank_start) begin
+            fail($sformatf("lead %0d: vertical blanking did not start where expected", lead));
+          end
+        end
+
+        // count frame events that reach the reader outside command mode
+        fork
+          repeat (40) begin
+            @(negedge byte_clk);
+            if (dut.u_reader.panel_frame && !dut.u_reader.command) begin
+              lost_events++;
+            end
+          end
+        join_none
+
+        // check the two frames after the switch
+        wait (panel_frame == shown + 3);
+        first_command = (lead >= 1) ? shown + 1 : shown + 2;
+        if (first_command > shown + 1) begin
+          check_blank_frame(shown + 1, $sformatf("lead %0d, frame before the rows", lead));
+        end
+        check_command_frames(first_command, shown + 2);
+        if (underrun_count != 0) begin
+          fail($sformatf("lead %0d, phase %0d: %0d underruns after the switch", lead, phase,
+                         underrun_count));
+        end
+        checks++;
+
+        // return to video mode in the vertical sync
+        cfg_byte.cmd_mode = 1'b0;
+        cfg_pix.cmd_mode  = 1'b0;
+        command_mode      = 1'b0;
+        row_offset        = 0;
+      end
+      $display("%t   lead %0d checked at %0d phases", $realtime, lead, SWITCH_PHASES);
+    end
+    mode_delayed = 1'b0;
+    $display("%t   %0d switches checked, %0d frame events reached the reader outside command mode",
+             $realtime, checks, lost_events);
+    if (checks != (LAST_LEAD - FIRST_LEAD + 1) * SWITCH_PHASES) begin
+      fail("a switch point was not checked");
+    end
+  endtask
+
   // a new panel timing at the next frame start
   task automatic test_timing_change();
     realtime last_rise;
@@ -1572,7 +1709,7 @@ module scan_out_tb;
     last_rise = $realtime;
     while (new_count < 20) begin
       @(posedge lcd_hsync);
-      interval = int'(($realtime - last_rise) / PIX_PERIOD);
+      interval = int'(($realtime - last_rise) / pix_period);
       last_rise = $realtime;
       if (!frame_started) begin
         if (interval != 48) begin
@@ -1681,6 +1818,7 @@ module scan_out_tb;
     test_command_display_off();
     test_display_switch_points();
     test_mode_change();
+    test_command_switch_window();
     test_tearing_effect();
     test_timing_change();
     report_compare_checks();
