@@ -401,6 +401,24 @@ set limit [number [setting READ_LATENCY_MAX] READ_LATENCY_MAX]
 # Judge the runs of one list at one pixel and byte period
 # The check adds both clock arguments, so a list names neither. A run of design.json may name the
 # byte period already, and it must name the one judged.
+# The reason that tb/pending gives for a bench run of sign-off, or nothing
+# A row names the run as sign-off does, for example run/test=frame,byte_period_ns=8.0.
+proc pending_run {plusargs byte_period} {
+  set item "run/[string map {" " , "+" ""} [string trim $plusargs]]"
+  foreach line [split [read_text tb/pending] "\n"] {
+    if {![regexp {^\s*([^:\s]+):bench:(\S+)\s+(.+)$} $line -> design name reason] || $design ne [setting DESIGN_NAME]} {
+      continue
+    }
+    if {[regexp {^(.*),byte_period_ns=([0-9.]+)$} $name -> name period] && abs($period - $byte_period) > 0.0005} {
+      continue
+    }
+    if {$name eq $item} {
+      return [string trim $reason]
+    }
+  }
+  return ""
+}
+
 proc judge_runs {run_list pixel_period byte_period label prefix logs} {
   set runs {}
   foreach line $run_list {
@@ -450,6 +468,7 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
   dict for {key run} $runs {
     lassign $run plusargs name
     set target "$name at $label"
+    set reason [pending_run $plusargs $byte_period]
     if {[dict exists $given $key]} {
       set log [dict get $given $key]
       note "bench log $log for $name"
@@ -459,14 +478,14 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
       if {$status == 124} {
         judge "run $target" "timed out after [dict get $::bench seconds] s" $rule 0
         continue
-      } elseif {$status != 0} {
+      } elseif {$status != 0 && !($status == 1 && $reason ne "")} {
         fail "the simulator ended the bench's run $target with status $status"
       }
     }
 
     # Judge the verdict and the clocks that the log shows
     set result [read_bench_log $log]
-    if {[dict get $result error] ne ""} {
+    if {[dict get $result error] ne "" && $reason eq ""} {
       fail "the bench's run $target reports an error: [dict get $result error]"
     }
     if {[bench_passed $result]} {
@@ -495,7 +514,17 @@ proc judge_runs {run_list pixel_period byte_period label prefix logs} {
       set clocks_right [expr {$clocks_right && abs($byte - $byte_period) < 0.0005}]
     }
     set passed [expr {[bench_passed $result] && [dict get $result error] eq "" && $clocks_right}]
-    judge "run $target" $verdict $rule $passed
+    if {!$passed && $clocks_right && [dict get $result failed] && $reason ne ""} {
+      lappend ::results [list "run $target" $verdict $rule "miss"]
+      note "run $target: $verdict, not $rule (listed miss in tb/pending: $reason)"
+      if {[dict get $result error] ne ""} {
+        note "run $target: [dict get $result error]"
+      }
+    } elseif {$passed && $reason ne ""} {
+      judge "run $target" "$verdict, but tb/pending lists it" "no row in tb/pending for a run that passes" 0
+    } else {
+      judge "run $target" $verdict $rule $passed
+    }
 
     # Judge the figures of the workload and the latency run
     set test [lindex $key 0]
