@@ -330,8 +330,11 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
      - underrun
 
 An underrun pulses ``underrun`` once, shows background for the rest of the line and
-discards every entry that arrives until DE ends. The next line then starts from its own
-``sol``. Entries that arrive during horizontal blanking are discarded one a clock, so a
+discards every entry that arrives until DE ends. The next line then starts from the next
+``sol``, which is its own while the reader hears of the panel's lines within a few byte clocks.
+If the byte clock stops while the display is on, which the host must not do, the event of a line
+can reach the reader when that line is nearly over. The reader then still writes that line's
+``sol`` ahead of the next line's, and the next line can start with a few pairs of the late one. Entries that arrive during horizontal blanking are discarded one a clock, so a
 line that arrived late by less than the horizontal blanking costs only itself.
 
 A panel frame that no restart began, for example after the host has stopped sending
@@ -574,16 +577,24 @@ its ``reinit``. Nothing of the old path is shown, and the new path starts as fol
   pixels on that frame.
 
 A change applied in the very clock in which vertical blanking starts waits for the next one,
-because ``enabled`` is low in that clock and no frame event is sent. A change applied within
-about three pixel clocks before that clock can lose the frame event. The frame and line events
-cross to ``byte_clk`` as toggles, registered one pixel clock after the event and taken through a
-two-flop synchronizer of the same depth as ``u_mode_sync``, so the reader sees the pulse two to
-three byte clocks after the toggle. The reader is in command mode only from *b* + 1, one byte
-clock after ``mode_byte``, and clears ``command_restart`` while it is not. An event that arrives
-in clock *b* or earlier is therefore lost. The reader then keeps ``line_index`` idle until the
-next frame event, while the pixel side is in step and finds the FIFO empty at the first image
-row. Every image row of the next frame underruns (``STATUS[0]``) and shows background, and the
-frame after the following vertical blanking is whole.
+because ``enabled`` is low in that clock and no frame event is sent. The panel shows background
+without underruns until then.
+
+The mode and the frame event cross into ``byte_clk`` through separate synchronizers, and the
+mode's path may take up to the 8.0 ns bound of the crossing and resolve a byte clock late. The
+reader is in command mode only from *b* + 1 and clears ``command_restart`` while it is not, so an
+event that arrives in clock *b* or earlier would be lost, and the image rows of the next frame
+would underrun. To avoid this the pixel side holds the command path's frame event until
+``mode_reg`` has kept its value for four pixel clocks (``mode_age``). A vertical blanking that
+starts sooner sets ``frame_waiting``, and the event leaves in the fourth clock, still in the
+first line of the front porch. The event's toggle therefore flips at least four pixel clocks
+(51.9 ns at 77.0 MHz) after ``mode_reg``. The byte side has captured the mode 8.0 ns plus at
+most two byte clocks after ``mode_reg`` changed (27.2 ns at 103.9 MHz), and a toggle that flips
+after that capture reaches the reader at least one byte clock after ``mode_byte``, when the
+reader has left its ``reinit`` clock. Every change applied one clock or more before vertical
+blanking starts is therefore shown from the frame after that vertical blanking, whole and
+without underruns. The pixel side still starts its own path, the search for ``sof``, in the
+first clock of vertical blanking.
 
 A frame restart that reaches the pixel side after it has applied command mode is ignored,
 because ``restart`` is ``restart_in`` gated by ``video``, so the timing generator does not
@@ -843,8 +854,10 @@ Unit test
 
 ``tests/unit/scan_out_tb.sv`` (``make unit``) runs the scan-out group with a model of port P2
 that returns each word 5 byte clocks after its grant, and checks every panel line against the
-lines it sent. ``make unit`` runs it with a 9.624 ns byte clock. ``+byte_period_ns=8.0`` runs
-the byte clock of release 2.0 against the same 14.44 ns pixel clock.
+lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MODE[0]``, as in
+``dsirx_core``. ``make unit`` runs it with a 9.624 ns byte clock and a 14.44 ns pixel clock.
+``+byte_period_ns`` and ``+pix_period_ns`` set either period, for example 8.0 and 12.987 for the
+77.0 MHz grade.
 
 .. list-table::
    :header-rows: 1
