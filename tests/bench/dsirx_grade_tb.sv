@@ -158,6 +158,28 @@ module dsirx_grade_tb;
     end
   end
 
+  // Delay the applied mode into its synchronizer by the crossing's bound and one byte clock
+  // more, the latest that the layout and a synchronizer resolving a clock late allow. The frame
+  // event's toggle keeps the RTL's zero delay, so the two reach the byte side as far apart as
+  // the layout lets them. Only mode_before_vb turns the delay on.
+  localparam realtime CROSSING_BOUND = 8.0ns;
+  realtime mode_crossing_delay = CROSSING_BOUND + 9.624ns;
+  logic    mode_crossed = 1'b0;
+  bit      mode_delayed = 1'b0;
+
+  always @(dut.u_core.u_scan_out.u_output.mode_reg)
+    mode_crossed <= #(mode_crossing_delay) dut.u_core.u_scan_out.u_output.mode_reg;
+
+  // Force a constant at each change, because the simulator does not follow a forced expression.
+  always @(mode_crossed or mode_delayed) begin
+    if (!mode_delayed)
+      release dut.u_core.u_scan_out.u_mode_sync.d;
+    else if (mode_crossed)
+      force dut.u_core.u_scan_out.u_mode_sync.d = 1'b1;
+    else
+      force dut.u_core.u_scan_out.u_mode_sync.d = 1'b0;
+  end
+
   // Hold port P2 of the line store to one cycle in two
   // The bench forces the bank conflict term of P2's grant in every second byte clock, as a write
   // of P0 to the same bank would, so the crossbar refuses the read and the reader keeps it.
@@ -422,6 +444,15 @@ module dsirx_grade_tb;
     watchdog_limit = 8ms + (offset_count + 6) * 2.5ms;
     bench::step($sformatf("WUXGA horizontal timing and porches with %0d active lines in place of %0d, so that each switch costs few lines",
                           COMMAND_LINES, V_ACTIVE));
+    begin
+      real byte_ns;
+      byte_ns = 9.624;
+      void'($value$plusargs("byte_period_ns=%f", byte_ns));
+      mode_crossing_delay = CROSSING_BOUND + byte_ns * 1ns;
+    end
+    mode_delayed = 1'b1;
+    bench::step($sformatf("applied mode reaches its byte synchronizer %0.1f ns late: the crossing's 8.0 ns bound and a byte clock",
+                          mode_crossing_delay / 1ns));
     bench::step("power up with the HS clock running");
     bench::power_up();
     bench::set_background(24'h3C5A78);

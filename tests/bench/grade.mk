@@ -4,8 +4,10 @@ GRADE_RUN := tests/bench/run_grade.sh
 GRADE_FULL_RUNS := "wuxga_video" "wuxga_p2_half" "mode_before_vb"
 GRADE_SHORT_RUNS := "wuxga_video +lines=4" "wuxga_p2_half +lines=4" "mode_before_vb +offsets=3"
 
-# Planted faults, each with the run that must fail on it
-GRADE_FAULTS := grade_fifo_depth_8:wuxga_video grade_reader_idle:wuxga_p2_half
+# Planted faults, each with the run that must fail on it, in its short form (commas for spaces)
+# The third is release 2.2.1's scan-out, which sent the command path's frame event at once.
+GRADE_FAULTS := grade_fifo_depth_8:wuxga_video,+lines=4 grade_reader_idle:wuxga_p2_half,+lines=4 \
+                grade_frame_event_early:mode_before_vb,+offsets=3
 
 .PHONY: grade-bench grade-bench-short grade-bench-fault
 
@@ -19,7 +21,7 @@ grade-bench-short:
 grade-bench-fault:
 	@status=0; \
 	 for fault in $(GRADE_FAULTS); do \
-	   name=$${fault%%:*}; run=$${fault#*:}; copy=build/grade/$$name; \
+	   name=$${fault%%:*}; run=$$(echo "$${fault#*:}" | tr , ' '); copy=build/grade/$$name; \
 	   echo "grade-bench-fault: $$name, run $$run"; \
 	   rm -rf $$copy/rtl && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
 	   patch -s -d $$copy -p1 < tests/cases/$$name.patch || { echo "grade-bench-fault: FAIL $$name does not apply"; exit 1; }; \
