@@ -58,8 +58,8 @@ signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # The test command: function, the flow through global placement, equivalence, early sign-off,
-# the floorplan check and the targets check with its runs on the RTL and the synthesized netlist,
-# each failing the run
+# the floorplan check, the targets check with its runs on the RTL and the synthesized netlist,
+# and the grade testbench's runs failing on their planted faults, each failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
@@ -67,6 +67,7 @@ ci:
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
+	$(MAKE) --no-print-directory grade-bench-fault
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths
