@@ -440,7 +440,7 @@ specification alone.
      - the held mode replaces the raw bit at every load that decides the path, and the change
        list moves every functional load of the two register copies, pin by pin.
      - the whole-line check of ``+test=mode_change`` on the patched RTL and the change level's
-       final netlist; every group fails on release 2.2's RTL (``make eco-bench-2.2``)
+       final netlist; every group fails on release 2.2's RTL (``make eco-bench-2.2`` at commit c3728f5)
    * - E4
      - Two writes that straddle a line end reach the byte and pixel copies on either side of it,
        so the pixel side switches twice and the reader never restarts.
@@ -460,9 +460,11 @@ specification alone.
        bring the frame event to the reader in or before its reinit clock. The event is lost, the
        command path starts a frame later and that frame's image rows underrun.
      - minor
-     - stated in the interface and the scan-out's unit document; the layout has no spare margin
-       for a longer wait, and the outcome is one frame of background with ``STATUS[0]`` set.
-     - not tested: the bench keeps its switches out of that window
+     - in 2.2.1 stated in the interface and the scan-out's unit document, because the layout had
+       no spare margin for a longer wait. Release 3.0 holds the command path's frame event until
+       ``mode_reg`` has kept its value for four pixel clocks (row W7).
+     - in 2.2.1 not tested. In 3.0 the grade testbench's run ``mode_before_vb``, with the mode's
+       crossing delayed by its 8.0 ns bound and a byte clock, and the scan-out unit test's sweep
    * - E7
      - A VSS accepted in the first clock of video mode could reach the reader in its reinit clock.
      - minor
