@@ -1,6 +1,9 @@
 Functional ECO of release 1.1
 =============================
 
+The make targets, scripts and files of the change level named here are those of commit e470de2;
+release 3.0 builds from RTL and no longer has them.
+
 Release 1.1 adds the ``POLARITY`` register (0x22) and programmable polarity of ``lcd_hsync``,
 ``lcd_vsync`` and ``lcd_de`` as a functional ECO on release 1.0's routed database. This record
 covers how the ECO stage was brought to a clean patch on a development build (a copy of release

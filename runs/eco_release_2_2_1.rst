@@ -1,6 +1,9 @@
 Release 2.2.1: MODE[0] on the spare cells
 ==========================================
 
+The make targets, scripts and files of the change level named here are those of commit c3728f5;
+release 3.0 builds from RTL and no longer has them.
+
 Release 2.2.1 holds a ``MODE[0]`` change to the end of the active line and carries the applied
 mode to the byte side, made in metal and vias alone on release 2.2's final database. These runs
 were made in the development build, whose release 2.2 layout is the release build's to the byte

@@ -1,6 +1,9 @@
 Release 1.1 sign-off run
 ========================
 
+The make targets, scripts and files of the change level named here are those of commit e470de2;
+release 3.0 builds from RTL and no longer has them.
+
 Release 1.1 was built once from a fresh clone of commit e470de2 with an empty build folder, on
 the 15-core machine with every flow stage pinned to 8 threads. ``make signoff`` builds release
 1.0 from its frozen RTL and scripts, then the ECO level from release 1.0's final database, and

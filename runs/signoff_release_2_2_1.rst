@@ -1,6 +1,9 @@
 Release 2.2.1 sign-off run
 ==========================
 
+The make targets, scripts and files of the change level named here are those of commit c3728f5;
+release 3.0 builds from RTL and no longer has them.
+
 Release 2.2.1 was built once from a fresh clone of commit c3728f5 with an empty build folder, on
 the 15-core machine with every flow stage pinned to 8 threads. ``make signoff`` built release 2.2
 and the change level ``dsirx_chip-eco`` on it, and signed off both side by side. The steps were:
