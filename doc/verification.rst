@@ -1013,9 +1013,10 @@ pass. The scan shift check flushes and shifts four chains of 2,238 flip-flops.
 Release 2.2.1 checks
 --------------------
 
-Release 2.2.1 changes the function of ``MODE[0]``, so the change level runs a patched copy of the
-bench, ``eco/tb.patch`` applied to ``tb/`` by ``make eco-src``. The locked bench itself stays
-release 2.2's. The patch removes and loosens no check. It adds:
+Release 2.2.1 changes the function of ``MODE[0]``, so its change level ran a patched copy of the
+bench, ``eco/tb.patch`` applied to ``tb/`` by ``make eco-src`` at commit c3728f5. From release
+3.0 that patch is part of the locked bench in ``tb/``. The patch removes and loosens no check. It
+adds:
 
 - the model's rule for ``MODE[0]``: a write takes effect at the end of the active line in
   progress, or at once with DE low. The line in progress must be a whole line of the old path, the
@@ -1054,11 +1055,11 @@ allows at most twelve runs, so the two ``reset_random`` seeds run as one run
 (``+test=reset_random +seed=1 +next_seed=7``), which reseeds and reruns the model's self-test
 between them.
 
-``make eco-bench-new`` runs each group on the patched RTL, ``make eco-bench-2.2`` on release
-2.2's own RTL with the patched bench, and ``make eco-bench-fault`` on the patched RTL with the
-planted fault ``tests/cases/eco_mode_fault.patch``, in which the reader follows the raw byte copy
-of ``MODE[0]`` at once while the pixel side holds. CI runs all three through ``make ci``, the
-first through sign-off's bench group. Every group fails on release 2.2's RTL and on the fault:
+At commit c3728f5, ``make eco-bench-new`` ran each group on the patched RTL, ``make
+eco-bench-2.2`` on release 2.2's own RTL with the patched bench, and ``make eco-bench-fault`` on
+the patched RTL with a planted fault in which the reader follows the raw byte copy of
+``MODE[0]`` at once while the pixel side holds. Every group failed on release 2.2's RTL and on
+the fault:
 
 .. list-table::
    :header-rows: 1
