@@ -632,11 +632,11 @@ and a line in progress at that moment ends early, DE included. The panel shows b
 until the restart.
 
 Command mode is shown from the frame after the next start of vertical blanking, whole and without
-underruns. In release 3.0 this holds for every time of the switch. In release 2.2.1 a change that
-took effect within about three pixel clocks before vertical blanking could lose that vertical
+underruns, however close to that start the change takes effect. A change that takes effect in the
+first clock of vertical blanking waits for the next one. In release 2.2.1 a change that took
+effect within about three pixel clocks before vertical blanking could lose that vertical
 blanking's frame event in the scan-out reader, and the image rows of the next frame showed
-background and set ``STATUS[0]``. In release 3.0 the command frame starts at that vertical
-blanking, without underruns.
+background and set ``STATUS[0]``.
 
 The first command frame shows the store as it stands when that frame is read, which at first is
 what the video path left. A row that you write while it is being read shows old and new pixels
