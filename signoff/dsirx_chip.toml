@@ -119,7 +119,7 @@ reason = "request and acknowledge toggles of the held-data handshakes, event tog
 scheme = "synchroniser"
 from = ["u_core.u_scan_out.u_output.mode_reg"]
 modes = ["func"]
-reason = "the mode that the pixel side applies at vertical blanking, into a two-flop synchronizer in the byte domain whose output the parser and the register unit read"
+reason = "the mode that the pixel side applies with DE low, into a two-flop synchronizer in the byte domain whose output the reader and the packet parser follow"
 
 # panel polarity, a quasi-static register
 [[crossing]]
