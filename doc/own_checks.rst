@@ -138,7 +138,7 @@ Unknown outputs after reset
 
 ``scripts/check_xprop.tcl`` writes the netlist of the layout, or collects the RTL of
 ``design.json``, and simulates the bench ``scripts/check_xprop.sv`` in four states. The bench
-holds ``test_mode`` and ``scan_en`` low, runs ``esc_clk`` at 50 ns and ``pix_clk`` at 14.44 ns,
+holds ``test_mode`` and ``scan_en`` low, runs ``esc_clk`` at 50 ns and ``pix_clk`` at 12.987 ns,
 and asserts ``rst_n`` for 1 us. In place of the front end it brings a stand-in that runs
 ``BYTE_CLK`` at 9.624 ns, as a continuous HS clock at 831 Mbps does, with the data lanes in LP-11
 and the lane bytes at zero.
@@ -236,25 +236,21 @@ A latency field of 0 means that no read of that bank was measured, so it fails t
 end's views give a delay that grows with load. A view may only be slower than the
 specification, so the least value of each table must reach the specification's figure.
 
-Runs at release 2.0's clock ratio
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Runs at the grade's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 runs the byte clock at 8.0 ns against the same 14.44 ns pixel clock and 50 ns escape
-clock. The front end's model gives ``BYTE_CLK`` a period of 9.624 ns unless the run sets another
-with ``+byte_period_ns``, and it prints the period that it uses
-(``dphy_fe: byte clock period 8.000 ns``). A period that is not longer than the 4.3 ns lane data
-delay stops the run. The check runs two lists in the four-state simulator and adds the clock
-arguments itself, so a list must name neither clock.
+Release 3.0 runs the pixel clock at 12.987 ns and the byte clock at 8.0 ns. The front end's
+model gives ``BYTE_CLK`` a period of 9.624 ns unless the run sets another with
+``+byte_period_ns``, and it prints the period that it uses (``dphy_fe: byte clock period 8.000
+ns``). The check runs in the four-state simulator, takes the pixel period from the first clock of
+``design.json`` and the byte period from ``GRADE_BYTE_NS`` (8.0), and adds both to every run
+itself, so a list may name the byte period only with that value and never the pixel period.
 
-* ``tests/cases/bench_runs_2g.txt`` keeps the model's 9.624 ns and stretches the pixel period to
-  14.44 x 9.624 / 8.0 = 17.37 ns with ``+period_ns=17.37``. This gives 2.0's number of byte clocks
-  per pixel clock, but the escape clock keeps release 1.x's ratio to the byte clock.
-* ``tests/cases/bench_runs_2g_clocks.txt`` holds the twelve runs of the bench at 2.0's own clocks,
-  with ``+period_ns=14.44 +byte_period_ns=8.0``. The pixel period is the first clock of
-  ``design.json``, as in the sign-off runs. These runs also take the crossings between the byte
-  and escape clocks, the soft-reset stretches and the register transfers at 2.0's ratios.
-
-Each run on the RTL takes 1 to 8 s, and the RTL runs take about a minute together.
+* The twelve runs of ``design.json`` on the RTL, as sign-off's bench group runs them.
+* The grade testbench's three runs on the RTL, from ``tests/cases/bench_runs_grade.txt``, or
+  their short forms from ``tests/cases/bench_runs_grade_short.txt`` when ``GRADE_FORM=short``,
+  which a build without a final layout (``LAYOUT_TARGETS=0``, as in CI) takes. The full
+  forms may take up to ``GRADE_SECONDS`` (600 s) each.
 
 .. list-table::
    :header-rows: 1
@@ -263,39 +259,37 @@ Each run on the RTL takes 1 to 8 s, and the RTL runs take about a minute togethe
    * - Target
      - Input
      - Pass rule
-   * - Each run at 17.37 ns
-     - the twelve runs of the bench
-     - the log gives a pixel period of 17.370 ns, ends in ``BENCH PASS`` and has no
-       ``BENCH FAIL``, error or failed assertion
-   * - Each run at the 8.0 ns byte clock
-     - the twelve runs of the bench
-     - the log gives a pixel period of 14.440 ns and a byte clock period of 8.000 ns, ends in
+   * - Each run
+     - the twelve runs of the bench, the grade testbench's three runs
+     - the log gives a pixel period of 12.987 ns and a byte clock period of 8.000 ns, ends in
        ``BENCH PASS`` and has no ``BENCH FAIL``, error or failed assertion
    * - Payload rate
-     - ``FIGURE payload_bytes_per_clock`` of each list's workload run
+     - ``FIGURE payload_bytes_per_clock`` of the workload run
      - at least 4.0 bytes per byte clock
    * - Underrun
-     - ``FIGURE underrun_cycles`` of each list's workload run
+     - ``FIGURE underrun_cycles`` of the workload run
      - 0 cycles
-   * - Read latency of each bank at 8.0 ns
-     - ``FIGURE read_latency_bankN`` of the latency run at the 8.0 ns byte clock
+   * - Read latency of each bank
+     - ``FIGURE read_latency_bankN`` of the latency run
      - all eight present, each from 1 to 6 cycles
 
 A run also fails when the simulator cannot build or start it, when it ends with a non-zero status,
-and when it outlasts the bench's time budget in ``design.json`` (40 s). A missing or unreadable
-``FIGURE`` line fails the check too.
+and when it outlasts its time budget. A missing or unreadable ``FIGURE`` line fails the check too.
+A run that ``tb/pending`` lists as a bench item of sign-off (``dsirx_chip:bench:run/test=...``)
+and that fails with ``BENCH FAIL`` at the right clocks is reported as a listed miss with the
+row's reason and does not fail the check. A listed run that passes fails the check, so that the
+row is taken out.
 
 The testbench itself still assumes 9.624 ns in two places, which the runs at 8.0 ns cannot change.
 It expects each frame's first packet 26 byte clocks after the start of the burst, which at 8.0 ns
 is 42 ns early. That is far inside the one-line window in which the panel monitor matches frames.
 The ``rst_n`` sweep of ``reset_sweep`` aims its first reset 30 byte clocks into the burst, and at
 8.0 ns every step lands 49 ns (about six byte clocks) later in the burst than it does at 9.624 ns.
-Note that this sweep then starts later in the register write's transfer.
 
-To judge logs from elsewhere, give them as ``RATIO_LOGS`` or ``BYTE_CLOCK_LOGS``, separated by
-spaces. Each log stands in for the run of its list that its start line names
-(``workload: start, seed 1``), and the check runs the others itself. The self-test gives it these
-hand-written logs from ``tests/cases/checks/``.
+To judge logs from elsewhere, give them as ``GRADE_LOGS`` (the bench's runs) or
+``GRADE_EXTRA_LOGS`` (the grade testbench's), separated by spaces. Each log stands in for the run
+that its start line names (``workload: start, seed 1``), and the check runs the others itself. The
+self-test gives it these hand-written logs from ``tests/cases/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -304,33 +298,39 @@ hand-written logs from ``tests/cases/checks/``.
    * - Case
      - Bad input
      - Expected message
-   * - ``ratio_payload_short``
-     - a workload run at 17.37 ns that moves 3.9 bytes per byte clock
-     - ``payload at 17.37 ns: 3.900 bytes``
-   * - ``ratio_underrun``
-     - a workload run at 17.37 ns with 12 underrun cycles
-     - ``underrun at 17.37 ns: 12 cycles``
-   * - ``ratio_reset_random_fail``
-     - a run of ``reset_random`` with seed 7 that ends in ``BENCH FAIL``
-     - ``run reset_random seed 7 at 17.37 ns: BENCH FAIL``
-   * - ``ratio_wrong_period``
+   * - ``grade_payload_short``
+     - a workload run that moves 3.9 bytes per byte clock
+     - ``payload at 12.987 ns, byte clock 8.0 ns: 3.900 bytes``
+   * - ``grade_underrun``
+     - a workload run with 12 underrun cycles
+     - ``underrun at 12.987 ns, byte clock 8.0 ns: 12 cycles``
+   * - ``grade_reset_random_fail``
+     - a run of ``reset_random`` that ends in ``BENCH FAIL``
+     - ``run reset_random seed 1 at 12.987 ns, byte clock 8.0 ns: BENCH FAIL``
+   * - ``grade_wrong_period``
      - a passing workload run at the 14.44 ns pixel period
-     - ``run workload at 17.37 ns: BENCH PASS at 14.440 ns``
-   * - ``clocks_byte_period_default``
-     - a passing workload run at 14.44 ns with the model's 9.624 ns byte clock, given for the
-       8.0 ns list
-     - ``run workload at byte clock 8.0 ns: BENCH PASS at 14.440 ns, byte clock 9.624 ns``
+     - ``run workload at 12.987 ns, byte clock 8.0 ns: BENCH PASS at 14.440 ns``
+   * - ``grade_byte_period_default``
+     - a passing workload run with the model's 9.624 ns byte clock
+     - ``run workload at 12.987 ns, byte clock 8.0 ns: BENCH PASS at 12.987 ns, byte clock
+       9.624 ns``
+   * - ``grade_latency_bank5_slow``
+     - a latency run in which bank 5 takes 7 cycles
+     - ``read latency of bank 5 at 12.987 ns, byte clock 8.0 ns: 7 cycles``
+   * - ``grade_extra_fail``
+     - a run of ``wuxga_video`` that ends in ``BENCH FAIL``
+     - ``run wuxga_video at 12.987 ns, byte clock 8.0 ns, dsirx_grade_tb: BENCH FAIL``
 
 Runs on the netlists
 ~~~~~~~~~~~~~~~~~~~~
 
-The check also runs the bench on gate-level netlists at both clock settings. Every netlist of
-``BENCH_NETLISTS`` runs the four runs of ``tests/cases/bench_runs_2g_netlist.txt`` (``workload``,
-``latency`` and ``reset_random`` with seeds 1 and 7) at 17.37 ns and at the 8.0 ns byte clock. Each
-run is judged by the rules of the table above, with its verdict, both clock periods, the
+The check also runs the bench on gate-level netlists at the grade's clocks. Every netlist of
+``BENCH_NETLISTS`` runs the four runs of ``tests/cases/bench_runs_grade_netlist.txt``
+(``workload``, ``latency``, ``reset_random`` with seeds 1 and 7 in one run, and ``mode_change``).
+Each run is judged by the rules of the table above, with its verdict, both clock periods, the
 workload's payload and underrun, and the latency of every bank. A target is named after the folder
-of its netlist (``run workload at 17.37 ns, synth netlist``), so two netlists from one folder
-cannot be given together.
+of its netlist (``run workload at 12.987 ns, byte clock 8.0 ns, synth netlist``), so two netlists
+from one folder cannot be given together.
 
 .. list-table::
    :header-rows: 1
@@ -359,47 +359,12 @@ only metal and have no model, so the check simulates a copy without them, writte
 ``build/checks/targets/final/``. The runs start from unknown flip-flops in four states and
 without specify blocks, so they check function and reset at gate level, not timing.
 
-The simulator runs on 4 threads. It builds and starts a netlist run in 0.4 to 0.7 s, counted to
-the bench's first line, against 0.1 to 0.2 s for the RTL. The check prints each run's build and
-wall time, and each design's total. The figures below come from one run of ``make
-check-targets`` with both netlists, while other jobs shared the machine.
+The simulator runs on 4 threads. The check prints each run's build and wall time, and each
+design's total. The other runs of ``design.json`` are not part of the netlist list, because the
+final netlist does not fit them into the budget of a run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 20 34
-
-   * - Design
-     - Runs
-     - Wall time of the runs
-     - Slowest run
-   * - RTL, both lists of twelve and the latency run
-     - 25
-     - 45.8 s
-     - 4.1 s, ``resets`` at 17.37 ns
-   * - Synthesized netlist
-     - 8
-     - 61.5 s
-     - 9.4 s, ``workload`` at 17.37 ns
-   * - Final netlist
-     - 8
-     - 126.9 s
-     - 18.7 s, ``reset_random`` seed 1 at 8.0 ns
-   * - Whole check
-     - 41
-     - 3 min 59 s
-     -
-
-The netlist runs add about 3 minutes to ``make check-all``, and about 1 minute where the
-synthesized netlist is given alone. The other eight runs of each list are not part of the check,
-because the final netlist does not fit them into the budget of a run. All twelve runs at the
-8.0 ns byte clock passed on both netlists outside the check, each beside one other simulation.
-They took 139 s together on the synthesized netlist (9 to 18 s each) and 451 s on the final
-netlist. There ``command``, ``registers`` and ``resets`` took 62 to 90 s, beyond the 40 s budget
-of a run, and ``frame`` and ``reset_sweep`` 37 to 40 s. Both full lists on both netlists would
-add about 20 minutes.
-
-To judge netlist logs from elsewhere, give them as ``NETLIST_RATIO_LOGS`` or
-``NETLIST_BYTE_CLOCK_LOGS``, each entry in the form ``NETLIST=LOG``, since a log does not name its
+To judge netlist logs from elsewhere, give them as ``NETLIST_GRADE_LOGS``, each entry in the form
+``NETLIST=LOG``, since a log does not name its
 netlist. A log for a netlist that ``BENCH_NETLISTS`` does not name fails the check. The
 self-test's cases of this check give ``BENCH_NETLISTS`` the synthesized netlist alone and run the
 workload alone on it (``tests/cases/checks/netlist_workload.txt``), which keeps each case to about
@@ -422,14 +387,13 @@ a minute.
      - a log given for the final netlist while only the synthesized netlist is named
      - ``which BENCH_NETLISTS does not name``
    * - ``netlist_workload_fail``
-     - a workload run of the synthesized netlist at 8.0 ns with an unknown ``lcd_de``, ending in
+     - a workload run of the synthesized netlist with an unknown ``lcd_de``, ending in
        ``BENCH FAIL``
-     - ``run workload at byte clock 8.0 ns, synth netlist: BENCH FAIL``
+     - ``run workload at 12.987 ns, byte clock 8.0 ns, synth netlist: BENCH FAIL``
    * - ``netlist_byte_period_default``
-     - the log of ``clocks_byte_period_default``, given for the synthesized netlist's runs at the
-       8.0 ns byte clock
-     - ``run workload at byte clock 8.0 ns, synth netlist: BENCH PASS at 14.440 ns, byte clock
-       9.624 ns``
+     - the log of ``grade_byte_period_default``, given for the synthesized netlist's runs
+     - ``run workload at 12.987 ns, byte clock 8.0 ns, synth netlist: BENCH PASS at 12.987 ns,
+       byte clock 9.624 ns``
 
 Self-test
 ---------

@@ -122,7 +122,7 @@ module xprop_tb;
   initial begin
     pix_clk = 1'b0;
     #3.1;
-    forever #7.22 pix_clk = ~pix_clk;
+    forever #6.4935 pix_clk = ~pix_clk;
   end
 
   initial begin
