@@ -102,7 +102,7 @@ GRADE_SECONDS ?= 600
 LAYOUT_TARGETS ?= 1
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 SIGNOFF_TIMING ?= build/signoff/$(DESIGN_NAME)/timing
-POWER_RUN ?= test=workload +byte_period_ns=8.0, mode func, corner typ_1p20V_25C
+POWER_RUN ?= +test=workload +byte_period_ns=8.0, mode func, corner typ_1p20V_25C
 POWER_BASELINE_VERSION ?= 1.6d
 CORE_POWER_BASELINE_MW ?= 41.150
 CORE_POWER_CUT_PCT ?= 15

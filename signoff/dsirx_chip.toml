@@ -12,10 +12,10 @@ synth = "build/flow/synth/dsirx_chip.v"
 def = "$layout/dsirx_chip.def"
 gds = "$layout/dsirx_chip.gds"
 
-# Power comes from the workload run at release 2.0's byte clock of 8.0 ns, which the front end's
-# model sets, with the 14.44 ns pixel and 50 ns escape clocks.
+# Power comes from the bench's workload run at the 8.0 ns byte clock, which the front end's model
+# sets, with the 12.987 ns pixel and 50 ns escape clocks.
 [power]
-workload = "test=workload +byte_period_ns=8.0"
+workload = "+test=workload +byte_period_ns=8.0"
 
 # WUXGA grade testbench, short forms: video across vertical blanking, P2 held to one grant in
 # two, and MODE[0] switches swept across the start of vertical blanking
