@@ -23,10 +23,11 @@ module scan_out_tb;
   // clocks
   // +byte_period_ns and +pix_period_ns set the two periods, for example 8.0 and 12.987 for
   // release 3.0's grade. A pix_pause stretches one low phase of the pixel clock once, which
-  // moves its phase against the byte clock.
+  // moves its phase against the byte clock. byte_hold stops the byte clock in its low phase.
   realtime byte_period = 9.624ns;
   realtime pix_period = 14.44ns;
   realtime pix_pause = 0.0;
+  bit      byte_hold = 1'b0;
   logic    byte_clk = 1'b0;
   logic    pix_clk  = 1'b0;
 
@@ -40,7 +41,12 @@ module scan_out_tb;
     end
     $display("%t   byte clock %0.3f ns, pixel clock %0.3f ns", $realtime, byte_period, pix_period);
     fork
-      forever #(byte_period / 2) byte_clk = ~byte_clk;
+      forever begin
+        #(byte_period / 2) byte_clk = ~byte_clk;
+        if (!byte_clk) begin
+          wait (!byte_hold);
+        end
+      end
       forever begin
         #(pix_period / 2) pix_clk = ~pix_clk;
         if (!pix_clk && pix_pause > 0.0) begin
@@ -1013,6 +1019,60 @@ module scan_out_tb;
     expect_frame_full(5);
   endtask
 
+  // count line starts of the line just ended that the seek meets after DE
+  int late_starts = 0;
+
+  always @(negedge pix_clk) begin
+    if (dut.u_output.seek_sol && !dut.u_output.de && dut.u_output.fifo_valid
+        && dut.u_output.fifo_data[48] && dut.u_output.fifo_data[23:0] != BACKGROUND
+        && int'(dut.u_output.fifo_data[17:11]) == int'(dut.u_output.line_number)) begin
+      late_starts++;
+    end
+  end
+
+  // byte clock stopped with the display on
+  // Stop the byte clock in panel line 2 and restart it near the end of line 3, so that the event
+  // of line 3 reaches the reader late. At some restart points the reader starts line 3 as its DE
+  // ends, and line 4 must still start from its own line start.
+  task automatic test_stopped_clock();
+    int shown;
+    int late_before;
+    int late_cases;
+    late_cases = 0;
+    for (int lead = 24; lead >= -4; lead -= 2) begin
+      default_timing();
+      h_active = 128;
+      h_back = 96;
+      start_test($sformatf("byte clock stopped, restarted %0d clocks before line 3 ends", lead));
+      load_config();
+      late_before = late_starts;
+      fork
+        run_frames(3);
+        begin
+          wait (panel_frame_of(2) >= 0);
+          shown = panel_frame_of(2);
+          wait (panel_frame == shown && panel_line == 2);
+          repeat (4) @(negedge pix_clk);
+          byte_hold = 1'b1;
+          wait (panel_frame == shown && panel_line == 3);
+          repeat (h_active / 2 - lead) @(negedge pix_clk);
+          byte_hold = 1'b0;
+        end
+      join
+      finish_run();
+      if (late_starts > late_before) begin
+        late_cases++;
+        $display("%t   line 3 started after its DE had ended", $realtime);
+      end
+      expect_line(2, 4, FULL);
+      expect_line(2, 5, FULL);
+      expect_frame_full(3);
+    end
+    if (late_cases == 0) begin
+      fail("no restart point left a late line start behind the end of DE");
+    end
+  endtask
+
   // a frame cut short by the next VSS
   task automatic test_short_frame();
     default_timing();
@@ -1808,6 +1868,7 @@ module scan_out_tb;
     test_frame_change();
     test_short_frame();
     test_underrun();
+    test_stopped_clock();
     test_stall_skip();
     test_contention();
     test_store_full();
