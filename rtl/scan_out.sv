@@ -48,18 +48,18 @@ module scan_out
 
   // FIFO between the clocks
   logic                     fifo_write;
-  logic [49:0]              fifo_write_data;
+  logic [50:0]              fifo_write_data;
   logic                     fifo_write_ready;
   logic [POINTER_WIDTH-1:0] fifo_write_pointer;
   logic [POINTER_WIDTH-1:0] fifo_read_pointer;
   logic                     fifo_pop;
   logic                     fifo_valid;
-  logic [49:0]              fifo_read_data;
+  logic [50:0]              fifo_read_data;
   logic                     fifo_read_ready;
 
   so_fifo #(
     .DEPTH(SO_FIFO_DEPTH),
-    .WIDTH(50)
+    .WIDTH(51)
   ) u_fifo (
     .wr_clk          (byte_clk),
     .wr_rst_n        (byte_rst_n),

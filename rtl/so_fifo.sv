@@ -4,7 +4,7 @@ module so_fifo
   import dsirx_pkg::*;
 #(
   parameter int DEPTH = SO_FIFO_DEPTH,
-  parameter int WIDTH = 50
+  parameter int WIDTH = 51
 ) (
   input  logic                     wr_clk,
   input  logic                     wr_rst_n,

@@ -26,7 +26,7 @@ module so_output
 
   input  logic        fifo_ready,
   input  logic        fifo_valid,
-  input  logic [49:0] fifo_data,
+  input  logic [50:0] fifo_data,
   output logic        fifo_pop,
 
   output logic        panel_frame,
@@ -159,12 +159,18 @@ module so_output
   logic drop_pair;
   logic fail_now;
   logic seek_found;
+  logic sol_match;
 
   assign de_rise    = de & !lcd_de;
   assign data_line  = synced & (video ? (frame_start ? restart_pending : frame_restarted)
                                      : (command & image_line));
   assign seeking    = seek_sof | seek_sol;
-  assign head_match = seek_sof ? fifo_data[49] : fifo_data[48];
+  assign head_match = seek_sof ? fifo_data[49] : sol_match;
+
+  // Take in video mode only the line start of the line after line_number, told by its parity.
+  // After a stopped byte clock the reader can start a line as the panel ends it, and that late
+  // line start would otherwise be shown as the next line.
+  assign sol_match = fifo_data[48] & (!video | (fifo_data[50] != line_number[0]));
 
   // show, drop or seek one pair
   always_comb begin

@@ -30,7 +30,7 @@ module so_reader
   input  logic [$clog2(DEPTH):0]   fifo_write_pointer,
   input  logic [$clog2(DEPTH):0]   fifo_read_pointer,
   output logic                     fifo_write,
-  output logic [49:0]              fifo_data,
+  output logic [50:0]              fifo_data,
 
   output logic                     panel_restart,
   input  logic                     panel_frame,
@@ -531,6 +531,7 @@ module so_reader
   // run the line job
   logic                     job_first;
   logic                     job_sof;
+  logic                     job_odd;
   logic [9:0]               job_groups;
   logic [1:0]               job_phase;
   logic [LS_ADDR_WIDTH-1:0] job_addr;
@@ -553,6 +554,7 @@ module so_reader
       job_slot       <= '0;
       job_first      <= 1'b0;
       job_sof        <= 1'b0;
+      job_odd        <= 1'b0;
       job_groups     <= '0;
       job_phase      <= '0;
       job_addr       <= '0;
@@ -566,6 +568,7 @@ module so_reader
       job_slot       <= lookup_slot;
       job_first      <= 1'b1;
       job_sof        <= line_index == 12'd0;
+      job_odd        <= line_index[0];
       job_groups     <= line_groups;
       job_phase      <= '0;
       job_addr       <= LS_ADDR_WIDTH'(start_base) * LS_ADDR_WIDTH'(LINE_WORDS);
@@ -634,10 +637,10 @@ module so_reader
   end
 
   // tag each request with its line flags
-  logic [1:0] tag_queue [TAG_DEPTH];
+  logic [2:0] tag_queue [TAG_DEPTH];
   logic [2:0] tag_write_index;
   logic [2:0] tag_read_index;
-  logic [1:0] word_tag;
+  logic [2:0] word_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,7 +652,7 @@ module so_reader
       outstanding     <= '0;
     end else begin
       if (load) begin
-        tag_queue[tag_write_index] <= {job_sof & job_first, job_first};
+        tag_queue[tag_write_index] <= {job_odd & job_first, job_sof & job_first, job_first};
         tag_write_index            <= tag_write_index + 3'd1;
       end
 
@@ -679,7 +682,7 @@ module so_reader
   logic [1:0]  word_phase;
   logic [47:0] carry;
   logic        carry_clk;
-  logic [49:0] unpack_data;
+  logic [50:0] unpack_data;
 
   assign word_keep  = p2_rvalid & !drain;
   assign word_phase = word_tag[0] ? 2'd0 : unpack_phase;
@@ -713,12 +716,12 @@ module so_reader
 
   always_comb begin
     if (pair_pending) begin
-      unpack_data = {2'b00, carry};
+      unpack_data = {3'b000, carry};
     end else begin
       case (word_phase)
-        2'd0:    unpack_data = {word_tag[1], word_tag[0], p2_rdata[47:0]};
-        2'd1:    unpack_data = {2'b00, p2_rdata[31:0], carry[47:32]};
-        default: unpack_data = {2'b00, p2_rdata[15:0], carry[47:16]};
+        2'd0:    unpack_data = {word_tag, p2_rdata[47:0]};
+        2'd1:    unpack_data = {3'b000, p2_rdata[31:0], carry[47:32]};
+        default: unpack_data = {3'b000, p2_rdata[15:0], carry[47:16]};
       endcase
     end
   end
@@ -726,7 +729,8 @@ module so_reader
   // write pairs and background into the FIFO
   assign fifo_write = word_keep | (pair_pending & !drain) | background_write;
   assign fifo_data  = background_write
-                    ? {job_sof & job_first, job_first, cfg.background, cfg.background}
+                    ? {job_odd & job_first, job_sof & job_first, job_first, cfg.background,
+                       cfg.background}
                     : unpack_data;
 
   // send the frame restart

@@ -1064,8 +1064,19 @@ module scan_out_tb;
         late_cases++;
         $display("%t   line 3 started after its DE had ended", $realtime);
       end
-      expect_line(2, 4, FULL);
-      expect_line(2, 5, FULL);
+      // A restart after line 3's DE finds the events of lines 3 and 4 both in the toggle
+      // synchronizer, where they cancel. The reader then stays a line behind for the rest of the
+      // frame, so lines 4 and 5 can be blank, but they must never show another line.
+      shown = panel_frame_of(2);
+      for (int line = 4; line < v_active; line++) begin
+        if (lead > 0) begin
+          expect_line(2, line, FULL);
+        end else if (shown >= 0 && line_status[shown][line] != FULL
+                     && line_status[shown][line] != BLANK_LINE) begin
+          fail($sformatf("frame 2 line %0d status %0d, expected full or blank", line,
+                         line_status[shown][line]));
+        end
+      end
       expect_frame_full(3);
     end
     if (late_cases == 0) begin
