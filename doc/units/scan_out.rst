@@ -23,7 +23,7 @@ eleven rows of the frame memory at a programmed position on a background colour.
        background lines
    * - ``so_fifo``
      - both
-     - ``SO_FIFO_DEPTH`` entries of 50 bits, Gray pointers, the link between the two
+     - ``SO_FIFO_DEPTH`` entries of 51 bits, Gray pointers, the link between the two
        resets
    * - ``so_timing``
      - ``pix_clk``
@@ -223,8 +223,33 @@ shown. Read data must return in
 request order, and no two words may return in consecutive cycles after a group's third
 word. This holds for the line store's fixed latency and is checked by an assertion.
 
-A FIFO entry is ``{sof, sol, pixel1[23:0], pixel0[23:0]}``. ``sol`` is set on the first
-pair of every line, ``sof`` also on the first pair of line 0.
+.. list-table:: FIFO entry
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Bits
+     - Field
+     - Contents
+   * - 50
+     - ``odd``
+     - bit 0 of the line number, on the first pair of a line
+   * - 49
+     - ``sof``
+     - first pair of line 0
+   * - 48
+     - ``sol``
+     - first pair of every line
+   * - 47:24
+     - ``pixel1``
+     - second pixel of the pair
+   * - 23:0
+     - ``pixel0``
+     - first pixel of the pair
+
+The line number is the reader's ``line_index``, which counts from 0 at the frame's first active
+line (the row number in command mode). A background line carries the number of the line it
+replaces, and after a skip the reader goes on from the panel's due line, so every line start
+carries the number of the panel line that is meant to show it.
 
 A slot is freed when the request for its last word is issued. That request may still
 wait for its grant, but a new line is written from its first word on, so its writes
@@ -319,7 +344,8 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
    * - Event
      - Action
    * - end of DE
-     - discard entries up to the next ``sol``
+     - discard entries up to the next ``sol``, in video mode up to the next ``sol`` of the
+       following panel line
    * - frame restart, and in command mode the start of vertical blanking
      - discard entries up to the next ``sof``
    * - not in step with the reader
@@ -330,12 +356,29 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
      - underrun
 
 An underrun pulses ``underrun`` once, shows background for the rest of the line and
-discards every entry that arrives until DE ends. The next line then starts from the next
-``sol``, which is its own while the reader hears of the panel's lines within a few byte clocks.
-If the byte clock stops while the display is on, which the host must not do, the event of a line
-can reach the reader when that line is nearly over. The reader then still writes that line's
-``sol`` ahead of the next line's, and the next line can start with a few pairs of the late one. Entries that arrive during horizontal blanking are discarded one a clock, so a
-line that arrived late by less than the horizontal blanking costs only itself.
+discards every entry that arrives until DE ends. The next line then starts from its own
+``sol``. Entries that arrive during horizontal blanking are discarded one a clock, so a line
+that arrived late by less than the horizontal blanking costs only itself.
+
+In video mode the seek after DE takes only a ``sol`` whose ``odd`` bit differs from bit 0 of
+``line_number``, the panel line that has just ended, and discards any other ``sol`` as it
+discards data. In a frame that a restart began, panel line *k* shows the reader's line *k*, so
+the two counts agree on every path. The seek for ``sof`` after a restart ignores ``odd``.
+
+The check matters when the byte clock stops while the display is on, which the host must not
+do. The event of a line can then reach the reader when that line is nearly over, and the reader
+starts the line, cuts it when the next event arrives, and still writes its ``sol`` and the words
+in flight after the panel has ended it. The seek discards them, and the next line starts from its
+own ``sol`` if that arrives within the horizontal blanking, or is shown as background. A stop
+across two line events loses both in the toggle synchronizer. The reader then stays a line
+behind the panel until the next restart, and its lines are shown as background rather than on
+the wrong panel line.
+
+In command mode the seek takes any ``sol``. The pixel side places the rows by ``IMAGE_ROW``,
+which it reads from the pixel image at any time rather than counting rows from the ``sof``, so
+after a write of ``IMAGE_ROW`` during the image its row numbers and the reader's would differ.
+A row that starts late after a stopped byte clock moves the rows below it down a line until the
+next vertical blanking.
 
 A panel frame that no restart began, for example after the host has stopped sending
 video, shows background without underruns.
@@ -875,6 +918,11 @@ lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MOD
      - a short frame, and frames cut before their restart at several front porches
    * - underrun recovery
      - an underrun costs only its own line
+   * - byte clock stopped
+     - the byte clock stopped from panel line 2 and restarted at 15 points, from 24 pixel clocks
+       before line 3 ends to 4 clocks after. Lines 4 and 5 must be whole for a restart before
+       the end, and whole or blank after it, and never show line 3. The run fails unless the
+       seek met a late ``sol`` of line 3 after its DE at least once.
    * - read stall across a frame start
      - port P2 held from frame 2's last line until panel line 1 of frame 3 has ended, so the
        reader reaches frame 3 late. Lines 0 and 1 must be blank after exactly one skip, and the
@@ -918,4 +966,5 @@ Trial synthesis for the slow corner gives about 5,300 cells, of which 1,623 are
 registers (800 of them FIFO entries). The reader is about 2,300 cells, the FIFO 1,700, the
 timing generator 1,050 and the output stage 230. The byte clock met its 9.624 ns period in that
 trial with 0.9 ns to spare by the synthesis estimate of layout. Release 2.0 adds six registers
-for the compares.
+for the compares. The ``odd`` bit adds 25 registers, one in each FIFO entry and tag queue entry
+and ``job_odd``.
