@@ -921,7 +921,7 @@ lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MOD
    * - byte clock stopped
      - the byte clock stopped from panel line 2 and restarted at 15 points, from 24 pixel clocks
        before line 3 ends to 4 clocks after. Lines 4 and 5 must be whole for a restart before
-       the end, and whole or blank after it, and never show line 3. The run fails unless the
+       the end. A later restart loses two line events, and both lines must then be blank. The run fails unless the
        seek met a late ``sol`` of line 3 after its DE at least once.
    * - read stall across a frame start
      - port P2 held from frame 2's last line until panel line 1 of frame 3 has ended, so the

@@ -1065,17 +1065,11 @@ module scan_out_tb;
         $display("%t   line 3 started after its DE had ended", $realtime);
       end
       // A restart after line 3's DE finds the events of lines 3 and 4 both in the toggle
-      // synchronizer, where they cancel. The reader then stays a line behind for the rest of the
-      // frame, so lines 4 and 5 can be blank, but they must never show another line.
-      shown = panel_frame_of(2);
+      // synchronizer, where they cancel, and the reader stays a line behind for the rest of the
+      // frame. Lines 4 and 5 are then blank, because discarding a late line takes longer than
+      // the blanking, and they must never show another line.
       for (int line = 4; line < v_active; line++) begin
-        if (lead > 0) begin
-          expect_line(2, line, FULL);
-        end else if (shown >= 0 && line_status[shown][line] != FULL
-                     && line_status[shown][line] != BLANK_LINE) begin
-          fail($sformatf("frame 2 line %0d status %0d, expected full or blank", line,
-                         line_status[shown][line]));
-        end
+        expect_line(2, line, (lead > 0) ? FULL : BLANK_LINE);
       end
       expect_frame_full(3);
     end
