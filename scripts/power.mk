@@ -12,6 +12,7 @@ POWER_CORNER ?= typ_1p20V_25C
 POWER_SPEF ?= build/backend/views/$(DESIGN_NAME)_$(POWER_CORNER).spef
 POWER_SDC ?= $(SDC_FILE)
 POWER_BYTE_PERIOD_NS ?= 8.0
+POWER_PIXEL_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 POWER_WINDOW_US ?= 20
 POWER_SETTLE_US ?= 10
 POWER_BENCH_ARGS ?=
@@ -53,7 +54,7 @@ power-$(1): $(POWER)/files.f
 	@echo "power_states: $(1): simulating the final netlist"
 	@start=$$$$(date +%s); \
 	 $(call check_sim,$(POWER)/files.f,power_tb) +state=$(1) +vcd=$(POWER)/$(1)/run.vcd \
-	   +byte_period_ns=$(POWER_BYTE_PERIOD_NS) +window_us=$(POWER_WINDOW_US) +settle_us=$(POWER_SETTLE_US) \
+	   +byte_period_ns=$(POWER_BYTE_PERIOD_NS) +period_ns=$(POWER_PIXEL_PERIOD_NS) +window_us=$(POWER_WINDOW_US) +settle_us=$(POWER_SETTLE_US) \
 	   $(POWER_BENCH_ARGS) > $(POWER)/$(1)/bench.log 2>&1; \
 	 echo "power_states: $(1): simulation took $$$$(( $$$$(date +%s) - start )) s"
 	@grep -E 'holds:|state not reached|WINDOW|ERROR' $(POWER)/$(1)/bench.log | sed 's/^/power_states: $(1): bench: /'

@@ -84,7 +84,11 @@ module power_tb;
 
   // Clocks from the board
   initial begin
+    real period_ns;
     pix_clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      pixel_period = period_ns * 1ns;
+    $display("power_tb: pixel clock period %0.3f ns", pixel_period / 1ns);
     #3.1ns;
     forever #(pixel_period / 2.0) pix_clk = ~pix_clk;
   end
