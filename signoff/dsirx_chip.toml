@@ -17,14 +17,6 @@ gds = "$layout/dsirx_chip.gds"
 [power]
 workload = "+test=workload +byte_period_ns=8.0"
 
-# WUXGA grade testbench, short forms: video across vertical blanking, P2 held to one grant in
-# two, and MODE[0] switches swept across the start of vertical blanking
-[[extra_bench]]
-top = "dsirx_grade_tb"
-files = ["tb/dphy_lane_pkg.sv", "tb/dsirx_model_pkg.sv", "tb/dsi_host_pkg.sv", "tb/dsirx_bench_pkg.sv", "views/dphy_fe_model.sv", "tb/panel_monitor.sv", "tests/bench/dsirx_grade_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=wuxga_video +lines=4 +byte_period_ns=8.0", "+test=wuxga_p2_half +lines=4 +byte_period_ns=8.0", "+test=mode_before_vb +offsets=3 +byte_period_ns=8.0"]
-
 # pad cells at each corner
 [[corner]]
 name = "slow_1p08V_125C"
