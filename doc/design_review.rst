@@ -16,7 +16,10 @@ the first layout with spares and on the release layout), and from the first layo
 change. Rows from E1 on concern release 2.2.1, the metal-only change of
 ``MODE[0]``: E1 to E5 were found in the plan of the change, and E6 to E15 by working the cases of
 section Release 2.2.1 cases through the requirements, the 2.2 specification and the change's own
-specification alone.
+specification alone. Rows from W1 on concern release 3.0, the 77.0 MHz pixel clock: W1 to W5 were
+found in the plan of the release, W6 and W7 by the locked bench and the review of row E6 at the
+grade's clocks, and the rows after them by working the cases of section Release 3.0 cases
+through the requirements, the 2.2.1 specification and the 3.0 change alone.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +527,140 @@ specification alone.
      - note
      - each outcome is stated in the scan-out's unit document.
      - none
+   * - W1
+     - During a burst P0 writes a word every second byte clock and can hold P2 to one grant in two,
+       0.667 pixel pairs per byte clock. At 900 Mbps P2 delivers 75.0 Mpairs/s against the 77.0
+       that WUXGA takes in DE, so the FIFO empties about 8 us into every line.
+     - serious
+     - WUXGA needs at least 924 Mbps per lane (a 115.5 MHz byte clock), a host requirement stated
+       in the specification and derived from P2's share.
+     - grade testbench run ``wuxga_p2_half``: P2 forced to one grant in two at 8.0 ns, no
+       underrun; fails on a reader that idles after each group's third read
+   * - W2
+     - A register stage that delays DE, the syncs and RGB but not ``te`` makes ``te`` rise a clock
+       before DE on ``TE_LINE``; a stage after the polarity inversion or outside the pixel reset
+       changes the deasserted level at a pixel soft reset.
+     - serious
+     - no stage was added: the trial met the pixel clock with +1.404 ns on the decode tree, and
+       +2.265 ns once the spares kept off it, so the outputs keep release 2.2.1's registers.
+     - the locked bench's ``te`` and reset checks at 12.987 ns (``latency``, ``resets``,
+       ``reset_sweep``)
+   * - W3
+     - The FIFO refill loop was given as 10 byte clocks; the specification's own table gives 13,
+       so 11 pixel clocks and 12 entries at 77.0 MHz.
+     - minor
+     - the specification works the loop again with reads in flight counted: 12 entries at
+       125 MHz and 13 at the 115.5 MHz floor, so the depth of 16 keeps 3 to 4 to spare.
+     - the specification's refill table; the workload and ``wuxga_video`` at the grade's clocks
+   * - W4
+     - ``te`` had no budget: its required arrival falls from 10.007 to 8.597 ns, with its pad about
+       2 mm from the pixel side on the west edge.
+     - minor
+     - budget row in the specification.
+     - sign-off's port slack on ``te``
+   * - W5
+     - The panel window assumes a 50% duty cycle at the ``pix_clk`` pad; a 45/55 clock moves the
+       falling edge of ``lcd_clk`` by 0.65 ns, half the setup margin.
+     - minor
+     - the specification requires 45% to 55% and gives the margins at each end.
+     - the panel window table in the specification
+   * - W6
+     - The locked bench at 12.987 and 8.0 ns failed ``link`` and ``frame`` on 2.2.1's RTL and on
+       2.2's. ``link``: a lane took a byte left from before HS entry for HS-zero and a near match
+       behind it for sync (row R19's guard of one zero byte). ``frame``: after a stopped byte
+       clock the reader started a line as the panel ended it, and the pixel side took that late
+       line start for the next line's.
+     - serious
+     - both are design faults. The sync search starts after two raw bytes of zeros, and the host
+       sends at least three bytes of HS-zero. Each line start carries its line's parity, and in
+       video mode the pixel side takes only the next panel line's start.
+     - the locked bench's ``link`` and ``frame`` at 12.987 ns; the scan-out unit test's stopped
+       byte clock case
+   * - W7
+     - Row E6's lost frame event needs the mode's crossing to take its 8.0 ns bound and resolve a
+       byte clock late, so no simulation without delays shows it.
+     - serious
+     - the pixel side holds the command path's frame event until ``mode_reg`` has kept its value
+       for four pixel clocks, at least 51.9 ns, against at most 27.2 ns for the byte side to take
+       the mode.
+     - grade testbench run ``mode_before_vb`` with the crossing delayed by 8.0 ns and a byte clock,
+       which fails on 2.2.1's scan-out; the scan-out unit test's sweep
+   * - W8
+     - The window was given as plus and minus 3.49 ns, which holds only at a 50% duty cycle. At the
+       45% to 55% that the specification allows it is plus and minus 2.84 ns, and the margins at
+       45% and 55% are the 50% figures moved by the edge, not timed.
+     - minor
+     - the specification gives both windows and says that the duty-cycle rows are derived. Sign-off
+       keeps its two modes, whose names are fixed, so no mode times the skewed waveforms.
+     - the panel window table in the specification; not timed
+   * - W9
+     - The documents quoted the best figures of the first layout, while the worst output of a
+       later layout was about 0.4 ns lower, so the duty-cycle table was optimistic.
+     - minor
+     - the budget and duty-cycle tables give the release run's worst figure of each group.
+     - the release run's timing reports
+   * - W10
+     - At 125 MHz the refill loop is 11.01 pixel clocks, so it needs 13 entries and leaves 3, not
+       4. At 900 Mbps the FIFO runs empty about 2.2 us into a line, not 8 us, because the entries
+       in flight leave about 4.3 visible. The scan-out read load is the rate during DE, not an
+       average over the frame.
+     - minor
+     - the three figures are corrected in the specification.
+     - the specification's refill and read-share tables
+   * - W11
+     - A byte clock stopped with the display on across two line events loses both, and the line
+       parity cannot tell a line two lines behind from the right one, so lines can be shown whole
+       on the wrong panel line until the next restart. The scan-out document said they show as
+       background.
+     - minor
+     - stated in the scan-out's unit document. The host requirements forbid the stop, and the
+       single bit guards against the one-line error of a late event.
+     - the scan-out unit test's stopped byte clock case covers one late event; two lost events
+       are not tested
+   * - W12
+     - The release notes left out two behaviour changes: three bytes of HS-zero and the late line
+       start no longer shown. The lanes' unit document still said one byte of zeros.
+     - minor
+     - both changes are in the interface's release notes, and the lanes' document gives the
+       two-byte guard and its reason.
+     - the locked bench's ``link`` run at 12.987 ns with seed 1, which fails without the guard; no
+       unit case reproduces the late lane
+   * - W13
+     - DCS ``soft_reset`` and the reset trigger return the timing registers to their 1080p values,
+       so a WUXGA panel gets 1080p frames until the host writes them again.
+     - minor
+     - stated at DCS ``soft_reset`` in the interface: the host must write the timing registers
+       again, as after power-up.
+     - not tested at WUXGA timing
+   * - W14
+     - The delay-code registers' input paths lose about 1.35 ns to the earlier tap, and no figure
+       was given for them.
+     - note
+     - the byte clock's worst setup covers those inputs, and the clock tree step reports both
+       figures for each lane.
+     - sign-off's setup at slow for the byte clock
+
+Release 3.0 cases
+-----------------
+
+The 3.0 change was worked through these cases with only the requirements, the 2.2.1
+specification and the change's documents and RTL differences: the panel window at both corners
+with the pads and the duty cycle, ``te`` on ``TE_LINE``, each soft reset and a chip reset with the
+new state (the held frame event and the FIFO's parity bit), the FIFO at P2's worst share at 115.5
+and 125 MHz, a WUXGA frame end and VSS with ``LINE_DELAY`` = 4 through a restart, a skipped, a
+background and a cut line, a mode change across the held event including a change in the first
+clock of vertical blanking, and row E6's window at 103.9 and 125 MHz byte clocks with 69.25 and
+77.0 MHz pixel clocks. Those not named in rows W8 to W14 showed no fault. Row E6's fix held in
+every pair of clocks, with at least 24.7 ns between the byte side's capture of the mode and the
+frame event's toggle.
+
+Three points needed RTL that the differences did not show. The parity compare uses
+``line_number``, which changes in the same clock as the timing generator's DE, and the seek runs
+only while DE is low, so it always compares with the line that has just ended; this was read in
+the RTL and shows no fault. A byte soft reset that ends just before vertical blanking in command
+mode, and a switch to video one clock after a command frame event, were not worked to the end;
+the bench's ``mode_change`` run covers a byte soft reset in command mode with the display on but
+not at that instant.
 
 Release 2.1 cases that hold
 ---------------------------

@@ -22,6 +22,10 @@ Release 3.0 differs from release 2.2.1 only in the following:
 - ``pix_clk`` must be high for 45% to 55% of its period.
 - A switch to command mode that takes effect just before vertical blanking no longer costs a
   frame of background (section Mode changes).
+- The host must send at least three bytes of HS-zero, one more than before, because each lane
+  now waits for two raw bytes of zeros before it searches for sync.
+- After a byte clock that was stopped with the display on, which the host must not do, a line
+  start that arrives late is no longer shown as the next line.
 
 The pins, the registers and their reset values, and the latency from the link to the pins are
 unchanged.
@@ -193,7 +197,8 @@ DCS commands
    * - 0x01
      - soft_reset
      - resets the byte and pixel domains and restores every register to its reset value,
-       except ``POLARITY``, which keeps its value
+       except ``POLARITY``, which keeps its value. The timing registers return to 1080p, so a
+       host that drives a 1920 x 1200 panel must write them again
    * - 0x28, 0x29
      - set_display_off, set_display_on
      - ``DISPLAY[0]``

@@ -154,7 +154,7 @@ timing, 103.9 MHz for 1080p and 115.5 MHz for WUXGA.
    * - Scan-out read load
      - 0.42 word per byte clock (0.5)
      - 0.46 word per byte clock (0.5)
-     - pixel rate x 3 bytes / 8 bytes / byte clock, on average over the frame
+     - pixel rate during DE x 3 bytes / 8 bytes / byte clock
    * - Scan-out FIFO refill
      - 1 entry per byte clock, against 0.55 pairs (0.67) drained
      - 1 entry per byte clock, against 0.62 pairs (0.67) drained
@@ -1042,7 +1042,8 @@ margin from setup to hold, and a longer one from hold to setup.
      - +2.410 ns
 
 At 45% the setup margin is about half that at 50%, so the host's clock must be high for 45% to
-55% of its period. At 69.25 MHz the same range gives high and low times of at least 6.50 ns, no
+55% of its period. Over that range the window at the pins is plus and minus 2.84 ns, against 3.49
+ns at 50%. The 45% and 55% rows are the 50% figures moved by the edge, not timed. At 69.25 MHz the same range gives high and low times of at least 6.50 ns, no
 shorter than half of 12.987 ns, so 1080p is covered by the same timing.
 
 Scan-out refill loop
@@ -1078,15 +1079,15 @@ with the fastest and the slowest byte clock that WUXGA accepts.
      - 3
    * - loop
      - 13 byte and 3 pixel
-     - 11.0
-     - 11.7
+     - 11.01
+     - 11.67
    * - entries needed, the loop rounded up and one for a group's third word
      -
-     - 12
+     - 13
      - 13
    * - entries left at ``SO_FIFO_DEPTH`` = 16
      -
-     - 4
+     - 3
      - 3
 
 At 1080p the loop is 10.2 to 11.7 pixel clocks (section Refill loop), which the same depth covers.
@@ -1125,7 +1126,8 @@ deliver one pixel pair per pixel clock during DE.
      - 69.25 / 0.667, the link's own floor
 
 Below the floor the reader falls behind during DE. At 900 Mbps (112.5 MHz) it delivers
-75.0 Mpairs/s against 77.0, and a full FIFO of 16 runs empty about 8 us into every line.
+75.0 Mpairs/s against 77.0. The entries that the refill loop holds in flight leave about 4.3
+visible to the pixel side, so the FIFO runs empty about 2.2 us into every line.
 
 Link per panel line
 ~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,10 @@ HS entry and exit
 The LP state (Dp, Dn) passes through a two-flop synchronizer and one more register
 (``lp_sample``), and a state is taken once two samples agree. The extra register keeps the line
 state in step with the raw byte register below, so HS entry and exit fall on the same bytes as in
-release 1.x. A burst begins with LP-11, LP-01 and LP-00. From LP-00 on, the receiver waits for a
-raw byte of all zeros (HS-zero) and then searches for the sync byte. It leaves HS when LP-11 is
+release 1.x. A burst begins with LP-11, LP-01 and LP-00. From LP-00 on, the receiver waits for two
+raw bytes of all zeros (HS-zero) and then searches for the sync byte. One byte was not enough,
+because a lane that starts late can deliver two bytes from before HS entry after LP-00, and a
+zero byte among them with a near match of sync behind it passed for HS-zero and sync. It leaves HS when LP-11 is
 seen, and every byte in between is passed on, trail bytes included.
 
 Sync search

@@ -370,9 +370,10 @@ do. The event of a line can then reach the reader when that line is nearly over,
 starts the line, cuts it when the next event arrives, and still writes its ``sol`` and the words
 in flight after the panel has ended it. The seek discards them, and the next line starts from its
 own ``sol`` if that arrives within the horizontal blanking, or is shown as background. A stop
-across two line events loses both in the toggle synchronizer. The reader then stays a line
-behind the panel until the next restart, and its lines are shown as background rather than on
-the wrong panel line.
+across two line events loses both in the toggle synchronizer, and the reader falls behind the
+panel. Until the next restart its lines are then shown as background where their parity does not
+match, and whole but on the wrong panel line where a line two lines behind matches it. The single
+parity bit guards against the one-line error of a late event, not against any length of stop.
 
 In command mode the seek takes any ``sol``. The pixel side places the rows by ``IMAGE_ROW``,
 which it reads from the pixel image at any time rather than counting rows from the ``sof``, so
