@@ -1095,3 +1095,84 @@ Coverage and mutants of the change level, on the patched RTL and bench: 96.43% o
 release 2.2. The draw put no mutant in the new logic. The runs now take about 45 s together,
 over the 40 s that sign-off takes as the budget of its netlist and mutant runs, because the new
 run takes about 20 s.
+
+Release 3.0 checks
+------------------
+
+Release 3.0 runs the pixel clock at 12.987 ns, and the locked bench is release 2.2.1's (release
+2.2's bench with 2.2.1's patch). Every run in ``design.json`` gives the front end's model the
+8.0 ns byte clock with ``+byte_period_ns=8.0``, and sign-off gives the pixel period from the
+first clock of ``design.json``. The two ``reset_random`` seeds run as one run, and
+``mode_change`` is the twelfth run.
+
+At these clocks ``link`` and ``frame`` failed on 2.2.1's RTL and on 2.2's, and both faults were
+found in the design (review row W6, *Release 3.0 RTL changes and freeze*). No run of the locked
+bench is pending.
+
+Grade testbench
+~~~~~~~~~~~~~~~
+
+``tests/bench/dsirx_grade_tb.sv`` is a second bench top, ``dsirx_grade_tb``, written from the
+specification. It reuses the locked bench's packages, host, model and panel checker unchanged and
+drives the chip through its pins, with two probes inside it named below. ``tests/bench/run_grade.sh``
+builds it in Verilator and runs the named runs, and the targets check runs it in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it does
+     - Seen failing on
+   * - ``wuxga_video``
+     - programs the WUXGA timing registers as a host would, checks the 1080p reset values first,
+       and sends burst RGB888 video across a vertical blanking. Every active line must be whole
+       and ``ERROR`` and ``STATUS`` clear. The frames keep WUXGA's horizontal timing and vertical
+       porches with 16 active lines in place of 1200, so that a run takes seconds
+       (``+lines=1200`` gives whole frames).
+     - ``tests/cases/grade_fifo_depth_8.patch``, a FIFO of 8 entries: 30,426 underrun clocks
+   * - ``wuxga_p2_half``
+     - the same traffic with the crossbar's P2 grant refused in every second byte clock by a
+       force on its bank-conflict term, as a write of P0 to the same bank would. The run counts
+       the grants and refusals and fails with any underrun.
+     - ``tests/cases/grade_reader_idle.patch``, a reader that idles after each group's third read
+   * - ``mode_before_vb``
+     - sweeps switches to command mode across the start of vertical blanking until at least three
+       land 1 to 3 pixel clocks before it, one of them at exactly 1, reading
+       ``u_output.mode_reg`` to see when each was applied. The applied mode reaches its byte
+       synchronizer 8.0 ns and a byte clock late, as the crossing's bound and a late resolution
+       allow. Each command frame must be whole with no underrun.
+     - ``tests/cases/grade_frame_event_early.patch``, release 2.2.1's scan-out: ``STATUS reads
+       0x0001, an underrun in the first command frames``
+
+The short forms (``+lines=4``, ``+offsets=3``) run in ``make ci`` through the targets check, and
+``make grade-bench-fault`` applies each patch to a copy of the RTL and fails unless its run fails.
+Sign-off's extra bench is not used: its mutant check reads the RTL flattened, where the probes
+and forces of ``mode_reg``, ``u_mode_sync`` and the crossbar's grant name no net, so the grade
+runs count in the targets check alone and not in coverage and mutants.
+
+Unit tests
+~~~~~~~~~~
+
+The scan-out unit test takes both periods as plusargs and gives the reader ``mode_byte`` as the
+chip does. Two cases are new. The switch sweep moves a switch to command mode from one clock after
+to six clocks before vertical blanking at four phases, with the mode's crossing delayed by 8.0 ns
+and a byte clock. It failed at one clock before on 2.2.1's scan-out with 11 underruns at each
+phase. The stopped byte clock case stops ``byte_clk`` in panel line 2 and restarts it at 15
+points across the end of line 3. It failed with 20 errors before the line parity. The lanes'
+unit test has no case for the leftover bytes of a late lane: a case built from the same raw bytes
+did not reach the search at the same moment and passed on the old RTL, so it was not kept.
+
+Results
+~~~~~~~
+
+On the development run of commit 3c7a97c every run of the bench passes on the RTL (bench, 16 of
+16 items). Coverage is 96.4% of lines and 95.0% of branches, and the mutant check catches 26 of
+30 mutants over all modules (86.7%) and 19 of 20 in control logic (95%). Four survivors are the
+kinds argued above (numbered 1, 24, 26 and 101 in this draw). The fifth, 25, inverts bit 0 of
+bank 2's read latency in ``LS_LATENCY_LO``. The locked bench's ``latency`` run reports the figure
+but bounds it only to 6 cycles, so 4 in place of 5 passes it. The line-store unit test compares
+``ls_latency`` with its model at every clock, and with the same bit inverted it fails at once
+(``ls_latency 00000100, expected 00000000``). No mutant was drawn in the new logic but the tag
+queue's write of the parity bit, which ``frame`` catches.
