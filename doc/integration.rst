@@ -8,16 +8,13 @@ implementation.
 Hand-off views
 --------------
 
-Release 2.2.1 is the current release: release 2.2's layout with one change of ``MODE[0]`` made
-in metal and vias alone from its spare cells (section Release 2.2.1). Release 2.2 is rebuilt from
-its release commit 2a53350, release 2.1 from 11962c6 and release 2.0 from 270bffb. Releases 1.0
-and 1.1 are rebuilt from their release commit e470de2, where ``make signoff`` builds both and
-``make views`` and ``make eco-views`` give their views. The pins, the abstract and the pad table of
-the six releases agree; the netlists, parasitics and timing views differ.
-
-At the current commit ``make views`` gives release 2.2's views and ``make eco-views`` those of
-release 2.2.1, under ``build/eco/backend`` with the same names, beside three files of the change
-alone (section Release 2.2.1).
+Release 3.0 is the current release: the pixel clock rises to 77.0 MHz for 1920 x 1200 panels at
+60 Hz, release 2.2.1's ``MODE[0]`` change is in the RTL, and the spares are placed afresh (section
+Release 3.0). Release 2.2.1 is rebuilt from commit c3728f5, where ``make signoff``
+builds releases 2.2 and 2.2.1, release 2.2 also from its own commit 2a53350, release 2.1 from
+11962c6, release 2.0 from 270bffb, and releases 1.0 and
+1.1 from e470de2. The pins, the abstract and the pad table of every release agree; the netlists,
+parasitics and timing views differ.
 
 ``make views`` builds every view of the final layout under ``build/backend/views``, from the
 database that ``make gds`` leaves in ``build/backend/final``, and checks that the committed pad
@@ -188,7 +185,8 @@ Clocks and resets at the pins
    * - Pin
      - Requirement
    * - ``pix_clk``
-     - 69.25 MHz, asynchronous to the link
+     - 77.0 MHz for 1920 x 1200 or 69.25 MHz for 1080p, high for 45% to 55% of its period,
+       asynchronous to the link
    * - ``esc_clk``
      - 20 MHz in operation, 25 MHz as the scan clock
    * - ``rst_n``
@@ -206,8 +204,10 @@ at the end of each burst, and at least 1 us from the start of the HS clock to th
 Link rates
 ~~~~~~~~~~
 
-A host may run its D-PHY at any HS rate from 831 Mbps to 1.0 Gbps per lane, which gives a byte
-clock of 103.9 to 125 MHz on ``BYTE_CLK``. Release 2.0 is timed at 125 MHz. A 1080p60 RGB888 line
+A host may run its D-PHY at any HS rate from 831 Mbps to 1.0 Gbps per lane for 1080p, which
+gives a byte clock of 103.9 to 125 MHz on ``BYTE_CLK``, and from 924 Mbps to 1.0 Gbps for
+1920 x 1200, where a burst can hold the scan-out's read port to one grant in two. Releases 2.0
+and later are timed at 125 MHz. A 1080p60 RGB888 line
 needs 1442 byte clocks of the panel's line time, which is 1560 byte clocks at 831 Mbps and 1877 at
 1.0 Gbps, so at 1.0 Gbps a host can send each line as a burst and return to LP. Below 831 Mbps
 the link cannot carry 1080p60 RGB888. Releases 1.0 and 1.1 are timed for 831 Mbps only.
@@ -394,69 +394,42 @@ A metal-only change works as follows.
 A fix that spans two domains needs a crossing of the kinds given in *Kathmandu-DSIRX
 specification*, Configuration crossings, named in the change level's sign-off configuration. The
 first change, release 2.2.1's ``MODE[0]`` held to the end of the active line, took ten spares of
-clusters 22, 49 and 52 and a new two-flop crossing of spare flip-flops (section Release 2.2.1).
+release 2.2's clusters 22, 49 and 52 and a new two-flop crossing of spare flip-flops.
 A new register bit takes a flip-flop and a multiplexer in the escape domain and a copy in the
 byte domain, so it spans three or four clusters, because each cluster has one multiplexer.
 
-The change is a script on the routed database of release 2.2, with the RTL change as a patch,
-and it has a sign-off configuration of its own with the same limits. Its ``[frozen]`` table names
+Release 2.2.1's change was a script on the routed database of release 2.2, with the RTL change
+as a patch, and a sign-off configuration of its own with the same limits (commit c3728f5). Its ``[frozen]`` table names
 that database as the start and keeps the base layers, the pins, the pin order and the outline,
-so that sign-off fails on any moved, added or removed cell, and its equivalence checks compare
-the final netlist with the patched RTL. The spare cells that the fix takes are its only new
-connections.
+so that sign-off failed on any moved, added or removed cell, and its equivalence checks compared
+the final netlist with the patched RTL. A later change can follow the same pattern.
 
-Release 2.2.1
--------------
+Release 3.0
+-----------
 
-Release 2.2.1 holds a write of ``MODE[0]`` to the end of the active line in progress, as a
-display off already is, and has the byte side follow the mode that the pixel side has applied.
-The behaviour is given in *Kathmandu-DSIRX interface*, Mode changes, and in the scan-out's
-unit document. Release 2.2 applied the change at once in each clock domain and could cut a
-line into image and background. A VSS is now refused in command mode with error bit 15, and a
-host must leave one panel line after the write before it sends packets of the new mode.
+Release 3.0 drives 1920 x 1200 panels at 60 Hz with reduced blanking (2080 x 1235 total) at a
+77.0 MHz pixel clock, and 1080p as before. The timing registers still reset to 1080p, so the
+host writes the WUXGA values of *Kathmandu-DSIRX interface*, Panel timings, after every power-up,
+``rst_n``, DCS ``soft_reset`` and reset trigger. For WUXGA the host must also:
 
-The change is made on release 2.2's routed database, with no cell added, removed, moved or
-resized. ``eco/change_list.tsv`` lists it pin by pin: nine spares of clusters 49 and 52, each
-tie that was cut, each net that was cut or added, and each spare's distance to the cell that it
-serves. ``make eco-final`` applies it with ``flow/eco_spares.tcl``, which routes the changed nets
-again and fails on any pin that is not where the list says, then runs the frozen final stage on
-the result. The stage lifts dont-touch from each spare that the list uses and from each tie net
-while a pin leaves it, sets it again on the tie nets, and fails if any unused spare gate or tie
-has lost it, so the other spares stay protected from repair and resizing. ``make eco-views`` writes the change level's views, and three more files:
+- run every lane at 924 Mbps or more (a byte clock of at least 115.5 MHz), because a burst can
+  hold the scan-out's read port to one grant in two;
+- give ``pix_clk`` a high time of 45% to 55% of its period, which the panel window assumes;
+- send at least three bytes of HS-zero, which every D-PHY transmitter does by a wide margin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - File under ``build/eco/backend``
-     - Content
-   * - ``views/dsirx_chip_changes.tsv``
-     - the change list as applied
-   * - ``views/dsirx_chip_spares.csv``
-     - the spare list after the change, with a column ``used``, and ``reports/spare_report.txt``
-       with the full clusters left whole
-   * - ``views/dsirx_chip_masks.txt``
-     - the mask list: each GDS layer on which 2.2.1 differs from 2.2, its XOR area and extent
-   * - ``reports/eco_rerouted.txt``
-     - each net whose wiring differs from 2.2's, as a change net or a neighbour that the router
-       moved
-
-Only metal and via masks change: Metal1 to Metal5 and Via1 to Via4, in their drawing and fill
-purposes. The mask list fails on any other layer. Metal1 changes only where a new Via1 lands on a
-cell's pin. Activ, GatPoly, the implants, the wells, Cont and the grid on TopMetal1 and
-TopMetal2 stay as in 2.2, and so do the cells' own Metal1 shapes.
-
-The next full build folds the change into the source. Apply ``eco/rtl.patch`` and
-``eco/tb.patch`` to ``rtl/`` and ``tb/``, remove the change level (``eco/``, its configuration
-and its make include), and rebuild. Synthesis then makes the held mode from ordinary cells, and
-the spares of clusters 49 and 52 are placed again unused.
+The latency from the link to the pins, the pins, the pad ring and the registers are those of
+release 2.2.1. Release 2.2.1's ``MODE[0]`` behaviour is now built from ordinary cells, its
+flip-flops are in the scan chains (four chains of 2,238), and no spare is in use. A switch to
+command mode just before vertical blanking no longer costs a frame of background. The spares are
+placed afresh, with a delay cell in every cluster and a spare flip-flop of each flip-flop's own
+domain within 150 um, and they keep 10 um from the logic that feeds the RGB output registers.
 
 Open items
 ----------
 
-Releases 2.2 and 2.2.1 are not signed off: sign-off's routing check fails on the chip's own bond
-pads on both levels, as it did for every release before. The figures are those of the release
-run (run record *Release 2.2.1 sign-off run*).
+Release 3.0 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
+did for every release before. The figures are those of the release run (run record *Release 3.0
+sign-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +439,9 @@ run (run record *Release 2.2.1 sign-off run*).
      - State
    * - Routing top layer
      - Sign-off's routing check counts the ports' own shapes, and the ports of this chip are its
-       74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The rows
-       ``dsirx_chip:routing:top_layer`` and ``dsirx_chip-eco:routing:top_layer`` in
-       ``tb/pending`` keep it open as a fault of the check on each level, and ``signoff run
-       --release`` fails on it alone. ``make check-route-layers`` stands in: it
+       74 bond pads on TopMetal2, so the check fails on a chip with a pad ring. The row
+       ``dsirx_chip:routing:top_layer`` in ``tb/pending`` keeps it open as a fault of the check,
+       and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
        reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
    * - Hold margin
      - The worst hold slack at the front end's ``LP_TX`` inputs is +0.140 ns at the fast corner,
@@ -480,14 +452,13 @@ run (run record *Release 2.2.1 sign-off run*).
      - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
        within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX
        specification*, Host requirements.
-   * - Mode change near vertical blanking
-     - Release 2.2.1 holds a ``MODE[0]`` change to the end of the line, but a switch to command
-       mode applied within about three pixel clocks before vertical blanking can start the
-       command path a frame late, with one frame of underruns (*Kathmandu-DSIRX interface*, Mode
-       changes). Command mode also needs ``pix_clk`` running and the pixel domain out of reset.
-   * - Spare flip-flops in use
-     - The change's two synchronizer flip-flops stay outside the scan chains, so they are not
-       covered by scan, and the test notes must list them.
+   * - Command mode and the pixel clock
+     - Command mode needs ``pix_clk`` running and the pixel domain out of reset, because the pixel
+       side applies ``MODE[0]``.
+   * - A stopped byte clock
+     - The host must keep the HS clock running while the display is on. If it stops across two
+       line events, lines can be shown whole on the wrong panel line until the next frame
+       restart (review row W11).
    * - Density
      - The front end and its guard band take no base-layer fill, so anything that takes room
        from the fill lowers Activ first.
