@@ -4,14 +4,10 @@ One row per run that decided something; the record of each is the file named in 
 Slack is the byte clock's at the slow corner (5% derates, 3% uncertainty), in ns, with ideal
 clocks before the clock tree. Area is standard-cell area.
 
-The pictures in `pictures/` are generated: `final.png` is the final layout of release 2.2
+The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0
 (`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
-spare-map`, `scripts/spare_map.py`), both drawn in the development build of commit 804d415,
-whose final DEF is release 2.2's to the byte. `change.png` is release 2.2.1's change on its final
-layout (`make eco-map`, `scripts/eco_map.py`): the wires of the 18 nets that the change drives or
-loads, one colour a net, over the SRAMs (green) and the front end (red), with the used spares
-outlined in white; drawn in the development build of commit c3728f5. The others are kept from the runs whose records
-show them.
+spare-map`, `scripts/spare_map.py`), both drawn in the release build of commit fc47cfe. The others
+are kept from the runs whose records show them.
 
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
 |---|---|---|---|---|---|---|---|---|---|
@@ -47,3 +43,6 @@ show them.
 | Release 2.2: fresh clone, `make ci`, `make signoff --record`, `--release` | 2a53350 | sign-off | +0.528 | 0 | +0.129 | 0 | 0 markers | 0.882 mm2 | [signoff_release_2_2.rst](signoff_release_2_2.rst) |
 | Release 2.2.1 change on the spares, development builds: crossing hold, parser check, routing, new paths, pixel setup against 2.1 | 20f769c to c3728f5 | change level's final layout and GDS, sign-off's logic, timing and layout groups | +0.528 | 0 | +0.129 | n/a (incremental route, 27 nets) | 0 router markers | 0.882 mm2 | [eco_release_2_2_1.rst](eco_release_2_2_1.rst) |
 | Release 2.2.1: fresh clone, `make ci`, `make signoff --record` on both levels, `--release` on each | c3728f5 | sign-off, both levels | +0.528 | 0 | +0.129 | 0 (2.2) | 0 markers on both | 0.882 mm2 | [signoff_release_2_2_1.rst](signoff_release_2_2_1.rst) |
+| Release 3.0 trial: the folded RTL at the 12.987 ns pixel clock, and the delay-code tap chosen by the code outputs | 46323e8, 9619228 | final layout, sign-off's timing groups | +0.005, then +0.472 (byte); pixel +1.404 | 0 | +0.129 | 0 | not run | | [trial_3_0.rst](trial_3_0.rst) |
+| Release 3.0 spare placement: same-domain spare flip-flops, delay cells, clearance from the decode tree | 2cd72e3 | final layout, sign-off's timing groups | +0.423 (byte); pixel +1.230 | 0 | +0.127 | 0 | not run | | [backend_spares_3_0.rst](backend_spares_3_0.rst) |
+| Release 3.0 RTL changes and freeze: sync guard, line parity, held command frame event | 3c7a97c | final layout, sign-off's timing and function groups | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | not run | | [rtl_3_0.rst](rtl_3_0.rst) |
