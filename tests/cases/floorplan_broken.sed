@@ -15,7 +15,7 @@
 # Move a DOUT register of bank 4 out into the spine
 /^    - u_core\.u_line_store\.g_bank\\\[4\\\]\.u_bank\.dout_reg\\\[0\\\]/ s/( [0-9]* [0-9]* )/( 1400000 1300000 )/
 
-# Cut the first scan connection of the netlist
+# Cut the first scan connection of the netlist, on whichever chain holds it
 0,/ SCD )/ s/ ( [^()]* SCD )//
 
 # Move bank 4 one site east, off the gcell grid
