@@ -380,7 +380,7 @@ A metal-only change works as follows.
 #. A spare flip-flop is already on a leaf of its domain's clock tree and on the domain's
    synchronized reset, with D, SCD and SCE tied low, so it holds 0. The fix cuts D from its tie
    and uses Q. It keeps SCD and SCE tied, so it stays outside the scan chains, and the chains keep
-   their length of 2,238. Such a flip-flop is not covered by scan, and the test notes must list it.
+   their length of 2,245. Such a flip-flop is not covered by scan, and the test notes must list it.
 #. A register on another reset (``byte_por_rst_n``, ``pix_por_rst_n`` or the reset of a
    handshake's held words) has its spare's reset pin moved to a leaf of that reset net that drives
    fewer than 8 pins. A spare cannot stand in for a delay-code register: it sits on a byte-tree
@@ -419,7 +419,7 @@ host writes the WUXGA values of *Kathmandu-DSIRX interface*, Panel timings, afte
 
 The latency from the link to the pins, the pins, the pad ring and the registers are those of
 release 2.2.1. Release 2.2.1's ``MODE[0]`` behaviour is now built from ordinary cells, its
-flip-flops are in the scan chains (four chains of 2,238), and no spare is in use. A switch to
+flip-flops are in the scan chains (four chains of 2,245), and no spare is in use. A switch to
 command mode just before vertical blanking no longer costs a frame of background. The spares are
 placed afresh, with a delay cell in every cluster and a spare flip-flop of each flip-flop's own
 domain within 150 um, and they keep 10 um from the logic that feeds the RGB output registers.

@@ -548,7 +548,7 @@ Release 2.2 adds spare cells in the base layers, so that a later fix can be made
 vias alone. The spares are placed in clusters over the logic area, and every logic cell, and every point
 of a row that can take one, lies within 150 um of a cluster's centre, measured as a straight
 line from the cell's centre, so an ECO net stays short beside its fix. The spares change no function. Each input is tied, no spare
-output drives a net, and no spare joins a scan chain, so the chains stay four of 2,238.
+output drives a net, and no spare joins a scan chain, so the chains stay four of 2,245 in release 3.0 (2,238 in release 2.2).
 
 .. list-table:: Mix of a full cluster
    :header-rows: 1
