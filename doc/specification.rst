@@ -942,8 +942,8 @@ Timing budgets at 12.987 ns
 The pixel and panel clocks are timed at 12.987 ns at the slow corner with 5% OCV and 0.3896 ns of
 setup uncertainty, which is 3% of the period. Hold is checked at the fast corner with 50 ps of
 uncertainty. The byte clock keeps the budgets of section Timing budgets at 8.0 ns. The last column
-gives the first layout of release 3.0's RTL at 12.987 ns, timed by sign-off's static timing. These
-are not the figures of a release run.
+gives the worst figure of each group in release 3.0's release run, timed by sign-off's static
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -953,27 +953,27 @@ are not the figures of a release run.
      - Budget at 12.987 ns
      - Derivation
      - Earlier, at 14.440 ns
-     - First layout
+     - Release 3.0
    * - Pixel-domain registers
      - 12.597 ns for clock to output, logic and setup
      - 12.987 - 0.3896
      - +0.944 ns (release 2.2.1)
-     - +1.404 ns
+     - +1.461 ns
    * - Panel outputs at the pins, against the falling edge of ``lcd_clk``
      - plus and minus 3.49 ns
      - 12.987 / 2 - 3.0, for the panel's 3 ns of setup and of hold
      - plus and minus 4.22 ns, setup +1.953 ns, hold +3.776 ns (release 2.2.1)
-     - setup +1.473 ns, hold +2.601 ns at slow and +3.059 ns at fast
+     - setup +1.550 ns, hold +2.527 ns at slow and +3.052 ns at fast
    * - Panel port skew
      - at most 0.5 ns
      - the panel port skew target
      - 0.075 ns (release 2.2.1)
-     - 0.103 ns
+     - 0.075 ns
    * - ``te`` at its pin
      - by 8.597 ns after the ``pix_clk`` edge
      - 12.987 - 0.3896 - 4.0 ns of output delay
-     - 7.495 ns against 10.007 ns (release 1.0)
-     - 7.044 ns, +1.553 ns
+     - 8.095 ns against 10.007 ns (release 2.2.1)
+     - 7.220 ns, +1.377 ns
    * - Crossings into and out of the pixel domain
      - 8.0 ns
      - one byte-clock period, unchanged
@@ -982,14 +982,15 @@ are not the figures of a release run.
 
 The worst register path of the pixel domain runs from the timing generator's DE
 (``u_core.u_scan_out.u_timing.de``) through the enable and decode logic to the upper pixel's
-output register (``u_core.u_scan_out.u_output.lcd_rgb[36]``). Release 2.2.1's figure was taken
-on release 2.2's layout, whose spare cells lengthened this tree.
+output register (``u_core.u_scan_out.u_output.lcd_rgb[39]``). Release 2.2.1's figure was taken
+on release 2.2's layout, whose spare cells lengthened this tree. ``te`` (+1.377 ns) is the pixel
+clock's worst path in release 3.0.
 
 ``te`` is registered in the pixel-side scan-out near the north-east panel pads, and its pad is on
 the west edge, about 2 mm away. The budget covers the clock tree, the register, the wire across
 the core and the pad into 10 pF.
 
-.. list-table:: Other clock groups on the first layout
+.. list-table:: Other clock groups in the release run
    :header-rows: 1
    :widths: 30 20 50
 
@@ -997,16 +998,16 @@ the core and the pad into 10 pF.
      - Slack
      - Note
    * - Byte clock setup, slow
-     - +0.005 ns
-     - the lane delay codes into the front end, at the 8.0 ns period. That layout chose each
-       lane's clock tap against the registers' unrepaired inputs as well. With the tap chosen by
-       the code outputs alone (section Delay codes) the codes have +0.472 ns.
+     - +0.557 ns
+     - an SRAM's DOUT register. The lane delay codes' tap is chosen by the code outputs alone
+       (section Delay codes), and the worst byte figure covers the code registers' inputs too.
+       The first layout, which chose the tap against the unrepaired inputs as well, had +0.005 ns.
    * - Escape clock setup, slow
-     - +37.58 ns
+     - +37.13 ns
      -
-   * - Hold at fast: byte, escape and pixel clocks
-     - +0.129, +0.137, +0.164 ns
-     - floors 0.123, 0.129 and 0.162 ns (section Hold)
+   * - Hold at fast: byte, escape, pixel and scan clocks
+     - +0.124, +0.130, +0.165, +0.124 ns
+     - release 1.1's +0.113, +0.119, +0.152 and +0.113 ns (section Hold)
 
 Duty cycle of the pixel clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,19 +1028,19 @@ margin from setup to hold, and a longer one from hold to setup.
      - Hold, fast
    * - 50%, 6.494 ns
      - 0
-     - +1.473 ns
-     - +2.601 ns
-     - +3.059 ns
+     - +1.550 ns
+     - +2.527 ns
+     - +3.052 ns
    * - 45%, 5.844 ns
      - 0.649 ns earlier
-     - +0.824 ns
-     - +3.250 ns
-     - +3.708 ns
+     - +0.901 ns
+     - +3.176 ns
+     - +3.701 ns
    * - 55%, 7.143 ns
      - 0.649 ns later
-     - +2.122 ns
-     - +1.952 ns
-     - +2.410 ns
+     - +2.199 ns
+     - +1.878 ns
+     - +2.403 ns
 
 At 45% the setup margin is about half that at 50%, so the host's clock must be high for 45% to
 55% of its period. Over that range the window at the pins is plus and minus 2.84 ns, against 3.49
