@@ -452,6 +452,10 @@ sign-off run*).
      - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
        within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX
        specification*, Host requirements.
+   * - Hold cells
+     - 2,088 hold cells against the target of at most 1,869. About 520 pad the escape register
+       read's held word (``u_read_cdc``), which shift mode times as a synchronous path between
+       the byte and escape trees; the scan group's hold floor of 0.113 ns is kept.
    * - Command mode and the pixel clock
      - Command mode needs ``pix_clk`` running and the pixel domain out of reset, because the pixel
        side applies ``MODE[0]``.
