@@ -6,7 +6,7 @@ clocks before the clock tree. Area is standard-cell area.
 
 The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0
 (`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
-spare-map`, `scripts/spare_map.py`), both drawn in the release build of commit fc47cfe. The others
+spare-map`, `scripts/spare_map.py`), both drawn from the development build of commit 586ed2f, whose final DEF is the release build's to the byte (MD5 5296563e…). The others
 are kept from the runs whose records show them.
 
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
