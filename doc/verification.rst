@@ -1167,8 +1167,9 @@ did not reach the search at the same moment and passed on the old RTL, so it was
 Results
 ~~~~~~~
 
-On the development run of commit 3c7a97c every run of the bench passes on the RTL (bench, 16 of
-16 items). Coverage is 96.4% of lines and 95.0% of branches, and the mutant check catches 26 of
+On the release run of commit 69d6d5f every run of the bench passes on the RTL (bench, 16 of 16
+items) and on the synthesized and final netlists from three random starts and from all ones
+(gatesim, 24 of 24). Coverage is 96.4% of lines and 95.0% of branches, and the mutant check catches 26 of
 30 mutants over all modules (86.7%) and 19 of 20 in control logic (95%). Four survivors are the
 kinds argued above (numbered 1, 24, 26 and 101 in this draw). The fifth, 25, inverts bit 0 of
 bank 2's read latency in ``LS_LATENCY_LO``. The locked bench's ``latency`` run reports the figure

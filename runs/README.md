@@ -46,3 +46,4 @@ are kept from the runs whose records show them.
 | Release 3.0 trial: the folded RTL at the 12.987 ns pixel clock, and the delay-code tap chosen by the code outputs | 46323e8, 9619228 | final layout, sign-off's timing groups | +0.005, then +0.472 (byte); pixel +1.404 | 0 | +0.129 | 0 | not run | | [trial_3_0.rst](trial_3_0.rst) |
 | Release 3.0 spare placement: same-domain spare flip-flops, delay cells, clearance from the decode tree | 2cd72e3 | final layout, sign-off's timing groups | +0.423 (byte); pixel +1.230 | 0 | +0.127 | 0 | not run | | [backend_spares_3_0.rst](backend_spares_3_0.rst) |
 | Release 3.0 RTL changes and freeze: sync guard, line parity, held command frame event | 3c7a97c | final layout, sign-off's timing and function groups | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | not run | | [rtl_3_0.rst](rtl_3_0.rst) |
+| Release 3.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 69d6d5f | sign-off | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | 0 markers | 0.901 mm2 | [signoff_release_3_0.rst](signoff_release_3_0.rst) |
