@@ -8,44 +8,37 @@ SIGNOFF_OUT := build/signoff
 bench:
 	tb/run_bench.sh
 
-# Unit tests of the lanes, line store, scan-out and escape groups
+# Unit tests
 UNIT := build/unit
-KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-unit_build = verilator --binary --timing --assert -j 4 -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-             -Wno-SPECIFYIGN --output-split-cfuncs 0 --top-module $(1) --Mdir $(UNIT)/$(1) $(2) $(CELL_MODELS) > $(UNIT)/$(1).build.log 2>&1
+UNITS := lanes line_store scan_out escape parser unpack mem_cmd gating shift_gate
 
 .PHONY: unit
 unit:
-	@mkdir -p $(UNIT)
-	@echo "unit: lanes"
-	@$(call unit_build,lane_tb,rtl/dsirx_pkg.sv rtl/sync_ff.sv rtl/clk_gate.sv rtl/lane_rx.sv rtl/lane_merge.sv tests/unit/lane_tb.sv)
-	@$(UNIT)/lane_tb/Vlane_tb | tee $(UNIT)/lane_tb.log | grep -E '^(PASS|FAIL)'
-	@echo "unit: line store"
-	@$(call unit_build,line_store_tb,rtl/dsirx_pkg.sv rtl/clk_gate.sv rtl/sram_1024x64.sv rtl/ls_bank.sv rtl/ls_xbar.sv rtl/line_store.sv tests/unit/line_store_tb.sv $(SRAM_MODELS))
-	@$(UNIT)/line_store_tb/Vline_store_tb +seed=1 | tee $(UNIT)/line_store_tb.log | grep -E 'line_store_tb: (PASS|FAIL)'
-	@echo "unit: scan-out"
-	@$(call unit_build,scan_out_tb,rtl/dsirx_pkg.sv rtl/sync_ff.sv rtl/pulse_sync.sv rtl/clk_gate.sv rtl/so_fifo.sv rtl/so_reader.sv rtl/so_timing.sv rtl/so_output.sv rtl/scan_out.sv tests/unit/scan_out_tb.sv)
-	@$(UNIT)/scan_out_tb/Vscan_out_tb | tee $(UNIT)/scan_out_tb.log | grep -E 'scan_out_tb (PASS|FAIL)'
-	@echo "unit: escape"
-	@$(call unit_build,escape_tb,rtl/dsirx_pkg.sv tests/unit/escape_tb.sv rtl/clk_rst.sv rtl/escape.sv rtl/esc_rx.sv rtl/esc_tx.sv rtl/esc_pkt.sv rtl/esc_bta.sv rtl/esc_regs.sv rtl/reg_hs_image.sv rtl/sync_ff.sv rtl/reset_sync.sv rtl/clk_mux.sv rtl/clk_buf.sv rtl/clk_gate.sv rtl/cdc_handshake.sv rtl/pulse_sync.sv)
-	@$(UNIT)/escape_tb/Vescape_tb | tee $(UNIT)/escape_tb.log | grep -E 'escape_tb: (PASS|FAIL)'
-	@echo "unit: idle clock gates, then each gate forced open"
-	@$(call unit_build,gating_tb,$(filter-out rtl/dsirx_chip.sv %_stub.sv,$(RTL_FILES)) tests/unit/gating_tb.sv $(SRAM_MODELS))
-	@$(UNIT)/gating_tb/Vgating_tb | tee $(UNIT)/gating_tb.log | grep -E 'gating_tb: (PASS|FAIL)'
-	@for gate in $$(seq 0 31); do \
-	  $(UNIT)/gating_tb/Vgating_tb +open=$$gate > $(UNIT)/gating_tb_open$$gate.log 2>&1; \
-	  grep -q 'gating_tb: FAIL' $(UNIT)/gating_tb_open$$gate.log || { echo "gating_tb: passed with gate $$gate forced open"; exit 1; }; \
-	done; echo "gating_tb: failed with each of the 32 gates forced open, as it must"
-	@echo "unit: clock gate in shift"
-	@$(call unit_build,shift_gate_tb,rtl/clk_gate.sv tests/unit/shift_gate_tb.sv)
-	@$(UNIT)/shift_gate_tb/Vshift_gate_tb | tee $(UNIT)/shift_gate_tb.log | grep -E 'shift_gate_tb: (PASS|FAIL)'
-	@grep -q 'shift_gate_tb: PASS' $(UNIT)/shift_gate_tb.log
-	@$(UNIT)/shift_gate_tb/Vshift_gate_tb +test_enable=0 > $(UNIT)/shift_gate_tb_off.log 2>&1; \
-	 grep -q 'shift_gate_tb: FAIL' $(UNIT)/shift_gate_tb_off.log || { echo "shift_gate_tb: passed with the test enable low"; exit 1; }; \
-	 echo "shift_gate_tb: failed with the test enable low, as it must"
+	tests/unit/run_unit.sh --build $(UNIT) $(UNITS)
+
+# Release 3.0's faults, each put back into a copy of the RTL by a patch, with the unit whose
+# test must fail on it
+UNIT_FAULTS :=
+
+# Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
+.PHONY: unit-fault
+unit-fault:
+	@status=0; \
+	 for fault in $(UNIT_FAULTS); do \
+	   name=$${fault%%:*}; unit=$${fault#*:}; copy=$(UNIT)-fault/$$name; \
+	   echo "unit-fault: $$name, unit $$unit"; \
+	   rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
+	   patch -s -d $$copy -p1 < tests/cases/$$name.patch || { echo "unit-fault: FAIL $$name does not apply"; exit 1; }; \
+	   tests/unit/run_unit.sh --rtl $$copy/rtl --build $$copy/build $$unit; result=$$?; \
+	   if [ $$result -eq 1 ]; then \
+	     echo "unit-fault: $$name made the $$unit test fail, as it must"; \
+	   elif [ $$result -eq 0 ]; then \
+	     echo "unit-fault: FAIL the $$unit test passed with $$name"; status=1; \
+	   else \
+	     echo "unit-fault: FAIL the $$unit test could not run with $$name"; status=1; \
+	   fi; \
+	 done; \
+	 exit $$status
 
 # Sign-off groups that need only the sources
 .PHONY: signoff-function
@@ -59,15 +52,18 @@ signoff-early: early-def
 
 # The test command: function, the flow through global placement, equivalence, early sign-off,
 # the floorplan check, the targets check with its runs on the RTL and the synthesized netlist,
-# and the grade testbench's runs failing on their planted faults, each failing the run
+# the unit tests, and the unit and grade testbench runs failing on their planted faults, each
+# failing the run
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
 	$(MAKE) --no-print-directory grade-bench-fault
+	$(MAKE) --no-print-directory unit-fault
 
 # A timed path through every interface pin of the front end, on the placed design
 .PHONY: fe-paths

@@ -293,9 +293,8 @@ the number of pulses on each error bit. Its phases cover the following cases:
   ``burst_start`` and bursts closed only by the next burst
 * bursts while ``cfg_valid`` is low
 
-Run it with Verilator from the repository root::
-
-    verilator --binary --timing --assert -j 4 -Wno-fatal --timescale 1ns/1ps --top-module pkt_parse_tb -Mdir build/parse/obj rtl/dsirx_pkg.sv rtl/pkt_ecc.sv rtl/pkt_crc.sv rtl/pkt_parse.sv tests/unit/pkt_parse_tb.sv && build/parse/obj/Vpkt_parse_tb +seed=1
+Run it from the repository root with ``tests/unit/run_unit.sh parser``, or with the other unit
+tests by ``make unit``.
 
 The build takes about 20 seconds and the run less than one. The run ends with
 ``pkt_parse_tb PASS`` or ``pkt_parse_tb FAIL``, and an assertion of the parser itself stops

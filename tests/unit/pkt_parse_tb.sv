@@ -488,7 +488,7 @@ module pkt_parse_tb;
       memory = ((dt == 6'h05 || dt == 6'h15) && is_memory_command(d0))
             || (dt == 6'h06 && (d0 == 8'h2E || d0 == 8'h3E))
             || (dt == 6'h39 && lead_valid && is_memory_command(lead));
-      violation = command_mode ? is_pixel_type(dt) : memory;
+      violation = command_mode ? (is_pixel_type(dt) || dt == 6'h01) : memory;
 
       if (vc != 2'd0) begin
         raise(ERR_VC_ID, enabled);
