@@ -25,6 +25,14 @@ module clk_rst (
   logic pix_reset_in_n;
   logic byte_run_sync;
   logic pix_run_sync;
+  logic byte_soft_sync;
+  logic pix_soft_sync;
+  logic byte_soft_wait;
+  logic byte_soft_late;
+  logic pix_soft_wait;
+  logic pix_soft_late;
+  logic byte_soft_edge;
+  logic pix_soft_edge;
 
   // select clock roots
   assign esc_clk = esc_clk_in;
@@ -49,45 +57,85 @@ module clk_rst (
     .clk_out(lcd_clk)
   );
 
+  // Each soft reset is asserted on an edge of its domain's clock while that clock runs, so that
+  // state which survives the reset (SRAM contents, delay codes, panel levels) is never sampled
+  // while the reset is spreading. The same request reaches the asynchronous clear two escape
+  // clocks later, for a domain whose clock is stopped.
+  sync_ff u_byte_soft_sync (
+    .clk  (byte_clk),
+    .rst_n(byte_por_rst_n),
+    .d    (byte_soft_reset),
+    .q    (byte_soft_sync)
+  );
+
+  sync_ff u_pix_soft_sync (
+    .clk  (pix_clk),
+    .rst_n(pix_por_rst_n),
+    .d    (pix_soft_reset),
+    .q    (pix_soft_sync)
+  );
+
+  // delay the soft resets' assertion for the asynchronous clear
+  always_ff @(posedge esc_clk or negedge esc_rst_n) begin
+    if (!esc_rst_n) begin
+      byte_soft_wait <= 1'b0;
+      byte_soft_late <= 1'b0;
+      pix_soft_wait  <= 1'b0;
+      pix_soft_late  <= 1'b0;
+    end else begin
+      byte_soft_wait <= byte_soft_reset;
+      byte_soft_late <= byte_soft_reset && byte_soft_wait;
+      pix_soft_wait  <= pix_soft_reset;
+      pix_soft_late  <= pix_soft_reset && pix_soft_wait;
+    end
+  end
+
   // Mask the soft resets in test mode so that every reset follows the pad alone while the
   // soft-reset flops shift scan data.
-  assign byte_reset_in_n = rst_pad_n & ~(byte_soft_reset & ~test_mode);
-  assign pix_reset_in_n  = rst_pad_n & ~(pix_soft_reset & ~test_mode);
+  assign byte_reset_in_n = rst_pad_n & ~(byte_soft_reset & byte_soft_late & ~test_mode);
+  assign pix_reset_in_n  = rst_pad_n & ~(pix_soft_reset & pix_soft_late & ~test_mode);
+  assign byte_soft_edge  = byte_soft_sync & ~test_mode;
+  assign pix_soft_edge   = pix_soft_sync & ~test_mode;
 
   // synchronize each domain reset
   reset_sync u_esc_reset_sync (
-    .clk      (esc_clk),
-    .rst_in_n (rst_pad_n),
-    .test_mode(test_mode),
-    .rst_out_n(esc_rst_n)
+    .clk       (esc_clk),
+    .rst_in_n  (rst_pad_n),
+    .sync_clear(1'b0),
+    .test_mode (test_mode),
+    .rst_out_n (esc_rst_n)
   );
 
   reset_sync u_byte_reset_sync (
-    .clk      (byte_clk),
-    .rst_in_n (byte_reset_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(byte_rst_n)
+    .clk       (byte_clk),
+    .rst_in_n  (byte_reset_in_n),
+    .sync_clear(byte_soft_edge),
+    .test_mode (test_mode),
+    .rst_out_n (byte_rst_n)
   );
 
   reset_sync u_byte_por_reset_sync (
-    .clk      (byte_clk),
-    .rst_in_n (rst_pad_n),
-    .test_mode(test_mode),
-    .rst_out_n(byte_por_rst_n)
+    .clk       (byte_clk),
+    .rst_in_n  (rst_pad_n),
+    .sync_clear(1'b0),
+    .test_mode (test_mode),
+    .rst_out_n (byte_por_rst_n)
   );
 
   reset_sync u_pix_reset_sync (
-    .clk      (pix_clk),
-    .rst_in_n (pix_reset_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(pix_rst_n)
+    .clk       (pix_clk),
+    .rst_in_n  (pix_reset_in_n),
+    .sync_clear(pix_soft_edge),
+    .test_mode (test_mode),
+    .rst_out_n (pix_rst_n)
   );
 
   reset_sync u_pix_por_reset_sync (
-    .clk      (pix_clk),
-    .rst_in_n (rst_pad_n),
-    .test_mode(test_mode),
-    .rst_out_n(pix_por_rst_n)
+    .clk       (pix_clk),
+    .rst_in_n  (rst_pad_n),
+    .sync_clear(1'b0),
+    .test_mode (test_mode),
+    .rst_out_n (pix_por_rst_n)
   );
 
   // report domain run status to the escape clock

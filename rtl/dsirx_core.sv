@@ -261,6 +261,7 @@ module dsirx_core
   line_store u_line_store (
     .clk       (byte_clk),
     .rst_n     (byte_rst_n),
+    .por_rst_n (byte_por_rst_n),
     .scan_en   (scan_en),
     .p0_req    (p0_req),
     .p0_addr   (p0_addr),

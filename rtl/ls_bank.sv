@@ -3,6 +3,7 @@
 module ls_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_rst_n,
   input  logic        scan_en,
   input  logic        access,
   input  logic        write,
@@ -24,20 +25,19 @@ module ls_bank (
   logic [63:0] sram_rdata;
   logic [63:0] dout_reg;
 
-  // load the access controls every cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_reg    <= 1'b0;
-      write_reg     <= 1'b0;
-      read_done_reg <= 1'b0;
+  // The registers on the macro pins take no asynchronous clear from the byte reset, which a
+  // soft reset asserts while the macro runs. The enable is cleared with the reset as data, on
+  // a clock edge, and the other pins keep their last value, so a reset never moves a pin
+  // inside the macro's setup window of an access.
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      enable_reg <= 1'b0;
     end else begin
-      enable_reg    <= access;
-      write_reg     <= write;
-      read_done_reg <= enable_reg & ~write_reg;
+      enable_reg <= access && rst_n;
     end
   end
 
-  // capture address and write data on access
+  // load the write select with each access
   clk_gate u_input_gate (
     .clk        (clk),
     .enable     (access),
@@ -45,15 +45,19 @@ module ls_bank (
     .gated_clk  (input_clk)
   );
 
-  always_ff @(posedge input_clk or negedge rst_n) begin
+  always_ff @(posedge input_clk) begin
+    write_reg <= write;
+    row_reg   <= row;
+    wdata_reg <= wdata;
+    be_reg    <= be;
+  end
+
+  // flag a read for the DOUT register
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_reg   <= '0;
-      wdata_reg <= '0;
-      be_reg    <= '0;
+      read_done_reg <= 1'b0;
     end else begin
-      row_reg   <= row;
-      wdata_reg <= wdata;
-      be_reg    <= be;
+      read_done_reg <= enable_reg & ~write_reg;
     end
   end
 

@@ -3,6 +3,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic sync_clear,
   input  logic test_mode,
   output logic rst_out_n
 );
@@ -10,14 +11,14 @@ module reset_sync (
   logic stage1_reg;
   logic stage2_reg;
 
-  // assert at once, release after two edges
+  // assert at once or on the edge after sync_clear, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1_reg <= 1'b0;
       stage2_reg <= 1'b0;
     end else begin
-      stage1_reg <= 1'b1;
-      stage2_reg <= stage1_reg;
+      stage1_reg <= !sync_clear;
+      stage2_reg <= stage1_reg && !sync_clear;
     end
   end
 

@@ -50,6 +50,10 @@ All ports are on the byte clock. The write ports share one form, and so do the r
      - in
      - 1
      - Byte-domain reset, active low, asynchronous assertion.
+   * - ``por_rst_n``
+     - in
+     - 1
+     - The byte domain's copy of the chip reset, active low. It clears only the SRAM enable.
    * - ``scan_en``
      - in
      - 1
@@ -259,11 +263,20 @@ the read pipelines, the counter and the latency register run on the free clock.
 Reset
 ~~~~~
 
-``rst_n`` clears every register of the line store at once and needs no running clock.
-After reset both ``rvalid`` outputs are low, and ``p2_rdata``, ``p3_rdata`` and
-``ls_latency`` are 0. Reads in flight are lost. A write granted in the cycle before reset
-asserts can be lost, because reset clears the bank input register before the SRAM edge.
-The SRAM contents are not reset and survive every reset.
+``rst_n`` clears every register of the line store at once and needs no running clock,
+except the registers on the SRAM pins. After reset both ``rvalid`` outputs are low, and
+``p2_rdata``, ``p3_rdata`` and ``ls_latency`` are 0. Reads in flight are lost. The SRAM contents
+are not reset and survive every reset.
+
+The registers on the SRAM pins take no clear from ``rst_n``, so that a reset asserted at any
+point of the cycle never moves a pin inside the SRAM's setup window. The enable register loads
+``access`` and ``rst_n`` together on each clock edge, so the first edge with ``rst_n`` low
+turns the SRAM off. The address, data, mask and write-select registers load only with an access
+and otherwise keep their value. Only ``por_rst_n`` (the chip reset pin's synchronized reset)
+clears the enable asynchronously, and it moves no other pin, so a chip reset can lose only the
+write granted in the cycle before it asserts. At ``rst_n`` a write granted in the cycle before
+the reset asserts completes on the next edge, and a write requested while the reset is low is
+dropped.
 
 The grants follow the requests even while reset is asserted, so keep your requests low
 during reset, as the requesters do on the shared byte reset. The line store needs no

@@ -26,6 +26,7 @@ module line_store_tb;
 
   logic                     clk;
   logic                     rst_n;
+  logic                     por_rst_n;
   logic                     scan_en;
   logic                     p0_req;
   logic [LS_ADDR_WIDTH-1:0] p0_addr;
@@ -50,6 +51,7 @@ module line_store_tb;
   line_store dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .por_rst_n (por_rst_n),
     .scan_en   (scan_en),
     .p0_req    (p0_req),
     .p0_addr   (p0_addr),
@@ -460,6 +462,28 @@ module line_store_tb;
     drain();
   endtask
 
+  // Watch every macro input between clock edges. The zero-delay simulation cannot show the
+  // macro's setup window, so the rule it can check is that no pin moves away from an edge.
+  realtime last_edge = 0.0;
+  bit      pin_watch = 1'b0;
+  int      pin_moves = 0;
+
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pin_watch
+    always @(dut.g_bank[b].u_bank.u_sram.enable, dut.g_bank[b].u_bank.u_sram.write,
+             dut.g_bank[b].u_bank.u_sram.addr, dut.g_bank[b].u_bank.u_sram.wdata,
+             dut.g_bank[b].u_bank.u_sram.wmask) begin
+      if (pin_watch && $realtime != last_edge) begin
+        pin_moves++;
+        fail($sformatf("bank %0d macro input moved at %0t, %0t after the clock edge", b, $realtime,
+                       $realtime - last_edge));
+      end
+    end
+  end
+
   // test sequence
   initial begin
     int latency;
@@ -504,9 +528,11 @@ module line_store_tb;
     p1_data = '0;
     p0_be   = '0;
     p1_be   = '0;
-    rst_n   = 1'b0;
+    rst_n     = 1'b0;
+    por_rst_n = 1'b0;
     repeat (3) @(posedge clk);
-    rst_n = 1'b1;
+    rst_n     = 1'b1;
+    por_rst_n = 1'b1;
     tick();
 
     // reset values
@@ -737,6 +763,41 @@ module line_store_tb;
       end
     end
     drain();
+    end_phase();
+
+    // A reset that asserts inside a cycle, as the soft reset's asynchronous path can, during
+    // writes and reads must move no macro input away from a clock edge and change no word but
+    // the one written in the cycle before it. That word is written again afterwards, because
+    // either value is allowed.
+    begin_phase("reset inside a cycle");
+    pin_watch = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      int        last_addr;
+      logic [63:0] last_data;
+      for (int i = 0; i < 6 + round % 5; i++) begin
+        last_addr = int'($urandom_range(WORDS - 1, 0));
+        last_data = {$urandom, $urandom};
+        drive_write(round % 2, last_addr, last_data, 8'hFF);
+        release_reads();
+        if (!p2_busy) begin
+          drive_read(2, 1'b1, $urandom_range(WORDS - 1, 0));
+        end
+        tick();
+      end
+      #(0.4 + 0.45 * real'(round % 16));
+      rst_n = 1'b0;
+      drive_no_write();
+      p2_req = 1'b0;
+      p3_req = 1'b0;
+      repeat (6) tick();
+      rst_n = 1'b1;
+      tick();
+      drive_write(0, last_addr, last_data, 8'hFF);
+      tick();
+      drain();
+    end
+    pin_watch = 1'b0;
+    $display("  macro input moves away from an edge: %0d", pin_moves);
     end_phase();
 
     // read every word back through both read ports
