@@ -161,7 +161,8 @@ byte first), and every CRC is checked.
      - 16-bit {R, G, B} values, low byte first (video mode)
    * - 0x03, 0x13, 0x23
      - generic short write
-     - 0x23: parameter 0 is a register address, parameter 1 its value; others ignored
+     - 0x23: parameter 0 is a register address, parameter 1 its value. 0x03 and 0x13 set error
+       bit 11
    * - 0x29
      - generic long write
      - byte 0 is the first register address, then (low, high) byte pairs for successive
@@ -183,6 +184,7 @@ Pixel streams and VSS are accepted in video mode only, memory writes and reads i
 only; other cases set error bit 15 and are ignored. The mode is the one that the chip has
 applied, which can lag a write of ``MODE[0]`` by up to a line (section Mode changes). Memory
 writes and read-back need the HS clock: the same commands by LPDT are answered with error bit 11.
+By LPDT, sync packets and pixel streams set error bit 11.
 
 DCS commands
 ~~~~~~~~~~~~
@@ -246,7 +248,8 @@ at (``COL_START``, ``PAGE_START``); pixels fill the window left to right and top
 to its start; ``write_memory_continue`` goes on from where the last write stopped. Reads work the
 same way with their own pointer. ``COL_START`` and the window width must be multiples of 8 pixels,
 ``COL_END`` below 1920 and ``PAGE_START`` at most ``PAGE_END``, at most 10. A window that breaks the
-rule is rejected, the old window stays and ``STATUS[3]`` is set.
+rule is rejected, the old window stays and ``STATUS[3]`` is set. A column or page command with
+fewer than four parameters is rejected with ``STATUS[3]`` by HS and ignored without status by LPDT.
 
 Pixel (x, y) is stored at line byte addresses 3x (blue), 3x + 1 (green) and 3x + 2 (red) of row y,
 and line byte address ``a`` of row ``y`` is byte ``a mod 8`` of word ``720*y + floor(a/8)``. The panel
@@ -267,8 +270,10 @@ Escape mode and turnaround
 Lane 0 carries escape mode. Each LP state from the host must last at least 100 ns. Each state the
 bridge drives lasts two escape clocks (100 ns), except in a turnaround: the LP-00 that follows the
 host's release lasts 500 ns and the last LP-00 before the bridge releases lasts 400 ns, in the
-ratios of the D-PHY turnaround. The host must release lane 0 within 700 ns of the start of its
-last LP-00.
+ratios of the D-PHY turnaround. Between the turnaround and the escape entry, and between the
+escape exit and the turnaround back, the bridge holds LP-11 for 200 ns, which serves as the
+LP-11 of both sequences. The host must release lane 0 within 700 ns of the start of
+its last LP-00.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +420,8 @@ over HS or LPDT, and read by generic reads. RC registers clear when read.
      - CAL_STATUS
      - RO
      - 0x0000
-     - [3:0] lane calibrated, [7:4] lane found no passing code
+     - [3:0] lane calibrated, [7:4] lane found no passing code. Each lane's two bits give the
+       outcome of its last completed calibration.
    * - 0x1C
      - LANE_CODE01
      - RO
@@ -707,7 +713,7 @@ Output polarity. Because ``rst_n`` clears ``POLARITY``, the outputs then run act
 write ``POLARITY`` and the pixel domain takes it in the last line of a frame. Until then a panel
 input that is active low sees its asserted level. The soft resets keep ``POLARITY`` and show no
 asserted sync or DE. Each reset in the table clears ``lcd_rgb`` and ``te`` at once. A byte soft
-reset leaves the three outputs running.
+reset leaves the three outputs running and can set ``STATUS[0]`` if it lands in a shown line.
 
 With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft reset, a DCS
 ``soft_reset`` or a reset trigger. Release 1.0 cleared DE and the syncs at once, and releases 1.1

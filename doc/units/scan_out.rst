@@ -259,7 +259,9 @@ Frame alignment
 ~~~~~~~~~~~~~~~
 
 When the link line counter reaches ``LINE_DELAY`` the reader sends a frame restart to the
-pixel side. The timing generator then jumps to the first line of vertical sync. Panel line 0
+pixel side. The timing generator then jumps to the first line of vertical sync. VSYNC is
+asserted from the first clock of that line, and DE is deasserted in that clock if the jump
+cuts its pulse. Panel line 0
 therefore begins ``V_SYNC`` + ``V_BACK`` panel lines later, and panel line *k* begins with
 link line ``V_SYNC`` + ``V_BACK`` + ``LINE_DELAY`` + *k*. DE of panel line 0 is asserted at
 the group's outputs 73 to 80 ns after the ``link_line`` of its link line at 125 MHz, and 75
@@ -502,6 +504,9 @@ Tearing effect and scan line
      - high on every line from ``V_ACTIVE`` to the last line of the frame
    * - ``TE_LINE`` = 0, ``TE_CTRL[1]`` = 1
      - high whenever DE is deasserted
+   * - configuration loaded, until the generator starts
+     - as on a blanking line, so high for the four clocks before line 0 if ``TE_LINE`` = 0 and
+       low otherwise
 
 ``TE_LINE`` takes precedence over the mode. Panel lines are numbered from the first active
 line (0) to the last line of the vertical back porch. A line starts in the clock in which
