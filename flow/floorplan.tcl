@@ -44,6 +44,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
+# Give every load of the tie-high net its own tie cell
+# The SRAM pin registers have no reset, so their reset pins are tied high, and one tie cell
+# shared by the 664 of them pulls the registers of every bank towards it in placement.
+repair_tie_fanout -separation 1 [join $::env(TIE_HIGH) /]
+stage_note "[llength [$block getInsts]] instances after the tie-high loads got their own tie cells"
+
 # Build the pad rows
 make_fake_io_site -name pad_site -width 1 -height $::env(IO_LENGTH)
 make_fake_io_site -name corner_site -width $::env(IO_LENGTH) -height $::env(IO_LENGTH)
