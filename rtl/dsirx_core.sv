@@ -94,11 +94,14 @@ module dsirx_core
   logic [3:0]  lane_sync_error;
   logic [3:0]  lane_cal_done;
   logic [3:0]  lane_cal_fail;
+  logic [3:0]  lane_preamble;
 
   assign raw_bytes = {fe_lane3_data, fe_lane2_data, fe_lane1_data, fe_lane0_data};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    lane_rx u_lane_rx (
+    lane_rx #(
+      .LANE(lane)
+    ) u_lane_rx (
       .clk           (byte_clk),
       .rst_n         (byte_rst_n),
       .por_rst_n     (byte_por_rst_n),
@@ -107,12 +110,15 @@ module dsirx_core
       .lp_dp         (fe_lp_dp[lane]),
       .lp_dn         (fe_lp_dn[lane]),
       .cal_enable    (cfg_byte.cal_enable & cfg_byte_valid),
+      .lane0_preamble(lane_preamble[0]),
+      .lane0_active  (lane_active[0]),
       .dly_code      (lane_codes[5*lane +: 5]),
       .hs_active     (lane_active[lane]),
       .byte_valid    (lane_valid[lane]),
       .byte_data     (lane_data[8*lane +: 8]),
       .sot_error     (lane_sot_error[lane]),
       .sot_sync_error(lane_sync_error[lane]),
+      .preamble_found(lane_preamble[lane]),
       .cal_done      (lane_cal_done[lane]),
       .cal_fail      (lane_cal_fail[lane])
     );

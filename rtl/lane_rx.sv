@@ -1,6 +1,8 @@
 // Data lane receiver
 
-module lane_rx (
+module lane_rx #(
+  parameter int LANE = 0
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       por_rst_n,
@@ -9,12 +11,15 @@ module lane_rx (
   input  logic       lp_dp,
   input  logic       lp_dn,
   input  logic       cal_enable,
+  input  logic       lane0_preamble,
+  input  logic       lane0_active,
   output logic [4:0] dly_code,
   output logic       hs_active,
   output logic       byte_valid,
   output logic [7:0] byte_data,
   output logic       sot_error,
   output logic       sot_sync_error,
+  output logic       preamble_found,
   output logic       cal_done,
   output logic       cal_fail
 );
@@ -24,6 +29,8 @@ module lane_rx (
   localparam int         SETTLE_CYCLES  = 4;
   localparam int         CHECK_CYCLES   = 16;
   localparam logic [4:0] DEFAULT_CODE   = 5'd16;
+  localparam logic [2:0] LANE0_WAIT     = 3'd4;
+  localparam bit         WAITS          = (LANE != 0);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -104,27 +111,42 @@ module lane_rx (
     end
   end
 
-  // hold the last four raw bytes
+  // hold the last four raw bytes, and three more for a lane that waits for lane 0
   logic [7:0]  prev_byte;
   logic [7:0]  older_byte;
   logic [7:0]  oldest_byte;
+  logic [7:0]  past_byte [3];
+  logic [15:0] tap_window [5];
+  logic [2:0]  byte_delay;
   logic [15:0] window;
   logic [15:0] search_window;
   logic [31:0] preamble_window;
 
   always_ff @(posedge hs_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_byte   <= 8'd0;
-      older_byte  <= 8'd0;
-      oldest_byte <= 8'd0;
+      prev_byte    <= 8'd0;
+      older_byte   <= 8'd0;
+      oldest_byte  <= 8'd0;
+      past_byte[0] <= 8'd0;
+      past_byte[1] <= 8'd0;
+      past_byte[2] <= 8'd0;
     end else begin
-      prev_byte   <= raw_reg;
-      older_byte  <= prev_byte;
-      oldest_byte <= older_byte;
+      prev_byte    <= raw_reg;
+      older_byte   <= prev_byte;
+      oldest_byte  <= older_byte;
+      past_byte[0] <= oldest_byte;
+      past_byte[1] <= past_byte[0];
+      past_byte[2] <= past_byte[1];
     end
   end
 
-  assign window          = {prev_byte, older_byte};
+  // take the aligned bytes byte_delay bytes further back after a wait
+  assign tap_window[0]   = {prev_byte, older_byte};
+  assign tap_window[1]   = {older_byte, oldest_byte};
+  assign tap_window[2]   = {oldest_byte, past_byte[0]};
+  assign tap_window[3]   = {past_byte[0], past_byte[1]};
+  assign tap_window[4]   = {past_byte[1], past_byte[2]};
+  assign window          = tap_window[WAITS ? byte_delay : 3'd0];
   assign search_window   = {older_byte, oldest_byte};
   assign preamble_window = {raw_reg, prev_byte, older_byte, oldest_byte};
 
@@ -184,7 +206,7 @@ module lane_rx (
 
   // A calibration burst starts with sixteen ones instead of the sync byte, one bit may be wrong. Require a
   // byte of zeros right before them, so that only the bits just after HS-zero can make a preamble.
-  logic       cal_sync;
+  logic       own_preamble;
   logic [7:0] preamble_match;
 
   always_comb begin
@@ -196,17 +218,84 @@ module lane_rx (
     end
   end
 
-  assign cal_sync = zero_seen && (preamble_match != 8'd0);
+  assign own_preamble = zero_seen && (preamble_match != 8'd0);
+
+  // Lanes 1 to 3 can carry 0xFF and three ones after an exact sync as data, which is a preamble with
+  // its fourth bit wrong. Only lane 0's first byte, the data identifier, is never 0xFF, so lanes 1 to 3
+  // take their own preamble only once lane 0 has found one. A lane whose preamble matches waits for
+  // lane 0 to find a preamble or take a sync, for at most LANE0_WAIT clocks, and keeps the first sync it
+  // sees meanwhile.
+  logic       cal_sync;
+  logic       candidate;
+  logic       take_data;
+  logic       hold;
+  logic       waiting;
+  logic [2:0] wait_count;
+  logic       held_found;
+  logic       held_error;
+  logic       record;
+
+  assign candidate = own_preamble || waiting;
+  assign cal_sync  = candidate && (!WAITS || lane0_preamble);
+  assign take_data = WAITS && candidate && !lane0_preamble
+                  && (lane0_active || (waiting && (wait_count == LANE0_WAIT)));
+  assign hold      = WAITS && candidate && !lane0_preamble && !take_data;
 
   // aligned byte at the found offset
   logic [2:0] offset_reg;
   logic [2:0] offset_now;
   logic [7:0] aligned_byte;
   logic       sync_commit;
+  logic       held_commit;
+  logic       commit;
 
-  assign sync_commit  = (state == SEARCH) && zero_seen && sync_found && !cal_sync && !stop_seen;
+  assign sync_commit  = (state == SEARCH) && zero_seen && sync_found && !cal_sync && !hold && !held_found
+                     && !stop_seen;
+  assign held_commit  = (state == SEARCH) && held_found && take_data && !stop_seen;
+  assign commit       = sync_commit || held_commit;
+  assign record       = (state == SEARCH) && zero_seen && sync_found && hold && !held_found;
   assign offset_now   = sync_commit ? sync_offset : offset_reg;
   assign aligned_byte = window[{1'b0, offset_now} +: 8];
+
+  // count the wait and the bytes that the held sync falls behind
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting    <= 1'b0;
+      wait_count <= 3'd0;
+      held_found <= 1'b0;
+      held_error <= 1'b0;
+      byte_delay <= 3'd0;
+    end else if (state != SEARCH) begin
+      waiting    <= 1'b0;
+      wait_count <= 3'd0;
+      held_found <= 1'b0;
+      held_error <= 1'b0;
+      if (state != DATA) begin
+        byte_delay <= 3'd0;
+      end
+    end else begin
+      waiting    <= hold && !stop_seen;
+      wait_count <= hold ? (wait_count + 3'd1) : 3'd0;
+      if (record) begin
+        held_found <= 1'b1;
+        held_error <= sync_error;
+        byte_delay <= 3'd1;
+      end else if (hold && held_found) begin
+        byte_delay <= byte_delay + 3'd1;
+      end
+    end
+  end
+
+  // Tell the other lanes that this lane found a preamble, from a register because it crosses to them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_found <= 1'b0;
+    end else if (stop_seen) begin
+      preamble_found <= 1'b0;
+    end else if ((state == SEARCH) && cal_sync) begin
+      preamble_found <= 1'b1;
+    end
+  end
 
   // HS entry is LP-11, LP-01, LP-00. Any other state out of LP-11 (escape entry, turnaround)
   // waits for the next LP-11, so that the LP-01, LP-00 inside an escape entry is not taken for HS.
@@ -260,9 +349,15 @@ module lane_rx (
             state      <= DATA;
             offset_reg <= sync_offset;
             sot_error  <= sync_error;
+          end else if (held_commit) begin
+            state     <= DATA;
+            sot_error <= held_error;
           end else if (timer == 7'(SYNC_TIMEOUT - 1)) begin
             state          <= WAIT_STOP;
             sot_sync_error <= 1'b1;
+          end
+          if (record) begin
+            offset_reg <= sync_offset;
           end
         end
         DATA: begin
@@ -300,8 +395,8 @@ module lane_rx (
       hs_active  <= 1'b0;
       byte_valid <= 1'b0;
     end else begin
-      hs_active  <= ((state == DATA) || sync_commit) && !stop_seen;
-      byte_valid <= ((state == DATA) || sync_commit) && !stop_seen;
+      hs_active  <= ((state == DATA) || commit) && !stop_seen;
+      byte_valid <= ((state == DATA) || commit) && !stop_seen;
     end
   end
 

@@ -39,7 +39,8 @@ these raw bytes against 0xB8.
    * - No match within 64 byte clocks of LP-00
      - ``sot_sync_error`` pulses (error report bit 1) and the lane waits for LP-11
    * - Calibration preamble seen
-     - the burst is a calibration burst, even if the search window also matches sync
+     - the burst is a calibration burst, even if the search window also matches sync, on lane 0
+       alone and on lanes 1 to 3 once lane 0 has found a preamble too (see Calibration)
 
 The search runs two bytes behind the newest raw byte. The edge between HS-zero and the sixteen ones
 of a calibration preamble is one bit away from the sync byte, so the receiver looks for the preamble
@@ -51,7 +52,11 @@ the preamble wins at every offset.
 Once sync is found the offset is held for the burst, and each aligned byte is taken from the middle
 two of the four raw bytes at that offset. The first aligned byte is the first byte after sync.
 ``byte_data`` is registered three byte clocks after the edge that samples the raw byte holding the
-aligned byte's first bit, one more than in release 1.x because of ``raw_reg``.
+aligned byte's first bit, one more than in release 1.x because of ``raw_reg``. A lane 1 to 3 that
+waits for lane 0 (see Calibration) takes its bytes from three further raw bytes of history, so that
+no byte is lost. Its bytes are then registered as many byte clocks later as it waited, at most four,
+and as many trail bytes are cut off at LP-11. A lane that waited until lane 0 took its sync delivers
+its first byte one byte clock after lane 0's, which the merger absorbs.
 
 Calibration
 ~~~~~~~~~~~
@@ -60,23 +65,45 @@ A calibration burst starts, after HS-zero, with sixteen ones (one may be wrong) 
 alternating pattern 0101, which arrives as raw bytes 0x55 or 0xAA at any alignment. When
 ``CAL_CTRL[0]`` is set, the receiver sweeps its delay code from 0 to 31.
 
-Each lane judges its own preamble, the sixteen bits after HS-zero. They make a calibration
-preamble when at most one of them is zero, at every bit offset of the lane. This holds for a wrong
-bit in any position. A wrong first bit looks like one more bit of HS-zero, and the sixteen bits then
-end with the first zero of the pattern. A wrong fourth bit makes the start of the preamble equal to
-the sync byte, and the burst is still a calibration burst. The one wrong bit is allowed because a
-misplaced sampling point can spoil the edge between HS-zero and the preamble. For the same reason
-a burst whose first byte after sync is 0xFF (virtual channel 3, data type 0x3F, which DSI reserves)
-and whose next byte starts with three ones is taken for a calibration burst. Bits after any other
-first byte never make a preamble, because a preamble must follow a byte of zeros.
+Each lane looks for its own preamble, the sixteen bits after HS-zero. They match when at most one
+of them is zero, at every bit offset of the lane. This holds for a wrong bit in any position. A
+wrong first bit looks like one more bit of HS-zero, and the sixteen bits then end with the first
+zero of the pattern. The one wrong bit is allowed because a misplaced sampling point can spoil the
+edge between HS-zero and the preamble.
+
+A match alone does not make a calibration burst. With its fourth bit wrong, a preamble is the
+exact sync byte followed by 0xFF and a byte that starts with three ones, and with the pattern after
+it the bits are those of data that continues 0x57, 0x55, 0x55. Lanes 1 to 3 carry such data in a
+legal burst, because their first bytes are a word count, short-packet data or the ECC. Lane 0's first
+byte is the data identifier, and 0xFF there (virtual channel 3, data type 0x3F) is reserved, so the
+lanes decide as follows:
+
+* Lane 0 takes a match as a calibration preamble by itself. It then sets ``preamble_found``, a
+  register that stays set until the lane sees LP-11.
+* Lane 1, 2 or 3 takes a match as a calibration preamble only when lane 0 has found one too. A lane
+  whose own preamble matches before lane 0's ``preamble_found`` is set waits for lane 0, and holds
+  the first sync that it sees meanwhile. It calibrates as soon as ``preamble_found`` is set. It takes
+  the held sync, with its one-bit tolerance and SoT error, as soon as lane 0 has taken a sync
+  (``hs_active`` of lane 0), or after four byte clocks.
+
+Four byte clocks cover lanes that start up to two byte clocks and seven bits apart, together with
+the register on ``preamble_found``. Note that lanes 1 to 3 therefore start their sweep no earlier than
+one byte clock after lane 0.
 
 With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
 lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
 followed by five ones is one bit away from the sync byte, so when the wrong bits lie after the
 fifth, the lane takes that edge for a sync with one bit wrong and reports a SoT error (error report
-bit 0). Its bytes are then handled as in any burst. A lane that receives data alone while the other
-lanes calibrate overflows its deskew FIFO in the merger, which sets error report bit 15. The other
-lanes calibrate as usual.
+bit 0). Its bytes are then handled as in any burst. A lane 1 to 3 that receives data alone while the
+other lanes calibrate overflows its deskew FIFO in the merger, which sets error report bit 15. The
+other lanes calibrate as usual.
+
+When lane 0's preamble has two or more wrong bits, no lane calibrates, even where the other
+preambles are clean. Every lane keeps its code and its ``CAL_STATUS`` bits. Lanes 1 to 3 take the
+edge after HS-zero for a sync and receive the burst as data. Lane 0 receives it as data too
+wherever its bits hold a sync with at most one wrong bit, and otherwise reports a sync error (error
+report bit 1) and delivers no bytes, which the merger reports with bit 15. The host must then send
+the calibration burst again.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +136,18 @@ end, and its clock timing is given in section Timing budgets at 8.0 ns. The cali
 ``dly_code`` and the status bits are reset only by ``rst_n`` (code 16), because the host calibrates
 once, at PHY start. The calibration registers sit behind a clock gate that is enabled only while a
 burst is being searched or swept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Meaning
+   * - ``preamble_found``
+     - output, registered: the lane found a calibration preamble in this burst, until LP-11. Lane
+       0's output drives ``lane0_preamble`` of every lane.
+   * - ``lane0_preamble``, ``lane0_active``
+     - inputs, used by lanes 1 to 3 only: lane 0's ``preamble_found`` and ``hs_active``
 
 The raw byte, its three older copies and ``byte_data`` sit behind a second gate, which is closed
 while all three registers of the line state read LP-11. The LP synchronizers and the state
@@ -168,12 +207,21 @@ model samples each lane's delay code in the clock before the byte that uses it.
      - ``LANEn_DLY`` in every clock since the burst began. A lane that found a preamble drives
        codes 0 to 31 for 20 clocks each, from 2 clocks after the edge that launched the
        preamble's last byte, then its old code for the 33 clocks of the choice, then the chosen
-       code. LP-11 stops the sweep 5 clocks after the edge that launched the last byte, and the
-       old code stays. Every other lane keeps its code.
+       code. Lanes 1 to 3 do so only if lane 0 found a preamble, and start no earlier than one
+       clock after lane 0. LP-11 stops the sweep 5 clocks after the edge that launched the last
+       byte, and the old code stays. Every other lane keeps its code.
    * - offsets and skew
      - Eight bursts with sync at every bit offset and lane skew of 0 to 2 byte clocks.
    * - ones after sync
      - Sync at every bit offset followed by 0xFE, 0xFF, 0xFF on each lane, which must stay data.
+   * - 0xFF after sync
+     - The generic short write ``23 11 FF 0C`` and the EoT packet, then sync followed by 0xFF and
+       0x0F on lane 1, 2 and 3 in turn, with lane 0 carrying the data identifier 0x23, at eight
+       sets of bit offsets and skew. Each burst must arrive whole, with no code change, no SoT,
+       sync or skew error, and the lane's bytes at most 4 clocks late.
+   * - pattern after 0xFF
+     - Sync followed by 0xFF, 0x57 and then 0x55 on lane 1, at eight sets of offsets and skew,
+       checked as in the phase above.
    * - sync errors
      - Sync with each of its bits wrong on lane 0, which must still be found.
    * - escape entry
@@ -188,7 +236,12 @@ model samples each lane's delay code in the clock before the byte that uses it.
        every offset. Every lane must move to the centre of its shifted window.
    * - two wrong bits
      - Eight bursts with two wrong bits on one lane, at each bit offset in turn. That lane must
-       keep its code while the others calibrate.
+       keep its code while the others calibrate. Where that lane is lane 0, every lane must keep
+       its code.
+   * - one wrong bit at every offset and skew
+     - 1,536 calibration bursts: each of the 16 preamble bits wrong on each lane in turn, with lane
+       0 at bit positions 0 to 23 (offset and skew of 0 to 2 bytes) and the other lanes up to 23
+       bits before or after it. Every lane must move to the centre of its shifted window.
    * - one-code windows
      - A window of one code on each lane (5, 17, 0 and 31), which passes only if every checked
        byte was sampled at that code. Each lane must calibrate to it, so the settle clocks cover

@@ -6,6 +6,7 @@ module lane_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        por_rst_n = 1'b0;
   logic [31:0] raw_bytes = '0;
   logic [3:0]  lp_dp = 4'hF;
   logic [3:0]  lp_dn = 4'hF;
@@ -17,6 +18,7 @@ module lane_tb;
   logic [3:0]  sync_error;
   logic [3:0]  cal_done;
   logic [3:0]  cal_fail;
+  logic [3:0]  preamble_found;
   logic        word_valid;
   logic [31:0] word_data;
   logic        burst_start;
@@ -38,9 +40,11 @@ module lane_tb;
   int         lane_edges [4][$];
   int         sot_count [4];
   int         sync_count [4];
+  int         skew_count;
   logic [4:0] code_log [4][$];
 
   always @(posedge clk) begin
+    skew_count += int'(skew_error);
     for (int lane = 0; lane < 4; lane++) begin
       if (valid[lane]) begin
         lane_bytes[lane].push_back(data[8*lane +: 8]);
@@ -53,21 +57,26 @@ module lane_tb;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    lane_rx u_lane_rx (
+    lane_rx #(
+      .LANE(lane)
+    ) u_lane_rx (
       .clk           (clk),
       .rst_n         (rst_n),
-      .por_rst_n     (rst_n),
+      .por_rst_n     (por_rst_n),
       .scan_en       (1'b0),
       .raw_byte      (raw_bytes[8*lane +: 8]),
       .lp_dp         (lp_dp[lane]),
       .lp_dn         (lp_dn[lane]),
       .cal_enable    (1'b1),
+      .lane0_preamble(preamble_found[0]),
+      .lane0_active  (active[0]),
       .dly_code      (codes[5*lane +: 5]),
       .hs_active     (active[lane]),
       .byte_valid    (valid[lane]),
       .byte_data     (data[8*lane +: 8]),
       .sot_error     (sot_error[lane]),
       .sot_sync_error(sync_error[lane]),
+      .preamble_found(preamble_found[lane]),
       .cal_done      (cal_done[lane]),
       .cal_fail      (cal_fail[lane])
     );
@@ -94,6 +103,9 @@ module lane_tb;
   int window_low [4];
   int window_high [4];
   logic [15:0] preamble_flip [4];
+  byte forced_bytes [int];
+  int max_wait [4];
+  int waited [4];
   byte expected [$];
   byte received [$];
 
@@ -109,6 +121,9 @@ module lane_tb;
       for (int i = 0; i < 12; i++) begin
         payload[i] = (i < 4) ? 8'hFE : 8'hFF;
       end
+    end
+    foreach (forced_bytes[index]) begin
+      payload[index] = forced_bytes[index];
     end
     expected = payload;
     for (int lane = 0; lane < 4; lane++) begin
@@ -139,7 +154,7 @@ module lane_tb;
   task automatic load_calibration(input int bytes);
     for (int lane = 0; lane < 4; lane++) begin
       stream[lane].delete();
-      for (int i = 0; i < offset[lane] + 8 * 8; i++) begin
+      for (int i = 0; i < offset[lane] + 8 * (8 + skew[lane]); i++) begin
         stream[lane].push_back(1'b0);
       end
       for (int i = 0; i < 16; i++) begin
@@ -211,6 +226,7 @@ module lane_tb;
       sot_count[lane]  = 0;
       sync_count[lane] = 0;
     end
+    skew_count = 0;
     lp_dp = 4'h0;
     lp_dn = 4'hF;
     repeat (4) @(posedge clk);
@@ -254,7 +270,8 @@ module lane_tb;
 
   // Check each lane's own bytes: the payload bytes of its lane, then ones up to the raw byte sent with
   // LP-11, each registered exactly LANE_LATENCY edges after the edge that sampled the raw byte holding
-  // its first bit. The lane must report a SoT error only for the flipped sync bit.
+  // its first bit. A lane that waited for lane 0 may deliver them up to max_wait edges later, and
+  // loses as many trail bytes. The lane must report a SoT error only for the flipped sync bit.
   localparam int LANE_LATENCY = 3;
 
   task automatic check_lanes(input string name, input bit flip_sync);
@@ -263,8 +280,20 @@ module lane_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int first_raw;
       int count;
+      int wait_edges;
       first_raw = (offset[lane] + 8 * (8 + skew[lane]) + 8) / 8;
-      count = drive_edge.size() - first_raw;
+      wait_edges = 0;
+      if (lane_edges[lane].size() > 0) begin
+        wait_edges = lane_edges[lane][0] - (drive_edge[first_raw] + 1 + LANE_LATENCY);
+      end
+      if (wait_edges < 0 || wait_edges > max_wait[lane]) begin
+        $display("FAIL %s lane %0d: first byte %0d edges late, at most %0d allowed", name, lane, wait_edges,
+                 max_wait[lane]);
+        errors++;
+        continue;
+      end
+      waited[lane] = wait_edges;
+      count = drive_edge.size() - first_raw - wait_edges;
       if (lane_bytes[lane].size() != count) begin
         $display("FAIL %s lane %0d: %0d bytes, expected %0d", name, lane, lane_bytes[lane].size(), count);
         errors++;
@@ -277,7 +306,7 @@ module lane_tb;
         if (lane + 4 * k < length) begin
           wanted = expected[lane + 4 * k];
         end
-        edge_wanted = drive_edge[first_raw + k] + 1 + LANE_LATENCY;
+        edge_wanted = drive_edge[first_raw + k] + 1 + LANE_LATENCY + wait_edges;
         if (lane_bytes[lane][k] != wanted || lane_edges[lane][k] != edge_wanted) begin
           $display("FAIL %s lane %0d: byte %0d is %02x at edge %0d, expected %02x at edge %0d", name, lane, k,
                    lane_bytes[lane][k], lane_edges[lane][k], wanted, edge_wanted);
@@ -297,7 +326,7 @@ module lane_tb;
   // the preamble, since later bytes are pattern.
   function automatic int preamble_byte(input int lane);
     int last;
-    last = (offset[lane] + 8 * 8 + 16 + 8) / 8;
+    last = (offset[lane] + 8 * (8 + skew[lane]) + 16 + 8) / 8;
     for (int index = 3; index <= last && index < sent_bytes[lane].size(); index++) begin
       logic [31:0] history;
       history = {sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
@@ -315,15 +344,20 @@ module lane_tb;
 
   // Check the delay code on each lane's pins in every cycle since the burst began. A lane that found a
   // preamble drives codes 0 to 31 for DWELL cycles each from SWEEP_DELAY edges after the edge that launched
-  // the preamble's last byte, then its old code while it chooses, then the chosen code. LP-11 stops the
-  // sweep STOP_DELAY edges after the edge that launched the last byte, and the old code then stays. Every
-  // other lane keeps its code.
+  // the preamble's last byte, then its old code while it chooses, then the chosen code. Lanes 1 to 3
+  // sweep only if lane 0 found a preamble too, and start no earlier than one edge after lane 0. LP-11
+  // stops the sweep STOP_DELAY edges after the edge that launched the last byte, and the old code then
+  // stays. Every other lane keeps its code.
   localparam int SWEEP_DELAY = 2;
   localparam int STOP_DELAY  = 5;
   localparam int DWELL       = 20;
   localparam int CHOOSE      = 33;
 
   task automatic check_codes(input string name, input bit calibrating);
+    int lane0_found;
+    int lane0_start;
+    lane0_found = calibrating ? preamble_byte(0) : -1;
+    lane0_start = (lane0_found < 0) ? 0 : drive_edge[lane0_found] + SWEEP_DELAY;
     for (int lane = 0; lane < 4; lane++) begin
       int         found;
       int         start;
@@ -331,8 +365,11 @@ module lane_tb;
       int         sweep_end;
       logic [4:0] first_code;
       logic [4:0] last_code;
-      found      = calibrating ? preamble_byte(lane) : -1;
+      found      = (calibrating && (lane == 0 || lane0_found >= 0)) ? preamble_byte(lane) : -1;
       start      = (found < 0) ? edges + 1 : drive_edge[found] + SWEEP_DELAY;
+      if (found >= 0 && lane > 0 && start < lane0_start + 1) begin
+        start = lane0_start + 1;
+      end
       stop       = drive_edge[drive_edge.size() - 1] + STOP_DELAY;
       sweep_end  = (start + 32 * DWELL < stop) ? start + 32 * DWELL : stop;
       first_code = code_log[lane][burst_edge];
@@ -370,7 +407,7 @@ module lane_tb;
       window_low[lane]  = wanted - 5;
       window_high[lane] = wanted + 5;
       expected_code[lane] = code;
-      if ($countones(preamble_flip[lane]) <= 1) begin
+      if ($countones(preamble_flip[lane]) <= 1 && $countones(preamble_flip[0]) <= 1) begin
         expected_code[lane] = wanted;
       end
     end
@@ -388,15 +425,37 @@ module lane_tb;
     preamble_flip = '{default: '0};
   endtask
 
+  // Send a burst of data bytes and check that every lane received it as data, with no skew error,
+  // no SoT or sync error and no change of code.
+  task automatic check_data_burst(input string name, input int length);
+    load_burst(length, 1'b0, 0);
+    run_burst(1'b0);
+    check_burst(name);
+    check_lanes(name, 1'b0);
+    check_codes(name, 1'b0);
+    if (skew_count != 0) begin
+      $display("FAIL %s: %0d skew errors", name, skew_count);
+      errors++;
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      if (max_wait[lane] > 0) begin
+        $display("lane_tb: %s: lane %0d waited %0d clocks for lane 0", name, lane, waited[lane]);
+      end
+    end
+    forced_bytes.delete();
+    max_wait = '{default: 0};
+  endtask
+
   initial begin
-    #400000;
+    #30ms;
     $display("FAIL watchdog");
     $finish;
   end
 
   initial begin
     repeat (4) @(posedge clk);
-    rst_n = 1'b1;
+    rst_n     = 1'b1;
+    por_rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
     // check every bit offset with lane skew
@@ -426,6 +485,45 @@ module lane_tb;
       check_codes($sformatf("ones after sync, trial %0d", trial), 1'b0);
     end
     $display("lane_tb: ones after sync done");
+
+    // Take sync, 0xFF and 0x0F on lanes 1 to 3 as data, which looks like a preamble with its fourth
+    // bit wrong, while lane 0 carries the data identifier of a generic short write
+    offset = '{default: 0};
+    skew   = '{default: 0};
+    forced_bytes = '{0: 8'h23, 1: 8'h11, 2: 8'hFF, 3: 8'h0C, 4: 8'h08, 5: 8'h0F, 6: 8'h0F, 7: 8'h01};
+    max_wait[2] = 4;
+    check_data_burst("short write of 0xFF", 8);
+    for (int lane = 1; lane < 4; lane++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        for (int other = 0; other < 4; other++) begin
+          offset[other] = (trial + other) % 8;
+          skew[other]   = (other + trial) % 3;
+        end
+        forced_bytes[0]        = 8'h23;
+        forced_bytes[lane]     = 8'hFF;
+        forced_bytes[lane + 4] = 8'h0F;
+        max_wait[lane]         = 4;
+        check_data_burst($sformatf("0xFF 0x0F on lane %0d, trial %0d", lane, trial), 64);
+      end
+    end
+    $display("lane_tb: 0xFF after sync on lanes 1 to 3 done");
+
+    // take 0xFF, 0x57 and then 0x55 on lane 1, which looks like a whole calibration burst, as data
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        offset[lane] = (trial + 3 * lane) % 8;
+        skew[lane]   = (trial + lane) % 3;
+      end
+      forced_bytes[0] = 8'h39;
+      forced_bytes[1] = 8'hFF;
+      forced_bytes[5] = 8'h57;
+      for (int index = 9; index < 96; index += 4) begin
+        forced_bytes[index] = 8'h55;
+      end
+      max_wait[1] = 4;
+      check_data_burst($sformatf("pattern after 0xFF on lane 1, trial %0d", trial), 96);
+    end
+    $display("lane_tb: pattern after 0xFF done");
 
     // check sync with a one-bit error at each bit
     for (int flip = 0; flip < 8; flip++) begin
@@ -476,6 +574,7 @@ module lane_tb;
 
     // calibrate to the centre of each window
     offset        = '{default: 0};
+    skew          = '{default: 0};
     preamble_flip = '{default: '0};
     window_low    = '{3, 10, 0, 20};
     window_high   = '{9, 25, 6, 31};
@@ -528,6 +627,25 @@ module lane_tb;
       check_preambles($sformatf("two wrong bits, trial %0d", trial));
     end
     $display("lane_tb: two wrong bits done");
+
+    // Calibrate with one wrong preamble bit at each position on each lane, with lane 0 at every bit offset
+    // and skew of 0 to 2 bytes and the other lanes up to 23 bits before or after it.
+    for (int wrong_lane = 0; wrong_lane < 4; wrong_lane++) begin
+      for (int wrong_bit = 0; wrong_bit < 16; wrong_bit++) begin
+        for (int start = 0; start < 24; start++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            int position;
+            position     = (start + (5 + 2 * wrong_bit + wrong_lane) * lane) % 24;
+            offset[lane] = position % 8;
+            skew[lane]   = position / 8;
+          end
+          preamble_flip[wrong_lane][wrong_bit] = 1'b1;
+          check_preambles($sformatf("bit %0d wrong on lane %0d, lane 0 at bit %0d", wrong_bit, wrong_lane, start));
+        end
+      end
+      $display("lane_tb: one wrong bit on lane %0d at every offset and skew done", wrong_lane);
+    end
+    skew = '{default: 0};
 
     // Calibrate into windows of one code each, which pass only if every checked byte was sampled at that
     // code, so the settle cycles cover the front end and the raw byte register.
