@@ -94,6 +94,7 @@ module dsirx_core
   logic [3:0]  lane_sync_error;
   logic [3:0]  lane_cal_done;
   logic [3:0]  lane_cal_fail;
+  logic [3:0]  lane_cal_fail_event;
   logic [3:0]  lane_preamble;
 
   assign raw_bytes = {fe_lane3_data, fe_lane2_data, fe_lane1_data, fe_lane0_data};
@@ -120,7 +121,8 @@ module dsirx_core
       .sot_sync_error(lane_sync_error[lane]),
       .preamble_found(lane_preamble[lane]),
       .cal_done      (lane_cal_done[lane]),
-      .cal_fail      (lane_cal_fail[lane])
+      .cal_fail      (lane_cal_fail[lane]),
+      .cal_fail_event(lane_cal_fail_event[lane])
     );
   end
 
@@ -348,7 +350,7 @@ module dsirx_core
                     | {14'd0, |lane_sync_error, 1'b0}
                     | {skew_error, 15'd0};
 
-  assign byte_status = {|lane_cal_fail, window_reject, so_replaced, so_dropped};
+  assign byte_status = {|lane_cal_fail_event, window_reject, so_replaced, so_dropped};
   assign cal_status  = {lane_cal_fail, lane_cal_done};
 
   escape u_escape (

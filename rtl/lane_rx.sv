@@ -21,7 +21,8 @@ module lane_rx #(
   output logic       sot_sync_error,
   output logic       preamble_found,
   output logic       cal_done,
-  output logic       cal_fail
+  output logic       cal_fail,
+  output logic       cal_fail_event
 );
 
   localparam logic [7:0] SYNC_BYTE      = 8'hB8;
@@ -522,6 +523,15 @@ module lane_rx #(
         done_reg <= 1'b0;
         fail_reg <= 1'b1;
       end
+    end
+  end
+
+  // pulse once for each calibration without a passing code
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_fail_event <= 1'b0;
+    end else begin
+      cal_fail_event <= finishing && (best_length == 6'd0);
     end
   end
 

@@ -124,7 +124,8 @@ the calibration burst again.
      - 640 byte clocks of sweep and 33 more to choose, so the pattern must last at least 700
        byte clocks after its preamble
    * - No passing code
-     - the previous code stays, and the lane's failed bit is set in ``CAL_STATUS``
+     - the previous code stays, the lane's failed bit is set in ``CAL_STATUS``, and
+       ``cal_fail_event`` pulses for one clock
    * - Burst ends early
      - the sweep stops and the previous code stays
 
@@ -137,6 +138,10 @@ end, and its clock timing is given in section Timing budgets at 8.0 ns. The cali
 once, at PHY start. The calibration registers sit behind a clock gate that is enabled only while a
 burst is being searched or swept.
 
+``CAL_STATUS`` shows the levels of ``cal_done`` and ``cal_fail``. ``STATUS[4]`` is set from the OR of
+the four ``cal_fail_event`` pulses, so every calibration without a passing code sets it once, and a
+byte reset never does.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -148,6 +153,8 @@ burst is being searched or swept.
        0's output drives ``lane0_preamble`` of every lane.
    * - ``lane0_preamble``, ``lane0_active``
      - inputs, used by lanes 1 to 3 only: lane 0's ``preamble_found`` and ``hs_active``
+   * - ``cal_fail_event``
+     - output, registered: one clock after a calibration ends without a passing code
 
 The raw byte, its three older copies and ``byte_data`` sit behind a second gate, which is closed
 while all three registers of the line state read LP-11. The LP synchronizers and the state
@@ -249,6 +256,10 @@ model samples each lane's delay code in the clock before the byte that uses it.
    * - short burst
      - A calibration pattern of 300 bytes, which ends the burst in the middle of the sweep. Every
        lane must keep its code and its status bits.
+   * - failure events
+     - Two calibrations in which lane 3 finds no passing code must give two one-clock pulses of
+       ``cal_fail_event``, counted as rises with the last value cleared by the byte reset, as the
+       status register takes them. A byte reset and then a passing calibration must give none.
 
 The two checks and the last two phases came with release 2.0's change to the receiver. Each of
 them, and each phase in the table below, was seen failing once on a copy of the RTL with a fault

@@ -18,6 +18,7 @@ module lane_tb;
   logic [3:0]  sync_error;
   logic [3:0]  cal_done;
   logic [3:0]  cal_fail;
+  logic [3:0]  cal_fail_event;
   logic [3:0]  preamble_found;
   logic        word_valid;
   logic [31:0] word_data;
@@ -78,8 +79,27 @@ module lane_tb;
       .sot_sync_error(sync_error[lane]),
       .preamble_found(preamble_found[lane]),
       .cal_done      (cal_done[lane]),
-      .cal_fail      (cal_fail[lane])
+      .cal_fail      (cal_fail[lane]),
+      .cal_fail_event(cal_fail_event[lane])
     );
+  end
+
+  // Count calibration failure events as the status register takes them, on a rise of the lane's output
+  // with the last value cleared by the byte reset, and the clocks in which the output is high.
+  int         fail_rises [4];
+  int         fail_clocks [4];
+  logic [3:0] fail_last;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_last <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        fail_rises[lane]  += int'(cal_fail_event[lane] && !fail_last[lane]);
+        fail_clocks[lane] += int'(cal_fail_event[lane]);
+      end
+      fail_last <= cal_fail_event;
+    end
   end
 
   lane_merge u_merge (
@@ -446,6 +466,19 @@ module lane_tb;
     max_wait = '{default: 0};
   endtask
 
+  // Check the failure events counted since the counters were cleared.
+  task automatic check_fail_events(input string name, input int lane3_events);
+    for (int lane = 0; lane < 4; lane++) begin
+      int wanted;
+      wanted = (lane == 3) ? lane3_events : 0;
+      if (fail_rises[lane] != wanted || fail_clocks[lane] != wanted) begin
+        $display("FAIL %s lane %0d: %0d failure events over %0d clocks, expected %0d one-clock events", name, lane,
+                 fail_rises[lane], fail_clocks[lane], wanted);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     #30ms;
     $display("FAIL watchdog");
@@ -677,6 +710,47 @@ module lane_tb;
       errors++;
     end
     $display("lane_tb: short burst done");
+
+    // pulse once for each calibration that ends without a passing code, and never for a byte reset or a success
+    offset      = '{default: 0};
+    fail_rises  = '{default: 0};
+    fail_clocks = '{default: 0};
+    window_low  = '{3, 10, 0, 40};
+    window_high = '{9, 25, 6, 41};
+    for (int count = 1; count <= 2; count++) begin
+      load_calibration(32 * 20 + 64);
+      run_burst(1'b1);
+      repeat (40) @(posedge clk);
+      check_fail_events($sformatf("failed calibration %0d", count), count);
+    end
+    begin
+      logic [19:0] codes_before;
+      logic [3:0]  done_before;
+      logic [3:0]  fail_before;
+      codes_before = codes;
+      done_before  = cal_done;
+      fail_before  = cal_fail;
+      @(posedge clk);
+      #1;
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      repeat (8) @(posedge clk);
+      check_fail_events("byte reset", 2);
+      if (codes != codes_before || cal_done != done_before || cal_fail != fail_before) begin
+        $display("FAIL byte reset: codes %05x done %b fail %b, before %05x %b %b", codes, cal_done, cal_fail,
+                 codes_before, done_before, fail_before);
+        errors++;
+      end
+    end
+    window_low  = '{3, 10, 0, 20};
+    window_high = '{9, 25, 6, 31};
+    load_calibration(32 * 20 + 64);
+    run_burst(1'b1);
+    repeat (40) @(posedge clk);
+    check_fail_events("passing calibration", 2);
+    $display("lane_tb: failure events done");
 
     if (errors == 0) begin
       $display("PASS lane_tb");
