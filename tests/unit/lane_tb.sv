@@ -20,6 +20,7 @@ module lane_tb;
   logic [3:0]  cal_fail;
   logic [3:0]  cal_fail_event;
   logic [3:0]  preamble_found;
+  logic [3:0]  applying_now;
   logic        word_valid;
   logic [31:0] word_data;
   logic        burst_start;
@@ -82,6 +83,9 @@ module lane_tb;
       .cal_fail      (cal_fail[lane]),
       .cal_fail_event(cal_fail_event[lane])
     );
+
+    // watch for the clock that applies the result (CAL_APPLY)
+    assign applying_now[lane] = (u_lane_rx.state == 3'd6);
   end
 
   // Count calibration failure events as the status register takes them, on a rise of the lane's output
@@ -751,6 +755,51 @@ module lane_tb;
     repeat (40) @(posedge clk);
     check_fail_events("passing calibration", 2);
     $display("lane_tb: failure events done");
+
+    // Assert the byte reset in the clock in which lane 0, then lane 3, applies its result. Every lane that
+    // is applying in that clock must keep its code and status bits and give no failure event.
+    for (int watched = 0; watched < 4; watched += 3) begin
+      logic [19:0] codes_before;
+      logic [3:0]  done_before;
+      logic [3:0]  fail_before;
+      logic [3:0]  applying;
+      codes_before = codes;
+      done_before  = cal_done;
+      fail_before  = cal_fail;
+      fail_rises   = '{default: 0};
+      fail_clocks  = '{default: 0};
+      window_low   = '{12, 20, 12, 40};
+      window_high  = '{16, 24, 16, 41};
+      load_calibration(32 * 20 + 64);
+      fork
+        run_burst(1'b1);
+        begin
+          wait (applying_now[watched]);
+          #1;
+          applying = applying_now;
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #1;
+          rst_n = 1'b1;
+        end
+      join
+      repeat (40) @(posedge clk);
+      $display("lane_tb: byte reset in lane %0d's apply clock, lanes applying %b", watched, applying);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (applying[lane] && (codes[5*lane +: 5] != codes_before[5*lane +: 5] || cal_done[lane] != done_before[lane]
+                               || cal_fail[lane] != fail_before[lane] || fail_clocks[lane] != 0)) begin
+          $display("FAIL reset in the apply clock lane %0d: code %0d done %0b fail %0b events %0d, before %0d %0b %0b",
+                   lane, codes[5*lane +: 5], cal_done[lane], cal_fail[lane], fail_clocks[lane],
+                   codes_before[5*lane +: 5], done_before[lane], fail_before[lane]);
+          errors++;
+        end
+      end
+      if (!applying[watched]) begin
+        $display("FAIL reset in the apply clock: lane %0d was not applying", watched);
+        errors++;
+      end
+    end
+    $display("lane_tb: reset in the apply clock done");
 
     if (errors == 0) begin
       $display("PASS lane_tb");
