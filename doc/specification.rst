@@ -343,6 +343,8 @@ soft reset of the byte or pixel domain passes through a two-flop synchronizer in
 synchronizer and is asserted on a clock edge of that domain, three edges after the register's
 soft-reset flop rises. State that survives the soft reset (the SRAM contents, the calibrated delay
 codes, ``POLARITY`` and the panel output levels) is then never sampled while the reset spreads.
+In the byte domain the synchronized request also reaches the lane receivers and the SRAM enables
+one edge before the reset asserts, so that no delay code and no SRAM access loads in that edge.
 While the domain's clock is stopped, the same request reaches the synchronizer's asynchronous
 clear two escape clocks later and is released with the register's flop, and a running clock
 always comes first (four byte clocks are under 40 ns). The

@@ -17,6 +17,7 @@ module clk_rst (
   output logic pix_rst_n,
   output logic pix_por_rst_n,
   output logic byte_por_rst_n,
+  output logic byte_soft_pending,
   output logic byte_run_esc,
   output logic pix_run_esc
 );
@@ -96,6 +97,10 @@ module clk_rst (
   assign pix_reset_in_n  = rst_pad_n & ~(pix_soft_reset & pix_soft_late & ~test_mode);
   assign byte_soft_edge  = byte_soft_sync & ~test_mode;
   assign pix_soft_edge   = pix_soft_sync & ~test_mode;
+
+  // The byte domain's survivors of a soft reset load nothing while the synchronized request is
+  // high, from the edge before the reset asserts.
+  assign byte_soft_pending = byte_soft_edge;
 
   // synchronize each domain reset
   reset_sync u_esc_reset_sync (

@@ -52,6 +52,7 @@ module dsirx_core
   logic pix_run_esc;
   logic byte_soft_reset;
   logic pix_soft_reset;
+  logic byte_soft_pending;
 
   clk_rst u_clk_rst (
     .byte_clk_in    (fe_byte_clk),
@@ -70,6 +71,7 @@ module dsirx_core
     .pix_rst_n      (pix_rst_n),
     .pix_por_rst_n  (pix_por_rst_n),
     .byte_por_rst_n (byte_por_rst_n),
+    .byte_soft_pending(byte_soft_pending),
     .byte_run_esc   (byte_run_esc),
     .pix_run_esc    (pix_run_esc)
   );
@@ -106,6 +108,7 @@ module dsirx_core
       .clk           (byte_clk),
       .rst_n         (byte_rst_n),
       .por_rst_n     (byte_por_rst_n),
+      .soft_reset    (byte_soft_pending),
       .scan_en       (scan_en),
       .raw_byte      (raw_bytes[8*lane +: 8]),
       .lp_dp         (fe_lp_dp[lane]),
@@ -269,7 +272,7 @@ module dsirx_core
   line_store u_line_store (
     .clk       (byte_clk),
     .rst_n     (byte_rst_n),
-    .por_rst_n (byte_por_rst_n),
+    .soft_reset(byte_soft_pending),
     .scan_en   (scan_en),
     .p0_req    (p0_req),
     .p0_addr   (p0_addr),

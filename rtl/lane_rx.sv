@@ -6,6 +6,7 @@ module lane_rx #(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       por_rst_n,
+  input  logic       soft_reset,
   input  logic       scan_en,
   input  logic [7:0] raw_byte,
   input  logic       lp_dp,
@@ -499,9 +500,9 @@ module lane_rx #(
   end
 
   // Keep the calibrated code through every reset but the chip reset, because the host calibrates once.
-  // Every load of these survivors also needs rst_n as data. The byte reset asserts on a clock edge and
-  // clears the calibration state that they load from, so the loads are masked in that clock, and the
-  // path from the reset is timed like any other.
+  // Every load of these survivors also needs soft_reset low. It rises one clock edge before a soft
+  // reset clears the calibration state that they load from, so nothing loads from that state while
+  // the reset spreads, and the path is timed like any other.
   logic [4:0] code_reg;
   logic       done_reg;
   logic       fail_reg;
@@ -509,7 +510,7 @@ module lane_rx #(
   logic       finishing;
 
   assign center_code = best_start + ((best_length - 6'd1) >> 1);
-  assign finishing   = (state == CAL_APPLY) && rst_n;
+  assign finishing   = (state == CAL_APPLY) && !soft_reset;
 
   // A failed calibration keeps the previous code.
   always_ff @(posedge clk or negedge por_rst_n) begin
@@ -544,8 +545,8 @@ module lane_rx #(
   logic       sweep_stay;
   logic [4:0] code_next;
 
-  assign sweep_start = rst_n && (state == SEARCH) && !stop_seen && cal_sync && cal_enable;
-  assign sweep_stay  = rst_n && (state == CAL_SWEEP) && !stop_seen && !sweep_last;
+  assign sweep_start = !soft_reset && (state == SEARCH) && !stop_seen && cal_sync && cal_enable;
+  assign sweep_stay  = !soft_reset && (state == CAL_SWEEP) && !stop_seen && !sweep_last;
 
   always_comb begin
     code_next = code_reg;

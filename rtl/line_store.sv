@@ -5,7 +5,7 @@ module line_store
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     por_rst_n,
+  input  logic                     soft_reset,
   input  logic                     scan_en,
 
   // video write
@@ -110,15 +110,15 @@ module line_store
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     ls_bank u_bank (
       .clk    (clk),
-      .rst_n    (rst_n),
-      .por_rst_n(por_rst_n),
-      .scan_en  (scan_en),
-      .access   (bank_access[b]),
-      .write    (bank_write[b]),
-      .row      (bank_row[b]),
-      .wdata    (write_data),
-      .be       (write_be),
-      .rdata    (bank_rdata[b])
+      .rst_n     (rst_n),
+      .soft_reset(soft_reset),
+      .scan_en   (scan_en),
+      .access    (bank_access[b]),
+      .write     (bank_write[b]),
+      .row       (bank_row[b]),
+      .wdata     (write_data),
+      .be        (write_be),
+      .rdata     (bank_rdata[b])
     );
   end
 

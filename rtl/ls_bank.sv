@@ -3,7 +3,7 @@
 module ls_bank (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        por_rst_n,
+  input  logic        soft_reset,
   input  logic        scan_en,
   input  logic        access,
   input  logic        write,
@@ -25,15 +25,15 @@ module ls_bank (
   logic [63:0] sram_rdata;
   logic [63:0] dout_reg;
 
-  // The registers on the macro pins take no asynchronous clear from the byte reset, which a
-  // soft reset asserts while the macro runs. The enable is cleared with the reset as data, on
-  // a clock edge, and the other pins keep their last value, so a reset never moves a pin
-  // inside the macro's setup window of an access.
-  always_ff @(posedge clk or negedge por_rst_n) begin
-    if (!por_rst_n) begin
+  // The macro pins must never move inside the macro's setup window of an access. A soft reset
+  // turns the enable off on the edge before the reset asserts, so its clear moves no pin. The
+  // other pin registers have no reset and keep their value, so even the chip reset, which can
+  // assert at any time, moves the enable alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       enable_reg <= 1'b0;
     end else begin
-      enable_reg <= access && rst_n;
+      enable_reg <= access && !soft_reset;
     end
   end
 

@@ -138,11 +138,11 @@ end, and its clock timing is given in section Timing budgets at 8.0 ns. The cali
 once, at PHY start. The calibration registers sit behind a clock gate that is enabled only while a
 burst is being searched or swept.
 
-The byte reset (the lane's ``rst_n`` input) clears the state from which these survivors load, and
-it asserts on a byte clock edge. Each of their loads, and ``cal_fail_event``, is therefore also
-conditioned on the byte reset as a data input. While it is asserted, ``dly_code`` keeps the stored
-code and nothing else loads, so a byte reset in the clock that applies a result leaves the previous
-code and status bits and gives no failure event.
+The byte soft reset clears the state from which these survivors load. The lane's ``soft_reset``
+input, the synchronized soft reset, rises on the clock edge before the reset asserts, and each of
+the survivors' loads, and ``cal_fail_event``, needs it low. While it is high, ``dly_code`` keeps the
+stored code and nothing else loads, so a soft reset in the clock that applies a result leaves the
+previous code and status bits and gives no failure event.
 
 ``CAL_STATUS`` shows the levels of ``cal_done`` and ``cal_fail``. ``STATUS[4]`` is set from the OR of
 the four ``cal_fail_event`` pulses, so every calibration without a passing code sets it once, and a
@@ -267,10 +267,10 @@ model samples each lane's delay code in the clock before the byte that uses it.
        ``cal_fail_event``, counted as rises with the last value cleared by the byte reset, as the
        status register takes them. A byte reset and then a passing calibration must give none.
    * - reset in the apply clock
-     - A byte reset asserted in the clock in which lane 0, then lane 3, applies its result. Each
-       lane that applies in that clock must keep its code and status bits and give no failure
-       event. This is a zero-delay simulation, so it checks the outcome only and not the timing
-       of the reset against the clock.
+     - ``soft_reset`` raised for the clock in which lane 0, then lane 3, applies its result, and
+       the byte reset asserted after that edge. Each lane that applies in that clock must keep its
+       code and status bits and give no failure event. This is a zero-delay simulation, so it
+       checks the outcome only and not the timing of the reset against the clock.
 
 The two checks and the last two phases came with release 2.0's change to the receiver. Each of
 them, and each phase in the table below, was seen failing once on a copy of the RTL with a fault

@@ -50,10 +50,11 @@ All ports are on the byte clock. The write ports share one form, and so do the r
      - in
      - 1
      - Byte-domain reset, active low, asynchronous assertion.
-   * - ``por_rst_n``
+   * - ``soft_reset``
      - in
      - 1
-     - The byte domain's copy of the chip reset, active low. It clears only the SRAM enable.
+     - The synchronized byte soft reset, high from the clock edge before ``rst_n`` asserts for
+       a soft reset. While it is high no access reaches an SRAM.
    * - ``scan_en``
      - in
      - 1
@@ -264,19 +265,16 @@ Reset
 ~~~~~
 
 ``rst_n`` clears every register of the line store at once and needs no running clock,
-except the registers on the SRAM pins. After reset both ``rvalid`` outputs are low, and
-``p2_rdata``, ``p3_rdata`` and ``ls_latency`` are 0. Reads in flight are lost. The SRAM contents
-are not reset and survive every reset.
+except the address, data, mask and write-select registers on the SRAM pins. After reset both
+``rvalid`` outputs are low, and ``p2_rdata``, ``p3_rdata`` and ``ls_latency`` are 0. Reads in
+flight are lost. The SRAM contents are not reset and survive every reset.
 
-The registers on the SRAM pins take no clear from ``rst_n``, so that a reset asserted at any
-point of the cycle never moves a pin inside the SRAM's setup window. The enable register loads
-``access`` and ``rst_n`` together on each clock edge, so the first edge with ``rst_n`` low
-turns the SRAM off. The address, data, mask and write-select registers load only with an access
-and otherwise keep their value. Only ``por_rst_n`` (the chip reset pin's synchronized reset)
-clears the enable asynchronously, and it moves no other pin, so a chip reset can lose only the
-write granted in the cycle before it asserts. At ``rst_n`` a write granted in the cycle before
-the reset asserts completes on the next edge, and a write requested while the reset is low is
-dropped.
+An SRAM pin must never move inside the SRAM's setup window of an access, so a reset moves no pin
+but the enable. The address, data, mask and write-select registers have no reset, load only with
+an access and otherwise keep their value. For a soft reset, ``soft_reset`` rises on the clock edge
+before ``rst_n`` asserts and turns the enable off on that edge, so the reset's clear moves no pin
+at all, and an access granted for that edge is dropped. The chip reset clears the enable at any
+time, so it can lose only the access registered in the cycle before it asserts.
 
 The grants follow the requests even while reset is asserted, so keep your requests low
 during reset, as the requesters do on the shared byte reset. The line store needs no

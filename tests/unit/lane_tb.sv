@@ -7,6 +7,7 @@ module lane_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        por_rst_n = 1'b0;
+  logic        soft_reset = 1'b0;
   logic [31:0] raw_bytes = '0;
   logic [3:0]  lp_dp = 4'hF;
   logic [3:0]  lp_dn = 4'hF;
@@ -65,6 +66,7 @@ module lane_tb;
       .clk           (clk),
       .rst_n         (rst_n),
       .por_rst_n     (por_rst_n),
+      .soft_reset    (soft_reset),
       .scan_en       (1'b0),
       .raw_byte      (raw_bytes[8*lane +: 8]),
       .lp_dp         (lp_dp[lane]),
@@ -756,8 +758,9 @@ module lane_tb;
     check_fail_events("passing calibration", 2);
     $display("lane_tb: failure events done");
 
-    // Assert the byte reset in the clock in which lane 0, then lane 3, applies its result. Every lane that
-    // is applying in that clock must keep its code and status bits and give no failure event.
+    // Raise the synchronized soft reset for the clock in which lane 0, then lane 3, applies its result,
+    // and assert the byte reset after that edge, as the reset synchronizer does. Every lane that is
+    // applying in that clock must keep its code and status bits and give no failure event.
     for (int watched = 0; watched < 4; watched += 3) begin
       logic [19:0] codes_before;
       logic [3:0]  done_before;
@@ -777,9 +780,13 @@ module lane_tb;
           wait (applying_now[watched]);
           #1;
           applying = applying_now;
+          soft_reset = 1'b1;
+          @(posedge clk);
+          #1;
           rst_n = 1'b0;
           repeat (3) @(posedge clk);
           #1;
+          soft_reset = 1'b0;
           rst_n = 1'b1;
         end
       join

@@ -26,7 +26,7 @@ module line_store_tb;
 
   logic                     clk;
   logic                     rst_n;
-  logic                     por_rst_n;
+  logic                     soft_reset;
   logic                     scan_en;
   logic                     p0_req;
   logic [LS_ADDR_WIDTH-1:0] p0_addr;
@@ -51,7 +51,7 @@ module line_store_tb;
   line_store dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .por_rst_n (por_rst_n),
+    .soft_reset(soft_reset),
     .scan_en   (scan_en),
     .p0_req    (p0_req),
     .p0_addr   (p0_addr),
@@ -466,6 +466,7 @@ module line_store_tb;
   // macro's setup window, so the rule it can check is that no pin moves away from an edge.
   realtime last_edge = 0.0;
   bit      pin_watch = 1'b0;
+  bit      enable_watch = 1'b1;
   int      pin_moves = 0;
 
   always @(posedge clk) begin
@@ -473,12 +474,19 @@ module line_store_tb;
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pin_watch
-    always @(dut.g_bank[b].u_bank.u_sram.enable, dut.g_bank[b].u_bank.u_sram.write,
-             dut.g_bank[b].u_bank.u_sram.addr, dut.g_bank[b].u_bank.u_sram.wdata,
-             dut.g_bank[b].u_bank.u_sram.wmask) begin
+    always @(dut.g_bank[b].u_bank.u_sram.write, dut.g_bank[b].u_bank.u_sram.addr,
+             dut.g_bank[b].u_bank.u_sram.wdata, dut.g_bank[b].u_bank.u_sram.wmask) begin
       if (pin_watch && $realtime != last_edge) begin
         pin_moves++;
         fail($sformatf("bank %0d macro input moved at %0t, %0t after the clock edge", b, $realtime,
+                       $realtime - last_edge));
+      end
+    end
+
+    always @(dut.g_bank[b].u_bank.u_sram.enable) begin
+      if (pin_watch && enable_watch && $realtime != last_edge) begin
+        pin_moves++;
+        fail($sformatf("bank %0d macro enable moved at %0t, %0t after the clock edge", b, $realtime,
                        $realtime - last_edge));
       end
     end
@@ -528,11 +536,10 @@ module line_store_tb;
     p1_data = '0;
     p0_be   = '0;
     p1_be   = '0;
-    rst_n     = 1'b0;
-    por_rst_n = 1'b0;
+    soft_reset = 1'b0;
+    rst_n      = 1'b0;
     repeat (3) @(posedge clk);
-    rst_n     = 1'b1;
-    por_rst_n = 1'b1;
+    rst_n = 1'b1;
     tick();
 
     // reset values
@@ -765,15 +772,18 @@ module line_store_tb;
     drain();
     end_phase();
 
-    // A reset that asserts inside a cycle, as the soft reset's asynchronous path can, during
-    // writes and reads must move no macro input away from a clock edge and change no word but
-    // the one written in the cycle before it. That word is written again afterwards, because
-    // either value is allowed.
-    begin_phase("reset inside a cycle");
+    // A soft reset raises soft_reset for one edge and then clears rst_n some time into the next
+    // cycle, as the chip's reset tree does. A chip reset clears rst_n at any time without it.
+    // Both come during writes and reads. No macro input but the chip reset's enable may move away
+    // from a clock edge, and no word may change but the one written in the cycle before the
+    // reset, which is written again afterwards because either value is allowed.
+    begin_phase("resets inside a cycle");
     pin_watch = 1'b1;
-    for (int round = 0; round < 16; round++) begin
-      int        last_addr;
+    for (int round = 0; round < 32; round++) begin
+      int          last_addr;
       logic [63:0] last_data;
+      bit          chip_reset;
+      chip_reset = (round >= 16);
       for (int i = 0; i < 6 + round % 5; i++) begin
         last_addr = int'($urandom_range(WORDS - 1, 0));
         last_data = {$urandom, $urandom};
@@ -784,14 +794,21 @@ module line_store_tb;
         end
         tick();
       end
+      if (!chip_reset) begin
+        soft_reset = 1'b1;
+        tick();
+      end
+      enable_watch = !chip_reset;
       #(0.4 + 0.45 * real'(round % 16));
       rst_n = 1'b0;
       drive_no_write();
       p2_req = 1'b0;
       p3_req = 1'b0;
       repeat (6) tick();
-      rst_n = 1'b1;
+      soft_reset = 1'b0;
+      rst_n      = 1'b1;
       tick();
+      enable_watch = 1'b1;
       drive_write(0, last_addr, last_data, 8'hFF);
       tick();
       drain();
