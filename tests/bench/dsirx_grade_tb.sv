@@ -514,6 +514,104 @@ module dsirx_grade_tb;
     bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
   endtask
 
+  // Watch the front end's delay inputs every byte clock
+  bit      code_watch = 1'b0;
+  int      code_expected[DATA_LANES] = '{default: 16};
+  int      code_seen[DATA_LANES] = '{default: 16};
+  longint  code_wrong_clocks = 0;
+
+  always @(posedge dut.u_core.byte_clk) begin
+    int codes[DATA_LANES];
+    codes = '{int'(dut.u_dphy.LANE0_DLY), int'(dut.u_dphy.LANE1_DLY), int'(dut.u_dphy.LANE2_DLY),
+              int'(dut.u_dphy.LANE3_DLY)};
+    if (code_watch) begin
+      for (int lane = 0; lane < DATA_LANES; lane++) begin
+        if (codes[lane] != code_seen[lane] && codes[lane] != code_expected[lane])
+          bench::fail($sformatf("LANE%0d_DLY went from %0d to %0d outside a calibration burst, expected %0d throughout",
+                                lane, code_seen[lane], codes[lane], code_expected[lane]));
+        if (codes[lane] != code_expected[lane])
+          code_wrong_clocks++;
+      end
+    end
+    code_seen = codes;
+  end
+
+  // Short write of 0xFF, and a memory write whose word count has 0xFF in its low byte
+  task automatic test_hs_short_ff();
+    byte_q packet;
+    pixel_q pixels;
+    logic [15:0] value;
+
+    watchdog_limit = 8ms;
+    bench::step("power up with the HS clock running, CAL_CTRL at its reset value");
+    bench::power_up();
+    bench::expect_register(REG_CAL_CTRL, 16'h0001);
+    bench::expect_codes(16, 16, 16, 16, 1'b1, "after reset");
+    bench::clear_flags();
+    code_expected = '{default: 16};
+    code_watch = 1'b1;
+
+    bench::step("one burst: generic short write TE_LINE = 0xFF, then EoT");
+    packet = short_packet(DT_GEN_WRITE2, REG_TE_LINE, 8'hFF);
+    bench::check(packet.size() == 4 && {packet[0], packet[1], packet[2]} == 24'h2311FF,
+                 $sformatf("stimulus: short write is %s, expected 2311ff and its ECC", bench::show_bytes(packet, 0)));
+    bench::hs_packets(packet);
+    bench::mirror_write(REG_TE_LINE, 16'h00FF);
+    bench::expect_acknowledge("turnaround after TE_LINE = 0xFF");
+    bench::expect_register(REG_TE_LINE, 16'h00FF);
+    bench::expect_codes(16, 16, 16, 16, 1'b1, "after TE_LINE = 0xFF");
+
+    bench::step("one burst: generic short write BG_R = 0xFF, then EoT");
+    bench::hs_packets(short_packet(DT_GEN_WRITE2, REG_BG_R, 8'hFF));
+    bench::mirror_write(REG_BG_R, 16'h00FF);
+    bench::expect_acknowledge("turnaround after BG_R = 0xFF");
+    bench::expect_register(REG_BG_R, 16'h00FF);
+
+    // Use 170 pixels (word count 0x01FF) rather than 255 bytes, so that the write ends on a whole pixel
+    bench::step("command mode, then one burst: write_memory_start of 170 pixels, word count 0x01FF, first pixel byte 0xE7");
+    bench::write_register(REG_MODE, 16'h0001);
+    #(bench::line_period() + 1us);
+
+    // Fill the pixels first, so that a lost write reads back as old pixels and not as unwritten words
+    bench::hs_packets(bench::memory_write_packet(1'b1, bench::random_pixels(171, FMT_RGB888)));
+    bench::clear_flags();
+    pixels = bench::random_pixels(170, FMT_RGB888);
+    pixels[0][23:16] = 8'hE7;
+    packet = bench::memory_write_packet(1'b1, pixels);
+    bench::check(packet[1] == 8'hFF && packet[2] == 8'h01 && packet[5][2:0] == 3'b111,
+                 $sformatf("stimulus: memory write starts %s", bench::show_bytes(packet, 0)));
+    bench::hs_packets(packet);
+    bench::expect_acknowledge("turnaround after the 170-pixel memory write");
+    bench::expect_codes(16, 16, 16, 16, 1'b1, "after the memory write");
+
+    bench::step("read the 510 bytes back, 63 at a time");
+    bench::set_max_return(63, 1'b0);
+    for (int read = 0; read < 8; read++)
+      bench::memory_read_check(read == 0, $sformatf("read-back %0d of the 170 pixels", read));
+    bench::set_max_return(6, 1'b0);
+    bench::memory_read_check(1'b0, "last read-back of the 170 pixels");
+
+    bench::step("calibration burst with preamble bit 3 wrong on lane 1: every lane moves to its window's centre");
+    code_watch = 1'b0;
+    preamble_flip[1][3] = 1'b1;
+    bench::calibrate_lanes();
+    preamble_flip = '{default: '0};
+    bench::expect_codes(8, 15, 24, 3, 1'b1, "after calibration");
+    bench::expect_register(REG_CAL_STATUS, 16'h000F);
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+
+    bench::step("TE_LINE = 0xFF again on the calibrated codes");
+    code_expected = '{8, 15, 24, 3};
+    code_seen = code_expected;
+    code_watch = 1'b1;
+    bench::hs_packets(short_packet(DT_GEN_WRITE2, REG_TE_LINE, 8'hFF));
+    bench::expect_acknowledge("turnaround after TE_LINE = 0xFF on the calibrated codes");
+    bench::expect_codes(8, 15, 24, 3, 1'b1, "after the second TE_LINE = 0xFF");
+    code_watch = 1'b0;
+    bench::check(code_wrong_clocks == 0,
+                 $sformatf("a delay code differed from the expected one in %0d byte clocks", code_wrong_clocks));
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(watchdog_limit);
@@ -546,9 +644,10 @@ module dsirx_grade_tb;
     model_failures = self_test();
     bench::check(model_failures == 0, "reference model self-test failed");
     case (test_name)
-      "wuxga_video":    test_wuxga_video();
-      "wuxga_p2_half":  test_wuxga_p2_half();
-      "mode_before_vb": test_mode_before_vb();
+      "wuxga_video":     test_wuxga_video();
+      "wuxga_p2_half":   test_wuxga_p2_half();
+      "mode_before_vb":  test_mode_before_vb();
+      "hs_short_ff":     test_hs_short_ff();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
