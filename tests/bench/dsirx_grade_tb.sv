@@ -612,6 +612,56 @@ module dsirx_grade_tb;
                  $sformatf("a delay code differed from the expected one in %0d byte clocks", code_wrong_clocks));
   endtask
 
+  // STATUS[4] for every calibration that ends without a passing code
+  task automatic test_cal_fail_status();
+    logic [15:0] value;
+
+    watchdog_limit = 6ms;
+    bench::step("power up");
+    bench::power_up();
+    calibration_bytes = 720;
+    bench::clear_flags();
+
+    // Empty lane 2's window for the calibration bursts alone, because it spoils that lane's data too
+    bench::step("calibration burst of 720 pattern bytes: lane 2 finds no passing code");
+    window_low = '{4, 10, 1, 0};
+    window_high = '{12, 20, 0, 6};
+    bench::calibration_burst();
+    window_low[2] = 0;
+    window_high[2] = 31;
+    #2us;
+    bench::expect_register(REG_CAL_STATUS, 16'h004B);
+    bench::read_register(REG_STATUS, value);
+    bench::check((value & ~LINE_FLAGS) === 16'h0010,
+                 $sformatf("first failed calibration: STATUS reads 0x%04h, expected 0x0010", value));
+    bench::read_register(REG_STATUS, value);
+    bench::check(value[ST_CAL_FAILED] === 1'b0, $sformatf("STATUS reads 0x%04h after the read that clears it", value));
+
+    bench::step("a second calibration burst with the same empty window");
+    window_low[2] = 1;
+    window_high[2] = 0;
+    bench::calibration_burst();
+    window_low[2] = 0;
+    window_high[2] = 31;
+    #2us;
+    bench::expect_register(REG_CAL_STATUS, 16'h004B);
+    bench::read_register(REG_STATUS, value);
+    bench::check((value & ~LINE_FLAGS) === 16'h0010,
+                 $sformatf("second failed calibration: STATUS reads 0x%04h, expected 0x0010", value));
+    bench::read_register(REG_STATUS, value);
+    bench::check(value[ST_CAL_FAILED] === 1'b0, $sformatf("STATUS reads 0x%04h after the read that clears it", value));
+
+    bench::step("byte soft reset alone, no calibration burst");
+    bench::write_register(REG_SOFT_RESET, 16'h0001);
+    #3us;
+    bench::read_register(REG_STATUS, value);
+    bench::check((value & ~LINE_FLAGS) === 16'h0000,
+                 $sformatf("byte soft reset without calibration: STATUS reads 0x%04h, expected 0x0000", value));
+    bench::expect_register(REG_CAL_STATUS, 16'h004B);
+    bench::expect_codes(8, 15, 16, 3, 1'b1, "after the byte soft reset");
+    calibration_bytes = 1200;
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(watchdog_limit);
@@ -648,6 +698,7 @@ module dsirx_grade_tb;
       "wuxga_p2_half":   test_wuxga_p2_half();
       "mode_before_vb":  test_mode_before_vb();
       "hs_short_ff":     test_hs_short_ff();
+      "cal_fail_status": test_cal_fail_status();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
