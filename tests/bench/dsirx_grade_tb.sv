@@ -662,6 +662,38 @@ module dsirx_grade_tb;
     calibration_bytes = 1200;
   endtask
 
+  // set_maximum_return_packet_size by HS, read back and kept through a byte soft reset
+  task automatic test_max_return_hs();
+    pixel_q pixels;
+    int sizes[3];
+
+    watchdog_limit = 6ms;
+    bench::step("power up, command mode, 42 pixels into row 0");
+    bench::power_up();
+    bench::write_register(REG_MODE, 16'h0001);
+    #(bench::line_period() + 1us);
+    pixels = bench::random_pixels(42, FMT_RGB888);
+    bench::hs_packets(bench::memory_write_packet(1'b1, pixels));
+
+    sizes = '{5, 64, 113};
+    foreach (sizes[i]) begin
+      bench::step($sformatf("set_maximum_return_packet_size %0d by HS", sizes[i]));
+      bench::set_max_return(sizes[i]);
+      #1us;
+      bench::expect_register(REG_MAX_RETURN, mirror[REG_MAX_RETURN]);
+      bench::memory_read_check(1'b1, $sformatf("read_memory_start after a size of %0d", sizes[i]));
+    end
+
+    bench::step("size 41 by HS, then a byte soft reset");
+    bench::set_max_return(41);
+    #1us;
+    bench::expect_register(REG_MAX_RETURN, 16'd41);
+    bench::write_register(REG_SOFT_RESET, 16'h0001);
+    #3us;
+    bench::expect_register(REG_MAX_RETURN, 16'd41);
+    bench::memory_read_check(1'b1, "read_memory_start after the byte soft reset");
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(watchdog_limit);
@@ -699,6 +731,7 @@ module dsirx_grade_tb;
       "mode_before_vb":  test_mode_before_vb();
       "hs_short_ff":     test_hs_short_ff();
       "cal_fail_status": test_cal_fail_status();
+      "max_return_hs":   test_max_return_hs();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
