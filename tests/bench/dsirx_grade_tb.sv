@@ -694,6 +694,293 @@ module dsirx_grade_tb;
     bench::memory_read_check(1'b1, "read_memory_start after the byte soft reset");
   endtask
 
+  // Clock edges of the byte and pixel domains
+  // The zero-delay simulation cannot show the SRAM's setup window, so the bench checks the rule in
+  // the form it can see: the reset and the registers that drive the macros move only on a clock edge.
+  typedef struct {
+    realtime at;
+    realtime rise;
+    int      source;
+  } edge_change_t;
+
+  localparam int SOURCE_BYTE_RESET = -1;
+  localparam int SOURCE_PIXEL_RESET = -2;
+  localparam int RESET_REPORTS = 40;
+  localparam int SRAM_REPORTS = 8;
+
+  bit           edge_watch = 1'b0;
+  realtime      byte_rise = -1ns;
+  realtime      byte_rise_period = 8ns;
+  realtime      pixel_rise = -1ns;
+  realtime      pixel_rise_period = 13ns;
+  edge_change_t byte_suspects[$];
+  edge_change_t pixel_suspects[$];
+  int           byte_reset_falls = 0;
+  int           pixel_reset_falls = 0;
+  int           falls_during_writes = 0;
+  longint       sram_changes = 0;
+  int           edge_faults = 0;
+  int           sram_faults = 0;
+  int           reset_faults = 0;
+  int           reset_phases[int];
+  logic [7:0]   bank_writing = '0;
+
+  always @(posedge dut.u_core.byte_clk) begin
+    if (byte_rise >= 0)
+      byte_rise_period = $realtime - byte_rise;
+    byte_rise = $realtime;
+  end
+
+  always @(posedge dut.u_core.pix_clk) begin
+    if (pixel_rise >= 0)
+      pixel_rise_period = $realtime - pixel_rise;
+    pixel_rise = $realtime;
+  end
+
+  function automatic void note_byte_change(int source);
+    edge_change_t change;
+    if (!edge_watch || $realtime == byte_rise)
+      return;
+    change.at = $realtime;
+    change.rise = byte_rise;
+    change.source = source;
+    byte_suspects.push_back(change);
+  endfunction
+
+  function automatic string source_name(int source);
+    if (source == SOURCE_BYTE_RESET)
+      return "byte_rst_n fell";
+    if (source == SOURCE_PIXEL_RESET)
+      return "pix_rst_n fell";
+    return $sformatf("SRAM inputs of bank %0d changed", source);
+  endfunction
+
+  // Judge the suspects once the edge of their time step has surely been seen. A change in the
+  // time step of an edge can be seen before the edge's own process runs, so it is cleared here.
+  function automatic void judge_suspects(ref edge_change_t suspects[$], input realtime rise, input realtime period,
+                                         input string clock);
+    foreach (suspects[i]) begin
+      if (suspects[i].at != rise) begin
+        realtime nearest;
+        bit shown;
+        nearest = suspects[i].at - suspects[i].rise < period / 2 ? suspects[i].rise : suspects[i].rise + period;
+        if (suspects[i].source < 0) begin
+          shown = reset_faults < RESET_REPORTS;
+          reset_faults++;
+          if (suspects[i].source == SOURCE_BYTE_RESET)
+            reset_phases[int'((suspects[i].at - nearest) / 1ps)]++;
+        end else begin
+          shown = sram_faults < SRAM_REPORTS;
+          sram_faults++;
+        end
+        if (shown)
+          bench::fail($sformatf("%s at %0.3f ns, not on a %s clock rising edge: nearest rising edge at %0.3f ns (%0.3f ns away)",
+                                source_name(suspects[i].source), suspects[i].at / 1ns, clock, nearest / 1ns,
+                                (suspects[i].at - nearest) / 1ns));
+        else
+          failures++;
+        edge_faults++;
+      end
+    end
+    suspects.delete();
+  endfunction
+
+  always @(negedge dut.u_core.byte_clk)
+    judge_suspects(byte_suspects, byte_rise, byte_rise_period, "byte");
+
+  always @(negedge dut.u_core.pix_clk)
+    judge_suspects(pixel_suspects, pixel_rise, pixel_rise_period, "pixel");
+
+  // The reset rule applies while the byte clock runs, since rst_n may assert without it
+  always @(negedge dut.u_core.byte_rst_n) begin
+    if (edge_watch && clock_hs) begin
+      byte_reset_falls++;
+      if (bank_writing != 0)
+        falls_during_writes++;
+      note_byte_change(SOURCE_BYTE_RESET);
+    end
+  end
+
+  always @(negedge dut.u_core.pix_rst_n) begin
+    if (edge_watch) begin
+      edge_change_t change;
+      pixel_reset_falls++;
+      if ($realtime != pixel_rise) begin
+        change.at = $realtime;
+        change.rise = pixel_rise;
+        change.source = SOURCE_PIXEL_RESET;
+        pixel_suspects.push_back(change);
+      end
+    end
+  end
+
+  // Watch every input of the eight SRAM wrappers
+  for (genvar b = 0; b < 8; b++) begin : g_sram_watch
+    always @(dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.enable or
+             dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.write or
+             dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.addr or
+             dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.wdata or
+             dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.wmask) begin
+      if (edge_watch) begin
+        sram_changes++;
+        note_byte_change(b);
+      end
+    end
+
+    always @(negedge dut.u_core.byte_clk)
+      bank_writing[b] = dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.enable === 1'b1 &&
+                        dut.u_core.u_line_store.g_bank[b].u_bank.u_sram.write === 1'b1;
+  end
+
+  // Byte soft resets in mid-traffic: reset and SRAM inputs on clock edges, and the store intact
+  localparam logic [23:0] TRAFFIC_PIXEL = 24'h5A5A5A;
+  localparam int          TRAFFIC_FIRST_ROW = 7;
+
+  int reset_rounds = 24;
+  int video_rounds = 6;
+  bit full_checks = 1'b1;
+
+  // Every write after the fill carries the fill's grey, so the store's image does not depend on
+  // which of them the resets cut
+  function automatic pixel_q traffic_pixels(int count);
+    pixel_q pixels;
+    repeat (count)
+      pixels.push_back(TRAFFIC_PIXEL);
+    return pixels;
+  endfunction
+
+  task automatic judge_edges(string what);
+    judge_suspects(byte_suspects, byte_rise, byte_rise_period, "byte");
+    judge_suspects(pixel_suspects, pixel_rise, pixel_rise_period, "pixel");
+    bench::step($sformatf("%s: byte_rst_n fell %0d times (%0d with a write in the SRAM inputs), pix_rst_n %0d times, SRAM inputs changed %0d times, %0d changes off a clock edge, %0d of them SRAM inputs",
+                          what, byte_reset_falls, falls_during_writes, pixel_reset_falls, sram_changes, edge_faults,
+                          sram_faults));
+    foreach (reset_phases[phase])
+      bench::step($sformatf("%s: %0d falls of byte_rst_n %0.3f ns from the nearest rising edge", what, reset_phases[phase],
+                            phase / 1000.0));
+  endtask
+
+  task automatic test_soft_reset_sram();
+    byte_q stream;
+    byte_q blank;
+    logic [15:0] value;
+    int byte_resets;
+    int strict;
+    frame_plan plan;
+    video_frame first;
+    video_frame second;
+
+    watchdog_limit = 12ms + reset_rounds * 40us + (video_rounds + 2) * 700us;
+    bench::step("power up with the HS clock running");
+    bench::power_up();
+    bench::set_background(24'h3C5A78);
+    bench::write_register(REG_IMAGE_ROW, 16'(COMMAND_IMAGE_ROW));
+    program_wuxga(COMMAND_LINES);
+
+    bench::step("display off, command mode, write the eleven rows, display on");
+    disturb_begin();
+    bench::dcs_write(DCS_DISPLAY_OFF, bench::no_parameters());
+    bench::write_register(REG_MODE, 16'h0001);
+    #(bench::line_period() + 1us);
+    write_rows();
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+    bench::step($sformatf("fill rows %0d to %0d with grey %06h, the value of every later write", TRAFFIC_FIRST_ROW,
+                          IMAGE_ROWS - 1, TRAFFIC_PIXEL));
+    stream = bench::window_packets(0, H_ACTIVE - 1, TRAFFIC_FIRST_ROW, IMAGE_ROWS - 1);
+    stream = {stream, bench::memory_write_packet(1'b1, traffic_pixels((IMAGE_ROWS - TRAFFIC_FIRST_ROW) * H_ACTIVE))};
+    bench::hs_packets(stream);
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+    bench::dcs_write(DCS_DISPLAY_ON, bench::no_parameters());
+    command_view = 1'b1;
+    bench::allow_check();
+    if (full_checks)
+      bench::command_frames("command frames before the resets");
+
+    bench::step($sformatf("%0d bursts, each with memory writes, SOFT_RESET = 1 and more write_memory_continue traffic",
+                          reset_rounds));
+    disturb_begin();
+    edge_watch = 1'b1;
+    for (int round = 0; round < reset_rounds; round++) begin
+      int leading;
+      leading = 1 + (round * 37) % 160;
+      stream = bench::memory_write_packet(1'b0, traffic_pixels(leading));
+      stream = {stream, bench::register_write_packet(REG_SOFT_RESET, bench::single(16'h0001))};
+      for (int k = 0; k < 3; k++)
+        stream = {stream, bench::memory_write_packet(1'b0, traffic_pixels(240 + 8 * k + round % 8))};
+      #(9ns * (round % 7));
+      bench::hs_packets(stream);
+      #3us;
+      if (round % 8 == 7)
+        bench::step($sformatf("round %0d: %0d pixels before the reset", round, leading));
+    end
+    judge_edges("command mode");
+    byte_resets = reset_rounds;
+
+    bench::step("judge a whole command frame against the expected store");
+    #(bench::line_period());
+    bench::clear_flags();
+    disturb_end(1'b1);
+    bench::wait_panel_frames(1);
+    strict = panel_lines_strict;
+    bench::wait_panel_frames(1);
+    bench::check(panel_lines_strict - strict >= COMMAND_LINES,
+                 $sformatf("command frame after the resets: %0d lines judged strictly", panel_lines_strict - strict));
+    bench::expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+
+    bench::step("read back the start of rows 0 and 6");
+    bench::hs_packets(bench::window_packets(0, H_ACTIVE - 1, 0, 0));
+    bench::set_max_return(63);
+    bench::memory_read_check(1'b1, "row 0 after the resets");
+    bench::hs_packets(bench::window_packets(0, H_ACTIVE - 1, TRAFFIC_FIRST_ROW - 1, TRAFFIC_FIRST_ROW - 1));
+    bench::memory_read_check(1'b1, "row 6 after the resets");
+    check_enable = 1'b0;
+
+    bench::step($sformatf("video mode with scan-out running: %0d frames, each with a soft reset inside an active line",
+                          video_rounds));
+    disturb_begin();
+    bench::write_register(REG_MODE, 16'h0000);
+    #(bench::line_period() + 2us);
+    command_view = 1'b0;
+    for (int round = 0; round < video_rounds; round++) begin
+      logic [15:0] request;
+      request = round % 3 == 1 ? 16'h0002 : 16'h0001;
+      if (request == 16'h0001)
+        byte_resets++;
+      blank.delete();
+      repeat (4 + 13 * round)
+        blank.push_back(8'h00);
+      plan = new();
+      plan.extra_line = V_SYNC + V_BACK + 1 + round % 4;
+      plan.extra_packets = {long_packet(DT_BLANKING, blank),
+                            bench::register_write_packet(REG_SOFT_RESET, bench::single(request))};
+      bench::send_frame(plan, first);
+      bench::step($sformatf("video round %0d: SOFT_RESET = %0d in link line %0d after %0d blanking bytes", round,
+                            request, plan.extra_line, blank.size()));
+    end
+    judge_edges("command and video mode");
+    edge_watch = 1'b0;
+
+    #(bench::line_period());
+    bench::clear_flags();
+    if (full_checks) begin
+      bench::step("video after the resets: the first frame restarts the panel timing, the second is judged");
+      bench::allow_check();
+      plan = new();
+      disturb_begin();
+      bench::send_frame(plan, first);
+      disturb_end(1'b1);
+      bench::send_frame(plan, second);
+      bench::wait_frame_shown(second, "second video frame after the resets");
+    end
+    check_enable = 1'b0;
+
+    bench::check(byte_reset_falls >= byte_resets,
+                 $sformatf("byte_rst_n fell %0d times for %0d byte soft resets", byte_reset_falls, byte_resets));
+    bench::check(falls_during_writes > 0, "no byte soft reset landed while a write was in the SRAM inputs");
+    bench::check(pixel_reset_falls > 0 || video_rounds < 2, "pix_rst_n never fell while watched");
+    bench::check(sram_changes > 0, "the SRAM inputs never changed while watched");
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(watchdog_limit);
@@ -720,6 +1007,10 @@ module dsirx_grade_tb;
     void'($value$plusargs("lines=%d", lines_per_frame));
     void'($value$plusargs("frames=%d", video_frames));
     void'($value$plusargs("offsets=%d", offset_count));
+    void'($value$plusargs("resets=%d", reset_rounds));
+    void'($value$plusargs("video_resets=%d", video_rounds));
+    if ($test$plusargs("quick"))
+      full_checks = 1'b0;
     void'($urandom(seed));
 
     bench::step($sformatf("start, seed %0d", seed));
@@ -732,6 +1023,7 @@ module dsirx_grade_tb;
       "hs_short_ff":     test_hs_short_ff();
       "cal_fail_status": test_cal_fail_status();
       "max_return_hs":   test_max_return_hs();
+      "soft_reset_sram": test_soft_reset_sram();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
