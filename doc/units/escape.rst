@@ -331,8 +331,14 @@ Clocks and resets
 
 ``clk_rst`` selects the clock roots with ``u_byte_clk_mux`` and ``u_pix_clk_mux``, which
 pass the escape clock pad in test mode, and forwards ``lcd_clk`` from the muxed pixel clock
-through ``u_lcd_clk_buf``. Every reset is asserted asynchronously and released through a
-``reset_sync`` in its own domain. In test mode the synchronizers are bypassed, the soft
+through ``u_lcd_clk_buf``. Every reset is released through a ``reset_sync`` in its own domain.
+The chip reset is asserted asynchronously. Each soft reset passes the two-flop synchronizer
+``u_byte_soft_sync`` or ``u_pix_soft_sync`` and asserts on the next edge of its domain's clock
+through the synchronizer's ``sync_clear``. Two escape clocks after the register's soft-reset flop
+rises, the same request also reaches the synchronizer's asynchronous clear, for a domain whose
+clock is stopped, and it is released with that flop. ``byte_soft_pending``, the synchronized byte
+request, holds the lanes' calibrated codes and the SRAM enables from the edge before the reset
+asserts. In test mode the synchronizers are bypassed, the soft
 resets are masked and the run flags are forced high, so every reset, ``pix_por_rst_n``
 included, follows the ``rst_n`` pad.
 
