@@ -46,7 +46,7 @@ module reg_hs_image
   };
 
   localparam int COPY_FIRST = int'(REG_PIXEL_FORMAT);
-  localparam int COPY_LAST  = int'(REG_PAGE_END);
+  localparam int COPY_LAST  = int'(REG_MAX_RETURN);
 
   localparam int ENTRY_WIDTH = 26;
   localparam int SOFT_RESET_ADDR = int'(REG_SOFT_RESET);

@@ -46,7 +46,8 @@ The ``escape`` ports are those of the core's wiring. Byte-domain inputs are samp
    ``byte_soft_reset``              out  escape  byte-domain soft reset, 16 escape clocks
    ``pix_soft_reset``               out  escape  pixel-domain soft reset, 16 escape clocks
    ``cmd_*``                        in   byte    register commands from the packet layer
-   ``copy_*``                       in   byte    accepted window and format values from ``mem_cmd``
+   ``copy_*``                       in   byte    accepted window, format and maximum return
+                                                 size from ``mem_cmd``
    ``rd_valid``, ``rd_count``,      in   byte    memory read response, held until ``rd_ready``
    ``rd_bytes``
    ``rd_ready``                     out  byte    memory read response taken

@@ -534,6 +534,19 @@ module escape_tb;
     end
   end
 
+  // drive one copy from the byte domain
+  task automatic hs_copy(input logic [7:0] addr, input logic [31:0] data, input bit double);
+    @(posedge byte_clk);
+    #1;
+    copy_valid  = 1'b1;
+    copy_addr   = addr;
+    copy_data   = data;
+    copy_double = double;
+    @(posedge byte_clk);
+    #1;
+    copy_valid = 1'b0;
+  endtask
+
   // values of the 64-write burst
   logic [15:0] burst_value [8];
 
@@ -916,6 +929,44 @@ module escape_tb;
     hs_command(CMD_SOFT_RESET, 8'd0, 32'd0, 1'b0);
     #(3us);
     lp_read(REG_H_SYNC, 16'd32, "HS soft_reset restores H_SYNC");
+
+    // maximum return size and the other copies from the byte domain
+    $display("%t escape_tb: copies of every byte-domain setting", $realtime);
+    hs_copy(REG_MAX_RETURN, 32'd5, 1'b0);
+    #(2us);
+    check_equal(u_escape.u_esc_regs.reg_value[REG_MAX_RETURN], 5, "copy of MAX_RETURN 5");
+    lp_read(REG_MAX_RETURN, 16'd5, "MAX_RETURN reads the copied 5");
+
+    hs_copy(REG_MAX_RETURN, 32'd64, 1'b0);
+    #(2us);
+    lp_read(REG_MAX_RETURN, 16'd64, "MAX_RETURN reads the copied 64");
+
+    // the packet layer sends a request of 113 clamped to 64
+    hs_copy(REG_MAX_RETURN, 32'd17, 1'b0);
+    #(2us);
+    check_equal(u_escape.u_esc_regs.reg_value[REG_MAX_RETURN], 17, "copy of MAX_RETURN 17");
+    hs_copy(REG_MAX_RETURN, 32'(READ_BYTES_MAX), 1'b0);
+    #(2us);
+    lp_read(REG_MAX_RETURN, 16'd64, "MAX_RETURN reads the clamped copy");
+
+    hs_copy(REG_PIXEL_FORMAT, 32'h55, 1'b0);
+    hs_copy(REG_PAGE_START, {16'd9, 16'd4}, 1'b1);
+    hs_copy(REG_MAX_RETURN, 32'd41, 1'b0);
+    #(3us);
+    check_equal(u_escape.u_esc_regs.reg_value[REG_PIXEL_FORMAT], 16'h55, "copy of PIXEL_FORMAT");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_PAGE_START], 4, "copy of PAGE_START");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_PAGE_END], 9, "copy of PAGE_END");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_MAX_RETURN], 41, "copy of MAX_RETURN 41");
+
+    // the copied size survives a byte reset through the first image
+    lp_write(REG_SOFT_RESET, 8'h01);
+    wait (cfg_byte_valid == 1'b0);
+    wait_byte_load(byte_loads, "reload after the copies");
+    #(1us);
+    check(cfg_byte_valid, "byte shadow valid after the copies' reset");
+    check_equal(cfg_byte.max_return, 41, "byte image MAX_RETURN after the reset");
+    check_equal(cfg_byte.pixel_format, 8'h55, "byte image PIXEL_FORMAT after the reset");
+    check_equal({cfg_byte.page_start, cfg_byte.page_end}, {4'd4, 4'd9}, "byte image pages after the reset");
 
     // contention while the bridge drives
     $display("%t escape_tb: contention", $realtime);
