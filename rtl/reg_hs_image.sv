@@ -51,6 +51,23 @@ module reg_hs_image
   localparam int ENTRY_WIDTH = 26;
   localparam int SOFT_RESET_ADDR = int'(REG_SOFT_RESET);
 
+  // POLARITY lies past the image's entries, so it takes the slot after them
+  localparam int SLOT_COUNT    = IMAGE_COUNT + 1;
+  localparam int POLARITY_SLOT = IMAGE_COUNT;
+
+  function automatic int stored_slots();
+    int count = 1;
+    for (int a = 0; a < IMAGE_COUNT; a++) begin
+      if (IMAGE_WIDTH[a] != 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // every slot that can be dirty has one place in the drain order
+  localparam int ORDER_DEPTH = stored_slots();
+
   logic                   accept;
   logic                   terminal;
   logic                   cmd_write;
@@ -62,7 +79,6 @@ module reg_hs_image
   logic [15:0]            cmd_value [IMAGE_COUNT];
   logic [15:0]            copy_value [IMAGE_COUNT];
   logic [IMAGE_COUNT-1:0] load;
-  logic [IMAGE_COUNT-1:0] dirty;
   logic [IMAGE_COUNT-1:0] from_copy;
   logic [15:0]            image_value [IMAGE_COUNT];
   logic                   soft_write;
@@ -77,17 +93,32 @@ module reg_hs_image
   logic                   launch_image;
   logic                   launch_read;
   logic                   launch_reset;
-  logic [4:0]             drain_index;
-  logic                   drain_found;
-  logic [IMAGE_COUNT-1:0] drain_grant;
-  logic [15:0]            drain_value;
-  logic                   drain_copy;
   logic [ENTRY_WIDTH-1:0] launch_entry;
   logic [ENTRY_WIDTH-1:0] entry_esc;
   logic                   polarity_hit;
-  logic                   polarity_dirty;
   logic [2:0]             polarity_value;
-  logic                   launch_polarity;
+
+  logic [SLOT_COUNT-1:0]  dirty;
+  logic [SLOT_COUNT-1:0]  head_grant;
+  logic [SLOT_COUNT-1:0]  fresh;
+  logic [SLOT_COUNT-1:0]  copy_low;
+  logic [SLOT_COUNT-1:0]  copy_high;
+  logic [SLOT_COUNT-1:0]  cmd_low;
+  logic [SLOT_COUNT-1:0]  cmd_high;
+  logic [4:0]             order [ORDER_DEPTH];
+  logic [4:0]             order_next [ORDER_DEPTH];
+  logic [4:0]             order_count;
+  logic [4:0]             order_base;
+  logic                   order_busy;
+  logic                   order_change;
+  logic                   order_clk;
+  logic [3:0]             new_valid;
+  logic [4:0]             new_slot [4];
+  logic [4:0]             new_offset [4];
+  logic [4:0]             new_total;
+  logic [15:0]            drain_value;
+  logic                   drain_copy;
+  logic [7:0]             drain_addr;
 
   // After a soft reset that covers the byte domain, ignore everything until that reset
   // arrives: the domain is about to be cleared.
@@ -109,18 +140,14 @@ module reg_hs_image
     end
   end
 
-  // POLARITY lies past the image's entries, so it has an entry of its own, drained after them
+  // hold POLARITY beside the image
   assign polarity_hit = cmd_write && (cmd_addr == REG_POLARITY);
 
   always_ff @(posedge byte_clk or negedge byte_rst_n) begin
     if (!byte_rst_n) begin
-      polarity_dirty <= 1'b0;
       polarity_value <= '0;
     end else if (polarity_hit) begin
-      polarity_dirty <= 1'b1;
       polarity_value <= cmd_data[2:0];
-    end else if (launch_polarity) begin
-      polarity_dirty <= 1'b0;
     end
   end
 
@@ -170,15 +197,11 @@ module reg_hs_image
 
   always_ff @(posedge byte_clk or negedge byte_rst_n) begin
     if (!byte_rst_n) begin
-      dirty     <= '0;
       from_copy <= '0;
     end else begin
       for (int a = 0; a < IMAGE_COUNT; a++) begin
         if (load[a]) begin
-          dirty[a]     <= 1'b1;
           from_copy[a] <= !cmd_hit[a];
-        end else if (launch_image && drain_grant[a]) begin
-          dirty[a] <= 1'b0;
         end
       end
     end
@@ -220,37 +243,136 @@ module reg_hs_image
     end
   end
 
-  // pick the lowest dirty entry
+  // Drain the dirty slots in the order of their first write since they were last sent, so
+  // that a window moved one register at a time is checked in the host's order. A slot
+  // written again while queued keeps its place and sends its newest value.
+  assign order_busy   = (order_count != 5'd0);
+  assign launch_image = src_ready && order_busy;
+
   always_comb begin
-    drain_found = 1'b0;
-    drain_index = '0;
-    drain_grant = '0;
-    drain_value = '0;
-    drain_copy  = 1'b0;
+    for (int a = 0; a < SLOT_COUNT; a++) begin
+      head_grant[a] = order_busy && (order[0] == 5'(a));
+    end
+  end
+
+  // split the writes of this clock into slots
+  always_comb begin
+    copy_low  = '0;
+    copy_high = '0;
+    cmd_low   = '0;
+    cmd_high  = '0;
     for (int a = 0; a < IMAGE_COUNT; a++) begin
-      if (dirty[a] && !drain_found) begin
-        drain_found    = 1'b1;
-        drain_index    = 5'(a);
-        drain_grant[a] = 1'b1;
-        drain_value    = image_value[a];
-        drain_copy     = from_copy[a];
+      if (IMAGE_WIDTH[a] != 0) begin
+        copy_low[a]  = copy_hit[a] && (copy_addr == 8'(a));
+        copy_high[a] = copy_hit[a] && (copy_addr != 8'(a));
+        cmd_low[a]   = cmd_hit[a] && !copy_hit[a] && (cmd_addr == 8'(a));
+        cmd_high[a]  = cmd_hit[a] && !copy_hit[a] && (cmd_addr != 8'(a));
+      end
+    end
+    cmd_low[POLARITY_SLOT] = polarity_hit;
+  end
+
+  // A slot joins the order when it is not queued, or when it leaves the head in this clock,
+  // because the value then sent is the one before this write.
+  assign fresh = (copy_low | copy_high | cmd_low | cmd_high)
+               & (~dirty | (launch_image ? head_grant : '0));
+
+  // Queue the new slots copy first, since a copy comes from a packet before the generic
+  // write that meets it, and each pair low address first.
+  assign new_valid[0] = |(fresh & copy_low);
+  assign new_valid[1] = |(fresh & copy_high);
+  assign new_valid[2] = |(fresh & cmd_low);
+  assign new_valid[3] = |(fresh & cmd_high);
+
+  assign new_slot[0] = copy_addr[4:0];
+  assign new_slot[1] = copy_addr[4:0] + 5'd1;
+  assign new_slot[2] = polarity_hit ? 5'(POLARITY_SLOT) : cmd_addr[4:0];
+  assign new_slot[3] = cmd_addr[4:0] + 5'd1;
+
+  assign new_offset[0] = 5'd0;
+  assign new_offset[1] = 5'(new_valid[0]);
+  assign new_offset[2] = 5'(new_valid[0]) + 5'(new_valid[1]);
+  assign new_offset[3] = new_offset[2] + 5'(new_valid[2]);
+  assign new_total     = new_offset[3] + 5'(new_valid[3]);
+
+  assign order_base = order_count - 5'(launch_image);
+
+  // shift out the head and append the new slots
+  always_comb begin
+    for (int i = 0; i < ORDER_DEPTH - 1; i++) begin
+      order_next[i] = launch_image ? order[i + 1] : order[i];
+    end
+    order_next[ORDER_DEPTH-1] = launch_image ? 5'd0 : order[ORDER_DEPTH-1];
+
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (new_valid[k] && (5'(i) == order_base + new_offset[k])) begin
+          order_next[i] = new_slot[k];
+        end
       end
     end
   end
 
+  // Open the order's gate on any arriving command or copy and while slots wait. This covers
+  // every change and keeps the enable two gates from registers.
+  assign order_change = cmd_valid || copy_valid || order_busy;
+
+  clk_gate u_order_gate (
+    .clk        (byte_clk),
+    .enable     (order_change || !byte_rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge byte_rst_n) begin
+    if (!byte_rst_n) begin
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        order[i] <= '0;
+      end
+    end else begin
+      order <= order_next;
+    end
+  end
+
+  always_ff @(posedge byte_clk or negedge byte_rst_n) begin
+    if (!byte_rst_n) begin
+      order_count <= '0;
+      dirty       <= '0;
+    end else begin
+      order_count <= order_base + new_total;
+      dirty       <= fresh | (dirty & ~(launch_image ? head_grant : '0));
+    end
+  end
+
+  // check that the order never overflows
+  assert property (@(posedge byte_clk) disable iff (!byte_rst_n) (order_base + new_total) <= 5'(ORDER_DEPTH))
+    else $error("HS image drain order overflow");
+
+  // select the head's value
+  always_comb begin
+    drain_value = '0;
+    drain_copy  = 1'b0;
+    for (int a = 0; a < IMAGE_COUNT; a++) begin
+      if (head_grant[a]) begin
+        drain_value = drain_value | image_value[a];
+        drain_copy  = drain_copy | from_copy[a];
+      end
+    end
+    if (head_grant[POLARITY_SLOT]) begin
+      drain_value = 16'(polarity_value);
+    end
+    drain_addr = head_grant[POLARITY_SLOT] ? REG_POLARITY : {3'd0, order[0]};
+  end
+
   // drain entries first, then the waiting read, then the waiting reset
-  assign launch_image    = src_ready && drain_found;
-  assign launch_polarity = src_ready && !drain_found && polarity_dirty;
-  assign launch_read     = src_ready && !drain_found && !polarity_dirty && read_waiting;
-  assign launch_reset    = src_ready && !drain_found && !polarity_dirty && !read_waiting
-                        && (dcs_reset_waiting || (soft_waiting != 2'd0));
-  assign launch          = launch_image || launch_polarity || launch_read || launch_reset;
+  assign launch_read  = src_ready && !order_busy && read_waiting;
+  assign launch_reset = src_ready && !order_busy && !read_waiting
+                     && (dcs_reset_waiting || (soft_waiting != 2'd0));
+  assign launch       = launch_image || launch_read || launch_reset;
 
   always_comb begin
-    if (drain_found) begin
-      launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, 3'd0, drain_index, drain_value};
-    end else if (polarity_dirty) begin
-      launch_entry = {KIND_WRITE, REG_POLARITY, 13'd0, polarity_value};
+    if (order_busy) begin
+      launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, drain_addr, drain_value};
     end else if (read_waiting) begin
       launch_entry = {KIND_READ, read_addr, 14'd0, read_form};
     end else if (dcs_reset_waiting) begin
@@ -260,8 +382,7 @@ module reg_hs_image
     end
   end
 
-  // Cross one entry at a time. The launch comes out of the drain arbiter, too deep for a
-  // gate enable, so the held entry stays on the plain clock.
+  // cross one entry at a time
   cdc_handshake #(
     .WIDTH    (ENTRY_WIDTH),
     .GATE_HOLD(1'b0)

@@ -258,9 +258,15 @@ HS register commands reach ``esc_regs`` through ``reg_hs_image``, because the pa
 can deliver one or two register writes per byte clock and the escape domain takes one
 entry about every 200 ns. Each writable register has an entry with a dirty bit. A write
 sets the entry and its dirty bit, so repeated writes to one register merge into one
-transfer. Dirty entries are sent one at a time, lowest address first. POLARITY, whose address
-lies past the other entries, has an entry of its own that is sent after them. A read request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits
-until no entry is dirty and is then sent, reads before resets.
+transfer. POLARITY, whose address lies past the other entries, has an entry of its own.
+Dirty entries are sent one at a time, in the order in which their registers were first
+written after their last transfer. A register written again while its entry waits keeps
+that place and sends its last value. Of the writes that arrive in one byte clock, a copy
+goes before a generic write, and each double write sends its lower address first. Apart
+from such merges, HS writes reach the registers in the order in which you sent them, so a
+window that you move by generic writes within one burst is checked step by step. A read
+request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits until no
+entry is dirty and is then sent, reads before resets.
 
 Copies from ``mem_cmd`` go into the same entries, marked as copies, so that ``esc_regs``
 updates its copy without raising an update flag. A generic write and a copy of the same
@@ -275,6 +281,8 @@ the same escape clock, the LPDT command is applied first and the HS entry one cl
    two HS reads before the first is sent                the newer replaces the older, which
                                                         neither answers nor clears ERROR or STATUS
    write R, read R, write R in one burst                the read can return the second value
+   window register written twice while its entry waits  checked with its last value at the place
+                                                        of its first write
    anything after a soft reset of the byte domain       ignored, because the domain is about to
                                                         be reset
    ===================================================  =========================================
@@ -395,8 +403,8 @@ takes 2,100. The table splits the generic mapping by part.
 Each handshake clocks its held word through a gate enabled by a launch and its copy through a
 gate enabled by the synchronized request, so the 519-bit read response and the two images
 load only when a transfer is made. The entry crossing of ``reg_hs_image`` keeps its held
-entry on the plain clock, because its launch comes out of the drain arbiter. The gates replace
-the hold multiplexers, so the handshakes now map to fewer cells than the table gives.
+entry on the plain clock. The gates replace the hold multiplexers, so the handshakes now map
+to fewer cells than the table gives.
 
 .. table:: Cell estimate
 

@@ -534,7 +534,25 @@ module escape_tb;
     end
   end
 
-  // drive one copy from the byte domain
+  // record the entries that reach the registers from the HS image
+  logic [25:0] entry_seen [$];
+  bit          entry_recording;
+  int          window_rejects;
+
+  always @(posedge esc_clk) begin
+    if (entry_recording && u_escape.hs_valid) begin
+      entry_seen.push_back({u_escape.hs_kind, u_escape.hs_addr, u_escape.hs_data});
+    end
+    if (u_escape.u_esc_regs.window_reject) begin
+      window_rejects++;
+    end
+  end
+
+  // drive one generic write or one copy from the byte domain
+  task automatic hs_write(input logic [7:0] addr, input logic [15:0] value);
+    hs_command(CMD_WRITE, addr, {16'd0, value}, 1'b0);
+  endtask
+
   task automatic hs_copy(input logic [7:0] addr, input logic [31:0] data, input bit double);
     @(posedge byte_clk);
     #1;
@@ -545,6 +563,46 @@ module escape_tb;
     @(posedge byte_clk);
     #1;
     copy_valid = 1'b0;
+  endtask
+
+  // compare the recorded entries with the expected ones, in order
+  task automatic check_entries(input logic [25:0] expected [$], input string what);
+    check_equal(entry_seen.size(), expected.size(), {what, ": entry count"});
+    foreach (expected[k]) begin
+      if (k < entry_seen.size()) begin
+        check_equal(entry_seen[k], expected[k], $sformatf("%s: entry %0d {kind, addr, data}", what, k));
+      end
+    end
+    entry_recording = 1'b0;
+    entry_seen.delete();
+  endtask
+
+  // Start a transfer, then move a window by two generic writes while it is in flight.
+  task automatic window_move(input logic [7:0] first_addr, input logic [15:0] first_value,
+                             input logic [7:0] second_addr, input logic [15:0] second_value,
+                             input logic [15:0] te_line, input string what);
+    logic [25:0] expected [$];
+    int          rejects;
+    int          load_count;
+
+    lp_read(REG_STATUS, 16'h0000, {what, ": status clear before"});
+    rejects = window_rejects;
+    load_count = byte_loads;
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    hs_write(REG_TE_LINE, te_line);
+    hs_write(first_addr, first_value);
+    hs_write(second_addr, second_value);
+    check(u_escape.u_reg_hs_image.u_entry_cdc.busy, {what, ": window writes met a transfer in flight"});
+    #(3us);
+    expected = '{{2'd0, REG_TE_LINE, te_line}, {2'd0, first_addr, first_value},
+                 {2'd0, second_addr, second_value}};
+    check_entries(expected, {what, ": drain order"});
+    check_equal(u_escape.u_esc_regs.reg_value[first_addr], first_value, {what, ": first register"});
+    check_equal(u_escape.u_esc_regs.reg_value[second_addr], second_value, {what, ": second register"});
+    check_equal(window_rejects - rejects, 0, {what, ": window reject events"});
+    check(byte_loads > load_count, {what, ": byte image sent"});
+    lp_read(REG_STATUS, 16'h0000, {what, ": STATUS[3] clear"});
   endtask
 
   // values of the 64-write burst
@@ -929,6 +987,104 @@ module escape_tb;
     hs_command(CMD_SOFT_RESET, 8'd0, 32'd0, 1'b0);
     #(3us);
     lp_read(REG_H_SYNC, 16'd32, "HS soft_reset restores H_SYNC");
+
+    // window moves by generic writes behind a transfer in flight
+    $display("%t escape_tb: window moves in the host's order", $realtime);
+    payload = '{8'h2A, 8'h00, 8'h00, 8'h00, 8'h07};
+    lp_dcs_long(payload);
+    payload = '{8'h2B, 8'h00, 8'h00, 8'h00, 8'h01};
+    lp_dcs_long(payload);
+    lp_read(REG_COL_END, 16'd7, "window columns 0 to 7");
+    lp_read(REG_PAGE_END, 16'd1, "window pages 0 to 1");
+
+    window_move(REG_COL_END, 16'd55, REG_COL_START, 16'd32, 16'd5, "columns right");
+    check_equal({cfg_byte.col_start, cfg_byte.col_end}, {12'd32, 12'd55}, "columns right: byte image window");
+    check_equal(cfg_byte.column_update, 1, "columns right: byte image column flag");
+
+    window_move(REG_PAGE_END, 16'd8, REG_PAGE_START, 16'd5, 16'd6, "pages down");
+    check_equal({cfg_byte.page_start, cfg_byte.page_end}, {4'd5, 4'd8}, "pages down: byte image window");
+    check_equal(cfg_byte.page_update, 1, "pages down: byte image page flag");
+
+    window_move(REG_COL_START, 16'd8, REG_COL_END, 16'd15, 16'd7, "columns left");
+    check_equal({cfg_byte.col_start, cfg_byte.col_end}, {12'd8, 12'd15}, "columns left: byte image window");
+
+    window_move(REG_PAGE_START, 16'd2, REG_PAGE_END, 16'd3, 16'd8, "pages up");
+    check_equal({cfg_byte.page_start, cfg_byte.page_end}, {4'd2, 4'd3}, "pages up: byte image window");
+
+    // every register drains in the order of its first write, repeats merged
+    $display("%t escape_tb: drain order of merged HS writes", $realtime);
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    hs_write(REG_TE_LINE, 16'd9);
+    hs_write(REG_BG_R, 16'h12);
+    hs_write(REG_POLARITY, 16'h5);
+    hs_command(CMD_WRITE, REG_H_FRONT, {16'h0021, 16'h0030}, 1'b1);
+    hs_write(REG_BG_R, 16'h34);
+    hs_write(REG_IMAGE_ROW, 16'd3);
+    #(3us);
+    begin
+      logic [25:0] expected [$];
+      expected = '{{2'd0, REG_TE_LINE, 16'd9}, {2'd0, REG_BG_R, 16'h34}, {2'd0, REG_POLARITY, 16'h5},
+                   {2'd0, REG_H_FRONT, 16'h30}, {2'd0, REG_H_SYNC, 16'h21},
+                   {2'd0, REG_IMAGE_ROW, 16'd3}};
+      check_entries(expected, "merged writes");
+    end
+    check_equal(u_escape.u_esc_regs.reg_value[REG_BG_R], 16'h34, "merged BG_R keeps the last value");
+    check_equal(u_escape.u_esc_regs.polarity_reg, 3'd5, "POLARITY written by HS");
+    check_equal(cfg_pix.h_front, 16'h30, "double write H_FRONT");
+    check_equal(cfg_pix.h_sync, 16'h21, "double write H_SYNC");
+    check_equal(cfg_pix.image_row, 16'd3, "IMAGE_ROW written last");
+
+    // a copy and a generic write in one clock, the copy first
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    hs_write(REG_TE_LINE, 16'd10);
+    @(posedge byte_clk);
+    #1;
+    cmd_valid   = 1'b1;
+    cmd_kind    = CMD_WRITE;
+    cmd_addr    = REG_COL_END;
+    cmd_data    = 32'd23;
+    cmd_double  = 1'b0;
+    copy_valid  = 1'b1;
+    copy_addr   = REG_MAX_RETURN;
+    copy_data   = 32'd9;
+    copy_double = 1'b0;
+    @(posedge byte_clk);
+    #1;
+    cmd_valid  = 1'b0;
+    copy_valid = 1'b0;
+    #(3us);
+    begin
+      logic [25:0] expected [$];
+      expected = '{{2'd0, REG_TE_LINE, 16'd10}, {2'd3, REG_MAX_RETURN, 16'd9},
+                   {2'd0, REG_COL_END, 16'd23}};
+      check_entries(expected, "copy and write in one clock");
+    end
+
+    // a write in the clock in which its entry leaves is sent again
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    @(posedge byte_clk);
+    #1;
+    cmd_valid  = 1'b1;
+    cmd_kind   = CMD_WRITE;
+    cmd_addr   = REG_BG_GB;
+    cmd_data   = 32'h0000_1111;
+    cmd_double = 1'b0;
+    @(posedge byte_clk);
+    #1;
+    cmd_data = 32'h0000_2222;
+    @(posedge byte_clk);
+    #1;
+    cmd_valid = 1'b0;
+    #(3us);
+    begin
+      logic [25:0] expected [$];
+      expected = '{{2'd0, REG_BG_GB, 16'h1111}, {2'd0, REG_BG_GB, 16'h2222}};
+      check_entries(expected, "write as its entry leaves");
+    end
+    check_equal(u_escape.u_esc_regs.reg_value[REG_BG_GB], 16'h2222, "BG_GB keeps the second write");
 
     // maximum return size and the other copies from the byte domain
     $display("%t escape_tb: copies of every byte-domain setting", $realtime);
