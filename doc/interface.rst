@@ -589,9 +589,10 @@ in both modes. A packet of the new mode sent too early has this outcome:
 To have every packet of the new mode accepted, wait one panel line plus 1 us from the end of the
 write packet before you send the first packet of the new mode. The table derives the worst case
 for a 1920-pixel line with a 20 MHz escape clock, at each timing's pixel clock and lowest byte
-clock (103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no longer than the first two rows. The figures hold whatever
-other register writes wait in the HS register image, because ``MODE`` has its lowest address and
-is drained first, and the pixel domain's image waits for at most the one transfer in flight. They
+clock (103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no longer than the first two rows. The figures hold when ``MODE``
+is the first register written in its burst, because the HS register image drains its writes in the
+host's order and the pixel domain's image waits for at most the one transfer in flight. Add 200 ns
+for each register written before it in the same burst that still waits in the image. They
 assume that ``pix_clk`` runs, that the pixel domain is out of reset and that ``MODE`` is not
 written again within the wait.
 

@@ -319,8 +319,7 @@ asynchronous and clears the flops with the gate closed, and the open gate only l
 simulation that starts with the reset low clear them on a clock edge. The status words that
 the handshakes ``u_byte_status`` and ``u_pix_status`` resend without pause open their gates once
 per handshake round, and the check below leaves them out. The entry crossing of the HS
-register image keeps its held entry on the plain clock, because its launch comes out of the
-drain arbiter, which is too deep for a gate enable.
+register image keeps its held entry on the plain clock.
 
 A lane's byte registers stop while all three registers of its line state read LP-11. HS entry
 passes LP-01 and LP-00, and the sync search begins at least four byte clocks after the line
@@ -424,7 +423,8 @@ through the next image, flagged as updates.
 
 HS register writes can arrive at one or two per byte clock, far faster than the escape domain can
 take them. They are merged into a byte-domain register image with a dirty bit per register and
-drained to the registers one at a time, so repeated writes to one register merge and no write is
+drained to the registers one at a time, in the order in which each register was first written since
+its last transfer, so repeated writes to one register merge and no write is
 lost. A read request or a soft reset command is passed on only after every write before it has
 been drained.
 

@@ -63,7 +63,7 @@ module gating_tb;
 
   // Count the edges of every gate that must stay closed in an idle link. A run with
   // +open=N forces gate N open, and the test must then fail.
-  localparam int GATES = 32;
+  localparam int GATES = 33;
 
   int    edges [GATES];
   string names [GATES];
@@ -115,6 +115,7 @@ module gating_tb;
   `WATCH(29, u_escape.u_esc_regs.u_byte_shadow.u_dst_gate, 0)
   `WATCH(30, u_escape.u_esc_regs.u_pix_shadow.g_hold_gated.u_src_gate, 0)
   `WATCH(31, u_escape.u_esc_regs.u_pix_shadow.u_dst_gate, 0)
+  `WATCH(32, u_escape.u_reg_hs_image.u_order_gate, 0)
 
   // Check that no gate made an edge over a stretch of idle byte clocks. The lanes' own
   // gates are left out in ULPS, whose LP-00 keeps them open until the byte clock stops.
