@@ -160,12 +160,13 @@ module so_output
   logic fail_now;
   logic seek_found;
   logic sol_match;
+  logic head_found;
 
   assign de_rise    = de & !lcd_de;
   assign data_line  = synced & (video ? (frame_start ? restart_pending : frame_restarted)
                                      : (command & image_line));
   assign seeking    = seek_sof | seek_sol;
-  assign head_match = seek_sof ? fifo_data[49] : sol_match;
+  assign head_match = seek_sof ? (fifo_data[49] & !head_found) : sol_match;
 
   // Take in video mode only the line start of the line after line_number, told by its parity.
   // After a stopped byte clock the reader can start a line as the panel ends it, and that late
@@ -213,6 +214,7 @@ module so_output
       line_discard <= 1'b0;
       seek_sof     <= 1'b1;
       seek_sol     <= 1'b0;
+      head_found   <= 1'b0;
     end else begin
       if (!enabled || !de) begin
         line_show    <= 1'b0;
@@ -235,6 +237,15 @@ module so_output
         seek_sol <= 1'b0;
       end else if (!de && lcd_de && !seek_sof) begin
         seek_sol <= 1'b1;
+      end
+
+      // Mark a head that a seek has stopped on, so that the next seek for sof passes over it. A
+      // row 0 that no panel line took (IMAGE_ROW past the active lines) waits there from the
+      // frame before, and the new frame's row 0 follows it.
+      if (!enabled || fifo_pop) begin
+        head_found <= 1'b0;
+      end else if (seek_found) begin
+        head_found <= 1'b1;
       end
     end
   end

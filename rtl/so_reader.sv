@@ -543,8 +543,9 @@ module so_reader
   assign job_end         = job_last_word | background_last | job_cut;
 
   // Cut a line short once the panel has passed it, so that its late words need not be discarded
-  // one pair a pixel clock on the pixel side.
-  assign job_cut = job_active & video & panel_past;
+  // one pair a pixel clock on the pixel side. Cut the row in progress at a frame event too,
+  // because the pixel side discards it, and finishing it first would send row 0 twice.
+  assign job_cut = job_active & ((video & panel_past) | (command & command_restart));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -349,7 +349,7 @@ the FIFO head must be a line start. Each clock of the line then shows one pair.
      - discard entries up to the next ``sol``, in video mode up to the next ``sol`` of the
        following panel line
    * - frame restart, and in command mode the start of vertical blanking
-     - discard entries up to the next ``sof``
+     - discard entries up to the next ``sof`` that no earlier seek has stopped on
    * - not in step with the reader
      - discard every entry
    * - data line starts and no line start is at the head
@@ -479,8 +479,10 @@ and there are no restarts.
 
 When the panel's active lines end (the first line of vertical front porch) the pixel side
 sends the frame event to the reader and starts discarding up to the next ``sof``. The
-reader finishes the row that it is reading, starts again at row 0 and reads the rows in
-order. Row 0 therefore waits in the FIFO from the vertical blanking on. After any reset
+reader cuts short the row that it is reading, starts again at row 0 and reads the rows in
+order. Row 0 therefore waits in the FIFO from the vertical blanking on. If no panel line
+takes it, because ``IMAGE_ROW`` is at or past ``V_ACTIVE``, it still waits there at the next
+vertical blanking, and the discard passes over it to the new row 0. After any reset
 the first frame that follows this event is placed correctly. If you switch the display off
 or change the mode while row 0 waits, the pixel side discards it with everything else in
 the FIFO.
@@ -953,6 +955,10 @@ lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MOD
      - ``te`` in each mode and on ``TE_LINE``
    * - timing change at the next frame start
      - a new panel timing taken at the next frame start and never within a frame
+   * - rows moved into view
+     - ``IMAGE_ROW`` held at 14, past the 12 active lines, for two to four frames, then set to 0
+       in the last active line, in the front porch and in the vertical sync. The frame after
+       that blanking must show row *k* on line *k*.
    * - compare check
      - in every byte clock of a decision or a job, ``line_index`` and ``reader_tag`` equal those
        of the clock before, and ``panel_past``, ``panel_here`` and ``later_complete`` agree

@@ -207,7 +207,7 @@ module scan_out_tb;
 
   task automatic fail(string message);
     errors++;
-    $display("%t   ERROR %s", $realtime, message);
+    $display("%t   FAIL %s", $realtime, message);
   endtask
 
   // line store model
@@ -1860,6 +1860,74 @@ module scan_out_tb;
     end
   endtask
 
+  // rows moved into view from past the active lines
+  // Row 0 waits untaken in the FIFO while IMAGE_ROW is past the active lines. Move it to 0 in the
+  // last active line or in the vertical blanking, and the frame after that blanking must show
+  // row k on line k.
+  localparam int HIDDEN_POINTS = 4;
+
+  // count rows read to their end after the frame event, which the pixel side only discards
+  bit rows_watched = 1'b0;
+  int rows_finished_late = 0;
+
+  always @(negedge byte_clk) begin
+    if (rows_watched && dut.u_reader.command_restart && dut.u_reader.job_last_word) begin
+      rows_finished_late++;
+    end
+  end
+
+  task automatic test_hidden_rows();
+    int first;
+    int hidden;
+    h_active     = 40;
+    h_front      = 12;
+    h_sync       = 2;
+    h_back       = 34;
+    v_active     = 12;
+    v_front      = 4;
+    v_sync       = 2;
+    v_back       = 0;
+    line_delay   = 4;
+    image_row    = 14;
+    command_mode = 1'b1;
+    start_test("command mode, rows moved into view from past the active lines");
+    fill_rows();
+    load_config();
+    rows_watched = 1'b1;
+    for (int point = 0; point < HIDDEN_POINTS; point++) begin
+      // hide the rows for two to four frames
+      hidden = 2 + point % 3;
+      image_row = 14;
+      cfg_pix.image_row = 12'(image_row);
+      row_offset = image_row;
+      first = panel_frame + 1;
+      wait (panel_frame == first + hidden);
+      check_command_frames(first, first + hidden - 1);
+
+      // move the rows into view
+      if (point == 0) begin
+        wait_line_point(v_active - 1, 10);
+      end else begin
+        @(negedge pix_clk iff dut.u_output.vblank_start);
+        repeat ((point - 1) * 2 * h_total_pairs() + 5) @(negedge pix_clk);
+      end
+      $display("%t   IMAGE_ROW 14 for %0d frames, then 0 at panel line %0d, VSYNC %0d", $realtime,
+               hidden, scanline, lcd_vsync);
+      image_row = 0;
+      cfg_pix.image_row = 12'(image_row);
+      row_offset = image_row;
+      first = (panel_line < 0) ? panel_frame : panel_frame + 1;
+      wait (panel_frame == first + 2);
+      check_command_frames(first, first + 1);
+    end
+    rows_watched = 1'b0;
+    expect_count("row read after the frame event", rows_finished_late, 0, 0);
+    expect_count("underrun", underrun_count, 0, 0);
+    expect_count("line replaced", replaced_count, 0, 0);
+    expect_count("line dropped", dropped_count, 0, 0);
+    expect_count("misplaced line", misplaced_count, 0, 0);
+  endtask
+
   // run every test
   initial begin
     errors = 0;
@@ -1887,6 +1955,7 @@ module scan_out_tb;
     test_command_switch_window();
     test_tearing_effect();
     test_timing_change();
+    test_hidden_rows();
     report_compare_checks();
     if (errors == 0) begin
       $display("%t scan_out_tb PASS", $realtime);
