@@ -170,6 +170,7 @@ module scan_out
   // pixel side
   logic        timing_restart;
   logic        timing_de;
+  logic        timing_line_de;
   logic        timing_hsync;
   logic        timing_vsync;
   logic        timing_active_line;
@@ -189,6 +190,7 @@ module scan_out
     .cfg_valid   (cfg_pix_valid),
     .restart     (timing_restart),
     .de          (timing_de),
+    .line_de     (timing_line_de),
     .hsync       (timing_hsync),
     .vsync       (timing_vsync),
     .active_line (timing_active_line),
@@ -211,6 +213,7 @@ module scan_out
     .restart_in  (restart_pix),
     .restart     (timing_restart),
     .de          (timing_de),
+    .line_de     (timing_line_de),
     .hsync       (timing_hsync),
     .vsync       (timing_vsync),
     .active_line (timing_active_line),

@@ -13,6 +13,7 @@ module so_output
   output logic        restart,
 
   input  logic        de,
+  input  logic        line_de,
   input  logic        hsync,
   input  logic        vsync,
   input  logic        active_line,
@@ -162,7 +163,7 @@ module so_output
   logic sol_match;
   logic head_found;
 
-  assign de_rise    = de & !lcd_de;
+  assign de_rise    = line_de & !lcd_de;
   assign data_line  = synced & (video ? (frame_start ? restart_pending : frame_restarted)
                                      : (command & image_line));
   assign seeking    = seek_sof | seek_sol;
@@ -186,13 +187,13 @@ module so_output
         fail_now  = 1'b1;
         drop_pair = fifo_valid;
       end
-    end else if (de && line_show) begin
+    end else if (line_de && line_show) begin
       if (fifo_valid) begin
         show_pair = 1'b1;
       end else begin
         fail_now = 1'b1;
       end
-    end else if (de && line_discard) begin
+    end else if (line_de && line_discard) begin
       drop_pair = fifo_valid;
     end else if (!in_step) begin
       // Discard every entry while out of step, not only up to the next sof. Command row 0 waits
@@ -216,7 +217,7 @@ module so_output
       seek_sol     <= 1'b0;
       head_found   <= 1'b0;
     end else begin
-      if (!enabled || !de) begin
+      if (!enabled || !line_de) begin
         line_show    <= 1'b0;
         line_discard <= 1'b0;
       end else if (fail_now) begin
@@ -235,7 +236,7 @@ module so_output
       end else if (seek_found) begin
         seek_sof <= 1'b0;
         seek_sol <= 1'b0;
-      end else if (!de && lcd_de && !seek_sof) begin
+      end else if (!line_de && lcd_de && !seek_sof) begin
         seek_sol <= 1'b1;
       end
 
@@ -266,7 +267,7 @@ module so_output
       underrun  <= 1'b0;
       scanline  <= '0;
     end else begin
-      lcd_de    <= de;
+      lcd_de    <= line_de;
       te        <= cfg_valid & cfg.te_enable & te_window;
       underrun  <= fail_now;
       scanline  <= line_number;
@@ -281,8 +282,8 @@ module so_output
   end
 
   // Apply the polarity ahead of the output registers, so that they still drive the pads
-  // directly. The line logic above reads lcd_de, the registered DE in its active-high sense,
-  // which keeps its release 1.0 register beside the pin's own register panel_de.
+  // directly. The line logic above reads lcd_de, the registered line DE in its active-high
+  // sense, which keeps its release 1.0 register beside the pin's own register panel_de.
   // The register unit's value is synchronized here and taken in the last line of each frame,
   // or while no configuration is loaded. Each output then changes polarity only after two
   // deasserted clocks, so every pulse keeps its length. These flops and the output registers

@@ -11,6 +11,7 @@ module so_timing
   input  logic        restart,
 
   output logic        de,
+  output logic        line_de,
   output logic        hsync,
   output logic        vsync,
   output logic        active_line,
@@ -154,9 +155,17 @@ module so_timing
   assign vsync_now = (v_count >= v_sync_start) & (v_count < v_sync_end);
   assign image_now = (v_count >= 14'(cfg.image_row)) & (v_count < 14'(image_end));
 
+  // Leave the line DE and the line events of the position that a restart leaves out of the
+  // registers. In the clock after the jump they would still show it, and the pixel side would
+  // take it for the new position. DE, the syncs and the levels keep that clock for the pins.
+  logic staying;
+
+  assign staying = running & !restart;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       de           <= 1'b0;
+      line_de      <= 1'b0;
       hsync        <= 1'b0;
       vsync        <= 1'b0;
       active_line  <= 1'b0;
@@ -169,12 +178,13 @@ module so_timing
       line_number  <= '0;
     end else begin
       de           <= running & de_h & de_v;
+      line_de      <= staying & de_h & de_v;
       hsync        <= running & hsync_now;
       vsync        <= running & vsync_now;
       active_line  <= running & de_v;
-      hblank_start <= running & (h_count == 13'(h_active_pairs));
-      frame_start  <= running & (v_count == 14'd0) & (h_count == 13'd0);
-      vblank_start <= running & (v_count == 14'(v_active_lines)) & (h_count == 13'd0);
+      hblank_start <= staying & (h_count == 13'(h_active_pairs));
+      frame_start  <= staying & (v_count == 14'd0) & (h_count == 13'd0);
+      vblank_start <= staying & (v_count == 14'(v_active_lines)) & (h_count == 13'd0);
       last_line    <= running & v_wrap;
       next_active  <= running & (v_next < 14'(v_active_lines));
       image_line   <= running & de_v & image_now;

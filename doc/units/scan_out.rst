@@ -406,7 +406,10 @@ active lines. HSYNC runs on every line. VSYNC changes at the start of a line.
 
 The timing registers are copied at each frame start (the start of line 0). A new timing
 therefore takes effect with the next frame and never within one. A restart moves the
-position but does not take a new copy. The generator starts at line 0 three clocks after
+position but does not take a new copy. In the clock after a restart the output registers
+still hold the old position. The pins show that clock as it is, but ``line_de`` and the
+starts of the frame, of horizontal blanking and of vertical blanking are low in it, so the
+line logic and the frame and line events never take the old position for the new one. The generator starts at line 0 three clocks after
 ``cfg_pix_valid`` rises, once the sums of the copied values have settled.
 
 .. list-table:: Output pipeline
@@ -464,8 +467,8 @@ still switches whole.
 
 The clocks in the table are those of the pins, which lag the position counter by two
 pixel clocks. The line logic (the rising edge of DE and the search for the next line
-start) reads ``lcd_de``, the registered DE in its active-high sense, which keeps its
-release 1.0 register and is cleared by ``pix_rst_n``. The pin has its own register,
+start) reads ``lcd_de``, the registered ``line_de`` in its active-high sense, which keeps
+its release 1.0 register and is cleared by ``pix_rst_n``. The pin has its own register,
 ``panel_de``. Nothing else reads the pin registers. ``te`` is always active high, and
 ``POLARITY`` does not change it.
 
@@ -959,6 +962,16 @@ lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MOD
      - ``IMAGE_ROW`` held at 14, past the 12 active lines, for two to four frames, then set to 0
        in the last active line, in the front porch and in the vertical sync. The frame after
        that blanking must show row *k* on line *k*.
+   * - restart in a line of the free panel
+     - with 8.119 ns and 12.988 ns clocks, a pause of 25 to 40 us, then a frame without line 0
+       whose restart meets an active line of the free panel, at line delays 6 to 8 and four
+       points of the line. Line 0 must be background with one ``line_replaced`` and no
+       underrun, and line *k* must show line *k*.
+   * - restart at the frame start
+     - with 8.451 ns and 14.44 ns clocks, the first frames after bring-up and after a pause of
+       20 to 40 us, with the restart moved over every pixel clock of a line around the free
+       panel's frame start. Every frame must be whole without underruns. The run fails unless
+       a restart met the generator at h 0, v 0.
    * - compare check
      - in every byte clock of a decision or a job, ``line_index`` and ``reader_tag`` equal those
        of the clock before, and ``panel_past``, ``panel_here`` and ``later_complete`` agree

@@ -7,7 +7,7 @@ module scan_out_tb;
 
   localparam int      READ_LATENCY = 5;
   localparam int      PACKET_CLOCKS = 50;
-  localparam int      MAX_FRAMES = 1024;
+  localparam int      MAX_FRAMES = 4096;
   localparam int      MAX_LINES = 64;
   localparam logic [23:0] BACKGROUND = 24'hFFFFFF;
   localparam logic [5:0]  ROW_MARK = 6'd63;
@@ -19,6 +19,7 @@ module scan_out_tb;
   localparam byte PARTIAL    = 3;
   localparam byte BAD        = 4;
   localparam byte RESET_CUT  = 5;
+  localparam byte JUMP_CUT   = 6;
 
   // clocks
   // +byte_period_ns and +pix_period_ns set the two periods, for example 8.0 and 12.987 for
@@ -393,6 +394,23 @@ module scan_out_tb;
     #((line_delay + v_sync + v_back + v_active + 2) * line_time());
   endtask
 
+  // restarts at the pixel side, with the generator position that each one meets
+  realtime restart_time = -1ms;
+  int      restarts_in_line = 0;
+  int      restarts_at_start = 0;
+
+  always @(negedge pix_clk) begin
+    if (dut.u_output.restart) begin
+      restart_time = $realtime;
+      if (dut.u_timing.de_h && dut.u_timing.de_v) begin
+        restarts_in_line++;
+      end
+      if (dut.u_timing.h_count == 13'd0 && dut.u_timing.v_count == 14'd0) begin
+        restarts_at_start++;
+      end
+    end
+  end
+
   // panel checker
   int      panel_frame = 0;
   int      panel_line = -1;
@@ -444,8 +462,12 @@ module scan_out_tb;
     if (panel_frame >= MAX_FRAMES || panel_line < 0 || panel_line >= MAX_LINES) begin
       return;
     end
+    // A restart ends the line in progress at the pins within three pixel clocks.
     if (reset_in_line) begin
       status = RESET_CUT;
+    end else if (!line_bad && pair_index * 2 < h_active
+                 && $realtime - restart_time < 5 * pix_period) begin
+      status = JUMP_CUT;
     end else if (line_bad || (pair_index * 2 != h_active)) begin
       status = BAD;
     end else if (!seen_content) begin
@@ -1928,6 +1950,127 @@ module scan_out_tb;
     expect_count("misplaced line", misplaced_count, 0, 0);
   endtask
 
+  // periods of the restart cases
+  realtime saved_byte_period;
+  realtime saved_pix_period;
+
+  task automatic set_periods(realtime byte_ns, realtime pix_ns);
+    saved_byte_period = byte_period;
+    saved_pix_period  = pix_period;
+    byte_period = byte_ns;
+    pix_period  = pix_ns;
+    $display("%t   byte clock %0.3f ns, pixel clock %0.3f ns", $realtime, byte_period, pix_period);
+  endtask
+
+  task automatic restore_periods();
+    byte_period = saved_byte_period;
+    pix_period  = saved_pix_period;
+  endtask
+
+  // a restart inside an active line of the free panel
+  // After a pause in video, start a frame whose line 0 is missing so that its restart meets an
+  // active line. Line 1 is complete by then, so the background line 0 reaches the pixel side
+  // with the restart. Panel line 0 must show it, and line k line k.
+  localparam int CUT_PHASES [4] = '{2, 16, 30, 44};
+
+  task automatic test_restart_in_line();
+    int frame;
+    int restarts;
+    set_periods(8.119ns, 12.988ns);
+    for (int delay = 6; delay <= 8; delay++) begin
+      foreach (CUT_PHASES[phase_index]) begin
+        h_active     = 112;
+        h_front      = 12;
+        h_sync       = 10;
+        h_back       = 24;
+        v_active     = 13;
+        v_front      = 1;
+        v_sync       = 2;
+        v_back       = 2;
+        line_delay   = delay;
+        image_row    = 0;
+        command_mode = 1'b0;
+        start_test($sformatf("restart in a line of the free panel, line delay %0d, %0d clocks in",
+                             delay, CUT_PHASES[phase_index]));
+        load_config();
+        run_frames(2);
+
+        // let the panel run freely, then time the frame against its lines
+        #(25us + phase_index * 5us);
+        frame = host_frame + 1;
+        skip_line[frame][0] = 1'b1;
+        restarts = restarts_in_line;
+        wait_line_point(1, CUT_PHASES[phase_index]);
+        run_frames(2);
+        finish_run();
+
+        if (restarts_in_line == restarts) begin
+          fail("the restart did not meet an active line of the panel");
+        end
+        expect_line(frame, 0, BLANK_LINE);
+        for (int line = 1; line < v_active; line++) begin
+          expect_line(frame, line, FULL);
+        end
+        expect_frame_full(frame + 1);
+        expect_count("underrun", underrun_count, 0, 0);
+        expect_count("line replaced", replaced_count, 1, 1);
+        expect_count("line dropped", dropped_count, 0, 0);
+      end
+    end
+    restore_periods();
+  endtask
+
+  // a restart that meets the generator at h 0, v 0
+  // Time the first frames after bring-up and after a pause so that the restart reaches the pixel
+  // side at every pixel clock of a line around the free panel's frame start. Every frame must be
+  // shown whole.
+  task automatic start_against_panel(int phase);
+    @(negedge pix_clk iff dut.u_timing.frame_start);
+    repeat ((v_total() - line_delay - 1) * h_total_pairs() + phase) @(negedge pix_clk);
+    run_frames(2);
+  endtask
+
+  task automatic test_restart_at_frame_start();
+    int restarts;
+    set_periods(8.451ns, 14.44ns);
+    restarts = restarts_at_start;
+    h_active = 32;
+    h_front  = 4;
+    h_sync   = 14;
+    h_back   = 26;
+    for (int phase = 0; phase < (h_active + h_front + h_sync + h_back) / 2; phase++) begin
+      h_active     = 32;
+      h_front      = 4;
+      h_sync       = 14;
+      h_back       = 26;
+      v_active     = 6;
+      v_front      = 1;
+      v_sync       = 1;
+      v_back       = 2;
+      line_delay   = 7;
+      image_row    = 0;
+      command_mode = 1'b0;
+      start_test($sformatf("restart near the free panel's frame start, phase %0d", phase));
+      load_config();
+      start_against_panel(phase);
+      #(20us + (phase % 5) * 5us);
+      start_against_panel(phase);
+      finish_run();
+      for (int frame = 1; frame <= 4; frame++) begin
+        expect_frame_full(frame);
+      end
+      expect_count("underrun", underrun_count, 0, 0);
+      expect_count("line replaced", replaced_count, 0, 0);
+      expect_count("line dropped", dropped_count, 0, 0);
+    end
+    $display("%t   %0d restarts met the generator at h 0, v 0", $realtime,
+             restarts_at_start - restarts);
+    if (restarts_at_start == restarts) begin
+      fail("no restart met the generator at h 0, v 0");
+    end
+    restore_periods();
+  endtask
+
   // run every test
   initial begin
     errors = 0;
@@ -1956,6 +2099,8 @@ module scan_out_tb;
     test_tearing_effect();
     test_timing_change();
     test_hidden_rows();
+    test_restart_in_line();
+    test_restart_at_frame_start();
     report_compare_checks();
     if (errors == 0) begin
       $display("%t scan_out_tb PASS", $realtime);
@@ -1967,7 +2112,7 @@ module scan_out_tb;
 
   // watchdog
   initial begin
-    #20ms;
+    #40ms;
     $display("%t scan_out_tb FAIL: watchdog expired", $realtime);
     $finish;
   end
