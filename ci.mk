@@ -16,9 +16,9 @@ UNITS := lanes line_store scan_out escape parser unpack mem_cmd gating shift_gat
 unit:
 	tests/unit/run_unit.sh --build $(UNIT) $(UNITS)
 
-# Release 3.0's faults, each put back into a copy of the RTL by a patch, with the unit whose
-# test must fail on it
-UNIT_FAULTS :=
+# Faults put back into a copy of the RTL by a patch, each with the unit whose test must fail
+# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests
+UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape
 
 # Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
 .PHONY: unit-fault
@@ -63,6 +63,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-broken CHECK_STAGE=spares
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
 	$(MAKE) --no-print-directory grade-bench-fault
+	$(MAKE) --no-print-directory grade-bench-release-3-0
 	$(MAKE) --no-print-directory unit-fault
 
 # A timed path through every interface pin of the front end, on the placed design
