@@ -592,7 +592,8 @@ for a 1920-pixel line with a 20 MHz escape clock, at each timing's pixel clock a
 clock (103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no longer than the first two rows. The figures hold when ``MODE``
 is the first register written in its burst, because the HS register image drains its writes in the
 host's order and the pixel domain's image waits for at most the one transfer in flight. Add 200 ns
-for each register written before it in the same burst that still waits in the image. They
+for each entry that still waits in the image ahead of ``MODE``, counting each half of a DCS
+window command and each copy of the format and return size that the packet layer sends. They
 assume that ``pix_clk`` runs, that the pixel domain is out of reset and that ``MODE`` is not
 written again within the wait.
 

@@ -369,7 +369,8 @@ The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` re
        domain's crossings. The FIFO's pixel side is cleared with it.
      - Held for 16 escape clocks (800 ns) by the register. The deepest byte pipeline is under
        20 byte clocks (160 ns at 125 MHz, 193 ns at 103.9 MHz) and the escape side of a
-       handshake clears within 3 escape clocks (150 ns).
+       handshake clears within 3 escape clocks (150 ns), or 4 (200 ns) while the byte clock
+       is stopped.
    * - Pixel soft reset (``SOFT_RESET[1]``)
      - panel timing, FIFO read side, RGB output registers, tearing effect, and the other side
        of the pixel domain's crossings. The FIFO's byte side is cleared with it. DE and the syncs

@@ -370,9 +370,10 @@ domain is out of reset. The escape side of every crossing with a domain is held 
 while that domain's run flag is low, and the domain side is reset by the domain's own
 reset, so a reset of either side clears both.
 
-A soft reset lasts 16 escape clocks (800 ns). It clears its domain at once, and the run
-flag falls within 3 escape clocks, so the escape side of the crossings is cleared well
-within the pulse. A byte-domain reset ends only after two byte clock edges, so with the HS
+A soft reset lasts 16 escape clocks (800 ns). It clears its domain within three edges of
+that domain's clock, or two escape clocks after the request while the clock is stopped, and
+the run flag falls within 3 escape clocks (4 with the clock stopped), so the escape side of
+the crossings is cleared well within the pulse. A byte-domain reset ends only after two byte clock edges, so with the HS
 clock stopped the byte domain stays in reset until the clock runs. ``rst_n`` must be low
 for at least 200 ns (4 escape clocks), and every running clock then leaves reset within
 two of its own edges after ``rst_n`` rises.

@@ -86,9 +86,17 @@ lanes decide as follows:
   the held sync, with its one-bit tolerance and SoT error, as soon as lane 0 has taken a sync
   (``hs_active`` of lane 0), or after four byte clocks.
 
-Four byte clocks cover lanes that start up to two byte clocks and seven bits apart, together with
-the register on ``preamble_found``. Note that lanes 1 to 3 therefore start their sweep no earlier than
-one byte clock after lane 0.
+Four byte clocks cover lanes that start up to two byte clocks apart at any bit offset, which is the
+front end's limit, together with the register on ``preamble_found``. A lane that waits delivers its
+first byte at least one byte clock after lane 0's, so the merger sees starts up to three byte clocks
+apart, which its four-deep FIFO takes. Lanes more than two byte clocks apart can then overflow it
+(error report bit 15). Note that lanes 1 to 3 start their sweep no earlier than one byte clock after
+lane 0.
+
+Lane 0 alone cannot tell a preamble with one wrong bit from a sync with one wrong bit followed by
+a data identifier with at most one zero bit and a byte that starts with three ones. Such a burst
+(virtual channel 3 with data type 0x3E, 0x3D, 0x3B, 0x37, 0x2F or 0x1F, or data type 0x3F on any
+virtual channel, after a sync error) is taken for a calibration burst and lost.
 
 With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
 lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
@@ -232,6 +240,9 @@ model samples each lane's delay code in the clock before the byte that uses it.
        0x0F on lane 1, 2 and 3 in turn, with lane 0 carrying the data identifier 0x23, at eight
        sets of bit offsets and skew. Each burst must arrive whole, with no code change, no SoT,
        sync or skew error, and the lane's bytes at most 4 clocks late.
+   * - widest spread with a waiting lane
+     - The same burst with one other data lane two byte clocks ahead of the rest, at each of the
+       eight common bit offsets, checked as in the phase above.
    * - pattern after 0xFF
      - Sync followed by 0xFF, 0x57 and then 0x55 on lane 1, at eight sets of offsets and skew,
        checked as in the phase above.

@@ -547,6 +547,27 @@ module lane_tb;
     end
     $display("lane_tb: 0xFF after sync on lanes 1 to 3 done");
 
+    // Put one data lane two byte clocks ahead of the others, the waiting lane among them, at every
+    // common bit offset, which is the widest spread of starts that the front end may give
+    for (int lane = 1; lane < 4; lane++) begin
+      int lead;
+      lead = (lane == 1) ? 2 : 1;
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int other = 0; other < 4; other++) begin
+          offset[other] = phase;
+          skew[other]   = 2;
+        end
+        skew[lead] = 0;
+        forced_bytes[0]        = 8'h23;
+        forced_bytes[lane]     = 8'hFF;
+        forced_bytes[lane + 4] = 8'h0F;
+        max_wait[lane]         = 4;
+        check_data_burst($sformatf("0xFF 0x0F on lane %0d two byte clocks behind lane %0d at offset %0d", lane, lead,
+                                   phase), 64);
+      end
+    end
+    $display("lane_tb: widest spread with a waiting lane done");
+
     // take 0xFF, 0x57 and then 0x55 on lane 1, which looks like a whole calibration burst, as data
     for (int trial = 0; trial < 8; trial++) begin
       for (int lane = 0; lane < 4; lane++) begin

@@ -44,7 +44,7 @@ build_test() {
   local top=$1
   shift
   if ! verilator --binary --timing --assert -j 4 -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-       -Wno-style -Wno-SPECIFYIGN --output-split-cfuncs 0 --top-module "$top" --Mdir "$build/$top" \
+       -Wno-style -Wno-SPECIFYIGN --top-module "$top" --Mdir "$build/$top" \
        "$@" $cells > "$build/$top.build.log" 2>&1; then
     echo "unit: FAIL $top does not build, see $build/$top.build.log"
     return 2
