@@ -42,6 +42,7 @@ grade-bench-fault:
 # Release 3.0's RTL, put back into a copy by a patch, on which each run written for one of its
 # faults must fail. The patch is the difference from this RTL to release 3.0's, written by
 #   git diff HEAD 69d6d5f -- rtl > tests/cases/release_3_0_rtl.patch
+GRADE_RELEASE_3_0_PATCH ?= tests/cases/release_3_0_rtl.patch
 GRADE_RELEASE_3_0_RUNS := "hs_short_ff" "cal_fail_status" "max_return_hs" \
                           "soft_reset_sram +resets=4 +video_resets=2 +quick"
 
@@ -49,12 +50,12 @@ GRADE_RELEASE_3_0_RUNS := "hs_short_ff" "cal_fail_status" "max_return_hs" \
 grade-bench-release-3-0:
 	@copy=build/grade/release_3_0; \
 	 rm -rf $$copy/rtl && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
-	 patch -s -d $$copy -p1 < tests/cases/release_3_0_rtl.patch || { echo "grade-bench-release-3-0: FAIL the patch does not apply"; exit 1; }; \
+	 patch -s -d $$copy -p1 < $(GRADE_RELEASE_3_0_PATCH) || { echo "grade-bench-release-3-0: FAIL the patch does not apply"; exit 1; }; \
 	 $(GRADE_RUN) --rtl $$copy/rtl --name release_3_0 $(GRADE_RELEASE_3_0_RUNS) | tee $$copy/runs.log; \
 	 [ $${PIPESTATUS[0]} -eq 2 ] && { echo "grade-bench-release-3-0: FAIL the runs could not run"; exit 1; }; \
 	 status=0; \
 	 for run in $(GRADE_RELEASE_3_0_RUNS); do \
-	   if grep -Eq "^grade: $$run +on release_3_0: FAIL" $$copy/runs.log; then \
+	   if grep -F -- "grade: $$run " $$copy/runs.log | grep -Fq "on release_3_0: FAIL"; then \
 	     echo "grade-bench-release-3-0: $$run failed on release 3.0's RTL, as it must"; \
 	   else \
 	     echo "grade-bench-release-3-0: FAIL $$run did not fail on release 3.0's RTL"; status=1; \
