@@ -77,7 +77,8 @@ reason = "the analog pads' resistor pins carry the D-PHY lanes and the front end
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain"
+gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg", "u_core.u_clk_rst.u_pix_soft_sync.stage2_reg"]
+reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain, whose byte and pixel chains also take the synchronized soft reset as a synchronous clear"
 
 # lockup latches between chain segments on different trees
 [[allow]]
@@ -90,7 +91,8 @@ reason = "lockup latches (sg13g2_dllrq_1, reset tied high) join scan chain segme
 scheme = "reset"
 from = ["u_core.u_escape.u_esc_regs.byte_soft_reset", "u_core.u_escape.u_esc_regs.pix_soft_reset", "u_core.u_clk_rst.byte_soft_late", "u_core.u_clk_rst.pix_soft_late"]
 modes = ["func"]
-reason = "the soft-reset flops of the escape domain and their copies two escape clocks late, whose AND is asserted asynchronously into the byte and pixel reset synchronizers for a stopped clock"
+gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg", "u_core.u_clk_rst.u_pix_soft_sync.stage2_reg"]
+reason = "the soft-reset flops of the escape domain, each into a two-flop synchronizer of its domain whose output clears the reset synchronizer on a clock edge, and with their copies two escape clocks late as an AND into that synchronizer's asynchronous clear for a stopped clock"
 
 # the scan-out FIFO's link flags
 [[crossing]]
@@ -102,9 +104,9 @@ reason = "each side of the scan-out FIFO clears the other while it is in reset, 
 # synchronized toggles, Gray pointers, reset status and the front end's LP states
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_escape.u_esc_regs.byte_soft_reset", "u_core.u_escape.u_esc_regs.pix_soft_reset", "u_core.u_clk_rst.u_byte_reset_sync.stage2_reg", "u_core.u_clk_rst.u_pix_reset_sync.stage2_reg", "u_core.u_escape.u_esc_regs.g_byte_event[*].u_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.req_toggle", "u_core.u_escape.u_read_cdc.ack_toggle", "u_core.u_escape.u_read_cdc.req_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.ack_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.req_toggle", "u_core.u_scan_out.u_fifo.read_gray", "u_core.u_scan_out.u_fifo.write_gray", "u_core.u_scan_out.u_frame_sync.toggle_reg", "u_core.u_scan_out.u_line_sync.toggle_reg", "u_core.u_scan_out.u_restart_sync.toggle_reg", "u_core.u_scan_out.u_output.display_reg", "u_dphy.LP*_DN", "u_dphy.LP*_DP", "u_dphy.LPCLK_DN", "u_dphy.LPCLK_DP"]
+from = ["u_core.u_clk_rst.u_byte_reset_sync.stage2_reg", "u_core.u_clk_rst.u_pix_reset_sync.stage2_reg", "u_core.u_escape.u_esc_regs.g_byte_event[*].u_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_byte_status.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_pulse_sync.toggle_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_shadow.req_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.ack_toggle", "u_core.u_escape.u_esc_regs.u_pix_status.req_toggle", "u_core.u_escape.u_read_cdc.ack_toggle", "u_core.u_escape.u_read_cdc.req_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.ack_toggle", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.req_toggle", "u_core.u_scan_out.u_fifo.read_gray", "u_core.u_scan_out.u_fifo.write_gray", "u_core.u_scan_out.u_frame_sync.toggle_reg", "u_core.u_scan_out.u_line_sync.toggle_reg", "u_core.u_scan_out.u_restart_sync.toggle_reg", "u_core.u_scan_out.u_output.display_reg", "u_dphy.LP*_DN", "u_dphy.LP*_DP", "u_dphy.LPCLK_DN", "u_dphy.LPCLK_DP"]
 modes = ["func"]
-reason = "the soft resets, request and acknowledge toggles of the held-data handshakes, event toggles, the scan-out FIFO's Gray pointers, the panel's display state, domain reset status and the front end's asynchronous LP line states, each into a two-flop synchronizer"
+reason = "request and acknowledge toggles of the held-data handshakes, event toggles, the scan-out FIFO's Gray pointers, the panel's display state, domain reset status and the front end's asynchronous LP line states, each into a two-flop synchronizer"
 
 # applied mode, back into the byte domain
 [[crossing]]
