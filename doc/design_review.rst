@@ -19,7 +19,10 @@ section Release 2.2.1 cases through the requirements, the 2.2 specification and 
 specification alone. Rows from W1 on concern release 3.0, the 77.0 MHz pixel clock: W1 to W5 were
 found in the plan of the release, W6 and W7 by the locked bench and the review of row E6 at the
 grade's clocks, and the rows after them by working the cases of section Release 3.0 cases
-through the requirements, the 2.2.1 specification and the 3.0 change alone.
+through the requirements, the 2.2.1 specification and the 3.0 change alone. Rows from P1 on
+concern release 3.0.1: P1 to P7 are release 3.0's faults found at its ports, and the rows after
+them come from working the cases of section Release 3.0.1 cases through the requirements, the
+specification and the 3.0.1 changes alone.
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +642,94 @@ through the requirements, the 2.2.1 specification and the 3.0 change alone.
      - the byte clock's worst setup covers those inputs, and the clock tree step reports both
        figures for each lane.
      - sign-off's setup at slow for the byte clock
+   * - P1
+     - A burst whose lane 1, 2 or 3 carries sync, 0xFF and a byte starting with three ones (a
+       generic short write of 0xFF, a word count with 0xFF in its low byte) matched a calibration
+       preamble with its fourth bit wrong. The lane swept its code, the packets were lost and
+       error bit 15 followed.
+     - serious
+     - lanes 1 to 3 take a match for a preamble only when lane 0, whose first byte is never 0xFF
+       in legal traffic, has found one too, and otherwise take the sync they held.
+     - grade run ``hs_short_ff``; the lane unit test's phases 0xFF after sync and pattern after 0xFF
+   * - P2
+     - After ``IMAGE_ROW`` moved from past the active lines into view, the next frame showed row 0
+       twice, because row 0's stale first pairs stayed in the FIFO and the reader finished the row
+       it was reading before it began again.
+     - serious
+     - the sof seek passes over a head that an earlier seek stopped on, and the reader cuts the
+       row in progress at the frame event.
+     - scan-out unit test, rows moved into view from past the active lines
+   * - P3
+     - In the clock after a restart, the pixel side took the timing generator's registered DE fall
+       and frame start of the position before the jump for the new frame's, so a restart that met
+       a free-running panel lost or shifted lines.
+     - serious
+     - the generator masks its frame, line and blanking events and a line DE for the clock after
+       a restart, and the pixel side's line logic reads them.
+     - scan-out unit test, restart in a line of the free panel and restart near its frame start
+   * - P4
+     - Merged HS register writes drained lowest address first, so with a transfer in flight a
+       legal window move by generic writes was checked in the wrong order and rejected.
+     - serious
+     - the image drains in the order of each register's first write since its last transfer.
+     - escape unit test, window moves in the host's order and drain order of merged HS writes
+   * - P5
+     - A byte soft reset cleared the SRAM pin registers asynchronously at an escape clock edge while
+       the SRAM ran, and the calibrated codes loaded from state that the reset cleared.
+     - serious
+     - each soft reset asserts on an edge of its domain's clock, the synchronized request turns
+       the SRAM enables off and holds the code loads one edge earlier, and the other SRAM pin
+       registers have no reset.
+     - grade run ``soft_reset_sram``; the line-store unit test's resets inside a cycle
+   * - P6
+     - ``STATUS[4]`` came from the level of the lanes' failed bits through an edge detector, so a
+       second failure set nothing and a byte soft reset set it.
+     - minor
+     - each lane pulses once for each calibration without a passing code.
+     - grade run ``cal_fail_status``; the lane unit test's failure events
+   * - P7
+     - The register image's copy range ended below ``MAX_RETURN``, so a size set by HS never
+       reached the register, and the first image after a byte reset brought the old size back.
+     - serious
+     - the copy range takes ``MAX_RETURN``.
+     - grade run ``max_return_hs``; escape unit test, copies of every byte-domain setting
+   * - P8
+     - A lane that waits for lane 0 delivers its first byte a clock after lane 0's. With another
+       lane more than two byte clocks (17 to 23 bits) ahead, the merger's four-deep FIFO
+       overflowed, a byte was lost and error bit 15 set.
+     - minor
+     - none: the spread lies beyond the front end's two byte clocks. The lanes' document states
+       the limit.
+     - lane unit test, widest spread with a waiting lane (two byte clocks at every common bit
+       offset); beyond that the case was simulated only in the review
+   * - P9
+     - Lane 0 takes a sync with one wrong bit, followed by a data identifier with one zero bit (such
+       as virtual channel 3 with RGB888) and a byte starting with three ones, for a preamble with
+       one wrong bit, and the burst is lost.
+     - minor
+     - none: the bits equal a preamble with one wrong bit, and a sync error is already reported
+       as an error. The lanes' document states it.
+     - simulated in the review only
+   * - P10
+     - An HS generic long write of both window registers at once is split into two entries and
+       checked one half at a time against the other's old value, where the same write by LPDT is
+       checked as a pair.
+     - minor
+     - not mended in this release: its cause, the split of a double write, predates release 3.0's
+       faults. The escape document states it.
+     - traced in the RTL only
+   * - P11
+     - The interface's mode-change wait counted only writes of the same burst ahead of ``MODE``,
+       but copies and writes left from an earlier burst also wait ahead of it.
+     - minor
+     - the wait counts 200 ns for each entry ahead of ``MODE``.
+     - the interface's mode-change table
+   * - P12
+     - With the byte clock stopped, the run flag falls four escape clocks after the soft-reset
+       flop, where the documents said three.
+     - minor
+     - the specification's reset table and the escape document give four.
+     - the escape unit test's byte soft reset; worked in the RTL
 
 Release 3.0 cases
 -----------------
@@ -771,3 +862,22 @@ nothing. The change as made takes ten spares: a multiplexer and a buffer in clus
 pixel side's mode register, two flip-flops, two inverters, a NAND2, a multiplexer and a buffer in
 cluster 49 beside the packet parser, and a buffer in cluster 22 beside the reader. Its crossing is
 new, from the pixel side's ``mode_reg`` into the two spare flip-flops.
+
+Release 3.0.1 cases
+-------------------
+
+The 3.0.1 changes were worked through these cases with only the requirements, the
+specification and the changes. Lanes: lane skew of up to two byte clocks either way, one wrong
+preamble bit on each lane at every offset (1,584 calibrations), lane 0 with two wrong bits, data
+that looks like a preamble on lanes 1 to 3 while lane 0 is late (576 bursts simulated), and HS exit
+one to four trail bytes after the last data byte. Soft resets: a running, stopping and starting
+byte clock, test mode, a chip reset during an access, the escape side's run flag and the image
+sent when the domain leaves reset. Register image: a write in the clock in which its entry
+leaves, two writes in one clock, and a read or soft reset after writes. Those not named in rows P8
+to P12 showed no fault. A waiting lane costs one trail byte at HS exit, and data was lost only with
+a single trail byte, far below the D-PHY minimum of about 6.7 byte clocks at 831 Mbps.
+
+A soft reset while the byte clock starts, with an SRAM access in its first clocks, the pixel soft
+reset with ``pix_clk`` stopped or starting, DCS ``soft_reset`` from end to end, and whether a
+``mem_cmd`` copy can be overtaken by a generic read or dropped by a soft reset in the next packet
+were not worked to the end.

@@ -1177,3 +1177,97 @@ but bounds it only to 6 cycles, so 4 in place of 5 passes it. The line-store uni
 ``ls_latency`` with its model at every clock, and with the same bit inverted it fails at once
 (``ls_latency 00000100, expected 00000000``). No mutant was drawn in the new logic but the tag
 queue's write of the parity bit, which ``frame`` catches.
+
+Release 3.0.1 checks
+--------------------
+
+Release 3.0.1 mends seven faults of release 3.0's RTL that were found at its ports, and the
+locked bench applies unchanged. Each fault has a test in the project's own tests that fails on
+release 3.0's RTL and passes on 3.0.1's. ``tests/cases/release_3_0_rtl.patch`` puts release 3.0's
+RTL back into a copy, and ``make ci`` runs ``make grade-bench-release-3-0``, which fails unless each
+of the four grade runs below fails on that copy, and ``make unit-fault``, which does the same for the
+scan-out and escape unit tests. With no patch both checks fail on every run. The lanes' and the
+line store's tests cannot be built on release 3.0's RTL, whose ports differ, so the grade runs
+stand for them there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Fault
+     - Test
+     - On release 3.0's RTL
+   * - A burst whose lane 1, 2 or 3 carries sync, 0xFF and a byte starting with three ones is
+       taken for a calibration burst
+     - grade run ``hs_short_ff``; lane unit test phases 0xFF after sync, widest spread with a
+       waiting lane, pattern after 0xFF
+     - ``LANE2_DLY went from 16 to 0 outside a calibration burst``, ``register 0x11 reads 0x0000,
+       expected 0x00ff``. The lane phases, run on 3.0's receiver with the new ports left off, print
+       ``short write of 0xFF: 0 bytes received, 8 sent``.
+   * - Row 0 shown twice after ``IMAGE_ROW`` comes into view
+     - scan-out unit test, command mode rows moved into view from past the active lines
+     - 42 failures, such as ``panel frame 881 line 1 shows row 0``
+   * - A restart that meets a free-running panel loses or shifts lines
+     - scan-out unit test, restart in a line of the free panel and restart near the free panel's
+       frame start
+     - 8 of 12 runs fail (``panel frame 945 line 0 shows row 1``), and the restart at h 0, v 0 gives
+       ``frame 1 never shown``
+   * - A window moved by generic writes in a legal order is rejected
+     - escape unit test, window moves in the host's order and drain order of merged HS writes
+     - ``columns right: STATUS[3] clear data: got 0x8, expected 0x0``
+   * - A byte soft reset moves SRAM pins away from a clock edge
+     - grade run ``soft_reset_sram``; line-store unit test phase resets inside a cycle
+     - ``byte_rst_n fell at 424582.700 ns, not on a byte clock rising edge`` and ``SRAM inputs of
+       bank 0 changed ... not on a byte clock rising edge``. The line-store phase, run with 3.0's
+       bank given the new port, counts 252 pin moves.
+   * - ``STATUS[4]`` misses a second failed calibration and is set by a byte soft reset
+     - grade run ``cal_fail_status``; lane unit test failure events
+     - ``second failed calibration: STATUS reads 0x0000, expected 0x0010``, ``byte soft reset without
+       calibration: STATUS reads 0x0010, expected 0x0000``
+   * - ``set_maximum_return_packet_size`` by HS never reaches ``MAX_RETURN``
+     - grade run ``max_return_hs``; escape unit test copies of every byte-domain setting
+     - ``register 0x18 reads 0x0001, expected 0x0005``, ``read_memory_start after the byte soft
+       reset: 1 bytes returned, expected 41``
+
+Zero-delay simulation cannot show the SRAM's setup window, so ``soft_reset_sram`` and the
+line-store phase check the rule in the form it can: the byte and pixel resets fall, and every
+SRAM input moves, only in the time step of a clock edge. The lanes' phase reset in the apply clock
+checks the outcome of a soft reset in the clock that applies a calibration result and passes on
+release 3.0's receiver too.
+
+``make unit`` runs every unit test, the parser, unpacker and memory-command tests included, and
+is part of ``make ci``. Each test fails the run on its own ``FAIL`` line, a missing summary line or
+a non-zero exit. The parser test's reference model had not followed release 3.0's refusal of a VSS
+in command mode and failed on release 3.0's RTL, because the unit tests were not run by make then.
+Its reference now refuses the VSS.
+
+The grade testbench has seven runs. The four new ones take under 15 s each in their short forms,
+which ``make ci`` runs through the targets check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - ``hs_short_ff``
+     - with ``CAL_CTRL[0]`` at its reset value, sends ``TE_LINE`` = 0xFF and ``BG_R`` = 0xFF by
+       generic short writes and a 170-pixel ``write_memory_start`` whose word count's low byte is
+       0xFF, each in its own burst, and reads them back. Every lane's delay code is watched in every
+       byte clock. A calibration burst with one wrong preamble bit on lane 1 must then calibrate
+       every lane.
+   * - ``cal_fail_status``
+     - two calibration bursts in which lane 2 finds no passing code must each give ``STATUS``
+       0x0010, and a byte soft reset alone must leave ``STATUS`` at 0.
+   * - ``max_return_hs``
+     - sets the return size by HS to 5, 64 and 113 and reads ``MAX_RETURN`` (5, 64, 64) and the
+       memory back at each, then sets 41 and gives a byte soft reset, after which a read-back must
+       return 41 bytes.
+   * - ``soft_reset_sram``
+     - in command mode, one burst a round with a memory write, ``SOFT_RESET`` = 1 and more memory
+       writes, at varied phases, then byte and pixel soft resets inside active video lines. The
+       resets and the SRAM inputs must move only on clock edges, and the store must keep every
+       word but those that the writes after each reset carry.
+
+A review of the changes worked cases through the new lane rule, the soft resets and the drain
+order. Its findings are in *Kathmandu-DSIRX design review*, section Release 3.0.1.

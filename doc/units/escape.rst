@@ -262,7 +262,9 @@ transfer. POLARITY, whose address lies past the other entries, has an entry of i
 Dirty entries are sent one at a time, in the order in which their registers were first
 written after their last transfer. A register written again while its entry waits keeps
 that place and sends its last value. Of the writes that arrive in one byte clock, a copy
-goes before a generic write, and each double write sends its lower address first. Apart
+goes before a generic write, and each double write sends its lower address first, so an HS
+generic long write of both registers of a window is checked one register at a time against the
+other's current value, where the same write by LPDT is checked as a pair. Apart
 from such merges, HS writes reach the registers in the order in which you sent them, so a
 window that you move by generic writes within one burst is checked step by step. A read
 request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits until no
