@@ -677,9 +677,11 @@ specification and the 3.0.1 changes alone.
      - A byte soft reset cleared the SRAM pin registers asynchronously at an escape clock edge while
        the SRAM ran, and the calibrated codes loaded from state that the reset cleared.
      - serious
-     - each soft reset asserts on an edge of its domain's clock, the synchronized request turns
-       the SRAM enables off and holds the code loads one edge earlier, and the other SRAM pin
-       registers have no reset.
+     - the byte soft reset asserts on a byte clock edge, the synchronized request turns the SRAM
+       enables off and holds the code loads one edge earlier, and the other SRAM pin registers
+       have no reset. The pixel soft reset stays asynchronous: it does not clear the inputs of the
+       polarity synchronizers, the interface states the panel outputs' one-clock uncertainty,
+       and the locked bench expects RGB and ``te`` to clear as it asserts.
      - grade run ``soft_reset_sram``; the line-store unit test's resets inside a cycle
    * - P6
      - ``STATUS[4]`` came from the level of the lanes' failed bits through an edge detector, so a

@@ -722,9 +722,10 @@ With ``POLARITY`` at 0 the pins differ from release 1.0 only in a pixel soft res
 and later end them at the next ``pix_clk`` edge, up to one pixel clock later. ``lcd_rgb`` and
 ``te`` clear at once in every release.
 
-A DE or sync pulse under way when a pixel soft reset asserts ends at the first ``pix_clk`` edge
-after the assertion, because a soft reset asserts on a clock edge of its domain while that clock
-runs.
+Note that a DE or sync pulse under way when a pixel soft reset asserts ends at the first
+``pix_clk`` edge after the assertion or at the edge after it. Which of the two is not defined,
+because the reset clears the output register's input asynchronously and the register can sample
+it while it changes.
 
 Where requests meet
 -------------------

@@ -337,16 +337,16 @@ Resets
 ------
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released through a reset
-synchronizer in each domain, so the byte domain leaves reset only once the byte clock runs. A
-soft reset of the byte or pixel domain passes through a two-flop synchronizer into its reset
-synchronizer and is asserted on a clock edge of that domain, three edges after the register's
-soft-reset flop rises. State that survives the soft reset (the SRAM contents, the calibrated delay
-codes, ``POLARITY`` and the panel output levels) is then never sampled while the reset spreads.
-In the byte domain the synchronized request also reaches the lane receivers and the SRAM enables
+synchronizer in each domain, so the byte domain leaves reset only once the byte clock runs. The
+byte soft reset passes through a two-flop synchronizer into the byte reset synchronizer and is
+asserted on a byte clock edge, three edges after the register's soft-reset flop rises, so the
+state that survives it (the SRAM contents and the calibrated delay codes) is never sampled while
+the reset spreads. The synchronized request also reaches the lane receivers and the SRAM enables
 one edge before the reset asserts, so that no delay code and no SRAM access loads in that edge.
-While the domain's clock is stopped, the same request reaches the synchronizer's asynchronous
-clear two escape clocks later and is released with the register's flop, and a running clock
-always comes first (four byte clocks are under 40 ns). The
+While the byte clock is stopped, the same request reaches the synchronizer's asynchronous clear
+two escape clocks later and is released with the register's flop, and a running clock always
+comes first (four byte clocks are under 40 ns). The pixel soft reset is asserted asynchronously.
+The
 pixel domain has a second synchronizer, whose reset (``pix_por_rst_n``) follows ``rst_n`` alone.
 The byte and pixel domains can each be reset alone through the ``SOFT_RESET`` register. DCS
 ``soft_reset`` and the LP reset trigger reset both domains and restore every register except

@@ -1230,8 +1230,8 @@ stand for them there.
        reset: 1 bytes returned, expected 41``
 
 Zero-delay simulation cannot show the SRAM's setup window, so ``soft_reset_sram`` and the
-line-store phase check the rule in the form it can: the byte and pixel resets fall, and every
-SRAM input moves, only in the time step of a clock edge. The lanes' phase reset in the apply clock
+line-store phase check the rule in the form it can: the byte reset falls, and every SRAM input
+moves, only in the time step of a byte clock edge. The lanes' phase reset in the apply clock
 checks the outcome of a soft reset in the clock that applies a calibration result and passes on
 release 3.0's receiver too.
 
@@ -1266,8 +1266,8 @@ which ``make ci`` runs through the targets check.
    * - ``soft_reset_sram``
      - in command mode, one burst a round with a memory write, ``SOFT_RESET`` = 1 and more memory
        writes, at varied phases, then byte and pixel soft resets inside active video lines. The
-       resets and the SRAM inputs must move only on clock edges, and the store must keep every
-       word but those that the writes after each reset carry.
+       byte reset and the SRAM inputs must move only on byte clock edges, and the store must keep
+       every word but those that the writes after each reset carry.
 
 A review of the changes worked cases through the new lane rule, the soft resets and the drain
 order. Its findings are in *Kathmandu-DSIRX design review*, section Release 3.0.1.

@@ -27,13 +27,9 @@ module clk_rst (
   logic byte_run_sync;
   logic pix_run_sync;
   logic byte_soft_sync;
-  logic pix_soft_sync;
   logic byte_soft_wait;
   logic byte_soft_late;
-  logic pix_soft_wait;
-  logic pix_soft_late;
   logic byte_soft_edge;
-  logic pix_soft_edge;
 
   // select clock roots
   assign esc_clk = esc_clk_in;
@@ -58,10 +54,10 @@ module clk_rst (
     .clk_out(lcd_clk)
   );
 
-  // Each soft reset is asserted on an edge of its domain's clock while that clock runs, so that
-  // state which survives the reset (SRAM contents, delay codes, panel levels) is never sampled
-  // while the reset is spreading. The same request reaches the asynchronous clear two escape
-  // clocks later, for a domain whose clock is stopped.
+  // The byte soft reset is asserted on a byte clock edge while the clock runs, so that the SRAM
+  // pins and the calibrated delay codes, which survive the reset, are never sampled while the
+  // reset is spreading. The same request reaches the asynchronous clear two escape clocks later,
+  // for a byte clock that is stopped.
   sync_ff u_byte_soft_sync (
     .clk  (byte_clk),
     .rst_n(byte_por_rst_n),
@@ -69,34 +65,22 @@ module clk_rst (
     .q    (byte_soft_sync)
   );
 
-  sync_ff u_pix_soft_sync (
-    .clk  (pix_clk),
-    .rst_n(pix_por_rst_n),
-    .d    (pix_soft_reset),
-    .q    (pix_soft_sync)
-  );
-
-  // delay the soft resets' assertion for the asynchronous clear
+  // delay the byte soft reset's assertion for the asynchronous clear
   always_ff @(posedge esc_clk or negedge esc_rst_n) begin
     if (!esc_rst_n) begin
       byte_soft_wait <= 1'b0;
       byte_soft_late <= 1'b0;
-      pix_soft_wait  <= 1'b0;
-      pix_soft_late  <= 1'b0;
     end else begin
       byte_soft_wait <= byte_soft_reset;
       byte_soft_late <= byte_soft_reset && byte_soft_wait;
-      pix_soft_wait  <= pix_soft_reset;
-      pix_soft_late  <= pix_soft_reset && pix_soft_wait;
     end
   end
 
   // Mask the soft resets in test mode so that every reset follows the pad alone while the
   // soft-reset flops shift scan data.
   assign byte_reset_in_n = rst_pad_n & ~(byte_soft_reset & byte_soft_late & ~test_mode);
-  assign pix_reset_in_n  = rst_pad_n & ~(pix_soft_reset & pix_soft_late & ~test_mode);
+  assign pix_reset_in_n  = rst_pad_n & ~(pix_soft_reset & ~test_mode);
   assign byte_soft_edge  = byte_soft_sync & ~test_mode;
-  assign pix_soft_edge   = pix_soft_sync & ~test_mode;
 
   // The byte domain's survivors of a soft reset load nothing while the synchronized request is
   // high, from the edge before the reset asserts.
@@ -130,7 +114,7 @@ module clk_rst (
   reset_sync u_pix_reset_sync (
     .clk       (pix_clk),
     .rst_in_n  (pix_reset_in_n),
-    .sync_clear(pix_soft_edge),
+    .sync_clear(1'b0),
     .test_mode (test_mode),
     .rst_out_n (pix_rst_n)
   );

@@ -77,8 +77,8 @@ reason = "the analog pads' resistor pins carry the D-PHY lanes and the front end
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg", "u_core.u_clk_rst.u_pix_soft_sync.stage2_reg"]
-reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain, whose byte and pixel chains also take the synchronized soft reset as a synchronous clear"
+gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg"]
+reason = "chip reset pin, asserted asynchronously and released through a synchronizer in each domain, whose byte chain also takes the synchronized soft reset as a synchronous clear"
 
 # lockup latches between chain segments on different trees
 [[allow]]
@@ -89,10 +89,10 @@ reason = "lockup latches (sg13g2_dllrq_1, reset tied high) join scan chain segme
 # soft resets from the register unit
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_escape.u_esc_regs.byte_soft_reset", "u_core.u_escape.u_esc_regs.pix_soft_reset", "u_core.u_clk_rst.byte_soft_late", "u_core.u_clk_rst.pix_soft_late"]
+from = ["u_core.u_escape.u_esc_regs.byte_soft_reset", "u_core.u_escape.u_esc_regs.pix_soft_reset", "u_core.u_clk_rst.byte_soft_late"]
 modes = ["func"]
-gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg", "u_core.u_clk_rst.u_pix_soft_sync.stage2_reg"]
-reason = "the soft-reset flops of the escape domain, each into a two-flop synchronizer of its domain whose output clears the reset synchronizer on a clock edge, and with their copies two escape clocks late as an AND into that synchronizer's asynchronous clear for a stopped clock"
+gated_by = ["u_core.u_clk_rst.u_byte_soft_sync.stage2_reg"]
+reason = "the soft-reset flops of the escape domain, asserted asynchronously into the pixel reset synchronizer, and the byte one into a two-flop synchronizer whose output clears the byte reset synchronizer on a clock edge, with its copy two escape clocks late as an AND into that synchronizer's asynchronous clear for a stopped clock"
 
 # the scan-out FIFO's link flags
 [[crossing]]

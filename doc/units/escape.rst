@@ -343,11 +343,11 @@ Clocks and resets
 ``clk_rst`` selects the clock roots with ``u_byte_clk_mux`` and ``u_pix_clk_mux``, which
 pass the escape clock pad in test mode, and forwards ``lcd_clk`` from the muxed pixel clock
 through ``u_lcd_clk_buf``. Every reset is released through a ``reset_sync`` in its own domain.
-The chip reset is asserted asynchronously. Each soft reset passes the two-flop synchronizer
-``u_byte_soft_sync`` or ``u_pix_soft_sync`` and asserts on the next edge of its domain's clock
-through the synchronizer's ``sync_clear``. Two escape clocks after the register's soft-reset flop
-rises, the same request also reaches the synchronizer's asynchronous clear, for a domain whose
-clock is stopped, and it is released with that flop. ``byte_soft_pending``, the synchronized byte
+The chip reset and the pixel soft reset are asserted asynchronously. The byte soft reset passes
+the two-flop synchronizer ``u_byte_soft_sync`` and asserts on the next byte clock edge through the
+synchronizer's ``sync_clear``. Two escape clocks after the register's soft-reset flop rises, the
+same request also reaches the synchronizer's asynchronous clear, for a stopped byte clock, and it
+is released with that flop. ``byte_soft_pending``, the synchronized byte
 request, holds the lanes' calibrated codes and the SRAM enables from the edge before the reset
 asserts. In test mode the synchronizers are bypassed, the soft
 resets are masked and the run flags are forced high, so every reset, ``pix_por_rst_n``
@@ -372,10 +372,11 @@ domain is out of reset. The escape side of every crossing with a domain is held 
 while that domain's run flag is low, and the domain side is reset by the domain's own
 reset, so a reset of either side clears both.
 
-A soft reset lasts 16 escape clocks (800 ns). It clears its domain within three edges of
-that domain's clock, or two escape clocks after the request while the clock is stopped, and
-the run flag falls within 3 escape clocks (4 with the clock stopped), so the escape side of
-the crossings is cleared well within the pulse. A byte-domain reset ends only after two byte clock edges, so with the HS
+A soft reset lasts 16 escape clocks (800 ns). A pixel soft reset clears its domain at once,
+and a byte soft reset within three byte clock edges, or two escape clocks after the request
+while the byte clock is stopped. The run flag falls within 3 escape clocks (4 for a byte soft
+reset with the byte clock stopped), so the escape side of the crossings is cleared well within
+the pulse. A byte-domain reset ends only after two byte clock edges, so with the HS
 clock stopped the byte domain stays in reset until the clock runs. ``rst_n`` must be low
 for at least 200 ns (4 escape clocks), and every running clock then leaves reset within
 two of its own edges after ``rst_n`` rises.

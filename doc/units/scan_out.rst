@@ -846,11 +846,11 @@ only while the link is up. A pulse that a reset leaves in a crossing arrives tog
 with the link drop, and at worst moves the panel timing once before it waits for the
 next restart.
 
-The output registers of DE and the syncs are not reset by ``pix_rst_n``. A pixel soft reset
-asserts ``pix_rst_n`` on a pixel clock edge while the clock runs, so the generator's outputs
-clear early in that cycle, and a pulse under way ends at the first pixel clock edge after the
-reset asserts. The polarity flops cannot load a reset value there, because their
-synchronizers are cleared by ``rst_n`` alone.
+The output registers of DE and the syncs are not reset by ``pix_rst_n``, whose assertion
+is asynchronous to ``pix_clk``. At a pixel soft reset they can sample the generator's
+outputs while these clear, so a pulse under way ends at the first pixel clock edge after
+the reset asserts or at the next. The polarity flops cannot load a reset value there,
+because their synchronizers are cleared by ``rst_n`` alone.
 
 If ``byte_clk`` is stopped while only the pixel domain is reset, the byte side does not
 see the reset. The pixel side then reads out the old entries and discards them while it

@@ -704,17 +704,13 @@ module dsirx_grade_tb;
   } edge_change_t;
 
   localparam int SOURCE_BYTE_RESET = -1;
-  localparam int SOURCE_PIXEL_RESET = -2;
   localparam int RESET_REPORTS = 40;
   localparam int SRAM_REPORTS = 8;
 
   bit           edge_watch = 1'b0;
   realtime      byte_rise = -1ns;
   realtime      byte_rise_period = 8ns;
-  realtime      pixel_rise = -1ns;
-  realtime      pixel_rise_period = 13ns;
   edge_change_t byte_suspects[$];
-  edge_change_t pixel_suspects[$];
   int           byte_reset_falls = 0;
   int           pixel_reset_falls = 0;
   int           falls_during_writes = 0;
@@ -731,12 +727,6 @@ module dsirx_grade_tb;
     byte_rise = $realtime;
   end
 
-  always @(posedge dut.u_core.pix_clk) begin
-    if (pixel_rise >= 0)
-      pixel_rise_period = $realtime - pixel_rise;
-    pixel_rise = $realtime;
-  end
-
   function automatic void note_byte_change(int source);
     edge_change_t change;
     if (!edge_watch || $realtime == byte_rise)
@@ -750,8 +740,6 @@ module dsirx_grade_tb;
   function automatic string source_name(int source);
     if (source == SOURCE_BYTE_RESET)
       return "byte_rst_n fell";
-    if (source == SOURCE_PIXEL_RESET)
-      return "pix_rst_n fell";
     return $sformatf("SRAM inputs of bank %0d changed", source);
   endfunction
 
@@ -788,9 +776,6 @@ module dsirx_grade_tb;
   always @(negedge dut.u_core.byte_clk)
     judge_suspects(byte_suspects, byte_rise, byte_rise_period, "byte");
 
-  always @(negedge dut.u_core.pix_clk)
-    judge_suspects(pixel_suspects, pixel_rise, pixel_rise_period, "pixel");
-
   // The reset rule applies while the byte clock runs, since rst_n may assert without it
   always @(negedge dut.u_core.byte_rst_n) begin
     if (edge_watch && clock_hs) begin
@@ -801,16 +786,10 @@ module dsirx_grade_tb;
     end
   end
 
+  // The pixel soft reset is asserted asynchronously, so its falls are only counted
   always @(negedge dut.u_core.pix_rst_n) begin
     if (edge_watch) begin
-      edge_change_t change;
       pixel_reset_falls++;
-      if ($realtime != pixel_rise) begin
-        change.at = $realtime;
-        change.rise = pixel_rise;
-        change.source = SOURCE_PIXEL_RESET;
-        pixel_suspects.push_back(change);
-      end
     end
   end
 
@@ -851,7 +830,6 @@ module dsirx_grade_tb;
 
   task automatic judge_edges(string what);
     judge_suspects(byte_suspects, byte_rise, byte_rise_period, "byte");
-    judge_suspects(pixel_suspects, pixel_rise, pixel_rise_period, "pixel");
     bench::step($sformatf("%s: byte_rst_n fell %0d times (%0d with a write in the SRAM inputs), pix_rst_n %0d times, SRAM inputs changed %0d times, %0d changes off a clock edge, %0d of them SRAM inputs",
                           what, byte_reset_falls, falls_during_writes, pixel_reset_falls, sram_changes, edge_faults,
                           sram_faults));
