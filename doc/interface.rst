@@ -1,7 +1,7 @@
 Kathmandu-DSIRX interface
 =========================
 
-This is what you see at the pins and registers of ``dsirx_chip``, release 3.0. Behaviour inside the
+This is what you see at the pins and registers of ``dsirx_chip``, release 3.0.1. Behaviour inside the
 units is in *Kathmandu-DSIRX specification*. The pins and registers are those of release 1.1, with
 the register ``POLARITY`` (0x22), which release 1.0 read as 0 and ignored on write. Release 2.0
 accepts a faster byte clock, up to 125.0 MHz (1.0 Gbps per lane) against 103.9 MHz (831 Mbps) in
@@ -13,6 +13,23 @@ instead of 2. The scan-out can also skip, cut or replace a line one byte clock l
 release 1.1, so the outcome can differ from release 1.1 only for a line that completes within a
 byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
 ``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
+
+Release 3.0.1 differs from release 3.0 only in the following:
+
+- Lanes 1 to 3 take a burst for a calibration burst only when lane 0 finds a calibration preamble
+  too, so a burst whose first bits on those lanes look like a preamble (a generic short write of
+  0xFF, a word count with 0xFF in its low byte) is received as data. A calibration burst whose
+  preamble on lane 0 has two wrong bits calibrates no lane.
+- After ``IMAGE_ROW`` moves from past the active lines into view, the next frame shows each row
+  on its own panel line.
+- A frame restart that meets a free-running panel shows its frame whole from panel line 0.
+- Merged HS register writes reach the registers in the order in which you sent them, so the wait
+  after a write of ``MODE`` grows with the entries ahead of it (section Mode changes).
+- A byte soft reset changes no SRAM word but the one written in the clock before it asserts, and
+  no calibrated delay code.
+- ``STATUS[4]`` is set by every calibration that finds no passing code, and never by a byte
+  soft reset.
+- A maximum return size set by HS reads back from ``MAX_RETURN`` and survives a byte soft reset.
 
 Release 3.0 differs from release 2.2.1 only in the following:
 

@@ -24,6 +24,17 @@ programmable active low, and ``te`` stays active high. With ``POLARITY`` at 0 th
 release 1.0 only in a reset of the pixel domain, as given in *Kathmandu-DSIRX interface*, section
 Panel outputs in reset.
 
+Release 3.0.1
+-------------
+
+Release 3.0.1 keeps release 3.0's clocks, pins, registers, floorplan and budgets, and mends seven
+faults that 3.0's ports showed. What you see differently is listed in *Kathmandu-DSIRX interface*.
+Inside the chip, lanes 1 to 3 take lane 0's preamble flag (section Lane receivers and merger), the byte soft
+reset asserts on a byte clock edge and the SRAM pin registers have no reset (section Resets), the
+HS register image drains in the order of the writes (section Configuration crossings), and the
+pixel side masks the timing generator's events in the clock after a restart (section Scan-out).
+The layout is built afresh from this RTL by the same scripts.
+
 Release 3.0
 -----------
 
