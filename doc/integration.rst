@@ -8,9 +8,11 @@ implementation.
 Hand-off views
 --------------
 
-Release 3.0 is the current release: the pixel clock rises to 77.0 MHz for 1920 x 1200 panels at
-60 Hz, release 2.2.1's ``MODE[0]`` change is in the RTL, and the spares are placed afresh (section
-Release 3.0). Release 2.2.1 is rebuilt from commit c3728f5, where ``make signoff``
+Release 3.0.1 is the current release: it keeps release 3.0's clocks, pins, registers and
+floorplan and mends seven faults of 3.0's RTL (section Release 3.0.1). Release 3.0 drove the
+pixel clock to 77.0 MHz for 1920 x 1200 panels at 60 Hz, took release 2.2.1's ``MODE[0]`` change
+into the RTL and placed the spares afresh (section Release 3.0), and it is rebuilt from commit
+69d6d5f. Release 2.2.1 is rebuilt from commit c3728f5, where ``make signoff``
 builds releases 2.2 and 2.2.1, release 2.2 also from its own commit 2a53350, release 2.1 from
 11962c6, release 2.0 from 270bffb, and releases 1.0 and
 1.1 from e470de2. The pins, the abstract and the pad table of every release agree; the netlists,
@@ -403,6 +405,23 @@ as a patch, and a sign-off configuration of its own with the same limits (commit
 that database as the start and keeps the base layers, the pins, the pin order and the outline,
 so that sign-off failed on any moved, added or removed cell, and its equivalence checks compared
 the final netlist with the patched RTL. A later change can follow the same pattern.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is laid out afresh from its RTL by release 3.0's scripts, so every view but the
+pins, the abstract's outline and the pad table is new. Its changes at the pins are listed at the
+head of *Kathmandu-DSIRX interface*. For the host:
+
+- a calibration burst whose preamble on lane 0 has two wrong bits calibrates no lane, so lane 0
+  must receive the preamble as well as the other lanes;
+- the wait after an HS write of ``MODE`` grows by 200 ns for each register entry that waits ahead
+  of it, so write ``MODE`` first in its burst when the wait matters;
+- an HS generic long write of both registers of a window is checked one register at a time, so
+  move a window by two single writes in a legal order, or by the DCS commands.
+
+Inside, each bank's SRAM address, data, mask and write registers have no reset, and the floorplan
+gives each of their reset pins its own tie cell.
 
 Release 3.0
 -----------

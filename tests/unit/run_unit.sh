@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Unit test runs
 # Usage: tests/unit/run_unit.sh [--rtl DIR] [--build DIR] UNIT [UNIT...]
-# Units: lanes line_store scan_out escape parser unpack mem_cmd gating shift_gate
+# Units: lanes line_store scan_out escape parser unpack mem_cmd reset_sync gating shift_gate
 # Exit status: 0 when every run passed, 1 when a run failed, 2 when a run could not be built or run.
 set -u
 
@@ -109,6 +109,10 @@ for unit in "$@"; do
     mem_cmd)
       build_test mem_cmd_tb $rtl/dsirx_pkg.sv $rtl/clk_gate.sv $rtl/pixel_unpack.sv $rtl/mem_cmd.sv tests/unit/mem_cmd_tb.sv || status=$?
       [ $status -eq 0 ] && { run_test mem_cmd_tb 'mem_cmd_tb: [0-9]+ passed, 0 failed' "$build/mem_cmd_tb.log" || status=$?; }
+      ;;
+    reset_sync)
+      build_test reset_sync_tb $rtl/clk_mux.sv $rtl/reset_sync.sv tests/unit/reset_sync_tb.sv || status=$?
+      [ $status -eq 0 ] && { run_test reset_sync_tb 'reset_sync_tb: PASS' "$build/reset_sync_tb.log" || status=$?; }
       ;;
     gating)
       build_test gating_tb $(core_files) tests/unit/gating_tb.sv $srams || status=$?
