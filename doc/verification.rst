@@ -1269,5 +1269,17 @@ which ``make ci`` runs through the targets check.
        byte reset and the SRAM inputs must move only on byte clock edges, and the store must keep
        every word but those that the writes after each reset carry.
 
+Sign-off's mutant draw follows the new RTL, and the locked bench catches 25 of its 30 mutants over
+all modules (83.3%, against at least 85%) and 17 of 20 in control logic. Two survivors lie in the
+new logic. In the first (draw number 0) every line start of the scan-out reader carries the
+start-of-frame flag, which no run of the locked bench, the grade testbench or the unit tests
+reaches. In the second (31) the byte reset synchronizer's first stage ignores the synchronous
+clear, so a soft reset ends one byte clock earlier, which the reset synchronizer's unit test
+``reset_sync_tb`` measures and fails on. Of the control survivors, the lane test catches the
+lane-0 preamble flag held low (100). ``make unit-fault`` plants 31 and 100 and needs their tests
+to fail. The others are release 3.0's kinds: a reset-less return flag (1), one bit of a bank's
+read latency (25, which the line-store test catches) and a clock gate's test enable (26). The bench
+is locked, so the check stays listed in ``tb/pending`` with its figure.
+
 A review of the changes worked cases through the new lane rule, the soft resets and the drain
 order. Its findings are in *Kathmandu-DSIRX design review*, section Release 3.0.1.
