@@ -1276,10 +1276,13 @@ start-of-frame flag, which no run of the locked bench, the grade testbench or th
 reaches. In the second (31) the byte reset synchronizer's first stage ignores the synchronous
 clear, so a soft reset ends one byte clock earlier, which the reset synchronizer's unit test
 ``reset_sync_tb`` measures and fails on. Of the control survivors, the lane test catches the
-lane-0 preamble flag held low (100). ``make unit-fault`` plants 31 and 100 and needs their tests
-to fail. The others are release 3.0's kinds: a reset-less return flag (1), one bit of a bank's
-read latency (25, which the line-store test catches) and a clock gate's test enable (26). The bench
-is locked, so the check stays listed in ``tb/pending`` with its figure.
+lane-0 preamble flag held low (100) and the wait cleared in the wrong state (103), and the
+response flag of the escape registers without its reset (102) is loaded in every escape clock, so
+it differs only in the first clock after the chip reset. ``make unit-fault`` plants 31 and 100 and
+needs their tests to fail. The others are release 3.0's kinds: a reset-less return flag (1, which
+the line-store test's assertions catch), one bit of a bank's read latency (25, which the
+line-store test catches) and a clock gate's test enable (26). The bench is locked, so the check
+stays listed in ``tb/pending`` with its figure.
 
 A review of the changes worked cases through the new lane rule, the soft resets and the drain
 order. Its findings are in *Kathmandu-DSIRX design review*, section Release 3.0.1.
