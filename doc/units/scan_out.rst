@@ -972,6 +972,12 @@ lines it sent. The reader takes ``mode_byte`` in place of the byte copy of ``MOD
        20 to 40 us, with the restart moved over every pixel clock of a line around the free
        panel's frame start. Every frame must be whole without underruns. The run fails unless
        a restart met the generator at h 0, v 0.
+   * - restart with the reader ahead
+     - 16-pixel lines, so that the FIFO holds two whole lines, and frame 3 sent eight times
+       faster, so that frame 4's restart meets panel line 2 of frame 3 while the line starts of
+       later lines wait in the FIFO. A pause of the pixel clock moves the restart to four points
+       of the line. Frame 4 must show line *k* on line *k* with no underrun, and the run fails
+       unless the seek for ``sof`` discarded a line start of another line at every point.
    * - compare check
      - in every byte clock of a decision or a job, ``line_index`` and ``reader_tag`` equal those
        of the clock before, and ``panel_past``, ``panel_here`` and ``later_complete`` agree

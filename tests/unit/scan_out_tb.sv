@@ -2071,6 +2071,82 @@ module scan_out_tb;
     restore_periods();
   endtask
 
+  // a restart with the reader lines ahead in the old frame
+  // Send frame 3 eight times faster, so that frame 4's restart meets panel line 2 of frame 3
+  // while the FIFO holds the line starts of the two lines after it. Lines of 16 pixels let the
+  // FIFO hold two whole lines, and a pause of the pixel clock moves the restart across line 2.
+  // The seek for sof must pass over those line starts, and panel line k of frame 4 must show its
+  // line k.
+  localparam int AHEAD_POINTS = 4;
+
+  // count line starts of lines other than line 0 that the seek for sof discards
+  int starts_passed = 0;
+
+  always @(negedge pix_clk) begin
+    if (dut.u_output.seek_sof && dut.u_output.in_step && dut.u_output.drop_pair
+        && dut.u_output.fifo_data[48] && !dut.u_output.fifo_data[49]) begin
+      starts_passed++;
+    end
+  end
+
+  function automatic int last_shown_line(int shown);
+    int last;
+    last = -1;
+    for (int line = 0; line < MAX_LINES; line++) begin
+      if (line_status[shown][line] != NONE) begin
+        last = line;
+      end
+    end
+    return last;
+  endfunction
+
+  task automatic test_restart_reader_ahead();
+    int shown;
+    int passed_before;
+    int pause_clocks;
+    for (int point = 0; point < AHEAD_POINTS; point++) begin
+      default_timing();
+      h_active = 16;
+      h_back   = 24;
+      pause_clocks = point * h_total_pairs() / AHEAD_POINTS;
+      start_test($sformatf("restart with the reader ahead, pixel clock paused %0d clocks",
+                           pause_clocks));
+      load_config();
+      packet_clocks = 16;
+      fast_frame[3] = 1'b1;
+      passed_before = starts_passed;
+      fork
+        run_frames(5);
+        begin
+          wait (panel_frame_of(3) >= 0);
+          pix_pause = pause_clocks * pix_period;
+        end
+      join
+      finish_run();
+      packet_clocks = PACKET_CLOCKS;
+
+      // check the frame cut by the restart, then the frames after it
+      shown = panel_frame_of(3);
+      $display("%t   seek for sof passed over %0d line starts, frame 3 shown to line %0d",
+               $realtime, starts_passed - passed_before,
+               (shown < 0) ? -1 : last_shown_line(shown));
+      if (starts_passed == passed_before) begin
+        fail("the seek for sof met no line start of another line");
+      end
+      for (int line = 0; line < 2; line++) begin
+        expect_line(3, line, FULL);
+      end
+      expect_frame_full(2);
+      expect_frame_full(4);
+      expect_frame_full(5);
+      expect_count("underrun", underrun_count, 0, 0);
+      expect_count("line replaced", replaced_count, 0, 0);
+      expect_count("line dropped", dropped_count, 0, 0);
+      expect_count("misplaced line", misplaced_count, 0, 0);
+      expect_slots_free();
+    end
+  endtask
+
   // run every test
   initial begin
     errors = 0;
@@ -2101,6 +2177,7 @@ module scan_out_tb;
     test_hidden_rows();
     test_restart_in_line();
     test_restart_at_frame_start();
+    test_restart_reader_ahead();
     report_compare_checks();
     if (errors == 0) begin
       $display("%t scan_out_tb PASS", $realtime);
