@@ -17,10 +17,10 @@ unit:
 	tests/unit/run_unit.sh --build $(UNIT) $(UNITS)
 
 # Faults put back into a copy of the RTL by a patch, each with the unit whose test must fail
-# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, and two mutants that
-# sign-off's locked bench lets survive (its draw numbers 31 and 100)
-UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape mutant_reset_sync_stage1:reset_sync \
-               mutant_lane0_preamble_found:lanes
+# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, and three mutants
+# that sign-off's locked bench lets survive (its draw numbers 0, 31 and 100)
+UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape mutant_reader_sof:scan_out \
+               mutant_reset_sync_stage1:reset_sync mutant_lane0_preamble_found:lanes
 
 # Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
 .PHONY: unit-fault

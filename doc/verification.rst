@@ -1272,13 +1272,15 @@ which ``make ci`` runs through the targets check.
 Sign-off's mutant draw follows the new RTL, and the locked bench catches 25 of its 30 mutants over
 all modules (83.3%, against at least 85%) and 17 of 20 in control logic. Two survivors lie in the
 new logic. In the first (draw number 0) every line start of the scan-out reader carries the
-start-of-frame flag, which no run of the locked bench, the grade testbench or the unit tests
-reaches. In the second (31) the byte reset synchronizer's first stage ignores the synchronous
+start-of-frame flag, which no run of the locked bench or the grade testbench reaches. The
+scan-out unit test's case restart with the reader ahead sends a short frame, so that the restart
+meets a FIFO holding later lines of it, and fails on the mutant with ``panel frame 1581 line 0
+shows row 4``. In the second (31) the byte reset synchronizer's first stage ignores the synchronous
 clear, so a soft reset ends one byte clock earlier, which the reset synchronizer's unit test
 ``reset_sync_tb`` measures and fails on. Of the control survivors, the lane test catches the
 lane-0 preamble flag held low (100) and the wait cleared in the wrong state (103), and the
 response flag of the escape registers without its reset (102) is loaded in every escape clock, so
-it differs only in the first clock after the chip reset. ``make unit-fault`` plants 31 and 100 and
+it differs only in the first clock after the chip reset. ``make unit-fault`` plants 0, 31 and 100 and
 needs their tests to fail. The others are release 3.0's kinds: a reset-less return flag (1, which
 the line-store test's assertions catch), one bit of a bank's read latency (25, which the
 line-store test catches) and a clock gate's test enable (26). The bench is locked, so the check
