@@ -501,10 +501,8 @@ layout, so it gives ``LAYOUT_TARGETS=0`` and the check prints that these are not
      - at most a quarter of the workload's core power above
 
 A target named in ``TARGET_MISSES`` (``NAME=REASON``, separated by semicolons) that fails is
-printed as a listed miss with its reason, and the check still passes. Release 3.0 lists the hold
-cells (``scripts/checks.mk`` gives the reason): about 520 of its 2,088 pad the escape register
-read's held word, which shift mode times between the byte and escape trees. A listed target that
-passes is printed as met.
+printed as a listed miss with its reason, and the check still passes. A listed target that passes
+is printed as met. Release 3.0.1 lists none.
 ``make signoff`` runs ``make power-states`` after the sign-off run, so that the check finds both
 reports.
 

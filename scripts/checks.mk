@@ -111,11 +111,7 @@ HOLD_CELL_BASELINE ?= 2804
 FAST_CORNER ?= fast_1p32V_m40C
 HOLD_FLOORS ?= func byte_clk 0.113 func esc_clk 0.119 func pix_clk 0.152 shift scan_clk 0.113
 IDLE_SUMMARY ?= build/power/ulps_off/summary.txt
-# Release 3.0 misses the hold-cell bar. Shift mode times the escape register read's held word
-# (456 bits from the byte tree's gated branch into the escape tree's) as a synchronous path, and
-# on the routed layout its bits fall short of the scan group's 0.113 ns floor, so the ECO round
-# pads each bit.
-TARGET_MISSES ?= hold cells=about 520 of them pad the held word of the escape register read (u_read_cdc hold_reg to data_reg), which shift mode times as a synchronous path between the byte and escape trees, where release 2.2.1's trees left it above the scan floor
+TARGET_MISSES ?=
 export LAYOUT_TARGETS SIGNOFF_REPORT SIGNOFF_TIMING POWER_RUN POWER_BASELINE_VERSION CORE_POWER_BASELINE_MW
 export CORE_POWER_CUT_PCT HOLD_CELL_NAMES HOLD_CELL_BASELINE FAST_CORNER HOLD_FLOORS IDLE_SUMMARY
 export TARGET_MISSES
