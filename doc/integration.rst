@@ -446,8 +446,10 @@ domain within 150 um, and they keep 10 um from the logic that feeds the RGB outp
 Open items
 ----------
 
-Release 3.0 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
-did for every release before. The figures are those of the release run (run record *Release 3.0
+Release 3.0.1 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
+did for every release before, and its mutant check finds the locked bench short of the new
+logic. The project's utilization check fails at 55.3%, and one netlist run of its targets check
+outlasted its budget. The figures are those of the release run (run record *Release 3.0.1
 sign-off run*).
 
 .. list-table::
@@ -462,6 +464,14 @@ sign-off run*).
        ``dsirx_chip:routing:top_layer`` in ``tb/pending`` keeps it open as a fault of the check,
        and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
        reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
+   * - Mutants
+     - The locked bench catches 25 of the 30 mutants that sign-off draws over all modules (at
+       least 26). Two survivors lie in release 3.0.1's new logic, and the project's unit tests
+       catch both. The row ``dsirx_chip:mutants:all`` keeps the check open.
+   * - Utilization
+     - 55.3% of the core left by SRAMs, halos and the keep-out, against 52% +/- 2, because the
+       mends added cells to a core fixed at release 1.0's RTL freeze. A later release that may
+       change the floorplan can take the core from the cell area again.
    * - Hold margin
      - The worst hold slack at the front end's ``LP_TX`` inputs is +0.140 ns at the fast corner,
        against their output delay of 4.8 ns (release 1.0 +0.083 ns, release 1.1 +0.119 ns), and

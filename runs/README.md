@@ -4,9 +4,10 @@ One row per run that decided something; the record of each is the file named in 
 Slack is the byte clock's at the slow corner (5% derates, 3% uncertainty), in ns, with ideal
 clocks before the clock tree. Area is standard-cell area.
 
-The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0
+The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0.1
 (`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
-spare-map`, `scripts/spare_map.py`), both drawn from the development build of commit 586ed2f, whose final DEF is the release build's to the byte (MD5 5296563e…). The others
+spare-map`, `scripts/spare_map.py`), both drawn from the release build of commit 8c38082 (final
+DEF MD5 98fae7ac…). The others
 are kept from the runs whose records show them.
 
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
@@ -47,3 +48,5 @@ are kept from the runs whose records show them.
 | Release 3.0 spare placement: same-domain spare flip-flops, delay cells, clearance from the decode tree | 2cd72e3 | final layout, sign-off's timing groups | +0.423 (byte); pixel +1.230 | 0 | +0.127 | 0 | not run | | [backend_spares_3_0.rst](backend_spares_3_0.rst) |
 | Release 3.0 RTL changes and freeze: sync guard, line parity, held command frame event | 3c7a97c | final layout, sign-off's timing and function groups | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | not run | | [rtl_3_0.rst](rtl_3_0.rst) |
 | Release 3.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 69d6d5f | sign-off | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | 0 markers | 0.901 mm2 | [signoff_release_3_0.rst](signoff_release_3_0.rst) |
+| Release 3.0.1 mends: the first layouts, the spare stage's tie net, the reset as data, the pixel soft reset, the crossings check | 350b284, d6b7124 | final layout, sign-off's timing, crossings and function groups | -1.282 placed with the reset as data, then -0.234 placed and +0.404 final (byte); pixel +0.623 | 0 | +0.123 | 0 | not run | | [rtl_3_0_1.rst](rtl_3_0_1.rst) |
+| Release 3.0.1: fresh clone, `.ci/run`, `make signoff --record`, `--release` | 8c38082 | sign-off | +0.361 (byte); pixel +1.078 | 0 | +0.124 | 0 | 0 markers | 0.930 mm2 | [signoff_release_3_0_1.rst](signoff_release_3_0_1.rst) |
