@@ -3,95 +3,100 @@
 Kathmandu-DSIRX is a four-lane MIPI DSI-2 receiver on D-PHY that drives a 1920 x 1080 or
 1920 x 1200, 60 Hz parallel RGB panel. It is one IHP SG13G2 chip, implemented flat as
 `dsirx_chip`: a ring of 94 bonded pads in a 100-pin LQFP, a black-box D-PHY front end in the
-north-west corner, eight 1024 x 64 SRAMs as an 11-line store, about 28,000 logic cells and
+north-west corner, eight 1024 x 64 SRAMs as an 11-line store, about 30,000 logic cells and
 1,500 spare cells for metal-only changes. It is timed at a 125 MHz byte clock, which takes links
 of 831 Mbps to 1.0 Gbps per lane, and a 77.0 MHz pixel clock.
 
 ![routed layout](runs/pictures/final.png)
 
-## Release 3.0
+## Release 3.0.1
 
-Release 3.0 is the current release, commit 69d6d5f. It raises the pixel clock from 69.25 to 77.0 MHz (12.987 ns),
-so that the chip drives 1920 x 1200 panels at 60 Hz with reduced blanking (2080 x 1235 total) as
-well as 1080p. The line is still 1920 pixels, so the line store, the byte clock, the pins and the
-die stay. The timing registers reset to 1080p, and a host writes the WUXGA values
-(doc/interface.rst, Panel timings). For WUXGA the host must run every lane at 924 Mbps or more and
-keep the pixel clock's high time within 45% to 55% of its period.
+Release 3.0.1 is the current release, commit 8c38082. It keeps release 3.0's clocks, pins,
+registers and floorplan (1080p at 69.25 MHz and 1920 x 1200 at 77.0 MHz, four lanes of 831 Mbps
+to 1.0 Gbps) and mends seven faults that release 3.0's ports showed. The layout is built afresh
+from the mended RTL by release 3.0's scripts. What you see differently is listed at the head of
+doc/interface.rst.
 
 What changed, and why:
 
-- Release 2.2.1's metal-only change of `MODE[0]` is folded into the RTL, so its flip-flops are
-  ordinary registers in the scan chains (four chains of 2,245), and the bench is 2.2.1's.
-- At the new clocks the bench's `link` and `frame` runs failed on 2.2.1's RTL and on 2.2's. Both
-  were design faults: a lane could take a byte left from before HS entry for HS-zero (the sync
-  search now waits for two zero bytes, and the host sends at least three), and after a stopped
-  byte clock the scan-out could show a late line start as the next line (each line start now
-  carries its line's parity).
-- A switch to command mode applied just before vertical blanking no longer loses the frame
-  event (2.2.1's review row E6): the pixel side holds that event until the mode has settled.
-- The spares are placed afresh by 2.2's plan with its two gaps closed: every flip-flop has a
-  spare flip-flop of its own clock domain within 150 um, and every cluster holds a delay cell.
-  They keep 10 um from the logic that feeds the RGB output registers, where 2.2's spares had
-  lengthened the pixel decode tree.
-- The clock-tree step chooses the lane delay codes' clock tap by the code outputs' setup, which
-  took the byte clock from +0.005 to about +0.5 ns on the new netlist.
-- No register stage was added at the panel outputs: the pixel clock met 12.987 ns on the first
-  layout (runs/trial_3_0.rst), so the latency at the pins is 2.2.1's.
+- A burst whose lane 1, 2 or 3 carried sync, 0xFF and a byte starting with three ones (a generic
+  short write of 0xFF, a word count with 0xFF in its low byte) was taken for a calibration burst
+  and lost. Lanes 1 to 3 now take a preamble only when lane 0, whose first byte is never 0xFF in
+  legal traffic, has found one too.
+- After `IMAGE_ROW` moved into view from past the active lines, the next frame showed row 0
+  twice. Stale entries of a frame that was not shown no longer end the pixel side's frame seek,
+  and the reader cuts the row in progress at each frame event.
+- A frame restart that met a free-running panel lost or shifted lines, because the pixel side
+  took the timing generator's outputs from before the jump for the new frame's. They are masked
+  for that clock.
+- Merged HS register writes drained lowest address first, so a legal window move by generic
+  writes could be rejected. They now drain in the order that the host wrote them.
+- A byte soft reset cleared the SRAM pin registers asynchronously while the SRAMs ran, and the
+  calibrated codes could load from cleared state. The byte soft reset now asserts on a byte
+  clock edge, the SRAM enables and code loads are held one edge earlier, and the SRAM address,
+  data, mask and write registers have no reset (each gets its own tie cell at the floorplan).
+- `STATUS[4]` missed a second failed calibration and was set by a byte soft reset. It now comes
+  from a pulse per failed calibration.
+- A maximum return size set by HS never reached `MAX_RETURN`. The register image now takes its
+  copy.
 
-**Release 3.0 is not signed off.** Its recorded run at commit 69d6d5f ends in SIGNOFF OPEN with one
-open item, routing's top layer, a fault of the check for a chip with a pad ring (below), and
-`signoff run --release` fails on that item alone. Every other check of sign-off passes. Every
-own check passes, with the hold-cell count listed as a miss (below).
+Each fault has a test that fails on release 3.0's RTL and passes now, and `make ci` checks both
+with release 3.0's RTL put back into a copy (doc/verification.rst, Release 3.0.1 checks). The
+unit tests now run in `make ci`. The pixel soft reset stays asynchronous, because the locked bench
+expects RGB and `te` to clear as it asserts (runs/rtl_3_0_1.rst).
+
+**Release 3.0.1 is not signed off.** Its recorded run at commit 8c38082 ends in SIGNOFF OPEN with
+two open items: routing's top layer, a fault of the check for a chip with a pad ring, and the
+mutant check, where the locked bench misses two mutants of the new logic that the project's unit
+tests catch. `signoff run --release` fails on those two items alone, with the record 25 of 25. Two of the project's own checks fail on listed items: utilization
+at 55.3% in the core fixed at RTL freeze, and one netlist run over the targets check's time
+budget (below). Every other check of sign-off and every other own check passes.
 
 ## Targets and results
 
-The figures come from the release run at commit 69d6d5f: `make ci`, then `make signoff
-SIGNOFF_ARGS=--record`, then `signoff run --release`, from a fresh clone with an empty build
-folder (runs/signoff_release_3_0.rst). Later commits change only documents, records and
-pictures. Release 2.2.1's column is its own release run at commit c3728f5. Slack is sign-off's, at the slow corner for setup and the fast corner for hold, with 5%
-derates and 3% setup uncertainty. The power figures come from the bench's workload run with the
-byte clock at 8.0 ns, the escape clock at 50 ns and the pixel clock at each release's period.
+The figures come from the release run at commit 8c38082: `make signoff SIGNOFF_ARGS=--record`,
+then `signoff run --release`, from a fresh clone with an empty build folder, and `.ci/run` on a
+second fresh clone (runs/signoff_release_3_0_1.rst). Later commits change tests, documents, the
+pending list, records and pictures, not the design or its flow. Release 3.0's column is its own
+release run at commit 69d6d5f. Slack is sign-off's, at the slow corner for setup and the fast
+corner for hold, with 5% derates and 3% setup uncertainty. The power figures come from the bench's
+workload run with the byte clock at 8.0 ns, the escape clock at 50 ns and the pixel clock at
+12.987 ns.
 
-| Target | Specification | Release 2.2.1, 14.44 ns | Release 3.0, 12.987 ns |
+| Target | Specification | Release 3.0 | Release 3.0.1 |
 |---|---|---|---|
-| Setup: byte, pixel, panel, escape | met | +0.528, +0.944, +1.953, +38.811 ns | **+0.557, +1.377, +1.550, +37.128 ns** |
-| Panel window at the pins: setup, hold at slow, hold at fast | 3 ns setup and hold at 10 pF | +1.953, +3.776 ns | **+1.550, +2.527, +3.052 ns** |
-| `te` at its pin (4.0 ns output delay) | met | 8.095 ns, +1.912 ns | **7.220 ns, +1.377 ns** |
-| Hold at fast: byte, escape, pixel, scan | at least +0.113, +0.119, +0.152, +0.113 ns | +0.129, +0.135, +0.166, +0.129 ns | **+0.124, +0.130, +0.165, +0.124 ns** |
-| Scan shift | four equal chains that shift, 25 MHz | 4 x 2,238, +15.635 ns | **4 x 2,245, +15.681 ns** |
-| Scan and panel port skew | at most 1.2 and 0.5 ns | 0.891, 0.075 ns | 0.893, 0.075 ns |
-| Clock slew | at most 150 ps | 85.7 ps | 81.6 ps |
-| Logic cells, utilization | 52 +/- 2% of the core left by SRAMs and keep-out | 28,185, 52.4% | 28,269, **53.6%** |
-| Hold cells | at most 1,869 | 1,461 | **2,088, missed** (below) |
-| Core power on the workload | at most 34.98 mW | 29.87 mW (99.50 mW with pads) | **32.16 mW** (108.48 mW with pads) |
-| Core power, display off in ULPS | at most a quarter of the workload's | 2.457 mW, 8.2% | 2.566 mW, 8.0% (own measurement) |
+| Setup: byte, pixel, panel, escape | met | +0.557, +1.377, +1.550, +37.128 ns | **+0.361, +1.078, +1.347, +37.614 ns** |
+| Panel window at the pins: setup, hold at slow, hold at fast | 3 ns setup and hold at 10 pF | +1.550, +2.527, +3.052 ns | **+1.347, +2.609, +3.093 ns** |
+| `te` at its pin (4.0 ns output delay) | met | 7.220 ns, +1.377 ns | **7.520 ns, +1.078 ns** |
+| Hold at fast: byte, escape, pixel, scan | at least +0.113, +0.119, +0.152, +0.113 ns | +0.124, +0.130, +0.165, +0.124 ns | **+0.124, +0.130, +0.164, +0.124 ns** |
+| Scan shift | four equal chains that shift, 25 MHz | 4 x 2,245, +15.681 ns | **2,304, 2,304, 2,303, 2,304, +14.142 ns** |
+| Scan and panel port skew | at most 1.2 and 0.5 ns | 0.893, 0.075 ns | 0.802, 0.075 ns |
+| Clock slew | at most 150 ps | 81.6 ps | 82.1 ps |
+| Synthesized logic cells, utilization | 52 +/- 2% of the core left by SRAMs and keep-out | 28,269, 53.6% | 30,338, **55.3%, missed** (below) |
+| Hold cells | at most 1,869 | 2,088, missed | **1,439** |
+| Core power on the workload | at most 34.98 mW | 32.16 mW (108.48 mW with pads) | **32.12 mW** (108.44 mW with pads) |
+| Core power, display off in ULPS | at most a quarter of the workload's | 2.566 mW, 8.0% | 2.597 mW, 8.1% (own measurement) |
 | Read latency, every bank | at most 6 byte clocks | 5 | 5 |
 | Payload and underrun | 4 bytes per byte clock, none | 4.0, 0 | 4.0, 0 |
-| WUXGA video across vertical blanking, P2 at one grant in two | every line whole, no underrun | | **pass, pass** (grade testbench) |
-| Switch to command just before vertical blanking | no lost frame (row E6) | a frame of underruns | **pass** |
-| Spares: full clusters, reach, area | at least 45, 150 um, at most 1.5% | 70 (67 after 2.2.1), 143.0 um, 1.17% | 73 of 83, 147.3 um, 1.30% |
-| Spares: same-domain flip-flop within 150 um, delay cell in every full cluster | 3.0's plan | 17 flip-flops without, none | **every flip-flop (141.9 um), 73 of 73** |
-| IR drop, EM | within 3%, clean | 0.48%, 24.7% | 0.53%, 30.8% |
+| WUXGA video, P2 at one grant in two, switch just before vertical blanking | every line whole, no lost frame | pass | pass (grade testbench) |
+| Release 3.0's seven faults | each mended, with a test that fails on 3.0 | | **pass** (grade testbench and unit tests) |
+| Spares: full clusters, reach, same-domain flip-flop, delay cells | at least 45, 150 um, 150 um, every full cluster | 73 of 83, 147.3 um, 141.9 um, 73 of 73 | 74 of 84, 147.4 um, 143.4 um, 74 of 74 |
+| IR drop, EM | within 3%, clean | 0.53%, 30.8% | 0.53%, 23.8% |
 | DRC, LVS | clean | 0, 24 of 24 | 0, 24 of 24 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% | 96.4/95.0%, 90/95% | 96.4/95.0%, 86.7/95% |
+| Coverage, mutants | 90% lines and branches, 85% and 70% | 96.4/95.0%, 86.7/95% | 96.3/95.0%, **83.3/85%, open** (below) |
 
-The pixel clock's worst path is now `te`, whose register is clocked on the pixel tree and whose
-pad stands 2 mm away on the west edge. The decode tree that set 2.2.1's figure follows with
-+1.461 ns (to `lcd_rgb[39]`), and its next paths have +2.26 ns and more. The panel window's setup fell with the shorter period by 0.40 ns,
-against 0.73 ns that the half period lost.
+Utilization misses its bar: the mends add about 36,000 um2 of cells (the lanes' sync history and
+wait, the HS register image's order queue, a tie cell for each reset pin of the SRAM pin
+registers) to the core that release 1.0 fixed at its RTL freeze. The targets check's netlist runs
+also stopped `reset_random` on the final netlist at the check's 40 s budget; run alone on that
+netlist it passes in 34.4 s, and sign-off's gate simulation passes every run on both netlists.
+Both are listed in `tb/pending`. The hold-cell count is met again: the escape register read's held
+word, which padded about 520 hold cells in release 3.0, needs few on this layout. The pixel
+clock's worst path is still `te`.
 
-The hold-cell count misses the bar by 219 cells. About 520 of them pad the escape register
-read's held word (456 bits from `u_read_cdc.hold_reg` to `data_reg`): shift mode runs the byte
-and escape trees from one clock and times that word as a synchronous path, and on this layout the
-escape tree's branch of it lies later than the byte tree's, so the ECO round lifts each bit to
-the scan group's floor. Release 2.2.1's trees left the word above the floor. A buffer at the root
-of the source branch was tried at the clock-tree stage and did not remove them, because the
-shortfall appears only after routing. The miss is listed in the targets check
-(`TARGET_MISSES`, scripts/checks.mk).
+## Earlier releases
 
-## Releases 2.2.1, 2.2, 2.1, 2.0, 1.0 and 1.1
-
-Release 2.2.1 is rebuilt from its release commit c3728f5, where `make signoff` builds release 2.2
+Release 3.0 is rebuilt from its release commit 69d6d5f. Release 2.2.1 is rebuilt from its release commit c3728f5, where `make signoff` builds release 2.2
 and the change level of 2.2.1. Release 2.2 is also rebuilt from its own commit 2a53350, release
 2.1 from 11962c6, release 2.0 from 270bffb, and releases 1.0 and 1.1 from e470de2: check one out
 and run `make signoff`. Sign-off's lock check at those commits differs from today's lock on the
@@ -101,37 +106,44 @@ make) and, before 2.0, on the byte clock (9.624 ns), so compare those against th
 ## Status
 
 Closed:
-- release 2.2.1 folded into the source, the change level retired, the lock's bench and limits in
-  place, and the twelve runs at the grade's clocks;
-- the bench's `link` and `frame` failures at 12.987 ns, each found in the waveforms and fixed in
-  the RTL (runs/rtl_3_0.rst); review row E6 fixed in the RTL;
-- the specification and interface for 3.0 with the budgets at 12.987 ns, and review rows W1 to
-  W14 with their tests (doc/design_review.rst);
-- the trial at 12.987 ns (runs/trial_3_0.rst), the RTL freeze at 3c7a97c with no output stage;
-- the grade testbench's WUXGA, P2 and E6 runs, each seen failing on a planted fault or on
-  2.2.1's scan-out, in the targets check and, short, in CI; coverage and mutants at their bars;
-- the layout at 12.987 ns with the spare plan's two gaps closed, and every 2.2.1 bar at the new
-  clocks but the hold-cell count.
+- the seven faults of release 3.0 found at its ports, each mended at its cause with a test that
+  fails on release 3.0's RTL and passes now, checked in CI (doc/design_review.rst, rows P1 to P7);
+- the interface's eight silent or wrong points of release 3.0 (doc/interface.rst);
+- a review of the changes, whose findings P8 to P12 are fixed in the documents or stated as
+  limits;
+- the unit tests in `make unit` and CI, each failing on its own failure, the parser test's model
+  brought to release 3.0's rule for a VSS in command mode;
+- the layout of the mended RTL and its sign-off run, with every 3.0 bar held but utilization.
 
 Open, in `tb/pending`:
 - Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
   Tried again with signoff 1.6d on this layout, it fails the same way. `make
   check-route-layers` stands in and passes.
-
-Missed and listed:
-- Hold cells: 2,088 against at most 1,869 (above).
+- Mutants over all modules: the locked bench catches 25 of the new draw's 30 (83.3%, at least
+  85%). Two survivors lie in the new logic (the reader's start-of-frame flag at every line start,
+  and the byte reset synchronizer's first stage ignoring the synchronous clear), and the project's
+  unit tests catch both. The bench is locked, so the check stays open. The control draw passes
+  (17 of 20).
+- Utilization (own check): 55.3% against 52% +/- 2 in the core fixed at RTL freeze (above).
+- Targets (own check): one run on the final netlist over the check's 40 s budget, which passes
+  in 34.4 s alone (above).
 
 Weak points:
+- An HS generic long write of both registers of a window is checked one register at a time,
+  where the same write by LPDT is checked as a pair (row P10). Its cause predates release 3.0's
+  faults and is not mended here.
+- Lane 0 takes a sync with one wrong bit, followed by a data identifier with one zero bit and a
+  byte starting with three ones, for a calibration preamble (row P9).
+- A waiting lane 1, 2 or 3 uses the merger's margin, so lanes more than two byte clocks apart can
+  overflow its FIFO (row P8). The front end's limit is two byte clocks.
 - The panel window assumes a 45% to 55% duty cycle at `pix_clk`; its 45% and 55% margins are
   derived from the 50% timing, not timed (review row W8).
 - A byte clock stopped across two line events with the display on can show lines whole but on
   the wrong panel line until the next restart (row W11); the host must not stop it.
-- The grade testbench reads and forces three internal nets, so sign-off's mutant check cannot
-  take it as an extra bench; its runs count in the project's targets check only.
+- The grade testbench reads and forces internal nets, so sign-off's mutant check cannot take it
+  as an extra bench; its runs count in the project's targets check and CI only.
 - No lane unit case reproduces the late lane's leftover bytes; the bench's `link` run at seed 1
   does, and fails without the fix.
-- The mutant draw leaves a fifth survivor (bank 2's read-latency bit), which the line-store unit
-  test catches but sign-off's bench does not bound tightly enough to catch.
 - The timing registers return to 1080p at DCS `soft_reset` and the reset trigger, so a WUXGA host
   must write them again (row W13).
 
@@ -144,10 +156,10 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the flow through global placement, scan stitching and the spare cells with its equivalence check, the early sign-off on that DEF, the floorplan check with its broken copy, the targets check with the bench's runs at the grade's clocks on the RTL and the synthesized netlist and the grade testbench's short runs, and the grade testbench's planted faults |
-| `make grade-bench`, `make grade-bench-short`, `make grade-bench-fault` | the grade testbench's WUXGA, P2 and mode-switch runs in Verilator, their short forms, and each run failing on its planted fault |
+| `make ci` | the test command: the sign-off function groups (lock, design, bench, coverage, mutants), the unit tests, the flow through global placement, scan stitching and the spare cells with its equivalence check, the early sign-off on that DEF, the floorplan check with its broken copy, the targets check with the bench's runs at the grade's clocks on the RTL and the synthesized netlist and the grade testbench's short runs, the grade testbench's planted faults, release 3.0's RTL failing the runs written for its faults, and the unit tests failing on their planted faults |
+| `make grade-bench`, `make grade-bench-short`, `make grade-bench-fault`, `make grade-bench-release-3-0` | the grade testbench's seven runs in Verilator, their short forms, each of the first three failing on its planted fault, and the four runs of release 3.0's faults failing on its RTL |
 | `make bench` | every testbench run in both simulators |
-| `make unit` | the unit tests of the lanes, line store, scan-out, escape groups, the idle clock gates and the clock gate in shift |
+| `make unit`, `make unit-fault` | the unit tests of the lanes, line store, scan-out, escape groups, parser, unpacker, memory commands, reset synchronizer, the idle clock gates and the clock gate in shift, and the scan-out, escape, reset synchronizer and lane tests failing on their planted faults |
 | `make groute pictures` | synthesis, floorplan, scan, power grid, placement and the first global route with the spine and channel-mouth report |
 | `make gds` | clock trees, routing, antennas, the ECO round, fill, the final layout and the GDS with seal ring and fill |
 | `make views` | the hand-off views of the final layout with the spare list, and the check of the package pin table |
