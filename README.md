@@ -113,7 +113,8 @@ Closed:
   limits;
 - the unit tests in `make unit` and CI, each failing on its own failure, the parser test's model
   brought to release 3.0's rule for a VSS in command mode;
-- the layout of the mended RTL and its sign-off run, with every 3.0 bar held but utilization.
+- the layout of the mended RTL and its sign-off run, with every 3.0 bar held but utilization and
+  the mutant draw over all modules.
 
 Open, in `tb/pending`:
 - Routing top layer (`tool:`): sign-off counts the 74 bond pads on TopMetal2 as signal routing.
