@@ -136,6 +136,9 @@ time to return the data lanes to LP in every line. The figures and the
 other host requirements are given in *Kathmandu-DSIRX specification*, sections Data flow and
 rates and Host requirements.
 
+The first bits after HS-zero of the four data lanes may lie up to 16 bit times (two byte clocks)
+apart.
+
 The header is the data identifier, the word count (low byte first) and the ECC. One header bit
 error is corrected, two are detected and the packet is dropped. Long packets carry a CRC-16
 (polynomial x^16 + x^12 + x^5 + 1, bits reflected, initial value 0xFFFF, no final inversion, low
