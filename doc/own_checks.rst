@@ -326,7 +326,9 @@ Runs on the netlists
 
 The check also runs the bench on gate-level netlists at the grade's clocks. Every netlist of
 ``BENCH_NETLISTS`` runs the four runs of ``tests/cases/bench_runs_grade_netlist.txt``
-(``workload``, ``latency``, ``reset_random`` with seeds 1 and 7 in one run, and ``mode_change``).
+(``workload``, ``latency``, and ``reset_random`` with seed 1 and with seed 7). The two seeds run
+as two runs here, because a final netlist simulates about fifteen times slower than the RTL and
+each run must end within the bench's 40 s.
 Each run is judged by the rules of the table above, with its verdict, both clock periods, the
 workload's payload and underrun, and the latency of every bank. A target is named after the folder
 of its netlist (``run workload at 12.987 ns, byte clock 8.0 ns, synth netlist``), so two netlists
