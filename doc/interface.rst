@@ -23,8 +23,8 @@ Release 3.0.1 differs from release 3.0 only in the following:
 - After ``IMAGE_ROW`` moves from past the active lines into view, the next frame shows each row
   on its own panel line.
 - A frame restart that meets a free-running panel shows its frame whole from panel line 0.
-- Merged HS register writes reach the registers in the order in which you sent them, so the wait
-  after a write of ``MODE`` grows with the entries ahead of it (section Mode changes).
+- Merged HS register writes reach the registers in the order in which you sent them. ``MODE`` is
+  still drained ahead of them, so the mode-change wait is unchanged (section Mode changes).
 - A byte soft reset changes no SRAM word but the one written in the clock before it asserts, and
   no calibrated delay code.
 - ``STATUS[4]`` is set by every calibration that finds no passing code, and never by a byte
@@ -604,15 +604,13 @@ in both modes. A packet of the new mode sent too early has this outcome:
      - ignored, error bit 15. That frame is not shown, and video starts with the next VSS.
 
 To have every packet of the new mode accepted, wait one panel line plus 1 us from the end of the
-write packet before you send the first packet of the new mode. The table derives the worst case
-for a 1920-pixel line with a 20 MHz escape clock, at each timing's pixel clock and lowest byte
-clock (103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no longer than the first two rows. The figures hold when ``MODE``
-is the first register written in its burst, because the HS register image drains its writes in the
-host's order and the pixel domain's image waits for at most the one transfer in flight. Add 200 ns
-for each entry that still waits in the image ahead of ``MODE``, counting each half of a DCS
-window command and each copy of the format and return size that the packet layer sends. They
-assume that ``pix_clk`` runs, that the pixel domain is out of reset and that ``MODE`` is not
-written again within the wait.
+write packet before you send the first packet of the new mode. The table derives the worst case for
+a 1920-pixel line with a 20 MHz escape clock, at each timing's pixel clock and lowest byte clock
+(103.9 MHz for 1080p, 115.5 MHz for 1920 x 1200), and the wait for each. An LPDT write takes no
+longer than the first two rows. The figures hold whatever other register writes wait in the HS
+register image, because the image drains ``MODE`` ahead of them and the pixel domain's image waits
+for at most the one transfer in flight. They assume that ``pix_clk`` runs, that the pixel domain is
+out of reset and that ``MODE`` is not written again within the wait.
 
 .. list-table::
    :header-rows: 1

@@ -50,23 +50,25 @@ module reg_hs_image
 
   localparam int ENTRY_WIDTH = 26;
   localparam int SOFT_RESET_ADDR = int'(REG_SOFT_RESET);
+  localparam int MODE_ADDR = int'(REG_MODE);
 
   // POLARITY lies past the image's entries, so it takes the slot after them
   localparam int SLOT_COUNT    = IMAGE_COUNT + 1;
   localparam int POLARITY_SLOT = IMAGE_COUNT;
 
-  function automatic int stored_slots();
+  function automatic int ordered_slots();
     int count = 1;
     for (int a = 0; a < IMAGE_COUNT; a++) begin
-      if (IMAGE_WIDTH[a] != 0) begin
+      if ((IMAGE_WIDTH[a] != 0) && (a != MODE_ADDR)) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  // every slot that can be dirty has one place in the drain order
-  localparam int ORDER_DEPTH = stored_slots();
+  // every slot but MODE has one place in the drain order
+  localparam int ORDER_DEPTH = ordered_slots();
+  localparam logic [SLOT_COUNT-1:0] ORDERED = ~(SLOT_COUNT'(1) << MODE_ADDR);
 
   logic                   accept;
   logic                   terminal;
@@ -91,6 +93,7 @@ module reg_hs_image
   logic                   src_ready;
   logic                   launch;
   logic                   launch_image;
+  logic                   launch_mode;
   logic                   launch_read;
   logic                   launch_reset;
   logic [ENTRY_WIDTH-1:0] launch_entry;
@@ -99,6 +102,7 @@ module reg_hs_image
   logic [2:0]             polarity_value;
 
   logic [SLOT_COUNT-1:0]  dirty;
+  logic                   mode_dirty;
   logic [SLOT_COUNT-1:0]  head_grant;
   logic [SLOT_COUNT-1:0]  fresh;
   logic [SLOT_COUNT-1:0]  copy_low;
@@ -243,11 +247,13 @@ module reg_hs_image
     end
   end
 
-  // Drain the dirty slots in the order of their first write since they were last sent, so
-  // that a window moved one register at a time is checked in the host's order. A slot
-  // written again while queued keeps its place and sends its newest value.
+  // Send MODE ahead of every other slot, so that the mode-change wait does not grow with the
+  // writes before it. Drain the rest in the order of their first write since they were last
+  // sent, so that a window moved one register at a time is checked in the host's order. A
+  // slot written again while queued keeps its place and sends its newest value.
   assign order_busy   = (order_count != 5'd0);
-  assign launch_image = src_ready && order_busy;
+  assign launch_mode  = src_ready && mode_dirty;
+  assign launch_image = src_ready && !mode_dirty && order_busy;
 
   always_comb begin
     for (int a = 0; a < SLOT_COUNT; a++) begin
@@ -274,7 +280,7 @@ module reg_hs_image
 
   // A slot joins the order when it is not queued, or when it leaves the head in this clock,
   // because the value then sent is the one before this write.
-  assign fresh = (copy_low | copy_high | cmd_low | cmd_high)
+  assign fresh = (copy_low | copy_high | cmd_low | cmd_high) & ORDERED
                & (~dirty | (launch_image ? head_grant : '0));
 
   // Queue the new slots copy first, since a copy comes from a packet before the generic
@@ -338,9 +344,11 @@ module reg_hs_image
     if (!byte_rst_n) begin
       order_count <= '0;
       dirty       <= '0;
+      mode_dirty  <= 1'b0;
     end else begin
       order_count <= order_base + new_total;
       dirty       <= fresh | (dirty & ~(launch_image ? head_grant : '0));
+      mode_dirty  <= load[MODE_ADDR] || (mode_dirty && !launch_mode);
     end
   end
 
@@ -365,13 +373,15 @@ module reg_hs_image
   end
 
   // drain entries first, then the waiting read, then the waiting reset
-  assign launch_read  = src_ready && !order_busy && read_waiting;
-  assign launch_reset = src_ready && !order_busy && !read_waiting
+  assign launch_read  = src_ready && !mode_dirty && !order_busy && read_waiting;
+  assign launch_reset = src_ready && !mode_dirty && !order_busy && !read_waiting
                      && (dcs_reset_waiting || (soft_waiting != 2'd0));
-  assign launch       = launch_image || launch_read || launch_reset;
+  assign launch       = launch_mode || launch_image || launch_read || launch_reset;
 
   always_comb begin
-    if (order_busy) begin
+    if (mode_dirty) begin
+      launch_entry = {KIND_WRITE, REG_MODE, image_value[MODE_ADDR]};
+    end else if (order_busy) begin
       launch_entry = {drain_copy ? KIND_COPY : KIND_WRITE, drain_addr, drain_value};
     end else if (read_waiting) begin
       launch_entry = {KIND_READ, read_addr, 14'd0, read_form};

@@ -259,16 +259,18 @@ can deliver one or two register writes per byte clock and the escape domain take
 entry about every 200 ns. Each writable register has an entry with a dirty bit. A write
 sets the entry and its dirty bit, so repeated writes to one register merge into one
 transfer. POLARITY, whose address lies past the other entries, has an entry of its own.
-Dirty entries are sent one at a time, in the order in which their registers were first
-written after their last transfer. A register written again while its entry waits keeps
-that place and sends its last value. Of the writes that arrive in one byte clock, a copy
-goes before a generic write, and each double write sends its lower address first, so an HS
-generic long write of both registers of a window is checked one register at a time against the
-other's current value, where the same write by LPDT is checked as a pair. Apart
-from such merges, HS writes reach the registers in the order in which you sent them, so a
-window that you move by generic writes within one burst is checked step by step. A read
-request or a soft-reset command (DCS ``soft_reset`` or a SOFT_RESET write) waits until no
-entry is dirty and is then sent, reads before resets.
+Dirty entries are sent one at a time. MODE goes ahead of every other entry, so that the
+mode-change wait in the interface specification holds whatever writes wait before it. The
+others are sent in the order in which their registers were first written after their last
+transfer. A register written again while its entry waits keeps that place and sends its last
+value. Of the writes that arrive in one byte clock, a copy goes before a generic write, and
+each double write sends its lower address first, so an HS generic long write of both
+registers of a window is checked one register at a time against the other's current value,
+where the same write by LPDT is checked as a pair. Apart from MODE and such merges, HS
+writes reach the registers in the order in which you sent them, so a window that you move by
+generic writes within one burst is checked step by step. A read request or a soft-reset
+command (DCS ``soft_reset`` or a SOFT_RESET write) waits until no entry is dirty and is then
+sent, reads before resets.
 
 Copies from ``mem_cmd`` go into the same entries, marked as copies, so that ``esc_regs``
 updates its copy without raising an update flag. A generic write and a copy of the same
@@ -428,11 +430,11 @@ to fewer cells than the table gives.
 Verification
 ------------
 
-The unit testbench ``tests/unit/escape_tb.sv`` drives lane 0 with 100 ns LP states, the
-HS command and copy streams, memory read responses and status events. It decodes every
-bridge escape, checks each driven state's length, the ECC and the CRC of every response,
-and prints its progress and a final pass or fail line. It covers escape entry commands,
-LPDT writes and reads with the byte clock stopped, turnaround responses of every kind,
-ULPS on lane 0 and the clock lane, LPDT errors, 64 back-to-back HS writes, copies, the
-window rule, the reset trigger, DCS ``soft_reset``, contention, and the shadow reload after
-each domain's reset.
+The unit testbench ``tests/unit/escape_tb.sv`` drives lane 0 with 100 ns LP states, the HS
+command and copy streams, memory read responses and status events. It decodes every bridge
+escape, checks each driven state's length, the ECC and the CRC of every response, and prints
+its progress and a final pass or fail line. It covers escape entry commands, LPDT writes and
+reads with the byte clock stopped, turnaround responses of every kind, ULPS on lane 0 and
+the clock lane, LPDT errors, 64 back-to-back HS writes, copies, the drain order of merged HS
+writes with MODE ahead of them, the window rule, the reset trigger, DCS ``soft_reset``,
+contention, and the shadow reload after each domain's reset.

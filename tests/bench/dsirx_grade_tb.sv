@@ -694,6 +694,126 @@ module dsirx_grade_tb;
     bench::memory_read_check(1'b1, "read_memory_start after the byte soft reset");
   endtask
 
+  // MODE = 1 by HS behind a long register write, then a memory write after the stated wait
+  localparam realtime MODE_WAIT_PIXEL = 14.44ns;
+
+  int mode_rounds = 12;
+
+  // Wait for the next rising edge of lcd_hsync, at most two lines
+  task automatic wait_hsync(output bit seen);
+    realtime limit;
+    limit = $realtime + 2 * bench::line_period();
+    while (lcd_hsync !== 1'b0 && $realtime < limit)
+      #1ns;
+    while (lcd_hsync !== 1'b1 && $realtime < limit)
+      #1ns;
+    seen = lcd_hsync === 1'b1;
+  endtask
+
+  task automatic test_mode_wait_hs();
+    byte_q stream;
+    byte_q mode_packet;
+    word_q values;
+    logic [15:0] value;
+    int accepted;
+
+    watchdog_limit = 2ms + mode_rounds * 50us;
+    pixel_period = MODE_WAIT_PIXEL;
+    bench::step($sformatf("pixel clock %0.3f ns for this run, H 64/4/4/32, %0d rounds", pixel_period / 1ns, mode_rounds));
+    bench::step("power up with the HS clock running");
+    bench::power_up();
+    bench::configure_panel(64, 4, 4, 32, 12, V_FRONT, V_SYNC, V_BACK, 4);
+    bench::check(line_clocks() == 52, $sformatf("line of %0d pixel clocks, expected 52", line_clocks()));
+    bench::set_background(24'h2A4C6E);
+    bench::write_register(REG_IMAGE_ROW, 16'(COMMAND_IMAGE_ROW));
+
+    bench::step("video mode, display off, window 64 x 11 and RGB888 set by HS");
+    bench::dcs_write(DCS_DISPLAY_OFF, bench::no_parameters());
+    bench::hs_packets({bench::window_packets(0, 63, 0, IMAGE_ROWS - 1), bench::format_packet(8'h77)});
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+
+    // Check the stimulus once: the MODE packet as the host sends it
+    mode_packet = short_packet(DT_GEN_WRITE2, REG_MODE, 8'h01);
+    bench::check(mode_packet.size() == 4 && {mode_packet[0], mode_packet[1], mode_packet[2]} == 24'h230101,
+                 $sformatf("stimulus: MODE write is %s, expected 230101 and its ECC", bench::show_bytes(mode_packet, 0)));
+
+    accepted = 0;
+    for (int round = 0; round < mode_rounds; round++) begin
+      realtime phase;
+      realtime mode_end;
+      realtime memory_start;
+      realtime applied;
+      int lane;
+      int behind;
+      int changes;
+      int answer;
+      bit seen;
+
+      // Spread the burst starts over the panel line, one random point in each share
+      phase = (round + $urandom_range(999) / 1000.0) * bench::line_period() / mode_rounds;
+      wait_hsync(seen);
+      bench::check(seen, $sformatf("round %0d: no rising edge on lcd_hsync", round));
+      #(phase);
+
+      // Build one burst: H_ACTIVE to IMAGE_ROW with their current values, then MODE = 1
+      values.delete();
+      for (int i = 0; i < 12; i++)
+        values.push_back(mirror[REG_H_ACTIVE + 8'(i)]);
+      stream = {bench::register_write_packet(REG_H_ACTIVE, values), mode_packet};
+
+      // Find the lane that carries the MODE packet's last byte and the bytes behind it there:
+      // the rest of that lane's share of the EoT packet, and the trail
+      lane = (stream.size() - 1) % DATA_LANES;
+      behind = hs_trail_bytes;
+      for (int i = stream.size(); i < stream.size() + 4; i++)
+        if (i % DATA_LANES == lane)
+          behind++;
+
+      // Time the last byte as the byte clock at which the front end takes it from the host
+      changes = mode_changes;
+      mode_end = -1ns;
+      fork
+        bench::hs_packets(stream);
+        while (mode_end < 0ns) begin
+          @(byte_tick);
+          if (hs_queue[lane].size() == behind)
+            mode_end = $realtime;
+        end
+      join
+      bench::mirror_write(REG_MODE, 16'h0001);
+
+      // Start write_memory_start one panel line plus 1 us after the MODE packet
+      memory_start = mode_end + bench::line_period() + 1us;
+      bench::check(memory_start > $realtime, $sformatf("round %0d: the MODE burst ended after the wait", round));
+      if (memory_start > $realtime)
+        #(memory_start - $realtime);
+      bench::hs_packets(bench::memory_write_packet(1'b1, bench::random_pixels(64, FMT_RGB888)));
+      bench::turnaround_answer(answer, $sformatf("round %0d", round));
+      applied = mode_changes > changes ? clock_time(mode_clock) - mode_end : -1ns;
+      bench::step($sformatf("round %0d: burst %0.1f ns after lcd_hsync rose, MODE applied %0.1f ns after its packet, write_memory_start sent %0.1f ns after it, answer 0x%04h",
+                            round, phase / 1ns, applied / 1ns, (memory_start - mode_end) / 1ns, answer));
+      if (answer == 0)
+        accepted++;
+      else
+        bench::fail($sformatf("round %0d: the turnaround after write_memory_start answered 0x%04h, expected the acknowledge%s",
+                              round, answer, answer >= 0 && answer[15] ? " (bit 15, refused as in video mode)" : ""));
+
+      // Read the last write back while in command mode
+      if (round == mode_rounds - 1) begin
+        bench::set_max_return(12);
+        bench::memory_read_check(1'b1, $sformatf("round %0d: read-back of row 0", round));
+      end
+
+      bench::write_register(REG_MODE, 16'h0000);
+      #(bench::line_period() + 1us);
+    end
+
+    bench::figure("mode_wait_accepted", real'(accepted));
+    bench::check(accepted == mode_rounds,
+                 $sformatf("%0d of %0d memory writes accepted after the stated wait", accepted, mode_rounds));
+    bench::expect_flags(REG_ERROR, 16'h0000, 16'hFFFF, 1'b1, value);
+  endtask
+
   // Clock edges of the byte and pixel domains
   // The zero-delay simulation cannot show the SRAM's setup window, so the bench checks the rule in
   // the form it can see: the reset and the registers that drive the macros move only on a clock edge.
@@ -987,6 +1107,7 @@ module dsirx_grade_tb;
     void'($value$plusargs("offsets=%d", offset_count));
     void'($value$plusargs("resets=%d", reset_rounds));
     void'($value$plusargs("video_resets=%d", video_rounds));
+    void'($value$plusargs("rounds=%d", mode_rounds));
     if ($test$plusargs("quick"))
       full_checks = 1'b0;
     void'($urandom(seed));
@@ -1002,6 +1123,7 @@ module dsirx_grade_tb;
       "cal_fail_status": test_cal_fail_status();
       "max_return_hs":   test_max_return_hs();
       "soft_reset_sram": test_soft_reset_sram();
+      "mode_wait_hs":    test_mode_wait_hs();
       default:          bench::fail($sformatf("unknown test %s", test_name));
     endcase
 

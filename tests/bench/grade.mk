@@ -2,10 +2,10 @@
 
 GRADE_RUN := tests/bench/run_grade.sh
 GRADE_FULL_RUNS := "wuxga_video" "wuxga_p2_half" "mode_before_vb" "hs_short_ff" "cal_fail_status" \
-                   "max_return_hs" "soft_reset_sram"
+                   "max_return_hs" "soft_reset_sram" "mode_wait_hs"
 GRADE_SHORT_RUNS := "wuxga_video +lines=4" "wuxga_p2_half +lines=4" "mode_before_vb +offsets=3" \
                     "hs_short_ff" "cal_fail_status" "max_return_hs" \
-                    "soft_reset_sram +resets=4 +video_resets=2 +quick"
+                    "soft_reset_sram +resets=4 +video_resets=2 +quick" "mode_wait_hs +rounds=4"
 
 # Planted faults, each with the run that must fail on it, in its short form (commas for spaces)
 # The third is release 2.2.1's scan-out, which sent the command path's frame event at once.

@@ -605,6 +605,82 @@ module escape_tb;
     lp_read(REG_STATUS, 16'h0000, {what, ": STATUS[3] clear"});
   endtask
 
+  // drive register writes in consecutive byte clocks, as the packet layer delivers a burst
+  task automatic hs_write_run(input logic [7:0] addr [$], input logic [31:0] data [$], input bit paired [$]);
+    foreach (addr[k]) begin
+      @(posedge byte_clk);
+      #1;
+      cmd_valid  = 1'b1;
+      cmd_kind   = CMD_WRITE;
+      cmd_addr   = addr[k];
+      cmd_data   = data[k];
+      cmd_double = paired[k];
+    end
+    @(posedge byte_clk);
+    #1;
+    cmd_valid = 1'b0;
+  endtask
+
+  // write H_ACTIVE to IMAGE_ROW by one long write, then MODE = 1, behind a transfer in flight
+  task automatic mode_first_burst();
+    logic [7:0]  addr [$];
+    logic [31:0] data [$];
+    bit          paired [$];
+    logic [15:0] value [12];
+    logic [25:0] expected [$];
+
+    value = '{16'd64, 16'd4, 16'd4, 16'd32, 16'd12, 16'd3, 16'd6, 16'd26, 16'd4, 16'h1234, 16'h56, 16'd1};
+    for (int k = 0; k < 12; k += 2) begin
+      addr.push_back(REG_H_ACTIVE + 8'(k));
+      data.push_back({value[k + 1], value[k]});
+      paired.push_back(1'b1);
+    end
+    addr.push_back(REG_MODE);
+    data.push_back(32'd1);
+    paired.push_back(1'b0);
+
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    hs_write(REG_TE_LINE, 16'd11);
+    hs_write_run(addr, data, paired);
+    check(u_escape.u_reg_hs_image.u_entry_cdc.busy, "MODE after a long write: burst met a transfer in flight");
+    #(4us);
+
+    expected = '{{2'd0, REG_TE_LINE, 16'd11}, {2'd0, REG_MODE, 16'd1}};
+    for (int k = 0; k < 12; k++) begin
+      expected.push_back({2'd0, REG_H_ACTIVE + 8'(k), value[k]});
+    end
+    check_entries(expected, "MODE after a long write");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_MODE], 16'd1, "MODE after a long write: MODE");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_IMAGE_ROW], 16'd1, "MODE after a long write: IMAGE_ROW");
+    check_equal(cfg_pix.cmd_mode, 1, "MODE after a long write: pixel image command mode");
+  endtask
+
+  // write MODE and DISPLAY by one double write, behind a single write and a transfer in flight
+  task automatic mode_first_double();
+    logic [7:0]  addr [$];
+    logic [31:0] data [$];
+    bit          paired [$];
+    logic [25:0] expected [$];
+
+    addr   = '{REG_BG_R, REG_MODE};
+    data   = '{32'h0000_0056, {16'd1, 16'd0}};
+    paired = '{1'b0, 1'b1};
+
+    entry_seen.delete();
+    entry_recording = 1'b1;
+    hs_write(REG_TE_LINE, 16'd12);
+    hs_write_run(addr, data, paired);
+    check(u_escape.u_reg_hs_image.u_entry_cdc.busy, "MODE and DISPLAY: writes met a transfer in flight");
+    #(2us);
+
+    expected = '{{2'd0, REG_TE_LINE, 16'd12}, {2'd0, REG_MODE, 16'd0}, {2'd0, REG_BG_R, 16'h56},
+                 {2'd0, REG_DISPLAY, 16'd1}};
+    check_entries(expected, "MODE and DISPLAY in one write");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_MODE], 16'd0, "MODE and DISPLAY: MODE");
+    check_equal(u_escape.u_esc_regs.reg_value[REG_DISPLAY], 16'd1, "MODE and DISPLAY: DISPLAY");
+  endtask
+
   // values of the 64-write burst
   logic [15:0] burst_value [8];
 
@@ -1085,6 +1161,11 @@ module escape_tb;
       check_entries(expected, "write as its entry leaves");
     end
     check_equal(u_escape.u_esc_regs.reg_value[REG_BG_GB], 16'h2222, "BG_GB keeps the second write");
+
+    // check that MODE leaves ahead of the writes before it, the rest in the host's order
+    $display("%t escape_tb: MODE drained first", $realtime);
+    mode_first_burst();
+    mode_first_double();
 
     // maximum return size and the other copies from the byte domain
     $display("%t escape_tb: copies of every byte-domain setting", $realtime);
