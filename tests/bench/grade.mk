@@ -39,26 +39,33 @@ grade-bench-fault:
 	 done; \
 	 exit $$status
 
-# Release 3.0's RTL, put back into a copy by a patch, on which each run written for one of its
-# faults must fail. The patch is the difference from this RTL to release 3.0's, written by
+# An earlier release's RTL, put back into a copy by a patch, on which each run written for one of
+# its faults must fail. Each patch is the difference from this RTL to that release's, written by
 #   git diff HEAD 69d6d5f -- rtl > tests/cases/release_3_0_rtl.patch
-GRADE_RELEASE_3_0_PATCH ?= tests/cases/release_3_0_rtl.patch
+#   git diff HEAD 8c38082 -- rtl > tests/cases/release_3_0_1_rtl.patch
 GRADE_RELEASE_3_0_RUNS := "hs_short_ff" "cal_fail_status" "max_return_hs" \
                           "soft_reset_sram +resets=4 +video_resets=2 +quick"
+GRADE_RELEASE_3_0_1_RUNS := "mode_wait_hs +rounds=4"
 
-.PHONY: grade-bench-release-3-0
-grade-bench-release-3-0:
-	@copy=build/grade/release_3_0; \
-	 rm -rf $$copy/rtl && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
-	 patch -s -d $$copy -p1 < $(GRADE_RELEASE_3_0_PATCH) || { echo "grade-bench-release-3-0: FAIL the patch does not apply"; exit 1; }; \
-	 $(GRADE_RUN) --rtl $$copy/rtl --name release_3_0 $(GRADE_RELEASE_3_0_RUNS) | tee $$copy/runs.log; \
-	 [ $${PIPESTATUS[0]} -eq 2 ] && { echo "grade-bench-release-3-0: FAIL the runs could not run"; exit 1; }; \
+# $(call release_runs,TARGET,NAME,RUNS)
+define release_runs
+.PHONY: $(1)
+$(1):
+	@copy=build/grade/$(2); \
+	 rm -rf $$$$copy/rtl && mkdir -p $$$$copy && cp -r rtl $$$$copy/rtl || exit 1; \
+	 patch -s -d $$$$copy -p1 < tests/cases/$(2)_rtl.patch || { echo "$(1): FAIL the patch does not apply"; exit 1; }; \
+	 $$(GRADE_RUN) --rtl $$$$copy/rtl --name $(2) $(3) | tee $$$$copy/runs.log; \
+	 [ $$$${PIPESTATUS[0]} -eq 2 ] && { echo "$(1): FAIL the runs could not run"; exit 1; }; \
 	 status=0; \
-	 for run in $(GRADE_RELEASE_3_0_RUNS); do \
-	   if grep -F -- "grade: $$run " $$copy/runs.log | grep -Fq "on release_3_0: FAIL"; then \
-	     echo "grade-bench-release-3-0: $$run failed on release 3.0's RTL, as it must"; \
+	 for run in $(3); do \
+	   if grep -F -- "grade: $$$$run " $$$$copy/runs.log | grep -Fq "on $(2): FAIL"; then \
+	     echo "$(1): $$$$run failed on $(2)'s RTL, as it must"; \
 	   else \
-	     echo "grade-bench-release-3-0: FAIL $$run did not fail on release 3.0's RTL"; status=1; \
+	     echo "$(1): FAIL $$$$run did not fail on $(2)'s RTL"; status=1; \
 	   fi; \
 	 done; \
-	 exit $$status
+	 exit $$$$status
+endef
+
+$(eval $(call release_runs,grade-bench-release-3-0,release_3_0,$(GRADE_RELEASE_3_0_RUNS)))
+$(eval $(call release_runs,grade-bench-release-3-0-1,release_3_0_1,$(GRADE_RELEASE_3_0_1_RUNS)))
