@@ -1,8 +1,9 @@
 // Held-data transfer between clocks
 
 module cdc_handshake #(
-  parameter int WIDTH     = 16,
-  parameter bit GATE_HOLD = 1'b1
+  parameter int WIDTH        = 16,
+  parameter bit GATE_HOLD    = 1'b1,
+  parameter bit SOURCE_HOLDS = 1'b0
 ) (
   input  logic             scan_en,
 
@@ -25,6 +26,7 @@ module cdc_handshake #(
   logic             req_seen;
   logic             busy;
   logic [WIDTH-1:0] hold_reg;
+  logic [WIDTH-1:0] held_word;
   logic [WIDTH-1:0] data_reg;
   logic             valid_reg;
 
@@ -43,10 +45,14 @@ module cdc_handshake #(
     end
   end
 
-  // Gate the held word, which loads only at a launch. The gate also opens during reset,
-  // so that a simulation starting with the reset already low still clears it. A source
-  // whose valid is too deep for a gate enable keeps the word on the plain clock.
-  if (GATE_HOLD) begin : g_hold_gated
+  // Sample src_data directly where the source keeps it unchanged from the launch until
+  // src_ready is high again. Any other source gets a held word, gated so that it loads only
+  // at a launch. The gate also opens during reset, so that a simulation starting with the
+  // reset already low still clears it. A source whose valid is too deep for a gate enable
+  // keeps the word on the plain clock.
+  if (SOURCE_HOLDS) begin : g_hold_source
+    assign held_word = src_data;
+  end else if (GATE_HOLD) begin : g_hold_gated
     logic src_gated_clk;
 
     clk_gate u_src_gate (
@@ -63,6 +69,8 @@ module cdc_handshake #(
         hold_reg <= src_data;
       end
     end
+
+    assign held_word = hold_reg;
   end else begin : g_hold_plain
     always_ff @(posedge src_clk or negedge src_rst_n) begin
       if (!src_rst_n) begin
@@ -71,6 +79,8 @@ module cdc_handshake #(
         hold_reg <= src_data;
       end
     end
+
+    assign held_word = hold_reg;
   end
 
   sync_ff u_sync_ack (
@@ -116,7 +126,7 @@ module cdc_handshake #(
     if (!dst_rst_n) begin
       data_reg <= '0;
     end else begin
-      data_reg <= hold_reg;
+      data_reg <= held_word;
     end
   end
 

@@ -171,8 +171,10 @@ module escape
   logic                        mem_valid;
   logic [READ_WIDTH-1:0]       mem_response;
 
+  // Sample the response in place, because mem_cmd holds it until rd_ready is high again.
   cdc_handshake #(
-    .WIDTH(READ_WIDTH)
+    .WIDTH       (READ_WIDTH),
+    .SOURCE_HOLDS(1'b1)
   ) u_read_cdc (
     .scan_en  (scan_en),
     .src_clk  (byte_clk),

@@ -574,9 +574,10 @@ module mem_cmd
 
   // Start a read only after every word of the previous read has returned, the window
   // columns have settled and earlier memory writes have reached P1, so that a read
-  // always sees the writes sent before it.
+  // always sees the writes sent before it. It also waits for rd_ready, because the
+  // crossing samples rd_bytes and rd_count in place until then.
   assign setup        = (read_state == READ_DRAIN) & (slot_pending == 3'd0) & ~cmd_busy
-                      & ~window_changed & ~read_request;
+                      & ~window_changed & ~read_request & rd_ready;
   assign request_free = ~p3_req | p3_gnt;
   assign fetch_now    = (read_state == READ_FETCH) & (data_left != 7'd0) & request_free
                       & ~slot_valid[fetch_slot] & ~slot_pending[fetch_slot];
@@ -746,5 +747,9 @@ module mem_cmd
   assert property (@(posedge clk) disable iff (!rst_n) !(p3_rvalid && slot_pending[return_slot] == 1'b0));
   assert property (@(posedge clk) disable iff (!rst_n) !(rd_valid && read_state != READ_DONE));
   assert property (@(posedge clk) disable iff (!rst_n) !(step && queue_count > 3'd4));
+
+  // hold the response while it crosses
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(!rd_ready && (rd_bytes != $past(rd_bytes) || rd_count != $past(rd_count))));
 
 endmodule

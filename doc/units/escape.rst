@@ -48,9 +48,9 @@ The ``escape`` ports are those of the core's wiring. Byte-domain inputs are samp
    ``cmd_*``                        in   byte    register commands from the packet layer
    ``copy_*``                       in   byte    accepted window, format and maximum return
                                                  size from ``mem_cmd``
-   ``rd_valid``, ``rd_count``,      in   byte    memory read response, held until ``rd_ready``
-   ``rd_bytes``
-   ``rd_ready``                     out  byte    memory read response taken
+   ``rd_valid``, ``rd_count``,      in   byte    memory read response, held until its launch
+   ``rd_bytes``                                  and then until ``rd_ready`` is high again
+   ``rd_ready``                     out  byte    crossing free, low while a response crosses
    ``byte_error[15:0]``             in   byte    error events for ERROR
    ``byte_status[3:0]``             in   byte    status events for STATUS[4:1]
    ``lane_codes``, ``cal_status``,  in   byte    quasi-static status
@@ -405,10 +405,12 @@ of a generic mapping are the handshake wrappers, of which the 519-bit memory rea
 takes 2,100. The table splits the generic mapping by part.
 
 Each handshake clocks its held word through a gate enabled by a launch and its copy through a
-gate enabled by the synchronized request, so the 519-bit read response and the two images
-load only when a transfer is made. The entry crossing of ``reg_hs_image`` keeps its held
-entry on the plain clock. The gates replace the hold multiplexers, so the handshakes now map
-to fewer cells than the table gives.
+gate enabled by the synchronized request, so the two images load only when a transfer is made.
+The entry crossing of ``reg_hs_image`` keeps its held entry on the plain clock. The memory
+read handshake (``u_read_cdc``) keeps no held word, because ``mem_cmd`` keeps ``rd_bytes`` and
+``rd_count`` unchanged from the launch until ``rd_ready`` is high again, and its gated copy
+samples them in place. The table counts the hold multiplexers, which the gates replace, and
+the read handshake's held word, so the handshakes map to fewer cells than it gives.
 
 .. table:: Cell estimate
 

@@ -104,7 +104,8 @@ register command stream and ``error_pulse``, which come straight from ``pkt_pars
    * - ``rd_valid``, ``rd_count``, ``rd_bytes``, ``rd_ready``
      - out, out, out, in
      - 1, 7, 512, 1
-     - Memory read response, byte 0 in bits 7:0, held until taken.
+     - Memory read response, byte 0 in bits 7:0, held until taken and then until ``rd_ready``
+       is high again.
    * - ``error_pulse``
      - out
      - 16
@@ -314,6 +315,12 @@ the pixel after it. The response is padded with zero bytes to 64, so ``rd_bytes`
 unchanged, until a cycle in which ``rd_ready`` is high. A response of 0 bytes is sent for
 N = 0.
 
+The response is launched into the escape clock in that cycle. The crossing keeps no copy of
+its own and samples ``rd_bytes`` and ``rd_count`` in place, so both stay unchanged until
+``rd_ready`` is high again, 120 to 170 ns later at a 20 MHz escape clock (up to 230 ns where a
+synchronizer resolves late). A read command that arrives in that time starts its fetch only
+when ``rd_ready`` is high, and its response comes that much later.
+
 Without contention, ``rd_valid`` rises 43 cycles after the read's ``dcs_valid`` for
 64 bytes at 0x77 and 52 cycles at 0x55 (0.42 and 0.50 us). Contention on P3 adds to this.
 The escape group picks its answer about 0.9 us after the host's turnaround, so the
@@ -329,6 +336,8 @@ response is ready in time.
    write after a read in the same burst               order free per word
    read command while a read is pending               the newer read replaces it, and
                                                       ``rd_valid`` drops
+   read command while the last response crosses       both responses are sent whole, the
+                                                      newer one after the crossing
    window change while a response is assembled        the read starts again at the new
                                                       window start
    window change after the response is complete       the response stays
@@ -367,7 +376,8 @@ Synthesis of the group with the parser at the slow corner gives about 7,800 cell
 of them flip-flops and 11 clock gates. It meets the byte clock with at least 1.0 ns to spare
 before layout. Mapped alone, ``pixel_unpack`` and ``mem_cmd`` take about 2,300 and 2,700
 cells. The response buffer is 512 flip-flops under one clock gate with no
-multiplexer, because it always shifts by two bytes.
+multiplexer, because it always shifts by two bytes. It is also the held word of the crossing
+into the escape clock.
 
 In ``pixel_unpack`` the payload fields load through a gate enabled by ``pay_take``, the unpack
 state and pixel registers through one enabled by ``s1_valid``, and the packer and its output
@@ -382,7 +392,9 @@ Unit tests
 answers slots like ``so_reader`` and checks every written byte against a reference
 unpacker written from the format table. ``tests/unit/mem_cmd_tb.sv`` joins
 ``pixel_unpack`` and ``mem_cmd`` with a line store model that delays P3 grants at random
-and keeps a reference frame of 1920 by 11 pixels.
+and keeps a reference frame of 1920 by 11 pixels. It takes each response as the crossing
+does, and in one case holds ``rd_ready`` low for 60 cycles after the launch and checks the
+response as sampled in the last of them.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +412,7 @@ and keeps a reference frame of 1920 by 11 pixels.
    * - ``mem_cmd_tb``
      - Start and continue in each format, narrowest window and wrap, every window rejection,
        image updates and flags, read-back in each format with continue and contention,
-       held and replaced responses, write followed at once by a read, window and format
-       commands followed at once by a write, latency.
-     - 476 checks passed
+       held and replaced responses, a second read while the first response crosses, write
+       followed at once by a read, window and format commands followed at once by a write,
+       latency.
+     - 527 checks passed

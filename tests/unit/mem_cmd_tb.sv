@@ -77,7 +77,7 @@ module mem_cmd_tb;
   logic        rd_valid;
   logic [6:0]  rd_count;
   logic [511:0] rd_bytes;
-  logic        rd_ready = 1'b1;
+  logic        rd_ready;
   logic        window_reject;
 
   pixel_unpack u_pixel_unpack (
@@ -270,34 +270,66 @@ module mem_cmd_tb;
     cycle++;
   end
 
-  // read responses
+  // Take read responses as the crossing into the escape clock does. A response is launched
+  // in a cycle with rd_valid and rd_ready high. rd_ready then stays low for transfer_cycles,
+  // and the far side samples rd_bytes and rd_count only in the last of them, as a slow
+  // escape clock can. With ready_hold set, a finished response is not taken at all.
   byte unsigned expected [$][$];
   int responses_seen = 0;
-  int ready_percent = 100;
+  int launches = 0;
+  int transfer_cycles = 0;
+  int transfer_left = 0;
+  bit ready_hold = 1'b0;
+
+  assign rd_ready = (transfer_left == 0) && !(ready_hold && rd_valid);
+
+  function automatic void take_response();
+    byte unsigned want [$];
+    int errors;
+    responses_seen++;
+    if (expected.size() == 0) begin
+      check(1'b0, "response with none expected");
+    end else begin
+      want = expected.pop_front();
+      check(int'(rd_count) == want.size(), $sformatf("rd_count %0d, want %0d", rd_count, want.size()));
+      errors = 0;
+      for (int k = 0; k < want.size(); k++) begin
+        if (rd_bytes[8*k +: 8] != want[k]) begin
+          if (errors < 4) begin
+            $display("  response byte %0d: got %02x want %02x", k, rd_bytes[8*k +: 8], want[k]);
+          end
+          errors++;
+        end
+      end
+      check(errors == 0, $sformatf("response content, %0d bad bytes of %0d", errors, want.size()));
+    end
+  endfunction
 
   always @(posedge clk) begin
     if (rd_valid && rd_ready) begin
-      byte unsigned want [$];
-      int errors;
-      responses_seen++;
-      if (expected.size() == 0) begin
-        check(1'b0, "response with none expected");
-      end else begin
-        want = expected.pop_front();
-        check(int'(rd_count) == want.size(), $sformatf("rd_count %0d, want %0d", rd_count, want.size()));
-        errors = 0;
-        for (int k = 0; k < want.size(); k++) begin
-          if (rd_bytes[8*k +: 8] != want[k]) begin
-            if (errors < 4) begin
-              $display("  response byte %0d: got %02x want %02x", k, rd_bytes[8*k +: 8], want[k]);
-            end
-            errors++;
-          end
-        end
-        check(errors == 0, $sformatf("response content, %0d bad bytes of %0d", errors, want.size()));
+      launches++;
+      if (transfer_cycles == 0) begin
+        take_response();
       end
+      transfer_left <= transfer_cycles;
+    end else if (transfer_left == 1) begin
+      take_response();
+      transfer_left <= 0;
+    end else if (transfer_left > 1) begin
+      transfer_left <= transfer_left - 1;
     end
-    rd_ready <= #1 ($urandom_range(99) < ready_percent);
+  end
+
+  // no read may fetch while a response crosses
+  bit fetch_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rd_valid && rd_ready) begin
+      fetch_seen = 1'b0;
+    end else if (transfer_left > 0 && p3_req && !fetch_seen) begin
+      fetch_seen = 1'b1;
+      check(1'b0, "P3 read requested while a response crosses");
+    end
   end
 
   // rd_bytes must stay still while a response waits
@@ -743,14 +775,14 @@ module mem_cmd_tb;
 
     mark = failed;
     responses = responses_seen;
-    ready_percent = 0;
+    ready_hold = 1'b1;
     expect_read(KIND_START);
     dcs(8'h2E, 0, 32'd0);
     repeat (200) step();
     check(responses_seen == responses && rd_valid, "response held while not ready");
-    ready_percent = 100;
+    ready_hold = 1'b0;
     wait_response(responses + 1);
-    ready_percent = 0;
+    ready_hold = 1'b1;
     set_column(0, 7);
     set_page(0, 0);
     dcs(8'h2E, 0, 32'd0);
@@ -761,11 +793,49 @@ module mem_cmd_tb;
     write_memory(KIND_START, 8);
     expect_read(KIND_START);
     dcs(8'h2E, 0, 32'd0);
-    ready_percent = 100;
+    ready_hold = 1'b0;
     wait_response(responses + 2);
     repeat (300) step();
     check(responses_seen == responses + 2, "replaced read still answered");
     report("held response and a replaced read", mark);
+
+    // Send a second read a few cycles after the first response is launched, with the transfer
+    // held for 60 cycles: first after a window change, then with a new maximum return size.
+    mark = failed;
+    set_column(64, 127);
+    set_page(2, 5);
+    write_memory(KIND_START, 256);
+    set_column(0, 1919);
+    set_page(0, 10);
+    set_max_return(64);
+    transfer_cycles = 60;
+    for (int round = 0; round < 2; round++) begin
+      int launched;
+      responses = responses_seen;
+      launched = launches;
+      expect_read(KIND_START);
+      dcs(8'h2E, 0, 32'd0);
+      for (int i = 0; i < 500 && launches == launched; i++) begin
+        step();
+      end
+      check(launches == launched + 1, $sformatf("round %0d: first response not launched", round));
+      step();
+      if (round == 0) begin
+        set_column(64, 127);
+        set_page(2, 5);
+        expect_read(KIND_START);
+        dcs(8'h2E, 0, 32'd0);
+      end else begin
+        set_max_return(30);
+        expect_read(KIND_CONTINUE);
+        dcs(8'h3E, 0, 32'd0);
+      end
+      check(transfer_left > 0 && responses_seen == responses,
+            $sformatf("round %0d: second read sent after the first response crossed", round));
+      wait_response(responses + 2);
+    end
+    transfer_cycles = 0;
+    report("second read while the first response crosses", mark);
 
     mark = failed;
     copies = copies_seen;
