@@ -17,10 +17,12 @@ unit:
 	tests/unit/run_unit.sh --build $(UNIT) $(UNITS)
 
 # Faults put back into a copy of the RTL by a patch, each with the unit whose test must fail
-# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, and three mutants
-# that sign-off's locked bench lets survive (its draw numbers 0, 31 and 100)
+# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, three mutants that
+# sign-off's locked bench let survive at release 3.0.1 (its draw numbers 0, 31 and 100), and the
+# read-back response changing while it crosses
 UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape mutant_reader_sof:scan_out \
-               mutant_reset_sync_stage1:reset_sync mutant_lane0_preamble_found:lanes
+               mutant_reset_sync_stage1:reset_sync mutant_lane0_preamble_found:lanes \
+               mutant_read_hold:mem_cmd
 
 # Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
 .PHONY: unit-fault

@@ -962,7 +962,7 @@ it must open breaks the function, which the bench sees. The unit test ``gating_t
 (``tests/unit/gating_tb.sv``, ``make unit``) therefore checks that each new gated clock makes no
 edge where the specification says its unit is idle: LP-11 after reset, LP-11 between bursts,
 ULPS and LP-11 after ULPS, 136 checks in all. It also checks that the lanes', merger's and
-parser's input gates open in a burst. The test runs once more with each of the 33 gates forced
+parser's input gates open in a burst. The test runs once more with each of the 32 gates forced
 open (``+open=N``), and every one of those runs must fail.
 
 The unit test ``shift_gate_tb`` drives the clock gate with its test enable high, as ``scan_en``

@@ -125,9 +125,9 @@ reason = "the register unit's POLARITY bits, each into its own two-flop synchron
 # held words behind those synchronizers
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_scan_out.u_fifo.g_entry[*].entry_reg", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.hold_reg", "u_core.u_escape.u_read_cdc.hold_reg", "u_core.u_escape.u_esc_regs.u_pix_status.hold_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_status.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.hold_reg"]
+from = ["u_core.u_scan_out.u_fifo.g_entry[*].entry_reg", "u_core.u_escape.u_reg_hs_image.u_entry_cdc.hold_reg", "u_core.u_packet_layer.u_mem_cmd.rd_bytes", "u_core.u_packet_layer.u_mem_cmd.read_target", "u_core.u_escape.u_esc_regs.u_pix_status.hold_reg", "u_core.u_escape.u_esc_regs.u_pix_shadow.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_status.hold_reg", "u_core.u_escape.u_esc_regs.u_byte_shadow.hold_reg"]
 modes = ["func"]
-reason = "FIFO entries read behind the synchronized write pointer, and held transfer copies taken behind the synchronized request toggle"
+reason = "FIFO entries read behind the synchronized write pointer, held transfer copies taken behind the synchronized request toggle, and the read-back response, which mem_cmd holds from the launch until the acknowledge returns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

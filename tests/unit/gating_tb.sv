@@ -63,7 +63,7 @@ module gating_tb;
 
   // Count the edges of every gate that must stay closed in an idle link. A run with
   // +open=N forces gate N open, and the test must then fail.
-  localparam int GATES = 33;
+  localparam int GATES = 32;
 
   int    edges [GATES];
   string names [GATES];
@@ -108,14 +108,13 @@ module gating_tb;
   `WATCH(22, u_packet_layer.u_pixel_unpack.u_take_gate, 0)
   `WATCH(23, u_packet_layer.u_pixel_unpack.u_unpack_gate, 0)
   `WATCH(24, u_packet_layer.u_pixel_unpack.u_pack_gate, 0)
-  `WATCH(25, u_escape.u_read_cdc.g_hold_gated.u_src_gate, 0)
-  `WATCH(26, u_escape.u_read_cdc.u_dst_gate, 0)
-  `WATCH(27, u_escape.u_reg_hs_image.u_entry_cdc.u_dst_gate, 0)
-  `WATCH(28, u_escape.u_esc_regs.u_byte_shadow.g_hold_gated.u_src_gate, 0)
-  `WATCH(29, u_escape.u_esc_regs.u_byte_shadow.u_dst_gate, 0)
-  `WATCH(30, u_escape.u_esc_regs.u_pix_shadow.g_hold_gated.u_src_gate, 0)
-  `WATCH(31, u_escape.u_esc_regs.u_pix_shadow.u_dst_gate, 0)
-  `WATCH(32, u_escape.u_reg_hs_image.u_order_gate, 0)
+  `WATCH(25, u_escape.u_read_cdc.u_dst_gate, 0)
+  `WATCH(26, u_escape.u_reg_hs_image.u_entry_cdc.u_dst_gate, 0)
+  `WATCH(27, u_escape.u_esc_regs.u_byte_shadow.g_hold_gated.u_src_gate, 0)
+  `WATCH(28, u_escape.u_esc_regs.u_byte_shadow.u_dst_gate, 0)
+  `WATCH(29, u_escape.u_esc_regs.u_pix_shadow.g_hold_gated.u_src_gate, 0)
+  `WATCH(30, u_escape.u_esc_regs.u_pix_shadow.u_dst_gate, 0)
+  `WATCH(31, u_escape.u_reg_hs_image.u_order_gate, 0)
 
   // Check that no gate made an edge over a stretch of idle byte clocks. The lanes' own
   // gates are left out in ULPS, whose LP-00 keeps them open until the byte clock stops.

@@ -119,13 +119,13 @@ for unit in "$@"; do
       [ $status -eq 0 ] && { run_test gating_tb 'gating_tb: PASS' "$build/gating_tb.log" || status=$?; }
       # force each gate open in turn: every one must make the test fail
       if [ $status -eq 0 ]; then
-        for gate in $(seq 0 32); do
+        for gate in $(seq 0 31); do
           if run_test gating_tb 'gating_tb: PASS' "$build/gating_tb_open$gate.log" +open=$gate > /dev/null; then
             echo "unit: FAIL gating_tb passed with gate $gate forced open"
             status=1
           fi
         done
-        [ $status -eq 0 ] && echo "gating_tb: failed with each of the 33 gates forced open, as it must"
+        [ $status -eq 0 ] && echo "gating_tb: failed with each of the 32 gates forced open, as it must"
       fi
       ;;
     shift_gate)
