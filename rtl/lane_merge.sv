@@ -46,9 +46,10 @@ module lane_merge (
 
   assign pop = all_ready && in_burst && !ending;
 
+  // The clock that ends a burst clears the FIFOs, so a trail byte that meets a full FIFO then is no overflow.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      overflow[lane] = lane_valid[lane] && !pop && (fifo_count[lane] == 3'(DEPTH));
+      overflow[lane] = lane_valid[lane] && !ending && !pop && (fifo_count[lane] == 3'(DEPTH));
     end
   end
 

@@ -86,12 +86,12 @@ lanes decide as follows:
   the held sync, with its one-bit tolerance and SoT error, as soon as lane 0 has taken a sync
   (``hs_active`` of lane 0), or after four byte clocks.
 
-Four byte clocks cover lanes that start up to two byte clocks apart at any bit offset, which is the
-front end's limit, together with the register on ``preamble_found``. A lane that waits delivers its
-first byte at least one byte clock after lane 0's, so the merger sees starts up to three byte clocks
-apart, which its four-deep FIFO takes. Lanes more than two byte clocks apart can then overflow it
-(error report bit 15). Note that lanes 1 to 3 start their sweep no earlier than one byte clock after
-lane 0.
+The first bits after HS-zero of the four lanes can lie up to 16 bit times (two byte clocks) apart,
+which is the front end's limit. Four byte clocks cover that spread together with the register on
+``preamble_found``. A lane that waits delivers its first byte one byte clock after lane 0's, so the
+merger sees first bytes up to three byte clocks apart, which its four-deep FIFO takes. Lanes further
+apart than 16 bit times can then overflow it (error report bit 15). Note that lanes 1 to 3 start their
+sweep no earlier than one byte clock after lane 0.
 
 Lane 0 alone cannot tell a preamble with one wrong bit from a sync with one wrong bit followed by
 a data identifier with at most one zero bit and a byte that starts with three ones. Such a burst
@@ -182,10 +182,14 @@ Merger
 
 Byte ``n`` of a burst travels on lane ``n mod 4``, so the merger's word holds lane 0's byte in bits
 7:0 up to lane 3's byte in bits 31:24. Each lane has a four-deep deskew FIFO. A word is taken when
-every FIFO holds a byte, so lanes that start up to two byte clocks apart are aligned. The burst
-ends when the first lane that joined it leaves HS; the FIFOs are then cleared, because the bytes
-left in them are trail bytes. A lane that starts four or more byte clocks after the first, or a
-FIFO overflow, pulses ``skew_error`` (error report bit 15).
+every FIFO holds a byte, so lanes whose first bytes arrive up to three byte clocks apart are
+aligned, and the FIFOs of the earliest lanes then stay full for the whole burst. The burst ends in
+the clock in which the first of its lanes leaves HS. The FIFOs are cleared in that clock, because
+the bytes left in them are trail bytes, and a byte that another lane delivers in the same clock is
+dropped with them and is not an overflow. A lane that starts four or more byte clocks after the
+first overflows the FIFOs of the others inside the burst, and a lane that has not started within
+four byte clocks of the first is flagged as late. Either pulses ``skew_error`` (error report bit
+15).
 
 Each lane's FIFO entries are clocked through a gate enabled by that lane's ``byte_valid``, and
 ``word_data`` through a gate enabled by ``in_burst``, so the merger's data registers hold between
@@ -211,7 +215,8 @@ Unit test
 ``tests/unit/lane_tb.sv`` (``make unit``) runs the four receivers and the merger on bit streams
 that it builds itself, and compares the merged words with the bytes it sent. Outside a lane's
 passing window every bit that differs from the bit before it comes out random. The front end's
-model samples each lane's delay code in the clock before the byte that uses it.
+model samples each lane's delay code in the clock before the byte that uses it. A lane can leave HS
+whole byte clocks after the others, so that the lanes leave as far apart as their bits lag.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +248,18 @@ model samples each lane's delay code in the clock before the byte that uses it.
    * - widest spread with a waiting lane
      - The same burst with one other data lane two byte clocks ahead of the rest, at each of the
        eight common bit offsets, checked as in the phase above.
+   * - waiting lane at the widest spread, lanes leaving HS apart
+     - Lanes 0 to 3 start 16, 2, 0 and 5 bit times after the earliest. The burst holds the generic
+       short writes of 0xFF to ``TE_LINE`` and 0x97 to ``BG_R`` and three generic long writes of
+       ``BG_GB``, so lane 2 waits for lane 0. Each lane leaves HS as many byte clocks late as its
+       bits lag, with LP-11 at each of the eight bit phases. Checked as 0xFF after sync.
+   * - spreads within 16 bit times
+     - Each lane starts 0, 1 or 2 byte clocks late and leaves HS in the clock of the earliest lanes
+       of its start or one clock later. Every combination that fits in 16 bit times (994) is sent
+       with no lane waiting, and with lane 1, 2 or 3 waiting for lane 0. Checked as 0xFF after sync.
+   * - spreads beyond the FIFO
+     - One lane four byte clocks after the others, and lane 0 three byte clocks after a lane that
+       waits for it. The merger must pulse ``skew_error`` before the burst ends.
    * - pattern after 0xFF
      - Sync followed by 0xFF, 0x57 and then 0x55 on lane 1, at eight sets of offsets and skew,
        checked as in the phase above.
@@ -304,3 +321,7 @@ planted by hand, in a scratch folder outside the repository.
    * - two wrong bits
      - a preamble may have two zeros
      - each of the eight lanes with two wrong bits calibrates
+
+The phase spreads beyond the FIFO also fails on ``tests/cases/mutant_merge_overflow.patch``, in
+which an overflow no longer pulses ``skew_error``: none of its six bursts shows a skew error inside
+the burst.

@@ -44,10 +44,15 @@ module lane_tb;
   int         sot_count [4];
   int         sync_count [4];
   int         skew_count;
+  int         skew_in_burst;
+  bit         burst_over;
   logic [4:0] code_log [4][$];
 
+  // count skew errors, and separately those raised before the merger ended the burst
   always @(posedge clk) begin
     skew_count += int'(skew_error);
+    skew_in_burst += int'(skew_error && !burst_end && !burst_over);
+    burst_over = burst_over || burst_end;
     for (int lane = 0; lane < 4; lane++) begin
       if (valid[lane]) begin
         lane_bytes[lane].push_back(data[8*lane +: 8]);
@@ -126,6 +131,7 @@ module lane_tb;
   bit stream [4][$];
   int offset [4];
   int skew [4];
+  int exit_lag [4];
   int window_low [4];
   int window_high [4];
   logic [15:0] preamble_flip [4];
@@ -201,6 +207,7 @@ module lane_tb;
 
   task automatic send(input bit calibrating);
     int cycles;
+    int last_cycle;
     int applied [4];
     cycles = 0;
     drive_edge.delete();
@@ -213,6 +220,8 @@ module lane_tb;
         cycles = stream[lane].size() / 8 + 4;
       end
     end
+    last_cycle = cycles - 1;
+    cycles += exit_lag.max()[0];
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
       #1;
@@ -236,6 +245,12 @@ module lane_tb;
         raw_bytes[8*lane +: 8] = value;
         sent_bytes[lane].push_back(value);
         applied[lane] = codes[5*lane +: 5];
+
+        // leave HS exit_lag clocks late
+        if (cycle == last_cycle + exit_lag[lane]) begin
+          lp_dp[lane] = 1'b1;
+          lp_dn[lane] = 1'b1;
+        end
       end
       drive_edge.push_back(edges);
     end
@@ -252,7 +267,9 @@ module lane_tb;
       sot_count[lane]  = 0;
       sync_count[lane] = 0;
     end
-    skew_count = 0;
+    skew_count    = 0;
+    skew_in_burst = 0;
+    burst_over    = 1'b0;
     lp_dp = 4'h0;
     lp_dn = 4'hF;
     repeat (4) @(posedge clk);
@@ -319,7 +336,7 @@ module lane_tb;
         continue;
       end
       waited[lane] = wait_edges;
-      count = drive_edge.size() - first_raw - wait_edges;
+      count = drive_edge.size() - exit_lag.max()[0] + exit_lag[lane] - first_raw - wait_edges;
       if (lane_bytes[lane].size() != count) begin
         $display("FAIL %s lane %0d: %0d bytes, expected %0d", name, lane, lane_bytes[lane].size(), count);
         errors++;
@@ -452,24 +469,82 @@ module lane_tb;
   endtask
 
   // Send a burst of data bytes and check that every lane received it as data, with no skew error,
-  // no SoT or sync error and no change of code.
-  task automatic check_data_burst(input string name, input int length);
-    load_burst(length, 1'b0, 0);
+  // no SoT error but for a flipped sync bit on lane 0, no sync error and no change of code.
+  task automatic check_data_burst(input string name, input int length, input bit quiet = 1'b0,
+                                  input int flip_bit = -1);
+    load_burst(length, flip_bit >= 0, flip_bit);
     run_burst(1'b0);
     check_burst(name);
-    check_lanes(name, 1'b0);
+    check_lanes(name, flip_bit >= 0);
     check_codes(name, 1'b0);
     if (skew_count != 0) begin
       $display("FAIL %s: %0d skew errors", name, skew_count);
       errors++;
     end
     for (int lane = 1; lane < 4; lane++) begin
-      if (max_wait[lane] > 0) begin
+      if (max_wait[lane] > 0 && !quiet) begin
         $display("lane_tb: %s: lane %0d waited %0d clocks for lane 0", name, lane, waited[lane]);
       end
     end
     forced_bytes.delete();
     max_wait = '{default: 0};
+    exit_lag = '{default: 0};
+  endtask
+
+  // Put each lane's first bit after HS-zero at a bit position, and let the lane leave HS as many byte
+  // clocks late as its bits lag, with LP-11 at a bit phase of the byte clock.
+  task automatic place_lanes(input int position [4], input int exit_phase);
+    for (int lane = 0; lane < 4; lane++) begin
+      offset[lane]   = position[lane] % 8;
+      skew[lane]     = position[lane] / 8;
+      exit_lag[lane] = (position[lane] + exit_phase) / 8;
+    end
+  endtask
+
+  // build packets with their ECC and CRC
+  localparam logic [23:0] PARITY_MASK [6] = '{24'hF12CB7, 24'hF2555B, 24'h749A6D, 24'hB8E38E, 24'hDF03F0,
+                                              24'hEFFC00};
+
+  byte packet_bytes [$];
+
+  task automatic add_short(input byte id, input byte low, input byte high);
+    logic [23:0] header;
+    logic [7:0]  ecc;
+    header = {high, low, id};
+    ecc    = 8'd0;
+    for (int j = 0; j < 6; j++) begin
+      ecc[j] = ^(header & PARITY_MASK[j]);
+    end
+    packet_bytes.push_back(id);
+    packet_bytes.push_back(low);
+    packet_bytes.push_back(high);
+    packet_bytes.push_back(ecc);
+  endtask
+
+  task automatic add_long(input byte id, input byte payload [$]);
+    logic [15:0] crc;
+    add_short(id, byte'(payload.size()), 8'd0);
+    crc = 16'hFFFF;
+    foreach (payload[i]) begin
+      packet_bytes.push_back(payload[i]);
+      for (int k = 0; k < 8; k++) begin
+        crc = (crc[0] ^ payload[i][k]) ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
+      end
+    end
+    packet_bytes.push_back(crc[7:0]);
+    packet_bytes.push_back(crc[15:8]);
+  endtask
+
+  // Send the packets built so far with an EoT packet as one burst, checked as in check_data_burst.
+  task automatic check_packets(input string name, input bit quiet = 1'b0, input int flip_bit = -1);
+    int length;
+    add_short(8'h08, 8'h0F, 8'h0F);
+    length = packet_bytes.size();
+    foreach (packet_bytes[i]) begin
+      forced_bytes[i] = packet_bytes[i];
+    end
+    packet_bytes.delete();
+    check_data_burst(name, length, quiet, flip_bit);
   endtask
 
   // Check the failure events counted since the counters were cleared.
@@ -567,6 +642,86 @@ module lane_tb;
       end
     end
     $display("lane_tb: widest spread with a waiting lane done");
+
+    // Lanes 0 to 3 start 16, 2, 0 and 5 bit times after the earliest, lane 2 waits for lane 0 after sync
+    // and 0xFF, and each lane leaves HS as late as its bits lag, at every bit phase of LP-11
+    for (int phase = 0; phase < 8; phase++) begin
+      place_lanes('{16, 2, 0, 5}, phase);
+      add_short(8'h23, 8'h11, 8'hFF);
+      add_short(8'h23, 8'h0E, 8'h97);
+      add_long(8'h29, '{8'h0D, 8'h44, 8'h33});
+      add_long(8'h29, '{8'h0D, 8'h66, 8'h55});
+      add_long(8'h29, '{8'h0D, 8'h88, 8'h77});
+      max_wait[2] = 4;
+      check_packets($sformatf("background writes, lane 0 16 bit times late, LP-11 at bit %0d", phase));
+    end
+    $display("lane_tb: waiting lane at the widest spread, lanes leaving HS apart done");
+
+    // Start the lanes up to 16 bit times apart in every order and let them leave HS in every order that
+    // such a spread allows, with no lane waiting and with lane 1, 2 or 3 waiting for lane 0. A lane
+    // reaches the merger in the byte clock of its position and leaves with its LP-11, so each lane is
+    // given one of six kinds: a start 0, 1 or 2 byte clocks late, and an exit in the same clock as the
+    // earliest lanes of that start or a clock later. Kinds that need more than 16 bit times are skipped.
+    for (int waiting_lane = 0; waiting_lane < 4; waiting_lane++) begin
+      int bursts;
+      bursts = 0;
+      for (int code = 0; code < 6 ** 4; code++) begin
+        int position [4];
+        int turn;
+        turn = code % 4;
+        for (int lane = 0; lane < 4; lane++) begin
+          int kind;
+          kind = (code / (6 ** lane)) % 6;
+          position[lane] = 8 * (kind / 2) + ((kind % 2 == 1) ? 4 + turn : 3 - turn);
+        end
+        if (position.max()[0] - position.min()[0] > 16) begin
+          continue;
+        end
+        place_lanes(position, 4);
+        forced_bytes = '{0: 8'h23, 1: 8'h11, 2: 8'h5A, 3: 8'h0C, 4: 8'h23, 5: 8'h0E, 6: 8'h42, 7: 8'h1B};
+        if (waiting_lane > 0) begin
+          forced_bytes[waiting_lane]     = 8'hFF;
+          forced_bytes[waiting_lane + 4] = 8'h0F;
+          max_wait[waiting_lane]         = 4;
+        end
+        check_data_burst($sformatf("lanes at bits %0d %0d %0d %0d, waiting lane %0d", position[0], position[1],
+                                   position[2], position[3], waiting_lane), 24, 1'b1);
+        bursts++;
+      end
+      $display("lane_tb: %0d spreads within 16 bit times with waiting lane %0d done", bursts, waiting_lane);
+    end
+
+    // Start one lane four byte clocks after the others, or lane 0 three byte clocks after a lane that
+    // waits for it. Its first byte meets full FIFOs, which the merger must flag inside the burst.
+    for (int trial = 0; trial < 6; trial++) begin
+      int position [4];
+      string name;
+      position = '{default: 5};
+      forced_bytes = '{0: 8'h23, 1: 8'h11, 2: 8'h5A, 3: 8'h0C, 4: 8'h23, 5: 8'h0E, 6: 8'h42, 7: 8'h1B};
+      if (trial < 4) begin
+        position[trial] = 37;
+        name = $sformatf("lane %0d four byte clocks late", trial);
+      end else begin
+        int waiting_lane;
+        waiting_lane = trial - 3;
+        position[0] = 29;
+        forced_bytes[waiting_lane]     = 8'hFF;
+        forced_bytes[waiting_lane + 4] = 8'h0F;
+        name = $sformatf("lane 0 three byte clocks late, lane %0d waiting", waiting_lane);
+      end
+      place_lanes(position, 4);
+      load_burst(24, 1'b0, 0);
+      run_burst(1'b0);
+      $display("lane_tb: %s: %0d skew errors inside the burst", name, skew_in_burst);
+      if (skew_in_burst == 0) begin
+        $display("FAIL %s: no skew error inside the burst", name);
+        errors++;
+      end
+      forced_bytes.delete();
+      exit_lag = '{default: 0};
+      received.delete();
+    end
+    $display("lane_tb: spreads beyond the FIFO done");
 
     // take 0xFF, 0x57 and then 0x55 on lane 1, which looks like a whole calibration burst, as data
     for (int trial = 0; trial < 8; trial++) begin
