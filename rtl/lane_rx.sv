@@ -14,6 +14,7 @@ module lane_rx #(
   input  logic       cal_enable,
   input  logic       lane0_preamble,
   input  logic       lane0_active,
+  input  logic       lane0_deciding,
   output logic [4:0] dly_code,
   output logic       hs_active,
   output logic       byte_valid,
@@ -21,6 +22,7 @@ module lane_rx #(
   output logic       sot_error,
   output logic       sot_sync_error,
   output logic       preamble_found,
+  output logic       deciding,
   output logic       cal_done,
   output logic       cal_fail,
   output logic       cal_fail_event
@@ -113,7 +115,7 @@ module lane_rx #(
     end
   end
 
-  // hold the last four raw bytes, and three more for a lane that waits for lane 0
+  // hold the last four raw bytes, three more for a lane that waits for lane 0, two bits more for lane 0
   logic [7:0]  prev_byte;
   logic [7:0]  older_byte;
   logic [7:0]  oldest_byte;
@@ -210,6 +212,7 @@ module lane_rx #(
   // byte of zeros right before them, so that only the bits just after HS-zero can make a preamble.
   logic       own_preamble;
   logic [7:0] preamble_match;
+  logic [7:0] data_like;
 
   always_comb begin
     for (int offset = 0; offset < 8; offset++) begin
@@ -217,16 +220,39 @@ module lane_rx #(
       zero_bits = ~preamble_window[offset + 8 +: 16];
       preamble_match[offset] = (preamble_window[offset +: 8] == 8'd0)
                             && ((zero_bits & (zero_bits - 16'd1)) == 16'd0);
+      data_like[offset]      = (zero_bits[12:5] != 8'd0);
     end
   end
 
-  assign own_preamble = zero_seen && (preamble_match != 8'd0);
+  // HS-zero, a sync with its seventh bit wrong, a data identifier with one zero and a byte that starts
+  // with three ones also match, with the zero in bits 5 to 12. Lane 0 takes such a match only when the
+  // pattern's 0, 1, 0 follows it. The two extra bits let it check every offset no later than the clock
+  // in which it would take that sync, so its bytes are not delayed. Any other match is taken at once,
+  // because at a poor delay code the pattern comes out random and only the first preamble bit can fail.
+  logic [33:0] pattern_window;
+  logic [7:0]  pattern_match;
+
+  assign pattern_window = {preamble_window, past_byte[0][7:6]};
+
+  always_comb begin
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [15:0] zero_bits;
+      zero_bits = ~pattern_window[offset + 8 +: 16];
+      pattern_match[offset] = (pattern_window[offset +: 8] == 8'd0)
+                           && ((zero_bits & (zero_bits - 16'd1)) == 16'd0)
+                           && (pattern_window[offset + 24 +: 3] == 3'b010);
+    end
+  end
+
+  assign own_preamble = zero_seen
+                     && (WAITS ? (preamble_match != 8'd0)
+                               : (((preamble_match & ~data_like) != 8'd0) || (pattern_match != 8'd0)));
 
   // Lanes 1 to 3 can carry 0xFF and three ones after an exact sync as data, which is a preamble with
   // its fourth bit wrong. Only lane 0's first byte, the data identifier, is never 0xFF, so lanes 1 to 3
   // take their own preamble only once lane 0 has found one. A lane whose preamble matches waits for
-  // lane 0 to find a preamble or take a sync, for at most LANE0_WAIT clocks, and keeps the first sync it
-  // sees meanwhile.
+  // lane 0 to find a preamble or take a sync, for LANE0_WAIT clocks or one more while lane 0 is deciding,
+  // and keeps the first sync it sees meanwhile.
   logic       cal_sync;
   logic       candidate;
   logic       take_data;
@@ -236,12 +262,16 @@ module lane_rx #(
   logic       held_found;
   logic       held_error;
   logic       record;
+  logic       wait_longer;
 
   assign candidate = own_preamble || waiting;
   assign cal_sync  = candidate && (!WAITS || lane0_preamble);
   assign take_data = WAITS && candidate && !lane0_preamble
-                  && (lane0_active || (waiting && (wait_count == LANE0_WAIT)));
+                  && (lane0_active || (waiting && (wait_count >= LANE0_WAIT) && !wait_longer));
   assign hold      = WAITS && candidate && !lane0_preamble && !take_data;
+
+  // wait one clock more while lane 0 is deciding, if the held sync still fits in the history
+  assign wait_longer = lane0_deciding && (byte_delay < 3'd4);
 
   // aligned byte at the found offset
   logic [2:0] offset_reg;
@@ -296,6 +326,16 @@ module lane_rx #(
       preamble_found <= 1'b0;
     end else if ((state == SEARCH) && cal_sync) begin
       preamble_found <= 1'b1;
+    end
+  end
+
+  // tell them when a match waits one clock for its pattern bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deciding <= 1'b0;
+    end else begin
+      deciding <= (state == SEARCH) && zero_seen && !stop_seen
+               && ((preamble_match[7:6] & data_like[7:6]) != 2'd0);
     end
   end
 

@@ -47,7 +47,8 @@ of a calibration preamble is one bit away from the sync byte, so the receiver lo
 in all four raw bytes before it accepts a sync. A preamble is recognized at any of the eight bit
 offsets where a byte of zeros is followed by sixteen bits with at most one zero. A sync that starts
 up to eight bits before the preamble is judged in the same byte clock as the preamble or later, so
-the preamble wins at every offset.
+the preamble wins at every offset. Lane 0 also keeps the last two bits of the raw byte before the
+four, so that it can check three bits of the pattern after a preamble in that clock too.
 
 Once sync is found the offset is held for the burst, and each aligned byte is taken from the middle
 two of the four raw bytes at that offset. The first aligned byte is the first byte after sync.
@@ -75,28 +76,46 @@ A match alone does not make a calibration burst. With its fourth bit wrong, a pr
 exact sync byte followed by 0xFF and a byte that starts with three ones, and with the pattern after
 it the bits are those of data that continues 0x57, 0x55, 0x55. Lanes 1 to 3 carry such data in a
 legal burst, because their first bytes are a word count, short-packet data or the ECC. Lane 0's first
-byte is the data identifier, and 0xFF there (virtual channel 3, data type 0x3F) is reserved, so the
+byte is the data identifier, and 0xFF there (virtual channel 3, data type 0x3F) is reserved. With
+its zero in bits 5 to 12, a preamble is also HS-zero and a sync with its seventh bit wrong, followed
+by a data identifier with one zero (such as 0xF7, set_maximum_return_packet_size on virtual channel
+3) and a byte that starts with three ones. Only a calibration burst goes on with the pattern, so the
 lanes decide as follows:
 
-* Lane 0 takes a match as a calibration preamble by itself. It then sets ``preamble_found``, a
-  register that stays set until the lane sees LP-11.
+* Lane 0 takes a match whose zero lies outside bits 5 to 12, or that has no zero, as a calibration
+  preamble by itself. A match with its zero in bits 5 to 12 needs the pattern's 0, 1, 0 in the next
+  three bits as well. Lane 0 then sets ``preamble_found``, a register that stays set until the lane
+  sees LP-11.
 * Lane 1, 2 or 3 takes a match as a calibration preamble only when lane 0 has found one too. A lane
   whose own preamble matches before lane 0's ``preamble_found`` is set waits for lane 0, and holds
   the first sync that it sees meanwhile. It calibrates as soon as ``preamble_found`` is set. It takes
   the held sync, with its one-bit tolerance and SoT error, as soon as lane 0 has taken a sync
-  (``hs_active`` of lane 0), or after four byte clocks.
+  (``hs_active`` of lane 0), or after four byte clocks, or five while lane 0 is deciding.
+
+Lane 0 checks the pattern only where a data burst can match, because at a poor delay code every
+bit of the pattern comes out random, while the sixteen ones expose only their first bit. A
+calibration burst whose lane 0 preamble has a wrong bit in bits 5 to 12 and whose pattern arrives
+spoiled on lane 0 is therefore received as data with a SoT error (error report bit 0), and no lane
+calibrates. Lane 0 still takes a data burst for a calibration burst when the bits after a sync with
+its seventh bit wrong go on as the pattern, which needs a data identifier with one zero and then a
+byte on lane 0 whose six low bits are 0x17. Of the packets that the bridge recognizes, only an
+RGB888 stream on virtual channel 3 with such a first payload byte on lane 0 does this.
 
 The first bits after HS-zero of the four lanes can lie up to 16 bit times (two byte clocks) apart,
 which is the front end's limit. Four byte clocks cover that spread together with the register on
-``preamble_found``. A lane that waits delivers its first byte one byte clock after lane 0's, so the
-merger sees first bytes up to three byte clocks apart, which its four-deep FIFO takes. Lanes further
-apart than 16 bit times can then overflow it (error report bit 15). Note that lanes 1 to 3 start their
-sweep no earlier than one byte clock after lane 0.
+``preamble_found``. Lane 0 holds the three pattern bits in its raw bytes no later than the clock in
+which it would take the sync of such a match, so its bytes reach the merger in the same clock as
+they would without the check. Its decision on such a preamble comes one byte clock later when the
+pattern bits reach into the next raw byte, and ``deciding`` is set for that clock. A waiting lane 1
+to 3 then waits one byte clock more, if its held sync still fits in its three extra raw bytes. Every
+lane then calibrates with lane 0 up to 23 bit times behind the others, 7 bit times beyond the front
+end's limit, with any one bit of lane 0's preamble wrong.
 
-Lane 0 alone cannot tell a preamble with one wrong bit from a sync with one wrong bit followed by
-a data identifier with at most one zero bit and a byte that starts with three ones. Such a burst
-(virtual channel 3 with data type 0x3E, 0x3D, 0x3B, 0x37, 0x2F or 0x1F, or data type 0x3F on any
-virtual channel, after a sync error) is taken for a calibration burst and lost.
+A lane that waits delivers its first byte one byte clock after lane 0's, so the merger sees first
+bytes up to three byte clocks apart. Its four-deep FIFO takes that with no entry to spare, and lanes
+further apart than 16 bit times can then overflow it (error report bit 15). Without a waiting lane
+the FIFO takes lanes up to 24 bit times apart. Note that lanes 1 to 3 start their sweep no earlier
+than one byte clock after lane 0.
 
 With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
 lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
@@ -165,8 +184,12 @@ byte reset never does.
    * - ``preamble_found``
      - output, registered: the lane found a calibration preamble in this burst, until LP-11. Lane
        0's output drives ``lane0_preamble`` of every lane.
-   * - ``lane0_preamble``, ``lane0_active``
-     - inputs, used by lanes 1 to 3 only: lane 0's ``preamble_found`` and ``hs_active``
+   * - ``deciding``
+     - output, registered: the lane has a match whose pattern bits arrive with the next raw byte,
+       so it decides on the preamble in this clock. Lane 0's output drives ``lane0_deciding`` of
+       every lane.
+   * - ``lane0_preamble``, ``lane0_active``, ``lane0_deciding``
+     - inputs, used by lanes 1 to 3 only: lane 0's ``preamble_found``, ``hs_active`` and ``deciding``
    * - ``cal_fail_event``
      - output, registered: one clock after a calibration ends without a passing code
 
@@ -232,8 +255,9 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
    * - code check, in every phase but escape entry
      - ``LANEn_DLY`` in every clock since the burst began. A lane that found a preamble drives
        codes 0 to 31 for 20 clocks each, from 2 clocks after the edge that launched the
-       preamble's last byte, then its old code for the 33 clocks of the choice, then the chosen
-       code. Lanes 1 to 3 do so only if lane 0 found a preamble, and start no earlier than one
+       preamble's last byte (on lane 0, for a preamble with its zero in bits 5 to 12, the byte
+       with the pattern's third bit), then its old code for the 33 clocks of the choice, then the
+       chosen code. Lanes 1 to 3 do so only if lane 0 found a preamble, and start no earlier than one
        clock after lane 0. LP-11 stops the sweep 5 clocks after the edge that launched the last
        byte, and the old code stays. Every other lane keeps its code.
    * - offsets and skew
@@ -263,6 +287,17 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
    * - pattern after 0xFF
      - Sync followed by 0xFF, 0x57 and then 0x55 on lane 1, at eight sets of offsets and skew,
        checked as in the phase above.
+   * - sync bit 6 wrong before return sizes
+     - Lane 0 receives HS-zero and a sync with its seventh bit wrong. The burst holds
+       set_maximum_return_packet_size on virtual channel 3 (``F7 40 00``), the same on channel 0
+       with a size of 2, 9, 17, 33, 47 or 60, and a generic short write of ``TE_LINE``, at eight
+       sets of offsets within 16 bit times, with ``CAL_CTRL[0]`` set and clear. Checked as 0xFF
+       after sync, with a SoT error on lane 0.
+   * - sync bit 6 wrong with a waiting lane at the widest spread
+     - The same on lane 0, with lane 1 or 2 carrying 0xFF and a byte that starts with three ones.
+       Lane 0 starts 16 bit times after that lane and the others 2 and 5 bit times after it, all
+       moved by 0 to 7 bits, with LP-11 at each bit phase. Checked as in the phase above, and the
+       waiting lane must have waited at least two clocks.
    * - sync errors
      - Sync with each of its bits wrong on lane 0, which must still be found.
    * - escape entry
@@ -283,6 +318,10 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
      - 1,536 calibration bursts: each of the 16 preamble bits wrong on each lane in turn, with lane
        0 at bit positions 0 to 23 (offset and skew of 0 to 2 bytes) and the other lanes up to 23
        bits before or after it. Every lane must move to the centre of its shifted window.
+   * - lane 0 waiting for the pattern at the widest spread
+     - Calibration bursts with one of bits 5 to 12 of lane 0's preamble wrong, lane 0 16 bit times
+       after the other lanes, at every bit offset. Every lane must move to the centre of its
+       shifted window.
    * - one-code windows
      - A window of one code on each lane (5, 17, 0 and 31), which passes only if every checked
        byte was sampled at that code. Each lane must calibrate to it, so the settle clocks cover

@@ -21,12 +21,14 @@ module lane_tb;
   logic [3:0]  cal_fail;
   logic [3:0]  cal_fail_event;
   logic [3:0]  preamble_found;
+  logic [3:0]  deciding;
   logic [3:0]  applying_now;
   logic        word_valid;
   logic [31:0] word_data;
   logic        burst_start;
   logic        burst_end;
   logic        skew_error;
+  logic        cal_enable = 1'b1;
   int          errors = 0;
 
   always #4.812 clk = ~clk;
@@ -76,9 +78,10 @@ module lane_tb;
       .raw_byte      (raw_bytes[8*lane +: 8]),
       .lp_dp         (lp_dp[lane]),
       .lp_dn         (lp_dn[lane]),
-      .cal_enable    (1'b1),
+      .cal_enable    (cal_enable),
       .lane0_preamble(preamble_found[0]),
       .lane0_active  (active[0]),
+      .lane0_deciding(deciding[0]),
       .dly_code      (codes[5*lane +: 5]),
       .hs_active     (active[lane]),
       .byte_valid    (valid[lane]),
@@ -86,6 +89,7 @@ module lane_tb;
       .sot_error     (sot_error[lane]),
       .sot_sync_error(sync_error[lane]),
       .preamble_found(preamble_found[lane]),
+      .deciding      (deciding[lane]),
       .cal_done      (cal_done[lane]),
       .cal_fail      (cal_fail[lane]),
       .cal_fail_event(cal_fail_event[lane])
@@ -275,9 +279,7 @@ module lane_tb;
     repeat (4) @(posedge clk);
     lp_dn = 4'h0;
     repeat (3) @(posedge clk);
-    fork
-      send(calibrating);
-    join
+    send(calibrating);
     lp_dp = 4'hF;
     lp_dn = 4'hF;
     repeat (8) @(posedge clk);
@@ -320,6 +322,7 @@ module lane_tb;
   task automatic check_lanes(input string name, input bit flip_sync);
     int length;
     length = expected.size();
+    waited = '{default: 0};
     for (int lane = 0; lane < 4; lane++) begin
       int first_raw;
       int count;
@@ -365,24 +368,41 @@ module lane_tb;
   endtask
 
   // Find the raw byte that completes a calibration preamble: a byte of zeros followed by sixteen bits with
-  // at most one zero, at any bit offset of the four newest raw bytes. Look no further than the byte after
-  // the preamble, since later bytes are pattern.
+  // at most one zero, at any bit offset of the four newest raw bytes. On lane 0 a zero in bits 5 to 12 of
+  // the sixteen also needs the pattern's 0, 1, 0 after them, which can complete in the next raw byte. Look
+  // no further than the byte after the preamble, since later bytes are pattern.
   function automatic int preamble_byte(input int lane);
     int last;
-    last = (offset[lane] + 8 * (8 + skew[lane]) + 16 + 8) / 8;
+    int found;
+    last  = (offset[lane] + 8 * (8 + skew[lane]) + 16 + 8) / 8;
+    found = -1;
     for (int index = 3; index <= last && index < sent_bytes[lane].size(); index++) begin
-      logic [31:0] history;
-      history = {sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
+      logic [39:0] history;
+      history = {8'd0, sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
                  sent_bytes[lane][index - 3]};
+      if (index + 1 < sent_bytes[lane].size()) begin
+        history[39:32] = sent_bytes[lane][index + 1];
+      end
       for (int bit_offset = 0; bit_offset < 8; bit_offset++) begin
         logic [15:0] zero_bits;
+        int          complete;
         zero_bits = ~history[bit_offset + 8 +: 16];
+        complete  = -1;
         if (history[bit_offset +: 8] == 8'd0 && $countones(zero_bits) <= 1) begin
-          return index;
+          complete = index;
+          if (lane == 0 && zero_bits[12:5] != 8'd0) begin
+            complete = (bit_offset + 27 > 32) ? index + 1 : index;
+            if (history[bit_offset + 24 +: 3] != 3'b010 || index + 1 >= sent_bytes[lane].size()) begin
+              complete = -1;
+            end
+          end
+        end
+        if (complete >= 0 && (found < 0 || complete < found)) begin
+          found = complete;
         end
       end
     end
-    return -1;
+    return found;
   endfunction
 
   // Check the delay code on each lane's pins in every cycle since the burst began. A lane that found a
@@ -740,6 +760,63 @@ module lane_tb;
     end
     $display("lane_tb: pattern after 0xFF done");
 
+    // Take HS-zero, a sync with its seventh bit wrong, the data identifier 0xF7 with one zero and 0x37,
+    // which starts with three ones, as data on lane 0, with calibration enabled and disabled. The bits
+    // match a calibration preamble, and the pattern must not follow.
+    for (int enable = 1; enable >= 0; enable--) begin
+      int sizes [6];
+      sizes      = '{2, 9, 17, 33, 47, 60};
+      cal_enable = 1'(enable);
+      foreach (sizes[i]) begin
+        for (int trial = 0; trial < 8; trial++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            offset[lane] = (trial + 3 * lane) % 8;
+            skew[lane]   = (lane == 0) ? 0 : (trial + lane) % 2;
+          end
+          add_short(8'hF7, 8'h40, 8'h00);
+          add_short(8'h37, 8'(sizes[i]), 8'h00);
+          add_short(8'h23, 8'h11, 8'(sizes[i] + 7));
+          check_packets($sformatf("sync bit 6 wrong, return size %0d, calibration %0s, trial %0d", sizes[i],
+                                  enable ? "on" : "off", trial), 1'b1, 6);
+        end
+      end
+      $display("lane_tb: sync bit 6 wrong before return sizes 2 to 60, calibration %0s done", enable ? "on" : "off");
+    end
+    cal_enable = 1'b1;
+
+    // Do the same at the widest spread with a waiting lane: lane 0 16 bit times after lane 1 or 2, which
+    // waits for it, and the other lanes 2 and 5 bit times after that lane, all moved by 0 to 7 bits, with
+    // LP-11 at every bit phase
+    for (int waiting_lane = 1; waiting_lane < 3; waiting_lane++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        for (int phase = 0; phase < 8; phase++) begin
+          int    position [4];
+          string name;
+          position = '{16 + shift, 2 + shift, 2 + shift, 5 + shift};
+          position[waiting_lane] = shift;
+          place_lanes(position, phase);
+          if (waiting_lane == 1) begin
+            add_short(8'hF7, 8'hFF, 8'h00);
+            add_short(8'h37, 8'h27, 8'h00);
+          end else begin
+            add_short(8'hF7, 8'h00, 8'hFF);
+            add_short(8'h37, 8'h10, 8'hFF);
+          end
+          add_short(8'h23, 8'h11, 8'h5C);
+          max_wait[waiting_lane] = 4;
+          name = $sformatf("sync bit 6 wrong, lanes at bits %0d %0d %0d %0d, LP-11 at bit %0d", position[0],
+                           position[1], position[2], position[3], phase);
+          check_packets(name, 1'b1, 6);
+          if (waited[waiting_lane] < 2) begin
+            $display("FAIL %s: lane %0d waited %0d clocks for lane 0, at least 2 expected", name, waiting_lane,
+                     waited[waiting_lane]);
+            errors++;
+          end
+        end
+      end
+    end
+    $display("lane_tb: sync bit 6 wrong with a waiting lane at the widest spread done");
+
     // check sync with a one-bit error at each bit
     for (int flip = 0; flip < 8; flip++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -860,6 +937,21 @@ module lane_tb;
       end
       $display("lane_tb: one wrong bit on lane %0d at every offset and skew done", wrong_lane);
     end
+
+    // Calibrate with one of bits 5 to 12 of lane 0's preamble wrong, so that lane 0 waits for the pattern
+    // before it decides, with lane 0 16 bit times after the other lanes at every bit offset
+    for (int wrong_bit = 5; wrong_bit <= 12; wrong_bit++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          offset[lane] = shift;
+          skew[lane]   = (lane == 0) ? 2 : 0;
+        end
+        preamble_flip[0][wrong_bit] = 1'b1;
+        check_preambles($sformatf("bit %0d wrong on lane 0, 16 bit times after the others at offset %0d", wrong_bit,
+                                  shift));
+      end
+    end
+    $display("lane_tb: lane 0 waiting for the pattern at the widest spread done");
     skew = '{default: 0};
 
     // Calibrate into windows of one code each, which pass only if every checked byte was sampled at that
