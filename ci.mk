@@ -17,12 +17,15 @@ unit:
 	tests/unit/run_unit.sh --build $(UNIT) $(UNITS)
 
 # Faults put back into a copy of the RTL by a patch, each with the unit whose test must fail
-# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, three mutants that
-# sign-off's locked bench let survive at release 3.0.1 (its draw numbers 0, 31 and 100), and the
-# read-back response changing while it crosses
-UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape mutant_reader_sof:scan_out \
+# on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, release 3.0.1's RTL
+# for the escape test, its merger and its lane 0 preamble rule for the lane test (the lane test
+# needs the lane 0 port that 3.0.1 lacks, so those two come back alone), three mutants that
+# sign-off's locked bench let survive at release 3.0.1 (its draw numbers 0, 31 and 100), an
+# overflow of the merger left unreported, and the read-back response changing while it crosses
+UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape release_3_0_1_rtl:escape \
+               release_3_0_1_merge:lanes release_3_0_1_lane0:lanes mutant_reader_sof:scan_out \
                mutant_reset_sync_stage1:reset_sync mutant_lane0_preamble_found:lanes \
-               mutant_read_hold:mem_cmd
+               mutant_read_hold:mem_cmd mutant_merge_overflow:lanes
 
 # Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
 .PHONY: unit-fault
@@ -68,6 +71,7 @@ ci:
 	$(MAKE) --no-print-directory check-targets BENCH_NETLISTS=$(SYNTH_NETLIST) LAYOUT_TARGETS=0
 	$(MAKE) --no-print-directory grade-bench-fault
 	$(MAKE) --no-print-directory grade-bench-release-3-0
+	$(MAKE) --no-print-directory grade-bench-release-3-0-1
 	$(MAKE) --no-print-directory unit-fault
 
 # A timed path through every interface pin of the front end, on the placed design
