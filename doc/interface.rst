@@ -1,7 +1,7 @@
 Kathmandu-DSIRX interface
 =========================
 
-This is what you see at the pins and registers of ``dsirx_chip``, release 3.0.1. Behaviour inside the
+This is what you see at the pins and registers of ``dsirx_chip``, release 3.0.2. Behaviour inside the
 units is in *Kathmandu-DSIRX specification*. The pins and registers are those of release 1.1, with
 the register ``POLARITY`` (0x22), which release 1.0 read as 0 and ignored on write. Release 2.0
 accepts a faster byte clock, up to 125.0 MHz (1.0 Gbps per lane) against 103.9 MHz (831 Mbps) in
@@ -14,6 +14,19 @@ release 1.1, so the outcome can differ from release 1.1 only for a line that com
 byte clock of such a decision. The line-store read latency that ``LS_LATENCY_LO`` and
 ``LS_LATENCY_HI`` report is unchanged at 5 byte clocks.
 
+Release 3.0.2 differs from release 3.0.1 only in the following:
+
+- ``MODE`` again reaches the registers ahead of every other merged HS register write, so the
+  mode-change wait is the one of release 3.0, whatever other writes wait (section Mode changes).
+  The other merged writes still reach the registers in the order in which you sent them.
+- A burst whose lanes start up to 16 bit times apart sets no error bit 15 when a lane 1, 2 or 3
+  waits for lane 0 and the lanes leave HS in different byte clocks.
+- A burst whose sync on lane 0 has one wrong bit is received as data when a data identifier with
+  one zero bit follows, such as ``set_maximum_return_packet_size`` on virtual channel 3. One case
+  is still taken for a calibration burst (section Link).
+- A memory read that arrives while the previous read's response still crosses into the escape
+  clock, up to about 250 ns after that response was complete, starts its fetch that much later.
+
 Release 3.0.1 differs from release 3.0 only in the following:
 
 - Lanes 1 to 3 take a burst for a calibration burst only when lane 0 finds a calibration preamble
@@ -23,8 +36,8 @@ Release 3.0.1 differs from release 3.0 only in the following:
 - After ``IMAGE_ROW`` moves from past the active lines into view, the next frame shows each row
   on its own panel line.
 - A frame restart that meets a free-running panel shows its frame whole from panel line 0.
-- Merged HS register writes reach the registers in the order in which you sent them. ``MODE`` is
-  still drained ahead of them, so the mode-change wait is unchanged (section Mode changes).
+- Merged HS register writes reach the registers in the order in which you sent them, ``MODE``
+  among them.
 - A byte soft reset changes no SRAM word but the one written in the clock before it asserts, and
   no calibrated delay code.
 - ``STATUS[4]`` is set by every calibration that finds no passing code, and never by a byte
@@ -138,6 +151,11 @@ rates and Host requirements.
 
 The first bits after HS-zero of the four data lanes may lie up to 16 bit times (two byte clocks)
 apart.
+
+A sync with one wrong bit is accepted and sets error bit 0. One such burst is taken for a
+calibration burst and its packets are lost: a sync on lane 0 with its seventh bit wrong, followed
+by an RGB888 stream on virtual channel 3 whose first payload byte has 0x17 in its six low bits.
+Its bits on lane 0 equal a calibration preamble with one wrong bit followed by the pattern.
 
 The header is the data identifier, the word count (low byte first) and the ECC. One header bit
 error is corrected, two are detected and the packet is dropped. Long packets carry a CRC-16
