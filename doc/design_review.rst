@@ -700,18 +700,21 @@ specification and the 3.0.1 changes alone.
        lane more than two byte clocks (17 to 23 bits) ahead, the merger's four-deep FIFO
        overflowed, a byte was lost and error bit 15 set.
      - minor
-     - none: the spread lies beyond the front end's two byte clocks. The lanes' document states
-       the limit.
+     - none: the spread lies beyond the 16 bit times that the interface allows. The lanes'
+       document states the limit.
      - lane unit test, widest spread with a waiting lane (two byte clocks at every common bit
        offset); beyond that the case was simulated only in the review
    * - P9
      - Lane 0 takes a sync with one wrong bit, followed by a data identifier with one zero bit (such
        as virtual channel 3 with RGB888) and a byte starting with three ones, for a preamble with
        one wrong bit, and the burst is lost.
-     - minor
-     - none: the bits equal a preamble with one wrong bit, and a sync error is already reported
-       as an error. The lanes' document states it.
-     - simulated in the review only
+     - serious
+     - lane 0 takes a match whose zero lies in bits 5 to 12 only when the pattern's 0, 1, 0
+       follows it. An RGB888 stream on virtual channel 3 whose first payload byte has 0x17 in its
+       six low bits still matches, since no check of lane 0's bits can tell it from the pattern;
+       the interface states it.
+     - lane unit test, sync bit 6 wrong before ``set_maximum_return_packet_size`` on channels 3
+       and 0 with calibration on and off, and at the widest spread with a waiting lane
    * - P10
      - An HS generic long write of both window registers at once is split into two entries and
        checked one half at a time against the other's old value, where the same write by LPDT is
@@ -724,14 +727,49 @@ specification and the 3.0.1 changes alone.
      - The interface's mode-change wait counted only writes of the same burst ahead of ``MODE``,
        but copies and writes left from an earlier burst also wait ahead of it.
      - minor
-     - the wait counts 200 ns for each entry ahead of ``MODE``.
-     - the interface's mode-change table
+     - the image drains ``MODE`` ahead of every other entry, so the wait of release 3.0 holds
+       whatever else waits (row Q3).
+     - grade run ``mode_wait_hs``; escape unit test, ``MODE`` after a long write
    * - P12
      - With the byte clock stopped, the run flag falls four escape clocks after the soft-reset
        flop, where the documents said three.
      - minor
      - the specification's reset table and the escape document give four.
      - the escape unit test's byte soft reset; worked in the RTL
+   * - Q1
+     - With a lane 1, 2 or 3 waiting for lane 0 and lane 0 16 bit times after the first lane, the
+       first lanes' FIFOs held four bytes for the whole burst. In the clock in which the first lane
+       left HS the merger held its pop while another lane still delivered, and counted an
+       overflow, although the FIFOs were being cleared in that clock. Error bit 15 followed.
+     - serious
+     - the merger counts no overflow in the clock that ends a burst. An overflow inside a burst is
+       still counted.
+     - lane unit test, lanes at 16, 2, 0 and 5 bit times with lane 2 waiting and every exit
+       phase, every start and exit clock within 16 bit times with and without a waiting lane, and
+       spreads beyond the FIFO
+   * - Q2
+     - Lane 0 took HS-zero, a sync with its seventh bit wrong and a data identifier with one zero
+       for a calibration preamble (row P9).
+     - serious
+     - as row P9
+     - as row P9
+   * - Q3
+     - The drain order of release 3.0.1 put ``MODE`` behind every entry written before it, so the
+       mode-change wait grew by 200 ns an entry, beyond the figure stated at release 3.0.
+     - serious
+     - ``MODE`` has a dirty flag of its own and leaves the image first. The other registers keep
+       the host's order, which the window rule needs, and the queue has one place fewer.
+     - grade run ``mode_wait_hs`` (twelve rounds, memory write one panel line plus 1 us after
+       ``MODE``); escape unit test, ``MODE`` after a long write and ``MODE`` and ``DISPLAY`` in one
+       write
+   * - Q4
+     - The mends of release 3.0.1 took the cells to 55.3% of the free core, over 52 +/- 2, and a
+       final-netlist run of the targets check over its 40 s.
+     - serious
+     - the read-back crossing samples the response that ``mem_cmd`` holds until the acknowledge
+       returns, in place of a 519-bit copy of its own. The targets check runs the two
+       ``reset_random`` seeds as two runs on the netlists.
+     - the utilization and targets checks of the release run
 
 Release 3.0 cases
 -----------------
