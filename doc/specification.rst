@@ -24,6 +24,18 @@ programmable active low, and ``te`` stays active high. With ``POLARITY`` at 0 th
 release 1.0 only in a reset of the pixel domain, as given in *Kathmandu-DSIRX interface*, section
 Panel outputs in reset.
 
+Release 3.0.2
+-------------
+
+Release 3.0.2 keeps release 3.0.1's clocks, pins, registers, floorplan and budgets, and mends
+three faults that 3.0.1's ports showed. What you see differently is listed in *Kathmandu-DSIRX
+interface*. Inside the chip, the merger counts no overflow in the clock that ends a burst, lane 0
+checks the pattern after a preamble that a sync error can fake (section Lane receivers and
+merger), and the HS register image drains ``MODE`` first (section Configuration crossings). The
+memory read crossing samples the response that ``mem_cmd`` holds, in place of a copy of its own,
+which takes 519 flip-flops out of the core. The layout is built afresh from this RTL by the same
+scripts.
+
 Release 3.0.1
 -------------
 
@@ -317,7 +329,8 @@ the next unit reads only with its valid bit may hold a stale value while that bi
      - ``pay_take``, ``s1_valid``, ``s2_valid`` or ``flush_pending``
      - outside a pixel or memory-write payload
    * - ``u_src_gate``
-     - every held-data handshake but the register image's entry crossing
+     - every held-data handshake but the register image's entry crossing and the memory read
+       crossing, whose source holds its word
      - a launch
      - until the next transfer
    * - ``u_dst_gate``
@@ -435,9 +448,9 @@ through the next image, flagged as updates.
 
 HS register writes can arrive at one or two per byte clock, far faster than the escape domain can
 take them. They are merged into a byte-domain register image with a dirty bit per register and
-drained to the registers one at a time, in the order in which each register was first written since
-its last transfer, so repeated writes to one register merge and no write is
-lost. A read request or a soft reset command is passed on only after every write before it has
+drained to the registers one at a time, ``MODE`` first and the others in the order in which each
+register was first written since its last transfer, so repeated writes to one register merge and no
+write is lost. A read request or a soft reset command is passed on only after every write before it has
 been drained.
 
 .. include:: units/lanes.rst

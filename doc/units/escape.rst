@@ -401,10 +401,10 @@ Host requirements
 Sizes
 -----
 
-Synthesis of the group at the slow corner gives about 11,900 cells, 2,890 of them
-flip-flops, and meets the byte clock with 2.5 ns to spare before layout. About 3,600 cells
-of a generic mapping are the handshake wrappers, of which the 519-bit memory read response
-takes 2,100. The table splits the generic mapping by part.
+In the chip's synthesis at the slow corner the group holds 2,520 flip-flops, and its placement
+region takes 9,255 cells (222,000 um2) before the clock tree. The table splits a generic mapping
+of the group by part, made before the read handshake lost its held word, so it counts about 1,000
+cells of that word and overstates the total.
 
 Each handshake clocks its held word through a gate enabled by a launch and its copy through a
 gate enabled by the synchronized request, so the two images load only when a transfer is made.
