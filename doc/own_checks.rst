@@ -247,7 +247,7 @@ ns``). The check runs in the four-state simulator, takes the pixel period from t
 itself, so a list may name the byte period only with that value and never the pixel period.
 
 * The twelve runs of ``design.json`` on the RTL, as sign-off's bench group runs them.
-* The grade testbench's seven runs on the RTL, from ``tests/cases/bench_runs_grade.txt``, or
+* The grade testbench's eight runs on the RTL, from ``tests/cases/bench_runs_grade.txt``, or
   their short forms from ``tests/cases/bench_runs_grade_short.txt`` when ``GRADE_FORM=short``,
   which a build without a final layout (``LAYOUT_TARGETS=0``, as in CI) takes. The full
   forms may take up to ``GRADE_SECONDS`` (600 s) each.
@@ -260,7 +260,7 @@ itself, so a list may name the byte period only with that value and never the pi
      - Input
      - Pass rule
    * - Each run
-     - the twelve runs of the bench, the grade testbench's seven runs
+     - the twelve runs of the bench, the grade testbench's eight runs
      - the log gives a pixel period of 12.987 ns and a byte clock period of 8.000 ns, ends in
        ``BENCH PASS`` and has no ``BENCH FAIL``, error or failed assertion
    * - Payload rate

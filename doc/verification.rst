@@ -1241,8 +1241,9 @@ a non-zero exit. The parser test's reference model had not followed release 3.0'
 in command mode and failed on release 3.0's RTL, because the unit tests were not run by make then.
 Its reference now refuses the VSS.
 
-The grade testbench has seven runs. The four new ones take under 15 s each in their short forms,
-which ``make ci`` runs through the targets check.
+The grade testbench has eight runs. The four written for release 3.0's faults and the one written
+for release 3.0.2's mode-change wait take under 15 s each in their short forms, which ``make ci``
+runs through the targets check.
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1269,13 @@ which ``make ci`` runs through the targets check.
        writes, at varied phases, then byte and pixel soft resets inside active video lines. The
        byte reset and the SRAM inputs must move only on byte clock edges, and the store must keep
        every word but those that the writes after each reset carry.
+   * - ``mode_wait_hs``
+     - at H 64/4/4/32 and a 14.44 ns pixel clock in video mode with the display off, one HS burst
+       a round with a generic long write of the twelve registers from ``H_ACTIVE`` to
+       ``IMAGE_ROW`` and then ``MODE`` = 1, at a random phase of the panel line, and a
+       ``write_memory_start`` by HS one panel line plus 1 us after the ``MODE`` packet. Each of
+       the twelve rounds (four in the short form) must be acknowledged, and the last reads the
+       pixels back.
 
 Sign-off's mutant draw follows the new RTL, and the locked bench catches 25 of its 30 mutants over
 all modules (83.3%, against at least 85%) and 17 of 20 in control logic. Two survivors lie in the
@@ -1288,3 +1296,52 @@ stays listed in ``tb/pending`` with its figure.
 
 A review of the changes worked cases through the new lane rule, the soft resets and the drain
 order. Its findings are in *Kathmandu-DSIRX design review*, section Release 3.0.1.
+
+Release 3.0.2 checks
+--------------------
+
+Release 3.0.2 mends three faults of release 3.0.1's RTL that were found at its ports. Each has a
+test in the project's own tests that fails on release 3.0.1's RTL and passes on 3.0.2's.
+``tests/cases/release_3_0_1_rtl.patch`` puts release 3.0.1's RTL back into a copy, on which
+``make grade-bench-release-3-0-1`` needs ``mode_wait_hs`` to fail and ``make unit-fault`` the escape
+unit test. The lane test needs lane 0's ``deciding`` port, which 3.0.1's receiver lacks, so
+``make unit-fault`` puts 3.0.1's merger (``release_3_0_1_merge.patch``) and 3.0.1's lane 0
+preamble rule (``release_3_0_1_lane0.patch``) back one at a time, and the lane test must fail on
+each. The lines below were printed on release 3.0.1's RTL, the lane test's with a copy of the
+test that leaves the new port off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Fault
+     - Test
+     - On release 3.0.1's RTL
+   * - A waiting lane at a 16-bit spread makes the merger report error bit 15 at HS exit
+     - lane unit test, lanes at 16, 2, 0 and 5 bit times with lane 2 waiting at every LP-11 phase,
+       994 start and exit clocks within 16 bit times with and without a waiting lane, and six
+       bursts beyond the FIFO that must report the error
+     - ``background writes, lane 0 16 bit times late, LP-11 at bit 3: 1 skew errors`` and 51 lines
+       such as ``lanes at bits 19 3 4 3, waiting lane 1: 1 skew errors``
+   * - Lane 0 takes a sync with one wrong bit before a data identifier with one zero for a
+       calibration preamble
+     - lane unit test, sync bit 6 wrong before ``set_maximum_return_packet_size`` on channel 3 and
+       on channel 0 (sizes 2 to 60) with calibration on and off, and at the widest spread with a
+       waiting lane
+     - ``sync bit 6 wrong, return size 2, calibration on, trial 0: 0 bytes received, 16 sent`` and
+       ``... lane 0: code 0 at edge 203888, expected 16``
+   * - The mode-change wait after an HS write of ``MODE`` grows with the entries ahead of it
+     - grade run ``mode_wait_hs``; escape unit test, ``MODE`` after a long write and ``MODE`` and
+       ``DISPLAY`` in one write
+     - ``round N: the turnaround after write_memory_start answered 0x8000, expected the
+       acknowledge`` in every round of the short form; ``entry 1 {kind, addr, data}: got 0x40040,
+       expected 0x10001``
+
+The memory read crossing no longer keeps a held copy of the response, because ``mem_cmd`` holds
+it from the launch until ``rd_ready`` returns. The memory-command unit test's case second read
+while the first response crosses holds ``rd_ready`` low for 60 cycles after a launch and sends a
+second read meanwhile, and fails on release 3.0.1's ``mem_cmd`` (``P3 read requested while a
+response crosses``, ``response content, 62 bad bytes of 64``) and on
+``tests/cases/mutant_read_hold.patch``, which ``make unit-fault`` plants. An assertion in
+``mem_cmd`` checks that the response does not change while ``rd_ready`` is low.
+
