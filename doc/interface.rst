@@ -782,8 +782,8 @@ Where requests meet
        the write always goes first, so the read sees the new data
    * - One register written by HS and by LPDT close together
      - the later arrival at the register unit wins. An HS write arrives a few escape clocks
-       after its packet (it is drained through the HS register image). In the same escape
-       clock the HS write is applied last.
+       after its packet, plus 200 ns for each entry that waits ahead of it in the HS register
+       image. In the same escape clock the HS write is applied last.
    * - HS window or format command and the same setting by LPDT
      - the byte domain takes each in the order it arrives there: HS commands at once, LPDT
        settings with the next configuration image

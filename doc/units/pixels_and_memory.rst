@@ -336,8 +336,8 @@ response is ready in time.
    write after a read in the same burst               order free per word
    read command while a read is pending               the newer read replaces it, and
                                                       ``rd_valid`` drops
-   read command while the last response crosses       both responses are sent whole, the
-                                                      newer one after the crossing
+   read command while the last response crosses       both cross whole, and the newer one
+                                                      replaces the older in the escape group
    window change while a response is assembled        the read starts again at the new
                                                       window start
    window change after the response is complete       the response stays
