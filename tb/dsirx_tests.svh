@@ -404,6 +404,9 @@
     check_enable = 1'b0;
     expect_flags(REG_STATUS, 16'h0001, 16'h0000, 1'b1, value);
 
+    step("frame cut short by the next VSS: the new frame shown whole from panel line 0");
+    early_vss_frame();
+
     step("POLARITY never written: it reads 0 and every frame above had active-high outputs");
     expect_register(REG_POLARITY, 16'h0000);
     check(polarity_takes > 0 && polarity_switches == 0 && polarity_in_force === 3'b000,
@@ -421,6 +424,30 @@
     plain_frame("second active-low frame");
     check_enable = 1'b0;
     expect_flags(REG_STATUS, 16'h0000, LINE_FLAGS, 1'b1, value);
+  endtask
+
+  // Send active lines 0 to 9 back to back and the next VSS at once. Lines of eight pixel pairs let the
+  // FIFO hold two line starts, so the restart meets the panel while starts of later lines of the cut
+  // frame wait in the FIFO, and the pixel side must discard them up to the new frame's line 0.
+  static task early_vss_frame();
+    frame_plan plan;
+    video_frame cut;
+    video_frame next;
+
+    configure_panel(16, 16, 16, 312, 16, 2, 2, 2, 8);
+    allow_check();
+    plan = new();
+    plan.bunched = 1'b1;
+    plan.last_line = int'(mirror[REG_V_SYNC] + mirror[REG_V_BACK]) + 9;
+    send_frame(plan, cut);
+    plan = new();
+    send_frame(plan, next);
+    wait_frame_shown(next, "frame after an early VSS");
+    check(cut.panel_lines_seen > 0 && cut.panel_lines_seen <= 8,
+          $sformatf("early VSS: the panel showed %0d lines of the cut frame before the restart, expected 1 to 8",
+                    cut.panel_lines_seen));
+    check_enable = 1'b0;
+    small_panel(1'b1, 8);
   endtask
 
   // Send memory writes with the panel check paused, since a line scanned during a write mixes old and new
@@ -1414,6 +1441,9 @@
     set_max_return(63);
     memory_read_check(1'b1, "window after byte soft reset");
 
+    step("byte soft resets inside active lines: zero RGB from the FIFO link's drop to its return");
+    byte_reset_zero_runs();
+
     step("rst_n clears the calibrated codes");
     check_enable = 1'b0;
     command_view = 1'b0;
@@ -1425,6 +1455,73 @@
     test_mode_phase();
     polarity_resets();
   endtask
+
+  // Active pixels show zero RGB while the scan-out FIFO's link is down. A byte soft reset holds the
+  // byte domain in reset from the third byte clock edge after the soft-reset flop rises to the fourth
+  // after it falls, 16 escape clocks later, and the write side opens only after it has seen the read
+  // side running through a two-flop synchronizer, on the third edge after that. The pixel side sees
+  // the drop and the return through one synchronizer, so each run lasts at least that long in whole
+  // pixel clocks.
+  static task byte_reset_zero_runs();
+    realtime tick;
+    realtime line_end;
+    longint byte_ps;
+    int fewest;
+
+    check_enable = 1'b0;
+    configure_panel(960, 48, 32, 80, 16, 1, 1, 1, 4);
+
+    // Count in whole picoseconds, since a difference of two simulation times is not exact
+    @(byte_tick);
+    tick = $realtime;
+    @(byte_tick);
+    byte_ps = longint'(($realtime - tick) / 1ps);
+    fewest = int'((longint'(16 * esc_period / 1ps) / byte_ps + 4) * byte_ps / longint'(pixel_period / 1ps));
+
+    for (int k = 0; k < 10; k++) begin
+      int first;
+      int last;
+
+      // Log the pins from early in an active line and reset about 1 us into it. The write moves by
+      // 100 ns a line, so that the resets end at different phases of the pixel clock.
+      do begin
+        @(panel_line_end);
+        line_end = $realtime;
+        #1.5us;
+      end while (panel_de_rise_time < line_end);
+      pin_samples.delete();
+      pin_log = 1'b1;
+      #(0.5us + k * 100ns);
+      hs_packets(register_write_packet(REG_SOFT_RESET, single(16'h0001)));
+      #3us;
+      pin_log = 1'b0;
+
+      // Find the run of zero pairs that starts and ends inside DE
+      first = -1;
+      for (int i = 1; i < pin_samples.size() && first < 0; i++)
+        if (active_sample(i) && pin_samples[i].rgb_zero && active_sample(i - 1) && !pin_samples[i - 1].rgb_zero)
+          first = i;
+      if (first < 0) begin
+        fail($sformatf("byte soft reset %0d: no zero RGB inside an active line", k));
+        continue;
+      end
+      last = first;
+      while (last < pin_samples.size() && active_sample(last) && pin_samples[last].rgb_zero)
+        last++;
+      if (last >= pin_samples.size() || !active_sample(last)) begin
+        fail($sformatf("byte soft reset %0d: zero RGB did not end inside the active line", k));
+        continue;
+      end
+      step($sformatf("byte soft reset %0d: zero RGB for %0d pixel clocks, at least %0d expected", k, last - first,
+                     fewest));
+      check(last - first >= fewest, $sformatf("byte soft reset %0d: zero RGB for %0d pixel clocks, expected at least %0d",
+                                              k, last - first, fewest));
+    end
+  endtask
+
+  static function bit active_sample(int index);
+    return (pin_samples[index].de ^ polarity_in_force[POL_DE]) === 1'b1;
+  endfunction
 
   // Line watch without frames
   static function void watch_start(realtime clock_period);
