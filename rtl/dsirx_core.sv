@@ -99,6 +99,7 @@ module dsirx_core
   logic [3:0]  lane_cal_fail_event;
   logic [3:0]  lane_preamble;
   logic [3:0]  lane_deciding;
+  logic [3:0]  lane_seen;
 
   assign raw_bytes = {fe_lane3_data, fe_lane2_data, fe_lane1_data, fe_lane0_data};
 
@@ -118,6 +119,8 @@ module dsirx_core
       .lane0_preamble(lane_preamble[0]),
       .lane0_active  (lane_active[0]),
       .lane0_deciding(lane_deciding[0]),
+      .lane3_preamble(lane_seen[3]),
+      .lane3_active  (lane_active[3]),
       .dly_code      (lane_codes[5*lane +: 5]),
       .hs_active     (lane_active[lane]),
       .byte_valid    (lane_valid[lane]),
@@ -125,6 +128,7 @@ module dsirx_core
       .sot_error     (lane_sot_error[lane]),
       .sot_sync_error(lane_sync_error[lane]),
       .preamble_found(lane_preamble[lane]),
+      .preamble_seen (lane_seen[lane]),
       .deciding      (lane_deciding[lane]),
       .cal_done      (lane_cal_done[lane]),
       .cal_fail      (lane_cal_fail[lane]),

@@ -15,6 +15,8 @@ module lane_rx #(
   input  logic       lane0_preamble,
   input  logic       lane0_active,
   input  logic       lane0_deciding,
+  input  logic       lane3_preamble,
+  input  logic       lane3_active,
   output logic [4:0] dly_code,
   output logic       hs_active,
   output logic       byte_valid,
@@ -22,6 +24,7 @@ module lane_rx #(
   output logic       sot_error,
   output logic       sot_sync_error,
   output logic       preamble_found,
+  output logic       preamble_seen,
   output logic       deciding,
   output logic       cal_done,
   output logic       cal_fail,
@@ -115,7 +118,7 @@ module lane_rx #(
     end
   end
 
-  // hold the last four raw bytes, three more for a lane that waits for lane 0, two bits more for lane 0
+  // hold the last four raw bytes and three more for a wait, of which lane 0 uses two
   logic [7:0]  prev_byte;
   logic [7:0]  older_byte;
   logic [7:0]  oldest_byte;
@@ -150,7 +153,7 @@ module lane_rx #(
   assign tap_window[2]   = {oldest_byte, past_byte[0]};
   assign tap_window[3]   = {past_byte[0], past_byte[1]};
   assign tap_window[4]   = {past_byte[1], past_byte[2]};
-  assign window          = tap_window[WAITS ? byte_delay : 3'd0];
+  assign window          = tap_window[WAITS ? byte_delay : {1'b0, byte_delay[1:0]}];
   assign search_window   = {older_byte, oldest_byte};
   assign preamble_window = {raw_reg, prev_byte, older_byte, oldest_byte};
 
@@ -210,7 +213,6 @@ module lane_rx #(
 
   // A calibration burst starts with sixteen ones instead of the sync byte, one bit may be wrong. Require a
   // byte of zeros right before them, so that only the bits just after HS-zero can make a preamble.
-  logic       own_preamble;
   logic [7:0] preamble_match;
   logic [7:0] data_like;
 
@@ -224,35 +226,21 @@ module lane_rx #(
     end
   end
 
-  // HS-zero, a sync with its seventh bit wrong, a data identifier with one zero and a byte that starts
-  // with three ones also match, with the zero in bits 5 to 12. Lane 0 takes such a match only when the
-  // pattern's 0, 1, 0 follows it. The two extra bits let it check every offset no later than the clock
-  // in which it would take that sync, so its bytes are not delayed. Any other match is taken at once,
-  // because at a poor delay code the pattern comes out random and only the first preamble bit can fail.
-  logic [33:0] pattern_window;
-  logic [7:0]  pattern_match;
-
-  assign pattern_window = {preamble_window, past_byte[0][7:6]};
-
-  always_comb begin
-    for (int offset = 0; offset < 8; offset++) begin
-      logic [15:0] zero_bits;
-      zero_bits = ~pattern_window[offset + 8 +: 16];
-      pattern_match[offset] = (pattern_window[offset +: 8] == 8'd0)
-                           && ((zero_bits & (zero_bits - 16'd1)) == 16'd0)
-                           && (pattern_window[offset + 24 +: 3] == 3'b010);
-    end
-  end
-
-  assign own_preamble = zero_seen
-                     && (WAITS ? (preamble_match != 8'd0)
-                               : (((preamble_match & ~data_like) != 8'd0) || (pattern_match != 8'd0)));
-
   // Lanes 1 to 3 can carry 0xFF and three ones after an exact sync as data, which is a preamble with
   // its fourth bit wrong. Only lane 0's first byte, the data identifier, is never 0xFF, so lanes 1 to 3
   // take their own preamble only once lane 0 has found one. A lane whose preamble matches waits for
-  // lane 0 to find a preamble or take a sync, for LANE0_WAIT clocks or one more while lane 0 is deciding,
-  // and keeps the first sync it sees meanwhile.
+  // lane 0 to find a preamble or take a sync, for LANE0_WAIT clocks or longer while lane 0 waits for
+  // lane 3, and keeps the first sync it sees meanwhile.
+  //
+  // On lane 0, HS-zero, a sync with its seventh bit wrong, a data identifier with one zero and a byte
+  // that starts with three ones also match, with the zero in bits 5 to 12, and pixel data can go on as
+  // the pattern. Lane 3 carries the header ECC there, whose bits 7 and 6 are zero, so its own match
+  // never fires in a data burst. Lane 0 therefore takes such a match only when lane 3 reports a match,
+  // and takes its held sync as data when lane 3 takes a sync. Its held sync is three bytes old at most
+  // when lane 3 starts at most 16 bit times later, and without either report by then the burst can only
+  // be a calibration burst whose lane 3 preamble was spoiled, which lane 0 then takes.
+  logic       own_preamble;
+  logic       sure_preamble;
   logic       cal_sync;
   logic       candidate;
   logic       take_data;
@@ -263,15 +251,36 @@ module lane_rx #(
   logic       held_error;
   logic       record;
   logic       wait_longer;
+  logic       gave_up;
+  logic       partner_preamble;
+  logic       partner_active;
 
+  // Leave out a match whose byte of zeros starts after a sync found in the same clock. A calibration
+  // preamble's zeros come before the sync that its ones make, and lane 3 with its sync's last bit
+  // wrong, an ECC of 0x00 and two bytes of ones after it would otherwise match.
+  logic [7:0] before_sync;
+  logic [7:0] preamble_hit;
+
+  assign before_sync   = sync_found ? (8'hFF >> (3'd7 - sync_offset)) : 8'hFF;
+  assign preamble_hit  = preamble_match & before_sync;
+  assign own_preamble  = zero_seen && (preamble_hit != 8'd0);
+  assign sure_preamble = !WAITS && zero_seen && ((preamble_hit & ~data_like) != 8'd0);
+
+  // Wait for lane 0 on lanes 1 to 3 and for lane 3 on lane 0. A lane 1 to 3 also takes its held sync
+  // when lane 3 takes one while lane 0 waits, in the clock in which lane 0 takes its own, because one
+  // clock behind lane 0 it would overflow the merger at the widest lane spread.
+  assign partner_preamble = WAITS ? lane0_preamble : lane3_preamble;
+  assign partner_active   = WAITS ? (lane0_active || (lane0_deciding && lane3_active)) : lane3_active;
+
+  assign gave_up   = waiting && (WAITS ? ((wait_count >= LANE0_WAIT) && !wait_longer)
+                                       : ((wait_count >= LANE0_WAIT) || (held_found && (byte_delay[1:0] == 2'd3))));
   assign candidate = own_preamble || waiting;
-  assign cal_sync  = candidate && (!WAITS || lane0_preamble);
-  assign take_data = WAITS && candidate && !lane0_preamble
-                  && (lane0_active || (waiting && (wait_count >= LANE0_WAIT) && !wait_longer));
-  assign hold      = WAITS && candidate && !lane0_preamble && !take_data;
+  assign cal_sync  = candidate && (sure_preamble || partner_preamble || (!WAITS && gave_up && !partner_active));
+  assign take_data = candidate && !cal_sync && (partner_active || (WAITS && gave_up));
+  assign hold      = candidate && !cal_sync && !take_data;
 
-  // wait one clock more while lane 0 is deciding, if the held sync still fits in the history
-  assign wait_longer = lane0_deciding && (byte_delay < 3'd4);
+  // wait longer while lane 0 waits for lane 3, as long as the held sync fits in the history
+  assign wait_longer = WAITS && lane0_deciding && (byte_delay < 3'd4);
 
   // aligned byte at the found offset
   logic [2:0] offset_reg;
@@ -329,13 +338,23 @@ module lane_rx #(
     end
   end
 
-  // tell them when a match waits one clock for its pattern bits
+  // tell them while a match waits for the partner lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deciding <= 1'b0;
     end else begin
-      deciding <= (state == SEARCH) && zero_seen && !stop_seen
-               && ((preamble_match[7:6] & data_like[7:6]) != 2'd0);
+      deciding <= (state == SEARCH) && hold && !stop_seen;
+    end
+  end
+
+  // Report every match to lane 0, whatever lane 0 found, so that the two lanes never wait for each other.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preamble_seen <= 1'b0;
+    end else if (stop_seen) begin
+      preamble_seen <= 1'b0;
+    end else if ((state == SEARCH) && own_preamble) begin
+      preamble_seen <= 1'b1;
     end
   end
 

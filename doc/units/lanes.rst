@@ -47,17 +47,19 @@ of a calibration preamble is one bit away from the sync byte, so the receiver lo
 in all four raw bytes before it accepts a sync. A preamble is recognized at any of the eight bit
 offsets where a byte of zeros is followed by sixteen bits with at most one zero. A sync that starts
 up to eight bits before the preamble is judged in the same byte clock as the preamble or later, so
-the preamble wins at every offset. Lane 0 also keeps the last two bits of the raw byte before the
-four, so that it can check three bits of the pattern after a preamble in that clock too.
+the preamble wins at every offset. A match whose byte of zeros starts after a sync found in the same
+clock is not a preamble, because the zeros of a calibration preamble come before the sync that its
+ones make. Such a match needs a sync with its last bit wrong, a first byte of 0x00 and two bytes of
+ones, which lane 3 receives when the header ECC is 0x00.
 
 Once sync is found the offset is held for the burst, and each aligned byte is taken from the middle
 two of the four raw bytes at that offset. The first aligned byte is the first byte after sync.
 ``byte_data`` is registered three byte clocks after the edge that samples the raw byte holding the
-aligned byte's first bit, one more than in release 1.x because of ``raw_reg``. A lane 1 to 3 that
-waits for lane 0 (see Calibration) takes its bytes from three further raw bytes of history, so that
-no byte is lost. Its bytes are then registered as many byte clocks later as it waited, at most four,
-and as many trail bytes are cut off at LP-11. A lane that waited until lane 0 took its sync delivers
-its first byte one byte clock after lane 0's, which the merger absorbs.
+aligned byte's first bit, one more than in release 1.x because of ``raw_reg``. A lane that waits
+for another lane (see Calibration) takes its bytes from further raw bytes of history, so that no
+byte is lost. Lanes 1 to 3 keep three further raw bytes and lane 0 keeps two. The bytes are then
+registered as many byte clocks later as the lane waited, at most four on lanes 1 to 3 and three on
+lane 0, and as many trail bytes are cut off at LP-11.
 
 Calibration
 ~~~~~~~~~~~
@@ -79,43 +81,77 @@ legal burst, because their first bytes are a word count, short-packet data or th
 byte is the data identifier, and 0xFF there (virtual channel 3, data type 0x3F) is reserved. With
 its zero in bits 5 to 12, a preamble is also HS-zero and a sync with its seventh bit wrong, followed
 by a data identifier with one zero (such as 0xF7, set_maximum_return_packet_size on virtual channel
-3) and a byte that starts with three ones. Only a calibration burst goes on with the pattern, so the
-lanes decide as follows:
+3, or 0xFE, RGB888 on virtual channel 3) and a byte that starts with three ones. Pixel data after
+it can go on as the pattern, so lane 0's own bits cannot tell such a burst from a calibration burst.
+
+Lane 3 can. Its first byte in a data burst is the header ECC, whose bits 7 and 6 are zero, so
+lane 3's own match never fires in a data burst, with or without one wrong bit in its sync. In a
+calibration burst it always fires when lane 3's preamble has at most one wrong bit. Each lane
+therefore reports every match of its own in ``preamble_seen``, a register that does not depend on
+lane 0 and stays set until LP-11. The lanes decide as follows:
 
 * Lane 0 takes a match whose zero lies outside bits 5 to 12, or that has no zero, as a calibration
-  preamble by itself. A match with its zero in bits 5 to 12 needs the pattern's 0, 1, 0 in the next
-  three bits as well. Lane 0 then sets ``preamble_found``, a register that stays set until the lane
-  sees LP-11.
+  preamble by itself. A match with its zero in bits 5 to 12 is taken as a preamble as soon as
+  lane 3's ``preamble_seen`` is set. Lane 0 holds the first sync that it sees meanwhile and takes it,
+  with its one-bit tolerance and SoT error, as soon as lane 3 has taken a sync (``hs_active`` of
+  lane 3). If neither comes before the held sync is three raw bytes old, or within four byte clocks
+  when no sync was held, lane 0 takes the preamble. ``deciding`` is set while lane 0 waits. Lane 0
+  sets ``preamble_found``, a register that stays set until LP-11, when it takes a preamble.
 * Lane 1, 2 or 3 takes a match as a calibration preamble only when lane 0 has found one too. A lane
   whose own preamble matches before lane 0's ``preamble_found`` is set waits for lane 0, and holds
   the first sync that it sees meanwhile. It calibrates as soon as ``preamble_found`` is set. It takes
-  the held sync, with its one-bit tolerance and SoT error, as soon as lane 0 has taken a sync
-  (``hs_active`` of lane 0), or after four byte clocks, or five while lane 0 is deciding.
+  the held sync as soon as lane 0 has taken a sync (``hs_active`` of lane 0), or lane 3 has taken one
+  while lane 0 is deciding, or after four byte clocks, or longer while lane 0 is deciding and the
+  held sync still fits in the lane's history.
 
-Lane 0 checks the pattern only where a data burst can match, because at a poor delay code every
-bit of the pattern comes out random, while the sixteen ones expose only their first bit. A
-calibration burst whose lane 0 preamble has a wrong bit in bits 5 to 12 and whose pattern arrives
-spoiled on lane 0 is therefore received as data with a SoT error (error report bit 0), and no lane
-calibrates. Lane 0 still takes a data burst for a calibration burst when the bits after a sync with
-its seventh bit wrong go on as the pattern, which needs a data identifier with one zero and then a
-byte on lane 0 whose six low bits are 0x17. Of the packets that the bridge recognizes, only an
-RGB888 stream on virtual channel 3 with such a first payload byte on lane 0 does this.
+Lane 0's time-out is reached only in a calibration burst whose lane 3 preamble is spoiled, because
+in a data burst lane 3 takes its sync no later than that (see the timing below). Lane 0 then takes
+the preamble, so that lanes 1 and 2 can still calibrate. A poor delay code on lane 0, which spoils
+its first preamble bit and its pattern at random, therefore loses a calibration only where lane 0's
+sixteen bits hold no match at all.
 
 The first bits after HS-zero of the four lanes can lie up to 16 bit times (two byte clocks) apart,
-which is the front end's limit. Four byte clocks cover that spread together with the register on
-``preamble_found``. Lane 0 holds the three pattern bits in its raw bytes no later than the clock in
-which it would take the sync of such a match, so its bytes reach the merger in the same clock as
-they would without the check. Its decision on such a preamble comes one byte clock later when the
-pattern bits reach into the next raw byte, and ``deciding`` is set for that clock. A waiting lane 1
-to 3 then waits one byte clock more, if its held sync still fits in its three extra raw bytes. Every
-lane then calibrates with lane 0 up to 23 bit times behind the others, 7 bit times beyond the front
-end's limit, with any one bit of lane 0's preamble wrong.
+which is the front end's limit. Two lanes' matches, and their syncs, then fall at most two byte
+clocks apart. The worst cases at that spread are these:
 
-A lane that waits delivers its first byte one byte clock after lane 0's, so the merger sees first
-bytes up to three byte clocks apart. Its four-deep FIFO takes that with no entry to spare, and lanes
-further apart than 16 bit times can then overflow it (error report bit 15). Without a waiting lane
-the FIFO takes lanes up to 24 bit times apart. Note that lanes 1 to 3 start their sweep no earlier
-than one byte clock after lane 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Timing and margin
+   * - lane 0 waits for lane 3, data
+     - Lane 3 takes its sync at most two clocks after lane 0 finds its own, and its ``hs_active``
+       follows one clock later, in the clock in which lane 0's held sync is three raw bytes old.
+       Lane 0 commits in that clock, from the last of its two extra raw bytes. No clock is spare.
+   * - lane 0 waits for lane 3, calibration
+     - Lane 3's ``preamble_seen`` is set at most three clocks after the match of the earliest lane,
+       lane 0 takes the preamble in that clock, and its ``preamble_found`` reaches a waiting lane 1
+       or 2 in the fourth clock of its wait, the clock in which it would otherwise take its held
+       sync. No clock is spare.
+   * - lane 1 or 2 waits for lane 0 while lane 0 waits for lane 3, data
+     - With the waiting lane and the other of lanes 1 and 2 first and lanes 0 and 3 two byte clocks
+       later, lane 3 delivers its first byte two clocks after the first lane. Lane 0 and the
+       waiting lane both take their syncs when lane 3's ``hs_active`` arrives and deliver theirs one
+       clock later. The merger sees first bytes three byte clocks apart, which its four-deep FIFO
+       takes with no entry to spare.
+   * - lane 1 or 2 waits for lane 0, lane 0 takes its sync at once
+     - The waiting lane delivers its first byte one clock after lane 0's. With lane 0 two byte
+       clocks after the first lane the merger again sees first bytes three byte clocks apart.
+
+A lane further than 16 bit times from the others can therefore overflow the merger's FIFOs (error
+report bit 15) when a lane waits. Lane 3 more than 16 bit times after lane 0 in a data burst in
+which lane 0 waits for it is reached by lane 0's time-out first, so lane 0 takes that burst for a
+calibration burst. Without a waiting lane the FIFO takes lanes up to 24 bit times apart. The unit
+test also calibrates every lane with the lanes up to 23 bit times apart in the arrangements of its
+one-wrong-bit phase. Note that lanes 1 to 3 start their sweep no earlier than one byte clock after
+lane 0.
+
+Two faults in one burst still lose it. When lane 0's match has its zero in bits 5 to 12 and lane 3's
+preamble has two or more wrong bits in the same calibration burst, lane 0 takes the preamble only at
+its time-out, and a lane 1 or 2 that finds its sync a byte clock or more before lane 0 has then
+taken its held sync and does not calibrate. When lane 3's spoiled preamble also reads as a sync, lane 0 takes its own
+held sync and no lane calibrates.
 
 With two or more zeros among the sixteen bits the burst is not a calibration burst on that lane. The
 lane keeps its delay code and its ``CAL_STATUS`` bits and searches for sync as in any burst. HS-zero
@@ -184,12 +220,17 @@ byte reset never does.
    * - ``preamble_found``
      - output, registered: the lane found a calibration preamble in this burst, until LP-11. Lane
        0's output drives ``lane0_preamble`` of every lane.
+   * - ``preamble_seen``
+     - output, registered: the lane's own preamble matched in this burst, whatever lane 0 found,
+       until LP-11. Lane 3's output drives ``lane3_preamble`` of every lane.
    * - ``deciding``
-     - output, registered: the lane has a match whose pattern bits arrive with the next raw byte,
-       so it decides on the preamble in this clock. Lane 0's output drives ``lane0_deciding`` of
-       every lane.
+     - output, registered: the lane waits with a match for the other lane's decision. Lane 0's
+       output drives ``lane0_deciding`` of every lane.
    * - ``lane0_preamble``, ``lane0_active``, ``lane0_deciding``
      - inputs, used by lanes 1 to 3 only: lane 0's ``preamble_found``, ``hs_active`` and ``deciding``
+   * - ``lane3_preamble``, ``lane3_active``
+     - inputs: lane 3's ``preamble_seen``, used by lane 0, and lane 3's ``hs_active``, used by every
+       lane
    * - ``cal_fail_event``
      - output, registered: one clock after a calibration ends without a passing code
 
@@ -255,8 +296,10 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
    * - code check, in every phase but escape entry
      - ``LANEn_DLY`` in every clock since the burst began. A lane that found a preamble drives
        codes 0 to 31 for 20 clocks each, from 2 clocks after the edge that launched the
-       preamble's last byte (on lane 0, for a preamble with its zero in bits 5 to 12, the byte
-       with the pattern's third bit), then its old code for the 33 clocks of the choice, then the
+       preamble's last byte (on lane 0, for a match with its zero in bits 5 to 12, the later of
+       that byte and the byte after lane 3's match, or the byte in which its held sync is three
+       bytes old when lane 3 has none, unless a match with its zero elsewhere comes first), then
+       its old code for the 33 clocks of the choice, then the
        chosen code. Lanes 1 to 3 do so only if lane 0 found a preamble, and start no earlier than one
        clock after lane 0. LP-11 stops the sweep 5 clocks after the edge that launched the last
        byte, and the old code stays. Every other lane keeps its code.
@@ -292,12 +335,28 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
        set_maximum_return_packet_size on virtual channel 3 (``F7 40 00``), the same on channel 0
        with a size of 2, 9, 17, 33, 47 or 60, and a generic short write of ``TE_LINE``, at eight
        sets of offsets within 16 bit times, with ``CAL_CTRL[0]`` set and clear. Checked as 0xFF
-       after sync, with a SoT error on lane 0.
+       after sync, with a SoT error on lane 0 and lane 0's bytes at most 3 clocks late.
    * - sync bit 6 wrong with a waiting lane at the widest spread
      - The same on lane 0, with lane 1 or 2 carrying 0xFF and a byte that starts with three ones.
        Lane 0 starts 16 bit times after that lane and the others 2 and 5 bit times after it, all
        moved by 0 to 7 bits, with LP-11 at each bit phase. Checked as in the phase above, and the
        waiting lane must have waited at least two clocks.
+   * - RGB888 on channel 3 after sync bit 6 wrong
+     - Lane 0 receives the same sync, then an RGB888 packet on virtual channel 3 (``FE 09 00``)
+       whose first pixel byte is 0x17, 0x57, 0x97 or 0xD7, so that its bits go on as the pattern,
+       and a generic short write of ``TE_LINE``. Eight sets of offsets, two of them with lane 3 16
+       bit times after lane 0, and ``CAL_CTRL[0]`` set and clear. Checked as in the phase above.
+   * - a lane waiting for lane 0 waiting for lane 3
+     - The bursts of the phase before last, with the waiting lane and the other of lanes 1 and 2
+       first, lane 3 16 bit times later and lane 0 with either, all moved by 0 to 7 bits, with LP-11
+       at each bit phase. Checked as in that phase, lane 0 must have waited and the waiting lane no
+       less, and the first bytes must reach the merger three byte clocks apart in at least one
+       burst.
+   * - one wrong bit in lane 3's sync too
+     - Lane 0's sync with bit 6 wrong and lane 3's with each of its bits wrong, at each of lane 3's
+       bit offsets, before an RGB888 packet on virtual channel 3 of 321 bytes, whose ECC is 0x00,
+       with 0x17 first on lane 0 and 0xFF on lane 3 after the ECC. Checked as in the phase before
+       last, with a SoT error on lane 3 too.
    * - sync errors
      - Sync with each of its bits wrong on lane 0, which must still be found.
    * - escape entry
@@ -318,10 +377,15 @@ whole byte clocks after the others, so that the lanes leave as far apart as thei
      - 1,536 calibration bursts: each of the 16 preamble bits wrong on each lane in turn, with lane
        0 at bit positions 0 to 23 (offset and skew of 0 to 2 bytes) and the other lanes up to 23
        bits before or after it. Every lane must move to the centre of its shifted window.
-   * - lane 0 waiting for the pattern at the widest spread
-     - Calibration bursts with one of bits 5 to 12 of lane 0's preamble wrong, lane 0 16 bit times
-       after the other lanes, at every bit offset. Every lane must move to the centre of its
-       shifted window.
+   * - lane 0 waiting for lane 3 at the widest spread
+     - Calibration bursts with one of bits 5 to 12 of lane 0's preamble wrong, lanes 1 and 2 first,
+       and lane 0, lane 3 or both 16 bit times later, at every bit offset. Every lane must move to
+       the centre of its shifted window.
+   * - lane 0 at a poor code
+     - 64 calibration bursts with one of bits 5 to 12 of lane 0's preamble wrong and lane 0's code
+       outside its window, so that its first preamble bit and its pattern come out random. In every
+       burst in which lane 0's bits still hold a match, lanes 1 to 3 must move to the centre of
+       their shifted windows.
    * - one-code windows
      - A window of one code on each lane (5, 17, 0 and 31), which passes only if every checked
        byte was sampled at that code. Each lane must calibrate to it, so the settle clocks cover

@@ -22,6 +22,7 @@ module lane_tb;
   logic [3:0]  cal_fail_event;
   logic [3:0]  preamble_found;
   logic [3:0]  deciding;
+  logic [3:0]  seen;
   logic [3:0]  applying_now;
   logic        word_valid;
   logic [31:0] word_data;
@@ -82,6 +83,8 @@ module lane_tb;
       .lane0_preamble(preamble_found[0]),
       .lane0_active  (active[0]),
       .lane0_deciding(deciding[0]),
+      .lane3_preamble(seen[3]),
+      .lane3_active  (active[3]),
       .dly_code      (codes[5*lane +: 5]),
       .hs_active     (active[lane]),
       .byte_valid    (valid[lane]),
@@ -89,6 +92,7 @@ module lane_tb;
       .sot_error     (sot_error[lane]),
       .sot_sync_error(sync_error[lane]),
       .preamble_found(preamble_found[lane]),
+      .preamble_seen (seen[lane]),
       .deciding      (deciding[lane]),
       .cal_done      (cal_done[lane]),
       .cal_fail      (cal_fail[lane]),
@@ -140,6 +144,7 @@ module lane_tb;
   int window_high [4];
   logic [15:0] preamble_flip [4];
   byte forced_bytes [int];
+  int lane3_flip = -1;
   int max_wait [4];
   int waited [4];
   byte expected [$];
@@ -170,7 +175,7 @@ module lane_tb;
       for (int i = 0; i < 8; i++) begin
         bit value;
         value = 8'hB8 >> i;
-        if (flip_sync && lane == 0 && i == flip_bit) begin
+        if ((flip_sync && lane == 0 && i == flip_bit) || (lane == 3 && i == lane3_flip)) begin
           value = ~value;
         end
         stream[lane].push_back(value);
@@ -360,49 +365,81 @@ module lane_tb;
           break;
         end
       end
-      if (sot_count[lane] != int'(flip_sync && lane == 0) || sync_count[lane] != 0) begin
+      if (sot_count[lane] != int'((flip_sync && lane == 0) || (lane == 3 && lane3_flip >= 0)) || sync_count[lane] != 0) begin
         $display("FAIL %s lane %0d: %0d SoT errors, %0d sync errors", name, lane, sot_count[lane], sync_count[lane]);
         errors++;
       end
     end
   endtask
 
-  // Find the raw byte that completes a calibration preamble: a byte of zeros followed by sixteen bits with
-  // at most one zero, at any bit offset of the four newest raw bytes. On lane 0 a zero in bits 5 to 12 of
-  // the sixteen also needs the pattern's 0, 1, 0 after them, which can complete in the next raw byte. Look
-  // no further than the byte after the preamble, since later bytes are pattern.
-  function automatic int preamble_byte(input int lane);
-    int last;
-    int found;
-    last  = (offset[lane] + 8 * (8 + skew[lane]) + 16 + 8) / 8;
-    found = -1;
-    for (int index = 3; index <= last && index < sent_bytes[lane].size(); index++) begin
-      logic [39:0] history;
-      history = {8'd0, sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
-                 sent_bytes[lane][index - 3]};
-      if (index + 1 < sent_bytes[lane].size()) begin
-        history[39:32] = sent_bytes[lane][index + 1];
-      end
-      for (int bit_offset = 0; bit_offset < 8; bit_offset++) begin
-        logic [15:0] zero_bits;
-        int          complete;
-        zero_bits = ~history[bit_offset + 8 +: 16];
-        complete  = -1;
-        if (history[bit_offset +: 8] == 8'd0 && $countones(zero_bits) <= 1) begin
-          complete = index;
-          if (lane == 0 && zero_bits[12:5] != 8'd0) begin
-            complete = (bit_offset + 27 > 32) ? index + 1 : index;
-            if (history[bit_offset + 24 +: 3] != 3'b010 || index + 1 >= sent_bytes[lane].size()) begin
-              complete = -1;
-            end
-          end
+  // Classify the preamble matches that complete with a raw byte: a byte of zeros followed by sixteen bits
+  // with at most one zero, at any bit offset of the four newest raw bytes. Return 2 for a match with its
+  // zero outside bits 5 to 12, 1 for one with its zero inside, 0 for none, and the byte in which the
+  // lane finds the sync that the ones after HS-zero make.
+  function automatic int match_kind(input int lane, input int index, output int sync_byte);
+    logic [31:0] history;
+    int          kind;
+    kind      = 0;
+    sync_byte = -1;
+    if (index < 3 || index >= sent_bytes[lane].size()) begin
+      return 0;
+    end
+    history = {sent_bytes[lane][index], sent_bytes[lane][index - 1], sent_bytes[lane][index - 2],
+               sent_bytes[lane][index - 3]};
+    for (int bit_offset = 0; bit_offset < 8; bit_offset++) begin
+      logic [15:0] zero_bits;
+      zero_bits = ~history[bit_offset + 8 +: 16];
+      if (history[bit_offset +: 8] == 8'd0 && $countones(zero_bits) <= 1) begin
+        if (sync_byte < 0) begin
+          sync_byte = index + int'(bit_offset >= 3);
         end
-        if (complete >= 0 && (found < 0 || complete < found)) begin
-          found = complete;
+        if (zero_bits[12:5] == 8'd0) begin
+          kind = 2;
+        end else if (kind == 0) begin
+          kind = 1;
         end
       end
     end
-    return found;
+    return kind;
+  endfunction
+
+  // Find the raw byte in which a lane takes a calibration preamble. Lane 0 takes a match with its zero in
+  // bits 5 to 12 one byte after lane 3's own match, or once the sync that it holds meanwhile is three
+  // bytes old when lane 3 has none, unless a match of the other kind comes first. Look no further than
+  // the byte after the preamble, since later bytes are pattern.
+  function automatic int earliest_match(input int lane, output int kind, output int sync_byte);
+    int last;
+    last = (offset[lane] + 8 * (8 + skew[lane]) + 16 + 8) / 8;
+    kind = 0;
+    for (int index = 3; index <= last; index++) begin
+      kind = match_kind(lane, index, sync_byte);
+      if (kind != 0) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int preamble_byte(input int lane);
+    int found;
+    int kind;
+    int sync_byte;
+    int lane3_found;
+    int lane3_kind;
+    int lane3_sync;
+    int decision;
+    found = earliest_match(lane, kind, sync_byte);
+    if (lane != 0 || found < 0 || kind == 2) begin
+      return found;
+    end
+    lane3_found = earliest_match(3, lane3_kind, lane3_sync);
+    decision    = (lane3_found < 0) ? sync_byte + 3 : ((lane3_found + 1 > found) ? lane3_found + 1 : found);
+    for (int index = found + 1; index < decision; index++) begin
+      if (match_kind(0, index, lane3_sync) == 2) begin
+        return index;
+      end
+    end
+    return decision;
   endfunction
 
   // Check the delay code on each lane's pins in every cycle since the burst began. A lane that found a
@@ -543,7 +580,7 @@ module lane_tb;
 
   task automatic add_long(input byte id, input byte payload [$]);
     logic [15:0] crc;
-    add_short(id, byte'(payload.size()), 8'd0);
+    add_short(id, byte'(payload.size()), byte'(payload.size() >> 8));
     crc = 16'hFFFF;
     foreach (payload[i]) begin
       packet_bytes.push_back(payload[i]);
@@ -585,6 +622,9 @@ module lane_tb;
     $display("FAIL watchdog");
     $finish;
   end
+
+  int spread;
+  int widest;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -762,7 +802,7 @@ module lane_tb;
 
     // Take HS-zero, a sync with its seventh bit wrong, the data identifier 0xF7 with one zero and 0x37,
     // which starts with three ones, as data on lane 0, with calibration enabled and disabled. The bits
-    // match a calibration preamble, and the pattern must not follow.
+    // match a calibration preamble, so lane 0 holds its sync until lane 3 takes its own.
     for (int enable = 1; enable >= 0; enable--) begin
       int sizes [6];
       sizes      = '{2, 9, 17, 33, 47, 60};
@@ -776,6 +816,7 @@ module lane_tb;
           add_short(8'hF7, 8'h40, 8'h00);
           add_short(8'h37, 8'(sizes[i]), 8'h00);
           add_short(8'h23, 8'h11, 8'(sizes[i] + 7));
+          max_wait[0] = 3;
           check_packets($sformatf("sync bit 6 wrong, return size %0d, calibration %0s, trial %0d", sizes[i],
                                   enable ? "on" : "off", trial), 1'b1, 6);
         end
@@ -803,6 +844,7 @@ module lane_tb;
             add_short(8'h37, 8'h10, 8'hFF);
           end
           add_short(8'h23, 8'h11, 8'h5C);
+          max_wait[0]            = 3;
           max_wait[waiting_lane] = 4;
           name = $sformatf("sync bit 6 wrong, lanes at bits %0d %0d %0d %0d, LP-11 at bit %0d", position[0],
                            position[1], position[2], position[3], phase);
@@ -816,6 +858,116 @@ module lane_tb;
       end
     end
     $display("lane_tb: sync bit 6 wrong with a waiting lane at the widest spread done");
+
+    // Send RGB888 on virtual channel 3 after a sync with bit 6 wrong, with a first pixel byte whose low six
+    // bits are 0x17. Lane 0 then sees HS-zero, sixteen bits with one zero and the pattern's 0, 1, 0, so only
+    // lane 3 can tell the burst from a calibration burst.
+    for (int enable = 1; enable >= 0; enable--) begin
+      cal_enable = 1'(enable);
+      for (int high = 0; high < 4; high++) begin
+        for (int trial = 0; trial < 8; trial++) begin
+          byte pixels [$];
+          int  position [4];
+          for (int lane = 0; lane < 4; lane++) begin
+            position[lane] = (trial + 3 * lane) % 8 + 8 * ((trial + lane) % 2);
+          end
+          position[0] = trial % 8;
+          if (trial >= 6) begin
+            position[3] = position[0] + 16;
+          end
+          place_lanes(position, trial);
+          pixels = '{8'(8'h17 + 8'h40 * high), 8'h55, 8'hAA, 8'h12, 8'h34, 8'h56, 8'h55, 8'hAA, 8'h55};
+          add_long(8'hFE, pixels);
+          add_short(8'h23, 8'h11, 8'(8'h21 + trial));
+          max_wait[0] = 3;
+          check_packets($sformatf("RGB888 on channel 3, first byte %02x, lanes at bits %0d %0d %0d %0d, calibration %0s",
+                                  pixels[0], position[0], position[1], position[2], position[3],
+                                  enable ? "on" : "off"), 1'b1, 6);
+        end
+      end
+      $display("lane_tb: RGB888 on channel 3 after sync bit 6 wrong, calibration %0s done", enable ? "on" : "off");
+    end
+    cal_enable = 1'b1;
+
+    // Make a lane 1 or 2 wait for lane 0 while lane 0 waits for lane 3, with the waiting lane and the other
+    // of lanes 1 and 2 first, lane 3 16 bit times later and lane 0 with either, all moved by 0 to 7 bits,
+    // with LP-11 at every bit phase. The merger then sees first bytes up to three byte clocks apart.
+    widest = 0;
+    for (int waiting_lane = 1; waiting_lane < 3; waiting_lane++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int shift = 0; shift < 8; shift++) begin
+          for (int phase = 0; phase < 8; phase++) begin
+            int    position [4];
+            string name;
+            position = '{16 * late + shift, shift, shift, 16 + shift};
+            place_lanes(position, phase);
+            if (waiting_lane == 1) begin
+              add_short(8'hF7, 8'hFF, 8'h00);
+              add_short(8'h37, 8'h27, 8'h00);
+            end else begin
+              add_short(8'hF7, 8'h00, 8'hFF);
+              add_short(8'h37, 8'h10, 8'hFF);
+            end
+            add_short(8'h23, 8'h11, 8'h5C);
+            max_wait[0]            = 3;
+            max_wait[waiting_lane] = 4;
+            name = $sformatf("lane %0d waiting for lane 0 waiting for lane 3, lanes at bits %0d %0d %0d %0d, LP-11 at bit %0d",
+                             waiting_lane, position[0], position[1], position[2], position[3], phase);
+            check_packets(name, 1'b1, 6);
+            spread = 0;
+            for (int lane = 0; lane < 4; lane++) begin
+              for (int other = 0; other < 4; other++) begin
+                if (lane_edges[lane].size() > 0 && lane_edges[other].size() > 0
+                    && lane_edges[lane][0] - lane_edges[other][0] > spread) begin
+                  spread = lane_edges[lane][0] - lane_edges[other][0];
+                end
+              end
+            end
+            widest = (spread > widest) ? spread : widest;
+            if (waited[0] < 1 || waited[waiting_lane] < waited[0]) begin
+              $display("FAIL %s: lane 0 waited %0d clocks, lane %0d %0d, a wait on both expected", name, waited[0],
+                       waiting_lane, waited[waiting_lane]);
+              errors++;
+            end
+          end
+        end
+      end
+    end
+    $display("lane_tb: a lane waiting for lane 0 waiting for lane 3 at the widest spread done, first bytes up to %0d clocks apart",
+             widest);
+    if (widest != 3) begin
+      $display("FAIL lane waiting for lane 0 waiting for lane 3: first bytes up to %0d clocks apart, 3 expected", widest);
+      errors++;
+    end
+
+    // Put one wrong bit in lane 3's sync as well, at each position and bit offset, before RGB888 on channel 3
+    // whose header has an ECC of 0x00 and whose bytes on lane 3 after it are ones. With its last sync bit
+    // wrong at offset 0, lane 3's own bits then match a preamble in the clock in which it finds its sync.
+    for (int wrong_bit = 0; wrong_bit < 8; wrong_bit++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        byte pixels [$];
+        int  position [4];
+        position = '{(shift + 5) % 8, (shift + 2) % 8, (shift + 7) % 8, shift + 8 * (shift % 2)};
+        place_lanes(position, shift);
+        pixels.delete();
+        for (int i = 0; i < 321; i++) begin
+          pixels.push_back(8'(i * 37));
+        end
+        pixels[0]  = 8'h17;
+        pixels[1]  = 8'h55;
+        pixels[3]  = 8'hFF;
+        pixels[7]  = 8'hFF;
+        pixels[11] = 8'hFF;
+        add_long(8'hFE, pixels);
+        add_short(8'h23, 8'h11, 8'h3A);
+        lane3_flip  = wrong_bit;
+        max_wait[0] = 3;
+        check_packets($sformatf("RGB888 with ECC 0x00, lane 3 sync bit %0d wrong, lanes at bits %0d %0d %0d %0d", wrong_bit,
+                                position[0], position[1], position[2], position[3]), 1'b1, 6);
+        lane3_flip = -1;
+      end
+    end
+    $display("lane_tb: one wrong bit in lane 3's sync too done");
 
     // check sync with a one-bit error at each bit
     for (int flip = 0; flip < 8; flip++) begin
@@ -938,21 +1090,74 @@ module lane_tb;
       $display("lane_tb: one wrong bit on lane %0d at every offset and skew done", wrong_lane);
     end
 
-    // Calibrate with one of bits 5 to 12 of lane 0's preamble wrong, so that lane 0 waits for the pattern
-    // before it decides, with lane 0 16 bit times after the other lanes at every bit offset
-    for (int wrong_bit = 5; wrong_bit <= 12; wrong_bit++) begin
-      for (int shift = 0; shift < 8; shift++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          offset[lane] = shift;
-          skew[lane]   = (lane == 0) ? 2 : 0;
+    // Calibrate with one of bits 5 to 12 of lane 0's preamble wrong, so that lane 0 waits for lane 3 before
+    // it decides, with lanes 1 and 2 first and lane 3 16 bit times later, lane 0 with either of them, at
+    // every bit offset
+    for (int late = 0; late < 3; late++) begin
+      for (int wrong_bit = 5; wrong_bit <= 12; wrong_bit++) begin
+        for (int shift = 0; shift < 8; shift++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            offset[lane] = shift;
+          end
+          skew = '{(late == 1) ? 0 : 2, 0, 0, (late == 0) ? 0 : 2};
+          preamble_flip[0][wrong_bit] = 1'b1;
+          check_preambles($sformatf("bit %0d wrong on lane 0, lanes at bytes %0d %0d %0d %0d, offset %0d", wrong_bit,
+                                    skew[0], skew[1], skew[2], skew[3], shift));
         end
-        preamble_flip[0][wrong_bit] = 1'b1;
-        check_preambles($sformatf("bit %0d wrong on lane 0, 16 bit times after the others at offset %0d", wrong_bit,
-                                  shift));
       end
     end
-    $display("lane_tb: lane 0 waiting for the pattern at the widest spread done");
+    $display("lane_tb: lane 0 waiting for lane 3 at the widest spread done");
     skew = '{default: 0};
+
+    // Calibrate with one of bits 5 to 12 of lane 0's preamble wrong at a poor lane 0 code, which spoils its
+    // first preamble bit at random. Whenever lane 0 still sees a match, lanes 1 to 3 must calibrate.
+    begin
+      int matched;
+      int calibrated;
+      matched    = 0;
+      calibrated = 0;
+      for (int wrong_bit = 5; wrong_bit <= 12; wrong_bit++) begin
+        for (int trial = 0; trial < 8; trial++) begin
+          int    wanted [4];
+          int    kind;
+          int    sync_byte;
+          bit    moved;
+          string name;
+          for (int lane = 0; lane < 4; lane++) begin
+            int code;
+            offset[lane] = (trial + lane) % 8;
+            code         = codes[5*lane +: 5];
+            wanted[lane] = (code + 3 > 26) ? code - 3 : code + 3;
+            window_low[lane]  = wanted[lane] - 5;
+            window_high[lane] = wanted[lane] + 5;
+          end
+          window_low[0]  = (codes[4:0] > 15) ? int'(codes[4:0]) - 10 : int'(codes[4:0]) + 4;
+          window_high[0] = window_low[0] + 6;
+          preamble_flip[0][wrong_bit] = 1'b1;
+          name = $sformatf("bit %0d wrong on lane 0 at a poor code, trial %0d", wrong_bit, trial);
+          load_calibration(32 * 20 + 64);
+          run_burst(1'b1);
+          repeat (40) @(posedge clk);
+          check_codes(name, 1'b1);
+          moved = 1'b1;
+          for (int lane = 1; lane < 4; lane++) begin
+            moved = moved && (codes[5*lane +: 5] == 5'(wanted[lane]));
+          end
+          if (earliest_match(0, kind, sync_byte) >= 0) begin
+            matched++;
+            calibrated += int'(moved);
+            if (!moved) begin
+              $display("FAIL %s: lane 0 saw a preamble, lanes 1 to 3 at codes %0d %0d %0d, expected %0d %0d %0d", name,
+                       codes[9:5], codes[14:10], codes[19:15], wanted[1], wanted[2], wanted[3]);
+              errors++;
+            end
+          end
+          preamble_flip = '{default: '0};
+        end
+      end
+      $display("lane_tb: lane 0 at a poor code saw a preamble in %0d of 64 calibration bursts, lanes 1 to 3 calibrated in %0d",
+               matched, calibrated);
+    end
 
     // Calibrate into windows of one code each, which pass only if every checked byte was sampled at that
     // code, so the settle cycles cover the front end and the raw byte register.
