@@ -709,12 +709,15 @@ specification and the 3.0.1 changes alone.
        as virtual channel 3 with RGB888) and a byte starting with three ones, for a preamble with
        one wrong bit, and the burst is lost.
      - serious
-     - lane 0 takes a match whose zero lies in bits 5 to 12 only when the pattern's 0, 1, 0
-       follows it. An RGB888 stream on virtual channel 3 whose first payload byte has 0x17 in its
-       six low bits still matches, since no check of lane 0's bits can tell it from the pattern;
-       the interface states it.
+     - lane 0 takes a match whose zero lies in bits 5 to 12 only once lane 3 has matched a
+       preamble of its own, which lane 3's first byte, the ECC, never makes in a data burst, and
+       holds its sync meanwhile. A match whose zero byte starts after a sync found in the same
+       clock is no preamble on any lane. A check of lane 0's pattern alone was tried first and
+       dropped: pixel data after the data identifier can copy the pattern.
      - lane unit test, sync bit 6 wrong before ``set_maximum_return_packet_size`` on channels 3
-       and 0 with calibration on and off, and at the widest spread with a waiting lane
+       and 0 and before RGB888 on channel 3 with first bytes 0x17, 0x57, 0x97 and 0xD7, with
+       calibration on and off, a lane waiting for lane 0 while lane 0 waits for lane 3 at the
+       widest spread, and calibrations at a poor lane 0 code
    * - P10
      - An HS generic long write of both window registers at once is split into two entries and
        checked one half at a time against the other's old value, where the same write by LPDT is

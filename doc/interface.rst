@@ -21,9 +21,10 @@ Release 3.0.2 differs from release 3.0.1 only in the following:
   The other merged writes still reach the registers in the order in which you sent them.
 - A burst whose lanes start up to 16 bit times apart sets no error bit 15 when a lane 1, 2 or 3
   waits for lane 0 and the lanes leave HS in different byte clocks.
-- A burst whose sync on lane 0 has one wrong bit is received as data when a data identifier with
-  one zero bit follows, such as ``set_maximum_return_packet_size`` on virtual channel 3. One case
-  is still taken for a calibration burst (section Link).
+- A burst whose sync on lane 0 has one wrong bit is received as data, with error bit 0, whatever
+  legal packet follows. A data identifier with one zero bit after it, such as
+  ``set_maximum_return_packet_size`` on virtual channel 3, made release 3.0.1 take the burst for a
+  calibration burst.
 - A memory read that arrives while the previous read's response still crosses into the escape
   clock, up to about 250 ns after that response was complete, starts its fetch that much later.
 
@@ -152,10 +153,7 @@ rates and Host requirements.
 The first bits after HS-zero of the four data lanes may lie up to 16 bit times (two byte clocks)
 apart.
 
-A sync with one wrong bit is accepted and sets error bit 0. One such burst is taken for a
-calibration burst and its packets are lost: a sync on lane 0 with its seventh bit wrong, followed
-by an RGB888 stream on virtual channel 3 whose first payload byte has 0x17 in its six low bits.
-Its bits on lane 0 equal a calibration preamble with one wrong bit followed by the pattern.
+A sync with one wrong bit on any lane is accepted and sets error bit 0.
 
 The header is the data identifier, the word count (low byte first) and the ECC. One header bit
 error is corrected, two are detected and the packet is dropped. Long packets carry a CRC-16

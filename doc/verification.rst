@@ -1326,10 +1326,14 @@ test that leaves the new port off.
    * - Lane 0 takes a sync with one wrong bit before a data identifier with one zero for a
        calibration preamble
      - lane unit test, sync bit 6 wrong before ``set_maximum_return_packet_size`` on channel 3 and
-       on channel 0 (sizes 2 to 60) with calibration on and off, and at the widest spread with a
-       waiting lane
-     - ``sync bit 6 wrong, return size 2, calibration on, trial 0: 0 bytes received, 16 sent`` and
-       ``... lane 0: code 0 at edge 203888, expected 16``
+       on channel 0 (sizes 2 to 60) and before RGB888 on channel 3 whose first byte is 0x17, 0x57,
+       0x97 or 0xD7, with calibration on and off, a lane waiting for lane 0 while lane 0 waits for
+       lane 3 at the widest spread, one wrong bit in lane 3's sync before an ECC of 0x00, and
+       calibrations at a poor lane 0 code
+     - ``sync bit 6 wrong, return size 2, calibration on, trial 0: 0 bytes received, 16 sent``,
+       ``... lane 0: code 0 at edge 203888, expected 16`` and ``RGB888 on channel 3, first byte 17,
+       lanes at bits 0 11 6 9, calibration on: 0 bytes received, 23 sent``. The test also fails on
+       the pattern check that came before the lane 3 rule (the RGB888 bursts, 64 of 64 lost).
    * - The mode-change wait after an HS write of ``MODE`` grows with the entries ahead of it
      - grade run ``mode_wait_hs``; escape unit test, ``MODE`` after a long write and ``MODE`` and
        ``DISPLAY`` in one write

@@ -27,7 +27,17 @@ Mends
    * - Q2
      - ``rtl/lane_rx.sv`` took every ``preamble_match`` of lane 0 for a calibration preamble, and
        HS-zero, a sync with its seventh bit wrong and a data identifier with one zero make one.
-     - LANE0_MEND
+     - lane 0 takes a match whose zero lies in bits 5 to 12 only once lane 3's new
+       ``preamble_seen`` is set, holding its sync meanwhile, and takes the held sync when lane 3
+       takes one (9613144). A waiting lane 1 to 3 also takes its held sync when lane 3 does while
+       lane 0 is deciding, which keeps the first bytes within the FIFO. A check of the pattern's
+       0, 1, 0 after lane 0's match (eea26f5) came first, and a review then showed an RGB888 stream
+       on virtual channel 3 with 0x17 in the six low bits of its first payload byte taken for a
+       calibration burst in 32 of 32 bursts, since pixel data can copy the pattern. A check
+       of every legal ECC, each single sync-bit error and every bit offset then found one way for
+       lane 3 to match in a data burst (its last sync bit wrong, an ECC of 0x00 and two bytes of
+       ones at offset 0), so a match whose zero byte starts after a sync found in the same clock is
+       no preamble on any lane.
    * - Q3
      - the order queue of ``rtl/reg_hs_image.sv`` held ``MODE`` like every other register, so it
        left behind every entry written before it, 200 ns each.
