@@ -504,7 +504,7 @@ layout, so it gives ``LAYOUT_TARGETS=0`` and the check prints that these are not
 
 A target named in ``TARGET_MISSES`` (``NAME=REASON``, separated by semicolons) that fails is
 printed as a listed miss with its reason, and the check still passes. A listed target that passes
-is printed as met. Release 3.0.1 lists none.
+is printed as met. Release 3.0.2 lists none.
 ``make signoff`` runs ``make power-states`` after the sign-off run, so that the check finds both
 reports.
 
