@@ -385,9 +385,12 @@ report_scene_slack $reports/cts_tree_scenes.txt
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
 set count [llength [$block getInsts]]
+# Pad hold with the delay cells alone, each of which gives the delay of several buffers
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+set_dont_use $::env(HOLD_PLAIN_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use $::env(HOLD_PLAIN_BUFFERS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 set hold_cells [expr {[llength [$block getInsts]] - $count}]
 stage_note "hold repair added $hold_cells cells"

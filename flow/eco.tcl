@@ -157,7 +157,9 @@ proc set_hold_floors {raise} {
 }
 set_hold_floors 1
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+set_dont_use $::env(HOLD_PLAIN_BUFFERS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use $::env(HOLD_PLAIN_BUFFERS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 set_hold_floors 0
 

@@ -136,9 +136,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set count [llength [$block getInsts]]
+# Pad hold with the delay cells alone, each of which gives the delay of several buffers
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+set_dont_use $::env(HOLD_PLAIN_BUFFERS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use $::env(HOLD_PLAIN_BUFFERS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 stage_note "hold repair added [expr {[llength [$block getInsts]] - $count}] cells"
 detailed_placement
