@@ -77,13 +77,87 @@ a response crosses starts up to about 250 ns later, which no stated response tim
      - 29,890
      - 50.2%
      - 53.2%
-   * - with the lane mends as well (release 3.0.2)
-     - LOGIC302
-     - PLACED302
-     - FINAL302
+   * - with the merger mend and lane 0's pattern check as well
+     - (not recorded)
+     - (not recorded)
+     - 52.9%
+   * - with the lane 3 rule in place of the pattern check
+     - 30,126
+     - 50.4%
+     - 53.5%
+   * - the same, hold padded with delay cells alone (release 3.0.2)
+     - 30,126
+     - 50.4%
+     - 53.6%
 
-The hold cells fell from 1,439 to 1,238 on the same layout (``make hold-census``), and the
-setup slack of the byte clock at the flow's final report went from +0.361 to +0.326 ns.
+Hold cells
+----------
+
+The hold cells (``make hold-census``, the targets check's bar of at most 1,869) went from 1,439
+at release 3.0.1 to 1,238 on the layout with the pattern check, and then to 2,115 on the layout
+with the lane 3 rule, built by the same scripts. The census of that layout by launch and capture
+group shows where they went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Hold cells on the way to
+     - release 3.0.1
+     - lane 3 rule, buffers allowed
+   * - D pins of the held copies in ``esc_regs`` (escape to byte and pixel)
+     - 397
+     - 707
+   * - scan data pins in the scan-out FIFO
+     - 86
+     - 391
+   * - reset pins
+     - 29
+     - 156
+   * - inputs of slew buffers
+     - 60
+     - 209
+
+These are scan shift paths. Shift mode clocks every tree from the escape-clock pad, so the held
+copies that cross from the escape domain become timed paths, and the scan group's floor of
++0.113 ns pads them. The kit's Liberty gives the D pin's hold without a condition on the scan
+enable, and the same paths are real in a tester's capture cycle, so they keep their padding.
+The worst path of the byte shadow launched at 1.252 ns behind the escape tree's gated branch
+and was captured at 1.527 ns behind the byte tree's, and hold repair had strung up to 39 small
+buffers on one hop, since it was free to use the plain buffers.
+
+Two changes were tried, each from the placed database of the lane 3 rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Change
+     - Hold cells at the tree
+     - Hold cells, final
+     - Utilization
+   * - none (buffers and delay cells allowed)
+     - 1,205 (448 added by the tree's round)
+     - 2,115
+     - 53.5%
+   * - byte clock mux's test input moved up the escape tree, to bring the byte tree's mean
+       register arrival in shift to the escape tree's (not kept)
+     - 563 added against 448
+     - not built
+     - not built
+   * - hold repair with the plain buffers barred, so it pads with delay cells alone (kept)
+     - 1,105
+     - 1,642
+     - 53.6%
+
+The trees' mean arrivals in shift were 3.775 ns (byte) and 3.715 ns (escape) at the slow corner,
+so the first change moved the byte tree's test input one level up (3.678 ns), and its repair
+then added more cells than before: the skew that the held copies see lies between their gated
+branches, not between the trees. With the plain buffers barred during the three hold rounds
+(``HOLD_PLAIN_BUFFERS``), each padded hop takes one or two delay cells, the worst hold at the fast
+corner stays +0.121 ns, the byte clock's setup +0.323 ns at the flow's final report, and
+sign-off's slack, electrical and clocks groups pass on that layout. About 620 cells named
+``hold`` are still buffers, which the repair inserts to split a net's loads.
 
 Targets check
 -------------
