@@ -863,9 +863,13 @@ scan_clk   +0.113              0.123
 =========  ==================  =========
 
 Hold repair pads with the kit's delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1``), which are
-free to hold repair alone. Every other repair and the placer keep to buffers, because freed for
-all of them the delay cells were taken as slow slew buffers. Release 2.0, without them, built
-chains of up to 17 buffers of about 25 ps each at the fast corner.
+free to hold repair alone, and the plain buffers are barred while it runs
+(``HOLD_PLAIN_BUFFERS``). Every other repair and the placer keep to buffers, because freed for
+all of them the delay cells were taken as slow slew buffers. Release 2.0, without the delay
+cells, built chains of up to 17 buffers of about 25 ps each at the fast corner, and with both
+free a layout of release 3.0.2 strung up to 39 buffers on one scan hop (run record *Release 3.0.2
+RTL mends and the core's area*). The repair still inserts buffers of its own to split a net's
+loads.
 
 The escape clock's floor covers the front end's ``LP_TX`` inputs, the thinnest hold of releases
 1.0 (+0.083 ns) and 2.0 before the floors (+0.099 ns). One margin of 0.13 ns for every endpoint
