@@ -1349,3 +1349,27 @@ response crosses``, ``response content, 62 bad bytes of 64``) and on
 ``tests/cases/mutant_read_hold.patch``, which ``make unit-fault`` plants. An assertion in
 ``mem_cmd`` checks that the response does not change while ``rd_ready`` is low.
 
+The bench's tests file takes two new checks for the survivors of release 3.0.1's mutant draw, and
+no existing check changed. The ``frame`` run's step frame cut short by the next VSS sets 16-pixel
+lines, so that the scan-out FIFO holds two line starts, sends lines 0 to 9 of a frame and the next
+VSS at once, and judges the next frame strictly from panel line 0. The reader's start-of-frame flag
+stuck at 1 at every line start (draw number 0) then shows line 7 of the cut frame on panel line
+0 (``panel: line 0: 16 pixels wrong``). The ``resets`` run's step byte soft resets inside active
+lines writes ``SOFT_RESET[0]`` ten times inside active lines of a 960-pixel panel and needs each
+run of zero RGB inside DE to last at least 64 pixel clocks, the shortest that the specification's
+reset length (16 escape clocks plus one byte clock) and the three byte clocks of the FIFO link's
+return give at the bench's clocks. The byte reset synchronizer's first stage without its clear
+(31) ends the reset one byte clock early, and two of the ten runs then last 63 clocks. The bound
+has no margin, and the mutant shows only at some clock phases (about 55% of them). Both steps
+fail on ``tests/cases/mutant_reader_sof.patch`` and ``mutant_reset_sync_stage1.patch`` and pass
+on this RTL.
+
+Sign-off's mutant check on release 3.0.2's RTL (``signoff run --only
+lock,design,bench,coverage,mutants`` at commit 3fe63e1's RTL, which the release commit keeps)
+catches 27 of the 30 mutants over all modules (90%) and 17 of 20 in control logic (85%). The
+survivors over all modules are release 3.0's kinds (1, 25 and 26). In control logic they are
+lane 0's ``preamble_found`` never set (100, which ``make unit-fault`` plants for the lane test),
+the escape registers' response flag without its reset (101) and the lane's wait state cleared in
+the wrong state (108). The twelve runs took 84 s together on a loaded machine, over the 40 s that
+sign-off asks of them; sign-off notes it and passes.
+
