@@ -924,3 +924,25 @@ A soft reset while the byte clock starts, with an SRAM access in its first clock
 reset with ``pix_clk`` stopped or starting, DCS ``soft_reset`` from end to end, and whether a
 ``mem_cmd`` copy can be overtaken by a generic read or dropped by a soft reset in the next packet
 were not worked to the end.
+
+Release 3.0.2 cases
+-------------------
+
+The 3.0.2 changes were worked through these cases with only the requirements, the
+specification and the changes. Merger: lanes within 16 bit times with and without a waiting
+lane, HS exit on each lane in different clocks, an overflow inside a burst and trail bytes. Lane
+0: every single-bit sync error before every legal data identifier, calibration bursts with one
+wrong preamble bit at each position and with a poor lane 0 code, and resets in a burst. HS image:
+``MODE`` written before, after and twice among other writes, in the clock that its entry leaves,
+and with reads and soft resets pending. Read crossing: a read request, a register read, a soft
+reset and a window change while a response crosses. The review found one serious fault, in the
+first form of row Q2: lane 0's check of the pattern after its match took an RGB888 stream on
+virtual channel 3, whose first payload byte had 0x17 in its six low bits, for a calibration burst
+in 32 of 32 simulated bursts, and a poor lane 0 code lost more calibrations than before (43 of 64
+against 22 of 64). The lane 3 rule replaced that check, and the lane unit test holds both cases.
+Three document points followed: the outcome of a read that meets a crossing response (the newer
+response replaces the older), the arrival of an HS write behind the entries ahead of it, and
+lane 0's outcome at a poor code. A byte soft reset or an escape reset while a response crosses
+was worked in the RTL, not simulated, and timing of the 519-bit crossing from ``mem_cmd`` was left
+to sign-off.
+
