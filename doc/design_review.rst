@@ -22,7 +22,8 @@ grade's clocks, and the rows after them by working the cases of section Release 
 through the requirements, the 2.2.1 specification and the 3.0 change alone. Rows from P1 on
 concern release 3.0.1: P1 to P7 are release 3.0's faults found at its ports, and the rows after
 them come from working the cases of section Release 3.0.1 cases through the requirements, the
-specification and the 3.0.1 changes alone.
+specification and the 3.0.1 changes alone. Rows from Q1 on concern release 3.0.2: Q1 to Q3 are
+release 3.0.1's faults found at its ports, and Q4 its area and one run's time.
 
 .. list-table::
    :header-rows: 1
