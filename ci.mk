@@ -20,12 +20,13 @@ unit:
 # on it: release 3.0's RTL (see grade.mk) for the scan-out and escape tests, release 3.0.1's RTL
 # for the escape test, its merger and its lane 0 preamble rule for the lane test (the lane test
 # needs the lane 0 port that 3.0.1 lacks, so those two come back alone), three mutants that
-# sign-off's locked bench let survive at release 3.0.1 (its draw numbers 0, 31 and 100), an
-# overflow of the merger left unreported, and the read-back response changing while it crosses
+# sign-off's locked bench let survive at release 3.0.1 (its draw numbers 0, 31 and 100), the
+# lane's wait cleared in the wrong state (108 at release 3.0.2), an overflow of the merger left
+# unreported, and the read-back response changing while it crosses
 UNIT_FAULTS := release_3_0_rtl:scan_out release_3_0_rtl:escape release_3_0_1_rtl:escape \
                release_3_0_1_merge:lanes release_3_0_1_lane0:lanes mutant_reader_sof:scan_out \
                mutant_reset_sync_stage1:reset_sync mutant_lane0_preamble_found:lanes \
-               mutant_read_hold:mem_cmd mutant_merge_overflow:lanes
+               mutant_read_hold:mem_cmd mutant_merge_overflow:lanes mutant_lane_wait_state:lanes
 
 # Patch a copy of the RTL for each fault and fail unless its unit builds and then fails
 .PHONY: unit-fault
