@@ -8,8 +8,10 @@ implementation.
 Hand-off views
 --------------
 
-Release 3.0.1 is the current release: it keeps release 3.0's clocks, pins, registers and
-floorplan and mends seven faults of 3.0's RTL (section Release 3.0.1). Release 3.0 drove the
+Release 3.0.2 is the current release: it keeps release 3.0.1's clocks, pins, registers and
+floorplan, mends three faults of 3.0.1's RTL and takes a copy of the read-back response out of the
+core (section Release 3.0.2). Release 3.0.1 mended seven faults of 3.0's RTL (section Release
+3.0.1) and is rebuilt from commit 8c38082. Release 3.0 drove the
 pixel clock to 77.0 MHz for 1920 x 1200 panels at 60 Hz, took release 2.2.1's ``MODE[0]`` change
 into the RTL and placed the spares afresh (section Release 3.0), and it is rebuilt from commit
 69d6d5f. Release 2.2.1 is rebuilt from commit c3728f5, where ``make signoff``
@@ -405,6 +407,25 @@ as a patch, and a sign-off configuration of its own with the same limits (commit
 that database as the start and keeps the base layers, the pins, the pin order and the outline,
 so that sign-off failed on any moved, added or removed cell, and its equivalence checks compared
 the final netlist with the patched RTL. A later change can follow the same pattern.
+
+Release 3.0.2
+-------------
+
+Release 3.0.2 is laid out afresh from its RTL by release 3.0.1's scripts, with hold repair padding
+with delay cells alone, so every view but the pins, the abstract's outline and the pad table is
+new. Its changes at the pins are listed at the head of *Kathmandu-DSIRX interface*. For the host:
+
+- the mode-change wait after an HS write of ``MODE`` is again one panel line plus 1 us, whatever
+  other writes wait in the HS register image;
+- the four data lanes' first bits after HS-zero may lie up to 16 bit times apart, and a sync with
+  one wrong bit on lane 0 is received as data before any legal packet;
+- a memory read that arrives while the previous response still crosses into the escape clock
+  starts up to about 250 ns later, which no response time depends on.
+
+Inside, lane 0 asks lane 3 before it takes some preamble matches (``lane3_preamble``,
+``lane3_active``), and the memory read crossing samples ``mem_cmd``'s response registers in place,
+so its held word is gone and ``rd_bytes`` and ``read_target`` are the source registers of that
+crossing.
 
 Release 3.0.1
 -------------

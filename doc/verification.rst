@@ -1370,6 +1370,6 @@ catches 27 of the 30 mutants over all modules (90%) and 17 of 20 in control logi
 survivors over all modules are release 3.0's kinds (1, 25 and 26). In control logic they are
 lane 0's ``preamble_found`` never set (100, which ``make unit-fault`` plants for the lane test),
 the escape registers' response flag without its reset (101) and the lane's wait state cleared in
-the wrong state (108). The twelve runs took 84 s together on a loaded machine, over the 40 s that
+the wrong state (108, which the lane test catches and ``make unit-fault`` plants). The twelve runs took 84 s together on a loaded machine, over the 40 s that
 sign-off asks of them; sign-off notes it and passes.
 
