@@ -4,10 +4,10 @@ One row per run that decided something; the record of each is the file named in 
 Slack is the byte clock's at the slow corner (5% derates, 3% uncertainty), in ns, with ideal
 clocks before the clock tree. Area is standard-cell area.
 
-The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0.1
+The pictures in `pictures/` are generated: `final.png` is the final layout of release 3.0.2
 (`make final-picture`, `flow/picture.tcl`) and `spares.png` its map of spare clusters (`make
-spare-map`, `scripts/spare_map.py`), both drawn from the release build of commit 8c38082 (final
-DEF MD5 98fae7ac…). The others
+spare-map`, `scripts/spare_map.py`), both drawn from the release build of commit a246ba7 (final
+DEF MD5 7e378ced…). The others
 are kept from the runs whose records show them.
 
 | Run | Commit | Stage reached | WNS | TNS | Hold | Overflow | DRC | Area | Record |
@@ -50,3 +50,4 @@ are kept from the runs whose records show them.
 | Release 3.0: fresh clone, `make ci`, `make signoff --record`, `--release` | 69d6d5f | sign-off | +0.557 (byte); pixel +1.377 | 0 | +0.124 | 0 | 0 markers | 0.901 mm2 | [signoff_release_3_0.rst](signoff_release_3_0.rst) |
 | Release 3.0.1 mends: the first layouts, the spare stage's tie net, the reset as data, the pixel soft reset, the crossings check | 350b284, d6b7124 | final layout, sign-off's timing, crossings and function groups | -1.282 placed with the reset as data, then -0.234 placed and +0.404 final (byte); pixel +0.623 | 0 | +0.123 | 0 | not run | | [rtl_3_0_1.rst](rtl_3_0_1.rst) |
 | Release 3.0.1: fresh clone, `.ci/run`, `make signoff --record`, `--release` | 8c38082 | sign-off | +0.361 (byte); pixel +1.078 | 0 | +0.124 | 0 | 0 markers | 0.930 mm2 | [signoff_release_3_0_1.rst](signoff_release_3_0_1.rst) |
+| Release 3.0.2 layouts: the read crossing without its held word, the merger and lane 0 pattern mends, the lane 3 rule, hold repair with delay cells alone | e61b64e, 4c64d57, 3fe63e1, a246ba7 | final layout; sign-off's slack, electrical, clocks, crossings, equivalence and function groups on two of them | +0.482, +0.326, +0.328, +0.323 at the flow's final report (byte); sign-off +0.317 on the last | 0 | +0.124, +0.130, +0.122, +0.121 | 0 | not run | 0.894, 0.889, 0.899, 0.901 mm2 | [rtl_3_0_2.rst](rtl_3_0_2.rst) |
