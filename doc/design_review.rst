@@ -773,7 +773,8 @@ release 3.0.1's faults found at its ports, and Q4 its area and one run's time.
      - the read-back crossing samples the response that ``mem_cmd`` holds until the acknowledge
        returns, in place of a 519-bit copy of its own. The targets check runs the two
        ``reset_random`` seeds as two runs on the netlists.
-     - the utilization and targets checks of the release run
+     - the utilization check of the release run (53.6%), and its targets check's final-netlist
+       runs of 16 to 23 s (one timed out while another sign-off run shared the machine)
 
 Release 3.0 cases
 -----------------

@@ -467,11 +467,11 @@ domain within 150 um, and they keep 10 um from the logic that feeds the RGB outp
 Open items
 ----------
 
-Release 3.0.1 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
-did for every release before, and its mutant check finds the locked bench short of the new
-logic. The project's utilization check fails at 55.3%, and one netlist run of its targets check
-outlasted its budget. The figures are those of the release run (run record *Release 3.0.1
-sign-off run*).
+Release 3.0.2 is not signed off: sign-off's routing check fails on the chip's own bond pads, as it
+did for every release before, and every other check of sign-off passes. The project's targets
+check timed out on one final-netlist run while another sign-off run shared the machine, and
+passed when run again in the same clone. The figures are those of the release run (run record
+*Release 3.0.2 sign-off run*).
 
 .. list-table::
    :header-rows: 1
@@ -485,27 +485,28 @@ sign-off run*).
        ``dsirx_chip:routing:top_layer`` in ``tb/pending`` keeps it open as a fault of the check,
        and ``signoff run --release`` fails on it alone. ``make check-route-layers`` stands in: it
        reads every regular net of the final DEF and fails when a signal wire lies above Metal5.
-   * - Mutants
-     - The locked bench catches 25 of the 30 mutants that sign-off draws over all modules (at
-       least 26). Two survivors lie in release 3.0.1's new logic, and the project's unit tests
-       catch both. The row ``dsirx_chip:mutants:all`` keeps the check open.
-   * - Utilization
-     - 55.3% of the core left by SRAMs, halos and the keep-out, against 52% +/- 2, because the
-       mends added cells to a core fixed at release 1.0's RTL freeze. A later release that may
-       change the floorplan can take the core from the cell area again.
+   * - Netlist runs of the targets check
+     - The final netlist simulates in four states in 16 to 23 s a run, against 40 s, so run the
+       targets check on a machine that no other sign-off run shares.
+   * - Lane spread
+     - At 16 bit times between the lanes' first bits no clock or FIFO entry is left in hand, so a
+       front end must keep within that figure.
    * - Hold margin
-     - The worst hold slack at the front end's ``LP_TX`` inputs is +0.140 ns at the fast corner,
-       against their output delay of 4.8 ns (release 1.0 +0.083 ns, release 1.1 +0.119 ns), and
-       the chip's worst is +0.129 ns. A real front end whose hold requirement at ``LP_TX_*``
-       exceeds the view's by more than that needs a new hold repair.
+     - The front end's ``LP_TX`` inputs are not among the escape group's five worst hold paths
+       at the fast corner, whose worst is +0.131 ns against their output delay of 4.8 ns (release
+       1.0 +0.083 ns, release 1.1 +0.119 ns), and the chip's worst is +0.121 ns. A real front end
+       whose hold requirement at ``LP_TX_*`` exceeds the view's by more than that needs a new hold
+       repair.
    * - Host timing
      - Host rules counted in byte clocks are shorter in time at 1.0 Gbps, for example sync
        within 64 byte clocks of LP-00 (512 ns). They are given at both rates in *Kathmandu-DSIRX
        specification*, Host requirements.
    * - Hold cells
-     - 2,088 hold cells against the target of at most 1,869. About 520 pad the escape register
-       read's held word (``u_read_cdc``), which shift mode times as a synchronous path between
-       the byte and escape trees; the scan group's hold floor of 0.113 ns is kept.
+     - 1,642 hold cells against the target of at most 1,869, 1,005 of them delay cells. Most pad
+       the held copies that cross from the escape domain, which shift mode times as synchronous
+       paths between the trees, to the scan group's floor of 0.113 ns. The count moves with the
+       skew between gated branches from layout to layout (2,115 on the first layout of 3.0.2's
+       RTL with buffers free to hold repair).
    * - Command mode and the pixel clock
      - Command mode needs ``pix_clk`` running and the pixel domain out of reset, because the pixel
        side applies ``MODE[0]``.
