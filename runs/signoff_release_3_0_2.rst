@@ -17,7 +17,7 @@ each other and shared the machine:
      - exit 0, every unit test passing, and every planted fault and the RTL of releases 3.0 and
        3.0.1 failing their runs
    * - ``make signoff SIGNOFF_ARGS=--record``
-     - SIGNOFF_TIME
+     - 10057 s
      - exit 2: SIGNOFF OPEN on routing's top layer alone, the power states passing, and the own
        checks passing but the targets check, whose final-netlist ``latency`` run timed out
    * - ``make gds views fe-views``, then ``signoff run signoff/dsirx_chip.toml --release``
@@ -70,7 +70,7 @@ Own checks of the recorded run, as printed::
     check_em: PASS worst 27.7% of the limit, on VSS Metal1
     check_route_layers: pass, 44180 signal nets routed on Metal1 to Metal5 only
     check_targets: FAIL run latency at 12.987 ns, byte clock 8.0 ns, final netlist: timed out after 40 s, not BENCH PASS at 12.987 ns, byte clock 8.0 ns
-    ANTENNA_LINE
+    check_antenna_strict: PASS no antenna marker in 31 rules
 
 Targets check
 -------------
