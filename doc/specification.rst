@@ -30,11 +30,11 @@ Release 3.0.2
 Release 3.0.2 keeps release 3.0.1's clocks, pins, registers, floorplan and budgets, and mends
 three faults that 3.0.1's ports showed. What you see differently is listed in *Kathmandu-DSIRX
 interface*. Inside the chip, the merger counts no overflow in the clock that ends a burst, lane 0
-checks the pattern after a preamble that a sync error can fake (section Lane receivers and
-merger), and the HS register image drains ``MODE`` first (section Configuration crossings). The
-memory read crossing samples the response that ``mem_cmd`` holds, in place of a copy of its own,
-which takes 519 flip-flops out of the core. The layout is built afresh from this RTL by the same
-scripts.
+takes a preamble match that a sync error can fake only once lane 3 has matched one too (section
+Lane receivers and merger), and the HS register image drains ``MODE`` first (section
+Configuration crossings). The memory read crossing samples the response that ``mem_cmd`` holds,
+in place of a copy of its own, which takes 519 flip-flops out of the core. The layout is built
+afresh from this RTL by the same scripts.
 
 Release 3.0.1
 -------------
