@@ -49,7 +49,10 @@ The recorded run, as printed::
     PASS  drc          3 of 3 items passed, 4316 s
 
 The routing check counts the 74 bond pads, which the kit draws on TopMetal2, as routing, as in
-every release; ``make check-route-layers`` stands in and passes. The mutant check catches 27 of 30
+every release; ``make check-route-layers`` stands in and passes. Tried again at 81a43f1 (a
+document change; the same final DEF, MD5 7e378ced2425bd89ab9a09b87c6d4be0) with ``signoff run
+--only routing``, sign-off 1.6d judged it the same way: "OPEN routing 5 of 6 items passed, 404
+s", "fail top_layer: 74 nets above Metal5". The mutant check catches 27 of 30
 over all modules and 17 of 20 in control logic, with the survivors 1, 25 and 26 (release 3.0's
 kinds) and 100, 101 and 108 (*Kathmandu-DSIRX verification*, Release 3.0.2 checks).
 
